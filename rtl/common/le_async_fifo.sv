@@ -1,0 +1,154 @@
+module le_async_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 4,
+  parameter bit BLOCK_RAM  = 0
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_en,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_full,
+  output logic [DEPTH_LOG2:0]   wr_room,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  input  logic                  rd_en,
+  output logic [WIDTH-1:0]      rd_data,
+  output logic                  rd_valid
+);
+
+  localparam int DEPTH   = 1 << DEPTH_LOG2;
+  localparam int PTR_W   = DEPTH_LOG2 + 1;
+  localparam int STRETCH = 8;
+
+  function automatic logic [PTR_W-1:0] to_gray(logic [PTR_W-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] g);
+    logic [PTR_W-1:0] b;
+    b[PTR_W-1] = g[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--)
+      b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // reset exchange
+  // each side holds its reset flag for STRETCH cycles after its own reset ends,
+  // so the other side sees it at any clock ratio and both pointers restart together
+  logic [3:0] wr_stretch, rd_stretch;
+  logic       wr_hold, rd_hold;
+  logic       rd_hold_at_wr, wr_hold_at_rd;
+  logic       wr_in_reset, rd_in_reset;
+
+  always_ff @(posedge wr_clk)
+    if (wr_rst) begin
+      wr_stretch <= 4'(STRETCH);
+      wr_hold    <= 1'b1;
+    end else begin
+      if (wr_stretch != 0)
+        wr_stretch <= wr_stretch - 1'b1;
+      wr_hold <= wr_stretch != 0;
+    end
+
+  always_ff @(posedge rd_clk)
+    if (rd_rst) begin
+      rd_stretch <= 4'(STRETCH);
+      rd_hold    <= 1'b1;
+    end else begin
+      if (rd_stretch != 0)
+        rd_stretch <= rd_stretch - 1'b1;
+      rd_hold <= rd_stretch != 0;
+    end
+
+  le_sync u_rd_hold_sync (.clk(wr_clk), .d(rd_hold), .q(rd_hold_at_wr));
+  le_sync u_wr_hold_sync (.clk(rd_clk), .d(wr_hold), .q(wr_hold_at_rd));
+
+  assign wr_in_reset = wr_rst || wr_hold || rd_hold_at_wr;
+  assign rd_in_reset = rd_rst || rd_hold || wr_hold_at_rd;
+
+  // storage
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  logic [PTR_W-1:0] wr_bin, wr_gray;
+  logic [PTR_W-1:0] rd_bin, rd_gray;
+
+  // write side
+  logic [PTR_W-1:0] rd_gray_at_wr, rd_bin_at_wr;
+  logic [PTR_W-1:0] wr_used;
+  logic             wr_take;
+
+  le_sync #(.WIDTH(PTR_W)) u_rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr));
+
+  assign rd_bin_at_wr = wr_in_reset ? '0 : from_gray(rd_gray_at_wr);
+  assign wr_used      = wr_bin - rd_bin_at_wr;
+  assign wr_room      = wr_in_reset ? '0 : PTR_W'(DEPTH) - wr_used;
+  assign wr_full      = wr_room == 0;
+  assign wr_take      = wr_en && !wr_full;
+
+  always_ff @(posedge wr_clk)
+    if (wr_take)
+      mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk)
+    if (wr_in_reset) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (wr_take) begin
+      wr_bin  <= wr_bin + 1'b1;
+      wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+
+  // read side
+  logic [PTR_W-1:0] wr_gray_at_rd, wr_bin_at_rd;
+  logic             rd_nonempty;
+
+  le_sync #(.WIDTH(PTR_W)) u_wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd));
+
+  assign wr_bin_at_rd = from_gray(wr_gray_at_rd);
+  assign rd_nonempty  = !rd_in_reset && wr_bin_at_rd != rd_bin;
+
+  if (BLOCK_RAM) begin : g_block
+    // registered read with a show-ahead output word
+    logic             out_valid;
+    logic             fetch;
+    logic [WIDTH-1:0] ram_q;
+
+    assign fetch = rd_nonempty && (!out_valid || rd_en);
+
+    always_ff @(posedge rd_clk)
+      if (fetch)
+        ram_q <= mem[rd_bin[DEPTH_LOG2-1:0]];
+
+    always_ff @(posedge rd_clk)
+      if (rd_in_reset) begin
+        out_valid <= 1'b0;
+        rd_bin    <= '0;
+        rd_gray   <= '0;
+      end else begin
+        if (fetch) begin
+          out_valid <= 1'b1;
+          rd_bin    <= rd_bin + 1'b1;
+          rd_gray   <= to_gray(rd_bin + 1'b1);
+        end else if (rd_en) begin
+          out_valid <= 1'b0;
+        end
+      end
+
+    assign rd_data  = ram_q;
+    assign rd_valid = out_valid && !rd_in_reset;
+  end else begin : g_lut
+    always_ff @(posedge rd_clk)
+      if (rd_in_reset) begin
+        rd_bin  <= '0;
+        rd_gray <= '0;
+      end else if (rd_en && rd_nonempty) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
+      end
+
+    assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
+    assign rd_valid = rd_nonempty;
+  end
+
+endmodule
