@@ -1,0 +1,87 @@
+BUILD    ?= build
+IMAGES   := l2 flow
+VARIANT_l2   := 0
+VARIANT_flow := 1
+SEEDS    ?= 1 2 3 4
+SEED     ?= 1
+PYTHON   ?= python3
+
+RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
+RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv rtl/shell/*.sv rtl/core/*.sv rtl/*.sv)))
+LPF      := constraints/le_top.lpf
+NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
+
+.PHONY: all test pytest lint synth pack pnr bit model full clean FORCE
+all: test
+
+# the continuous-integration set
+test: pytest lint sim-ci synth pack
+
+pytest:
+	$(PYTHON) -m pytest -q model/tests
+
+# content stamps
+$(BUILD)/stamp/rtl.sha: FORCE
+	@flow/stamp.sh $@ $(RTL) flow/synth.tcl
+
+$(BUILD)/stamp/lpf.sha: FORCE
+	@flow/stamp.sh $@ $(LPF)
+
+# lint
+lint: $(foreach i,$(IMAGES),$(BUILD)/lint/$(i).ok)
+
+$(BUILD)/lint/%.ok: $(BUILD)/stamp/rtl.sha
+	@mkdir -p $(dir $@)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module le_top -GVARIANT=$(VARIANT_$*) $(RTL) 2>&1 | tee $(BUILD)/lint/$*.log
+	@! grep -q '%Error\|%Warning' $(BUILD)/lint/$*.log
+	@touch $@
+
+# synthesis
+synth: $(foreach i,$(IMAGES),$(BUILD)/synth/$(i).json)
+
+$(BUILD)/synth/%.json: $(BUILD)/stamp/rtl.sha
+	@mkdir -p $(dir $@)
+	TOP=le_top VARIANT=$(VARIANT_$*) OUT=$(BUILD)/synth/$* SOURCES="$(RTL)" \
+	  yosys -q -l $(BUILD)/synth/$*.log -c flow/synth.tcl
+
+# packing only, for CI
+pack: $(foreach i,$(IMAGES),$(BUILD)/pack/$(i).ok)
+
+$(BUILD)/pack/%.ok: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha
+	@mkdir -p $(dir $@)
+	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/pack/$*.log
+	@touch $@
+
+# place and route, one image and seed per target
+pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
+
+define pnr_rule
+$(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha
+	@mkdir -p $$(dir $$@)
+	$(NEXTPNR) --json $$< --lpf $(LPF) --placer static --seed $$* \
+	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
+	mv $$@.tmp $$@
+endef
+$(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
+
+bit: $(foreach i,$(IMAGES),$(BUILD)/bit/$(i).bit)
+
+$(BUILD)/bit/%.bit: $(BUILD)/pnr/%-s$(SEED).config
+	@mkdir -p $(dir $@)
+	ecppack --compress $< $@
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh $(BUILD)/murphi
+
+# every full-size result, outside CI
+full:
+	$(MAKE) model
+	$(MAKE) synth
+	$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(MAKE) $(BUILD)/pnr/$(i)-s$(s).config || true;))
+	$(MAKE) sim-full
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bit $(BUILD)/stamp
+
+-include tb/tb.mk
