@@ -1,0 +1,61 @@
+#!/bin/bash
+# usage: flow/ooc_bank.sh <bank|lanes|route|merge> <variant 0|1> <seed>...
+set -euo pipefail
+
+unit=${1:?unit}
+variant=${2:?variant}
+shift 2
+seeds=("${@:-1}")
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+case $unit in
+  bank)  top=le_bank;  sources=(rtl/core/le_bank.sv) ;;
+  lanes) top=le_lanes; sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv) ;;
+  route) top=le_route; sources=(rtl/core/le_route.sv) ;;
+  merge) top=le_merge; sources=(rtl/core/le_merge.sv) ;;
+  *) echo "unknown unit $unit" >&2; exit 2 ;;
+esac
+
+out=build/bankpath/ooc/$unit-v$variant
+mkdir -p "$out"
+
+# route and merge have no variant parameter
+parameters=""
+if [ "$unit" = bank ] || [ "$unit" = lanes ]; then
+  parameters="-G VARIANT=$variant"
+fi
+
+yosys -q -l "$out/yosys.log" -p "
+  read_slang $parameters --top $top rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv ${sources[*]}
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  tee -o $out/stat.txt stat
+"
+
+# seeds side by side, three at most
+for seed in "${seeds[@]}"; do
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static \
+    --seed "$seed" --json "$out/$top.json" --report "$out/report-s$seed.json" \
+    -l "$out/nextpnr-s$seed.log" -q > /dev/null 2>&1 &
+done
+failed=0
+for job in $(jobs -p); do
+  wait "$job" || failed=1
+done
+
+# every seed must report its clock and meet 100 MHz
+for seed in "${seeds[@]}"; do
+  line=$(grep "Max frequency for clock" "$out/nextpnr-s$seed.log" | tail -n 1 || true)
+  if [ -z "$line" ]; then
+    echo "$unit v$variant seed $seed: no frequency line" >&2
+    failed=1
+    continue
+  fi
+  echo "$unit v$variant seed $seed: ${line#*Info: }"
+  if ! echo "$line" | grep -q "PASS at 100.00 MHz"; then
+    failed=1
+  fi
+done
+grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD" "$out/stat.txt" | sed "s/^/$unit v$variant /"
+exit $failed

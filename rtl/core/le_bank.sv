@@ -1,0 +1,223 @@
+module le_bank #(
+  parameter int VARIANT = 0,
+  parameter int BANK    = 0,
+  localparam int KEY_W  = le_pkg::key_width(VARIANT),
+  localparam int WAYS   = le_pkg::ways(VARIANT),
+  localparam int WAY_W  = le_pkg::way_width(VARIANT)
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+
+  input  logic                          fetch,
+  input  logic                          fetch_pair,
+  input  logic                          fetch_second,
+  input  le_pkg::qmeta_t                fetch_meta0,
+  input  le_pkg::qmeta_t                fetch_meta1,
+  input  logic [KEY_W-1:0]              fetch_key0,
+  input  logic [KEY_W-1:0]              fetch_key1,
+
+  input  logic [WAY_W-1:0]              write_word,
+  input  logic [WAYS-1:0]               write_ways,
+  input  logic [1:0]                    write_way,
+  input  logic                          write_sram,
+
+  output le_core_pkg::bank_bus_t [1:0]  bus,
+  output logic [287:0]                  read_bucket
+);
+
+  import le_pkg::*;
+  import le_core_pkg::*;
+
+  localparam int EBRS       = 8;
+  localparam int EBR_W      = 36;
+  localparam int EBR_PER_WAY = EBRS / WAYS;
+  localparam int CHUNK      = 16;
+  localparam int CHUNKS     = (KEY_W + CHUNK - 1) / CHUNK;
+  localparam int CHECK_W    = KEY_W + 2;
+  localparam int PARTS      = (CHECK_W + CHUNK - 1) / CHUNK;
+
+  // bucket memory
+  // a write token takes the fetch cycle, so the bank never reads and writes in one cycle
+  logic [8:0]           address;
+  logic                 is_write;
+  logic                 read_enable;
+  logic [EBRS-1:0]      ebr_write;
+  logic [287:0]         ram_data;
+
+  assign address     = fetch_meta0.bucket;
+  assign is_write    = fetch && fetch_meta0.kind == Q_WRITE;
+  assign read_enable = fetch && !is_write;
+
+  for (genvar e = 0; e < EBRS; e++) begin : g_ebr
+    logic [EBR_W-1:0] ram [512];
+
+    assign ebr_write[e] = is_write && write_ways[e / EBR_PER_WAY];
+
+    always_ff @(posedge clk) begin
+      if (ebr_write[e])
+        ram[address] <= write_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W];
+      if (read_enable)
+        ram_data[e * EBR_W +: EBR_W] <= ram[address];
+    end
+
+`ifndef SYNTHESIS
+    // table backdoor for simulation
+    initial begin
+      string folder;
+      logic [287:0] image [512];
+      for (int i = 0; i < 512; i++)
+        image[i] = '0;
+      if ($value$plusargs("table=%s", folder))
+        $readmemh($sformatf("%s/bank%02d.hex", folder, BANK), image);
+      for (int i = 0; i < 512; i++)
+        ram[i] = image[i][e * EBR_W +: EBR_W];
+    end
+`endif
+  end
+
+  // pipeline state
+  typedef struct packed {
+    logic           valid;
+    logic           pair;
+    logic           second;
+    qmeta_t         meta0;
+    qmeta_t         meta1;
+    logic [1:0]     way;
+    logic           sram;
+  } stage_t;
+
+  stage_t            read_stage, compare_stage, match_stage;
+  logic [KEY_W-1:0]  read_key0, read_key1, compare_key0, compare_key1;
+
+  always_ff @(posedge clk) begin
+    read_stage.valid  <= fetch && !rst;
+    read_stage.pair   <= fetch_pair;
+    read_stage.second <= fetch_second;
+    read_stage.meta0  <= fetch_meta0;
+    read_stage.meta1  <= fetch_meta1;
+    read_stage.way    <= write_way;
+    read_stage.sram   <= write_sram;
+    read_key0         <= fetch_key0;
+    read_key1         <= fetch_key1;
+
+    compare_stage       <= read_stage;
+    compare_stage.valid <= read_stage.valid && !rst;
+    compare_key0        <= read_key0;
+    compare_key1        <= read_key1;
+
+    match_stage       <= compare_stage;
+    match_stage.valid <= compare_stage.valid && !rst;
+  end
+
+  // ram output register
+  logic [287:0] bucket;
+
+  always_ff @(posedge clk)
+    bucket <= ram_data;
+
+  // way fields
+  logic [WAYS-1:0]               way_valid;
+  logic [WAYS-1:0][KEY_W-1:0]    way_key;
+  logic [WAYS-1:0][PARTS*CHUNK-1:0] way_check;
+
+  always_comb
+    for (int w = 0; w < WAYS; w++) begin
+      way_valid[w] = bucket[WAY_W*w + WAY_W - 1];
+      way_key[w]   = bucket[WAY_W*w +: KEY_W];
+      way_check[w] = (PARTS*CHUNK)'({bucket[WAY_W*w + WAY_W - 1], bucket[WAY_W*w + KEY_W], bucket[WAY_W*w +: KEY_W]});
+    end
+
+  // compare, first half
+  logic [1:0][WAYS-1:0][CHUNKS-1:0] chunk_equal;
+  logic [WAYS-1:0][PARTS-1:0]       parity_part;
+  logic [WAYS-1:0]                  match_valid;
+
+  function automatic logic [CHUNKS-1:0] chunks_equal(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
+    logic [CHUNKS*CHUNK-1:0] difference;
+    logic [CHUNKS-1:0] equal;
+    difference = (CHUNKS*CHUNK)'(a ^ b);
+    for (int c = 0; c < CHUNKS; c++)
+      equal[c] = difference[c*CHUNK +: CHUNK] == '0;
+    return equal;
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int w = 0; w < WAYS; w++) begin
+      chunk_equal[0][w] <= chunks_equal(way_key[w], compare_key0);
+      chunk_equal[1][w] <= chunks_equal(way_key[w], compare_key1);
+      for (int p = 0; p < PARTS; p++)
+        parity_part[w][p] <= ^way_check[w][p*CHUNK +: CHUNK];
+      match_valid[w] <= way_valid[w];
+    end
+
+  // read token copy
+  always_ff @(posedge clk)
+    if (compare_stage.valid && compare_stage.meta0.kind == Q_READ)
+      read_bucket <= bucket;
+    else
+      read_bucket <= '0;
+
+  // compare, second half
+  logic [1:0][WAYS-1:0] match;
+  logic                 bad;
+  logic [1:0][1:0]      status;
+  logic [1:0][1:0]      way;
+  bank_bus_t            result;
+
+  always_comb begin
+    bad = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      bad |= ^parity_part[w];
+      for (int k = 0; k < 2; k++)
+        match[k][w] = match_valid[w] && &chunk_equal[k][w];
+    end
+
+    for (int k = 0; k < 2; k++) begin
+      way[k] = '0;
+      for (int w = 0; w < WAYS; w++)
+        if (match[k][w])
+          way[k] |= 2'(w);
+      if (match_stage.meta0.kind == Q_BAD || bad)
+        status[k] = ST_ERROR;
+      else if (|match[k])
+        status[k] = ST_HIT;
+      else
+        status[k] = ST_MISS;
+    end
+  end
+
+  function automatic logic [14:0] slot_of(input logic [8:0] bucket_index, input logic [1:0] way_index);
+    if (WAYS == 2)
+      return {1'b0, 4'(BANK), bucket_index, way_index[0]};
+    else
+      return {4'(BANK), bucket_index, way_index};
+  endfunction
+
+  always_comb begin
+    result = '0;
+    if (match_stage.meta0.kind == Q_LOOKUP || match_stage.meta0.kind == Q_BAD) begin
+      result.item[0].valid  = 1'b1;
+      result.item[0].status = status[0];
+      result.item[0].slot   = slot_of(match_stage.meta0.bucket, way[0]);
+      result.item[0].tag    = match_stage.meta0.tag;
+      result.item[0].epoch  = match_stage.meta0.epoch;
+      result.item[1].valid  = match_stage.pair && match_stage.meta0.kind == Q_LOOKUP;
+      result.item[1].status = status[1];
+      result.item[1].slot   = slot_of(match_stage.meta0.bucket, way[1]);
+      result.item[1].tag    = match_stage.meta1.tag;
+      result.item[1].epoch  = match_stage.meta1.epoch;
+    end else begin
+      result.write      = match_stage.meta0.kind == Q_WRITE && match_stage.sram;
+      result.write_slot = slot_of(match_stage.meta0.bucket, match_stage.way);
+      result.token_done = 1'b1;
+    end
+  end
+
+  // result bus
+  always_ff @(posedge clk) begin
+    bus <= '0;
+    if (match_stage.valid && !rst)
+      bus[match_stage.second] <= result;
+  end
+
+endmodule

@@ -1,0 +1,223 @@
+module le_core #(
+  parameter int VARIANT = 0
+) (
+  input  logic                                   core_clk,
+  input  logic                                   core_rst,
+
+  input  logic                                   rxq_valid,
+  input  logic [191:0]                           rxq_data,
+  input  logic                                   rxq_first,
+  input  logic [3:0]                             rxq_epoch,
+  output logic                                   rxq_pop,
+
+  output logic [1:0]                             txq_push,
+  output le_pkg::reply_t [1:0]                   txq_reply,
+  output logic [3:0]                             txq_epoch,
+  input  logic [9:0]                             txq_room,
+
+  output logic [1:0][1:0]                        sreq_push,
+  output le_pkg::sram_req_t [1:0][1:0]           sreq,
+  input  logic [1:0][5:0]                        sreq_room,
+
+  input  logic [1:0]                             sret_valid,
+  input  le_pkg::sram_ret_t [1:0]                sret,
+  output logic [1:0]                             sret_pop,
+
+  input  logic                                   cmd_valid,
+  input  le_pkg::host_cmd_t                      cmd,
+  output logic                                   cmd_done,
+  output le_pkg::host_rsp_t                      rsp,
+
+  input  logic                                   snap_req,
+  output logic                                   snap_done,
+  output logic [le_pkg::CORE_COUNTERS*32-1:0]    core_counts
+);
+
+  import le_pkg::*;
+  import le_core_pkg::*;
+
+  localparam int KEY_W = key_width(VARIANT);
+  localparam int WAYS  = ways(VARIANT);
+  localparam int WAY_W = way_width(VARIANT);
+
+  logic clk, rst;
+  assign clk = core_clk;
+  assign rst = core_rst;
+
+  // parse and hash
+  logic [1:0]             enq_valid;
+  logic [1:0][3:0]        enq_bank;
+  qmeta_t [1:0]           enq_meta;
+  logic [1:0][KEY_W-1:0]  enq_key;
+  logic                   enq_ready;
+
+  le_lanes #(.VARIANT(VARIANT)) u_lanes (
+    .clk, .rst,
+    .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
+    .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready
+  );
+
+  // queues and picker
+  logic                          tok_valid;
+  logic [3:0]                    tok_bank;
+  qmeta_t                        tok_meta;
+  logic                          tok_ready;
+  logic                          allow;
+  logic [15:0]                   fetch;
+  logic [15:0]                   fetch_pair;
+  qmeta_t [15:0]                 fetch_meta0;
+  qmeta_t [15:0]                 fetch_meta1;
+  logic [15:0][KEY_W-1:0]        fetch_key0;
+  logic [15:0][KEY_W-1:0]        fetch_key1;
+  logic                          stall;
+
+  le_dispatch #(.KEY_W(KEY_W)) u_dispatch (
+    .clk, .rst,
+    .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready,
+    .tok_valid, .tok_bank, .tok_meta, .tok_ready,
+    .allow,
+    .fetch, .fetch_pair, .fetch_meta0, .fetch_meta1, .fetch_key0, .fetch_key1,
+    .stall
+  );
+
+  // update engine
+  logic                   upd_clear;
+  logic [1:0]             upd_way;
+  logic [WAY_W-1:0]       upd_way_word;
+  logic                   upd_sram_write;
+  logic [35:0]            upd_sram_word;
+  logic                   tok_done;
+  logic [287:0]           tok_bucket;
+  logic                   probe_valid;
+  logic [14:0]            probe_slot;
+  logic                   probe_ready;
+  logic                   probe_done;
+  sram_ret_t              probe_ret;
+  logic [1:0]             write_done;
+  logic [2:0]             events;
+  logic                   hold_grants;
+  logic                   replay_valid;
+  logic [14:0]            replay_slot;
+  logic                   replay_ready;
+
+  // busy is only needed by the register port, which sees it through the command handshake
+  /* verilator lint_off PINCONNECTEMPTY */
+  le_update #(.VARIANT(VARIANT)) u_update (
+    .clk, .rst,
+    .cmd_valid, .cmd, .cmd_done, .rsp,
+    .tok_valid, .tok_bank, .tok_meta, .tok_ready,
+    .upd_clear, .upd_way, .upd_way_word, .upd_sram_write, .upd_sram_word,
+    .tok_done, .tok_bucket,
+    .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
+    .write_done,
+    .hold_grants, .replay_valid, .replay_slot, .replay_ready,
+    .busy   (),
+    .events
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // write token data
+  // upd_* are stable from the token's enqueue, and its fetch comes at least a cycle later
+  logic [WAY_W-1:0]  write_word;
+  logic [WAYS-1:0]   write_ways;
+  logic [1:0]        write_way;
+  logic              write_sram;
+
+  always_ff @(posedge clk) begin
+    write_word <= upd_clear ? '0 : upd_way_word;
+    write_ways <= upd_clear ? '1 : WAYS'(1) << upd_way;
+    write_way  <= upd_way;
+    write_sram <= upd_sram_write && !upd_clear;
+  end
+
+  // banks
+  logic [15:0]               fetch_second;
+  bank_bus_t [15:0][1:0]     bank_bus;
+  logic [15:0][287:0]        read_bucket;
+
+  always_comb
+    for (int b = 0; b < 16; b++)
+      fetch_second[b] = fetch[b] && (fetch & ((16'd1 << b) - 16'd1)) != '0;
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    le_bank #(.VARIANT(VARIANT), .BANK(b)) u_bank (
+      .clk, .rst,
+      .fetch        (fetch[b]),
+      .fetch_pair   (fetch_pair[b]),
+      .fetch_second (fetch_second[b]),
+      .fetch_meta0  (fetch_meta0[b]),
+      .fetch_meta1  (fetch_meta1[b]),
+      .fetch_key0   (fetch_key0[b]),
+      .fetch_key1   (fetch_key1[b]),
+      .write_word, .write_ways, .write_way, .write_sram,
+      .bus          (bank_bus[b]),
+      .read_bucket  (read_bucket[b])
+    );
+  end
+
+  // read token bucket
+  // every bank but the one holding the read token drives zero
+  always_ff @(posedge clk) begin
+    logic [287:0] any;
+    any = '0;
+    for (int b = 0; b < 16; b++)
+      any |= read_bucket[b];
+    tok_bucket <= any;
+  end
+
+  // sram requests
+  le_route u_route (
+    .clk, .rst,
+    .bank_bus,
+    .write_word   (upd_sram_word),
+    .token_done   (tok_done),
+    .probe_valid, .probe_slot, .probe_ready,
+    .replay_valid, .replay_slot, .replay_ready,
+    .hold         (hold_grants),
+    .allow,
+    .sreq_push, .sreq, .sreq_room
+  );
+
+  // replies
+  logic [1:0] hits, misses, errors, corrected, uncorrectable;
+
+  le_merge u_merge (
+    .clk, .rst,
+    .sret_valid, .sret, .sret_pop,
+    .txq_push, .txq_reply, .txq_epoch, .txq_room,
+    .probe_done, .probe_ret, .write_done,
+    .hits, .misses, .errors, .corrected, .uncorrectable
+  );
+
+  // event counters
+  logic [CORE_COUNTERS-1:0][1:0] add;
+  logic [1:0]                    lookups;
+  logic                          stalled;
+
+  always_ff @(posedge clk) begin
+    lookups <= 2'(enq_ready && enq_valid[0] && enq_meta[0].kind == Q_LOOKUP)
+             + 2'(enq_ready && enq_valid[1] && enq_meta[1].kind == Q_LOOKUP);
+    stalled <= stall && |enq_valid;
+  end
+
+  assign add = {
+    {1'b0, stalled},
+    {1'b0, events[2]},
+    {1'b0, events[1]},
+    {1'b0, events[0]},
+    uncorrectable,
+    corrected,
+    errors,
+    misses,
+    hits,
+    lookups
+  };
+
+  le_core_counters u_counters (
+    .clk, .rst,
+    .add,
+    .snap_req, .snap_done,
+    .snapshot (core_counts)
+  );
+
+endmodule

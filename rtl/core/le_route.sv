@@ -1,0 +1,165 @@
+module le_route (
+  input  logic                                   clk,
+  input  logic                                   rst,
+
+  input  le_core_pkg::bank_bus_t [15:0][1:0]     bank_bus,
+  input  logic [35:0]                            write_word,
+  output logic                                   token_done,
+
+  input  logic                                   probe_valid,
+  input  logic [14:0]                            probe_slot,
+  output logic                                   probe_ready,
+
+  input  logic                                   replay_valid,
+  input  logic [14:0]                            replay_slot,
+  output logic                                   replay_ready,
+
+  input  logic                                   hold,
+  output logic                                   allow,
+
+  output logic [1:0][1:0]                        sreq_push,
+  output le_pkg::sram_req_t [1:0][1:0]           sreq,
+  input  logic [1:0][5:0]                        sreq_room
+);
+
+  import le_pkg::*;
+  import le_core_pkg::*;
+
+  // cycles from a grant to its push, and from a push until sreq_room shows it
+  // the room lag counts one cycle more than the fifo needs, in case the room is registered
+  localparam int PUSH_LAG = 7;
+  localparam int ROOM_LAG = 2;
+  localparam int WINDOW   = PUSH_LAG + ROOM_LAG - 1;
+
+  // gather the two fetched banks
+  bank_bus_t [1:0] bus_any;
+  bank_bus_t [1:0] gathered;
+
+  always_comb begin
+    bus_any = '0;
+    for (int b = 0; b < 16; b++)
+      bus_any |= bank_bus[b];
+  end
+
+  assign token_done = bus_any[0].token_done || bus_any[1].token_done;
+
+  always_ff @(posedge clk)
+    if (rst)
+      gathered <= '0;
+    else
+      gathered <= bus_any;
+
+  // grant credit
+  // every cycle that may grant reserves one pair entry in each fifo until the room shows it
+  logic [WINDOW-1:0]       reserved;
+  logic [$clog2(WINDOW):0] pending;
+  logic                    reserve;
+  logic                    probe_waiting;
+
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < WINDOW; i++)
+      pending += ($clog2(WINDOW)+1)'(reserved[i]);
+  end
+
+  assign reserve = sreq_room[0] > 6'(pending) && sreq_room[1] > 6'(pending);
+  assign allow   = reserve && !hold && !probe_waiting;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      reserved      <= '0;
+      probe_waiting <= 1'b0;
+    end else begin
+      reserved      <= {reserved[WINDOW-2:0], reserve};
+      probe_waiting <= probe_valid && !probe_ready;
+    end
+
+  // items of this cycle in order
+  lookup_item_t [3:0] lookup;
+  logic [2:0]         count;
+  logic               write;
+  logic [14:0]        write_slot;
+
+  // a replayed write after a core reset takes a reserved cycle that the banks left empty
+  logic bank_write;
+  logic idle_slot;
+
+  always_comb begin
+    lookup = '0;
+    count  = '0;
+    for (int g = 0; g < 2; g++)
+      for (int i = 0; i < 2; i++)
+        if (gathered[g].item[i].valid) begin
+          lookup[count[1:0]] = gathered[g].item[i];
+          count += 3'd1;
+        end
+    bank_write = gathered[0].write || gathered[1].write;
+    idle_slot  = reserved[PUSH_LAG-2] && !bank_write && count == 3'd0;
+    write      = bank_write || (replay_valid && idle_slot);
+    write_slot = gathered[0].write ? gathered[0].write_slot
+               : gathered[1].write ? gathered[1].write_slot : replay_slot;
+  end
+
+  assign replay_ready = replay_valid && idle_slot;
+
+  function automatic sram_req_t lookup_request(input lookup_item_t item);
+    sram_req_t request;
+    request       = '0;
+    request.kind  = (item.status == ST_HIT) ? SR_READ : SR_PASS;
+    request.slot  = item.slot;
+    request.tag   = item.tag;
+    request.epoch = item.epoch;
+    if (item.valid && item.status != ST_HIT)
+      request.data = {6'd0, item.status, 28'd0};
+    return request;
+  endfunction
+
+  // sram placement
+  // the write takes item 0 of both srams, then items alternate starting with the sram with more room
+  logic                      first;
+  logic [2:0]                capacity;
+  logic                      probe_take;
+  logic [1:0][1:0]           push;
+  sram_req_t [1:0][1:0]      request;
+
+  assign first      = sreq_room[1] > sreq_room[0];
+  assign capacity   = write ? 3'd2 : 3'd4;
+  assign probe_take = probe_valid && reserved[PUSH_LAG-2] && count < capacity;
+  assign probe_ready = probe_take;
+
+  always_comb begin
+    push    = '0;
+    request = '0;
+    if (write)
+      for (int s = 0; s < 2; s++) begin
+        push[s][0]          = 1'b1;
+        request[s][0].kind  = SR_WRITE;
+        request[s][0].slot  = write_slot;
+        request[s][0].data  = write_word;
+      end
+    for (int p = 0; p < 4; p++) begin
+      logic       sram;
+      logic       item;
+      sram = first ^ p[0];
+      item = write || p >= 2;
+      if (p < int'(count) && p < int'(capacity)) begin
+        push[sram][item]    = 1'b1;
+        request[sram][item] = lookup_request(lookup[p]);
+      end else if (p == int'(count) && probe_take) begin
+        push[sram][item]         = 1'b1;
+        request[sram][item].kind = SR_PROBE;
+        request[sram][item].slot = probe_slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst)
+      sreq_push <= '0;
+    else
+      sreq_push <= push;
+
+  always_ff @(posedge clk)
+    sreq <= request;
+
+endmodule

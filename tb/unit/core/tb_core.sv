@@ -1,0 +1,597 @@
+`timescale 1ns/1ps
+
+module tb_core #(
+  parameter int VARIANT = 0
+);
+
+  import le_pkg::*;
+
+  localparam int KEY_W       = key_width(VARIANT);
+  localparam int SLOT_W      = slot_width(VARIANT);
+  localparam int SLOTS       = slots_per_frame(VARIANT);
+  localparam int WAYS        = ways(VARIANT);
+  localparam int WAY_BITS    = (WAYS == 4) ? 2 : 1;
+  localparam int OUTSTANDING = 144;
+  localparam string NAME     = (VARIANT == VARIANT_FLOW) ? "core_flow" : "core_l2";
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic sram_clk = 1'b0;
+  logic core_rst = 1'b1;
+  logic sram_rst = 1'b1;
+
+  always #6.667 core_clk = !core_clk;
+  always #4.167 sram_clk = !sram_clk;
+
+  // device
+  logic                     rxq_valid = 1'b0;
+  logic [191:0]             rxq_data = '0;
+  logic                     rxq_first = 1'b0;
+  logic [3:0]               rxq_epoch = '0;
+  logic                     rxq_pop;
+  logic [1:0]               txq_push;
+  reply_t [1:0]             txq_reply;
+  logic [3:0]               txq_epoch;
+  logic [9:0]               txq_room = 10'd512;
+  logic [1:0][1:0]          sreq_push;
+  sram_req_t [1:0][1:0]     sreq;
+  logic [1:0][5:0]          sreq_room;
+  logic [1:0]               sret_valid;
+  sram_ret_t [1:0]          sret;
+  logic [1:0]               sret_pop;
+  logic                     cmd_valid = 1'b0;
+  host_cmd_t                cmd = '0;
+  logic                     cmd_done;
+  host_rsp_t                rsp;
+  logic                     snap_req = 1'b0;
+  logic                     snap_done;
+  logic [CORE_COUNTERS*32-1:0] core_counts;
+
+  le_core #(.VARIANT(VARIANT)) dut (.*);
+
+  int errors = 0;
+  int checks_passed = 0;
+  int checks_failed = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("%s error at %0t ns: %s", NAME, $time, text);
+  endfunction
+
+  // table as loaded
+  string              folder;
+  logic [27:0]        table_result [logic [KEY_W-1:0]];
+  logic [14:0]        table_slot [logic [KEY_W-1:0]];
+  bit                 slot_used [int];
+  bit                 bad_bucket [int];
+  int                 word_fault [int];
+  logic [KEY_W-1:0]   present_keys [$];
+
+  function automatic int bucket_of(logic [KEY_W-1:0] key);
+    logic [31:0] hash;
+    hash = le_hash_pkg::key_hash(VARIANT, 104'(key));
+    return int'(hash[12:0]) >> 4 | int'(hash[3:0]) << 9;
+  endfunction
+
+  task automatic load_table();
+    int file, count;
+    logic [14:0] slot;
+    logic [KEY_W-1:0] key;
+    logic [27:0] result;
+    string kind;
+    int first, second;
+    if (!$value$plusargs("table=%s", folder))
+      $fatal(1, "%s: +table=<folder> is required", NAME);
+    file = $fopen({folder, "/table.txt"}, "r");
+    if (file == 0)
+      $fatal(1, "%s: no table.txt in %s", NAME, folder);
+    while ($fscanf(file, "%h %h %h\n", slot, key, result) == 3) begin
+      table_result[key] = result;
+      table_slot[key]   = slot;
+      slot_used[int'(slot)] = 1;
+      present_keys.push_back(key);
+      if (bucket_of(key) != int'(slot >> WAY_BITS))
+        fail($sformatf("key %h hashes to %h, table has it in slot %h", key, bucket_of(key), slot));
+    end
+    $fclose(file);
+    file = $fopen({folder, "/faults.txt"}, "r");
+    if (file == 0)
+      $fatal(1, "%s: no faults.txt in %s", NAME, folder);
+    while ($fscanf(file, "%s %h %h\n", kind, first, second) == 3)
+      if (kind == "bucket")
+        bad_bucket[first << 9 | second] = 1;
+      else
+        word_fault[first] = second;
+    $fclose(file);
+    count = present_keys.size();
+    if (count < 100)
+      $fatal(1, "%s: only %0d table entries", NAME, count);
+    $display("%s: %0d entries, %0d bad buckets, %0d bad words", NAME, count, bad_bucket.size(), word_fault.size());
+  endtask
+
+  // expected outcome of a request
+  int expect_lookups, expect_hits, expect_misses, expect_errors, expect_corrected, expect_uncorrectable;
+
+  function automatic logic [29:0] outcome(logic [1:0] opcode, logic [KEY_W-1:0] key);
+    if (opcode != OP_LOOKUP)
+      return {ST_ERROR, 28'd0};
+    if (bad_bucket.exists(bucket_of(key)))
+      return {ST_ERROR, 28'd0};
+    if (!table_result.exists(key))
+      return {ST_MISS, 28'd0};
+    if (word_fault.exists(int'(table_slot[key])) && word_fault[int'(table_slot[key])] == 3)
+      return {ST_ERROR, 28'd0};
+    return {ST_HIT, table_result[key]};
+  endfunction
+
+  function automatic void count_outcome(logic [1:0] opcode, logic [KEY_W-1:0] key, logic [1:0] status);
+    if (opcode == OP_LOOKUP)
+      expect_lookups++;
+    case (status)
+      ST_HIT:  expect_hits++;
+      ST_MISS: expect_misses++;
+      default: expect_errors++;
+    endcase
+    if (opcode == OP_LOOKUP && !bad_bucket.exists(bucket_of(key)) && table_slot.exists(key)
+        && word_fault.exists(int'(table_slot[key])))
+      if (word_fault[int'(table_slot[key])] == 3)
+        expect_uncorrectable++;
+      else
+        expect_corrected++;
+  endfunction
+
+  // outstanding requests by tag
+  bit            busy_tag [1024];
+  logic [29:0]   want [1024];
+  logic [3:0]    want_epoch [1024];
+  int            free_tags [$];
+  int            outstanding = 0;
+  int            replies = 0;
+
+  // receive queue
+  typedef struct {
+    logic [191:0] data;
+    logic         first;
+    logic [3:0]   epoch;
+  } pair_t;
+
+  pair_t pairs [$];
+  bit    feed_gaps = 0;
+
+  always @(posedge core_clk) begin
+    if (rxq_valid && rxq_pop)
+      void'(pairs.pop_front());
+    if (!(rxq_valid && !rxq_pop)) begin
+      if (pairs.size() > 0 && (!feed_gaps || $urandom_range(3) != 0)) begin
+        rxq_valid <= 1'b1;
+        rxq_data  <= pairs[0].data;
+        rxq_first <= pairs[0].first;
+        rxq_epoch <= pairs[0].epoch;
+      end else begin
+        rxq_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic [3:0] epoch = 4'd0;
+  logic [7:0] sequence_number = 8'd0;
+
+  // one frame of requests, sent once every non-empty slot has a tag
+  task automatic send_frame(input logic [1:0] opcodes [SLOTS], input logic [KEY_W-1:0] keys [SLOTS]);
+    logic [959:0] frame;
+    frame = '0;
+    frame[959:928] = {SYNC_DATA, sequence_number, 8'd0, 4'd0, epoch};
+    sequence_number++;
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [SLOT_W-1:0] slot;
+      int tag;
+      slot = '0;
+      if (opcodes[s] != OP_EMPTY) begin
+        while (outstanding >= OUTSTANDING || free_tags.size() == 0)
+          @(posedge core_clk);
+        tag = free_tags.pop_front();
+        busy_tag[tag]   = 1;
+        want[tag]       = outcome(opcodes[s], keys[s]);
+        want_epoch[tag] = epoch;
+        outstanding++;
+        count_outcome(opcodes[s], keys[s], want[tag][29:28]);
+        slot[SLOT_W-1 -: 10]  = 10'(tag);
+        slot[SLOT_W-11 -: 2]  = opcodes[s];
+        slot[KEY_W-1:0]       = keys[s];
+      end
+      frame[927 - SLOT_W*s -: SLOT_W] = slot;
+    end
+    while (pairs.size() > 10)
+      @(posedge core_clk);
+    for (int p = 0; p < 5; p++)
+      pairs.push_back('{data: frame[959 - 192*p -: 192], first: p == 0, epoch: epoch});
+  endtask
+
+  // request mix in percent: present keys, absent keys, reserved opcodes, the rest empty slots
+  task automatic send_frames(input int frames, input int present, input int absent, input int reserved);
+    logic [1:0]        opcodes [SLOTS];
+    logic [KEY_W-1:0]  keys [SLOTS];
+    for (int f = 0; f < frames; f++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        int pick;
+        pick = $urandom_range(99);
+        keys[s] = {$urandom, $urandom, $urandom, $urandom};
+        if (pick < present) begin
+          opcodes[s] = OP_LOOKUP;
+          keys[s] = present_keys[$urandom_range(present_keys.size() - 1)];
+        end else if (pick < present + absent) begin
+          opcodes[s] = OP_LOOKUP;
+        end else if (pick < present + absent + reserved) begin
+          opcodes[s] = 2'($urandom_range(2, 3));
+        end else begin
+          opcodes[s] = OP_EMPTY;
+        end
+      end
+      send_frame(opcodes, keys);
+      if (f % 40 == 39)
+        epoch++;
+    end
+  endtask
+
+  // every key in a bucket with bad parity or with a bad result word
+  task automatic lookup_faults();
+    int looked;
+    looked = 0;
+    foreach (table_slot[key])
+      if (bad_bucket.exists(bucket_of(key)) || word_fault.exists(int'(table_slot[key]))) begin
+        lookup_keys(key, 2);
+        looked++;
+      end
+    drain();
+    if (looked < word_fault.size() + bad_bucket.size())
+      fail($sformatf("only %0d keys reach the faults", looked));
+  endtask
+
+  task automatic lookup_keys(input logic [KEY_W-1:0] key, input int copies);
+    logic [1:0]        opcodes [SLOTS];
+    logic [KEY_W-1:0]  keys [SLOTS];
+    for (int s = 0; s < SLOTS; s++) begin
+      opcodes[s] = (s < copies) ? OP_LOOKUP : OP_EMPTY;
+      keys[s]    = key;
+    end
+    send_frame(opcodes, keys);
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while ((outstanding > 0 || pairs.size() > 0) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (outstanding > 0)
+      fail($sformatf("%0d requests without a reply", outstanding));
+  endtask
+
+  // transmit queue, with a capacity that a phase can shrink
+  int tx_capacity = 512;
+  int tx_used = 0;
+  int tx_drain = 1;
+
+  always @(posedge core_clk) begin
+    int used;
+    used = tx_used;
+    if (txq_push[1] && !txq_push[0])
+      fail("txq_push bit 1 without bit 0");
+    if (txq_push[0]) begin
+      if (txq_room == 0)
+        fail("reply pushed with no transmit room");
+      used++;
+    end
+    if (used > 0 && $urandom_range(tx_drain - 1) == 0)
+      used--;
+    tx_used  <= used;
+    txq_room <= 10'(tx_capacity - used);
+    for (int i = 0; i < 2; i++)
+      if (txq_push[i]) begin
+        int tag;
+        tag = int'(txq_reply[i].tag);
+        replies++;
+        if (!busy_tag[tag])
+          fail($sformatf("reply for tag %0d, which is not outstanding", tag));
+        else begin
+          if ({txq_reply[i].status, txq_reply[i].result} != want[tag])
+            fail($sformatf("tag %0d: status %0d result %h, expected status %0d result %h", tag,
+                           txq_reply[i].status, txq_reply[i].result, want[tag][29:28], want[tag][27:0]));
+          if (txq_epoch != want_epoch[tag])
+            fail($sformatf("tag %0d: epoch %0d, expected %0d", tag, txq_epoch, want_epoch[tag]));
+          busy_tag[tag] = 0;
+          free_tags.push_back(tag);
+          outstanding--;
+        end
+      end
+  end
+
+  // sram models behind their request and return fifos
+  bit sram_throttle = 0;
+
+  for (genvar s = 0; s < 2; s++) begin : g_sram
+    localparam int REQ_W = 2 + 2 * $bits(sram_req_t);
+
+    logic [35:0]       memory [32768];
+    logic              request_full;
+    logic [5:0]        request_room;
+    logic              request_pop;
+    logic [REQ_W-1:0]  request_word;
+    logic              request_valid;
+    logic              return_push = 1'b0;
+    sram_ret_t         return_item;
+    logic [6:0]        return_room;
+    logic              second = 1'b0;
+    logic              go = 1'b1;
+    logic              take;
+    logic [1:0]        entry_push;
+    sram_req_t [1:0]   entry;
+
+    initial begin
+      string path;
+      if ($value$plusargs("table=%s", path))
+        $readmemh({path, "/sram.hex"}, memory);
+    end
+
+    le_async_fifo #(.WIDTH(REQ_W), .DEPTH_LOG2(5)) u_request (
+      .wr_clk (core_clk), .wr_rst (core_rst), .wr_en (sreq_push[s][0]), .wr_data ({sreq_push[s], sreq[s]}),
+      .wr_full (request_full), .wr_room (request_room),
+      .rd_clk (sram_clk), .rd_rst (sram_rst), .rd_en (request_pop), .rd_data (request_word), .rd_valid (request_valid)
+    );
+
+    assign sreq_room[s] = request_room;
+    assign {entry_push, entry} = request_word;
+    assign take        = request_valid && go && return_room > 2;
+    assign request_pop = take && (second || !entry_push[1]);
+
+    always @(posedge core_clk) begin
+      if (sreq_push[s][1] && !sreq_push[s][0])
+        fail($sformatf("sram %0d: item 1 pushed without item 0", s));
+      if (sreq_push[s][0] && request_full)
+        fail($sformatf("sram %0d: pushed into a full request fifo", s));
+    end
+
+    always @(posedge sram_clk) begin
+      return_push <= 1'b0;
+      go <= !sram_throttle || $urandom_range(2) == 0;
+      if (take) begin
+        sram_req_t request;
+        sram_ret_t answer;
+        request = entry[second];
+        answer.kind  = request.kind;
+        answer.slot  = request.slot;
+        answer.tag   = request.tag;
+        answer.epoch = request.epoch;
+        answer.error = 1'b0;
+        answer.data  = request.data;
+        if (request.kind == SR_READ || request.kind == SR_PROBE)
+          answer.data = memory[request.slot];
+        if (request.kind == SR_WRITE)
+          memory[request.slot] = request.data;
+        return_push <= 1'b1;
+        return_item <= answer;
+        second <= !second && entry_push[1];
+      end
+    end
+
+    le_async_fifo #(.WIDTH($bits(sram_ret_t)), .DEPTH_LOG2(6)) u_return (
+      .wr_clk (sram_clk), .wr_rst (sram_rst), .wr_en (return_push), .wr_data (return_item),
+      .wr_full (), .wr_room (return_room),
+      .rd_clk (core_clk), .rd_rst (core_rst), .rd_en (sret_pop[s]), .rd_data (sret[s]), .rd_valid (sret_valid[s])
+    );
+  end
+
+  // host commands
+  task automatic command(input logic [3:0] op, input logic [KEY_W-1:0] key, input logic [27:0] result,
+                         input logic [14:0] slot, output host_rsp_t answer);
+    int waited;
+    @(posedge core_clk);
+    cmd       <= '{op: op, key: 104'(key), result: result, slot: slot};
+    cmd_valid <= 1'b1;
+    @(posedge core_clk);
+    cmd_valid <= 1'b0;
+    waited = 0;
+    while (!cmd_done && waited < 400000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!cmd_done)
+      fail($sformatf("command %0d did not complete", op));
+    answer = rsp;
+  endtask
+
+  function automatic int free_way(logic [KEY_W-1:0] key);
+    for (int w = 0; w < WAYS; w++)
+      if (!slot_used.exists(bucket_of(key) << WAY_BITS | w))
+        return w;
+    return -1;
+  endfunction
+
+  function automatic void check_response(string what, host_rsp_t answer, logic [3:0] code, logic valid,
+                                         logic [14:0] slot, logic [27:0] result);
+    if (answer.code != code || answer.valid != valid || (code == RC_OK && answer.slot != slot)
+        || (code == RC_OK && valid && answer.result != result))
+      fail($sformatf("%s: code %0d valid %0d slot %h result %h, expected code %0d valid %0d slot %h result %h",
+                     what, answer.code, answer.valid, answer.slot, answer.result, code, valid, slot, result));
+  endfunction
+
+  int expect_inserts = 0, expect_rejected = 0, expect_deletes = 0;
+
+  task automatic run_commands();
+    logic [KEY_W-1:0] key, full_key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    host_rsp_t        answer;
+    int               way;
+
+    // a new key in a bucket with room, and a key whose bucket is full
+    do begin
+      key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
+      way = free_way(key);
+    end while (way < 0 || bad_bucket.exists(bucket_of(key)) || table_result.exists(key));
+    do
+      full_key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
+    while (free_way(full_key) >= 0 || bad_bucket.exists(bucket_of(full_key)) || table_result.exists(full_key));
+    slot   = 15'(bucket_of(key) << WAY_BITS | way);
+    result = 28'($urandom);
+
+    command(CMD_INSERT, key, result, '0, answer);
+    check_response("insert", answer, RC_OK, 1'b1, slot, result);
+    expect_inserts++;
+    table_result[key] = result;
+    table_slot[key]   = slot;
+    slot_used[int'(slot)] = 1;
+    lookup_keys(key, 3);
+    drain();
+
+    command(CMD_SEARCH, key, '0, '0, answer);
+    check_response("search", answer, RC_OK, 1'b1, slot, result);
+
+    result = 28'($urandom);
+    command(CMD_INSERT, key, result, '0, answer);
+    check_response("rewrite", answer, RC_OK, 1'b1, slot, result);
+    expect_inserts++;
+    table_result[key] = result;
+    lookup_keys(key, 2);
+    drain();
+
+    command(CMD_READ_SLOT, '0, '0, slot, answer);
+    check_response("read slot", answer, RC_OK, 1'b1, slot, result);
+    if (answer.key[KEY_W-1:0] != key)
+      fail($sformatf("read slot: key %h, expected %h", answer.key, key));
+
+    command(CMD_DELETE, key, '0, '0, answer);
+    check_response("delete", answer, RC_OK, 1'b0, slot, '0);
+    expect_deletes++;
+    table_result.delete(key);
+    table_slot.delete(key);
+    slot_used.delete(int'(slot));
+    lookup_keys(key, 2);
+    drain();
+
+    command(CMD_SEARCH, key, '0, '0, answer);
+    check_response("search after delete", answer, RC_NOT_FOUND, 1'b0, '0, '0);
+
+    command(CMD_INSERT, full_key, 28'd5, '0, answer);
+    check_response("insert into a full bucket", answer, RC_FULL, 1'b0, '0, '0);
+    expect_rejected++;
+    lookup_keys(full_key, 1);
+    drain();
+  endtask
+
+  // counters
+  task automatic check_counters();
+    int got [CORE_COUNTERS];
+    int want_counts [CORE_COUNTERS];
+    string names [CORE_COUNTERS] = '{"lookups", "hits", "misses", "errors", "corrected", "uncorrectable",
+                                     "inserts", "rejected", "deletes", "stall cycles"};
+    @(posedge core_clk);
+    snap_req <= 1'b1;
+    @(posedge core_clk);
+    snap_req <= 1'b0;
+    while (!snap_done)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    want_counts = '{expect_lookups, expect_hits, expect_misses, expect_errors, expect_corrected,
+                    expect_uncorrectable, expect_inserts, expect_rejected, expect_deletes, -1};
+    for (int i = 0; i < CORE_COUNTERS; i++) begin
+      got[i] = int'(core_counts[32*i +: 32]);
+      if (want_counts[i] >= 0 && got[i] != want_counts[i])
+        fail($sformatf("counter %s is %0d, expected %0d", names[i], got[i], want_counts[i]));
+    end
+    $display("%s: counters lookups %0d hits %0d misses %0d errors %0d corrected %0d uncorrectable %0d stall cycles %0d",
+             NAME, got[0], got[1], got[2], got[3], got[4], got[5], got[9]);
+  endtask
+
+  task automatic phase(string what, int start_errors);
+    if (errors == start_errors) begin
+      checks_passed++;
+      $display("%s: %s passed", NAME, what);
+    end else begin
+      checks_failed++;
+      $display("%s: %s FAILED", NAME, what);
+    end
+  endtask
+
+  // rate with present keys only and no throttling
+  real rate;
+
+  longint cycle = 0;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  task automatic measure_rate(int frames);
+    longint start_cycle;
+    int start_replies;
+    start_cycle = cycle;
+    start_replies = replies;
+    send_frames(frames, 100, 0, 0);
+    drain();
+    rate = real'(replies - start_replies) / real'(cycle - start_cycle);
+    $display("%s: %0d replies in %0d core cycles, %0.3f per cycle (%0.1f M/s at 75 MHz)", NAME,
+             replies - start_replies, cycle - start_cycle, rate, rate * 75.0);
+  endtask
+
+  initial begin
+    int start_errors;
+    real need;
+    for (int t = 0; t < 1024; t++)
+      free_tags.push_back(t);
+    load_table();
+    repeat (10) @(posedge core_clk);
+    core_rst <= 1'b0;
+    sram_rst <= 1'b0;
+    repeat (30) @(posedge core_clk);
+
+    start_errors = errors;
+    send_frames(200, 55, 30, 5);
+    drain();
+    phase("mixed lookups", start_errors);
+
+    start_errors = errors;
+    lookup_faults();
+    phase("faulty buckets and result words", start_errors);
+
+    start_errors = errors;
+    feed_gaps     = 1;
+    sram_throttle = 1;
+    tx_capacity   = 6;
+    tx_drain      = 4;
+    send_frames(120, 55, 30, 5);
+    drain();
+    feed_gaps     = 0;
+    sram_throttle = 0;
+    tx_capacity   = 512;
+    tx_drain      = 1;
+    phase("lookups under back pressure", start_errors);
+
+    start_errors = errors;
+    run_commands();
+    phase("table commands", start_errors);
+
+    start_errors = errors;
+    need = (VARIANT == VARIANT_FLOW) ? 1.0 : 1.6;
+    measure_rate(200);
+    if (rate < need)
+      fail($sformatf("rate %0.3f per cycle is below %0.1f", rate, need));
+    phase("full rate", start_errors);
+
+    start_errors = errors;
+    check_counters();
+    phase("counters", start_errors);
+
+    $display("%s: %0d passed, %0d failed", NAME, checks_passed, checks_failed);
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("%s: time-out", NAME);
+    $display("%s: %0d passed, %0d failed", NAME, checks_passed, checks_failed + 1);
+    $finish;
+  end
+
+endmodule
