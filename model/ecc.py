@@ -9,7 +9,7 @@ import sys
 import tempfile
 
 from le_model import (ECC_CHECK_BIT, ECC_COLUMNS, ECC_CORRECTED, ECC_DATA_BITS, ECC_GOOD, ECC_MASKS,
-                      ECC_UNCORRECTABLE, RESULT_BITS, RESULT_MASK, SLOT_BITS_MAX, decode_result_word,
+                      ECC_UNCORRECTABLE, RESULT_BITS, SLOT_BITS_MAX, decode_result_word,
                       ecc_check_bits, result_word)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))

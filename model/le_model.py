@@ -1,4 +1,5 @@
 from dataclasses import dataclass
+from functools import cached_property
 from typing import NamedTuple
 
 # table geometry
@@ -54,19 +55,19 @@ class Variant:
     requests_per_frame: int
     variant_id: int
 
-    @property
+    @cached_property
     def way_index_bits(self):
         return (self.ways - 1).bit_length()
 
-    @property
+    @cached_property
     def slot_bits(self):
         return 4 + 9 + self.way_index_bits
 
-    @property
+    @cached_property
     def slots(self):
         return 1 << self.slot_bits
 
-    @property
+    @cached_property
     def key_mask(self):
         return (1 << self.key_bits) - 1
 

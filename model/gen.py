@@ -1,0 +1,452 @@
+#!/usr/bin/env python3
+import argparse
+import bisect
+import hashlib
+import itertools
+import os
+import random
+import shlex
+import sys
+
+import le_model as lm
+
+DESCRIPTION = """Make a scenario folder for the top-level testbench: params.txt, bank00.hex to bank15.hex,
+sram.hex, table.txt, lookups.txt and commands.txt, plus faults.txt (image faults, read by check.py)
+and origin.txt (how the folder was made). The table is a full load: as many distinct random keys as
+the image has slots are offered in order and the rejected ones are dropped. Output depends only on
+the arguments."""
+
+EPILOG = """faults.txt has one fault a line: "sram ADDRESS MASK" (hex) flips the MASK bits of a result
+word, "bucket BANK BUCKET BIT" (decimal) flips one bit of a bucket. table.txt lists the entries as
+loaded, before the faults."""
+
+UPDATE_CYCLE = ("change", "reinsert", "insert_new", "delete", "search", "read_slot", "bad")
+HOT_UPDATE_CYCLE = ("change", "delete", "insert_same", "search", "read_slot")
+ECC_FAULTS = ("result_bit", "check_bit", "double")
+PARITY_FAULTS = ("key_bit", "spare_bit")
+BAD_COMMAND = 9
+
+
+def parse_frames(text):
+    if text in ("none", ""):
+        return []
+    return sorted({int(item) for item in text.split(",")})
+
+
+def arguments(argv):
+    parser = argparse.ArgumentParser(description=DESCRIPTION, epilog=EPILOG)
+    parser.add_argument("out", nargs="?", help="scenario folder to write")
+    parser.add_argument("--variant", choices=sorted(lm.VARIANTS), default="l2")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--lookups", type=int, default=500)
+    parser.add_argument("--dist", choices=("uniform", "zipf", "hot1", "hot2"), default="uniform",
+                        help="hot1 is one key, hot2 two keys in different buckets of one bank")
+    parser.add_argument("--zipf-exponent", type=float, default=0.99)
+    parser.add_argument("--absent", type=float, default=0.125, help="fraction of absent keys (uniform, zipf)")
+    parser.add_argument("--reserved", type=float, default=0.0, help="fraction of requests with a reserved opcode")
+    parser.add_argument("--rate-mlps", type=float, help="offered rate (default 120 for l2, 75 for flow)")
+    parser.add_argument("--outstanding", type=int, default=144)
+    parser.add_argument("--host-ppm", type=float, default=0)
+    parser.add_argument("--lane-skew-ps", type=int, default=0)
+    parser.add_argument("--crc-error-frames", default="none", help="request frame indices, comma list")
+    parser.add_argument("--crc-errors", type=int, default=0, help="that many request frames, drawn by seed")
+    parser.add_argument("--reply-crc-error-frames", default="none", help="reply frame indices, comma list")
+    parser.add_argument("--reply-crc-errors", type=int, default=0, help="that many reply frames, drawn by seed")
+    parser.add_argument("--updates", type=int, default=0, help="number of table commands")
+    parser.add_argument("--start-ns", type=float, default=5000,
+                        help="expected time of the first request, used only to place the commands")
+    parser.add_argument("--command-ns", type=float, default=16000,
+                        help="expected length of one command over SPI, used only to place the commands")
+    parser.add_argument("--focus", type=float, default=1 / 16,
+                        help="fraction of the lookups near a command that ask for its keys")
+    parser.add_argument("--ecc-faults", type=int, default=0, help="result words with injected bit errors")
+    parser.add_argument("--parity-faults", type=int, default=0, help="buckets with an injected bit flip")
+    parser.add_argument("--batch", help="list of scenarios, one 'name arguments' a line")
+    parser.add_argument("--root", help="with --batch, folder that receives the scenarios")
+    parser.add_argument("--digests", help="with --batch, fail unless every file has this SHA-256")
+    parser.add_argument("--write-digests", help="with --batch, write the SHA-256 of every file here")
+    args = parser.parse_args(argv)
+    if args.batch is None and args.out is None:
+        parser.error("a scenario folder or --batch is needed")
+    if args.batch is not None and args.root is None:
+        parser.error("--batch needs --root")
+    if args.rate_mlps is None:
+        args.rate_mlps = 75.0 if args.variant == "flow" else 120.0
+    if args.lookups < 1 or args.rate_mlps <= 0:
+        parser.error("lookups and rate must be positive")
+    return args
+
+
+class Scenario:
+    def __init__(self, args):
+        self.args = args
+        self.variant = lm.VARIANTS[args.variant]
+        self.random = {name: random.Random(f"{args.seed}/{name}")
+                       for name in ("table", "lookups", "commands", "faults", "frames")}
+        self.used_keys = set()
+        self.stats = {}
+
+    def fresh_key(self, generator):
+        while True:
+            key = generator.getrandbits(self.variant.key_bits)
+            if key not in self.used_keys:
+                self.used_keys.add(key)
+                return key
+
+    # full table load
+    def load_table(self):
+        generator = self.random["table"]
+        self.table = lm.Table(self.variant)
+        self.loaded = []
+        rejected = 0
+        for _ in range(self.variant.slots):
+            key = self.fresh_key(generator)
+            result = generator.getrandbits(lm.RESULT_BITS)
+            response = self.table.insert(key, result)
+            if response.code == lm.RC_OK:
+                self.loaded.append((key, response.slot))
+            else:
+                rejected += 1
+        self.initial_entries = sorted(self.table.entries())
+        self.shadow = lm.Table(self.variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
+        self.stats["keys offered"] = self.variant.slots
+        self.stats["keys loaded"] = len(self.loaded)
+        self.stats["inserts rejected"] = rejected
+
+    # hot keys
+    def pick_hot_keys(self):
+        generator = self.random["lookups"]
+        if self.args.dist == "hot1":
+            self.hot = [generator.choice(self.loaded)[0]]
+        elif self.args.dist == "hot2":
+            first = generator.choice(self.loaded)[0]
+            bank, bucket = lm.locate(self.variant, first)
+            partners = [key for key, _ in self.loaded
+                        if lm.locate(self.variant, key)[0] == bank and lm.locate(self.variant, key)[1] != bucket]
+            self.hot = [first, generator.choice(partners)]
+        else:
+            self.hot = []
+
+    # image faults, kept away from every command
+    def pick_faults(self):
+        generator = self.random["faults"]
+        hot_buckets = {lm.locate(self.variant, key) for key in self.hot}
+        candidates = [item for item in self.loaded
+                      if lm.split_slot(self.variant, item[1])[:2] not in hot_buckets]
+        generator.shuffle(candidates)
+        self.faults = []
+        self.fault_keys = []
+        self.fault_buckets = set()
+        for index in range(self.args.ecc_faults + self.args.parity_faults):
+            key, slot = candidates[index]
+            bank, bucket, way = lm.split_slot(self.variant, slot)
+            self.fault_keys.append(key)
+            self.fault_buckets.add((bank, bucket))
+            if index < self.args.ecc_faults:
+                kind = ECC_FAULTS[index % len(ECC_FAULTS)]
+                if kind == "result_bit":
+                    mask = 1 << generator.randrange(lm.RESULT_BITS)
+                elif kind == "check_bit":
+                    mask = 1 << (lm.RESULT_BITS + generator.randrange(8))
+                else:
+                    mask = sum(1 << bit for bit in generator.sample(range(36), 2))
+                self.faults.append(("sram", slot, mask))
+            else:
+                kind = PARITY_FAULTS[(index - self.args.ecc_faults) % len(PARITY_FAULTS)]
+                if kind == "key_bit":
+                    bit = self.variant.way_bits * way + generator.randrange(self.variant.key_bits)
+                else:
+                    bit = self.variant.way_bits * way + self.variant.key_bits + 1 + \
+                        generator.randrange(self.variant.way_bits - self.variant.key_bits - 2)
+                self.faults.append(("bucket", (bank, bucket), bit))
+            self.stats[f"fault {kind}"] = self.stats.get(f"fault {kind}", 0) + 1
+
+    def apply_faults(self, table):
+        apply_faults(table, self.faults)
+
+    # table commands
+    def present_key(self, generator, full_bucket=False):
+        """A random (slot, key) of the current table, away from the faults."""
+        while True:
+            slot = generator.randrange(self.variant.slots)
+            bank, bucket, way = lm.split_slot(self.variant, slot)
+            if (bank, bucket) in self.fault_buckets:
+                continue
+            ways = [lm.way_fields(self.variant, word)
+                    for word in lm.bucket_ways(self.variant, self.shadow.buckets[bank][bucket])]
+            if ways[way][0] and (not full_bucket or all(valid for valid, _, _ in ways)):
+                return slot, ways[way][1]
+
+    def key_in_bucket(self, generator, bank, bucket):
+        while True:
+            key = generator.getrandbits(self.variant.key_bits)
+            if key not in self.used_keys and lm.locate(self.variant, key) == (bank, bucket):
+                self.used_keys.add(key)
+                return key
+
+    def safe_fresh_key(self, generator):
+        while True:
+            key = self.fresh_key(generator)
+            if lm.locate(self.variant, key) not in self.fault_buckets:
+                return key
+
+    def make_commands(self):
+        generator = self.random["commands"]
+        cycle = itertools.cycle(HOT_UPDATE_CYCLE if self.hot else UPDATE_CYCLE)
+        self.commands = []
+        groups = []
+        while len(self.commands) < self.args.updates:
+            kind = next(cycle)
+            result = generator.getrandbits(lm.RESULT_BITS)
+            target = self.hot[len(groups) // len(HOT_UPDATE_CYCLE) % len(self.hot)] if self.hot else None
+            if kind == "change":
+                key = target if target is not None else self.present_key(generator)[1]
+                group = [(lm.CMD_INSERT, key, result, 0)]
+            elif kind == "reinsert":
+                slot, key = self.present_key(generator, full_bucket=True)
+                bank, bucket, _ = lm.split_slot(self.variant, slot)
+                group = [(lm.CMD_DELETE, key, 0, 0),
+                         (lm.CMD_INSERT, self.key_in_bucket(generator, bank, bucket), result, 0)]
+            elif kind == "insert_new":
+                group = [(lm.CMD_INSERT, self.safe_fresh_key(generator), result, 0)]
+            elif kind == "delete":
+                key = target if target is not None else self.present_key(generator)[1]
+                group = [(lm.CMD_DELETE, key, 0, 0)]
+            elif kind == "insert_same":
+                group = [(lm.CMD_INSERT, target, result, 0)]
+            elif kind == "search":
+                key = target if target is not None else self.present_key(generator)[1]
+                group = [(lm.CMD_SEARCH, key, 0, 0)]
+            elif kind == "read_slot":
+                if target is not None and self.shadow.search(target).code == lm.RC_OK:
+                    slot = self.shadow.search(target).slot
+                else:
+                    slot = self.present_key(generator)[0]
+                group = [(lm.CMD_READ_SLOT, 0, 0, slot)]
+            else:
+                group = [(BAD_COMMAND, 0, 0, 0)]
+            group = group[:self.args.updates - len(self.commands)]
+            keys = []
+            for op, key, value, slot in group:
+                if op == lm.CMD_READ_SLOT:
+                    bank, bucket, way = lm.split_slot(self.variant, slot)
+                    key = lm.way_fields(self.variant, lm.bucket_ways(
+                        self.variant, self.shadow.buckets[bank][bucket])[way])[1]
+                if op in (lm.CMD_INSERT, lm.CMD_DELETE, lm.CMD_SEARCH, lm.CMD_READ_SLOT):
+                    keys.append(key)
+                self.shadow.execute(op, key, value, slot)
+                self.commands.append((op, key, value, slot))
+            groups.append((group, keys))
+            self.stats[f"command {kind}"] = self.stats.get(f"command {kind}", 0) + 1
+
+        # spread over the lookups, a group's commands issued back to back
+        span = self.args.lookups * 1000.0 / self.args.rate_mlps
+        self.command_times = []
+        self.focus_windows = []
+        expected = self.args.start_ns
+        for index, (group, keys) in enumerate(groups):
+            not_before = int(self.args.start_ns + (index + 1) * span / (len(groups) + 1))
+            expected = max(expected, not_before)
+            self.command_times += [not_before] * len(group)
+            end = expected + self.args.command_ns * len(group)
+            self.focus_windows.append((expected, end, keys))
+            expected = end
+
+    # requests
+    def make_lookups(self):
+        generator = self.random["lookups"]
+        count = self.args.lookups
+        loaded_keys = [key for key, _ in self.loaded]
+        if self.args.dist == "zipf":
+            ranked = list(loaded_keys)
+            generator.shuffle(ranked)
+            weights = list(itertools.accumulate(1.0 / rank ** self.args.zipf_exponent
+                                                for rank in range(1, len(ranked) + 1)))
+
+        keys = []
+        kinds = {"hot": 0} if self.hot else {"loaded": 0, "absent": 0}
+        for index in range(count):
+            if self.hot:
+                keys.append(self.hot[index % len(self.hot)])
+                kinds["hot"] += 1
+                continue
+            if generator.random() < self.args.absent:
+                keys.append(self.fresh_key(generator))
+                kinds["absent"] += 1
+            elif self.args.dist == "zipf":
+                keys.append(ranked[bisect.bisect_right(weights, generator.random() * weights[-1])])
+                kinds["loaded"] += 1
+            else:
+                keys.append(generator.choice(loaded_keys))
+                kinds["loaded"] += 1
+
+        # keys of the commands near their expected time
+        for start, end, targets in self.focus_windows:
+            if not targets or self.hot:
+                continue
+            first = int((start - self.args.start_ns) * self.args.rate_mlps / 1000.0)
+            last = min(count, int((end - self.args.start_ns) * self.args.rate_mlps / 1000.0) + 1)
+            for index in range(max(0, first), last):
+                if generator.random() < self.args.focus:
+                    keys[index] = generator.choice(targets)
+                    kinds["command key"] = kinds.get("command key", 0) + 1
+
+        # every faulty entry is asked for at a few places
+        for key in self.fault_keys:
+            for _ in range(min(4, count)):
+                keys[generator.randrange(count)] = key
+                kinds["fault key"] = kinds.get("fault key", 0) + 1
+
+        opcodes = []
+        for _ in range(count):
+            if generator.random() < self.args.reserved:
+                opcodes.append(generator.choice((2, 3)))
+                kinds["reserved opcode"] = kinds.get("reserved opcode", 0) + 1
+            else:
+                opcodes.append(lm.OP_LOOKUP)
+        self.lookups = list(zip(opcodes, keys))
+        for name, value in kinds.items():
+            self.stats[f"lookups {name}"] = value
+
+    def crc_frames(self):
+        generator = self.random["frames"]
+        request_frames = max(2, self.args.lookups // self.variant.requests_per_frame)
+        reply_frames = max(2, self.args.lookups // lm.REPLY_SLOTS)
+        requests = parse_frames(self.args.crc_error_frames)
+        if self.args.crc_errors:
+            requests = sorted(generator.sample(range(1, request_frames), min(self.args.crc_errors, request_frames - 1)))
+        replies = parse_frames(self.args.reply_crc_error_frames)
+        if self.args.reply_crc_errors:
+            replies = sorted(generator.sample(range(1, reply_frames), min(self.args.reply_crc_errors, reply_frames - 1)))
+        return requests, replies
+
+    # files
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        variant = self.variant
+        key_digits = (variant.key_bits + 3) // 4
+        requests, replies = self.crc_frames()
+
+        def frames(items):
+            return ",".join(str(item) for item in items) if items else "none"
+
+        params = [("variant", variant.name), ("seed", self.args.seed), ("rate_mlps", number(self.args.rate_mlps)),
+                  ("outstanding", self.args.outstanding), ("host_ppm", number(self.args.host_ppm)),
+                  ("lane_skew_ps", self.args.lane_skew_ps), ("crc_error_frames", frames(requests)),
+                  ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
+        write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
+
+        image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
+        self.apply_faults(image)
+        for bank in range(lm.BANKS):
+            write_lines(folder, f"bank{bank:02d}.hex", (f"{bucket:072x}" for bucket in image.buckets[bank]))
+        write_lines(folder, "sram.hex", (f"{word:09x}" for word in image.sram))
+        write_lines(folder, "table.txt", (f"{slot:04x} {key:0{key_digits}x} {result:07x}"
+                                          for slot, key, result in self.initial_entries))
+        write_lines(folder, "lookups.txt", (f"{opcode:02x} {key:0{key_digits}x}" for opcode, key in self.lookups))
+        write_lines(folder, "commands.txt", (f"{time} {op} {key:0{key_digits}x} {result:07x} {slot:04x}"
+                                             for time, (op, key, result, slot)
+                                             in zip(self.command_times, self.commands)))
+        write_lines(folder, "faults.txt", (format_fault(fault) for fault in self.faults))
+        origin = ["generated by model/gen.py, do not edit",
+                  "arguments " + canonical_arguments(self.args),
+                  f"distribution {self.args.dist}"]
+        origin += [f"{name} {value}" for name, value in self.stats.items()]
+        write_lines(folder, "origin.txt", origin)
+
+
+def canonical_arguments(args):
+    skip = ("out", "batch", "root", "digests", "write_digests")
+    return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items() if name not in skip)
+
+
+def number(value):
+    return str(int(value)) if float(value).is_integer() else str(value)
+
+
+def format_fault(fault):
+    if fault[0] == "sram":
+        return f"sram {fault[1]:04x} {fault[2]:09x}"
+    (bank, bucket), bit = fault[1], fault[2]
+    return f"bucket {bank} {bucket} {bit}"
+
+
+def apply_faults(table, faults):
+    for kind, where, what in faults:
+        if kind == "sram":
+            table.sram[where] ^= what
+        else:
+            bank, bucket = where
+            table.buckets[bank][bucket] ^= 1 << what
+
+
+def write_lines(folder, name, lines):
+    with open(os.path.join(folder, name), "w") as handle:
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def generate(argv):
+    args = arguments(argv)
+    scenario = Scenario(args)
+    scenario.load_table()
+    scenario.pick_hot_keys()
+    scenario.pick_faults()
+    scenario.make_commands()
+    scenario.make_lookups()
+    scenario.write(args.out)
+    return scenario
+
+
+def file_digests(root, names):
+    rows = []
+    for name in names:
+        folder = os.path.join(root, name)
+        for file in sorted(os.listdir(folder)):
+            with open(os.path.join(folder, file), "rb") as handle:
+                rows.append(f"{hashlib.sha256(handle.read()).hexdigest()}  {name}/{file}")
+    return rows
+
+
+def run_batch(args):
+    names = []
+    with open(args.batch) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            name, *rest = shlex.split(line)
+            scenario = generate([os.path.join(args.root, name)] + rest)
+            names.append(name)
+            print(f"{name}: {scenario.stats['keys loaded']} keys loaded, {len(scenario.lookups)} lookups, "
+                  f"{len(scenario.commands)} commands")
+    if not names:
+        print(f"FAIL {args.batch} lists no scenario")
+        return 1
+    rows = file_digests(args.root, names)
+    if args.write_digests:
+        write_lines(os.path.dirname(args.write_digests) or ".", os.path.basename(args.write_digests), rows)
+    if args.digests:
+        with open(args.digests) as handle:
+            expected = [line.rstrip("\n") for line in handle if line.strip()]
+        if expected != rows:
+            for line in sorted(set(expected) ^ set(rows))[:20]:
+                print("differs:", line)
+            print(f"FAIL generated scenarios do not match {args.digests}")
+            return 1
+        print(f"{len(rows)} files match {args.digests}")
+    return 0
+
+
+def main(argv):
+    args = arguments(argv)
+    if args.batch:
+        return run_batch(args)
+    scenario = generate(argv)
+    for name, value in scenario.stats.items():
+        print(f"{name} {value}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
