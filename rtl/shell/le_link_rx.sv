@@ -1,0 +1,48 @@
+module le_link_rx (
+  input  logic                                          link_arst,
+  input  logic                                          rx_clk_pad,
+  input  logic [le_pkg::RX_LANES-1:0]                   rx_data_pad,
+  input  logic                                          flow_image,
+  output logic                                          rx_locked,
+  output logic                                          partner_locked,
+
+  input  logic                                          core_clk,
+  input  logic                                          core_rst,
+  output logic                                          rxq_valid,
+  output logic [2*le_pkg::RX_WORD_W-1:0]                rxq_data,
+  output logic                                          rxq_first,
+  output logic [3:0]                                    rxq_epoch,
+  input  logic                                          rxq_pop,
+
+  input  logic                                          tx_clk,
+  input  logic                                          tx_rst,
+  output logic                                          note_valid,
+  output le_link_pkg::note_t                            note,
+  input  logic                                          note_pop,
+
+  input  logic                                          mgmt_clk,
+  input  logic                                          mgmt_rst,
+  input  logic                                          snap_req,
+  output logic                                          snap_done,
+  output logic [le_link_pkg::RX_COUNTERS*32-1:0]        counts
+);
+
+  import le_pkg::*;
+
+  logic                     rx_clk, rx_rst;
+  logic [RX_LANES-1:0][3:0] lane_bits;
+
+  le_link_rx_phy u_phy (
+    .link_arst   (link_arst),
+    .rx_rst      (rx_rst),
+    .rx_clk_pad  (rx_clk_pad),
+    .rx_data_pad (rx_data_pad),
+    .rx_clk      (rx_clk),
+    .lane_bits   (lane_bits)
+  );
+
+  le_reset_sync u_rx_rst (.clk(rx_clk), .arst(link_arst), .rst(rx_rst));
+
+  le_link_rx_fabric u_fabric (.*);
+
+endmodule

@@ -1,0 +1,131 @@
+module le_link_rx_align (
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic [le_pkg::RX_LANES-1:0][3:0]      lane_bits,
+  input  logic                                  relock,
+  output logic                                  locked,
+  output logic [le_pkg::RX_WORD_W-1:0]          word
+);
+
+  import le_pkg::*;
+  import le_link_pkg::*;
+
+  // block phase shared by every lane
+  logic [3:0] block_phase;
+
+  always_ff @(posedge clk)
+    if (rst)
+      block_phase <= '0;
+    else
+      block_phase <= (block_phase == 4'(TRAIN_CYCLES - 1)) ? '0 : block_phase + 1'b1;
+
+  // bit slip and block position per lane
+  logic [RX_LANES-1:0][3:0] aligned;
+  logic [RX_LANES-1:0][3:0] phase;
+  logic [RX_LANES-1:0]      good;
+
+  for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
+    le_lane_align u_lane (
+      .clk         (clk),
+      .rst         (rst || relock),
+      .hunt        (!locked),
+      .bits        (lane_bits[lane]),
+      .block_phase (block_phase),
+      .aligned     (aligned[lane]),
+      .phase       (phase[lane]),
+      .good        (good[lane])
+    );
+  end
+
+  // phases present over all lanes
+  logic [TRAIN_CYCLES-1:0] present, present_next;
+  logic                    all_good;
+
+  always_comb
+    for (int p = 0; p < TRAIN_CYCLES; p++) begin
+      present_next[p] = 1'b0;
+      for (int lane = 0; lane < RX_LANES; lane++)
+        present_next[p] = present_next[p] || phase[lane] == 4'(p);
+    end
+
+  always_ff @(posedge clk) begin
+    all_good <= &good;
+    present  <= present_next;
+  end
+
+  // the present phases must fit one circular window of MAX_SKEW + 1,
+  // and the last phase of that window is the latest lane
+  logic [3:0] latest, latest_next;
+  logic       skew_ok, skew_ok_next;
+
+  always_comb begin
+    skew_ok_next = 1'b0;
+    latest_next  = '0;
+    for (int start = 0; start < TRAIN_CYCLES; start++) begin
+      logic [TRAIN_CYCLES-1:0] span;
+      logic [3:0]              last;
+      span = '0;
+      last   = 4'(start);
+      for (int step = 0; step <= MAX_SKEW; step++) begin
+        span[(start + step) % TRAIN_CYCLES] = 1'b1;
+        if (present[(start + step) % TRAIN_CYCLES])
+          last = 4'((start + step) % TRAIN_CYCLES);
+      end
+      if (present[start] && !present[(start + TRAIN_CYCLES - 1) % TRAIN_CYCLES] && (present & ~span) == 0) begin
+        skew_ok_next = 1'b1;
+        latest_next  = last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skew_ok <= skew_ok_next;
+    latest  <= latest_next;
+  end
+
+  // lane delays, frozen at lock
+  logic [RX_LANES-1:0][1:0] delay, delay_next;
+
+  always_comb
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      logic [4:0] distance;
+      distance = 5'(latest) + 5'(TRAIN_CYCLES) - 5'(phase[lane]);
+      if (distance >= 5'(TRAIN_CYCLES))
+        distance = distance - 5'(TRAIN_CYCLES);
+      delay_next[lane] = distance[1:0];
+    end
+
+  always_ff @(posedge clk)
+    if (!locked)
+      delay <= delay_next;
+
+  // lock after the window has held for a few cycles
+  logic [2:0] settle;
+
+  always_ff @(posedge clk)
+    if (rst || relock) begin
+      settle <= '0;
+      locked <= 1'b0;
+    end else if (!locked) begin
+      if (!(all_good && skew_ok))
+        settle <= '0;
+      else if (settle != 3'd7)
+        settle <= settle + 1'b1;
+      locked <= settle == 3'd7;
+    end
+
+  // deskew
+  logic [RX_LANES-1:0][MAX_SKEW:1][3:0] history;
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < RX_LANES; lane++) begin
+      history[lane][1] <= aligned[lane];
+      history[lane][2] <= history[lane][1];
+      case (delay[lane])
+        2'd0:    word[4*lane +: 4] <= aligned[lane];
+        2'd1:    word[4*lane +: 4] <= history[lane][1];
+        default: word[4*lane +: 4] <= history[lane][2];
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,126 @@
+module le_link_rx_fabric (
+  input  logic                                          rx_clk,
+  input  logic                                          rx_rst,
+  input  logic                                          flow_image,
+  input  logic [le_pkg::RX_LANES-1:0][3:0]              lane_bits,
+  output logic                                          rx_locked,
+  output logic                                          partner_locked,
+
+  input  logic                                          core_clk,
+  input  logic                                          core_rst,
+  output logic                                          rxq_valid,
+  output logic [2*le_pkg::RX_WORD_W-1:0]                rxq_data,
+  output logic                                          rxq_first,
+  output logic [3:0]                                    rxq_epoch,
+  input  logic                                          rxq_pop,
+
+  input  logic                                          tx_clk,
+  input  logic                                          tx_rst,
+  output logic                                          note_valid,
+  output le_link_pkg::note_t                            note,
+  input  logic                                          note_pop,
+
+  input  logic                                          mgmt_clk,
+  input  logic                                          mgmt_rst,
+  input  logic                                          snap_req,
+  output logic                                          snap_done,
+  output logic [le_link_pkg::RX_COUNTERS*32-1:0]        counts
+);
+
+  import le_pkg::*;
+  import le_link_pkg::*;
+
+  // lanes to words
+  logic                 relock;
+  logic [RX_WORD_W-1:0] word;
+
+  le_link_rx_align u_align (
+    .clk       (rx_clk),
+    .rst       (rx_rst),
+    .lane_bits (lane_bits),
+    .relock    (relock),
+    .locked    (rx_locked),
+    .word      (word)
+  );
+
+  // frames
+  logic                     rxq_write;
+  logic [RXQ_W-1:0]         rxq_entry;
+  logic [RXQ_DEPTH_LOG2:0]  rxq_room;
+  logic                     note_write;
+  note_t                    note_entry;
+  logic [NOTE_DEPTH_LOG2:0] note_room;
+  logic [RX_COUNTERS-1:0]   count;
+
+  le_link_rx_framer u_framer (
+    .clk            (rx_clk),
+    .rst            (rx_rst),
+    .flow_image     (flow_image),
+    .locked         (rx_locked),
+    .word           (word),
+    .relock         (relock),
+    .partner_locked (partner_locked),
+    .rxq_write      (rxq_write),
+    .rxq_entry      (rxq_entry),
+    .rxq_room       (rxq_room),
+    .note_write     (note_write),
+    .note           (note_entry),
+    .note_room      (note_room),
+    .count          (count)
+  );
+
+  // receive queue into the core
+  logic [RXQ_W-1:0] rxq_out;
+
+  le_async_fifo #(
+    .WIDTH      (RXQ_W),
+    .DEPTH_LOG2 (RXQ_DEPTH_LOG2),
+    .BLOCK_RAM  (1)
+  ) u_rxq (
+    .wr_clk   (rx_clk),
+    .wr_rst   (rx_rst),
+    .wr_en    (rxq_write),
+    .wr_data  (rxq_entry),
+    .wr_full  (),
+    .wr_room  (rxq_room),
+    .rd_clk   (core_clk),
+    .rd_rst   (core_rst),
+    .rd_en    (rxq_pop && rxq_valid),
+    .rd_data  (rxq_out),
+    .rd_valid (rxq_valid)
+  );
+
+  assign {rxq_first, rxq_epoch, rxq_data} = rxq_out;
+
+  // accepted tags and acknowledgements, in order, to the transmit side
+  le_async_fifo #(
+    .WIDTH      (NOTE_W),
+    .DEPTH_LOG2 (NOTE_DEPTH_LOG2),
+    .BLOCK_RAM  (0)
+  ) u_notes (
+    .wr_clk   (rx_clk),
+    .wr_rst   (rx_rst),
+    .wr_en    (note_write),
+    .wr_data  (note_entry),
+    .wr_full  (),
+    .wr_room  (note_room),
+    .rd_clk   (tx_clk),
+    .rd_rst   (tx_rst),
+    .rd_en    (note_pop && note_valid),
+    .rd_data  (note),
+    .rd_valid (note_valid)
+  );
+
+  // counters
+  le_link_snap #(.COUNTERS(RX_COUNTERS)) u_snap (
+    .clk       (rx_clk),
+    .rst       (rx_rst),
+    .count     (count),
+    .mgmt_clk  (mgmt_clk),
+    .mgmt_rst  (mgmt_rst),
+    .snap_req  (snap_req),
+    .snap_done (snap_done),
+    .counts    (counts)
+  );
+
+endmodule

@@ -1,0 +1,339 @@
+module le_link_rx_framer (
+  input  logic                                        clk,
+  input  logic                                        rst,
+  input  logic                                        flow_image,
+  input  logic                                        locked,
+  input  logic [le_pkg::RX_WORD_W-1:0]                word,
+  output logic                                        relock,
+  output logic                                        partner_locked,
+
+  output logic                                        rxq_write,
+  output logic [le_link_pkg::RXQ_W-1:0]               rxq_entry,
+  input  logic [le_link_pkg::RXQ_DEPTH_LOG2:0]        rxq_room,
+
+  output logic                                        note_write,
+  output le_link_pkg::note_t                          note,
+  input  logic [le_link_pkg::NOTE_DEPTH_LOG2:0]       note_room,
+
+  output logic [le_link_pkg::RX_COUNTERS-1:0]         count
+);
+
+  import le_pkg::*;
+  import le_link_pkg::*;
+
+  localparam logic [31:0] CRC_INIT     = 32'hFFFF_FFFF;
+  localparam int          STRAY_LIMIT  = 2 * TRAIN_CYCLES;
+  localparam int          RXQ_NEEDED   = 2 * RXQ_PAIRS;
+  localparam int          NOTES_NEEDED = 8;
+
+  // epoch advances with retrain, which this level does not have yet
+  logic [3:0] epoch;
+  assign epoch = '0;
+
+  logic [7:0] sync;
+  logic       sync_word, all_ones, all_zero, all_signal;
+
+  assign sync       = word[RX_WORD_W-1 -: 8];
+  assign sync_word  = sync == SYNC_DATA || sync == SYNC_IDLE;
+  assign all_ones   = &word;
+  assign all_zero   = ~|word;
+  assign all_signal = word == {RX_LANES{4'b0001}};
+
+  // training words after lock, until the first frame
+  logic       framing, framing_now;
+  logic       block_seen;
+  logic [3:0] train_position;
+  logic       train_error;
+
+  assign framing_now = framing || sync_word;
+
+  always_comb
+    if (!block_seen)
+      train_error = !(all_ones || all_zero || all_signal);
+    else if (all_ones)
+      train_error = train_position != 4'(TRAIN_CYCLES);
+    else if (train_position == 4'd3)
+      train_error = !(all_zero || all_signal);
+    else
+      train_error = !all_zero || train_position == 4'(TRAIN_CYCLES);
+
+  // frame delineation and crc
+  logic        in_frame;
+  logic [3:0]  word_index, frame_word;
+  logic        start_data, start_idle, frame_word_valid, last_word, stray;
+  logic [31:0] crc, crc_next, crc_seed;
+
+  assign start_data       = framing_now && !in_frame && sync == SYNC_DATA;
+  assign start_idle       = framing_now && !in_frame && sync == SYNC_IDLE;
+  assign stray            = framing && !in_frame && !sync_word;
+  assign frame_word_valid = start_data || in_frame;
+  assign frame_word       = in_frame ? word_index : '0;
+  assign last_word        = in_frame && word_index == 4'(RX_FRAME_WORDS - 1);
+  assign crc_seed         = in_frame ? crc : CRC_INIT;
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc (
+    .crc_in  (crc_seed),
+    .data    (word),
+    .crc_out (crc_next)
+  );
+
+  // frame words wait here until the crc is known
+  logic [RX_WORD_W-1:0] frame_ram [16];
+  logic [3:0]           write_address, frame_base;
+
+  always_ff @(posedge clk)
+    if (frame_word_valid)
+      frame_ram[write_address] <= word;
+
+  // slot heads (tag and opcode), captured as the words pass
+  logic [TAG_SLOTS-1:0][11:0] slot_head;
+
+  always_ff @(posedge clk)
+    if (frame_word_valid)
+      for (int i = 0; i < TAG_SLOTS; i++) begin
+        if (flow_image) begin
+          if (32 + FLOW_SLOT_W * (i + 1) > FRAME_W)
+            slot_head[i] <= '0;
+          else if (frame_word == 4'((32 + FLOW_SLOT_W * i) / RX_WORD_W))
+            slot_head[i] <= word[RX_WORD_W - 1 - (32 + FLOW_SLOT_W * i) % RX_WORD_W -: 12];
+        end else if (frame_word == 4'((32 + L2_SLOT_W * i) / RX_WORD_W)) begin
+          slot_head[i] <= word[RX_WORD_W - 1 - (32 + L2_SLOT_W * i) % RX_WORD_W -: 12];
+        end
+      end
+
+  // delineation state
+  logic    check_data, check_idle;
+  logic [7:0] header_seq, header_ack;
+  logic       header_nak;
+  logic [6:0] stray_count;
+
+  always_ff @(posedge clk) begin
+    crc <= crc_next;
+    if (start_data || start_idle) begin
+      header_seq <= word[RX_WORD_W-9 -: 8];
+      header_ack <= word[RX_WORD_W-17 -: 8];
+      header_nak <= word[RX_WORD_W-28];
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
+      framing        <= 1'b0;
+      block_seen     <= 1'b0;
+      train_position <= '0;
+      partner_locked <= 1'b0;
+      in_frame       <= 1'b0;
+      word_index     <= '0;
+      check_data     <= 1'b0;
+      check_idle     <= 1'b0;
+      stray_count    <= '0;
+      relock         <= 1'b0;
+      write_address  <= '0;
+      frame_base     <= '0;
+    end else begin
+      check_data <= last_word;
+      check_idle <= start_idle;
+
+      if (!framing_now) begin
+        relock <= train_error;
+        if (all_ones) begin
+          block_seen     <= 1'b1;
+          train_position <= 4'd1;
+        end else if (train_position != 4'(TRAIN_CYCLES)) begin
+          train_position <= train_position + 1'b1;
+        end
+        if (block_seen && train_position == 4'd3)
+          partner_locked <= all_signal;
+      end else begin
+        framing        <= 1'b1;
+        partner_locked <= 1'b1;
+        relock         <= stray && stray_count == 7'(STRAY_LIMIT - 1);
+      end
+
+      if (start_data) begin
+        in_frame   <= 1'b1;
+        word_index <= 4'd1;
+        frame_base <= write_address;
+      end else if (in_frame) begin
+        in_frame   <= !last_word;
+        word_index <= word_index + 1'b1;
+      end
+
+      if (frame_word_valid)
+        write_address <= write_address + 1'b1;
+
+      if (stray)
+        stray_count <= stray_count + 1'b1;
+      else if (start_data || start_idle)
+        stray_count <= '0;
+    end
+
+  // verdict, one cycle after the last word
+  logic [7:0] expected;
+  logic       crc_good, room_ok, heard;
+  logic       accept, bad_crc, out_of_sequence, no_room, discard;
+
+  assign crc_good        = crc == 0;
+  assign room_ok         = rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED) && note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED);
+  assign heard           = (check_data || check_idle) && crc_good;
+  assign bad_crc         = check_data && !crc_good;
+  assign out_of_sequence = check_data && crc_good && header_seq != expected;
+  assign no_room         = check_data && crc_good && header_seq == expected && !room_ok;
+  assign accept          = check_data && crc_good && header_seq == expected && room_ok;
+  assign discard         = bad_crc || out_of_sequence || no_room;
+
+  // drain an accepted frame into the receive queue as word pairs
+  logic                 draining;
+  logic [3:0]           drain_address, drain_index;
+  logic [RX_WORD_W-1:0] drain_word, even_word;
+
+  assign drain_word = frame_ram[drain_address];
+
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
+      draining  <= 1'b0;
+      rxq_write <= 1'b0;
+    end else begin
+      rxq_write <= draining && drain_index[0];
+      if (accept) begin
+        draining      <= 1'b1;
+        drain_address <= frame_base;
+        drain_index   <= '0;
+      end else if (draining) begin
+        draining      <= drain_index != 4'(RX_FRAME_WORDS - 1);
+        drain_address <= drain_address + 1'b1;
+        drain_index   <= drain_index + 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (!drain_index[0])
+      even_word <= drain_word;
+    rxq_entry <= {drain_index == 4'd1, epoch, even_word, drain_word};
+  end
+
+  // notes to the transmit side, in frame order
+  logic [7:0]                 ack_value, ack_last;
+  logic                       ack_pending, ack_nak, merge;
+  logic                       job_ack, job_accept, nak_pending, nak_done;
+  logic [TAG_NOTES-1:0]       job_tags;
+  logic [TAG_SLOTS-1:0][11:0] job_heads;
+  logic [7:0]                 job_seq;
+  logic                       take_job_ack, take_tags, take_accept, take_ack, take_nak;
+  logic [1:0]                 tag_note;
+
+  assign merge = heard && (header_ack != ack_last || header_nak);
+
+  always_comb begin
+    tag_note = '0;
+    for (int n = TAG_NOTES - 1; n >= 0; n--)
+      if (job_tags[n])
+        tag_note = 2'(n);
+  end
+
+  always_comb begin
+    take_job_ack = 1'b0;
+    take_tags    = 1'b0;
+    take_accept  = 1'b0;
+    take_ack     = 1'b0;
+    take_nak     = 1'b0;
+    if (note_room != 0) begin
+      if (job_ack)
+        take_job_ack = 1'b1;
+      else if (|job_tags)
+        take_tags = 1'b1;
+      else if (job_accept)
+        take_accept = 1'b1;
+      else if (ack_pending)
+        take_ack = 1'b1;
+      else if (nak_pending)
+        take_nak = 1'b1;
+    end
+  end
+
+  always_comb begin
+    note = '0;
+    if (take_job_ack || take_ack) begin
+      note.kind = NOTE_ACK;
+      note.seq  = ack_value;
+      note.nak  = ack_nak;
+    end else if (take_tags) begin
+      note.kind = NOTE_TAGS;
+      for (int t = 0; t < TAGS_PER_NOTE; t++)
+        if (TAGS_PER_NOTE * tag_note + t < TAG_SLOTS) begin
+          note.tag_valid[t]         = job_heads[TAGS_PER_NOTE * tag_note + t][1:0] != OP_EMPTY;
+          note.tags[10 * t +: 10]   = job_heads[TAGS_PER_NOTE * tag_note + t][11:2];
+        end
+    end else if (take_accept) begin
+      note.kind = NOTE_ACCEPT;
+      note.seq  = job_seq;
+    end else begin
+      note.kind = NOTE_NAK;
+    end
+  end
+
+  assign note_write = take_job_ack || take_tags || take_accept || take_ack || take_nak;
+
+  function automatic logic [TAG_NOTES-1:0] tag_groups(logic [TAG_SLOTS-1:0][11:0] heads);
+    tag_groups = '0;
+    for (int i = 0; i < TAG_SLOTS; i++)
+      if (heads[i][1:0] != OP_EMPTY)
+        tag_groups[i / TAGS_PER_NOTE] = 1'b1;
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
+      expected    <= '0;
+      ack_last    <= '1;
+      ack_value   <= '1;
+      ack_pending <= 1'b0;
+      ack_nak     <= 1'b0;
+      job_ack     <= 1'b0;
+      job_tags    <= '0;
+      job_accept  <= 1'b0;
+      nak_pending <= 1'b0;
+      nak_done    <= 1'b0;
+    end else begin
+      if (merge) begin
+        ack_pending <= 1'b1;
+        ack_value   <= header_ack;
+        ack_last    <= header_ack;
+        ack_nak     <= header_nak || (ack_nak && !(take_ack || take_job_ack));
+      end else if (take_ack || take_job_ack) begin
+        ack_pending <= 1'b0;
+        ack_nak     <= 1'b0;
+      end
+
+      if (accept) begin
+        expected   <= expected + 1'b1;
+        nak_done   <= 1'b0;
+        job_ack    <= merge || (ack_pending && !take_ack);
+        job_tags   <= tag_groups(slot_head);
+        job_heads  <= slot_head;
+        job_accept <= 1'b1;
+        job_seq    <= header_seq;
+      end else begin
+        if (take_job_ack)
+          job_ack <= 1'b0;
+        if (take_tags)
+          job_tags[tag_note] <= 1'b0;
+        if (take_accept)
+          job_accept <= 1'b0;
+      end
+
+      if (discard && !nak_done) begin
+        nak_pending <= 1'b1;
+        nak_done    <= 1'b1;
+      end else if (take_nak) begin
+        nak_pending <= 1'b0;
+      end
+    end
+
+  // counts
+  always_ff @(posedge clk)
+    if (rst)
+      count <= '0;
+    else
+      count <= {relock && locked, no_room, out_of_sequence, bad_crc, accept};
+
+endmodule

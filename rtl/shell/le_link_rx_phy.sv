@@ -1,0 +1,55 @@
+module le_link_rx_phy (
+  input  logic                                   link_arst,
+  input  logic                                   rx_rst,
+  input  logic                                   rx_clk_pad,
+  input  logic [le_pkg::RX_LANES-1:0]            rx_data_pad,
+  output logic                                   rx_clk,
+  output logic [le_pkg::RX_LANES-1:0][3:0]       lane_bits
+);
+
+  import le_pkg::*;
+
+  // edge clock 1 of bank 6, reaching bank 7 by the neighbour path
+  logic eclk;
+
+  le_link_edge_clock u_clock (
+    .link_arst (link_arst),
+    .clk_in    (rx_clk_pad),
+    .eclk      (eclk),
+    .sclk      (rx_clk)
+  );
+
+  // lanes
+  logic [RX_LANES-1:0][3:0] gear;
+
+  for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
+    logic delayed;
+
+    // the delay tracks the clock tree insertion, so the host's centred clock stays centred
+    DELAYF #(.DEL_MODE("ECLK_CENTERED")) u_delay (
+      .A         (rx_data_pad[lane]),
+      .LOADN     (1'b1),
+      .MOVE      (1'b0),
+      .DIRECTION (1'b0),
+      .Z         (delayed),
+      .CFLAG     ()
+    );
+
+    // Q0 is the first bit in time
+    IDDRX2F u_gear (
+      .D       (delayed),
+      .SCLK    (rx_clk),
+      .ECLK    (eclk),
+      .RST     (rx_rst),
+      .ALIGNWD (1'b0),
+      .Q0      (gear[lane][3]),
+      .Q1      (gear[lane][2]),
+      .Q2      (gear[lane][1]),
+      .Q3      (gear[lane][0])
+    );
+  end
+
+  always_ff @(posedge rx_clk)
+    lane_bits <= gear;
+
+endmodule

@@ -1,0 +1,329 @@
+module le_link_tx_framer (
+  input  logic                                  clk,
+  input  logic                                  rst,
+  input  logic                                  rx_locked,
+  input  logic                                  partner_locked,
+  output logic                                  tx_locked,
+
+  input  logic                                  note_valid,
+  input  le_link_pkg::note_t                    note,
+  output logic                                  note_pop,
+
+  input  logic                                  reply_valid,
+  input  logic [2*le_pkg::REPLY_W+3:0]          reply_entry,
+  output logic                                  reply_pop,
+
+  output logic [le_pkg::TX_WORD_W-1:0]          word,
+  output logic [le_link_pkg::TX_COUNTERS-1:0]   count
+);
+
+  import le_pkg::*;
+  import le_link_pkg::*;
+
+  localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;
+  localparam int          LAST_DATA   = TX_FRAME_WORDS - 1;
+  localparam int          LAST_IDLE   = 1;
+  localparam int          LAST_SLOTS  = TX_FRAME_WORDS - 2;
+  localparam int          STAGED      = 4;
+
+  localparam logic [1:0] KIND_IDLE   = 2'd0;
+  localparam logic [1:0] KIND_NEW    = 2'd1;
+  localparam logic [1:0] KIND_RESEND = 2'd2;
+
+  // epoch advances with retrain, which this level does not have yet
+  logic [3:0] epoch;
+  assign epoch = '0;
+
+  // training until both ends have locked
+  logic       framing;
+  logic [3:0] train_position;
+  logic [3:0] train_nibble;
+
+  assign tx_locked = framing;
+
+  always_comb
+    case (train_position)
+      4'd0:    train_nibble = 4'b1111;
+      4'd3:    train_nibble = {3'b000, rx_locked};
+      default: train_nibble = 4'b0000;
+    endcase
+
+  // replay window
+  logic [7:0] next_seq, send_seq, base, ack_out;
+  logic       nak_out;
+  logic [9:0] timer;
+  logic [7:0] outstanding;
+
+  assign outstanding = next_seq - base;
+
+  // replies staged for the slots
+  reply_t [STAGED-1:0] staged;
+  logic [2:0]          staged_count;
+
+  // frame being generated
+  logic [1:0]  kind_q, kind;
+  logic [4:0]  word_count, frame_last;
+  logic [7:0]  frame_seq_q, frame_seq;
+  logic        at_start;
+  header_t     header;
+
+  assign at_start = word_count == 0;
+
+  always_comb begin
+    kind = kind_q;
+    if (at_start) begin
+      if (send_seq != next_seq)
+        kind = KIND_RESEND;
+      else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
+        kind = KIND_NEW;
+      else
+        kind = KIND_IDLE;
+    end
+  end
+
+  assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
+  assign frame_seq  = at_start ? send_seq : frame_seq_q;
+
+  always_comb begin
+    header.sync  = (kind == KIND_IDLE) ? SYNC_IDLE : SYNC_DATA;
+    header.seq   = send_seq;
+    header.ack   = ack_out;
+    header.zero  = '0;
+    header.nak   = nak_out;
+    header.epoch = epoch;
+  end
+
+  // slot gearbox, 40-bit slots into 48-bit words
+  logic [5:0]   left_count, left_count_next;
+  logic [31:0]  left, left_next;
+  logic [1:0]   slots_needed, slots_taken;
+  reply_t       slot_first, slot_second;
+  logic [79:0]  merged;
+  logic [TX_WORD_W-1:0] generated;
+  logic         filling;
+
+  assign filling = framing && kind == KIND_NEW && word_count <= 5'(LAST_SLOTS);
+
+  always_comb begin
+    if (at_start)
+      slots_needed = 2'd1;
+    else if (7'(left_count) + 7'd40 >= 7'(TX_WORD_W))
+      slots_needed = 2'd1;
+    else
+      slots_needed = 2'd2;
+
+    slots_taken = '0;
+    if (filling)
+      slots_taken = (staged_count >= 3'(slots_needed)) ? slots_needed : 2'(staged_count);
+
+    slot_first  = (slots_taken != 0) ? staged[0] : '0;
+    slot_second = (slots_taken == 2) ? staged[1] : '0;
+
+    merged = {left, 48'b0} | ({slot_first, slot_second} >> left_count);
+
+    generated       = '0;
+    left_next       = left;
+    left_count_next = left_count;
+    if (filling) begin
+      if (at_start) begin
+        generated       = {32'b0, merged[79 -: 16]};
+        left_next       = merged[63 -: 32];
+        left_count_next = 6'd24;
+      end else begin
+        generated       = merged[79 -: TX_WORD_W];
+        left_next       = merged[31:0];
+        left_count_next = (slots_needed == 2) ? left_count + 6'd32 : left_count - 6'd8;
+      end
+    end
+  end
+
+  // reply intake, dropping replies of another epoch
+  reply_t             first_reply, second_reply;
+  logic [3:0]         reply_epoch;
+  logic [2:0]         remaining;
+  reply_t [STAGED-1:0] staged_next;
+  logic [2:0]         staged_count_next;
+
+  assign {reply_epoch, second_reply, first_reply} = reply_entry;
+  assign remaining = staged_count - 3'(slots_taken);
+  assign reply_pop = framing && reply_valid && remaining <= 3'(STAGED - 2);
+
+  always_comb begin
+    for (int i = 0; i < STAGED; i++)
+      staged_next[i] = (i + int'(slots_taken) < STAGED) ? staged[i + int'(slots_taken)] : '0;
+    staged_count_next = remaining;
+    if (reply_pop && reply_epoch == epoch) begin
+      if (first_reply.status != ST_EMPTY) begin
+        staged_next[staged_count_next] = first_reply;
+        staged_count_next              = staged_count_next + 1'b1;
+      end
+      if (second_reply.status != ST_EMPTY) begin
+        staged_next[staged_count_next] = second_reply;
+        staged_count_next              = staged_count_next + 1'b1;
+      end
+    end
+  end
+
+  // notes from the receive side
+  logic [7:0] acked, base_next, send_next;
+  logic       advance, rewind, timeout;
+
+  assign note_pop = note_valid;
+  assign acked    = note.seq - base + 1'b1;
+  assign advance  = framing && note_valid && note.kind == NOTE_ACK && acked != 0 && acked <= outstanding;
+  assign timeout  = timer == 10'(REPLAY_TIMEOUT - 1);
+  assign rewind   = (framing && note_valid && note.kind == NOTE_ACK && note.nak) || timeout;
+  assign base_next = advance ? note.seq + 1'b1 : base;
+
+  always_comb begin
+    send_next = send_seq;
+    if (framing && at_start && kind != KIND_IDLE)
+      send_next = send_seq + 1'b1;
+    if (rewind)
+      send_next = base_next;
+    else if (advance && 8'(send_next - base) < acked)
+      send_next = base_next;
+  end
+
+  always_ff @(posedge clk)
+    if (rst || !framing) begin
+      next_seq     <= '0;
+      send_seq     <= '0;
+      base         <= '0;
+      ack_out      <= '1;
+      nak_out      <= 1'b0;
+      timer        <= '0;
+      word_count   <= '0;
+      kind_q       <= KIND_IDLE;
+      frame_seq_q  <= '0;
+      left         <= '0;
+      left_count   <= '0;
+    end else begin
+      base     <= base_next;
+      send_seq <= send_next;
+      if (at_start && kind == KIND_NEW)
+        next_seq <= next_seq + 1'b1;
+
+      if (note_valid && note.kind == NOTE_ACCEPT)
+        ack_out <= note.seq;
+      if (note_valid && note.kind == NOTE_NAK)
+        nak_out <= 1'b1;
+      else if (at_start)
+        nak_out <= 1'b0;
+
+      if (base_next == next_seq || advance || rewind)
+        timer <= '0;
+      else
+        timer <= timer + 1'b1;
+
+      word_count  <= (word_count == frame_last) ? '0 : word_count + 1'b1;
+      kind_q      <= kind;
+      frame_seq_q <= frame_seq;
+      left        <= left_next;
+      left_count  <= left_count_next;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      staged       <= '0;
+      staged_count <= '0;
+    end else begin
+      staged       <= staged_next;
+      staged_count <= staged_count_next;
+    end
+
+  // training state
+  logic framing_next;
+
+  always_comb begin
+    framing_next = framing;
+    if (!rx_locked)
+      framing_next = 1'b0;
+    else if (!framing && train_position == 4'(TRAIN_CYCLES - 1) && partner_locked)
+      framing_next = 1'b1;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      framing        <= 1'b0;
+      train_position <= '0;
+    end else begin
+      framing <= framing_next;
+      if (framing)
+        train_position <= '0;
+      else
+        train_position <= (train_position == 4'(TRAIN_CYCLES - 1)) ? '0 : train_position + 1'b1;
+    end
+
+  // replay buffer, one 48-bit word per address
+  logic [TX_WORD_W-1:0] replay_ram [REPLAY_FRAMES * 32];
+  logic [TX_WORD_W-1:0] replay_q;
+  logic [8:0]           replay_address;
+
+  assign replay_address = {frame_seq[3:0], word_count};
+
+  always_ff @(posedge clk) begin
+    if (framing && kind == KIND_NEW)
+      replay_ram[replay_address] <= generated;
+    replay_q <= replay_ram[replay_address];
+  end
+
+  // pipeline: generate, buffer read, header and crc
+  logic                 b_train, b_first, b_last, b_resend;
+  logic [TX_WORD_W-1:0] b_word;
+  header_t              b_header;
+  logic                 c_train, c_first, c_last;
+  logic [TX_WORD_W-1:0] c_word;
+  header_t              c_header;
+
+  always_ff @(posedge clk) begin
+    b_train  <= !framing;
+    b_first  <= framing && at_start;
+    b_last   <= framing && word_count == frame_last;
+    b_resend <= framing && kind == KIND_RESEND;
+    b_word   <= framing ? generated : {TX_LANES{train_nibble}};
+    b_header <= header;
+
+    c_train  <= b_train;
+    c_first  <= b_first;
+    c_last   <= b_last;
+    c_word   <= b_resend ? replay_q : b_word;
+    c_header <= b_header;
+  end
+
+  logic [TX_WORD_W-1:0] with_header;
+  logic [31:0]          crc, crc_seed, crc_word, crc_tail;
+
+  assign with_header = c_first ? {c_header, c_word[15:0]} : c_word;
+  assign crc_seed    = c_first ? CRC_INIT : crc;
+
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_word (
+    .crc_in  (crc_seed),
+    .data    (with_header),
+    .crc_out (crc_word)
+  );
+
+  le_crc32 #(.WIDTH(16)) u_crc_tail (
+    .crc_in  (crc),
+    .data    (with_header[TX_WORD_W-1 -: 16]),
+    .crc_out (crc_tail)
+  );
+
+  always_ff @(posedge clk) begin
+    crc <= crc_word;
+    if (c_train)
+      word <= c_word;
+    else if (c_last)
+      word <= {with_header[TX_WORD_W-1 -: 16], crc_tail};
+    else
+      word <= with_header;
+  end
+
+  // counts
+  always_ff @(posedge clk)
+    if (rst)
+      count <= '0;
+    else
+      count <= {framing && !framing_next, framing && at_start && kind == KIND_RESEND, framing && at_start && kind == KIND_NEW};
+
+endmodule

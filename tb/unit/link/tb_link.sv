@@ -1,0 +1,682 @@
+`timescale 1ps / 1fs
+
+module tb_link;
+
+  import le_pkg::*;
+  import le_link_pkg::*;
+
+  // run settings
+  int unsigned seed           = 1;
+  bit          flow           = 1'b0;
+  int          slots          = 11;
+  int          slot_width     = 80;
+  int          request_total  = 900;
+  int          outstanding_max = 144;
+  real         host_ppm       = -100.0;
+  real         ui_device      = 1.0e6 / 480.0;
+  real         ui_host;
+
+  // faults: request transmissions to corrupt or cut, reply frames to treat as bad or lose
+  int bad_request_send  = 6;
+  int cut_request_send  = 14;
+  int bad_reply_seq     = 3;
+  int lost_reply_seq    = 9;
+
+  int checks_passed;
+  int checks_failed;
+
+  task automatic check(bit condition, string what);
+    if (condition) begin
+      checks_passed++;
+    end else begin
+      checks_failed++;
+      $display("%0t FAIL %s", $time, what);
+    end
+  endtask
+
+  function automatic logic [31:0] crc_bits(logic [FRAME_W-1:0] bits, int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = count - 1; i >= 0; i--)
+      crc = {crc[30:0], 1'b0} ^ (LINK_CRC_POLY & {32{crc[31] ^ bits[i]}});
+    return crc;
+  endfunction
+
+  // clocks
+  logic tx_eclk  = 1'b0;
+  logic core_clk = 1'b0;
+  logic mgmt_clk = 1'b0;
+
+  always #(ui_device) tx_eclk = !tx_eclk;
+  always #(1.0e6 / 75.0 / 2.0) core_clk = !core_clk;
+  always #(1.0e6 / 50.0 / 2.0) mgmt_clk = !mgmt_clk;
+
+  // device
+  logic                   link_arst;
+  logic                   core_rst;
+  logic                   mgmt_rst;
+  logic                   rx_clk_pad;
+  logic [RX_LANES-1:0]    rx_data_pad;
+  logic                   tx_clk_pad;
+  logic [TX_LANES-1:0]    tx_data_pad;
+  logic                   rx_locked, partner_locked, tx_locked;
+  logic                   tx_clk, tx_rst;
+  note_t                  note;
+  logic                   note_valid, note_pop;
+
+  logic                   rxq_valid, rxq_first, rxq_pop;
+  logic [2*RX_WORD_W-1:0] rxq_data;
+  logic [3:0]             rxq_epoch;
+  logic [1:0]             txq_push;
+  reply_t [1:0]           txq_reply;
+  logic [9:0]             txq_room;
+
+  logic                        snap_req, rx_snap_done, snap_done;
+  logic [RX_COUNTERS*32-1:0]   rx_counts;
+  logic [TX_COUNTERS*32-1:0]   tx_counts;
+
+  le_link_rx u_rx (
+    .link_arst      (link_arst),
+    .rx_clk_pad     (rx_clk_pad),
+    .rx_data_pad    (rx_data_pad),
+    .flow_image     (flow),
+    .rx_locked      (rx_locked),
+    .partner_locked (partner_locked),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .rxq_valid      (rxq_valid),
+    .rxq_data       (rxq_data),
+    .rxq_first      (rxq_first),
+    .rxq_epoch      (rxq_epoch),
+    .rxq_pop        (rxq_pop),
+    .tx_clk         (tx_clk),
+    .tx_rst         (tx_rst),
+    .note_valid     (note_valid),
+    .note           (note),
+    .note_pop       (note_pop),
+    .mgmt_clk       (mgmt_clk),
+    .mgmt_rst       (mgmt_rst),
+    .snap_req       (snap_req),
+    .snap_done      (rx_snap_done),
+    .counts         (rx_counts)
+  );
+
+  le_link_tx u_tx (
+    .link_arst      (link_arst),
+    .tx_eclk        (tx_eclk),
+    .tx_clk_pad     (tx_clk_pad),
+    .tx_data_pad    (tx_data_pad),
+    .tx_clk         (tx_clk),
+    .tx_rst         (tx_rst),
+    .tx_locked      (tx_locked),
+    .rx_locked      (rx_locked),
+    .partner_locked (partner_locked),
+    .note_valid     (note_valid),
+    .note           (note),
+    .note_pop       (note_pop),
+    .core_clk       (core_clk),
+    .core_rst       (core_rst),
+    .txq_push       (txq_push),
+    .txq_reply      (txq_reply),
+    .txq_epoch      (4'd0),
+    .txq_room       (txq_room),
+    .mgmt_clk       (mgmt_clk),
+    .mgmt_rst       (mgmt_rst),
+    .snap_req       (rx_snap_done),
+    .snap_done      (snap_done),
+    .counts         (tx_counts)
+  );
+
+  // host request bookkeeping
+  logic [103:0] tag_key [1024];
+  bit          tag_busy [1024];
+  int          free_tags[$];
+  int          requests_made;
+  int          replies_seen;
+  int          outstanding;
+
+  // host transmit window
+  logic [FRAME_W-1:0] host_frame [256];
+  int  h_next_seq, h_send_seq, h_base, h_timer;
+  int  h_frames_made, h_data_sends, h_resends;
+  int  h_last_good = 255;
+  bit  h_nak_pending;
+  bit  h_tx_framing;
+  bit  hr_locked;
+  bit  device_s;
+
+  // frames the core must see, in order
+  logic [FRAME_W-1:0] core_expect[$];
+
+  function automatic int mod256(int value);
+    return value & 255;
+  endfunction
+
+  function automatic logic [FRAME_W-1:0] with_header(logic [FRAME_W-1:0] frame, int seq);
+    header_t header;
+    header.sync  = SYNC_DATA;
+    header.seq   = 8'(seq);
+    header.ack   = 8'(h_last_good);
+    header.zero  = '0;
+    header.nak   = h_nak_pending;
+    header.epoch = '0;
+    frame[FRAME_W-1 -: 32] = header;
+    frame[31:0]            = crc_bits(frame >> 32, FRAME_W - 32);
+    return frame;
+  endfunction
+
+  function automatic logic [FRAME_W-1:0] idle_frame(int seq);
+    logic [RX_WORD_W-1:0] idle;
+    idle       = {SYNC_IDLE, 8'(seq), 8'(h_last_good), 3'b000, h_nak_pending, 4'd0, 64'd0};
+    idle[31:0] = crc_bits(FRAME_W'(idle[95:32]), 64);
+    return {idle, 864'd0};
+  endfunction
+
+  // a cut header must not leave a sync byte in the words behind it, or the count of bad frames is not exact
+  function automatic bit clean_to_cut(logic [FRAME_W-1:0] frame);
+    for (int w = 1; w < RX_FRAME_WORDS; w++)
+      if (frame[FRAME_W - 1 - RX_WORD_W * w -: 8] == SYNC_DATA || frame[FRAME_W - 1 - RX_WORD_W * w -: 8] == SYNC_IDLE)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [FRAME_W-1:0] new_request_frame();
+    logic [FRAME_W-1:0] frame;
+    frame = '0;
+    for (int slot = 0; slot < slots; slot++) begin
+      logic [127:0] request;
+      request = '0;
+      if (requests_made < request_total && outstanding < outstanding_max && free_tags.size() != 0
+          && $urandom_range(0, 9) != 0) begin
+        int tag;
+        tag = free_tags.pop_back();
+        tag_key[tag]  = {$urandom(), $urandom(), $urandom(), $urandom()};
+        if (!flow)
+          tag_key[tag][103:60] = '0;
+        tag_busy[tag] = 1'b1;
+        outstanding++;
+        requests_made++;
+        if (flow)
+          request = {10'(tag), OP_LOOKUP, 12'd0, tag_key[tag]};
+        else
+          request = {10'(tag), OP_LOOKUP, 8'd0, tag_key[tag][59:0], 48'd0};
+      end
+      frame[927 - slot_width * slot -: 128] = request;
+    end
+    return frame;
+  endfunction
+
+  function automatic bit frame_has_requests(logic [FRAME_W-1:0] frame);
+    for (int slot = 0; slot < slots; slot++)
+      if (frame[927 - slot_width * slot - 10 -: 2] != OP_EMPTY)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // host transmit words, one per word cycle
+  int                 ht_train_position;
+  logic [FRAME_W-1:0] ht_frame;
+  int                 ht_words, ht_index;
+  bit                 cut_done;
+
+  task automatic host_next_word(output logic [RX_WORD_W-1:0] word);
+    if (!h_tx_framing) begin
+      logic [3:0] nibble;
+      nibble = (ht_train_position == 0) ? 4'b1111 : (ht_train_position == 3) ? {3'b000, hr_locked} : 4'b0000;
+      word   = {RX_LANES{nibble}};
+      if (ht_train_position == TRAIN_CYCLES - 1) begin
+        ht_train_position = 0;
+        if (hr_locked && device_s)
+          h_tx_framing = 1'b1;
+      end else begin
+        ht_train_position++;
+      end
+      return;
+    end
+
+    if (ht_index == ht_words) begin
+      ht_words = RX_FRAME_WORDS;
+      if (h_send_seq != h_next_seq) begin
+        ht_frame   = with_header(host_frame[h_send_seq], h_send_seq);
+        h_send_seq = mod256(h_send_seq + 1);
+        h_resends++;
+      end else if (mod256(h_next_seq - h_base) < REPLAY_FRAMES && requests_made < request_total
+                   && outstanding < outstanding_max) begin
+        logic [FRAME_W-1:0] frame;
+        frame = new_request_frame();
+        if (frame_has_requests(frame)) begin
+          host_frame[h_next_seq] = frame;
+          core_expect.push_back(frame);
+          tag_expect.push_back(frame);
+          ht_frame   = with_header(frame, h_next_seq);
+          h_next_seq = mod256(h_next_seq + 1);
+          h_send_seq = h_next_seq;
+          h_frames_made++;
+        end else begin
+          ht_frame = idle_frame(h_send_seq);
+          ht_words = 1;
+        end
+      end else begin
+        ht_frame = idle_frame(h_send_seq);
+        ht_words = 1;
+      end
+      if (ht_words == RX_FRAME_WORDS) begin
+        h_data_sends++;
+        if (h_data_sends == bad_request_send)
+          ht_frame[500] = !ht_frame[500];
+        if (h_data_sends >= cut_request_send && !cut_done && clean_to_cut(ht_frame)) begin
+          ht_frame[FRAME_W-1 -: 8] = 8'h00;
+          cut_done = 1'b1;
+        end
+      end
+      h_nak_pending = 1'b0;
+      ht_index      = 0;
+    end
+    word = ht_frame[FRAME_W - 1 - RX_WORD_W * ht_index -: RX_WORD_W];
+    ht_index++;
+  endtask
+
+  // host transmit lanes, each with its own skew, every edge placed at an absolute time
+  localparam int WORD_RING = 64;
+  real                  host_start = 1000.0;
+  logic [RX_WORD_W-1:0] host_words [WORD_RING];
+  int                   host_word_count;
+  real                  lane_skew [RX_LANES];
+
+  initial begin
+    logic [RX_WORD_W-1:0] word;
+    #1;
+    forever begin
+      #(host_start + 4.0 * ui_host * host_word_count - $realtime);
+      host_next_word(word);
+      host_words[host_word_count % WORD_RING] = word;
+      host_word_count++;
+      if (h_tx_framing && h_next_seq != h_base) begin
+        h_timer++;
+        if (h_timer == REPLAY_TIMEOUT) begin
+          h_send_seq = h_base;
+          h_timer    = 0;
+        end
+      end else begin
+        h_timer = 0;
+      end
+    end
+  end
+
+  initial begin
+    int edges;
+    rx_clk_pad = 1'b0;
+    #1;
+    forever begin
+      #(host_start + (edges + 0.5) * ui_host - $realtime);
+      rx_clk_pad = !rx_clk_pad;
+      edges++;
+    end
+  end
+
+  for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
+    logic level = 1'b0;
+
+    assign rx_data_pad[lane] = level;
+
+    initial begin
+      int bits;
+      #1;
+      forever begin
+        #(host_start + lane_skew[lane] + bits * ui_host - $realtime);
+        level = host_words[(bits / 4) % WORD_RING][4 * lane + 3 - bits % 4];
+        bits++;
+      end
+    end
+  end
+
+  // host receive: sample each lane half a bit after the edge aligned clock
+
+  localparam int HISTORY = 4096;
+  bit  hr_bits [TX_LANES][HISTORY];
+  int  hr_count;
+  int  hr_mark [TX_LANES];
+  int  hr_blocks [TX_LANES];
+  int  hr_start [TX_LANES];
+  int  hr_word_index;
+
+  always @(tx_clk_pad) begin
+    #(ui_device / 2.0);
+    if (!link_arst) begin
+      for (int lane = 0; lane < TX_LANES; lane++)
+        hr_bits[lane][hr_count % HISTORY] = tx_data_pad[lane] === 1'b1;
+      hr_count++;
+      if (!hr_locked)
+        host_align();
+      else
+        while (host_word_ready())
+          host_take_word();
+    end
+  end
+
+  task automatic host_align();
+    int low, high;
+    bit all_good;
+    for (int lane = 0; lane < TX_LANES; lane++) begin
+      bit seen;
+      seen = hr_count > 9;
+      for (int i = 0; i < 9; i++)
+        if (seen && hr_bits[lane][(hr_count - 9 + i) % HISTORY] != (i >= 1 && i <= 4))
+          seen = 1'b0;
+      if (seen) begin
+        hr_blocks[lane] = (hr_count - 8 - hr_mark[lane] == 4 * TRAIN_CYCLES) ? hr_blocks[lane] + 1 : 1;
+        hr_mark[lane]   = hr_count - 8;
+      end
+    end
+    all_good = 1'b1;
+    low      = hr_mark[0];
+    high     = hr_mark[0];
+    for (int lane = 0; lane < TX_LANES; lane++) begin
+      all_good = all_good && hr_blocks[lane] >= LOCK_BLOCKS;
+      low      = (hr_mark[lane] < low) ? hr_mark[lane] : low;
+      high     = (hr_mark[lane] > high) ? hr_mark[lane] : high;
+    end
+    if (all_good && high - low <= 4 * MAX_SKEW && hr_count - high < 4 * TRAIN_CYCLES - 4) begin
+      hr_locked     = 1'b1;
+      hr_word_index = 0;
+      for (int lane = 0; lane < TX_LANES; lane++)
+        hr_start[lane] = hr_mark[lane];
+      $display("%0t host receive locked", $time);
+    end
+  endtask
+
+  function automatic bit host_word_ready();
+    for (int lane = 0; lane < TX_LANES; lane++)
+      if (hr_start[lane] + 4 * hr_word_index + 4 > hr_count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // host receive framing
+  bit                 hr_framing, hr_in_frame, hr_nak_done;
+  int                 hr_expected;
+  int                 hr_frame_words, hr_frame_index;
+  logic [FRAME_W-1:0] hr_frame;
+  int                 hr_accepted, hr_bad, hr_discarded, hr_lost;
+  bit                 hr_bad_done, hr_lost_done;
+
+  task automatic host_take_word();
+    logic [TX_WORD_W-1:0] word;
+    for (int lane = 0; lane < TX_LANES; lane++)
+      for (int b = 0; b < 4; b++)
+        word[4 * lane + 3 - b] = hr_bits[lane][(hr_start[lane] + 4 * hr_word_index + b) % HISTORY];
+    if (!hr_framing && (word[47:40] == SYNC_DATA || word[47:40] == SYNC_IDLE))
+      hr_framing = 1'b1;
+    if (!hr_framing) begin
+      if (hr_word_index % TRAIN_CYCLES == 3)
+        device_s = word == {TX_LANES{4'b0001}};
+    end else if (!hr_in_frame) begin
+      if (word[47:40] == SYNC_DATA || word[47:40] == SYNC_IDLE) begin
+        hr_in_frame    = 1'b1;
+        hr_frame_words = (word[47:40] == SYNC_DATA) ? TX_FRAME_WORDS : 2;
+        hr_frame_index = 0;
+        hr_frame       = '0;
+      end
+    end
+    if (hr_in_frame) begin
+      hr_frame[FRAME_W - 1 - TX_WORD_W * hr_frame_index -: TX_WORD_W] = word;
+      hr_frame_index++;
+      if (hr_frame_index == hr_frame_words) begin
+        hr_in_frame = 1'b0;
+        host_frame_in();
+      end
+    end
+    hr_word_index++;
+  endtask
+
+  task automatic host_nak();
+    if (!hr_nak_done) begin
+      h_nak_pending = 1'b1;
+      hr_nak_done   = 1'b1;
+    end
+  endtask
+
+  task automatic host_frame_in();
+    header_t header;
+    bit      data, good;
+    int      length;
+    data   = hr_frame_words == TX_FRAME_WORDS;
+    length = data ? FRAME_W : 2 * TX_WORD_W;
+    header = hr_frame[FRAME_W-1 -: 32];
+    good   = crc_bits(hr_frame >> (FRAME_W - length), length) == 0;
+    if (!good) begin
+      hr_bad++;
+      if (data)
+        host_nak();
+      return;
+    end
+
+    // acknowledgements for the host's own frames
+    if (mod256(header.ack - h_base + 1) != 0 && mod256(header.ack - h_base + 1) <= mod256(h_next_seq - h_base)) begin
+      if (mod256(h_send_seq - h_base) < mod256(header.ack - h_base + 1))
+        h_send_seq = mod256(header.ack + 1);
+      h_base  = mod256(header.ack + 1);
+      h_timer = 0;
+    end
+    if (header.nak) begin
+      h_send_seq = h_base;
+      h_timer    = 0;
+    end
+
+    if (!data)
+      return;
+
+    if (header.seq == 8'(bad_reply_seq) && !hr_bad_done) begin
+      hr_bad_done = 1'b1;
+      hr_bad++;
+      host_nak();
+      return;
+    end
+    if (header.seq == 8'(lost_reply_seq) && !hr_lost_done) begin
+      hr_lost_done = 1'b1;
+      hr_lost++;
+      hr_nak_done = 1'b1;
+      return;
+    end
+    if (header.seq != 8'(hr_expected)) begin
+      hr_discarded++;
+      host_nak();
+      return;
+    end
+
+    hr_accepted++;
+    hr_expected = mod256(hr_expected + 1);
+    h_last_good = header.seq;
+    hr_nak_done = 1'b0;
+    check(hr_frame[47:32] == 0, "reply frame bits 47:32 are zero");
+    for (int slot = 0; slot < REPLY_SLOTS; slot++) begin
+      reply_t reply;
+      reply = hr_frame[927 - REPLY_W * slot -: REPLY_W];
+      if (reply.status != ST_EMPTY) begin
+        check(tag_busy[reply.tag], $sformatf("reply for tag %0d is outstanding", reply.tag));
+        check(reply.status == ST_HIT && reply.result == (tag_key[reply.tag][27:0] ^ 28'h5A5_A5A5),
+              $sformatf("reply for tag %0d carries its result", reply.tag));
+        tag_busy[reply.tag] = 1'b0;
+        free_tags.push_back(int'(reply.tag));
+        outstanding--;
+        replies_seen++;
+      end
+    end
+  endtask
+
+  // core stand-in: frames in, one reply per request out
+  logic [FRAME_W-1:0] core_frame;
+  int                 core_pairs;
+  int                 core_frames;
+  reply_t             core_replies[$];
+
+  logic core_stall;
+
+  assign rxq_pop = rxq_valid && !core_rst && !core_stall;
+
+  always @(posedge core_clk) begin
+    core_stall <= $urandom_range(0, 7) == 0;
+    if (core_rst) begin
+      core_pairs = 0;
+    end else if (rxq_pop) begin
+      check(rxq_first == (core_pairs == 0), "first pair flag");
+      check(rxq_epoch == 0, "epoch of a received pair");
+      core_frame[FRAME_W - 1 - 2 * RX_WORD_W * core_pairs -: 2 * RX_WORD_W] = rxq_data;
+      core_pairs++;
+      if (core_pairs == RXQ_PAIRS) begin
+        core_pairs = 0;
+        core_frames++;
+        if (core_expect.size() == 0) begin
+          check(1'b0, "core frame was sent by the host");
+        end else begin
+          logic [FRAME_W-1:0] sent;
+          sent = core_expect.pop_front();
+          check(core_frame[927:32] == sent[927:32], $sformatf("core frame %0d matches the host's frame", core_frames));
+        end
+        for (int slot = 0; slot < slots; slot++) begin
+          logic [127:0] request;
+          request = core_frame[927 - slot_width * slot -: 128];
+          if (request[117:116] != OP_EMPTY)
+            core_replies.push_back('{tag: request[127:118], status: ST_HIT,
+                                     result: request[128 - slot_width +: 28] ^ 28'h5A5_A5A5});
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    txq_push  <= '0;
+    txq_reply <= '0;
+    if (!core_rst && txq_room > 4 && core_replies.size() != 0 && $urandom_range(0, 3) != 0) begin
+      txq_push[0]  <= 1'b1;
+      txq_reply[0] <= core_replies.pop_front();
+      if (core_replies.size() != 0 && $urandom_range(0, 1) != 0) begin
+        txq_push[1]  <= 1'b1;
+        txq_reply[1] <= core_replies.pop_front();
+      end
+    end
+  end
+
+  // notes crossing to the transmit side: a frame's tags in slot order, then its number
+  logic [FRAME_W-1:0] tag_expect[$];
+  int                 tags_collected[$];
+  int                 notes_accepted;
+
+  always @(posedge tx_clk)
+    if (note_valid && note_pop && tx_locked) begin
+      case (note.kind)
+        NOTE_TAGS:
+          for (int t = 0; t < TAGS_PER_NOTE; t++)
+            if (note.tag_valid[t])
+              tags_collected.push_back(int'(note.tags[10 * t +: 10]));
+        NOTE_ACCEPT: begin
+          logic [FRAME_W-1:0] frame;
+          int                 position;
+          bit                 same;
+          frame    = tag_expect.pop_front();
+          position = 0;
+          same     = 1'b1;
+          for (int slot = 0; slot < slots; slot++)
+            if (frame[927 - slot_width * slot - 10 -: 2] != OP_EMPTY) begin
+              same = same && position < tags_collected.size()
+                     && tags_collected[position] == int'(frame[927 - slot_width * slot -: 10]);
+              position++;
+            end
+          check(same && position == tags_collected.size(), $sformatf("tags of accepted frame %0d", notes_accepted));
+          check(note.seq == 8'(notes_accepted), "accepted frame number");
+          tags_collected.delete();
+          notes_accepted++;
+        end
+        NOTE_ACK:
+          check(tags_collected.size() == 0, "no acknowledgement between a frame's tags and its number");
+        default: ;
+      endcase
+    end
+
+  // counter snapshot
+  task automatic snapshot();
+    @(posedge mgmt_clk);
+    snap_req <= 1'b1;
+    @(posedge mgmt_clk);
+    snap_req <= 1'b0;
+    while (!snap_done)
+      @(posedge mgmt_clk);
+  endtask
+
+  // run
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    flow       = $test$plusargs("flow");
+    slots      = flow ? 7 : 11;
+    slot_width = flow ? 128 : 80;
+    void'($value$plusargs("requests=%d", request_total));
+    void'($value$plusargs("ppm=%f", host_ppm));
+    void'($urandom(seed));
+    ui_host = ui_device * (1.0 - host_ppm * 1.0e-6);
+
+    for (int lane = 0; lane < RX_LANES; lane++)
+      lane_skew[lane] = ui_host * $urandom_range(0, 4 * MAX_SKEW) + $urandom_range(0, 300);
+    for (int tag = 0; tag < 1024; tag++)
+      free_tags.push_back(tag);
+
+    $display("seed %0d, %s frames, %0d requests, host clock %0.1f ppm, lane skew in bits:",
+             seed, flow ? "flow" : "L2", request_total, host_ppm);
+    for (int lane = 0; lane < RX_LANES; lane++)
+      $write(" %0.2f", lane_skew[lane] / ui_host);
+    $display("");
+
+    link_arst = 1'b1;
+    core_rst  = 1'b1;
+    mgmt_rst  = 1'b1;
+    snap_req  = 1'b0;
+    #(200_000.0);
+    link_arst = 1'b0;
+    #(100_000.0);
+    core_rst  = 1'b0;
+    mgmt_rst  = 1'b0;
+
+    fork
+      begin
+        wait (rx_locked && tx_locked && hr_locked && h_tx_framing);
+        $display("%0t both directions locked", $time);
+        wait (requests_made == request_total && replies_seen == request_total);
+        $display("%0t all %0d replies received", $time, replies_seen);
+      end
+      begin
+        #(400_000_000.0);
+        check(1'b0, "run finished in time");
+      end
+    join_any
+    disable fork;
+
+    #(2_000_000.0);
+    snapshot();
+
+    $display("request frames: %0d made, %0d sends, %0d resends; reply frames: %0d accepted, %0d bad, %0d lost, %0d discarded",
+             h_frames_made, h_data_sends, h_resends, hr_accepted, hr_bad, hr_lost, hr_discarded);
+    $display("receive counters: accepted %0d, bad crc %0d, out of sequence %0d, no room %0d, retrains %0d",
+             rx_counts[0 +: 32], rx_counts[32 +: 32], rx_counts[64 +: 32], rx_counts[96 +: 32], rx_counts[128 +: 32]);
+    $display("transmit counters: sent %0d, resent %0d, retrains %0d",
+             tx_counts[0 +: 32], tx_counts[32 +: 32], tx_counts[64 +: 32]);
+
+    check(replies_seen == request_total && outstanding == 0, "every request answered once");
+    check(core_expect.size() == 0, "the core saw every request frame");
+    check(core_frames == h_frames_made, "the core saw each request frame once");
+    check(rx_counts[0 +: 32] == h_frames_made, "request frames accepted counter");
+    check(rx_counts[32 +: 32] == 1, "one request frame with bad crc");
+    check(rx_counts[64 +: 32] >= 1, "frames after the cut one are out of sequence");
+    check(rx_counts[96 +: 32] == 0 && rx_counts[128 +: 32] == 0, "no room and retrain counters stay zero");
+    check(tx_counts[0 +: 32] == hr_accepted, "reply frames sent counter");
+    check(tx_counts[32 +: 32] >= 2, "reply frames resent after the nak and the timeout");
+    check(tx_counts[64 +: 32] == 0, "transmit retrain counter stays zero");
+    check(h_resends >= 2, "the host resent request frames");
+    check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
+    check(hr_bad_done && hr_lost_done && cut_done, "every fault was applied");
+
+    $display("tb_link: %0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed != 0)
+      $fatal(1, "tb_link failed");
+    $finish;
+  end
+
+endmodule
