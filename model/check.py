@@ -410,7 +410,8 @@ def check_summary(log, lookups, reply_lines, injected, measured, report):
                      f"params.txt lists {injected} frames")
     if injected and values["replays_seen"] < 1:
         report.error("summary.txt: CRC errors were injected but no replay was seen")
-    if measured and abs(values["latency_max_ns"] - measured["latency_max_ns"]) > 1.0:
+    # each logged time is rounded to the ns on its own, so the two figures can differ by 2 ns
+    if measured and abs(values["latency_max_ns"] - measured["latency_max_ns"]) > 2.0:
         report.error(f"summary.txt: latency_max_ns {values['latency_max_ns']:g}, "
                      f"replies.txt gives {measured['latency_max_ns']:.1f}")
     if measured and values["sim_end_ns"] < measured["last_reply"]:

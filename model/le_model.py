@@ -320,6 +320,8 @@ class Table:
         return Response(RC_OK, 1, slot, key, result)
 
     def read_slot(self, slot):
+        if slot >= self.variant.slots:
+            return Response(RC_BAD_CMD)
         bank, bucket, way = split_slot(self.variant, slot)
         word = bucket_ways(self.variant, self.buckets[bank][bucket])[way]
         valid, key, _ = way_fields(self.variant, word)
