@@ -115,40 +115,44 @@ module le_bank #(
   always_ff @(posedge clk)
     bucket <= ram_data;
 
-  // way fields
-  logic [WAYS-1:0]               way_valid;
-  logic [WAYS-1:0][KEY_W-1:0]    way_key;
-  logic [WAYS-1:0][PARTS*CHUNK-1:0] way_check;
-
-  always_comb
-    for (int w = 0; w < WAYS; w++) begin
-      way_valid[w] = bucket[WAY_W*w + WAY_W - 1];
-      way_key[w]   = bucket[WAY_W*w +: KEY_W];
-      way_check[w] = (PARTS*CHUNK)'({bucket[WAY_W*w + WAY_W - 1], bucket[WAY_W*w + KEY_W], bucket[WAY_W*w +: KEY_W]});
-    end
-
   // compare, first half
-  logic [1:0][WAYS-1:0][CHUNKS-1:0] chunk_equal;
-  logic [WAYS-1:0][PARTS-1:0]       parity_part;
-  logic [WAYS-1:0]                  match_valid;
+  // each way registers chunk equalities and parity partials, so the ram output register
+  // drives one level of logic per way and key
+  logic [WAYS-1:0] match0, match1, way_bad;
 
-  function automatic logic [CHUNKS-1:0] chunks_equal(input logic [KEY_W-1:0] a, input logic [KEY_W-1:0] b);
-    logic [CHUNKS*CHUNK-1:0] difference;
-    logic [CHUNKS-1:0] equal;
-    difference = (CHUNKS*CHUNK)'(a ^ b);
-    for (int c = 0; c < CHUNKS; c++)
-      equal[c] = difference[c*CHUNK +: CHUNK] == '0;
-    return equal;
-  endfunction
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    logic [KEY_W-1:0]         stored;
+    logic [PARTS*CHUNK-1:0]   check;
+    logic [CHUNKS*CHUNK-1:0]  difference0, difference1;
+    logic [CHUNKS-1:0]        equal0, equal1;
+    logic [PARTS-1:0]         parity_part;
+    logic                     valid;
 
-  always_ff @(posedge clk)
-    for (int w = 0; w < WAYS; w++) begin
-      chunk_equal[0][w] <= chunks_equal(way_key[w], compare_key0);
-      chunk_equal[1][w] <= chunks_equal(way_key[w], compare_key1);
-      for (int p = 0; p < PARTS; p++)
-        parity_part[w][p] <= ^way_check[w][p*CHUNK +: CHUNK];
-      match_valid[w] <= way_valid[w];
+    assign stored      = bucket[WAY_W*w +: KEY_W];
+    assign check       = (PARTS*CHUNK)'({bucket[WAY_W*w + WAY_W - 1], bucket[WAY_W*w + KEY_W], stored});
+    assign difference0 = (CHUNKS*CHUNK)'(stored ^ compare_key0);
+    assign difference1 = (CHUNKS*CHUNK)'(stored ^ compare_key1);
+
+    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      always_ff @(posedge clk) begin
+        equal0[c] <= difference0[c*CHUNK +: CHUNK] == '0;
+        equal1[c] <= difference1[c*CHUNK +: CHUNK] == '0;
+      end
     end
+
+    for (genvar p = 0; p < PARTS; p++) begin : g_part
+      always_ff @(posedge clk)
+        parity_part[p] <= ^check[p*CHUNK +: CHUNK];
+    end
+
+    always_ff @(posedge clk)
+      valid <= bucket[WAY_W*w + WAY_W - 1];
+
+    // compare, second half
+    assign match0[w]  = valid && &equal0;
+    assign match1[w]  = valid && &equal1;
+    assign way_bad[w] = ^parity_part;
+  end
 
   // read token copy
   always_ff @(posedge clk)
@@ -157,34 +161,29 @@ module le_bank #(
     else
       read_bucket <= '0;
 
-  // compare, second half
-  logic [1:0][WAYS-1:0] match;
-  logic                 bad;
-  logic [1:0][1:0]      status;
-  logic [1:0][1:0]      way;
-  bank_bus_t            result;
+  // status and way
+  function automatic logic [1:0] way_of(input logic [WAYS-1:0] match);
+    logic [1:0] index;
+    index = '0;
+    for (int w = 0; w < WAYS; w++)
+      if (match[w])
+        index |= 2'(w);
+    return index;
+  endfunction
 
-  always_comb begin
-    bad = 1'b0;
-    for (int w = 0; w < WAYS; w++) begin
-      bad |= ^parity_part[w];
-      for (int k = 0; k < 2; k++)
-        match[k][w] = match_valid[w] && &chunk_equal[k][w];
-    end
+  function automatic logic [1:0] status_of(input logic [WAYS-1:0] match, input logic error);
+    if (error)
+      return ST_ERROR;
+    else if (|match)
+      return ST_HIT;
+    else
+      return ST_MISS;
+  endfunction
 
-    for (int k = 0; k < 2; k++) begin
-      way[k] = '0;
-      for (int w = 0; w < WAYS; w++)
-        if (match[k][w])
-          way[k] |= 2'(w);
-      if (match_stage.meta0.kind == Q_BAD || bad)
-        status[k] = ST_ERROR;
-      else if (|match[k])
-        status[k] = ST_HIT;
-      else
-        status[k] = ST_MISS;
-    end
-  end
+  logic       error;
+  bank_bus_t  result;
+
+  assign error = match_stage.meta0.kind == Q_BAD || |way_bad;
 
   function automatic logic [14:0] slot_of(input logic [8:0] bucket_index, input logic [1:0] way_index);
     if (WAYS == 2)
@@ -197,13 +196,13 @@ module le_bank #(
     result = '0;
     if (match_stage.meta0.kind == Q_LOOKUP || match_stage.meta0.kind == Q_BAD) begin
       result.item[0].valid  = 1'b1;
-      result.item[0].status = status[0];
-      result.item[0].slot   = slot_of(match_stage.meta0.bucket, way[0]);
+      result.item[0].status = status_of(match0, error);
+      result.item[0].slot   = slot_of(match_stage.meta0.bucket, way_of(match0));
       result.item[0].tag    = match_stage.meta0.tag;
       result.item[0].epoch  = match_stage.meta0.epoch;
       result.item[1].valid  = match_stage.pair && match_stage.meta0.kind == Q_LOOKUP;
-      result.item[1].status = status[1];
-      result.item[1].slot   = slot_of(match_stage.meta0.bucket, way[1]);
+      result.item[1].status = status_of(match1, error);
+      result.item[1].slot   = slot_of(match_stage.meta0.bucket, way_of(match1));
       result.item[1].tag    = match_stage.meta1.tag;
       result.item[1].epoch  = match_stage.meta1.epoch;
     end else begin
@@ -215,9 +214,8 @@ module le_bank #(
 
   // result bus
   always_ff @(posedge clk) begin
-    bus <= '0;
-    if (match_stage.valid && !rst)
-      bus[match_stage.second] <= result;
+    bus[0] <= (match_stage.valid && !match_stage.second && !rst) ? result : '0;
+    bus[1] <= (match_stage.valid && match_stage.second && !rst) ? result : '0;
   end
 
 endmodule

@@ -25,16 +25,6 @@ module le_hash_lane #(
   localparam int CHUNKS    = (KEY_W + CHUNK - 1) / CHUNK;
 
   // xor matrix
-  typedef logic [HASH_BITS-1:0][103:0] mask_table_t;
-
-  function automatic mask_table_t mask_table();
-    mask_table_t table_value;
-    for (int j = 0; j < HASH_BITS; j++)
-      table_value[j] = le_hash_pkg::hash_mask(VARIANT, 5'(j));
-    return table_value;
-  endfunction
-
-  localparam mask_table_t MASK = mask_table();
   localparam logic [31:0] OFFSET = le_hash_pkg::hash_offset(VARIANT);
 
   // partial sums
@@ -43,7 +33,6 @@ module le_hash_lane #(
   logic [1:0]                        mid_opcode;
   logic [KEY_W-1:0]                  mid_key;
   logic [3:0]                        mid_epoch;
-  logic [HASH_BITS-1:0][CHUNKS-1:0]  mid_part;
 
   logic [CHUNKS*CHUNK-1:0] key_padded;
   assign key_padded = (CHUNKS*CHUNK)'(in_key);
@@ -60,17 +49,24 @@ module le_hash_lane #(
       mid_opcode <= in_opcode;
       mid_key    <= in_key;
       mid_epoch  <= in_epoch;
-      for (int j = 0; j < HASH_BITS; j++)
-        for (int c = 0; c < CHUNKS; c++)
-          mid_part[j][c] <= ^(key_padded[c*CHUNK +: CHUNK] & CHUNK'(MASK[j] >> (c*CHUNK)));
     end
 
-  // bank, bucket and kind
   logic [HASH_BITS-1:0] hash;
 
-  always_comb
-    for (int j = 0; j < HASH_BITS; j++)
-      hash[j] = ^mid_part[j] ^ OFFSET[j];
+  for (genvar j = 0; j < HASH_BITS; j++) begin : g_bit
+    localparam logic [103:0] BIT_MASK = le_hash_pkg::hash_mask(VARIANT, 5'(j));
+    logic [CHUNKS-1:0] part;
+
+    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      always_ff @(posedge clk)
+        if (advance)
+          part[c] <= ^(key_padded[c*CHUNK +: CHUNK] & CHUNK'(BIT_MASK >> (c*CHUNK)));
+    end
+
+    assign hash[j] = ^part ^ OFFSET[j];
+  end
+
+  // bank, bucket and kind
 
   always_ff @(posedge clk)
     if (rst)

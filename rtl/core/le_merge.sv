@@ -47,8 +47,8 @@ module le_merge (
 
   // both replies of a push share one epoch, so sram b waits a cycle at an epoch change
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      is_reply[s] = sret[s].kind == SR_PASS || sret[s].kind == SR_READ;
+    is_reply[0] = sret[0].kind == SR_PASS || sret[0].kind == SR_READ;
+    is_reply[1] = sret[1].kind == SR_PASS || sret[1].kind == SR_READ;
     pop[0] = sret_valid[0] && (!is_reply[0] || room);
     pop[1] = sret_valid[1] && (!is_reply[1] || (room
              && !(pop[0] && is_reply[0] && sret[0].epoch != sret[1].epoch)));
@@ -62,57 +62,60 @@ module le_merge (
     else
       reserved <= {reserved[WINDOW-2:0], |(pop & is_reply)};
 
-  // taken items
-  logic [1:0]        taken;
-  sram_ret_t [1:0]   item;
+  // per sram: taken item, syndrome, reply
+  logic [1:0]       taken_probe;
+  sram_ret_t [1:0]  taken_item;
+  logic [1:0]       checked_valid;
+  reply_t [1:0]     reply;
+  logic [1:0][3:0]  reply_epoch;
+  logic [1:0]       fixed;
+  logic [1:0]       lost;
 
-  always_ff @(posedge clk) begin
-    taken <= rst ? 2'b00 : pop;
-    item  <= sret;
-  end
+  for (genvar s = 0; s < 2; s++) begin : g_return
+    logic        taken;
+    sram_ret_t   item;
+    logic        checked_reply;
+    logic        checked_pass;
+    logic        checked_error;
+    logic [29:0] checked_data;
+    logic [9:0]  checked_tag;
+    logic [3:0]  checked_epoch;
+    logic [7:0]  syndrome;
+    logic [29:0] decoded;
 
-  always_ff @(posedge clk) begin
-    probe_done <= 1'b0;
-    probe_ret  <= item[0];
-    for (int s = 0; s < 2; s++)
-      if (taken[s] && item[s].kind == SR_PROBE) begin
-        probe_done <= !rst;
-        probe_ret  <= item[s];
-      end
-  end
-
-  always_ff @(posedge clk)
-    for (int s = 0; s < 2; s++)
-      write_done[s] <= !rst && taken[s] && item[s].kind == SR_WRITE;
-
-  // syndrome
-  logic [1:0]        checked_valid;
-  sram_ret_t [1:0]   checked;
-  logic [1:0][7:0]   syndrome;
-
-  always_ff @(posedge clk)
-    for (int s = 0; s < 2; s++) begin
-      checked_valid[s] <= !rst && taken[s] && (item[s].kind == SR_PASS || item[s].kind == SR_READ);
-      checked[s]       <= item[s];
-      syndrome[s]      <= ecc_syndrome(item[s].slot, item[s].data);
+    always_ff @(posedge clk) begin
+      taken <= pop[s] && !rst;
+      item  <= sret[s];
     end
 
-  // replies
-  reply_t [1:0]  reply;
-  logic [1:0]    fixed;
-  logic [1:0]    lost;
+    assign taken_probe[s] = taken && item.kind == SR_PROBE;
+    assign taken_item[s]  = item;
 
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      logic [29:0] decoded;
-      decoded      = ecc_correct(syndrome[s], checked[s].data[27:0]);
-      reply[s].tag = checked[s].tag;
+    always_ff @(posedge clk)
+      write_done[s] <= !rst && taken && item.kind == SR_WRITE;
+
+    always_ff @(posedge clk) begin
+      checked_reply <= !rst && taken && (item.kind == SR_PASS || item.kind == SR_READ);
+      checked_pass  <= item.kind == SR_PASS;
+      checked_error <= item.error;
+      checked_data  <= item.data[29:0];
+      checked_tag   <= item.tag;
+      checked_epoch <= item.epoch;
+      syndrome      <= ecc_syndrome(item.slot, item.data);
+    end
+
+    assign decoded          = ecc_correct(syndrome, checked_data[27:0]);
+    assign checked_valid[s] = checked_reply;
+    assign reply_epoch[s]   = checked_epoch;
+
+    always_comb begin
+      reply[s].tag = checked_tag;
       fixed[s]     = 1'b0;
       lost[s]      = 1'b0;
-      if (checked[s].kind == SR_PASS) begin
-        reply[s].status = checked[s].data[29:28];
-        reply[s].result = checked[s].data[27:0];
-      end else if (checked[s].error) begin
+      if (checked_pass) begin
+        reply[s].status = checked_data[29:28];
+        reply[s].result = checked_data[27:0];
+      end else if (checked_error) begin
         reply[s].status = ST_ERROR;
         reply[s].result = '0;
       end else if (decoded[29:28] == ECC_UNCORRECTABLE) begin
@@ -125,7 +128,15 @@ module le_merge (
         fixed[s]        = decoded[29:28] != ECC_GOOD;
       end
     end
+  end
 
+  // probe returns
+  always_ff @(posedge clk) begin
+    probe_done <= !rst && |taken_probe;
+    probe_ret  <= taken_probe[1] ? taken_item[1] : taken_item[0];
+  end
+
+  // replies of this cycle, packed from item 0
   always_ff @(posedge clk) begin
     txq_push <= '0;
     if (!rst)
@@ -137,7 +148,7 @@ module le_merge (
       endcase
     txq_reply[0] <= checked_valid[0] ? reply[0] : reply[1];
     txq_reply[1] <= reply[1];
-    txq_epoch    <= checked_valid[0] ? checked[0].epoch : checked[1].epoch;
+    txq_epoch    <= checked_valid[0] ? reply_epoch[0] : reply_epoch[1];
   end
 
   // event counts
@@ -145,13 +156,18 @@ module le_merge (
     return 2'(flags[0]) + 2'(flags[1]);
   endfunction
 
+  logic [1:0] hit, miss, error;
+
+  always_comb begin
+    hit[0]   = checked_valid[0] && reply[0].status == ST_HIT;
+    hit[1]   = checked_valid[1] && reply[1].status == ST_HIT;
+    miss[0]  = checked_valid[0] && reply[0].status == ST_MISS;
+    miss[1]  = checked_valid[1] && reply[1].status == ST_MISS;
+    error[0] = checked_valid[0] && reply[0].status == ST_ERROR;
+    error[1] = checked_valid[1] && reply[1].status == ST_ERROR;
+  end
+
   always_ff @(posedge clk) begin
-    logic [1:0] hit, miss, error;
-    for (int s = 0; s < 2; s++) begin
-      hit[s]   = checked_valid[s] && reply[s].status == ST_HIT;
-      miss[s]  = checked_valid[s] && reply[s].status == ST_MISS;
-      error[s] = checked_valid[s] && reply[s].status == ST_ERROR;
-    end
     hits          <= rst ? 2'd0 : both(hit);
     misses        <= rst ? 2'd0 : both(miss);
     errors        <= rst ? 2'd0 : both(error);

@@ -75,31 +75,40 @@ module le_route (
     end
 
   // items of this cycle in order
-  lookup_item_t [3:0] lookup;
-  logic [2:0]         count;
-  logic               write;
-  logic [14:0]        write_slot;
+  lookup_item_t  offered [4];
+  logic [3:0]    offered_valid;
+  lookup_item_t  lookup [4];
+  logic [2:0]    count;
+  logic          write;
+  logic [14:0]   write_slot;
+
+  assign offered[0] = gathered[0].item[0];
+  assign offered[1] = gathered[0].item[1];
+  assign offered[2] = gathered[1].item[0];
+  assign offered[3] = gathered[1].item[1];
+  assign offered_valid = {gathered[1].item[1].valid, gathered[1].item[0].valid,
+                          gathered[0].item[1].valid, gathered[0].item[0].valid};
+
+  always_comb begin
+    count = '0;
+    for (int p = 0; p < 4; p++)
+      lookup[p] = '0;
+    for (int i = 0; i < 4; i++)
+      if (offered_valid[i]) begin
+        lookup[count[1:0]] = offered[i];
+        count += 3'd1;
+      end
+  end
 
   // a replayed write after a core reset takes a reserved cycle that the banks left empty
   logic bank_write;
   logic idle_slot;
 
-  always_comb begin
-    lookup = '0;
-    count  = '0;
-    for (int g = 0; g < 2; g++)
-      for (int i = 0; i < 2; i++)
-        if (gathered[g].item[i].valid) begin
-          lookup[count[1:0]] = gathered[g].item[i];
-          count += 3'd1;
-        end
-    bank_write = gathered[0].write || gathered[1].write;
-    idle_slot  = reserved[PUSH_LAG-2] && !bank_write && count == 3'd0;
-    write      = bank_write || (replay_valid && idle_slot);
-    write_slot = gathered[0].write ? gathered[0].write_slot
-               : gathered[1].write ? gathered[1].write_slot : replay_slot;
-  end
-
+  assign bank_write   = gathered[0].write || gathered[1].write;
+  assign idle_slot    = reserved[PUSH_LAG-2] && !bank_write && count == 3'd0;
+  assign write        = bank_write || (replay_valid && idle_slot);
+  assign write_slot   = gathered[0].write ? gathered[0].write_slot
+                      : gathered[1].write ? gathered[1].write_slot : replay_slot;
   assign replay_ready = replay_valid && idle_slot;
 
   function automatic sram_req_t lookup_request(input lookup_item_t item);
@@ -116,50 +125,44 @@ module le_route (
 
   // sram placement
   // the write takes item 0 of both srams, then items alternate starting with the sram with more room
-  logic                      first;
-  logic [2:0]                capacity;
-  logic                      probe_take;
-  logic [1:0][1:0]           push;
-  sram_req_t [1:0][1:0]      request;
+  logic  first;
+  logic  probe_take;
 
-  assign first      = sreq_room[1] > sreq_room[0];
-  assign capacity   = write ? 3'd2 : 3'd4;
-  assign probe_take = probe_valid && reserved[PUSH_LAG-2] && count < capacity;
+  assign first       = sreq_room[1] > sreq_room[0];
+  assign probe_take  = probe_valid && reserved[PUSH_LAG-2] && count < (write ? 3'd2 : 3'd4);
   assign probe_ready = probe_take;
 
-  always_comb begin
-    push    = '0;
-    request = '0;
-    if (write)
-      for (int s = 0; s < 2; s++) begin
-        push[s][0]          = 1'b1;
-        request[s][0].kind  = SR_WRITE;
-        request[s][0].slot  = write_slot;
-        request[s][0].data  = write_word;
+  for (genvar s = 0; s < 2; s++) begin : g_sram
+    for (genvar i = 0; i < 2; i++) begin : g_item
+      logic [2:0]  position;
+      logic        push;
+      sram_req_t   request;
+
+      assign position = 3'(s ^ int'(first)) + ((!write && i == 1) ? 3'd2 : 3'd0);
+
+      always_comb begin
+        push    = 1'b0;
+        request = '0;
+        if (write && i == 0) begin
+          push         = 1'b1;
+          request.kind = SR_WRITE;
+          request.slot = write_slot;
+          request.data = write_word;
+        end else if (position < count) begin
+          push    = 1'b1;
+          request = lookup_request(lookup[position[1:0]]);
+        end else if (position == count && probe_take) begin
+          push         = 1'b1;
+          request.kind = SR_PROBE;
+          request.slot = probe_slot;
+        end
       end
-    for (int p = 0; p < 4; p++) begin
-      logic       sram;
-      logic       item;
-      sram = first ^ p[0];
-      item = write || p >= 2;
-      if (p < int'(count) && p < int'(capacity)) begin
-        push[sram][item]    = 1'b1;
-        request[sram][item] = lookup_request(lookup[p]);
-      end else if (p == int'(count) && probe_take) begin
-        push[sram][item]         = 1'b1;
-        request[sram][item].kind = SR_PROBE;
-        request[sram][item].slot = probe_slot;
+
+      always_ff @(posedge clk) begin
+        sreq_push[s][i] <= push && !rst;
+        sreq[s][i]      <= request;
       end
     end
   end
-
-  always_ff @(posedge clk)
-    if (rst)
-      sreq_push <= '0;
-    else
-      sreq_push <= push;
-
-  always_ff @(posedge clk)
-    sreq <= request;
 
 endmodule

@@ -102,37 +102,40 @@ module le_unpack #(
     end
 
   // lane words
-  logic [1:0][SLOT_W-1:0] slot_word;
-  logic [1:0]             slot_present;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [11:0]       slot_head;
+    logic [KEY_W-1:0]  slot_key;
+    logic              slot_present;
 
-  always_comb begin
-    slot_word    = '0;
-    slot_present = '0;
-    for (int s = 0; s < STEPS; s++)
-      if (step == ($clog2(STEPS)+1)'(s))
-        for (int lane = 0; lane < 2; lane++)
-          if (2 * s + lane < SLOTS) begin
-            slot_word[lane]    = frame[FIRST - SLOT_W * (2 * s + lane) -: SLOT_W];
-            slot_present[lane] = 1'b1;
-          end
+    // the zero field between opcode and key is not checked
+    always_comb begin
+      slot_head    = '0;
+      slot_key     = '0;
+      slot_present = 1'b0;
+      for (int s = 0; s < STEPS; s++)
+        if (step == ($clog2(STEPS)+1)'(s) && 2 * s + lane < SLOTS) begin
+          slot_head    = frame[FIRST - SLOT_W * (2 * s + lane) -: 12];
+          slot_key     = frame[FIRST - SLOT_W * (2 * s + lane + 1) + 1 +: KEY_W];
+          slot_present = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk)
+      if (rst)
+        req_valid[lane] <= 1'b0;
+      else if (advance)
+        req_valid[lane] <= frame_busy && slot_present && slot_head[1:0] != le_pkg::OP_EMPTY;
+
+    always_ff @(posedge clk)
+      if (advance) begin
+        req_tag[lane]    <= slot_head[11:2];
+        req_opcode[lane] <= slot_head[1:0];
+        req_key[lane]    <= slot_key;
+      end
   end
 
   always_ff @(posedge clk)
-    if (rst)
-      req_valid <= '0;
-    else if (advance)
-      for (int lane = 0; lane < 2; lane++)
-        req_valid[lane] <= frame_busy && slot_present[lane]
-                           && slot_word[lane][SLOT_W-11 -: 2] != le_pkg::OP_EMPTY;
-
-  always_ff @(posedge clk)
-    if (advance) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        req_tag[lane]    <= slot_word[lane][SLOT_W-1 -: 10];
-        req_opcode[lane] <= slot_word[lane][SLOT_W-11 -: 2];
-        req_key[lane]    <= slot_word[lane][KEY_W-1:0];
-      end
+    if (advance)
       req_epoch <= frame_epoch;
-    end
 
 endmodule

@@ -248,6 +248,30 @@ module tb_core #(
       fail($sformatf("only %0d keys reach the faults", looked));
   endtask
 
+  // one key in every slot, then distinct buckets of one bank
+  task automatic hot_traffic(input int frames);
+    logic [1:0]        opcodes [SLOTS];
+    logic [KEY_W-1:0]  keys [SLOTS];
+    logic [KEY_W-1:0]  hot;
+    logic [KEY_W-1:0]  same_bank [$];
+    hot = present_keys[0];
+    for (int s = 0; s < SLOTS; s++) begin
+      opcodes[s] = OP_LOOKUP;
+      keys[s]    = hot;
+    end
+    for (int f = 0; f < frames; f++)
+      send_frame(opcodes, keys);
+    foreach (present_keys[i])
+      if (bucket_of(present_keys[i]) >> 9 == bucket_of(hot) >> 9 && !bad_bucket.exists(bucket_of(present_keys[i])))
+        same_bank.push_back(present_keys[i]);
+    for (int f = 0; f < frames; f++) begin
+      for (int s = 0; s < SLOTS; s++)
+        keys[s] = same_bank[$urandom_range(same_bank.size() - 1)];
+      send_frame(opcodes, keys);
+    end
+    drain();
+  endtask
+
   task automatic lookup_keys(input logic [KEY_W-1:0] key, input int copies);
     logic [1:0]        opcodes [SLOTS];
     logic [KEY_W-1:0]  keys [SLOTS];
@@ -501,6 +525,8 @@ module tb_core #(
       if (want_counts[i] >= 0 && got[i] != want_counts[i])
         fail($sformatf("counter %s is %0d, expected %0d", names[i], got[i], want_counts[i]));
     end
+    $display("%s: cycles with grants held %0d, returns held %0d, lanes stalled %0d, paired fetches %0d",
+             NAME, allow_low, returns_held, stalled, pairs_fetched);
     $display("%s: counters lookups %0d hits %0d misses %0d errors %0d corrected %0d uncorrectable %0d stall cycles %0d",
              NAME, got[0], got[1], got[2], got[3], got[4], got[5], got[9]);
   endtask
@@ -522,6 +548,22 @@ module tb_core #(
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // coverage of the back-pressure paths
+  int allow_low = 0, returns_held = 0, pairs_fetched = 0, stalled = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst) begin
+      allow_low     <= allow_low + int'(!dut.allow);
+      returns_held  <= returns_held + int'(|(sret_valid & ~sret_pop));
+      pairs_fetched <= pairs_fetched + $countones(dut.fetch_pair);
+      stalled       <= stalled + int'(dut.stall && |dut.enq_valid);
+    end
+
+  function automatic void covered(string what, int count);
+    if (count == 0)
+      fail($sformatf("%s never happened", what));
+  endfunction
 
   task automatic measure_rate(int frames);
     longint start_cycle;
@@ -566,7 +608,15 @@ module tb_core #(
     sram_throttle = 0;
     tx_capacity   = 512;
     tx_drain      = 1;
+    covered("a grant hold for sram room", allow_low);
+    covered("a return held for transmit room", returns_held);
     phase("lookups under back pressure", start_errors);
+
+    start_errors = errors;
+    hot_traffic(60);
+    covered("a paired fetch", pairs_fetched);
+    covered("a lane stall", stalled);
+    phase("hot key and hot bank", start_errors);
 
     start_errors = errors;
     run_commands();
