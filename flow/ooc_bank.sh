@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: flow/ooc_bank.sh <bank|lanes|route|merge> <variant 0|1> <seed>...
+# usage: [FREQ=mhz] flow/ooc_bank.sh <bank|lanes|route|merge> <variant 0|1> <seed>...
 set -euo pipefail
 
 unit=${1:?unit}
@@ -27,6 +27,7 @@ if [ "$unit" = bank ] || [ "$unit" = lanes ]; then
   parameters="-G VARIANT=$variant"
 fi
 
+rm -f "$out/$top.json" "$out/stat.txt"
 yosys -q -l "$out/yosys.log" -p "
   read_slang $parameters --top $top rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv ${sources[*]}
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
@@ -34,8 +35,10 @@ yosys -q -l "$out/yosys.log" -p "
 "
 
 # seeds side by side, three at most
+freq=${FREQ:-100}
 for seed in "${seeds[@]}"; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100 --placer static \
+  rm -f "$out/nextpnr-s$seed.log" "$out/report-s$seed.json"
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
     --seed "$seed" --json "$out/$top.json" --report "$out/report-s$seed.json" \
     -l "$out/nextpnr-s$seed.log" -q > /dev/null 2>&1 &
 done
@@ -44,7 +47,7 @@ for job in $(jobs -p); do
   wait "$job" || failed=1
 done
 
-# every seed must report its clock and meet 100 MHz
+# every seed must report its clock and meet the target
 for seed in "${seeds[@]}"; do
   line=$(grep "Max frequency for clock" "$out/nextpnr-s$seed.log" | tail -n 1 || true)
   if [ -z "$line" ]; then
@@ -53,7 +56,7 @@ for seed in "${seeds[@]}"; do
     continue
   fi
   echo "$unit v$variant seed $seed: ${line#*Info: }"
-  if ! echo "$line" | grep -q "PASS at 100.00 MHz"; then
+  if ! echo "$line" | grep -q "PASS at $freq.00 MHz"; then
     failed=1
   fi
 done

@@ -50,28 +50,30 @@ module le_route (
       gathered <= bus_any;
 
   // grant credit
-  // every cycle that may grant reserves one pair entry in each fifo until the room shows it
-  logic [WINDOW-1:0]       reserved;
-  logic [$clog2(WINDOW):0] pending;
-  logic                    reserve;
-  logic                    probe_waiting;
+  // every cycle that may grant reserves one pair entry in each fifo until the room shows it,
+  // and allow leaves a register because it enters the picker's grant loop
+  logic [WINDOW-1:0]         reserved;
+  logic                      reserve;
+  logic                      reserve_next;
+  logic [$clog2(WINDOW+1):0] pending;
 
   always_comb begin
-    pending = '0;
+    pending = ($clog2(WINDOW+1)+1)'(reserve);
     for (int i = 0; i < WINDOW; i++)
-      pending += ($clog2(WINDOW)+1)'(reserved[i]);
+      pending += ($clog2(WINDOW+1)+1)'(reserved[i]);
   end
 
-  assign reserve = sreq_room[0] > 6'(pending) && sreq_room[1] > 6'(pending);
-  assign allow   = reserve && !hold && !probe_waiting;
+  assign reserve_next = sreq_room[0] > 6'(pending) && sreq_room[1] > 6'(pending);
 
   always_ff @(posedge clk)
     if (rst) begin
-      reserved      <= '0;
-      probe_waiting <= 1'b0;
+      reserve  <= 1'b0;
+      allow    <= 1'b0;
+      reserved <= '0;
     end else begin
-      reserved      <= {reserved[WINDOW-2:0], reserve};
-      probe_waiting <= probe_valid && !probe_ready;
+      reserve  <= reserve_next;
+      allow    <= reserve_next && !hold && !(probe_valid && !probe_ready);
+      reserved <= {reserved[WINDOW-2:0], reserve};
     end
 
   // items of this cycle in order

@@ -634,6 +634,8 @@ module tb_core #(
     phase("counters", start_errors);
 
     $display("%s: %0d passed, %0d failed", NAME, checks_passed, checks_failed);
+    if (checks_failed > 0)
+      $fatal(1, "%s: failed", NAME);
     $finish;
   end
 
@@ -641,7 +643,7 @@ module tb_core #(
     #50ms;
     $display("%s: time-out", NAME);
     $display("%s: %0d passed, %0d failed", NAME, checks_passed, checks_failed + 1);
-    $finish;
+    $fatal(1, "%s: time-out", NAME);
   end
 
 endmodule
