@@ -333,7 +333,24 @@ module tb_core #(
   end
 
   // sram models behind their request and return fifos
+  // with abort_every set, every so many reads return with the error flag, as after an sram reset
   bit sram_throttle = 0;
+  int abort_every = 0;
+  int aborted = 0;
+  int reads_seen = 0;
+
+  function automatic void abort_read(int tag, logic [14:0] slot);
+    aborted++;
+    if (want[tag][29:28] == ST_HIT) begin
+      expect_hits--;
+      expect_errors++;
+      if (word_fault.exists(int'(slot)))
+        expect_corrected--;
+    end else if (word_fault.exists(int'(slot))) begin
+      expect_uncorrectable--;
+    end
+    want[tag] = {ST_ERROR, 28'd0};
+  endfunction
 
   for (genvar s = 0; s < 2; s++) begin : g_sram
     localparam int REQ_W = 2 + 2 * $bits(sram_req_t);
@@ -392,6 +409,12 @@ module tb_core #(
         answer.data  = request.data;
         if (request.kind == SR_READ || request.kind == SR_PROBE)
           answer.data = memory[request.slot];
+        if (request.kind == SR_READ)
+          reads_seen++;
+        if (request.kind == SR_READ && abort_every > 0 && reads_seen % abort_every == 0) begin
+          answer.error = 1'b1;
+          abort_read(int'(request.tag), request.slot);
+        end
         if (request.kind == SR_WRITE)
           memory[request.slot] = request.data;
         return_push <= 1'b1;
@@ -505,6 +528,19 @@ module tb_core #(
     drain();
   endtask
 
+  // after a clear every lookup misses, bad buckets included
+  task automatic clear_table();
+    host_rsp_t answer;
+    command(CMD_CLEAR, '0, '0, '0, answer);
+    if (answer.code != RC_OK)
+      fail($sformatf("clear: code %0d", answer.code));
+    table_result.delete();
+    table_slot.delete();
+    bad_bucket.delete();
+    send_frames(20, 100, 0, 0);
+    drain();
+  endtask
+
   // counters
   task automatic check_counters();
     int got [CORE_COUNTERS];
@@ -600,12 +636,15 @@ module tb_core #(
     start_errors = errors;
     feed_gaps     = 1;
     sram_throttle = 1;
+    abort_every   = 23;
     tx_capacity   = 6;
     tx_drain      = 4;
     send_frames(120, 55, 30, 5);
     drain();
     feed_gaps     = 0;
     sram_throttle = 0;
+    abort_every   = 0;
+    covered("an aborted sram read", aborted);
     tx_capacity   = 512;
     tx_drain      = 1;
     covered("a grant hold for sram room", allow_low);
@@ -632,6 +671,10 @@ module tb_core #(
     start_errors = errors;
     check_counters();
     phase("counters", start_errors);
+
+    start_errors = errors;
+    clear_table();
+    phase("clear", start_errors);
 
     $display("%s: %0d passed, %0d failed", NAME, checks_passed, checks_failed);
     if (checks_failed > 0)
