@@ -149,7 +149,7 @@ def load_scenario(folder, report):
                              hex_value(result, lm.RESULT_BITS, "result"), hex_value(slot, lm.SLOT_BITS_MAX, "slot")))
         except ValueError as error:
             report.error(f"commands.txt:{number}: {error}")
-    return variant, table, lookups, commands, sum(crc_frames)
+    return variant, table, lookups, commands, crc_frames
 
 
 def frame_list(text):
@@ -388,7 +388,7 @@ def figures(latencies, reply_times, args, report):
     return {"latency_max_ns": worst, "last_reply": times[-1]}
 
 
-def check_summary(log, lookups, reply_lines, injected, measured, report):
+def check_summary(log, lookups, reply_lines, injected, reply_errors, measured, report):
     summary = read_pairs(log, "summary.txt", report)
     missing = [key for key in SUMMARY_KEYS if key not in summary]
     if missing:
@@ -408,8 +408,8 @@ def check_summary(log, lookups, reply_lines, injected, measured, report):
     if values["crc_errors_injected"] != injected:
         report.error(f"summary.txt: crc_errors_injected {values['crc_errors_injected']:g}, "
                      f"params.txt lists {injected} frames")
-    if injected and values["replays_seen"] < 1:
-        report.error("summary.txt: CRC errors were injected but no replay was seen")
+    if reply_errors and values["replays_seen"] < 1:
+        report.error("summary.txt: reply frames were corrupted but the device replayed none")
     # each logged time is rounded to the ns on its own, so the two figures can differ by 2 ns
     if measured and abs(values["latency_max_ns"] - measured["latency_max_ns"]) > 2.0:
         report.error(f"summary.txt: latency_max_ns {values['latency_max_ns']:g}, "
@@ -435,11 +435,11 @@ def main(argv):
 
     report = Report(args.show)
     try:
-        variant, table, lookups, commands, injected = load_scenario(args.scenario, report)
+        variant, table, lookups, commands, (request_errors, reply_errors) = load_scenario(args.scenario, report)
         history, starts, dones = check_commands(args.log, variant, table, commands, report)
         latencies, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts, dones, args, report)
         measured = figures(latencies, reply_times, args, report)
-        check_summary(args.log, lookups, reply_lines, injected, measured, report)
+        check_summary(args.log, lookups, reply_lines, request_errors + reply_errors, reply_errors, measured, report)
     except CheckError as error:
         report.error(str(error))
     except (OSError, UnicodeDecodeError) as error:

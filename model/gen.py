@@ -53,10 +53,10 @@ def arguments(argv):
     parser.add_argument("--reply-crc-error-frames", default="none", help="reply frame indices, comma list")
     parser.add_argument("--reply-crc-errors", type=int, default=0, help="that many reply frames, drawn by seed")
     parser.add_argument("--updates", type=int, default=0, help="number of table commands")
-    parser.add_argument("--start-ns", type=float, default=5000,
+    parser.add_argument("--start-ns", type=float, default=8000,
                         help="expected time of the first request, used only to place the commands")
-    parser.add_argument("--command-ns", type=float, default=16000,
-                        help="expected length of one command over SPI, used only to place the commands")
+    parser.add_argument("--command-ns", type=float, default=19300,
+                        help="expected time from one command's issue to the next over SPI, used only to place them")
     parser.add_argument("--focus", type=float, default=1 / 16,
                         help="fraction of the lookups near a command that ask for its keys")
     parser.add_argument("--ecc-faults", type=int, default=0, help="result words with injected bit errors")
