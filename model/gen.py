@@ -121,8 +121,9 @@ class Scenario:
         elif self.args.dist == "hot2":
             first = generator.choice(self.loaded)[0]
             bank, bucket = lm.locate(self.variant, first)
-            partners = [key for key, _ in self.loaded
-                        if lm.locate(self.variant, key)[0] == bank and lm.locate(self.variant, key)[1] != bucket]
+            places = {key: lm.locate(self.variant, key) for key, _ in self.loaded}
+            partners = [key for key, (other_bank, other_bucket) in places.items()
+                        if other_bank == bank and other_bucket != bucket]
             self.hot = [first, generator.choice(partners)]
         else:
             self.hot = []
@@ -160,9 +161,6 @@ class Scenario:
                         generator.randrange(self.variant.way_bits - self.variant.key_bits - 2)
                 self.faults.append(("bucket", (bank, bucket), bit))
             self.stats[f"fault {kind}"] = self.stats.get(f"fault {kind}", 0) + 1
-
-    def apply_faults(self, table):
-        apply_faults(table, self.faults)
 
     # table commands
     def present_key(self, generator, full_bucket=False):
@@ -337,7 +335,7 @@ class Scenario:
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
-        self.apply_faults(image)
+        apply_faults(image, self.faults)
         for bank in range(lm.BANKS):
             write_lines(folder, f"bank{bank:02d}.hex", (f"{bucket:072x}" for bucket in image.buckets[bank]))
         write_lines(folder, "sram.hex", (f"{word:09x}" for word in image.sram))
