@@ -7,7 +7,6 @@ import re
 import sys
 
 import le_model as lm
-from gen import apply_faults
 
 DESCRIPTION = """Check a testbench log folder against its scenario folder with the model. Every lookup
 must be answered exactly once with the status and result of a table version that could have been
@@ -119,7 +118,7 @@ def load_scenario(folder, report):
         table.buckets[bank][bucket] = lm.set_way(variant, table.buckets[bank][bucket], way, lm.way_word(variant, key))
         table.sram[slot] = lm.result_word(slot, result)
 
-    apply_faults(table, [fault for _, fault in read_fault_rows(folder, report)])
+    lm.apply_faults(table, [fault for _, fault in read_fault_rows(folder, report)])
 
     # images as loaded by the testbench
     for bank in range(lm.BANKS):

@@ -335,7 +335,7 @@ class Scenario:
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
-        apply_faults(image, self.faults)
+        lm.apply_faults(image, self.faults)
         for bank in range(lm.BANKS):
             write_lines(folder, f"bank{bank:02d}.hex", (f"{bucket:072x}" for bucket in image.buckets[bank]))
         write_lines(folder, "sram.hex", (f"{word:09x}" for word in image.sram))
@@ -367,15 +367,6 @@ def format_fault(fault):
         return f"sram {fault[1]:04x} {fault[2]:09x}"
     (bank, bucket), bit = fault[1], fault[2]
     return f"bucket {bank} {bucket} {bit}"
-
-
-def apply_faults(table, faults):
-    for kind, where, what in faults:
-        if kind == "sram":
-            table.sram[where] ^= what
-        else:
-            bank, bucket = where
-            table.buckets[bank][bucket] ^= 1 << what
 
 
 def write_lines(folder, name, lines):

@@ -367,6 +367,16 @@ class Table:
                         yield slot, key, decode_result_word(slot, self.sram[slot])[1]
 
 
+def apply_faults(table, faults):
+    """faults: ("sram", address, mask) flips result word bits, ("bucket", (bank, bucket), bit) one bucket bit."""
+    for kind, where, what in faults:
+        if kind == "sram":
+            table.sram[where] ^= what
+        else:
+            bank, bucket = where
+            table.buckets[bank][bucket] ^= 1 << what
+
+
 def lookup_in(variant, buckets, sram, opcode, key):
     if opcode == OP_EMPTY:
         return None
