@@ -115,17 +115,18 @@ module le_link_rx_align (
     end
 
   // deskew
-  logic [RX_LANES-1:0][MAX_SKEW:1][3:0] history;
+  for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_deskew
+    logic [3:0] late, later;
 
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < RX_LANES; lane++) begin
-      history[lane][1] <= aligned[lane];
-      history[lane][2] <= history[lane][1];
+    always_ff @(posedge clk) begin
+      late  <= aligned[lane];
+      later <= late;
       case (delay[lane])
         2'd0:    word[4*lane +: 4] <= aligned[lane];
-        2'd1:    word[4*lane +: 4] <= history[lane][1];
-        default: word[4*lane +: 4] <= history[lane][2];
+        2'd1:    word[4*lane +: 4] <= late;
+        default: word[4*lane +: 4] <= later;
       endcase
     end
+  end
 
 endmodule

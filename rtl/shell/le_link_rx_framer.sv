@@ -170,11 +170,17 @@ module le_link_rx_framer (
 
   // verdict, one cycle after the last word
   logic [7:0] expected;
-  logic       crc_good, room_ok, heard;
+  logic       crc_good, room_ok, note_space, heard;
+
+  // rooms are taken a cycle old, with a margin for the writes made meanwhile
+  always_ff @(posedge clk) begin
+    room_ok    <= rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1) && note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 2);
+    note_space <= note_room >= (NOTE_DEPTH_LOG2+1)'(3);
+  end
+
   logic       accept, bad_crc, out_of_sequence, no_room, discard;
 
   assign crc_good        = crc == 0;
-  assign room_ok         = rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED) && note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED);
   assign heard           = (check_data || check_idle) && crc_good;
   assign bad_crc         = check_data && !crc_good;
   assign out_of_sequence = check_data && crc_good && header_seq != expected;
@@ -217,7 +223,7 @@ module le_link_rx_framer (
   logic                       ack_pending, ack_nak, merge;
   logic                       job_ack, job_accept, nak_pending, nak_done;
   logic [TAG_NOTES-1:0]       job_tags;
-  logic [TAG_SLOTS-1:0][11:0] job_heads;
+  logic [12*TAG_SLOTS-1:0]   job_heads;
   logic [7:0]                 job_seq;
   logic                       take_job_ack, take_tags, take_accept, take_ack, take_nak;
   logic [1:0]                 tag_note;
@@ -237,7 +243,7 @@ module le_link_rx_framer (
     take_accept  = 1'b0;
     take_ack     = 1'b0;
     take_nak     = 1'b0;
-    if (note_room != 0) begin
+    if (note_space) begin
       if (job_ack)
         take_job_ack = 1'b1;
       else if (|job_tags)
@@ -251,33 +257,54 @@ module le_link_rx_framer (
     end
   end
 
+  // four slot heads per note, the last note short
+  logic [TAGS_PER_NOTE-1:0]    group_valid;
+  logic [10*TAGS_PER_NOTE-1:0] group_tags;
+
   always_comb begin
-    note = '0;
-    if (take_job_ack || take_ack) begin
-      note.kind = NOTE_ACK;
-      note.seq  = ack_value;
-      note.nak  = ack_nak;
-    end else if (take_tags) begin
-      note.kind = NOTE_TAGS;
-      for (int t = 0; t < TAGS_PER_NOTE; t++)
-        if (TAGS_PER_NOTE * tag_note + t < TAG_SLOTS) begin
-          note.tag_valid[t]         = job_heads[TAGS_PER_NOTE * tag_note + t][1:0] != OP_EMPTY;
-          note.tags[10 * t +: 10]   = job_heads[TAGS_PER_NOTE * tag_note + t][11:2];
+    group_valid = '0;
+    group_tags  = '0;
+    for (int t = 0; t < TAGS_PER_NOTE; t++)
+      for (int i = 0; i < TAG_SLOTS; i++)
+        if (i == TAGS_PER_NOTE * tag_note + t) begin
+          group_valid[t]          = job_heads[12*i +: 2] != OP_EMPTY;
+          group_tags[10*t +: 10]  = job_heads[12*i + 2 +: 10];
         end
+  end
+
+  note_t note_next;
+
+  always_comb begin
+    note_next = '0;
+    if (take_job_ack || take_ack) begin
+      note_next.kind = NOTE_ACK;
+      note_next.seq  = ack_value;
+      note_next.nak  = ack_nak;
+    end else if (take_tags) begin
+      note_next.kind      = NOTE_TAGS;
+      note_next.tag_valid = group_valid;
+      note_next.tags      = group_tags;
     end else if (take_accept) begin
-      note.kind = NOTE_ACCEPT;
-      note.seq  = job_seq;
+      note_next.kind = NOTE_ACCEPT;
+      note_next.seq  = job_seq;
     end else begin
-      note.kind = NOTE_NAK;
+      note_next.kind = NOTE_NAK;
     end
   end
 
-  assign note_write = take_job_ack || take_tags || take_accept || take_ack || take_nak;
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
+      note_write <= 1'b0;
+      note       <= '0;
+    end else begin
+      note_write <= take_job_ack || take_tags || take_accept || take_ack || take_nak;
+      note       <= note_next;
+    end
 
-  function automatic logic [TAG_NOTES-1:0] tag_groups(logic [TAG_SLOTS-1:0][11:0] heads);
+  function automatic logic [TAG_NOTES-1:0] tag_groups(logic [12*TAG_SLOTS-1:0] heads);
     tag_groups = '0;
     for (int i = 0; i < TAG_SLOTS; i++)
-      if (heads[i][1:0] != OP_EMPTY)
+      if (heads[12*i +: 2] != OP_EMPTY)
         tag_groups[i / TAGS_PER_NOTE] = 1'b1;
   endfunction
 

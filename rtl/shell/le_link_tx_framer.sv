@@ -60,33 +60,29 @@ module le_link_tx_framer (
   reply_t [STAGED-1:0] staged;
   logic [2:0]          staged_count;
 
-  // frame being generated
-  logic [1:0]  kind_q, kind;
+  // frame being generated, its kind chosen a cycle ahead; a resend found empty at the start
+  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
+  logic [1:0]  kind_q, kind, kind_ahead;
   logic [4:0]  word_count, frame_last;
   logic [7:0]  frame_seq_q, frame_seq;
-  logic        at_start;
+  logic        at_start, new_frame;
   header_t     header;
 
-  assign at_start = word_count == 0;
+  assign at_start  = word_count == 0;
+  assign new_frame = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
 
   always_comb begin
     kind = kind_q;
-    if (at_start) begin
-      if (send_seq != next_seq)
-        kind = KIND_RESEND;
-      else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
-        kind = KIND_NEW;
-      else
-        kind = KIND_IDLE;
-    end
+    if (at_start)
+      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
   end
 
   assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = at_start ? send_seq : frame_seq_q;
+  assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
 
   always_comb begin
     header.sync  = (kind == KIND_IDLE) ? SYNC_IDLE : SYNC_DATA;
-    header.seq   = send_seq;
+    header.seq   = frame_seq;
     header.ack   = ack_out;
     header.zero  = '0;
     header.nak   = nak_out;
@@ -102,7 +98,7 @@ module le_link_tx_framer (
   logic [TX_WORD_W-1:0] generated;
   logic         filling;
 
-  assign filling = framing && kind == KIND_NEW && word_count <= 5'(LAST_SLOTS);
+  assign filling = framing && new_frame && word_count <= 5'(LAST_SLOTS);
 
   always_comb begin
     if (at_start)
@@ -137,22 +133,37 @@ module le_link_tx_framer (
     end
   end
 
-  // reply intake, dropping replies of another epoch
-  reply_t             first_reply, second_reply;
-  logic [3:0]         reply_epoch;
-  logic [2:0]         remaining;
-  reply_t [STAGED-1:0] staged_next;
-  logic [2:0]         staged_count_next;
+  // reply intake through a holding register, dropping replies of another epoch;
+  // the fifo's block RAM output is slow, so nothing else is computed from it
+  logic [2*REPLY_W+3:0] hold;
+  logic                 hold_valid, hold_take;
+  reply_t               first_reply, second_reply;
+  logic [3:0]           reply_epoch;
+  logic [2:0]           remaining;
+  reply_t [STAGED-1:0]  staged_next;
+  logic [2:0]           staged_count_next;
 
-  assign {reply_epoch, second_reply, first_reply} = reply_entry;
+  assign {reply_epoch, second_reply, first_reply} = hold;
   assign remaining = staged_count - 3'(slots_taken);
-  assign reply_pop = framing && reply_valid && remaining <= 3'(STAGED - 2);
+  assign hold_take = framing && hold_valid && remaining <= 3'(STAGED - 2);
+  assign reply_pop = reply_valid && (!hold_valid || hold_take);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      hold_valid <= 1'b0;
+      hold       <= '0;
+    end else if (reply_pop) begin
+      hold_valid <= 1'b1;
+      hold       <= reply_entry;
+    end else if (hold_take) begin
+      hold_valid <= 1'b0;
+    end
 
   always_comb begin
     for (int i = 0; i < STAGED; i++)
       staged_next[i] = (i + int'(slots_taken) < STAGED) ? staged[i + int'(slots_taken)] : '0;
     staged_count_next = remaining;
-    if (reply_pop && reply_epoch == epoch) begin
+    if (hold_take && reply_epoch == epoch) begin
       if (first_reply.status != ST_EMPTY) begin
         staged_next[staged_count_next] = first_reply;
         staged_count_next              = staged_count_next + 1'b1;
@@ -164,26 +175,37 @@ module le_link_tx_framer (
     end
   end
 
-  // notes from the receive side
-  logic [7:0] acked, base_next, send_next;
-  logic       advance, rewind, timeout;
+  // notes from the receive side, registered before use
+  note_t      note_q;
+  logic       note_q_valid;
+  logic [7:0] acked, base_next, send_next, send_distance;
+  logic       note_ack, advance, rewind, timeout, sending;
 
-  assign note_pop = note_valid;
-  assign acked    = note.seq - base + 1'b1;
-  assign advance  = framing && note_valid && note.kind == NOTE_ACK && acked != 0 && acked <= outstanding;
-  assign timeout  = timer == 10'(REPLAY_TIMEOUT - 1);
-  assign rewind   = (framing && note_valid && note.kind == NOTE_ACK && note.nak) || timeout;
-  assign base_next = advance ? note.seq + 1'b1 : base;
+  assign note_pop      = note_valid;
+  assign note_ack      = framing && note_q_valid && note_q.kind == NOTE_ACK;
+  assign acked         = note_q.seq - base + 1'b1;
+  assign send_distance = send_seq - base;
+  assign advance       = note_ack && acked != 0 && acked <= outstanding;
+  assign timeout       = timer == 10'(REPLAY_TIMEOUT - 1);
+  assign rewind        = (note_ack && note_q.nak) || timeout;
+  assign base_next     = advance ? note_q.seq + 1'b1 : base;
+  assign sending       = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
 
-  always_comb begin
-    send_next = send_seq;
-    if (framing && at_start && kind != KIND_IDLE)
-      send_next = send_seq + 1'b1;
-    if (rewind)
+  // a send pointer left behind the new base moves up to it
+  always_comb
+    if (rewind || (advance && send_distance < acked))
       send_next = base_next;
-    else if (advance && 8'(send_next - base) < acked)
-      send_next = base_next;
-  end
+    else
+      send_next = send_seq + 8'(sending);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      note_q_valid <= 1'b0;
+      note_q       <= '0;
+    end else begin
+      note_q_valid <= note_valid;
+      note_q       <= note;
+    end
 
   always_ff @(posedge clk)
     if (rst || !framing) begin
@@ -195,6 +217,7 @@ module le_link_tx_framer (
       timer        <= '0;
       word_count   <= '0;
       kind_q       <= KIND_IDLE;
+      kind_ahead   <= KIND_IDLE;
       frame_seq_q  <= '0;
       left         <= '0;
       left_count   <= '0;
@@ -204,17 +227,24 @@ module le_link_tx_framer (
       if (at_start && kind == KIND_NEW)
         next_seq <= next_seq + 1'b1;
 
-      if (note_valid && note.kind == NOTE_ACCEPT)
-        ack_out <= note.seq;
-      if (note_valid && note.kind == NOTE_NAK)
+      if (note_q_valid && note_q.kind == NOTE_ACCEPT)
+        ack_out <= note_q.seq;
+      if (note_q_valid && note_q.kind == NOTE_NAK)
         nak_out <= 1'b1;
       else if (at_start)
         nak_out <= 1'b0;
 
-      if (base_next == next_seq || advance || rewind)
+      if (outstanding == 0 || advance || rewind)
         timer <= '0;
       else
         timer <= timer + 1'b1;
+
+      if (send_seq != next_seq)
+        kind_ahead <= KIND_RESEND;
+      else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
+        kind_ahead <= KIND_NEW;
+      else
+        kind_ahead <= KIND_IDLE;
 
       word_count  <= (word_count == frame_last) ? '0 : word_count + 1'b1;
       kind_q      <= kind;
@@ -263,7 +293,7 @@ module le_link_tx_framer (
   assign replay_address = {frame_seq[3:0], word_count};
 
   always_ff @(posedge clk) begin
-    if (framing && kind == KIND_NEW)
+    if (framing && new_frame)
       replay_ram[replay_address] <= generated;
     replay_q <= replay_ram[replay_address];
   end

@@ -1,23 +1,35 @@
 #!/bin/sh
 # link unit testbench: bit-level host link end against le_link_rx and le_link_tx
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/link/run.sh [+flow] [+requests=N] [+ppm=X]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD:-$root/build/link/tb}
-mkdir -p "$build"
+sim=${SIM:-verilator}
 cd "$root"
+build=${BUILD:-build/link}/tb-$sim
+mkdir -p "$build"
 
-verilator --binary --timing -Wno-fatal --top-module tb_link -j 8 \
-  --Mdir "$build" -o tb_link \
-  tb/unit/link/lint.vlt sim/link_prims.sv \
-  rtl/le_pkg.sv rtl/shell/le_link_pkg.sv \
-  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv \
-  rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_align.sv \
-  rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_snap.sv rtl/shell/le_link_rx_fabric.sv \
-  rtl/shell/le_link_rx_phy.sv rtl/shell/le_link_rx.sv \
-  rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv rtl/shell/le_link_tx_phy.sv \
-  rtl/shell/le_link_tx.sv \
-  tb/unit/link/tb_link.sv > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+sources="sim/link_prims.sv
+  rtl/le_pkg.sv rtl/shell/le_link_pkg.sv
+  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv
+  rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_align.sv
+  rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_snap.sv rtl/shell/le_link_rx_fabric.sv
+  rtl/shell/le_link_rx_phy.sv rtl/shell/le_link_rx.sv
+  rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv rtl/shell/le_link_tx_phy.sv
+  rtl/shell/le_link_tx.sv
+  tb/unit/link/tb_link.sv"
+
+case $sim in
+  verilator)
+    verilator --binary --timing -Wno-fatal --top-module tb_link -j 8 --Mdir "$build" -o tb_link \
+      tb/unit/link/lint.vlt $sources > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+    run="$build/tb_link" ;;
+  icarus)
+    iverilog -g2012 -s tb_link -o "$build/tb_link.vvp" $sources > "$build/build.log" 2>&1 \
+      || { grep -v "sorry: constant selects" "$build/build.log" | tail -40; exit 1; }
+    run="vvp -n $build/tb_link.vvp" ;;
+  *) echo "unknown simulator $sim" >&2; exit 2 ;;
+esac
 
 for seed in ${SEEDS:-1 2 3}; do
-  "$build/tb_link" +seed=$seed "$@"
+  $run +seed=$seed "$@"
 done

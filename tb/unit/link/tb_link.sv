@@ -18,9 +18,9 @@ module tb_link;
 
   // faults: request transmissions to corrupt or cut, reply frames to treat as bad or lose
   int bad_request_send  = 6;
-  int cut_request_send  = 14;
-  int bad_reply_seq     = 3;
-  int lost_reply_seq    = 9;
+  int cut_request_send  = 70;
+  int bad_reply_seq     = 20;
+  int lost_reply_seq    = 30;
 
   int checks_passed;
   int checks_failed;
@@ -219,6 +219,14 @@ module tb_link;
   int                 ht_words, ht_index;
   bit                 cut_done;
 
+  // a resend on a nak comes well inside the 512-cycle timeout
+  localparam int NAK_BOUND = 300;
+  int  bad_request_seq = -1;
+  real bad_request_time;
+  int  h_resends_of_bad;
+  real bad_reply_time;
+  bit  host_nak_lost;
+
   task automatic host_next_word(output logic [RX_WORD_W-1:0] word);
     if (!h_tx_framing) begin
       logic [3:0] nibble;
@@ -262,9 +270,19 @@ module tb_link;
       end
       if (ht_words == RX_FRAME_WORDS) begin
         h_data_sends++;
-        if (h_data_sends == bad_request_send)
-          ht_frame[500] = !ht_frame[500];
+        if (h_resends_of_bad == 0 && bad_request_seq >= 0 && ht_frame[FRAME_W-9 -: 8] == 8'(bad_request_seq)
+            && h_data_sends != bad_request_send) begin
+          h_resends_of_bad++;
+          check($realtime - bad_request_time < NAK_BOUND * 4.0 * ui_host, "a bad request frame is resent on the nak");
+        end
+        if (h_data_sends == bad_request_send) begin
+          host_nak_lost    = host_nak_lost || h_nak_pending;
+          ht_frame[500]    = !ht_frame[500];
+          bad_request_seq  = int'(ht_frame[FRAME_W-9 -: 8]);
+          bad_request_time = $realtime;
+        end
         if (h_data_sends >= cut_request_send && !cut_done && clean_to_cut(ht_frame)) begin
+          host_nak_lost            = host_nak_lost || h_nak_pending;
           ht_frame[FRAME_W-1 -: 8] = 8'h00;
           cut_done = 1'b1;
         end
@@ -398,7 +416,7 @@ module tb_link;
   int                 hr_frame_words, hr_frame_index;
   logic [FRAME_W-1:0] hr_frame;
   int                 hr_accepted, hr_bad, hr_discarded, hr_lost;
-  bit                 hr_bad_done, hr_lost_done;
+  bit                 hr_bad_done, hr_lost_done, hr_bad_resent;
 
   task automatic host_take_word();
     logic [TX_WORD_W-1:0] word;
@@ -467,7 +485,8 @@ module tb_link;
       return;
 
     if (header.seq == 8'(bad_reply_seq) && !hr_bad_done) begin
-      hr_bad_done = 1'b1;
+      hr_bad_done    = 1'b1;
+      bad_reply_time = $realtime;
       hr_bad++;
       host_nak();
       return;
@@ -484,6 +503,11 @@ module tb_link;
       return;
     end
 
+    if (header.seq == 8'(bad_reply_seq) && hr_bad_done && !hr_bad_resent) begin
+      hr_bad_resent = 1'b1;
+      // a nak carried by a corrupted request frame is lost, and the timeout resends instead
+      check(host_nak_lost || $realtime - bad_reply_time < NAK_BOUND * 4.0 * ui_device, "a bad reply frame is resent on the nak");
+    end
     hr_accepted++;
     hr_expected = mod256(hr_expected + 1);
     h_last_good = header.seq;
@@ -508,7 +532,7 @@ module tb_link;
   logic [FRAME_W-1:0] core_frame;
   int                 core_pairs;
   int                 core_frames;
-  reply_t             core_replies[$];
+  logic [REPLY_W-1:0] core_replies[$];
 
   logic core_stall;
 
@@ -535,10 +559,13 @@ module tb_link;
         end
         for (int slot = 0; slot < slots; slot++) begin
           logic [127:0] request;
-          request = core_frame[927 - slot_width * slot -: 128];
+          reply_t       reply;
+          request      = core_frame[927 - slot_width * slot -: 128];
+          reply.tag    = request[127:118];
+          reply.status = ST_HIT;
+          reply.result = request[128 - slot_width +: 28] ^ 28'h5A5_A5A5;
           if (request[117:116] != OP_EMPTY)
-            core_replies.push_back('{tag: request[127:118], status: ST_HIT,
-                                     result: request[128 - slot_width +: 28] ^ 28'h5A5_A5A5});
+            core_replies.push_back(reply);
         end
       end
     end
@@ -565,10 +592,15 @@ module tb_link;
   always @(posedge tx_clk)
     if (note_valid && note_pop && tx_locked) begin
       case (note.kind)
-        NOTE_TAGS:
+        NOTE_TAGS: begin
+          logic [TAGS_PER_NOTE-1:0]    valid;
+          logic [10*TAGS_PER_NOTE-1:0] tags;
+          valid = note.tag_valid;
+          tags  = note.tags;
           for (int t = 0; t < TAGS_PER_NOTE; t++)
-            if (note.tag_valid[t])
-              tags_collected.push_back(int'(note.tags[10 * t +: 10]));
+            if (valid[t])
+              tags_collected.push_back(int'(tags[10 * t +: 10]));
+        end
         NOTE_ACCEPT: begin
           logic [FRAME_W-1:0] frame;
           int                 position;
@@ -611,6 +643,8 @@ module tb_link;
     slot_width = flow ? 128 : 80;
     void'($value$plusargs("requests=%d", request_total));
     void'($value$plusargs("ppm=%f", host_ppm));
+    $display("seed %0d, %0s frames, %0d requests, host clock %0.1f ppm",
+             seed, flow ? "flow" : "L2", request_total, host_ppm);
     void'($urandom(seed));
     ui_host = ui_device * (1.0 - host_ppm * 1.0e-6);
 
@@ -619,8 +653,7 @@ module tb_link;
     for (int tag = 0; tag < 1024; tag++)
       free_tags.push_back(tag);
 
-    $display("seed %0d, %s frames, %0d requests, host clock %0.1f ppm, lane skew in bits:",
-             seed, flow ? "flow" : "L2", request_total, host_ppm);
+    $write("lane skew in bits:");
     for (int lane = 0; lane < RX_LANES; lane++)
       $write(" %0.2f", lane_skew[lane] / ui_host);
     $display("");
@@ -654,6 +687,8 @@ module tb_link;
 
     $display("request frames: %0d made, %0d sends, %0d resends; reply frames: %0d accepted, %0d bad, %0d lost, %0d discarded",
              h_frames_made, h_data_sends, h_resends, hr_accepted, hr_bad, hr_lost, hr_discarded);
+    if (host_nak_lost)
+      $display("reply resend on nak not timed, the host's nak was in a corrupted frame");
     $display("receive counters: accepted %0d, bad crc %0d, out of sequence %0d, no room %0d, retrains %0d",
              rx_counts[0 +: 32], rx_counts[32 +: 32], rx_counts[64 +: 32], rx_counts[96 +: 32], rx_counts[128 +: 32]);
     $display("transmit counters: sent %0d, resent %0d, retrains %0d",
@@ -671,7 +706,7 @@ module tb_link;
     check(tx_counts[64 +: 32] == 0, "transmit retrain counter stays zero");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
-    check(hr_bad_done && hr_lost_done && cut_done, "every fault was applied");
+    check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && h_resends_of_bad == 1, "every fault was applied");
 
     $display("tb_link: %0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0)
