@@ -1,0 +1,64 @@
+# Core units out of context
+
+Each unit of the core was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F, CABGA554, speed grade 7, with `--out-of-context --freq 100 --placer static`. The target of 100 MHz is a third above the 75 MHz core clock. Seeds 1, 2 and 3 ran side by side. The command is `flow/ooc_bank.sh <unit> <variant> 1 2 3`, which fails unless every seed prints its frequency line and passes.
+
+| Unit | Image | LUT4 | FF | EBR | Fmax seed 1 / 2 / 3 (MHz) |
+|---|---|---|---|---|---|
+| le_bank | L2 | 564 | 1,123 | 8 | 161.7 / 165.0 / 162.3 |
+| le_bank | flow | 502 | 1,282 | 8 | 162.3 / 162.5 / 165.1 |
+| le_lanes (unpack and two hash lanes) | L2 | 804 | 2,042 | 0 | 169.6 / 153.8 / 135.8 |
+| le_lanes | flow | 1,056 | 2,405 | 0 | 158.1 / 165.7 / 158.5 |
+| le_route | both | 1,477 | 340 | 0 | 142.1 / 144.6 / 138.7 |
+| le_merge | both | 545 | 419 | 0 | 136.2 / 126.7 / 127.8 |
+
+Every unit meets 100 MHz on all three seeds of both images.
+
+## Critical paths
+
+The bank is limited by the block RAM itself. Its path runs from the EBR read port to the bucket register, with no logic between them:
+
+```
+Info:   clk-to-q  5.05  5.05 Source g_ebr[5].ram.0.0.DOB3
+Info:      setup  0.00  6.19 Source bucket_TRELLIS_FF_Q_48.M
+Info: 5.05 ns logic, 1.14 ns routing
+```
+
+The compare logic after the bucket register is not on the critical path in either image, so the 104-bit flow compare costs no frequency. Without the bucket register the 5.05 ns clock-to-output would precede the compare, which is why the RAM output is registered.
+
+The parse lanes are limited by routing of the clock enable of the 768-bit assembly register (1.50 ns logic, 5.87 ns routing on L2 seed 3). The route is limited by the pending count of the grant credit (2.93 ns logic, 4.28 ns routing). The merge is limited by the ECC correction from the syndrome register to the reply register (1.92 ns logic, 5.98 ns routing on seed 2).
+
+## Changes between runs
+
+The first run placed the first version of each unit. Before the second run the bank compare, the lane hash and the merge were rewritten as per-way and per-SRAM generate blocks, which Icarus needs, and the bank now selects its result bus with two plain enables. The route's grant permission became a register.
+
+| Unit | Image | Run 1 LUT4 | Run 2 LUT4 | Run 1 worst Fmax | Run 2 worst Fmax |
+|---|---|---|---|---|---|
+| le_bank | L2 | 636 | 564 | 161.6 | 161.7 |
+| le_bank | flow | 569 | 502 | 162.8 | 162.3 |
+| le_lanes | L2 | 801 | 804 | 141.3 | 135.8 |
+| le_lanes | flow | 1,061 | 1,056 | 136.8 | 158.1 |
+| le_route | both | 1,485 | 1,477 | 140.9 | 138.7 |
+| le_merge | both | 545 | 545 | 126.7 | 126.7 |
+
+The merge netlist did not change between the runs and gave the same figures.
+
+## Against the estimates
+
+| Unit | Estimate | L2 | Flow |
+|---|---|---|---|
+| Bank storage and match, 16 banks | 16,000 LUTs, 128 EBRs | 9,024 LUTs, 128 EBRs | 8,032 LUTs, 128 EBRs |
+| Parse and hash lanes | 1,800 LUTs | 804 | 1,056 |
+| Response merge (route and merge) | 3,000 LUTs, 4 EBRs | 2,022 LUTs, no EBR | 2,022 LUTs, no EBR |
+
+The route's share is mostly the 16-input OR of the bank result buses. The four EBRs of the merge estimate belong to the reply FIFO, which sits in the shell. The whole core was also synthesized (not placed) with the dispatch and update units as they stood at the time. It came to 24,513 LUT4, 832 TRELLIS_DPR16X4, 2,663 CCU2C, 24,631 FF and 128 EBR for L2, and 26,512 LUT4, 1,184 TRELLIS_DPR16X4, 2,663 CCU2C, 28,005 FF and 128 EBR for flow.
+
+## Failed and unchecked
+
+A run of le_merge with `FREQ=250` shows the check failing:
+
+```
+merge v0 seed 1: ERROR: Max frequency for clock 'clk': 136.17 MHz (FAIL at 250.00 MHz)
+exit 1
+```
+
+The logic that sits only in le_core was not placed out of context. This is the OR of the 16 read-token buckets (288 bits), the write word registers and the event counters. Nor was le_core placed as a whole.
