@@ -1,0 +1,342 @@
+`timescale 1ps/1ps
+`ifndef LE_DUT
+`define LE_DUT le_top
+`endif
+module le_tb #(
+  parameter int VARIANT = 0
+);
+
+  import le_tb_pkg::*;
+
+  logic        clk_25m;
+  logic        rst_n;
+  logic        rx_clk_pad;
+  logic [23:0] rx_data_pad;
+  logic        tx_clk_pad;
+  logic [11:0] tx_data_pad;
+  logic        sa_clk;
+  logic        sa_ce_n;
+  logic        sa_we_n;
+  logic        sa_adv_ld_n;
+  logic [17:0] sa_addr;
+  wire  [35:0] sa_dq;
+  logic        sb_clk;
+  logic        sb_ce_n;
+  logic        sb_we_n;
+  logic        sb_adv_ld_n;
+  logic [17:0] sb_addr;
+  wire  [35:0] sb_dq;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        irq_n;
+  logic [3:0]  status;
+
+  `LE_DUT #(
+    .VARIANT(VARIANT)
+  ) dut (
+    .clk_25m    (clk_25m),
+    .rst_n      (rst_n),
+    .rx_clk_pad (rx_clk_pad),
+    .rx_data_pad(rx_data_pad),
+    .tx_clk_pad (tx_clk_pad),
+    .tx_data_pad(tx_data_pad),
+    .sa_clk     (sa_clk),
+    .sa_ce_n    (sa_ce_n),
+    .sa_we_n    (sa_we_n),
+    .sa_adv_ld_n(sa_adv_ld_n),
+    .sa_addr    (sa_addr),
+    .sa_dq      (sa_dq),
+    .sb_clk     (sb_clk),
+    .sb_ce_n    (sb_ce_n),
+    .sb_we_n    (sb_we_n),
+    .sb_adv_ld_n(sb_adv_ld_n),
+    .sb_addr    (sb_addr),
+    .sb_dq      (sb_dq),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .irq_n      (irq_n),
+    .status     (status)
+  );
+
+  le_tb_host #(
+    .VARIANT(VARIANT)
+  ) host (
+    .rx_clk_pad (rx_clk_pad),
+    .rx_data_pad(rx_data_pad),
+    .tx_clk_pad (tx_clk_pad),
+    .tx_data_pad(tx_data_pad)
+  );
+
+  le_tb_sram #(
+    .NAME("SRAM A")
+  ) sram_a (
+    .clk     (sa_clk),
+    .ce_n    (sa_ce_n),
+    .we_n    (sa_we_n),
+    .adv_ld_n(sa_adv_ld_n),
+    .addr    (sa_addr),
+    .dq      (sa_dq)
+  );
+
+  le_tb_sram #(
+    .NAME("SRAM B")
+  ) sram_b (
+    .clk     (sb_clk),
+    .ce_n    (sb_ce_n),
+    .we_n    (sb_we_n),
+    .adv_ld_n(sb_adv_ld_n),
+    .addr    (sb_addr),
+    .dq      (sb_dq)
+  );
+
+  le_tb_spi_host #(
+    .VARIANT(VARIANT)
+  ) spi (
+    .sclk(spi_sclk),
+    .cs_n(spi_cs_n),
+    .mosi(spi_mosi),
+    .miso(spi_miso)
+  );
+
+  // board reference, exactly 25 MHz
+  initial begin
+    clk_25m = 0;
+    forever #20000 clk_25m = ~clk_25m;
+  end
+
+  // scenario settings
+  string scenario;
+  string log_dir;
+  string plant = "";
+  string variant_name = "";
+  longint seed = -1;
+  real   rate_mlps = -1.0;
+  int    outstanding = 144;
+  real   host_ppm = 1.0e9;
+  real   lane_skew_ps = -1.0;
+  string crc_error_frames = "";
+  string reply_crc_error_frames = "";
+  int    lookups = -1;
+  int    commands;
+  real   time_limit_ps;
+  real   watchdog_ps = 200.0e6;
+  real   drain_ps = 10.0e6;
+
+  task automatic read_params();
+    int fd;
+    string line;
+    string name;
+    string value;
+    int line_number;
+    fd = $fopen({scenario, "/params.txt"}, "r");
+    if (fd == 0) begin
+      fail("testbench", {"cannot read ", scenario, "/params.txt"});
+      return;
+    end
+    line_number = 0;
+    while ($fgets(line, fd) != 0) begin
+      line_number++;
+      name = field(line, 0);
+      value = field(line, 1);
+      if (value == "" || field(line, 2) != "") begin
+        fail("testbench", $sformatf("params.txt line %0d not understood: %s", line_number, line));
+        continue;
+      end
+      if (name == "variant")
+        variant_name = value;
+      else if (name == "seed")
+        void'($sscanf(value, "%d", seed));
+      else if (name == "rate_mlps")
+        rate_mlps = value.atoreal();
+      else if (name == "outstanding")
+        outstanding = value.atoi();
+      else if (name == "host_ppm")
+        host_ppm = value.atoreal();
+      else if (name == "lane_skew_ps")
+        lane_skew_ps = value.atoreal();
+      else if (name == "crc_error_frames")
+        crc_error_frames = value;
+      else if (name == "reply_crc_error_frames")
+        reply_crc_error_frames = value;
+      else if (name == "lookups")
+        lookups = value.atoi();
+      else
+        fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
+    end
+    $fclose(fd);
+
+    if (variant_name != (VARIANT == 1 ? "flow" : "l2"))
+      fail("testbench", $sformatf("params.txt variant '%s' does not match the built image", variant_name));
+    if (seed < 0 || rate_mlps <= 0.0 || outstanding < 1 || outstanding > TAGS || host_ppm > 1.0e6
+        || lane_skew_ps < 0.0 || lookups < 0)
+      fail("testbench", "params.txt lacks a key or has a value out of range");
+    if (list_item(crc_error_frames, 0) < -1 || list_item(reply_crc_error_frames, 0) < -1
+        || crc_error_frames == "" || reply_crc_error_frames == "")
+      fail("testbench", "params.txt frame lists not understood");
+    for (int k = 0; list_item(crc_error_frames, k) >= 0 || list_item(reply_crc_error_frames, k) >= 0; k++)
+      if (list_item(crc_error_frames, k) == -2 || list_item(reply_crc_error_frames, k) == -2)
+        fail("testbench", "params.txt frame lists not understood");
+  endtask
+
+  function automatic int count_lines(input string path);
+    int fd;
+    int count;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    count = 0;
+    while ($fgets(line, fd) != 0)
+      count++;
+    $fclose(fd);
+    return count;
+  endfunction
+
+  // checks at the end of a run
+
+  int mirror_mismatches;
+
+  task automatic check_mirrors();
+    if (plant == "mirror")
+      sram_b.memory[12345] = ~sram_b.memory[12345];
+    for (int a = 0; a < 32768; a++)
+      if (sram_a.memory[a] !== sram_b.memory[a]) begin
+        mirror_mismatches++;
+        if (mirror_mismatches <= 4)
+          fail("testbench", $sformatf("SRAM mirrors differ at %h: A %h, B %h", a, sram_a.memory[a], sram_b.memory[a]));
+      end
+    if (mirror_mismatches > 0)
+      fail("testbench", $sformatf("%0d SRAM words differ between A and B", mirror_mismatches));
+  endtask
+
+  task automatic report_missing();
+    int shown;
+    shown = 0;
+    for (int t = 0; t < TAGS; t++)
+      if (host.tag_busy[t]) begin
+        shown++;
+        if (shown <= 8)
+          fail("testbench", $sformatf("no reply for lookup %0d (tag %0d, sent at %0.0f ns)", host.tag_index[t], t,
+                         host.tag_send_ps[t] / 1000.0));
+      end
+    if (shown > 0)
+      fail("testbench", $sformatf("%0d replies missing", shown));
+    if (host.lookups_sent != lookups)
+      fail("testbench", $sformatf("%0d of %0d lookups sent", host.lookups_sent, lookups));
+  endtask
+
+  task automatic finish_run(input string reason);
+    int fd;
+    bit pass;
+    if (reason != "")
+      fail("testbench", reason);
+    report_missing();
+    check_mirrors();
+    if (spi.commands_done != commands)
+      fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));
+    pass = errors == 0;
+
+    $display("link: %0d request frames, %0d resent, %0d naks and %0d timeouts seen, %0d injected",
+             host.link.sent_new, host.link.resent, host.link.naks_seen, host.link.timeouts,
+             host.link.injected_tx);
+    $display("link: %0d reply frames, %0d idle, %0d out of sequence, %0d replays, %0d injected, %0d retrains",
+             host.link.accepted, host.link.idles_in, host.link.out_of_sequence, host.link.replays_seen,
+             host.link.injected_rx, host.link.retrains_seen);
+    $display("sram: A %0d reads %0d writes, B %0d reads %0d writes", sram_a.reads, sram_a.writes,
+             sram_b.reads, sram_b.writes);
+    $display("host: %0d lookups sent, %0d replies, peak %0d outstanding, %0d commands, %0d SPI retries",
+             host.lookups_sent, host.replies, host.outstanding_peak, spi.commands_done, spi.not_ready);
+
+    fd = $fopen({log_dir, "/summary.txt"}, "w");
+    if (fd == 0) begin
+      pass = 0;
+      $display("error: cannot write %s/summary.txt", log_dir);
+    end else begin
+      $fdisplay(fd, "lookups_sent %0d", host.lookups_sent);
+      $fdisplay(fd, "replies %0d", host.replies);
+      $fdisplay(fd, "rate_mlps %0.3f", host.rate_mlps());
+      $fdisplay(fd, "latency_max_ns %0d", longint'($ceil(host.latency_max_ps / 1000.0)));
+      $fdisplay(fd, "latency_p99_ns %0d", host.latency_percentile_ns(0.99));
+      $fdisplay(fd, "crc_errors_injected %0d", host.link.injected_tx + host.link.injected_rx);
+      $fdisplay(fd, "replays_seen %0d", host.link.replays_seen + host.link.naks_seen + host.link.timeouts);
+      $fdisplay(fd, "sim_end_ns %0d", longint'($ceil($realtime / 1000.0)));
+      $fdisplay(fd, "result %s", pass ? "pass" : "fail");
+      $fclose(fd);
+    end
+    if (host.replies_fd != 0)
+      $fclose(host.replies_fd);
+
+    $display("summary: %0d replies, %0.3f M/s, latency max %0.0f ns p99 %0d ns, result %s", host.replies,
+             host.rate_mlps(), host.latency_max_ps / 1000.0, host.latency_percentile_ns(0.99),
+             pass ? "pass" : "fail");
+    if (!pass)
+      $fatal(1, "testbench failed with %0d errors", errors);
+    $finish;
+  endtask
+
+  // progress watch: replies must keep coming while requests are outstanding
+  real progress_ps;
+  int  progress_replies;
+
+  always #1000000 begin
+    if (host.replies != progress_replies || host.outstanding == 0 && host.pending_index.size() == 0) begin
+      progress_replies = host.replies;
+      progress_ps = $realtime;
+    end
+    if (host.running && !host.link.tx_frames && host.link.sent_new == 0 && $realtime > watchdog_ps)
+      finish_run("the link did not come up");
+    if ($realtime - progress_ps > watchdog_ps)
+      finish_run($sformatf("no reply for %0.0f us with %0d requests outstanding", watchdog_ps / 1.0e6,
+                           host.outstanding));
+    if ($realtime > time_limit_ps)
+      finish_run($sformatf("time limit of %0.0f us reached", time_limit_ps / 1.0e6));
+  end
+
+  initial begin
+    real value;
+    rst_n = 0;
+    if (!$value$plusargs("scenario=%s", scenario) || !$value$plusargs("log=%s", log_dir)) begin
+      $display("error: +scenario=<folder> and +log=<folder> are required");
+      $fatal(1, "no scenario");
+    end
+    void'($value$plusargs("plant=%s", plant));
+    read_params();
+    commands = count_lines({scenario, "/commands.txt"});
+    if (commands < 0)
+      fail("testbench", {"cannot read ", scenario, "/commands.txt"});
+    time_limit_ps = 1.0e9 + 3.0e6 * real'(lookups) / rate_mlps + 200.0e6 * real'(commands);
+    if ($value$plusargs("time_limit_us=%f", value))
+      time_limit_ps = value * 1.0e6;
+    if ($value$plusargs("watchdog_us=%f", value))
+      watchdog_ps = value * 1.0e6;
+    spi.command_limit_ps = watchdog_ps;
+    if (errors != 0)
+      finish_run("scenario not usable");
+
+    sram_a.load({scenario, "/sram.hex"});
+    sram_b.load({scenario, "/sram.hex"});
+    $display("scenario %s: %s, %0d lookups at %0.1f M/s, host %0.0f ppm, skew up to %0.0f ps, %0d commands",
+             scenario, variant_name, lookups, rate_mlps, host_ppm, lane_skew_ps, commands);
+
+    host.start({scenario, "/lookups.txt"}, {log_dir, "/replies.txt"}, lookups, rate_mlps, outstanding,
+               host_ppm, lane_skew_ps, 64'(seed), crc_error_frames, reply_crc_error_frames, plant);
+    #1000000;
+    rst_n = 1;
+
+    fork
+      spi.run({scenario, "/commands.txt"}, {log_dir, "/commands_out.txt"});
+    join_none
+    while (!(host.finished() && spi.finished))
+      #100000;
+    #(drain_ps);
+    finish_run("");
+  end
+
+  always @(status or irq_n)
+    $display("%0t ps status pins %b, irq_n %b", $realtime, status, irq_n);
+
+endmodule

@@ -1,0 +1,406 @@
+`timescale 1ps/1ps
+module le_tb_link_end #(
+  parameter int TX_LANES = 24,
+  parameter int RX_LANES = 12
+) (
+  output logic                tx_clk_pad,
+  output logic [TX_LANES-1:0] tx_data_pad,
+  input  logic                rx_clk_pad,
+  input  logic [RX_LANES-1:0] rx_data_pad,
+  output logic                word_clk,
+  output logic                rx_word_clk
+);
+
+  import le_tb_pkg::*;
+
+  localparam int TX_W = TX_LANES * 4;
+  localparam int RX_W = RX_LANES * 4;
+  localparam int TX_FRAME = 960 / TX_W;
+  localparam int TX_IDLE  = 96 / TX_W;
+  localparam int RX_FRAME = 960 / RX_W;
+  localparam int RX_IDLE  = 96 / RX_W;
+  localparam int WINDOW   = 16;
+  localparam int TIMEOUT  = 512;
+
+  // settings
+  string name;
+  bit    bad_crc_fatal;
+  string corrupt_list = "none";
+  string discard_list = "none";
+
+  task automatic setup(input string link_name, input bit fatal, input string corrupt, input string discard);
+    name = link_name;
+    bad_crc_fatal = fatal;
+    corrupt_list = corrupt;
+    discard_list = discard;
+  endtask
+
+  logic [TX_W-1:0] tx_word;
+  logic [RX_W-1:0] rx_word;
+  real             rx_word_ps;
+
+  le_tb_serdes #(
+    .TX_LANES(TX_LANES),
+    .RX_LANES(RX_LANES)
+  ) serdes (
+    .tx_clk_pad (tx_clk_pad),
+    .tx_data_pad(tx_data_pad),
+    .rx_clk_pad (rx_clk_pad),
+    .rx_data_pad(rx_data_pad),
+    .word_clk   (word_clk),
+    .tx_word    (tx_word),
+    .rx_word_clk(rx_word_clk),
+    .rx_word    (rx_word),
+    .rx_word_ps (rx_word_ps)
+  );
+
+  // receive state, needed by the transmit side for lock, ack and nak
+  bit   lanes_locked;
+  bit   rx_frames;
+  int   rx_cycle;
+  int   rx_blocks;
+  bit   partner_s;
+  logic [959:0] rx_frame;
+  int   rx_pos;
+  int   rx_len;
+  int   expected;
+  logic [7:0] last_good = 8'hFF;
+  int   nak_for = -1;
+  bit   nak_pending;
+  int   previous_seq = -1;
+  logic [3:0] rx_epoch = '0;
+  int   rx_data_index;
+
+  int   accepted;
+  int   idles_in;
+  int   out_of_sequence;
+  int   bad_crc;
+  int   injected_rx;
+  int   replays_seen;
+  int   framing_errors;
+  int   retrains_seen;
+  bit   relock_request;
+
+  // transmit state
+  bit   tx_frames;
+  bit   tx_retrain;
+  int   tx_cycle;
+  int   s_blocks;
+  logic [959:0] tx_frame;
+  int   tx_pos;
+  int   tx_len;
+  logic [959:0] replay [256];
+  int   base;
+  int   next_new;
+  int   resend;
+  int   timer;
+  int   tx_data_index;
+
+  int   sent_new;
+  int   resent;
+  int   naks_seen;
+  int   timeouts;
+  int   injected_tx;
+  int   tx_retrains;
+
+  function automatic bit own_lock();
+    return lanes_locked && (rx_frames || rx_blocks >= 1);
+  endfunction
+
+  // at least two blocks carry S before frames start, so the other end sees it
+  function automatic bit may_leave_training();
+    return !tx_frames && tx_cycle == 0 && own_lock() && s_blocks >= 2 && (partner_s || rx_frames);
+  endfunction
+
+  // a new data frame would start with the next word
+  function automatic bit can_take();
+    return tx_pos == tx_len && (tx_frames && !tx_retrain || may_leave_training())
+           && resend == next_new && next_new - base < WINDOW;
+  endfunction
+
+  function automatic int unacked();
+    return next_new - base;
+  endfunction
+
+  // the epoch of the other direction is echoed
+  function automatic logic [31:0] header(input logic [7:0] sync, input logic [7:0] seq);
+    logic [31:0] value;
+    value = {sync, seq, last_good, 3'b000, nak_pending, rx_epoch};
+    nak_pending = 0;
+    return value;
+  endfunction
+
+  // lanes lost or a new lock: both directions train again
+  task automatic rx_lost();
+    lanes_locked = 0;
+    rx_frames = 0;
+    rx_blocks = 0;
+    rx_pos = 0;
+    partner_s = 0;
+    tx_retrain = tx_frames;
+  endtask
+
+  task automatic enter_frames();
+    logic [959:0] keep [WINDOW];
+    int count;
+    count = next_new - base;
+    for (int i = 0; i < count; i++)
+      keep[i] = replay[(base + i) % 256];
+    for (int i = 0; i < count; i++)
+      replay[i] = keep[i];
+    base = 0;
+    resend = 0;
+    next_new = count;
+    timer = 0;
+    tx_frames = 1;
+  endtask
+
+  task automatic build_data(input int seq);
+    logic [959:0] frame;
+    frame = replay[seq % 256];
+    frame[959:928] = header(SYNC_DATA, 8'(seq));
+    frame[31:0] = link_crc(frame, 928);
+    if (list_has(corrupt_list, tx_data_index)) begin
+      frame[500] = ~frame[500];
+      injected_tx++;
+    end
+    tx_data_index++;
+    tx_frame = frame;
+    tx_len = TX_FRAME;
+  endtask
+
+  task automatic build_idle();
+    logic [959:0] frame;
+    frame = '0;
+    frame[959:928] = header(SYNC_IDLE, 8'(resend));
+    frame[895:864] = link_crc(frame, 64);
+    tx_frame = frame;
+    tx_len = TX_IDLE;
+  endtask
+
+  // next word to send; have and frame offer a new data frame when can_take() is true
+  task automatic tx_word_out(input bit have, input logic [959:0] frame, output logic [TX_W-1:0] word);
+    if (tx_pos == tx_len) begin
+      if (tx_frames && tx_retrain) begin
+        tx_frames = 0;
+        tx_retrain = 0;
+        tx_cycle = 0;
+        s_blocks = 0;
+        tx_retrains++;
+      end
+      if (may_leave_training())
+        enter_frames();
+    end
+
+    if (!tx_frames) begin
+      case (tx_cycle)
+        0: word = '1;
+        3: begin
+          word = own_lock() ? {TX_LANES{4'b0001}} : '0;
+          s_blocks = own_lock() ? s_blocks + 1 : 0;
+        end
+        default: word = '0;
+      endcase
+      tx_cycle = (tx_cycle + 1) % 10;
+      return;
+    end
+
+    if (tx_pos == tx_len) begin
+      if (resend < next_new) begin
+        build_data(resend);
+        resend++;
+        resent++;
+      end else if (have && next_new - base < WINDOW) begin
+        replay[next_new % 256] = frame;
+        build_data(next_new);
+        next_new++;
+        resend = next_new;
+        sent_new++;
+      end else
+        build_idle();
+      tx_pos = 0;
+    end
+    word = tx_frame[959 - tx_pos*TX_W -: TX_W];
+    tx_pos++;
+
+    if (next_new != base) begin
+      timer++;
+      if (timer >= TIMEOUT) begin
+        resend = base;
+        timer = 0;
+        timeouts++;
+      end
+    end else
+      timer = 0;
+  endtask
+
+  // application side, called at the word clocks: send() offers a frame when can_take() is
+  // true, receive() returns an accepted data frame and the time its last bit left the pins
+  task automatic send(input bit have, input logic [959:0] frame);
+    logic [TX_W-1:0] word;
+    if (lanes_locked && !serdes.lanes_locked)
+      rx_lost();
+    if (relock_request) begin
+      relock_request = 0;
+      serdes.relock();
+      rx_lost();
+    end
+    tx_word_out(have, frame, word);
+    tx_word <= word;
+  endtask
+
+  task automatic receive(output bit got, output logic [959:0] frame, output real end_ps);
+    rx_word_in(rx_word, got, frame);
+    end_ps = rx_word_ps;
+  endtask
+
+  task automatic take_ack(input logic [7:0] ack, input bit nak);
+    int covered;
+    covered = int'(8'(ack - 8'(base)));
+    if (covered < next_new - base) begin
+      base += covered + 1;
+      timer = 0;
+      if (resend < base)
+        resend = base;
+    end
+    if (nak && next_new != base) begin
+      resend = base;
+      timer = 0;
+      naks_seen++;
+    end
+  endtask
+
+  task automatic discard();
+    if (nak_for != expected) begin
+      nak_pending = 1;
+      nak_for = expected;
+    end
+  endtask
+
+  task automatic training_word(input logic [RX_W-1:0] word);
+    if (word == '1) begin
+      if (rx_cycle == 10)
+        rx_blocks++;
+      else
+        rx_blocks = 0;
+      rx_cycle = 1;
+    end else if (rx_cycle == 3 && (word == '0 || word == {RX_LANES{4'b0001}})) begin
+      partner_s = word[0];
+      if (tx_frames && !word[0])
+        tx_retrain = 1;
+      rx_cycle++;
+    end else if (word == '0 && rx_cycle >= 1 && rx_cycle <= 9) begin
+      rx_cycle++;
+    end else begin
+      rx_blocks = 0;
+      rx_cycle = 0;
+    end
+  endtask
+
+  // one received word; got is set with the frame when a data frame is accepted
+  task automatic rx_word_in(input logic [RX_W-1:0] word, output bit got, output logic [959:0] frame);
+    logic [7:0] sync;
+    got = 0;
+    frame = '0;
+    lanes_locked = 1;
+    sync = word[RX_W-1 -: 8];
+
+    if (!rx_frames) begin
+      if (word == '0 || word == '1 || word == {RX_LANES{4'b0001}}) begin
+        training_word(word);
+        return;
+      end
+      if (!((sync == SYNC_DATA || sync == SYNC_IDLE) && rx_blocks >= 1)) begin
+        framing_errors++;
+        rx_blocks = 0;
+        relock_request = 1;
+        return;
+      end
+      rx_frames = 1;
+      rx_pos = 0;
+      expected = 0;
+      last_good = 8'hFF;
+      nak_for = -1;
+      previous_seq = -1;
+    end
+
+    if (rx_pos == 0) begin
+      if (sync == SYNC_DATA)
+        rx_len = RX_FRAME;
+      else if (sync == SYNC_IDLE)
+        rx_len = RX_IDLE;
+      else begin
+        rx_frames = 0;
+        rx_blocks = 0;
+        rx_cycle = 0;
+        if (word == '1) begin
+          retrains_seen++;
+          training_word(word);
+        end else begin
+          framing_errors++;
+          fail(name, $sformatf("lost frame alignment (word %h)", word));
+          relock_request = 1;
+        end
+        return;
+      end
+    end
+
+    rx_frame[959 - rx_pos*RX_W -: RX_W] = word;
+    rx_pos++;
+    if (rx_pos == rx_len) begin
+      rx_pos = 0;
+      take_frame(got, frame);
+    end
+  endtask
+
+  task automatic take_frame(output bit got, output logic [959:0] frame);
+    logic [23:0] head;
+    bit data;
+    int seq_full;
+    got = 0;
+    frame = rx_frame;
+    head = rx_frame[951:928];
+    data = rx_len == RX_FRAME;
+
+    if ((data ? rx_frame[31:0] : rx_frame[895:864]) != link_crc(rx_frame, data ? 928 : 64)) begin
+      bad_crc++;
+      if (bad_crc_fatal)
+        fail(name, $sformatf("%s frame with a bad CRC", data ? "data" : "idle"));
+      discard();
+      return;
+    end
+    if (data) begin
+      if (list_has(discard_list, rx_data_index)) begin
+        rx_data_index++;
+        injected_rx++;
+        discard();
+        return;
+      end
+      rx_data_index++;
+    end
+
+    if (head[7:5] != 0 || !data && rx_frame[927:896] != 0)
+      fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
+    rx_epoch = head[3:0];
+    take_ack(head[15:8], head[4]);
+    if (!data) begin
+      idles_in++;
+      return;
+    end
+
+    seq_full = expected + int'($signed(8'(head[23:16] - 8'(expected))));
+    if (seq_full <= previous_seq)
+      replays_seen++;
+    previous_seq = seq_full;
+    if (head[23:16] != 8'(expected)) begin
+      out_of_sequence++;
+      discard();
+      return;
+    end
+    expected++;
+    last_good = head[23:16];
+    accepted++;
+    got = 1;
+  endtask
+
+endmodule

@@ -1,0 +1,202 @@
+`timescale 1ps/1ps
+module le_tb_spi_host
+  import le_tb_pkg::*;
+#(
+  parameter int  VARIANT  = 0,
+  parameter real HALF_PS  = 10000.0,
+  parameter real GAP_PS   = 100000.0
+) (
+  output logic sclk,
+  output logic cs_n,
+  output logic mosi,
+  input  logic miso
+);
+
+  localparam logic [6:0] ID         = 7'h00;
+  localparam logic [6:0] KEY0       = 7'h04;
+  localparam logic [6:0] RESULT     = 7'h08;
+  localparam logic [6:0] SLOT       = 7'h09;
+  localparam logic [6:0] COMMAND    = 7'h0A;
+  localparam logic [6:0] CMD_STATUS = 7'h0B;
+  localparam logic [6:0] RSP_SLOT   = 7'h0C;
+  localparam int RETRIES = 1000;
+
+  initial begin
+    sclk = 0;
+    cs_n = 1;
+    mosi = 0;
+  end
+
+  int  not_ready;
+  int  commands_done;
+  bit  finished;
+  real command_limit_ps = 2.0e9;
+
+  // one 48-bit mode 0 transfer; last_edge_ps is the 48th rising edge, status_ps the edge of bit 32
+  real last_edge_ps;
+  real status_ps;
+
+  task automatic shift(input logic [47:0] out, output logic [47:0] in);
+    cs_n = 0;
+    for (int b = 47; b >= 0; b--) begin
+      mosi = out[b];
+      #(HALF_PS);
+      sclk = 1;
+      in[b] = miso;
+      if (b == 32)
+        status_ps = $realtime;
+      if (b == 0)
+        last_edge_ps = $realtime;
+      #(HALF_PS);
+      sclk = 0;
+    end
+    #(HALF_PS);
+    cs_n = 1;
+    mosi = 0;
+    if ($isunknown(in) || in[45:40] != 0)
+      fail("spi", $sformatf("MISO word %h has unknown or nonzero reserved bits", in));
+    #(GAP_PS);
+  endtask
+
+  function automatic logic [47:0] request(input bit write, input logic [6:0] address, input logic [31:0] data);
+    return {write, address, 8'd0, data};
+  endfunction
+
+  // a batch of transfers, each confirmed by the ready bit of the one after it
+  logic [47:0] batch [16];
+  logic [31:0] batch_data [16];
+  real         batch_ps [16];
+  logic [47:0] status;
+
+  task automatic run_batch(input int count);
+    logic [47:0] follow;
+    int i;
+    int tries;
+    shift(batch[0], status);
+    batch_ps[0] = last_edge_ps;
+    i = 0;
+    tries = 0;
+    while (i < count) begin
+      follow = i + 1 < count ? batch[i+1] : request(0, CMD_STATUS, 0);
+      shift(follow, status);
+      if (i + 1 < count)
+        batch_ps[i+1] = last_edge_ps;
+      if (status[47]) begin
+        batch_data[i] = status[31:0];
+        i++;
+      end else begin
+        not_ready++;
+        tries++;
+        if (tries > RETRIES) begin
+          fail("spi", "register port never ready");
+          return;
+        end
+        shift(batch[i], status);
+        batch_ps[i] = last_edge_ps;
+      end
+    end
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] data);
+    batch[0] = request(0, address, 0);
+    run_batch(1);
+    data = batch_data[0];
+  endtask
+
+  task automatic run(input string commands_path, input string out_path);
+    int in_fd;
+    int out_fd;
+    string line;
+    int index;
+    int fields;
+    longint not_before_ns;
+    int op;
+    logic [127:0] key;
+    logic [127:0] result;
+    logic [127:0] slot;
+    logic [31:0] value;
+    logic [7:0] sequence_before;
+    real start_ps;
+    real done_ps;
+    real give_up_ps;
+    logic [31:0] response [6];
+
+    in_fd = $fopen(commands_path, "r");
+    out_fd = $fopen(out_path, "w");
+    if (in_fd == 0 || out_fd == 0) begin
+      fail("spi", $sformatf("cannot open %s or %s", commands_path, out_path));
+      finished = 1;
+      return;
+    end
+
+    // wait for the register port
+    give_up_ps = $realtime + command_limit_ps;
+    do begin
+      read_register(ID, value);
+    end while (value != 32'h4C45_0000 + VARIANT && $realtime < give_up_ps);
+    if (value != 32'h4C45_0000 + VARIANT)
+      fail("spi", $sformatf("ID reads %h", value));
+
+    index = 0;
+    while ($fgets(line, in_fd) != 0) begin
+      fields = $sscanf(line, "%d %d %h %h %h", not_before_ns, op, key, result, slot);
+      if (fields != 5 || op < 0 || op > 15 || key >> 104 != 0 || result >> 28 != 0 || slot >> 15 != 0) begin
+        fail("spi", $sformatf("commands.txt line %0d not understood: %s", index + 1, line));
+        break;
+      end
+      if (real'(not_before_ns) * 1000.0 > $realtime)
+        #(real'(not_before_ns) * 1000.0 - $realtime);
+
+      batch[0] = request(1, KEY0, key[31:0]);
+      batch[1] = request(1, KEY0 + 1, key[63:32]);
+      batch[2] = request(1, KEY0 + 2, key[95:64]);
+      batch[3] = request(1, KEY0 + 3, {24'd0, key[103:96]});
+      batch[4] = request(1, RESULT, result[31:0]);
+      batch[5] = request(1, SLOT, slot[31:0]);
+      run_batch(6);
+      if (status[46])
+        fail("spi", "busy before a command was written");
+      sequence_before = status[39:32];
+
+      batch[0] = request(1, COMMAND, 32'(op));
+      run_batch(1);
+      start_ps = batch_ps[0];
+
+      // poll until the sequence moves and the status register agrees
+      give_up_ps = $realtime + command_limit_ps;
+      done_ps = 0.0;
+      value = batch_data[0];
+      while (!(value[15:8] == sequence_before + 8'd1 && !value[31]) && $realtime < give_up_ps) begin
+        read_register(CMD_STATUS, value);
+        if (done_ps == 0.0 && status[39:32] == sequence_before + 8'd1)
+          done_ps = status_ps;
+      end
+      if (done_ps == 0.0)
+        done_ps = status_ps;
+      if (value[15:8] != sequence_before + 8'd1 || value[31]) begin
+        fail("spi", $sformatf("command %0d did not complete (CMD_STATUS %h, sequence before %0d)", index,
+                       value, sequence_before));
+        break;
+      end
+
+      for (int r = 0; r < 6; r++)
+        batch[r] = request(0, RSP_SLOT + 7'(r), 0);
+      run_batch(6);
+      for (int r = 0; r < 6; r++)
+        response[r] = batch_data[r];
+      if (status[39:32] != sequence_before + 8'd1)
+        fail("spi", $sformatf("command sequence moved to %0d after command %0d", status[39:32], index));
+
+      $fdisplay(out_fd, "%0d %0d %0d %0d %0d %h %h %h", index, longint'($floor(start_ps / 1000.0)),
+                longint'($ceil(done_ps / 1000.0)), value[3:0], value[4], response[0][14:0],
+                {response[4][7:0], response[3], response[2], response[1]}, response[5][27:0]);
+      $fflush(out_fd);
+      index++;
+      commands_done = index;
+    end
+    $fclose(in_fd);
+    $fclose(out_fd);
+    finished = 1;
+  endtask
+
+endmodule

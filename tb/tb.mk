@@ -1,0 +1,98 @@
+TB_BUILD ?= $(or $(BUILD),build)/tb
+TB_JOBS ?= 4
+
+TB_SOURCES := tb/le_tb_pkg.sv tb/le_tb_serdes.sv tb/le_tb_link_end.sv tb/le_tb_host.sv \
+  tb/le_tb_sram.sv tb/le_tb_spi_host.sv tb/le_tb.sv
+TB_STUB := tb/stub/le_tb_device.sv
+
+# packages first, because verilator and iverilog need them before their users
+TB_RTL_ALL = $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
+TB_RTL_PKG = rtl/le_pkg.sv $(filter-out rtl/le_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL)))
+TB_DESIGN = $(or $(RTL),$(TB_RTL_PKG) $(filter-out $(TB_RTL_PKG),$(TB_RTL_ALL))) $(sort $(wildcard sim/*.sv))
+
+TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module le_tb -CFLAGS -O2 -j $(TB_JOBS)
+
+TB_VARIANT_l2 := 0
+TB_VARIANT_flow := 1
+
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full
+
+tb-l2: $(TB_BUILD)/l2/Vle_tb
+tb-flow: $(TB_BUILD)/flow/Vle_tb
+
+$(TB_BUILD)/l2/Vle_tb $(TB_BUILD)/flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(notdir $(@D))) --Mdir $(@D)/obj -o ../Vle_tb \
+	  -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+$(TB_BUILD)/stub-l2/Vle_tb $(TB_BUILD)/stub-flow/Vle_tb: $(TB_SOURCES) $(TB_STUB)
+	mkdir -p $(@D)
+	$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(subst stub-,,$(notdir $(@D)))) +define+LE_DUT=le_tb_device \
+	  --Mdir $(@D)/obj -o ../Vle_tb $(TB_STUB) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; false)
+
+# make tb-run SCENARIO=<folder> [LOG=<folder>] [TB_IMAGE=stub-l2] [TB_ARGS=+plant=...]
+TB_VARIANT_OF = $(word 2,$(shell grep '^variant ' $(SCENARIO)/params.txt 2>/dev/null))
+TB_IMAGE ?= $(TB_VARIANT_OF)
+LOG ?= $(TB_BUILD)/log/$(notdir $(SCENARIO))
+
+tb-run:
+	@test -n "$(SCENARIO)" && test -n "$(TB_IMAGE)" || (echo "SCENARIO=<folder> with params.txt is required"; false)
+	$(MAKE) --no-print-directory $(TB_BUILD)/$(TB_IMAGE)/Vle_tb
+	mkdir -p $(LOG)
+	($(TB_BUILD)/$(TB_IMAGE)/Vle_tb +scenario=$(SCENARIO) +table=$(SCENARIO) +log=$(LOG) $(TB_ARGS); \
+	  echo $$? > $(LOG)/exit) | tee $(LOG)/sim.log; exit $$(cat $(LOG)/exit)
+
+# behavioural testbench code: blocking assignments in clocked processes, computed delays,
+# initialised variables and helpers that use part of a word are all intended
+tb-lint:
+	verilator --lint-only -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL --timing --timescale 1ps/1ps --top-module le_tb +define+LE_DUT=le_tb_device \
+	  $(TB_STUB) $(TB_SOURCES)
+
+# the testbench against its stand-in device, then once per planted fault, each of which must fail
+# with its own message
+TB_PLANTS := crc:bad.CRC duplicate:no.request.outstanding drop:no.reply.for.lookup stall:no.reply.for \
+  mirror:mirrors.differ time:time.limit
+TB_CASE := $(TB_BUILD)/cases/selftest-l2
+
+tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
+	python3 tb/selftest.py $(TB_CASE) --lookups 3000 --crc-errors 5,40 --reply-crc-errors 3,30
+	$(MAKE) --no-print-directory tb-run SCENARIO=$(TB_CASE) TB_IMAGE=stub-l2 LOG=$(TB_BUILD)/log/selftest
+	set -e; for item in $(TB_PLANTS); do \
+	  plant=$${item%%:*}; expect=$${item#*:}; log=$(TB_BUILD)/log/plant-$$plant; mkdir -p $$log; \
+	  args="+plant=$$plant +watchdog_us=50"; test $$plant = time && args="+time_limit_us=30"; \
+	  if $(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_CASE) +table=$(TB_CASE) +log=$$log $$args \
+	    > $$log/sim.log 2>&1; then echo "planted $$plant: the run passed"; exit 1; fi; \
+	  grep -q "error: .*$$expect" $$log/sim.log || { echo "planted $$plant: no '$$expect' error"; exit 1; }; \
+	  echo "planted $$plant: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
+	done
+
+# four-state smoke run of the real design in icarus
+TB_ICARUS_CASE ?= tests/cases/smoke-l2
+tb-icarus:
+	mkdir -p $(TB_BUILD)/icarus
+	iverilog -g2012 -DLE_TB_ICARUS -Irtl -s le_tb -o $(TB_BUILD)/icarus/le_tb.vvp $(TB_DESIGN) $(TB_SOURCES)
+	(vvp -n $(TB_BUILD)/icarus/le_tb.vvp +scenario=$(TB_ICARUS_CASE) +table=$(TB_ICARUS_CASE) \
+	  +log=$(TB_BUILD)/icarus +time_limit_us=200; echo $$? > $(TB_BUILD)/icarus/exit) \
+	  | tee $(TB_BUILD)/icarus/sim.log; exit $$(cat $(TB_BUILD)/icarus/exit)
+
+# scenario sets: generate, check the digests, run each on its image and check it with the model
+TB_CASE_NAMES = $(shell awk '!/^#/ && NF {print $$1}' $(1))
+
+define tb_scenarios
+	python3 model/gen.py --batch $(1) --root $(2) --digests $(1:.list=.sha256)
+	set -e; for name in $(call TB_CASE_NAMES,$(1)); do \
+	  limit=""; case $$name in *beyond*) limit="--latency-limit-ns 0";; esac; \
+	  $(MAKE) --no-print-directory tb-run SCENARIO=$(2)/$$name LOG=$(TB_BUILD)/log/$$name; \
+	  python3 model/check.py $$limit $(2)/$$name $(TB_BUILD)/log/$$name | tee $(TB_BUILD)/log/$$name/check.log; \
+	  grep -q '^PASS' $(TB_BUILD)/log/$$name/check.log; \
+	done
+endef
+
+sim-ci: tb-l2 tb-flow
+	$(call tb_scenarios,tests/cases/ci.list,$(TB_BUILD)/cases)
+	$(MAKE) --no-print-directory tb-selftest
+
+sim-full: tb-l2 tb-flow
+	$(call tb_scenarios,tests/cases/release.list,$(TB_BUILD)/release)
