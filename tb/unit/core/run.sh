@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: tb/unit/core/run.sh <l2|flow> [stand-in|real]
-# builds and runs the core unit testbench; the dispatch and update units are the
-# behavioural stand-ins unless "real" is given
+# builds and runs the core unit testbench; the dispatch unit is the behavioural
+# stand-in unless "real" is given
 set -euo pipefail
 
 variant=${1:?variant}
@@ -16,8 +16,8 @@ case $variant in
 esac
 
 case $units in
-  stand-in) others=(tb/unit/core/stand_in/le_dispatch.sv tb/unit/core/stand_in/le_update.sv) ;;
-  real)     others=(rtl/core/le_dispatch.sv rtl/core/le_bank_queue.sv rtl/core/le_picker.sv rtl/core/le_update.sv) ;;
+  stand-in) others=(tb/unit/core/stand_in/le_dispatch.sv) ;;
+  real)     others=(rtl/core/le_dispatch*.sv rtl/core/le_bank_queue*.sv rtl/core/le_picker*.sv) ;;
   *) echo "unknown units $units" >&2; exit 2 ;;
 esac
 
@@ -32,7 +32,7 @@ verilator --binary --timing -j 8 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wn
   rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv \
   rtl/common/le_sync.sv rtl/common/le_async_fifo.sv \
   rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv rtl/core/le_bank.sv \
-  rtl/core/le_route.sv rtl/core/le_merge.sv rtl/core/le_core_counters.sv rtl/core/le_core.sv \
+  rtl/core/le_route.sv rtl/core/le_merge.sv rtl/core/le_core_counters.sv rtl/core/le_core.sv rtl/core/le_update.sv \
   "${others[@]}" tb/unit/core/tb_core.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 "$out/obj/tb_core" +table="$case_folder" | tee "$out/run.log"
