@@ -63,6 +63,8 @@ module le_update
     WRITE_WAIT,
     PROBE,
     PROBE_WAIT,
+    SYNDROME,
+    CORRECT,
     RESPOND,
     REPLAY,
     REPLAY_WAIT
@@ -86,7 +88,9 @@ module le_update
   logic                replaying;
   logic [2:0]          outcome;
   host_rsp_t           response;
-  logic [29:0]         decoded;
+  logic [35:0]         probe_word;
+  logic [7:0]          syndrome;
+  logic [29:0]         corrected;
 
   // The pending mirrored write survives a core reset and is replayed to both
   // SRAMs afterwards, so a bucket written just before the reset never points
@@ -100,7 +104,7 @@ module le_update
   assign hash     = 13'(le_hash_pkg::key_hash(VARIANT, 104'(key)));
   assign slot     = slot_of(bank, bucket, way);
   assign way_data = bucket_data[WAY_W*way +: WAY_W];
-  assign decoded  = le_ecc_pkg::ecc_decode(slot, probe_ret.data);
+  assign corrected = le_ecc_pkg::ecc_correct(syndrome, probe_word[27:0]);
 
   // way search, lowest way first
   function automatic logic [1:0] first_way(input logic [WAYS-1:0] ways_set);
@@ -270,18 +274,27 @@ module le_update
         // an access aborted by an sram reset is simply asked again
         PROBE_WAIT:
           if (probe_done) begin
-            if (probe_ret.error) begin
+            probe_word <= probe_ret.data;
+            if (probe_ret.error)
               state <= PROBE;
-            end else begin
-              response.slot  <= slot;
-              response.valid <= 1'b1;
-              if (decoded[29:28] == le_ecc_pkg::ECC_UNCORRECTABLE)
-                response.code <= RC_ECC;
-              else
-                response.result <= decoded[27:0];
-              state <= RESPOND;
-            end
+            else
+              state <= SYNDROME;
           end
+
+        SYNDROME: begin
+          syndrome <= le_ecc_pkg::ecc_syndrome(slot, probe_word);
+          state    <= CORRECT;
+        end
+
+        CORRECT: begin
+          response.slot  <= slot;
+          response.valid <= 1'b1;
+          if (corrected[29:28] == le_ecc_pkg::ECC_UNCORRECTABLE)
+            response.code <= RC_ECC;
+          else
+            response.result <= corrected[27:0];
+          state <= RESPOND;
+        end
 
         RESPOND:
           state <= IDLE;
