@@ -212,7 +212,6 @@ module tb_update #(
   int          deletes_seen = 0;
   int          commands = 0;
   int          lines = 0;
-  int          status;
   logic [3:0]  bank;
   logic [8:0]  bucket_index;
   logic [287:0] bucket_value;
@@ -225,6 +224,18 @@ module tb_update #(
       rejected_seen += int'(events[1]);
       deletes_seen  += int'(events[2]);
     end
+
+  // one hex field of the current line, a missing or wider one stops the test
+  function automatic logic [319:0] field(input int width);
+    logic [319:0] value;
+    int           count;
+    // read before testing, since Verilator 5.046 tested the width of the old
+    // value when both were in one condition
+    count = $fscanf(fd, "%h", value);
+    if (count != 1 || (value >> width) != 0)
+      $fatal(1, "unparsed line %0d of %s", lines, cases);
+    return value;
+  endfunction
 
   task automatic issue(input logic [3:0] op_value, input logic [103:0] key_value, input logic [27:0] result_value,
                        input logic [14:0] slot_value);
@@ -274,11 +285,16 @@ module tb_update #(
     while ($fscanf(fd, "%s", kind) == 1) begin
       lines++;
       if (kind == "cmd") begin
-        status = $fscanf(fd, "%h %h %h %h %h %h %h %h %h", op, key, result, slot,
-                         code, valid, answer_slot, answer_key, answer_result);
-        if (status != 9)
-          $fatal(1, "unparsed cmd line %0d", lines);
-        expected = {code, valid, answer_slot, answer_key, answer_result};
+        op            = 4'(field(4));
+        key           = 104'(field(104));
+        result        = 28'(field(28));
+        slot          = 15'(field(15));
+        code          = 4'(field(4));
+        valid         = 1'(field(1));
+        answer_slot   = 15'(field(15));
+        answer_key    = 104'(field(104));
+        answer_result = 28'(field(28));
+        expected      = {code, valid, answer_slot, answer_key, answer_result};
         commands++;
         if (op == CMD_INSERT && code == RC_OK)   inserts++;
         if (op == CMD_INSERT && code == RC_FULL) rejected++;
@@ -286,13 +302,13 @@ module tb_update #(
         issue(op, key, result, slot);
         finish(expected, $sformatf("line %0d op %0d", lines, op));
       end else if (kind == "flip") begin
-        if ($fscanf(fd, "%h %h", slot, word_value) != 2)
-          $fatal(1, "unparsed flip line %0d", lines);
+        slot       = 15'(field(15));
+        word_value = 36'(field(36));
         sram[0][slot] ^= word_value;
         sram[1][slot] ^= word_value;
       end else if (kind == "reset") begin
-        if ($fscanf(fd, "%h %h", key, result) != 2)
-          $fatal(1, "unparsed reset line %0d", lines);
+        key    = 104'(field(104));
+        result = 28'(field(28));
         cut_armed = 1'b1;
         cut_done  = 1'b0;
         issue(CMD_INSERT, key, result, '0);
@@ -315,13 +331,14 @@ module tb_update #(
         check(!hold_grants && !replay_owed, "replay finished");
         check(!busy, "idle after the replay");
       end else if (kind == "bucket") begin
-        if ($fscanf(fd, "%h %h %h", bank, bucket_index, bucket_value) != 3)
-          $fatal(1, "unparsed bucket line %0d", lines);
+        bank         = 4'(field(4));
+        bucket_index = 9'(field(9));
+        bucket_value = 288'(field(288));
         check(buckets[{bucket_index, bank}] === bucket_value,
               $sformatf("bank %0d bucket %0d: %072h", bank, bucket_index, buckets[{bucket_index, bank}]));
       end else if (kind == "word") begin
-        if ($fscanf(fd, "%h %h", slot, word_value) != 2)
-          $fatal(1, "unparsed word line %0d", lines);
+        slot       = 15'(field(15));
+        word_value = 36'(field(36));
         check(sram[0][slot] === word_value && sram[1][slot] === word_value,
               $sformatf("slot %04h: %09h %09h, expected %09h", slot, sram[0][slot], sram[1][slot], word_value));
       end else begin
