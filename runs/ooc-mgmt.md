@@ -4,16 +4,16 @@ The register port (`le_regs`) and the table update engine (`le_update`) were eac
 
 | Unit | Image | LUT4 | FF | CCU2C | EBR | Estimate (LUT) |
 |---|---|---|---|---|---|---|
-| le_update | L2 | 1,378 | 561 | 10 | 0 | 2,000 |
-| le_update | flow | 1,722 | 607 | 11 | 0 | 2,000 |
+| le_update | L2 | 1,371 | 561 | 10 | 0 | 2,000 |
+| le_update | flow | 1,708 | 607 | 11 | 0 | 2,000 |
 | le_regs | both | 1,034 | 2,209 | 63 | 0 | 1,500 |
 
 The estimates allowed 4 EBRs for the update engine and 2 for the register port. Neither unit needs one. The register port holds its 21 counter copies, the command response and the operands in flip-flops, which is why it has twice as many flip-flops as LUTs.
 
 | Unit | Image | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|
-| le_update | L2 | clk | 100 | 137.3 | 141.0 | 128.4 |
-| le_update | flow | clk | 100 | 130.9 | 123.6 | 125.7 |
+| le_update | L2 | clk | 100 | 136.2 | 121.2 | 124.1 |
+| le_update | flow | clk | 100 | 136.2 | 131.8 | 139.8 |
 | le_regs | | mgmt_clk | 66.67 | 135.5 | 142.8 | 140.2 |
 | le_regs | | spi_sclk | 66.67 | 251.0 | 254.8 | 232.3 |
 | le_regs | | core_clk | 100 | 166.7 | 183.2 | 185.3 |
@@ -32,13 +32,13 @@ Info: 2.96 ns logic, 8.18 ns routing
 ERROR: Max frequency for clock 'clk': 89.84 MHz (FAIL at 100.00 MHz)
 ```
 
-The probe return is now registered as it arrives, the syndrome is computed from that register into a register of its own, and the correction follows in a third cycle. A probe takes two more core cycles, which is of no consequence for a register command. The worst path now starts at the syndrome register (flow, seed 2, 123.6 MHz).
+The probe return is now registered as it arrives, the syndrome is computed from that register into a register of its own, and the correction follows in a third cycle. A probe takes two more core cycles, which is of no consequence for a register command. The worst path now starts at the syndrome register (L2, seed 2, 2.79 ns logic, 5.46 ns routing, 121.2 MHz).
 
 | Image | LUT4 before | LUT4 after | FF before | FF after | Fmax seed 1 / 2 / 3 before | after |
 |---|---|---|---|---|---|---|
-| L2 | 1,372 | 1,378 | 517 | 561 | 92.7 / 89.8 / 97.5 | 137.3 / 141.0 / 128.4 |
+| L2 | 1,372 | 1,371 | 517 | 561 | 92.7 / 89.8 / 97.5 | 136.2 / 121.2 / 124.1 |
 
-The flow image was first placed after this change.
+The flow image was first placed after this change. A run between the two recorded here (137.3, 141.0 and 128.4 MHz for L2) differed only in how the probe state chose its successor, which Icarus needed written as an if statement, and the figures above are those of the committed source.
 
 ## Register port
 
