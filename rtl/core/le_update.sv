@@ -92,9 +92,9 @@ module le_update
   logic [7:0]          syndrome;
   logic [29:0]         corrected;
 
-  // The pending mirrored write survives a core reset and is replayed to both
-  // SRAMs afterwards, so a bucket written just before the reset never points
-  // at the previous owner's result word.
+  // the pending mirrored write survives a core reset and is replayed to both
+  // srams afterwards, so a bucket written just before the reset never points
+  // at the previous owner's result word
   /* verilator lint_off PROCASSINIT */
   logic                pending = 1'b0;
   /* verilator lint_on PROCASSINIT */

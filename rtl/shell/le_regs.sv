@@ -78,7 +78,7 @@ module le_regs
   endfunction
 
   // spi target
-  // port_up also clears the spi side asynchronously, which SCLK cannot do
+  // port_up also clears the spi side asynchronously, which sclk cannot do
   // while it is idle
   /* verilator lint_off SYNCASYNCNET */
   logic        port_up;
@@ -89,8 +89,8 @@ module le_regs
   logic [39:0] word;
   logic        word_long;
 
-  // Kept through a register port reset so that a transfer already under way
-  // shifts out consistent data.
+  // kept through a register port reset, so that a transfer already under way
+  // shifts out consistent data
   /* verilator lint_off PROCASSINIT */
   logic [46:0] reply = '0;
   /* verilator lint_on PROCASSINIT */

@@ -24,8 +24,8 @@ module le_regs_agent #(
     .q   (request_seen)
   );
 
-  // The agent follows the request level rather than the local reset, so a
-  // request is always answered. While the target is in reset it is refused.
+  // the agent follows the request level rather than the local reset, so a
+  // request is always answered, and refused while the target is in reset
   always_ff @(posedge clk) begin
     start <= 1'b0;
 
@@ -46,8 +46,8 @@ module le_regs_agent #(
     end
   end
 
-  // A start whose request was withdrawn still runs to its done, and the next
-  // start waits for it.
+  // a start whose request was withdrawn still runs to its done, and the next
+  // start waits for it
   always_ff @(posedge clk)
     if (rst || done)
       running <= 1'b0;

@@ -13,8 +13,8 @@ module le_spi_target (
   output logic        word_long
 );
 
-  // These flops keep their state between transfers and have no clock while
-  // SCLK is idle, so they start from their configuration value instead of a reset.
+  // these flops keep their state between transfers and have no clock while
+  // sclk is idle, so they start from their configuration value, not a reset
   /* verilator lint_off PROCASSINIT */
   logic        handed = 1'b0;
   logic        toggle = 1'b0;
@@ -36,8 +36,8 @@ module le_spi_target (
     else if (count != 6'd49)
       count <= count + 6'd1;
 
-  // A transfer is taken only if the register port was out of reset from its
-  // first bit to its last. Dropping port_up clears this flag at once.
+  // a transfer is taken only if the register port was out of reset from its
+  // first bit to its last, and dropping port_up clears this flag at once
   always_ff @(posedge spi_sclk or negedge port_up)
     if (!port_up)
       start_ok <= 1'b0;
@@ -81,8 +81,8 @@ module le_spi_target (
     else
       out_shift <= {out_shift[45:0], 1'b0};
 
-  // The ready bit leaves before the first SCLK edge, so it is formed from
-  // levels that are static between transfers.
+  // the ready bit leaves before the first sclk edge, so it is formed from
+  // levels that are static between transfers
   assign spi_miso = first_bit ? port_ready && ack_toggle == toggle && handed : out_shift[46];
 
   assign word_toggle = toggle;
