@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: [FREQ=mhz] flow/ooc_bank.sh <bank|lanes|route|merge> <variant 0|1> <seed>...
+# usage: [FREQ=mhz] flow/ooc_bank.sh <bank|lanes|route|merge|core> <variant 0|1> <seed>...
 set -euo pipefail
 
 unit=${1:?unit}
@@ -15,6 +15,10 @@ case $unit in
   lanes) top=le_lanes; sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv) ;;
   route) top=le_route; sources=(rtl/core/le_route.sv) ;;
   merge) top=le_merge; sources=(rtl/core/le_merge.sv) ;;
+  core)  top=le_core;  sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv
+                                rtl/core/le_bank.sv rtl/core/le_route.sv rtl/core/le_merge.sv
+                                rtl/core/le_core_counters.sv rtl/core/le_update.sv rtl/core/le_dispatch*.sv
+                                rtl/core/le_bank_queue*.sv rtl/core/le_picker*.sv rtl/core/le_core.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac
 
@@ -23,7 +27,7 @@ mkdir -p "$out"
 
 # route and merge have no variant parameter
 parameters=""
-if [ "$unit" = bank ] || [ "$unit" = lanes ]; then
+if [ "$unit" != route ] && [ "$unit" != merge ]; then
   parameters="-G VARIANT=$variant"
 fi
 

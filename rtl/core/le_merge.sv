@@ -49,8 +49,8 @@ module le_merge (
   always_comb begin
     is_reply[0] = sret[0].kind == SR_PASS || sret[0].kind == SR_READ;
     is_reply[1] = sret[1].kind == SR_PASS || sret[1].kind == SR_READ;
-    pop[0] = sret_valid[0] && (!is_reply[0] || room);
-    pop[1] = sret_valid[1] && (!is_reply[1] || (room
+    pop[0] = sret_valid[0] && !rst && (!is_reply[0] || room);
+    pop[1] = sret_valid[1] && !rst && (!is_reply[1] || (room
              && !(pop[0] && is_reply[0] && sret[0].epoch != sret[1].epoch)));
   end
 
@@ -137,14 +137,19 @@ module le_merge (
   end
 
   // replies of this cycle, packed from item 0
+  // a push registered before the reset is withdrawn in its first cycle
+  logic [1:0] push_held;
+
+  assign txq_push = rst ? 2'b00 : push_held;
+
   always_ff @(posedge clk) begin
-    txq_push <= '0;
+    push_held <= '0;
     if (!rst)
       case (checked_valid)
-        2'b01: txq_push <= 2'b01;
-        2'b10: txq_push <= 2'b01;
-        2'b11: txq_push <= 2'b11;
-        default: txq_push <= 2'b00;
+        2'b01: push_held <= 2'b01;
+        2'b10: push_held <= 2'b01;
+        2'b11: push_held <= 2'b11;
+        default: push_held <= 2'b00;
       endcase
     txq_reply[0] <= checked_valid[0] ? reply[0] : reply[1];
     txq_reply[1] <= reply[1];

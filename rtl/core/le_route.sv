@@ -134,6 +134,11 @@ module le_route (
   assign probe_take  = probe_valid && reserved[PUSH_LAG-2] && count < (write ? 3'd2 : 3'd4);
   assign probe_ready = probe_take;
 
+  // a push registered before the reset is withdrawn in its first cycle
+  logic [1:0][1:0] push_held;
+
+  assign sreq_push = rst ? '0 : push_held;
+
   for (genvar s = 0; s < 2; s++) begin : g_sram
     for (genvar i = 0; i < 2; i++) begin : g_item
       logic [2:0]  position;
@@ -161,7 +166,7 @@ module le_route (
       end
 
       always_ff @(posedge clk) begin
-        sreq_push[s][i] <= push && !rst;
+        push_held[s][i] <= push && !rst;
         sreq[s][i]      <= request;
       end
     end

@@ -48,7 +48,7 @@ module le_unpack #(
     pair_take  = 1'b0;
     pair_drop  = 1'b0;
     frame_load = 1'b0;
-    if (rxq_valid) begin
+    if (rxq_valid && !rst) begin
       if (rxq_first || pair_index != 3'd0) begin
         if (pair_index == 3'd4 && !rxq_first) begin
           frame_load = frame_free;

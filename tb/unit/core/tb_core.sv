@@ -159,10 +159,13 @@ module tb_core #(
   pair_t pairs [$];
   bit    feed_gaps = 0;
 
+  // the receive fifo shows nothing while the core is in reset
   always @(posedge core_clk) begin
     if (rxq_valid && rxq_pop)
       void'(pairs.pop_front());
-    if (!(rxq_valid && !rxq_pop)) begin
+    if (core_rst)
+      rxq_valid <= 1'b0;
+    else if (!(rxq_valid && !rxq_pop)) begin
       if (pairs.size() > 0 && (!feed_gaps || $urandom_range(3) != 0)) begin
         rxq_valid <= 1'b1;
         rxq_data  <= pairs[0].data;
@@ -396,6 +399,8 @@ module tb_core #(
 
     always @(posedge sram_clk) begin
       return_push <= 1'b0;
+      if (!request_valid)
+        second <= 1'b0;
       go <= !sram_throttle || $urandom_range(2) == 0;
       if (take) begin
         sram_req_t request;
@@ -525,6 +530,28 @@ module tb_core #(
     check_response("insert into a full bucket", answer, RC_FULL, 1'b0, '0, '0);
     expect_rejected++;
     lookup_keys(full_key, 1);
+    drain();
+  endtask
+
+  // a core reset in mid-traffic drops every request in the core, so their tags are
+  // released once the merge can no longer push, and a frame waits for the first
+  // cycle after the reset
+  task automatic reset_in_traffic();
+    send_frames(12, 55, 30, 5);
+    repeat (12) @(posedge core_clk);
+    core_rst <= 1'b1;
+    repeat (2) @(posedge core_clk);
+    pairs.delete();
+    for (int t = 0; t < 1024; t++)
+      if (busy_tag[t]) begin
+        busy_tag[t] = 0;
+        free_tags.push_back(t);
+      end
+    outstanding = 0;
+    repeat (3) @(posedge core_clk);
+    send_frames(1, 100, 0, 0);
+    core_rst <= 1'b0;
+    send_frames(40, 55, 30, 5);
     drain();
   endtask
 
@@ -671,6 +698,10 @@ module tb_core #(
     start_errors = errors;
     check_counters();
     phase("counters", start_errors);
+
+    start_errors = errors;
+    reset_in_traffic();
+    phase("core reset in traffic", start_errors);
 
     start_errors = errors;
     clear_table();
