@@ -11,11 +11,22 @@ RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest lint synth pack pnr bit model full clean FORCE
+.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke FORCE
 all: test
 
 # the continuous-integration set
-test: pytest lint sim-ci synth pack
+test: pytest lint sim-ci synth pack mutants
+
+# planted faults: every row of tests/cases/mutants.csv must be caught
+mutants:
+	$(PYTHON) flow/mutants.py run --build $(abspath $(BUILD))/mutants
+
+# one short scenario through the L2 image, checked against the model
+SMOKE := $(BUILD)/tb/cases/smoke-l2
+sim-smoke:
+	$(PYTHON) model/gen.py $$(awk '$$1 == "smoke-l2" {$$1 = ""; print}' tests/cases/ci.list) $(SMOKE)
+	$(MAKE) --no-print-directory tb-run SCENARIO=$(SMOKE) LOG=$(BUILD)/tb/log/smoke-l2
+	$(PYTHON) model/check.py $(SMOKE) $(BUILD)/tb/log/smoke-l2
 
 pytest:
 	$(PYTHON) -m pytest -q model/tests

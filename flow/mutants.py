@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "cases" / "mutants.csv"
+FIELDS = ["id", "file", "line", "operator", "text", "status"]
+
+# operator: (files it applies to, pattern, replacement)
+OPERATORS = {
+    "eq-to-ne": ("rtl", r"(?<![=!<>])==(?!=)", "!="),
+    "ne-to-eq": ("rtl", r"!=(?!=)", "=="),
+    "and-to-or": ("rtl", r"&&", "||"),
+    "or-to-and": ("rtl", r"\|\|", "&&"),
+    "drop-not": ("rtl", r"!(?=[A-Za-z_(])", ""),
+    "plus-to-minus": ("rtl", r"(?<=[A-Za-z0-9_\])]) \+ (?=[A-Za-z0-9_('])", " - "),
+    "literal-plus-one": ("rtl", r"(?<![A-Za-z0-9_'.])([1-9][0-9]*)(?![0-9'.A-Za-z_])", None),
+    "iotype-swap": ("lpf", r"IO_TYPE=(LVDS|LVCMOS33|LVCMOS25)", None),
+    "site-shift": ("lpf", r'SITE "([A-Z]+)([0-9]+)"', None),
+}
+IOTYPE_SWAP = {"LVDS": "LVCMOS25", "LVCMOS33": "LVCMOS25", "LVCMOS25": "LVCMOS33"}
+
+
+def candidate_files(kind):
+    if kind == "lpf":
+        return [ROOT / "constraints" / "le_top.lpf"]
+    return sorted(p for p in (ROOT / "rtl").rglob("*.sv") if not p.name.endswith("_pkg.sv"))
+
+
+DECLARATION = re.compile(r"^\s*(\(\*.*\*\)\s*)?(logic|wire|reg|input|output|inout|parameter|localparam|typedef|int|bit|genvar|module|import|function|task)\b")
+
+
+def is_code(text):
+    stripped = text.strip()
+    if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+        return False
+    return not DECLARATION.match(text)
+
+
+def apply(operator, text):
+    kind, pattern, replacement = OPERATORS[operator]
+    match = re.search(pattern, text)
+    if not match:
+        return None
+    if operator == "literal-plus-one":
+        new = str(int(match.group(1)) + 1)
+    elif operator == "iotype-swap":
+        new = "IO_TYPE=" + IOTYPE_SWAP[match.group(1)]
+    elif operator == "site-shift":
+        new = 'SITE "%s%d"' % (match.group(1), int(match.group(2)) + 1)
+    else:
+        new = replacement
+    return text[:match.start()] + new + text[match.end():]
+
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    with TABLE.open() as handle:
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        if set(row) != set(FIELDS):
+            sys.exit(f"{TABLE}: unparsed row {row}")
+    return rows
+
+
+def write_table(rows):
+    with TABLE.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def draw(count, kind, seed):
+    rows = read_table()
+    rng = random.Random(seed)
+    operators = [name for name, spec in OPERATORS.items() if spec[0] == kind]
+    taken = {(row["file"], row["line"]) for row in rows}
+    added = 0
+    while added < count:
+        path = rng.choice(candidate_files(kind))
+        lines = path.read_text().splitlines()
+        number = rng.randrange(len(lines))
+        operator = rng.choice(operators)
+        text = lines[number]
+        rel = str(path.relative_to(ROOT))
+        if not is_code(text) or (rel, str(number + 1)) in taken or apply(operator, text) is None:
+            continue
+        rows.append({"id": str(len(rows) + 1), "file": rel, "line": str(number + 1),
+                     "operator": operator, "text": text.strip(), "status": "drawn"})
+        taken.add((rel, str(number + 1)))
+        added += 1
+    write_table(rows)
+
+
+def checks_for(row, tree, build):
+    if row["file"].endswith(".lpf"):
+        return [["python3", "flow/check_pins.py"]]
+    return [["make", "--no-print-directory", f"BUILD={build}", "lint"],
+            ["make", "--no-print-directory", f"BUILD={build}", "sim-smoke"]]
+
+
+def run(ids, build_root):
+    rows = read_table()
+    failed = []
+    for row in rows:
+        if ids and row["id"] not in ids:
+            continue
+        if row["status"] in ("no-build", "line-gone", "equivalent"):
+            print(f"mutant {row['id']}: {row['status']}, listed and not run")
+            continue
+        tree = Path(build_root) / f"mutant-{row['id']}"
+        if tree.exists():
+            shutil.rmtree(tree)
+        tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True,
+                                 capture_output=True, text=True).stdout.split()
+        for name in tracked:
+            target = tree / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(ROOT / name, target)
+        path = tree / row["file"]
+        lines = path.read_text().splitlines(keepends=True)
+        number = int(row["line"]) - 1
+        if number >= len(lines) or lines[number].strip() != row["text"]:
+            print(f"mutant {row['id']}: line gone from {row['file']}:{row['line']}")
+            failed.append(row["id"])
+            continue
+        lines[number] = apply(row["operator"], lines[number])
+        path.write_text("".join(lines))
+        caught = None
+        for command in checks_for(row, tree, tree / "build"):
+            result = subprocess.run(command, cwd=tree, capture_output=True, text=True)
+            if result.returncode != 0:
+                caught = " ".join(command)
+                break
+        if caught:
+            print(f"mutant {row['id']} ({row['operator']} at {row['file']}:{row['line']}): caught by {caught}")
+        else:
+            print(f"mutant {row['id']} ({row['operator']} at {row['file']}:{row['line']}): NOT caught")
+            failed.append(row["id"])
+    if failed:
+        print(f"mutants not caught or not run: {', '.join(failed)}")
+        return 1
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, default=1)
+    draw_parser.add_argument("--kind", choices=["rtl", "lpf"], default="rtl")
+    draw_parser.add_argument("--seed", type=int, required=True)
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--build", default=str(ROOT / "build" / "mutants"))
+    run_parser.add_argument("ids", nargs="*")
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args.count, args.kind, args.seed)
+        return 0
+    return run(set(args.ids), args.build)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
