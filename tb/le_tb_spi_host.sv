@@ -4,7 +4,7 @@ module le_tb_spi_host
 #(
   parameter int  VARIANT  = 0,
   parameter real HALF_PS  = 10000.0,
-  parameter real GAP_PS   = 100000.0
+  parameter real GAP_PS   = 200000.0
 ) (
   output logic sclk,
   output logic cs_n,

@@ -22,13 +22,15 @@ tb-l2: $(TB_BUILD)/l2/Vle_tb
 tb-flow: $(TB_BUILD)/flow/Vle_tb
 
 $(TB_BUILD)/l2/Vle_tb $(TB_BUILD)/flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
-	mkdir -p $(@D)
-	$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(notdir $(@D))) --Mdir $(@D)/obj -o ../Vle_tb \
+	@echo "verilator $@"
+	@mkdir -p $(@D)
+	@$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(notdir $(@D))) --Mdir $(@D)/obj -o ../Vle_tb \
 	  -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
 $(TB_BUILD)/stub-l2/Vle_tb $(TB_BUILD)/stub-flow/Vle_tb: $(TB_SOURCES) $(TB_STUB)
-	mkdir -p $(@D)
-	$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(subst stub-,,$(notdir $(@D)))) +define+LE_DUT=le_tb_device \
+	@echo "verilator $@"
+	@mkdir -p $(@D)
+	@$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(subst stub-,,$(notdir $(@D)))) +define+LE_DUT=le_tb_device \
 	  --Mdir $(@D)/obj -o ../Vle_tb $(TB_STUB) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
 	  || (tail -30 $(@D)/build.log; false)
 
@@ -59,7 +61,7 @@ TB_CASE := $(TB_BUILD)/cases/selftest-l2
 tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
 	python3 tb/selftest.py $(TB_CASE) --lookups 3000 --crc-errors 5,40 --reply-crc-errors 3,30
 	$(MAKE) --no-print-directory tb-run SCENARIO=$(TB_CASE) TB_IMAGE=stub-l2 LOG=$(TB_BUILD)/log/selftest
-	set -e; for item in $(TB_PLANTS); do \
+	@set -e; for item in $(TB_PLANTS); do \
 	  plant=$${item%%:*}; expect=$${item#*:}; log=$(TB_BUILD)/log/plant-$$plant; mkdir -p $$log; \
 	  args="+plant=$$plant +watchdog_us=50"; test $$plant = time && args="+time_limit_us=30"; \
 	  if $(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_CASE) +table=$(TB_CASE) +log=$$log $$args \
@@ -77,22 +79,33 @@ tb-icarus:
 	  +log=$(TB_BUILD)/icarus +time_limit_us=200; echo $$? > $(TB_BUILD)/icarus/exit) \
 	  | tee $(TB_BUILD)/icarus/sim.log; exit $$(cat $(TB_BUILD)/icarus/exit)
 
-# scenario sets: generate, check the digests, run each on its image and check it with the model
+# scenario sets: each case runs on the image its params.txt names and is checked by the model;
+# the pass stamps let make -j run cases side by side
+TB_IMAGES := $(TB_BUILD)/l2/Vle_tb $(TB_BUILD)/flow/Vle_tb
 TB_CASE_NAMES = $(shell awk '!/^#/ && NF {print $$1}' $(1))
 
-define tb_scenarios
-	python3 model/gen.py --batch $(1) --root $(2) --digests $(1:.list=.sha256)
-	set -e; for name in $(call TB_CASE_NAMES,$(1)); do \
-	  limit=""; case $$name in *beyond*) limit="--latency-limit-ns 0";; esac; \
-	  $(MAKE) --no-print-directory tb-run SCENARIO=$(2)/$$name LOG=$(TB_BUILD)/log/$$name; \
-	  python3 model/check.py $$limit $(2)/$$name $(TB_BUILD)/log/$$name | tee $(TB_BUILD)/log/$$name/check.log; \
-	  grep -q '^PASS' $(TB_BUILD)/log/$$name/check.log; \
-	done
+$(TB_BUILD)/%/.generated: tests/cases/%.list tests/cases/%.sha256 model/gen.py
+	python3 model/gen.py --batch $< --root $(@D) --digests $(word 2,$^)
+	@touch $@
+
+define TB_RUN_CASE
+@log=$(TB_BUILD)/log/$(notdir $(@D))-$*; mkdir -p $$log; \
+image=$$(awk '$$1 == "variant" {print $$2}' $(@D)/$*/params.txt); \
+limit=""; case $* in *beyond*) limit="--latency-limit-ns 0";; esac; \
+echo "run $(notdir $(@D))/$* on $$image"; \
+if ! $(TB_BUILD)/$$image/Vle_tb +scenario=$(@D)/$* +table=$(@D)/$* +log=$$log > $$log/sim.log 2>&1; then \
+  grep -E 'error|summary' $$log/sim.log | head -20; exit 1; fi; \
+python3 model/check.py $$limit $(@D)/$* $$log > $$log/check.log 2>&1 || { tail -30 $$log/check.log; exit 1; }; \
+grep -E '^(rate M/s \(|latency max ns|PASS)' $$log/check.log | sed "s|^|$*: |"
+@touch $@
 endef
 
-sim-ci: tb-l2 tb-flow
-	$(call tb_scenarios,tests/cases/ci.list,$(TB_BUILD)/cases)
-	$(MAKE) --no-print-directory tb-selftest
+$(TB_BUILD)/ci/%.pass: $(TB_BUILD)/ci/.generated $(TB_IMAGES)
+	$(TB_RUN_CASE)
 
-sim-full: tb-l2 tb-flow
-	$(call tb_scenarios,tests/cases/release.list,$(TB_BUILD)/release)
+$(TB_BUILD)/release/%.pass: $(TB_BUILD)/release/.generated $(TB_IMAGES)
+	$(TB_RUN_CASE)
+
+sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.list)) tb-selftest
+
+sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))

@@ -68,7 +68,7 @@ The model stops driving a read's data 1.55 ns before the next edge when the foll
 
 ## SPI host
 
-Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 100 ns with CS# high between transfers. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
+Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# high between transfers, the interface minimum. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
 
 ## Checks
 
