@@ -8,6 +8,7 @@ PYTHON   ?= python3
 
 RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
 RTL      := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/common/*.sv rtl/shell/*.sv rtl/core/*.sv rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
@@ -33,17 +34,18 @@ pytest:
 
 # content stamps
 $(BUILD)/stamp/rtl.sha: FORCE
-	@flow/stamp.sh $@ $(RTL) flow/synth.tcl
+	@flow/stamp.sh $@ $(RTL) $(SIM_MODELS) flow/synth.tcl flow/lint.vlt
 
 $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
 
-# lint
+# lint, with the primitive models standing in for the device's black boxes
 lint: $(foreach i,$(IMAGES),$(BUILD)/lint/$(i).ok)
 
 $(BUILD)/lint/%.ok: $(BUILD)/stamp/rtl.sha
 	@mkdir -p $(dir $@)
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module le_top -GVARIANT=$(VARIANT_$*) $(RTL) 2>&1 | tee $(BUILD)/lint/$*.log
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module le_top \
+	  -GVARIANT=$(VARIANT_$*) flow/lint.vlt $(RTL) $(SIM_MODELS) 2>&1 | tee $(BUILD)/lint/$*.log
 	@! grep -q '%Error\|%Warning' $(BUILD)/lint/$*.log
 	@touch $@
 

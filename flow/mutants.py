@@ -99,31 +99,55 @@ def draw(count, kind, seed):
     write_table(rows)
 
 
-def checks_for(row, tree, build):
+def checks_for(row, build):
     if row["file"].endswith(".lpf"):
         return [["python3", "flow/check_pins.py"]]
     return [["make", "--no-print-directory", f"BUILD={build}", "lint"],
             ["make", "--no-print-directory", f"BUILD={build}", "sim-smoke"]]
 
 
+def copy_tree(tree):
+    if tree.exists():
+        shutil.rmtree(tree)
+    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True,
+                             capture_output=True, text=True).stdout.split()
+    for name in tracked:
+        target = tree / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / name, target)
+
+
+def first_failure(row, tree):
+    for command in checks_for(row, tree / "build"):
+        result = subprocess.run(command, cwd=tree, capture_output=True, text=True)
+        if result.returncode != 0:
+            return " ".join(command)
+    return None
+
+
 def run(ids, build_root):
-    rows = read_table()
+    rows = [row for row in read_table() if not ids or row["id"] in ids]
+    if not rows:
+        print("no mutants to run")
+        return 1
+
+    # the checks must pass on the unchanged tree, or a fault proves nothing
+    baseline = Path(build_root) / "baseline"
+    copy_tree(baseline)
+    for kind in sorted({row["file"].endswith(".lpf") for row in rows}):
+        probe = {"file": "constraints/le_top.lpf" if kind else "rtl/le_top.sv"}
+        failure = first_failure(probe, baseline)
+        if failure:
+            print(f"baseline fails {failure}, so no mutant can be judged")
+            return 1
+
     failed = []
     for row in rows:
-        if ids and row["id"] not in ids:
-            continue
         if row["status"] in ("no-build", "line-gone", "equivalent"):
             print(f"mutant {row['id']}: {row['status']}, listed and not run")
             continue
         tree = Path(build_root) / f"mutant-{row['id']}"
-        if tree.exists():
-            shutil.rmtree(tree)
-        tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True,
-                                 capture_output=True, text=True).stdout.split()
-        for name in tracked:
-            target = tree / name
-            target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy2(ROOT / name, target)
+        copy_tree(tree)
         path = tree / row["file"]
         lines = path.read_text().splitlines(keepends=True)
         number = int(row["line"]) - 1
@@ -133,20 +157,17 @@ def run(ids, build_root):
             continue
         lines[number] = apply(row["operator"], lines[number])
         path.write_text("".join(lines))
-        caught = None
-        for command in checks_for(row, tree, tree / "build"):
-            result = subprocess.run(command, cwd=tree, capture_output=True, text=True)
-            if result.returncode != 0:
-                caught = " ".join(command)
-                break
+        caught = first_failure(row, tree)
+        where = f"{row['operator']} at {row['file']}:{row['line']}"
         if caught:
-            print(f"mutant {row['id']} ({row['operator']} at {row['file']}:{row['line']}): caught by {caught}")
+            print(f"mutant {row['id']} ({where}): caught by {caught}")
         else:
-            print(f"mutant {row['id']} ({row['operator']} at {row['file']}:{row['line']}): NOT caught")
+            print(f"mutant {row['id']} ({where}): NOT caught")
             failed.append(row["id"])
     if failed:
         print(f"mutants not caught or not run: {', '.join(failed)}")
         return 1
+    print(f"{len(rows)} passed, 0 failed")
     return 0
 
 
