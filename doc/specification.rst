@@ -104,12 +104,14 @@ Each lookup, hit or not, takes one SRAM queue item, so the two SRAMs carry the l
 Per-bank limit
 ~~~~~~~~~~~~~~
 
-A bank serves one fetch per core cycle. Two lookups of one bucket that are adjacent in the bank's queue share a fetch, so one hot key can take up to 150 M/s and a hot-key burst at the full L2 rate is served. Lookups of distinct buckets in one bank take one fetch each, so a bank serves at most 75 M/s over distinct buckets. Two hot keys in different buckets of one bank, sent alternately, therefore take at most 75 M/s together, which is 62 % of the L2 rate. This is the specification's per-bank limit. Traffic that exceeds it is not lost, but the bank's queue fills, both hash lanes stall and the host reaches its outstanding limit.
+A bank serves one fetch per core cycle. Two lookups of one bucket that are adjacent in the bank's queue share a fetch, so one hot key can take up to 150 M/s and a hot-key burst at the full L2 rate is served. Lookups of distinct buckets in one bank take one fetch each, so a bank serves at most 75 M/s over distinct buckets. Two hot keys in different buckets of one bank, sent alternately, therefore saturate the bank at 75 M/s, which is 62.5 % of the L2 rate and the whole flow rate.
+
+At saturation the bank's queue fills, both hash lanes stall and the host sits at its outstanding limit, so the latency is set by that limit rather than by the pipeline. Two such keys offered at exactly 75 M/s gave a worst latency of 2,002 ns over 1,000,000 lookups, above the 2 us bound, while 73 M/s gave 924 ns (run ``sim-release-r1``). The specification's per-bank limit is therefore 72 M/s (60 % of the L2 rate, 96 % of the flow rate) for lookups of distinct buckets in one bank. Traffic above the limit is not lost, but its latency is not bounded by 2 us.
 
 Outstanding limit
 ~~~~~~~~~~~~~~~~~
 
-The host may have at most 144 requests outstanding. By Little's law a request's time from send to reply is the outstanding count divided by the throughput. At a saturated bank the throughput is 75 M/s, so 144 outstanding requests give 1.92 us, inside the 2 us bound. At the full L2 rate, 144 outstanding requests cover a round trip of 144 / 120 M/s = 1.2 us, which the latency budget below meets. A limit of 192 would let a saturated bank reach 2.56 us.
+The host may have at most 144 requests outstanding. By Little's law a request's time from send to reply is the outstanding count divided by the throughput. At the full L2 rate, 144 outstanding requests cover an average round trip of 144 / 120 M/s = 1.2 us, which the latency budget below meets. At a saturated bank the throughput is 75 M/s, which gives 1.92 us, plus the frame and serialization time outside the host's count, and the measured 2,002 ns above. The limit of 192 in the first plan would have given 2.56 us there. A lower limit would trade full-rate headroom for the saturated case, which the per-bank limit already excludes.
 
 Clocks
 ------
