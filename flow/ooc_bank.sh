@@ -32,7 +32,9 @@ if [ "$unit" != route ] && [ "$unit" != merge ]; then
 fi
 
 rm -f "$out/$top.json" "$out/stat.txt"
+# the cell library comes first, so slang knows any primitive the dispatch unit instantiates
 yosys -q -l "$out/yosys.log" -p "
+  read_verilog -lib +/ecp5/cells_sim.v
   read_slang $parameters --top $top rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv ${sources[*]}
   synth_ecp5 -nowidelut -top $top -json $out/$top.json
   tee -o $out/stat.txt stat

@@ -116,8 +116,6 @@ module le_bank #(
     bucket <= ram_data;
 
   // compare, first half
-  // each way registers chunk equalities and parity partials, so the ram output register
-  // drives one level of logic per way and key
   logic [WAYS-1:0] match0, match1, way_bad;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way

@@ -17,7 +17,7 @@ package le_hash_pkg;
     return ~crc;
   endfunction
 
-  // hash bit j as a mask over the key bits, plus the hash of the zero key
+  // xor matrix of the hash
   function automatic logic [103:0] hash_mask(input int variant, input logic [4:0] j);
     logic [31:0] zero;
     logic [31:0] unit;

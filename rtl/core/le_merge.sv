@@ -25,7 +25,7 @@ module le_merge (
   import le_pkg::*;
   import le_ecc_pkg::*;
 
-  // cycles from a pop to its push, and from a push until txq_room shows it
+  // push and room lags
   localparam int PUSH_LAG = 3;
   localparam int ROOM_LAG = 2;
   localparam int WINDOW   = PUSH_LAG + ROOM_LAG - 1;

@@ -25,7 +25,7 @@ module le_route (
   import le_pkg::*;
   import le_core_pkg::*;
 
-  // cycles from a grant to its push, and from a push until sreq_room shows it
+  // push and room lags
   // the room lag counts one cycle more than the fifo needs, in case the room is registered
   localparam int PUSH_LAG = 7;
   localparam int ROOM_LAG = 2;
