@@ -14,7 +14,7 @@ module le_crc32 #(
   endfunction
 
   // the inputs that each output bit depends on, found by feeding single ones
-  function automatic logic [WIDTH+31:0] taps(int out_bit);
+  function automatic logic [WIDTH+31:0] taps(logic [4:0] out_bit);
     logic [31:0] response;
     for (int i = 0; i < 32; i++) begin
       response             = serial(32'(1) << i, '0);
@@ -28,7 +28,7 @@ module le_crc32 #(
 
   // each output bit is one flat xor, which synthesis maps as a balanced tree
   for (genvar out_bit = 0; out_bit < 32; out_bit++) begin : g_bit
-    localparam logic [WIDTH+31:0] TAPS = taps(out_bit);
+    localparam logic [WIDTH+31:0] TAPS = taps(5'(out_bit));
     assign crc_out[out_bit] = ^({crc_in, data} & TAPS);
   end
 

@@ -30,14 +30,37 @@ module le_link_rx_framer (
   logic [3:0] epoch;
   assign epoch = '0;
 
+  // the data terms of the crc are found a cycle ahead, in two halves, as the word is registered
+  logic [RX_WORD_W-1:0] current;
+  logic [31:0]          early_part, late_part, early_part_next, late_part_next;
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_early (
+    .crc_in  ('0),
+    .data    ({word[RX_WORD_W-1 -: RX_WORD_W/2], {RX_WORD_W/2{1'b0}}}),
+    .crc_out (early_part_next)
+  );
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_late (
+    .crc_in  ('0),
+    .data    ({{RX_WORD_W/2{1'b0}}, word[RX_WORD_W/2-1:0]}),
+    .crc_out (late_part_next)
+  );
+
+  // training patterns, also found a cycle ahead
   logic [7:0] sync;
   logic       sync_word, all_ones, all_zero, all_signal;
 
-  assign sync       = word[RX_WORD_W-1 -: 8];
-  assign sync_word  = sync == SYNC_DATA || sync == SYNC_IDLE;
-  assign all_ones   = &word;
-  assign all_zero   = ~|word;
-  assign all_signal = word == {RX_LANES{4'b0001}};
+  always_ff @(posedge clk) begin
+    current    <= word;
+    early_part <= early_part_next;
+    late_part  <= late_part_next;
+    all_ones   <= &word;
+    all_zero   <= ~|word;
+    all_signal <= word == {RX_LANES{4'b0001}};
+  end
+
+  assign sync      = current[RX_WORD_W-1 -: 8];
+  assign sync_word = sync == SYNC_DATA || sync == SYNC_IDLE;
 
   // training words after lock, until the first frame
   logic       framing, framing_now;
@@ -61,7 +84,7 @@ module le_link_rx_framer (
   logic        in_frame;
   logic [3:0]  word_index, frame_word;
   logic        start_data, start_idle, frame_word_valid, last_word, stray;
-  logic [31:0] crc, crc_next, crc_seed;
+  logic [31:0] crc, crc_next, state_part, start_part;
 
   assign start_data       = framing_now && !in_frame && sync == SYNC_DATA;
   assign start_idle       = framing_now && !in_frame && sync == SYNC_IDLE;
@@ -69,13 +92,20 @@ module le_link_rx_framer (
   assign frame_word_valid = start_data || in_frame;
   assign frame_word       = in_frame ? word_index : '0;
   assign last_word        = in_frame && word_index == 4'(RX_FRAME_WORDS - 1);
-  assign crc_seed         = in_frame ? crc : CRC_INIT;
 
-  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc (
-    .crc_in  (crc_seed),
-    .data    (word),
-    .crc_out (crc_next)
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_state (
+    .crc_in  (crc),
+    .data    ('0),
+    .crc_out (state_part)
   );
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_start (
+    .crc_in  (CRC_INIT),
+    .data    ('0),
+    .crc_out (start_part)
+  );
+
+  assign crc_next = (in_frame ? state_part : start_part) ^ early_part ^ late_part;
 
   // frame words wait here until the crc is known
   logic [RX_WORD_W-1:0] frame_ram [16];
@@ -83,7 +113,7 @@ module le_link_rx_framer (
 
   always_ff @(posedge clk)
     if (frame_word_valid)
-      frame_ram[write_address] <= word;
+      frame_ram[write_address] <= current;
 
   // slot heads (tag and opcode), captured as the words pass
   logic [TAG_SLOTS-1:0][11:0] slot_head;
@@ -95,9 +125,9 @@ module le_link_rx_framer (
           if (32 + FLOW_SLOT_W * (i + 1) > FRAME_W)
             slot_head[i] <= '0;
           else if (frame_word == 4'((32 + FLOW_SLOT_W * i) / RX_WORD_W))
-            slot_head[i] <= word[RX_WORD_W - 1 - (32 + FLOW_SLOT_W * i) % RX_WORD_W -: 12];
+            slot_head[i] <= current[RX_WORD_W - 1 - (32 + FLOW_SLOT_W * i) % RX_WORD_W -: 12];
         end else if (frame_word == 4'((32 + L2_SLOT_W * i) / RX_WORD_W)) begin
-          slot_head[i] <= word[RX_WORD_W - 1 - (32 + L2_SLOT_W * i) % RX_WORD_W -: 12];
+          slot_head[i] <= current[RX_WORD_W - 1 - (32 + L2_SLOT_W * i) % RX_WORD_W -: 12];
         end
       end
 
@@ -110,9 +140,9 @@ module le_link_rx_framer (
   always_ff @(posedge clk) begin
     crc <= crc_next;
     if (start_data || start_idle) begin
-      header_seq <= word[RX_WORD_W-9 -: 8];
-      header_ack <= word[RX_WORD_W-17 -: 8];
-      header_nak <= word[RX_WORD_W-28];
+      header_seq <= current[RX_WORD_W-9 -: 8];
+      header_ack <= current[RX_WORD_W-17 -: 8];
+      header_nak <= current[RX_WORD_W-28];
     end
   end
 
@@ -168,9 +198,33 @@ module le_link_rx_framer (
         stray_count <= '0;
     end
 
-  // verdict, one cycle after the last word
+  // the frame's header, heads and place are held while its crc is checked,
+  // because the next frame may start in the cycle after the last word
+  logic                       verdict_data, verdict_idle, crc_good;
+  logic [7:0]                 verdict_seq, verdict_ack;
+  logic                       verdict_nak;
+  logic [TAG_SLOTS-1:0][11:0] verdict_heads;
+  logic [3:0]                 verdict_base;
+
+  always_ff @(posedge clk) begin
+    crc_good      <= crc == 0;
+    verdict_seq   <= header_seq;
+    verdict_ack   <= header_ack;
+    verdict_nak   <= header_nak;
+    verdict_heads <= slot_head;
+    verdict_base  <= frame_base;
+    if (rst || !locked) begin
+      verdict_data <= 1'b0;
+      verdict_idle <= 1'b0;
+    end else begin
+      verdict_data <= check_data;
+      verdict_idle <= check_idle;
+    end
+  end
+
+  // verdict, two cycles after the last word
   logic [7:0] expected;
-  logic       crc_good, room_ok, note_space, heard;
+  logic       room_ok, note_space, heard;
 
   // rooms are taken a cycle old, with a margin for the writes made meanwhile
   always_ff @(posedge clk) begin
@@ -180,12 +234,11 @@ module le_link_rx_framer (
 
   logic       accept, bad_crc, out_of_sequence, no_room, discard;
 
-  assign crc_good        = crc == 0;
-  assign heard           = (check_data || check_idle) && crc_good;
-  assign bad_crc         = check_data && !crc_good;
-  assign out_of_sequence = check_data && crc_good && header_seq != expected;
-  assign no_room         = check_data && crc_good && header_seq == expected && !room_ok;
-  assign accept          = check_data && crc_good && header_seq == expected && room_ok;
+  assign heard           = (verdict_data || verdict_idle) && crc_good;
+  assign bad_crc         = verdict_data && !crc_good;
+  assign out_of_sequence = verdict_data && crc_good && verdict_seq != expected;
+  assign no_room         = verdict_data && crc_good && verdict_seq == expected && !room_ok;
+  assign accept          = verdict_data && crc_good && verdict_seq == expected && room_ok;
   assign discard         = bad_crc || out_of_sequence || no_room;
 
   // drain an accepted frame into the receive queue as word pairs
@@ -203,7 +256,7 @@ module le_link_rx_framer (
       rxq_write <= draining && drain_index[0];
       if (accept) begin
         draining      <= 1'b1;
-        drain_address <= frame_base;
+        drain_address <= verdict_base;
         drain_index   <= '0;
       end else if (draining) begin
         draining      <= drain_index != 4'(RX_FRAME_WORDS - 1);
@@ -228,7 +281,7 @@ module le_link_rx_framer (
   logic                       take_job_ack, take_tags, take_accept, take_ack, take_nak;
   logic [1:0]                 tag_note;
 
-  assign merge = heard && (header_ack != ack_last || header_nak);
+  assign merge = heard && (verdict_ack != ack_last || verdict_nak);
 
   always_comb begin
     tag_note = '0;
@@ -323,9 +376,9 @@ module le_link_rx_framer (
     end else begin
       if (merge) begin
         ack_pending <= 1'b1;
-        ack_value   <= header_ack;
-        ack_last    <= header_ack;
-        ack_nak     <= header_nak || (ack_nak && !(take_ack || take_job_ack));
+        ack_value   <= verdict_ack;
+        ack_last    <= verdict_ack;
+        ack_nak     <= verdict_nak || (ack_nak && !(take_ack || take_job_ack));
       end else if (take_ack || take_job_ack) begin
         ack_pending <= 1'b0;
         ack_nak     <= 1'b0;
@@ -335,10 +388,10 @@ module le_link_rx_framer (
         expected   <= expected + 1'b1;
         nak_done   <= 1'b0;
         job_ack    <= merge || (ack_pending && !take_ack);
-        job_tags   <= tag_groups(slot_head);
-        job_heads  <= slot_head;
+        job_tags   <= tag_groups(verdict_heads);
+        job_heads  <= verdict_heads;
         job_accept <= 1'b1;
-        job_seq    <= header_seq;
+        job_seq    <= verdict_seq;
       end else begin
         if (take_job_ack)
           job_ack <= 1'b0;

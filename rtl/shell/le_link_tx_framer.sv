@@ -35,7 +35,7 @@ module le_link_tx_framer (
   assign epoch = '0;
 
   // training until both ends have locked
-  logic       framing;
+  logic       framing, framing_next;
   logic [3:0] train_position;
   logic [3:0] train_nibble;
 
@@ -47,223 +47,6 @@ module le_link_tx_framer (
       4'd3:    train_nibble = {3'b000, rx_locked};
       default: train_nibble = 4'b0000;
     endcase
-
-  // replay window
-  logic [7:0] next_seq, send_seq, base, ack_out;
-  logic       nak_out;
-  logic [9:0] timer;
-  logic [7:0] outstanding;
-
-  assign outstanding = next_seq - base;
-
-  // replies staged for the slots
-  reply_t [STAGED-1:0] staged;
-  logic [2:0]          staged_count;
-
-  // frame being generated, its kind chosen a cycle ahead; a resend found empty at the start
-  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
-  logic [1:0]  kind_q, kind, kind_ahead;
-  logic [4:0]  word_count, frame_last;
-  logic [7:0]  frame_seq_q, frame_seq;
-  logic        at_start, new_frame;
-  header_t     header;
-
-  assign at_start  = word_count == 0;
-  assign new_frame = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
-
-  always_comb begin
-    kind = kind_q;
-    if (at_start)
-      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
-  end
-
-  assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
-
-  always_comb begin
-    header.sync  = (kind == KIND_IDLE) ? SYNC_IDLE : SYNC_DATA;
-    header.seq   = frame_seq;
-    header.ack   = ack_out;
-    header.zero  = '0;
-    header.nak   = nak_out;
-    header.epoch = epoch;
-  end
-
-  // slot gearbox, 40-bit slots into 48-bit words
-  logic [5:0]   left_count, left_count_next;
-  logic [31:0]  left, left_next;
-  logic [1:0]   slots_needed, slots_taken;
-  reply_t       slot_first, slot_second;
-  logic [79:0]  merged;
-  logic [TX_WORD_W-1:0] generated;
-  logic         filling;
-
-  assign filling = framing && new_frame && word_count <= 5'(LAST_SLOTS);
-
-  always_comb begin
-    if (at_start)
-      slots_needed = 2'd1;
-    else if (7'(left_count) + 7'd40 >= 7'(TX_WORD_W))
-      slots_needed = 2'd1;
-    else
-      slots_needed = 2'd2;
-
-    slots_taken = '0;
-    if (filling)
-      slots_taken = (staged_count >= 3'(slots_needed)) ? slots_needed : 2'(staged_count);
-
-    slot_first  = (slots_taken != 0) ? staged[0] : '0;
-    slot_second = (slots_taken == 2) ? staged[1] : '0;
-
-    merged = {left, 48'b0} | ({slot_first, slot_second} >> left_count);
-
-    generated       = '0;
-    left_next       = left;
-    left_count_next = left_count;
-    if (filling) begin
-      if (at_start) begin
-        generated       = {32'b0, merged[79 -: 16]};
-        left_next       = merged[63 -: 32];
-        left_count_next = 6'd24;
-      end else begin
-        generated       = merged[79 -: TX_WORD_W];
-        left_next       = merged[31:0];
-        left_count_next = (slots_needed == 2) ? left_count + 6'd32 : left_count - 6'd8;
-      end
-    end
-  end
-
-  // reply intake through a holding register, dropping replies of another epoch;
-  // the fifo's block RAM output is slow, so nothing else is computed from it
-  logic [2*REPLY_W+3:0] hold;
-  logic                 hold_valid, hold_take;
-  reply_t               first_reply, second_reply;
-  logic [3:0]           reply_epoch;
-  logic [2:0]           remaining;
-  reply_t [STAGED-1:0]  staged_next;
-  logic [2:0]           staged_count_next;
-
-  assign {reply_epoch, second_reply, first_reply} = hold;
-  assign remaining = staged_count - 3'(slots_taken);
-  assign hold_take = framing && hold_valid && remaining <= 3'(STAGED - 2);
-  assign reply_pop = reply_valid && (!hold_valid || hold_take);
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      hold_valid <= 1'b0;
-      hold       <= '0;
-    end else if (reply_pop) begin
-      hold_valid <= 1'b1;
-      hold       <= reply_entry;
-    end else if (hold_take) begin
-      hold_valid <= 1'b0;
-    end
-
-  always_comb begin
-    for (int i = 0; i < STAGED; i++)
-      staged_next[i] = (i + int'(slots_taken) < STAGED) ? staged[i + int'(slots_taken)] : '0;
-    staged_count_next = remaining;
-    if (hold_take && reply_epoch == epoch) begin
-      if (first_reply.status != ST_EMPTY) begin
-        staged_next[staged_count_next] = first_reply;
-        staged_count_next              = staged_count_next + 1'b1;
-      end
-      if (second_reply.status != ST_EMPTY) begin
-        staged_next[staged_count_next] = second_reply;
-        staged_count_next              = staged_count_next + 1'b1;
-      end
-    end
-  end
-
-  // notes from the receive side, registered before use
-  note_t      note_q;
-  logic       note_q_valid;
-  logic [7:0] acked, base_next, send_next, send_distance;
-  logic       note_ack, advance, rewind, timeout, sending;
-
-  assign note_pop      = note_valid;
-  assign note_ack      = framing && note_q_valid && note_q.kind == NOTE_ACK;
-  assign acked         = note_q.seq - base + 1'b1;
-  assign send_distance = send_seq - base;
-  assign advance       = note_ack && acked != 0 && acked <= outstanding;
-  assign timeout       = timer == 10'(REPLAY_TIMEOUT - 1);
-  assign rewind        = (note_ack && note_q.nak) || timeout;
-  assign base_next     = advance ? note_q.seq + 1'b1 : base;
-  assign sending       = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
-
-  // a send pointer left behind the new base moves up to it
-  always_comb
-    if (rewind || (advance && send_distance < acked))
-      send_next = base_next;
-    else
-      send_next = send_seq + 8'(sending);
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      note_q_valid <= 1'b0;
-      note_q       <= '0;
-    end else begin
-      note_q_valid <= note_valid;
-      note_q       <= note;
-    end
-
-  always_ff @(posedge clk)
-    if (rst || !framing) begin
-      next_seq     <= '0;
-      send_seq     <= '0;
-      base         <= '0;
-      ack_out      <= '1;
-      nak_out      <= 1'b0;
-      timer        <= '0;
-      word_count   <= '0;
-      kind_q       <= KIND_IDLE;
-      kind_ahead   <= KIND_IDLE;
-      frame_seq_q  <= '0;
-      left         <= '0;
-      left_count   <= '0;
-    end else begin
-      base     <= base_next;
-      send_seq <= send_next;
-      if (at_start && kind == KIND_NEW)
-        next_seq <= next_seq + 1'b1;
-
-      if (note_q_valid && note_q.kind == NOTE_ACCEPT)
-        ack_out <= note_q.seq;
-      if (note_q_valid && note_q.kind == NOTE_NAK)
-        nak_out <= 1'b1;
-      else if (at_start)
-        nak_out <= 1'b0;
-
-      if (outstanding == 0 || advance || rewind)
-        timer <= '0;
-      else
-        timer <= timer + 1'b1;
-
-      if (send_seq != next_seq)
-        kind_ahead <= KIND_RESEND;
-      else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
-        kind_ahead <= KIND_NEW;
-      else
-        kind_ahead <= KIND_IDLE;
-
-      word_count  <= (word_count == frame_last) ? '0 : word_count + 1'b1;
-      kind_q      <= kind;
-      frame_seq_q <= frame_seq;
-      left        <= left_next;
-      left_count  <= left_count_next;
-    end
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      staged       <= '0;
-      staged_count <= '0;
-    end else begin
-      staged       <= staged_next;
-      staged_count <= staged_count_next;
-    end
-
-  // training state
-  logic framing_next;
 
   always_comb begin
     framing_next = framing;
@@ -285,20 +68,274 @@ module le_link_tx_framer (
         train_position <= (train_position == 4'(TRAIN_CYCLES - 1)) ? '0 : train_position + 1'b1;
     end
 
+  // replay window
+  logic [7:0] next_seq, send_seq, base, ack_out;
+  logic       nak_out;
+  logic [9:0] timer;
+  logic [7:0] outstanding, send_distance;
+
+  // replies staged for the slots, in a ring of four
+  reply_t [STAGED-1:0] staged;
+  logic [2:0]          read_pointer, write_pointer, staged_count;
+  reply_t              staged_first, staged_second;
+
+  assign staged_count  = write_pointer - read_pointer;
+  assign staged_first  = staged[read_pointer[1:0]];
+  assign staged_second = staged[2'(read_pointer[1:0] + 1'b1)];
+
+  // frame kind, chosen a cycle ahead; a resend found empty at the start
+  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
+  logic [1:0] kind_q, kind, kind_ahead, kind_choice;
+  logic [4:0] word_count, frame_last;
+  logic [7:0] frame_seq_q, frame_seq;
+  logic       at_start;
+  header_t    header;
+
+  always_comb begin
+    kind = kind_q;
+    if (at_start)
+      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
+
+    if (send_seq != next_seq)
+      kind_choice = KIND_RESEND;
+    else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
+      kind_choice = KIND_NEW;
+    else
+      kind_choice = KIND_IDLE;
+  end
+
+  assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
+  assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
+
+  always_comb begin
+    header.sync  = (kind == KIND_IDLE) ? SYNC_IDLE : SYNC_DATA;
+    header.seq   = frame_seq;
+    header.ack   = ack_out;
+    header.zero  = '0;
+    header.nak   = nak_out;
+    header.epoch = epoch;
+  end
+
+  // slots for this word; the schedule of 40-bit slots in 48-bit words repeats every
+  // five words, so the bits left over from the last word follow from the word count alone
+  logic       filling, filling_next;
+  logic [5:0] left_count, left_count_next;
+  logic [1:0] slots_needed, slots_taken;
+  reply_t     slot_first, slot_second;
+
+  assign filling_next = framing_next && ((word_count == frame_last) ? kind_choice == KIND_NEW
+                                         : kind == KIND_NEW && word_count < 5'(LAST_SLOTS));
+
+  always_comb begin
+    if (at_start || 7'(left_count) + 7'd40 >= 7'(TX_WORD_W))
+      slots_needed = 2'd1;
+    else
+      slots_needed = 2'd2;
+
+    slots_taken = '0;
+    if (filling)
+      slots_taken = (staged_count >= 3'(slots_needed)) ? slots_needed : 2'(staged_count);
+
+    slot_first  = (slots_taken != 0) ? staged_first : '0;
+    slot_second = (slots_taken == 2) ? staged_second : '0;
+
+    left_count_next = left_count;
+    if (filling)
+      left_count_next = at_start ? 6'd24 : (slots_needed == 2) ? left_count + 6'd32 : left_count - 6'd8;
+  end
+
+  // reply intake through a holding register, dropping replies of another epoch;
+  // the fifo's block RAM output is slow, so nothing else is computed from it
+  logic [2*REPLY_W+3:0] hold;
+  logic                 hold_valid, hold_take, first_valid, second_valid;
+  reply_t               first_reply, second_reply;
+  logic [3:0]           reply_epoch;
+
+  assign {reply_epoch, second_reply, first_reply} = hold;
+  assign first_valid  = reply_epoch == epoch && first_reply.status != ST_EMPTY;
+  assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
+  assign hold_take    = framing && hold_valid && staged_count <= 3'(STAGED - 2);
+  assign reply_pop    = reply_valid && (!hold_valid || hold_take);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      hold_valid <= 1'b0;
+      hold       <= '0;
+    end else if (reply_pop) begin
+      hold_valid <= 1'b1;
+      hold       <= reply_entry;
+    end else if (hold_take) begin
+      hold_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      staged        <= '0;
+      read_pointer  <= '0;
+      write_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 3'(slots_taken);
+      if (hold_take) begin
+        if (first_valid)
+          staged[write_pointer[1:0]] <= first_reply;
+        if (second_valid)
+          staged[2'(write_pointer[1:0] + first_valid)] <= second_reply;
+        write_pointer <= write_pointer + 3'(first_valid) + 3'(second_valid);
+      end
+    end
+
+  // notes from the receive side, registered with their distance from the base;
+  // an acknowledgement holds the next note back a cycle, so that distance is never stale
+  note_t      note_q;
+  logic       note_q_valid;
+  logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
+  logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
+
+  assign note_ack = framing && note_q_valid && note_q.kind == NOTE_ACK;
+  assign note_pop = note_valid && !(note_q_valid && note_q.kind == NOTE_ACK);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      note_q_valid  <= 1'b0;
+      note_q        <= '0;
+      note_distance <= '0;
+    end else begin
+      note_q_valid <= note_pop;
+      if (note_pop) begin
+        note_q        <= note;
+        note_distance <= note.seq - base;
+      end
+    end
+
+  // the acknowledged count is the distance plus one, and minus that is the distance inverted
+  assign advance   = note_ack && note_distance != 8'hFF && note_distance < outstanding;
+  assign behind    = send_distance <= note_distance;
+  assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
+  assign rewind    = (note_ack && note_q.nak) || timeout;
+  assign base_next = advance ? note_q.seq + 1'b1 : base;
+  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
+
+  // a data frame's start moves the pointers a cycle later, long before the next start;
+  // a send pointer left behind the new base moves up to it
+  always_comb begin
+    outstanding_next = advance ? outstanding + ~note_distance + 8'(created) : outstanding + 8'(created);
+    if (rewind || (advance && behind)) begin
+      send_next          = base_next;
+      send_distance_next = '0;
+    end else begin
+      send_next          = send_seq + 8'(sent);
+      send_distance_next = advance ? send_distance + ~note_distance + 8'(sent) : send_distance + 8'(sent);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst || !framing) begin
+      next_seq      <= '0;
+      send_seq      <= '0;
+      base          <= '0;
+      outstanding   <= '0;
+      send_distance <= '0;
+      ack_out     <= '1;
+      nak_out     <= 1'b0;
+      timer       <= '0;
+      word_count  <= '0;
+      at_start    <= 1'b1;
+      kind_q      <= KIND_IDLE;
+      kind_ahead  <= KIND_IDLE;
+      frame_seq_q <= '0;
+      filling     <= 1'b0;
+      left_count  <= '0;
+      sent        <= 1'b0;
+      created     <= 1'b0;
+    end else begin
+      base          <= base_next;
+      send_seq      <= send_next;
+      next_seq      <= next_seq + 8'(created);
+      outstanding   <= outstanding_next;
+      send_distance <= send_distance_next;
+      sent     <= sending;
+      created  <= at_start && kind == KIND_NEW;
+
+      if (note_q_valid && note_q.kind == NOTE_ACCEPT)
+        ack_out <= note_q.seq;
+      if (note_q_valid && note_q.kind == NOTE_NAK)
+        nak_out <= 1'b1;
+      else if (at_start)
+        nak_out <= 1'b0;
+
+      if (outstanding == 0 || advance || rewind)
+        timer <= '0;
+      else
+        timer <= timer + 1'b1;
+
+      word_count  <= (word_count == frame_last) ? '0 : word_count + 1'b1;
+      at_start    <= word_count == frame_last;
+      kind_q      <= kind;
+      kind_ahead  <= kind_choice;
+      frame_seq_q <= frame_seq;
+      filling     <= filling_next;
+      left_count  <= left_count_next;
+    end
+
+  // gearbox stage: slots merged behind the bits left over from the last word
+  logic                 g_fill, g_start, g_new, g_train, g_first, g_last, g_resend;
+  logic [5:0]           g_shift;
+  reply_t               g_slot_first, g_slot_second;
+  logic [8:0]           g_address;
+  header_t              g_header;
+  logic [TX_WORD_W-1:0] g_train_word;
+  logic [31:0]          left, left_next;
+  logic [79:0]          merged;
+  logic [TX_WORD_W-1:0] generated;
+
+  always_ff @(posedge clk) begin
+    g_fill        <= filling;
+    g_start       <= at_start;
+    g_new         <= framing && kind == KIND_NEW;
+    g_train       <= !framing;
+    g_first       <= framing && at_start;
+    g_last        <= framing && word_count == frame_last;
+    g_resend      <= framing && kind == KIND_RESEND;
+    g_shift       <= left_count;
+    g_slot_first  <= slot_first;
+    g_slot_second <= slot_second;
+    g_address     <= {frame_seq[3:0], word_count};
+    g_header      <= header;
+    g_train_word  <= {TX_LANES{train_nibble}};
+  end
+
+  always_comb begin
+    merged    = {left, 48'b0} | ({g_slot_first, g_slot_second} >> g_shift);
+    generated = '0;
+    left_next = left;
+    if (g_fill) begin
+      if (g_start) begin
+        generated = {32'b0, merged[79 -: 16]};
+        left_next = merged[63 -: 32];
+      end else begin
+        generated = merged[79 -: TX_WORD_W];
+        left_next = merged[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst || g_train)
+      left <= '0;
+    else
+      left <= left_next;
+
   // replay buffer, one 48-bit word per address
   logic [TX_WORD_W-1:0] replay_ram [REPLAY_FRAMES * 32];
   logic [TX_WORD_W-1:0] replay_q;
-  logic [8:0]           replay_address;
-
-  assign replay_address = {frame_seq[3:0], word_count};
 
   always_ff @(posedge clk) begin
-    if (framing && new_frame)
-      replay_ram[replay_address] <= generated;
-    replay_q <= replay_ram[replay_address];
+    if (g_new)
+      replay_ram[g_address] <= generated;
+    replay_q <= replay_ram[g_address];
   end
 
-  // pipeline: generate, buffer read, header and crc
+  // buffer read, then header and crc
   logic                 b_train, b_first, b_last, b_resend;
   logic [TX_WORD_W-1:0] b_word;
   header_t              b_header;
@@ -307,12 +344,12 @@ module le_link_tx_framer (
   header_t              c_header;
 
   always_ff @(posedge clk) begin
-    b_train  <= !framing;
-    b_first  <= framing && at_start;
-    b_last   <= framing && word_count == frame_last;
-    b_resend <= framing && kind == KIND_RESEND;
-    b_word   <= framing ? generated : {TX_LANES{train_nibble}};
-    b_header <= header;
+    b_train  <= g_train;
+    b_first  <= g_first;
+    b_last   <= g_last;
+    b_resend <= g_resend;
+    b_word   <= g_train ? g_train_word : generated;
+    b_header <= g_header;
 
     c_train  <= b_train;
     c_first  <= b_first;

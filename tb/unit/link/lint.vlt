@@ -8,7 +8,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/le_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/le_link_pkg.sv"
 
 // the tags reach the transmit side ahead of the outstanding-tag map that will take them
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/le_link_tx_framer.sv" -match "*'note'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/le_link_tx_framer.sv" -match "*'note*"
 
 // behavioural primitive models are not synthesized
 lint_off -file "*sim/link_prims.sv"

@@ -625,6 +625,17 @@ module tb_link;
       endcase
     end
 
+  // the transmit window keeps its distances as registers of their own
+  always @(posedge tx_clk)
+    if (u_tx.u_fabric.u_framer.framing) begin
+      if (u_tx.u_fabric.u_framer.outstanding != 8'(u_tx.u_fabric.u_framer.next_seq - u_tx.u_fabric.u_framer.base))
+        check(1'b0, "outstanding frame count matches the window");
+      if (u_tx.u_fabric.u_framer.send_distance != 8'(u_tx.u_fabric.u_framer.send_seq - u_tx.u_fabric.u_framer.base))
+        check(1'b0, "send distance matches the window");
+      if (u_tx.u_fabric.u_framer.outstanding > REPLAY_FRAMES)
+        check(1'b0, "at most 16 reply frames unacknowledged");
+    end
+
   // counter snapshot
   task automatic snapshot();
     @(posedge mgmt_clk);
