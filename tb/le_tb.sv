@@ -234,6 +234,8 @@ module le_tb #(
     bit pass;
     if (reason != "")
       fail("testbench", reason);
+    if (host.link.crc_suspect)
+      fail("host link", "frame with a bad CRC");
     report_missing();
     check_mirrors();
     if (spi.commands_done != commands)
@@ -304,6 +306,7 @@ module le_tb #(
       $fatal(1, "no scenario");
     end
     void'($value$plusargs("plant=%s", plant));
+    void'($value$plusargs("resets=%s", spi.reset_plan));
     read_params();
     commands = count_lines({scenario, "/commands.txt"});
     if (commands < 0)

@@ -79,7 +79,9 @@ module le_tb_link_end #(
   int   replays_seen;
   int   framing_errors;
   int   retrains_seen;
+  int   epochs_seen;
   bit   relock_request;
+  bit   crc_suspect;
 
   // transmit state
   bit   tx_frames;
@@ -140,17 +142,9 @@ module le_tb_link_end #(
     tx_retrain = tx_frames;
   endtask
 
+  // sequence numbers run on across a retrain, and every unacknowledged frame is sent again
   task automatic enter_frames();
-    logic [959:0] keep [WINDOW];
-    int count;
-    count = next_new - base;
-    for (int i = 0; i < count; i++)
-      keep[i] = replay[(base + i) % 256];
-    for (int i = 0; i < count; i++)
-      replay[i] = keep[i];
-    base = 0;
-    resend = 0;
-    next_new = count;
+    resend = base;
     timer = 0;
     tx_frames = 1;
   endtask
@@ -298,6 +292,11 @@ module le_tb_link_end #(
   endtask
 
   // one received word; got is set with the frame when a data frame is accepted
+  function automatic bit training_shape(input logic [RX_W-1:0] word);
+    return word == '0 || word == '1 || word == {RX_LANES{4'b0001}};
+  endfunction
+
+  // one received word; got is set with the frame when a data frame is accepted
   task automatic rx_word_in(input logic [RX_W-1:0] word, output bit got, output logic [959:0] frame);
     logic [7:0] sync;
     got = 0;
@@ -306,7 +305,7 @@ module le_tb_link_end #(
     sync = word[RX_W-1 -: 8];
 
     if (!rx_frames) begin
-      if (word == '0 || word == '1 || word == {RX_LANES{4'b0001}}) begin
+      if (training_shape(word)) begin
         training_word(word);
         return;
       end
@@ -318,33 +317,31 @@ module le_tb_link_end #(
       end
       rx_frames = 1;
       rx_pos = 0;
-      expected = 0;
-      last_good = 8'hFF;
-      nak_for = -1;
-      previous_seq = -1;
     end
 
-    if (rx_pos == 0) begin
-      if (sync == SYNC_DATA)
-        rx_len = RX_FRAME;
-      else if (sync == SYNC_IDLE)
-        rx_len = RX_IDLE;
-      else begin
-        rx_frames = 0;
-        rx_blocks = 0;
-        rx_cycle = 0;
-        if (word == '1) begin
-          retrains_seen++;
-          training_word(word);
-        end else begin
-          framing_errors++;
-          fail(name, $sformatf("lost frame alignment (word %h)", word));
-          relock_request = 1;
-        end
-        return;
+    // a frame with a bad CRC that training follows at once was cut short by a retrain
+    if (rx_pos == 0 && sync != SYNC_DATA && sync != SYNC_IDLE) begin
+      rx_frames = 0;
+      rx_blocks = 0;
+      rx_cycle = 0;
+      crc_suspect = 0;
+      if (training_shape(word)) begin
+        retrains_seen++;
+        training_word(word);
+      end else begin
+        framing_errors++;
+        fail(name, $sformatf("lost frame alignment (word %h)", word));
+        relock_request = 1;
       end
+      return;
+    end
+    if (rx_pos == 0 && crc_suspect) begin
+      fail(name, "frame with a bad CRC");
+      crc_suspect = 0;
     end
 
+    if (rx_pos == 0)
+      rx_len = sync == SYNC_DATA ? RX_FRAME : RX_IDLE;
     rx_frame[959 - rx_pos*RX_W -: RX_W] = word;
     rx_pos++;
     if (rx_pos == rx_len) begin
@@ -364,8 +361,7 @@ module le_tb_link_end #(
 
     if ((data ? rx_frame[31:0] : rx_frame[895:864]) != link_crc(rx_frame, data ? 928 : 64)) begin
       bad_crc++;
-      if (bad_crc_fatal)
-        fail(name, $sformatf("%s frame with a bad CRC", data ? "data" : "idle"));
+      crc_suspect = bad_crc_fatal;
       discard();
       return;
     end
@@ -381,8 +377,12 @@ module le_tb_link_end #(
 
     if (head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
-    rx_epoch = head[3:0];
     take_ack(head[15:8], head[4]);
+    if (head[3:0] != rx_epoch) begin
+      resend = base;
+      epochs_seen++;
+    end
+    rx_epoch = head[3:0];
     if (!data) begin
       idles_in++;
       return;

@@ -13,6 +13,7 @@ module le_tb_spi_host
 );
 
   localparam logic [6:0] ID         = 7'h00;
+  localparam logic [6:0] CONTROL    = 7'h02;
   localparam logic [6:0] KEY0       = 7'h04;
   localparam logic [6:0] RESULT     = 7'h08;
   localparam logic [6:0] SLOT       = 7'h09;
@@ -103,6 +104,76 @@ module le_tb_spi_host
     data = batch_data[0];
   endtask
 
+  // domain resets through CONTROL, planned as a comma list of name@ns items
+  string reset_plan = "";
+  int    resets_done;
+
+  // item k as mask << 40 | ns, 0 past the end, -1 if malformed
+  function automatic longint reset_item(input int k);
+    string item;
+    int start;
+    int count;
+    int at;
+    longint ns;
+    logic [4:0] mask;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= reset_plan.len(); i++)
+      if (i == reset_plan.len() || reset_plan[i] == 8'd44) begin
+        if (count == k) begin
+          item = reset_plan.substr(start, i - 1);
+          at = -1;
+          for (int j = 0; j < item.len(); j++)
+            if (item[j] == 8'd64)
+              at = j;
+          if (at < 1 || at == item.len() - 1)
+            return -1;
+          case (item.substr(0, at - 1))
+            "rx":     mask = 5'b00001;
+            "tx":     mask = 5'b00010;
+            "core":   mask = 5'b00100;
+            "sram_a": mask = 5'b01000;
+            "sram_b": mask = 5'b10000;
+            default:  return -1;
+          endcase
+          ns = 0;
+          for (int j = at + 1; j < item.len(); j++) begin
+            if (item[j] < 8'd48 || item[j] > 8'd57)
+              return -1;
+            ns = ns * 10 + longint'(item[j]) - 48;
+          end
+          return longint'(mask) << 40 | ns;
+        end
+        count++;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
+  // wait until until_ps (all remaining resets if negative), writing CONTROL on the way
+  task automatic serve_resets(input real until_ps);
+    longint item;
+    real at_ps;
+    forever begin
+      item = reset_plan == "" ? 0 : reset_item(resets_done);
+      if (item < 0)
+        fail("spi", {"reset plan not understood: ", reset_plan});
+      if (item <= 0)
+        break;
+      at_ps = real'(item & 64'hFF_FFFF_FFFF) * 1000.0;
+      if (until_ps >= 0.0 && at_ps > until_ps)
+        break;
+      if (at_ps > $realtime)
+        #(at_ps - $realtime);
+      batch[0] = request(1, CONTROL, 32'(item >> 40));
+      run_batch(1);
+      $display("%0t ps CONTROL written with %b", $realtime, 5'(item >> 40));
+      resets_done++;
+    end
+    if (until_ps > $realtime)
+      #(until_ps - $realtime);
+  endtask
+
   task automatic run(input string commands_path, input string out_path);
     int in_fd;
     int out_fd;
@@ -144,8 +215,7 @@ module le_tb_spi_host
         fail("spi", $sformatf("commands.txt line %0d not understood: %s", index + 1, line));
         break;
       end
-      if (real'(not_before_ns) * 1000.0 > $realtime)
-        #(real'(not_before_ns) * 1000.0 - $realtime);
+      serve_resets(real'(not_before_ns) * 1000.0);
 
       batch[0] = request(1, KEY0, key[31:0]);
       batch[1] = request(1, KEY0 + 1, key[63:32]);
@@ -165,8 +235,9 @@ module le_tb_spi_host
       // poll until the sequence moves and the status register agrees
       give_up_ps = $realtime + command_limit_ps;
       done_ps = 0.0;
-      value = batch_data[0];
+      value = 32'h8000_0000;
       while (!(value[15:8] == sequence_before + 8'd1 && !value[31]) && $realtime < give_up_ps) begin
+        serve_resets($realtime);
         read_register(CMD_STATUS, value);
         if (done_ps == 0.0 && status[39:32] == sequence_before + 8'd1)
           done_ps = status_ps;
@@ -194,6 +265,7 @@ module le_tb_spi_host
       index++;
       commands_done = index;
     end
+    serve_resets(-1.0);
     $fclose(in_fd);
     $fclose(out_fd);
     finished = 1;

@@ -16,7 +16,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-
 TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full sim-resets
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
 tb-flow: $(TB_BUILD)/flow/Vle_tb
@@ -109,3 +109,17 @@ $(TB_BUILD)/release/%.pass: $(TB_BUILD)/release/.generated $(TB_IMAGES)
 sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.list)) tb-selftest
 
 sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))
+
+# each domain reset alone in mid-traffic, on the first CI case, where error replies are allowed
+TB_RESET_DOMAINS := rx tx core sram_a sram_b
+TB_RESET_CASE := $(TB_BUILD)/ci/l2-uniform
+
+sim-resets: $(TB_BUILD)/ci/.generated $(TB_BUILD)/l2/Vle_tb
+	@set -e; for domain in $(TB_RESET_DOMAINS); do \
+	  log=$(TB_BUILD)/log/reset-$$domain; mkdir -p $$log; \
+	  $(TB_BUILD)/l2/Vle_tb +scenario=$(TB_RESET_CASE) +table=$(TB_RESET_CASE) +log=$$log \
+	    +resets=$$domain@60000 +watchdog_us=100 > $$log/sim.log 2>&1 || { grep -m4 error: $$log/sim.log; exit 1; }; \
+	  python3 model/check.py --allow-error-replies $(TB_RESET_CASE) $$log > $$log/check.log 2>&1 \
+	    || { tail -20 $$log/check.log; exit 1; }; \
+	  echo "reset of $$domain: $$(tail -1 $$log/check.log)"; \
+	done

@@ -24,6 +24,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault |
 | `make tb-icarus` | the short smoke scenario in Icarus, four-state |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
+| `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs |
 
 A run takes these plusargs.
 
@@ -35,6 +36,7 @@ A run takes these plusargs.
 | `+time_limit_us=<n>` | simulated time limit (default 1 ms plus 3 times the offered lookup time plus 200 µs a command) |
 | `+watchdog_us=<n>` | longest time without a reply while requests are outstanding (default 200) |
 | `+plant=<fault>` | a planted fault, see below |
+| `+resets=<domain>@<ns>,...` | CONTROL writes that reset a domain alone (`rx`, `tx`, `core`, `sram_a`, `sram_b`), each at or soon after its time |
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
@@ -46,7 +48,9 @@ Lookups become due at the offered rate from the moment the host starts sending f
 
 Received reply lanes are sampled at the centre of the eye, found from the circular mean of the data transition phase against the forwarded clock over the first 256 transitions. Lanes are aligned on the run of four ones of the training block and deskewed by the cycle in which it appears. The host's own lock needs four consistent blocks on every lane and one clean block at word level.
 
-Before any frame has been accepted in a direction the header carries ack 255, one before the first sequence number. The host echoes the epoch of the last good reply frame in its request headers.
+Before any frame has been accepted in a direction the header carries ack 255, one before the first sequence number. The host echoes the epoch of the last good reply frame in its request headers, and it resends from its oldest unacknowledged frame when that epoch changes.
+
+Sequence numbers run on across a retrain in both directions. When the device's transmit lanes stop, or its training blocks report S clear, the host trains its own direction again and then resends every unacknowledged frame under its old number. A frame with a bad CRC that is followed at once by training was cut short by a retrain and is discarded without an error. Any other bad CRC, or a frame start that is neither a header nor training, fails the run.
 
 ## Injected CRC errors
 
@@ -68,7 +72,7 @@ The model stops driving a read's data 1.55 ns before the next edge when the foll
 
 ## SPI host
 
-Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# high between transfers, the interface minimum. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
+Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# high between transfers, the interface minimum. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. Planned resets are written to CONTROL between transfers, while the host waits for a command's time or polls its status. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
 
 ## Checks
 
@@ -79,7 +83,7 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | run ends before the time limit, and replies keep coming while requests are outstanding | testbench |
 | every tag answered exactly once, no reply for a tag that is not outstanding | testbench |
 | every lookup sent and answered, every command done | testbench |
-| good CRC on every reply and idle frame, header and idle reserved bits zero, frame alignment kept | testbench |
+| good CRC on every reply and idle frame except one cut short by a retrain, header and idle reserved bits zero, frame alignment kept | testbench |
 | reply lane transitions at least 0.15 bit from the host's sampling point, no unknown lane value | testbench |
 | SRAM pin timing and control, and the two mirrors equal at the end | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
