@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import json
+import re
+import sys
+from pathlib import Path
+
+
+def unit_of(cell_name):
+    if re.match(r"bank\[\d+\]\.queue\.", cell_name):
+        return "queues"
+    if cell_name.startswith("picker."):
+        return "picker"
+    return "other"
+
+
+def netlist_counts(path):
+    design = json.loads(Path(path).read_text())
+    modules = design["modules"]
+    if "le_dispatch" not in modules:
+        raise SystemExit(f"{path}: no le_dispatch module")
+    counts = collections.defaultdict(collections.Counter)
+    for name, cell in modules["le_dispatch"]["cells"].items():
+        counts[unit_of(name)][cell["type"]] += 1
+    return counts
+
+
+def path_summary(path):
+    steps = path["path"]
+    logic = sum(1 for step in steps if step["type"] == "logic")
+    routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+    total = sum(step["delay"] for step in steps)
+    start = steps[0]["from"]["cell"]
+    end = steps[-1]["to"]["cell"]
+    return f"{total:.2f} ns, {logic} logic steps, {routing:.2f} ns routing, {start} -> {end}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--target", type=float, required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("seeds", nargs="+")
+    args = parser.parse_args()
+
+    counts = netlist_counts(args.netlist)
+    for unit in ("queues", "picker", "other"):
+        row = counts.get(unit, collections.Counter())
+        print(f"{unit:7s} LUT4 {row['LUT4']:6d}  CCU2C {row['CCU2C']:5d}  "
+              f"DPR16X4 {row['TRELLIS_DPR16X4']:4d}  FF {row['TRELLIS_FF']:5d}")
+
+    failed = 0
+    for seed in args.seeds:
+        report_path = Path(args.dir) / f"report-s{seed}.json"
+        if not report_path.is_file():
+            print(f"seed {seed}: no report")
+            failed += 1
+            continue
+        report = json.loads(report_path.read_text())
+        fmax = report.get("fmax", {}).get("clk", {}).get("achieved")
+        used = {name: value["used"] for name, value in report.get("utilization", {}).items()}
+        if fmax is None or "TRELLIS_COMB" not in used:
+            print(f"seed {seed}: report without fmax or utilisation")
+            failed += 1
+            continue
+        verdict = "met" if fmax >= args.target else "FAILED"
+        print(f"seed {seed}: {fmax:.2f} MHz {verdict}, COMB {used['TRELLIS_COMB']}, "
+              f"FF {used.get('TRELLIS_FF', 0)}, RAMW {used.get('TRELLIS_RAMW', 0)}")
+        for path in report.get("critical_paths", []):
+            print(f"  {path_summary(path)}")
+        if fmax < args.target:
+            failed += 1
+
+    print(f"{len(args.seeds) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

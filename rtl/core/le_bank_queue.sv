@@ -1,0 +1,222 @@
+module le_bank_queue
+  import le_pkg::*;
+#(
+  parameter int KEY_W   = 60,
+  parameter int STAMP_W = 12
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  qmeta_t [1:0]          arrival_meta,
+  input  logic [1:0]            write,
+  input  qmeta_t [1:0]          write_meta,
+  input  logic [1:0][KEY_W-1:0] write_key,
+  input  logic                  lane_pair,
+  input  logic [STAMP_W-1:0]    stamp,
+
+  input  logic                  pop,
+  output logic                  stay_valid,
+  output logic                  pop_valid,
+  output logic                  next_valid,
+  output logic [STAMP_W-1:0]    head_stamp,
+  output logic [STAMP_W-1:0]    next_stamp,
+  output logic [4:0]            count,
+
+  output logic                  fetch,
+  output logic                  fetch_pair,
+  output qmeta_t                fetch_meta0,
+  output qmeta_t                fetch_meta1,
+  output logic [KEY_W-1:0]      fetch_key0,
+  output logic [KEY_W-1:0]      fetch_key1
+);
+
+  localparam int ENTRY_W = $bits(qmeta_t) + KEY_W;
+  localparam int TAG_W   = STAMP_W + 1;
+
+  // same-bucket flag against the previous entry
+  // Each lane entering the stage is compared with this queue's tail as it will be once the
+  // stage is written, so the flags are registered before they are needed.
+  logic       tail_lookup;
+  logic [8:0] tail_bucket;
+  logic       next_tail_lookup;
+  logic [8:0] next_tail_bucket;
+  logic [1:0] follows_tail;
+  logic       first_flag;
+
+  assign next_tail_lookup = |write ? write_meta[write[1]].kind == Q_LOOKUP : tail_lookup;
+  assign next_tail_bucket = |write ? write_meta[write[1]].bucket : tail_bucket;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tail_lookup <= 1'b0;
+    else
+      tail_lookup <= next_tail_lookup;
+    tail_bucket <= next_tail_bucket;
+    for (int l = 0; l < 2; l++)
+      follows_tail[l] <= next_tail_lookup && arrival_meta[l].kind == Q_LOOKUP
+                         && arrival_meta[l].bucket == next_tail_bucket;
+  end
+
+  assign first_flag = write[0] ? follows_tail[0] : follows_tail[1];
+
+  // read and write addresses
+  // Even and odd positions sit in separate RAMs, so two entries can be written and two
+  // neighbours read in one cycle with one port on each side of every RAM. An address pair
+  // holds the even and odd word of two neighbouring positions.
+  function automatic logic [1:0][2:0] span_addr(input logic [3:0] position);
+    return {position[3:1], position[3:1] + {2'b00, position[0]}};
+  endfunction
+
+  logic [3:0]           write_ptr, read_ptr;
+  logic [1:0][2:0]      write_addr, main_addr;
+  logic [1:0][1:0][2:0] tag_addr;
+  logic                 head_valid;
+
+  assign write_addr = span_addr(write_ptr);
+
+  // write side
+  logic [1:0]              written;
+  logic [1:0][ENTRY_W-1:0] lane_entry;
+  logic [1:0]              part_we;
+  logic [1:0][ENTRY_W-1:0] part_wdata;
+  logic [1:0][TAG_W-1:0]   part_wtag;
+
+  assign written       = {1'b0, write[0]} + {1'b0, write[1]};
+  assign lane_entry[0] = {write_meta[0], write_key[0]};
+  assign lane_entry[1] = {write_meta[1], write_key[1]};
+
+  // storage: entries at the head and head + 1, tags at head + 1 to head + 4
+  logic [1:0][ENTRY_W-1:0]    part_rdata;
+  logic [1:0][1:0][TAG_W-1:0] part_rtag;
+
+  for (genvar p = 0; p < 2; p++) begin : part
+    assign part_we[p]    = |write && (write_ptr[0] == p[0] || &write);
+    assign part_wdata[p] = (write_ptr[0] == p[0] && write[0]) ? lane_entry[0] : lane_entry[1];
+    assign part_wtag[p]  = {write_ptr[0] == p[0] ? first_flag : lane_pair, stamp};
+
+    le_dispatch_lutram #(.WIDTH(ENTRY_W)) entries (
+      .clk, .write (part_we[p]), .write_addr (write_addr[p]), .write_data (part_wdata[p]),
+      .read_addr (main_addr[p]), .read_data (part_rdata[p]));
+
+    for (genvar span = 0; span < 2; span++) begin : tags
+      le_dispatch_lutram #(.WIDTH(TAG_W)) ram (
+        .clk, .write (part_we[p]), .write_addr (write_addr[p]), .write_data (part_wtag[p]),
+        .read_addr (tag_addr[span][p]), .read_data (part_rtag[span][p]));
+    end
+  end
+
+  logic [ENTRY_W-1:0]      head_entry, second_entry;
+  logic [4:1][STAMP_W-1:0] ram_stamp;
+  logic [3:1]              ram_flag;
+
+  assign head_entry   = read_ptr[0] ? part_rdata[1] : part_rdata[0];
+  assign second_entry = read_ptr[0] ? part_rdata[0] : part_rdata[1];
+
+  assign {ram_flag[1], ram_stamp[1]} = read_ptr[0] ? part_rtag[0][0] : part_rtag[0][1];
+  assign {ram_flag[2], ram_stamp[2]} = read_ptr[0] ? part_rtag[0][1] : part_rtag[0][0];
+  assign {ram_flag[3], ram_stamp[3]} = read_ptr[0] ? part_rtag[1][0] : part_rtag[1][1];
+  assign ram_stamp[4] = read_ptr[0] ? part_rtag[1][1][STAMP_W-1:0] : part_rtag[1][0][STAMP_W-1:0];
+
+  // occupancy thresholds
+  // held[m] is count >= m and kept[m] the same after this cycle's writes, kept out of the
+  // adders because they feed the picker.
+  logic [5:1] held;
+  logic [5:2] kept;
+
+  for (genvar m = 1; m <= 5; m++) begin : level
+    assign held[m] = count >= 5'(m);
+  end
+
+  assign kept[2] = held[2] || (|write && held[1]) || &write;
+  for (genvar m = 3; m <= 5; m++) begin : more
+    assign kept[m] = held[m] || (|write && held[m-1]) || (&write && held[m-2]);
+  end
+
+  // tags of head + 1 to head + 4, queued or being written
+  logic [4:1][STAMP_W-1:0] ahead_stamp;
+  logic [3:1]              ahead_flag;
+
+  for (genvar d = 1; d <= 4; d++) begin : ahead
+    assign ahead_stamp[d] = held[d+1] ? ram_stamp[d] : stamp;
+    if (d < 4) begin : flag
+      assign ahead_flag[d] = held[d+1] ? ram_flag[d] : held[d] ? first_flag : lane_pair;
+    end
+  end
+
+  // pair, next stamp and next presence after k pops
+  // These are registered for the picker, so they are prepared for every pop size the grant
+  // can choose and selected by it.
+  logic                    pair;
+  logic [4:0]              count_kept, count_popped;
+  logic [3:0]              read_ptr_popped;
+  logic [2:0]              pair_after, next_valid_after;
+  logic [2:0][STAMP_W-1:0] next_stamp_after;
+
+  assign count_kept      = count + {3'b000, written};
+  assign count_popped    = count_kept - 5'd1 - {4'b0000, pair};
+  assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};
+  assign stay_valid      = head_valid || |write;
+  assign pop_valid       = next_valid || |write;
+
+  for (genvar k = 0; k < 3; k++) begin : after
+    assign pair_after[k]       = ahead_flag[k+1] && kept[k+2];
+    assign next_stamp_after[k] = pair_after[k] ? ahead_stamp[k+2] : ahead_stamp[k+1];
+    assign next_valid_after[k] = pair_after[k] ? kept[k+3] : kept[k+2];
+  end
+
+  // occupancy and head
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      main_addr  <= span_addr(4'd0);
+      tag_addr   <= {span_addr(4'd3), span_addr(4'd1)};
+      count      <= '0;
+      head_valid <= 1'b0;
+      pair       <= 1'b0;
+      next_valid <= 1'b0;
+    end else begin
+      write_ptr <= write_ptr + {2'b00, written};
+      if (pop) begin
+        read_ptr   <= read_ptr_popped;
+        main_addr  <= span_addr(read_ptr_popped);
+        tag_addr   <= {span_addr(read_ptr_popped + 4'd3), span_addr(read_ptr_popped + 4'd1)};
+        count      <= count_popped;
+        head_valid <= pop_valid;
+        pair       <= pair ? pair_after[2] : pair_after[1];
+        next_valid <= pair ? next_valid_after[2] : next_valid_after[1];
+      end else begin
+        count      <= count_kept;
+        head_valid <= stay_valid;
+        pair       <= pair_after[0];
+        next_valid <= next_valid_after[0];
+      end
+    end
+  end
+
+  // a head written this cycle takes the current stamp
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_stamp <= next_valid ? next_stamp : stamp;
+      next_stamp <= pair ? next_stamp_after[2] : next_stamp_after[1];
+    end else begin
+      if (!head_valid)
+        head_stamp <= stamp;
+      next_stamp <= next_stamp_after[0];
+    end
+  end
+
+  // fetch registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch      <= 1'b0;
+      fetch_pair <= 1'b0;
+    end else begin
+      fetch      <= pop;
+      fetch_pair <= pop && pair;
+    end
+    {fetch_meta0, fetch_key0} <= head_entry;
+    {fetch_meta1, fetch_key1} <= second_entry;
+  end
+
+endmodule

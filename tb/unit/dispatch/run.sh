@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# usage: run.sh [KEY_W [SEED [CYCLES]]]   run the unit testbench
+#        run.sh mutants                   check that each planted bug fails the testbench
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/dispatch
+
+rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv rtl/core/le_picker.sv
+  rtl/core/le_dispatch.sv)
+
+build() {
+  local src=$1 key_w=$2 dir=$3
+  mkdir -p "$dir"
+  verilator --binary --timing -O2 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style \
+    -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
+    "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1
+}
+
+if [[ ${1:-} != mutants ]]; then
+  key_w=${1:-60}
+  seed=${2:-1}
+  cycles=${3:-100000}
+  build "$root" "$key_w" "$out/tb-k$key_w"
+  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles"
+  exit
+fi
+
+# planted bugs: file and sed script
+mutants=(
+  "rtl/core/le_picker.sv|s/gap = y - x;/gap = x - y;/"
+  "rtl/core/le_picker.sv|s/(present_j\[0\] ? older\[i\]\[j\] : 1'b1)/(present_j[0] ? older[i][j] : 1'b0)/"
+  "rtl/core/le_bank_queue.sv|/assign pair /s/5'd2/5'd1/"
+  "rtl/core/le_bank_queue.sv|s/tail_lookup && write_meta/write_meta/"
+  "rtl/core/le_dispatch.sv|s/DEPTH - 2/DEPTH - 1/"
+  "rtl/core/le_dispatch.sv|s/room_two \&\& !token_waiting;/room_two;/"
+)
+
+missed=0
+for n in "${!mutants[@]}"; do
+  IFS='|' read -r file script <<< "${mutants[$n]}"
+  dir=$out/mutant-$n
+  rm -rf "$dir/src"
+  mkdir -p "$dir/src/rtl/core"
+  for f in "${rtl[@]}"; do
+    cp "$root/$f" "$dir/src/$f"
+  done
+  sed -i -e "$script" "$dir/src/$file"
+  if cmp -s "$root/$file" "$dir/src/$file"; then
+    echo "mutant $n: pattern not found in $file"
+    missed=$((missed + 1))
+    continue
+  fi
+  build "$dir/src" 60 "$dir"
+  if "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$dir/run.log" 2>&1; then
+    echo "mutant $n: not caught ($file: $script)"
+    missed=$((missed + 1))
+  else
+    echo "mutant $n: caught, $(grep -m1 '^error' "$dir/run.log" || tail -1 "$dir/run.log")"
+  fi
+done
+
+echo "mutants: $((${#mutants[@]} - missed)) passed, $missed failed"
+[[ $missed -eq 0 ]]
