@@ -1,0 +1,269 @@
+import os
+import shutil
+
+import pytest
+
+import reference as ref
+
+IMAGE = ref.L2
+
+
+def check(scenario, log):
+    return ref.run_script("check.py", scenario, log)
+
+
+def assert_passes(scenario, log):
+    run = check(scenario, log)
+    assert run.returncode == 0 and "PASS" in run.stdout, run.stdout + run.stderr
+
+
+def assert_fails(scenario, log):
+    run = check(scenario, log)
+    assert run.returncode != 0 and "FAIL" in run.stdout, run.stdout + run.stderr
+
+
+@pytest.fixture(scope="module")
+def keys():
+    crowded = ref.crowded_keys(IMAGE)
+    lone, absent, added = 1 << 40, 1 << 41, 1 << 42
+    places = [ref.place(IMAGE, key) for key in (crowded[0], lone, absent, added)]
+    assert len(set(places)) == 4
+    return {"full": list(crowded[:4]), "rejected": crowded[4], "lone": lone, "absent": absent, "added": added}
+
+
+@pytest.fixture(scope="module")
+def tiny(keys, code, tmp_path_factory):
+    root = tmp_path_factory.mktemp("tiny")
+    table = ref.ReferenceTable(IMAGE, code)
+    for index, key in enumerate(keys["full"]):
+        table.insert(key, 0x100 + index)
+    table.insert(keys["lone"], 0x200)
+    full_slot = ref.slot_of(IMAGE, *ref.place(IMAGE, keys["full"][0]), 0)
+    commands = [(9000, 1, keys["added"], 0x300, 0),
+                (12000, 1, keys["rejected"], 0x301, 0),
+                (15000, 2, keys["full"][1], 0, 0),
+                (18000, 3, keys["lone"], 0, 0),
+                (21000, 4, 0, 0, full_slot),
+                (24000, 9, 0, 0, 0)]
+    lookups = [(1, keys["added"]), (1, keys["full"][1]), (1, keys["lone"]), (1, keys["rejected"]), (2, keys["lone"]),
+               (1, keys["absent"])] * 2
+    scenario = str(root / "scenario")
+    ref.write_scenario(scenario, table, lookups, commands, {"rate_mlps": 0.5})
+    params, loaded, lookups, commands = ref.read_scenario(scenario, code)
+    replies, outcomes = ref.run_log(params, loaded, lookups, commands)
+    log = str(root / "log")
+    ref.write_log(log, params, replies, outcomes)
+    return scenario, log
+
+
+@pytest.fixture
+def copy(tiny, tmp_path):
+    scenario, log = (shutil.copytree(folder, tmp_path / name) for folder, name in zip(tiny, ("scenario", "log")))
+    return str(scenario), str(log)
+
+
+def edit(folder, name, change):
+    rows = ref.read_lines(folder, name)
+    ref.write_lines(folder, name, (" ".join(row) for row in change(rows)))
+
+
+def set_pair(folder, name, key, value):
+    edit(folder, name, lambda rows: [[row[0], value if row[0] == key else row[1]] for row in rows])
+
+
+def set_field(index, position, value):
+    def change(rows):
+        rows[index][position] = value
+        return rows
+    return change
+
+
+def first(rows, position, value):
+    return next(index for index, row in enumerate(rows) if row[position] == value)
+
+
+def test_tiny_log_passes(tiny):
+    scenario, log = tiny
+    statuses = [int(row[2]) for row in ref.read_lines(log, "replies.txt")]
+    assert statuses == [1, 2, 2, 1, 3, 1, 2, 1, 2, 1, 3, 1]
+    codes = [int(row[3]) for row in ref.read_lines(log, "commands_out.txt")]
+    assert codes == [0, 1, 0, 0, 0, 4]
+    assert_passes(scenario, log)
+
+
+def wrong_result(scenario, log):
+    rows = ref.read_lines(log, "replies.txt")
+    index = first(rows, 2, "2")
+    edit(log, "replies.txt", set_field(index, 3, f"{int(rows[index][3], 16) ^ 1:07x}"))
+
+
+def hit_as_miss(scenario, log):
+    index = first(ref.read_lines(log, "replies.txt"), 2, "2")
+    edit(log, "replies.txt", lambda rows: set_field(index, 3, "0000000")(set_field(index, 2, "1")(rows)))
+
+
+def error_as_miss(scenario, log):
+    index = first(ref.read_lines(log, "replies.txt"), 2, "3")
+    edit(log, "replies.txt", set_field(index, 2, "1"))
+
+
+def missing_reply(scenario, log):
+    edit(log, "replies.txt", lambda rows: rows[:-1])
+    set_pair(log, "summary.txt", "replies", "11")
+
+
+def duplicate_reply(scenario, log):
+    edit(log, "replies.txt", lambda rows: rows + rows[:1])
+    set_pair(log, "summary.txt", "replies", "13")
+
+
+def unparsed_reply_line(scenario, log):
+    edit(log, "replies.txt", lambda rows: rows + [["reply", "lost"]])
+
+
+def unparsed_command_line(scenario, log):
+    edit(log, "commands_out.txt", set_field(0, 3, "ok"))
+
+
+def unparsed_lookup_line(scenario, log):
+    edit(scenario, "lookups.txt", set_field(3, 1, "key"))
+
+
+def unparsed_summary_line(scenario, log):
+    edit(log, "summary.txt", lambda rows: rows + [["late", "line", "here"]])
+
+
+def empty_replies(scenario, log):
+    ref.write_lines(log, "replies.txt", [])
+
+
+def wrong_command_code(scenario, log):
+    edit(log, "commands_out.txt", set_field(1, 3, "0"))
+
+
+def wrong_command_slot(scenario, log):
+    rows = ref.read_lines(log, "commands_out.txt")
+    edit(log, "commands_out.txt", set_field(2, 5, f"{int(rows[2][5], 16) ^ 1:04x}"))
+
+
+def wrong_search_result(scenario, log):
+    edit(log, "commands_out.txt", set_field(3, 7, "0000201"))
+
+
+def missing_command(scenario, log):
+    edit(log, "commands_out.txt", lambda rows: rows[:-1])
+
+
+def command_before_its_time(scenario, log):
+    edit(log, "commands_out.txt", set_field(0, 1, "8000.0"))
+
+
+def summary_says_fail(scenario, log):
+    set_pair(log, "summary.txt", "result", "fail")
+
+
+def summary_lacks_a_figure(scenario, log):
+    edit(log, "summary.txt", lambda rows: [row for row in rows if row[0] != "sim_end_ns"])
+
+
+def late_reply(scenario, log):
+    rows = ref.read_lines(log, "replies.txt")
+    late = float(rows[0][4]) + 2100
+    edit(log, "replies.txt", set_field(0, 5, f"{late:.1f}"))
+    set_pair(log, "summary.txt", "latency_max_ns", "2100.0")
+
+
+def image_word_flipped(scenario, log):
+    slot = int(ref.read_lines(scenario, "table.txt")[0][0], 16)
+    edit(scenario, "sram.hex", lambda rows: set_field(slot, 0, f"{int(rows[slot][0], 16) ^ 1:09x}")(rows))
+
+
+def short_bank_file(scenario, log):
+    edit(scenario, "bank07.hex", lambda rows: rows[:-1])
+
+
+def table_key_changed(scenario, log):
+    edit(scenario, "table.txt", lambda rows: set_field(0, 1, f"{int(rows[0][1], 16) ^ 1:x}")(rows))
+
+
+def lookup_count_differs(scenario, log):
+    set_pair(scenario, "params.txt", "lookups", "13")
+
+
+def removed(folder_index, name):
+    def corrupt(scenario, log):
+        os.remove(os.path.join((scenario, log)[folder_index], name))
+    corrupt.__name__ = f"missing {name}"
+    return corrupt
+
+
+CORRUPTIONS = [wrong_result, hit_as_miss, error_as_miss, missing_reply, duplicate_reply, unparsed_reply_line,
+               unparsed_command_line, unparsed_lookup_line, unparsed_summary_line, empty_replies, wrong_command_code,
+               wrong_command_slot, wrong_search_result, missing_command, command_before_its_time, summary_says_fail,
+               summary_lacks_a_figure, late_reply, image_word_flipped, short_bank_file, table_key_changed,
+               lookup_count_differs]
+CORRUPTIONS += [removed(1, name) for name in ("replies.txt", "commands_out.txt", "summary.txt")]
+CORRUPTIONS += [removed(0, name) for name in ("params.txt", "table.txt", "lookups.txt", "commands.txt", "sram.hex",
+                                              "bank07.hex", "faults.txt")]
+
+
+@pytest.mark.parametrize("corrupt", CORRUPTIONS, ids=lambda corrupt: corrupt.__name__.replace("_", " "))
+def test_corrupted_log_fails(copy, corrupt):
+    scenario, log = copy
+    corrupt(scenario, log)
+    assert_fails(scenario, log)
+
+
+# one insert between 1000 and 2000 ns, one lookup of its key
+@pytest.mark.parametrize("send, reply, status, passes", [
+    (500, 900, 1, True),
+    (500, 900, 2, False),
+    (500, 1500, 1, True),
+    (500, 1500, 2, True),
+    (1999, 2500, 1, True),
+    (2100, 2500, 2, True),
+    (2100, 2500, 1, False),
+])
+def test_version_window(keys, code, tmp_path, send, reply, status, passes):
+    table = ref.ReferenceTable(IMAGE, code)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    key = keys["added"]
+    ref.write_scenario(scenario, table, [(1, key)], [(0, 1, key, 0x1234, 0)])
+    slot = ref.slot_of(IMAGE, *ref.place(IMAGE, key), 0)
+    result = 0x1234 if status == 2 else 0
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    ref.write_log(log, params, [(0, 5, status, result, float(send), float(reply))],
+                  [(0, 1000.0, 2000.0, 0, 1, slot, key, 0x1234)])
+    if passes:
+        assert_passes(scenario, log)
+    else:
+        assert_fails(scenario, log)
+
+
+# a generated scenario with commands, faults and reserved opcodes
+@pytest.fixture(scope="module")
+def generated(code, tmp_path_factory):
+    root = tmp_path_factory.mktemp("generated")
+    scenario = str(root / "scenario")
+    run = ref.run_script("gen.py", scenario, "--variant", "l2", "--seed", "17", "--lookups", "400", "--updates", "14",
+                         "--ecc-faults", "3", "--parity-faults", "2", "--reserved", "0.05", "--rate-mlps", "12",
+                         "--crc-errors", "1", "--reply-crc-errors", "1", "--focus", "0.5")
+    assert run.returncode == 0, run.stdout + run.stderr
+    params, loaded, lookups, commands = ref.read_scenario(scenario, code)
+    replies, outcomes = ref.run_log(params, loaded, lookups, commands)
+    log = str(root / "log")
+    ref.write_log(log, params, replies, outcomes)
+    return scenario, log
+
+
+def test_generated_log_passes(generated):
+    scenario, log = generated
+    statuses = {row[2] for row in ref.read_lines(log, "replies.txt")}
+    assert statuses == {"1", "2", "3"}
+    assert_passes(*generated)
+
+
+def test_generated_log_with_wrong_result_fails(generated, tmp_path):
+    scenario, log = (str(shutil.copytree(folder, tmp_path / name)) for folder, name in zip(generated, ("s", "l")))
+    wrong_result(scenario, log)
+    assert_fails(scenario, log)
