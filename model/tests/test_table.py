@@ -58,12 +58,17 @@ def test_insert_of_present_key_rewrites_its_way(variant, image, crowded):
 
 
 @pytest.mark.parametrize("variant, image", VARIANTS, ids=IDS)
-def test_present_key_wins_over_lower_free_way(variant, image, crowded):
+@pytest.mark.parametrize("bad_parity", [False, True], ids=["good parity", "bad parity"])
+def test_present_key_wins_over_lower_free_way(variant, image, crowded, bad_parity):
     keys = crowded[image.name]
     table, bank, bucket = full_bucket(variant, image, keys)
     table.delete(keys[0])
-    response = table.insert(keys[1], 0x4444)
-    assert_response(response, {"code": 0, "slot": ref.slot_of(image, bank, bucket, 1)})
+    slot = ref.slot_of(image, bank, bucket, 1)
+    if bad_parity:
+        table.buckets[bank][bucket] ^= 1 << (image.way_bits + image.parity_bit)
+        assert table.lookup(lm.OP_LOOKUP, keys[1]) == (lm.ST_ERROR, 0)
+    assert_response(table.search(keys[1]), {"code": 0, "slot": slot, "key": keys[1], "result": 1})
+    assert_response(table.insert(keys[1], 0x4444), {"code": 0, "slot": slot})
     assert lm.bucket_ways(variant, table.buckets[bank][bucket])[0] == 0
     assert table.lookup(lm.OP_LOOKUP, keys[1]) == (lm.ST_HIT, 0x4444)
 
@@ -142,20 +147,6 @@ def test_commands_ignore_parity(variant, image, crowded):
     table.buckets[bank][bucket] ^= 1 << 5
     assert table.lookup(lm.OP_LOOKUP, keys[image.ways]) == (lm.ST_ERROR, 0)
     assert_response(table.delete(keys[image.ways]), {"code": 0, "slot": ref.slot_of(image, bank, bucket, last)})
-
-
-@pytest.mark.parametrize("variant, image", VARIANTS, ids=IDS)
-def test_commands_find_a_key_in_a_bad_parity_way(variant, image, crowded):
-    keys = crowded[image.name]
-    table, bank, bucket = full_bucket(variant, image, keys)
-    table.delete(keys[0])
-    table.buckets[bank][bucket] ^= 1 << (image.way_bits + image.parity_bit)
-    slot = ref.slot_of(image, bank, bucket, 1)
-    assert table.lookup(lm.OP_LOOKUP, keys[1]) == (lm.ST_ERROR, 0)
-    assert_response(table.search(keys[1]), {"code": 0, "slot": slot, "key": keys[1], "result": 1})
-    assert_response(table.insert(keys[1], 0x77), {"code": 0, "slot": slot})
-    assert lm.bucket_ways(variant, table.buckets[bank][bucket])[0] == 0
-    assert table.lookup(lm.OP_LOOKUP, keys[1]) == (lm.ST_HIT, 0x77)
 
 
 @pytest.mark.parametrize("variant, image", VARIANTS, ids=IDS)
