@@ -133,7 +133,7 @@ The header is the same in both directions.
 | 3:0     | epoch  | link epoch                                                   |
 +---------+--------+--------------------------------------------------------------+
 
-The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final XOR (check value 0x0376E6E7 for ``123456789``). It covers every frame bit above bit 32, most significant first.
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final XOR (check value 0x0376E6E7 for ``123456789``). It covers frame bits 959 to 32 of a data frame and bits 95 to 32 of an idle frame, most significant first. Fields shown as zero are sent as zero and ignored by the receiver.
 
 Request slot
 ~~~~~~~~~~~~
