@@ -34,7 +34,7 @@ pytest:
 
 # content stamps
 $(BUILD)/stamp/rtl.sha: FORCE
-	@flow/stamp.sh $@ $(RTL) $(SIM_MODELS) flow/synth.tcl flow/lint.vlt
+	@flow/stamp.sh $@ $(RTL) $(SIM_MODELS) flow/lint.vlt
 
 $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
@@ -49,13 +49,38 @@ $(BUILD)/lint/%.ok: $(BUILD)/stamp/rtl.sha
 	@! grep -q '%Error\|%Warning' $(BUILD)/lint/$*.log
 	@touch $@
 
-# synthesis
+# synthesis: the shell once, the core per image, then the two stitched
+# under the top level without optimization across the boundary
+RTL_SHELL := $(RTL_PKG) $(sort $(wildcard rtl/common/*.sv rtl/shell/*.sv))
+RTL_CORE  := $(RTL_PKG) $(sort $(wildcard rtl/common/*.sv $(filter-out %_pkg.sv,$(wildcard rtl/core/*.sv))))
+
+$(BUILD)/stamp/shell.sha: FORCE
+	@flow/stamp.sh $@ $(RTL_SHELL) flow/synth_part.tcl
+
+$(BUILD)/stamp/core.sha: FORCE
+	@flow/stamp.sh $@ $(RTL_CORE) flow/synth_part.tcl
+
+$(BUILD)/stamp/top.sha: FORCE
+	@flow/stamp.sh $@ $(RTL) flow/stitch.tcl
+
 synth: $(foreach i,$(IMAGES),$(BUILD)/synth/$(i).json)
 
-$(BUILD)/synth/%.json: $(BUILD)/stamp/rtl.sha
+.PRECIOUS: $(BUILD)/synth/%.json $(BUILD)/synth/core-%.json
+
+$(BUILD)/synth/shell.json: $(BUILD)/stamp/shell.sha
 	@mkdir -p $(dir $@)
-	TOP=le_top VARIANT=$(VARIANT_$*) OUT=$(BUILD)/synth/$* SOURCES="$(RTL)" \
-	  yosys -q -l $(BUILD)/synth/$*.log -c flow/synth.tcl
+	TOP=le_shell OUT=$(BUILD)/synth/shell SOURCES="$(RTL_SHELL)" \
+	  yosys -q -l $(BUILD)/synth/shell.log -c flow/synth_part.tcl
+
+$(BUILD)/synth/core-%.json: $(BUILD)/stamp/core.sha
+	@mkdir -p $(dir $@)
+	TOP=le_core VARIANT=$(VARIANT_$*) OUT=$(BUILD)/synth/core-$* SOURCES="$(RTL_CORE)" \
+	  yosys -q -l $(BUILD)/synth/core-$*.log -c flow/synth_part.tcl
+
+$(BUILD)/synth/%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/core-%.json $(BUILD)/stamp/top.sha
+	VARIANT=$(VARIANT_$*) OUT=$(BUILD)/synth/$* SOURCES="$(RTL)" \
+	  SHELL_JSON=$(BUILD)/synth/shell.json CORE_JSON=$(BUILD)/synth/core-$*.json \
+	  yosys -q -l $(BUILD)/synth/$*.log -c flow/stitch.tcl
 
 # packing only, for CI
 pack: $(foreach i,$(IMAGES),$(BUILD)/pack/$(i).ok)
