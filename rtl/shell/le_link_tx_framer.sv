@@ -335,10 +335,13 @@ module le_link_tx_framer (
     replay_q <= replay_ram[g_address];
   end
 
-  // buffer read, then header and crc
+  // buffer read, a plain register behind the block RAM's slow output, then header and crc
   logic                 b_train, b_first, b_last, b_resend;
   logic [TX_WORD_W-1:0] b_word;
   header_t              b_header;
+  logic                 r_train, r_first, r_last, r_resend;
+  logic [TX_WORD_W-1:0] r_word, r_replay;
+  header_t              r_header;
   logic                 c_train, c_first, c_last;
   logic [TX_WORD_W-1:0] c_word;
   header_t              c_header;
@@ -351,11 +354,19 @@ module le_link_tx_framer (
     b_word   <= g_train ? g_train_word : generated;
     b_header <= g_header;
 
-    c_train  <= b_train;
-    c_first  <= b_first;
-    c_last   <= b_last;
-    c_word   <= b_resend ? replay_q : b_word;
-    c_header <= b_header;
+    r_train  <= b_train;
+    r_first  <= b_first;
+    r_last   <= b_last;
+    r_resend <= b_resend;
+    r_word   <= b_word;
+    r_replay <= replay_q;
+    r_header <= b_header;
+
+    c_train  <= r_train;
+    c_first  <= r_first;
+    c_last   <= r_last;
+    c_word   <= r_resend ? r_replay : r_word;
+    c_header <= r_header;
   end
 
   logic [TX_WORD_W-1:0] with_header;

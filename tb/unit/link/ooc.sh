@@ -29,7 +29,7 @@ yosys -q -l "$out/yosys.log" -p "
   tee -o $out/stat.txt stat
 "
 
-# the 120 MHz link clocks are held to 160 MHz, a margin for the placed shell
+# every clock is held a third above its rate, 160 MHz for the 120 MHz word clocks
 for seed in "${seeds[@]}"; do
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 160 \
     --pre-pack tb/unit/link/ooc_clocks.py \
@@ -41,8 +41,8 @@ for job in $(jobs -p); do
   wait "$job" || failed=1
 done
 
-clocks=("${unit}_clk 160" "core_clk 75" "mgmt_clk 50")
-[ "$unit" = rx ] && clocks+=("tx_clk 160")
+clocks=("${unit}_clk 160.00" "core_clk 100.00" "mgmt_clk 66.67")
+[ "$unit" = rx ] && clocks+=("tx_clk 160.00")
 for seed in "${seeds[@]}"; do
   for entry in "${clocks[@]}"; do
     set -- $entry
@@ -53,7 +53,7 @@ for seed in "${seeds[@]}"; do
       continue
     fi
     echo "$unit seed $seed: ${line#*Info: }"
-    echo "$line" | grep -q "PASS at $2.00 MHz" || failed=1
+    echo "$line" | grep -q "PASS at $2 MHz" || failed=1
   done
 done
 grep -E "LUT4|TRELLIS_FF|TRELLIS_DPR16X4|CCU2C|DP16KD|PDPW16KD" "$out/stat.txt" | sed "s/^/$unit /"

@@ -1,3 +1,3 @@
-# link word clocks are held to 160 MHz by --freq; the core and management sides keep their own rates
-ctx.addClock("core_clk", 75)
-ctx.addClock("mgmt_clk", 50)
+# every clock a third above its rate: the word clocks get 160 MHz from --freq
+ctx.addClock("core_clk", 100)
+ctx.addClock("mgmt_clk", 66.67)

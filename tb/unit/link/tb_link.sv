@@ -8,6 +8,7 @@ module tb_link;
   // run settings
   int unsigned seed           = 1;
   bit          flow           = 1'b0;
+  bit          full           = 1'b0;
   int          slots          = 11;
   int          slot_width     = 80;
   int          request_total  = 900;
@@ -127,6 +128,16 @@ module tb_link;
     .counts         (tx_counts)
   );
 
+  // latency through the link alone: first bit of a request frame at the pins to its first
+  // pair at the core, and a reply's push to the end of its frame at the host
+  real frame_sent_time[$];
+  real reply_push_time [1024];
+  real request_shortest = 1.0e9;
+  real request_longest  = 0.0;
+  real reply_shortest   = 1.0e9;
+  real reply_longest    = 0.0;
+  bit  pair_seen;
+
   // host request bookkeeping
   logic [103:0] tag_key [1024];
   bit          tag_busy [1024];
@@ -187,7 +198,7 @@ module tb_link;
       logic [127:0] request;
       request = '0;
       if (requests_made < request_total && outstanding < outstanding_max && free_tags.size() != 0
-          && $urandom_range(0, 9) != 0) begin
+          && (full || $urandom_range(0, 9) != 0)) begin
         int tag;
         tag = free_tags.pop_back();
         tag_key[tag]  = {$urandom(), $urandom(), $urandom(), $urandom()};
@@ -260,6 +271,7 @@ module tb_link;
           h_next_seq = mod256(h_next_seq + 1);
           h_send_seq = h_next_seq;
           h_frames_made++;
+          frame_sent_time.push_back($realtime);
         end else begin
           ht_frame = idle_frame(h_send_seq);
           ht_words = 1;
@@ -415,7 +427,7 @@ module tb_link;
   int                 hr_expected;
   int                 hr_frame_words, hr_frame_index;
   logic [FRAME_W-1:0] hr_frame;
-  int                 hr_accepted, hr_bad, hr_discarded, hr_lost;
+  int                 hr_accepted, hr_bad, hr_discarded, hr_lost, full_reply_frames;
   bit                 hr_bad_done, hr_lost_done, hr_bad_resent;
 
   task automatic host_take_word();
@@ -457,7 +469,7 @@ module tb_link;
   task automatic host_frame_in();
     header_t header;
     bit      data, good;
-    int      length;
+    int      length, used;
     data   = hr_frame_words == TX_FRAME_WORDS;
     length = data ? FRAME_W : 2 * TX_WORD_W;
     header = hr_frame[FRAME_W-1 -: 32];
@@ -513,10 +525,12 @@ module tb_link;
     h_last_good = header.seq;
     hr_nak_done = 1'b0;
     check(hr_frame[47:32] == 0, "reply frame bits 47:32 are zero");
+    used = 0;
     for (int slot = 0; slot < REPLY_SLOTS; slot++) begin
       reply_t reply;
       reply = hr_frame[927 - REPLY_W * slot -: REPLY_W];
       if (reply.status != ST_EMPTY) begin
+        used++;
         check(tag_busy[reply.tag], $sformatf("reply for tag %0d is outstanding", reply.tag));
         check(reply.status == ST_HIT && reply.result == (tag_key[reply.tag][27:0] ^ 28'h5A5_A5A5),
               $sformatf("reply for tag %0d carries its result", reply.tag));
@@ -524,9 +538,22 @@ module tb_link;
         free_tags.push_back(int'(reply.tag));
         outstanding--;
         replies_seen++;
+        reply_shortest = ($realtime - reply_push_time[reply.tag] < reply_shortest) ? $realtime - reply_push_time[reply.tag] : reply_shortest;
+        reply_longest  = ($realtime - reply_push_time[reply.tag] > reply_longest) ? $realtime - reply_push_time[reply.tag] : reply_longest;
       end
     end
+    if (used == REPLY_SLOTS)
+      full_reply_frames++;
   endtask
+
+  always @(posedge core_clk)
+    if (!core_rst && rxq_valid && rxq_first && !pair_seen && frame_sent_time.size() != 0) begin
+      real latency;
+      pair_seen = 1'b1;
+      latency   = $realtime - frame_sent_time.pop_front();
+      request_shortest = (latency < request_shortest) ? latency : request_shortest;
+      request_longest  = (latency > request_longest) ? latency : request_longest;
+    end
 
   // core stand-in: frames in, one reply per request out
   logic [FRAME_W-1:0] core_frame;
@@ -534,12 +561,23 @@ module tb_link;
   int                 core_frames;
   logic [REPLY_W-1:0] core_replies[$];
 
+  // with full frames the core first holds off until the host has its limit outstanding
+  // and every frame is acknowledged, which the receive FIFO must absorb
   logic core_stall;
+  bit   core_held = 1'b1;
+  int   held_accepted;
+
+  initial begin
+    wait (h_tx_framing && outstanding == outstanding_max && h_base == h_next_seq);
+    held_accepted = h_frames_made;
+    $display("%0t core released with %0d requests in %0d frames buffered", $time, outstanding, held_accepted);
+    core_held = 1'b0;
+  end
 
   assign rxq_pop = rxq_valid && !core_rst && !core_stall;
 
   always @(posedge core_clk) begin
-    core_stall <= $urandom_range(0, 7) == 0;
+    core_stall <= full ? core_held : $urandom_range(0, 7) == 0;
     if (core_rst) begin
       core_pairs = 0;
     end else if (rxq_pop) begin
@@ -549,6 +587,7 @@ module tb_link;
       core_pairs++;
       if (core_pairs == RXQ_PAIRS) begin
         core_pairs = 0;
+        pair_seen  = 1'b0;
         core_frames++;
         if (core_expect.size() == 0) begin
           check(1'b0, "core frame was sent by the host");
@@ -572,14 +611,19 @@ module tb_link;
   end
 
   always @(posedge core_clk) begin
+    logic [REPLY_W-1:0] reply;
     txq_push  <= '0;
     txq_reply <= '0;
-    if (!core_rst && txq_room > 4 && core_replies.size() != 0 && $urandom_range(0, 3) != 0) begin
+    if (!core_rst && txq_room > 4 && core_replies.size() != 0 && (full || $urandom_range(0, 3) != 0)) begin
       txq_push[0]  <= 1'b1;
-      txq_reply[0] <= core_replies.pop_front();
-      if (core_replies.size() != 0 && $urandom_range(0, 1) != 0) begin
+      reply                        = core_replies.pop_front();
+      reply_push_time[reply[39:30]] = $realtime;
+      txq_reply[0] <= reply;
+      if (core_replies.size() != 0 && (full || $urandom_range(0, 1) != 0)) begin
         txq_push[1]  <= 1'b1;
-        txq_reply[1] <= core_replies.pop_front();
+        reply                         = core_replies.pop_front();
+        reply_push_time[reply[39:30]] = $realtime;
+        txq_reply[1] <= reply;
       end
     end
   end
@@ -650,6 +694,7 @@ module tb_link;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     flow       = $test$plusargs("flow");
+    full       = $test$plusargs("full");
     slots      = flow ? 7 : 11;
     slot_width = flow ? 128 : 80;
     void'($value$plusargs("requests=%d", request_total));
@@ -696,8 +741,10 @@ module tb_link;
     #(2_000_000.0);
     snapshot();
 
-    $display("request frames: %0d made, %0d sends, %0d resends; reply frames: %0d accepted, %0d bad, %0d lost, %0d discarded",
-             h_frames_made, h_data_sends, h_resends, hr_accepted, hr_bad, hr_lost, hr_discarded);
+    $display("request frames: %0d made, %0d sends, %0d resends; reply frames: %0d accepted (%0d full), %0d bad, %0d lost, %0d discarded",
+             h_frames_made, h_data_sends, h_resends, hr_accepted, full_reply_frames, hr_bad, hr_lost, hr_discarded);
+    $display("link latency (ns): request pins to core %0.1f to %0.1f, reply push to frame end %0.1f to %0.1f",
+             request_shortest / 1000.0, request_longest / 1000.0, reply_shortest / 1000.0, reply_longest / 1000.0);
     if (host_nak_lost)
       $display("reply resend on nak not timed, the host's nak was in a corrupted frame");
     $display("receive counters: accepted %0d, bad crc %0d, out of sequence %0d, no room %0d, retrains %0d",
@@ -717,6 +764,10 @@ module tb_link;
     check(tx_counts[64 +: 32] == 0, "transmit retrain counter stays zero");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
+    if (full) begin
+      check(held_accepted * slots >= outstanding_max, "the receive FIFO held the outstanding limit in full frames");
+      check(full_reply_frames >= 4, "the replies of the buffered requests leave in full frames");
+    end
     check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && h_resends_of_bad == 1, "every fault was applied");
 
     $display("tb_link: %0d passed, %0d failed", checks_passed, checks_failed);
