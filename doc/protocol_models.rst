@@ -1,0 +1,89 @@
+Protocol models
+===============
+
+Two protocols were model-checked with rumur before their RTL was written: the link's sequence, acknowledgement and retrain rules (``model/murphi/link.m``) and the bank pipeline from queue to SRAM (``model/murphi/bank.m``). Each model is run at the smallest size at which requests collide, and at a few such sizes where one size would not finish within five minutes. ``make model`` builds and runs them all, together with copies of each model that carry a seeded bug, through ``model/murphi/run.sh``. The script fails if rumur reports an error, a violated invariant, a deadlock or an unhit cover, if a verifier does not finish within 300 s, or if a seeded bug is not caught with its expected message.
+
+Link model
+----------
+
+The model has both ends of the link. The host sends request frames and keeps them for replay, and it reuses a tag as soon as its reply arrives, choosing any free tag, so a last-in first-out free list is included. The device's receive side checks sequence numbers and feeds the core, the core answers each request, and the transmit side frames replies, keeps them for replay and owns the outstanding-tag map. Each direction's wire is a short FIFO that can lose or corrupt a frame. Acknowledgements and accepted tags cross from the receive side to the transmit side through one ordered queue. The receive side's last good sequence number crosses by handshake, so the acknowledgement in a reply header can lag by one frame. The core and the transmit FIFO are modelled together as one unordered bag, so replies can leave in any order.
+
++----------------------+-------------------------------------------------------------+
+| Check                | Meaning                                                     |
++======================+=============================================================+
+| custodian            | every outstanding request is held by the host's replay      |
+|                      | buffer, the ordered queue, a reply frame, or the map while  |
+|                      | an answer is still owed                                     |
++----------------------+-------------------------------------------------------------+
+| one reply            | the host never receives a second reply for a request, nor a |
+|                      | reply of an earlier use of its tag                          |
++----------------------+-------------------------------------------------------------+
+| no stale hit         | no hit of a request accepted before a retrain reaches the   |
+|                      | host after that retrain                                     |
++----------------------+-------------------------------------------------------------+
+| order                | a frame accepted by either receiver is exactly the frame    |
+|                      | its sender holds at that sequence number                    |
++----------------------+-------------------------------------------------------------+
+| window               | every acknowledgement lies inside its sender's window       |
++----------------------+-------------------------------------------------------------+
+| map                  | a tag is never set twice, and an acknowledgement never      |
+|                      | clears a tag that is not set                                |
++----------------------+-------------------------------------------------------------+
+| deadlock             | some rule can always change the state                       |
++----------------------+-------------------------------------------------------------+
+
+Five covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, and a stale reply dropped by the framer.
+
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| Run               | Tags  | Sequence  | Wire      | Retrains   | Faults   | States |
+|                   |       | modulus,  | depth     |            |          |        |
+|                   |       | window    |           |            |          |        |
++===================+=======+===========+===========+============+==========+========+
+| ``link``          | 1     | 3, 2      | 2         | 1          | 1        | 15.8 M |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| ``link_retrains`` | 1     | 3, 2      | 2         | 2          | 0        | 7.1 M  |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 2.6 M  |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+
+A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room.
+
+Link rules
+~~~~~~~~~~
+
+The sequence numbers of both directions, the replay buffers and the outstanding-tag map are cleared only at configuration. No domain reset and no retrain clears them, and sequence numbers start at zero only after configuration. If the map is cleared by a transmit reset, a request whose frame was already acknowledged to the host is never answered. If the sequence numbers restart when a direction locks, the host resends a frame that the device had already accepted and the request is taken twice.
+
+The receive side puts the header of every good frame of the current epoch into the ordered queue, even when it discards the frame's payload for its sequence number or for lack of room. A frame's acknowledgement goes into the queue ahead of the frame's tags, and the transmit side applies the entries in queue order. Each entry carries its frame's epoch.
+
+A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame. Every resent frame carries the current acknowledgement, nak and epoch in its header. The transmit side sends idle frames but no data frame until its exchange. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. The transmit side applies it, clearing the tags of the acknowledged reply frames, then discards every unacknowledged reply frame, continues numbering from the acknowledged frame, and owes an error reply with a zero result to every tag still in the map. The host discards any reply frame of another epoch, and the framer drops any reply of an older epoch.
+
+The receive side accepts a data frame of a new epoch only once no request of an older epoch remains in the core. With four epoch bits this keeps at most two epochs in the core, so the epoch never returns to a value that a request in the core or an entry in the ordered queue still carries. The model's epoch has one bit, so it also holds the end of a retrain until no such request or entry is left.
+
+An acknowledgement outside the window from the oldest unacknowledged frame minus one to the newest sent frame is a protocol error. A window smaller than the sequence modulus (16 of 256) keeps it from happening.
+
+Link model limits
+~~~~~~~~~~~~~~~~~
+
+Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. Two tags were checked only with a window of one and without faults. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
+
+Link testbench cases
+~~~~~~~~~~~~~~~~~~~~
+
++------------------------------+-------------------------------------------------+-------------------------------+
+| Case                         | Stimulus                                        | Expected outcome              |
++==============================+=================================================+===============================+
+| ``l2-treset-after-ack``      | transmit reset after a request's frame is       | exactly one reply per tag,    |
+|                              | acknowledged to the host and before its reply   | that request with status      |
+|                              | is framed                                       | error                         |
++------------------------------+-------------------------------------------------+-------------------------------+
+| ``l2-treset-before-ack``     | transmit reset after a request frame is         | the resent frame is discarded |
+|                              | accepted and before its acknowledgement reaches | as a duplicate, exactly one   |
+|                              | the host                                        | reply per tag                 |
++------------------------------+-------------------------------------------------+-------------------------------+
+| ``l2-retrain-reuse``         | a retrain with requests outstanding, then the   | one error reply for the old   |
+|                              | host's first frame reuses a tag answered with   | request and a normal reply    |
+|                              | error                                           | for the new one               |
++------------------------------+-------------------------------------------------+-------------------------------+
+| ``l2-double-retrain``        | two retrains back to back while a request waits | the request is answered with  |
+|                              | in a stalled bank                               | status error, never a hit     |
++------------------------------+-------------------------------------------------+-------------------------------+

@@ -1,0 +1,126 @@
+#!/bin/bash
+# usage: model/murphi/run.sh [build folder]
+set -u
+
+models=$(cd "$(dirname "$0")" && pwd)
+out=${1:-$models/../../build/murphi}
+limit=${MODEL_TIME_LIMIT:-300}
+mkdir -p "$out" || exit 1
+failures=0
+
+for tool in rumur cc timeout patch; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "FAIL missing tool $tool"
+    exit 1
+  fi
+done
+
+# copy a model, changing constants given as NAME=value
+configure() {
+  local source=$1 target=$2
+  shift 2
+  cp "$source" "$target" || return 1
+  for setting in "$@"; do
+    local name=${setting%%=*} value=${setting#*=}
+    if [ "$(grep -c "^  $name *: [0-9]*;" "$target")" != 1 ]; then
+      echo "FAIL $target has no single constant $name"
+      return 1
+    fi
+    sed -i "s/^\(  $name *: \)[0-9]*;/\1$value;/" "$target" || return 1
+  done
+}
+
+# check one model; expect is pass, pass without one named cover that the
+# configuration cannot reach, or the text of the error it must report
+check() {
+  local name=$1 model=$2 expect=$3
+  shift 3
+  local log=$out/$name.log
+
+  if ! rumur "$@" "$model" -o "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
+    echo "FAIL $name: rumur did not translate the model"
+    failures=$((failures + 1))
+    return
+  fi
+  if ! cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread 2> "$out/$name.cc.log"; then
+    echo "FAIL $name: the verifier did not compile"
+    failures=$((failures + 1))
+    return
+  fi
+
+  local start=$SECONDS status
+  timeout "$limit" "$out/$name" > "$log" 2>&1
+  status=$?
+  local seconds=$((SECONDS - start))
+  local states
+  states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, [0-9]* rules fired in .*/\1/p' "$log")
+  local reported
+  reported=$(grep -A 2 '^The following is the error trace for the error:' "$log" | sed -n '3s/^[[:space:]]*//p')
+  if [ -z "$reported" ]; then
+    reported=$(grep -m 1 -E 'not hit|liveness property .* violated' "$log" | sed 's/^[[:space:]]*//')
+  fi
+
+  if [ "$status" = 124 ]; then
+    echo "FAIL $name: no result within $limit s"
+    failures=$((failures + 1))
+  elif [ -z "$states" ]; then
+    echo "FAIL $name: no state count in the output (exit status $status)"
+    failures=$((failures + 1))
+  elif [ "$expect" = pass ]; then
+    if [ "$status" = 0 ] && grep -q '^[[:space:]]*No error found\.' "$log"; then
+      echo "PASS $name: $states states in $seconds s"
+    else
+      echo "FAIL $name: ${reported:-exit status $status} after $states states"
+      failures=$((failures + 1))
+    fi
+  elif [ "${expect#uncovered=}" != "$expect" ]; then
+    local unhit
+    unhit=$(grep 'not hit$' "$log" | sed 's/^[[:space:]]*//')
+    if [ "$status" = 1 ] && [ "$unhit" = "cover \"${expect#uncovered=}\" not hit" ] &&
+       grep -q '^[[:space:]]*1 error(s) found\.' "$log" &&
+       ! grep -q '^The following is the error trace' "$log"; then
+      echo "PASS $name: $states states in $seconds s, cover \"${expect#uncovered=}\" out of reach"
+    else
+      echo "FAIL $name: ${reported:-exit status $status} after $states states"
+      failures=$((failures + 1))
+    fi
+  elif [ "$status" = 1 ] && [ "$reported" = "$expect" ]; then
+    echo "PASS $name: caught \"$reported\" after $states states in $seconds s"
+  else
+    echo "FAIL $name: expected \"$expect\", got \"${reported:-nothing}\" (exit status $status)"
+    failures=$((failures + 1))
+  fi
+}
+
+# seeded bug in a copy of a model, searched by one thread so that the
+# first error found is the one with the shortest trace
+mutant() {
+  local name=$1 base=$2 expect=$3
+  cp "$base" "$out/$name.m" || return 1
+  if ! patch -s "$out/$name.m" < "$models/mutants/$name.patch"; then
+    echo "FAIL $name: the patch does not apply"
+    failures=$((failures + 1))
+    return
+  fi
+  check "$name" "$out/$name.m" "$expect" --threads 1
+}
+
+# link
+configure "$models/link.m" "$out/link.m"
+check link "$out/link.m" pass
+configure "$models/link.m" "$out/link_retrains.m" RETRAINS=2 FAULTS=0
+check link_retrains "$out/link_retrains.m" pass
+configure "$models/link.m" "$out/link_tags.m" TAGS=2 SEQ_MOD=2 WINDOW=1 CHANNEL_DEPTH=1 FAULTS=0
+check link_tags "$out/link_tags.m" "uncovered=tag reused before its frame is acknowledged"
+
+mutant link_map_cleared_by_transmit_reset "$out/link.m" \
+  'invariant "every outstanding request has a custodian" failed'
+mutant link_set_before_clear "$out/link.m" "error owed for a tag with a current request"
+mutant link_epoch_wraps "$out/link_retrains.m" "hit of an older epoch after a retrain"
+mutant link_sequence_restarts_at_lock "$out/link.m" "tag set twice in the map"
+
+if [ "$failures" != 0 ]; then
+  echo "$failures model check(s) failed"
+  exit 1
+fi
+echo "all model checks passed"
