@@ -213,6 +213,39 @@ module le_tb #(
       fail("testbench", $sformatf("%0d SRAM words differ between A and B", mirror_mismatches));
   endtask
 
+  // the device's counters against what the testbench saw; domain resets make them inexact
+  task automatic check_counters();
+    string names [27] = '{"lookups", "hits", "misses", "error replies", "corrected", "uncorrectable",
+                          "inserts", "rejected inserts", "deletes", "stalled cycles", "", "", "", "", "",
+                          "", "request frames", "bad CRC", "out of sequence", "no room", "reply frames",
+                          "resent", "receive retrains", "transmit retrains", "SRAM A reads",
+                          "SRAM B reads", "SRAM writes"};
+    int expected [27];
+    spi.read_counters();
+    if (plant == "counter")
+      spi.counters[1]++;
+    for (int c = 0; c < 27; c++)
+      expected[c] = -1;
+    expected[1] = host.status_count[2];
+    expected[2] = host.status_count[1];
+    expected[3] = host.status_count[3];
+    expected[6] = spi.inserts;
+    expected[7] = spi.rejected;
+    expected[8] = spi.deletes;
+    expected[16] = host.link.sent_new;
+    expected[17] = host.link.injected_tx;
+    expected[24] = sram_a.reads;
+    expected[25] = sram_b.reads;
+    expected[26] = sram_a.writes + sram_b.writes;
+    for (int c = 0; c < 27; c++)
+      if (names[c] != "") begin
+        $display("counter %02h %-18s %0d", 8'(32 + c), names[c], spi.counters[c]);
+        if (expected[c] >= 0 && spi.counters[c] != 32'(expected[c]) && spi.reset_plan == "")
+          fail("testbench", $sformatf("counter %s reads %0d, the testbench saw %0d", names[c],
+                                      spi.counters[c], expected[c]));
+      end
+  endtask
+
   task automatic report_missing();
     int shown;
     shown = 0;
@@ -336,6 +369,7 @@ module le_tb #(
     while (!(host.finished() && spi.finished))
       #100000;
     #(drain_ps);
+    check_counters();
     finish_run("");
   end
 

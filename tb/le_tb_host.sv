@@ -60,6 +60,7 @@ module le_tb_host #(
 
   // replies
   int  replies;
+  int  status_count [4];
   real latency_max_ps;
   int  latency_histogram [HISTOGRAM];
   int  mark_low;
@@ -92,7 +93,7 @@ module le_tb_host #(
     if (lookups_fd != 0)
       read_next();
     running = 1;
-    link.serdes.start(ppm, skew_ps, seed, 1);
+    link.serdes.start(ppm, skew_ps, seed, 1, plant == "eye");
   endtask
 
   task automatic read_next();
@@ -136,6 +137,7 @@ module le_tb_host #(
     latency_ps = end_ps - tag_send_ps[tag];
     $fdisplay(replies_fd, "%0d %0d %0d %07h %0d %0d", index, tag, slot[29:28], slot[27:0],
               longint'($floor(tag_send_ps[tag] / 1000.0)), longint'($ceil(end_ps / 1000.0)));
+    status_count[slot[29:28]]++;
     tag_busy[tag] = 0;
     free_tags[free_count] = tag;
     free_count++;

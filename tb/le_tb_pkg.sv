@@ -75,6 +75,24 @@ package le_tb_pkg;
     return {frame[927 - 80*i -: 80], 48'd0};
   endfunction
 
+  // field k of a text split at one separator character, empty past the last
+  function automatic string field_at(input string text, input logic [7:0] separator, input int k);
+    int start;
+    int count;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == separator) begin
+        if (count == k && i == start)
+          return "";
+        if (count == k)
+          return text.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
+
   // field k of a line split at white space, empty past the last
   function automatic string field(input string line, input int k);
     int start;

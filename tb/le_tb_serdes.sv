@@ -33,11 +33,14 @@ module le_tb_serdes
   real skew_ps [TX_LANES];
   bit  running;
   bit  check_window;
+  bit  plant_eye;
   logic [TX_LANES*4-1:0] ring [64];
   longint words_in;
 
-  task automatic start(input real ppm, input real max_skew_ps, input logic [63:0] seed, input bit check);
+  task automatic start(input real ppm, input real max_skew_ps, input logic [63:0] seed, input bit check,
+                       input bit eye);
     check_window = check;
+    plant_eye = eye;
     bit_ps = NOMINAL_BIT_PS / (1.0 + ppm * 1.0e-6);
     min_skew_ps = max_skew_ps;
     for (int l = 0; l < TX_LANES; l++) begin
@@ -135,6 +138,9 @@ module le_tb_serdes
       sample_offset_ps = 0.02 * gap_ps;
     if (sample_offset_ps < 0.02 * gap_ps)
       sample_offset_ps = 0.02 * gap_ps;
+    if (plant_eye)
+      sample_offset_ps = sample_offset_ps > gap_ps / 2.0 ? sample_offset_ps - gap_ps / 2.0
+                                                       : sample_offset_ps + gap_ps / 2.0;
     calibrated = 1;
   endtask
 

@@ -20,6 +20,8 @@ module le_tb_spi_host
   localparam logic [6:0] COMMAND    = 7'h0A;
   localparam logic [6:0] CMD_STATUS = 7'h0B;
   localparam logic [6:0] RSP_SLOT   = 7'h0C;
+  localparam logic [6:0] SNAPSHOT   = 7'h1F;
+  localparam logic [6:0] COUNTERS   = 7'h20;
   localparam int RETRIES = 1000;
 
   initial begin
@@ -30,6 +32,9 @@ module le_tb_spi_host
 
   int  not_ready;
   int  commands_done;
+  int  inserts;
+  int  rejected;
+  int  deletes;
   bit  finished;
   real command_limit_ps = 2.0e9;
 
@@ -104,50 +109,61 @@ module le_tb_spi_host
     data = batch_data[0];
   endtask
 
+  // every counter, copied at once by SNAPSHOT
+  logic [31:0] counters [27];
+
+  task automatic read_counters();
+    batch[0] = request(1, SNAPSHOT, 0);
+    run_batch(1);
+    for (int part = 0; part < 27; part += 9) begin
+      for (int r = 0; r < 9; r++)
+        batch[r] = request(0, COUNTERS + 7'(part + r), 0);
+      run_batch(9);
+      for (int r = 0; r < 9; r++)
+        counters[part + r] = batch_data[r];
+    end
+  endtask
+
   // domain resets through CONTROL, planned as a comma list of name@ns items
   string reset_plan = "";
   int    resets_done;
 
   // item k as mask << 40 | ns, 0 past the end, -1 if malformed
-  function automatic longint reset_item(input int k);
+  function automatic longint reset_item(input string plan, input int k);
     string item;
-    int start;
-    int count;
+    string name;
     int at;
     longint ns;
     logic [4:0] mask;
-    start = 0;
-    count = 0;
-    for (int i = 0; i <= reset_plan.len(); i++)
-      if (i == reset_plan.len() || reset_plan[i] == 8'd44) begin
-        if (count == k) begin
-          item = reset_plan.substr(start, i - 1);
-          at = -1;
-          for (int j = 0; j < item.len(); j++)
-            if (item[j] == 8'd64)
-              at = j;
-          if (at < 1 || at == item.len() - 1)
-            return -1;
-          case (item.substr(0, at - 1))
-            "rx":     mask = 5'b00001;
-            "tx":     mask = 5'b00010;
-            "core":   mask = 5'b00100;
-            "sram_a": mask = 5'b01000;
-            "sram_b": mask = 5'b10000;
-            default:  return -1;
-          endcase
-          ns = 0;
-          for (int j = at + 1; j < item.len(); j++) begin
-            if (item[j] < 8'd48 || item[j] > 8'd57)
-              return -1;
-            ns = ns * 10 + longint'(item[j]) - 48;
-          end
-          return longint'(mask) << 40 | ns;
-        end
-        count++;
-        start = i + 1;
-      end
-    return 0;
+    item = field_at(plan, 8'd44, k);
+    if (item == "")
+      return 0;
+    at = -1;
+    for (int j = 0; j < item.len(); j++)
+      if (item[j] == 8'd64)
+        at = j;
+    if (at < 1 || at == item.len() - 1)
+      return -1;
+    name = item.substr(0, at - 1);
+    if (name == "rx")
+      mask = 5'b00001;
+    else if (name == "tx")
+      mask = 5'b00010;
+    else if (name == "core")
+      mask = 5'b00100;
+    else if (name == "sram_a")
+      mask = 5'b01000;
+    else if (name == "sram_b")
+      mask = 5'b10000;
+    else
+      return -1;
+    ns = 0;
+    for (int j = at + 1; j < item.len(); j++) begin
+      if (item[j] < 8'd48 || item[j] > 8'd57)
+        return -1;
+      ns = ns * 10 + longint'(item[j]) - 48;
+    end
+    return longint'(mask) << 40 | ns;
   endfunction
 
   // wait until until_ps (all remaining resets if negative), writing CONTROL on the way
@@ -155,7 +171,7 @@ module le_tb_spi_host
     longint item;
     real at_ps;
     forever begin
-      item = reset_plan == "" ? 0 : reset_item(resets_done);
+      item = reset_item(reset_plan, resets_done);
       if (item < 0)
         fail("spi", {"reset plan not understood: ", reset_plan});
       if (item <= 0)
@@ -262,6 +278,12 @@ module le_tb_spi_host
                 longint'($ceil(done_ps / 1000.0)), value[3:0], value[4], response[0][14:0],
                 {response[4][7:0], response[3], response[2], response[1]}, response[5][27:0]);
       $fflush(out_fd);
+      if (value[3:0] == 0 && op == 1)
+        inserts++;
+      if (value[3:0] == 1 && op == 1)
+        rejected++;
+      if (value[3:0] == 0 && op == 2)
+        deletes++;
       index++;
       commands_done = index;
     end

@@ -16,7 +16,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-
 TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full sim-resets
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full sim-resets sim-coverage
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
 tb-flow: $(TB_BUILD)/flow/Vle_tb
@@ -26,6 +26,12 @@ $(TB_BUILD)/l2/Vle_tb $(TB_BUILD)/flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
 	@mkdir -p $(@D)
 	@$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(notdir $(@D))) --Mdir $(@D)/obj -o ../Vle_tb \
 	  -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+$(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
+	@echo "verilator $@"
+	@mkdir -p $(@D)
+	@$(TB_VERILATOR) --coverage-line -GVARIANT=$(TB_VARIANT_$(subst cov-,,$(notdir $(@D)))) --Mdir $(@D)/obj \
+	  -o ../Vle_tb -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
 $(TB_BUILD)/stub-l2/Vle_tb $(TB_BUILD)/stub-flow/Vle_tb: $(TB_SOURCES) $(TB_STUB)
 	@echo "verilator $@"
@@ -55,7 +61,8 @@ tb-lint:
 # the testbench against its stand-in device, then once per planted fault, each of which must fail
 # with its own message
 TB_PLANTS := crc:bad.CRC duplicate:no.request.outstanding drop:no.reply.for.lookup stall:no.reply.for \
-  mirror:mirrors.differ time:time.limit
+  mirror:mirrors.differ time:time.limit counter:counter.hits.reads eye:from.the.sampling.point \
+  miso:reserved.bits sram_hold:changed.*after.the.clock.edge
 TB_CASE := $(TB_BUILD)/cases/selftest-l2
 
 tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
@@ -68,6 +75,19 @@ tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
 	    > $$log/sim.log 2>&1; then echo "planted $$plant: the run passed"; exit 1; fi; \
 	  grep -q "error: .*$$expect" $$log/sim.log || { echo "planted $$plant: no '$$expect' error"; exit 1; }; \
 	  echo "planted $$plant: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
+	done
+	@set -e; for fault in params lookups sram; do \
+	  case=$(TB_BUILD)/cases/broken-$$fault; log=$(TB_BUILD)/log/broken-$$fault; \
+	  rm -rf $$case; cp -r $(TB_CASE) $$case; mkdir -p $$log; \
+	  case $$fault in \
+	    params) echo "lookups" >> $$case/params.txt; expect="params.txt line 10 not understood";; \
+	    lookups) sed -i '$$d' $$case/lookups.txt; expect="lookups.txt ends after";; \
+	    sram) sed -i '$$d' $$case/sram.hex; expect="has 32767 lines";; \
+	  esac; \
+	  if $(TB_BUILD)/stub-l2/Vle_tb +scenario=$$case +table=$$case +log=$$log > $$log/sim.log 2>&1; then \
+	    echo "broken $$fault: the run passed"; exit 1; fi; \
+	  grep -q "error: .*$$expect" $$log/sim.log || { echo "broken $$fault: no '$$expect' error"; exit 1; }; \
+	  echo "broken $$fault: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
 	done
 
 # four-state smoke run of the real design in icarus
@@ -123,3 +143,16 @@ sim-resets: $(TB_BUILD)/ci/.generated $(TB_BUILD)/l2/Vle_tb
 	    || { tail -20 $$log/check.log; exit 1; }; \
 	  echo "reset of $$domain: $$(tail -1 $$log/check.log)"; \
 	done
+
+# line coverage of rtl/ over the CI scenarios, both images merged
+sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb
+	@rm -rf $(TB_BUILD)/coverage; mkdir -p $(TB_BUILD)/coverage/runs
+	@set -e; for name in $(call TB_CASE_NAMES,tests/cases/ci.list); do \
+	  image=cov-$$(awk '$$1 == "variant" {print $$2}' $(TB_BUILD)/ci/$$name/params.txt); \
+	  log=$(TB_BUILD)/log/coverage-$$name; mkdir -p $$log; \
+	  $(TB_BUILD)/$$image/Vle_tb +scenario=$(TB_BUILD)/ci/$$name +table=$(TB_BUILD)/ci/$$name +log=$$log \
+	    +verilator+coverage+file+$(TB_BUILD)/coverage/runs/$$name.dat > $$log/sim.log 2>&1 \
+	    || { grep -m4 error: $$log/sim.log; exit 1; }; \
+	done
+	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/runs/*.dat
+	python3 tb/coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ | tee $(TB_BUILD)/coverage/summary.txt

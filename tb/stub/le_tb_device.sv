@@ -30,6 +30,9 @@ module le_tb_device #(
 
   import le_tb_pkg::*;
 
+  string plant = "";
+  initial void'($value$plusargs("plant=%s", plant));
+
   localparam int WAYS   = VARIANT == 1 ? 2 : 4;
   localparam int WAY_W  = VARIANT == 1 ? 144 : 72;
   localparam int KEY_W  = VARIANT == 1 ? 104 : 60;
@@ -54,13 +57,20 @@ module le_tb_device #(
   );
 
   logic [39:0] replies [$];
+  int          counts [27];
+
+  // hits, misses and error replies are counters 1, 2 and 3
+  task automatic answer(input logic [39:0] value);
+    replies.push_back(value);
+    counts[value[29:28] == 2'b10 ? 1 : value[29:28] == 2'b01 ? 2 : 3]++;
+  endtask
 
   initial begin
     irq_n = 1;
     link.setup("device link", 0, "none", "none");
     @(posedge rst_n);
     repeat (10) @(posedge clk_25m);
-    link.serdes.start(0.0, 0.0, 64'd1, 0);
+    link.serdes.start(0.0, 0.0, 64'd1, 0, 0);
   end
 
   always_comb
@@ -209,6 +219,10 @@ module le_tb_device #(
     logic [92:0] next;
     for (int sram = 0; sram < 2; sram++) begin
       next_access(sram, next);
+      if (next[92:91] == READ)
+        counts[24 + sram]++;
+      if (next[92:91] == WRITE)
+        counts[26]++;
       pipeline[sram][2] = pipeline[sram][1];
       pipeline[sram][1] = pipeline[sram][0];
       pipeline[sram][0] = next;
@@ -235,10 +249,17 @@ module le_tb_device #(
     item[1] = pipeline[1][2];
     #(5500.0);
     if (item[0][92:91] == READ)
-      replies.push_back({item[0][39:28], sa_dq[27:0]});
+      answer({item[0][39:28], sa_dq[27:0]});
     if (item[1][92:91] == READ)
-      replies.push_back({item[1][39:28], sb_dq[27:0]});
+      answer({item[1][39:28], sb_dq[27:0]});
   end
+
+  // planted fault: an address bit that changes just after the sampling edge
+  always @(posedge sram_clk)
+    if (plant == "sram_hold" && !sa_ce_n) begin
+      #200;
+      sa_addr[0] = ~sa_addr[0];
+    end
 
   function automatic logic [20:0] control(input logic [92:0] item);
     return {item[92:91] == NONE, item[92:91] != WRITE, 1'b0, 3'b000, item[90:76]};
@@ -250,9 +271,9 @@ module le_tb_device #(
     bit bad;
     find(key, index, match, bad);
     if (opcode != 2'b01 || bad)
-      replies.push_back({tag, 2'b11, 28'd0});
+      answer({tag, 2'b11, 28'd0});
     else if (match < 0)
-      replies.push_back({tag, 2'b01, 28'd0});
+      answer({tag, 2'b01, 28'd0});
     else begin
       access(next_reader, READ, slot_of(index, match), '0, {tag, 2'b10, 28'd0});
       next_reader = 1 - next_reader;
@@ -270,7 +291,7 @@ module le_tb_device #(
 
   always @(negedge spi_cs_n) begin
     bit_count = 0;
-    shift_out = {taken, busy, 6'd0, command_sequence, read_data};
+    shift_out = {taken, busy, 5'd0, plant == "miso", command_sequence, read_data};
     spi_miso = shift_out[47];
   end
 
@@ -293,6 +314,12 @@ module le_tb_device #(
   end
 
   task automatic write_register(input logic [6:0] address, input logic [31:0] data);
+    if (address == 7'h1F) begin
+      counts[16] = link.accepted;
+      counts[17] = link.bad_crc;
+      for (int c = 0; c < 27; c++)
+        registers[7'h20 + 7'(c)] = counts[c];
+    end
     if (address >= 7'h04 && address <= 7'h09)
       registers[address] = data;
     if (address == 7'h0A && !busy) begin
@@ -335,9 +362,11 @@ module le_tb_device #(
         for (int v = 0; v < WAYS && w < 0; v++)
           if (!way_valid(way_of(buckets[index], v)))
             w = v;
-        if (w < 0)
+        if (w < 0) begin
           respond(1, 0, index, 0, key, result);
-        else begin
+          counts[7]++;
+        end else begin
+          counts[6]++;
           buckets[index][WAY_W*w +: WAY_W] = new_way(key);
           results[slot_of(index, w)] = result;
           writes_done = 0;
@@ -353,6 +382,7 @@ module le_tb_device #(
         else begin
           buckets[index][WAY_W*match +: WAY_W] = '0;
           respond(0, 0, index, match, key, '0);
+          counts[8]++;
         end
       end
       3: begin

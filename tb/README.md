@@ -87,6 +87,7 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | reply lane transitions at least 0.15 bit from the host's sampling point, no unknown lane value | testbench |
 | SRAM pin timing and control, and the two mirrors equal at the end | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
+| counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with domain resets) | testbench |
 | scenario files complete and parsed | testbench and `model/check.py` |
 | status, result and slot of every reply and command against the model and table versions | `model/check.py` |
 | latency bound and rate | `model/check.py` (`--latency-limit-ns`, `--min-rate-mlps`) |
@@ -103,4 +104,10 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | `drop` | the first reply ignored | watchdog, then the missing reply listed |
 | `stall` | replies ignored after the first frame | watchdog |
 | `mirror` | one word of SRAM B inverted before the comparison | mirror mismatch |
+| `counter` | the hits counter read one too high | counter disagrees |
+| `eye` | the host samples half a bit from the eye centre | lane changed near the sampling point |
+| `miso` | the stand-in sets a reserved MISO bit | reserved bits |
+| `sram_hold` | the stand-in changes an SRAM address bit 200 ps after the edge | SRAM hold |
 | (`+time_limit_us=30`) | a limit shorter than the run | time limit |
+
+The self-test also runs three broken copies of the scenario, which must fail: a `params.txt` line with one field, a `lookups.txt` one line short, and a `sram.hex` one line short.
