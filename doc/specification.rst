@@ -327,3 +327,47 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.
+
+Resources
+---------
+
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``) and the first syntheses of the whole top level (run ``synth-r1``). The estimates are neither padded nor cut to.
+
++--------------------------------+----------------+--------------------+--------------------+
+| Unit                           | Estimate       | L2                 | Flow               |
++================================+================+====================+====================+
+| bank storage and match, 16     | 16,000 LUTs,   | 9,024 LUTs,        | 8,032 LUTs,        |
+|                                | 128 EBRs       | 128 EBRs           | 128 EBRs           |
++--------------------------------+----------------+--------------------+--------------------+
+| unpack and two hash lanes      | 1,800 LUTs     | 804                | 1,056              |
++--------------------------------+----------------+--------------------+--------------------+
+| result routing and merge       | 3,000 LUTs,    | 2,022, no EBR      | 2,022, no EBR      |
+|                                | 4 EBRs         |                    |                    |
++--------------------------------+----------------+--------------------+--------------------+
+| table update engine            | 2,000 LUTs,    | 1,371, no EBR      | 1,708, no EBR      |
+|                                | 4 EBRs         |                    |                    |
++--------------------------------+----------------+--------------------+--------------------+
+| register port and counters     | 1,500 LUTs,    | 1,034, no EBR      | 1,034, no EBR      |
+|                                | 2 EBRs         |                    |                    |
++--------------------------------+----------------+--------------------+--------------------+
+| whole image, packed logic      | 48,400 LUTs,   | 45,521 cells,      | 50,531 cells,      |
+| cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
++--------------------------------+----------------+--------------------+--------------------+
+
+The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,000 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Sixteen queues of sixteen such entries with two write ports cost about 1,000 distributed RAM cells in L2 and 1,500 in flow, which is why the flow image exceeds the plan's total while L2 stays under it. Both fit the device, whose 83,640 logic cells leave 39 % and 40 % free.
+
+Floorplan
+---------
+
+The link shell sits in the left columns beside banks 6 and 7, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
+
+Verification
+------------
+
+The bit-exact Python model (``model/le_model.py``) covers the hash, bucket fill, rejected inserts, deletes, result words with their code, reply status and the link frames. Its own tests (``model/tests``) take every expected value from the interface document and compute it by an independent method.
+
+The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a model of the host's link end (24 lanes with per-lane skew and a host clock offset, training, back-to-back frames, sequence numbers, go-back-N replay, CRC errors in both directions, tags from a last-in first-out free list, at most 144 outstanding), two SRAM models that check setup and hold at the pins and return unknown data outside the valid window, and an SPI host. The table is loaded through a simulation backdoor into the bucket RAMs and both SRAM models. The testbench logs every reply and command, and ``model/check.py`` compares the log with the model. A lookup racing a command may see any table version that could have been current between its send and its reply, while commands have exact outcomes because they run one at a time.
+
+A scenario's full table is as many distinct random keys as the image has slots, offered in order. A bucket receives a binomial number of them with mean 4 (L2) or 2 (flow), so the expected number loaded is 8,192 times the mean of the smaller of that number and the ways. This is 26,367 keys (80.5 %) for L2 and 11,950 keys (72.9 %) for flow. The remainder are rejected inserts.
+
+The protocol models and what they leave out are described in the protocol models document. Each of their counterexamples is a testbench case listed in the design review.
