@@ -134,12 +134,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - ``mgmt_rst`` (``u_regs.sram_reset_sync``)
      - two-flop synchronizer, level
      - level arrival
-   * - pin, ``rx_clk``, ``tx_clk``, ``core_clk``
+   * - PLLs, ``rx_clk``, ``tx_clk``, ``core_clk``
      - ``mgmt_clk``
      - PLL locks, ``rx_locked``, ``tx_locked`` and ``core_rst`` inverted (``u_regs.status_sync``)
      - two-flop synchronizers, levels
      - level arrival
-   * - pin, ``rx_clk``, ``tx_clk``
+   * - PLLs, ``rx_clk``, ``tx_clk``
      - ``core_clk``
      - PLL locks, ``rx_locked``, ``tx_locked`` (``u_status_sync``)
      - two-flop synchronizers, levels
@@ -154,7 +154,7 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - port closed (``u_port_closed``) and ``core_rst`` (``u_core_down``) in each SRAM port
      - two-flop synchronizers, levels
      - level arrival
-   * - pin, ``mgmt_clk``
+   * - pin, PLLs, ``mgmt_clk``
      - every domain
      - ``rst_n``, PLL locks and the reset requests of the CONTROL register (``u_clocks.held``) into the domain reset synchronizers
      - reset synchronizer
