@@ -223,7 +223,10 @@ module le_link_rx_framer (
   end
 
   // verdict, two cycles after the last word
-  logic [7:0] expected;
+  // the expected number is set only at configuration and runs on across every retrain
+  // and reset, so a request frame resent after either is never taken twice
+  logic [7:0] expected = '0;
+
   logic       room_ok, note_space, heard;
 
   // rooms are taken a cycle old, with a margin for the writes made meanwhile
@@ -240,6 +243,10 @@ module le_link_rx_framer (
   assign no_room         = verdict_data && crc_good && verdict_seq == expected && !room_ok;
   assign accept          = verdict_data && crc_good && verdict_seq == expected && room_ok;
   assign discard         = bad_crc || out_of_sequence || no_room;
+
+  always_ff @(posedge clk)
+    if (!rst && accept)
+      expected <= expected + 1'b1;
 
   // drain an accepted frame into the receive queue as word pairs
   logic                 draining;
@@ -342,6 +349,7 @@ module le_link_rx_framer (
       note_next.seq  = job_seq;
     end else begin
       note_next.kind = NOTE_NAK;
+      note_next.seq  = expected - 1'b1;
     end
   end
 
@@ -363,7 +371,6 @@ module le_link_rx_framer (
 
   always_ff @(posedge clk)
     if (rst || !locked) begin
-      expected    <= '0;
       ack_last    <= '1;
       ack_value   <= '1;
       ack_pending <= 1'b0;
@@ -385,7 +392,6 @@ module le_link_rx_framer (
       end
 
       if (accept) begin
-        expected   <= expected + 1'b1;
         nak_done   <= 1'b0;
         job_ack    <= merge || (ack_pending && !take_ack);
         job_tags   <= tag_groups(verdict_heads);

@@ -9,12 +9,20 @@ module le_link_rx_phy (
 
   import le_pkg::*;
 
-  // edge clock 1 of bank 6, reaching bank 7 by the neighbour path
-  logic eclk;
+  // the bridge puts the receive clock on edge clock 1 of both banks whatever order the
+  // placer meets the lanes in; its CLK1 stays open, as a tied input cannot be routed
+  logic bridged, eclk;
+
+  ECLKBRIDGECS u_bridge (
+    .CLK0   (rx_clk_pad),
+    .CLK1   (),
+    .SEL    (1'b0),
+    .ECSOUT (bridged)
+  );
 
   le_link_edge_clock u_clock (
     .link_arst (link_arst),
-    .clk_in    (rx_clk_pad),
+    .clk_in    (bridged),
     .eclk      (eclk),
     .sclk      (rx_clk)
   );

@@ -48,14 +48,6 @@ module le_link_tx_framer (
       default: train_nibble = 4'b0000;
     endcase
 
-  always_comb begin
-    framing_next = framing;
-    if (!rx_locked)
-      framing_next = 1'b0;
-    else if (!framing && train_position == 4'(TRAIN_CYCLES - 1) && partner_locked)
-      framing_next = 1'b1;
-  end
-
   always_ff @(posedge clk)
     if (rst) begin
       framing        <= 1'b0;
@@ -68,11 +60,16 @@ module le_link_tx_framer (
         train_position <= (train_position == 4'(TRAIN_CYCLES - 1)) ? '0 : train_position + 1'b1;
     end
 
-  // replay window
-  logic [7:0] next_seq, send_seq, base, ack_out;
+  // replay window; it and the acknowledgement sent are set only at configuration and run on
+  // across every retrain and reset, so a frame resent after either keeps its number
+  logic [7:0] next_seq      = '0;
+  logic [7:0] send_seq      = '0;
+  logic [7:0] base          = '0;
+  logic [7:0] outstanding   = '0;
+  logic [7:0] send_distance = '0;
+  logic [7:0] ack_out       = '1;
   logic       nak_out;
   logic [9:0] timer;
-  logic [7:0] outstanding, send_distance;
 
   // replies staged for the slots, in a ring of four
   reply_t [STAGED-1:0] staged;
@@ -106,6 +103,15 @@ module le_link_tx_framer (
 
   assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
   assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
+
+  // framing ends at a frame boundary, so every reply taken into a frame is in the replay buffer
+  always_comb begin
+    framing_next = framing;
+    if (framing)
+      framing_next = rx_locked || word_count != frame_last;
+    else if (train_position == 4'(TRAIN_CYCLES - 1) && rx_locked && partner_locked)
+      framing_next = 1'b1;
+  end
 
   always_comb begin
     header.sync  = (kind == KIND_IDLE) ? SYNC_IDLE : SYNC_DATA;
@@ -191,7 +197,7 @@ module le_link_tx_framer (
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
   logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
 
-  assign note_ack = framing && note_q_valid && note_q.kind == NOTE_ACK;
+  assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
   assign note_pop = note_valid && !(note_q_valid && note_q.kind == NOTE_ACK);
 
   always_ff @(posedge clk)
@@ -211,12 +217,12 @@ module le_link_tx_framer (
   assign advance   = note_ack && note_distance != 8'hFF && note_distance < outstanding;
   assign behind    = send_distance <= note_distance;
   assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
-  assign rewind    = (note_ack && note_q.nak) || timeout;
+  assign rewind    = (note_ack && note_q.nak) || timeout || !framing;
   assign base_next = advance ? note_q.seq + 1'b1 : base;
   assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
 
   // a data frame's start moves the pointers a cycle later, long before the next start;
-  // a send pointer left behind the new base moves up to it
+  // a send pointer left behind the new base moves up to it, and waits at the base in training
   always_comb begin
     outstanding_next = advance ? outstanding + ~note_distance + 8'(created) : outstanding + 8'(created);
     if (rewind || (advance && behind)) begin
@@ -229,14 +235,26 @@ module le_link_tx_framer (
   end
 
   always_ff @(posedge clk)
+    if (!rst) begin
+      base          <= base_next;
+      send_seq      <= send_next;
+      next_seq      <= next_seq + 8'(created);
+      outstanding   <= outstanding_next;
+      send_distance <= send_distance_next;
+      if (note_q_valid && (note_q.kind == NOTE_ACCEPT || note_q.kind == NOTE_NAK))
+        ack_out <= note_q.seq;
+    end
+
+  always_ff @(posedge clk)
+    if (rst)
+      nak_out <= 1'b0;
+    else if (note_q_valid && note_q.kind == NOTE_NAK)
+      nak_out <= 1'b1;
+    else if (framing && at_start)
+      nak_out <= 1'b0;
+
+  always_ff @(posedge clk)
     if (rst || !framing) begin
-      next_seq      <= '0;
-      send_seq      <= '0;
-      base          <= '0;
-      outstanding   <= '0;
-      send_distance <= '0;
-      ack_out     <= '1;
-      nak_out     <= 1'b0;
       timer       <= '0;
       word_count  <= '0;
       at_start    <= 1'b1;
@@ -248,20 +266,8 @@ module le_link_tx_framer (
       sent        <= 1'b0;
       created     <= 1'b0;
     end else begin
-      base          <= base_next;
-      send_seq      <= send_next;
-      next_seq      <= next_seq + 8'(created);
-      outstanding   <= outstanding_next;
-      send_distance <= send_distance_next;
-      sent     <= sending;
-      created  <= at_start && kind == KIND_NEW;
-
-      if (note_q_valid && note_q.kind == NOTE_ACCEPT)
-        ack_out <= note_q.seq;
-      if (note_q_valid && note_q.kind == NOTE_NAK)
-        nak_out <= 1'b1;
-      else if (at_start)
-        nak_out <= 1'b0;
+      sent    <= sending;
+      created <= at_start && kind == KIND_NEW;
 
       if (outstanding == 0 || advance || rewind)
         timer <= '0;

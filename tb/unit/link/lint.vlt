@@ -13,3 +13,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/le_link_tx_framer.sv" -match "*'no
 // behavioural primitive models are not synthesized
 lint_off -file "*sim/link_prims.sv"
 lint_off -rule ZERODLY -file "*sim/link_prims.sv"
+
+// the link's sequence state is set only at configuration, from the declaration's value
+lint_off -rule PROCASSINIT -file "*rtl/shell/le_link_rx_framer.sv" -match "*'expected'*"
+lint_off -rule PROCASSINIT -file "*rtl/shell/le_link_tx_framer.sv"

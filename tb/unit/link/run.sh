@@ -8,7 +8,7 @@ cd "$root"
 build=${BUILD:-build/link}/tb-$sim
 mkdir -p "$build"
 
-sources="sim/link_prims.sv
+sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv
   rtl/le_pkg.sv rtl/shell/le_link_pkg.sv
   rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv
   rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_align.sv

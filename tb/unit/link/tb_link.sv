@@ -230,6 +230,12 @@ module tb_link;
   int                 ht_words, ht_index;
   bit                 cut_done;
 
+  // the noise is longer than the receiver's limit of 20 words without a frame
+  localparam int NOISE_WORDS = 40;
+  int noise_send = 90;
+  int noise_words;
+  bit noise_done;
+
   // a resend on a nak comes well inside the 512-cycle timeout
   localparam int NAK_BOUND = 300;
   int  bad_request_seq = -1;
@@ -239,6 +245,26 @@ module tb_link;
   bit  host_nak_lost;
 
   task automatic host_next_word(output logic [RX_WORD_W-1:0] word);
+    // a burst of line noise makes the device drop its receive lock, so both directions retrain
+    if (noise_words > 0) begin
+      word = {8'h00, 24'($urandom()), $urandom(), $urandom()};
+      noise_words--;
+      return;
+    end
+    if (h_tx_framing && ht_index == ht_words) begin
+      if (!hr_locked) begin
+        h_tx_framing      = 1'b0;
+        ht_train_position = 0;
+        h_send_seq        = h_base;
+        $display("%0t host transmit back in training", $time);
+      end else if (h_data_sends >= noise_send && !noise_done) begin
+        noise_done  = 1'b1;
+        noise_words = NOISE_WORDS - 1;
+        word        = '0;
+        return;
+      end
+    end
+
     if (!h_tx_framing) begin
       logic [3:0] nibble;
       nibble = (ht_train_position == 0) ? 4'b1111 : (ht_train_position == 3) ? {3'b000, hr_locked} : 4'b0000;
@@ -435,6 +461,15 @@ module tb_link;
     for (int lane = 0; lane < TX_LANES; lane++)
       for (int b = 0; b < 4; b++)
         word[4 * lane + 3 - b] = hr_bits[lane][(hr_start[lane] + 4 * hr_word_index + b) % HISTORY];
+    if (hr_framing && !hr_in_frame && &word) begin
+      hr_locked  = 1'b0;
+      hr_framing = 1'b0;
+      device_s   = 1'b0;
+      for (int lane = 0; lane < TX_LANES; lane++)
+        hr_blocks[lane] = 0;
+      $display("%0t host receive sees training, lock dropped", $time);
+      return;
+    end
     if (!hr_framing && (word[47:40] == SYNC_DATA || word[47:40] == SYNC_IDLE))
       hr_framing = 1'b1;
     if (!hr_framing) begin
@@ -562,9 +597,11 @@ module tb_link;
   logic [REPLY_W-1:0] core_replies[$];
 
   // with full frames the core first holds off until the host has its limit outstanding
-  // and every frame is acknowledged, which the receive FIFO must absorb
+  // and every frame is acknowledged, which the receive FIFO must absorb; it then answers
+  // only once all those replies are waiting, so that they can fill reply frames
   logic core_stall;
   bit   core_held = 1'b1;
+  bit   backlog_built;
   int   held_accepted;
 
   initial begin
@@ -614,7 +651,9 @@ module tb_link;
     logic [REPLY_W-1:0] reply;
     txq_push  <= '0;
     txq_reply <= '0;
-    if (!core_rst && txq_room > 4 && core_replies.size() != 0 && (full || $urandom_range(0, 3) != 0)) begin
+    if (core_replies.size() >= outstanding_max)
+      backlog_built = 1'b1;
+    if (!core_rst && txq_room > 4 && core_replies.size() != 0 && (full ? backlog_built : $urandom_range(0, 3) != 0)) begin
       txq_push[0]  <= 1'b1;
       reply                        = core_replies.pop_front();
       reply_push_time[reply[39:30]] = $realtime;
@@ -668,6 +707,15 @@ module tb_link;
         default: ;
       endcase
     end
+
+  // no unknown control output once the resets are over (a four-state simulator shows it)
+  always @(posedge tx_clk)
+    if (!tx_rst && ((^{tx_locked, note_pop, txq_room}) === 1'bx || (tx_locked && (^u_tx.u_fabric.word) === 1'bx)))
+      check(1'b0, "transmit outputs known after reset");
+
+  always @(posedge core_clk)
+    if (!core_rst && !link_arst && (^{rxq_valid, rx_locked, partner_locked, rxq_valid && rxq_first}) === 1'bx)
+      check(1'b0, "receive outputs known after reset");
 
   // the transmit window keeps its distances as registers of their own
   always @(posedge tx_clk)
@@ -758,17 +806,17 @@ module tb_link;
     check(rx_counts[0 +: 32] == h_frames_made, "request frames accepted counter");
     check(rx_counts[32 +: 32] == 1, "one request frame with bad crc");
     check(rx_counts[64 +: 32] >= 1, "frames after the cut one are out of sequence");
-    check(rx_counts[96 +: 32] == 0 && rx_counts[128 +: 32] == 0, "no room and retrain counters stay zero");
+    check(rx_counts[96 +: 32] == 0, "no room counter stays zero");
+    check(rx_counts[128 +: 32] == 1 && tx_counts[64 +: 32] == 1, "one retrain in each direction after the noise");
     check(tx_counts[0 +: 32] == hr_accepted, "reply frames sent counter");
     check(tx_counts[32 +: 32] >= 2, "reply frames resent after the nak and the timeout");
-    check(tx_counts[64 +: 32] == 0, "transmit retrain counter stays zero");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
     if (full) begin
       check(held_accepted * slots >= outstanding_max, "the receive FIFO held the outstanding limit in full frames");
       check(full_reply_frames >= 4, "the replies of the buffered requests leave in full frames");
     end
-    check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && h_resends_of_bad == 1, "every fault was applied");
+    check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && noise_done && h_resends_of_bad == 1, "every fault was applied");
 
     $display("tb_link: %0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0)
