@@ -1,0 +1,163 @@
+module le_shell
+  import le_pkg::*;
+(
+  input  logic                        clk_25m,
+  input  logic                        rst_n,
+  input  logic                        flow_image,
+
+  input  logic                        rx_clk_pad,
+  input  logic [23:0]                 rx_data_pad,
+  output logic                        tx_clk_pad,
+  output logic [11:0]                 tx_data_pad,
+
+  output logic                        sa_clk,
+  output logic                        sa_ce_n,
+  output logic                        sa_we_n,
+  output logic                        sa_adv_ld_n,
+  output logic [17:0]                 sa_addr,
+  inout  wire  [35:0]                 sa_dq,
+
+  output logic                        sb_clk,
+  output logic                        sb_ce_n,
+  output logic                        sb_we_n,
+  output logic                        sb_adv_ld_n,
+  output logic [17:0]                 sb_addr,
+  inout  wire  [35:0]                 sb_dq,
+
+  input  logic                        spi_sclk,
+  input  logic                        spi_cs_n,
+  input  logic                        spi_mosi,
+  output logic                        spi_miso,
+  output logic                        irq_n,
+
+  output logic [3:0]                  status,
+
+  output logic                        core_clk,
+  output logic                        core_rst,
+
+  output logic                        rxq_valid,
+  output logic [191:0]                rxq_data,
+  output logic                        rxq_first,
+  output logic [3:0]                  rxq_epoch,
+  input  logic                        rxq_pop,
+
+  input  logic [1:0]                  txq_push,
+  input  reply_t [1:0]                txq_reply,
+  input  logic [3:0]                  txq_epoch,
+  output logic [9:0]                  txq_room,
+
+  input  logic [1:0][1:0]             sreq_push,
+  input  sram_req_t [1:0][1:0]        sreq,
+  output logic [1:0][5:0]             sreq_room,
+  output logic [1:0]                  sret_valid,
+  output sram_ret_t [1:0]             sret,
+  input  logic [1:0]                  sret_pop,
+
+  output logic                        cmd_valid,
+  output host_cmd_t                   cmd,
+  input  logic                        cmd_done,
+  input  host_rsp_t                   rsp,
+
+  output logic                        snap_req,
+  input  logic                        snap_done,
+  input  logic [CORE_COUNTERS*32-1:0] core_counts,
+
+  output logic [4:0]                  shell_status
+);
+
+  // clocks and resets
+  logic       sram_clk, capture_clk, mgmt_clk, tx_eclk;
+  logic       pll_s_locked, pll_t_locked;
+  logic       mgmt_rst, sram_rst, rx_arst, tx_arst;
+  logic [1:0] sram_port_rst;
+  logic [4:0] reset_request;
+
+  le_clocks u_clocks (
+    .clk_25m, .rst_n, .reset_request,
+    .sram_clk, .capture_clk, .core_clk, .mgmt_clk, .tx_eclk, .pll_s_locked, .pll_t_locked,
+    .mgmt_rst, .core_rst, .sram_rst, .sram_port_rst, .rx_arst, .tx_arst
+  );
+
+  // link
+  logic                                    rx_locked, partner_locked, tx_locked;
+  logic                                    tx_clk, tx_rst;
+  logic                                    note_valid, note_pop;
+  le_link_pkg::note_t                      note;
+  logic                                    link_snap_req, rx_snap_done, tx_snap_done;
+  logic [le_link_pkg::RX_COUNTERS*32-1:0]  rx_counts;
+  logic [le_link_pkg::TX_COUNTERS*32-1:0]  tx_counts;
+
+  le_link_rx u_link_rx (
+    .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .partner_locked,
+    .core_clk, .core_rst, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
+    .tx_clk, .tx_rst, .note_valid, .note, .note_pop,
+    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .counts(rx_counts)
+  );
+
+  le_link_tx u_link_tx (
+    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst, .tx_locked,
+    .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
+    .core_clk, .core_rst, .txq_push, .txq_reply, .txq_epoch, .txq_room,
+    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .counts(tx_counts)
+  );
+
+  // link counters in register order, after both halves have answered
+  logic        rx_snapped, tx_snapped, link_snap_done;
+  logic [255:0] link_counts;
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst || link_snap_done) begin
+      rx_snapped <= 1'b0;
+      tx_snapped <= 1'b0;
+    end else begin
+      rx_snapped <= rx_snapped || rx_snap_done;
+      tx_snapped <= tx_snapped || tx_snap_done;
+    end
+
+  assign link_snap_done = rx_snapped && tx_snapped;
+  assign link_counts    = {tx_counts[64 +: 32], rx_counts[128 +: 32], tx_counts[0 +: 64], rx_counts[0 +: 128]};
+
+  // sram ports
+  logic [1:0] sram_read, sram_write;
+
+  le_sram_port u_sram_a (
+    .core_clk, .core_rst,
+    .req_push(sreq_push[0]), .req(sreq[0]), .req_room(sreq_room[0]),
+    .ret_valid(sret_valid[0]), .ret(sret[0]), .ret_pop(sret_pop[0]),
+    .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[0]),
+    .read_event(sram_read[0]), .write_event(sram_write[0]),
+    .pin_clk(sa_clk), .pin_ce_n(sa_ce_n), .pin_we_n(sa_we_n), .pin_adv_ld_n(sa_adv_ld_n),
+    .pin_addr(sa_addr), .pin_dq(sa_dq)
+  );
+
+  le_sram_port u_sram_b (
+    .core_clk, .core_rst,
+    .req_push(sreq_push[1]), .req(sreq[1]), .req_room(sreq_room[1]),
+    .ret_valid(sret_valid[1]), .ret(sret[1]), .ret_pop(sret_pop[1]),
+    .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[1]),
+    .read_event(sram_read[1]), .write_event(sram_write[1]),
+    .pin_clk(sb_clk), .pin_ce_n(sb_ce_n), .pin_we_n(sb_we_n), .pin_adv_ld_n(sb_adv_ld_n),
+    .pin_addr(sb_addr), .pin_dq(sb_dq)
+  );
+
+  // register port
+  logic [4:0] status_bits;
+
+  assign status_bits = {pll_t_locked, pll_s_locked, tx_locked, rx_locked, !core_rst};
+
+  le_regs #(.LINK_COUNTERS(8)) u_regs (
+    .mgmt_clk, .mgmt_rst, .image_flow(flow_image), .status_in(status_bits), .reset_request, .irq_n,
+    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
+    .core_clk, .core_rst, .cmd_valid, .cmd, .cmd_done, .rsp, .snap_req, .snap_done, .core_counts,
+    .link_snap_req, .link_snap_done, .link_counts,
+    .sram_clk, .sram_read, .sram_write
+  );
+
+  // status
+  le_sync #(.WIDTH(5)) u_status_sync (.clk(core_clk), .d(status_bits), .q(shell_status));
+
+  // The core-side copies stop with core_clk when PLL S loses lock, so the pins also
+  // follow the lock signals directly.
+  assign status = {pll_s_locked && pll_t_locked, shell_status[2:0] & {3{pll_s_locked}}};
+
+endmodule

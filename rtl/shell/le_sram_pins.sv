@@ -1,0 +1,107 @@
+module le_sram_pins (
+  input  logic        sram_clk,
+  input  logic        capture_clk,
+  input  logic        sram_rst,
+
+  input  logic        access,
+  input  logic        write,
+  input  logic [14:0] slot,
+  input  logic [35:0] write_data,
+  output logic [35:0] read_data,
+
+  output logic        pin_clk,
+  output logic        pin_ce_n,
+  output logic        pin_we_n,
+  output logic        pin_adv_ld_n,
+  output logic [17:0] pin_addr,
+  inout  wire  [35:0] pin_dq
+);
+
+  // clock forwarded inverted, so the part samples mid-cycle
+  ODDRX1F #(.GSR("DISABLED")) u_clk_out (
+    .SCLK(sram_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(pin_clk)
+  );
+
+  // address and control registers
+  (* syn_useioff *) logic        ce_n_q;
+  (* syn_useioff *) logic        we_n_q;
+  (* syn_useioff *) logic [14:0] addr_q;
+
+  always_ff @(posedge sram_clk)
+    if (sram_rst) begin
+      ce_n_q <= 1'b1;
+      we_n_q <= 1'b1;
+    end else begin
+      ce_n_q <= !access;
+      we_n_q <= !(access && write);
+    end
+
+  // The address only moves with an access, which also keeps synthesis from merging this
+  // register with the copy of the slot the port keeps for the return.
+  always_ff @(posedge sram_clk)
+    if (access)
+      addr_q <= slot;
+
+  assign pin_ce_n     = ce_n_q;
+  assign pin_we_n     = we_n_q;
+  assign pin_addr     = {3'b000, addr_q};
+  assign pin_adv_ld_n = 1'b0;
+
+  // write data, two edges behind its address
+  logic        drive_1, drive_2;
+  logic [35:0] data_1, data_2;
+
+  always_ff @(posedge sram_clk)
+    if (sram_rst) begin
+      drive_1 <= 1'b0;
+      drive_2 <= 1'b0;
+    end else begin
+      drive_1 <= access && write;
+      drive_2 <= drive_1;
+    end
+
+  always_ff @(posedge sram_clk) begin
+    data_1 <= write_data;
+    data_2 <= data_1;
+  end
+
+  // dq registers on the capture clock
+  // Every register of a dq pin shares one I/O clock, so the output side runs on the
+  // capture clock too. It takes data_2 about 0.6 ns before the sram_clk edge that follows.
+  (* syn_useioff *) logic [35:0] dq_out_q;
+  (* syn_useioff *) logic [35:0] dq_in_q;
+  logic [35:0] dq_off_q;
+  logic [35:0] dq_in;
+
+  always_ff @(posedge capture_clk)
+    if (sram_rst)
+      dq_out_q <= '0;
+    else
+      dq_out_q <= data_2;
+
+  // The enables are one primitive per pin, because synthesis would merge 36 identical
+  // inferred registers into one, which no I/O register can take.
+  for (genvar i = 0; i < 36; i++) begin : g_dq
+    OFS1P3JX u_off (.PD(sram_rst), .D(!drive_2), .SP(1'b1), .SCLK(capture_clk), .Q(dq_off_q[i]));
+    BB u_pad (.I(dq_out_q[i]), .T(dq_off_q[i]), .O(dq_in[i]), .B(pin_dq[i]));
+  end
+
+  // the input register shares its pin's reset line with the output registers
+  always_ff @(posedge capture_clk)
+    if (sram_rst)
+      dq_in_q <= '0;
+    else
+      dq_in_q <= dq_in;
+
+  // read data into sram_clk
+  // A falling-edge stage sits between the capture clock and sram_clk, which rises only
+  // 0.6 ns after the capture edge, so each hop gets at least half a cycle.
+  logic [35:0] read_half;
+
+  always_ff @(negedge capture_clk)
+    read_half <= dq_in_q;
+
+  always_ff @(posedge sram_clk)
+    read_data <= read_half;
+
+endmodule

@@ -1,0 +1,11 @@
+`timescale 1ps/1ps
+module ECLKBRIDGECS (
+  input  logic CLK0,
+  input  logic CLK1,
+  input  logic SEL,
+  output logic ECSOUT
+);
+
+  assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
