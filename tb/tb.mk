@@ -135,14 +135,17 @@ TB_RESET_DOMAINS := rx tx core sram_a sram_b
 TB_RESET_CASE := $(TB_BUILD)/ci/l2-uniform
 
 sim-resets: $(TB_BUILD)/ci/.generated $(TB_BUILD)/l2/Vle_tb
-	@set -e; for domain in $(TB_RESET_DOMAINS); do \
+	@failed=""; for domain in $(TB_RESET_DOMAINS); do \
 	  log=$(TB_BUILD)/log/reset-$$domain; mkdir -p $$log; \
-	  $(TB_BUILD)/l2/Vle_tb +scenario=$(TB_RESET_CASE) +table=$(TB_RESET_CASE) +log=$$log \
-	    +resets=$$domain@60000 +watchdog_us=100 > $$log/sim.log 2>&1 || { grep -m4 error: $$log/sim.log; exit 1; }; \
-	  python3 model/check.py --allow-error-replies $(TB_RESET_CASE) $$log > $$log/check.log 2>&1 \
-	    || { tail -20 $$log/check.log; exit 1; }; \
-	  echo "reset of $$domain: $$(tail -1 $$log/check.log)"; \
-	done
+	  if $(TB_BUILD)/l2/Vle_tb +scenario=$(TB_RESET_CASE) +table=$(TB_RESET_CASE) +log=$$log \
+	      +resets=$$domain@60000 +watchdog_us=100 > $$log/sim.log 2>&1 \
+	    && python3 model/check.py --allow-error-replies $(TB_RESET_CASE) $$log > $$log/check.log 2>&1; then \
+	    echo "reset of $$domain: pass"; \
+	  else \
+	    echo "reset of $$domain: FAIL, $$(grep -m1 error: $$log/sim.log || grep -m1 FAIL $$log/check.log)"; \
+	    failed="$$failed $$domain"; \
+	  fi; \
+	done; test -z "$$failed"
 
 # line coverage of rtl/ over the CI scenarios, both images merged
 sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb

@@ -24,7 +24,8 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault |
 | `make tb-icarus` | the short smoke scenario in Icarus, four-state |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
-| `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs |
+| `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs and error replies allowed |
+| `make sim-coverage` | line coverage of `rtl/` over the CI scenarios, both images merged, by `tb/coverage.py` |
 
 A run takes these plusargs.
 

@@ -1,0 +1,67 @@
+# Top-level simulation, CI set
+
+The CI set is `make sim-ci`: the five scenarios of `tests/cases/ci.list` on both Verilator images, each checked by `model/check.py`, then the testbench's self-test against its stand-in device. The testbench was at commit a658d3b. The design was the working tree at the same time, in which `rtl/le_top.sv`, the shell top, the clocks, the SRAM port and the `sim/` models were not yet committed, so the figures belong to that tree and not to a commit. The whole target took 13 min 42 s of wall time, with three full-length runs loading the machine.
+
+## Scenarios
+
+| Scenario | Replies | Hits / misses / errors | Rate (M/s) | Latency max / p99 (ns) | Request frames resent | `check.py` |
+|---|---|---|---|---|---|---|
+| l2-uniform | 1,200 | 918 / 263 / 19 | 12.00 | 1,388 / 896 | 6 | PASS |
+| l2-zipf | 1,200 | 914 / 267 / 19 | 11.99 | 1,482 / 1,149 | 4 | PASS |
+| flow-uniform | 1,200 | 944 / 242 / 14 | 12.02 | 1,221 / 889 | 4 | PASS |
+| flow-zipf | 1,200 | 929 / 250 / 21 | 11.99 | 1,465 / 1,149 | 4 | PASS |
+| smoke-l2 | 40 | 33 / 4 / 3 | 8.42 | 1,214 / 1,214 | 3 | PASS |
+
+Every injected request CRC error was answered by one nak and a go-back-N resend, and every injected reply error by one device replay. The device's counters matched the testbench's own counts in every run, for example in l2-uniform:
+
+```
+counter 21 hits               918
+counter 30 request frames     1194
+counter 31 bad CRC            1
+counter 38 SRAM A reads       918
+counter 39 SRAM B reads       4
+counter 3a SRAM writes        4
+```
+
+## Self-test
+
+All thirteen faulty runs failed with their own message, and the clean run against the stand-in passed. Four of the lines:
+
+```
+planted crc: failed as it must: 11904000 ps error: host link: frame with a bad CRC
+planted drop: failed as it must: 84000000 ps error: testbench: no reply for lookup 0 (tag 0, sent at 7360 ns)
+planted sram_hold: failed as it must: 7463297 ps error: SRAM A: address or WE# changed 200 ps after the clock edge
+broken lookups: failed as it must: 32328233 ps error: host: lookups.txt ends after 2999 lines, params.txt gives 3000
+```
+
+## Domain resets
+
+`make sim-resets` ran l2-uniform five times, each with one domain reset through CONTROL at 60 µs, and `check.py --allow-error-replies`.
+
+| Domain | Result | First error |
+|---|---|---|
+| rx | fail | no reply for 100 µs with 9 requests outstanding |
+| tx | fail | reply for tag 5, which has no request outstanding |
+| core | fail | no reply for 100 µs with 6 requests outstanding |
+| sram_a | pass | |
+| sram_b | pass | |
+
+The SRAM resets lose nothing and leave the mirrors equal. The three link-side resets fail in the design, which does not yet carry epochs or answer the tag map after a retrain. After the transmit reset the device sent a hit for lookup 883 (tag 5) at 87,789 ns and then a second reply for the same tag 165 ns later, before the host had acknowledged the first. A reply of the older epoch should have been dropped at the framer.
+
+## Coverage
+
+`make sim-coverage` merged the line coverage of the five scenarios on both images: 1,445 of 1,574 lines of `rtl/`, 91.8 %. The files below 90 % are `le_update.sv` (62.4 %, five commands a scenario), `le_clocks.sv` (54.5 %), `le_picker.sv` (76.9 %), `le_regs_agent.sv` (85.0 %) and `le_regs.sv` (88.3 %). `le_crc32.sv` shows 0 % because its functions run only at elaboration, so its lines are never hit at run time.
+
+## Fixes to the testbench
+
+| Problem | Before | After |
+|---|---|---|
+| a conditional operator around `pop_front()` of a 93-bit queue returns zero in Verilator 5.046 | the stand-in lost every SRAM access after the first hundred, and lookups stalled at 571 replies | the pop is written as an `if`, 3,000 of 3,000 replies |
+| `$isunknown()` of a concatenation is always true in Icarus 13 | every SRAM edge failed as unknown control | the reduction `^{...} === 1'bx` is used |
+| a signed size cast as an array index reads unknown in Icarus 13 | three of every four training blocks were lost and the stand-in never locked | indices are taken modulo the array size |
+| CS# high time of 100 ns, below the interface's new minimum of 200 ns | one SPI retry per run | 200 ns |
+| a frame cut short by a retrain counted as a device CRC error | rx reset failed at once with a bad CRC | the cut frame is discarded, and the run fails later on the missing replies |
+
+## Not run
+
+The four-state smoke run in Icarus does not elaborate the design yet (`rtl/shell/le_sram_port.sv:159`, an array index that Icarus requires to be constant), although the testbench itself runs in Icarus against the stand-in. The smoke test on the synthesized netlist has not been built.
