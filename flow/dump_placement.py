@@ -1,8 +1,9 @@
 import os
 
+from placement_keys import cell_key
+
 # nextpnr hook: writes one "cell bel" line per placed cell
-path = os.environ["PLACEMENT_OUT"]
-with open(path, "w") as out:
+with open(os.environ["PLACEMENT_OUT"], "w") as out:
     for name, cell in ctx.cells:
         if cell.bel is not None:
-            out.write("%s %s\n" % (name, cell.bel))
+            out.write("%s %s\n" % (cell_key(name, cell), cell.bel))
