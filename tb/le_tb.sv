@@ -376,4 +376,17 @@ module le_tb #(
   always @(status or irq_n)
     $display("%0t ps status pins %b, irq_n %b", $realtime, status, irq_n);
 
+  // once the core is out of reset no control output may be unknown (four-state runs only)
+  bit out_of_reset;
+
+  always @(status or irq_n or sa_ce_n or sa_we_n or sa_adv_ld_n or sb_ce_n or sb_we_n or sb_adv_ld_n
+           or sa_clk or sb_clk or tx_clk_pad) begin
+    out_of_reset |= status[0] === 1'b1;
+    if (out_of_reset && (^{status, irq_n, sa_ce_n, sa_we_n, sa_adv_ld_n, sb_ce_n, sb_we_n, sb_adv_ld_n,
+                           sa_clk, sb_clk, tx_clk_pad}) === 1'bx)
+      fail("testbench", $sformatf("unknown control output: status %b irq_n %b SRAM A %b%b%b%b SRAM B %b%b%b%b tx clock %b",
+                                  status, irq_n, sa_clk, sa_ce_n, sa_we_n, sa_adv_ld_n, sb_clk, sb_ce_n, sb_we_n,
+                                  sb_adv_ld_n, tx_clk_pad));
+  end
+
 endmodule

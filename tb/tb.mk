@@ -16,7 +16,7 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-
 TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus sim-ci sim-full sim-resets sim-coverage
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
 tb-flow: $(TB_BUILD)/flow/Vle_tb
@@ -90,14 +90,29 @@ tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
 	  echo "broken $$fault: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
 	done
 
-# four-state smoke run of the real design in icarus
-TB_ICARUS_CASE ?= tests/cases/smoke-l2
-tb-icarus:
-	mkdir -p $(TB_BUILD)/icarus
-	iverilog -g2012 -DLE_TB_ICARUS -Irtl -s le_tb -o $(TB_BUILD)/icarus/le_tb.vvp $(TB_DESIGN) $(TB_SOURCES)
-	(vvp -n $(TB_BUILD)/icarus/le_tb.vvp +scenario=$(TB_ICARUS_CASE) +table=$(TB_ICARUS_CASE) \
-	  +log=$(TB_BUILD)/icarus +time_limit_us=200; echo $$? > $(TB_BUILD)/icarus/exit) \
-	  | tee $(TB_BUILD)/icarus/sim.log; exit $$(cat $(TB_BUILD)/icarus/exit)
+# four-state runs in icarus: the smoke scenario on the design, and a short one on the stand-in
+TB_ICARUS_CASE ?= $(TB_BUILD)/ci/smoke-l2
+TB_ICARUS_STUB_CASE := $(TB_BUILD)/cases/selftest-small
+
+tb-icarus: $(TB_BUILD)/ci/.generated
+	@mkdir -p $(TB_BUILD)/icarus/log
+	iverilog -g2012 -Irtl -s le_tb -o $(TB_BUILD)/icarus/le_tb.vvp $(TB_DESIGN) $(TB_SOURCES)
+	@(vvp -n $(TB_BUILD)/icarus/le_tb.vvp +scenario=$(TB_ICARUS_CASE) +table=$(TB_ICARUS_CASE) \
+	  +log=$(TB_BUILD)/icarus/log; echo $$? > $(TB_BUILD)/icarus/exit) | tee $(TB_BUILD)/icarus/sim.log; \
+	  exit $$(cat $(TB_BUILD)/icarus/exit)
+
+tb-icarus-stub:
+	@mkdir -p $(TB_BUILD)/icarus-stub/log
+	python3 tb/selftest.py $(TB_ICARUS_STUB_CASE) --lookups 200 --commands 1 --crc-errors 2 --reply-crc-errors 1
+	iverilog -g2012 -DLE_DUT=le_tb_device -s le_tb -o $(TB_BUILD)/icarus-stub/le_tb.vvp $(TB_SOURCES) $(TB_STUB)
+	@(vvp -n $(TB_BUILD)/icarus-stub/le_tb.vvp +scenario=$(TB_ICARUS_STUB_CASE) +table=$(TB_ICARUS_STUB_CASE) \
+	  +log=$(TB_BUILD)/icarus-stub/log; echo $$? > $(TB_BUILD)/icarus-stub/exit) \
+	  | tee $(TB_BUILD)/icarus-stub/sim.log; exit $$(cat $(TB_BUILD)/icarus-stub/exit)
+	@if vvp -n $(TB_BUILD)/icarus-stub/le_tb.vvp +scenario=$(TB_ICARUS_STUB_CASE) +table=$(TB_ICARUS_STUB_CASE) \
+	    +log=$(TB_BUILD)/icarus-stub/log +plant=unknown > $(TB_BUILD)/icarus-stub/plant.log 2>&1; then \
+	  echo "planted unknown: the run passed"; exit 1; fi; \
+	  grep -m1 "error: .*unknown control output" $(TB_BUILD)/icarus-stub/plant.log \
+	  || { echo "planted unknown: no unknown output error"; exit 1; }
 
 # scenario sets: each case runs on the image its params.txt names and is checked by the model;
 # the pass stamps let make -j run cases side by side

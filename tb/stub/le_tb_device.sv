@@ -65,8 +65,16 @@ module le_tb_device #(
     counts[value[29:28] == 2'b10 ? 1 : value[29:28] == 2'b01 ? 2 : 3]++;
   endtask
 
+  // planted fault for four-state runs: an unknown interrupt output well after reset
   initial begin
     irq_n = 1;
+    if (plant == "unknown") begin
+      #20000000;
+      irq_n = 'x;
+    end
+  end
+
+  initial begin
     link.setup("device link", 0, "none", "none");
     @(posedge rst_n);
     repeat (10) @(posedge clk_25m);

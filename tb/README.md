@@ -23,6 +23,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make sim-full` | the release scenarios of `tests/cases/release.list`, outside CI |
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault |
 | `make tb-icarus` | the short smoke scenario in Icarus, four-state |
+| `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
 | `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs and error replies allowed |
 | `make sim-coverage` | line coverage of `rtl/` over the CI scenarios, both images merged, by `tb/coverage.py` |
@@ -87,6 +88,7 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | good CRC on every reply and idle frame except one cut short by a retrain, header and idle reserved bits zero, frame alignment kept | testbench |
 | reply lane transitions at least 0.15 bit from the host's sampling point, no unknown lane value | testbench |
 | SRAM pin timing and control, and the two mirrors equal at the end | testbench |
+| no unknown status, interrupt, SRAM control or forwarded clock output once the core is out of reset (four-state runs) | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
 | counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with domain resets) | testbench |
 | scenario files complete and parsed | testbench and `model/check.py` |
@@ -111,4 +113,4 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | `sram_hold` | the stand-in changes an SRAM address bit 200 ps after the edge | SRAM hold |
 | (`+time_limit_us=30`) | a limit shorter than the run | time limit |
 
-The self-test also runs three broken copies of the scenario, which must fail: a `params.txt` line with one field, a `lookups.txt` one line short, and a `sram.hex` one line short.
+`make tb-icarus-stub` plants one more in Icarus, `unknown`, where the stand-in drives an unknown interrupt output 20 µs into the run and the testbench must report an unknown control output. The self-test also runs three broken copies of the scenario, which must fail: a `params.txt` line with one field, a `lookups.txt` one line short, and a `sram.hex` one line short.
