@@ -62,6 +62,16 @@ The SRAM resets lose nothing and leave the mirrors equal. The three link-side re
 | CS# high time of 100 ns, below the interface's new minimum of 200 ns | one SPI retry per run | 200 ns |
 | a frame cut short by a retrain counted as a device CRC error | rx reset failed at once with a bad CRC | the cut frame is discarded, and the run fails later on the missing replies |
 
+## Four-state run
+
+`make tb-icarus` runs smoke-l2 on the design in Icarus 13. The design elaborated once `le_sram_port.sv` no longer needed a constant index there. All 40 lookups were answered and `check.py` passed, but the run failed on one unknown MISO bit:
+
+```
+5480000 ps error: spi: MISO word 80004c45000X has unknown or nonzero reserved bits
+```
+
+Bit 0 of ID is `image_flow`, which reaches the register port from the port expression `.flow_image(VARIANT == VARIANT_FLOW)` in `le_top`. Icarus 13 evaluates a port expression that compares a parameter with a constant imported from a package as unknown, while the same comparison through a local parameter gives 0 (shown with a three-line example). The same signal selects the request slot layout in the receive framer, where the unknown value happens to take the L2 branch. No status, interrupt, SRAM control or forwarded clock output was unknown once the core was out of reset.
+
 ## Not run
 
-The four-state smoke run in Icarus does not elaborate the design yet (`rtl/shell/le_sram_port.sv:159`, an array index that Icarus requires to be constant), although the testbench itself runs in Icarus against the stand-in. The smoke test on the synthesized netlist has not been built.
+The smoke test on the synthesized netlist has not been built. The bank backdoor is absent from a netlist, so it needs a scenario whose table starts empty.
