@@ -70,7 +70,7 @@ The SRAM resets lose nothing and leave the mirrors equal. The three link-side re
 5480000 ps error: spi: MISO word 80004c45000X has unknown or nonzero reserved bits
 ```
 
-Bit 0 of ID is `image_flow`, which reaches the register port from the port expression `.flow_image(VARIANT == VARIANT_FLOW)` in `le_top`. Icarus 13 evaluates a port expression that compares a parameter with a constant imported from a package as unknown, while the same comparison through a local parameter gives 0 (shown with a three-line example). The same signal selects the request slot layout in the receive framer, where the unknown value happens to take the L2 branch. No status, interrupt, SRAM control or forwarded clock output was unknown once the core was out of reset.
+Bit 0 of ID is `image_flow`, which reaches the register port from the port expression `.flow_image(VARIANT == VARIANT_FLOW)` in `le_top`. Icarus 13 evaluates a port expression that compares a parameter with a constant imported from a package as unknown, while the same comparison through a local parameter gives 0, as a minimal module outside the design shows. The same signal selects the request slot layout in the receive framer, where the unknown value happens to take the L2 branch. No status, interrupt, SRAM control or forwarded clock output was unknown once the core was out of reset.
 
 ## Not run
 
