@@ -11,9 +11,10 @@ An ECLKBRIDGECS in front of the receive ECLKSYNCB removes the dependence on cell
 | probe, bridge with CLK1 tied low | | | route fails on CLK1 |
 | probe, bridge, CLK1 open | ECLKBRIDGECS1, BRGECLKSYNC1, ECLK1 of banks 6 and 7, CLKDIV1 | ECLKSYNC0_BK7, ECLK0 of banks 7 and 6, CLKDIV0 | routes, rx_clk 571 MHz, tx_clk 257 MHz |
 | probe, no bridge | ECLKSYNC1_BK7, neighbour path to bank 6, CLKDIV1 | ECLKSYNC0_BK7, CLKDIV0 | routes |
-| full shell, link as written (no bridge) | `Promoted 'u_shell.u_link_rx.u_phy.eclk' to bank 7 ECLK1` and bank 6 ECLK1 | `Promoted 'u_shell.u_link_tx.u_phy.eclk' to bank 7 ECLK0` and bank 6 ECLK0 | routes |
+| full shell, link without a bridge | ECLKSYNC1_BK7, ECLK1 of banks 7 and 6, CLKDIV1 | ECLKSYNC0_BK7, ECLK0 of banks 7 and 6, CLKDIV0 | routes |
+| full shell, link with the bridge | ECLKBRIDGECS1, BRGECLKSYNC1, ECLK1 of banks 7 and 6, CLKDIV1 | ECLKSYNC0_BK7, ECLK0 of banks 7 and 6, CLKDIV0 | routes |
 
-The run without a bridge works only because the transmit IOLOGIC cells happen to be met first in bank 7. A renamed instance can reverse the order in one bank and break the route, so the receive clock should pass through an ECLKBRIDGECS.
+The runs without a bridge work only because the transmit IOLOGIC cells happen to be met first in bank 7. A renamed instance can reverse the order in one bank and break the route, so the receive clock passes through an ECLKBRIDGECS, as the link now does.
 
 PLL T needs a direct path to the left edge clocks, which the upper-left and lower-left PLLs have. nextpnr places a PLL fed from a pin at the free PLL nearest that pin: PLL T went to EHXPLL_UL, next to the reference pin A2, and PLL S to EHXPLL_LL. Both left sites reach the edge clocks, so either order routes.
 
