@@ -1,6 +1,6 @@
 # Clock crossings in the routed shell
 
-`flow/check_cdc.py` was first tried on a small design routed out of context and then on the whole shell, placed and routed at the top level with the stand-in core (`flow/shell.core_stub.sv`). The stand-in has no clock crossing of its own, and every crossing of the design is in the shell, so this run covers them all. The full top level with the real core was not checked, because no routed run of it with `--detailed-timing-report` existed yet.
+`flow/check_cdc.py` was first tried on a small design routed out of context and then on the whole shell, placed and routed at the top level with the stand-in core (`flow/shell.core_stub.sv`). The stand-in has no clock crossing of its own, and every crossing of the design is in the shell, so this run covers them all. The full top level with the real core was not checked, because no routed run of it with `--detailed-timing-report` exists yet.
 
 All runs used nextpnr-ecp5 0.11.1 for the LFE5U-85F, CABGA554, speed grade 7, seed 1.
 
@@ -62,6 +62,10 @@ FAULT: unlisted crossing rx_clk -> mgmt_clk: u_shell.u_link_rx.u_fabric.u_snap.c
 ```
 
 The first delays one bit of the note queue write pointer by 10 ns, the second removes the command request from the report, and the third drops the receive counters from the inventory, which gives 160 unlisted crossings.
+
+## Full top level, not finished
+
+The L2 netlist of an earlier whole-design synthesis was placed and routed with `--placer static` and the detailed report. The run was stopped after 49 min, in routing, with 152,069 of about 213,000 arcs still to route, so no report was written. The netlist part of the check ran on that netlist with the shell's report. Every crossing of the real core's netlist matched a row, and no unlisted crossing appeared. The one row without a match was the board reset into the reset-request hold, because the reset-request registers of that older synthesis were still reset synchronously.
 
 ## Found on the way
 
