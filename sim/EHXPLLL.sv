@@ -110,6 +110,20 @@ module EHXPLLL #(
     end
   end
 
+  // device limits: phase detector 3.125 to 400 MHz, VCO 400 to 800 MHz, outputs to 400 MHz
+  task automatic check_limits(input realtime period);
+    real pfd_mhz, vco_mhz;
+    pfd_mhz = 1.0e6 / period;
+    vco_mhz = pfd_mhz * VCO_PER_PFD;
+    if (pfd_mhz < 3.125 || pfd_mhz > 400.0)
+      $fatal(1, "EHXPLLL model: phase detector at %0.3f MHz is outside 3.125 to 400 MHz", pfd_mhz);
+    if (vco_mhz < 400.0 || vco_mhz > 800.0)
+      $fatal(1, "EHXPLLL model: VCO at %0.1f MHz is outside 400 to 800 MHz", vco_mhz);
+    for (int n = 0; n < 4; n++)
+      if (enabled(n) && vco_mhz / divider(n) > 400.0)
+        $fatal(1, "EHXPLLL model: output %0d at %0.1f MHz is above 400 MHz", n, vco_mhz / divider(n));
+  endtask
+
   // reference measurement
   // LOCK is unknown until the first reference edge, as on a part just configured, which
   // also gives the reset synchronizers a rising edge to act on in four-state simulation.
@@ -148,6 +162,8 @@ module EHXPLLL #(
         else
           stable = 0;
         locked = stable >= LOCK_PERIODS;
+        if (stable == 1)
+          check_limits(pfd_period);
         if (stable > 0)
           tick = !tick;
       end

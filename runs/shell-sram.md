@@ -26,6 +26,7 @@ Each check was seen to fail on a planted fault, run on a copy of the sources:
 | pair position not cleared by a core reset | returns out of order after a core reset |
 | abort entered on a stale close | request room shown while the controller is in reset (only with the reset placed in the reopening cycle, and only once the check looked at every change rather than at core_clk edges) |
 | `CLKOS2_DIV` 10 | core_clk period 16,666 ps |
+| `CLKFB_DIV` 36 on PLL S (VCO 900 MHz) | the PLL model's limit check: `VCO at 900.0 MHz is outside 400 to 800 MHz` |
 | SRAM A port reset taken from the SRAM B request bit | wrong domains reset |
 
 The models carry the speed grade 7 database's typical delays for the LVCMOS33 buffers (2,168 ps out, 1,005 ps in) and ODDRX1F (863 ps), so the capture window in simulation sits where it sits on the board. In Icarus the board reset must fall after time zero (the testbenches hold it unknown, then low from 1 ps), or the asynchronous reset synchronizers never see an edge and every domain stays unknown.
