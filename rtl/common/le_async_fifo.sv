@@ -35,9 +35,12 @@ module le_async_fifo #(
 
   // reset exchange
   // each side holds its reset flag for STRETCH cycles after its own reset ends,
-  // so the other side sees it at any clock ratio and both pointers restart together
+  // so the other side sees it at any clock ratio and both pointers restart together.
+  // a side clears its own pointer only three cycles after raising its flag, so the
+  // other side always sees the flag no later than the cleared pointer
   logic [3:0] wr_stretch, rd_stretch;
   logic       wr_hold, rd_hold;
+  logic [2:0] wr_hold_age, rd_hold_age;
   logic       rd_hold_at_wr, wr_hold_at_rd;
   logic       wr_in_reset, rd_in_reset;
 
@@ -61,11 +64,17 @@ module le_async_fifo #(
       rd_hold <= rd_stretch != 0;
     end
 
+  always_ff @(posedge wr_clk)
+    wr_hold_age <= {wr_hold_age[1:0], wr_hold};
+
+  always_ff @(posedge rd_clk)
+    rd_hold_age <= {rd_hold_age[1:0], rd_hold};
+
   le_sync u_rd_hold_sync (.clk(wr_clk), .d(rd_hold), .q(rd_hold_at_wr));
   le_sync u_wr_hold_sync (.clk(rd_clk), .d(wr_hold), .q(wr_hold_at_rd));
 
-  assign wr_in_reset = wr_rst || wr_hold || rd_hold_at_wr;
-  assign rd_in_reset = rd_rst || rd_hold || wr_hold_at_rd;
+  assign wr_in_reset = wr_rst || wr_hold || wr_hold_age != 0 || rd_hold_at_wr;
+  assign rd_in_reset = rd_rst || rd_hold || rd_hold_age != 0 || wr_hold_at_rd;
 
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
@@ -91,7 +100,7 @@ module le_async_fifo #(
       mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk)
-    if (wr_in_reset) begin
+    if (wr_hold_age[2] || rd_hold_at_wr) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_take) begin
@@ -123,8 +132,10 @@ module le_async_fifo #(
     always_ff @(posedge rd_clk)
       if (rd_in_reset) begin
         out_valid <= 1'b0;
-        rd_bin    <= '0;
-        rd_gray   <= '0;
+        if (rd_hold_age[2] || wr_hold_at_rd) begin
+          rd_bin  <= '0;
+          rd_gray <= '0;
+        end
       end else begin
         if (fetch) begin
           out_valid <= 1'b1;
@@ -139,7 +150,7 @@ module le_async_fifo #(
     assign rd_valid = out_valid && !rd_in_reset;
   end else begin : g_lut
     always_ff @(posedge rd_clk)
-      if (rd_in_reset) begin
+      if (rd_hold_age[2] || wr_hold_at_rd) begin
         rd_bin  <= '0;
         rd_gray <= '0;
       end else if (rd_en && rd_nonempty) begin
