@@ -12,11 +12,18 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke FORCE
+.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke pins cdc-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest lint sim-ci synth pack mutants
+test: pytest pins cdc-selftest lint sim-ci synth pack mutants
+
+pins:
+	$(PYTHON) flow/check_pins.py
+	$(PYTHON) flow/check_pins.py --self-test
+
+cdc-selftest:
+	$(PYTHON) flow/check_cdc.py --self-test
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:
@@ -90,15 +97,22 @@ $(BUILD)/pack/%.ok: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha
 	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/pack/$*.log
 	@touch $@
 
-# place and route, one image and seed per target
+# place and route, one image and seed per target; with SHELL_LOCK set to a
+# reference placement every shell cell is placed from it
+LOCK = $(if $(SHELL_LOCK),--pre-place flow/lock_shell.py)
+export LOCK_IN = $(SHELL_LOCK)
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
 define pnr_rule
 $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha
 	@mkdir -p $$(dir $$@)
-	$(NEXTPNR) --json $$< --lpf $(LPF) --placer static --seed $$* \
-	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
+	PYTHONPATH=flow PLACEMENT_OUT=$(BUILD)/pnr/$(1)-s$$*.place \
+	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
+	  --pre-route flow/dump_placement.py $(LOCK) \
+	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
+	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
 	mv $$@.tmp $$@
+	$(PYTHON) flow/check_cdc.py $$< $(BUILD)/pnr/$(1)-s$$*.report.json
 endef
 $(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
 

@@ -18,7 +18,7 @@ The report written with `--report` and `--detailed-timing-report` lists, per net
 
 The check therefore takes the launching domains from the netlist that nextpnr was given. It traces every flop, block RAM, LUT RAM and gearbox input back through LUTs and carry cells to its startpoints, and reads only the arrivals from the report. Where an endpoint has paths from its own domain too, the largest arrival of all rows is used.
 
-The report has no rows at all for paths from a PLL lock output or from a LUT RAM write clock to its read data, because nextpnr has no timing arc for them. These are listed as untimed in the check, with the reason in `doc/cdc.rst`.
+The report has no rows at all for paths from a PLL lock output or from a LUT RAM write clock to its read data, because nextpnr has no timing arc for them. These are listed as untimed in the check, with the reason in the Clock crossings section of the specification.
 
 ## Small design
 
@@ -73,4 +73,4 @@ A write-side reset of an async FIFO clears the write pointer and raises the writ
 
 Synthesis merged the registered copies of the SRAM clock reset in the two SRAM ports, so one flop in port A drives the DQ I/O register resets of both ports. It arrives within the phase budget in this route.
 
-The crossing table of the specification names a transmit to receive crossing and a toggle handshake for the receive sequence number, which the RTL does not have. The sequence numbers travel in the note queue, and only the two lock levels cross by synchronizer. `doc/cdc.rst` lists the crossings as they are.
+The crossing table of the specification names a transmit to receive crossing and a toggle handshake for the receive sequence number, which the RTL does not have. The sequence numbers travel in the note queue, and only the two lock levels cross by synchronizer. The Clock crossings section of the specification now lists the crossings as they are.
