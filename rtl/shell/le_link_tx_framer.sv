@@ -80,26 +80,14 @@ module le_link_tx_framer (
   assign staged_first  = staged[read_pointer[1:0]];
   assign staged_second = staged[2'(read_pointer[1:0] + 1'b1)];
 
-  // frame kind, chosen a cycle ahead; a resend found empty at the start
-  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
+  // frame kind, chosen a cycle ahead from the window as it will be at the start
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start;
   header_t    header;
 
-  always_comb begin
-    kind = kind_q;
-    if (at_start)
-      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
-
-    if (send_seq != next_seq)
-      kind_choice = KIND_RESEND;
-    else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
-      kind_choice = KIND_NEW;
-    else
-      kind_choice = KIND_IDLE;
-  end
+  assign kind = at_start ? kind_ahead : kind_q;
 
   assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
   assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
@@ -219,7 +207,7 @@ module le_link_tx_framer (
   assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
   assign rewind    = (note_ack && note_q.nak) || timeout || !framing;
   assign base_next = advance ? note_q.seq + 1'b1 : base;
-  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
+  assign sending   = framing && at_start && kind != KIND_IDLE;
 
   // a data frame's start moves the pointers a cycle later, long before the next start;
   // a send pointer left behind the new base moves up to it, and waits at the base in training
@@ -233,6 +221,14 @@ module le_link_tx_framer (
       send_distance_next = advance ? send_distance + ~note_distance + 8'(sent) : send_distance + 8'(sent);
     end
   end
+
+  always_comb
+    if (send_next != next_seq + 8'(created))
+      kind_choice = KIND_RESEND;
+    else if (staged_count != 0 && outstanding_next < 8'(REPLAY_FRAMES))
+      kind_choice = KIND_NEW;
+    else
+      kind_choice = KIND_IDLE;
 
   always_ff @(posedge clk)
     if (!rst) begin

@@ -604,10 +604,20 @@ module tb_link;
   bit   backlog_built;
   int   held_accepted;
 
+  // a limit above what the receive FIFO takes (25 frames in its 128 pairs) makes the
+  // receiver refuse frames until the core resumes
+  localparam real HOLD_LIMIT = 8_000_000.0;
+  localparam int  FIFO_FRAMES = 25;
+
   initial begin
-    wait (h_tx_framing && outstanding == outstanding_max && h_base == h_next_seq);
-    held_accepted = h_frames_made;
-    $display("%0t core released with %0d requests in %0d frames buffered", $time, outstanding, held_accepted);
+    wait (h_tx_framing);
+    fork
+      wait (outstanding == outstanding_max && h_base == h_next_seq);
+      #(HOLD_LIMIT);
+    join_any
+    disable fork;
+    held_accepted = h_base;
+    $display("%0t core released with %0d requests outstanding, %0d frames accepted", $time, outstanding, held_accepted);
     core_held = 1'b0;
   end
 
@@ -747,6 +757,7 @@ module tb_link;
     slot_width = flow ? 128 : 80;
     void'($value$plusargs("requests=%d", request_total));
     void'($value$plusargs("ppm=%f", host_ppm));
+    void'($value$plusargs("outstanding=%d", outstanding_max));
     $display("seed %0d, %0s frames, %0d requests, host clock %0.1f ppm",
              seed, flow ? "flow" : "L2", request_total, host_ppm);
     void'($urandom(seed));
@@ -806,14 +817,21 @@ module tb_link;
     check(rx_counts[0 +: 32] == h_frames_made, "request frames accepted counter");
     check(rx_counts[32 +: 32] == 1, "one request frame with bad crc");
     check(rx_counts[64 +: 32] >= 1, "frames after the cut one are out of sequence");
-    check(rx_counts[96 +: 32] == 0, "no room counter stays zero");
+    if (!full)
+      check(rx_counts[96 +: 32] == 0, "no room counter stays zero");
     check(rx_counts[128 +: 32] == 1 && tx_counts[64 +: 32] == 1, "one retrain in each direction after the noise");
     check(tx_counts[0 +: 32] == hr_accepted, "reply frames sent counter");
     check(tx_counts[32 +: 32] >= 2, "reply frames resent after the nak and the timeout");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
     if (full) begin
-      check(held_accepted * slots >= outstanding_max, "the receive FIFO held the outstanding limit in full frames");
+      if (outstanding_max <= FIFO_FRAMES * slots) begin
+        check(held_accepted * slots >= outstanding_max, "the receive FIFO held the outstanding limit in full frames");
+        check(rx_counts[96 +: 32] == 0, "no frame refused for room within the limit");
+      end else begin
+        check(held_accepted == FIFO_FRAMES, "the receive FIFO held 25 frames");
+        check(rx_counts[96 +: 32] >= 1, "frames beyond the receive FIFO were refused for room");
+      end
       check(full_reply_frames >= 4, "the replies of the buffered requests leave in full frames");
     end
     check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && noise_done && h_resends_of_bad == 1, "every fault was applied");

@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# usage: tb/unit/link/mutants.py [fault ...]
+import concurrent.futures
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "link")).resolve() / "mutants"
+
+# name: (file, text, replacement, testbench arguments)
+FAULTS = {
+    "sequence_ignored": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "assign accept          = verdict_data && crc_good && verdict_seq == expected && room_ok;",
+        "assign accept          = verdict_data && crc_good && room_ok;",
+        []),
+    "sequence_restarts_at_lock": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "    if (!rst && accept)\n      expected <= expected + 1'b1;",
+        "    if (!locked)\n      expected <= '0;\n    else if (accept)\n      expected <= expected + 1'b1;",
+        []),
+    "receive_never_naks": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "      if (discard && !nak_done) begin",
+        "      if (1'b0) begin",
+        []),
+    "tags_before_ack": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "      if (job_ack)\n        take_job_ack = 1'b1;\n      else if (|job_tags)\n        take_tags = 1'b1;",
+        "      if (|job_tags)\n        take_tags = 1'b1;\n      else if (job_ack)\n        take_job_ack = 1'b1;",
+        []),
+    "no_deskew": (
+        "rtl/shell/le_link_rx_align.sv",
+        "      delay_next[lane] = distance[1:0];",
+        "      delay_next[lane] = 2'd0;",
+        []),
+    "transmit_ignores_nak": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "assign rewind    = (note_ack && note_q.nak) || timeout || !framing;",
+        "assign rewind    = timeout || !framing;",
+        []),
+    "no_timeout": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);",
+        "assign timeout   = 1'b0;",
+        []),
+    "transmit_crc_seed": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "localparam logic [31:0] CRC_INIT    = 32'hFFFF_FFFF;",
+        "localparam logic [31:0] CRC_INIT    = 32'h0000_0000;",
+        []),
+    "framing_ends_mid_frame": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      framing_next = rx_locked || word_count != frame_last;",
+        "      framing_next = rx_locked;",
+        []),
+    "flow_tags_misplaced": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "          else if (frame_word == 4'((32 + FLOW_SLOT_W * i) / RX_WORD_W))",
+        "          else if (frame_word == 4'((32 + L2_SLOT_W * i) / RX_WORD_W))",
+        ["+flow"]),
+    "receive_fifo_room_ignored": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "    room_ok    <= rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
+        "    room_ok    <= 1'b1 || rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
+        ["+full", "+outstanding=400"]),
+}
+
+
+# each fault goes into its own copy of the tree; a fault whose text is gone counts as not caught
+def run(name):
+    file, text, replacement, arguments = FAULTS[name]
+    copy = BUILD / name
+    shutil.rmtree(copy, ignore_errors=True)
+    for folder in ("rtl", "sim", "tb"):
+        shutil.copytree(ROOT / folder, copy / folder)
+    path = copy / file
+    source = path.read_text()
+    if text not in source:
+        return name, "fault text not found"
+    path.write_text(source.replace(text, replacement, 1))
+    environment = dict(os.environ, BUILD=str(copy / "build"), SEEDS="1 2 3")
+    result = subprocess.run([str(copy / "tb/unit/link/run.sh"), *arguments], env=environment,
+                            capture_output=True, text=True)
+    (copy / "out.txt").write_text(result.stdout + result.stderr)
+    failures = [line for line in result.stdout.splitlines() if " FAIL " in line]
+    if result.returncode == 0:
+        return name, "survived"
+    return name, "caught: " + (failures[0].split(" FAIL ", 1)[1] if failures else "build or run error")
+
+
+def main():
+    names = sys.argv[1:] or list(FAULTS)
+    unknown = [name for name in names if name not in FAULTS]
+    if unknown:
+        sys.exit(f"unknown fault: {' '.join(unknown)}")
+    survivors = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        for name, outcome in pool.map(run, names):
+            print(f"{name}: {outcome}")
+            survivors += not outcome.startswith("caught")
+    print(f"{len(names) - survivors} caught, {survivors} not caught")
+    sys.exit(1 if survivors else 0)
+
+
+if __name__ == "__main__":
+    main()
