@@ -9,3 +9,6 @@ lint_off -rule PINCONNECTEMPTY
 
 // shared constants, not all used by one image
 lint_off -rule UNUSEDPARAM -file "*rtl/le_pkg.sv"
+
+// registers cleared only at configuration take their value from the bitstream
+lint_off -rule PROCASSINIT

@@ -34,6 +34,9 @@ module le_top
   output logic [3:0]  status
 );
 
+  // a constant, because Icarus evaluates the comparison in a port connection as unknown
+  localparam bit FLOW_IMAGE = VARIANT == VARIANT_FLOW;
+
   logic core_clk;
   logic core_rst;
 
@@ -70,7 +73,7 @@ module le_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   le_shell u_shell (
-    .clk_25m, .rst_n, .flow_image(VARIANT == VARIANT_FLOW),
+    .clk_25m, .rst_n, .flow_image(FLOW_IMAGE),
     .rx_clk_pad, .rx_data_pad, .tx_clk_pad, .tx_data_pad,
     .sa_clk, .sa_ce_n, .sa_we_n, .sa_adv_ld_n, .sa_addr, .sa_dq,
     .sb_clk, .sb_ce_n, .sb_we_n, .sb_adv_ld_n, .sb_addr, .sb_dq,

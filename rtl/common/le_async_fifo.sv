@@ -83,17 +83,29 @@ module le_async_fifo #(
   logic [PTR_W-1:0] rd_bin, rd_gray;
 
   // write side
-  logic [PTR_W-1:0] rd_gray_at_wr, rd_bin_at_wr;
-  logic [PTR_W-1:0] wr_used;
-  logic             wr_take;
+  // the room is registered from the next write pointer and a registered copy
+  // of the read pointer, so the write enable sees a flop; it may under-report
+  // by the reads of the last cycle
+  logic [PTR_W-1:0]      rd_gray_at_wr, rd_bin_at_wr;
+  logic [PTR_W-1:0]      wr_bin_next;
+  logic [DEPTH_LOG2:0]   room_q;
+  logic                  wr_take;
 
   le_sync #(.WIDTH(PTR_W)) u_rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr));
 
-  assign rd_bin_at_wr = wr_in_reset ? '0 : from_gray(rd_gray_at_wr);
-  assign wr_used      = wr_bin - rd_bin_at_wr;
-  assign wr_room      = wr_in_reset ? '0 : PTR_W'(DEPTH) - wr_used;
-  assign wr_full      = wr_room == 0;
-  assign wr_take      = wr_en && !wr_full;
+  always_ff @(posedge wr_clk)
+    rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+
+  assign wr_room     = wr_in_reset ? '0 : room_q;
+  assign wr_full     = wr_room == 0;
+  assign wr_take     = wr_en && !wr_full;
+  assign wr_bin_next = wr_bin + PTR_W'(wr_take);
+
+  always_ff @(posedge wr_clk)
+    if (wr_in_reset)
+      room_q <= '0;
+    else
+      room_q <= PTR_W'(DEPTH) - (wr_bin_next - rd_bin_at_wr);
 
   always_ff @(posedge wr_clk)
     if (wr_take)
@@ -114,8 +126,10 @@ module le_async_fifo #(
 
   le_sync #(.WIDTH(PTR_W)) u_wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd));
 
-  assign wr_bin_at_rd = from_gray(wr_gray_at_rd);
-  assign rd_nonempty  = !rd_in_reset && wr_bin_at_rd != rd_bin;
+  always_ff @(posedge rd_clk)
+    wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+
+  assign rd_nonempty = !rd_in_reset && wr_bin_at_rd != rd_bin;
 
   if (BLOCK_RAM) begin : g_block
     // registered read with a show-ahead output word

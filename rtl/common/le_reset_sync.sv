@@ -4,7 +4,7 @@ module le_reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [2:0] stage;
+  (* async_reg = "true" *) logic [2:0] stage = 3'b111;
 
   always_ff @(posedge clk or posedge arst)
     if (arst)
