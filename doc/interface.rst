@@ -72,7 +72,7 @@ Link
 
 The link is source-synchronous LVDS. The host sends requests on 24 data lanes with a forwarded clock, and the device sends replies on 12 data lanes with a forwarded clock. Each lane runs at 480 Mb/s with a 240 MHz double-data-rate clock. Every lane carries 4 bits per 120 MHz word cycle, so a receive word is 96 bits and a transmit word is 48 bits.
 
-Word bits ``4L+3`` to ``4L`` are carried by lane ``L`` in one word cycle, bit ``4L+3`` first. Lane skew up to two word cycles is removed by the receiver.
+Word bits ``4L+3`` to ``4L`` are carried by lane ``L`` in one word cycle, bit ``4L+3`` first. Lane skew up to two word cycles is removed by the receiver. The device forwards its transmit clock edge-aligned with the data, so the host samples each bit half a bit time (1.04 ns) after a clock edge.
 
 Training
 ~~~~~~~~
@@ -169,7 +169,7 @@ Reply slot
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Sequence numbers count data frames modulo 256. They start at zero at configuration and run on across every retrain and reset, so a frame resent after a retrain keeps its number. A receiver accepts a data frame only when its CRC is good and its sequence number is the next expected one. It discards any other data frame whole, and it also discards a request frame for which the receive buffer has no room. After a discard it sets ``nak`` in the next header it sends, once per expected sequence number.
+Sequence numbers count data frames modulo 256. They start at zero at configuration and run on across every retrain and reset, so a frame resent after a retrain keeps its number. Until a direction has accepted its first data frame, the ``ack`` field carries 255, the number before the first. A sender that starts training abandons the frame it is sending, and the receiver discards the cut frame like a bad one. A receiver accepts a data frame only when its CRC is good and its sequence number is the next expected one. It discards any other data frame whole, and it also discards a request frame for which the receive buffer has no room. After a discard it sets ``nak`` in the next header it sends, once per expected sequence number.
 
 A sender keeps every data frame it has sent until a received ``ack`` covers it. It resends from the oldest unacknowledged frame when it receives ``nak`` or when 512 of its word cycles pass with frames outstanding and no new acknowledgement. At most 16 data frames are unacknowledged at a time in each direction.
 

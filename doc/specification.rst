@@ -140,7 +140,61 @@ A 25 MHz oscillator on a GPLL input pin feeds two PLLs.
 | spi_sclk  | to 50 MHz | host, on a PCLK pin                       | SPI shift register only           |
 +-----------+-----------+-------------------------------------------+-----------------------------------+
 
+Both PLLs run from the 25 MHz reference through a 5 MHz phase detector, inside the device's limits (phase detector 3.125 to 400 MHz, VCO 400 to 800 MHz).
+
++-----+---------------------+--------+-------------------------------------------------------------+
+| PLL | Feedback            | VCO    | Outputs                                                     |
++=====+=====================+========+=============================================================+
+| S   | 25 MHz / 5 x 24 x 5 | 600    | CLKOP / 5 sram_clk 120 MHz; CLKOS / 5 capture clock 120 MHz |
+|     |                     | MHz    | at 4 5/8 VCO cycles (7.71 ns) after sram_clk; CLKOS2 / 8    |
+|     |                     |        | core_clk 75 MHz; CLKOS3 / 12 mgmt_clk 50 MHz                |
++-----+---------------------+--------+-------------------------------------------------------------+
+| T   | 25 MHz / 5 x 48 x 2 | 480    | CLKOP / 2, 240 MHz to the transmit edge clock               |
+|     |                     | MHz    |                                                             |
++-----+---------------------+--------+-------------------------------------------------------------+
+
+nextpnr places each edge clock buffer by the first free index for a net, and one ECLKSYNCB reaches the other bank only on the same index. The receive clock therefore passes through an ECLKBRIDGECS with its second input left open, which puts it on edge clock 1 of both banks with CLKDIV_L1, and the transmit clock takes edge clock 0 with CLKDIV_L0 (run ``shell-eclk``). Tying the bridge's unused input to a constant fails routing.
+
 The link clocks follow from the lane rate: 480 Mb/s on a double-data-rate 240 MHz edge clock, geared 4 to 1 into a 120 MHz word clock. The SRAM clock matches the SRAM's 120 MHz access rate. The core clock is the lowest that carries the L2 rate at two fetches per cycle with the margins above. The left side of the device has two edge clocks per bank and only two clock dividers, CLKDIV_L0 and CLKDIV_L1, so the link uses exactly two divided clocks. All 24 receive lanes share one forwarded clock. It enters a PCLK pin in bank 6 and drives edge clock 1 there, and bank 7 takes edge clock 1 through the neighbour bridge. Lane skew is removed per lane by a DELAYF for bit centring and by a word alignment of its own.
+
+Interface timing
+----------------
+
+SRAM
+~~~~
+
+Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. During a reset of one SRAM port alone, the request side shows no room within two core cycles, every queued or in-flight item then returns with its error flag set and makes no new access, and an access already started at the pins finishes.
+
+Address, control and write data leave from I/O registers, the SRAM clock is forwarded inverted through an ODDRX1F so that the SRAM samples half a cycle after the address leaves, and read data is captured in I/O registers on the capture clock. The budget below takes each figure from the speed grade 7 timing database (D) or assumes it until a part and a board are chosen (A).
+
++-------------------------------------------+---------------+-------------+---------+
+| Quantity                                  | Result        | Required    | Margin  |
++===========================================+===============+=============+=========+
+| address setup at the SRAM                 | 3.19 ns       | 1.5 ns (A)  | 1.69 ns |
++-------------------------------------------+---------------+-------------+---------+
+| address hold at the SRAM                  | 3.68 ns       | 0.5 ns (A)  | 3.18 ns |
++-------------------------------------------+---------------+-------------+---------+
+| write data setup                          | 3.81 ns       | 1.5 ns (A)  | 2.31 ns |
++-------------------------------------------+---------------+-------------+---------+
+| write data hold                           | 3.06 ns       | 0.5 ns (A)  | 2.56 ns |
++-------------------------------------------+---------------+-------------+---------+
+| read data at the input register, capture  | window 4.99   | setup 0.378 | 2.14 ns |
+| at 7.71 ns after the third sram_clk edge  | to 10.49 ns   | ns, hold    | setup,  |
+| past the address                          |               | 0.285 ns    | 2.29 ns |
+|                                           |               | (D)         | hold    |
++-------------------------------------------+---------------+-------------+---------+
+| read to write bus gap, with the idle      | 2.51 ns       | positive    | 2.51 ns |
+| cycle                                     |               |             |         |
++-------------------------------------------+---------------+-------------+---------+
+| write to read bus gap                     | 3.66 ns       | positive    | 3.66 ns |
++-------------------------------------------+---------------+-------------+---------+
+
+The inputs are register clock-to-output 1.109 ns (D), ODDRX1F 0.861 to 0.865 ns (D), LVCMOS33 output buffer 1.903 to 2.433 ns (D), output enable 2.158 to 2.783 ns (D), input buffer 0.956 to 1.055 ns (D), skew between I/O registers 0.2 ns (A), board trace 0.8 ns each way (A), and an SRAM with setup 1.5 ns, hold 0.5 ns, clock-to-output 3.2 ns, output hold 1.0 ns and release 1.0 ns after its clock (A). The capture registers hand the data to sram_clk through a falling-edge stage, routed at 2.06 ns of 4.17 ns available and 2.04 ns of 4.79 ns (run ``shell-sram`` and the shell-alone route).
+
+Link
+~~~~
+
+The link is source-synchronous and is not timed by nextpnr. The receive side centres each lane with its own DELAYF from the training block and removes up to two word cycles of lane skew. The transmit side forwards its clock edge-aligned with the data from the same ODDRX2F gearing, so the host samples half a bit after each edge. The skew between the receive lanes and the forwarded clock at the IDDRX2F, and the eye at the pins, are not checked by any run here. The testbench drives 8 ns of lane skew and a host clock 100 ppm slow, and it checks the eye margin of the reply lanes in simulation only.
 
 Clock crossings
 ---------------
