@@ -12,11 +12,14 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke pins cdc-selftest FORCE
+.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest pins cdc-selftest lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest lint sim-ci synth pack mutants
+
+docs:
+	$(PYTHON) flow/check_docs.py
 
 pins:
 	$(PYTHON) flow/check_pins.py

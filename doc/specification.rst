@@ -20,39 +20,46 @@ A request is received in a CRC-protected frame, checked, and passed into the cor
 
 The design is split into a shell and a core. The shell contains the link, both SRAM ports, the register port and the clocking, and it is the same in both images. The core contains everything that depends on the key width. All shell-to-core signals are in the core clock domain, and every clock crossing is inside the shell.
 
-+------------------------------+------------+---------------------------------------------+
-| Unit                         | Module     | Function                                    |
-+==============================+============+=============================================+
-| Clocking                     | le_clocks  | two PLLs, per-domain resets                 |
-+------------------------------+------------+---------------------------------------------+
-| Link receive                 | le_link_rx | lanes, alignment, framing, CRC, sequence,   |
-|                              |            | receive FIFO                                |
-+------------------------------+------------+---------------------------------------------+
-| Link transmit                | le_link_tx | reply FIFO, framing, CRC, replay buffer,    |
-|                              |            | serializers                                 |
-+------------------------------+------------+---------------------------------------------+
-| SRAM port (2)                | le_sram_*  | request and return FIFOs, controller        |
-+------------------------------+------------+---------------------------------------------+
-| Register port                | le_regs    | SPI target, registers, counters             |
-+------------------------------+------------+---------------------------------------------+
-| Request unpack               | le_unpack  | request slots from received frames          |
-+------------------------------+------------+---------------------------------------------+
-| Parse and hash lane (2)      | le_hash_\  | CRC-32C of the key, bank and bucket         |
-|                              | lane       |                                             |
-+------------------------------+------------+---------------------------------------------+
-| Bank queues and picker       | le_dispa\  | 16 queues of 16 entries, grant of two       |
-|                              | tch        | fetches per cycle                           |
-+------------------------------+------------+---------------------------------------------+
-| Bank storage and match (16)  | le_bank    | 512 buckets of 288 bits, key compare        |
-+------------------------------+------------+---------------------------------------------+
-| Result routing               | le_route   | results to the SRAM request queues, grant   |
-|                              |            | permission                                  |
-+------------------------------+------------+---------------------------------------------+
-| Response merge               | le_merge   | SRAM returns to replies, ECC check,         |
-|                              |            | counters                                    |
-+------------------------------+------------+---------------------------------------------+
-| Table update engine          | le_update  | insert, delete, search, read-slot, clear    |
-+------------------------------+------------+---------------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Module
+     - Function
+   * - Clocking
+     - ``le_clocks``
+     - two PLLs, per-domain resets
+   * - Link receive
+     - ``le_link_rx``
+     - lanes, alignment, framing, CRC, sequence, receive FIFO
+   * - Link transmit
+     - ``le_link_tx``
+     - reply FIFO, framing, CRC, replay buffer, serializers
+   * - SRAM port (2)
+     - ``le_sram_port``
+     - request and return FIFOs, controller, pins
+   * - Register port
+     - ``le_regs``
+     - SPI target, registers, counters
+   * - Request unpack and hash lanes (2)
+     - ``le_lanes``
+     - request slots from received frames, CRC-32C of the key, bank and bucket
+   * - Bank queues and picker
+     - ``le_dispatch``
+     - 16 queues of 16 entries, grant of two fetches per cycle
+   * - Bank storage and match (16)
+     - ``le_bank``
+     - 512 buckets of 288 bits, key compare
+   * - Result routing
+     - ``le_route``
+     - results to the SRAM request queues, grant permission
+   * - Response merge
+     - ``le_merge``
+     - SRAM returns to replies, result word check, counters
+   * - Table update engine
+     - ``le_update``
+     - insert, delete, search, read-slot, clear
 
 The formats seen at the pins and registers are given in the interface document. This document gives the rules behind them and the derivation of the main sizes.
 
@@ -160,8 +167,8 @@ The link clocks follow from the lane rate: 480 Mb/s on a double-data-rate 240 MH
 Interface timing
 ----------------
 
-SRAM
-~~~~
+SRAM interface
+~~~~~~~~~~~~~~
 
 Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. During a reset of one SRAM port alone, the request side shows no room within two core cycles, every queued or in-flight item then returns with its error flag set and makes no new access, and an access already started at the pins finishes.
 
@@ -191,8 +198,8 @@ Address, control and write data leave from I/O registers, the SRAM clock is forw
 
 The inputs are register clock-to-output 1.109 ns (D), ODDRX1F 0.861 to 0.865 ns (D), LVCMOS33 output buffer 1.903 to 2.433 ns (D), output enable 2.158 to 2.783 ns (D), input buffer 0.956 to 1.055 ns (D), skew between I/O registers 0.2 ns (A), board trace 0.8 ns each way (A), and an SRAM with setup 1.5 ns, hold 0.5 ns, clock-to-output 3.2 ns, output hold 1.0 ns and release 1.0 ns after its clock (A). The capture registers hand the data to sram_clk through a falling-edge stage, routed at 2.06 ns of 4.17 ns available and 2.04 ns of 4.79 ns (run ``shell-sram`` and the shell-alone route).
 
-Link
-~~~~
+LVDS link
+~~~~~~~~~
 
 The link is source-synchronous and is not timed by nextpnr. The receive side centres each lane with its own DELAYF from the training block and removes up to two word cycles of lane skew. The transmit side forwards its clock edge-aligned with the data from the same ODDRX2F gearing, so the host samples half a bit after each edge. The skew between the receive lanes and the forwarded clock at the IDDRX2F, and the eye at the pins, are not checked by any run here. The testbench drives 8 ns of lane skew and a host clock 100 ppm slow, and it checks the eye margin of the reply lanes in simulation only.
 
