@@ -80,23 +80,38 @@ module le_link_tx_framer (
   assign staged_first  = staged[read_pointer[1:0]];
   assign staged_second = staged[2'(read_pointer[1:0] + 1'b1)];
 
-  // frame kind, chosen a cycle ahead from the window as it will be at the start
+  // frame kind, chosen a cycle ahead; a resend found empty at the start
+  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
-  logic       at_start;
+  logic       at_start, last_word, new_frame;
   header_t    header;
 
-  assign kind = at_start ? kind_ahead : kind_q;
+  assign new_frame = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
 
-  assign frame_last = (kind == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = !at_start ? frame_seq_q : (kind == KIND_NEW) ? next_seq : send_seq;
+  always_comb begin
+    kind = kind_q;
+    if (at_start)
+      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
+
+    if (send_seq != next_seq)
+      kind_choice = KIND_RESEND;
+    else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
+      kind_choice = KIND_NEW;
+    else
+      kind_choice = KIND_IDLE;
+  end
+
+  // the last word of a frame is known a cycle ahead: an idle frame has two words
+  assign frame_last = (kind_q == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
+  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : send_seq;
 
   // framing ends at a frame boundary, so every reply taken into a frame is in the replay buffer
   always_comb begin
     framing_next = framing;
     if (framing)
-      framing_next = rx_locked || word_count != frame_last;
+      framing_next = rx_locked || !last_word;
     else if (train_position == 4'(TRAIN_CYCLES - 1) && rx_locked && partner_locked)
       framing_next = 1'b1;
   end
@@ -117,8 +132,8 @@ module le_link_tx_framer (
   logic [1:0] slots_needed, slots_taken;
   reply_t     slot_first, slot_second;
 
-  assign filling_next = framing_next && ((word_count == frame_last) ? kind_choice == KIND_NEW
-                                         : kind == KIND_NEW && word_count < 5'(LAST_SLOTS));
+  assign filling_next = framing_next && (last_word ? kind_choice == KIND_NEW
+                                         : new_frame && word_count < 5'(LAST_SLOTS));
 
   always_comb begin
     if (at_start || 7'(left_count) + 7'd40 >= 7'(TX_WORD_W))
@@ -141,14 +156,15 @@ module le_link_tx_framer (
   // reply intake through a holding register, dropping replies of another epoch;
   // the fifo's block RAM output is slow, so nothing else is computed from it
   logic [2*REPLY_W+3:0] hold;
-  logic                 hold_valid, hold_take, first_valid, second_valid;
+  logic                 hold_valid, hold_take, first_valid, second_valid, space_for_two;
+  logic [2:0]           read_pointer_next, write_pointer_next;
   reply_t               first_reply, second_reply;
   logic [3:0]           reply_epoch;
 
   assign {reply_epoch, second_reply, first_reply} = hold;
   assign first_valid  = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
-  assign hold_take    = framing && hold_valid && staged_count <= 3'(STAGED - 2);
+  assign hold_take    = framing && hold_valid && space_for_two;
   assign reply_pop    = reply_valid && (!hold_valid || hold_take);
 
   always_ff @(posedge clk)
@@ -162,25 +178,34 @@ module le_link_tx_framer (
       hold_valid <= 1'b0;
     end
 
+  // the space for two more replies is known a cycle ahead
+  assign read_pointer_next  = read_pointer + 3'(slots_taken);
+  assign write_pointer_next = hold_take ? write_pointer + 3'(first_valid) + 3'(second_valid) : write_pointer;
+
   always_ff @(posedge clk)
     if (rst) begin
       staged        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
+      space_for_two <= 1'b1;
     end else begin
-      read_pointer <= read_pointer + 3'(slots_taken);
+      read_pointer  <= read_pointer_next;
+      write_pointer <= write_pointer_next;
+      space_for_two <= 3'(write_pointer_next - read_pointer_next) <= 3'(STAGED - 2);
       if (hold_take) begin
         if (first_valid)
           staged[write_pointer[1:0]] <= first_reply;
         if (second_valid)
           staged[2'(write_pointer[1:0] + first_valid)] <= second_reply;
-        write_pointer <= write_pointer + 3'(first_valid) + 3'(second_valid);
       end
     end
 
   // notes from the receive side, registered with their distance from the base;
   // an acknowledgement holds the next note back a cycle, so that distance is never stale
+  // the tags are for the outstanding-tag map, which this level does not have yet
+  /* verilator lint_off UNUSEDSIGNAL */
   note_t      note_q;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       note_q_valid;
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
   logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
@@ -207,7 +232,7 @@ module le_link_tx_framer (
   assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
   assign rewind    = (note_ack && note_q.nak) || timeout || !framing;
   assign base_next = advance ? note_q.seq + 1'b1 : base;
-  assign sending   = framing && at_start && kind != KIND_IDLE;
+  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
 
   // a data frame's start moves the pointers a cycle later, long before the next start;
   // a send pointer left behind the new base moves up to it, and waits at the base in training
@@ -221,14 +246,6 @@ module le_link_tx_framer (
       send_distance_next = advance ? send_distance + ~note_distance + 8'(sent) : send_distance + 8'(sent);
     end
   end
-
-  always_comb
-    if (send_next != next_seq + 8'(created))
-      kind_choice = KIND_RESEND;
-    else if (staged_count != 0 && outstanding_next < 8'(REPLAY_FRAMES))
-      kind_choice = KIND_NEW;
-    else
-      kind_choice = KIND_IDLE;
 
   always_ff @(posedge clk)
     if (!rst) begin
@@ -254,6 +271,7 @@ module le_link_tx_framer (
       timer       <= '0;
       word_count  <= '0;
       at_start    <= 1'b1;
+      last_word   <= 1'b0;
       kind_q      <= KIND_IDLE;
       kind_ahead  <= KIND_IDLE;
       frame_seq_q <= '0;
@@ -270,8 +288,9 @@ module le_link_tx_framer (
       else
         timer <= timer + 1'b1;
 
-      word_count  <= (word_count == frame_last) ? '0 : word_count + 1'b1;
-      at_start    <= word_count == frame_last;
+      word_count  <= last_word ? '0 : word_count + 1'b1;
+      at_start    <= last_word;
+      last_word   <= at_start ? kind == KIND_IDLE : word_count + 1'b1 == frame_last;
       kind_q      <= kind;
       kind_ahead  <= kind_choice;
       frame_seq_q <= frame_seq;
@@ -296,7 +315,7 @@ module le_link_tx_framer (
     g_new         <= framing && kind == KIND_NEW;
     g_train       <= !framing;
     g_first       <= framing && at_start;
-    g_last        <= framing && word_count == frame_last;
+    g_last        <= framing && last_word;
     g_resend      <= framing && kind == KIND_RESEND;
     g_shift       <= left_count;
     g_slot_first  <= slot_first;

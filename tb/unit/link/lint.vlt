@@ -7,13 +7,11 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/le_*"
 lint_off -rule UNUSEDPARAM -file "*rtl/le_pkg.sv"
 lint_off -rule UNUSEDPARAM -file "*rtl/shell/le_link_pkg.sv"
 
-// the tags reach the transmit side ahead of the outstanding-tag map that will take them
-lint_off -rule UNUSEDSIGNAL -file "*rtl/shell/le_link_tx_framer.sv" -match "*'note*"
-
 // behavioural primitive models are not synthesized
 lint_off -file "*sim/link_prims.sv"
 lint_off -rule ZERODLY -file "*sim/link_prims.sv"
 
-// the link's sequence state is set only at configuration, from the declaration's value
+// registers cleared only at configuration take their value from the bitstream
 lint_off -rule PROCASSINIT -file "*rtl/shell/le_link_rx_framer.sv" -match "*'expected'*"
 lint_off -rule PROCASSINIT -file "*rtl/shell/le_link_tx_framer.sv"
+lint_off -rule PROCASSINIT -file "*rtl/common/le_reset_sync.sv"
