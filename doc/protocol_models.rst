@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two protocols were model-checked with rumur before their RTL was written: the link's sequence, acknowledgement and retrain rules (``model/murphi/link.m``) and the bank pipeline from queue to SRAM (``model/murphi/bank.m``). Each model is run at the smallest size at which requests collide, and at a few such sizes where one size would not finish within five minutes. ``make model`` builds and runs them all, together with copies of each model that carry a seeded bug, through ``model/murphi/run.sh``. The script fails if rumur reports an error, a violated invariant, a deadlock or an unhit cover, if a verifier does not finish within 300 s, or if a seeded bug is not caught with its expected message.
+Two protocols were model-checked with rumur before their RTL was written: the link's sequence, acknowledgement and retrain rules (``model/murphi/link.m``) and the bank pipeline from queue to SRAM (``model/murphi/bank.m``). Each model is run at the smallest size at which requests collide, and at a few such sizes where one size would not finish within five minutes. ``make model`` builds and runs them all, together with copies of each model that carry a seeded bug, through ``model/murphi/run.sh``. The script fails if a tool is missing, if rumur reports an error, a violated invariant, a deadlock or an unhit cover, if a verifier does not finish within 300 s, or if a seeded bug is not caught with its expected message.
 
 Link model
 ----------
@@ -87,3 +87,68 @@ Link testbench cases
 | ``l2-double-retrain``        | two retrains back to back while a request waits | the request is answered with  |
 |                              | in a stalled bank                               | status error, never a hit     |
 +------------------------------+-------------------------------------------------+-------------------------------+
+
+Bank model
+----------
+
+The bank model runs the core cycle by cycle, with the SRAMs on their own clock. One bank queue feeds the picker, which grants the head, together with the next entry when that entry carries the same-bucket flag. A fetch reads or writes the bucket, the result passes two match stages, and at the route stage every lookup becomes one SRAM item (a read for a hit, a pass for a miss) while a write token's result word enters both SRAM queues. Each SRAM serves its queue in order, and its returns reach the core through a clock crossing, so the core sees them an arbitrary time later. The update engine runs one insert or delete at a time with a read token and a write token, and it waits for both SRAMs to acknowledge an insert's write. Two keys share one bucket of one way, so a delete and a re-insert of the other key reuse the same slot and the same result word. An SRAM reset and a core reset can each fall anywhere once.
+
++----------------------+-------------------------------------------------------------+
+| Check                | Meaning                                                     |
++======================+=============================================================+
+| bucket               | every lookup compares against the bucket as it stands at    |
+|                      | the lookup's place in the queue                             |
++----------------------+-------------------------------------------------------------+
+| record               | every SRAM read returns the result word that the lookup's   |
+|                      | own fetch saw, never an older or newer one                  |
++----------------------+-------------------------------------------------------------+
+| mirrors              | both SRAMs hold the same word whenever no write is pending  |
++----------------------+-------------------------------------------------------------+
+| table                | the SRAM word is the table's result whenever no write is    |
+|                      | pending                                                     |
++----------------------+-------------------------------------------------------------+
+| overflow             | no SRAM queue is pushed while full                          |
++----------------------+-------------------------------------------------------------+
+| deadlock             | some rule can always change the state                       |
++----------------------+-------------------------------------------------------------+
+
+The record check is stricter than the interface, which allows the old or the new result of a lookup's own key. Five covers make sure that the races are reached: two lookups sharing a fetch, a read served after its slot was rewritten, an SRAM read aborted by a reset, a mirrored write replayed, and a core reset with a write pending. The run explores 4.2 M states.
+
+Bank rules
+~~~~~~~~~~
+
+Update tokens never set or accept the same-bucket flag. A write token writes the bucket in its fetch cycle and takes the bank's fetch slot. Its result word enters both SRAM queues in one cycle at the route stage, behind every lookup fetched before it and ahead of every lookup fetched after it. A delete writes only the bucket.
+
+A mirrored write is pending from its write token's fetch until both SRAMs have acknowledged it, and the pending record is held outside the core reset. No read goes to an SRAM that misses the pending write, which is an SRAM whose copy of the write was aborted by its reset or lost in a core reset and has not yet been queued to it again. While the write still travels the pipeline it misses no SRAM, because every later read is behind it. After a core reset both SRAMs miss the write, so no lookup is granted until the replay is queued to at least one of them. The specification's stricter form, which waits for both, is also safe.
+
+The core learns of an SRAM reset before that SRAM's request queue takes anything new. It takes the replay decision at that moment, not when the aborted write's return arrives, and it ignores that return. A read or pass aborted by an SRAM reset is answered with status error.
+
+The picker grants only when each SRAM queue has room for the batch, for the fetch ahead of it, and for one replayed write. The update engine starts a command only when no mirrored write is pending.
+
+Bank model limits
+~~~~~~~~~~~~~~~~~
+
+The model has one bank, so the picker's age order and its two grants to distinct banks are not exercised. The bucket has one way, and its write is atomic by construction, so a torn bucket is not modelled. Only insert and delete are issued, and the result word's code and the bucket parity are left out. Lookups arrive at most one per cycle, the bank queue holds two entries and each SRAM queue three. Lookups dropped by a core reset are not followed, since the link's tag map answers them. Liveness is not checked beyond rumur's deadlock detection.
+
+Bank testbench cases
+~~~~~~~~~~~~~~~~~~~~
+
++--------------------------------+-----------------------------------------------+--------------------------------+
+| Case                           | Stimulus                                      | Expected outcome               |
++================================+===============================================+================================+
+| ``l2-hot-delete``              | a delete of a hot key while its lookups       | every lookup after the write   |
+|                                | arrive every cycle, some of them paired       | token misses, none hits the    |
+|                                |                                               | deleted key                    |
++--------------------------------+-----------------------------------------------+--------------------------------+
+| ``l2-delete-reinsert``         | a delete and a re-insert of the same slot     | each lookup returns the old or |
+|                                | with another key, under lookups of both keys  | the new result of its own key  |
++--------------------------------+-----------------------------------------------+--------------------------------+
+| ``l2-core-reset-mid-insert``   | a core reset after an insert's bucket write   | lookups of the key return the  |
+|                                | and before its SRAM write                     | new result, and both SRAMs     |
+|                                |                                               | read back equal                |
++--------------------------------+-----------------------------------------------+--------------------------------+
+| ``l2-sram-reset-mid-insert``   | an SRAM reset while an insert's write waits   | no lookup fetched after the    |
+|                                | in its queue, under lookups of the key        | write token returns the old    |
+|                                |                                               | result, and both SRAMs read    |
+|                                |                                               | back equal                     |
++--------------------------------+-----------------------------------------------+--------------------------------+

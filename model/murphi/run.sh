@@ -15,19 +15,27 @@ for tool in rumur cc timeout patch; do
   fi
 done
 
-# copy a model, changing constants given as NAME=value
+# copy a model, changing constants given as NAME=value; a model that cannot
+# be made is left out of the folder, so its checks fail too
 configure() {
   local source=$1 target=$2
   shift 2
-  cp "$source" "$target" || return 1
+  rm -f "$target"
+  if ! cp "$source" "$target.new"; then
+    echo "FAIL cannot copy $source"
+    failures=$((failures + 1))
+    return
+  fi
   for setting in "$@"; do
     local name=${setting%%=*} value=${setting#*=}
-    if [ "$(grep -c "^  $name *: [0-9]*;" "$target")" != 1 ]; then
-      echo "FAIL $target has no single constant $name"
-      return 1
+    if [ "$(grep -c "^  $name *: [0-9]*;" "$target.new")" != 1 ]; then
+      echo "FAIL $(basename "$target") has no single constant $name"
+      failures=$((failures + 1))
+      return
     fi
-    sed -i "s/^\(  $name *: \)[0-9]*;/\1$value;/" "$target" || return 1
+    sed -i "s/^\(  $name *: \)[0-9]*;/\1$value;/" "$target.new"
   done
+  mv "$target.new" "$target"
 }
 
 # check one model; expect is pass, pass without one named cover that the
@@ -96,8 +104,9 @@ check() {
 # first error found is the one with the shortest trace
 mutant() {
   local name=$1 base=$2 expect=$3
-  cp "$base" "$out/$name.m" || return 1
-  if ! patch -s "$out/$name.m" < "$models/mutants/$name.patch"; then
+  rm -f "$out/$name.m"
+  if ! cp "$base" "$out/$name.m" ||
+     ! patch --silent --forward --reject-file=- "$out/$name.m" < "$models/mutants/$name.patch"; then
     echo "FAIL $name: the patch does not apply"
     failures=$((failures + 1))
     return
@@ -118,6 +127,16 @@ mutant link_map_cleared_by_transmit_reset "$out/link.m" \
 mutant link_set_before_clear "$out/link.m" "error owed for a tag with a current request"
 mutant link_epoch_wraps "$out/link_retrains.m" "hit of an older epoch after a retrain"
 mutant link_sequence_restarts_at_lock "$out/link.m" "tag set twice in the map"
+
+# bank pipeline
+configure "$models/bank.m" "$out/bank.m"
+check bank "$out/bank.m" pass
+
+mutant bank_token_paired "$out/bank.m" "lookup compared against another version of its bucket"
+mutant bank_pending_write_reset_with_core "$out/bank.m" \
+  'invariant "result word matches the table when no write is pending" failed'
+mutant bank_sram_reset_seen_late "$out/bank.m" "lookup reads another record than its fetch saw"
+mutant bank_write_at_fetch "$out/bank.m" "lookup reads another record than its fetch saw"
 
 if [ "$failures" != 0 ]; then
   echo "$failures model check(s) failed"

@@ -4,13 +4,13 @@ The model is `model/murphi/link.m`, checked with rumur 2025.02.02 by `model/murp
 
 ## Result
 
-| Check | Size | States | Time (two runs) | Result |
+| Check | Size | States | Time | Result |
 |---|---|---|---|---|
-| `link` | 1 tag, window 2 of 3, wires 2 deep, queue 2, 1 retrain, 1 fault | 15,756,270 | 65 s, 126 s | no error, every cover hit |
-| `link_retrains` | as `link`, 2 retrains, no fault | 7,097,250 | 35 s, 28 s | no error, every cover hit |
-| `link_tags` | 2 tags, window 1 of 2, wires 1 deep, 1 retrain, no fault | 2,599,711 | 15 s, 11 s | no error; the tag-reuse cover is out of reach with a window of one |
+| `link` | 1 tag, window 2 of 3, wires 2 deep, queue 2, 1 retrain, 1 fault | 15,756,270 | 74 s | no error, every cover hit |
+| `link_retrains` | as `link`, 2 retrains, no fault | 7,097,250 | 27 s | no error, every cover hit |
+| `link_tags` | 2 tags, window 1 of 2, wires 1 deep, 1 retrain, no fault | 2,599,711 | 15 s | no error; the tag-reuse cover is out of reach with a window of one |
 
-The whole script, with the seeded bugs below, took 3 min 33 s, most of it compiling the seven verifiers.
+The whole script, with both models and their seeded bugs, took 5 min 57 s, most of it compiling the twelve verifiers. Other runs of the same `link` check took between 57 s and 132 s, and one run beside three other rumur jobs passed the 200 s limit it was given, so the 300 s limit leaves about a factor of two over the slowest run made alone.
 
 ## Counterexamples and the rules they decided
 
@@ -50,6 +50,10 @@ Rule: the tag map, the sequence numbers and the replay buffer are cleared only a
 The reply header's acknowledgement now lags the receive side by at most one frame, which makes the tag-reuse case reachable at a sixth of the cost of a free-running copy.
 
 Two more seeded bugs were tried and are not in the script. A window equal to the modulus (3 of 3) was not caught in 300 s, because one tag can never fill a window of three. Removing the drain rule was not caught either (12,626,208 states, no error), because the model's hold at the end of a retrain already keeps the one-bit epoch from wrapping. The drain rule stays for the RTL, where it is what keeps at most two epochs in the core.
+
+## The runner's own failures
+
+Each way in which `run.sh` must fail was seen once, on copies of the model folder: rumur missing from the path (`FAIL missing tool rumur`), a model rumur cannot read (`rumur did not translate the model`), a time limit of 5 s (`no result within 5 s`), a renamed constant (`link_retrains.m has no single constant FAULTS`), a bank model carrying the pairing bug checked as a pass (`FAIL bank: lookup compared against another version of its bucket`), a seeded bug whose patch was already applied (`the patch does not apply`), and a seeded bug replaced by a harmless edit (`expected "lookup compared against another version of its bucket", got "nothing"`). Each of these runs ended with exit status 1.
 
 ## Not checked
 
