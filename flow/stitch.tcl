@@ -9,7 +9,7 @@ set bb [file join [lindex [exec yosys-config --datdir] 0] ecp5 cells_bb.v]
 read_verilog -lib +/ecp5/cells_sim.v
 read_slang {*}$sources $bb --top le_top -G VARIANT=$variant \
   --blackboxed-module le_shell --blackboxed-module le_core
-delete =A:blackbox
+delete =le_shell =le_core
 
 # the black-box instances carry every parameter of their module, which the
 # synthesized parts no longer have
@@ -31,6 +31,8 @@ hierarchy -top le_top -purge_lib
 # no optimization across the boundary, not even removal of cells whose
 # outputs one core leaves unused, so the shell's cells stay as synthesized
 flatten
-delete =A:blackbox =A:whitebox
+
+# the primitive library stays as black boxes, which give the cells' port directions
+blackbox =A:whitebox
 tee -o $out.stat.txt stat
 write_json $out.json
