@@ -33,6 +33,7 @@ hierarchy -top le_top -purge_lib
 flatten
 
 # the primitive library stays as black boxes, which give the cells' port directions
+read_verilog -lib +/ecp5/cells_bb.v
 blackbox =A:whitebox
 tee -o $out.stat.txt stat
 write_json $out.json
