@@ -485,7 +485,11 @@ Retrain and epochs
 
 A burst of CRC errors or the loss of lane lock starts a retrain of that direction, and a core reset forces a retrain of both. A retrain advances the link epoch. The transmit side keeps a map of outstanding tags, set when a request frame is accepted and cleared when the reply frame carrying the tag's reply is acknowledged. The map and the link sequence numbers are cleared only at configuration, never by a reset. Accepted tags and acknowledgements cross from the receive side to the transmit side in one ordered FIFO, and the tags acknowledged by a frame are cleared before the tags accepted in the same frame are set, so an acknowledgement never clears a tag that the host has already reused. The host must acknowledge a reply no later than in the frame that reuses its tag. A request frame counts as accepted only once all its tags are in the map.
 
-When a retrain ends, the two ends exchange their last good sequence numbers and every tag still in the map is answered with status error and a zero result. A reply of an older epoch is dropped at the transmit framer, so a result never crosses a retrain. The receive side accepts frames of a new epoch only once no request of an older epoch remains in the core.
+The receive side puts the header of every good frame of the current epoch into the ordered queue to the transmit side, even when it discards the frame's payload for its sequence number or for lack of room, and every entry carries its frame's epoch. The sequence numbers of both directions and the replay buffers are kept across every retrain and reset, like the tag map. If sequence numbers restarted at lock, the host would resend a frame that the device had already accepted, and the request would be taken twice.
+
+A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame with the current acknowledgement, nak and epoch in every resent header. Until the exchange the transmit side sends idle frames only. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. The transmit side applies it, discards every unacknowledged reply frame, continues numbering after the acknowledged frame, and answers every tag still in the map with status error and a zero result. The host discards reply frames of another epoch, and the transmit framer drops replies of an older epoch, so a result never crosses a retrain. The receive side accepts frames of a new epoch only once no request of an older epoch remains in the core. This drain rule keeps at most two epochs in the core, so with four epoch bits the epoch never returns to a value that a request in the core or an entry of the ordered queue still carries.
+
+The rules of this section were decided with the link protocol model, whose counterexamples are listed in the protocol models document.
 
 Core
 ----
@@ -513,7 +517,7 @@ Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. A fetch reads the 
 Result path
 ~~~~~~~~~~~
 
-Every lookup result becomes one SRAM request item. A hit reads the slot's result word, and a miss or error passes through with its reply. Items go to the SRAM with more room. A write token's result word travels the same pipeline and enters both SRAM request queues in one cycle, at the stage where hits enter. The response merge takes one return per SRAM per cycle, checks the result word's code, and writes up to two replies per cycle into the transmit FIFO.
+Every lookup result becomes one SRAM request item. A hit reads the slot's result word, and a miss or error passes through with its reply. Items go to the SRAM with more room. A write token's result word travels the same pipeline and enters both SRAM request queues in one cycle, at the stage where hits enter. A mirrored write is pending from its write token's fetch until both SRAMs acknowledge it, and the pending record is held outside the core reset. No read goes to an SRAM that misses the pending write, and an aborted write's return is not an acknowledgement. The core must learn of an SRAM reset before that SRAM's request queue takes anything new, and decide the replay at that moment. After a core reset no lookup is granted until the replay is queued. The picker grants only when each SRAM queue has room for the batch, the fetch ahead of it and one replayed write, and the update engine starts a command only when no mirrored write is pending. These rules were decided with the bank pipeline model. The response merge takes one return per SRAM per cycle, checks the result word's code, and writes up to two replies per cycle into the transmit FIFO.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
