@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -18,84 +18,94 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One idle word after every 10-word L2 frame gives exactly 120.0 M/s, and a host clock 50 ppm slow gives 119.994 M/s.
      - serious
      - Frames run back to back under load and are found by header sync and CRC. Idle frames are sent only when nothing else is.
-     - not yet covered (full-rate run with the host clock 100 ppm slow)
+     - covered: full-length runs with the host 100 ppm slow, 120.00 M/s (L2) and 75.00 M/s (flow) (run ``sim-full``)
    * - R2
      - Three divided edge clocks on the left side, which has only CLKDIV_L0 and CLKDIV_L1.
      - serious
      - One forwarded receive clock on edge clock 1 for all 24 lanes, bridged to bank 7, per-lane delay and word alignment. Transmit on edge clock 0.
-     - not yet covered (place and route of the full top level)
+     - partly covered: the full L2 top level placed with both edge clocks and dividers (run ``pnr-l2-r1``), and the shell routed with them (run ``shell-eclk``); a routed full image is pending
    * - R3
      - Top and bottom banks offer 99 pins at 3.3 V for two SRAMs that need 116.
      - serious
      - SRAM B on the right side at 3.3 V, the whole link on the left side at 2.5 V.
-     - not yet covered (pin plan check against the package database, and placement)
+     - covered: ``flow/check_pins.py`` against the package database (run ``pins``) and placement of every pin (run ``pnr-l2-r1``)
    * - R4
      - Under a hot key a write token paired with a lookup reads and writes one bucket in one cycle, or a lookup compares against a stale register.
      - serious
      - Tokens never set or accept the same-bucket flag.
-     - not yet covered (hot-key run at 120 M/s with updates of that key)
+     - covered: one hot key at 120 M/s with 100 updates of that key, every reply checked by the model (run ``sim-full``, case l2-hot1); the bank pipeline model with a seeded token pairing (run ``model-bank``)
    * - R5
      - A write token's SRAM write entered the SRAM queues at its fetch and overtook lookups fetched before it.
      - moderate
      - The mirrored write travels the hit pipeline and enters both queues at the hits' stage. A delete writes only the bucket.
-     - not yet covered (bank pipeline model; delete and re-insert of one slot under lookups)
+     - covered: the bank pipeline model with the write entering at fetch seeded as a bug (run ``model-bank``); delete and re-insert of one slot under lookups in the CI and release scenarios
    * - R6
      - One bad reply frame lost 22 replies. A hit held through a transmit retrain went out after the host could reuse its tag.
      - serious
      - Sequence numbers with go-back-N replay in both directions, the epoch checked at the framer, error replies for every outstanding tag after a retrain.
-     - not yet covered (link model; single bad reply frame, single bad request frame, transmit retrain under traffic)
+     - partly covered: the link model (run ``model-link``) and single bad request and reply frames in every scenario (run ``sim-ci``); a transmit retrain under traffic fails until epochs and the tag map are built (run ``sim-ci``, domain resets)
    * - R7
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
      - Per-frame sequence numbers with go-back-N, so counts are exact.
-     - not yet covered (long run with random CRC errors in both directions)
+     - partly covered: CRC errors in both directions in every full-length run with every tag answered once (run ``sim-full``); a long run with random errors is not yet run
    * - R8
      - A core reset dropped queued requests without a reply.
      - serious
      - The outstanding-tag map in the transmit domain answers every dropped request with status error after the forced retrain.
-     - not yet covered (core reset alone in mid-traffic, request in the first cycle after it)
+     - not yet covered: the tag map's error replies are not built, and the core reset case fails (run ``sim-ci``, domain resets)
    * - R9
      - An SRAM reset between the two halves of a mirrored write left the mirrors different, and an all-zero word passed a plain SEC-DED check.
      - serious
      - A started access finishes, missed mirrored writes are replayed before that SRAM serves reads, and the check bits cover the slot address and are inverted.
-     - not yet covered (SRAM reset alone during an update burst, then both SRAMs compared)
+     - partly covered: SRAM A and SRAM B resets alone in mid-traffic with the mirrors compared after the run (run ``sim-ci``, domain resets) and the bank pipeline model (run ``model-bank``); the core's replay of a missed mirrored write is not built
    * - R10
      - A command shifted in over SPI during a register port reset was lost or replayed with cleared operands.
      - serious
      - Transfers during reset return not-ready, every transfer returns a ready bit and the command sequence, and a command runs only if its operands were written after the last reset.
-     - not yet covered (register port reset in mid-command, transfer in the first cycle after it)
+     - covered: register port reset in mid-command and a transfer in the first cycle after it, in the register port's unit testbench (run ``ooc-mgmt``)
    * - R11
      - A 131-bit flow queue entry costs about 658 LUTs per queue, about 10,500 for 16 queues against 7,200 estimated.
      - moderate
      - None to the design. The specification derives the queue cost per image and synthesis reports it.
-     - not yet covered (synthesis of both images with per-unit figures)
+     - covered: per-unit figures from the out-of-context runs and the separate syntheses of shell and cores (runs ``ooc-bank``, ``ooc-mgmt``, ``synth-r2``)
    * - R12
      - Two hot keys in different buckets of one bank need 1.6 fetches per cycle from a bank that serves one.
      - moderate
      - The specification states the per-bank limit of 150 M/s on one bucket and 75 M/s over distinct buckets.
-     - not yet covered (two-key run at the limit and beyond it)
+     - covered: two keys of one bank at 75 M/s and at 120 M/s offered (run ``sim-full``), and at 73 and 75 M/s (run ``sim-release-r1``)
    * - R13
      - A core reset between a write token's bucket write and its SRAM write leaves the new key pointing at the old key's result word, whose check bits are correct for the slot.
      - serious
      - The pending mirrored write is held in registers that the core reset does not clear and is replayed to both SRAMs before any lookup is granted.
-     - not yet covered (bank pipeline model; core reset during an insert)
+     - partly covered: the bank pipeline model with the pending write cleared by the core reset seeded as a bug (run ``model-bank``) and the update engine's unit test of the replay; the top-level case l2-core-reset-mid-insert is not yet run
    * - R14
      - A transmit reset clears the outstanding-tag map, so requests in the core, in the transmit FIFO and in unacknowledged frames are never answered.
      - serious
      - The map and the link sequence numbers are cleared only at configuration. A request frame counts as accepted only once all its tags are in the map.
-     - not yet covered (link model; transmit reset alone in mid-traffic)
+     - partly covered: the link model's counterexample for a map cleared by a transmit reset (run ``model-link``); the map is not yet built in the RTL
    * - R15
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
      - The arrival skew between the bits of each Gray pointer is bounded by one source clock period with margin, checked in the routed delays.
-     - not yet covered (routed skew check of every crossing)
+     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``); the routed full images are pending
    * - R16
      - With 192 requests outstanding, two hot keys in one bank give 192 / 75 M/s = 2.56 us per request.
      - serious
      - The outstanding limit is 144, which bounds a saturated bank to 1.92 us by Little's law.
-     - not yet covered (two-key run at 144 outstanding)
+     - partly covered: two keys of one bank at 144 outstanding gave 1,963 ns (run ``sim-full``) and 2,002 ns (run ``sim-release-r1``) at 75 M/s, so the per-bank limit is set at 72 M/s; the runs at 72 M/s are pending
    * - R17
      - A late acknowledgement crossing on a separate path clears the map bit of a tag that the host has already reused.
      - serious
      - Accepted tags and acknowledgements cross in one ordered FIFO, acknowledged tags are cleared before the same frame's tags are set, and the host acknowledges a reply no later than the frame that reuses its tag.
-     - not yet covered (link model; testbench host with a last-in first-out tag list)
+     - partly covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``) and a host with a last-in first-out tag list in every scenario; the RTL's map is not yet built
+
+Changes since the review
+------------------------
+
+The design departs from the reviewed plan in the points below. They were checked by the runs named, but they have not had a review of their own.
+
+- Every lookup result, misses and errors included, passes through an SRAM request queue, so the response merge has one input per SRAM.
+- The host's outstanding limit is 144 instead of 192, and the per-bank limit for distinct buckets is 72 M/s.
+- The result word's check columns follow the rule of the interface document, because the plain choice of weight-3 columns made the all-zero word a codeword at 256 slot addresses.
+- The receive edge clock passes through an ECLKBRIDGECS, because without it the edge clock index depends on the order in which nextpnr meets the cells.
