@@ -66,7 +66,8 @@ module DELAYF #(
 
 endmodule
 
-// Q0 is the oldest bit; the words change half a slow cycle after the slow edge
+// Q0 is the oldest bit; the words change half a slow cycle after the slow edge;
+// a bit that changes within 100 ps of its edge is taken at random, as a real flop may settle either way
 module IDDRX2F #(
   parameter GSR = "ENABLED"
 ) (
@@ -81,10 +82,22 @@ module IDDRX2F #(
   output reg  Q3
 );
 
-  reg [3:0] history;
+  localparam real WINDOW = 100.0;
 
-  always @(ECLK)
-    history <= {history[2:0], D};
+  reg [3:0] history;
+  real      changed = -1.0e9;
+
+  always @(D)
+    changed = $realtime;
+
+  always @(ECLK) begin : sample
+    reg value;
+    value = D;
+    #(WINDOW);
+    if ($realtime - changed < 2.0 * WINDOW)
+      value = $urandom % 2;
+    history <= {history[2:0], value};
+  end
 
   always @(posedge ECLK)
     if (RST)

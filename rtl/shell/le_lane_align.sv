@@ -5,7 +5,9 @@ module le_lane_align (
   input  logic [3:0] bits,
   input  logic [3:0] block_phase,
   output logic [3:0] aligned,
+  output logic [1:0] slip,
   output logic [3:0] phase,
+  output logic       steady,
   output logic       good
 );
 
@@ -15,7 +17,6 @@ module le_lane_align (
   logic [7:0] window;
   logic [3:0] hit;
   logic [1:0] first_hit;
-  logic [1:0] slip;
   logic [3:0] position;
   logic [2:0] blocks;
   logic [3:0] at_slip;
@@ -69,6 +70,7 @@ module le_lane_align (
       end
     end
 
-  assign good = blocks == 3'(LOCK_BLOCKS);
+  assign steady = blocks >= 3'd2;
+  assign good   = blocks == 3'(LOCK_BLOCKS);
 
 endmodule

@@ -5,6 +5,10 @@ package le_link_pkg;
   localparam int LOCK_BLOCKS  = 4;
   localparam int MAX_SKEW     = 2;
 
+  // delay calibration: 25 ps a step, so half a bit of 2083 ps is 42 steps
+  localparam int DELAY_STEPS = 128;
+  localparam int HALF_BIT    = 42;
+
   // replay
   localparam int REPLAY_FRAMES  = 16;
   localparam int REPLAY_TIMEOUT = 512;

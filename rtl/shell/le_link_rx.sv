@@ -31,14 +31,18 @@ module le_link_rx (
 
   logic                     rx_clk, rx_rst;
   logic [RX_LANES-1:0][3:0] lane_bits;
+  logic                     delay_load_n;
+  logic [RX_LANES-1:0]      delay_move;
 
   le_link_rx_phy u_phy (
-    .link_arst   (link_arst),
-    .rx_rst      (rx_rst),
-    .rx_clk_pad  (rx_clk_pad),
-    .rx_data_pad (rx_data_pad),
-    .rx_clk      (rx_clk),
-    .lane_bits   (lane_bits)
+    .link_arst    (link_arst),
+    .rx_rst       (rx_rst),
+    .rx_clk_pad   (rx_clk_pad),
+    .rx_data_pad  (rx_data_pad),
+    .delay_load_n (delay_load_n),
+    .delay_move   (delay_move),
+    .rx_clk       (rx_clk),
+    .lane_bits    (lane_bits)
   );
 
   le_reset_sync u_rx_rst (.clk(rx_clk), .arst(link_arst), .rst(rx_rst));

@@ -4,7 +4,9 @@ module le_link_rx_align (
   input  logic [le_pkg::RX_LANES-1:0][3:0]      lane_bits,
   input  logic                                  relock,
   output logic                                  locked,
-  output logic [le_pkg::RX_WORD_W-1:0]          word
+  output logic [le_pkg::RX_WORD_W-1:0]          word,
+  output logic                                  delay_load_n,
+  output logic [le_pkg::RX_LANES-1:0]           delay_move
 );
 
   import le_pkg::*;
@@ -21,8 +23,9 @@ module le_link_rx_align (
 
   // bit slip and block position per lane
   logic [RX_LANES-1:0][3:0] aligned;
+  logic [RX_LANES-1:0][1:0] slip;
   logic [RX_LANES-1:0][3:0] phase;
-  logic [RX_LANES-1:0]      good;
+  logic [RX_LANES-1:0]      steady, good;
 
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     le_lane_align u_lane (
@@ -32,10 +35,26 @@ module le_link_rx_align (
       .bits        (lane_bits[lane]),
       .block_phase (block_phase),
       .aligned     (aligned[lane]),
+      .slip        (slip[lane]),
       .phase       (phase[lane]),
+      .steady      (steady[lane]),
       .good        (good[lane])
     );
   end
+
+  // each lane's delay is centred in its eye before the lanes may lock
+  logic calibrated;
+
+  le_link_rx_delay u_delay (
+    .clk          (clk),
+    .rst          (rst || relock),
+    .steady       (steady),
+    .slip         (slip),
+    .phase        (phase),
+    .delay_load_n (delay_load_n),
+    .delay_move   (delay_move),
+    .calibrated   (calibrated)
+  );
 
   // phases present over all lanes
   logic [TRAIN_CYCLES-1:0] present, present_next;
@@ -107,7 +126,7 @@ module le_link_rx_align (
       settle <= '0;
       locked <= 1'b0;
     end else if (!locked) begin
-      if (!(all_good && skew_ok))
+      if (!(calibrated && all_good && skew_ok))
         settle <= '0;
       else if (settle != 3'd7)
         settle <= settle + 1'b1;

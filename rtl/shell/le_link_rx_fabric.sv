@@ -3,6 +3,8 @@ module le_link_rx_fabric (
   input  logic                                          rx_rst,
   input  logic                                          flow_image,
   input  logic [le_pkg::RX_LANES-1:0][3:0]              lane_bits,
+  output logic                                          delay_load_n,
+  output logic [le_pkg::RX_LANES-1:0]                   delay_move,
   output logic                                          rx_locked,
   output logic                                          partner_locked,
 
@@ -35,12 +37,14 @@ module le_link_rx_fabric (
   logic [RX_WORD_W-1:0] word;
 
   le_link_rx_align u_align (
-    .clk       (rx_clk),
-    .rst       (rx_rst),
-    .lane_bits (lane_bits),
-    .relock    (relock),
-    .locked    (rx_locked),
-    .word      (word)
+    .clk          (rx_clk),
+    .rst          (rx_rst),
+    .lane_bits    (lane_bits),
+    .relock       (relock),
+    .locked       (rx_locked),
+    .word         (word),
+    .delay_load_n (delay_load_n),
+    .delay_move   (delay_move)
   );
 
   // frames

@@ -3,6 +3,8 @@ module le_link_rx_phy (
   input  logic                                   rx_rst,
   input  logic                                   rx_clk_pad,
   input  logic [le_pkg::RX_LANES-1:0]            rx_data_pad,
+  input  logic                                   delay_load_n,
+  input  logic [le_pkg::RX_LANES-1:0]            delay_move,
   output logic                                   rx_clk,
   output logic [le_pkg::RX_LANES-1:0][3:0]       lane_bits
 );
@@ -33,11 +35,11 @@ module le_link_rx_phy (
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     logic delayed;
 
-    // the delay tracks the clock tree insertion, so the host's centred clock stays centred
-    DELAYF #(.DEL_MODE("ECLK_CENTERED")) u_delay (
+    // the calibration loads the smallest delay and then only adds steps
+    DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) u_delay (
       .A         (rx_data_pad[lane]),
-      .LOADN     (1'b1),
-      .MOVE      (1'b0),
+      .LOADN     (delay_load_n),
+      .MOVE      (delay_move[lane]),
       .DIRECTION (1'b0),
       .Z         (delayed),
       .CFLAG     ()

@@ -234,8 +234,9 @@ module le_link_tx_framer (
   assign base_next = advance ? note_q.seq + 1'b1 : base;
   assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
 
-  // a data frame's start moves the pointers a cycle later, long before the next start;
-  // a send pointer left behind the new base moves up to it, and waits at the base in training
+  // a data frame's start moves the pointers a cycle later, long before the next start, unless
+  // the send pointer is set in the start cycle itself; a send pointer left behind the new base
+  // moves up to it, and waits at the base in training
   always_comb begin
     outstanding_next = advance ? outstanding + ~note_distance + 8'(created) : outstanding + 8'(created);
     if (rewind || (advance && behind)) begin
@@ -280,7 +281,7 @@ module le_link_tx_framer (
       sent        <= 1'b0;
       created     <= 1'b0;
     end else begin
-      sent    <= sending;
+      sent    <= sending && !(rewind || (advance && behind));
       created <= at_start && kind == KIND_NEW;
 
       if (outstanding == 0 || advance || rewind)

@@ -32,6 +32,11 @@ FAULTS = {
         "      if (job_ack)\n        take_job_ack = 1'b1;\n      else if (|job_tags)\n        take_tags = 1'b1;",
         "      if (|job_tags)\n        take_tags = 1'b1;\n      else if (job_ack)\n        take_job_ack = 1'b1;",
         []),
+    "delay_not_centred": (
+        "rtl/shell/le_link_rx_delay.sv",
+        "      if (!found[lane])\n        target[lane] = '0;",
+        "      if (1'b1)\n        target[lane] = '0;",
+        []),
     "no_deskew": (
         "rtl/shell/le_link_rx_align.sv",
         "      delay_next[lane] = distance[1:0];",
@@ -41,6 +46,11 @@ FAULTS = {
         "rtl/shell/le_link_tx_framer.sv",
         "assign rewind    = (note_ack && note_q.nak) || timeout || !framing;",
         "assign rewind    = timeout || !framing;",
+        []),
+    "start_step_after_rewind": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      sent    <= sending && !(rewind || (advance && behind));",
+        "      sent    <= sending;",
         []),
     "no_timeout": (
         "rtl/shell/le_link_tx_framer.sv",

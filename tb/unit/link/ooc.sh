@@ -11,7 +11,7 @@ cd "$root"
 
 case $unit in
   rx) top=le_link_rx_fabric
-      sources=(rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_align.sv rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_rx_fabric.sv) ;;
+      sources=(rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_rx_fabric.sv) ;;
   tx) top=le_link_tx_fabric
       sources=(rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;

@@ -242,7 +242,18 @@ module tb_link;
   real bad_request_time;
   int  h_resends_of_bad;
   real bad_reply_time;
+  real noise_time = -1.0;
   bit  host_nak_lost;
+  int  nak_checks_waived;
+
+  // a retrain loses the nak in flight, and the frame then comes back after the retrain
+  function automatic bit retrained_since(real since);
+    if (noise_time >= 0.0 && noise_time > since - NAK_BOUND * 4.0 * ui_host) begin
+      nak_checks_waived++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic host_next_word(output logic [RX_WORD_W-1:0] word);
     // a burst of line noise makes the device drop its receive lock, so both directions retrain
@@ -259,6 +270,7 @@ module tb_link;
         $display("%0t host transmit back in training", $time);
       end else if (h_data_sends >= noise_send && !noise_done) begin
         noise_done  = 1'b1;
+        noise_time  = $realtime;
         noise_words = NOISE_WORDS - 1;
         word        = '0;
         return;
@@ -311,7 +323,8 @@ module tb_link;
         if (h_resends_of_bad == 0 && bad_request_seq >= 0 && ht_frame[FRAME_W-9 -: 8] == 8'(bad_request_seq)
             && h_data_sends != bad_request_send) begin
           h_resends_of_bad++;
-          check($realtime - bad_request_time < NAK_BOUND * 4.0 * ui_host, "a bad request frame is resent on the nak");
+          check(retrained_since(bad_request_time) || $realtime - bad_request_time < NAK_BOUND * 4.0 * ui_host,
+                "a bad request frame is resent on the nak");
         end
         if (h_data_sends == bad_request_send) begin
           host_nak_lost    = host_nak_lost || h_nak_pending;
@@ -553,7 +566,8 @@ module tb_link;
     if (header.seq == 8'(bad_reply_seq) && hr_bad_done && !hr_bad_resent) begin
       hr_bad_resent = 1'b1;
       // a nak carried by a corrupted request frame is lost, and the timeout resends instead
-      check(host_nak_lost || $realtime - bad_reply_time < NAK_BOUND * 4.0 * ui_device, "a bad reply frame is resent on the nak");
+      check(host_nak_lost || retrained_since(bad_reply_time) || $realtime - bad_reply_time < NAK_BOUND * 4.0 * ui_device,
+            "a bad reply frame is resent on the nak");
     end
     hr_accepted++;
     hr_expected = mod256(hr_expected + 1);
@@ -610,7 +624,7 @@ module tb_link;
   localparam int  FIFO_FRAMES = 25;
 
   initial begin
-    wait (h_tx_framing);
+    wait (full && h_tx_framing);
     fork
       wait (outstanding == outstanding_max && h_base == h_next_seq);
       #(HOLD_LIMIT);
@@ -727,6 +741,19 @@ module tb_link;
     if (!core_rst && !link_arst && (^{rxq_valid, rx_locked, partner_locked, rxq_valid && rxq_first}) === 1'bx)
       check(1'b0, "receive outputs known after reset");
 
+  // after calibration each lane samples near the middle of its bit: the host's clock edges
+  // fall at the middle of its own bits, and a lane's data edges are moved by its skew and delay
+  real lane_margin [RX_LANES];
+
+  for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_margin
+    always @(posedge rx_locked) begin
+      real offset;
+      offset = 0.5 * ui_host - lane_skew[lane] - 25.0 * u_rx.u_phy.g_lane[lane].u_delay.steps;
+      offset = offset - ui_host * $floor(offset / ui_host);
+      lane_margin[lane] = (offset < ui_host - offset) ? offset : ui_host - offset;
+    end
+  end
+
   // the transmit window keeps its distances as registers of their own
   always @(posedge tx_clk)
     if (u_tx.u_fabric.u_framer.framing) begin
@@ -749,6 +776,8 @@ module tb_link;
   endtask
 
   // run
+  real margin_least;
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     flow       = $test$plusargs("flow");
@@ -764,7 +793,7 @@ module tb_link;
     ui_host = ui_device * (1.0 - host_ppm * 1.0e-6);
 
     for (int lane = 0; lane < RX_LANES; lane++)
-      lane_skew[lane] = ui_host * $urandom_range(0, 4 * MAX_SKEW) + $urandom_range(0, 300);
+      lane_skew[lane] = ui_host * ($urandom_range(0, 4 * MAX_SKEW - 1) + $urandom_range(0, 999) / 1000.0);
     for (int tag = 0; tag < 1024; tag++)
       free_tags.push_back(tag);
 
@@ -806,11 +835,18 @@ module tb_link;
              request_shortest / 1000.0, request_longest / 1000.0, reply_shortest / 1000.0, reply_longest / 1000.0);
     if (host_nak_lost)
       $display("reply resend on nak not timed, the host's nak was in a corrupted frame");
+    if (nak_checks_waived != 0)
+      $display("%0d resend on nak not timed, a retrain came between", nak_checks_waived);
     $display("receive counters: accepted %0d, bad crc %0d, out of sequence %0d, no room %0d, retrains %0d",
              rx_counts[0 +: 32], rx_counts[32 +: 32], rx_counts[64 +: 32], rx_counts[96 +: 32], rx_counts[128 +: 32]);
     $display("transmit counters: sent %0d, resent %0d, retrains %0d",
              tx_counts[0 +: 32], tx_counts[32 +: 32], tx_counts[64 +: 32]);
 
+    margin_least = ui_host;
+    for (int lane = 0; lane < RX_LANES; lane++)
+      margin_least = (lane_margin[lane] < margin_least) ? lane_margin[lane] : margin_least;
+    $display("least receive margin after calibration %0.0f ps of %0.0f", margin_least, ui_host / 2.0);
+    check(margin_least > ui_host / 2.0 - 150.0, "every receive lane is sampled within 150 ps of its bit's middle");
     check(replies_seen == request_total && outstanding == 0, "every request answered once");
     check(core_expect.size() == 0, "the core saw every request frame");
     check(core_frames == h_frames_made, "the core saw each request frame once");
