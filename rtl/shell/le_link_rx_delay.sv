@@ -27,7 +27,8 @@ module le_link_rx_delay (
   logic [6:0]                tap;
   logic [RX_LANES-1:0]       seen, found, found_now;
   logic [RX_LANES-1:0][5:0]  signature;
-  logic [RX_LANES-1:0][6:0]  edge_tap, target;
+  logic [RX_LANES-1:0][6:0]  centre;
+  logic [6:0]                tap_centre;
 
   // a data edge is the first step at which a lane's slip or block position changes,
   // or at which it stops holding a steady alignment
@@ -35,15 +36,8 @@ module le_link_rx_delay (
     for (int lane = 0; lane < RX_LANES; lane++)
       found_now[lane] = found[lane] || (seen[lane] && (!steady[lane] || signature[lane] != {slip[lane], phase[lane]}));
 
-  // the centre of the eye is half a bit either side of the edge
-  always_comb
-    for (int lane = 0; lane < RX_LANES; lane++)
-      if (!found[lane])
-        target[lane] = '0;
-      else if (edge_tap[lane] >= 7'(HALF_BIT))
-        target[lane] = edge_tap[lane] - 7'(HALF_BIT);
-      else
-        target[lane] = edge_tap[lane] + 7'(HALF_BIT);
+  // the centre of the eye is half a bit either side of an edge at this step
+  assign tap_centre = (tap >= 7'(HALF_BIT)) ? tap - 7'(HALF_BIT) : tap + 7'(HALF_BIT);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -53,6 +47,7 @@ module le_link_rx_delay (
       tap          <= '0;
       seen         <= '0;
       found        <= '0;
+      centre       <= '0;
       delay_load_n <= 1'b0;
       delay_move   <= '0;
       calibrated   <= 1'b0;
@@ -78,7 +73,7 @@ module le_link_rx_delay (
             for (int lane = 0; lane < RX_LANES; lane++)
               if (!found[lane]) begin
                 found[lane]     <= found_now[lane];
-                edge_tap[lane]  <= tap;
+                centre[lane]    <= found_now[lane] ? tap_centre : '0;
                 seen[lane]      <= steady[lane];
                 signature[lane] <= {slip[lane], phase[lane]};
               end
@@ -98,7 +93,7 @@ module le_link_rx_delay (
           timer <= timer + 1'b1;
           if (!timer[0])
             for (int lane = 0; lane < RX_LANES; lane++)
-              delay_move[lane] <= target[lane] > tap;
+              delay_move[lane] <= centre[lane] > tap;
           else
             tap <= tap + 1'b1;
           if (timer[0] && tap == 7'(DELAY_STEPS - 1))

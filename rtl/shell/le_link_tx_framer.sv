@@ -73,12 +73,12 @@ module le_link_tx_framer (
 
   // replies staged for the slots, in a ring of four
   reply_t [STAGED-1:0] staged;
-  logic [2:0]          read_pointer, write_pointer, staged_count;
+  logic [1:0]          read_pointer, write_pointer;
+  logic [2:0]          staged_count;
   reply_t              staged_first, staged_second;
 
-  assign staged_count  = write_pointer - read_pointer;
-  assign staged_first  = staged[read_pointer[1:0]];
-  assign staged_second = staged[2'(read_pointer[1:0] + 1'b1)];
+  assign staged_first  = staged[read_pointer];
+  assign staged_second = staged[read_pointer + 1'b1];
 
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
@@ -157,7 +157,7 @@ module le_link_tx_framer (
   // the fifo's block RAM output is slow, so nothing else is computed from it
   logic [2*REPLY_W+3:0] hold;
   logic                 hold_valid, hold_take, first_valid, second_valid, space_for_two;
-  logic [2:0]           read_pointer_next, write_pointer_next;
+  logic [2:0]           staged_count_next;
   reply_t               first_reply, second_reply;
   logic [3:0]           reply_epoch;
 
@@ -178,25 +178,27 @@ module le_link_tx_framer (
       hold_valid <= 1'b0;
     end
 
-  // the space for two more replies is known a cycle ahead
-  assign read_pointer_next  = read_pointer + 3'(slots_taken);
-  assign write_pointer_next = hold_take ? write_pointer + 3'(first_valid) + 3'(second_valid) : write_pointer;
+  // the count and the space for two more replies are kept in registers
+  assign staged_count_next = staged_count - 3'(slots_taken) + (hold_take ? 3'(first_valid) + 3'(second_valid) : 3'd0);
 
   always_ff @(posedge clk)
     if (rst) begin
       staged        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
+      staged_count  <= '0;
       space_for_two <= 1'b1;
     end else begin
-      read_pointer  <= read_pointer_next;
-      write_pointer <= write_pointer_next;
-      space_for_two <= 3'(write_pointer_next - read_pointer_next) <= 3'(STAGED - 2);
+      read_pointer  <= read_pointer + slots_taken;
+      staged_count  <= staged_count_next;
+      space_for_two <= staged_count_next <= 3'(STAGED - 2);
+      if (hold_take)
+        write_pointer <= write_pointer + 2'(first_valid) + 2'(second_valid);
       if (hold_take) begin
         if (first_valid)
-          staged[write_pointer[1:0]] <= first_reply;
+          staged[write_pointer] <= first_reply;
         if (second_valid)
-          staged[2'(write_pointer[1:0] + first_valid)] <= second_reply;
+          staged[write_pointer + 2'(first_valid)] <= second_reply;
       end
     end
 

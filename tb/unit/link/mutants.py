@@ -34,8 +34,8 @@ FAULTS = {
         []),
     "delay_not_centred": (
         "rtl/shell/le_link_rx_delay.sv",
-        "      if (!found[lane])\n        target[lane] = '0;",
-        "      if (1'b1)\n        target[lane] = '0;",
+        "              delay_move[lane] <= centre[lane] > tap;",
+        "              delay_move[lane] <= 1'b0;",
         []),
     "no_deskew": (
         "rtl/shell/le_link_rx_align.sv",
@@ -64,7 +64,7 @@ FAULTS = {
         []),
     "framing_ends_mid_frame": (
         "rtl/shell/le_link_tx_framer.sv",
-        "      framing_next = rx_locked || word_count != frame_last;",
+        "      framing_next = rx_locked || !last_word;",
         "      framing_next = rx_locked;",
         []),
     "flow_tags_misplaced": (
