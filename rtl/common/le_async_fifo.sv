@@ -87,8 +87,7 @@ module le_async_fifo #(
   // of the read pointer, so the write enable sees a flop; it may under-report
   // by the reads of the last cycle
   logic [PTR_W-1:0]      rd_gray_at_wr, rd_bin_at_wr;
-  logic [PTR_W-1:0]      wr_bin_next;
-  logic [DEPTH_LOG2:0]   room_q;
+  logic [DEPTH_LOG2:0]   room_q, room_held, room_taken;
   logic                  wr_take;
 
   le_sync #(.WIDTH(PTR_W)) u_rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr));
@@ -96,16 +95,19 @@ module le_async_fifo #(
   always_ff @(posedge wr_clk)
     rd_bin_at_wr <= from_gray(rd_gray_at_wr);
 
-  assign wr_room     = wr_in_reset ? '0 : room_q;
-  assign wr_full     = wr_room == 0;
-  assign wr_take     = wr_en && !wr_full;
-  assign wr_bin_next = wr_bin + PTR_W'(wr_take);
+  assign wr_room    = wr_in_reset ? '0 : room_q;
+  assign wr_full    = wr_room == 0;
+  assign wr_take    = wr_en && !wr_full;
+
+  // both outcomes are computed from flops, and the write only selects one
+  assign room_held  = PTR_W'(DEPTH) - (wr_bin - rd_bin_at_wr);
+  assign room_taken = room_held - 1'b1;
 
   always_ff @(posedge wr_clk)
     if (wr_in_reset)
       room_q <= '0;
     else
-      room_q <= PTR_W'(DEPTH) - (wr_bin_next - rd_bin_at_wr);
+      room_q <= wr_take ? room_taken : room_held;
 
   always_ff @(posedge wr_clk)
     if (wr_take)
