@@ -471,7 +471,23 @@ Link
 Training and lock
 ~~~~~~~~~~~~~~~~~
 
-While a direction is not locked, its sender repeats the training block of the interface document. The receiver moves each lane's bit slip until a nibble of four ones appears, records the cycle in which it appears, and delays each lane so that all lanes see it in the same cycle. Lock is declared after four consecutive blocks with unchanged alignment and skew. Each training block carries the sender's own receive lock, so a sender leaves training once its receiver has locked and the other end reports lock.
+While a direction is not locked, its sender repeats the training block of the interface document. Each receive lane's DELAYF is calibrated before the lanes may lock. Its delay starts at zero and rises one 25 ps step at a time, and the lane's alignment is judged four training blocks after each step. The first step at which the lane's bit slip or block position changes, or at which it stops holding a steady alignment, is taken as a data edge, and the delay is set 42 steps (half of a 2,083 ps bit) from it. Calibration runs again whenever lock is lost, and it adds 35 to 40 us before lock.
+
+A lane's bit slip is the offset, within two consecutive nibbles, at which the nibble 1111 appears, and the cycle in which it appears is recorded against a block counter shared by all lanes. A lane is good after four consecutive blocks with the same slip and cycle and every other nibble as expected. Lock is declared when calibration is done, every lane is good, all recorded cycles lie within three consecutive cycles, and this has held for eight cycles. Each lane is then delayed by zero to two word cycles to match the latest lane.
+
+Until the first frame header the receiver checks each word against the training block and takes the partner's lock from the fourth word of each block. A word that fits neither drops the lock. Once frames have started, 20 consecutive words outside any frame drop the lock, which counts as a receive retrain and sends the transmit side back to training at the end of its current frame. A sender leaves training once its receiver has locked and the other end reports lock.
+
+Receive buffering
+~~~~~~~~~~~~~~~~~
+
+The receive CRC folds the data terms of a 96-bit word a cycle ahead, and a frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
+
+The receive side sends the transmit side four kinds of note through one ordered queue of 16 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
+
+Reply framing
+~~~~~~~~~~~~~
+
+Each reply frame's kind is chosen a cycle ahead. It is a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged and fewer than 16 frames are unacknowledged, else an idle frame. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
 
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
