@@ -14,13 +14,12 @@ module le_bank_queue
   input  logic                  lane_pair,
   input  logic [STAMP_W-1:0]    stamp,
 
-  input  logic                  pop,
-  output logic                  stay_valid,
-  output logic                  pop_valid,
+  input  logic                  allow,
+  input  logic                  chosen,
   output logic                  next_valid,
   output logic [STAMP_W-1:0]    head_stamp,
   output logic [STAMP_W-1:0]    next_stamp,
-  output logic [4:0]            count,
+  output logic [16:11]          fill,
 
   output logic                  fetch,
   output logic                  fetch_pair,
@@ -70,7 +69,6 @@ module le_bank_queue
   logic [3:0]           write_ptr, read_ptr;
   logic [1:0][2:0]      write_addr, main_addr;
   logic [1:0][1:0][2:0] tag_addr;
-  logic                 head_valid;
 
   assign write_addr = span_addr(write_ptr);
 
@@ -117,46 +115,50 @@ module le_bank_queue
   assign {ram_flag[3], ram_stamp[3]} = read_ptr[0] ? part_rtag[1][0] : part_rtag[1][1];
   assign ram_stamp[4] = read_ptr[0] ? part_rtag[1][1][STAMP_W-1:0] : part_rtag[1][0][STAMP_W-1:0];
 
-  // occupancy thresholds
-  // held[m] is count >= m and kept[m] the same after this cycle's writes, kept out of the
-  // adders because they feed the picker.
-  logic [5:1] held;
-  logic [5:2] kept;
+  // occupancy
+  // level[m] is set while the queue holds at least m entries, and kept[m] is the same after
+  // this cycle's writes. A thermometer keeps adders and comparators out of the paths into
+  // the picker and the admission logic.
+  logic [16:1] level;
+  logic [18:1] kept;
 
-  for (genvar m = 1; m <= 5; m++) begin : level
-    assign held[m] = count >= 5'(m);
+  for (genvar m = 1; m <= 18; m++) begin : levels
+    if (m > 16) begin : beyond
+      assign kept[m] = 1'b0;
+    end else if (m == 1) begin : first
+      assign kept[m] = level[1] || |write;
+    end else if (m == 2) begin : second
+      assign kept[m] = level[2] || (|write && level[1]) || &write;
+    end else begin : more
+      assign kept[m] = level[m] || (|write && level[m-1]) || (&write && level[m-2]);
+    end
   end
 
-  assign kept[2] = held[2] || (|write && held[1]) || &write;
-  for (genvar m = 3; m <= 5; m++) begin : more
-    assign kept[m] = held[m] || (|write && held[m-1]) || (&write && held[m-2]);
-  end
+  assign fill = level[16:11];
 
   // tags of head + 1 to head + 4, queued or being written
   logic [4:1][STAMP_W-1:0] ahead_stamp;
   logic [3:1]              ahead_flag;
 
   for (genvar d = 1; d <= 4; d++) begin : ahead
-    assign ahead_stamp[d] = held[d+1] ? ram_stamp[d] : stamp;
+    assign ahead_stamp[d] = level[d+1] ? ram_stamp[d] : stamp;
     if (d < 4) begin : flag
-      assign ahead_flag[d] = held[d+1] ? ram_flag[d] : held[d] ? first_flag : lane_pair;
+      assign ahead_flag[d] = level[d+1] ? ram_flag[d] : level[d] ? first_flag : lane_pair;
     end
   end
 
   // pair, next stamp and next presence after k pops
   // These are registered for the picker, so they are prepared for every pop size the grant
   // can choose and selected by it.
-  logic                    pair;
-  logic [4:0]              count_kept, count_popped;
+  logic                    pop, pair;
+  logic [16:1]             level_popped;
   logic [3:0]              read_ptr_popped;
   logic [2:0]              pair_after, next_valid_after;
   logic [2:0][STAMP_W-1:0] next_stamp_after;
 
-  assign count_kept      = count + {3'b000, written};
-  assign count_popped    = count_kept - 5'd1 - {4'b0000, pair};
+  assign level_popped    = pair ? kept[18:3] : kept[17:2];
   assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};
-  assign stay_valid      = head_valid || |write;
-  assign pop_valid       = next_valid || |write;
+  assign pop             = allow && chosen;
 
   for (genvar k = 0; k < 3; k++) begin : after
     assign pair_after[k]       = ahead_flag[k+1] && kept[k+2];
@@ -171,8 +173,7 @@ module le_bank_queue
       read_ptr   <= '0;
       main_addr  <= span_addr(4'd0);
       tag_addr   <= {span_addr(4'd3), span_addr(4'd1)};
-      count      <= '0;
-      head_valid <= 1'b0;
+      level      <= '0;
       pair       <= 1'b0;
       next_valid <= 1'b0;
     end else begin
@@ -181,13 +182,11 @@ module le_bank_queue
         read_ptr   <= read_ptr_popped;
         main_addr  <= span_addr(read_ptr_popped);
         tag_addr   <= {span_addr(read_ptr_popped + 4'd3), span_addr(read_ptr_popped + 4'd1)};
-        count      <= count_popped;
-        head_valid <= pop_valid;
+        level      <= level_popped;
         pair       <= pair ? pair_after[2] : pair_after[1];
         next_valid <= pair ? next_valid_after[2] : next_valid_after[1];
       end else begin
-        count      <= count_kept;
-        head_valid <= stay_valid;
+        level      <= kept[16:1];
         pair       <= pair_after[0];
         next_valid <= next_valid_after[0];
       end
@@ -200,7 +199,7 @@ module le_bank_queue
       head_stamp <= next_valid ? next_stamp : stamp;
       next_stamp <= pair ? next_stamp_after[2] : next_stamp_after[1];
     end else begin
-      if (!head_valid)
+      if (!level[1])
         head_stamp <= stamp;
       next_stamp <= next_stamp_after[0];
     end

@@ -27,8 +27,6 @@ module le_dispatch
   output logic                        stall
 );
 
-  localparam int DEPTH = 16;
-
   // Stamps advance once per write cycle. A queued entry is granted within 256 cycles with
   // allow high, in which at most 1,024 entries leave, so it sees at most 1,536 write cycles
   // and 12 bits order any two queued stamps.
@@ -40,6 +38,7 @@ module le_dispatch
   logic [15:0][1:0]       arrival;
   qmeta_t [1:0]           arrival_meta;
   logic [15:0][1:0]       write;
+  logic [15:0]            written;
   qmeta_t [1:0]           write_meta;
   logic [1:0][KEY_W-1:0]  write_key;
   logic                   lane_pair;
@@ -57,10 +56,14 @@ module le_dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
-      write <= '0;
-    else
+    if (rst) begin
+      write   <= '0;
+      written <= '0;
+    end else begin
       write <= arrival;
+      for (int b = 0; b < 16; b++)
+        written[b] <= |arrival[b];
+    end
     write_meta <= arrival_meta;
     write_key  <= enq_key;
     lane_pair  <= arrival_meta[0].kind == Q_LOOKUP && arrival_meta[1].kind == Q_LOOKUP
@@ -75,10 +78,9 @@ module le_dispatch
   end
 
   // bank queues
-  logic [15:0]              pop;
-  logic [15:0]              stay_valid, pop_valid, next_valid;
+  logic [15:0]              chosen, next_valid;
   logic [15:0][STAMP_W-1:0] head_stamp, next_stamp;
-  logic [15:0][4:0]         count;
+  logic [15:0][16:11]       fill;
 
   for (genvar b = 0; b < 16; b++) begin : bank
     le_bank_queue #(
@@ -93,13 +95,12 @@ module le_dispatch
       .write_key   (write_key),
       .lane_pair   (lane_pair),
       .stamp       (stamp),
-      .pop         (pop[b]),
-      .stay_valid  (stay_valid[b]),
-      .pop_valid   (pop_valid[b]),
+      .allow       (allow),
+      .chosen      (chosen[b]),
       .next_valid  (next_valid[b]),
       .head_stamp  (head_stamp[b]),
       .next_stamp  (next_stamp[b]),
-      .count       (count[b]),
+      .fill        (fill[b]),
       .fetch       (fetch[b]),
       .fetch_pair  (fetch_pair[b]),
       .fetch_meta0 (fetch_meta0[b]),
@@ -110,18 +111,16 @@ module le_dispatch
   end
 
   le_picker #(
-    .BANKS   (16),
     .STAMP_W (STAMP_W)
   ) picker (
     .clk        (clk),
     .rst        (rst),
     .allow      (allow),
-    .stay_valid (stay_valid),
-    .pop_valid  (pop_valid),
+    .written    (written),
     .next_valid (next_valid),
     .head_stamp (head_stamp),
     .next_stamp (next_stamp),
-    .grant      (pop)
+    .chosen     (chosen)
   );
 
   // admission
@@ -133,13 +132,7 @@ module le_dispatch
 
   for (genvar b = 0; b < 16; b++) begin : room
     logic [3:0] coming;
-    logic [5:0] above;
     logic [4:0] least;
-
-    // count at least DEPTH - 5 + m
-    for (genvar m = 0; m < 6; m++) begin : level
-      assign above[m] = count[b] >= 5'(DEPTH - 5 + m);
-    end
 
     // at least k of the coming entries
     assign coming   = {write[b], arrival[b]};
@@ -150,8 +143,9 @@ module le_dispatch
                       || &{coming[3:2], coming[0]};
     assign least[4] = &coming;
 
-    assign room_two[b] = !(|(above[4:0] & {least[0], least[1], least[2], least[3], least[4]}));
-    assign room_one[b] = !(|(above[5:1] & {least[0], least[1], least[2], least[3], least[4]}));
+    // no room for two with 15 - k entries held, none for one with 16 - k
+    assign room_two[b] = !(|(fill[b][15:11] & {least[0], least[1], least[2], least[3], least[4]}));
+    assign room_one[b] = !(|(fill[b][16:12] & {least[0], least[1], least[2], least[3], least[4]}));
   end
 
   assign token_waiting = tok_valid && !tok_ready;

@@ -1,16 +1,14 @@
 module le_picker #(
-  parameter int BANKS   = 16,
   parameter int STAMP_W = 12
 ) (
-  input  logic                          clk,
-  input  logic                          rst,
-  input  logic                          allow,
-  input  logic [BANKS-1:0]              stay_valid,
-  input  logic [BANKS-1:0]              pop_valid,
-  input  logic [BANKS-1:0]              next_valid,
-  input  logic [BANKS-1:0][STAMP_W-1:0] head_stamp,
-  input  logic [BANKS-1:0][STAMP_W-1:0] next_stamp,
-  output logic [BANKS-1:0]              grant
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     allow,
+  input  logic [15:0]              written,
+  input  logic [15:0]              next_valid,
+  input  logic [15:0][STAMP_W-1:0] head_stamp,
+  input  logic [15:0][STAMP_W-1:0] next_stamp,
+  output logic [15:0]              chosen
 );
 
   // x was written no later than y, equal stamps go by bank order
@@ -20,6 +18,8 @@ module le_picker #(
     return !gap[STAMP_W-1];
   endfunction
 
+  localparam int BANKS = 16;
+
   // age matrix
   // older[j][i] is set when queue j has a head and it is older than the head of queue i.
   // Both triangles are stored with the head-valid terms folded in, so each grant leaf is one
@@ -28,47 +28,87 @@ module le_picker #(
   logic [BANKS-1:0][BANKS-1:0] older;
   wire  [BANKS-1:0][BANKS-1:0] older_next;
 
-  // at most one older head
-  // Each bank reduces a none / at-most-one pair over a tree whose own leaf is head_valid, the
-  // neutral element when set. allow is left to the users of the result to keep the tree at
-  // three levels of LUT4.
-  localparam int LEAVES = 1 << $clog2(BANKS);
+  // a queue has a head next cycle without or with a pop
+  logic [BANKS-1:0] stay_valid, pop_valid;
 
-  function automatic logic at_most_one_of(input logic [LEAVES-1:0] leaf_none,
-                                          input logic [LEAVES-1:0] leaf_one);
-    logic [LEAVES-1:0] none, one;
-    none = leaf_none;
-    one  = leaf_one;
-    for (int width = LEAVES / 2; width >= 1; width = width / 2)
-      for (int k = 0; k < width; k++) begin
-        one[k]  = (none[2*k] && one[2*k+1]) || (one[2*k] && none[2*k+1]);
-        none[k] = none[2*k] && none[2*k+1];
-      end
-    return one[0];
+  assign stay_valid = head_valid | written;
+  assign pop_valid  = next_valid | written;
+
+  // LUT4 contents, with a as the select of a mux
+  localparam int NONE_OF_FOUR  = 0;
+  localparam int ONE_OF_FOUR   = 1;
+  localparam int NONE_OF_THREE = 2;
+  localparam int ONE_OF_THREE  = 3;
+  localparam int NONE_OF_BOTH  = 4;
+  localparam int ONE_OF_BOTH   = 5;
+  localparam int SELECT        = 6;
+
+  function automatic logic [15:0] lut_init(input int kind);
+    logic [15:0] init;
+    for (int n = 0; n < 16; n++) begin
+      logic       a, b, c, d;
+      logic [2:0] ones;
+      {d, c, b, a} = 4'(n);
+      ones = 3'(a) + 3'(b) + 3'(c);
+      case (kind)
+        NONE_OF_FOUR:  init[n] = ones + 3'(d) == 3'd0;
+        ONE_OF_FOUR:   init[n] = ones + 3'(d) <= 3'd1;
+        NONE_OF_THREE: init[n] = d && ones == 3'd0;
+        ONE_OF_THREE:  init[n] = d && ones <= 3'd1;
+        NONE_OF_BOTH:  init[n] = a && c;
+        ONE_OF_BOTH:   init[n] = (a && d) || (b && c);
+        default:       init[n] = a ? c : b;
+      endcase
+    end
+    return init;
   endfunction
 
-  logic [BANKS-1:0] chosen;
-
+  // at most one older head
+  // Each bank folds a none / at-most-one pair over its leaves: its own leaf is head_valid,
+  // which passes the rest when set and blocks it when clear, and every other leaf is one
+  // older bit. The tree is three levels of hand-placed LUT4, because the mapper otherwise
+  // shares allow-qualified grants with the queues and adds levels. allow stays out of the
+  // tree and is applied by the users of the result.
   for (genvar i = 0; i < BANKS; i++) begin : bank
-    logic [LEAVES-1:0] leaf_none, leaf_one;
+    logic [3:0][1:0] quad;
+    logic [1:0][1:0] half;
 
-    for (genvar j = 0; j < LEAVES; j++) begin : leaf
-      if (j == i) begin : own
-        assign leaf_none[j] = head_valid[i];
-        assign leaf_one[j]  = head_valid[i];
-      end else if (j < BANKS) begin : other
-        assign leaf_none[j] = !older[j][i];
-        assign leaf_one[j]  = 1'b1;
-      end else begin : pad
-        assign leaf_none[j] = 1'b1;
-        assign leaf_one[j]  = 1'b1;
+    for (genvar q = 0; q < 4; q++) begin : quads
+      if (q == i / 4) begin : own_quad
+        logic [2:0] others;
+
+        for (genvar k = 0; k < 3; k++) begin : leaves
+          assign others[k] = older[4*q + (k < i % 4 ? k : k + 1)][i];
+        end
+        le_picker_lut #(.INIT(lut_init(NONE_OF_THREE))) none_lut (
+          .a (others[0]), .b (others[1]), .c (others[2]), .d (head_valid[i]), .z (quad[q][1]));
+        le_picker_lut #(.INIT(lut_init(ONE_OF_THREE))) one_lut (
+          .a (others[0]), .b (others[1]), .c (others[2]), .d (head_valid[i]), .z (quad[q][0]));
+      end else begin : other_quad
+        logic [3:0] bits;
+
+        for (genvar k = 0; k < 4; k++) begin : leaves
+          assign bits[k] = older[4*q+k][i];
+        end
+        le_picker_lut #(.INIT(lut_init(NONE_OF_FOUR))) none_lut (
+          .a (bits[0]), .b (bits[1]), .c (bits[2]), .d (bits[3]), .z (quad[q][1]));
+        le_picker_lut #(.INIT(lut_init(ONE_OF_FOUR))) one_lut (
+          .a (bits[0]), .b (bits[1]), .c (bits[2]), .d (bits[3]), .z (quad[q][0]));
       end
     end
 
-    assign chosen[i] = at_most_one_of(leaf_none, leaf_one);
-  end
+    for (genvar h = 0; h < 2; h++) begin : halves
+      le_picker_lut #(.INIT(lut_init(NONE_OF_BOTH))) none_lut (
+        .a (quad[2*h][1]), .b (quad[2*h][0]), .c (quad[2*h+1][1]), .d (quad[2*h+1][0]),
+        .z (half[h][1]));
+      le_picker_lut #(.INIT(lut_init(ONE_OF_BOTH))) one_lut (
+        .a (quad[2*h][1]), .b (quad[2*h][0]), .c (quad[2*h+1][1]), .d (quad[2*h+1][0]),
+        .z (half[h][0]));
+    end
 
-  assign grant = allow ? chosen : '0;
+    le_picker_lut #(.INIT(lut_init(ONE_OF_BOTH))) chosen_lut (
+      .a (half[0][1]), .b (half[0][0]), .c (half[1][1]), .d (half[1][0]), .z (chosen[i]));
+  end
 
   // matrix update
   // The order is prepared for every head a queue can show next cycle: the present one, or
@@ -79,7 +119,9 @@ module le_picker #(
 
     for (genvar j = i + 1; j < BANKS; j++) begin : column
       logic [1:0] present_i, present_j, valid_i, valid_j;
-      logic [3:0] ahead, keep_i, keep_j;
+      logic [3:0] ahead;
+      logic [3:0] outcome_i, outcome_j;
+      logic [1:0] bit_next;
 
       assign present_i = {next_valid[i], head_valid[i]};
       assign present_j = {next_valid[j], head_valid[j]};
@@ -95,13 +137,32 @@ module le_picker #(
       assign ahead[3] = present_i[1] ? (present_j[1] ? no_later(next_stamp[i], next_stamp[j]) : 1'b1)
                                      : !present_j[1];
 
-      for (genvar k = 0; k < 4; k++) begin : outcome
-        assign keep_i[k] = valid_i[k/2] && ahead[k];
-        assign keep_j[k] = valid_j[k%2] && !ahead[k];
+      // With allow low the outcome is the no-pop one, so allow is folded in here and the
+      // chosen bits select with two levels of LUT4.
+      for (genvar k = 0; k < 4; k++) begin : result
+        logic [1:0] pick;
+
+        assign pick         = allow ? 2'(k) : 2'd0;
+        assign outcome_i[k] = valid_i[pick[1]] && ahead[pick];
+        assign outcome_j[k] = valid_j[pick[0]] && !ahead[pick];
       end
 
-      assign older_next[i][j] = keep_i[{grant[i], grant[j]}];
-      assign older_next[j][i] = keep_j[{grant[i], grant[j]}];
+      // two levels of hand-placed muxes, chosen[j] first
+      for (genvar side = 0; side < 2; side++) begin : select
+        logic [3:0] outcome;
+        logic [1:0] by_j;
+
+        assign outcome = side == 0 ? outcome_i : outcome_j;
+        le_picker_lut #(.INIT(lut_init(SELECT))) stay_lut (
+          .a (chosen[j]), .b (outcome[0]), .c (outcome[1]), .d (1'b0), .z (by_j[0]));
+        le_picker_lut #(.INIT(lut_init(SELECT))) pop_lut (
+          .a (chosen[j]), .b (outcome[2]), .c (outcome[3]), .d (1'b0), .z (by_j[1]));
+        le_picker_lut #(.INIT(lut_init(SELECT))) out_lut (
+          .a (chosen[i]), .b (by_j[0]), .c (by_j[1]), .d (1'b0), .z (bit_next[side]));
+      end
+
+      assign older_next[i][j] = bit_next[0];
+      assign older_next[j][i] = bit_next[1];
     end
   end
 
@@ -110,7 +171,7 @@ module le_picker #(
       head_valid <= '0;
       older      <= '0;
     end else begin
-      head_valid <= (grant & pop_valid) | (~grant & stay_valid);
+      head_valid <= (chosen & (allow ? pop_valid : stay_valid)) | (~chosen & stay_valid);
       older      <= older_next;
     end
   end
