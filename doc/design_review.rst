@@ -18,7 +18,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One idle word after every 10-word L2 frame gives exactly 120.0 M/s, and a host clock 50 ppm slow gives 119.994 M/s.
      - serious
      - Frames run back to back under load and are found by header sync and CRC. Idle frames are sent only when nothing else is.
-     - covered: full-length runs with the host 100 ppm slow, 120.00 M/s (L2) and 75.00 M/s (flow) (run ``sim-full``)
+     - covered: full-length runs with the host 100 ppm slow, 120.00 M/s (L2) and 75.00 M/s (flow) (runs ``sim-full``, ``sim-full-r2``)
    * - R2
      - Three divided edge clocks on the left side, which has only CLKDIV_L0 and CLKDIV_L1.
      - serious
@@ -73,7 +73,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Two hot keys in different buckets of one bank need 1.6 fetches per cycle from a bank that serves one.
      - moderate
      - The specification states the per-bank limit of 150 M/s on one bucket and 75 M/s over distinct buckets.
-     - covered: two keys of one bank at 75 M/s and at 120 M/s offered (run ``sim-full``), and at 73 and 75 M/s (run ``sim-release-r1``)
+     - covered: two keys of one bank at the stated limit of 72 M/s, worst 1,014 ns, and at 120 M/s offered, worst 2,010 ns (run ``sim-full-r2``); at 73 and 75 M/s (run ``sim-release-r1``)
    * - R13
      - A core reset between a write token's bucket write and its SRAM write leaves the new key pointing at the old key's result word, whose check bits are correct for the slot.
      - serious
@@ -93,7 +93,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - With 192 requests outstanding, two hot keys in one bank give 192 / 75 M/s = 2.56 us per request.
      - serious
      - The outstanding limit is 144, which bounds a saturated bank to 1.92 us by Little's law.
-     - partly covered: two keys of one bank at 144 outstanding gave 1,963 ns (run ``sim-full``) and 2,002 ns (run ``sim-release-r1``) at 75 M/s, so the per-bank limit is set at 72 M/s; the runs at 72 M/s are pending
+     - covered within the per-bank limit: two keys of one bank at 72 M/s gave 1,014 ns (run ``sim-full-r2``); at one bank's full rate the host's limit of 144 gives 1,963 to 2,010 ns (runs ``sim-full``, ``sim-release-r1``, ``sim-full-r2``), which the per-bank limit excludes
    * - R17
      - A late acknowledgement crossing on a separate path clears the map bit of a tag that the host has already reused.
      - serious

@@ -52,12 +52,12 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The syntheses and place-and-route runs are at commit 3dde17c. The simulation figures come from working trees of this session between commits bc2d23a and 3dde17c and are repeated from a clean checkout before a release.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations, syntheses and place-and-route runs are at commit 3dde17c. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c.
 
 Met:
 
-- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,520 ns (L2, Zipf) and 1,463 ns (flow, Zipf) against the 2 us bound (run `sim-full`).
-- One hot key at the full rate of each image with updates of that key: worst latency 914 ns (run `sim-full`).
+- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,594 ns (L2) and 1,521 ns (flow) against the 2 us bound (run `sim-full-r2`, commit 3dde17c).
+- One hot key at the full rate of each image with updates of that key: worst latency 962 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,014 ns (run `sim-full-r2`).
 - The pin plan passes its check against the package database, and nextpnr accepts every pin and edge clock (runs `pins`, `shell-eclk`, `pnr-l2-r1`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
 - Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`).
@@ -69,7 +69,7 @@ Open: see the known issues.
 - Timing is not closed. Place and route of both images around the locked shell is in progress; see `runs/` for the latest figures.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
-- Two hot keys in different buckets of one bank at exactly one bank's rate (75 M/s) hold the host at its outstanding limit and reach 1,963 to 2,002 ns. The specification's per-bank limit is therefore 72 M/s; the full-length runs at 72 M/s have not been made yet.
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 1,963 to 2,010 ns, above the 2 us bound. The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,014 ns.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit test has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
