@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: [FREQ=mhz] flow/ooc_bank.sh <bank|lanes|route|merge|core> <variant 0|1> <seed>...
+# usage: [FREQ=mhz] [REGIONS=1] flow/ooc_bank.sh <bank|lanes|route|merge|core> <variant 0|1> <seed>...
+# REGIONS=1 keeps each bank and its dispatch queue beside 8 neighbouring EBR sites (flow/ooc_bank.py)
 set -euo pipefail
 
 unit=${1:?unit}
@@ -42,9 +43,13 @@ yosys -q -l "$out/yosys.log" -p "
 
 # seeds side by side, three at most
 freq=${FREQ:-100}
+regions=()
+if [ "${REGIONS:-0}" = 1 ]; then
+  regions=(--pre-place flow/ooc_bank.py)
+fi
 for seed in "${seeds[@]}"; do
   rm -f "$out/nextpnr-s$seed.log" "$out/report-s$seed.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq "$freq" --placer static "${regions[@]}" \
     --seed "$seed" --json "$out/$top.json" --report "$out/report-s$seed.json" \
     -l "$out/nextpnr-s$seed.log" -q > /dev/null 2>&1 &
 done

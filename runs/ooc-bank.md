@@ -52,6 +52,22 @@ The merge netlist did not change between the runs and gave the same figures.
 
 The route's share is mostly the 16-input OR of the bank result buses. The four EBRs of the merge estimate belong to the reply FIFO, which sits in the shell. The whole core was also synthesized (not placed) with the dispatch and update units as they stood at the time. It came to 24,513 LUT4, 832 TRELLIS_DPR16X4, 2,663 CCU2C, 24,631 FF and 128 EBR for L2, and 26,512 LUT4, 1,184 TRELLIS_DPR16X4, 2,663 CCU2C, 28,005 FF and 128 EBR for flow.
 
+## Whole core
+
+The whole L2 core, with the dispatch and update units as they stood at the time, was placed out of context at its real clock with `FREQ=75 flow/ooc_bank.sh core 0 1 2`. Synthesis gave 24,956 LUT4, 24,739 FF and 128 EBR. The run did not finish.
+
+```
+Info:     Total LUT4s:     35820/83640    42%
+Info: Max frequency for clock 'core_clk': 50.85 MHz (FAIL at 75.00 MHz)
+Info:     213000 |    34160     178839 |  244   756 |    119119|      68.51    2070.03|
+```
+
+The frequency is the placer's estimate for seed 1 (seed 2 gave 55.91 MHz). Router1 still had 119,119 arcs to route after 2,070 s and was slowing, so both seeds were stopped. Router2 on the same placement still had about 38,500 overused wires after five iterations and was stopped too.
+
+The placement explains most of it. The static placer spread the 8 EBRs of one bank over up to 65 columns and two EBR rows (bank 0 sits between x 24 and x 89 on rows 22 and 46), and the dispatch unit spans the whole die. Summed over the placed nets, the bucket registers carry 26% of the wirelength at an average of 27 tiles per net, the dispatch queues 15%, and the read-token bucket gather 9%.
+
+A second placement kept each bank and its dispatch queue in a region around 8 neighbouring EBR sites of one row (`REGIONS=1`, flow/ooc_bank.py, six banks on row 22 and five each on rows 46 and 70). The placer's timing cost fell from about 920 to 561, but its estimate fell to 37.67 MHz, and routing had 150,617 arcs left when it was stopped. The whole core therefore needs a floorplan that keeps each bank's EBRs together and the picker's inputs short at the same time, which is not solved here.
+
 ## Failed and unchecked
 
 A run of le_merge with `FREQ=250` shows the check failing:
@@ -61,4 +77,4 @@ merge v0 seed 1: ERROR: Max frequency for clock 'clk': 136.17 MHz (FAIL at 250.0
 exit 1
 ```
 
-The logic that sits only in le_core was not placed out of context. This is the OR of the 16 read-token buckets (288 bits), the write word registers and the event counters. Nor was le_core placed as a whole.
+The logic that sits only in le_core (the OR of the 16 read-token buckets, the write word registers and the event counters) was placed only as part of the whole core, which did not route.
