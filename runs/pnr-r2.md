@@ -32,6 +32,19 @@ Info:     iter=6 wires=1060158 overused=39182 overuse=41561 archfail=NA
 
 Seed 1 took over ten minutes for its fourth iteration. The placement picture (`img/pnr-l2-s1-r2.png`, colours as in `pnr-l2-r1`) shows the cause: the bank queues and picker (green, 26,878 cells) are spread over the whole core area, around and between the banks (yellow-green), instead of sitting beside the EBRs of their own bank. Every queue's head and every grant then crosses the die, and the picker's registered 16 x 16 age matrix and grant tree are read by all 16 queues.
 
+## Locked flow image
+
+The hook placed every shell cell of the flow image from the L2 seed 1 placement (`shell lock: every shell cell placed from the reference`), and the static placer and its legaliser ran around them. nextpnr then crashed at the start of the annealing refinement:
+
+```
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 3753, wirelen = 474461
+terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
+  what():  Assertion failure: index < length (/.in/nextpnr/common/kernel/relptr.h:56)
+```
+
+The likely cause is the carry chains: a chain is a cluster whose members keep fixed offsets, and the hook locks every named member but leaves the nextpnr-made feed cells of a chain unlocked where their keys repeat, so the annealer moves a cluster whose members it may not move. This has not been confirmed by a smaller case. The fix to try first is to lock whole chains through their root cell, with the made cells placed by their offset in the chain.
+
 ## Next
 
 Floorplan the core as the plan intends: a region per bank holding its queue, its match unit and its eight EBRs, with the picker between them, and the shell regions kept for the shell. Time the picker with its queues out of context at both key widths on more seeds (the version of commit 349d4cb met 100 MHz at 60 bits on two seeds before its last change). Then place and route both images again with the shell locked, compare the shell placement, and run the crossing check on the routed reports.
