@@ -43,7 +43,7 @@ terminate called after throwing an instance of 'nextpnr_ecp5::assertion_failure'
   what():  Assertion failure: index < length (/.in/nextpnr/common/kernel/relptr.h:56)
 ```
 
-The likely cause is the carry chains: a chain is a cluster whose members keep fixed offsets, and the hook locks every named member but leaves the nextpnr-made feed cells of a chain unlocked where their keys repeat, so the annealer moves a cluster whose members it may not move. This has not been confirmed by a smaller case. The fix to try first is to lock whole chains through their root cell, with the made cells placed by their offset in the chain.
+The first suspect was the carry chains, since a chain is a cluster whose members keep fixed offsets and the hook left some of nextpnr's own feed cells of a chain unlocked. A second run with every carry-chain cell left unlocked (a changed copy of the hook, not committed) crashed at the same point with the same assertion, so the chains alone are not the cause. Other clustered cells (distributed RAM with its write-port cell, I/O logic with its pad) remain suspects, and no smaller case has been made. Locking through nextpnr's placement API after its own placement, instead of through the BEL attribute before it, is the next thing to try.
 
 ## Next
 
