@@ -30,22 +30,25 @@ One SystemVerilog source builds two images.
 
 ## Build and test
 
-The tools are Yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, Python 3 with pytest, and rumur for the protocol models.
+The tools are Yosys (with `read_slang`), nextpnr-ecp5 with the Trellis database, ecppack, Verilator 5, Icarus Verilog, Python 3 with pytest and docutils, and Debian's rumur for the protocol models.
 
 The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, lints both images, runs the short top-level testbench of each image against the model, synthesizes both images and packs them for the device.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the routed crossing check's self-test, lints both images, runs the CI scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 19 minutes.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
-| `make pnr SEED=n` | placed and routed images in `build/pnr/` |
+| `make pnr SEED=n` | placed and routed images in `build/pnr/`, each followed by the routed crossing check; with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
+| `make sim-full` | the full-length release scenarios of both images, outside CI |
+| `make sim-resets` | one CI scenario per clock domain, with that domain reset alone in mid-traffic |
+| `make sim-coverage` | line coverage of the RTL over the CI scenarios |
 | `make full` | every full-size result: models, place and route of both images on four seeds, full-length simulations |
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
