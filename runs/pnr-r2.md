@@ -30,7 +30,7 @@ Info:     iter=5 wires=1048349 overused=38483 overuse=40790 archfail=NA
 Info:     iter=6 wires=1060158 overused=39182 overuse=41561 archfail=NA
 ```
 
-Seed 1 took over ten minutes for its fourth iteration. The placement picture (`img/pnr-l2-s1-r2.png`, colours as in `pnr-l2-r1`) shows the cause: the bank queues and picker (green, 26,878 cells) are spread over the whole core area, around and between the banks (yellow-green), instead of sitting beside the EBRs of their own bank. Every queue's head and every grant then crosses the die, and the picker's registered 16 x 16 age matrix and grant tree are read by all 16 queues.
+Seed 1 took over ten minutes for its fourth iteration. Both runs were stopped after about 60 minutes of routing, seed 1 at its fourth iteration with 56,229 overused wires and seed 2 at its seventh with 40,855. The placement picture (`img/pnr-l2-s1-r2.png`, colours as in `pnr-l2-r1`) shows the cause: the bank queues and picker (green, 26,878 cells) are spread over the whole core area, around and between the banks (yellow-green), instead of sitting beside the EBRs of their own bank. Every queue's head and every grant then crosses the die, and the picker's registered 16 x 16 age matrix and grant tree are read by all 16 queues.
 
 ## Locked flow image
 
