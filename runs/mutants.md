@@ -28,3 +28,7 @@ From a fresh clone with an empty home, as part of `.ci/run`:
 ```
 
 Rows 1 and 3 changed a width and were caught by lint's width warnings rather than by simulation, which is a weaker catch. Only row 2 was caught by the model comparison. The whole `.ci/run` took 19 minutes.
+
+## CI run at commit e988316
+
+The same four rows, from a fresh clone with an empty home, after a commit had briefly left a module in a file of another name. The previous CI attempt at 8335524 stopped at the baseline, as it must (`baseline fails ... lint, so no mutant can be judged`). At e988316 the baseline passed and every row was caught as before (`4 passed, 0 failed`), and the whole `.ci/run` took 14 minutes.
