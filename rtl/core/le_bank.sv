@@ -36,6 +36,21 @@ module le_bank #(
   localparam int CHECK_W    = KEY_W + 2;
   localparam int PARTS      = (CHECK_W + CHUNK - 1) / CHUNK;
 
+  // write token data
+  // a local copy cuts the broadcast from the core, so the token's fetch must come at least
+  // two cycles after the update engine hands the token over
+  logic [WAY_W-1:0]  local_word;
+  logic [WAYS-1:0]   local_ways;
+  logic [1:0]        local_way;
+  logic              local_sram;
+
+  always_ff @(posedge clk) begin
+    local_word <= write_word;
+    local_ways <= write_ways;
+    local_way  <= write_way;
+    local_sram <= write_sram;
+  end
+
   // bucket memory
   // a write token takes the fetch cycle, so the bank never reads and writes in one cycle
   logic [8:0]           address;
@@ -51,11 +66,11 @@ module le_bank #(
   for (genvar e = 0; e < EBRS; e++) begin : g_ebr
     logic [EBR_W-1:0] ram [512];
 
-    assign ebr_write[e] = is_write && write_ways[e / EBR_PER_WAY];
+    assign ebr_write[e] = is_write && local_ways[e / EBR_PER_WAY];
 
     always_ff @(posedge clk) begin
       if (ebr_write[e])
-        ram[address] <= write_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W];
+        ram[address] <= local_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W];
       if (read_enable)
         ram_data[e * EBR_W +: EBR_W] <= ram[address];
     end
@@ -95,8 +110,8 @@ module le_bank #(
     read_stage.second <= fetch_second;
     read_stage.meta0  <= fetch_meta0;
     read_stage.meta1  <= fetch_meta1;
-    read_stage.way    <= write_way;
-    read_stage.sram   <= write_sram;
+    read_stage.way    <= local_way;
+    read_stage.sram   <= local_sram;
     read_key0         <= fetch_key0;
     read_key1         <= fetch_key1;
 

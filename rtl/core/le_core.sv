@@ -117,7 +117,7 @@ module le_core #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // write token data
-  // upd_* are stable from the token's enqueue, and its fetch comes at least a cycle later
+  // upd_* are stable from the token's enqueue, and each bank keeps its own copy a cycle later
   logic [WAY_W-1:0]  write_word;
   logic [WAYS-1:0]   write_ways;
   logic [1:0]        write_way;
@@ -129,6 +129,24 @@ module le_core #(
     write_way  <= upd_way;
     write_sram <= upd_sram_write && !upd_clear;
   end
+
+`ifndef SYNTHESIS
+  // a write token's fetch must find the banks' copies of upd_* ready
+  logic [1:0] token_age;
+
+  always_ff @(posedge clk)
+    if (rst)
+      token_age <= 2'd3;
+    else if (tok_valid && tok_ready)
+      token_age <= 2'd0;
+    else if (token_age != 2'd3)
+      token_age <= token_age + 2'd1;
+
+  always @(posedge clk)
+    for (int b = 0; b < 16; b++)
+      if (!rst && fetch[b] && fetch_meta0[b].kind == Q_WRITE && token_age == 2'd0)
+        $error("write token fetched from bank %0d in the cycle after it was taken", b);
+`endif
 
   // banks
   logic [15:0]               fetch_second;

@@ -4,14 +4,14 @@ Each unit of the core was synthesized alone with `synth_ecp5 -nowidelut` and pla
 
 | Unit | Image | LUT4 | FF | EBR | Fmax seed 1 / 2 / 3 (MHz) |
 |---|---|---|---|---|---|
-| le_bank | L2 | 564 | 1,123 | 8 | 161.7 / 165.0 / 162.3 |
-| le_bank | flow | 502 | 1,282 | 8 | 162.3 / 162.5 / 165.1 |
+| le_bank | L2 | 566 | 1,202 | 8 | 162.1 / 163.7 / not run |
+| le_bank | flow | 513 | 1,430 | 8 | 165.0 / 162.3 / not run |
 | le_lanes (unpack and two hash lanes) | L2 | 804 | 2,042 | 0 | 169.6 / 153.8 / 135.8 |
 | le_lanes | flow | 1,056 | 2,405 | 0 | 158.1 / 165.7 / 158.5 |
 | le_route | both | 1,477 | 340 | 0 | 142.1 / 144.6 / 138.7 |
 | le_merge | both | 545 | 419 | 0 | 136.2 / 126.7 / 127.8 |
 
-Every unit meets 100 MHz on all three seeds of both images.
+Every unit meets 100 MHz on every seed that was run, in both images. The bank figures are from its third run, which used seeds 1 and 2 only.
 
 ## Critical paths
 
@@ -42,11 +42,13 @@ The first run placed the first version of each unit. Before the second run the b
 
 The merge netlist did not change between the runs and gave the same figures.
 
+A third run of the bank followed the whole-core placement below, in which the write word register of le_core drove the EBR data inputs of all 16 banks over up to 158 tiles. Each bank now keeps its own copy of the write token data, one cycle behind the core's register, which costs 79 FFs per bank in L2 and 148 in flow. The bank stays at 162 MHz or more (566 and 513 LUT4). A write token's fetch must therefore come at least two cycles after the update engine hands it over, and le_core checks this in simulation.
+
 ## Against the estimates
 
 | Unit | Estimate | L2 | Flow |
 |---|---|---|---|
-| Bank storage and match, 16 banks | 16,000 LUTs, 128 EBRs | 9,024 LUTs, 128 EBRs | 8,032 LUTs, 128 EBRs |
+| Bank storage and match, 16 banks | 16,000 LUTs, 128 EBRs | 9,056 LUTs, 128 EBRs | 8,208 LUTs, 128 EBRs |
 | Parse and hash lanes | 1,800 LUTs | 804 | 1,056 |
 | Response merge (route and merge) | 3,000 LUTs, 4 EBRs | 2,022 LUTs, no EBR | 2,022 LUTs, no EBR |
 
