@@ -44,6 +44,8 @@ module le_bank #(
   logic [1:0]        local_way;
   logic              local_sram;
 
+  // keep stops synthesis from merging the 16 identical copies back into one
+  (* keep *)
   always_ff @(posedge clk) begin
     local_word <= write_word;
     local_ways <= write_ways;
