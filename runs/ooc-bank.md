@@ -42,7 +42,7 @@ The first run placed the first version of each unit. Before the second run the b
 
 The merge netlist did not change between the runs and gave the same figures.
 
-A third run of the bank followed the whole-core placement below, in which the write word register of le_core drove the EBR data inputs of all 16 banks over up to 158 tiles. Each bank now keeps its own copy of the write token data, one cycle behind the core's register, which costs 79 FFs per bank in L2 and 148 in flow. The bank stays at 162 MHz or more (566 and 513 LUT4). A write token's fetch must therefore come at least two cycles after the update engine hands it over, and le_core checks this in simulation.
+A third run of the bank followed the whole-core placement below, in which the write word register of le_core drove the EBR data inputs of all 16 banks over up to 158 tiles. Each bank now keeps its own copy of the write token data, one cycle behind the core's register, which costs 79 FFs per bank in L2 and 148 in flow. The bank stays at 162 MHz or more (566 and 513 LUT4). A write token's fetch must therefore come at least two cycles after the update engine hands it over, and le_core checks this in simulation. A flattened synthesis merges the 16 identical copies back into one, as the second whole-core placement showed (its copy still spanned 132 tiles), so the copy process carries a keep attribute, which holds them apart.
 
 ## Against the estimates
 
@@ -68,7 +68,7 @@ The frequency is the placer's estimate for seed 1 (seed 2 gave 55.91 MHz). Route
 
 The placement explains most of it. The static placer spread the 8 EBRs of one bank over up to 65 columns and two EBR rows (bank 0 sits between x 24 and x 89 on rows 22 and 46), and the dispatch unit spans the whole die. Summed over the placed nets, the bucket registers carry 26% of the wirelength at an average of 27 tiles per net, the dispatch queues 15%, and the read-token bucket gather 9%.
 
-A second placement kept each bank and its dispatch queue in a region around 8 neighbouring EBR sites of one row (`REGIONS=1`, flow/ooc_bank.py, six banks on row 22 and five each on rows 46 and 70). The placer's timing cost fell from about 920 to 561, but its estimate fell to 37.67 MHz, and routing had 150,617 arcs left when it was stopped. The whole core therefore needs a floorplan that keeps each bank's EBRs together and the picker's inputs short at the same time, which is not solved here.
+A second placement kept each bank and its dispatch queue in a region around 8 neighbouring EBR sites of one row (`REGIONS=1`, flow/ooc_bank.py, six banks on row 22 and five each on rows 46 and 70). The placer's timing cost fell from about 920 to 561, but its estimate fell to 37.67 MHz, and routing had 150,617 arcs left when it was stopped. A later placement of the whole core, after the dispatch unit had changed and with the merged write copy, was estimated at 78.54 MHz, but routing stalled in the same way. Router1 still had 132,301 arcs to route after 1,755 s, and router2 had 46,142 overused wires after four iterations, when both were stopped. The whole core therefore needs a floorplan that keeps each bank's EBRs together and the picker's inputs short at the same time, which is not solved here.
 
 ## Failed and unchecked
 
