@@ -52,7 +52,7 @@ A third run of the bank followed the whole-core placement below, in which the wr
 | Parse and hash lanes | 1,800 LUTs | 804 | 1,056 |
 | Response merge (route and merge) | 3,000 LUTs, 4 EBRs | 2,022 LUTs, no EBR | 2,022 LUTs, no EBR |
 
-The route's share is mostly the 16-input OR of the bank result buses. The four EBRs of the merge estimate belong to the reply FIFO, which sits in the shell. The whole core was also synthesized (not placed) with the dispatch and update units as they stood at the time. It came to 24,513 LUT4, 832 TRELLIS_DPR16X4, 2,663 CCU2C, 24,631 FF and 128 EBR for L2, and 26,512 LUT4, 1,184 TRELLIS_DPR16X4, 2,663 CCU2C, 28,005 FF and 128 EBR for flow.
+About half of the route is the 16-input OR of the two 68-bit bank result buses, at five LUT4 per bit. The four EBRs of the merge estimate belong to the reply FIFO, which sits in the shell. The whole core was also synthesized (not placed) with the dispatch and update units as they stood at the time. It came to 24,513 LUT4, 832 TRELLIS_DPR16X4, 2,663 CCU2C, 24,631 FF and 128 EBR for L2, and 26,512 LUT4, 1,184 TRELLIS_DPR16X4, 2,663 CCU2C, 28,005 FF and 128 EBR for flow.
 
 ## Whole core
 
@@ -68,7 +68,7 @@ The frequency is the placer's estimate for seed 1 (seed 2 gave 55.91 MHz). Route
 
 The placement explains most of it. The static placer spread the 8 EBRs of one bank over up to 65 columns and two EBR rows (bank 0 sits between x 24 and x 89 on rows 22 and 46), and the dispatch unit spans the whole die. Summed over the placed nets, the bucket registers carry 26% of the wirelength at an average of 27 tiles per net, the dispatch queues 15%, and the read-token bucket gather 9%.
 
-A second placement kept each bank and its dispatch queue in a region around 8 neighbouring EBR sites of one row (`REGIONS=1`, flow/ooc_bank.py, six banks on row 22 and five each on rows 46 and 70). The placer's timing cost fell from about 920 to 561, but its estimate fell to 37.67 MHz, and routing had 150,617 arcs left when it was stopped. A later placement of the whole core, after the dispatch unit had changed and with the merged write copy, was estimated at 78.54 MHz, but routing stalled in the same way. Router1 still had 132,301 arcs to route after 1,755 s, and router2 had 46,142 overused wires after four iterations, when both were stopped. The whole core therefore needs a floorplan that keeps each bank's EBRs together and the picker's inputs short at the same time, which is not solved here.
+A second placement kept each bank and its dispatch queue in a region around 8 neighbouring EBR sites of one row (`REGIONS=1`, flow/ooc_bank.py, six banks on row 22 and five each on rows 46 and 70). The placer's timing cost fell from about 920 to 561, but its estimate fell to 37.67 MHz, and routing had 150,617 arcs left when it was stopped. With the banks alone in their regions and the queues free, the estimate was 39.15 MHz (placement only). A later placement of the whole core, after the dispatch unit had changed and with the merged write copy, was estimated at 78.54 MHz, but routing stalled in the same way. Router1 still had 132,301 arcs to route after 1,755 s, and router2 had 46,142 overused wires after four iterations, when both were stopped. The whole core therefore needs a floorplan that keeps each bank's EBRs together and the picker's inputs short at the same time, which is not solved here.
 
 ## Failed and unchecked
 
