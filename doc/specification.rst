@@ -535,6 +535,13 @@ Result path
 
 Every lookup result becomes one SRAM request item. A hit reads the slot's result word, and a miss or error passes through with its reply. Items go to the SRAM with more room. A write token's result word travels the same pipeline and enters both SRAM request queues in one cycle, at the stage where hits enter. A mirrored write is pending from its write token's fetch until both SRAMs acknowledge it, and the pending record is held outside the core reset. No read goes to an SRAM that misses the pending write, and an aborted write's return is not an acknowledgement. The core must learn of an SRAM reset before that SRAM's request queue takes anything new, and decide the replay at that moment. After a core reset no lookup is granted until the replay is queued. The picker grants only when each SRAM queue has room for the batch, the fetch ahead of it and one replayed write, and the update engine starts a command only when no mirrored write is pending. These rules were decided with the bank pipeline model. The response merge takes one return per SRAM per cycle, checks the result word's code, and writes up to two replies per cycle into the transmit FIFO.
 
+Bank pipeline timing
+~~~~~~~~~~~~~~~~~~~~
+
+A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is registered in F+2, the key compares are made in 16-bit chunks with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch, and all items of one cycle enter the SRAM request FIFOs together at G + 7, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
+
+A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge pops at most one return per SRAM per cycle and pushes its reply three cycles later, only when the transmit FIFO's room exceeds the pops of the last five cycles. When the two returns of a cycle carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
+
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
 

@@ -69,9 +69,11 @@ Open: see the known issues.
 
 ## Known issues
 
+- The whole core alone did not route either (placement estimates 50.9 and 55.9 MHz, run `ooc-bank`): bucket-register nets carry a quarter of the placed wire length, one bank's eight EBRs spread over up to 65 columns, and the read-token bucket gather and the result bus are 16-input ORs across all banks. Regions around each bank's EBRs made the estimate worse (38 to 39 MHz), so the floorplan still has to be found.
 - Timing is not closed and no image has routed. Placement estimates are core_clk 50 to 58 MHz against 75, rx_clk 56 to 66 MHz and tx_clk 83 to 88 MHz against 120, and sram_clk 115 to 121 MHz against 120 (run `pnr-r2`). router2 stalls near 39,000 overused wires because the bank queues and picker spread over the whole die; the core needs a floorplan of one region per bank.
 - The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`). No pair of routed images exists, so the byte-identical shell placement is not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
+- During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 1,963 to 2,010 ns, above the 2 us bound. The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,014 ns.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
