@@ -8,12 +8,12 @@ shift
 out=$root/build/dispatch/ooc-k$key_w
 mkdir -p "$out"
 
-# synthesis, by module as in the full build, so logic is not shared across the units
-# the cell library is read first, so slang takes TRELLIS_DPR16X4 and LUT4 as known black boxes
+# synthesis as in the full build
+# the cell library is read first, so slang takes TRELLIS_DPR16X4 as a known black box
 yosys -q -l "$out/synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; \
   read_slang -G KEY_W=$key_w $root/rtl/le_pkg.sv $root/rtl/core/le_dispatch_lutram.sv \
-  $root/rtl/core/le_bank_queue.sv $root/rtl/core/le_picker_lut.sv $root/rtl/core/le_picker.sv \
-  $root/rtl/core/le_dispatch.sv \
+  $root/rtl/core/le_dispatch_lut.sv $root/rtl/core/le_dispatch_select.sv \
+  $root/rtl/core/le_bank_queue.sv $root/rtl/core/le_picker.sv $root/rtl/core/le_dispatch.sv \
   --top le_dispatch; \
   synth_ecp5 -nowidelut -noflatten -top le_dispatch; \
   flatten; opt_clean; write_json $out/le_dispatch.json"

@@ -7,6 +7,7 @@ module le_bank_queue
   input  logic                  clk,
   input  logic                  rst,
 
+  input  logic                  arrival_lane0,
   input  qmeta_t [1:0]          arrival_meta,
   input  logic [1:0]            write,
   input  qmeta_t [1:0]          write_meta,
@@ -33,8 +34,8 @@ module le_bank_queue
   localparam int TAG_W   = STAMP_W + 1;
 
   // same-bucket flag against the previous entry
-  // Each lane entering the stage is compared with this queue's tail as it will be once the
-  // stage is written, so the flags are registered before they are needed.
+  // The first lane entering the stage for this queue is compared with the tail as it will
+  // be once the stage is written, so the flag is registered before it is needed.
   logic       tail_lookup;
   logic [8:0] tail_bucket;
   logic       next_tail_lookup;
@@ -45,18 +46,19 @@ module le_bank_queue
   assign next_tail_lookup = |write ? write_meta[write[1]].kind == Q_LOOKUP : tail_lookup;
   assign next_tail_bucket = |write ? write_meta[write[1]].bucket : tail_bucket;
 
+  for (genvar l = 0; l < 2; l++) begin : lane
+    assign follows_tail[l] = next_tail_lookup && arrival_meta[l].kind == Q_LOOKUP
+                             && arrival_meta[l].bucket == next_tail_bucket;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       tail_lookup <= 1'b0;
     else
       tail_lookup <= next_tail_lookup;
     tail_bucket <= next_tail_bucket;
-    for (int l = 0; l < 2; l++)
-      follows_tail[l] <= next_tail_lookup && arrival_meta[l].kind == Q_LOOKUP
-                         && arrival_meta[l].bucket == next_tail_bucket;
+    first_flag  <= arrival_lane0 ? follows_tail[0] : follows_tail[1];
   end
-
-  assign first_flag = write[0] ? follows_tail[0] : follows_tail[1];
 
   // read and write addresses
   // Even and odd positions sit in separate RAMs, so two entries can be written and two
@@ -166,43 +168,44 @@ module le_bank_queue
     assign next_valid_after[k] = pair_after[k] ? kept[k+3] : kept[k+2];
   end
 
-  // occupancy and head
+  // next state without and with a pop
+  // chosen is the last input of one LUT4 in front of each register.
+  localparam int STATE_W = 4 + 6 + 12 + 16 + 2 + 2 * STAMP_W;
+
+  logic [STATE_W-1:0] state_stay, state_pop, state_next;
+  logic [3:0]         read_ptr_far;
+
+  assign read_ptr_far = read_ptr_popped + 4'd3;
+
+  assign state_stay = {read_ptr, main_addr, tag_addr, kept[16:1], pair_after[0],
+                       next_valid_after[0], level[1] ? head_stamp : stamp, next_stamp_after[0]};
+  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_popped),
+                       span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1), level_popped,
+                       pair ? pair_after[2] : pair_after[1],
+                       pair ? next_valid_after[2] : next_valid_after[1],
+                       next_valid ? next_stamp : stamp,
+                       pair ? next_stamp_after[2] : next_stamp_after[1]};
+
+  le_dispatch_select #(.WIDTH(STATE_W)) advance (
+    .select (chosen), .enable (allow), .low (state_stay), .high (state_pop), .z (state_next));
+
   always_ff @(posedge clk) begin
+    {read_ptr, main_addr, tag_addr, level, pair, next_valid, head_stamp, next_stamp} <= state_next;
     if (rst) begin
-      write_ptr  <= '0;
       read_ptr   <= '0;
       main_addr  <= span_addr(4'd0);
       tag_addr   <= {span_addr(4'd3), span_addr(4'd1)};
       level      <= '0;
       pair       <= 1'b0;
       next_valid <= 1'b0;
-    end else begin
-      write_ptr <= write_ptr + {2'b00, written};
-      if (pop) begin
-        read_ptr   <= read_ptr_popped;
-        main_addr  <= span_addr(read_ptr_popped);
-        tag_addr   <= {span_addr(read_ptr_popped + 4'd3), span_addr(read_ptr_popped + 4'd1)};
-        level      <= level_popped;
-        pair       <= pair ? pair_after[2] : pair_after[1];
-        next_valid <= pair ? next_valid_after[2] : next_valid_after[1];
-      end else begin
-        level      <= kept[16:1];
-        pair       <= pair_after[0];
-        next_valid <= next_valid_after[0];
-      end
     end
   end
 
-  // a head written this cycle takes the current stamp
   always_ff @(posedge clk) begin
-    if (pop) begin
-      head_stamp <= next_valid ? next_stamp : stamp;
-      next_stamp <= pair ? next_stamp_after[2] : next_stamp_after[1];
-    end else begin
-      if (!level[1])
-        head_stamp <= stamp;
-      next_stamp <= next_stamp_after[0];
-    end
+    if (rst)
+      write_ptr <= '0;
+    else
+      write_ptr <= write_ptr + {2'b00, written};
   end
 
   // fetch registers

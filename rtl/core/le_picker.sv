@@ -80,9 +80,9 @@ module le_picker #(
         for (genvar k = 0; k < 3; k++) begin : leaves
           assign others[k] = older[4*q + (k < i % 4 ? k : k + 1)][i];
         end
-        le_picker_lut #(.INIT(lut_init(NONE_OF_THREE))) none_lut (
+        le_dispatch_lut #(.INIT(lut_init(NONE_OF_THREE))) none_lut (
           .a (others[0]), .b (others[1]), .c (others[2]), .d (head_valid[i]), .z (quad[q][1]));
-        le_picker_lut #(.INIT(lut_init(ONE_OF_THREE))) one_lut (
+        le_dispatch_lut #(.INIT(lut_init(ONE_OF_THREE))) one_lut (
           .a (others[0]), .b (others[1]), .c (others[2]), .d (head_valid[i]), .z (quad[q][0]));
       end else begin : other_quad
         logic [3:0] bits;
@@ -90,23 +90,23 @@ module le_picker #(
         for (genvar k = 0; k < 4; k++) begin : leaves
           assign bits[k] = older[4*q+k][i];
         end
-        le_picker_lut #(.INIT(lut_init(NONE_OF_FOUR))) none_lut (
+        le_dispatch_lut #(.INIT(lut_init(NONE_OF_FOUR))) none_lut (
           .a (bits[0]), .b (bits[1]), .c (bits[2]), .d (bits[3]), .z (quad[q][1]));
-        le_picker_lut #(.INIT(lut_init(ONE_OF_FOUR))) one_lut (
+        le_dispatch_lut #(.INIT(lut_init(ONE_OF_FOUR))) one_lut (
           .a (bits[0]), .b (bits[1]), .c (bits[2]), .d (bits[3]), .z (quad[q][0]));
       end
     end
 
     for (genvar h = 0; h < 2; h++) begin : halves
-      le_picker_lut #(.INIT(lut_init(NONE_OF_BOTH))) none_lut (
+      le_dispatch_lut #(.INIT(lut_init(NONE_OF_BOTH))) none_lut (
         .a (quad[2*h][1]), .b (quad[2*h][0]), .c (quad[2*h+1][1]), .d (quad[2*h+1][0]),
         .z (half[h][1]));
-      le_picker_lut #(.INIT(lut_init(ONE_OF_BOTH))) one_lut (
+      le_dispatch_lut #(.INIT(lut_init(ONE_OF_BOTH))) one_lut (
         .a (quad[2*h][1]), .b (quad[2*h][0]), .c (quad[2*h+1][1]), .d (quad[2*h+1][0]),
         .z (half[h][0]));
     end
 
-    le_picker_lut #(.INIT(lut_init(ONE_OF_BOTH))) chosen_lut (
+    le_dispatch_lut #(.INIT(lut_init(ONE_OF_BOTH))) chosen_lut (
       .a (half[0][1]), .b (half[0][0]), .c (half[1][1]), .d (half[1][0]), .z (chosen[i]));
   end
 
@@ -153,11 +153,11 @@ module le_picker #(
         logic [1:0] by_j;
 
         assign outcome = side == 0 ? outcome_i : outcome_j;
-        le_picker_lut #(.INIT(lut_init(SELECT))) stay_lut (
+        le_dispatch_lut #(.INIT(lut_init(SELECT))) stay_lut (
           .a (chosen[j]), .b (outcome[0]), .c (outcome[1]), .d (1'b0), .z (by_j[0]));
-        le_picker_lut #(.INIT(lut_init(SELECT))) pop_lut (
+        le_dispatch_lut #(.INIT(lut_init(SELECT))) pop_lut (
           .a (chosen[j]), .b (outcome[2]), .c (outcome[3]), .d (1'b0), .z (by_j[1]));
-        le_picker_lut #(.INIT(lut_init(SELECT))) out_lut (
+        le_dispatch_lut #(.INIT(lut_init(SELECT))) out_lut (
           .a (chosen[i]), .b (by_j[0]), .c (by_j[1]), .d (1'b0), .z (bit_next[side]));
       end
 
@@ -166,12 +166,21 @@ module le_picker #(
     end
   end
 
+  // head presence
+  logic [BANKS-1:0] head_next;
+
+  for (genvar b = 0; b < BANKS; b++) begin : advance
+    le_dispatch_select #(.WIDTH(1)) mux (
+      .select (chosen[b]), .enable (allow), .low (stay_valid[b]), .high (pop_valid[b]),
+      .z (head_next[b]));
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= '0;
       older      <= '0;
     end else begin
-      head_valid <= (chosen & (allow ? pop_valid : stay_valid)) | (~chosen & stay_valid);
+      head_valid <= head_next;
       older      <= older_next;
     end
   end

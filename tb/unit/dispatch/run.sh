@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/dispatch
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
-  rtl/core/le_picker_lut.sv rtl/core/le_picker.sv rtl/core/le_dispatch.sv)
+  rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv rtl/core/le_picker.sv
+  rtl/core/le_dispatch.sv)
 
 build() {
   local src=$1 key_w=$2 dir=$3
@@ -32,7 +33,8 @@ mutants=(
   "rtl/core/le_picker.sv|s/(present_j\[0\] ? older\[i\]\[j\] : 1'b1)/(present_j[0] ? older[i][j] : 1'b0)/"
   "rtl/core/le_picker.sv|s/ONE_OF_THREE:  init\[n\] = d \&\& ones <= 3'd1;/ONE_OF_THREE:  init[n] = d \&\& ones <= 3'd2;/"
   "rtl/core/le_bank_queue.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
-  "rtl/core/le_bank_queue.sv|s/<= next_tail_lookup \&\& arrival_meta/<= arrival_meta/"
+  "rtl/core/le_bank_queue.sv|s/= next_tail_lookup \&\& arrival_meta/= arrival_meta/"
+  "rtl/core/le_bank_queue.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
   "rtl/core/le_dispatch.sv|s/fill\[b\]\[15:11\]/fill[b][16:12]/"
   "rtl/core/le_dispatch.sv|s/room_two \&\& !token_waiting;/room_two;/"
 )

@@ -1,4 +1,4 @@
-module le_picker_lut #(
+module le_dispatch_lut #(
   parameter logic [15:0] INIT = 16'h0000
 ) (
   input  logic a,
