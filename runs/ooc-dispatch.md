@@ -108,6 +108,35 @@ Info:      setup  0.00  9.57 Source picker.bank[10].quads[1].other_quad.none_lut
 Info: 1.50 ns logic, 8.07 ns routing
 ```
 
+## Unit testbench
+
+`tb/unit/dispatch/run.sh <KEY_W> <seed> <cycles>` builds `tb/unit/dispatch/le_dispatch_tb.sv` in Verilator and checks every cycle against a model of the queues: the exact grant set (oldest heads by acceptance cycle, ties to the lower bank, two whenever two queues can be granted), every fetched entry and its pair against the queue order, `enq_ready` and `tok_ready` against the admission rule, and at the end that every accepted entry was fetched once. On the final RTL, seed 21 and 300,000 cycles passed at both widths:
+
+```
+hot bucket drain: 16 queued, 16 lookups in 8 fetches
+accepted 377052 (tokens 9007), fetches 280866, pairs 96186, stall cycles 37234
+cycles of one hot bucket at full rate without a stall 14358
+cycles with two or more grantable heads and allow high 58543, cycles with two grants 58543
+le_dispatch_tb: 1 passed, 0 failed
+```
+
+`tb/unit/dispatch/run.sh mutants` plants one bug at a time in a copy of the RTL and fails unless the testbench catches each:
+
+| Planted bug | First error |
+|---|---|
+| stamp order reversed in the picker's comparison | cycle 1771: fetch 1020, expected 0420 |
+| a head written into an empty queue taken as older than a queued head | cycle 1239: fetch 8400, expected 0c00 |
+| a grant tree LUT that lets two older heads through | cycle 289: fetch 0700, expected 0500 |
+| a pair formed before its second entry is written | cycle 1782: bank 12 fetch_pair 1, expected 0 |
+| same-bucket flag set behind an entry that is not a lookup | cycle 36: bank 10 fetch_pair 1, expected 0 |
+| queue state advanced on a grant with allow low | cycle 13: enq_ready 1, expected 0 |
+| admission leaves room for one entry instead of two | cycle 65: enq_ready 1, expected 0 |
+| a waiting token does not drop enq_ready | cycle 32: enq_ready 1, expected 0 |
+
+```
+mutants: 8 passed, 0 failed
+```
+
 ## Not checked
 
-The ports are not timed out of context. The unit was not placed with the shell or beside the banks, where the queues will sit in the floorplan, so the routes between queues and picker in the full image can be longer than here. Only seeds 1 to 3 were run.
+The ports are not timed out of context. The unit was not placed with the shell or beside the banks, where the queues will sit in the floorplan, so the routes between queues and picker in the full image can be longer than here. Only seeds 1 to 3 were run. The testbench ran in Verilator only, and the RTL was elaborated in Icarus but not simulated there.
