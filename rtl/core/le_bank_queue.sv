@@ -33,9 +33,9 @@ module le_bank_queue
   localparam int ENTRY_W = $bits(qmeta_t) + KEY_W;
   localparam int TAG_W   = STAMP_W + 1;
 
-  // same-bucket flag against the previous entry
-  // The first lane entering the stage for this queue is compared with the tail as it will
-  // be once the stage is written, so the flag is registered before it is needed.
+  // same-bucket flag
+  // the first lane entering the stage is compared with the tail as it will be once the stage
+  // is written, so the flag is a register when it is needed
   logic       tail_lookup;
   logic [8:0] tail_bucket;
   logic       next_tail_lookup;
@@ -61,9 +61,8 @@ module le_bank_queue
   end
 
   // read and write addresses
-  // Even and odd positions sit in separate RAMs, so two entries can be written and two
-  // neighbours read in one cycle with one port on each side of every RAM. An address pair
-  // holds the even and odd word of two neighbouring positions.
+  // even and odd positions sit in separate RAMs, so two entries are written and two
+  // neighbours read per cycle with one port each
   function automatic logic [1:0][2:0] span_addr(input logic [3:0] position);
     return {position[3:1], position[3:1] + {2'b00, position[0]}};
   endfunction
@@ -117,10 +116,7 @@ module le_bank_queue
   assign {ram_flag[3], ram_stamp[3]} = read_ptr[0] ? part_rtag[1][0] : part_rtag[1][1];
   assign ram_stamp[4] = read_ptr[0] ? part_rtag[1][1][STAMP_W-1:0] : part_rtag[1][0][STAMP_W-1:0];
 
-  // occupancy
-  // level[m] is set while the queue holds at least m entries, and kept[m] is the same after
-  // this cycle's writes. A thermometer keeps adders and comparators out of the paths into
-  // the picker and the admission logic.
+  // occupancy thermometer, at least m entries before and after this cycle's writes
   logic [16:1] level;
   logic [18:1] kept;
 
@@ -150,8 +146,6 @@ module le_bank_queue
   end
 
   // pair, next stamp and next presence after k pops
-  // These are registered for the picker, so they are prepared for every pop size the grant
-  // can choose and selected by it.
   logic                    pop, pair;
   logic [16:1]             level_popped;
   logic [3:0]              read_ptr_popped;
@@ -169,7 +163,6 @@ module le_bank_queue
   end
 
   // next state without and with a pop
-  // chosen is the last input of one LUT4 in front of each register.
   localparam int STATE_W = 4 + 6 + 12 + 16 + 2 + 2 * STAMP_W;
 
   logic [STATE_W-1:0] state_stay, state_pop, state_next;

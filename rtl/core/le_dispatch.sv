@@ -27,14 +27,13 @@ module le_dispatch
   output logic                        stall
 );
 
-  // Stamps advance once per write cycle. A queued entry is granted within 256 cycles with
+  // stamps advance once per write cycle: a queued entry is granted within 256 cycles with
   // allow high, in which at most 1,024 entries leave, so it sees at most 1,536 write cycles
-  // and 12 bits order any two queued stamps.
+  // and 12 bits order any two queued stamps
   localparam int STAMP_W = 12;
 
   // input stage
-  // A token is taken only in a cycle with enq_ready low, into lane 0 of this stage. The
-  // stage holds each lane's target as one bit per queue.
+  // a token is taken only with enq_ready low, into lane 0
   logic [15:0][1:0]       arrival;
   qmeta_t [1:0]           arrival_meta;
   logic [15:0][1:0]       write;
@@ -125,9 +124,7 @@ module le_dispatch
   );
 
   // admission
-  // The load of a queue counts its entries, the stage and this cycle's arrivals, but not this
-  // cycle's pops, which keeps the grant out of this path. enq_ready next cycle needs room for
-  // two more, and a waiting token drops it for one cycle and is taken with room for one.
+  // this cycle's pops are left out of the load to keep the grant out of this path
   logic [15:0] room_two, room_one;
   logic        token_waiting;
 

@@ -20,7 +20,7 @@ module le_dispatch_lut #(
 endmodule
 
 `ifdef SYNTHESIS
-// The cell library that yosys reads carries no parameter list, which slang needs for INIT.
+// slang needs the parameter list, which the cell library read by yosys does not carry
 (* blackbox *)
 module LUT4 #(
   parameter logic [15:0] INIT = 16'h0000

@@ -10,8 +10,8 @@ module le_dispatch_lutram #(
 );
 
 `ifdef SYNTHESIS
-  // Cells are placed by hand because inference lets yosys fold the registered read address
-  // into a synchronous read port, which pulls the address logic into the cycle before.
+  // explicit cells, because inference folds the registered read address into a
+  // synchronous read port and pulls the address logic into the cycle before
   localparam int CELLS = (WIDTH + 3) / 4;
 
   logic [4*CELLS-1:0] cell_in, cell_out;

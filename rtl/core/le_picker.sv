@@ -21,9 +21,7 @@ module le_picker #(
   localparam int BANKS = 16;
 
   // age matrix
-  // older[j][i] is set when queue j has a head and it is older than the head of queue i.
-  // Both triangles are stored with the head-valid terms folded in, so each grant leaf is one
-  // flip-flop.
+  // older[j][i]: queue j has a head, older than the head of queue i
   logic [BANKS-1:0]            head_valid;
   logic [BANKS-1:0][BANKS-1:0] older;
   wire  [BANKS-1:0][BANKS-1:0] older_next;
@@ -34,7 +32,7 @@ module le_picker #(
   assign stay_valid = head_valid | written;
   assign pop_valid  = next_valid | written;
 
-  // LUT4 contents, with a as the select of a mux
+  // LUT4 contents
   localparam int NONE_OF_FOUR  = 0;
   localparam int ONE_OF_FOUR   = 1;
   localparam int NONE_OF_THREE = 2;
@@ -64,11 +62,8 @@ module le_picker #(
   endfunction
 
   // at most one older head
-  // Each bank folds a none / at-most-one pair over its leaves: its own leaf is head_valid,
-  // which passes the rest when set and blocks it when clear, and every other leaf is one
-  // older bit. The tree is three levels of hand-placed LUT4, because the mapper otherwise
-  // shares allow-qualified grants with the queues and adds levels. allow stays out of the
-  // tree and is applied by the users of the result.
+  // three levels of hand-placed LUT4, because the mapper shares the queues' allow-qualified
+  // grant and adds levels, and allow is left to the users of chosen
   for (genvar i = 0; i < BANKS; i++) begin : bank
     logic [3:0][1:0] quad;
     logic [1:0][1:0] half;
@@ -111,9 +106,8 @@ module le_picker #(
   end
 
   // matrix update
-  // The order is prepared for every head a queue can show next cycle: the present one, or
-  // after a pop the next one. A head written this cycle is younger than every queued entry.
-  // The grant only selects among the four results, so no comparator sits in the grant loop.
+  // orders are compared for every head a queue can show next cycle, and a head written this
+  // cycle is younger than every queued one, so the grant only selects among four results
   for (genvar i = 0; i < BANKS; i++) begin : row
     assign older_next[i][i] = 1'b0;
 
@@ -137,8 +131,7 @@ module le_picker #(
       assign ahead[3] = present_i[1] ? (present_j[1] ? no_later(next_stamp[i], next_stamp[j]) : 1'b1)
                                      : !present_j[1];
 
-      // With allow low the outcome is the no-pop one, so allow is folded in here and the
-      // chosen bits select with two levels of LUT4.
+      // outcomes with allow folded in
       for (genvar k = 0; k < 4; k++) begin : result
         logic [1:0] pick;
 
