@@ -19,7 +19,7 @@ yosys -q -l "$out/synth.log" -p "read_verilog -lib +/ecp5/cells_sim.v; \
   flatten; opt_clean; write_json $out/le_dispatch.json"
 
 # place and route, three seeds at a time
-# nextpnr exits non-zero on a missed clock, so its status is left to the report check.
+# nextpnr exits non-zero on a missed clock, so the report check decides
 seeds=("$@")
 for ((i = 0; i < ${#seeds[@]}; i += 3)); do
   for seed in "${seeds[@]:i:3}"; do

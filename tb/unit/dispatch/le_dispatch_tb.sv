@@ -28,8 +28,7 @@ module le_dispatch_tb;
   le_dispatch #(.KEY_W(KEY_W)) dut (.*);
 
   // model
-  // Every accepted entry is appended to its bank's queue with the cycle it was accepted in.
-  // It is written one cycle later and can be granted from the cycle after that.
+  // an entry accepted in cycle c is written in c + 1 and can be granted from c + 2
   typedef struct {
     int unsigned      id;
     qmeta_t           meta;
@@ -82,7 +81,7 @@ module le_dispatch_tb;
   endtask
 
   // grant check
-  // The grant of cycle c - 1 shows on fetch in cycle c, over entries accepted up to c - 3.
+  // the grant of cycle c - 1 shows on fetch in cycle c
   logic prev_allow;
 
   task automatic check_fetch();
@@ -255,8 +254,7 @@ module le_dispatch_tb;
     end
   endtask
 
-  // Lanes hold a request until it is taken. A token is held the same way and, like the update
-  // engine, only one is outstanding; some phases aim tokens at the hot bucket.
+  // lanes and the token source hold an offer until it is taken, one token at a time
   logic pending_tok_valid;
 
   task automatic drive();
@@ -349,7 +347,6 @@ module le_dispatch_tb;
   endtask
 
   // directed hot-bucket drain
-  // With allow low, one bucket fills its queue. Once allow rises every grant must be a pair.
   int   drain_queued, drain_fetches, drain_lookups;
 
   // main loop
