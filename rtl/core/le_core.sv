@@ -88,6 +88,7 @@ module le_core #(
   logic [35:0]            upd_sram_word;
   logic                   tok_done;
   logic [287:0]           tok_bucket;
+  logic                   tok_bucket_done;
   logic                   probe_valid;
   logic [14:0]            probe_slot;
   logic                   probe_ready;
@@ -107,7 +108,7 @@ module le_core #(
     .cmd_valid, .cmd, .cmd_done, .rsp,
     .tok_valid, .tok_bank, .tok_meta, .tok_ready,
     .upd_clear, .upd_way, .upd_way_word, .upd_sram_write, .upd_sram_word,
-    .tok_done, .tok_bucket,
+    .tok_done, .tok_bucket, .tok_bucket_done,
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
     .write_done,
     .hold_grants, .replay_valid, .replay_slot, .replay_ready,
@@ -174,13 +175,15 @@ module le_core #(
   end
 
   // read token bucket
-  // every bank but the one holding the read token drives zero
+  // every bank but the one holding the read token drives zero; the four banks of one EBR row
+  // are ORed and registered near that row first, so one bucket is whole a cycle after tok_done
+  logic [3:0][287:0] row_bucket;
+
   always_ff @(posedge clk) begin
-    logic [287:0] any;
-    any = '0;
-    for (int b = 0; b < 16; b++)
-      any |= read_bucket[b];
-    tok_bucket <= any;
+    for (int r = 0; r < 4; r++)
+      row_bucket[r] <= read_bucket[4*r] | read_bucket[4*r+1] | read_bucket[4*r+2] | read_bucket[4*r+3];
+    tok_bucket      <= row_bucket[0] | row_bucket[1] | row_bucket[2] | row_bucket[3];
+    tok_bucket_done <= tok_done && !rst;
   end
 
   // sram requests

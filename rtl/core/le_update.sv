@@ -22,6 +22,7 @@ module le_update
   output logic [35:0]                   upd_sram_word,
   input  logic                          tok_done,
   input  logic [287:0]                  tok_bucket,
+  input  logic                          tok_bucket_done,
 
   output logic                          probe_valid,
   output logic [14:0]                   probe_slot,
@@ -186,7 +187,7 @@ module le_update
           end
 
         READ_WAIT:
-          if (tok_done) begin
+          if (tok_bucket_done) begin
             bucket_data <= tok_bucket;
             state       <= COMPARE;
           end

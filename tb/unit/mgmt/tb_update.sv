@@ -30,6 +30,10 @@ module tb_update #(
   logic [35:0]        upd_sram_word;
   logic               tok_done = 1'b0;
   logic [287:0]       tok_bucket = '0;
+  logic               tok_bucket_done;
+
+  // the bucket here is whole when the token is done
+  assign tok_bucket_done = tok_done;
   logic               probe_valid;
   logic [14:0]        probe_slot;
   logic               probe_ready = 1'b0;
