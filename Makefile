@@ -4,6 +4,8 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
+FLOORPLAN ?= banks
+PNR_THREADS ?= 3
 PYTHON   ?= python3
 
 RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
@@ -12,11 +14,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest FORCE
+.PHONY: all test pytest lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest pnr-selftest lint sim-ci synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -27,6 +29,9 @@ pins:
 
 cdc-selftest:
 	$(PYTHON) flow/check_cdc.py --self-test
+
+pnr-selftest:
+	$(PYTHON) flow/pnr_summary.py --self-test
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:
@@ -48,6 +53,13 @@ $(BUILD)/stamp/rtl.sha: FORCE
 
 $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
+
+# the place-and-route scripts and the floorplan chosen
+PNR_SCRIPTS := flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
+$(BUILD)/stamp/pnr.sha: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(FLOORPLAN)" > $(BUILD)/stamp/floorplan.txt
+	@flow/stamp.sh $@ $(PNR_SCRIPTS) $(BUILD)/stamp/floorplan.txt
 
 # lint, with the primitive models standing in for the device's black boxes
 lint: $(foreach i,$(IMAGES),$(BUILD)/lint/$(i).ok)
@@ -100,18 +112,20 @@ $(BUILD)/pack/%.ok: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha
 	$(NEXTPNR) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/pack/$*.log
 	@touch $@
 
-# place and route, one image and seed per target; with SHELL_LOCK set to a
-# reference placement every shell cell is placed from it
+# place and route, one image and seed per target, with the floorplan of
+# flow/floorplan.py (FLOORPLAN=none leaves everything to the placer); with
+# SHELL_LOCK set to a reference placement every shell cell is placed from it
 LOCK = $(if $(SHELL_LOCK),--pre-place flow/lock_shell.py)
 export LOCK_IN = $(SHELL_LOCK)
+export FLOORPLAN
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
 define pnr_rule
-$(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha
+$(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
 	@mkdir -p $$(dir $$@)
 	PYTHONPATH=flow PLACEMENT_OUT=$(BUILD)/pnr/$(1)-s$$*.place \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
-	  --pre-route flow/dump_placement.py $(LOCK) \
+	  --threads $(PNR_THREADS) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
 	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
 	mv $$@.tmp $$@

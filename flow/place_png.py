@@ -13,6 +13,7 @@ GROUPS = [
     ("u_shell.u_sram_b", (40, 190, 220)),
     ("u_shell.u_regs", (170, 90, 210)),
     ("u_shell", (200, 120, 160)),
+    ("u_core.u_dispatch.picker", (240, 240, 240)),
     ("u_core.u_dispatch", (60, 170, 80)),
     ("u_core.g_bank", (150, 200, 60)),
     ("u_core.u_update", (230, 210, 60)),

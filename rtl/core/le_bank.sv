@@ -22,6 +22,7 @@ module le_bank #(
   input  logic                          write_sram,
 
   output le_core_pkg::bank_bus_t [1:0]  bus,
+  output logic                          read_valid,
   output logic [287:0]                  read_bucket
 );
 
@@ -170,11 +171,13 @@ module le_bank #(
   end
 
   // read token copy
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    read_valid <= compare_stage.valid && compare_stage.meta0.kind == Q_READ && !rst;
     if (compare_stage.valid && compare_stage.meta0.kind == Q_READ)
       read_bucket <= bucket;
     else
       read_bucket <= '0;
+  end
 
   // status and way
   function automatic logic [1:0] way_of(input logic [WAYS-1:0] match);

@@ -1,0 +1,140 @@
+# nextpnr hook before placement: the core floorplan
+#
+# The shell keeps to three regions by its pins: the link in the left columns, SRAM A's port
+# under the top edge, SRAM B's port and the register port at the right edge.
+# Each bank's 8 EBRs take 8 neighbouring sites of one EBR row, four banks to a row, in the
+# columns between the link on the left and the SRAM ports on the right, banks 4r to 4r + 3
+# on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
+# held to a rectangle around those sites, and the core's gather for each row of banks to
+# the band of that row. Everything else is left to the placer. FLOORPLAN=none adds nothing.
+
+import os
+import re
+
+# EBR rows and the x of every EBR site in a row, the same in each row of the LFE5U-85F
+ROWS = (22, 46, 70, 82)
+SITES = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46,
+         49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93,
+         96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120)
+FIRST_SITE = SITES.index(26)
+BANKS_PER_ROW = 4
+
+# rows of logic held around each EBR row as first and last row; the bands of rows 70 and 82,
+# which lie 12 rows apart, overlap, and a smaller band left the legaliser without room for
+# the banks' flip-flops
+BANDS = {22: (10, 34), 46: (34, 58), 70: (58, 80), 82: (70, 93)}
+MODES = ("banks", "queues")
+
+# shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold
+SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
+         ("sram_a", (60, 0, 126, 16), ("u_sram_a",)),
+         ("right", (98, 17, 126, 88), ("u_sram_b", "u_regs")))
+
+# only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
+FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+
+def bank_box(bank):
+    row = ROWS[bank // BANKS_PER_ROW]
+    first = FIRST_SITE + 8 * (bank % BANKS_PER_ROW)
+    xs = SITES[first:first + 8]
+    return xs[0] - 1, BANDS[row][0], xs[-1] + 2, BANDS[row][1]
+
+
+def main():
+    mode = os.environ.get("FLOORPLAN", "banks")
+    if mode == "none":
+        print("floorplan: none")
+        return
+    if mode not in MODES:
+        raise RuntimeError("floorplan: unknown FLOORPLAN %r" % mode)
+    pattern = r"u_core\.g_bank\[(\d+)\]\."
+    if mode == "queues":
+        pattern = r"u_core\.(?:g_bank|u_dispatch\.bank)\[(\d+)\]\."
+    regions = []
+    for bank in range(16):
+        name = "bank%d" % bank
+        x0, y0, x1, y1 = bank_box(bank)
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        regions.append(name)
+    # the per-row gathers of le_core sit in their row's band, across the row's four banks
+    for index, row in enumerate(ROWS):
+        x0 = bank_box(BANKS_PER_ROW * index)[0]
+        x1 = bank_box(BANKS_PER_ROW * index + BANKS_PER_ROW - 1)[2]
+        ctx.createRectangularRegion("row%d" % index, x0, BANDS[row][0], x1, BANDS[row][1])
+    shell = {}
+    for region, box, parts in SHELL:
+        ctx.createRectangularRegion(region, *box)
+        for part in parts:
+            shell[part] = region
+
+    # the region each cell should keep to
+    wanted = {}
+    for name, cell in ctx.cells:
+        if str(cell.type) not in FABRIC:
+            continue
+        match = re.match(r"u_shell\.(\w+)\.", name)
+        if match and match.group(1) in shell:
+            wanted[name] = shell[match.group(1)]
+            continue
+        match = re.match(pattern, name)
+        if match:
+            wanted[name] = regions[int(match.group(1))]
+            continue
+        match = re.match(r"u_core\.g_row\[(\d+)\]\.", name)
+        if match:
+            wanted[name] = "row%s" % match.group(1)
+
+    # a carry chain is placed as one cluster, so all of its cells, including those that
+    # nextpnr adds to feed it, keep to one region, or none if its cells disagree
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    by_net = {}
+    for name, cell in ctx.cells:
+        for port, info in cell.ports:
+            if str(port) in ("FCI", "FCO") and info.net is not None:
+                by_net.setdefault(info.net.name, []).append(name)
+    for names in by_net.values():
+        for other in names[1:]:
+            a, b = root(names[0]), root(other)
+            if a != b:
+                parent[b] = a
+    chains = {}
+    for name in parent:
+        chains.setdefault(root(name), set()).add(name)
+    freed = 0
+    for chain_root, members in chains.items():
+        members.add(chain_root)
+        kinds = {wanted.get(name) for name in members}
+        if len(kinds) == 1:
+            continue
+        for name in members:
+            if wanted.pop(name, None) is not None:
+                freed += 1
+
+    held = 0
+    rows = 0
+    counts = [0] * 16
+    for name, region in wanted.items():
+        ctx.constrainCellToRegion(name, region)
+        if region.startswith("bank"):
+            counts[int(region[4:])] += 1
+        elif region.startswith("row"):
+            rows += 1
+        else:
+            held += 1
+    if min(counts) == 0:
+        raise RuntimeError("floorplan: a bank without cells, counts %s" % counts)
+    if rows == 0:
+        raise RuntimeError("floorplan: no cell of the row gathers")
+    print("floorplan %s: %d shell cells in 3 regions, %d bank cells in 16 regions, %d row "
+          "gather cells in 4, %d cells of mixed carry chains left free"
+          % (mode, held, sum(counts), rows, freed))
+
+
+main()
