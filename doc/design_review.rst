@@ -109,3 +109,5 @@ The design departs from the reviewed plan in the points below. They were checked
 - The host's outstanding limit is 144 instead of 192, and the per-bank limit for distinct buckets is 72 M/s.
 - The result word's check columns follow the rule of the interface document, because the plain choice of weight-3 columns made the all-zero word a codeword at 256 slot addresses.
 - The receive edge clock passes through an ECLKBRIDGECS, because without it the edge clock index depends on the order in which nextpnr meets the cells.
+- The read token's bucket leaves its bank in eight 36-bit beats instead of all 288 bits at once, because the 16-bank gather of whole buckets stalled routing (run ``pnr-r3``).
+- The placement is held by regions (the shell by its pins, each bank around eight EBR sites of one row), in place of one region per bank holding its queue as well (run ``pnr-r3``).

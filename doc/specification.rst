@@ -545,7 +545,7 @@ A grant pushes at most one pair entry into each SRAM request FIFO, and the room 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
 
-The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
+The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank holds the bucket from F+3 and sends it in eight 36-bit beats, lowest first, in F+4 to F+11, the core ORs the beats of all banks into one register, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
 
 Ordering
 --------
@@ -679,7 +679,9 @@ The packed figure counts nextpnr's logic cells, which include both halves of eve
 Floorplan
 ---------
 
-The link shell sits in the left columns beside banks 6 and 7, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
+The link shell sits in the left columns beside banks 6 and 7, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port with the register port in columns 98 to 126.
+
+The 128 bank EBRs take the 33 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82) that lie between columns 26 and 100, four banks to a row and eight neighbouring sites to a bank, banks 4r to 4r + 3 on row r. Each bank's match logic is held to its sites' columns and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. The first placements without regions put 104 of the 128 bank EBRs on rows 70 and 82 and spread single banks over up to 116 columns, and routing stalled on the nets around them (run ``pnr-r3``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 
 Verification
 ------------

@@ -5,8 +5,8 @@
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row, four banks to a row, in the
 # columns between the link on the left and the SRAM ports on the right, banks 4r to 4r + 3
 # on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
-# held to a rectangle around those sites, and the core's gather for each row of banks to
-# the band of that row. Everything else is left to the placer. FLOORPLAN=none adds nothing.
+# held to a rectangle around those sites. Everything else is left to the placer.
+# FLOORPLAN=none adds nothing.
 
 import os
 import re
@@ -24,6 +24,9 @@ BANKS_PER_ROW = 4
 # the banks' flip-flops
 BANDS = {22: (10, 34), 46: (34, 58), 70: (58, 80), 82: (70, 93)}
 MODES = ("banks", "queues")
+# columns that a bank's region reaches past its first and last EBR site, into its neighbours'
+# regions; with one column the flow image's banks could not be legalised
+SLACK = 5
 
 # shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold
 SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
@@ -38,7 +41,7 @@ def bank_box(bank):
     row = ROWS[bank // BANKS_PER_ROW]
     first = FIRST_SITE + 8 * (bank % BANKS_PER_ROW)
     xs = SITES[first:first + 8]
-    return xs[0] - 1, BANDS[row][0], xs[-1] + 2, BANDS[row][1]
+    return xs[0] - SLACK, BANDS[row][0], xs[-1] + 1 + SLACK, BANDS[row][1]
 
 
 def main():
@@ -57,11 +60,6 @@ def main():
         x0, y0, x1, y1 = bank_box(bank)
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
         regions.append(name)
-    # the per-row gathers of le_core sit in their row's band, across the row's four banks
-    for index, row in enumerate(ROWS):
-        x0 = bank_box(BANKS_PER_ROW * index)[0]
-        x1 = bank_box(BANKS_PER_ROW * index + BANKS_PER_ROW - 1)[2]
-        ctx.createRectangularRegion("row%d" % index, x0, BANDS[row][0], x1, BANDS[row][1])
     shell = {}
     for region, box, parts in SHELL:
         ctx.createRectangularRegion(region, *box)
@@ -80,10 +78,6 @@ def main():
         match = re.match(pattern, name)
         if match:
             wanted[name] = regions[int(match.group(1))]
-            continue
-        match = re.match(r"u_core\.g_row\[(\d+)\]\.", name)
-        if match:
-            wanted[name] = "row%s" % match.group(1)
 
     # a carry chain is placed as one cluster, so all of its cells, including those that
     # nextpnr adds to feed it, keep to one region, or none if its cells disagree
@@ -118,23 +112,17 @@ def main():
                 freed += 1
 
     held = 0
-    rows = 0
     counts = [0] * 16
     for name, region in wanted.items():
         ctx.constrainCellToRegion(name, region)
         if region.startswith("bank"):
             counts[int(region[4:])] += 1
-        elif region.startswith("row"):
-            rows += 1
         else:
             held += 1
     if min(counts) == 0:
         raise RuntimeError("floorplan: a bank without cells, counts %s" % counts)
-    if rows == 0:
-        raise RuntimeError("floorplan: no cell of the row gathers")
-    print("floorplan %s: %d shell cells in 3 regions, %d bank cells in 16 regions, %d row "
-          "gather cells in 4, %d cells of mixed carry chains left free"
-          % (mode, held, sum(counts), rows, freed))
+    print("floorplan %s: %d shell cells in 3 regions, %d bank cells in 16 regions, "
+          "%d cells of mixed carry chains left free" % (mode, held, sum(counts), freed))
 
 
 main()

@@ -23,7 +23,7 @@ module le_bank #(
 
   output le_core_pkg::bank_bus_t [1:0]  bus,
   output logic                          read_valid,
-  output logic [287:0]                  read_bucket
+  output logic [35:0]                   read_beat
 );
 
   import le_pkg::*;
@@ -171,13 +171,38 @@ module le_bank #(
   end
 
   // read token copy
+  // the bucket leaves in eight 36-bit beats, lowest first, one beat a cycle from F+3, so the
+  // gather over the banks is 36 bits wide; the update engine runs one command at a time, so
+  // the beats of two read tokens never overlap
+  logic [287:0] read_bucket;
+  logic [7:0]   read_select;
+  logic         read_load;
+
+  assign read_load = compare_stage.valid && compare_stage.meta0.kind == Q_READ;
+
   always_ff @(posedge clk) begin
-    read_valid <= compare_stage.valid && compare_stage.meta0.kind == Q_READ && !rst;
-    if (compare_stage.valid && compare_stage.meta0.kind == Q_READ)
+    if (read_load)
       read_bucket <= bucket;
+    if (rst)
+      read_select <= '0;
     else
-      read_bucket <= '0;
+      read_select <= {read_select[6:0], read_load};
   end
+
+  always_ff @(posedge clk) begin
+    logic [35:0] beat;
+    beat = '0;
+    for (int k = 0; k < 8; k++)
+      beat |= read_select[k] ? read_bucket[36*k +: 36] : '0;
+    read_beat  <= beat;
+    read_valid <= |read_select && !rst;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && read_load && read_select != '0)
+      $error("bank %0d: read token while the last bucket is still leaving", BANK);
+`endif
 
   // status and way
   function automatic logic [1:0] way_of(input logic [WAYS-1:0] match);

@@ -153,8 +153,7 @@ module le_core #(
   logic [15:0]               fetch_second;
   bank_bus_t [15:0][1:0]     bank_bus;
   logic [15:0]               read_valid;
-  logic [15:0][287:0]        read_bucket;
-  bank_bus_t [3:0][1:0]      row_bus;
+  logic [15:0][35:0]         read_beat;
 
   always_comb
     for (int b = 0; b < 16; b++)
@@ -173,70 +172,43 @@ module le_core #(
       .write_word, .write_ways, .write_way, .write_sram,
       .bus          (bank_bus[b]),
       .read_valid   (read_valid[b]),
-      .read_bucket  (read_bucket[b])
+      .read_beat    (read_beat[b])
     );
   end
 
-  // rows of banks
-  // the floorplan puts banks 4r to 4r + 3 on one EBR row and this logic beside them; each
-  // row registers the OR of its banks' result buses, and takes the read token's bucket and
-  // shifts it out in eight 36-bit beats, so only 2 x 81 bus bits and 36 bucket bits per row
-  // leave the row
-  logic [3:0][35:0] row_beat;
-
-  for (genvar r = 0; r < 4; r++) begin : g_row
-    bank_bus_t [1:0] bus;
-    logic [287:0]    shift;
-
-    always_ff @(posedge clk) begin
-      bus <= '0;
-      if (!rst)
-        bus <= bank_bus[4*r] | bank_bus[4*r+1] | bank_bus[4*r+2] | bank_bus[4*r+3];
-    end
-
-    // a bucket arrives only after the last one has left, so the shifted-in zeros and the
-    // new bucket never overlap
-    always_ff @(posedge clk)
-      if (rst)
-        shift <= '0;
-      else
-        shift <= read_bucket[4*r] | read_bucket[4*r+1] | read_bucket[4*r+2] | read_bucket[4*r+3]
-                 | (shift >> 36);
-
-    assign row_bus[r]  = bus;
-    assign row_beat[r] = shift[35:0];
-  end
-
   // read token bucket
-  // beat k of the bucket is in beat in the (k + 2)th cycle after the bank's read_valid
-  logic        read_start;
+  // every bank but the one holding the read token drives zero beats; the eighth beat
+  // completes the bucket
+  logic        beat_valid;
   logic [35:0] beat;
-  logic [7:0]  beat_left;
+  logic [2:0]  beat_count;
 
   always_ff @(posedge clk) begin
-    read_start <= |read_valid && !rst;
-    beat       <= row_beat[0] | row_beat[1] | row_beat[2] | row_beat[3];
-    if (rst)
-      beat_left <= '0;
-    else if (read_start)
-      beat_left <= '1;
-    else
-      beat_left <= beat_left >> 1;
-    if (beat_left[0])
-      tok_bucket <= {beat, tok_bucket[287:36]};
-    tok_bucket_done <= beat_left == 8'd1 && !rst;
+    logic [35:0] any;
+    any = '0;
+    for (int b = 0; b < 16; b++)
+      any |= read_beat[b];
+    beat       <= any;
+    beat_valid <= |read_valid && !rst;
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && |read_valid && (read_start || beat_left != '0))
-      $error("read token bucket while the last one is still leaving its row");
-`endif
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_count      <= '0;
+      tok_bucket_done <= 1'b0;
+    end else begin
+      tok_bucket_done <= beat_valid && beat_count == 3'd7;
+      if (beat_valid)
+        beat_count <= beat_count + 3'd1;
+    end
+    if (beat_valid)
+      tok_bucket <= {beat, tok_bucket[287:36]};
+  end
 
   // sram requests
   le_route u_route (
     .clk, .rst,
-    .row_bus,
+    .bank_bus,
     .write_word   (upd_sram_word),
     .token_done   (tok_done),
     .probe_valid, .probe_slot, .probe_ready,

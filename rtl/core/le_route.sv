@@ -2,7 +2,7 @@ module le_route (
   input  logic                                   clk,
   input  logic                                   rst,
 
-  input  le_core_pkg::bank_bus_t [3:0][1:0]      row_bus,
+  input  le_core_pkg::bank_bus_t [15:0][1:0]     bank_bus,
   input  logic [35:0]                            write_word,
   output logic                                   token_done,
 
@@ -26,9 +26,8 @@ module le_route (
   import le_core_pkg::*;
 
   // push and room lags
-  // the push lag counts the core's row register between the banks and this unit; the room
-  // lag counts one cycle more than the fifo needs, in case the room is registered
-  localparam int PUSH_LAG = 8;
+  // the room lag counts one cycle more than the fifo needs, in case the room is registered
+  localparam int PUSH_LAG = 7;
   localparam int ROOM_LAG = 2;
   localparam int WINDOW   = PUSH_LAG + ROOM_LAG - 1;
 
@@ -38,8 +37,8 @@ module le_route (
 
   always_comb begin
     bus_any = '0;
-    for (int r = 0; r < 4; r++)
-      bus_any |= row_bus[r];
+    for (int b = 0; b < 16; b++)
+      bus_any |= bank_bus[b];
   end
 
   assign token_done = bus_any[0].token_done || bus_any[1].token_done;
