@@ -6,6 +6,9 @@ SEEDS    ?= 1 2 3 4
 SEED     ?= 1
 FLOORPLAN ?= banks
 PNR_THREADS ?= 3
+# PNR_TIMING=--no-tmdriv places and routes without timing, every clock still constrained
+# and reported; it placed faster but routed no better (run pnr-r3)
+PNR_TIMING ?=
 PYTHON   ?= python3
 
 RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
@@ -58,7 +61,7 @@ $(BUILD)/stamp/lpf.sha: FORCE
 PNR_SCRIPTS := flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
 $(BUILD)/stamp/pnr.sha: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(FLOORPLAN)" > $(BUILD)/stamp/floorplan.txt
+	@echo "$(FLOORPLAN) $(PNR_TIMING)" > $(BUILD)/stamp/floorplan.txt
 	@flow/stamp.sh $@ $(PNR_SCRIPTS) $(BUILD)/stamp/floorplan.txt
 
 # lint, with the primitive models standing in for the device's black boxes
@@ -125,7 +128,7 @@ $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(B
 	@mkdir -p $$(dir $$@)
 	PYTHONPATH=flow PLACEMENT_OUT=$(BUILD)/pnr/$(1)-s$$*.place \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
-	  --threads $(PNR_THREADS) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
+	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
 	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
 	mv $$@.tmp $$@

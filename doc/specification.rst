@@ -645,7 +645,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and the first syntheses of the whole top level (run ``synth-r1``). The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -670,18 +670,18 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | register port and counters     | 1,500 LUTs,    | 1,034, no EBR      | 1,034, no EBR      |
 |                                | 2 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image, packed logic      | 48,400 LUTs,   | 45,521 cells,      | 50,531 cells,      |
+| whole image, packed logic      | 48,400 LUTs,   | 51,389 cells,      | 55,589 cells,      |
 | cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,000 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (955 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 40 % free.
+The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (955 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free, but neither has yet routed (run ``pnr-r3``).
 
 Floorplan
 ---------
 
 The link shell sits in the left columns beside banks 6 and 7, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port with the register port in columns 98 to 126.
 
-The 128 bank EBRs take the 33 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82) that lie between columns 26 and 100, four banks to a row and eight neighbouring sites to a bank, banks 4r to 4r + 3 on row r. Each bank's match logic is held to its sites' columns and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. The first placements without regions put 104 of the 128 bank EBRs on rows 70 and 82 and spread single banks over up to 116 columns, and routing stalled on the nets around them (run ``pnr-r3``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
+The 128 bank EBRs take the 33 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82) that lie between columns 26 and 100, four banks to a row and eight neighbouring sites to a bank, banks 4r to 4r + 3 on row r. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 
 Verification
 ------------

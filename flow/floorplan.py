@@ -16,14 +16,17 @@ ROWS = (22, 46, 70, 82)
 SITES = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46,
          49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93,
          96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120)
-FIRST_SITE = SITES.index(26)
 BANKS_PER_ROW = 4
+# x of the first EBR site of each column of banks; FLOORPLAN=split leaves the sites at
+# x 58 to 64 free, a channel down the middle of the die for the queues, the picker and the
+# traffic between the link on the left and the SRAM ports on the right
+COLUMNS = {"banks": (26, 44, 62, 82), "queues": (26, 44, 62, 82), "split": (22, 40, 69, 87)}
 
 # rows of logic held around each EBR row as first and last row; the bands of rows 70 and 82,
 # which lie 12 rows apart, overlap, and a smaller band left the legaliser without room for
 # the banks' flip-flops
 BANDS = {22: (10, 34), 46: (34, 58), 70: (58, 80), 82: (70, 93)}
-MODES = ("banks", "queues")
+MODES = ("banks", "queues", "split")
 # columns that a bank's region reaches past its first and last EBR site, into its neighbours'
 # regions; with one column the flow image's banks could not be legalised
 SLACK = 5
@@ -37,9 +40,9 @@ SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 
-def bank_box(bank):
+def bank_box(bank, mode="banks"):
     row = ROWS[bank // BANKS_PER_ROW]
-    first = FIRST_SITE + 8 * (bank % BANKS_PER_ROW)
+    first = SITES.index(COLUMNS[mode][bank % BANKS_PER_ROW])
     xs = SITES[first:first + 8]
     return xs[0] - SLACK, BANDS[row][0], xs[-1] + 1 + SLACK, BANDS[row][1]
 
@@ -57,7 +60,7 @@ def main():
     regions = []
     for bank in range(16):
         name = "bank%d" % bank
-        x0, y0, x1, y1 = bank_box(bank)
+        x0, y0, x1, y1 = bank_box(bank, mode)
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
         regions.append(name)
     shell = {}

@@ -43,7 +43,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
-| `make pnr SEED=n` | placed and routed images in `build/pnr/`, each followed by the routed crossing check; with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
+| `make pnr SEED=n` | placed and routed images in `build/pnr/`, each followed by the routed crossing check, with the floorplan of `flow/floorplan.py` (`FLOORPLAN=none` for none), timing-driven unless `PNR_TIMING=--no-tmdriv`; nextpnr exits with an error while a clock misses its target, which fails the target, and still writes the log, the report and the configuration (as `.config.tmp`); with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
@@ -55,23 +55,23 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations, syntheses and place-and-route runs are at commit 3dde17c. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone at commit f64d458 in 18 minutes.
 
 Met:
 
-- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,594 ns (L2) and 1,521 ns (flow) against the 2 us bound (run `sim-full-r2`, commit 3dde17c).
-- One hot key at the full rate of each image with updates of that key: worst latency 962 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,014 ns (run `sim-full-r2`).
+- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,532 ns (L2) and 1,531 ns (flow) against the 2 us bound (run `sim-full-r3`, commit f64d458).
+- One hot key at the full rate of each image with updates of that key: worst latency 1,016 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,015 ns (run `sim-full-r3`).
 - The pin plan passes its check against the package database, and nextpnr accepts every pin and edge clock (runs `pins`, `shell-eclk`, `pnr-l2-r1`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
 - Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`).
+- Both images synthesize and pack: L2 takes 51,389 logic cells (61 %), 36,149 flip-flops and 139 of 208 EBRs, flow 55,589 logic cells (66 %), 41,288 flip-flops and 139 EBRs (runs `synth-r3`, `pnr-r3`).
 
 Open: see the known issues.
 
 ## Known issues
 
-- The whole core alone did not route either (placement estimates 50.9 and 55.9 MHz, run `ooc-bank`): bucket-register nets carry a quarter of the placed wire length, one bank's eight EBRs spread over up to 65 columns, and the read-token bucket gather and the result bus are 16-input ORs across all banks. Regions around each bank's EBRs made the estimate worse (38 to 39 MHz), so the floorplan still has to be found.
-- Timing is not closed and no image has routed. Placement estimates are core_clk 50 to 58 MHz against 75, rx_clk 56 to 66 MHz and tx_clk 83 to 88 MHz against 120, and sram_clk 115 to 121 MHz against 120 (run `pnr-r2`). router2 stalls near 39,000 overused wires because the bank queues and picker spread over the whole die; the core needs a floorplan of one region per bank.
-- The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`). No pair of routed images exists, so the byte-identical shell placement is not yet shown.
+- Neither image has routed, so the place-and-route half of the first full build is not done and timing is not closed. In run `pnr-r3` the heatmaps of router2 traced the congestion first to the 288-bit gather of the read token's bucket over all 16 banks (now eight 36-bit beats per bank) and to banks whose EBRs the placer spread over two rows and up to 103 columns (now held by `flow/floorplan.py`). What remains is inside the banks: the bucket registers, their EBR outputs, the compares and the keys carry most of the overuse, and router2 settles at about 14,000 overused wires for L2 and 18,000 to 20,000 for flow, timing-driven or not. The placer's estimates with the floorplan are core_clk 28 to 39 MHz against 75, rx_clk 78 to 115 MHz, tx_clk 80 to 129 MHz and sram_clk 91 to 125 MHz against 120 (run `pnr-r3`).
+- The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. No pair of routed images exists, so the byte-identical shell placement is not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
@@ -79,5 +79,5 @@ Open: see the known issues.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit test has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge) have not had a review of their own.
+- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats and the floorplan) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
