@@ -4,7 +4,7 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
-FLOORPLAN ?= banks
+FLOORPLAN ?= split
 PNR_THREADS ?= 3
 # PNR_TIMING=--no-tmdriv places and routes without timing, every clock still constrained
 # and reported; it placed faster but routed no better (run pnr-r3)
