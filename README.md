@@ -55,7 +55,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone at commit f64d458 in 18 minutes.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone with an empty home at commit d833454 in 16 minutes; the commit after it changes only documents, records and pictures.
 
 Met:
 
@@ -70,12 +70,12 @@ Open: see the known issues.
 
 ## Known issues
 
-- Neither image has routed, so the place-and-route half of the first full build is not done and timing is not closed. In run `pnr-r3` the heatmaps of router2 traced the congestion first to the 288-bit gather of the read token's bucket over all 16 banks (now eight 36-bit beats per bank) and to banks whose EBRs the placer spread over two rows and up to 103 columns (now held by `flow/floorplan.py`). What remains is inside the banks: the bucket registers, their EBR outputs, the compares and the keys carry most of the overuse, and router2 settles at about 14,000 overused wires for L2 and 18,000 to 20,000 for flow, timing-driven or not. The placer's estimates with the floorplan are core_clk 28 to 39 MHz against 75, rx_clk 78 to 115 MHz, tx_clk 80 to 129 MHz and sram_clk 91 to 125 MHz against 120 (run `pnr-r3`).
+- Neither image has routed, so the place-and-route half of the first full build is not done and timing is not closed. In run `pnr-r3` the heatmaps of router2 traced the congestion first to the 288-bit gather of the read token's bucket over all 16 banks (now eight 36-bit beats per bank) and to banks whose EBRs the placer spread over two rows and up to 103 columns (now held by `flow/floorplan.py`). What remains is inside the banks: the bucket registers, their EBR outputs, the compares and the keys carry most of the overuse, and router2 settled at about 14,000 overused wires for L2 and 18,000 to 20,000 for flow, timing-driven or not. With a channel of free EBR sites down the middle of the die (`FLOORPLAN=split`, now the default), L2 reached 10,400 to 12,800 and rose again, and flow was at 12,100 to 13,600 and falling slowly when the runs were stopped. Registering the EBR outputs inside the block RAMs, per-way regions on both sides of each EBR row and per-way key copies are the next things to try; none has been tried. The placer's estimates with the floorplan are core_clk 28 to 39 MHz against 75, rx_clk 78 to 115 MHz, tx_clk 78 to 129 MHz and sram_clk 91 to 125 MHz against 120 (run `pnr-r3`).
 - The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. No pair of routed images exists, so the byte-identical shell placement is not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 1,963 to 2,010 ns, above the 2 us bound. The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,014 ns.
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,003 ns, above the 2 us bound (run `sim-full-r3`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,015 ns.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit test has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.

@@ -82,11 +82,26 @@ The same floorplan with `--no-tmdriv`, seeds 1 and 2 of each image (the seed 2 r
 
 Without timing, placement took about 10 minutes instead of 35 and each routing iteration one to four minutes, but the overuse settled at the same kind of floor: about 14,700 for L2 and 19,500 for flow. So criticality was not what held it there, and `make pnr` stays timing-driven (`PNR_TIMING=--no-tmdriv` gives the untimed runs). In run J's eighth iteration, the bank nets carried 60 % of the overuse (bucket registers 6,127, EBR outputs 2,504, beat select 2,054, compares 1,971, keys 3,155, write data copies 1,356, bucket copies 1,208, of 30,516), the queues 1,753 and the result buses 1,346. By wire type the overuse was spread over the short wires (2,256 of the horizontal and 3,596 of the vertical two-tile wires, 3,016 local connections) with the six-tile wires next (1,980 horizontal, 803 vertical): the banks are packed too densely beside their EBR rows for the local routing.
 
-The pictures `img/pnr-l2-r3.png` (run J) and `img/pnr-flow-r3.png` (run K) show those placements: the 16 banks (yellow-green) in four rows of four around the EBR rows, the queues (green) between them, the picker (white) spread over the upper middle, and the shell (red link receive, orange link transmit, blue SRAM A, cyan SRAM B, purple register port) in its regions. Neither placement routed, so they are placements and not routed results.
+Run J's placement had the 16 banks in four rows of four around the EBR rows, the queues between them and the picker spread over the upper middle of the die.
 
 ## A lower placement density
 
 nextpnr's heap placer takes a maximum density (`--placer-heap-beta`, 0.9 by default), which the static placer does not. Run N placed L2 (N4, `banks`, seed 1, `--no-tmdriv`) with the heap placer at 0.7 and `--placer-heap-cell-placement-timeout 0`, which removes the legaliser's attempt limit that had stopped the earlier heap runs. It placed, with estimates core_clk 36.0, rx_clk 78.3, tx_clk 80.5 and sram_clk 92.2 MHz, and its router2 overuse started higher than run J's (84,212 and 53,854 in the first two iterations, against 79,016 and 49,134). The same run for flow spent more than 20 minutes in the heap placer's first analytical pass. Both were stopped there, when this record was written.
+
+## A channel down the middle
+
+Run J's overuse by tile in its eleventh iteration put 13,047 of 29,666 in columns 62 to 82, the third column of banks, whose eight EBR sites straddle the middle of the die where the queues (4,696 cells there), part of the picker (1,088) and the traffic between the link on the left and the SRAM ports on the right also run. `FLOORPLAN=split` moves the four columns of banks to the sites starting at columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free. Runs O to R are N4 with that floorplan and `--no-tmdriv`.
+
+| Run | Image | Seed | core_clk | rx_clk | tx_clk | sram_clk | router2 overused wires by iteration |
+|---|---|---|---|---|---|---|---|
+| O | L2 | 1 | 35.3 | 88.4 | 88.6 | 102.2 | 79,983, 50,126, 33,701, 24,425, 19,541, 16,800, 15,334, 14,199, 13,323, 12,868, 12,775, 12,958, 13,485 |
+| P | flow | 1 | 29.7 | 80.4 | 89.7 | 91.2 | 87,220, 53,741, 35,929, 26,145, 21,253, 18,438, 16,473, 14,862, 13,934, 13,633 |
+| Q | L2 | 2 | 32.9 | 82.2 | 77.8 | 101.2 | 79,530, 49,307, 32,798, 23,480, 18,766, 15,475, 13,799, 12,717, 11,936, 11,044, 10,476, 10,403, 10,412, 10,699, 11,165 |
+| R | flow | 2 | 28.2 | 82.4 | 96.9 | 93.6 | 86,618, 53,088, 35,635, 25,708, 20,610, 17,349, 15,161, 13,576, 12,474, 12,100 |
+
+Against runs J to M at the same iterations, the channel took the L2 floor from about 14,700 to 10,400 to 12,800 and the flow image's eighth iteration from 19,459 (run K) to 13,576 to 14,862, and it is the default of `make pnr` now. The pictures `img/pnr-l2-r3.png` (run O) and `img/pnr-flow-r3.png` (run P) show these placements: the banks (yellow-green) in four rows of four on either side of the channel, the queues (green) around them, the picker (white), the update engine (yellow), and the shell (red link receive, orange link transmit, blue SRAM A, cyan SRAM B, purple register port) in its regions. Neither routed, so they are placements and not routed results.
+
+None of the four converged. The L2 runs reached their least (12,775 and 10,403) and then rose again, and the flow runs were falling by 2 to 3 % an iteration at 13,633 and 12,100 when all four were stopped.
 
 ## What follows
 
