@@ -48,7 +48,7 @@ def bank_box(bank, mode="banks"):
 
 
 def main():
-    mode = os.environ.get("FLOORPLAN", "banks")
+    mode = os.environ.get("FLOORPLAN", "split")
     if mode == "none":
         print("floorplan: none")
         return

@@ -13,7 +13,8 @@ import sys
 USE = re.compile(r"Info:\s+(\S+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 FREQ = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 ITER = re.compile(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)")
-ROUTED = re.compile(r"Router2 time|Routing complete|router2 finished", re.I)
+# router2 ends with router1 checking the routes, which prints this only when they are legal
+ROUTED = re.compile(r"Info: Routing complete\.")
 CLOCK = re.compile(r"^\$glbnet\$")
 
 
@@ -40,7 +41,7 @@ def summarize(text):
     if not blocks:
         raise ValueError("no frequency line")
     iterations = [tuple(int(g) for g in m.groups()) for m in ITER.finditer(text)]
-    routed = bool(ROUTED.search(text)) or "Running post-routing" in text
+    routed = bool(ROUTED.search(text))
     errors = [line for line in text.splitlines() if line.startswith("ERROR")]
     return use, blocks, iterations, routed, errors
 
@@ -78,6 +79,7 @@ Info: Max frequency for clock '$glbnet$core_clk': 55.00 MHz (FAIL at 75.00 MHz)
 Info:     iter=1 wires=10 overused=5 overuse=6 archfail=NA
 Info: Max frequency for clock '$glbnet$core_clk': 60.00 MHz (FAIL at 75.00 MHz)
 Info: Router2 time 100.0s
+Info: Routing complete.
 """
 
 
@@ -88,13 +90,16 @@ def self_test():
     text = buffer.getvalue()
     assert "| core_clk | 75.00 | 55.00 FAIL | 60.00 FAIL |" in text, text
     assert "routing finished: yes" in text, text
+    unrouted = io.StringIO()
+    report(SAMPLE.replace("Info: Routing complete.\n", ""), unrouted)
+    assert "routing finished: no" in unrouted.getvalue(), unrouted.getvalue()
     for broken in (SAMPLE.replace("TRELLIS_COMB", "X"), SAMPLE.replace("Max frequency", "Min")):
         try:
             report(broken, io.StringIO())
         except ValueError:
             continue
         raise AssertionError("a broken log was summarized")
-    print("pnr_summary self-test: 3 passed, 0 failed")
+    print("pnr_summary self-test: 4 passed, 0 failed")
 
 
 def main():
