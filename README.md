@@ -55,7 +55,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone with an empty home at commit d833454 in 16 minutes; the commit after it changes only documents, records and pictures.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone with an empty home at commit 8bb4f3d in 14 minutes; the commit after it changes only this README.
 
 Met:
 
