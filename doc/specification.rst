@@ -528,7 +528,7 @@ The window is the head of every queue together with its flagged successor. Each 
 Bank storage and match
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. A fetch reads the bucket, registers it, and compares it against one or two keys over two pipelined cycles, which is 2 x 4 compares of 60 bits in the L2 image and 2 x 2 of 104 bits in the flow image. A write token writes its way (or, for clear, the whole bucket) in its fetch cycle, using the EBR write enables of that way alone, and takes the bank's fetch slot, so no read of that bank happens in the same cycle.
+Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. A fetch reads the bucket into the EBRs' own output registers, and the bank compares it against one or two keys over two pipelined cycles, which is 2 x 4 compares of 60 bits in the L2 image and 2 x 2 of 104 bits in the flow image. A write token writes its way (or, for clear, the whole bucket) in its fetch cycle, using the EBR write enables of that way alone, and takes the bank's fetch slot, so no read of that bank happens in the same cycle.
 
 Result path
 ~~~~~~~~~~~
@@ -538,14 +538,14 @@ Every lookup result becomes one SRAM request item. A hit reads the slot's result
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is registered in F+2, the key compares are made in 16-bit chunks with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch, and all items of one cycle enter the SRAM request FIFOs together at G + 7, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
+A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made in 16-bit chunks with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch, and all items of one cycle enter the SRAM request FIFOs together at G + 7, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
 A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge pops at most one return per SRAM per cycle and pushes its reply three cycles later, only when the transmit FIFO's room exceeds the pops of the last five cycles. When the two returns of a cycle carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
 
-The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank holds the bucket from F+3 and sends it in eight 36-bit beats, lowest first, in F+4 to F+11, the core ORs the beats of all banks into one register, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
+The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank copies the bucket in F+3 into a register that shifts down by one EBR's width every cycle and sends it in eight 36-bit beats, lowest first, in F+4 to F+11, the core ORs the beats of all banks into one register, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
 
 Ordering
 --------
@@ -681,7 +681,7 @@ Floorplan
 
 The link shell sits in the left columns, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port with the register port in columns 98 to 126.
 
-The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
+The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 
 Verification
 ------------

@@ -2,9 +2,9 @@
 #
 # The shell keeps to three regions by its pins: the link in the left columns, SRAM A's port
 # under the top edge, SRAM B's port and the register port at the right edge.
-# Each bank's 8 EBRs take 8 neighbouring sites of one EBR row, four banks to a row, in the
-# columns between the link on the left and the SRAM ports on the right, banks 4r to 4r + 3
-# on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
+# Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
+# to a row, in the columns between the link on the left and the SRAM ports on the right,
+# banks 4r to 4r + 3 on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
 # held to a rectangle around those sites. Everything else is left to the placer.
 # FLOORPLAN=none adds nothing.
 
@@ -47,6 +47,13 @@ def bank_box(bank, mode="banks"):
     return xs[0] - SLACK, BANDS[row][0], xs[-1] + 1 + SLACK, BANDS[row][1]
 
 
+def ebr_site(bank, ebr, mode):
+    row = ROWS[bank // BANKS_PER_ROW]
+    index = SITES.index(COLUMNS[mode][bank % BANKS_PER_ROW]) + ebr
+    # the sites come in groups of four, EBR0 to EBR3
+    return "X%d/Y%d/EBR%d" % (SITES[index], row, index % 4)
+
+
 def main():
     mode = os.environ.get("FLOORPLAN", "split")
     if mode == "none":
@@ -69,10 +76,17 @@ def main():
         for part in parts:
             shell[part] = region
 
-    # the region each cell should keep to
+    # the region each cell should keep to; a bank's EBRs are placed in order, so that a
+    # way's EBRs are neighbours and the read token's copy shifts between neighbours
     wanted = {}
+    pinned = 0
     for name, cell in ctx.cells:
         if str(cell.type) not in FABRIC:
+            continue
+        match = re.match(r"u_core\.g_bank\[(\d+)\]\.u_bank\.g_ebr\[(\d+)\]\.", name)
+        if match and str(cell.type) == "DP16KD":
+            cell.setAttr("BEL", ebr_site(int(match.group(1)), int(match.group(2)), mode))
+            pinned += 1
             continue
         match = re.match(r"u_shell\.(\w+)\.", name)
         if match and match.group(1) in shell:
@@ -124,8 +138,11 @@ def main():
             held += 1
     if min(counts) == 0:
         raise RuntimeError("floorplan: a bank without cells, counts %s" % counts)
+    if pinned != 128:
+        raise RuntimeError("floorplan: %d bank EBRs found, expected 128" % pinned)
     print("floorplan %s: %d shell cells in 3 regions, %d bank cells in 16 regions, "
-          "%d cells of mixed carry chains left free" % (mode, held, sum(counts), freed))
+          "128 bank EBRs on their sites, %d cells of mixed carry chains left free"
+          % (mode, held, sum(counts), freed))
 
 
 main()

@@ -55,42 +55,24 @@ module le_bank #(
   end
 
   // bucket memory
-  // a write token takes the fetch cycle, so the bank never reads and writes in one cycle
+  // a write token takes the fetch cycle, so the bank never reads and writes in one cycle;
+  // each EBR registers its read data in its own output register, so the bucket is valid two
+  // cycles after the fetch, in the compare stage, with no fabric register on the way
   logic [8:0]           address;
   logic                 is_write;
-  logic                 read_enable;
-  logic [EBRS-1:0]      ebr_write;
-  logic [287:0]         ram_data;
+  logic [287:0]         bucket;
 
-  assign address     = fetch_meta0.bucket;
-  assign is_write    = fetch && fetch_meta0.kind == Q_WRITE;
-  assign read_enable = fetch && !is_write;
+  assign address  = fetch_meta0.bucket;
+  assign is_write = fetch && fetch_meta0.kind == Q_WRITE;
 
   for (genvar e = 0; e < EBRS; e++) begin : g_ebr
-    logic [EBR_W-1:0] ram [512];
-
-    assign ebr_write[e] = is_write && local_ways[e / EBR_PER_WAY];
-
-    always_ff @(posedge clk) begin
-      if (ebr_write[e])
-        ram[address] <= local_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W];
-      if (read_enable)
-        ram_data[e * EBR_W +: EBR_W] <= ram[address];
-    end
-
-`ifndef SYNTHESIS
-    // table backdoor for simulation
-    initial begin
-      string folder;
-      logic [287:0] image [512];
-      for (int i = 0; i < 512; i++)
-        image[i] = '0;
-      if ($value$plusargs("table=%s", folder))
-        $readmemh($sformatf("%s/bank%02d.hex", folder, BANK), image);
-      for (int i = 0; i < 512; i++)
-        ram[i] = image[i][e * EBR_W +: EBR_W];
-    end
-`endif
+    le_bank_ebr #(.BANK(BANK), .INDEX(e)) u_ebr (
+      .clk,
+      .write      (is_write && local_ways[e / EBR_PER_WAY]),
+      .address,
+      .write_data (local_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W]),
+      .read_data  (bucket[e * EBR_W +: EBR_W])
+    );
   end
 
   // pipeline state
@@ -126,12 +108,6 @@ module le_bank #(
     match_stage       <= compare_stage;
     match_stage.valid <= compare_stage.valid && !rst;
   end
-
-  // ram output register
-  logic [287:0] bucket;
-
-  always_ff @(posedge clk)
-    bucket <= ram_data;
 
   // compare, first half
   logic [WAYS-1:0] match0, match1, way_bad;
@@ -172,8 +148,9 @@ module le_bank #(
 
   // read token copy
   // the bucket leaves in eight 36-bit beats, lowest first, one beat a cycle from F+3, so the
-  // gather over the banks is 36 bits wide; the update engine runs one command at a time, so
-  // the beats of two read tokens never overlap
+  // gather over the banks is 36 bits wide; the copy shifts down by one EBR's width a cycle, so
+  // each bit moves only to the neighbouring EBR's column; the update engine runs one command
+  // at a time, so the beats of two read tokens never overlap
   logic [287:0] read_bucket;
   logic [7:0]   read_select;
   logic         read_load;
@@ -183,6 +160,8 @@ module le_bank #(
   always_ff @(posedge clk) begin
     if (read_load)
       read_bucket <= bucket;
+    else
+      read_bucket <= {36'd0, read_bucket[287:36]};
     if (rst)
       read_select <= '0;
     else
@@ -190,11 +169,7 @@ module le_bank #(
   end
 
   always_ff @(posedge clk) begin
-    logic [35:0] beat;
-    beat = '0;
-    for (int k = 0; k < 8; k++)
-      beat |= read_select[k] ? read_bucket[36*k +: 36] : '0;
-    read_beat  <= beat;
+    read_beat  <= |read_select ? read_bucket[35:0] : '0;
     read_valid <= |read_select && !rst;
   end
 
@@ -262,3 +237,4 @@ module le_bank #(
   end
 
 endmodule
+
