@@ -128,6 +128,8 @@ export LOCK_IN = $(SHELL_LOCK)
 export FLOORPLAN
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
+# a run that misses timing still writes its routed report, so nextpnr's status is kept
+# until its summary and the crossing check have run on it
 define pnr_rule
 $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
 	@mkdir -p $$(dir $$@)
@@ -135,9 +137,11 @@ $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(B
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
-	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log
-	mv $$@.tmp $$@
+	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log; echo $$$$? > $(BUILD)/pnr/$(1)-s$$*.rc
+	$(PYTHON) flow/pnr_summary.py $(BUILD)/pnr/$(1)-s$$*.log
 	$(PYTHON) flow/check_cdc.py $$< $(BUILD)/pnr/$(1)-s$$*.report.json
+	test "$$$$(cat $(BUILD)/pnr/$(1)-s$$*.rc)" = 0
+	mv $$@.tmp $$@
 endef
 $(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
 

@@ -528,7 +528,7 @@ The window is the head of every queue together with its flagged successor. Each 
 Bank storage and match
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. A fetch reads the bucket into the EBRs' own output registers, and the bank compares it against one or two keys over two pipelined cycles, which is 2 x 4 compares of 60 bits in the L2 image and 2 x 2 of 104 bits in the flow image. A write token writes its way (or, for clear, the whole bucket) in its fetch cycle, using the EBR write enables of that way alone, and takes the bank's fetch slot, so no read of that bank happens in the same cycle.
+Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. The ways are interleaved over the EBRs: EBR e holds bits 9e to 9e + 8 of each of the four L2 ways, or bits 18e to 18e + 17 of each of the two flow ways, so every EBR holds the same slice of every way. A fetch reads the bucket into the EBRs' own output registers, and the bank compares it against one or two keys over two pipelined cycles, which is 2 x 4 compares of 60 bits in the L2 image and 2 x 2 of 104 bits in the flow image. Each slice is compared beside its EBR, and only the slices' results are combined across the bank. A write token writes its way (or, for clear, the whole bucket) in its fetch cycle, using the byte write enables of that way in all eight EBRs, and takes the bank's fetch slot, so no read of that bank happens in the same cycle.
 
 Result path
 ~~~~~~~~~~~
@@ -538,14 +538,14 @@ Every lookup result becomes one SRAM request item. A hit reads the slot's result
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made in 16-bit chunks with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch, and all items of one cycle enter the SRAM request FIFOs together at G + 7, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
+A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5, and all items of one cycle enter the SRAM request FIFOs together at G + 8, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
 A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge pops at most one return per SRAM per cycle and pushes its reply three cycles later, only when the transmit FIFO's room exceeds the pops of the last five cycles. When the two returns of a cycle carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
 
-The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank copies the bucket in F+3 into a register that shifts down by one EBR's width every cycle and sends it in eight 36-bit beats, lowest first, in F+4 to F+11, the core ORs the beats of all banks into one register, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
+The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank copies the bucket in F+3 into a register that shifts down by one EBR's width every cycle and sends it in eight 36-bit beats, one EBR's word each, lowest first, in F+4 to F+11. The core ORs the beats of all banks into one register and undoes the interleaving by wiring alone, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
 
 Ordering
 --------

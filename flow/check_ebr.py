@@ -20,18 +20,20 @@ module reference (
   input  logic        clk,
   input  logic        fetch,
   input  logic        write_cycle,
+  input  logic [3:0]  ways,
   input  logic [8:0]  address,
   input  logic [35:0] write_data,
   output logic [35:0] read_data
 );
   logic [35:0] ram [512];
-  logic        write;
+  logic [3:0]  byte_write;
 
-  assign write = fetch && write_cycle;
+  assign byte_write = {4{fetch && write_cycle}} & ways;
 
   always_ff @(posedge clk) begin
-    if (write)
-      ram[address] <= write_data;
+    for (int k = 0; k < 4; k++)
+      if (byte_write[k])
+        ram[address][9*k +: 9] <= write_data[9*k +: 9];
     if (fetch && !write_cycle)
       read_data <= ram[address];
   end
@@ -55,7 +57,7 @@ def synthesize(source, top, folder):
         module = json.load(handle)["modules"][top]
     names = {}
     for name, net in module["netnames"].items():
-        if name not in ("write", "address", "write_data", "read_data"):
+        if name not in ("byte_write", "address", "write_data", "read_data"):
             continue
         for index, bit in enumerate(net["bits"]):
             names[bit] = "%s[%d]" % (name, index)

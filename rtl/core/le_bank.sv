@@ -29,13 +29,13 @@ module le_bank #(
   import le_pkg::*;
   import le_core_pkg::*;
 
-  localparam int EBRS       = 8;
-  localparam int EBR_W      = 36;
-  localparam int EBR_PER_WAY = EBRS / WAYS;
-  localparam int CHUNK      = 16;
-  localparam int CHUNKS     = (KEY_W + CHUNK - 1) / CHUNK;
-  localparam int CHECK_W    = KEY_W + 2;
-  localparam int PARTS      = (CHECK_W + CHUNK - 1) / CHUNK;
+  localparam int EBRS  = 8;
+  localparam int EBR_W = 36;
+  localparam int SLICE = EBR_W / WAYS;
+
+  // bits of a way word that hold the key, and those that its parity covers
+  localparam logic [WAY_W-1:0] KEY_BITS     = WAY_W'({KEY_W{1'b1}});
+  localparam logic [WAY_W-1:0] CHECKED_BITS = KEY_BITS | (WAY_W'(1) << KEY_W) | (WAY_W'(1) << (WAY_W - 1));
 
   // write token data
   // a local copy cuts the broadcast from the core, so the token's fetch must come at least
@@ -57,7 +57,8 @@ module le_bank #(
   // bucket memory
   // a write token takes the fetch cycle, so the bank never reads and writes in one cycle;
   // each EBR registers its read data in its own output register, so the bucket is valid two
-  // cycles after the fetch, in the compare stage, with no fabric register on the way
+  // cycles after the fetch, in the compare stage. EBR e holds slice e of every way, so a way
+  // is written through its byte enables.
   logic [8:0]           address;
   logic                 is_write;
   logic [287:0]         bucket;
@@ -66,11 +67,17 @@ module le_bank #(
   assign is_write = fetch && fetch_meta0.kind == Q_WRITE;
 
   for (genvar e = 0; e < EBRS; e++) begin : g_ebr
-    le_bank_ebr #(.BANK(BANK), .INDEX(e)) u_ebr (
+    logic [3:0] byte_write;
+
+    for (genvar k = 0; k < 4; k++) begin : g_byte
+      assign byte_write[k] = is_write && local_ways[k * WAYS / 4];
+    end
+
+    le_bank_ebr #(.BANK(BANK), .INDEX(e), .WAYS(WAYS)) u_ebr (
       .clk,
-      .write      (is_write && local_ways[e / EBR_PER_WAY]),
+      .byte_write,
       .address,
-      .write_data (local_word[(e % EBR_PER_WAY) * EBR_W +: EBR_W]),
+      .write_data ({WAYS{local_word[e * SLICE +: SLICE]}}),
       .read_data  (bucket[e * EBR_W +: EBR_W])
     );
   end
@@ -110,35 +117,36 @@ module le_bank #(
   end
 
   // compare, first half
-  logic [WAYS-1:0] match0, match1, way_bad;
+  // each key slice is compared beside the EBR that holds it
+  logic [WAYS-1:0]  match0, match1, way_bad;
+  logic [WAY_W-1:0] key_word0, key_word1;
+
+  assign key_word0 = WAY_W'(compare_key0);
+  assign key_word1 = WAY_W'(compare_key1);
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    logic [KEY_W-1:0]         stored;
-    logic [PARTS*CHUNK-1:0]   check;
-    logic [CHUNKS*CHUNK-1:0]  difference0, difference1;
-    logic [CHUNKS-1:0]        equal0, equal1;
-    logic [PARTS-1:0]         parity_part;
-    logic                     valid;
+    logic [EBRS-1:0] equal0, equal1, parity_part;
+    logic            valid;
 
-    assign stored      = bucket[WAY_W*w +: KEY_W];
-    assign check       = (PARTS*CHUNK)'({bucket[WAY_W*w + WAY_W - 1], bucket[WAY_W*w + KEY_W], stored});
-    assign difference0 = (CHUNKS*CHUNK)'(stored ^ compare_key0);
-    assign difference1 = (CHUNKS*CHUNK)'(stored ^ compare_key1);
+    for (genvar e = 0; e < EBRS; e++) begin : g_slice
+      localparam logic [SLICE-1:0] KEYED   = KEY_BITS[e * SLICE +: SLICE];
+      localparam logic [SLICE-1:0] CHECKED = CHECKED_BITS[e * SLICE +: SLICE];
 
-    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      logic [SLICE-1:0] stored, key0, key1;
+
+      assign stored = bucket[e * EBR_W + w * SLICE +: SLICE];
+      assign key0   = key_word0[e * SLICE +: SLICE];
+      assign key1   = key_word1[e * SLICE +: SLICE];
+
       always_ff @(posedge clk) begin
-        equal0[c] <= difference0[c*CHUNK +: CHUNK] == '0;
-        equal1[c] <= difference1[c*CHUNK +: CHUNK] == '0;
+        equal0[e]      <= ((stored ^ key0) & KEYED) == '0;
+        equal1[e]      <= ((stored ^ key1) & KEYED) == '0;
+        parity_part[e] <= ^(stored & CHECKED);
       end
     end
 
-    for (genvar p = 0; p < PARTS; p++) begin : g_part
-      always_ff @(posedge clk)
-        parity_part[p] <= ^check[p*CHUNK +: CHUNK];
-    end
-
     always_ff @(posedge clk)
-      valid <= bucket[WAY_W*w + WAY_W - 1];
+      valid <= bucket[(EBRS - 1) * EBR_W + w * SLICE + SLICE - 1];
 
     // compare, second half
     assign match0[w]  = valid && &equal0;
@@ -147,10 +155,10 @@ module le_bank #(
   end
 
   // read token copy
-  // the bucket leaves in eight 36-bit beats, lowest first, one beat a cycle from F+3, so the
-  // gather over the banks is 36 bits wide; the copy shifts down by one EBR's width a cycle, so
-  // each bit moves only to the neighbouring EBR's column; the update engine runs one command
-  // at a time, so the beats of two read tokens never overlap
+  // the bucket leaves as it is stored, one EBR's word a beat, lowest first, one beat a cycle
+  // from F+3, so the gather over the banks is 36 bits wide; the copy shifts down by one EBR
+  // a cycle, so each bit moves only to the neighbouring EBR's column; the update engine runs
+  // one command at a time, so the beats of two read tokens never overlap
   logic [287:0] read_bucket;
   logic [7:0]   read_select;
   logic         read_load;

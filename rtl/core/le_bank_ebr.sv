@@ -4,10 +4,11 @@
 // memory, which flow/check_ebr.py compares.
 module le_bank_ebr #(
   parameter int BANK  = 0,
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int WAYS  = 4
 ) (
   input  logic        clk,
-  input  logic        write,
+  input  logic [3:0]  byte_write,
   input  logic [8:0]  address,
   input  logic [35:0] write_data,
   output logic [35:0] read_data
@@ -17,7 +18,7 @@ module le_bank_ebr #(
   logic [13:0] address_a, address_b;
 
   // in the 36-bit mode the four low bits of port A's address are its byte write enables
-  assign address_a = {address, 1'b0, {4{write}}};
+  assign address_a = {address, 1'b0, byte_write};
   assign address_b = {address, 5'd0};
 
   DP16KD #(
@@ -74,8 +75,9 @@ module le_bank_ebr #(
   logic [35:0] latch;
 
   always_ff @(posedge clk) begin
-    if (write)
-      ram[address] <= write_data;
+    for (int k = 0; k < 4; k++)
+      if (byte_write[k])
+        ram[address][9*k +: 9] <= write_data[9*k +: 9];
     latch     <= ram[address];
     read_data <= latch;
   end
@@ -89,7 +91,7 @@ module le_bank_ebr #(
     if ($value$plusargs("table=%s", folder))
       $readmemh($sformatf("%s/bank%02d.hex", folder, BANK), image);
     for (int i = 0; i < 512; i++)
-      ram[i] = image[i][INDEX * 36 +: 36];
+      ram[i] = le_core_pkg::interleave(image[i], WAYS, 1'b1)[INDEX * 36 +: 36];
   end
 `endif
 

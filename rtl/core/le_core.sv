@@ -178,10 +178,11 @@ module le_core #(
 
   // read token bucket
   // every bank but the one holding the read token drives zero beats; the eighth beat
-  // completes the bucket
+  // completes the bucket, which arrives in the banks' way-interleaved order
   logic        beat_valid;
-  logic [35:0] beat;
-  logic [2:0]  beat_count;
+  logic [35:0]  beat;
+  logic [2:0]   beat_count;
+  logic [287:0] tok_stored;
 
   always_ff @(posedge clk) begin
     logic [35:0] any;
@@ -202,8 +203,10 @@ module le_core #(
         beat_count <= beat_count + 3'd1;
     end
     if (beat_valid)
-      tok_bucket <= {beat, tok_bucket[287:36]};
+      tok_stored <= {beat, tok_stored[287:36]};
   end
+
+  assign tok_bucket = interleave(tok_stored, WAYS, 1'b0);
 
   // sram requests
   le_route u_route (

@@ -17,4 +17,26 @@ package le_core_pkg;
     logic               token_done;
   } bank_bus_t;
 
+  // a bucket is stored way-interleaved: EBR e holds 36 / ways bits of every way, so one way
+  // is written through its own byte enables and the compare of a key slice stays beside the
+  // EBR that holds it
+  function automatic logic [287:0] interleave(input logic [287:0] bits, input int ways,
+                                              input logic to_ebrs);
+    int slice, way_w;
+    logic [8:0] stored, plain;
+    logic [287:0] moved;
+    slice = 36 / ways;
+    way_w = 288 / ways;
+    for (int w = 0; w < ways; w++)
+      for (int j = 0; j < way_w; j++) begin
+        stored = 9'((j / slice) * 36 + w * slice + j % slice);
+        plain  = 9'(way_w * w + j);
+        if (to_ebrs)
+          moved[stored] = bits[plain];
+        else
+          moved[plain] = bits[stored];
+      end
+    return moved;
+  endfunction
+
 endpackage

@@ -27,18 +27,29 @@ module le_route (
 
   // push and room lags
   // the room lag counts one cycle more than the fifo needs, in case the room is registered
-  localparam int PUSH_LAG = 7;
+  localparam int PUSH_LAG = 8;
   localparam int ROOM_LAG = 2;
   localparam int WINDOW   = PUSH_LAG + ROOM_LAG - 1;
 
   // gather the two fetched banks
-  bank_bus_t [1:0] bus_any;
-  bank_bus_t [1:0] gathered;
+  // each quarter of the die's banks is ORed into a register first, so only four buses per
+  // fetch slot cross to the route (banks 0, 1, 4, 5 sit top left, 2, 3, 6, 7 top right)
+  bank_bus_t [3:0][1:0] quarter;
+  bank_bus_t [1:0]      bus_any;
+  bank_bus_t [1:0]      gathered;
+
+  always_ff @(posedge clk) begin
+    bank_bus_t [3:0][1:0] any;
+    any = '0;
+    for (int b = 0; b < 16; b++)
+      any[(b / 8) * 2 + (b % 4) / 2] |= bank_bus[b];
+    quarter <= rst ? '0 : any;
+  end
 
   always_comb begin
     bus_any = '0;
-    for (int b = 0; b < 16; b++)
-      bus_any |= bank_bus[b];
+    for (int q = 0; q < 4; q++)
+      bus_any |= quarter[q];
   end
 
   assign token_done = bus_any[0].token_done || bus_any[1].token_done;
