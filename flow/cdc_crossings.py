@@ -184,8 +184,9 @@ PHASE = [
 ]
 
 INTERFACE = [
-    crossing("SPI data and chip select", "interface", "async", "spi_sclk", r"^u_shell\.u_regs\.spi\.",
-             start=r"^pin:spi_(mosi|cs_n)$"),
+    # synthesis names the bit counter's flops, which cs# clears, after the chip select net
+    crossing("SPI data and chip select", "interface", "async", "spi_sclk",
+             r"^u_shell\.(u_regs\.spi\.|spi_cs_n_TRELLIS_FF)", start=r"^pin:spi_(mosi|cs_n)$"),
     crossing("SRAM read data pins", "interface", "async", "capture_clk", r"\.u_pins\.", start=r"^pin:s[ab]_dq\["),
     crossing("receive lanes", "interface", "async", "rx_eclk", r"^u_shell\.u_link_rx\.u_phy\.",
              start=r"^pin:rx_data_pad\["),

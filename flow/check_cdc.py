@@ -170,6 +170,9 @@ class Netlist:
             start = self.launch(cell, port)
             if start:
                 starts.add(start)
+            elif info["type"] == "DELAYF":
+                # the control inputs step the delay line and carry no data to its output
+                inputs = ["A"]
             elif info["type"] in COMBINATIONAL:
                 inputs = [name for name, direction in info["port_directions"].items() if direction == "input"]
             elif info["type"] == "TRELLIS_DPR16X4" and port == "DO":
