@@ -101,7 +101,11 @@ module le_update
   /* verilator lint_on PROCASSINIT */
   logic [14:0]         pending_slot;
 
-  assign key      = cmd.key[KEY_W-1:0];
+  // the key is copied while idle, so each bit of the command bus from the register port
+  // ends in one flop and the hash and way compares fan out from here
+  always_ff @(posedge clk)
+    if (state == IDLE)
+      key <= cmd.key[KEY_W-1:0];
 
   // each hash bit as one flat xor of key bits, as in the hash lanes; the bit-serial crc
   // function gave a chain of over twenty LUTs
