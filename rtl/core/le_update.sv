@@ -107,15 +107,8 @@ module le_update
     if (state == IDLE)
       key <= cmd.key[KEY_W-1:0];
 
-  // each hash bit as one flat xor of key bits, as in the hash lanes; the bit-serial crc
-  // function gave a chain of over twenty LUTs
-  localparam logic [31:0] HASH_OFFSET = le_hash_pkg::hash_offset(VARIANT);
+  assign hash     = 13'(le_hash_pkg::key_hash(VARIANT, 104'(key)));
 
-  for (genvar j = 0; j < 13; j++) begin : g_hash
-    localparam logic [103:0] BIT_MASK = le_hash_pkg::hash_mask(VARIANT, 5'(j));
-
-    assign hash[j] = ^(104'(key) & BIT_MASK) ^ HASH_OFFSET[j];
-  end
   assign slot     = slot_of(bank, bucket, way);
   assign way_data = bucket_data[WAY_W*way +: WAY_W];
   assign corrected = le_ecc_pkg::ecc_correct(syndrome, probe_word[27:0]);
