@@ -36,14 +36,14 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the routed crossing check's self-test, lints both images, runs the CI scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 19 minutes.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the routed crossing check's self-test, checks the bank's hand-placed block RAM pins against yosys's own mapping, lints both images, runs the CI scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 13 to 19 minutes.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
-| `make pnr SEED=n` | placed and routed images in `build/pnr/`, each followed by the routed crossing check, with the floorplan of `flow/floorplan.py` (`FLOORPLAN=none` for none), timing-driven unless `PNR_TIMING=--no-tmdriv`; nextpnr exits with an error while a clock misses its target, which fails the target, and still writes the log, the report and the configuration (as `.config.tmp`); with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
+| `make pnr SEED=n` | placed and routed images in `build/pnr/`, with the floorplan of `flow/floorplan.py` (`FLOORPLAN=none` for none), timing-driven unless `PNR_TIMING=--no-tmdriv`; nextpnr exits with an error while a clock misses its target and still writes the log, the report and the configuration (as `.config.tmp`), so the target prints the run's summary and runs the routed crossing check first and then fails; with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
@@ -55,23 +55,27 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The release simulations and syntheses are at commit f64d458, and the place-and-route attempts of run `pnr-r3` at commits 3338ac8 to f64d458 and one uncommitted tree that the record describes. The CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c. CI (`make test`) passed from a fresh clone with an empty home at commit 8bb4f3d in 14 minutes; the commit after it changes only this README.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The routed images are from run `pnr-r4`: L2 on the tree of commit f0ef5fd (three seeds) and on commit bf929ee (one seed); the flow image has not yet routed. The release simulations and syntheses are at commit f64d458, the CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c, and the commits since f64d458 were checked with the core unit testbenches and `make sim-ci` only. CI (`make test`) passed from a fresh clone with an empty home at commit bf929ee in 13 minutes; the commit after it changes only documents and records.
 
 Met:
 
 - Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,532 ns (L2) and 1,531 ns (flow) against the 2 us bound (run `sim-full-r3`, commit f64d458).
 - One hot key at the full rate of each image with updates of that key: worst latency 1,016 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,015 ns (run `sim-full-r3`).
-- The pin plan passes its check against the package database, and nextpnr accepts every pin and edge clock (runs `pins`, `shell-eclk`, `pnr-l2-r1`).
+- The L2 image is placed and routed, every pin and edge clock on its site: on three seeds of the tree of commit f0ef5fd with 53,015 of 83,640 logic cells (63 %), 32,630 flip-flops and 139 of 208 EBRs, and on one seed of commit bf929ee with 53,030 cells (run `pnr-r4`, runs AA to AC and EA).
+- The flow image synthesizes and packs into 55,589 logic cells (66 %), 41,288 flip-flops and 139 EBRs at commit f64d458 (runs `synth-r3`, `pnr-r3`), and places with the floorplan (run `pnr-r4`).
+- The routed crossing check passes on three of the four routed L2 images, every crossing within its bound (run `pnr-r4`).
+- The pin plan passes its check against the package database (run `pins`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
 - Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`).
-- Both images synthesize and pack: L2 takes 51,389 logic cells (61 %), 36,149 flip-flops and 139 of 208 EBRs, flow 55,589 logic cells (66 %), 41,288 flip-flops and 139 EBRs (runs `synth-r3`, `pnr-r3`).
 
 Open: see the known issues.
 
 ## Known issues
 
-- Neither image has routed, so the place-and-route half of the first full build is not done and timing is not closed. In run `pnr-r3` the heatmaps of router2 traced the congestion first to the 288-bit gather of the read token's bucket over all 16 banks (now eight 36-bit beats per bank) and to banks whose EBRs the placer spread over two rows and up to 103 columns (now held by `flow/floorplan.py`). What remains is inside the banks: the bucket registers, their EBR outputs, the compares and the keys carry most of the overuse, and router2 settled at about 14,000 overused wires for L2 and 18,000 to 20,000 for flow, timing-driven or not. With a channel of free EBR sites down the middle of the die (`FLOORPLAN=split`, now the default), L2 reached 10,400 to 12,800 and rose again, and flow was at 12,100 to 13,600 and falling slowly when the runs were stopped. Registering the EBR outputs inside the block RAMs, per-way regions on both sides of each EBR row and per-way key copies are the next things to try; none has been tried. The placer's estimates with the floorplan are core_clk 28 to 39 MHz against 75, rx_clk 78 to 115 MHz, tx_clk 78 to 129 MHz and sram_clk 91 to 125 MHz against 120 (run `pnr-r3`).
-- The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. No pair of routed images exists, so the byte-identical shell placement is not yet shown.
+- Timing is not closed. In the routed L2 images core_clk reached 36.1 to 42.9 MHz against 75, rx_clk 89 to 107 MHz and tx_clk 102 to 114 MHz against 120, and sram_clk 117 to 123 MHz, which meets 120 on two of the four (run `pnr-r4`). The worst core_clk path is the update engine's hash of the command key (23.6 to 27.7 ns); a flat XOR form met it but crowded the register port until routing stalled, so it needs registered stages instead. After it come the response merge's pop of the two SRAM return FIFOs (19.4 ns), the dispatch's write of every queue (17.6 ns), the route's SRAM request stage (17.1 ns) and the parse lane's frame assembly (16.2 ns), each needing a register stage or a nearer placement. The shell's clocks fail on reset fan-outs and the lane aligner's control, whose routing is three quarters of the delay.
+- The flow image has not routed. After the bank changes that let L2 route (run `pnr-r4`), its overuse falls to 1,400 to 2,300 wires and stalls beside the register port, on the update engine's bucket register and key and on the register port's command, key, response and counter shadow registers, which the placer packs into about 25 by 25 tiles at the right edge with SRAM B's port. The variants tried and what remains to try are in the record.
+- On one of the four routed L2 images the crossing check fails: SRAM A's port reset reaches the I/O registers of its 36 data pins in 7.03 ns against the 6.31 ns phase budget (run `pnr-r4`, run AB). A copy of that reset per group of pins, or the shell placement held from one reference run, would fix it; neither is done.
+- The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. The byte-identical shell placement of the two images is therefore not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
@@ -79,5 +83,5 @@ Open: see the known issues.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit test has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats and the floorplan) have not had a review of their own.
+- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, and the quarter registers of the result buses) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
