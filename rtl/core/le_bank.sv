@@ -61,18 +61,17 @@ module le_bank #(
   // is written through its byte enables.
   logic [8:0]           address;
   logic                 is_write;
+  logic [3:0]           byte_write;
   logic [287:0]         bucket;
 
   assign address  = fetch_meta0.bucket;
   assign is_write = fetch && fetch_meta0.kind == Q_WRITE;
 
+  for (genvar k = 0; k < 4; k++) begin : g_byte
+    assign byte_write[k] = is_write && local_ways[k * WAYS / 4];
+  end
+
   for (genvar e = 0; e < EBRS; e++) begin : g_ebr
-    logic [3:0] byte_write;
-
-    for (genvar k = 0; k < 4; k++) begin : g_byte
-      assign byte_write[k] = is_write && local_ways[k * WAYS / 4];
-    end
-
     le_bank_ebr #(.BANK(BANK), .INDEX(e), .WAYS(WAYS)) u_ebr (
       .clk,
       .byte_write,
