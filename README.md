@@ -55,7 +55,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The routed images are from run `pnr-r4`: L2 on the tree of commit f0ef5fd (three seeds) and on commit bf929ee (one seed); the flow image has not yet routed. The release simulations and syntheses are at commit f64d458, the CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c, and the commits since f64d458 were checked with the core unit testbenches and `make sim-ci` only. CI (`make test`) passed from a fresh clone with an empty home at commit bf929ee in 13 minutes; the commit after it changes only documents and records.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The routed images are from run `pnr-r4`: L2 on the tree of commit f0ef5fd (three seeds) and on commit bf929ee (one seed); the flow image has not yet routed. The release simulations and syntheses are at commit f64d458, the CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c, and the commits since f64d458 were checked with the core unit testbenches and `make sim-ci` only. CI (`make test`) passed from a fresh clone with an empty home at commit bf929ee in 13 minutes. The commits after it change documents and records, and one (6a9d875) drives a bank's byte write enables from one place instead of eight identical copies; that commit passed lint, the core unit testbenches and `make sim-ci`, but not CI from a fresh clone, and it was not placed.
 
 Met:
 
