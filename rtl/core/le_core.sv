@@ -87,8 +87,8 @@ module le_core #(
   logic                   upd_sram_write;
   logic [35:0]            upd_sram_word;
   logic                   tok_done;
-  logic [287:0]           tok_bucket;
-  logic                   tok_bucket_done;
+  logic                   beat_valid;
+  logic [35:0]            beat;
   logic                   probe_valid;
   logic [14:0]            probe_slot;
   logic                   probe_ready;
@@ -108,7 +108,7 @@ module le_core #(
     .cmd_valid, .cmd, .cmd_done, .rsp,
     .tok_valid, .tok_bank, .tok_meta, .tok_ready,
     .upd_clear, .upd_way, .upd_way_word, .upd_sram_write, .upd_sram_word,
-    .tok_done, .tok_bucket, .tok_bucket_done,
+    .tok_done, .tok_beat_valid(beat_valid), .tok_beat(beat),
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
     .write_done,
     .hold_grants, .replay_valid, .replay_slot, .replay_ready,
@@ -176,14 +176,8 @@ module le_core #(
     );
   end
 
-  // read token bucket
-  // every bank but the one holding the read token drives zero beats; the eighth beat
-  // completes the bucket, which arrives in the banks' way-interleaved order
-  logic        beat_valid;
-  logic [35:0]  beat;
-  logic [2:0]   beat_count;
-  logic [287:0] tok_stored;
-
+  // read token beats
+  // every bank but the one holding the read token drives zero beats
   always_ff @(posedge clk) begin
     logic [35:0] any;
     any = '0;
@@ -192,21 +186,6 @@ module le_core #(
     beat       <= any;
     beat_valid <= |read_valid && !rst;
   end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      beat_count      <= '0;
-      tok_bucket_done <= 1'b0;
-    end else begin
-      tok_bucket_done <= beat_valid && beat_count == 3'd7;
-      if (beat_valid)
-        beat_count <= beat_count + 3'd1;
-    end
-    if (beat_valid)
-      tok_stored <= {beat, tok_stored[287:36]};
-  end
-
-  assign tok_bucket = interleave(tok_stored, WAYS, 1'b0);
 
   // sram requests
   le_route u_route (

@@ -21,8 +21,8 @@ module le_update
   output logic                          upd_sram_write,
   output logic [35:0]                   upd_sram_word,
   input  logic                          tok_done,
-  input  logic [287:0]                  tok_bucket,
-  input  logic                          tok_bucket_done,
+  input  logic                          tok_beat_valid,
+  input  logic [35:0]                   tok_beat,
 
   output logic                          probe_valid,
   output logic [14:0]                   probe_slot,
@@ -46,7 +46,12 @@ module le_update
   localparam int  KEY_W    = key_width(VARIANT);
   localparam int  WAYS     = ways(VARIANT);
   localparam int  WAY_W    = way_width(VARIANT);
+  localparam int  SLICE    = 36 / WAYS;
   localparam bit  FLOW     = VARIANT == VARIANT_FLOW;
+  localparam int  CHUNK    = 16;
+  localparam int  CHUNKS   = (104 + CHUNK - 1) / CHUNK;
+  localparam logic [31:0]      OFFSET    = le_hash_pkg::hash_offset(VARIANT);
+  localparam logic [WAY_W-1:0] KEY_BITS  = {{WAY_W-KEY_W{1'b0}}, {KEY_W{1'b1}}};
 
   function automatic logic [14:0] slot_of(input logic [3:0] bank, input logic [8:0] bucket, input logic [1:0] way);
     return FLOW ? {1'b0, bank, bucket, way[0]} : {bank, bucket, way};
@@ -54,10 +59,10 @@ module le_update
 
   typedef enum logic [3:0] {
     IDLE,
+    HASH,
     LOCATE,
     READ_TOKEN,
     READ_WAIT,
-    COMPARE,
     CHOOSE,
     PREPARE,
     WRITE_TOKEN,
@@ -80,7 +85,7 @@ module le_update
   logic [1:0]          way;
   logic [14:0]         slot;
   logic [12:0]         clear_index;
-  logic [287:0]        bucket_data;
+  logic [2:0]          beat_index;
   logic [WAYS-1:0]     hit_ways;
   logic [WAYS-1:0]     free_ways;
   logic [WAY_W-1:0]    way_data;
@@ -107,10 +112,38 @@ module le_update
     if (state == IDLE)
       key <= cmd.key[KEY_W-1:0];
 
-  assign hash     = 13'(le_hash_pkg::key_hash(VARIANT, 104'(key)));
+  // key and way slices
+  logic [103:0]     key_wide;
+  logic [WAY_W-1:0] key_way;
+  logic [SLICE-1:0] way_slice;
 
-  assign slot     = slot_of(bank, bucket, way);
-  assign way_data = bucket_data[WAY_W*way +: WAY_W];
+  assign key_wide = 104'(key);
+  assign key_way  = WAY_W'(key);
+
+  always_comb begin
+    way_slice = tok_beat[SLICE-1:0];
+    for (int w = 1; w < WAYS; w++)
+      if (way == 2'(w))
+        way_slice = tok_beat[SLICE*w +: SLICE];
+  end
+
+  // hash in two stages, like the parse lanes, while the key copy holds still
+  for (genvar j = 0; j < 13; j++) begin : g_hash
+    localparam logic [103:0] BIT_MASK = le_hash_pkg::hash_mask(VARIANT, 5'(j));
+    logic [CHUNKS-1:0] part;
+
+    for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
+      localparam int LOW  = c * CHUNK;
+      localparam int HIGH = LOW + CHUNK > 104 ? 103 : LOW + CHUNK - 1;
+
+      always_ff @(posedge clk)
+        part[c] <= ^(key_wide[HIGH:LOW] & BIT_MASK[HIGH:LOW]);
+    end
+
+    assign hash[j] = ^part ^ OFFSET[j];
+  end
+
+  assign slot = slot_of(bank, bucket, way);
   assign corrected = le_ecc_pkg::ecc_correct(syndrome, probe_word[27:0]);
 
   // way search, lowest way first
@@ -151,9 +184,12 @@ module le_update
             state <= REPLAY;
           end else if (command_waiting) begin
             command_waiting <= 1'b0;
-            state           <= LOCATE;
+            state           <= HASH;
           end
         end
+
+        HASH:
+          state <= LOCATE;
 
         LOCATE: begin
           bank     <= hash[3:0];
@@ -189,22 +225,30 @@ module le_update
         READ_TOKEN:
           if (tok_ready) begin
             token_finished <= 1'b0;
+            beat_index     <= '0;
+            hit_ways       <= '1;
             state          <= READ_WAIT;
           end
 
+        // the bucket arrives as the eight EBR words, each holding one slice of every way,
+        // so the key is compared one slice at a time and the valid bits come last
         READ_WAIT:
-          if (tok_bucket_done) begin
-            bucket_data <= tok_bucket;
-            state       <= COMPARE;
+          if (tok_beat_valid) begin
+            for (int w = 0; w < WAYS; w++) begin
+              if (((tok_beat[SLICE*w +: SLICE] ^ key_way[SLICE*beat_index +: SLICE])
+                   & KEY_BITS[SLICE*beat_index +: SLICE]) != '0)
+                hit_ways[w] <= 1'b0;
+              if (beat_index == 3'd7) begin
+                free_ways[w] <= !tok_beat[SLICE*w + SLICE-1];
+                if (!tok_beat[SLICE*w + SLICE-1])
+                  hit_ways[w] <= 1'b0;
+              end
+            end
+            way_data   <= {way_slice, way_data[WAY_W-1:SLICE]};
+            beat_index <= beat_index + 3'd1;
+            if (beat_index == 3'd7)
+              state <= CHOOSE;
           end
-
-        COMPARE: begin
-          for (int w = 0; w < WAYS; w++) begin
-            hit_ways[w]  <= bucket_data[WAY_W*w + WAY_W-1] && bucket_data[WAY_W*w +: KEY_W] == key;
-            free_ways[w] <= !bucket_data[WAY_W*w + WAY_W-1];
-          end
-          state <= CHOOSE;
-        end
 
         CHOOSE: begin
           state <= RESPOND;

@@ -15,7 +15,7 @@ for tool in verilator iverilog vvp python3; do
 done
 
 regs_rtl="rtl/le_pkg.sv rtl/common/le_sync.sv rtl/shell/le_spi_target.sv rtl/shell/le_regs_agent.sv rtl/shell/le_regs_request.sv rtl/shell/le_regs.sv"
-update_rtl="rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_update.sv"
+update_rtl="rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv rtl/core/le_update.sv"
 
 passed=0
 failed=0

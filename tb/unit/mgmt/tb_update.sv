@@ -8,6 +8,7 @@ module tb_update #(
 
   localparam int WAY_W = way_width(VARIANT);
   localparam int KEY_W = key_width(VARIANT);
+  localparam int WAYS  = ways(VARIANT);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -29,11 +30,8 @@ module tb_update #(
   logic               upd_sram_write;
   logic [35:0]        upd_sram_word;
   logic               tok_done = 1'b0;
-  logic [287:0]       tok_bucket = '0;
-  logic               tok_bucket_done;
-
-  // the bucket here is whole when the token is done
-  assign tok_bucket_done = tok_done;
+  logic               tok_beat_valid = 1'b0;
+  logic [35:0]        tok_beat = '0;
   logic               probe_valid;
   logic [14:0]        probe_slot;
   logic               probe_ready = 1'b0;
@@ -62,6 +60,13 @@ module tb_update #(
   logic         token_sram;
   logic [14:0]  token_slot;
   logic [WAY_W+39:0] token_update;
+  logic [287:0] beat_words;
+  int           beats_left = 0;
+  int           beat_gap = 0;
+  bit           beats_spaced;
+  int           token_gaps;
+  int           reads_spaced = 0;
+  int           reads_back_to_back = 0;
   int           write_wait [2] = '{0, 0};
   logic [14:0]  write_slot [2];
   logic [35:0]  write_word [2];
@@ -97,11 +102,20 @@ module tb_update #(
     probe_ready <= $urandom_range(0, 1) != 0;
     replay_ready <= $urandom_range(0, 3) == 0;
 
+    // noise between beats, so a beat taken without its valid shows up in the answers
+    tok_beat_valid <= 1'b0;
+    tok_beat       <= 36'({$urandom, $urandom});
+
     if (rst) begin
       token_wait = 0;
+      beats_left = 0;
       probe_wait = 0;
       write_wait = '{0, 0};
     end else begin
+      // no token request while a read bucket is still arriving
+      if (tok_valid && beats_left != 0)
+        protocol_errors++;
+
       // tokens, one at a time
       if (tok_valid && tok_ready) begin
         if (token_wait != 0)
@@ -119,7 +133,11 @@ module tb_update #(
         token_wait--;
         if (token_wait == token_fetch) begin
           if (token_kind == Q_READ) begin
-            tok_bucket <= buckets[token_place];
+            beat_words   = le_core_pkg::interleave(buckets[token_place], WAYS, 1'b1);
+            beats_left   = 8;
+            beat_gap     = 0;
+            beats_spaced = $urandom_range(0, 1) != 0;
+            token_gaps   = 0;
           end else if (upd_clear) begin
             buckets[token_place] = '0;
           end else begin
@@ -140,6 +158,23 @@ module tb_update #(
         end
         if (token_wait == 0)
           tok_done <= 1'b1;
+      end
+
+      // read beats, lowest ebr first, some tokens with idle cycles between beats
+      if (beats_left != 0) begin
+        if (beat_gap != 0) begin
+          beat_gap--;
+        end else begin
+          tok_beat_valid <= 1'b1;
+          tok_beat       <= beat_words[36*(8-beats_left) +: 36];
+          beats_left--;
+          beat_gap   = beats_spaced && beats_left != 0 ? $urandom_range(0, 3) : 0;
+          token_gaps += beat_gap;
+          if (beats_left == 0 && token_gaps != 0)
+            reads_spaced++;
+          else if (beats_left == 0)
+            reads_back_to_back++;
+        end
       end
 
       // replayed write
@@ -356,11 +391,14 @@ module tb_update #(
     check(unstable_updates == 0, $sformatf("%0d cycles of upd_* changing under a write token", unstable_updates));
     check(grants_opened_early == 0, "grants held until the replay was written");
     check(probe_errors > 0, "aborted probes were retried");
+    check(reads_spaced > 0 && reads_back_to_back > 0,
+          $sformatf("%0d read tokens with gaps between beats, %0d back to back", reads_spaced, reads_back_to_back));
     check(inserts_seen == inserts && rejected_seen == rejected && deletes_seen == deletes,
           $sformatf("events %0d %0d %0d, expected %0d %0d %0d", inserts_seen, rejected_seen, deletes_seen,
                     inserts, rejected, deletes));
 
-    $display("tb_update: variant %0d, %0d commands, %0d tokens", VARIANT, commands, tokens);
+    $display("tb_update: variant %0d, %0d commands, %0d tokens, %0d reads spaced, %0d back to back", VARIANT,
+             commands, tokens, reads_spaced, reads_back_to_back);
     close("tb_update");
   end
 
