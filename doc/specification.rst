@@ -213,6 +213,8 @@ Every clock crossing is in the shell. The core runs on ``core_clk`` alone and se
 - a handshake, whose data is held in the source domain and sampled in the destination domain without a synchronizer, once the request has passed its own synchronizer,
 - a reset synchronizer (``le_reset_sync``) per domain reset, asserted asynchronously and released after three clock edges.
 
+A LUT RAM FIFO registers its valid flag from the next read pointer and the synchronized write pointer, so the reader's pop starts from a flop and the two reset inputs rather than from the pointer compare. The flag equals the compare in every cycle, and the simulation asserts this.
+
 ``sram_clk`` and ``capture_clk`` come from one PLL at a fixed phase. Paths between them are timed against that phase, as nextpnr treats the two clocks as unrelated.
 
 Crossings
@@ -540,7 +542,7 @@ Bank pipeline timing
 
 A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5, and all items of one cycle enter the SRAM request FIFOs together at G + 8, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
-A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge pops at most one return per SRAM per cycle and pushes its reply three cycles later, only when the transmit FIFO's room exceeds the pops of the last five cycles. When the two returns of a cycle carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
+A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
@@ -633,11 +635,11 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 | SRAM crossing, queue, access, capture,   | 240 ns    |
 | return                                   |           |
 +------------------------------------------+-----------+
-| response merge, transmit FIFO            | 75 ns     |
+| response merge, transmit FIFO            | 90 ns     |
 +------------------------------------------+-----------+
 | reply frame wait and serialization       | 200 ns    |
 +------------------------------------------+-----------+
-| total                                    | 1,213 ns  |
+| total                                    | 1,228 ns  |
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.

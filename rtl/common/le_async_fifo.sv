@@ -165,17 +165,41 @@ module le_async_fifo #(
     assign rd_data  = ram_q;
     assign rd_valid = out_valid && !rd_in_reset;
   end else begin : g_lut
+    // the valid flag is registered from the next pointers and hold flags, so a reader's pop
+    // sees a flop and the two reset inputs rather than the pointer compare
+    logic rd_take, rd_clear, rd_open, filled;
+
+    // both outcomes of a pop are kept as nets, so that the pop selects one in the last LUT
+    (* keep *) logic filled_kept, filled_moved;
+
+    assign rd_take  = rd_en && rd_valid;
+    assign rd_clear = rd_hold_age[2] || wr_hold_at_rd;
+    assign rd_open  = !rd_rst && rd_stretch == 0 && !rd_hold && rd_hold_age[1:0] == 0;
+
     always_ff @(posedge rd_clk)
-      if (rd_hold_age[2] || wr_hold_at_rd) begin
+      if (rd_clear) begin
         rd_bin  <= '0;
         rd_gray <= '0;
-      end else if (rd_en && rd_nonempty) begin
+      end else if (rd_take) begin
         rd_bin  <= rd_bin + 1'b1;
         rd_gray <= to_gray(rd_bin + 1'b1);
       end
 
+    // the next pointers are compared in gray code, as the write pointer arrives
+    assign filled_kept  = rd_open && wr_gray_at_rd != (rd_clear ? '0 : rd_gray);
+    assign filled_moved = rd_open && wr_gray_at_rd != (rd_clear ? '0 : to_gray(rd_bin + 1'b1));
+
+    always_ff @(posedge rd_clk)
+      filled <= rd_take ? filled_moved : filled_kept;
+
     assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
-    assign rd_valid = rd_nonempty;
+    assign rd_valid = filled && !rd_rst && !wr_hold_at_rd;
+
+`ifndef SYNTHESIS
+    always @(posedge rd_clk)
+      if (!rd_in_reset && rd_valid != rd_nonempty)
+        $error("registered valid %0b differs from the pointer compare", rd_valid);
+`endif
   end
 
 endmodule

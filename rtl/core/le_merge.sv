@@ -26,16 +26,55 @@ module le_merge (
   import le_ecc_pkg::*;
 
   // push and room lags
+  // the transmit room shows a push within two cycles, and room_seen one cycle after that
   localparam int PUSH_LAG = 3;
-  localparam int ROOM_LAG = 2;
+  localparam int ROOM_LAG = 3;
   localparam int WINDOW   = PUSH_LAG + ROOM_LAG - 1;
 
+  // return buffers
+  // a buffer pops its fifo on its own count alone, so a pop never waits for the other
+  // sram or for the transmit room
+  logic [1:0]      pop;
+  logic [1:0]      take;
+  logic [1:0]      head_valid;
+  sram_ret_t [1:0] head;
+
+  for (genvar s = 0; s < 2; s++) begin : g_buffer
+    sram_ret_t [1:0] entry;
+    logic [1:0]      count;
+    logic            write_slot;
+    logic            read_slot;
+
+    assign pop[s] = sret_valid[s] && !count[1] && !rst;
+
+    always_ff @(posedge clk)
+      if (pop[s])
+        entry[write_slot] <= sret[s];
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        count      <= '0;
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+      end else begin
+        count      <= count + 2'(pop[s]) - 2'(take[s]);
+        write_slot <= write_slot ^ pop[s];
+        read_slot  <= read_slot ^ take[s];
+      end
+
+    assign head_valid[s] = count != 2'd0;
+    assign head[s]       = entry[read_slot];
+  end
+
+  assign sret_pop = pop;
+
   // transmit credit
+  // room_ok is registered before the take of its own cycle is known, so that take is
+  // always counted on top of the WINDOW takes that room_seen does not show yet
   logic [WINDOW-1:0]       reserved;
   logic [$clog2(WINDOW):0] pending;
-  logic                    room;
-  logic [1:0]              is_reply;
-  logic [1:0]              pop;
+  logic [9:0]              room_seen;
+  logic                    room_ok;
 
   always_comb begin
     pending = '0;
@@ -43,26 +82,34 @@ module le_merge (
       pending += ($clog2(WINDOW)+1)'(reserved[i]);
   end
 
-  assign room = txq_room > 10'(pending);
+  always_ff @(posedge clk)
+    if (rst) begin
+      room_seen <= '0;
+      room_ok   <= 1'b0;
+    end else begin
+      room_seen <= txq_room;
+      room_ok   <= room_seen > 10'(pending) + 10'd1;
+    end
 
+  // takes
   // both replies of a push share one epoch, so sram b waits a cycle at an epoch change
-  always_comb begin
-    is_reply[0] = sret[0].kind == SR_PASS || sret[0].kind == SR_READ;
-    is_reply[1] = sret[1].kind == SR_PASS || sret[1].kind == SR_READ;
-    pop[0] = sret_valid[0] && !rst && (!is_reply[0] || room);
-    pop[1] = sret_valid[1] && !rst && (!is_reply[1] || (room
-             && !(pop[0] && is_reply[0] && sret[0].epoch != sret[1].epoch)));
-  end
+  logic [1:0] is_reply;
 
-  assign sret_pop = pop;
+  always_comb begin
+    is_reply[0] = head[0].kind == SR_PASS || head[0].kind == SR_READ;
+    is_reply[1] = head[1].kind == SR_PASS || head[1].kind == SR_READ;
+    take[0] = head_valid[0] && (!is_reply[0] || room_ok);
+    take[1] = head_valid[1] && (!is_reply[1] || (room_ok
+              && !(take[0] && is_reply[0] && head[0].epoch != head[1].epoch)));
+  end
 
   always_ff @(posedge clk)
     if (rst)
       reserved <= '0;
     else
-      reserved <= {reserved[WINDOW-2:0], |(pop & is_reply)};
+      reserved <= {reserved[WINDOW-2:0], |(take & is_reply)};
 
-  // per sram: taken item, syndrome, reply
+  // per sram: taken item and syndrome, then the corrected word, then the reply
   logic [1:0]       taken_probe;
   sram_ret_t [1:0]  taken_item;
   logic [1:0]       checked_valid;
@@ -74,18 +121,19 @@ module le_merge (
   for (genvar s = 0; s < 2; s++) begin : g_return
     logic        taken;
     sram_ret_t   item;
+    logic [7:0]  syndrome;
     logic        checked_reply;
     logic        checked_pass;
     logic        checked_error;
     logic [29:0] checked_data;
     logic [9:0]  checked_tag;
     logic [3:0]  checked_epoch;
-    logic [7:0]  syndrome;
     logic [29:0] decoded;
 
     always_ff @(posedge clk) begin
-      taken <= pop[s] && !rst;
-      item  <= sret[s];
+      taken    <= take[s] && !rst;
+      item     <= head[s];
+      syndrome <= ecc_syndrome(head[s].slot, head[s].data);
     end
 
     assign taken_probe[s] = taken && item.kind == SR_PROBE;
@@ -101,10 +149,9 @@ module le_merge (
       checked_data  <= item.data[29:0];
       checked_tag   <= item.tag;
       checked_epoch <= item.epoch;
-      syndrome      <= ecc_syndrome(item.slot, item.data);
+      decoded       <= ecc_correct(syndrome, item.data[27:0]);
     end
 
-    assign decoded          = ecc_correct(syndrome, checked_data[27:0]);
     assign checked_valid[s] = checked_reply;
     assign reply_epoch[s]   = checked_epoch;
 

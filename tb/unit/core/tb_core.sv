@@ -297,9 +297,11 @@ module tb_core #(
   endtask
 
   // transmit queue, with a capacity that a phase can shrink
+  // the room shows a push two cycles later, the longest lag the merge must allow for
   int tx_capacity = 512;
   int tx_used = 0;
   int tx_drain = 1;
+  logic [9:0] tx_room_next = 10'd512;
 
   always @(posedge core_clk) begin
     int used;
@@ -307,14 +309,15 @@ module tb_core #(
     if (txq_push[1] && !txq_push[0])
       fail("txq_push bit 1 without bit 0");
     if (txq_push[0]) begin
-      if (txq_room == 0)
+      if (used >= tx_capacity)
         fail("reply pushed with no transmit room");
       used++;
     end
     if (used > 0 && $urandom_range(tx_drain - 1) == 0)
       used--;
-    tx_used  <= used;
-    txq_room <= 10'(tx_capacity - used);
+    tx_used      <= used;
+    tx_room_next <= 10'(tx_capacity - used);
+    txq_room     <= tx_room_next;
     for (int i = 0; i < 2; i++)
       if (txq_push[i]) begin
         int tag;
