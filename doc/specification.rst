@@ -515,7 +515,7 @@ Core
 Unpack and hash
 ~~~~~~~~~~~~~~~
 
-The unpack stage reads the receive FIFO two words per cycle, five pairs per frame, and hands up to two non-empty request slots per cycle to the two hash lanes, lane 0 holding the older request. A slot with a reserved opcode becomes an entry of kind "bad", which is answered with status error by its bank. Each lane computes the CRC-32C of its key and places the request in its bank's queue. The update engine has its own copy of the hash.
+The unpack stage reads the receive FIFO two words per cycle, five pairs per frame, and hands up to two non-empty request slots per cycle to the two hash lanes, lane 0 holding the older request. The pop leaves a register, so every pair first lands in a two-entry buffer, whose second entry takes the pair popped while pair 4 of the previous frame waits for the emit register. The buffer adds one cycle to every request's way through the unpack stage. A slot with a reserved opcode becomes an entry of kind "bad", which is answered with status error by its bank. Each lane computes the CRC-32C of its key and places the request in its bank's queue. The update engine has its own copy of the hash.
 
 Bank queues
 ~~~~~~~~~~~
@@ -540,9 +540,9 @@ Every lookup result becomes one SRAM request item. A hit reads the slot's result
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5, and all items of one cycle enter the SRAM request FIFOs together at G + 8, which keeps each bank's order. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
+A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5 and gathered into one register in F+6, where the items are packed in order. Item 1 of a bus never comes without item 0, so the packing is one multiplexer per place. In F+7 the packed items are held in registers together with the choice of item, write or probe for each SRAM request slot, and all items of one cycle enter the SRAM request FIFOs together at G + 9, which keeps each bank's order. The route takes a probe or a replayed write no earlier than the cycle after the update engine raises it. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
-A grant pushes at most one pair entry into each SRAM request FIFO, and the room is assumed to show a push within two cycles, so each cycle that may grant reserves one entry in each FIFO for nine cycles. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need 10 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
+A grant pushes at most one pair entry into each SRAM request FIFO at G + 9, and the room is assumed to show a push within two cycles, so every cycle that may grant keeps one entry of each FIFO reserved from that cycle through G + 10. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need at least 12 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
@@ -626,20 +626,20 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | wait for the frame's CRC (10 words)      | 83 ns     |
 +------------------------------------------+-----------+
-| receive FIFO, unpack, hash               | 110 ns    |
+| receive FIFO, unpack, hash               | 123 ns    |
 +------------------------------------------+-----------+
 | bank queue and picker wait               | 400 ns    |
 +------------------------------------------+-----------+
 | bucket read and compare                  | 55 ns     |
 +------------------------------------------+-----------+
-| SRAM crossing, queue, access, capture,   | 240 ns    |
+| SRAM crossing, queue, access, capture,   | 253 ns    |
 | return                                   |           |
 +------------------------------------------+-----------+
 | response merge, transmit FIFO            | 90 ns     |
 +------------------------------------------+-----------+
 | reply frame wait and serialization       | 200 ns    |
 +------------------------------------------+-----------+
-| total                                    | 1,228 ns  |
+| total                                    | 1,254 ns  |
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.

@@ -25,68 +25,159 @@ module le_unpack #(
   localparam int FIRST   = 927;
   localparam int PAIR_W  = 192;
   localparam int FRAME_W = 5 * PAIR_W;
+  localparam int GROUPS  = 4;
+  localparam int GROUP_W = PAIR_W / GROUPS;
 
-  // frame assembly
-  // pairs 0 to 3 wait in the assembly register, pair 4 goes straight into the emit register
-  // together with them, so the next frame can assemble while this one is emitted
-  logic [2:0]              pair_index;
-  logic [4*PAIR_W-1:0]     assembly;
-  logic [FRAME_W-1:0]      frame;
-  logic [3:0]              frame_epoch;
-  logic                    frame_busy;
-  logic [$clog2(STEPS):0]  step;
-  logic                    last_step;
-  logic                    frame_free;
-  logic                    pair_take;
-  logic                    pair_drop;
-  logic                    frame_load;
+  // receive buffer
+  // rxq_pop leaves a register, so a pair popped while the head waits with pair 4 for the
+  // emit register is held in the spill entry, and the pops stop until it moves on
+  logic              pop;
+  logic [4:0]        expected;
+  logic              kept;
+  logic [4:0]        arrival;
+  logic [4:0]        head_pair;
+  logic [4:0]        spill_pair;
+  logic [4:0]        head_next;
+  logic              spill_full;
+  logic              spill_held;
+  logic [PAIR_W-1:0] head_data;
+  logic [PAIR_W-1:0] spill_data;
+  logic [3:0]        head_epoch;
+  logic [3:0]        spill_epoch;
+  logic              frame_busy;
+  logic [STEPS-1:0]  step;
+  logic              last_step;
+  logic              frame_free;
+  logic              head_ready;
+  logic              frame_load;
 
-  assign last_step  = step == ($clog2(STEPS)+1)'(STEPS - 1);
-  assign frame_free = !frame_busy || (advance && last_step);
+  assign rxq_pop = pop && !rst;
+
+  // expected holds the place of the next pair in its frame, bit 0 meaning no open frame,
+  // and a pair that arrives outside a frame is dropped
+  assign kept = rxq_valid && pop && (rxq_first || !expected[0]);
 
   always_comb begin
-    pair_take  = 1'b0;
-    pair_drop  = 1'b0;
-    frame_load = 1'b0;
-    if (rxq_valid && !rst) begin
-      if (rxq_first || pair_index != 3'd0) begin
-        if (pair_index == 3'd4 && !rxq_first) begin
-          frame_load = frame_free;
-          pair_take  = frame_free;
-        end else begin
-          pair_take = 1'b1;
+    arrival = '0;
+    if (rxq_valid && pop)
+      arrival = rxq_first ? 5'b00001 : {expected[4:1], 1'b0};
+  end
+
+  assign last_step  = step[STEPS-1];
+  assign frame_free = !frame_busy || (advance && last_step);
+  assign head_ready = !head_pair[4] || frame_free;
+  assign frame_load = head_pair[4] && frame_free;
+  assign head_next  = head_ready ? spill_pair | arrival : head_pair;
+  assign spill_held = !head_ready && (spill_full || kept);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      expected   <= 5'b00001;
+      head_pair  <= '0;
+      spill_pair <= '0;
+      spill_full <= 1'b0;
+      pop        <= 1'b0;
+    end else begin
+      if (rxq_valid && pop)
+        expected <= rxq_first ? 5'b00010 : {expected[3:1], 1'b0, expected[4] || expected[0]};
+      head_pair  <= head_next;
+      spill_pair <= head_ready ? 5'd0 : spill_pair | arrival;
+      spill_full <= spill_held;
+      pop        <= !spill_held;
+    end
+
+  // enable copies
+  // each copy drives the enables of one group of a pair, and each is a flop of its own
+  // under keep so that synthesis cannot merge them back into one
+  logic [3:0][GROUPS-1:0] pair_copy;
+  logic [4:0][GROUPS-1:0] last_copy;
+  logic [GROUPS-1:0]      free_copy;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+    for (genvar p = 0; p < 5; p++) begin : g_pair
+      if (p < 4) begin : g_held
+        (* keep *)
+        always_ff @(posedge clk)
+          if (rst)
+            pair_copy[p][g] <= 1'b0;
+          else
+            pair_copy[p][g] <= head_next[p];
+      end
+
+      (* keep *)
+      always_ff @(posedge clk)
+        if (rst)
+          last_copy[p][g] <= 1'b0;
+        else
+          last_copy[p][g] <= head_next[4];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst)
+        free_copy[g] <= 1'b1;
+      else
+        free_copy[g] <= !spill_held;
+  end
+
+  // head and spill data
+  // both load whenever they may, so no enable waits for the fifo's valid
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic head_load;
+
+    assign head_load = !last_copy[4][g] || !frame_busy || (advance && last_step);
+
+    always_ff @(posedge clk) begin
+      if (free_copy[g])
+        spill_data[g*GROUP_W +: GROUP_W] <= rxq_data[g*GROUP_W +: GROUP_W];
+      if (head_load)
+        head_data[g*GROUP_W +: GROUP_W] <= free_copy[g] ? rxq_data[g*GROUP_W +: GROUP_W]
+                                                        : spill_data[g*GROUP_W +: GROUP_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_copy[0])
+      spill_epoch <= rxq_epoch;
+    if (head_ready)
+      head_epoch <= free_copy[0] ? rxq_epoch : spill_epoch;
+  end
+
+  // frame assembly
+  // pairs 0 to 3 wait in the assembly register, pair 4 goes from the head straight into the
+  // emit register together with them, so the next frame can assemble while this one is emitted
+  logic [4*PAIR_W-1:0]  assembly;
+  logic [FRAME_W-1:0]   frame;
+  logic [3:0]           frame_epoch;
+
+  for (genvar p = 0; p < 5; p++) begin : g_pair
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      localparam int PART   = GROUP_W * g;
+      localparam int HELD   = PAIR_W * (3 - p) + PART;
+      localparam int FRAMED = PAIR_W * (4 - p) + PART;
+
+      logic load;
+
+      assign load = last_copy[p][g] && (!frame_busy || (advance && last_step));
+
+      if (p < 4) begin : g_assembly
+        always_ff @(posedge clk) begin
+          if (pair_copy[p][g])
+            assembly[HELD +: GROUP_W] <= head_data[PART +: GROUP_W];
+          if (load)
+            frame[FRAMED +: GROUP_W] <= assembly[HELD +: GROUP_W];
         end
-      end else begin
-        pair_drop = 1'b1;
+      end else begin : g_head
+        always_ff @(posedge clk)
+          if (load)
+            frame[FRAMED +: GROUP_W] <= head_data[PART +: GROUP_W];
       end
     end
   end
 
-  assign rxq_pop = pair_take || pair_drop;
-
   always_ff @(posedge clk)
-    if (rst)
-      pair_index <= 3'd0;
-    else if (pair_take) begin
-      if (rxq_first)
-        pair_index <= 3'd1;
-      else if (pair_index == 3'd4)
-        pair_index <= 3'd0;
-      else
-        pair_index <= pair_index + 3'd1;
-    end
-
-  for (genvar p = 0; p < 4; p++) begin : g_pair
-    always_ff @(posedge clk)
-      if (pair_take && (rxq_first ? p == 0 : pair_index == 3'(p)))
-        assembly[PAIR_W*(4-p)-1 -: PAIR_W] <= rxq_data;
-  end
-
-  always_ff @(posedge clk)
-    if (frame_load) begin
-      frame       <= {assembly, rxq_data};
-      frame_epoch <= rxq_epoch;
-    end
+    if (frame_load)
+      frame_epoch <= head_epoch;
 
   // slot emission
   always_ff @(posedge clk)
@@ -95,10 +186,10 @@ module le_unpack #(
       step       <= '0;
     end else if (frame_load) begin
       frame_busy <= 1'b1;
-      step       <= '0;
+      step       <= STEPS'(1);
     end else if (advance && frame_busy) begin
       frame_busy <= !last_step;
-      step       <= step + 1'b1;
+      step       <= step << 1;
     end
 
   // lane words
@@ -113,7 +204,7 @@ module le_unpack #(
       slot_key     = '0;
       slot_present = 1'b0;
       for (int s = 0; s < STEPS; s++)
-        if (step == ($clog2(STEPS)+1)'(s) && 2 * s + lane < SLOTS) begin
+        if (step[s] && 2 * s + lane < SLOTS) begin
           slot_head    = frame[FIRST - SLOT_W * (2 * s + lane) -: 12];
           slot_key     = frame[FIRST - SLOT_W * (2 * s + lane + 1) + 1 +: KEY_W];
           slot_present = 1'b1;
