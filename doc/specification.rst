@@ -18,7 +18,7 @@ One SystemVerilog source builds two images, chosen by the top-level parameter ``
 
 A request is received in a CRC-protected frame, checked, and passed into the core. One of two parse and hash lanes hashes its key to one of 16 banks and one of 512 buckets, and the request waits in that bank's queue. Each core cycle the dispatch picker grants up to two fetches to distinct banks, oldest head first. A fetch reads one 288-bit bucket and compares it with the request at the head of the queue and, where the next request in the queue has the same bucket, with that request as well. Every lookup result then goes to one of two SRAM request queues. A hit reads its result word from that SRAM, while a miss or error passes through the queue without an access. The response merge checks the result word, builds the reply and hands it to the transmit link.
 
-The design is split into a shell and a core. The shell contains the link, both SRAM ports, the register port and the clocking, and it is the same in both images. The core contains everything that depends on the key width. All shell-to-core signals are in the core clock domain, and every clock crossing is inside the shell.
+The design is split into a shell and a core. The shell contains the link, both SRAM ports, the register port and the clocking, and it is the same in both images. The core contains everything that depends on the key width. All shell-to-core signals are in the core clock domain except the register port's counter word index, and every clock crossing ends in the shell.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ The link is source-synchronous and is not timed by nextpnr. The receive side cen
 Clock crossings
 ---------------
 
-Every clock crossing is in the shell. The core runs on ``core_clk`` alone and sees every shell signal in that domain. Data crosses in four ways:
+Every clock crossing ends in the shell. The core runs on ``core_clk`` alone and sees every shell signal in that domain, except the counter word index, which only selects a word of the core's counter snapshot on its way back to the register port. Data crosses in four ways:
 
 - an async FIFO (``le_async_fifo``) for every stream, with Gray-coded pointers and a reset hold flag passed each way through ``le_sync``,
 - a two-flop synchronizer (``le_sync``) for single-bit levels and toggles,
@@ -293,7 +293,7 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival
    * - ``rx_clk``, ``tx_clk``
      - ``mgmt_clk``
-     - snapshot answer (``u_snap.u_answer_sync``), with the counter copy ``counts`` (160 and 96 bits) into ``u_regs.link_shadow``
+     - snapshot answer (``u_snap.u_answer_sync``), with one word of the counter copy ``counts`` at a time into ``u_snap.count_word``
      - toggle handshake
      - level arrival, handshake lag
    * - pin
@@ -328,12 +328,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival, handshake lag
    * - ``mgmt_clk``, ``core_clk``
      - ``core_clk``, ``mgmt_clk``
-     - core counter snapshot (``u_regs.snapshot_agent``, ``u_regs.core_requester``), with 320 counter bits into ``core_shadow``
+     - core counter snapshot (``u_regs.snapshot_agent``, ``u_regs.core_requester``), with the refused flag and one word of the core's ``snapshot`` at a time into ``u_regs.copy_word``
      - four-phase handshake
      - level arrival, handshake lag
    * - ``mgmt_clk``, ``sram_clk``
      - ``sram_clk``, ``mgmt_clk``
-     - SRAM counter snapshot (``u_regs.sram_agent``, ``u_regs.sram_requester``), with 96 counter bits into ``sram_shadow``
+     - SRAM counter snapshot (``u_regs.sram_agent``, ``u_regs.sram_requester``), with the refused flag and one word of ``u_regs.sram_counters.snapshot`` at a time into ``u_regs.copy_word``
      - four-phase handshake
      - level arrival, handshake lag
    * - ``mgmt_clk``
@@ -442,7 +442,28 @@ The bits of ``status_sync`` and ``u_status_sync`` are independent levels and can
 
 Both SRAM ports synchronize ``core_rst`` into ``sram_clk`` alike, so synthesis may keep one of the two ``u_core_down`` copies.
 
-A link counter snapshot gives up after 255 ``mgmt_clk`` cycles when the link half does not answer, because its clock has stopped, and the register copy then keeps its old value.
+A link counter snapshot gives up after 255 ``mgmt_clk`` cycles when the link half does not answer, because its clock has stopped, and the register port then keeps that half's words. The request stays outstanding, and the half's next request is toggled only after it has been answered, so a late answer cannot change a copy that is being read.
+
+Counter snapshots
+~~~~~~~~~~~~~~~~~
+
+A SNAPSHOT write requests a snapshot from the core, from both link halves and from the SRAM access counters. Each source copies its counters into a snapshot register in its own domain and then answers. The snapshot register changes only on a request and is not cleared by a reset of its domain. Once a group has answered, the register port reads its words one per ``mgmt_clk`` cycle through a word select beside the source and writes them into a 32-word LUT RAM, from which the counter registers are read. Only a word index and a 32-bit word pass between each source and the register port.
+
++---------------+----------------------------------------------+-------+-------------------------------------+
+| Source        | Snapshot register                            | Words | Selected word                       |
++===============+==============================================+=======+=====================================+
+| core          | ``u_core.u_counters.snapshot``               | 10    | into ``u_shell.u_regs.copy_word``   |
++---------------+----------------------------------------------+-------+-------------------------------------+
+| receive link  | ``u_shell.u_link_rx.u_fabric.u_snap.counts`` | 5     | registered in ``u_snap.count_word`` |
++---------------+----------------------------------------------+-------+-------------------------------------+
+| transmit link | ``u_shell.u_link_tx.u_fabric.u_snap.counts`` | 3     | registered in ``u_snap.count_word`` |
++---------------+----------------------------------------------+-------+-------------------------------------+
+| SRAM          | ``u_shell.u_regs.sram_counters.snapshot``    | 3     | into ``u_shell.u_regs.copy_word``   |
++---------------+----------------------------------------------+-------+-------------------------------------+
+
+The link halves lie at the far side of the die from the register port, so each registers its selected word beside its counters and the word takes one ``mgmt_clk`` cycle to cross. The eight link words keep the register order of the interface document, receive counters 0 to 3, transmit counters 0 and 1, receive counter 4 and transmit counter 2, and ``le_shell`` maps each link index to its half.
+
+A group is copied as soon as it has answered and no other group is being copied, core before link before SRAM when more than one is waiting. Each word is written whole in one cycle. A group's next request waits until its copy has finished, so no snapshot register changes while it is read. A core or SRAM snapshot refused because the domain was in reset is stored as zeros, and a link half that gave up keeps its words. A flag per group, cleared by the register port reset, makes the group's counters read as zero until its first copy. With every domain running, the last word is written within 40 ``mgmt_clk`` cycles of the SNAPSHOT write, and a read can be taken no earlier than 58 cycles after it, since CS# stays high for 200 ns and a transfer takes 960 ns. Simulation reports a counter read taken during its group's copy and a snapshot register that changes while it is copied.
 
 Routed check
 ~~~~~~~~~~~~

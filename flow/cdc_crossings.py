@@ -75,14 +75,15 @@ FIFOS = [
 ]
 
 
-def snapshot(label, domain, half, bits, rtl=()):
+# the held copy is read a word at a time, through a select beside it into one 32-bit register
+def snapshot(label, domain, half, rtl=()):
     path = f"u_shell.{half}.u_fabric.u_snap"
     return [
         sync(f"{label} snapshot request", "toggle", "mgmt_clk", domain, f"{path}.u_request_sync", 1,
              rtl=rtl[:1]),
         sync(f"{label} snapshot answer", "toggle", domain, "mgmt_clk", f"{path}.u_answer_sync", 1, rtl=rtl[1:]),
-        crossing(f"{label} counters", "data", domain, "mgmt_clk", r"^u_shell\.u_regs\.link_shadow",
-                 start=inside(path) + "counts", count=(1, bits), request=f"{label} snapshot answer"),
+        crossing(f"{label} counters", "data", domain, "mgmt_clk", inside(path) + "count_word",
+                 start=inside(path) + "counts", count=(1, 32), request=f"{label} snapshot answer"),
     ]
 
 
@@ -144,16 +145,20 @@ SYNCS = [
 ]
 
 HANDSHAKES = (
-    snapshot("receive", "rx_clk", "u_link_rx", 160, rtl=["le_link_snap.u_request_sync", "le_link_snap.u_answer_sync"])
-    + snapshot("transmit", "tx_clk", "u_link_tx", 96)
+    snapshot("receive", "rx_clk", "u_link_rx", rtl=["le_link_snap.u_request_sync", "le_link_snap.u_answer_sync"])
+    + snapshot("transmit", "tx_clk", "u_link_tx")
     + four_phase("command", "core_clk", "command_agent", "command_requester",
                  forward=("command", r".", r"^u_shell\.u_regs\.command_hold"),
                  backward=("command response", r"^u_shell\.u_regs\.", r"^u_shell\.u_regs\.command_agent\.held"),
                  rtl=["le_regs_agent.request_sync", "le_regs_request.acknowledge_sync"])
+    # the snapshots and the refused flags are read a word at a time into copy_word, and the stand-in
+    # core of flow/shell.sh keeps its snapshot at its own top level
     + four_phase("core counter", "core_clk", "snapshot_agent", "core_requester",
-                 backward=("core counters", r"^u_shell\.u_regs\.core_shadow", None))
+                 backward=("core counters", r"^u_shell\.u_regs\.copy_word",
+                           r"^u_core\.(u_counters\.)?snapshot|^u_shell\.u_regs\.(snapshot_agent\.held|core_refused)"))
     + four_phase("SRAM counter", "sram_clk", "sram_agent", "sram_requester",
-                 backward=("SRAM counters", r"^u_shell\.u_regs\.sram_shadow", None))
+                 backward=("SRAM counters", r"^u_shell\.u_regs\.copy_word",
+                           r"^u_shell\.u_regs\.(sram_counters\.snapshot|sram_agent\.held|sram_refused)"))
 )
 
 # The last stage of a reset synchronizer is named after the reset it drives, so the three

@@ -32,7 +32,8 @@ module le_core
 
   input  logic                        snap_req,
   output logic                        snap_done,
-  output logic [CORE_COUNTERS*32-1:0] core_counts
+  input  logic [CORE_INDEX_W-1:0]     count_index,
+  output logic [31:0]                 count_word
 );
 
   // Stand-in for placing the shell alone: every shell output reaches a register and every
@@ -40,6 +41,7 @@ module le_core
   logic [255:0] mix;
   logic [255:0] feed;
   logic [31:0]  count;
+  logic [CORE_COUNTERS-1:0][31:0] snapshot;
   logic         room;
   logic         take;
 
@@ -79,7 +81,11 @@ module le_core
     txq_epoch   <= mix[83:80];
     sreq        <= {mix[$bits(sreq)-257:0], mix};
     rsp         <= mix[$bits(host_rsp_t)-1:0];
-    core_counts <= {CORE_COUNTERS{count ^ mix[31:0]}};
+    if (snap_req)
+      for (int i = 0; i < CORE_COUNTERS; i++)
+        snapshot[i] <= count ^ mix[8*i +: 32];
   end
+
+  assign count_word = snapshot[count_index];
 
 endmodule

@@ -127,7 +127,8 @@ package le_pkg;
     logic [27:0]  result;
   } host_rsp_t;
 
-  // core event counters, in snapshot order
+  // core event counters, in snapshot order, read back a word at a time
   localparam int CORE_COUNTERS = 10;
+  localparam int CORE_INDEX_W  = $clog2(CORE_COUNTERS);
 
 endpackage

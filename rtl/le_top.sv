@@ -63,9 +63,10 @@ module le_top
   logic      cmd_done;
   host_rsp_t rsp;
 
-  logic                      snap_req;
-  logic                      snap_done;
-  logic [CORE_COUNTERS*32-1:0] core_counts;
+  logic                    snap_req;
+  logic                    snap_done;
+  logic [CORE_INDEX_W-1:0] count_index;
+  logic [31:0]             count_word;
 
   // the core takes no shell status yet
   /* verilator lint_off UNUSEDSIGNAL */
@@ -85,7 +86,7 @@ module le_top
     .sreq_push, .sreq, .sreq_room,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,
-    .snap_req, .snap_done, .core_counts,
+    .snap_req, .snap_done, .count_index, .count_word,
     .shell_status
   );
 
@@ -96,7 +97,30 @@ module le_top
     .sreq_push, .sreq, .sreq_room,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,
-    .snap_req, .snap_done, .core_counts
+    .snap_req, .snap_done, .count_index, .count_word
   );
+
+`ifndef SYNTHESIS
+  // the core and link snapshots stay put while the register port copies them, bits 0 and 1
+  // of its copy state
+  logic [CORE_COUNTERS*32-1:0]            core_seen;
+  logic [le_link_pkg::RX_COUNTERS*32-1:0] receive_seen;
+  logic [le_link_pkg::TX_COUNTERS*32-1:0] transmit_seen;
+
+  always @(posedge u_shell.mgmt_clk) begin
+    if (!u_shell.mgmt_rst && u_shell.u_regs.copying[0] && !u_shell.u_regs.core_refused
+        && u_core.u_counters.snapshot != core_seen)
+      $error("core counter snapshot changed while it was being copied");
+    if (!u_shell.mgmt_rst && u_shell.u_regs.copying[1] && !u_shell.rx_missed
+        && u_shell.u_link_rx.u_fabric.u_snap.counts != receive_seen)
+      $error("receive counter snapshot changed while it was being copied");
+    if (!u_shell.mgmt_rst && u_shell.u_regs.copying[1] && !u_shell.tx_missed
+        && u_shell.u_link_tx.u_fabric.u_snap.counts != transmit_seen)
+      $error("transmit counter snapshot changed while it was being copied");
+    core_seen     <= u_core.u_counters.snapshot;
+    receive_seen  <= u_shell.u_link_rx.u_fabric.u_snap.counts;
+    transmit_seen <= u_shell.u_link_tx.u_fabric.u_snap.counts;
+  end
+`endif
 
 endmodule

@@ -243,6 +243,9 @@ module le_tb #(
         if (expected[c] >= 0 && spi.counters[c] != 32'(expected[c]) && spi.reset_plan == "")
           fail("testbench", $sformatf("counter %s reads %0d, the testbench saw %0d", names[c],
                                       spi.counters[c], expected[c]));
+        if (spi.snapped_in_traffic && spi.counters_in_traffic[c] > spi.counters[c] && spi.reset_plan == "")
+          fail("testbench", $sformatf("counter %s read %0d during the lookups and %0d after them", names[c],
+                                      spi.counters_in_traffic[c], spi.counters[c]));
       end
   endtask
 

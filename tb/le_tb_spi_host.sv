@@ -124,6 +124,11 @@ module le_tb_spi_host
     end
   endtask
 
+  // one more copy while the lookups run, so that the design's own checks of the copy see
+  // counters that move
+  logic [31:0] counters_in_traffic [27];
+  bit          snapped_in_traffic;
+
   // domain resets through CONTROL, planned as a comma list of name@ns items
   string reset_plan = "";
   int    resets_done;
@@ -286,6 +291,12 @@ module le_tb_spi_host
         deletes++;
       index++;
       commands_done = index;
+
+      if (index == 1) begin
+        read_counters();
+        counters_in_traffic = counters;
+        snapped_in_traffic  = 1;
+      end
     end
     serve_resets(-1.0);
     $fclose(in_fd);

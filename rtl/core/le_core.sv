@@ -30,7 +30,8 @@ module le_core #(
 
   input  logic                                   snap_req,
   output logic                                   snap_done,
-  output logic [le_pkg::CORE_COUNTERS*32-1:0]    core_counts
+  input  logic [le_pkg::CORE_INDEX_W-1:0]        count_index,
+  output logic [31:0]                            count_word
 );
 
   import le_pkg::*;
@@ -239,7 +240,7 @@ module le_core #(
     .clk, .rst,
     .add,
     .snap_req, .snap_done,
-    .snapshot (core_counts)
+    .count_index, .count_word
   );
 
 endmodule

@@ -24,7 +24,9 @@ module le_link_rx (
   input  logic                                          mgmt_rst,
   input  logic                                          snap_req,
   output logic                                          snap_done,
-  output logic [le_link_pkg::RX_COUNTERS*32-1:0]        counts
+  output logic                                          snap_missed,
+  input  logic [$clog2(le_link_pkg::RX_COUNTERS)-1:0]   count_index,
+  output logic [31:0]                                   count_word
 );
 
   import le_pkg::*;

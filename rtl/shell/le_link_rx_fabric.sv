@@ -26,7 +26,9 @@ module le_link_rx_fabric (
   input  logic                                          mgmt_rst,
   input  logic                                          snap_req,
   output logic                                          snap_done,
-  output logic [le_link_pkg::RX_COUNTERS*32-1:0]        counts
+  output logic                                          snap_missed,
+  input  logic [$clog2(le_link_pkg::RX_COUNTERS)-1:0]   count_index,
+  output logic [31:0]                                   count_word
 );
 
   import le_pkg::*;
@@ -117,14 +119,16 @@ module le_link_rx_fabric (
 
   // counters
   le_link_snap #(.COUNTERS(RX_COUNTERS)) u_snap (
-    .clk       (rx_clk),
-    .rst       (rx_rst),
-    .count     (count),
-    .mgmt_clk  (mgmt_clk),
-    .mgmt_rst  (mgmt_rst),
-    .snap_req  (snap_req),
-    .snap_done (snap_done),
-    .counts    (counts)
+    .clk         (rx_clk),
+    .rst         (rx_rst),
+    .count       (count),
+    .mgmt_clk    (mgmt_clk),
+    .mgmt_rst    (mgmt_rst),
+    .snap_req    (snap_req),
+    .snap_done   (snap_done),
+    .snap_missed (snap_missed),
+    .count_index (count_index),
+    .count_word  (count_word)
   );
 
 endmodule

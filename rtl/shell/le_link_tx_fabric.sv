@@ -21,7 +21,9 @@ module le_link_tx_fabric (
   input  logic                                          mgmt_rst,
   input  logic                                          snap_req,
   output logic                                          snap_done,
-  output logic [le_link_pkg::TX_COUNTERS*32-1:0]        counts
+  output logic                                          snap_missed,
+  input  logic [$clog2(le_link_pkg::TX_COUNTERS)-1:0]   count_index,
+  output logic [31:0]                                   count_word
 );
 
   import le_pkg::*;
@@ -82,14 +84,16 @@ module le_link_tx_fabric (
 
   // counters
   le_link_snap #(.COUNTERS(TX_COUNTERS)) u_snap (
-    .clk       (tx_clk),
-    .rst       (tx_rst),
-    .count     (count),
-    .mgmt_clk  (mgmt_clk),
-    .mgmt_rst  (mgmt_rst),
-    .snap_req  (snap_req),
-    .snap_done (snap_done),
-    .counts    (counts)
+    .clk         (tx_clk),
+    .rst         (tx_rst),
+    .count       (count),
+    .mgmt_clk    (mgmt_clk),
+    .mgmt_rst    (mgmt_rst),
+    .snap_req    (snap_req),
+    .snap_done   (snap_done),
+    .snap_missed (snap_missed),
+    .count_index (count_index),
+    .count_word  (count_word)
   );
 
 endmodule

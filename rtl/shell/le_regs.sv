@@ -3,35 +3,38 @@ module le_regs
 #(
   parameter int LINK_COUNTERS = 8
 ) (
-  input  logic                          mgmt_clk,
-  input  logic                          mgmt_rst,
-  input  logic                          image_flow,
-  input  logic [4:0]                    status_in,
-  output logic [4:0]                    reset_request,
-  output logic                          irq_n,
+  input  logic                              mgmt_clk,
+  input  logic                              mgmt_rst,
+  input  logic                              image_flow,
+  input  logic [4:0]                        status_in,
+  output logic [4:0]                        reset_request,
+  output logic                              irq_n,
 
-  input  logic                          spi_sclk,
-  input  logic                          spi_cs_n,
-  input  logic                          spi_mosi,
-  output logic                          spi_miso,
+  input  logic                              spi_sclk,
+  input  logic                              spi_cs_n,
+  input  logic                              spi_mosi,
+  output logic                              spi_miso,
 
-  input  logic                          core_clk,
-  input  logic                          core_rst,
-  output logic                          cmd_valid,
-  output host_cmd_t                     cmd,
-  input  logic                          cmd_done,
-  input  host_rsp_t                     rsp,
-  output logic                          snap_req,
-  input  logic                          snap_done,
-  input  logic [CORE_COUNTERS*32-1:0]   core_counts,
+  input  logic                              core_clk,
+  input  logic                              core_rst,
+  output logic                              cmd_valid,
+  output host_cmd_t                         cmd,
+  input  logic                              cmd_done,
+  input  host_rsp_t                         rsp,
+  output logic                              snap_req,
+  input  logic                              snap_done,
+  output logic [CORE_INDEX_W-1:0]           core_count_index,
+  input  logic [31:0]                       core_count_word,
 
-  output logic                          link_snap_req,
-  input  logic                          link_snap_done,
-  input  logic [LINK_COUNTERS*32-1:0]   link_counts,
+  output logic                              link_snap_req,
+  input  logic                              link_snap_done,
+  output logic [$clog2(LINK_COUNTERS)-1:0]  link_count_index,
+  input  logic [31:0]                       link_count_word,
+  input  logic                              link_count_missed,
 
-  input  logic                          sram_clk,
-  input  logic [1:0]                    sram_read,
-  input  logic [1:0]                    sram_write
+  input  logic                              sram_clk,
+  input  logic [1:0]                        sram_read,
+  input  logic [1:0]                        sram_write
 );
 
   localparam int SRAM_COUNTERS = 3;
@@ -195,6 +198,7 @@ module le_regs
     .clk         (mgmt_clk),
     .rst         (mgmt_rst),
     .want        (command_start),
+    .hold        (1'b0),
     .acknowledge (command_ack),
     .request     (command_request),
     .pending     (busy),
@@ -255,18 +259,43 @@ module le_regs
       reset_request <= (write_enable && write_address == A_CONTROL) ? write_data[4:0] : 5'd0;
 
   // counter snapshots
-  logic                              snapshot_write;
-  logic                              core_request;
-  logic                              core_ack;
-  logic                              core_complete;
-  logic [CORE_COUNTERS*32-1:0]       core_held;
-  logic [CORE_COUNTERS*32-1:0]       core_shadow;
-  logic                              sram_request;
-  logic                              sram_ack;
-  logic                              sram_complete;
-  logic [SRAM_COUNTERS*32-1:0]       sram_held;
-  logic [SRAM_COUNTERS*32-1:0]       sram_shadow;
-  logic [LINK_COUNTERS*32-1:0]       link_shadow;
+  // each group's words are copied into the store one per cycle once its snapshot has been
+  // answered, and its next request waits until the copy has finished, so that the source's
+  // snapshot stays put while it is read
+  localparam int CORE = 0;
+  localparam int LINK = 1;
+  localparam int SRAM = 2;
+
+  logic                 snapshot_write;
+  logic                 core_request;
+  logic                 core_ack;
+  logic                 core_complete;
+  logic                 core_refused;
+  logic                 sram_request;
+  logic                 sram_ack;
+  logic                 sram_complete;
+  logic                 sram_refused;
+  logic [1:0]           sram_count_index;
+  logic [31:0]          sram_count_word;
+  logic                 link_wanted;
+  logic                 link_pending;
+  logic                 link_launch;
+  logic [2:0]           completed;
+  logic [2:0]           copy_due;
+  logic [2:0]           copy_group;
+  logic [3:0]           copy_index;
+  logic                 copy_last;
+  logic [2:0]           copying;
+  logic [31:0]          copy_word;
+  logic                 store_write;
+  logic [2:0]           store_group;
+  logic [4:0]           store_address;
+  logic                 store_last;
+  logic [2:0]           filled;
+  logic                 store_enable;
+  logic [31:0]          store_data;
+  logic [31:0]          store_word;
+  logic [31:0]          store [32];
 
   assign snapshot_write = write_enable && write_address == A_SNAPSHOT;
 
@@ -275,6 +304,7 @@ module le_regs
     .clk         (mgmt_clk),
     .rst         (mgmt_rst),
     .want        (snapshot_write),
+    .hold        (copying[CORE]),
     .acknowledge (core_ack),
     .request     (core_request),
     .pending     (),
@@ -285,6 +315,7 @@ module le_regs
     .clk         (mgmt_clk),
     .rst         (mgmt_rst),
     .want        (snapshot_write),
+    .hold        (copying[SRAM]),
     .acknowledge (sram_ack),
     .request     (sram_request),
     .pending     (),
@@ -292,21 +323,96 @@ module le_regs
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // link request, one at a time
+  assign link_launch = link_wanted && !link_pending && !copying[LINK];
+
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst) begin
-      core_shadow   <= '0;
-      sram_shadow   <= '0;
-      link_shadow   <= '0;
+      link_wanted   <= 1'b0;
+      link_pending  <= 1'b0;
       link_snap_req <= 1'b0;
     end else begin
-      link_snap_req <= snapshot_write;
-      if (link_snap_done)
-        link_shadow <= link_counts;
-      if (core_complete)
-        core_shadow <= core_held;
-      if (sram_complete)
-        sram_shadow <= sram_held;
+      link_snap_req <= link_launch;
+      if (snapshot_write)
+        link_wanted <= 1'b1;
+      else if (link_launch)
+        link_wanted <= 1'b0;
+      if (link_launch)
+        link_pending <= 1'b1;
+      else if (link_snap_done)
+        link_pending <= 1'b0;
     end
+
+  // copy sequence, one group at a time in the order core, link, SRAM
+  assign completed = {sram_complete, link_snap_done, core_complete};
+  assign copy_last = copy_group[CORE] && copy_index == 4'(CORE_COUNTERS - 1)
+                  || copy_group[LINK] && copy_index == 4'(LINK_COUNTERS - 1)
+                  || copy_group[SRAM] && copy_index == 4'(SRAM_COUNTERS - 1);
+
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      copy_due   <= '0;
+      copy_group <= '0;
+      copy_index <= '0;
+    end else begin
+      copy_due <= copy_due | completed;
+      if (copy_group == '0) begin
+        copy_index <= '0;
+        if (copy_due[CORE]) begin
+          copy_group      <= 3'b001;
+          copy_due[CORE]  <= completed[CORE];
+        end else if (copy_due[LINK]) begin
+          copy_group      <= 3'b010;
+          copy_due[LINK]  <= completed[LINK];
+        end else if (copy_due[SRAM]) begin
+          copy_group      <= 3'b100;
+          copy_due[SRAM]  <= completed[SRAM];
+        end
+      end else if (copy_last) begin
+        copy_group <= '0;
+      end else begin
+        copy_index <= copy_index + 4'd1;
+      end
+    end
+
+  assign core_count_index = copy_index[CORE_INDEX_W-1:0];
+  assign link_count_index = copy_index[$clog2(LINK_COUNTERS)-1:0];
+  assign sram_count_index = copy_index[1:0];
+
+  // a refused snapshot is stored as zeros
+  always_ff @(posedge mgmt_clk)
+    if (copy_group[CORE])
+      copy_word <= core_refused ? '0 : core_count_word;
+    else
+      copy_word <= sram_refused ? '0 : sram_count_word;
+
+  // store writes, a cycle after the index, when the link word arrives from its register
+  always_ff @(posedge mgmt_clk)
+    if (mgmt_rst) begin
+      store_write <= 1'b0;
+      store_last  <= 1'b0;
+      filled      <= '0;
+    end else begin
+      store_write   <= copy_group != '0;
+      store_group   <= copy_group;
+      store_last    <= copy_last;
+      store_address <= 5'(copy_group[CORE] ? A_CORE_COUNTS : copy_group[LINK] ? A_LINK_COUNTS : A_SRAM_COUNTS)
+                       + 5'(copy_index);
+      if (store_write && store_last)
+        filled <= filled | store_group;
+    end
+
+  // a link half that gave up keeps its words, which still read zero before the group's
+  // first copy after a reset
+  assign store_enable = store_write && !(store_group[LINK] && link_count_missed && filled[LINK]);
+  assign store_data   = !store_group[LINK] ? copy_word : link_count_missed ? '0 : link_count_word;
+
+  always_ff @(posedge mgmt_clk)
+    if (store_enable)
+      store[store_address] <= store_data;
+
+  assign store_word = store[read_address[4:0]];
+  assign copying    = copy_due | copy_group | (store_write ? store_group : '0);
 
   // status bits
   logic [4:0] status_seen;
@@ -319,6 +425,11 @@ module le_regs
 
   // read mux
   logic [31:0] read_data;
+  logic [2:0]  read_counter;
+
+  assign read_counter[CORE] = read_address >= A_CORE_COUNTS && read_address < A_CORE_COUNTS + 7'(CORE_COUNTERS);
+  assign read_counter[LINK] = read_address >= A_LINK_COUNTS && read_address < A_LINK_COUNTS + 7'(LINK_COUNTERS);
+  assign read_counter[SRAM] = read_address >= A_SRAM_COUNTS && read_address < A_SRAM_COUNTS + 7'(SRAM_COUNTERS);
 
   always_comb begin
     read_data = '0;
@@ -338,16 +449,22 @@ module le_regs
       A_RSP_KEY2:   read_data = response.key[95:64];
       A_RSP_KEY3:   read_data = {24'd0, response.key[103:96]};
       A_RSP_RESULT: read_data = {4'd0, response.result};
-      default: begin
-        if (read_address >= A_CORE_COUNTS && read_address < A_CORE_COUNTS + 7'(CORE_COUNTERS))
-          read_data = core_shadow[32*(read_address - A_CORE_COUNTS) +: 32];
-        else if (read_address >= A_LINK_COUNTS && read_address < A_LINK_COUNTS + 7'(LINK_COUNTERS))
-          read_data = link_shadow[32*(read_address - A_LINK_COUNTS) +: 32];
-        else if (read_address >= A_SRAM_COUNTS && read_address < A_SRAM_COUNTS + 7'(SRAM_COUNTERS))
-          read_data = sram_shadow[32*(read_address - A_SRAM_COUNTS) +: 32];
-      end
+      default:      read_data = (read_counter & filled) != '0 ? store_word : '0;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // a counter is read only after its group's copy, and the SRAM snapshot stays put during it
+  logic [SRAM_COUNTERS*32-1:0] sram_snapshot_seen;
+
+  always @(posedge mgmt_clk) begin
+    if (!mgmt_rst && step && step_read && (read_counter & copying) != '0)
+      $error("counter %02h read while its group was being copied", read_address);
+    if (!mgmt_rst && copying[SRAM] && !sram_refused && sram_counters.snapshot != sram_snapshot_seen)
+      $error("SRAM counter snapshot changed while it was being copied");
+    sram_snapshot_seen <= sram_counters.snapshot;
+  end
+`endif
 
   // miso word for the next transfer
   always_ff @(posedge mgmt_clk)
@@ -383,24 +500,22 @@ module le_regs
   end
 
   le_regs_agent #(
-    .WIDTH (CORE_COUNTERS * 32)
+    .WIDTH   (1),
+    .REFUSED (1'b1)
   ) snapshot_agent (
     .clk         (core_clk),
     .rst         (core_rst),
     .request     (core_request),
     .acknowledge (core_ack),
-    .held        (core_held),
+    .held        (core_refused),
     .start       (snap_req),
     .done        (snap_done),
-    .result      (core_counts)
+    .result      (1'b0)
   );
 
   // sram access counters
-  logic        sram_rst;
-  logic        sram_start;
-  logic [31:0] reads_a;
-  logic [31:0] reads_b;
-  logic [31:0] writes;
+  logic sram_rst;
+  logic sram_start;
 
   le_sync sram_reset_sync (
     .clk (sram_clk),
@@ -408,28 +523,28 @@ module le_regs
     .q   (sram_rst)
   );
 
-  always_ff @(posedge sram_clk)
-    if (sram_rst) begin
-      reads_a <= '0;
-      reads_b <= '0;
-      writes  <= '0;
-    end else begin
-      reads_a <= reads_a + 32'(sram_read[0]);
-      reads_b <= reads_b + 32'(sram_read[1]);
-      writes  <= writes + {30'd0, sram_write[0] & sram_write[1], sram_write[0] ^ sram_write[1]};
-    end
-
   le_regs_agent #(
-    .WIDTH (SRAM_COUNTERS * 32)
+    .WIDTH   (1),
+    .REFUSED (1'b1)
   ) sram_agent (
     .clk         (sram_clk),
     .rst         (sram_rst),
     .request     (sram_request),
     .acknowledge (sram_ack),
-    .held        (sram_held),
+    .held        (sram_refused),
     .start       (sram_start),
     .done        (sram_start),
-    .result      ({writes, reads_b, reads_a})
+    .result      (1'b0)
+  );
+
+  le_sram_counters sram_counters (
+    .clk         (sram_clk),
+    .rst         (sram_rst),
+    .read        (sram_read),
+    .write       (sram_write),
+    .snap_req    (sram_start),
+    .count_index (sram_count_index),
+    .count_word  (sram_count_word)
   );
 
 endmodule

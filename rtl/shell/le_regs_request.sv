@@ -2,6 +2,7 @@ module le_regs_request (
   input  logic clk,
   input  logic rst,
   input  logic want,
+  input  logic hold,
   input  logic acknowledge,
   output logic request,
   output logic pending,
@@ -19,7 +20,7 @@ module le_regs_request (
   );
 
   // a new request waits until the previous one is fully released
-  assign launch = wanted && !request && !acknowledge_seen;
+  assign launch = wanted && !hold && !request && !acknowledge_seen;
 
   always_ff @(posedge clk)
     if (rst) begin

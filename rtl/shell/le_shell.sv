@@ -60,7 +60,8 @@ module le_shell
 
   output logic                        snap_req,
   input  logic                        snap_done,
-  input  logic [CORE_COUNTERS*32-1:0] core_counts,
+  output logic [CORE_INDEX_W-1:0]     count_index,
+  input  logic [31:0]                 count_word,
 
   output logic [4:0]                  shell_status
 );
@@ -84,26 +85,29 @@ module le_shell
   logic                                    note_valid, note_pop;
   le_link_pkg::note_t                      note;
   logic                                    link_snap_req, rx_snap_done, tx_snap_done;
-  logic [le_link_pkg::RX_COUNTERS*32-1:0]  rx_counts;
-  logic [le_link_pkg::TX_COUNTERS*32-1:0]  tx_counts;
+  logic                                    rx_missed, tx_missed;
+  logic [2:0]                              rx_index;
+  logic [1:0]                              tx_index;
+  logic [31:0]                             rx_word, tx_word;
 
   le_link_rx u_link_rx (
     .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .partner_locked,
     .core_clk, .core_rst, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
     .tx_clk, .tx_rst, .note_valid, .note, .note_pop,
-    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .counts(rx_counts)
+    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .snap_missed(rx_missed),
+    .count_index(rx_index), .count_word(rx_word)
   );
 
   le_link_tx u_link_tx (
     .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst, .tx_locked,
     .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
     .core_clk, .core_rst, .txq_push, .txq_reply, .txq_epoch, .txq_room,
-    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .counts(tx_counts)
+    .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .snap_missed(tx_missed),
+    .count_index(tx_index), .count_word(tx_word)
   );
 
-  // link counters in register order, after both halves have answered
-  logic        rx_snapped, tx_snapped, link_snap_done;
-  logic [255:0] link_counts;
+  // link snapshot, after both halves have answered or given up
+  logic rx_snapped, tx_snapped, link_snap_done;
 
   always_ff @(posedge mgmt_clk)
     if (mgmt_rst || link_snap_done) begin
@@ -115,7 +119,29 @@ module le_shell
     end
 
   assign link_snap_done = rx_snapped && tx_snapped;
-  assign link_counts    = {tx_counts[64 +: 32], rx_counts[128 +: 32], tx_counts[0 +: 64], rx_counts[0 +: 128]};
+
+  // link words in register order, receive 0 to 3, transmit 0 and 1, receive 4 and transmit 2
+  logic [2:0]  link_count_index;
+  logic        index_transmit;
+  logic        word_transmit;
+  logic [31:0] link_count_word;
+  logic        link_count_missed;
+
+  always_comb
+    case (link_count_index)
+      3'd4:    {index_transmit, rx_index, tx_index} = {1'b1, 3'd0, 2'd0};
+      3'd5:    {index_transmit, rx_index, tx_index} = {1'b1, 3'd0, 2'd1};
+      3'd6:    {index_transmit, rx_index, tx_index} = {1'b0, 3'd4, 2'd0};
+      3'd7:    {index_transmit, rx_index, tx_index} = {1'b1, 3'd0, 2'd2};
+      default: {index_transmit, rx_index, tx_index} = {1'b0, link_count_index, 2'd0};
+    endcase
+
+  // the halves register their words, so the choice between them follows a cycle later
+  always_ff @(posedge mgmt_clk)
+    word_transmit <= index_transmit;
+
+  assign link_count_word   = word_transmit ? tx_word : rx_word;
+  assign link_count_missed = word_transmit ? tx_missed : rx_missed;
 
   // sram ports
   logic [1:0] sram_read, sram_write;
@@ -148,8 +174,9 @@ module le_shell
   le_regs #(.LINK_COUNTERS(8)) u_regs (
     .mgmt_clk, .mgmt_rst, .image_flow(flow_image), .status_in(status_bits), .reset_request, .irq_n,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
-    .core_clk, .core_rst, .cmd_valid, .cmd, .cmd_done, .rsp, .snap_req, .snap_done, .core_counts,
-    .link_snap_req, .link_snap_done, .link_counts,
+    .core_clk, .core_rst, .cmd_valid, .cmd, .cmd_done, .rsp, .snap_req, .snap_done,
+    .core_count_index(count_index), .core_count_word(count_word),
+    .link_snap_req, .link_snap_done, .link_count_index, .link_count_word, .link_count_missed,
     .sram_clk, .sram_read, .sram_write
   );
 

@@ -45,7 +45,8 @@ module tb_core #(
   host_rsp_t                rsp;
   logic                     snap_req = 1'b0;
   logic                     snap_done;
-  logic [CORE_COUNTERS*32-1:0] core_counts;
+  logic [CORE_INDEX_W-1:0]  count_index = '0;
+  logic [31:0]              count_word;
 
   le_core #(.VARIANT(VARIANT)) dut (.*);
 
@@ -587,7 +588,9 @@ module tb_core #(
     want_counts = '{expect_lookups, expect_hits, expect_misses, expect_errors, expect_corrected,
                     expect_uncorrectable, expect_inserts, expect_rejected, expect_deletes, -1};
     for (int i = 0; i < CORE_COUNTERS; i++) begin
-      got[i] = int'(core_counts[32*i +: 32]);
+      count_index <= CORE_INDEX_W'(i);
+      @(posedge core_clk);
+      got[i] = int'(count_word);
       if (want_counts[i] >= 0 && got[i] != want_counts[i])
         fail($sformatf("counter %s is %0d, expected %0d", names[i], got[i], want_counts[i]));
     end

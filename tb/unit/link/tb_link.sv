@@ -72,9 +72,13 @@ module tb_link;
   reply_t [1:0]           txq_reply;
   logic [9:0]             txq_room;
 
-  logic                        snap_req, rx_snap_done, snap_done;
-  logic [RX_COUNTERS*32-1:0]   rx_counts;
-  logic [TX_COUNTERS*32-1:0]   tx_counts;
+  logic                             snap_req, rx_snap_done, snap_done;
+  logic                             rx_missed, tx_missed;
+  logic [$clog2(RX_COUNTERS)-1:0]   rx_index = '0;
+  logic [$clog2(TX_COUNTERS)-1:0]   tx_index = '0;
+  logic [31:0]                      rx_word, tx_word;
+  logic [RX_COUNTERS*32-1:0]        rx_counts;
+  logic [TX_COUNTERS*32-1:0]        tx_counts;
 
   le_link_rx u_rx (
     .link_arst      (link_arst),
@@ -99,7 +103,9 @@ module tb_link;
     .mgmt_rst       (mgmt_rst),
     .snap_req       (snap_req),
     .snap_done      (rx_snap_done),
-    .counts         (rx_counts)
+    .snap_missed    (rx_missed),
+    .count_index    (rx_index),
+    .count_word     (rx_word)
   );
 
   le_link_tx u_tx (
@@ -125,7 +131,9 @@ module tb_link;
     .mgmt_rst       (mgmt_rst),
     .snap_req       (rx_snap_done),
     .snap_done      (snap_done),
-    .counts         (tx_counts)
+    .snap_missed    (tx_missed),
+    .count_index    (tx_index),
+    .count_word     (tx_word)
   );
 
   // latency through the link alone: first bit of a request frame at the pins to its first
@@ -765,7 +773,7 @@ module tb_link;
         check(1'b0, "at most 16 reply frames unacknowledged");
     end
 
-  // counter snapshot
+  // counter snapshot, then its words one at a time, each registered a cycle after its index
   task automatic snapshot();
     @(posedge mgmt_clk);
     snap_req <= 1'b1;
@@ -773,6 +781,17 @@ module tb_link;
     snap_req <= 1'b0;
     while (!snap_done)
       @(posedge mgmt_clk);
+    check(!rx_missed && !tx_missed, "both halves answered the snapshot");
+    for (int i = 0; i < RX_COUNTERS; i++) begin
+      rx_index <= $clog2(RX_COUNTERS)'(i);
+      repeat (2) @(posedge mgmt_clk);
+      rx_counts[32*i +: 32] = rx_word;
+    end
+    for (int i = 0; i < TX_COUNTERS; i++) begin
+      tx_index <= $clog2(TX_COUNTERS)'(i);
+      repeat (2) @(posedge mgmt_clk);
+      tx_counts[32*i +: 32] = tx_word;
+    end
   endtask
 
   // run

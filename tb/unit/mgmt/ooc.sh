@@ -17,7 +17,7 @@ case $unit in
     top=le_regs
     parameters=""
     sources="rtl/le_pkg.sv rtl/common/le_sync.sv rtl/shell/le_spi_target.sv rtl/shell/le_regs_agent.sv
-             rtl/shell/le_regs_request.sv rtl/shell/le_regs.sv"
+             rtl/shell/le_regs_request.sv rtl/shell/le_sram_counters.sv rtl/shell/le_regs.sv"
     clocks="mgmt_clk:66.67 spi_sclk:66.67 core_clk:100 sram_clk:160"
     ;;
   update)

@@ -14,7 +14,8 @@ for tool in verilator iverilog vvp python3; do
   command -v $tool > /dev/null || { echo "missing $tool"; echo "mgmt: 0 passed, 1 failed"; exit 1; }
 done
 
-regs_rtl="rtl/le_pkg.sv rtl/common/le_sync.sv rtl/shell/le_spi_target.sv rtl/shell/le_regs_agent.sv rtl/shell/le_regs_request.sv rtl/shell/le_regs.sv"
+regs_rtl="rtl/le_pkg.sv rtl/common/le_sync.sv rtl/shell/le_spi_target.sv rtl/shell/le_regs_agent.sv rtl/shell/le_regs_request.sv
+  rtl/shell/le_sram_counters.sv rtl/shell/le_regs.sv"
 update_rtl="rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv rtl/core/le_update.sv"
 
 passed=0
@@ -65,7 +66,14 @@ regs_icarus() {
   iverilog -g2012 -I tb/unit/mgmt -o "$out/regs.vvp" -s tb_regs $rtl tb/unit/mgmt/tb_regs.sv 2>&1 \
     | grep -v 'sorry: constant selects' || true
   [ -f "$out/regs.vvp" ] || return 1
-  vvp -n "$out/regs.vvp" +flow=$flow
+  vvp -n "$out/regs.vvp" +flow=$flow > "$out/regs_icarus.txt" 2>&1
+  local status=$?
+  cat "$out/regs_icarus.txt"
+  # icarus prints the design's own $error checks but does not fail the run on them
+  if grep -q '^ERROR' "$out/regs_icarus.txt"; then
+    return 1
+  fi
+  return $status
 }
 
 update_verilator() {
@@ -107,6 +115,9 @@ fi
 mutants=(
   "rtl/shell/le_spi_target.sv|if (start_ok && ack_seen == toggle) begin|if (ack_seen == toggle) begin|regs"
   "rtl/shell/le_regs.sv|      written <= '0;|      written <= written;|regs"
+  "rtl/shell/le_regs.sv|    .hold        (copying[CORE]),|    .hold        (1'b0),|regs"
+  "rtl/shell/le_regs.sv|(read_counter & filled) != '0|read_counter != '0|regs"
+  "rtl/shell/le_sram_counters.sv|    if (snap_req)\n      snapshot <= count;|    snapshot <= count;|regs"
   "rtl/shell/le_regs_agent.sv|end else if (!issued && !running) begin|end else if (!issued) begin|regs"
   "rtl/core/le_update.sv|replaying <= pending;|replaying <= 1'b0;|update"
   "rtl/core/le_update.sv|for (int w = 0; w < WAYS; w++)\n      if (ways_set[w])|for (int w = WAYS - 1; w >= 0; w--)\n      if (ways_set[w])|update"
@@ -144,9 +155,10 @@ for entry in "${mutants[@]}"; do
   else
     update_verilator "$(echo $update_rtl | sed "s|rtl/|$copy/rtl/|g")" l2 > "$out/mutant.log" 2>&1
   fi
-  if [ $? -ne 0 ] && grep -q 'FAIL' "$out/mutant.log"; then
+  # a fault is caught by a failed check of the testbench or by an assertion in the design
+  if [ $? -ne 0 ] && grep -Eq 'FAIL|Assertion failed' "$out/mutant.log"; then
     caught=$((caught + 1))
-    echo "caught in $file: $(grep -m 1 FAIL "$out/mutant.log")"
+    echo "caught in $file: $(grep -E -m 1 'FAIL|Assertion failed' "$out/mutant.log")"
   else
     missed=$((missed + 1))
     echo "MISSED in $file: $text"

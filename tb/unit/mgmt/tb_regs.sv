@@ -51,10 +51,13 @@ module tb_regs;
   host_rsp_t                     rsp = '0;
   logic                          snap_req;
   logic                          snap_done = 1'b0;
-  logic [CORE_COUNTERS*32-1:0]   core_counts = '0;
+  logic [3:0]                    core_count_index;
+  logic [31:0]                   core_count_word;
   logic                          link_snap_req;
   logic                          link_snap_done = 1'b0;
-  logic [8*32-1:0]               link_counts = '0;
+  logic [2:0]                    link_count_index;
+  logic [31:0]                   link_count_word = '0;
+  logic                          link_count_missed = 1'b0;
   logic [1:0]                    sram_read = '0;
   logic [1:0]                    sram_write = '0;
 
@@ -62,14 +65,22 @@ module tb_regs;
 
   `include "tb_check.svh"
 
-  // core stand-in: answers a command after core_latency cycles
+  // core stand-in, which answers a command after core_latency cycles and a snapshot request
+  // after snap_latency cycles, and serves its snapshot a word at a time
   int        core_latency = 12;
   int        core_count_down = 0;
   int        core_commands = 0;
   int        core_overlaps = 0;
   int        core_unstable = 0;
   int        core_snapshots = 0;
+  int        snap_latency = 1;
+  int        snap_count_down = 0;
+  int        snapshots_overwritten = 0;
   host_cmd_t core_cmd;
+
+  logic [CORE_COUNTERS-1:0][31:0] core_snapshot = '0;
+
+  assign core_count_word = core_snapshot[core_count_index];
 
   function automatic host_rsp_t answer(input host_cmd_t c);
     return {4'd0, 1'b1, c.slot ^ 15'h5A5A, ~c.key, c.result + 28'd1};
@@ -84,6 +95,7 @@ module tb_regs;
     snap_done <= 1'b0;
     if (core_rst) begin
       core_count_down = 0;
+      snap_count_down = 0;
     end else begin
       if (core_count_down > 0 && cmd != core_cmd)
         core_unstable++;
@@ -102,15 +114,25 @@ module tb_regs;
       end
       if (snap_req) begin
         core_snapshots++;
-        snap_done <= 1'b1;
+        snap_count_down = snap_latency;
+        if (dut.copying[0])
+          snapshots_overwritten++;
         for (int i = 0; i < CORE_COUNTERS; i++)
-          core_counts[32*i +: 32] <= core_count(i, core_snapshots);
+          core_snapshot[i] <= core_count(i, core_snapshots);
       end
+      if (snap_count_down == 1)
+        snap_done <= 1'b1;
+      if (snap_count_down > 0)
+        snap_count_down--;
     end
   end
 
-  // link stand-in
-  int link_snapshots = 0;
+  // link stand-in, whose words marked in link_stopped give up like a half without a clock
+  int         link_snapshots = 0;
+  logic [7:0] link_stopped = '0;
+  logic [7:0] link_missed = '0;
+
+  logic [7:0][31:0] link_snapshot = '0;
 
   function automatic logic [31:0] link_count(input int i, input int snapshot);
     return 32'h00A0_0000 + 32'h1000 * i + 32'(snapshot);
@@ -121,11 +143,35 @@ module tb_regs;
     if (link_snap_req) begin
       link_snapshots++;
       repeat (3) @(posedge mgmt_clk);
+      if (dut.copying[1])
+        snapshots_overwritten++;
       for (int i = 0; i < 8; i++)
-        link_counts[32*i +: 32] <= link_count(i, link_snapshots);
+        if (!link_stopped[i])
+          link_snapshot[i] <= link_count(i, link_snapshots);
+      link_missed    <= link_stopped;
       link_snap_done <= 1'b1;
     end
   end
+
+  always @(posedge mgmt_clk) begin
+    link_count_word   <= link_snapshot[link_count_index];
+    link_count_missed <= link_missed[link_count_index];
+  end
+
+  // sram traffic that keeps the counters moving through the snapshots
+  bit         sram_traffic = 1'b0;
+  int         sram_expected [3] = '{0, 0, 0};
+  logic [3:0] sram_events;
+
+  always @(posedge sram_clk)
+    if (sram_traffic) begin
+      sram_events = 4'($urandom);
+      sram_read  <= sram_events[1:0];
+      sram_write <= sram_events[3:2];
+      sram_expected[0] += int'(sram_events[0]);
+      sram_expected[1] += int'(sram_events[1]);
+      sram_expected[2] += int'(sram_events[2]) + int'(sram_events[3]);
+    end
 
   // reset request pulses
   int          control_pulses = 0;
@@ -143,7 +189,7 @@ module tb_regs;
   logic settled = 1'b0;
 
   always @(posedge mgmt_clk)
-    if (settled && ^{irq_n, spi_miso, reset_request, link_snap_req} === 1'bx)
+    if (settled && ^{irq_n, spi_miso, reset_request, link_snap_req, core_count_index, link_count_index} === 1'bx)
       unknown_outputs++;
 
   always @(posedge core_clk)
@@ -217,6 +263,8 @@ module tb_regs;
   host_cmd_t   sent;
   host_rsp_t   expected;
   int          commands_before;
+  int          core_before;
+  int          link_before;
 
   initial begin
     if (!$value$plusargs("flow=%b", image_flow))
@@ -243,6 +291,9 @@ module tb_regs;
     expect_read(A_ID, 32'h4C45_0000 | 32'(image_flow), "ID");
     expect_read(A_STATUS, {27'd0, status_in}, "STATUS");
     expect_read(7'h03, '0, "unlisted address");
+    expect_read(7'h20, '0, "core counters zero before the first SNAPSHOT");
+    expect_read(7'h30, '0, "link counters zero before the first SNAPSHOT");
+    expect_read(7'h38, '0, "SRAM counters zero before the first SNAPSHOT");
 
     // operand registers
     key = {8'hA5, 32'h1234_5678, 32'h9ABC_DEF0, 32'h0F1E_2D3C};
@@ -412,6 +463,14 @@ module tb_regs;
     transfer(request(1'b1, A_NOWHERE, '0));
     check(miso_word[47] && miso_word[31:0] == 32'd0, "transfer across the reset was not taken");
 
+    // counters read zero after a reset until the next SNAPSHOT
+    for (int i = 0; i < CORE_COUNTERS; i++)
+      expect_read(7'h20 + 7'(i), '0, $sformatf("core counter %0d zero after the reset", i));
+    for (int i = 0; i < 8; i++)
+      expect_read(7'h30 + 7'(i), '0, $sformatf("link counter %0d zero after the reset", i));
+    for (int i = 0; i < 3; i++)
+      expect_read(7'h38 + 7'(i), '0, $sformatf("SRAM counter %0d zero after the reset", i));
+
     // core reset in mid-command aborts it
     write_operands(key, 28'h000_0042, 15'h0003);
     core_latency = 2000;
@@ -443,6 +502,49 @@ module tb_regs;
     expect_read(7'h30, link_count(0, link_snapshots), "link counters still copied");
     core_rst <= 1'b0;
 
+    // a link half that gives up keeps its words
+    link_before = link_snapshots;
+    link_stopped = 8'b0100_1111;
+    spi_write(A_SNAPSHOT, '0);
+    for (int i = 0; i < 8; i++)
+      expect_read(7'h30 + 7'(i), link_count(i, link_stopped[i] ? link_before : link_before + 1),
+                  $sformatf("link counter %0d after the receive half gave up", i));
+
+    // and they read zero if it gives up on the first SNAPSHOT after a register port reset
+    @(posedge mgmt_clk) mgmt_rst <= 1'b1;
+    repeat (5) @(posedge mgmt_clk);
+    mgmt_rst <= 1'b0;
+    repeat (10) @(posedge mgmt_clk);
+    spi_write(A_SNAPSHOT, '0);
+    for (int i = 0; i < 8; i++)
+      expect_read(7'h30 + 7'(i), link_stopped[i] ? '0 : link_count(i, link_snapshots),
+                  $sformatf("link counter %0d after a reset and a receive half that gave up", i));
+    link_stopped = '0;
+
+    // a SNAPSHOT during the copy of the last one is taken after the copy, with the SRAM
+    // counters moving all along
+    @(negedge sram_clk) sram_traffic = 1'b1;
+    for (int latency = 70; latency <= 100; latency += 15) begin
+      snap_latency = latency;
+      core_before = core_snapshots;
+      spi_write(A_SNAPSHOT, '0);
+      spi_write(A_SNAPSHOT, '0);
+      repeat (200) @(posedge mgmt_clk);
+      check(core_snapshots == core_before + 2, $sformatf("two SNAPSHOT writes, %0d core snapshots", core_snapshots - core_before));
+      expect_read(7'h20, core_count(0, core_snapshots), "core counter 0 from the second SNAPSHOT");
+      expect_read(7'h29, core_count(9, core_snapshots), "core counter 9 from the second SNAPSHOT");
+    end
+    snap_latency = 1;
+
+    // the traffic stops between two edges, so every event driven is counted once
+    @(negedge sram_clk) sram_traffic = 1'b0;
+    @(posedge sram_clk) begin sram_read <= '0; sram_write <= '0; end
+    spi_write(A_SNAPSHOT, '0);
+    expect_read(7'h38, 32'(sram_expected[0]), "SRAM A reads after the traffic");
+    expect_read(7'h39, 32'(sram_expected[1]), "SRAM B reads after the traffic");
+    expect_read(7'h3A, 32'(sram_expected[2]), "SRAM writes after the traffic");
+
+    check(snapshots_overwritten == 0, $sformatf("%0d snapshots taken while the register port copied them", snapshots_overwritten));
     check(core_unstable == 0, "cmd held stable while the core works on it");
     check(unknown_outputs == 0, $sformatf("%0d samples of unknown control outputs", unknown_outputs));
 

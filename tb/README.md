@@ -74,7 +74,7 @@ The model stops driving a read's data 1.55 ns before the next edge when the foll
 
 ## SPI host
 
-Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# high between transfers, the interface minimum. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. Planned resets are written to CONTROL between transfers, while the host waits for a command's time or polls its status. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
+Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# high between transfers, the interface minimum. A transfer counts as taken only when the next transfer returns ready, and one that is not taken is sent again. For each line of `commands.txt` the host waits for `not_before_ns`, writes KEY0 to KEY3, RESULT and SLOT, writes COMMAND, reads CMD_STATUS until its sequence field has advanced by one and busy is clear, and reads RSP_SLOT to RSP_RESULT. After the first command it writes SNAPSHOT and reads every counter while the lookups still run. Planned resets are written to CONTROL between transfers, while the host waits for a command's time or polls its status. `start_ns` is the 48th rising SCLK edge of the COMMAND transfer that was taken, and `done_ns` is the edge that sampled the last sequence bit of the first status word showing the new sequence. Both are early and late bounds, so `model/check.py` never rejects a table version that could have been current.
 
 ## Checks
 
@@ -91,6 +91,8 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | no unknown status, interrupt, SRAM control or forwarded clock output once the core is out of reset (four-state runs) | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
 | counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with domain resets) | testbench |
+| counters read once during the lookups no larger than at the end (skipped in runs with domain resets) | testbench |
+| no counter read while its group is being copied, no snapshot register changed while it is copied | design's own checks in `le_regs` and `le_top` |
 | scenario files complete and parsed | testbench and `model/check.py` |
 | status, result and slot of every reply and command against the model and table versions | `model/check.py` |
 | latency bound and rate | `model/check.py` (`--latency-limit-ns`, `--min-rate-mlps`) |
