@@ -17,11 +17,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest FORCE
+.PHONY: all test pytest ebr fifo lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest pnr-selftest ebr lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest pnr-selftest ebr fifo lint sim-ci synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -40,6 +40,10 @@ pnr-selftest:
 ebr:
 	$(PYTHON) flow/check_ebr.py
 	$(PYTHON) flow/check_ebr.py --self-test
+
+# the async FIFO on both storage branches, in Icarus and Verilator
+fifo:
+	BUILD=$(abspath $(BUILD)) tb/unit/common/run.sh
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:
