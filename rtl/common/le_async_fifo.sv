@@ -25,11 +25,11 @@ module le_async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
+  // each bit is one flat XOR, as a chain through the bits above it maps to a LUT per bit
   function automatic logic [PTR_W-1:0] from_gray(logic [PTR_W-1:0] g);
     logic [PTR_W-1:0] b;
-    b[PTR_W-1] = g[PTR_W-1];
-    for (int i = PTR_W - 2; i >= 0; i--)
-      b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i < PTR_W; i++)
+      b[i] = ^(g >> i);
     return b;
   endfunction
 
@@ -42,6 +42,7 @@ module le_async_fifo #(
   logic       wr_hold, rd_hold;
   logic [2:0] wr_hold_age, rd_hold_age;
   logic       rd_hold_at_wr, wr_hold_at_rd;
+  logic       wr_blocked, rd_blocked;
   logic       wr_in_reset, rd_in_reset;
 
   always_ff @(posedge wr_clk)
@@ -73,8 +74,19 @@ module le_async_fifo #(
   le_sync u_rd_hold_sync (.clk(wr_clk), .d(rd_hold), .q(rd_hold_at_wr));
   le_sync u_wr_hold_sync (.clk(rd_clk), .d(wr_hold), .q(wr_hold_at_rd));
 
-  assign wr_in_reset = wr_rst || wr_hold || wr_hold_age != 0 || rd_hold_at_wr;
-  assign rd_in_reset = rd_rst || rd_hold || rd_hold_age != 0 || wr_hold_at_rd;
+  // Each side is blocked from a register, so its enables start at a flop. The other side's
+  // flag blocks a cycle late, and in that cycle the pointer clear, which takes the flag
+  // directly, overrides any move. The other side's pointer seen here must still predate its
+  // clear then, which holds while that clock is not much slower than this one and is
+  // checked in simulation at the end of the file.
+  always_ff @(posedge wr_clk)
+    wr_blocked <= wr_rst || wr_stretch != 0 || wr_hold || wr_hold_age[1:0] != 0 || rd_hold_at_wr;
+
+  always_ff @(posedge rd_clk)
+    rd_blocked <= rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd;
+
+  assign wr_in_reset = wr_rst || wr_blocked;
+  assign rd_in_reset = rd_rst || rd_blocked;
 
   // storage
   logic [WIDTH-1:0] mem [DEPTH];
@@ -86,28 +98,33 @@ module le_async_fifo #(
   // the room is registered from the next write pointer and a registered copy
   // of the read pointer, so the write enable sees a flop; it may under-report
   // by the reads of the last cycle
-  logic [PTR_W-1:0]      rd_gray_at_wr, rd_bin_at_wr;
+  logic [PTR_W-1:0]      rd_gray_at_wr, wr_limit;
   logic [DEPTH_LOG2:0]   room_q, room_held, room_taken;
+  logic                  room_none;
   logic                  wr_take;
 
   le_sync #(.WIDTH(PTR_W)) u_rd_ptr_sync (.clk(wr_clk), .d(rd_gray), .q(rd_gray_at_wr));
 
+  // the write pointer at which the queue is full, one depth past the read pointer
   always_ff @(posedge wr_clk)
-    rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+    wr_limit <= from_gray(rd_gray_at_wr) ^ PTR_W'(DEPTH);
 
   assign wr_room    = wr_in_reset ? '0 : room_q;
-  assign wr_full    = wr_room == 0;
+  assign wr_full    = wr_in_reset || room_none;
   assign wr_take    = wr_en && !wr_full;
 
-  // both outcomes are computed from flops, and the write only selects one
-  assign room_held  = PTR_W'(DEPTH) - (wr_bin - rd_bin_at_wr);
-  assign room_taken = room_held - 1'b1;
+  // both outcomes are computed from flops, each in one carry chain, and the write only selects one
+  assign room_held  = wr_limit - wr_bin;
+  assign room_taken = wr_limit + ~wr_bin;
 
   always_ff @(posedge wr_clk)
-    if (wr_in_reset)
-      room_q <= '0;
-    else
-      room_q <= wr_take ? room_taken : room_held;
+    if (wr_in_reset) begin
+      room_q    <= '0;
+      room_none <= 1'b1;
+    end else begin
+      room_q    <= wr_take ? room_taken : room_held;
+      room_none <= wr_take ? room_taken == 0 : room_held == 0;
+    end
 
   always_ff @(posedge wr_clk)
     if (wr_take)
@@ -123,15 +140,17 @@ module le_async_fifo #(
     end
 
   // read side
-  logic [PTR_W-1:0] wr_gray_at_rd, wr_bin_at_rd;
+  // the pointers are compared in Gray code, which equals the binary compare and
+  // needs no conversion
+  logic [PTR_W-1:0] wr_gray_at_rd, wr_gray_seen;
   logic             rd_nonempty;
 
   le_sync #(.WIDTH(PTR_W)) u_wr_ptr_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_at_rd));
 
   always_ff @(posedge rd_clk)
-    wr_bin_at_rd <= from_gray(wr_gray_at_rd);
+    wr_gray_seen <= wr_gray_at_rd;
 
-  assign rd_nonempty = !rd_in_reset && wr_bin_at_rd != rd_bin;
+  assign rd_nonempty = !rd_in_reset && wr_gray_seen != rd_gray;
 
   if (BLOCK_RAM) begin : g_block
     // registered read with a show-ahead output word
@@ -146,21 +165,21 @@ module le_async_fifo #(
         ram_q <= mem[rd_bin[DEPTH_LOG2-1:0]];
 
     always_ff @(posedge rd_clk)
-      if (rd_in_reset) begin
-        out_valid <= 1'b0;
-        if (rd_hold_age[2] || wr_hold_at_rd) begin
-          rd_bin  <= '0;
-          rd_gray <= '0;
-        end
-      end else begin
-        if (fetch) begin
-          out_valid <= 1'b1;
-          rd_bin    <= rd_bin + 1'b1;
-          rd_gray   <= to_gray(rd_bin + 1'b1);
-        end else if (rd_en) begin
-          out_valid <= 1'b0;
-        end
+      if (rd_hold_age[2] || wr_hold_at_rd) begin
+        rd_bin  <= '0;
+        rd_gray <= '0;
+      end else if (fetch) begin
+        rd_bin  <= rd_bin + 1'b1;
+        rd_gray <= to_gray(rd_bin + 1'b1);
       end
+
+    always_ff @(posedge rd_clk)
+      if (rd_in_reset)
+        out_valid <= 1'b0;
+      else if (fetch)
+        out_valid <= 1'b1;
+      else if (rd_en)
+        out_valid <= 1'b0;
 
     assign rd_data  = ram_q;
     assign rd_valid = out_valid && !rd_in_reset;
@@ -201,5 +220,45 @@ module le_async_fifo #(
         $error("registered valid %0b differs from the pointer compare", rd_valid);
 `endif
   end
+
+`ifndef SYNTHESIS
+  // pointer clears against the blocked flags
+  // Every clear that moves a pointer starts a new epoch, which follows the pointer through
+  // flops as deep as its synchronizer. An epoch may enter the other side's compare register
+  // only while that side is blocked, and already was a cycle before, so a flag captured one
+  // cycle late by its synchronizer is still in time.
+  int wr_epoch = 0;
+  int rd_epoch = 0;
+  int wr_epoch_sync, wr_epoch_at_rd, wr_epoch_seen;
+  int rd_epoch_sync, rd_epoch_at_wr, rd_epoch_seen;
+
+  always_ff @(posedge wr_clk)
+    if ((wr_hold_age[2] || rd_hold_at_wr) && wr_bin != 0)
+      wr_epoch <= wr_epoch + 1;
+
+  always_ff @(posedge rd_clk)
+    if ((rd_hold_age[2] || wr_hold_at_rd) && rd_bin != 0)
+      rd_epoch <= rd_epoch + 1;
+
+  always_ff @(posedge rd_clk) begin
+    wr_epoch_sync  <= wr_epoch;
+    wr_epoch_at_rd <= wr_epoch_sync;
+    wr_epoch_seen  <= wr_epoch_at_rd;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    rd_epoch_sync  <= rd_epoch;
+    rd_epoch_at_wr <= rd_epoch_sync;
+    rd_epoch_seen  <= rd_epoch_at_wr;
+  end
+
+  always @(posedge rd_clk)
+    if (wr_epoch_at_rd != wr_epoch_seen && !rd_in_reset)
+      $error("cleared write pointer reached the read side before it was blocked");
+
+  always @(posedge wr_clk)
+    if (rd_epoch_at_wr != rd_epoch_seen && !wr_in_reset)
+      $error("cleared read pointer reached the write side before it was blocked");
+`endif
 
 endmodule

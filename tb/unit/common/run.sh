@@ -1,48 +1,64 @@
-#!/bin/bash
-# usage: tb/unit/common/run.sh
-# runs the async FIFO testbench on both storage branches, in Icarus and in Verilator
-set -uo pipefail
-
+#!/bin/sh
+# async FIFO unit testbench, both storage kinds, at the clock ratios of the design's FIFOs
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/common/run.sh
+set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
+sim=${SIM:-verilator}
 cd "$root"
-out=${BUILD:-build}/common/unit
-mkdir -p "$out"
-
-for tool in iverilog vvp verilator; do
-  command -v $tool > /dev/null || { echo "missing $tool"; echo "async_fifo: 0 passed, 1 failed"; exit 1; }
-done
+build=${BUILD:-build/common}/tb-$sim
+mkdir -p "$build"
 
 sources="rtl/common/le_sync.sv rtl/common/le_async_fifo.sv tb/unit/common/tb_async_fifo.sv"
-passed=0
-failed=0
 
-# a run passes only on its closing PASS line, with no error from the testbench or an assertion
-judge() {
-  local name=$1 log=$out/$1.log
-  if grep -q '^PASS reads=' "$log" && ! grep -Eqi 'error|fail' "$log"; then
-    passed=$((passed + 1))
-    echo "pass $name: $(grep '^PASS' "$log")"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name, see $log"
-    grep -Ei 'error|fail' "$log" | head -n 5
-  fi
-}
-
-for block in 0 1; do
-  name=icarus_block$block
-  rm -f "$out/$name.log"
-  iverilog -g2012 -P tb_async_fifo.BLOCK_RAM=$block -s tb_async_fifo -o "$out/$name.vvp" $sources \
-    > "$out/$name.build.log" 2>&1 && vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
-  judge $name
-
-  name=verilator_block$block
-  rm -f "$out/$name.log"
-  verilator --binary --timing -j 2 -Wno-fatal -GBLOCK_RAM=$block --top-module tb_async_fifo \
-    -Mdir "$out/$name" -o tb_async_fifo $sources > "$out/$name.build.log" 2>&1 \
-    && "$out/$name/tb_async_fifo" > "$out/$name.log" 2>&1
-  judge $name
+for storage in 0 1; do
+  case $sim in
+    verilator)
+      verilator --binary --timing -Wno-fatal -j 2 --top-module tb_async_fifo -GBLOCK_RAM=$storage \
+        --Mdir "$build/obj$storage" -o tb $sources > "$build/build$storage.log" 2>&1 \
+        || { tail -40 "$build/build$storage.log"; exit 1; } ;;
+    icarus)
+      iverilog -g2012 -s tb_async_fifo -P tb_async_fifo.BLOCK_RAM=$storage -o "$build/tb$storage.vvp" $sources \
+        > "$build/build$storage.log" 2>&1 || { tail -40 "$build/build$storage.log"; exit 1; } ;;
+    *) echo "unknown simulator $sim" >&2; exit 2 ;;
+  esac
 done
 
-echo "async_fifo: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+run() {
+  case $sim in
+    verilator) "$build/obj$1/tb" "+seed=$2" "+wr_ps=$3" "+rd_ps=$4" ;;
+    icarus)    vvp -n "$build/tb$1.vvp" "+seed=$2" "+wr_ps=$3" "+rd_ps=$4" ;;
+  esac
+}
+
+# write and read periods in ps: 120 against 75 MHz both ways, and two 120 MHz clocks 120 ppm apart
+failed=0
+for storage in 0 1; do
+  for ratio in 8333:13333 13333:8333 8333:8334; do
+    for seed in ${SEEDS:-1 2 3}; do
+      log="$build/run-$storage-${ratio%:*}-${ratio#*:}-s$seed.log"
+      run $storage $seed ${ratio%:*} ${ratio#*:} > "$log" 2>&1 || true
+      if grep -q "^PASS tb_async_fifo" "$log" && ! grep -qi "error" "$log"; then
+        echo "storage $storage, $ratio ps, seed $seed: $(grep "words written" "$log")"
+      else
+        echo "storage $storage, $ratio ps, seed $seed: FAIL"
+        grep -i -m 5 "error\|FAIL" "$log" || tail -5 "$log"
+        failed=1
+      fi
+    done
+  done
+done
+
+# A side eight times slower than the other can take a cleared pointer in the same cycle as
+# the hold flag, which the FIFO's own simulation check must report.
+for case in "reader 5000 40000 write" "writer 40000 5000 read"; do
+  set -- $case
+  log="$build/run-slow-$1.log"
+  run 0 1 $2 $3 > "$log" 2>&1 || true
+  if grep -q "cleared $4 pointer reached" "$log"; then
+    echo "slow $1: failed as it must: $(grep -m 1 "cleared $4 pointer reached" "$log" | sed 's/^ *//')"
+  else
+    echo "slow $1: the pointer clear check did not fire"
+    failed=1
+  fi
+done
+exit $failed
