@@ -363,12 +363,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival
    * - pin, PLLs, ``mgmt_clk``
      - every domain
-     - ``rst_n``, PLL locks and the reset requests of the CONTROL register (``u_clocks.held``) into the domain reset synchronizers
+     - ``rst_n``, PLL locks and the reset requests of the CONTROL register (``u_clocks.held``) into the domain reset synchronizers, each of the fast domains through a request flop of its own (``u_clocks.*_request``) with no logic after it
      - reset synchronizer
      - none
    * - ``sram_clk``
      - ``capture_clk``
-     - write data, output enables and ``sram_rst`` into the DQ I/O registers
+     - write data and output enables into the DQ I/O registers, and ``sram_rst`` into one reset copy per nine DQ pins (``u_pins.g_dq_rst``)
      - fixed phase
      - phase budget
    * - ``capture_clk``
@@ -441,6 +441,8 @@ The bits of ``status_sync`` and ``u_status_sync`` are independent levels and can
 ``word_toggle``, ``word_long`` and ``spi_cs_n`` share one synchronizer. A word is taken only after CS# has been seen high in two consecutive ``mgmt_clk`` cycles, so the length flag, which can change up to one ``spi_sclk`` edge after the toggle, has settled by then.
 
 Both SRAM ports synchronize ``core_rst`` into ``sram_clk`` alike, so synthesis may keep one of the two ``u_core_down`` copies.
+
+The request flop of ``sram_rst`` (``u_clocks.sram_request``) is set by the board reset and clears at the next ``mgmt_clk`` edge, exactly as the first stage of the ``mgmt_rst`` synchronizer does, so synthesis keeps one flop for both.
 
 A link counter snapshot gives up after 255 ``mgmt_clk`` cycles when the link half does not answer, because its clock has stopped, and the register port then keeps that half's words. The request stays outstanding, and the half's next request is toggled only after it has been answered, so a late answer cannot change a copy that is being read.
 

@@ -90,14 +90,55 @@ module le_clocks (
         else
           held[i] <= 1'b0;
 
-  // domain resets
-  le_reset_sync u_mgmt_rst   (.clk(mgmt_clk), .arst(board_arst),            .rst(mgmt_rst));
-  le_reset_sync u_core_rst   (.clk(core_clk), .arst(board_arst || held[2]), .rst(core_rst));
-  le_reset_sync u_sram_rst   (.clk(sram_clk), .arst(board_arst),            .rst(sram_rst));
-  le_reset_sync u_sram_a_rst (.clk(sram_clk), .arst(board_arst || held[3]), .rst(sram_port_rst[0]));
-  le_reset_sync u_sram_b_rst (.clk(sram_clk), .arst(board_arst || held[4]), .rst(sram_port_rst[1]));
+  // reset of each fast domain, one flop apiece
+  // A synchronizer's asynchronous input comes straight from its flop, which the domain's
+  // asynchronous sources set at once and a held request sets at the next mgmt_clk edge.
+  // A LUT joining the pin, the lock and the hold in front of the synchronizer would be
+  // timed as a path to its flops on the domain's own clock.
+  logic link_board_arst, tx_board_arst;
+  logic rx_request     = 1'b1;
+  logic tx_request     = 1'b1;
+  logic core_request   = 1'b1;
+  logic sram_request   = 1'b1;
+  logic sram_a_request = 1'b1;
+  logic sram_b_request = 1'b1;
 
-  assign rx_arst = !rst_n || held[0];
-  assign tx_arst = !rst_n || !pll_t_locked || held[1];
+  assign link_board_arst = !rst_n;
+  assign tx_board_arst   = !rst_n || !pll_t_locked;
+
+  always_ff @(posedge mgmt_clk or posedge board_arst)
+    if (board_arst) begin
+      core_request   <= 1'b1;
+      sram_request   <= 1'b1;
+      sram_a_request <= 1'b1;
+      sram_b_request <= 1'b1;
+    end else begin
+      core_request   <= held[2];
+      sram_request   <= 1'b0;
+      sram_a_request <= held[3];
+      sram_b_request <= held[4];
+    end
+
+  always_ff @(posedge mgmt_clk or posedge link_board_arst)
+    if (link_board_arst)
+      rx_request <= 1'b1;
+    else
+      rx_request <= held[0];
+
+  always_ff @(posedge mgmt_clk or posedge tx_board_arst)
+    if (tx_board_arst)
+      tx_request <= 1'b1;
+    else
+      tx_request <= held[1];
+
+  // domain resets
+  le_reset_sync u_mgmt_rst   (.clk(mgmt_clk), .arst(board_arst),     .rst(mgmt_rst));
+  le_reset_sync u_core_rst   (.clk(core_clk), .arst(core_request),   .rst(core_rst));
+  le_reset_sync u_sram_rst   (.clk(sram_clk), .arst(sram_request),   .rst(sram_rst));
+  le_reset_sync u_sram_a_rst (.clk(sram_clk), .arst(sram_a_request), .rst(sram_port_rst[0]));
+  le_reset_sync u_sram_b_rst (.clk(sram_clk), .arst(sram_b_request), .rst(sram_port_rst[1]));
+
+  assign rx_arst = rx_request;
+  assign tx_arst = tx_request;
 
 endmodule

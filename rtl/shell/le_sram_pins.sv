@@ -65,33 +65,42 @@ module le_sram_pins (
     data_2 <= data_1;
   end
 
+  // dq resets
+  // Each group of nine pins takes its own copy of the reset on the capture clock, so the
+  // hop from sram_clk drives four flops and each copy reaches only its group within a full
+  // capture_clk cycle. The copies are primitives, as synthesis merges identical registers.
+  localparam int GROUP_PINS = 9;
+
+  logic [36/GROUP_PINS-1:0] dq_rst;
+
+  for (genvar g = 0; g < 36 / GROUP_PINS; g++) begin : g_dq_rst
+    FD1S3BX u_copy (.PD(1'b0), .D(sram_rst), .CK(capture_clk), .Q(dq_rst[g]));
+  end
+
   // dq registers on the capture clock
   // Every register of a dq pin shares one I/O clock, so the output side runs on the
   // capture clock too. It takes data_2 about 0.6 ns before the sram_clk edge that follows.
+  // The input register shares its pin's reset line with the output registers.
   (* syn_useioff *) logic [35:0] dq_out_q;
   (* syn_useioff *) logic [35:0] dq_in_q;
   logic [35:0] dq_off_q;
   logic [35:0] dq_in;
 
-  always_ff @(posedge capture_clk)
-    if (sram_rst)
-      dq_out_q <= '0;
-    else
-      dq_out_q <= data_2;
-
   // The enables are one primitive per pin, because synthesis would merge 36 identical
   // inferred registers into one, which no I/O register can take.
   for (genvar i = 0; i < 36; i++) begin : g_dq
-    OFS1P3JX u_off (.PD(sram_rst), .D(!drive_2), .SP(1'b1), .SCLK(capture_clk), .Q(dq_off_q[i]));
+    always_ff @(posedge capture_clk)
+      if (dq_rst[i / GROUP_PINS]) begin
+        dq_out_q[i] <= 1'b0;
+        dq_in_q[i]  <= 1'b0;
+      end else begin
+        dq_out_q[i] <= data_2[i];
+        dq_in_q[i]  <= dq_in[i];
+      end
+
+    OFS1P3JX u_off (.PD(dq_rst[i / GROUP_PINS]), .D(!drive_2), .SP(1'b1), .SCLK(capture_clk), .Q(dq_off_q[i]));
     BB u_pad (.I(dq_out_q[i]), .T(dq_off_q[i]), .O(dq_in[i]), .B(pin_dq[i]));
   end
-
-  // the input register shares its pin's reset line with the output registers
-  always_ff @(posedge capture_clk)
-    if (sram_rst)
-      dq_in_q <= '0;
-    else
-      dq_in_q <= dq_in;
 
   // read data into sram_clk
   // A falling-edge stage sits between the capture clock and sram_clk, which rises only

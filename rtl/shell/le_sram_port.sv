@@ -34,14 +34,12 @@ module le_sram_port
 
   // The board reset reaches both ports and their pins from one place, so the port takes
   // its own registered copies, one for its queues and controller and a later one for the
-  // pins around the die edge, to keep those long nets out of the timing paths.
-  logic       sram_rst;
-  logic [1:0] pins_rst;
+  // pins around the die edge, to keep those long nets out of the timing paths. They are
+  // primitives, because synthesis merged the two ports' identical copies into one.
+  logic sram_rst, pins_rst;
 
-  always_ff @(posedge sram_clk) begin
-    sram_rst <= sram_clk_rst;
-    pins_rst <= {pins_rst[0], sram_clk_rst};
-  end
+  FD1S3BX u_sram_rst (.PD(1'b0), .D(sram_clk_rst), .CK(sram_clk), .Q(sram_rst));
+  FD1S3BX u_pins_rst (.PD(1'b0), .D(sram_rst), .CK(sram_clk), .Q(pins_rst));
 
   // request queue
   logic [5:0]        request_room;
@@ -126,8 +124,8 @@ module le_sram_port
   // would put its data, so a write waits one cycle behind a read.
   // The return room is registered and checked a cycle early against two more items than
   // are in flight, which keeps the FIFO pointer arithmetic out of the issue path at the
-  // cost of two entries.
-  logic [FLIGHT_W-1:0]  return_room, return_room_q;
+  // cost of two entries. That count is kept in a register beside the stage flags.
+  logic [FLIGHT_W-1:0]  return_room, return_room_q, needed;
   logic [READ_DELAY:0]  stage_valid;
   logic                 room_ok;
   logic                 read_last;
@@ -135,13 +133,21 @@ module le_sram_port
   always_ff @(posedge sram_clk)
     if (sram_rst || core_down) begin
       return_room_q <= '0;
+      needed        <= FLIGHT_W'(2);
       room_ok       <= 1'b0;
     end else begin
       return_room_q <= return_room;
-      room_ok       <= return_room_q > FLIGHT_W'($countones(stage_valid)) + FLIGHT_W'(2);
+      needed        <= needed + FLIGHT_W'(issue) - FLIGHT_W'(stage_valid[READ_DELAY]);
+      room_ok       <= return_room_q > needed;
     end
 
   assign issue = head_valid && !core_down && room_ok && !(head_write && head_access && read_last);
+
+`ifndef SYNTHESIS
+  always @(posedge sram_clk)
+    if (!sram_rst && !core_down && needed != FLIGHT_W'($countones(stage_valid) + 2))
+      $error("items in flight counted as %0d, %0d staged", needed, $countones(stage_valid));
+`endif
 
   always_ff @(posedge sram_clk)
     if (sram_rst)
@@ -176,7 +182,7 @@ module le_sram_port
   logic [35:0] read_data;
 
   le_sram_pins u_pins (
-    .sram_clk, .capture_clk, .sram_rst(pins_rst[1]),
+    .sram_clk, .capture_clk, .sram_rst(pins_rst),
     .access(command_access), .write(command_write), .slot(command_slot), .write_data(command_data),
     .read_data,
     .pin_clk, .pin_ce_n, .pin_we_n, .pin_adv_ld_n, .pin_addr, .pin_dq
