@@ -21,6 +21,22 @@ module le_link_rx_align (
     else
       block_phase <= (block_phase == 4'(TRAIN_CYCLES - 1)) ? '0 : block_phase + 1'b1;
 
+  // restart copies
+  // The lanes and the calibration restart from registered copies, one per group of lanes and
+  // one for the calibration, so no single net resets the whole receive side. The lock itself
+  // falls at once. The copies are primitives, as synthesis merges identical registers.
+  localparam int GROUP_LANES = 6;
+  localparam int GROUPS      = RX_LANES / GROUP_LANES;
+
+  logic              restart_now;
+  logic [GROUPS:0]   restart;
+
+  assign restart_now = rst || relock;
+
+  for (genvar g = 0; g <= GROUPS; g++) begin : g_restart
+    FD1S3BX u_copy (.PD(1'b0), .D(restart_now), .CK(clk), .Q(restart[g]));
+  end
+
   // bit slip and block position per lane
   logic [RX_LANES-1:0][3:0] aligned;
   logic [RX_LANES-1:0][1:0] slip;
@@ -30,7 +46,7 @@ module le_link_rx_align (
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_lane
     le_lane_align u_lane (
       .clk         (clk),
-      .rst         (rst || relock),
+      .rst         (restart[lane / GROUP_LANES]),
       .hunt        (!locked),
       .bits        (lane_bits[lane]),
       .block_phase (block_phase),
@@ -47,7 +63,7 @@ module le_link_rx_align (
 
   le_link_rx_delay u_delay (
     .clk          (clk),
-    .rst          (rst || relock),
+    .rst          (restart[GROUPS]),
     .steady       (steady),
     .slip         (slip),
     .phase        (phase),
@@ -56,20 +72,31 @@ module le_link_rx_align (
     .calibrated   (calibrated)
   );
 
-  // phases present over all lanes
-  logic [TRAIN_CYCLES-1:0] present, present_next;
-  logic                    all_good;
+  // phases present over all lanes, gathered per group of four lanes a cycle before
+  localparam int QUADS = RX_LANES / 4;
+
+  logic [QUADS-1:0][TRAIN_CYCLES-1:0] quad_present, quad_present_next;
+  logic [TRAIN_CYCLES-1:0]            present, present_next;
+  logic                               all_good;
 
   always_comb
-    for (int p = 0; p < TRAIN_CYCLES; p++) begin
-      present_next[p] = 1'b0;
-      for (int lane = 0; lane < RX_LANES; lane++)
-        present_next[p] = present_next[p] || phase[lane] == 4'(p);
-    end
+    for (int q = 0; q < QUADS; q++)
+      for (int p = 0; p < TRAIN_CYCLES; p++) begin
+        quad_present_next[q][p] = 1'b0;
+        for (int lane = 4 * q; lane < 4 * q + 4; lane++)
+          quad_present_next[q][p] = quad_present_next[q][p] || phase[lane] == 4'(p);
+      end
+
+  always_comb begin
+    present_next = '0;
+    for (int q = 0; q < QUADS; q++)
+      present_next = present_next | quad_present[q];
+  end
 
   always_ff @(posedge clk) begin
-    all_good <= &good;
-    present  <= present_next;
+    all_good     <= &good;
+    quad_present <= quad_present_next;
+    present      <= present_next;
   end
 
   // the present phases must fit one circular window of MAX_SKEW + 1,
@@ -132,6 +159,24 @@ module le_link_rx_align (
         settle <= settle + 1'b1;
       locked <= settle == 3'd7;
     end
+
+`ifndef SYNTHESIS
+  // the lane delays are frozen at lock from phases up to three cycles old
+  logic [RX_LANES-1:0][3:0] phase_1, phase_2, phase_3, phase_4;
+  logic                     locked_1;
+
+  always_ff @(posedge clk) begin
+    phase_1  <= phase;
+    phase_2  <= phase_1;
+    phase_3  <= phase_2;
+    phase_4  <= phase_3;
+    locked_1 <= locked;
+  end
+
+  always @(posedge clk)
+    if (locked && !locked_1 && (phase_1 != phase_2 || phase_2 != phase_3 || phase_3 != phase_4))
+      $error("lock taken on lane phases that moved in the three cycles before");
+`endif
 
   // deskew
   for (genvar lane = 0; lane < RX_LANES; lane++) begin : g_deskew

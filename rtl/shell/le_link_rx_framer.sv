@@ -46,21 +46,21 @@ module le_link_rx_framer (
     .crc_out (late_part_next)
   );
 
-  // training patterns, also found a cycle ahead
-  logic [7:0] sync;
-  logic       sync_word, all_ones, all_zero, all_signal;
+  // training patterns and frame starts, also found a cycle ahead
+  logic sync_data, sync_idle, sync_word, all_ones, all_zero, all_signal;
 
   always_ff @(posedge clk) begin
     current    <= word;
     early_part <= early_part_next;
     late_part  <= late_part_next;
+    sync_data  <= word[RX_WORD_W-1 -: 8] == SYNC_DATA;
+    sync_idle  <= word[RX_WORD_W-1 -: 8] == SYNC_IDLE;
     all_ones   <= &word;
     all_zero   <= ~|word;
     all_signal <= word == {RX_LANES{4'b0001}};
   end
 
-  assign sync      = current[RX_WORD_W-1 -: 8];
-  assign sync_word = sync == SYNC_DATA || sync == SYNC_IDLE;
+  assign sync_word = sync_data || sync_idle;
 
   // training words after lock, until the first frame
   logic       framing, framing_now;
@@ -82,15 +82,15 @@ module le_link_rx_framer (
 
   // frame delineation and crc
   logic        in_frame;
-  logic [3:0]  word_index, frame_word;
+  logic [3:0]  word_index;
   logic        start_data, start_idle, frame_word_valid, last_word, stray;
   logic [31:0] crc, crc_next, state_part, start_part;
 
-  assign start_data       = framing_now && !in_frame && sync == SYNC_DATA;
-  assign start_idle       = framing_now && !in_frame && sync == SYNC_IDLE;
+  // a frame start word carries its kind, so it starts a frame with or without framing
+  assign start_data       = !in_frame && sync_data;
+  assign start_idle       = !in_frame && sync_idle;
   assign stray            = framing && !in_frame && !sync_word;
   assign frame_word_valid = start_data || in_frame;
-  assign frame_word       = in_frame ? word_index : '0;
   assign last_word        = in_frame && word_index == 4'(RX_FRAME_WORDS - 1);
 
   le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_state (
@@ -115,21 +115,36 @@ module le_link_rx_framer (
     if (frame_word_valid)
       frame_ram[write_address] <= current;
 
-  // slot heads (tag and opcode), captured as the words pass
-  logic [TAG_SLOTS-1:0][11:0] slot_head;
+  // frame word in one-hot form, so each slot head is enabled from a flop
+  logic [RX_FRAME_WORDS-1:0] at_word;
 
   always_ff @(posedge clk)
-    if (frame_word_valid)
-      for (int i = 0; i < TAG_SLOTS; i++) begin
-        if (flow_image) begin
-          if (32 + FLOW_SLOT_W * (i + 1) > FRAME_W)
-            slot_head[i] <= '0;
-          else if (frame_word == 4'((32 + FLOW_SLOT_W * i) / RX_WORD_W))
-            slot_head[i] <= current[RX_WORD_W - 1 - (32 + FLOW_SLOT_W * i) % RX_WORD_W -: 12];
-        end else if (frame_word == 4'((32 + L2_SLOT_W * i) / RX_WORD_W)) begin
-          slot_head[i] <= current[RX_WORD_W - 1 - (32 + L2_SLOT_W * i) % RX_WORD_W -: 12];
-        end
-      end
+    if (rst || !locked)
+      at_word[RX_FRAME_WORDS-1:1] <= '0;
+    else
+      at_word[RX_FRAME_WORDS-1:1] <= at_word[RX_FRAME_WORDS-2:0];
+
+  assign at_word[0] = start_data;
+
+  // slot heads (tag and opcode), captured as the words pass
+  // A flow slot that would end past the frame is kept empty.
+  logic [TAG_SLOTS-1:0][11:0] slot_head;
+
+  for (genvar i = 0; i < TAG_SLOTS; i++) begin : g_head
+    localparam int L2_AT   = 32 + L2_SLOT_W * i;
+    localparam int FLOW_AT = 32 + FLOW_SLOT_W * i;
+
+    if (FLOW_AT + FLOW_SLOT_W > FRAME_W) begin : g_l2_only
+      always_ff @(posedge clk)
+        if (flow_image ? start_data : at_word[L2_AT / RX_WORD_W])
+          slot_head[i] <= flow_image ? '0 : current[RX_WORD_W - 1 - L2_AT % RX_WORD_W -: 12];
+    end else begin : g_both
+      always_ff @(posedge clk)
+        if (flow_image ? at_word[FLOW_AT / RX_WORD_W] : at_word[L2_AT / RX_WORD_W])
+          slot_head[i] <= flow_image ? current[RX_WORD_W - 1 - FLOW_AT % RX_WORD_W -: 12]
+                                     : current[RX_WORD_W - 1 - L2_AT % RX_WORD_W -: 12];
+    end
+  end
 
   // delineation state
   logic    check_data, check_idle;
@@ -198,6 +213,10 @@ module le_link_rx_framer (
         stray_count <= '0;
     end
 
+  // the expected number is set only at configuration and runs on across every retrain
+  // and reset, so a request frame resent after either is never taken twice
+  logic [7:0] expected = '0;
+
   // the frame's header, heads and place are held while its crc is checked,
   // because the next frame may start in the cycle after the last word
   logic                       verdict_data, verdict_idle, crc_good;
@@ -206,8 +225,13 @@ module le_link_rx_framer (
   logic [TAG_SLOTS-1:0][11:0] verdict_heads;
   logic [3:0]                 verdict_base;
 
+  // Data frames are ten words long, so the expected number has settled well before
+  // a frame's header is compared with it here.
+  logic in_sequence;
+
   always_ff @(posedge clk) begin
     crc_good      <= crc == 0;
+    in_sequence   <= header_seq == expected;
     verdict_seq   <= header_seq;
     verdict_ack   <= header_ack;
     verdict_nak   <= header_nak;
@@ -223,10 +247,6 @@ module le_link_rx_framer (
   end
 
   // verdict, two cycles after the last word
-  // the expected number is set only at configuration and runs on across every retrain
-  // and reset, so a request frame resent after either is never taken twice
-  logic [7:0] expected = '0;
-
   logic       room_ok, note_space, heard;
 
   // rooms are taken a cycle old, with a margin for the writes made meanwhile
@@ -239,14 +259,20 @@ module le_link_rx_framer (
 
   assign heard           = (verdict_data || verdict_idle) && crc_good;
   assign bad_crc         = verdict_data && !crc_good;
-  assign out_of_sequence = verdict_data && crc_good && verdict_seq != expected;
-  assign no_room         = verdict_data && crc_good && verdict_seq == expected && !room_ok;
-  assign accept          = verdict_data && crc_good && verdict_seq == expected && room_ok;
+  assign out_of_sequence = verdict_data && crc_good && !in_sequence;
+  assign no_room         = verdict_data && crc_good && in_sequence && !room_ok;
+  assign accept          = verdict_data && crc_good && in_sequence && room_ok;
   assign discard         = bad_crc || out_of_sequence || no_room;
 
   always_ff @(posedge clk)
     if (!rst && accept)
       expected <= expected + 1'b1;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (verdict_data && crc_good && in_sequence != (verdict_seq == expected))
+      $error("sequence compared before the expected number settled");
+`endif
 
   // drain an accepted frame into the receive queue as word pairs
   logic                 draining;

@@ -367,7 +367,7 @@ module le_link_tx_framer (
   logic [TX_WORD_W-1:0] r_word, r_replay;
   header_t              r_header;
   logic                 c_train, c_first, c_last;
-  logic [TX_WORD_W-1:0] c_word;
+  logic [TX_WORD_W-1:0] c_word, c_word_next;
   header_t              c_header;
 
   always_ff @(posedge clk) begin
@@ -389,27 +389,59 @@ module le_link_tx_framer (
     c_train  <= r_train;
     c_first  <= r_first;
     c_last   <= r_last;
-    c_word   <= r_resend ? r_replay : r_word;
+    c_word   <= c_word_next;
     c_header <= r_header;
   end
 
-  logic [TX_WORD_W-1:0] with_header;
-  logic [31:0]          crc, crc_seed, crc_word, crc_tail;
+  assign c_word_next = r_resend ? r_replay : r_word;
 
-  assign with_header = c_first ? {c_header, c_word[15:0]} : c_word;
-  assign crc_seed    = c_first ? CRC_INIT : crc;
+  // the data terms of the crc are found a cycle ahead, as the word enters the crc stage,
+  // so only the 32 state bits remain in the loop
+  logic [TX_WORD_W-1:0] with_header, with_header_next;
+  logic [31:0]          crc, crc_word, crc_tail;
+  logic [31:0]          data_part, data_part_next, tail_part, tail_part_next;
+  logic [31:0]          state_part, start_part, tail_state;
 
-  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_word (
-    .crc_in  (crc_seed),
-    .data    (with_header),
-    .crc_out (crc_word)
+  assign with_header      = c_first ? {c_header, c_word[15:0]} : c_word;
+  assign with_header_next = r_first ? {r_header, c_word_next[15:0]} : c_word_next;
+
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_data (
+    .crc_in  ('0),
+    .data    (with_header_next),
+    .crc_out (data_part_next)
+  );
+
+  le_crc32 #(.WIDTH(16)) u_crc_tail_data (
+    .crc_in  ('0),
+    .data    (with_header_next[TX_WORD_W-1 -: 16]),
+    .crc_out (tail_part_next)
+  );
+
+  always_ff @(posedge clk) begin
+    data_part <= data_part_next;
+    tail_part <= tail_part_next;
+  end
+
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_state (
+    .crc_in  (crc),
+    .data    ('0),
+    .crc_out (state_part)
+  );
+
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_start (
+    .crc_in  (CRC_INIT),
+    .data    ('0),
+    .crc_out (start_part)
   );
 
   le_crc32 #(.WIDTH(16)) u_crc_tail (
     .crc_in  (crc),
-    .data    (with_header[TX_WORD_W-1 -: 16]),
-    .crc_out (crc_tail)
+    .data    ('0),
+    .crc_out (tail_state)
   );
+
+  assign crc_word = (c_first ? start_part : state_part) ^ data_part;
+  assign crc_tail = tail_state ^ tail_part;
 
   always_ff @(posedge clk) begin
     crc <= crc_word;

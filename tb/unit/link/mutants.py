@@ -14,7 +14,7 @@ BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "link")).resolve()
 FAULTS = {
     "sequence_ignored": (
         "rtl/shell/le_link_rx_framer.sv",
-        "assign accept          = verdict_data && crc_good && verdict_seq == expected && room_ok;",
+        "assign accept          = verdict_data && crc_good && in_sequence && room_ok;",
         "assign accept          = verdict_data && crc_good && room_ok;",
         []),
     "sequence_restarts_at_lock": (
@@ -34,8 +34,8 @@ FAULTS = {
         []),
     "delay_not_centred": (
         "rtl/shell/le_link_rx_delay.sv",
-        "              delay_move[lane] <= centre[lane] > tap;",
-        "              delay_move[lane] <= 1'b0;",
+        "      delay_move[lane] <= !rst && (state == STEP || (place_step && centre[lane] != 0));",
+        "      delay_move[lane] <= !rst && state == STEP;",
         []),
     "no_deskew": (
         "rtl/shell/le_link_rx_align.sv",
@@ -69,14 +69,24 @@ FAULTS = {
         []),
     "flow_tags_misplaced": (
         "rtl/shell/le_link_rx_framer.sv",
-        "          else if (frame_word == 4'((32 + FLOW_SLOT_W * i) / RX_WORD_W))",
-        "          else if (frame_word == 4'((32 + L2_SLOT_W * i) / RX_WORD_W))",
+        "        if (flow_image ? at_word[FLOW_AT / RX_WORD_W] : at_word[L2_AT / RX_WORD_W])",
+        "        if (flow_image ? at_word[L2_AT / RX_WORD_W] : at_word[L2_AT / RX_WORD_W])",
         ["+flow"]),
     "receive_fifo_room_ignored": (
         "rtl/shell/le_link_rx_framer.sv",
         "    room_ok    <= rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
         "    room_ok    <= 1'b1 || rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
         ["+full", "+outstanding=400"]),
+    "judged_a_cycle_late": (
+        "rtl/shell/le_link_rx_delay.sv",
+        "    judge_soon <= !rst && state == JUDGE && timer == 6'(JUDGE_AFTER - 3);",
+        "    judge_soon <= !rst && state == JUDGE && timer == 6'(JUDGE_AFTER - 2);",
+        []),
+    "sequence_compared_stale": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "    in_sequence   <= header_seq == expected;",
+        "    in_sequence   <= header_seq == expected + 1'b1;",
+        []),
 }
 
 
@@ -96,10 +106,11 @@ def run(name):
     result = subprocess.run([str(copy / "tb/unit/link/run.sh"), *arguments], env=environment,
                             capture_output=True, text=True)
     (copy / "out.txt").write_text(result.stdout + result.stderr)
-    failures = [line for line in result.stdout.splitlines() if " FAIL " in line]
+    failures = [line.split(" FAIL ", 1)[1] for line in result.stdout.splitlines() if " FAIL " in line]
+    failures += [line.split("%Error: ", 1)[1] for line in result.stdout.splitlines() if "%Error: " in line]
     if result.returncode == 0:
         return name, "survived"
-    return name, "caught: " + (failures[0].split(" FAIL ", 1)[1] if failures else "build or run error")
+    return name, "caught: " + (failures[0] if failures else "build or run error")
 
 
 def main():

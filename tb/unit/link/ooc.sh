@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/unit/link/ooc.sh <rx|tx> <seed>...
+# usage: tb/unit/link/ooc.sh <rx|tx|sram> <seed>...
 set -euo pipefail
 
 unit=${1:?unit}
@@ -14,6 +14,8 @@ case $unit in
       sources=(rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_rx_fabric.sv) ;;
   tx) top=le_link_tx_fabric
       sources=(rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv) ;;
+  sram) top=le_sram_port
+      sources=(rtl/shell/le_sram_pins.sv rtl/shell/le_sram_port.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac
 
@@ -23,9 +25,19 @@ common=(rtl/le_pkg.sv rtl/shell/le_link_pkg.sv rtl/common/le_sync.sv rtl/common/
 out=${BUILD:-build/link}/ooc/$unit
 mkdir -p "$out"
 
+# The SRAM pins have no pads out of context, so their registers stay in the fabric and the
+# forwarded clock's ODDRX1F, which nextpnr places only beside a pad, is left out.
+io=""
+[ "$unit" = sram ] && io="setattr -unset syn_useioff; delete t:ODDRX1F"
+
+# primitives with parameters are read by slang as black boxes, the rest by yosys
+bb=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$out/yosys.log" -p "
-  read_slang --top $top ${common[*]} ${sources[*]}
-  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  read_verilog -lib +/ecp5/cells_sim.v
+  read_slang --top $top ${common[*]} ${sources[*]} $bb
+  synth_ecp5 -nowidelut -top $top
+  $io
+  write_json $out/$top.json
   tee -o $out/stat.txt stat
 "
 
@@ -41,19 +53,26 @@ for job in $(jobs -p); do
   wait "$job" || failed=1
 done
 
-clocks=("${unit}_clk 160.00" "core_clk 100.00" "mgmt_clk 66.67")
-[ "$unit" = rx ] && clocks+=("tx_clk 160.00")
+# the lines each log must hold, with the text that makes each pass (- for a figure only shown);
+# the SRAM port's hop into the DQ I/O registers has the phase budget of the routed crossing check
+case $unit in
+  rx)   lines=("frequency for clock *'rx_clk'|PASS at 160.00" "frequency for clock *'core_clk'|PASS at 100.00"
+               "frequency for clock *'mgmt_clk'|PASS at 66.67" "frequency for clock *'tx_clk'|PASS at 160.00") ;;
+  tx)   lines=("frequency for clock *'tx_clk'|PASS at 160.00" "frequency for clock *'core_clk'|PASS at 100.00"
+               "frequency for clock *'mgmt_clk'|PASS at 66.67") ;;
+  sram) lines=("frequency for clock *'sram_clk'|PASS at 160.00" "frequency for clock *'capture_clk'|PASS at 160.00"
+               "frequency for clock *'core_clk'|PASS at 100.00" "delay posedge sram_clk *-> posedge capture_clk|-") ;;
+esac
 for seed in "${seeds[@]}"; do
-  for entry in "${clocks[@]}"; do
-    set -- $entry
-    line=$(grep "Max frequency for clock *'$1'" "$out/nextpnr-s$seed.log" | tail -n 1 || true)
+  for entry in "${lines[@]}"; do
+    line=$(grep "Max ${entry%|*}" "$out/nextpnr-s$seed.log" | tail -n 1 || true)
     if [ -z "$line" ]; then
-      echo "$unit seed $seed: no frequency line for $1" >&2
+      echo "$unit seed $seed: no line 'Max ${entry%|*}'" >&2
       failed=1
       continue
     fi
-    echo "$unit seed $seed: ${line#*Info: }"
-    echo "$line" | grep -q "PASS at $2 MHz" || failed=1
+    echo "$unit seed $seed: ${line#*: }"
+    [ "${entry#*|}" = - ] || echo "$line" | grep -q "${entry#*|} MHz" || failed=1
   done
 done
 grep -E "LUT4|TRELLIS_FF|TRELLIS_DPR16X4|CCU2C|DP16KD|PDPW16KD" "$out/stat.txt" | sed "s/^/$unit /"

@@ -8,7 +8,7 @@ cd "$root"
 build=${BUILD:-build/link}/tb-$sim
 mkdir -p "$build"
 
-sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv
+sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv sim/FD1S3BX.sv
   rtl/le_pkg.sv rtl/shell/le_link_pkg.sv
   rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv
   rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv
@@ -20,7 +20,7 @@ sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv
 
 case $sim in
   verilator)
-    verilator --binary --timing -Wno-fatal --top-module tb_link -j 8 --Mdir "$build" -o tb_link \
+    verilator --binary --timing -Wno-fatal --top-module tb_link -j ${TB_JOBS:-4} --Mdir "$build" -o tb_link \
       tb/unit/link/lint.vlt $sources > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
     run="$build/tb_link" ;;
   icarus)
