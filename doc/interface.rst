@@ -85,7 +85,7 @@ While a direction is not locked its sender repeats a training block of 10 word c
 | Nibble  | 1111  | 0000  | 0000  | 000S   | 0000             |
 +---------+-------+-------+-------+--------+------------------+
 
-The run of four ones appears inside one nibble only at the right bit alignment, which sets each lane's bit slip. The cycle in which it appears on each lane sets that lane's deskew delay. A receiver declares lock when every lane has held the same alignment and skew for four consecutive blocks. A sender leaves training and starts sending frames once its own receiver is locked and it has received ``S`` = 1 from the other end.
+The run of four ones appears inside one nibble only at the right bit alignment, which sets each lane's bit slip. The cycle in which it appears on each lane sets that lane's deskew delay. A receiver declares lock when every lane has held the same alignment and skew for four consecutive blocks. A sender leaves training and starts sending frames at the end of a block, once its own receiver is locked, it has received ``S`` = 1 from the other end and its last two blocks have both carried ``S`` = 1. Otherwise a lock that comes after the ``S`` nibble of a block could start frames before the other end has seen ``S`` = 1, and that end would stay in training.
 
 Frames
 ~~~~~~

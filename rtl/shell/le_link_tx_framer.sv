@@ -60,6 +60,17 @@ module le_link_tx_framer (
         train_position <= (train_position == 4'(TRAIN_CYCLES - 1)) ? '0 : train_position + 1'b1;
     end
 
+  // Framing starts only after two whole blocks have carried S = 1. A lock that comes after
+  // the S nibble of a block would otherwise start framing with no S = 1 ever sent, and the
+  // other end, still waiting for it, would never leave training.
+  logic [1:0] s_blocks;
+
+  always_ff @(posedge clk)
+    if (rst || framing || !rx_locked)
+      s_blocks <= '0;
+    else if (train_position == 4'd3 && s_blocks != 2'd2)
+      s_blocks <= s_blocks + 1'b1;
+
   // replay window; it and the acknowledgement sent are set only at configuration and run on
   // across every retrain and reset, so a frame resent after either keeps its number
   logic [7:0] next_seq      = '0;
@@ -112,7 +123,7 @@ module le_link_tx_framer (
     framing_next = framing;
     if (framing)
       framing_next = rx_locked || !last_word;
-    else if (train_position == 4'(TRAIN_CYCLES - 1) && rx_locked && partner_locked)
+    else if (train_position == 4'(TRAIN_CYCLES - 1) && rx_locked && partner_locked && s_blocks == 2'd2)
       framing_next = 1'b1;
   end
 
