@@ -75,17 +75,23 @@ module le_link_rx_align (
   // phases present over all lanes, gathered per group of four lanes a cycle before
   localparam int QUADS = RX_LANES / 4;
 
-  logic [QUADS-1:0][TRAIN_CYCLES-1:0] quad_present, quad_present_next;
+  logic [QUADS-1:0][TRAIN_CYCLES-1:0] quad_present;
   logic [TRAIN_CYCLES-1:0]            present, present_next;
   logic                               all_good;
 
-  always_comb
-    for (int q = 0; q < QUADS; q++)
+  for (genvar q = 0; q < QUADS; q++) begin : g_quad
+    logic [TRAIN_CYCLES-1:0] seen;
+
+    always_comb
       for (int p = 0; p < TRAIN_CYCLES; p++) begin
-        quad_present_next[q][p] = 1'b0;
+        seen[p] = 1'b0;
         for (int lane = 4 * q; lane < 4 * q + 4; lane++)
-          quad_present_next[q][p] = quad_present_next[q][p] || phase[lane] == 4'(p);
+          seen[p] = seen[p] || phase[lane] == 4'(p);
       end
+
+    always_ff @(posedge clk)
+      quad_present[q] <= seen;
+  end
 
   always_comb begin
     present_next = '0;
@@ -94,9 +100,8 @@ module le_link_rx_align (
   end
 
   always_ff @(posedge clk) begin
-    all_good     <= &good;
-    quad_present <= quad_present_next;
-    present      <= present_next;
+    all_good <= &good;
+    present  <= present_next;
   end
 
   // the present phases must fit one circular window of MAX_SKEW + 1,
