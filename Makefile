@@ -43,7 +43,8 @@ ebr:
 
 # the async FIFO on both storage branches, in Icarus and Verilator
 fifo:
-	BUILD=$(abspath $(BUILD)) tb/unit/common/run.sh
+	SIM=verilator BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh
+	SIM=icarus BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:

@@ -184,8 +184,8 @@ module le_async_fifo #(
     assign rd_data  = ram_q;
     assign rd_valid = out_valid && !rd_in_reset;
   end else begin : g_lut
-    // the valid flag is registered from the next pointers and hold flags, so a reader's pop
-    // sees a flop and the two reset inputs rather than the pointer compare
+    // the valid flag is registered from the next pointers and the next blocked flag, so a
+    // reader's pop sees a flop and the reset input rather than the pointer compare
     logic rd_take, rd_clear, rd_open, filled;
 
     // both outcomes of a pop are kept as nets, so that the pop selects one in the last LUT
@@ -193,7 +193,7 @@ module le_async_fifo #(
 
     assign rd_take  = rd_en && rd_valid;
     assign rd_clear = rd_hold_age[2] || wr_hold_at_rd;
-    assign rd_open  = !rd_rst && rd_stretch == 0 && !rd_hold && rd_hold_age[1:0] == 0;
+    assign rd_open  = !(rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd);
 
     always_ff @(posedge rd_clk)
       if (rd_clear) begin
@@ -212,11 +212,11 @@ module le_async_fifo #(
       filled <= rd_take ? filled_moved : filled_kept;
 
     assign rd_data  = mem[rd_bin[DEPTH_LOG2-1:0]];
-    assign rd_valid = filled && !rd_rst && !wr_hold_at_rd;
+    assign rd_valid = filled && !rd_rst;
 
 `ifndef SYNTHESIS
     always @(posedge rd_clk)
-      if (!rd_in_reset && rd_valid != rd_nonempty)
+      if (rd_valid != rd_nonempty)
         $error("registered valid %0b differs from the pointer compare", rd_valid);
 `endif
   end
