@@ -704,7 +704,7 @@ The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure c
 Floorplan
 ---------
 
-The link shell sits in the left columns, SRAM A's port under the top edge, and SRAM B's port and the register port at the right edge, each beside its pins. The core fills the rest. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port with the register port in columns 98 to 126.
+The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port in columns 98 to 126. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
 The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 

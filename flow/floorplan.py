@@ -1,7 +1,8 @@
 # nextpnr hook before placement: the core floorplan
 #
 # The shell keeps to three regions by its pins: the link in the left columns, SRAM A's port
-# under the top edge, SRAM B's port and the register port at the right edge.
+# under the top edge, SRAM B's port at the right edge. The register port is left to the placer,
+# because with it held at the right edge the static placer's strict legalisation did not finish.
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
 # banks 4r to 4r + 3 on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
@@ -34,7 +35,7 @@ SLACK = 5
 # shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold
 SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
          ("sram_a", (60, 0, 126, 16), ("u_sram_a",)),
-         ("right", (98, 17, 126, 88), ("u_sram_b", "u_regs")))
+         ("right", (98, 17, 126, 88), ("u_sram_b",)))
 
 # only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
