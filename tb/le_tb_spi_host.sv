@@ -294,7 +294,8 @@ module le_tb_spi_host
 
       if (index == 1) begin
         read_counters();
-        counters_in_traffic = counters;
+        for (int c = 0; c < 27; c++)
+          counters_in_traffic[c] = counters[c];
         snapped_in_traffic  = 1;
       end
     end

@@ -91,7 +91,7 @@ module le_bank_ebr #(
     if ($value$plusargs("table=%s", folder))
       $readmemh($sformatf("%s/bank%02d.hex", folder, BANK), image);
     for (int i = 0; i < 512; i++)
-      ram[i] = le_core_pkg::interleave(image[i], WAYS, 1'b1)[INDEX * 36 +: 36];
+      ram[i] = 36'(le_core_pkg::interleave(image[i], WAYS, 1'b1) >> (INDEX * 36));
   end
 `endif
 

@@ -72,6 +72,16 @@ The SRAM resets lose nothing and leave the mirrors equal. The three link-side re
 
 Bit 0 of ID is `image_flow`, which reaches the register port from the port expression `.flow_image(VARIANT == VARIANT_FLOW)` in `le_top`. Icarus 13 evaluates a port expression that compares a parameter with a constant imported from a package as unknown, while the same comparison through a local parameter gives 0, as a minimal module outside the design shows. The same signal selects the request slot layout in the receive framer, where the unknown value happens to take the L2 branch. No status, interrupt, SRAM control or forwarded clock output was unknown once the core was out of reset.
 
+## Four-state run after the bank and counter changes
+
+On the tree of commit 22efcf4 `make tb-icarus` no longer elaborated. Icarus 13 refuses a part select taken straight from a function's result, which the bank's table backdoor had come to use for its interleaved ways, and an unpacked array assigned whole in the SPI host model:
+
+```
+tb/le_tb_spi_host.sv:297: error: the type of the variable 'counters' doesn't match the context type.
+```
+
+The backdoor now shifts the interleaved bucket and casts it to 36 bits, and the host model copies the counters one by one. With both changes smoke-l2 passes in Icarus with no unknown control output, 40 of 40 replies matching the model (`summary: 40 replies, 8.276 M/s, latency max 1318 ns p99 1318 ns, result pass`), and lint and `make sim-ci` pass in Verilator. The run is outside `make test`, so a change that breaks it is caught only when it is run by hand.
+
 ## Not run
 
 The smoke test on the synthesized netlist has not been built. The bank backdoor is absent from a netlist, so it needs a scenario whose table starts empty.
