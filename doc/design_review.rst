@@ -23,7 +23,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Three divided edge clocks on the left side, which has only CLKDIV_L0 and CLKDIV_L1.
      - serious
      - One forwarded receive clock on edge clock 1 for all 24 lanes, bridged to bank 7, per-lane delay and word alignment. Transmit on edge clock 0.
-     - partly covered: the full L2 image placed and routed with both edge clocks and dividers four times (run ``pnr-r4``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 89 to 107 MHz and tx_clk 102 to 114 MHz against 120, so the clocks route but do not yet meet their frequency, and the flow image has not routed
+     - partly covered: both images placed and routed with both edge clocks and dividers, two seeds each (run ``pnr-r5``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 99.9 to 119.9 MHz and tx_clk 114.1 to 126.7 MHz against 120, so the clocks route but do not yet meet their frequency
    * - R3
      - Top and bottom banks offer 99 pins at 3.3 V for two SRAMs that need 116.
      - serious
@@ -88,7 +88,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
      - The arrival skew between the bits of each Gray pointer is bounded by one source clock period with margin, checked in the routed delays.
-     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the routed L2 images, every crossing within its bound on three of four and one reset fan-out to SRAM A's data pins over its phase budget on the fourth (run ``pnr-r4``)
+     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the four routed images of run ``pnr-r5``, every crossing within its bound on three and SRAM A's data pin output enables over their phase budget on the fourth; the Gray pointers' own skew is within its bound in all four
    * - R16
      - With 192 requests outstanding, two hot keys in one bank give 192 / 75 M/s = 2.56 us per request.
      - serious
@@ -112,4 +112,9 @@ The design departs from the reviewed plan in the points below. They were checked
 - The read token's bucket leaves its bank in eight 36-bit beats instead of all 288 bits at once, because the 16-bank gather of whole buckets stalled routing (run ``pnr-r3``).
 - The placement is held by regions (the shell by its pins, each bank around eight EBR sites of one row), in place of one region per bank holding its queue as well (run ``pnr-r3``).
 - Each bucket is held in the EBRs' own output registers, and its ways are interleaved over the bank's eight EBRs, so that a key is compared slice by slice beside the EBR holding it (run ``pnr-r4``).
-- The result buses of each quarter of the banks are ORed into a register before the route, which moves the SRAM request stage from G + 7 to G + 8 (run ``pnr-r4``).
+- The result buses of each quarter of the banks are ORed into a register before the route, which moved the SRAM request stage from G + 7 to G + 8 (run ``pnr-r4``).
+- The update engine searches the read token's bucket one 36-bit beat at a time as the beats arrive, and hashes its key in two registered stages (run ``pnr-r5``).
+- Each SRAM return FIFO has a two-entry buffer behind it in the response merge (run ``merge-buffer``).
+- The route packs its items with one multiplexer per place and registers them a cycle earlier, so the SRAM request stage is at G + 9.
+- The counters are read back to the register port one word at a time into a LUT RAM instead of being held in wide shadow registers.
+- The shell's resets are copied per group of loads, and the link and the SRAM ports are pipelined further (run ``ooc-shell``).

@@ -36,7 +36,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the routed crossing check's self-test, checks the bank's hand-placed block RAM pins against yosys's own mapping, lints both images, runs the CI scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 13 to 19 minutes.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check and of the place-and-route summary, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 13 to 19 minutes (18 minutes at commit f1c64cb).
 
 Other targets:
 
@@ -47,6 +47,7 @@ Other targets:
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
+| `make tb-icarus` | the smoke scenario in Icarus, four-state, failing on any unknown control output |
 | `make sim-resets` | one CI scenario per clock domain, with that domain reset alone in mid-traffic |
 | `make sim-coverage` | line coverage of the RTL over the CI scenarios |
 | `make full` | every full-size result: models, place and route of both images on four seeds, full-length simulations |
@@ -55,33 +56,41 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The routed images are from run `pnr-r4`: L2 on the tree of commit f0ef5fd (three seeds) and on commit bf929ee (one seed); the flow image has not yet routed. The release simulations and syntheses are at commit f64d458, the CI-set, coverage and domain-reset figures come from working trees between commits bc2d23a and 3dde17c, and the commits since f64d458 were checked with the core unit testbenches and `make sim-ci` only. CI (`make test`) passed from a fresh clone with an empty home at commit bf929ee in 13 minutes. The commits after it change documents and records, and one (6a9d875) drives a bank's byte write enables from one place instead of eight identical copies; that commit passed lint, the core unit testbenches and `make sim-ci`, but not CI from a fresh clone, and it was not placed. The commits after ccb352b register the async FIFO's reset flags, pipeline the link and the SRAM port, copy the shell's resets (run `ooc-shell`) and make the transmit side send two training blocks with S set before framing. They passed lint of both images, the FIFO, link and SRAM port testbenches, `make sim-ci`, `make mutants`, the crossing check's self-test and both syntheses, but not CI from a fresh clone or packing, and they were not placed. Commit 4e07426 reads the counters back to the register port one word at a time into a LUT RAM instead of holding wide shadow registers there; it passed lint, the unit testbenches, `make sim-ci`, `make mutants` and the synthesis of both images.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the tree of commit 22efcf4 (run `pnr-r5`). The release simulations are at commit f64d458 (run `sim-full-r3`), and the commits since were checked with the unit testbenches, `make sim-ci` and `make mutants`. CI (`make test`) passed from a fresh clone with an empty home at commit f1c64cb in 18 minutes. The commits after it change the floorplan, the specification's text, the bank's simulation backdoor and the SPI host model, and passed lint, `make sim-ci` and `make tb-icarus`.
 
 Met:
 
 - Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,532 ns (L2) and 1,531 ns (flow) against the 2 us bound (run `sim-full-r3`, commit f64d458).
 - One hot key at the full rate of each image with updates of that key: worst latency 1,016 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,015 ns (run `sim-full-r3`).
-- The L2 image is placed and routed, every pin and edge clock on its site: on three seeds of the tree of commit f0ef5fd with 53,015 of 83,640 logic cells (63 %), 32,630 flip-flops and 139 of 208 EBRs, and on one seed of commit bf929ee with 53,030 cells (run `pnr-r4`, runs AA to AC and EA).
-- The flow image synthesizes and packs into 55,589 logic cells (66 %), 41,288 flip-flops and 139 EBRs at commit f64d458 (runs `synth-r3`, `pnr-r3`), and places with the floorplan (run `pnr-r4`).
-- The routed crossing check passes on three of the four routed L2 images, every crossing within its bound (run `pnr-r4`).
+- Both images are placed and routed at full size, every pin and edge clock on its site, the flow image on two of three seeds with 58,410 of 83,640 logic cells (69 %), 37,410 flip-flops, 139 of 208 EBRs and 165 I/O pins, and the L2 image on two seeds with 53,131 logic cells (63 %), 32,785 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r5`, runs JA, JB, JD and JE).
+- capture_clk, mgmt_clk and the SPI clock meet their targets in every routed image, sram_clk meets 120 MHz in both routed flow images and tx_clk in one (run `pnr-r5`).
+- The routed crossing check passes on three of the four routed images of commit 22efcf4, every crossing within its bound (run `pnr-r5`).
+- The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
 - The pin plan passes its check against the package database (run `pins`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
-- Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`).
+- Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`, on working trees between commits bc2d23a and 3dde17c).
 
 Open: see the known issues.
 
 ## Known issues
 
-- Timing is not closed. In the routed L2 images core_clk reached 36.1 to 42.9 MHz against 75, rx_clk 89 to 107 MHz and tx_clk 102 to 114 MHz against 120, and sram_clk 117 to 123 MHz, which meets 120 on two of the four (run `pnr-r4`). The worst core_clk path is the update engine's hash of the command key (23.6 to 27.7 ns); a flat XOR form met it but crowded the register port until routing stalled, so it needs registered stages instead. After it come the response merge's pop of the two SRAM return FIFOs (19.4 ns), the dispatch's write of every queue (17.6 ns), the route's SRAM request stage (17.1 ns) and the parse lane's frame assembly (16.2 ns), each needing a register stage or a nearer placement. The shell's clocks fail on reset fan-outs and the lane aligner's control, whose routing is three quarters of the delay. Out of context, with the changes of run `ooc-shell`, rx_clk reaches 164 to 170 MHz and sram_clk 175 to 192 MHz against the 160 MHz a unit is held to, and tx_clk 140 to 142 MHz, held by the block RAMs' unregistered outputs. These changes have not been placed and routed in either image.
-- The flow image has not routed. After the bank changes that let L2 route (run `pnr-r4`), its overuse falls to 1,400 to 2,300 wires and stalls beside the register port, on the update engine's bucket register and key and on the register port's command, key, response and counter shadow registers, which the placer packs into about 25 by 25 tiles at the right edge with SRAM B's port. The variants tried and what remains to try are in the record. The counter shadow registers have since been replaced by a 32-word LUT RAM filled one word at a time (commit 4e07426), which takes 859 flip-flops and 169 LUT4s out of the synthesized shell for 16 distributed RAMs.
-- On one of the four routed L2 images the crossing check fails: SRAM A's port reset reaches the I/O registers of its 36 data pins in 7.03 ns against the 6.31 ns phase budget (run `pnr-r4`, run AB). Each group of nine pins now takes its own copy of that reset on capture_clk, which has not yet been placed and routed.
+- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The shell's worst paths are short chains of logic stretched over the placement in the receive aligner, the transmit framer and SRAM A's request loop, and the SRAM event counters, which sit with the register port 70 columns from SRAM B's port.
+- On one of the four routed images of commit 22efcf4 the crossing check fails: SRAM A's data pin output enables come from one register through one inverter and reach the far pins in 8.17 ns against the 6.31 ns phase budget (run `pnr-r5`, run JB). They need a copy for each group of nine pins, as the pin reset has.
+- The flow image routed on two of three seeds of commit 22efcf4. On the third (run JC) the router came down to 6 overused wires and then rose to 1,371, where it was stopped (run `pnr-r5`).
+- The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
 - The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. The byte-identical shell placement of the two images is therefore not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,003 ns, above the 2 us bound (run `sim-full-r3`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,015 ns.
+- The release set (`make sim-full`) and the coverage figure are from trees before the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's pipelining; since then both images were checked with the CI scenarios only.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
+- The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
-- The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, and the quarter registers of the result buses) have not had a review of their own.
+- The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix. The FIFO's pointer clear is safe only while the other side's clear arrives a cycle after its flag, which a simulation check tests at the design's ratios but which would not hold at ratios of eight to one or more.
+- Some planted faults are caught only by the core unit testbench and not by `make mutants`: the response merge taking an item without room and popping while full. A route reservation window shortened by one cycle is caught by no test, and the SRAM counter group's hold in the counter read-back is not exercised, because snapshots are at least 58 cycles apart in every test.
+- The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
+- Out of context the transmit fabric reaches 140 to 142 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs (run `ooc-shell`).
+- The unit testbench scripts build with eight Verilator jobs whatever the machine has.
+- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's reset copies and pipelining) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
