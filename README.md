@@ -56,12 +56,12 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the tree of commit 22efcf4 (run `pnr-r5`). The release simulations are at commit f64d458 (run `sim-full-r3`), and the commits since were checked with the unit testbenches, `make sim-ci` and `make mutants`. CI (`make test`) passed from a fresh clone with an empty home at commit f1c64cb in 18 minutes. The commits after it change the floorplan, the specification's text, the bank's simulation backdoor and the SPI host model, and passed lint, `make sim-ci` and `make tb-icarus`.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the tree of commit 22efcf4 (run `pnr-r5`). The release simulations are at commit 4d25cf5 (run `sim-full-r4`), which differs from 22efcf4 only in the bank's simulation backdoor and the SPI host model. CI (`make test`) passed from a fresh clone with an empty home at commit f3a55c6 in 19 minutes.
 
 Met:
 
-- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,532 ns (L2) and 1,531 ns (flow) against the 2 us bound (run `sim-full-r3`, commit f64d458).
-- One hot key at the full rate of each image with updates of that key: worst latency 1,016 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,015 ns (run `sim-full-r3`).
+- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,680 ns (L2) and 1,678 ns (flow) against the 2 us bound (run `sim-full-r4`, commit 4d25cf5).
+- One hot key at the full rate of each image with updates of that key: worst latency 1,066 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,066 ns (run `sim-full-r4`).
 - Both images are placed and routed at full size, every pin and edge clock on its site, the flow image on two of three seeds with 58,410 of 83,640 logic cells (69 %), 37,410 flip-flops, 139 of 208 EBRs and 165 I/O pins, and the L2 image on two seeds with 53,131 logic cells (63 %), 32,785 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r5`, runs JA, JB, JD and JE).
 - capture_clk, mgmt_clk and the SPI clock meet their targets in every routed image, sram_clk meets 120 MHz in both routed flow images and tx_clk in one (run `pnr-r5`).
 - The routed crossing check passes on three of the four routed images of commit 22efcf4, every crossing within its bound (run `pnr-r5`).
@@ -82,8 +82,8 @@ Open: see the known issues.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,003 ns, above the 2 us bound (run `sim-full-r3`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,015 ns.
-- The release set (`make sim-full`) and the coverage figure are from trees before the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's pipelining; since then both images were checked with the CI scenarios only.
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,006 ns, above the 2 us bound (run `sim-full-r4`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,066 ns.
+- The coverage figure is from trees before the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's pipelining.
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
