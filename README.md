@@ -68,7 +68,7 @@ Met:
 - The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
 - The pin plan passes its check against the package database (run `pins`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
-- Line coverage of the RTL by the CI scenarios is 91.8 % (run `sim-ci`, on working trees between commits bc2d23a and 3dde17c).
+- Line coverage of the RTL by the CI scenarios is 92.6 % (run `sim-ci`, commit f438e07).
 
 Open: see the known issues.
 
@@ -83,7 +83,7 @@ Open: see the known issues.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,006 ns, above the 2 us bound (run `sim-full-r4`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,066 ns.
-- The coverage figure is from trees before the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's pipelining.
+- The picker's line coverage fell from 76.9 % to 43.6 % between the two coverage runs, and the lines it no longer hits were not traced (run `sim-ci`).
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
