@@ -83,7 +83,6 @@ Open: see the known issues.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,006 ns, above the 2 us bound (run `sim-full-r4`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,066 ns.
-- The picker's line coverage fell from 76.9 % to 43.6 % between the two coverage runs, and the lines it no longer hits were not traced (run `sim-ci`).
 - The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
 - The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.

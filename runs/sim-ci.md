@@ -52,7 +52,7 @@ The SRAM resets lose nothing and leave the mirrors equal. The three link-side re
 
 `make sim-coverage` merged the line coverage of the five scenarios on both images: 1,445 of 1,574 lines of `rtl/`, 91.8 %. The files below 90 % are `le_update.sv` (62.4 %, five commands a scenario), `le_clocks.sv` (54.5 %), `le_picker.sv` (76.9 %), `le_regs_agent.sv` (85.0 %) and `le_regs.sv` (88.3 %). `le_crc32.sv` shows 0 % because its functions run only at elaboration, so its lines are never hit at run time.
 
-On the tree of commit f438e07, whose RTL is that of commit 4d25cf5, the same target covered 1,804 of 1,949 lines, 92.6 %, in 6 minutes. The files below 90 % are `le_picker.sv` (43.6 %), `le_update.sv` (66.1 %), `le_clocks.sv` (80.6 %), `le_regs_agent.sv` (85.0 %) and `le_bank.sv` (89.7 %). The picker's figure fell from 76.9 %, and the lines it no longer hits were not traced.
+On the tree of commit f438e07, whose RTL is that of commit 4d25cf5, the same target covered 1,804 of 1,949 lines, 92.6 %, in 6 minutes. The files below 90 % are `le_picker.sv` (43.6 %), `le_update.sv` (66.1 %), `le_clocks.sv` (80.6 %), `le_regs_agent.sv` (85.0 %) and `le_bank.sv` (89.7 %). The picker's figure fell from 76.9 % because Verilator now counts the lines of its two functions (`no_later` and `lut_init`), which it reports as never hit, as it does for `le_crc32.sv`. Every one of the picker's 22 lines without a hit lies in them, as the annotated listing of `verilator_coverage --annotate` shows.
 
 ## Fixes to the testbench
 
