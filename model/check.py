@@ -12,7 +12,8 @@ DESCRIPTION = """Check a testbench log folder against its scenario folder with t
 must be answered exactly once with the status and result of a table version that could have been
 current between its send and reply times: version k (after command k) counts when command k started
 before the reply and command k+1 finished after the send. Commands run one at a time and must
-match exactly. Exits 1 on any mismatch, missing or duplicate line, unparsed line or missing file."""
+match exactly. When params.txt sets lookups_after_commands, every lookup must also have been sent
+after the last command was done. Exits 1 on any mismatch, missing or duplicate line, unparsed line or missing file."""
 
 EPILOG = """Log formats, one record a line, fields separated by spaces. replies.txt: index tag status
 result send_ns reply_ns (index, tag and status decimal, result hex, times decimal ns).
@@ -26,6 +27,7 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
                 "crc_errors_injected", "replays_seen", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
+OPTIONAL_PARAM_KEYS = ("lookups_after_commands",)
 STATUS_NAMES = {lm.ST_MISS: "miss", lm.ST_HIT: "hit", lm.ST_ERROR: "error"}
 
 
@@ -87,7 +89,7 @@ def hex_value(text, bits, what):
 def load_scenario(folder, report):
     params = read_pairs(folder, "params.txt", report)
     missing = [key for key in PARAM_KEYS if key not in params]
-    unknown = [key for key in params if key not in PARAM_KEYS]
+    unknown = [key for key in params if key not in PARAM_KEYS + OPTIONAL_PARAM_KEYS]
     if missing or unknown:
         raise CheckError(f"params.txt: missing {missing}, unknown {unknown}")
     if params["variant"] not in lm.VARIANTS:
@@ -96,6 +98,7 @@ def load_scenario(folder, report):
     try:
         lookups_expected = int(params["lookups"])
         crc_frames = [len(frame_list(params[key])) for key in ("crc_error_frames", "reply_crc_error_frames")]
+        after_commands = int(params.get("lookups_after_commands", "0")) != 0
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")
 
@@ -148,7 +151,7 @@ def load_scenario(folder, report):
                              hex_value(result, lm.RESULT_BITS, "result"), hex_value(slot, lm.SLOT_BITS_MAX, "slot")))
         except ValueError as error:
             report.error(f"commands.txt:{number}: {error}")
-    return variant, table, lookups, commands, crc_frames
+    return variant, table, lookups, commands, crc_frames, after_commands
 
 
 def frame_list(text):
@@ -302,7 +305,7 @@ def check_commands(log, variant, table, commands, report):
 
 
 # replies
-def check_replies(log, variant, history, lookups, starts, dones, args, report):
+def check_replies(log, variant, history, lookups, starts, dones, after_commands, args, report):
     rows = read_rows(log, "replies.txt", (DEC, DEC, DEC, HEX, TIME, TIME), report)
     answered = [None] * len(lookups)
     located = {}
@@ -311,6 +314,7 @@ def check_replies(log, variant, history, lookups, starts, dones, args, report):
     counts = {name: 0 for name in STATUS_NAMES.values()}
     raced = 0
     accepted_errors = 0
+    last_done = max((done for done in dones if done < math.inf), default=-math.inf) if after_commands else -math.inf
     for number, fields in rows:
         index, tag, status = int(fields[0]), int(fields[1]), int(fields[2])
         result = int(fields[3], 16)
@@ -330,6 +334,9 @@ def check_replies(log, variant, history, lookups, starts, dones, args, report):
         latencies.append(reply - send)
         reply_times.append(reply)
 
+        if send < last_done:
+            report.error(f"{where}: lookup {index} sent at {send} ns, before the last command was done at "
+                         f"{last_done} ns")
         opcode, key = lookups[index]
         low = bisect.bisect_right(dones, send)
         high = bisect.bisect_left(starts, reply)
@@ -434,9 +441,11 @@ def main(argv):
 
     report = Report(args.show)
     try:
-        variant, table, lookups, commands, (request_errors, reply_errors) = load_scenario(args.scenario, report)
+        variant, table, lookups, commands, (request_errors, reply_errors), after_commands = \
+            load_scenario(args.scenario, report)
         history, starts, dones = check_commands(args.log, variant, table, commands, report)
-        latencies, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts, dones, args, report)
+        latencies, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts, dones,
+                                                            after_commands, args, report)
         measured = figures(latencies, reply_times, args, report)
         check_summary(args.log, lookups, reply_lines, request_errors + reply_errors, reply_errors, measured, report)
     except CheckError as error:

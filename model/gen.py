@@ -13,8 +13,9 @@ import le_model as lm
 DESCRIPTION = """Make a scenario folder for the top-level testbench: params.txt, bank00.hex to bank15.hex,
 sram.hex, table.txt, lookups.txt and commands.txt, plus faults.txt (image faults, read by check.py)
 and origin.txt (how the folder was made). The table is a full load: as many distinct random keys as
-the image has slots are offered in order and the rejected ones are dropped. Output depends only on
-the arguments."""
+the image has slots are offered in order and the rejected ones are dropped. With --empty-table the
+table starts empty and is filled by the commands, and the lookups follow the last command. Output
+depends only on the arguments."""
 
 EPILOG = """faults.txt has one fault a line: "sram ADDRESS MASK" (hex) flips the MASK bits of a result
 word, "bucket BANK BUCKET BIT" (decimal) flips one bit of a bucket. table.txt lists the entries as
@@ -61,6 +62,11 @@ def arguments(argv):
                         help="fraction of the lookups near a command that ask for its keys")
     parser.add_argument("--ecc-faults", type=int, default=0, help="result words with injected bit errors")
     parser.add_argument("--parity-faults", type=int, default=0, help="buckets with an injected bit flip")
+    parser.add_argument("--empty-table", type=int, default=0, metavar="ENTRIES",
+                        help="start from an empty table and insert that many keys, one more than its "
+                             "ways into one bucket of bank 0 and the others into the banks in turn, then "
+                             "rewrite one, delete a present and an absent key, insert the refused key "
+                             "again, search and read a slot; the lookups start after the last command")
     parser.add_argument("--batch", help="list of scenarios, one 'name arguments' a line")
     parser.add_argument("--root", help="with --batch, folder that receives the scenarios")
     parser.add_argument("--digests", help="with --batch, fail unless every file has this SHA-256")
@@ -74,6 +80,14 @@ def arguments(argv):
         args.rate_mlps = 75.0 if args.variant == "flow" else 120.0
     if args.lookups < 1 or args.rate_mlps <= 0:
         parser.error("lookups and rate must be positive")
+    if args.empty_table:
+        ways = lm.VARIANTS[args.variant].ways
+        if args.updates or args.ecc_faults or args.parity_faults or args.dist != "uniform":
+            parser.error("--empty-table takes no --updates, faults or hot keys")
+        if args.empty_table < ways + lm.BANKS:
+            parser.error(f"--empty-table needs at least {ways + lm.BANKS} entries for {args.variant}")
+        if args.lookups < args.empty_table + 2:
+            parser.error("--empty-table needs a lookup of every command key and of absent keys")
     return args
 
 
@@ -112,6 +126,13 @@ class Scenario:
         self.stats["keys offered"] = self.variant.slots
         self.stats["keys loaded"] = len(self.loaded)
         self.stats["inserts rejected"] = rejected
+
+    def empty_table(self):
+        self.table = lm.Table(self.variant)
+        self.loaded = []
+        self.initial_entries = []
+        self.shadow = lm.Table(self.variant)
+        self.stats["keys loaded"] = 0
 
     # hot keys
     def pick_hot_keys(self):
@@ -250,6 +271,67 @@ class Scenario:
             self.focus_windows.append((expected, end, keys))
             expected = end
 
+    # commands that fill an empty table
+    def key_in_bank(self, generator, bank, avoid):
+        while True:
+            key = self.fresh_key(generator)
+            place = lm.locate(self.variant, key)
+            if place[0] == bank and place != avoid:
+                return key
+            self.used_keys.discard(key)
+
+    def make_table_commands(self):
+        generator = self.random["commands"]
+        ways = self.variant.ways
+        first = self.key_in_bank(generator, 0, None)
+        full_bucket = lm.locate(self.variant, first)
+        bucket_keys = [first] + [self.key_in_bucket(generator, *full_bucket) for _ in range(ways)]
+        spread = [self.key_in_bank(generator, (index + 1) % lm.BANKS, full_bucket)
+                  for index in range(self.args.empty_table - ways - 1)]
+        absent = self.fresh_key(generator)
+
+        def insert(key):
+            return (lm.CMD_INSERT, key, generator.getrandbits(lm.RESULT_BITS), 0)
+
+        commands = [insert(key) for key in bucket_keys[:ways] + spread]
+        commands.append(insert(bucket_keys[ways]))
+        commands.append(insert(spread[0]))
+        commands.append((lm.CMD_DELETE, bucket_keys[1], 0, 0))
+        commands.append((lm.CMD_DELETE, spread[1], 0, 0))
+        commands.append((lm.CMD_DELETE, absent, 0, 0))
+        commands.append(insert(bucket_keys[ways]))
+        commands.append((lm.CMD_SEARCH, spread[2], 0, 0))
+        commands.append((lm.CMD_READ_SLOT, 0, 0, lm.slot_index(self.variant, *full_bucket, 1)))
+
+        self.commands = []
+        for op, key, value, slot in commands:
+            response = self.shadow.execute(op, key, value, slot)
+            self.commands.append((op, key, value, slot))
+            name = {lm.CMD_INSERT: "insert", lm.CMD_DELETE: "delete", lm.CMD_SEARCH: "search",
+                    lm.CMD_READ_SLOT: "read_slot"}[op]
+            outcome = f"command {name} code {response.code}"
+            self.stats[outcome] = self.stats.get(outcome, 0) + 1
+        self.command_times = [0] * len(self.commands)
+        self.focus_windows = []
+        self.command_keys = bucket_keys + spread + [absent]
+
+    # every command key at least once, then command keys and absent keys at random
+    def make_empty_table_lookups(self):
+        generator = self.random["lookups"]
+        keys = list(self.command_keys)
+        kinds = {"command key": len(keys), "absent": 0}
+        while len(keys) < self.args.lookups:
+            if generator.random() < self.args.absent:
+                keys.append(self.fresh_key(generator))
+                kinds["absent"] += 1
+            else:
+                keys.append(generator.choice(self.command_keys))
+                kinds["command key"] += 1
+        generator.shuffle(keys)
+        self.lookups = [(lm.OP_LOOKUP, key) for key in keys]
+        for name, value in kinds.items():
+            self.stats[f"lookups {name}"] = value
+
     # requests
     def make_lookups(self):
         generator = self.random["lookups"]
@@ -332,6 +414,8 @@ class Scenario:
                   ("outstanding", self.args.outstanding), ("host_ppm", number(self.args.host_ppm)),
                   ("lane_skew_ps", self.args.lane_skew_ps), ("crc_error_frames", frames(requests)),
                   ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
+        if self.args.empty_table:
+            params.append(("lookups_after_commands", 1))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
@@ -353,9 +437,12 @@ class Scenario:
         write_lines(folder, "origin.txt", origin)
 
 
+# options added later are listed only when given, so earlier scenarios keep their origin.txt
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
-    return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items() if name not in skip)
+    later = ("empty_table",)
+    return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
+                    if name not in skip and not (name in later and not value))
 
 
 def number(value):
@@ -378,11 +465,18 @@ def write_lines(folder, name, lines):
 def generate(argv):
     args = arguments(argv)
     scenario = Scenario(args)
-    scenario.load_table()
+    if args.empty_table:
+        scenario.empty_table()
+    else:
+        scenario.load_table()
     scenario.pick_hot_keys()
     scenario.pick_faults()
-    scenario.make_commands()
-    scenario.make_lookups()
+    if args.empty_table:
+        scenario.make_table_commands()
+        scenario.make_empty_table_lookups()
+    else:
+        scenario.make_commands()
+        scenario.make_lookups()
     scenario.write(args.out)
     return scenario
 

@@ -121,6 +121,7 @@ module le_tb #(
   string crc_error_frames = "";
   string reply_crc_error_frames = "";
   int    lookups = -1;
+  int    lookups_after_commands;
   int    commands;
   real   time_limit_ps;
   real   watchdog_ps = 200.0e6;
@@ -164,6 +165,8 @@ module le_tb #(
         reply_crc_error_frames = value;
       else if (name == "lookups")
         lookups = value.atoi();
+      else if (name == "lookups_after_commands")
+        lookups_after_commands = value.atoi();
       else
         fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
     end
@@ -361,6 +364,7 @@ module le_tb #(
     $display("scenario %s: %s, %0d lookups at %0.1f M/s, host %0.0f ppm, skew up to %0.0f ps, %0d commands",
              scenario, variant_name, lookups, rate_mlps, host_ppm, lane_skew_ps, commands);
 
+    host.hold = lookups_after_commands != 0;
     host.start({scenario, "/lookups.txt"}, {log_dir, "/replies.txt"}, lookups, rate_mlps, outstanding,
                host_ppm, lane_skew_ps, 64'(seed), crc_error_frames, reply_crc_error_frames, plant);
     #1000000;
@@ -368,6 +372,10 @@ module le_tb #(
 
     fork
       spi.run({scenario, "/commands.txt"}, {log_dir, "/commands_out.txt"});
+      begin
+        wait (spi.finished);
+        host.hold = 0;
+      end
     join_none
     while (!(host.finished() && spi.finished))
       #100000;

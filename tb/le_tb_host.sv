@@ -37,6 +37,7 @@ module le_tb_host #(
   int    limit;
   string plant = "";
   bit    running;
+  bit    hold;
 
   // lookups
   int         next_index;
@@ -210,7 +211,7 @@ module le_tb_host #(
     logic [9:0] tag;
     bit have;
 
-    if (link.tx_frames && offer_start_ps < 0.0)
+    if (link.tx_frames && offer_start_ps < 0.0 && !hold)
       offer_start_ps = $realtime;
 
     while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS

@@ -141,7 +141,11 @@ $(TB_BUILD)/ci/%.pass: $(TB_BUILD)/ci/.generated $(TB_IMAGES)
 $(TB_BUILD)/release/%.pass: $(TB_BUILD)/release/.generated $(TB_IMAGES)
 	$(TB_RUN_CASE)
 
-sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.list)) tb-selftest
+$(TB_BUILD)/netlist/%.pass: $(TB_BUILD)/netlist/.generated $(TB_IMAGES)
+	$(TB_RUN_CASE)
+
+sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.list)) \
+  $(patsubst %,$(TB_BUILD)/netlist/%.pass,$(call TB_CASE_NAMES,tests/cases/netlist.list)) tb-selftest
 
 sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))
 

@@ -240,20 +240,24 @@ def test_version_window(keys, code, tmp_path, send, reply, status, passes):
         assert_fails(scenario, log)
 
 
-# a generated scenario with commands, faults and reserved opcodes
-@pytest.fixture(scope="module")
-def generated(code, tmp_path_factory):
-    root = tmp_path_factory.mktemp("generated")
+def generated_pair(root, code, arguments, start_ns=8000.0):
     scenario = str(root / "scenario")
-    run = ref.run_script("gen.py", scenario, "--variant", "l2", "--seed", "17", "--lookups", "400", "--updates", "14",
-                         "--ecc-faults", "3", "--parity-faults", "2", "--reserved", "0.05", "--rate-mlps", "12",
-                         "--crc-errors", "1", "--reply-crc-errors", "1", "--focus", "0.5")
+    run = ref.run_script("gen.py", scenario, *arguments)
     assert run.returncode == 0, run.stdout + run.stderr
     params, loaded, lookups, commands = ref.read_scenario(scenario, code)
-    replies, outcomes = ref.run_log(params, loaded, lookups, commands)
+    replies, outcomes = ref.run_log(params, loaded, lookups, commands, start_ns=start_ns)
     log = str(root / "log")
     ref.write_log(log, params, replies, outcomes)
     return scenario, log
+
+
+# a generated scenario with commands, faults and reserved opcodes
+@pytest.fixture(scope="module")
+def generated(code, tmp_path_factory):
+    return generated_pair(tmp_path_factory.mktemp("generated"), code,
+                          ["--variant", "l2", "--seed", "17", "--lookups", "400", "--updates", "14", "--ecc-faults", "3",
+                           "--parity-faults", "2", "--reserved", "0.05", "--rate-mlps", "12", "--crc-errors", "1",
+                           "--reply-crc-errors", "1", "--focus", "0.5"])
 
 
 def test_generated_log_passes(generated):
@@ -267,3 +271,27 @@ def test_generated_log_with_wrong_result_fails(generated, tmp_path):
     scenario, log = (str(shutil.copytree(folder, tmp_path / name)) for folder, name in zip(generated, ("s", "l")))
     wrong_result(scenario, log)
     assert_fails(scenario, log)
+
+
+# an empty table filled by the commands, with the lookups held until the last command is done
+@pytest.fixture(scope="module")
+def emptied(code, tmp_path_factory):
+    return generated_pair(tmp_path_factory.mktemp("emptied"), code,
+                          ["--variant", "l2", "--seed", "19", "--empty-table", "22", "--lookups", "60", "--rate-mlps", "8"],
+                          start_ns=100000.0)
+
+
+def test_empty_table_log_passes(emptied):
+    scenario, log = emptied
+    statuses = {row[2] for row in ref.read_lines(log, "replies.txt")}
+    assert statuses == {"1", "2"}
+    assert_passes(*emptied)
+
+
+def test_lookup_before_last_command_fails(emptied, tmp_path):
+    scenario, log = (str(shutil.copytree(folder, tmp_path / name)) for folder, name in zip(emptied, ("s", "l")))
+    done = max(float(row[2]) for row in ref.read_lines(log, "commands_out.txt"))
+    edit(log, "replies.txt", lambda rows: [row[:4] + [f"{done - 1:.1f}"] + row[5:] if row[0] == "0" else row
+                                           for row in rows])
+    run = check(scenario, log)
+    assert run.returncode != 0 and "before the last command was done" in run.stdout, run.stdout

@@ -224,3 +224,39 @@ def test_two_hot_keys_share_a_bank(tmp_path):
     assert bank == other_bank and bucket != other_bucket
     present = {int(key, 16) for _, key, _ in ref.read_lines(folder, "table.txt")}
     assert {first, second} <= present
+
+
+# a table filled over SPI from empty
+@pytest.fixture(scope="session", params=[("l2", ref.L2), ("flow", ref.FLOW)], ids=["l2", "flow"])
+def emptied(request, tmp_path_factory):
+    name, image = request.param
+    folder = generate(tmp_path_factory.mktemp("gen") / "empty", ["--variant", name, "--seed", "9",
+                                                                 "--empty-table", "24", "--lookups", "80"])
+    return folder, image
+
+
+def test_empty_table_image(emptied, code):
+    folder, image = emptied
+    params, loaded, _, _ = ref.read_scenario(folder, code)
+    assert ref.read_lines(folder, "table.txt") == [] and ref.read_lines(folder, "faults.txt") == []
+    assert loaded.buckets == {}
+    assert all(loaded.sram[slot] == code.word(slot, 0) for slot in range(ref.SRAM_WORDS))
+    assert list(params)[-1] == "lookups_after_commands" and params["lookups_after_commands"] == "1"
+
+
+def test_empty_table_commands(emptied, code):
+    folder, image = emptied
+    _, table, lookups, commands = ref.read_scenario(folder, code)
+    outcomes = [(op, table.execute(op, key, result, slot)) for _, op, key, result, slot in commands]
+    inserted = [key for _, op, key, _, _ in commands if op == 1]
+    assert all(time == 0 for time, *_ in commands)
+    assert len(set(inserted)) == 24
+    assert [response["code"] for op, response in outcomes if op == 1].count(1) == 1
+    assert {response["code"] for op, response in outcomes if op == 2} == {0, 2}
+    assert {ref.place(image, key)[0] for key in inserted} == set(range(16))
+    assert max(Counter(ref.place(image, key) for key in set(inserted)).values()) == image.ways + 1
+
+    keys = {key for _, key in lookups}
+    present = {key for _, key in lookups if table.lookup(1, key)[0] == ref.HIT}
+    assert set(inserted) <= keys
+    assert present < set(inserted) and keys - set(inserted)

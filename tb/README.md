@@ -19,7 +19,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 |---|---|
 | `make tb-l2`, `make tb-flow` | the Verilator model of one image, from every file in `rtl/` and `sim/` |
 | `make tb-run SCENARIO=<folder>` | one run of the image named in `params.txt`, log in `build/tb/log/<name>` |
-| `make sim-ci` | the CI scenarios of `tests/cases/ci.list`, each checked by `model/check.py`, then the self-test |
+| `make sim-ci` | the CI scenarios of `tests/cases/ci.list` and the empty-table scenarios of `tests/cases/netlist.list`, each checked by `model/check.py`, then the self-test |
 | `make sim-full` | the release scenarios of `tests/cases/release.list`, outside CI |
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault |
 | `make tb-icarus` | the short smoke scenario in Icarus, four-state |
@@ -41,6 +41,8 @@ A run takes these plusargs.
 | `+resets=<domain>@<ns>,...` | CONTROL writes that reset a domain alone (`rx`, `tx`, `core`, `sram_a`, `sram_b`), each at or soon after its time |
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
+
+A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
 ## Host link end
 
