@@ -117,6 +117,11 @@ $(BUILD)/synth/%.json: $(BUILD)/synth/shell.json $(BUILD)/synth/core-%.json $(BU
 	  SHELL_JSON=$(BUILD)/synth/shell.json CORE_JSON=$(BUILD)/synth/core-$*.json \
 	  yosys -q -l $(BUILD)/synth/$*.log -c flow/stitch.tcl
 
+# a verilog netlist of each stitched image, for simulation
+$(BUILD)/netlist/%.v: $(BUILD)/synth/%.json flow/netlist.tcl
+	@mkdir -p $(dir $@)
+	JSON=$< OUT=$@ yosys -q -l $(BUILD)/netlist/$*.log -c flow/netlist.tcl
+
 # packing only, for CI
 pack: $(foreach i,$(IMAGES),$(BUILD)/pack/$(i).ok)
 

@@ -713,7 +713,7 @@ Verification
 
 The bit-exact Python model (``model/le_model.py``) covers the hash, bucket fill, rejected inserts, deletes, result words with their code, reply status and the link frames. Its own tests (``model/tests``) take every expected value from the interface document and compute it by an independent method.
 
-The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a model of the host's link end (24 lanes with per-lane skew and a host clock offset, training, back-to-back frames, sequence numbers, go-back-N replay, CRC errors in both directions, tags from a last-in first-out free list, at most 144 outstanding), two SRAM models that check setup and hold at the pins and return unknown data outside the valid window, and an SPI host. The table is loaded through a simulation backdoor into the bucket RAMs and both SRAM models. The testbench logs every reply and command, and ``model/check.py`` compares the log with the model. A lookup racing a command may see any table version that could have been current between its send and its reply, while commands have exact outcomes because they run one at a time.
+The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a model of the host's link end (24 lanes with per-lane skew and a host clock offset, training, back-to-back frames, sequence numbers, go-back-N replay, CRC errors in both directions, tags from a last-in first-out free list, at most 144 outstanding), two SRAM models that check setup and hold at the pins and return unknown data outside the valid window, and an SPI host. The table is loaded through a simulation backdoor into the bucket RAMs and both SRAM models, or it starts empty and the SPI host inserts every entry before the lookups start. Only the second kind of scenario runs on the synthesized netlist, which has no backdoor. The testbench logs every reply and command, and ``model/check.py`` compares the log with the model. A lookup racing a command may see any table version that could have been current between its send and its reply, while commands have exact outcomes because they run one at a time.
 
 A scenario's full table is as many distinct random keys as the image has slots, offered in order. A bucket receives a binomial number of them with mean 4 (L2) or 2 (flow), so the expected number loaded is 8,192 times the mean of the smaller of that number and the ways. This is 26,367 keys (80.5 %) for L2 and 11,950 keys (72.9 %) for flow. The remainder are rejected inserts.
 

@@ -2,6 +2,10 @@
 `ifndef LE_DUT
 `define LE_DUT le_top
 `endif
+// a synthesized le_top has lost its parameter, so a netlist run defines this as empty
+`ifndef LE_DUT_PARAMETERS
+`define LE_DUT_PARAMETERS #(.VARIANT(VARIANT))
+`endif
 module le_tb #(
   parameter int VARIANT = 0
 );
@@ -33,9 +37,7 @@ module le_tb #(
   logic        irq_n;
   logic [3:0]  status;
 
-  `LE_DUT #(
-    .VARIANT(VARIANT)
-  ) dut (
+  `LE_DUT `LE_DUT_PARAMETERS dut (
     .clk_25m    (clk_25m),
     .rst_n      (rst_n),
     .rx_clk_pad (rx_clk_pad),

@@ -15,8 +15,10 @@ TB_VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-
 
 TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
+TB_IMAGES_NAMES := l2 flow
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
+  sim-netlist-l2 sim-netlist-flow
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
 tb-flow: $(TB_BUILD)/flow/Vle_tb
@@ -178,3 +180,31 @@ sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/co
 	done
 	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/runs/*.dat
 	python3 tb/coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ | tee $(TB_BUILD)/coverage/summary.txt
+
+# the empty-table scenario on the stitched netlist, with yosys's cell models and the
+# project's own for the primitives yosys leaves as black boxes (sim/, sim/netlist/); yosys's
+# library is read without its Diamond wrappers, which sim/ models with their own delays.
+# The netlist's C++ is compiled at -O1, because at -O2 a single unit of it took over nine minutes.
+NETLIST_LIB = $(firstword $(shell yosys-config --datdir))/ecp5
+NETLIST_MODELS := $(sort $(wildcard sim/netlist/*.sv))
+
+$(TB_BUILD)/netlist-l2/Vle_tb $(TB_BUILD)/netlist-flow/Vle_tb: $(TB_BUILD)/netlist-%/Vle_tb: $(BUILD)/netlist/%.v \
+    $(TB_SOURCES) $(SIM_MODELS) $(NETLIST_MODELS)
+	@echo "verilator $@"
+	@mkdir -p $(@D)
+	@test -f $(NETLIST_LIB)/common_sim.vh || (echo "no yosys ECP5 cell library in $(NETLIST_LIB)"; false)
+	@$(TB_VERILATOR) -CFLAGS -O1 --build-jobs $(TB_JOBS) -GVARIANT=$(TB_VARIANT_$*) +define+LE_DUT_PARAMETERS= +define+NO_INCLUDES \
+	  --Mdir $(@D)/obj -o ../Vle_tb $(NETLIST_LIB)/common_sim.vh $(NETLIST_LIB)/ccu2c_sim.vh $< \
+	  $(SIM_MODELS) $(NETLIST_MODELS) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+
+define TB_NETLIST_RUN
+sim-netlist-$(1): $(TB_BUILD)/netlist-$(1)/Vle_tb $(TB_BUILD)/netlist/.generated
+	@log=$(TB_BUILD)/log/netlist-$(1); case=$(TB_BUILD)/netlist/empty-$(1); rm -rf $$$$log; mkdir -p $$$$log; \
+	echo "run $$$$case on the $(1) netlist"; start=$$$$(date +%s); \
+	$(TB_BUILD)/netlist-$(1)/Vle_tb +scenario=$$$$case +log=$$$$log $(TB_ARGS) > $$$$log/sim.log 2>&1; status=$$$$?; \
+	echo "simulation took $$$$(( $$$$(date +%s) - start )) s"; grep -E 'error|summary' $$$$log/sim.log | head -20; \
+	test $$$$status = 0 || exit 1; \
+	python3 model/check.py $$$$case $$$$log > $$$$log/check.log 2>&1 || { tail -30 $$$$log/check.log; exit 1; }; \
+	tail -8 $$$$log/check.log
+endef
+$(foreach i,$(TB_IMAGES_NAMES),$(eval $(call TB_NETLIST_RUN,$(i))))

@@ -48,6 +48,7 @@ Other targets:
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
 | `make tb-icarus` | the smoke scenario in Icarus, four-state, failing on any unknown control output |
+| `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
 | `make sim-resets` | one CI scenario per clock domain, with that domain reset alone in mid-traffic |
 | `make sim-coverage` | line coverage of the RTL over the CI scenarios |
 | `make full` | every full-size result: models, place and route of both images on four seeds, full-length simulations |

@@ -27,6 +27,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
 | `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs and error replies allowed |
 | `make sim-coverage` | line coverage of `rtl/` over the CI scenarios, both images merged, by `tb/coverage.py` |
+| `make sim-netlist-l2`, `make sim-netlist-flow` | the image's empty-table scenario of `tests/cases/netlist.list` on its synthesized netlist, checked by `model/check.py`, outside CI; `TB_ARGS` is passed to the run |
 
 A run takes these plusargs.
 
@@ -99,6 +100,22 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | status, result and slot of every reply and command against the model and table versions | `model/check.py` |
 | latency bound and rate | `model/check.py` (`--latency-limit-ns`, `--min-rate-mlps`) |
 | summary consistent with the logs | `model/check.py` |
+
+## Netlist runs
+
+`flow/netlist.tcl` writes the stitched netlist of `make synth` as Verilog (`build/netlist/<image>.v`), and a netlist run builds the testbench around its `le_top`, which has lost the `VARIANT` parameter, so `LE_DUT_PARAMETERS` is defined empty. The image is still told by the build, and the ID register must agree with it. The cells take yosys's own simulation models (`common_sim.vh` and `ccu2c_sim.vh` of `yosys-config --datdir`/ecp5, read with `NO_INCLUDES` so that its Diamond wrappers stay out), and the primitives that yosys leaves as black boxes take the project's models.
+
+| Netlist cell | Model |
+|---|---|
+| LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | yosys |
+| DP16KD | `sim/netlist/DP16KD.sv`, the 36-bit mode only, as yosys maps it |
+| BB | `sim/BB.sv` |
+| EHXPLLL, ECLKBRIDGECS, ODDRX1F | `sim/` |
+| ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX2F | `sim/link_prims.sv` |
+
+Synthesis turns the SRAM data pins' BB into TRELLIS_IO cells, whose yosys model has no delay. `flow/netlist.tcl` writes them back as BB, so the netlist run sees the same pad delays as the RTL run, and it fails if any TRELLIS_IO is not bidirectional. The DP16KD model fails at time zero on any mode, write mode, chip select decode or initial contents other than those the design uses. Because every flip-flop model starts at its reset value, the netlist starts as the device does after configuration, while Verilator starts the RTL's registers at zero.
+
+Bank RAMs have no backdoor in a netlist, and both SRAM models are still loaded from `sram.hex`, so a netlist run takes only a scenario that starts from an empty table.
 
 ## Planted faults
 
