@@ -184,7 +184,7 @@ sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/co
 # the empty-table scenario on the stitched netlist, with yosys's cell models and the
 # project's own for the primitives yosys leaves as black boxes (sim/, sim/netlist/); yosys's
 # library is read without its Diamond wrappers, which sim/ models with their own delays.
-# The netlist's C++ is compiled at -O1, because at -O2 a single unit of it took over nine minutes.
+# The netlist's C++ is compiled at -O1, because at -O2 a single unit of it ran for over 14 minutes.
 NETLIST_LIB = $(firstword $(shell yosys-config --datdir))/ecp5
 NETLIST_MODELS := $(sort $(wildcard sim/netlist/*.sv))
 

@@ -67,6 +67,7 @@ Met:
 - capture_clk, mgmt_clk and the SPI clock meet their targets in every routed image, sram_clk meets 120 MHz in both routed flow images and tx_clk in one (run `pnr-r5`).
 - The routed crossing check passes on three of the four routed images of commit 22efcf4, every crossing within its bound (run `pnr-r5`).
 - The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
+- The empty-table scenario, a table filled from empty over SPI and then looked up, passes on the synthesized netlist of both images in Verilator, with yosys's cell models, and its log is identical to the RTL run's (run `sim-netlist`, commit 6e7d2c6).
 - The pin plan passes its check against the package database (run `pins`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
 - Line coverage of the RTL by the CI scenarios is 92.6 % (run `sim-ci`, commit f438e07).
@@ -84,7 +85,7 @@ Open: see the known issues.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,006 ns, above the 2 us bound (run `sim-full-r4`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,066 ns.
-- The testbench's smoke test on the synthesized netlist is not built, because a netlist has no backdoor for loading the table and the generator cannot yet make a scenario that starts from an empty table.
+- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more (run `sim-netlist`).
 - The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix. The FIFO's pointer clear is safe only while the other side's clear arrives a cycle after its flag, which a simulation check tests at the design's ratios but which would not hold at ratios of eight to one or more.
