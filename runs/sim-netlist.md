@@ -71,9 +71,22 @@ FAIL 71 faults
 make: *** [tb/tb.mk:210: sim-netlist-l2] Error 1
 ```
 
+## Four-state start
+
+The same L2 netlist was also compiled by Icarus 13 with the same models and run four-state with `+time_limit_us=60`, by hand and not as a target. The compile took 18 min 38 s and the run 6 min 39 s. Up to the time limit no control output was unknown once the core was out of reset, both link directions trained, and the first insert completed with the same `commands_out.txt` line as in the Verilator run. The run then stopped at its limit, as set:
+
+```
+24126667 ps status pins 1111, irq_n 1
+61000000 ps error: testbench: time limit of 60 us reached
+link: 0 request frames, 0 resent, 0 naks and 0 timeouts seen, 0 injected
+link: 0 reply frames, 2211 idle, 0 out of sequence, 0 replays, 0 injected, 0 retrains
+```
+
+At that speed the whole scenario would take about 80 minutes, so the lookups were not run four-state.
+
 ## Not checked
 
-- The runs are two-state. An unknown from a register without reset or from a RAM read before its first write is seen as zero, so the four-state check of `make tb-icarus` was not made on the netlist.
+- The runs are two-state, so an unknown from a register without reset or from a RAM read before its first write is seen as zero. The four-state check of `make tb-icarus` was made on the L2 netlist for the first 60 µs only (below).
 - Every cell is without delay except those modelled in `sim/` (pads, PLL, input delays and the SRAM clock output), so the run says nothing about timing, and the netlist is the synthesized one, not nextpnr's packed or routed design.
 - The table holds at most 24 entries, and the scenario has no result word or bucket faults, no reply CRC errors, no domain resets and a rate of 8 M/s.
 - The netlist runs are outside `make test`, which already takes 13 to 19 minutes and would take about 15 more with the L2 run.
