@@ -9,8 +9,11 @@ from pathlib import Path
 
 
 def unit_of(cell_name):
-    if re.match(r"bank\[\d+\]\.queue\.", cell_name):
+    # the queues' output selects take their names from the ports that they drive
+    if re.match(r"bank\[\d+\]\.queue\.|fetch_(key|meta)[01]_", cell_name):
         return "queues"
+    if re.match(r"bank\[\d+\]\.head\.", cell_name):
+        return "heads"
     if cell_name.startswith("picker."):
         return "picker"
     return "other"
@@ -25,6 +28,36 @@ def netlist_counts(path):
     for name, cell in modules["le_dispatch"]["cells"].items():
         counts[unit_of(name)][cell["type"]] += 1
     return counts
+
+
+# sink ports that end a path: flip-flop data, enable and reset, LUT RAM writes
+END_PORTS = re.compile(r"^(DI|M|CE|LSR|WD\d?|WAD\d|WRE)$")
+
+
+def group_of(cell_name):
+    name = re.sub(r"\$.*", "", cell_name)
+    name = re.sub(r"_(TRELLIS|LUT4|CCU2C)\w*", "", name)
+    return re.sub(r"\[\d+\]", "[]", name)
+
+
+def late_endpoints(report, limit):
+    """Endpoints arriving after limit ns, grouped by name, worst group first."""
+    if "detailed_net_timings" not in report:
+        raise ValueError("no detailed_net_timings (nextpnr needs --detailed-timing-report)")
+    arrival = {}
+    for net in report["detailed_net_timings"]:
+        for end in net["endpoints"]:
+            if END_PORTS.match(end["port"]):
+                key = (end["cell"], end["port"])
+                arrival[key] = max(arrival.get(key, 0.0), float(end["delay"][1]))
+    if not arrival:
+        raise ValueError("detailed_net_timings without any endpoint")
+    groups = collections.defaultdict(list)
+    for (cell, _), time in arrival.items():
+        if time > limit:
+            groups[group_of(cell)].append(time)
+    rows = sorted(groups.items(), key=lambda item: -max(item[1]))
+    return len(arrival), [(name, len(times), max(times)) for name, times in rows]
 
 
 def path_summary(path):
@@ -42,11 +75,12 @@ def main():
     parser.add_argument("--target", type=float, required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--groups", type=int, default=8, help="late endpoint groups to list")
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args()
 
     counts = netlist_counts(args.netlist)
-    for unit in ("queues", "picker", "other"):
+    for unit in ("queues", "heads", "picker", "other"):
         row = counts.get(unit, collections.Counter())
         print(f"{unit:7s} LUT4 {row['LUT4']:6d}  CCU2C {row['CCU2C']:5d}  "
               f"DPR16X4 {row['TRELLIS_DPR16X4']:4d}  FF {row['TRELLIS_FF']:5d}")
@@ -70,6 +104,18 @@ def main():
               f"FF {used.get('TRELLIS_FF', 0)}, RAMW {used.get('TRELLIS_RAMW', 0)}")
         for path in report.get("critical_paths", []):
             print(f"  {path_summary(path)}")
+        # 0.4 ns covers the largest flip-flop setup of the speed 7 model
+        limit = 1000.0 / args.target - 0.4
+        try:
+            total, rows = late_endpoints(report, limit)
+        except ValueError as error:
+            print(f"seed {seed}: {error}")
+            failed += 1
+            continue
+        late = sum(count for _, count, _ in rows)
+        print(f"  {late} of {total} endpoints later than {limit:.2f} ns")
+        for name, count, worst in rows[:args.groups]:
+            print(f"  {count:6d} {worst:6.2f} ns  {name}")
         if fmax < args.target:
             failed += 1
 
