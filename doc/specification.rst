@@ -545,6 +545,8 @@ Bank queues
 
 Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes per cycle. An entry holds the key, the tag, the bucket, the epoch, its kind (lookup, bad, read token, write token), an arrival stamp, and a same-bucket flag. The flag is set at enqueue when the entry and the entry before it in the same queue are both lookups of one bucket. Update tokens never set or accept the flag, so they are always fetched alone. The lanes stall while any queue might not take two more entries, which stalls the receive FIFO and, through the outstanding limit, the host.
 
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its queue in c + 2, and can be granted from c + 3. The queues sit beside their banks, spread over the die, so each queue registers the stage's entries beside its RAMs, and the write takes the second cycle. Each queue is split in two: the entry store beside its bank, and a head block with the stamps, same-bucket flags, pointers and occupancy that the picker reads every cycle, which can be placed near the picker. Every head block counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the fetches it sees, so no queue state is gathered across the die for the stall decision.
+
 Dispatch picker
 ~~~~~~~~~~~~~~~
 
@@ -651,7 +653,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | receive FIFO, unpack, hash               | 123 ns    |
 +------------------------------------------+-----------+
-| bank queue and picker wait               | 400 ns    |
+| bank queue and picker wait               | 413 ns    |
 +------------------------------------------+-----------+
 | bucket read and compare                  | 55 ns     |
 +------------------------------------------+-----------+
@@ -662,7 +664,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | reply frame wait and serialization       | 200 ns    |
 +------------------------------------------+-----------+
-| total                                    | 1,254 ns  |
+| total                                    | 1,267 ns  |
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.

@@ -1,29 +1,19 @@
 module le_bank_queue
   import le_pkg::*;
 #(
-  parameter int KEY_W   = 60,
-  parameter int STAMP_W = 12
+  parameter int KEY_W = 60
 ) (
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic                  arrival_lane0,
-  input  qmeta_t [1:0]          arrival_meta,
-  input  logic [1:0]            write,
-  input  qmeta_t [1:0]          write_meta,
-  input  logic [1:0][KEY_W-1:0] write_key,
-  input  logic                  lane_pair,
-  input  logic [STAMP_W-1:0]    stamp,
+  input  logic [1:0]            stage,
+  input  qmeta_t [1:0]          stage_meta,
+  input  logic [1:0][KEY_W-1:0] stage_key,
 
-  input  logic                  allow,
-  input  logic                  chosen,
-  output logic                  next_valid,
-  output logic [STAMP_W-1:0]    head_stamp,
-  output logic [STAMP_W-1:0]    next_stamp,
-  output logic [16:11]          fill,
-
-  output logic                  fetch,
-  output logic                  fetch_pair,
+  input  logic [1:0][2:0]       read_addr,
+  input  logic                  read_odd,
+  input  logic                  fetch,
+  input  logic                  fetch_pair,
   output qmeta_t                fetch_meta0,
   output qmeta_t                fetch_meta1,
   output logic [KEY_W-1:0]      fetch_key0,
@@ -31,187 +21,85 @@ module le_bank_queue
 );
 
   localparam int ENTRY_W = $bits(qmeta_t) + KEY_W;
-  localparam int TAG_W   = STAMP_W + 1;
 
-  // same-bucket flag
-  // the first lane entering the stage is compared with the tail as it will be once the stage
-  // is written, so the flag is a register when it is needed
-  logic       tail_lookup;
-  logic [8:0] tail_bucket;
-  logic       next_tail_lookup;
-  logic [8:0] next_tail_bucket;
-  logic [1:0] follows_tail;
-  logic       first_flag;
+  // local copy of the stage
+  // each queue registers the stage beside its RAMs, so the broadcast from the stage has a
+  // cycle of its own. The write bits are kept, because le_dispatch holds the same flops for
+  // the head blocks and synthesis would merge the two.
+  logic [1:0]              write;
+  logic [1:0][ENTRY_W-1:0] lane_entry;
 
-  assign next_tail_lookup = |write ? write_meta[write[1]].kind == Q_LOOKUP : tail_lookup;
-  assign next_tail_bucket = |write ? write_meta[write[1]].bucket : tail_bucket;
-
-  for (genvar l = 0; l < 2; l++) begin : lane
-    assign follows_tail[l] = next_tail_lookup && arrival_meta[l].kind == Q_LOOKUP
-                             && arrival_meta[l].bucket == next_tail_bucket;
-  end
-
-  always_ff @(posedge clk) begin
+  (* keep *)
+  always_ff @(posedge clk)
     if (rst)
-      tail_lookup <= 1'b0;
+      write <= '0;
     else
-      tail_lookup <= next_tail_lookup;
-    tail_bucket <= next_tail_bucket;
-    first_flag  <= arrival_lane0 ? follows_tail[0] : follows_tail[1];
-  end
+      write <= stage;
 
-  // read and write addresses
-  // even and odd positions sit in separate RAMs, so two entries are written and two
-  // neighbours read per cycle with one port each
-  function automatic logic [1:0][2:0] span_addr(input logic [3:0] position);
-    return {position[3:1], position[3:1] + {2'b00, position[0]}};
-  endfunction
-
-  logic [3:0]           write_ptr, read_ptr;
-  logic [1:0][2:0]      write_addr, main_addr;
-  logic [1:0][1:0][2:0] tag_addr;
-
-  assign write_addr = span_addr(write_ptr);
+  always_ff @(posedge clk)
+    for (int l = 0; l < 2; l++)
+      if (stage[l])
+        lane_entry[l] <= {stage_meta[l], stage_key[l]};
 
   // write side
-  logic [1:0]              written;
-  logic [1:0][ENTRY_W-1:0] lane_entry;
+  // the pointer follows the head block's, and even and odd positions sit in separate RAMs
+  logic [3:0]              write_ptr;
+  logic [1:0][2:0]         write_addr;
   logic [1:0]              part_we;
-  logic [1:0][ENTRY_W-1:0] part_wdata;
-  logic [1:0][TAG_W-1:0]   part_wtag;
+  logic [1:0][ENTRY_W-1:0] part_wdata, part_rdata;
 
-  assign written       = {1'b0, write[0]} + {1'b0, write[1]};
-  assign lane_entry[0] = {write_meta[0], write_key[0]};
-  assign lane_entry[1] = {write_meta[1], write_key[1]};
+  assign write_addr[1] = write_ptr[3:1];
+  assign write_addr[0] = write_ptr[3:1] + 3'(write_ptr[0]);
 
-  // storage: entries at the head and head + 1, tags at head + 1 to head + 4
-  logic [1:0][ENTRY_W-1:0]    part_rdata;
-  logic [1:0][1:0][TAG_W-1:0] part_rtag;
+  always_ff @(posedge clk)
+    if (rst)
+      write_ptr <= '0;
+    else
+      write_ptr <= write_ptr + 4'(write[0]) + 4'(write[1]);
 
   for (genvar p = 0; p < 2; p++) begin : part
     assign part_we[p]    = |write && (write_ptr[0] == p[0] || &write);
     assign part_wdata[p] = (write_ptr[0] == p[0] && write[0]) ? lane_entry[0] : lane_entry[1];
-    assign part_wtag[p]  = {write_ptr[0] == p[0] ? first_flag : lane_pair, stamp};
 
     le_dispatch_lutram #(.WIDTH(ENTRY_W)) entries (
       .clk, .write (part_we[p]), .write_addr (write_addr[p]), .write_data (part_wdata[p]),
-      .read_addr (main_addr[p]), .read_data (part_rdata[p]));
-
-    for (genvar span = 0; span < 2; span++) begin : tags
-      le_dispatch_lutram #(.WIDTH(TAG_W)) ram (
-        .clk, .write (part_we[p]), .write_addr (write_addr[p]), .write_data (part_wtag[p]),
-        .read_addr (tag_addr[span][p]), .read_data (part_rtag[span][p]));
-    end
-  end
-
-  logic [ENTRY_W-1:0]      head_entry, second_entry;
-  logic [4:1][STAMP_W-1:0] ram_stamp;
-  logic [3:1]              ram_flag;
-
-  assign head_entry   = read_ptr[0] ? part_rdata[1] : part_rdata[0];
-  assign second_entry = read_ptr[0] ? part_rdata[0] : part_rdata[1];
-
-  assign {ram_flag[1], ram_stamp[1]} = read_ptr[0] ? part_rtag[0][0] : part_rtag[0][1];
-  assign {ram_flag[2], ram_stamp[2]} = read_ptr[0] ? part_rtag[0][1] : part_rtag[0][0];
-  assign {ram_flag[3], ram_stamp[3]} = read_ptr[0] ? part_rtag[1][0] : part_rtag[1][1];
-  assign ram_stamp[4] = read_ptr[0] ? part_rtag[1][1][STAMP_W-1:0] : part_rtag[1][0][STAMP_W-1:0];
-
-  // occupancy thermometer, at least m entries before and after this cycle's writes
-  logic [16:1] level;
-  logic [18:1] kept;
-
-  for (genvar m = 1; m <= 18; m++) begin : levels
-    if (m > 16) begin : beyond
-      assign kept[m] = 1'b0;
-    end else if (m == 1) begin : first
-      assign kept[m] = level[1] || |write;
-    end else if (m == 2) begin : second
-      assign kept[m] = level[2] || (|write && level[1]) || &write;
-    end else begin : more
-      assign kept[m] = level[m] || (|write && level[m-1]) || (&write && level[m-2]);
-    end
-  end
-
-  assign fill = level[16:11];
-
-  // tags of head + 1 to head + 4, queued or being written
-  logic [4:1][STAMP_W-1:0] ahead_stamp;
-  logic [3:1]              ahead_flag;
-
-  for (genvar d = 1; d <= 4; d++) begin : ahead
-    assign ahead_stamp[d] = level[d+1] ? ram_stamp[d] : stamp;
-    if (d < 4) begin : flag
-      assign ahead_flag[d] = level[d+1] ? ram_flag[d] : level[d] ? first_flag : lane_pair;
-    end
-  end
-
-  // pair, next stamp and next presence after k pops
-  logic                    pop, pair;
-  logic [16:1]             level_popped;
-  logic [3:0]              read_ptr_popped;
-  logic [2:0]              pair_after, next_valid_after;
-  logic [2:0][STAMP_W-1:0] next_stamp_after;
-
-  assign level_popped    = pair ? kept[18:3] : kept[17:2];
-  assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};
-  assign pop             = allow && chosen;
-
-  for (genvar k = 0; k < 3; k++) begin : after
-    assign pair_after[k]       = ahead_flag[k+1] && kept[k+2];
-    assign next_stamp_after[k] = pair_after[k] ? ahead_stamp[k+2] : ahead_stamp[k+1];
-    assign next_valid_after[k] = pair_after[k] ? kept[k+3] : kept[k+2];
-  end
-
-  // next state without and with a pop
-  localparam int STATE_W = 4 + 6 + 12 + 16 + 2 + 2 * STAMP_W;
-
-  logic [STATE_W-1:0] state_stay, state_pop, state_next;
-  logic [3:0]         read_ptr_far;
-
-  assign read_ptr_far = read_ptr_popped + 4'd3;
-
-  assign state_stay = {read_ptr, main_addr, tag_addr, kept[16:1], pair_after[0],
-                       next_valid_after[0], level[1] ? head_stamp : stamp, next_stamp_after[0]};
-  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_popped),
-                       span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1), level_popped,
-                       pair ? pair_after[2] : pair_after[1],
-                       pair ? next_valid_after[2] : next_valid_after[1],
-                       next_valid ? next_stamp : stamp,
-                       pair ? next_stamp_after[2] : next_stamp_after[1]};
-
-  le_dispatch_select #(.WIDTH(STATE_W)) advance (
-    .select (chosen), .enable (allow), .low (state_stay), .high (state_pop), .z (state_next));
-
-  always_ff @(posedge clk) begin
-    {read_ptr, main_addr, tag_addr, level, pair, next_valid, head_stamp, next_stamp} <= state_next;
-    if (rst) begin
-      read_ptr   <= '0;
-      main_addr  <= span_addr(4'd0);
-      tag_addr   <= {span_addr(4'd3), span_addr(4'd1)};
-      level      <= '0;
-      pair       <= 1'b0;
-      next_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      write_ptr <= '0;
-    else
-      write_ptr <= write_ptr + {2'b00, written};
+      .read_addr (read_addr[p]), .read_data (part_rdata[p]));
   end
 
   // fetch registers
+  // both parts are registered as read and put in order behind the registers, which keeps
+  // the odd-head select and its fanout out of the cycle that crosses from the head block
+  logic [1:0][ENTRY_W-1:0] part_held;
+  logic                    held_odd;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch      <= 1'b0;
-      fetch_pair <= 1'b0;
-    end else begin
-      fetch      <= pop;
-      fetch_pair <= pop && pair;
-    end
-    {fetch_meta0, fetch_key0} <= head_entry;
-    {fetch_meta1, fetch_key1} <= second_entry;
+    part_held <= part_rdata;
+    held_odd  <= read_odd;
   end
+
+  assign {fetch_meta0, fetch_key0} = held_odd ? part_held[1] : part_held[0];
+  assign {fetch_meta1, fetch_key1} = held_odd ? part_held[0] : part_held[1];
+
+`ifndef SYNTHESIS
+  // an entry is fetched only after its RAM write, so the entries fetched so far never exceed
+  // those written before the grant cycle
+  longint written_total, written_before, fetched_total;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      written_total  <= 0;
+      written_before <= 0;
+      fetched_total  <= 0;
+    end else begin
+      written_total  <= written_total + longint'(write[0]) + longint'(write[1]);
+      written_before <= written_total;
+      if (fetch) begin
+        fetched_total <= fetched_total + 1 + longint'(fetch_pair);
+        if (fetched_total + 1 + longint'(fetch_pair) > written_before)
+          $error("queue fetched %0d entries, only %0d were written before the grant",
+                 fetched_total + 1 + longint'(fetch_pair), written_before);
+      end
+    end
+`endif
 
 endmodule

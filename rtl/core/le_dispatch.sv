@@ -33,15 +33,14 @@ module le_dispatch
   localparam int STAMP_W = 12;
 
   // input stage
-  // a token is taken only with enq_ready low, into lane 0
-  logic [15:0][1:0]       arrival;
-  qmeta_t [1:0]           arrival_meta;
-  logic [15:0][1:0]       write;
+  // a token is taken only with enq_ready low, into lane 0. Entries spend a cycle in the stage
+  // and are written in the next, because each queue registers them again beside its RAMs.
+  logic [15:0][1:0]       arrival, stage, write;
+  qmeta_t [1:0]           arrival_meta, stage_meta, write_meta;
   logic [15:0]            written;
-  qmeta_t [1:0]           write_meta;
-  logic [1:0][KEY_W-1:0]  write_key;
-  logic                   lane_pair;
-  logic [STAMP_W-1:0]     stamp;
+  logic [1:0][KEY_W-1:0]  stage_key;
+  logic                   stage_pair, lane_pair;
+  logic                   write_any;
   logic                   token_taken;
 
   assign token_taken     = tok_valid && tok_ready;
@@ -56,57 +55,78 @@ module le_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      stage   <= '0;
       write   <= '0;
       written <= '0;
     end else begin
-      write <= arrival;
+      stage <= arrival;
+      write <= stage;
       for (int b = 0; b < 16; b++)
-        written[b] <= |arrival[b];
+        written[b] <= |stage[b];
     end
-    write_meta <= arrival_meta;
-    write_key  <= enq_key;
-    lane_pair  <= arrival_meta[0].kind == Q_LOOKUP && arrival_meta[1].kind == Q_LOOKUP
+    stage_meta <= arrival_meta;
+    write_meta <= stage_meta;
+    stage_key  <= enq_key;
+    stage_pair <= arrival_meta[0].kind == Q_LOOKUP && arrival_meta[1].kind == Q_LOOKUP
                   && arrival_meta[0].bucket == arrival_meta[1].bucket;
+    lane_pair  <= stage_pair;
   end
 
-  always_ff @(posedge clk) begin
+  // a write cycle, which advances every queue's copy of the stamp
+  always_ff @(posedge clk)
     if (rst)
-      stamp <= '0;
-    else if (|write)
-      stamp <= stamp + 1'b1;
-  end
+      write_any <= 1'b0;
+    else
+      write_any <= |stage;
 
   // bank queues
+  // the head block holds what the picker needs every cycle and the queue holds the entries,
+  // so that the heads can sit by the picker and the entries by their banks
   logic [15:0]              chosen, next_valid;
   logic [15:0][STAMP_W-1:0] head_stamp, next_stamp;
-  logic [15:0][16:11]       fill;
 
   for (genvar b = 0; b < 16; b++) begin : bank
-    le_bank_queue #(
-      .KEY_W   (KEY_W),
+    logic [1:0][2:0] read_addr;
+    logic            read_odd;
+
+    le_bank_queue_head #(
       .STAMP_W (STAMP_W)
+    ) head (
+      .clk         (clk),
+      .rst         (rst),
+      .stage_lane0 (stage[b][0]),
+      .stage_meta  (stage_meta),
+      .write       (write[b]),
+      .write_meta  (write_meta),
+      .lane_pair   (lane_pair),
+      .write_any   (write_any),
+      .allow       (allow),
+      .chosen      (chosen[b]),
+      .next_valid  (next_valid[b]),
+      .head_stamp  (head_stamp[b]),
+      .next_stamp  (next_stamp[b]),
+      .read_addr   (read_addr),
+      .read_odd    (read_odd),
+      .fetch       (fetch[b]),
+      .fetch_pair  (fetch_pair[b])
+    );
+
+    le_bank_queue #(
+      .KEY_W (KEY_W)
     ) queue (
-      .clk           (clk),
-      .rst           (rst),
-      .arrival_lane0 (arrival[b][0]),
-      .arrival_meta  (arrival_meta),
-      .write         (write[b]),
-      .write_meta    (write_meta),
-      .write_key     (write_key),
-      .lane_pair     (lane_pair),
-      .stamp         (stamp),
-      .allow         (allow),
-      .chosen        (chosen[b]),
-      .next_valid    (next_valid[b]),
-      .head_stamp    (head_stamp[b]),
-      .next_stamp    (next_stamp[b]),
-      .fill          (fill[b]),
-      .fetch         (fetch[b]),
-      .fetch_pair    (fetch_pair[b]),
-      .fetch_meta0   (fetch_meta0[b]),
-      .fetch_meta1   (fetch_meta1[b]),
-      .fetch_key0    (fetch_key0[b]),
-      .fetch_key1    (fetch_key1[b])
+      .clk         (clk),
+      .rst         (rst),
+      .stage       (stage[b]),
+      .stage_meta  (stage_meta),
+      .stage_key   (stage_key),
+      .read_addr   (read_addr),
+      .read_odd    (read_odd),
+      .fetch       (fetch[b]),
+      .fetch_pair  (fetch_pair[b]),
+      .fetch_meta0 (fetch_meta0[b]),
+      .fetch_meta1 (fetch_meta1[b]),
+      .fetch_key0  (fetch_key0[b]),
+      .fetch_key1  (fetch_key1[b])
     );
   end
 
@@ -124,26 +144,69 @@ module le_dispatch
   );
 
   // admission
-  // this cycle's pops are left out of the load to keep the grant out of this path
-  logic [15:0] room_two, room_one;
-  logic        token_waiting;
+  // each queue's load is counted here from the lanes and the fetch registers, so that no
+  // queue state is gathered across the die. Pops are seen a cycle late, so the count exceeds
+  // the load by last cycle's pops, and the room tests take those off again. Only lane entries
+  // can arrive while enq_ready is high, and only a token while it is low.
+
+  // thermometer moved up by the arrivals and down by the pops
+  function automatic logic [18:1] moved(input logic [18:1] at_least, input logic [1:0] up,
+                                        input logic [1:0] down);
+    logic [20:-1] wide;
+    wide = {2'b00, at_least, 2'b11};
+    case (int'(down) - int'(up))
+      -2:      return wide[16:-1];
+      -1:      return wide[17:0];
+      1:       return wide[19:2];
+      2:       return wide[20:3];
+      default: return at_least;
+    endcase
+  endfunction
+
+  logic [15:0][18:1] load;
+  logic [15:0]       lane_room, token_room, lane_one, still_one;
+  logic              token_waiting;
 
   for (genvar b = 0; b < 16; b++) begin : room
-    logic [3:0] coming;
-    logic [4:0] least;
+    logic [1:0] lanes;
+    logic       token;
+    logic [1:0] arriving, popped;
+    logic [2:0] two_after, one_after;
 
-    // at least k of the coming entries
-    assign coming   = {write[b], arrival[b]};
-    assign least[0] = 1'b1;
-    assign least[1] = |coming;
-    assign least[2] = (coming[0] && |coming[3:1]) || (coming[1] && |coming[3:2]) || &coming[3:2];
-    assign least[3] = &coming[2:0] || &coming[3:1] || &{coming[3], coming[1:0]}
-                      || &{coming[3:2], coming[0]};
-    assign least[4] = &coming;
+    assign lanes  = {enq_valid[1] && enq_bank[1] == 4'(b), enq_valid[0] && enq_bank[0] == 4'(b)};
+    assign token  = tok_valid && tok_bank == 4'(b);
+    assign popped = fetch[b] ? 2'd1 + 2'(fetch_pair[b]) : 2'd0;
 
-    // no room for two with 15 - k entries held, none for one with 16 - k
-    assign room_two[b] = !(|(fill[b][15:11] & {least[0], least[1], least[2], least[3], least[4]}));
-    assign room_one[b] = !(|(fill[b][16:12] & {least[0], least[1], least[2], least[3], least[4]}));
+    // room for two and for one after k arrivals
+    for (genvar k = 0; k < 3; k++) begin : after
+      assign two_after[k] = fetch_pair[b] ? !load[b][17-k] : fetch[b] ? !load[b][16-k] : !load[b][15-k];
+      assign one_after[k] = fetch_pair[b] ? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k];
+    end
+
+    assign lane_room[b]  = &lanes ? two_after[2] : |lanes ? two_after[1] : two_after[0];
+    assign token_room[b] = token ? two_after[1] : two_after[0];
+    assign lane_one[b]   = &lanes ? one_after[2] : |lanes ? one_after[1] : one_after[0];
+    assign still_one[b]  = one_after[0];
+
+    assign arriving = enq_ready ? 2'(lanes[0]) + 2'(lanes[1]) : 2'(tok_ready && token);
+
+    always_ff @(posedge clk)
+      if (rst)
+        load[b] <= '0;
+      else
+        load[b] <= moved(load[b], arriving, popped);
+
+`ifndef SYNTHESIS
+    // count against the entries held, written or staged, plus last cycle's pops
+    int held;
+
+    assign held = $countones(bank[b].head.level) + $countones(write[b]) + $countones(stage[b]);
+
+    always_ff @(posedge clk)
+      if (!rst && $countones(load[b]) != held + int'(popped))
+        $error("admission counts %0d in queue %0d, which holds %0d and popped %0d",
+               $countones(load[b]), b, held, popped);
+`endif
   end
 
   assign token_waiting = tok_valid && !tok_ready;
@@ -153,8 +216,8 @@ module le_dispatch
       enq_ready <= 1'b0;
       tok_ready <= 1'b0;
     end else begin
-      enq_ready <= &room_two && !token_waiting;
-      tok_ready <= token_waiting && room_one[tok_bank];
+      enq_ready <= !token_waiting && (enq_ready ? &lane_room : &token_room);
+      tok_ready <= token_waiting && (enq_ready ? lane_one[tok_bank] : still_one[tok_bank]);
     end
   end
 

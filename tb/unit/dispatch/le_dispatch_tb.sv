@@ -28,7 +28,7 @@ module le_dispatch_tb;
   le_dispatch #(.KEY_W(KEY_W)) dut (.*);
 
   // model
-  // an entry accepted in cycle c is written in c + 1 and can be granted from c + 2
+  // an entry accepted in cycle c is written in c + 2 and can be granted from c + 3
   typedef struct {
     int unsigned      id;
     qmeta_t           meta;
@@ -88,7 +88,7 @@ module le_dispatch_tb;
     longint     visible;
     logic [15:0] want;
     int         first, second;
-    visible = cycle - 3;
+    visible = cycle - 4;
     first  = -1;
     second = -1;
     for (int b = 0; b < 16; b++) begin

@@ -7,8 +7,8 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/dispatch
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
-  rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv rtl/core/le_picker.sv
-  rtl/core/le_dispatch.sv)
+  rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
+  rtl/core/le_picker.sv rtl/core/le_dispatch.sv)
 
 build() {
   local src=$1 key_w=$2 dir=$3
@@ -32,11 +32,15 @@ mutants=(
   "rtl/core/le_picker.sv|s/gap = y - x;/gap = x - y;/"
   "rtl/core/le_picker.sv|s/(present_j\[0\] ? older\[i\]\[j\] : 1'b1)/(present_j[0] ? older[i][j] : 1'b0)/"
   "rtl/core/le_picker.sv|s/ONE_OF_THREE:  init\[n\] = d \&\& ones <= 3'd1;/ONE_OF_THREE:  init[n] = d \&\& ones <= 3'd2;/"
-  "rtl/core/le_bank_queue.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
-  "rtl/core/le_bank_queue.sv|s/= next_tail_lookup \&\& arrival_meta/= arrival_meta/"
-  "rtl/core/le_bank_queue.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
-  "rtl/core/le_dispatch.sv|s/fill\[b\]\[15:11\]/fill[b][16:12]/"
-  "rtl/core/le_dispatch.sv|s/room_two \&\& !token_waiting;/room_two;/"
+  "rtl/core/le_bank_queue_head.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
+  "rtl/core/le_bank_queue_head.sv|s/= next_tail_lookup \&\& stage_meta/= stage_meta/"
+  "rtl/core/le_bank_queue_head.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
+  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : fetch\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k]/"
+  "rtl/core/le_dispatch.sv|s/enq_ready <= !token_waiting \&\& /enq_ready <= /"
+  "rtl/core/le_dispatch.sv|s/.write       (write\[b\]),/.write       (stage[b]),/"
+  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(fetch[b]))/"
+  "rtl/core/le_dispatch.sv|s/.write_any   (write_any),/.write_any   (|write[b]),/"
+  "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
 )
 
 missed=0
@@ -59,7 +63,7 @@ for n in "${!mutants[@]}"; do
     echo "mutant $n: not caught ($file: $script)"
     missed=$((missed + 1))
   else
-    echo "mutant $n: caught, $(grep -m1 '^error' "$dir/run.log" || tail -1 "$dir/run.log")"
+    echo "mutant $n: caught, $(grep -m1 '^error\|^%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
   fi
 done
 
