@@ -672,7 +672,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The queue row is from run 13 of ``ooc-dispatch``, which the whole-image figures predate. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -680,7 +680,7 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | bank storage and match, 16     | 16,000 LUTs,   | 9,024 LUTs,        | 8,032 LUTs,        |
 |                                | 128 EBRs       | 128 EBRs           | 128 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
-| 16 bank queues, LUT4           | 7,200 LUTs     | 15,287             | 19,438             |
+| 16 bank queues, LUT4           | 7,200 LUTs     | 15,715             | 20,281             |
 | equivalents                    |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
 | dispatch picker, LUT4          | 9,000 LUTs     | 6,631              | 6,631              |
@@ -701,7 +701,7 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (955 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
+The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (982 LUT4 equivalents per L2 queue, 1,268 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
 
 Floorplan
 ---------

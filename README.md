@@ -76,7 +76,7 @@ Open: see the known issues.
 
 ## Known issues
 
-- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The shell's worst paths are short chains of logic stretched over the placement in the receive aligner, the transmit framer and SRAM A's request loop, and the SRAM event counters, which sit with the register port 70 columns from SRAM B's port.
+- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The dispatch has since been given a cycle for the wires to its queues beside the banks, and a head block per queue for the picker; out of context, with the queues held beside their banks as in the full image, it reaches 102.7 to 109.5 MHz against 100, where the previous RTL reached 60.1 to 72.1 MHz (run `ooc-dispatch`). The shell's worst paths are short chains of logic stretched over the placement in the receive aligner, the transmit framer and SRAM A's request loop, and the SRAM event counters, which sit with the register port 70 columns from SRAM B's port.
 - On one of the four routed images of commit 22efcf4 the crossing check fails: SRAM A's data pin output enables come from one register through one inverter and reach the far pins in 8.17 ns against the 6.31 ns phase budget (run `pnr-r5`, run JB). They need a copy for each group of nine pins, as the pin reset has.
 - The flow image routed on two of three seeds of commit 22efcf4. On the third (run JC) the router came down to 6 overused wires and then rose to 1,371, where it was stopped (run `pnr-r5`).
 - The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
@@ -93,5 +93,5 @@ Open: see the known issues.
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
 - Out of context the transmit fabric reaches 140 to 142 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs (run `ooc-shell`).
 - The unit testbench scripts build with eight Verilator jobs whatever the machine has.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back and the shell's reset copies and pipelining) have not had a review of their own.
+- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back, the shell's reset copies and pipelining, and the dispatch's head blocks and second write stage) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.

@@ -1,37 +1,48 @@
 # Bank queues and picker out of context
 
-`le_dispatch` was synthesized alone by yosys (`read_slang`, then `synth_ecp5 -nowidelut`) and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F, CABGA554, speed grade 7, with `--out-of-context --freq 100 --placer static`. The target of 100 MHz is a third above the 75 MHz core clock. Seeds ran side by side, at most three at a time. The command is `flow/ooc_dispatch.sh <KEY_W> <seed> ...`, which prints the cell counts per unit and each seed's figures, and fails unless every seed's report reaches 100 MHz.
+`le_dispatch` was synthesized alone by yosys (`read_slang`, then `synth_ecp5 -nowidelut`) and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F, CABGA554, speed grade 7, with `--out-of-context --freq 100 --placer static`. The target of 100 MHz is a third above the 75 MHz core clock. Seeds ran side by side, at most three at a time. The command is `flow/ooc_dispatch.sh <KEY_W> <seed> ...`, which prints the cell counts per unit, each seed's figures and the groups of endpoints later than 9.6 ns, and fails unless every seed's report reaches 100 MHz.
+
+Runs 1 to 12 left the whole unit to the placer, which keeps the 16 queues together (the compact placement). From run 13 every seed is also placed spread: with `SPREAD=1`, `flow/ooc_dispatch_spread.py` holds each queue's entries to its bank's region of the split floorplan (`flow/floorplan.py`) and the picker to a box in the middle of the die (x 55 to 104, y 25 to 65), as the full image places them, and leaves the head blocks and the input stage to the placer.
 
 ## Result
 
-Both images meet 100 MHz on all three seeds of run 12.
+Both images meet 100 MHz on all three seeds of run 13, compact and spread.
 
-| Image | KEY_W | Seed | Fmax (MHz) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
-|---|---|---|---|---|---|---|
-| L2 | 60 | 1 | 101.49 | 25,445 | 4,505 | 960 |
-| L2 | 60 | 2 | 104.47 | 25,445 | 4,505 | 960 |
-| L2 | 60 | 3 | 100.63 | 25,445 | 4,505 | 960 |
-| flow | 104 | 1 | 105.53 | 30,302 | 6,001 | 1,312 |
-| flow | 104 | 2 | 102.92 | 30,302 | 6,001 | 1,312 |
-| flow | 104 | 3 | 106.29 | 30,302 | 6,001 | 1,312 |
+| Image | KEY_W | Seed | Compact (MHz) | Spread (MHz) |
+|---|---|---|---|---|
+| L2 | 60 | 1 | 106.51 | 105.09 |
+| L2 | 60 | 2 | 104.67 | 104.72 |
+| L2 | 60 | 3 | 111.59 | 106.20 |
+| flow | 104 | 1 | 107.82 | 102.75 |
+| flow | 104 | 2 | 108.28 | 107.48 |
+| flow | 104 | 3 | 103.44 | 109.48 |
 
-The margin is small. The L2 seed 3 is 0.6 % above the target, and its worst path has 8.02 ns of routing against 1.9 ns of logic.
+| Image | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|
+| L2 | 26,904 | 7,829 | 960 |
+| flow | 31,916 | 10,733 | 1,312 |
+
+The margin is small. The spread flow seed 1 is 2.8 % above the target, and its worst path has 8.02 ns of routing against 1.71 ns of logic.
 
 `TRELLIS_COMB` counts every LUT position that nextpnr uses, including the slices that hold LUT RAM. Out of context the ports are not timed, so paths from `enq_*`, `tok_*` and `allow` are checked only in the full build.
 
 ## Resources against the estimate
 
-Counts are from the synthesized netlist of run 12, split by instance name. A `CCU2C` holds two LUTs and a `TRELLIS_DPR16X4` four LUTs of storage, which the LUT-equivalent column adds to the LUT4 count.
+Counts are from the synthesized netlist of run 13, split by instance name. A `CCU2C` holds two LUTs and a `TRELLIS_DPR16X4` four LUTs of storage, which the LUT-equivalent column adds to the LUT4 count. The output selects of the entry stores are named after the ports they drive and are counted with the stores.
 
 | Unit | Image | LUT4 | CCU2C | DPR16X4 | FF | LUT equivalent | Estimate |
 |---|---|---|---|---|---|---|---|
-| 16 queues | L2 | 11,447 | 0 | 960 | 4,016 | 15,287 (955 a queue) | 7,200 |
-| 16 queues | flow | 14,190 | 0 | 1,312 | 5,424 | 19,438 (1,215 a queue) | 7,200 (about 658 a queue) |
+| 16 entry stores | L2 | 5,632 | 0 | 704 | 5,552 | 8,448 | |
+| 16 entry stores | flow | 8,448 | 0 | 1,056 | 8,368 | 12,672 | |
+| 16 head blocks | L2 | 6,051 | 96 | 256 | 1,504 | 7,267 | |
+| 16 head blocks | flow | 6,393 | 96 | 256 | 1,504 | 7,609 | |
+| 16 queues | L2 | | | | | 15,715 (982 a queue) | 7,200 |
+| 16 queues | flow | | | | | 20,281 (1,268 a queue) | 7,200 (about 658 a queue) |
 | picker | both | 2,311 | 2,160 | 0 | 256 | 6,631 | 9,000 |
-| stage and admission | L2 | 149 | 6 | 0 | 233 | 161 | |
-| stage and admission | flow | 151 | 6 | 0 | 321 | 163 | |
+| stage and admission | L2 | 1,132 | 0 | 0 | 517 | 1,132 | |
+| stage and admission | flow | 874 | 0 | 0 | 605 | 874 | |
 
-A queue entry is the key, the 25 bits of `qmeta_t` and a 13-bit tag (12-bit stamp and the same-bucket flag). Even and odd positions sit in two RAMs so that two entries can be written and two neighbours read per cycle, which puts a two-way select in front of every written bit and behind every bit read into the fetch registers. The tags are kept in two further copies because the picker needs the stamps and flags of head + 1 to head + 4 in one cycle. The picker's comparators are 360 subtractions of 12 bits on carry chains. Both units are larger than the plan's figures, and the queues most of all. Nothing was cut to meet the estimate.
+A queue entry is the key, the 25 bits of `qmeta_t` and a 13-bit tag (12-bit stamp and the same-bucket flag). Even and odd positions sit in two RAMs so that two entries can be written and two neighbours read per cycle, which puts a two-way select in front of every written bit and behind every bit read into the fetch registers. The tags are kept in two further copies because the picker needs the stamps and flags of head + 1 to head + 4 in one cycle. The picker's comparators are 360 subtractions of 12 bits on carry chains. Against run 12 the queues grew by 428 LUT equivalents (L2) and 843 (flow) and by about 4,450 flip-flops in the flow image, which are the entries registered beside each queue and the two parts registered as read. The admission's load counts took the stage from about 150 LUT4 to 874 (flow) and 1,132 (L2). Both units are larger than the plan's figures, and the queues most of all. Nothing was cut to meet the estimate.
 
 ## Changes between runs
 
@@ -51,6 +62,7 @@ Runs 1 to 7 placed the 60-bit image only, and later runs placed the seeds listed
 | 10 | hand-placed next-state selects, two LUTs a bit | 106.38 | 101.85 / 107.09 | 26,070 |
 | 11 | one select LUT a bit with allow as enable | 100.97 | 97.57 / 106.86 | 25,481 |
 | 12 | first flag registered per queue | 101.49 / 104.47 / 100.63 | 105.53 / 102.92 / 106.29 | 25,445 |
+| 13 | entries registered beside each queue, head blocks, own stamps, load count | 106.51 / 104.67 / 111.59 | 107.82 / 108.28 / 103.44 | 26,904 |
 
 **Run 1.** The pair decision and the stamp of the next head were read combinationally from the tag RAM. The worst path ran from the read pointer through the address adder, the RAM, the pair select and a 3 ns route to a 12-bit comparator in the picker:
 
@@ -108,35 +120,99 @@ Info:      setup  0.00  9.57 Source picker.bank[10].quads[1].other_quad.none_lut
 Info: 1.50 ns logic, 8.07 ns routing
 ```
 
+**Run 13.** The queues were split into head blocks and entry stores, and every wire that crosses from the middle of the die to a queue beside its bank was given a cycle of its own, as the next section describes. Compact, the worst paths run from a head's next stamp through the picker's comparator and matrix muxes, and on the L2 seeds 1 and 2 within one head block, from its tag read address through the tag RAM and the pair select to its next stamp:
+
+```
+Info:   clk-to-q  0.46  0.46 Source bank[15].head.advance.lane[43].mux.b_TRELLIS_FF_Q.Q
+Info:    routing  0.66  2.57 Net bank[15].head.part[0].tags[0].ram.column[3].ram_DO[1] (46,52) -> (46,50)
+Info:    routing  1.44  9.22 Net bank[15].head.state_pop[5] (49,55) -> (60,52)
+Info:      setup  0.00  9.55 Source bank[15].head.next_stamp_TRELLIS_FF_Q_2.DI
+Info: 2.33 ns logic, 7.22 ns routing
+```
+
+## Queues beside their banks
+
+In the full image each queue is placed beside its bank, whose logic its fetch registers feed, and the banks lie in four rows of four over the die. The input stage, the stamp register, the admission and the picker stay in the middle. In run 12 one cycle carried a register in the middle to every queue and on through logic: the stamp into each queue's next-stamp select, the staged key and metadata through the two-way select into the entry RAMs, the tags into the tag RAMs, and the fill of every queue back into the admission. Placed compact these wires were short, and the full flow image reached 49.05 MHz on core_clk with every late endpoint in the dispatch.
+
+Held as in the full image, run 12's RTL shows the same picture out of context, at 60.05 to 63.38 MHz in the flow image and 67.00 to 72.13 MHz in L2. On the flow seed 1 it reached 63.16 MHz with 49 endpoints late. The worst is the admission gathering the fill of every queue, followed by `tok_ready` (13.38 ns), 13 queue next-stamp registers (11.43 ns) and the picker's quadrant flags (10.39 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source enq_ready_TRELLIS_FF_Q.Q
+Info:    routing  2.18  2.64 Net enq_ready (82,66) -> (42,66)
+Info:    routing  2.60  11.95 Net bank[9].queue.advance.lane[39].mux.b_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_D_C_LUT4_D_Z[3] (61,57) -> (83,33)
+Info:    routing  2.13  14.30 Net bank[3].queue.advance.lane[39].mux.b_LUT4_Z_D_LUT4_C_Z_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z[3] (83,33) -> (83,66)
+Info: 2.33 ns logic, 13.50 ns routing
+```
+
+Run 13 makes four changes:
+
+- Entries spend a cycle in the input stage and a second in registers beside their queue, from which the entry RAMs are written. The queue's copy of the write bits is kept, because synthesis would otherwise merge it with the stage's copy in the middle.
+- Each queue is split into a head block (`le_bank_queue_head`), with the stamps, same-bucket flags, pointers, occupancy and tag RAMs that the picker and a pop need every cycle, and an entry store (`le_bank_queue`) beside its bank. The head block sends the read address and the odd-head bit to the store, which registers both RAM parts as read and puts them in order behind the registers.
+- Each head block counts write cycles in its own copy of the stamp, advanced by a one-bit write flag, so no stamp register drives all 16 queues.
+- The admission counts each queue's load from the entries it accepts and from the fetch registers, which show the pops a cycle late, so it reads no queue state. Simulation checks in every cycle that the count equals the entries held, written or staged plus last cycle's pops.
+
+An entry can now be granted three cycles after it is accepted instead of two. The specification's latency table gives the queue and picker wait one more cycle, 413 ns, and the total 1,267 ns.
+
+| Image | Seed | Run 12, compact | Run 12, spread | Run 13, compact | Run 13, spread |
+|---|---|---|---|---|---|
+| L2 | 1 | 101.49 | 69.20 | 106.51 | 105.09 |
+| L2 | 2 | 104.47 | 72.13 | 104.67 | 104.72 |
+| L2 | 3 | 100.63 | 67.00 | 111.59 | 106.20 |
+| flow | 1 | 105.53 | 63.16 | 107.82 | 102.75 |
+| flow | 2 | 102.92 | 63.38 | 108.28 | 107.48 |
+| flow | 3 | 106.29 | 60.05 | 103.44 | 109.48 |
+
+Spread, the worst path of the flow seed 1 runs from the stage's pair flag, which still reaches all 16 head blocks, to the next stamp of bank 0's head. The placer put that head block at (47,12), beside its bank rather than by the picker:
+
+```
+Info:   clk-to-q  0.46  0.46 Source lane_pair_TRELLIS_FF_Q.Q
+Info:    routing  3.39  3.85 Net lane_pair (68,50) -> (47,12)
+Info:    routing  1.87  9.40 Net bank[0].head.state_pop[7] (54,16) -> (57,31)
+Info:      setup  0.00  9.73 Source bank[0].head.next_stamp_TRELLIS_FF_Q_7.DI
+Info: 1.71 ns logic, 8.02 ns routing
+```
+
+The same flag starts the worst path of the spread L2 seed 1 (9.52 ns). Each head block could compare the staged lanes itself and keep its own pair flag, as it already does for the first lane's flag, which would remove this broadcast. That was not done, because every seed met the target without it.
+
 ## Unit testbench
 
-`tb/unit/dispatch/run.sh <KEY_W> <seed> <cycles>` builds `tb/unit/dispatch/le_dispatch_tb.sv` in Verilator and checks every cycle against a model of the queues: the exact grant set (oldest heads by acceptance cycle, ties to the lower bank, two whenever two queues can be granted), every fetched entry and its pair against the queue order, `enq_ready` and `tok_ready` against the admission rule, and at the end that every accepted entry was fetched once. On the final RTL, seed 21 and 300,000 cycles passed at both widths:
+`tb/unit/dispatch/run.sh <KEY_W> <seed> <cycles>` builds `tb/unit/dispatch/le_dispatch_tb.sv` in Verilator and checks every cycle against a model of the queues: the exact grant set (oldest heads by acceptance cycle, ties to the lower bank, two whenever two queues can be granted), every fetched entry and its pair against the queue order, `enq_ready` and `tok_ready` against the admission rule, and at the end that every accepted entry was fetched once. The model takes an entry accepted in cycle c as grantable from c + 3. On the RTL of run 13, seeds 1, 2 and 3 of 100,000 cycles passed at both widths, and so did seed 21 of 300,000 cycles, shown here for the 104-bit image:
 
 ```
 hot bucket drain: 16 queued, 16 lookups in 8 fetches
-accepted 377052 (tokens 9007), fetches 280866, pairs 96186, stall cycles 37234
-cycles of one hot bucket at full rate without a stall 14358
-cycles with two or more grantable heads and allow high 58543, cycles with two grants 58543
+accepted 355457 (tokens 10382), fetches 266833, pairs 88624, stall cycles 45468
+cycles of one hot bucket at full rate without a stall 10150
+cycles with two or more grantable heads and allow high 55279, cycles with two grants 55279
 le_dispatch_tb: 1 passed, 0 failed
 ```
 
-`tb/unit/dispatch/run.sh mutants` plants one bug at a time in a copy of the RTL and fails unless the testbench catches each:
+The stimulus follows `enq_ready`, so these counts are not those of run 12 on the same seed, which accepted 377,052 entries with 37,234 stall cycles. An entry now counts against its queue's room for one cycle more before it can leave, which is the likely cause of the extra stalls in the phases that hold allow low or crowd a few banks. It was not measured phase by phase. One hot bucket at two lookups per cycle still never stalled the lanes.
+
+`tb/unit/dispatch/run.sh mutants` plants one bug at a time in a copy of the RTL and fails unless the testbench catches each. The rows of run 12 were aimed at the same faults in the new files, and four rows were added for the new logic:
 
 | Planted bug | First error |
 |---|---|
-| stamp order reversed in the picker's comparison | cycle 1771: fetch 1020, expected 0420 |
-| a head written into an empty queue taken as older than a queued head | cycle 1239: fetch 8400, expected 0c00 |
-| a grant tree LUT that lets two older heads through | cycle 289: fetch 0700, expected 0500 |
-| a pair formed before its second entry is written | cycle 1782: bank 12 fetch_pair 1, expected 0 |
-| same-bucket flag set behind an entry that is not a lookup | cycle 36: bank 10 fetch_pair 1, expected 0 |
-| queue state advanced on a grant with allow low | cycle 13: enq_ready 1, expected 0 |
-| admission leaves room for one entry instead of two | cycle 65: enq_ready 1, expected 0 |
+| stamp order reversed in the picker's comparison | cycle 6207: fetch 0028, expected 0009 |
+| a head written into an empty queue taken as older than a queued head | cycle 2178: fetch 1080, expected 0088 |
+| a grant tree LUT that lets two older heads through | cycle 1223: fetch 0d00, expected 0500 |
+| a pair formed before its second entry is written | cycle 1768: bank 12 fetch_pair 1, expected 0 |
+| same-bucket flag set behind an entry that is not a lookup | cycle 37: bank 10 fetch_pair 1, expected 0 |
+| queue state advanced on a grant with allow low | at 95 ns: admission counts 8 in queue 9, which holds 6 and popped 0 |
+| admission leaves room for one entry instead of two | cycle 61: enq_ready 1, expected 0 |
 | a waiting token does not drop enq_ready | cycle 32: enq_ready 1, expected 0 |
+| head block written in the stage cycle, before the entry store | at 75 ns: admission counts 4 in queue 9, which holds 6 and popped 0 |
+| admission count takes a pair's fetch as one pop | at 195 ns: admission counts 15 in queue 9, which holds 12 and popped 2 |
+| a queue's stamp advanced by its own writes only | cycle 6207: fetch 0028, expected 0009 |
+| entry store takes lane 1 only when lane 0 is staged | cycle 32: bank 0 meta0 0000000, expected 0e01301 (id 23) |
 
 ```
-mutants: 8 passed, 0 failed
+mutants: 12 passed, 0 failed
 ```
+
+Three rows are caught first by the RTL's own check of the admission count, which stops the simulation, rather than by the testbench's model.
+
+The core testbench with the real dispatch (`tb/unit/core/run.sh l2 real` and `flow real`) passed 9 of 9 at both widths, and `make sim-ci` passed every scenario, with worst latencies of 1,335 to 1,656 ns per scenario. `make lint` and `make pack` passed for both images, and `make mutants` caught its five rows.
 
 ## Not checked
 
-The ports are not timed out of context. The unit was not placed with the shell or beside the banks, where the queues will sit in the floorplan, so the routes between queues and picker in the full image can be longer than here. Only seeds 1 to 3 were run. The testbench ran in Verilator only, and the RTL was elaborated in Icarus but not simulated there.
+Neither image has been placed and routed with run 13's dispatch, so its gain in the full image is not known. The spread placement holds the entry stores and the picker where the full image puts them, but the head blocks and the stage find their own place, and there is nothing else on the die to crowd them. The ports are not timed out of context, so the paths from `enq_*`, `tok_*` and `allow`, and from the fetch registers to the banks, are checked only in the full build. The router was nextpnr's default, not router2 as in the full build. Only seeds 1 to 3 were run, for run 12's RTL placed spread as well. The testbench ran in Verilator only.
