@@ -2,11 +2,11 @@
 
 `le_dispatch` was synthesized alone by yosys (`read_slang`, then `synth_ecp5 -nowidelut`) and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F, CABGA554, speed grade 7, with `--out-of-context --freq 100 --placer static`. The target of 100 MHz is a third above the 75 MHz core clock. Seeds ran side by side, at most three at a time. The command is `flow/ooc_dispatch.sh <KEY_W> <seed> ...`, which prints the cell counts per unit, each seed's figures and the groups of endpoints later than 9.6 ns, and fails unless every seed's report reaches 100 MHz.
 
-Runs 1 to 12 left the whole unit to the placer, which keeps the 16 queues together (the compact placement). From run 13 every seed is also placed spread: with `SPREAD=1`, `flow/ooc_dispatch_spread.py` holds each queue's entries to its bank's region of the split floorplan (`flow/floorplan.py`) and the picker to a box in the middle of the die (x 55 to 104, y 25 to 65), as the full image places them, and leaves the head blocks and the input stage to the placer.
+Runs 1 to 12 left the whole unit to the placer, which keeps the 16 queues together (the compact placement). From run 13 every seed is also placed spread: with `SPREAD=1`, `flow/ooc_dispatch_spread.py` holds each queue's entries to its bank's region of the split floorplan (`flow/floorplan.py`), as the full image places them, and the picker to a box in the middle of the die (x 55 to 104, y 25 to 65). It leaves the head blocks and the input stage to the placer.
 
 ## Result
 
-Both images meet 100 MHz on all three seeds of run 13, compact and spread.
+Both images meet 100 MHz on all three seeds of run 13, compact and spread. In the full images the dispatch still limits core_clk, at 64.54 MHz (flow) and 50.46 MHz (L2), as the section on the full image describes.
 
 | Image | KEY_W | Seed | Compact (MHz) | Spread (MHz) |
 |---|---|---|---|---|
@@ -132,7 +132,7 @@ Info: 2.33 ns logic, 7.22 ns routing
 
 ## Queues beside their banks
 
-In the full image each queue is placed beside its bank, whose logic its fetch registers feed, and the banks lie in four rows of four over the die. The input stage, the stamp register, the admission and the picker stay in the middle. In run 12 one cycle carried a register in the middle to every queue and on through logic: the stamp into each queue's next-stamp select, the staged key and metadata through the two-way select into the entry RAMs, the tags into the tag RAMs, and the fill of every queue back into the admission. Placed compact these wires were short, and the full flow image reached 49.05 MHz on core_clk with every late endpoint in the dispatch.
+In the full image each queue is placed beside its bank, whose logic its fetch registers feed, and the banks lie in four rows of four over the die. The input stage, the stamp register and the admission are each one block, which drives all 16 queues. In run 12 one cycle carried such a register to every queue and on through logic: the stamp into each queue's next-stamp select, the staged key and metadata through the two-way select into the entry RAMs, the tags into the tag RAMs, and the fill of every queue back into the admission. Placed compact these wires were short. In the full flow image, placed and routed before this change, core_clk reached 49.05 MHz, and all 377 endpoints later than 12.93 ns were in the dispatch, the worst at 20.39 ns from the stamp register to a queue's next stamp. The L2 image reached 51.44 MHz.
 
 Held as in the full image, run 12's RTL shows the same picture out of context, at 60.05 to 63.38 MHz in the flow image and 67.00 to 72.13 MHz in L2. On the flow seed 1 it reached 63.16 MHz with 49 endpoints late. The worst is the admission gathering the fill of every queue, followed by `tok_ready` (13.38 ns), 13 queue next-stamp registers (11.43 ns) and the picker's quadrant flags (10.39 ns):
 
@@ -173,6 +173,36 @@ Info: 1.71 ns logic, 8.02 ns routing
 ```
 
 The same flag starts the worst path of the spread L2 seed 1 (9.52 ns). Each head block could compare the staged lanes itself and keep its own pair flag, as it already does for the first lane's flag, which would remove this broadcast. That was not done, because every seed met the target without it.
+
+## Full image
+
+Both images were placed and routed with run 13's dispatch, one seed each, as `make build/pnr/<image>-s1.config` does it (floorplan `split`, static placer, router2). Endpoints are counted from the report's detailed net timing, core_clk only, later than 12.93 ns (13.33 ns less 0.4 ns of setup).
+
+| Image | core_clk before (MHz) | core_clk, run 13 (MHz) | Late endpoints | In the dispatch | Worst (ns) |
+|---|---|---|---|---|---|
+| L2 | 51.44 | 50.46 | 221 | 189 | 19.82 |
+| flow | 49.05 | 64.54 | 154 (377 before) | 140 | 15.49 |
+
+The flow image gained 15.5 MHz, but neither image meets 75 MHz, and the L2 image did not gain. In both the placer put the input stage beside the lanes on the left (median x 25 and 32), the picker at the right edge (median x 101 and 109, spread from x 55 to 124), and the head blocks wherever it found room between them, seven of the 16 right of x 100 in either image. So the broadcasts from the stage still cross the die. In the flow image the worst path is a staged key bit with nothing else in its cycle:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_dispatch.stage_key_TRELLIS_FF_Q_41.Q
+Info:    routing  15.03  15.49 Net u_core.u_dispatch.stage_key[144] (21,59) -> (69,14)
+Info:      setup  0.00  15.49 Source u_core.u_dispatch.bank[2].queue.lane_entry_TRELLIS_FF_Q_169.M
+```
+
+In the L2 image it is the stage's pair flag into the next-stamp logic of bank 3's head block, placed at the right edge:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_dispatch.lane_pair_TRELLIS_FF_Q.Q
+Info:    routing  12.04  12.50 Net u_core.u_dispatch.lane_pair (42,54) -> (114,12)
+Info:      setup  0.00  19.82 Source u_core.u_dispatch.bank[3].head.next_stamp_TRELLIS_FF_Q_1.DI
+Info: 2.12 ns logic, 17.69 ns routing
+```
+
+The spread placement out of context does not show this, because it leaves the whole die to the dispatch. What remains is placement as much as logic: every head block must take what it uses from the stage through registers of its own, as the entry stores do, the pair flag included, and the stage, the head blocks and the picker must be kept together near the middle of the die, or the stage's broadcast must get a second register level on its way to the stores.
+
+Holding the stage and the head blocks in one region of the die was tried on the L2 image, seed 1, with a changed copy of the floorplan hook that was not kept. With the picker as well in x 45 to 85, y 25 to 70, the placer could not legalise. With the picker in x 38 to 92, y 18 to 78, and without it in x 45 to 85, y 25 to 70, the placer's core_clk estimates were 67.37 and 65.08 MHz against 66.71 MHz without the region, but the router's overuse grew to 5,566 and 4,630 wires by its 40th iteration, where the run without the region was down to 27 and converged after 79. Both were stopped at the 43rd iteration. A region alone crowds the middle of the die, so the next step is in the RTL.
 
 ## Unit testbench
 
@@ -215,4 +245,4 @@ The core testbench with the real dispatch (`tb/unit/core/run.sh l2 real` and `fl
 
 ## Not checked
 
-Neither image has been placed and routed with run 13's dispatch, so its gain in the full image is not known. The spread placement holds the entry stores and the picker where the full image puts them, but the head blocks and the stage find their own place, and there is nothing else on the die to crowd them. The ports are not timed out of context, so the paths from `enq_*`, `tok_*` and `allow`, and from the fetch registers to the banks, are checked only in the full build. The router was nextpnr's default, not router2 as in the full build. Only seeds 1 to 3 were run, for run 12's RTL placed spread as well. The testbench ran in Verilator only.
+The full images were placed and routed on one seed each, and their figures from before this change come from an earlier run on an older tree. The spread placement holds the entry stores where the full image puts them, but it holds the picker in the middle of the die, where the full image's placer did not put it, and it leaves the whole die to the dispatch. The ports are not timed out of context, so the paths from `enq_*`, `tok_*` and `allow`, and from the fetch registers to the banks, are checked only in the full build. The router was nextpnr's default, not router2 as in the full build. Only seeds 1 to 3 were run, for run 12's RTL placed spread as well. The testbench ran in Verilator only.
