@@ -8,15 +8,24 @@ module le_sram_counters (
   output logic [31:0] count_word
 );
 
+  // The ports lie at opposite edges of the die, so their events are registered here
+  // before they reach the adders, and the counts lag the accesses by a cycle.
+  logic [1:0] read_seen, write_seen;
+
+  always_ff @(posedge clk) begin
+    read_seen  <= read;
+    write_seen <= write;
+  end
+
   logic [2:0][31:0] count;
 
   always_ff @(posedge clk)
     if (rst) begin
       count <= '0;
     end else begin
-      count[0] <= count[0] + 32'(read[0]);
-      count[1] <= count[1] + 32'(read[1]);
-      count[2] <= count[2] + {30'd0, write[0] & write[1], write[0] ^ write[1]};
+      count[0] <= count[0] + 32'(read_seen[0]);
+      count[1] <= count[1] + 32'(read_seen[1]);
+      count[2] <= count[2] + {30'd0, write_seen[0] & write_seen[1], write_seen[0] ^ write_seen[1]};
     end
 
   // kept through a reset, because the register port may be reading it

@@ -48,33 +48,36 @@ module le_sram_pins (
   assign pin_adv_ld_n = 1'b0;
 
   // write data, two edges behind its address
-  logic        drive_1, drive_2;
+  // The drive flag is kept in true form, as its inverse is the WE# register, which
+  // synthesis would merge with it.
+  logic        drive_1;
   logic [35:0] data_1, data_2;
 
   always_ff @(posedge sram_clk)
-    if (sram_rst) begin
+    if (sram_rst)
       drive_1 <= 1'b0;
-      drive_2 <= 1'b0;
-    end else begin
+    else
       drive_1 <= access && write;
-      drive_2 <= drive_1;
-    end
 
   always_ff @(posedge sram_clk) begin
     data_1 <= write_data;
     data_2 <= data_1;
   end
 
-  // dq resets
+  // dq resets and output enables
   // Each group of nine pins takes its own copy of the reset on the capture clock, so the
   // hop from sram_clk drives four flops and each copy reaches only its group within a full
-  // capture_clk cycle. The copies are primitives, as synthesis merges identical registers.
+  // capture_clk cycle. The output enable is copied per group on sram_clk, already inverted,
+  // so each copy drives its group's nine I/O registers with no LUT on the way within the
+  // sram_clk to capture_clk phase. The copies are primitives, as synthesis merges identical
+  // registers.
   localparam int GROUP_PINS = 9;
 
-  logic [36/GROUP_PINS-1:0] dq_rst;
+  logic [36/GROUP_PINS-1:0] dq_rst, release_2;
 
   for (genvar g = 0; g < 36 / GROUP_PINS; g++) begin : g_dq_rst
     FD1S3BX u_copy (.PD(1'b0), .D(sram_rst), .CK(capture_clk), .Q(dq_rst[g]));
+    FD1S3JX u_release (.PD(sram_rst), .D(!drive_1), .CK(sram_clk), .Q(release_2[g]));
   end
 
   // dq registers on the capture clock
@@ -98,7 +101,7 @@ module le_sram_pins (
         dq_in_q[i]  <= dq_in[i];
       end
 
-    OFS1P3JX u_off (.PD(dq_rst[i / GROUP_PINS]), .D(!drive_2), .SP(1'b1), .SCLK(capture_clk), .Q(dq_off_q[i]));
+    OFS1P3JX u_off (.PD(dq_rst[i / GROUP_PINS]), .D(release_2[i / GROUP_PINS]), .SP(1'b1), .SCLK(capture_clk), .Q(dq_off_q[i]));
     BB u_pad (.I(dq_out_q[i]), .T(dq_off_q[i]), .O(dq_in[i]), .B(pin_dq[i]));
   end
 

@@ -84,24 +84,31 @@ module le_sram_port
       aborting <= reset_seen && port_closed && (aborting || armed);
     end
 
+  // core reset
+  // Synthesis may share one synchronizer between the two ports, so each port takes its own
+  // copy of the core reset, a primitive to keep it from being merged. The return room flag
+  // falls with the synchronizer a cycle before the copy rises, which keeps the copy out of
+  // the issue decision.
+  logic core_down, down;
+
+  le_sync u_core_down (.clk(sram_clk), .d(core_rst), .q(core_down));
+  FD1S3BX u_down (.PD(1'b0), .D(core_down), .CK(sram_clk), .Q(down));
+
   // head item
   // The next item waits in a register, so the issue decision starts from flops and not
   // from the FIFO's distributed RAM.
-  logic                 core_down;
   sram_req_t            head;
   logic                 head_valid, head_read, head_write, head_access;
   logic                 second, load, issue;
   sram_req_t            next_item;
 
-  le_sync u_core_down (.clk(sram_clk), .d(core_rst), .q(core_down));
-
   assign next_item = second ? pair_word[PAIR_W-1 -: $bits(sram_req_t)]
                             : pair_word[$bits(sram_req_t) -: $bits(sram_req_t)];
-  assign load      = pair_valid && !core_down && (issue || !head_valid);
+  assign load      = pair_valid && !down && (issue || !head_valid);
   assign pair_pop  = load && (second || !pair_word[0]);
 
   always_ff @(posedge sram_clk)
-    if (sram_rst || core_down) begin
+    if (sram_rst || down) begin
       head_valid <= 1'b0;
       second     <= 1'b0;
     end else if (load) begin
@@ -121,7 +128,9 @@ module le_sram_port
 
   // issue
   // Read data leaves the part through the edge where a write issued right after the read
-  // would put its data, so a write waits one cycle behind a read.
+  // would put its data, so a write waits one cycle behind a read. The wait leaves out the
+  // abort flag, to keep the issue decision to one LUT, so an aborted write behind a read
+  // may wait a cycle it did not need.
   // The return room is registered and checked a cycle early against two more items than
   // are in flight, which keeps the FIFO pointer arithmetic out of the issue path at the
   // cost of two entries. That count is kept in a register beside the stage flags.
@@ -131,21 +140,28 @@ module le_sram_port
   logic                 read_last;
 
   always_ff @(posedge sram_clk)
-    if (sram_rst || core_down) begin
+    if (sram_rst || down) begin
       return_room_q <= '0;
       needed        <= FLIGHT_W'(2);
-      room_ok       <= 1'b0;
     end else begin
       return_room_q <= return_room;
       needed        <= needed + FLIGHT_W'(issue) - FLIGHT_W'(stage_valid[READ_DELAY]);
-      room_ok       <= return_room_q > needed;
     end
 
-  assign issue = head_valid && !core_down && room_ok && !(head_write && head_access && read_last);
+  always_ff @(posedge sram_clk)
+    if (sram_rst || down || core_down)
+      room_ok <= 1'b0;
+    else
+      room_ok <= return_room_q > needed;
+
+  assign issue = head_valid && room_ok && !(head_write && read_last);
 
 `ifndef SYNTHESIS
   always @(posedge sram_clk)
-    if (!sram_rst && !core_down && needed != FLIGHT_W'($countones(stage_valid) + 2))
+    if (issue && down)
+      $error("item issued during a core reset");
+  always @(posedge sram_clk)
+    if (!sram_rst && !down && needed != FLIGHT_W'($countones(stage_valid) + 2))
       $error("items in flight counted as %0d, %0d staged", needed, $countones(stage_valid));
 `endif
 
@@ -204,7 +220,7 @@ module le_sram_port
   end
 
   always_ff @(posedge sram_clk)
-    if (sram_rst || core_down)
+    if (sram_rst || down)
       stage_valid <= '0;
     else
       stage_valid <= {stage_valid[READ_DELAY-1:0], issue};

@@ -14,7 +14,7 @@ common="rtl/le_pkg.sv rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/comm
 case $test in
   sram_port)
     sources="$common rtl/shell/le_sram_pins.sv rtl/shell/le_sram_port.sv
-      sim/ODDRX1F.sv sim/BB.sv sim/OFS1P3JX.sv sim/FD1S3BX.sv tb/le_tb_pkg.sv tb/le_tb_sram.sv sim/test/tb_sram_port.sv" ;;
+      sim/ODDRX1F.sv sim/BB.sv sim/OFS1P3JX.sv sim/FD1S3BX.sv sim/FD1S3JX.sv tb/le_tb_pkg.sv tb/le_tb_sram.sv sim/test/tb_sram_port.sv" ;;
   clocks)
     sources="$common sim/test/tb_clocks.sv" ;;
   *)
