@@ -134,13 +134,25 @@ module le_link_rx_align (
     latest  <= latest_next;
   end
 
+  // latest phase per group of lanes
+  // The lanes of one group lie close together, but the groups span the left edge, so each
+  // group computes its delays from its own copy of the latest phase, a cycle later. The
+  // copies are primitives, as synthesis merges identical registers.
+  logic [GROUPS-1:0][3:0] group_latest;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_latest
+    for (genvar b = 0; b < 4; b++) begin : g_bit
+      FD1S3BX u_copy (.PD(1'b0), .D(latest[b]), .CK(clk), .Q(group_latest[g][b]));
+    end
+  end
+
   // lane delays, frozen at lock
   logic [RX_LANES-1:0][1:0] delay, delay_next;
 
   always_comb
     for (int lane = 0; lane < RX_LANES; lane++) begin
       logic [4:0] distance;
-      distance = 5'(latest) + 5'(TRAIN_CYCLES) - 5'(phase[lane]);
+      distance = 5'(group_latest[lane / GROUP_LANES]) + 5'(TRAIN_CYCLES) - 5'(phase[lane]);
       if (distance >= 5'(TRAIN_CYCLES))
         distance = distance - 5'(TRAIN_CYCLES);
       delay_next[lane] = distance[1:0];
@@ -166,8 +178,8 @@ module le_link_rx_align (
     end
 
 `ifndef SYNTHESIS
-  // the lane delays are frozen at lock from phases up to three cycles old
-  logic [RX_LANES-1:0][3:0] phase_1, phase_2, phase_3, phase_4;
+  // the lane delays are frozen at lock from phases up to four cycles old
+  logic [RX_LANES-1:0][3:0] phase_1, phase_2, phase_3, phase_4, phase_5;
   logic                     locked_1;
 
   always_ff @(posedge clk) begin
@@ -175,12 +187,13 @@ module le_link_rx_align (
     phase_2  <= phase_1;
     phase_3  <= phase_2;
     phase_4  <= phase_3;
+    phase_5  <= phase_4;
     locked_1 <= locked;
   end
 
   always @(posedge clk)
-    if (locked && !locked_1 && (phase_1 != phase_2 || phase_2 != phase_3 || phase_3 != phase_4))
-      $error("lock taken on lane phases that moved in the three cycles before");
+    if (locked && !locked_1 && (phase_1 != phase_2 || phase_2 != phase_3 || phase_3 != phase_4 || phase_4 != phase_5))
+      $error("lock taken on lane phases that moved in the four cycles before");
 `endif
 
   // deskew

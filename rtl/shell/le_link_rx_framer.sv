@@ -30,19 +30,26 @@ module le_link_rx_framer (
   logic [3:0] epoch;
   assign epoch = '0;
 
+  // The deskewed word is registered again here, because its lanes' registers span the left
+  // edge and the word feeds the crc terms and the pattern checks below.
+  logic [RX_WORD_W-1:0] arrived;
+
+  always_ff @(posedge clk)
+    arrived <= word;
+
   // the data terms of the crc are found a cycle ahead, in two halves, as the word is registered
   logic [RX_WORD_W-1:0] current;
   logic [31:0]          early_part, late_part, early_part_next, late_part_next;
 
   le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_early (
     .crc_in  ('0),
-    .data    ({word[RX_WORD_W-1 -: RX_WORD_W/2], {RX_WORD_W/2{1'b0}}}),
+    .data    ({arrived[RX_WORD_W-1 -: RX_WORD_W/2], {RX_WORD_W/2{1'b0}}}),
     .crc_out (early_part_next)
   );
 
   le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_late (
     .crc_in  ('0),
-    .data    ({{RX_WORD_W/2{1'b0}}, word[RX_WORD_W/2-1:0]}),
+    .data    ({{RX_WORD_W/2{1'b0}}, arrived[RX_WORD_W/2-1:0]}),
     .crc_out (late_part_next)
   );
 
@@ -50,14 +57,14 @@ module le_link_rx_framer (
   logic sync_data, sync_idle, sync_word, all_ones, all_zero, all_signal;
 
   always_ff @(posedge clk) begin
-    current    <= word;
+    current    <= arrived;
     early_part <= early_part_next;
     late_part  <= late_part_next;
-    sync_data  <= word[RX_WORD_W-1 -: 8] == SYNC_DATA;
-    sync_idle  <= word[RX_WORD_W-1 -: 8] == SYNC_IDLE;
-    all_ones   <= &word;
-    all_zero   <= ~|word;
-    all_signal <= word == {RX_LANES{4'b0001}};
+    sync_data  <= arrived[RX_WORD_W-1 -: 8] == SYNC_DATA;
+    sync_idle  <= arrived[RX_WORD_W-1 -: 8] == SYNC_IDLE;
+    all_ones   <= &arrived;
+    all_zero   <= ~|arrived;
+    all_signal <= arrived == {RX_LANES{4'b0001}};
   end
 
   assign sync_word = sync_data || sync_idle;

@@ -38,6 +38,13 @@ module le_link_tx_fabric (
     .q   ({rx_locked_seen, partner_locked_seen})
   );
 
+  // The reply queue's read side and the framer reset from a copy of tx_rst, which the
+  // placer can keep beside them, as tx_rst also reaches the serializers and the note queue.
+  // The copy is a primitive, so that it is set at configuration like the synchronizer.
+  logic framer_rst;
+
+  FD1S3BX u_framer_rst (.PD(1'b0), .D(tx_rst), .CK(tx_clk), .Q(framer_rst));
+
   // reply queue from the core, a second reply empty when only one is pushed
   logic                   reply_valid, reply_pop;
   logic [2*REPLY_W+3:0]   reply_entry;
@@ -57,7 +64,7 @@ module le_link_tx_fabric (
     .wr_full  (),
     .wr_room  (txq_room),
     .rd_clk   (tx_clk),
-    .rd_rst   (tx_rst),
+    .rd_rst   (framer_rst),
     .rd_en    (reply_pop),
     .rd_data  (reply_entry),
     .rd_valid (reply_valid)
@@ -68,7 +75,7 @@ module le_link_tx_fabric (
 
   le_link_tx_framer u_framer (
     .clk            (tx_clk),
-    .rst            (tx_rst),
+    .rst            (framer_rst),
     .rx_locked      (rx_locked_seen),
     .partner_locked (partner_locked_seen),
     .tx_locked      (tx_locked),

@@ -167,7 +167,7 @@ module le_link_tx_framer (
   // reply intake through a holding register, dropping replies of another epoch;
   // the fifo's block RAM output is slow, so nothing else is computed from it
   logic [2*REPLY_W+3:0] hold;
-  logic                 hold_valid, hold_take, first_valid, second_valid, space_for_two;
+  logic                 hold_valid, hold_move, first_valid, second_valid, space_for_two;
   logic [2:0]           staged_count_next;
   reply_t               first_reply, second_reply;
   logic [3:0]           reply_epoch;
@@ -175,8 +175,7 @@ module le_link_tx_framer (
   assign {reply_epoch, second_reply, first_reply} = hold;
   assign first_valid  = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
-  assign hold_take    = framing && hold_valid && space_for_two;
-  assign reply_pop    = reply_valid && (!hold_valid || hold_take);
+  assign reply_pop    = reply_valid && (!hold_valid || hold_move);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -185,12 +184,36 @@ module le_link_tx_framer (
     end else if (reply_pop) begin
       hold_valid <= 1'b1;
       hold       <= reply_entry;
-    end else if (hold_take) begin
+    end else if (hold_move) begin
       hold_valid <= 1'b0;
     end
 
+  // The valid replies of a held entry are packed to the front in a second register, so
+  // the ring's write selects depend on the write pointer alone and its enables on flags.
+  logic   intake_valid, intake_take, packed_first, packed_second;
+  reply_t packed_reply, spare_reply;
+
+  assign intake_take = framing && intake_valid && space_for_two;
+  assign hold_move   = hold_valid && (!intake_valid || intake_take);
+
+  always_ff @(posedge clk)
+    if (rst)
+      intake_valid <= 1'b0;
+    else if (hold_move)
+      intake_valid <= 1'b1;
+    else if (intake_take)
+      intake_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (hold_move) begin
+      packed_first  <= first_valid || second_valid;
+      packed_second <= first_valid && second_valid;
+      packed_reply  <= first_valid ? first_reply : second_reply;
+      spare_reply   <= second_reply;
+    end
+
   // the count and the space for two more replies are kept in registers
-  assign staged_count_next = staged_count - 3'(slots_taken) + (hold_take ? 3'(first_valid) + 3'(second_valid) : 3'd0);
+  assign staged_count_next = staged_count - 3'(slots_taken) + (intake_take ? 3'(packed_first) + 3'(packed_second) : 3'd0);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -203,13 +226,13 @@ module le_link_tx_framer (
       read_pointer  <= read_pointer + slots_taken;
       staged_count  <= staged_count_next;
       space_for_two <= staged_count_next <= 3'(STAGED - 2);
-      if (hold_take)
-        write_pointer <= write_pointer + 2'(first_valid) + 2'(second_valid);
-      if (hold_take) begin
-        if (first_valid)
-          staged[write_pointer] <= first_reply;
-        if (second_valid)
-          staged[write_pointer + 2'(first_valid)] <= second_reply;
+      if (intake_take)
+        write_pointer <= write_pointer + 2'(packed_first) + 2'(packed_second);
+      if (intake_take) begin
+        if (packed_first)
+          staged[write_pointer] <= packed_reply;
+        if (packed_second)
+          staged[write_pointer + 1'b1] <= spare_reply;
       end
     end
 
