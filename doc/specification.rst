@@ -170,7 +170,7 @@ Interface timing
 SRAM interface
 ~~~~~~~~~~~~~~
 
-Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. During a reset of one SRAM port alone, the request side shows no room within two core cycles, every queued or in-flight item then returns with its error flag set and makes no new access, and an access already started at the pins finishes.
+Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. The wait does not look at the abort flag, so an aborted write may also wait. During a reset of one SRAM port alone, the request side shows no room within two core cycles, every queued or in-flight item then returns with its error flag set and makes no new access, and an access already started at the pins finishes.
 
 Address, control and write data leave from I/O registers, the SRAM clock is forwarded inverted through an ODDRX1F so that the SRAM samples half a cycle after the address leaves, and read data is captured in I/O registers on the capture clock. The budget below takes each figure from the speed grade 7 timing database (D) or assumes it until a part and a board are chosen (A).
 
@@ -368,7 +368,7 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - none
    * - ``sram_clk``
      - ``capture_clk``
-     - write data and output enables into the DQ I/O registers, and ``sram_rst`` into one reset copy per nine DQ pins (``u_pins.g_dq_rst``)
+     - write data into the DQ I/O registers, the output enable from one inverted copy per nine DQ pins (``u_pins.g_dq_rst[*].u_release``) into the I/O registers of its group with no logic between, and ``sram_rst`` into one reset copy per nine DQ pins (``u_pins.g_dq_rst[*].u_copy``)
      - fixed phase
      - phase budget
    * - ``capture_clk``
@@ -440,7 +440,7 @@ The bits of ``status_sync`` and ``u_status_sync`` are independent levels and can
 
 ``word_toggle``, ``word_long`` and ``spi_cs_n`` share one synchronizer. A word is taken only after CS# has been seen high in two consecutive ``mgmt_clk`` cycles, so the length flag, which can change up to one ``spi_sclk`` edge after the toggle, has settled by then.
 
-Both SRAM ports synchronize ``core_rst`` into ``sram_clk`` alike, so synthesis may keep one of the two ``u_core_down`` copies.
+Both SRAM ports synchronize ``core_rst`` into ``sram_clk`` alike, so synthesis may keep one of the two ``u_core_down`` copies. Each port therefore takes its own registered copy of it (``u_down``), which holds the port's controller in reset a cycle after the synchronizer. The return room flag is cleared by the synchronizer itself, so no item issues in the cycle before the copy rises.
 
 The request flop of ``sram_rst`` (``u_clocks.sram_request``) is set by the board reset and clears at the next ``mgmt_clk`` edge, exactly as the first stage of the ``mgmt_rst`` synchronizer does, so synthesis keeps one flop for both.
 
@@ -462,6 +462,8 @@ A SNAPSHOT write requests a snapshot from the core, from both link halves and fr
 +---------------+----------------------------------------------+-------+-------------------------------------+
 | SRAM          | ``u_shell.u_regs.sram_counters.snapshot``    | 3     | into ``u_shell.u_regs.copy_word``   |
 +---------------+----------------------------------------------+-------+-------------------------------------+
+
+The SRAM access counters register each port's read and write events on arrival and count them a cycle later, so a snapshot can miss an access made in the cycle before its request.
 
 The link halves lie at the far side of the die from the register port, so each registers its selected word beside its counters and the word takes one ``mgmt_clk`` cycle to cross. The eight link words keep the register order of the interface document, receive counters 0 to 3, transmit counters 0 and 1, receive counter 4 and transmit counter 2, and ``le_shell`` maps each link index to its half.
 
@@ -505,7 +507,7 @@ Until the first frame header the receiver checks each word against the training 
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
-The receive CRC folds the data terms of a 96-bit word a cycle ahead, and a frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
+The deskewed word is registered once more beside the framer, which adds a cycle to the receive path. The receive CRC folds the data terms of a 96-bit word a cycle ahead, and a frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
 
 The receive side sends the transmit side four kinds of note through one ordered queue of 16 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
@@ -637,6 +639,8 @@ Each domain has its own reset, synchronized to its clock and released after its 
 |                | runs only if all its operands were written after the reset                    |
 +----------------+-------------------------------------------------------------------------------+
 
+Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
+
 The SPI shifter has no clock while SCLK is idle, so it is reset by CS# high. At the register port's reset release, the management side loads its toggle record from the synchronized SPI-side toggle, so a transfer shifted in during the reset is never taken afterwards.
 
 Latency
@@ -706,7 +710,7 @@ The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure c
 Floorplan
 ---------
 
-The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's port in rows 0 to 16 from column 60, and SRAM B's port in columns 98 to 126. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
+The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's pin logic in columns 98 to 126 and the rest of the port in rows 28 to 64 from column 102. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
 The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 

@@ -1,7 +1,8 @@
 # nextpnr hook before placement: the core floorplan
 #
-# The shell keeps to three regions by its pins: the link in the left columns, SRAM A's port
-# under the top edge, SRAM B's port at the right edge. The register port is left to the placer,
+# The shell keeps to regions by its pins: the link in the left columns, SRAM A's port under
+# the top edge, SRAM B's port at the right edge, each port's pin logic along its pins and the
+# rest of the port in a smaller box beside them. The register port is left to the placer,
 # because with it held at the right edge the static placer's strict legalisation did not finish.
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
@@ -32,10 +33,16 @@ MODES = ("banks", "queues", "split")
 # regions; with one column the flow image's banks could not be legalised
 SLACK = 5
 
-# shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold
+# shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold; a cell takes
+# the region of the longest hierarchy that contains it
+# SRAM A's data pins lie in columns 69 to 116 of the top edge, SRAM B's in rows 47 to 83 of
+# the right edge with its address pins in rows 11 to 38. With the whole port held to the
+# pins' span the static placer spread its request FIFO and head logic over 35 columns.
 SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
-         ("sram_a", (60, 0, 126, 16), ("u_sram_a",)),
-         ("right", (98, 17, 126, 88), ("u_sram_b",)))
+         ("sram_a_pins", (60, 0, 126, 16), ("u_sram_a.u_pins",)),
+         ("sram_a", (70, 0, 110, 12), ("u_sram_a",)),
+         ("sram_b_pins", (98, 17, 126, 88), ("u_sram_b.u_pins",)),
+         ("sram_b", (102, 28, 126, 64), ("u_sram_b",)))
 
 # only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
@@ -75,7 +82,8 @@ def main():
     for region, box, parts in SHELL:
         ctx.createRectangularRegion(region, *box)
         for part in parts:
-            shell[part] = region
+            shell["u_shell.%s." % part] = region
+    prefixes = sorted(shell, key=len, reverse=True)
 
     # the region each cell should keep to; a bank's EBRs are placed in order, so that a
     # way's EBRs are neighbours and the read token's copy shifts between neighbours
@@ -89,9 +97,9 @@ def main():
             cell.setAttr("BEL", ebr_site(int(match.group(1)), int(match.group(2)), mode))
             pinned += 1
             continue
-        match = re.match(r"u_shell\.(\w+)\.", name)
-        if match and match.group(1) in shell:
-            wanted[name] = shell[match.group(1)]
+        prefix = next((p for p in prefixes if name.startswith(p)), None)
+        if prefix:
+            wanted[name] = shell[prefix]
             continue
         match = re.match(pattern, name)
         if match:
@@ -141,9 +149,9 @@ def main():
         raise RuntimeError("floorplan: a bank without cells, counts %s" % counts)
     if pinned != 128:
         raise RuntimeError("floorplan: %d bank EBRs found, expected 128" % pinned)
-    print("floorplan %s: %d shell cells in 3 regions, %d bank cells in 16 regions, "
+    print("floorplan %s: %d shell cells in %d regions, %d bank cells in 16 regions, "
           "128 bank EBRs on their sites, %d cells of mixed carry chains left free"
-          % (mode, held, sum(counts), freed))
+          % (mode, held, len(SHELL), sum(counts), freed))
 
 
 main()
