@@ -85,13 +85,15 @@ module le_sram_port
     end
 
   // core reset
-  // Synthesis may share one synchronizer between the two ports, so each port takes its own
-  // copy of the core reset, a primitive to keep it from being merged. The return room flag
-  // falls with the synchronizer a cycle before the copy rises, which keeps the copy out of
-  // the issue decision.
-  logic core_down, down;
+  // The port registers core_rst on core_clk before its synchronizer, so the crossing starts
+  // beside the port and the long route from the core's reset stays inside core_clk. The
+  // register is a primitive, as synthesis would merge the two ports' copies. The controller
+  // then follows a copy of the synchronizer's output, while the return room flag falls with
+  // the synchronizer itself a cycle earlier, which keeps the copy out of the issue decision.
+  logic core_reset, core_down, down;
 
-  le_sync u_core_down (.clk(sram_clk), .d(core_rst), .q(core_down));
+  FD1S3BX u_core_reset (.PD(1'b0), .D(core_rst), .CK(core_clk), .Q(core_reset));
+  le_sync u_core_down (.clk(sram_clk), .d(core_reset), .q(core_down));
   FD1S3BX u_down (.PD(1'b0), .D(core_down), .CK(sram_clk), .Q(down));
 
   // head item
