@@ -37,34 +37,65 @@ module le_link_rx_framer (
   always_ff @(posedge clk)
     arrived <= word;
 
-  // the data terms of the crc are found a cycle ahead, in two halves, as the word is registered
-  logic [RX_WORD_W-1:0] current;
-  logic [31:0]          early_part, late_part, early_part_next, late_part_next;
+  // The data terms of the crc and the pattern checks are found two cycles ahead, first per
+  // quarter of the word and then combined, so neither stage is more than two LUTs deep.
+  localparam int QUARTER = RX_WORD_W / 4;
 
-  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_early (
+  logic [RX_WORD_W-1:0] settled, current;
+  logic [3:0][31:0]     quarter_part, quarter_next;
+  logic [3:0]           quarter_ones, quarter_zero, quarter_signal;
+  logic                 head_data, head_idle;
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_0 (
     .crc_in  ('0),
-    .data    ({arrived[RX_WORD_W-1 -: RX_WORD_W/2], {RX_WORD_W/2{1'b0}}}),
-    .crc_out (early_part_next)
+    .data    ({{(3*QUARTER){1'b0}}, arrived[QUARTER-1:0]}),
+    .crc_out (quarter_next[0])
   );
 
-  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_late (
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_1 (
     .crc_in  ('0),
-    .data    ({{RX_WORD_W/2{1'b0}}, arrived[RX_WORD_W/2-1:0]}),
-    .crc_out (late_part_next)
+    .data    ({{(2*QUARTER){1'b0}}, arrived[2*QUARTER-1:QUARTER], {QUARTER{1'b0}}}),
+    .crc_out (quarter_next[1])
   );
 
-  // training patterns and frame starts, also found a cycle ahead
-  logic sync_data, sync_idle, sync_word, all_ones, all_zero, all_signal;
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_2 (
+    .crc_in  ('0),
+    .data    ({{QUARTER{1'b0}}, arrived[3*QUARTER-1:2*QUARTER], {(2*QUARTER){1'b0}}}),
+    .crc_out (quarter_next[2])
+  );
+
+  le_crc32 #(.WIDTH(RX_WORD_W)) u_crc_3 (
+    .crc_in  ('0),
+    .data    ({arrived[RX_WORD_W-1:3*QUARTER], {(3*QUARTER){1'b0}}}),
+    .crc_out (quarter_next[3])
+  );
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < 4; q++) begin
+      quarter_part[q]   <= quarter_next[q];
+      quarter_ones[q]   <= &arrived[QUARTER*q +: QUARTER];
+      quarter_zero[q]   <= ~|arrived[QUARTER*q +: QUARTER];
+      quarter_signal[q] <= arrived[QUARTER*q +: QUARTER] == {(QUARTER/4){4'b0001}};
+    end
 
   always_ff @(posedge clk) begin
-    current    <= arrived;
-    early_part <= early_part_next;
-    late_part  <= late_part_next;
-    sync_data  <= arrived[RX_WORD_W-1 -: 8] == SYNC_DATA;
-    sync_idle  <= arrived[RX_WORD_W-1 -: 8] == SYNC_IDLE;
-    all_ones   <= &arrived;
-    all_zero   <= ~|arrived;
-    all_signal <= arrived == {RX_LANES{4'b0001}};
+    settled   <= arrived;
+    head_data <= arrived[RX_WORD_W-1 -: 8] == SYNC_DATA;
+    head_idle <= arrived[RX_WORD_W-1 -: 8] == SYNC_IDLE;
+  end
+
+  // training patterns and frame starts
+  logic [31:0] data_part;
+  logic        sync_data, sync_idle, sync_word, all_ones, all_zero, all_signal;
+
+  always_ff @(posedge clk) begin
+    current    <= settled;
+    data_part  <= quarter_part[0] ^ quarter_part[1] ^ quarter_part[2] ^ quarter_part[3];
+    sync_data  <= head_data;
+    sync_idle  <= head_idle;
+    all_ones   <= &quarter_ones;
+    all_zero   <= &quarter_zero;
+    all_signal <= &quarter_signal;
   end
 
   assign sync_word = sync_data || sync_idle;
@@ -112,7 +143,7 @@ module le_link_rx_framer (
     .crc_out (start_part)
   );
 
-  assign crc_next = (in_frame ? state_part : start_part) ^ early_part ^ late_part;
+  assign crc_next = (in_frame ? state_part : start_part) ^ data_part;
 
   // frame words wait here until the crc is known
   logic [RX_WORD_W-1:0] frame_ram [16];

@@ -166,51 +166,47 @@ module le_link_tx_framer (
 
   // reply intake through a holding register, dropping replies of another epoch;
   // the fifo's block RAM output is slow, so nothing else is computed from it
+  // The valid replies of a held entry are packed to the front in a second register, so
+  // the ring's write selects depend on the write pointer alone and its enables on flags.
+  // Each register loads whenever it is open, valid or not, so its enable is one LUT of
+  // flops and the fifo's valid flag reaches only the pop and the valid flag.
   logic [2*REPLY_W+3:0] hold;
-  logic                 hold_valid, hold_move, first_valid, second_valid, space_for_two;
+  logic                 hold_valid, hold_open, first_valid, second_valid, space_for_two;
   logic [2:0]           staged_count_next;
   reply_t               first_reply, second_reply;
   logic [3:0]           reply_epoch;
+  logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
+  reply_t               packed_reply, spare_reply;
 
   assign {reply_epoch, second_reply, first_reply} = hold;
   assign first_valid  = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
-  assign reply_pop    = reply_valid && (!hold_valid || hold_move);
+  assign intake_take  = framing && intake_valid && space_for_two;
+  assign intake_open  = !intake_valid || (framing && space_for_two);
+  assign hold_open    = !hold_valid || intake_open;
+  assign reply_pop    = reply_valid && hold_open;
 
   always_ff @(posedge clk)
     if (rst) begin
-      hold_valid <= 1'b0;
-      hold       <= '0;
-    end else if (reply_pop) begin
-      hold_valid <= 1'b1;
-      hold       <= reply_entry;
-    end else if (hold_move) begin
-      hold_valid <= 1'b0;
+      hold_valid   <= 1'b0;
+      intake_valid <= 1'b0;
+    end else begin
+      if (hold_open)
+        hold_valid <= reply_valid;
+      if (intake_open)
+        intake_valid <= hold_valid;
     end
 
-  // The valid replies of a held entry are packed to the front in a second register, so
-  // the ring's write selects depend on the write pointer alone and its enables on flags.
-  logic   intake_valid, intake_take, packed_first, packed_second;
-  reply_t packed_reply, spare_reply;
-
-  assign intake_take = framing && intake_valid && space_for_two;
-  assign hold_move   = hold_valid && (!intake_valid || intake_take);
-
-  always_ff @(posedge clk)
-    if (rst)
-      intake_valid <= 1'b0;
-    else if (hold_move)
-      intake_valid <= 1'b1;
-    else if (intake_take)
-      intake_valid <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (hold_move) begin
+  always_ff @(posedge clk) begin
+    if (hold_open)
+      hold <= reply_entry;
+    if (intake_open) begin
       packed_first  <= first_valid || second_valid;
       packed_second <= first_valid && second_valid;
       packed_reply  <= first_valid ? first_reply : second_reply;
       spare_reply   <= second_reply;
     end
+  end
 
   // the count and the space for two more replies are kept in registers
   assign staged_count_next = staged_count - 3'(slots_taken) + (intake_take ? 3'(packed_first) + 3'(packed_second) : 3'd0);

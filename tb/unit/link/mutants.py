@@ -47,11 +47,12 @@ FAULTS = {
         "assign rewind    = (note_ack && note_q.nak) || timeout || !framing;",
         "assign rewind    = timeout || !framing;",
         []),
+    # the fault shows only when a rewind meets a frame start, which seed 2 gives with the host clock 50 ppm fast
     "start_step_after_rewind": (
         "rtl/shell/le_link_tx_framer.sv",
         "      sent    <= sending && !(rewind || (advance && behind));",
         "      sent    <= sending;",
-        []),
+        ["+ppm=50"]),
     "no_timeout": (
         "rtl/shell/le_link_tx_framer.sv",
         "assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);",
