@@ -358,7 +358,7 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival
    * - ``core_clk``
      - ``sram_clk``
-     - port closed (``u_port_closed``) and ``core_rst`` (``u_core_down``) in each SRAM port
+     - port closed (``u_port_closed``) and ``core_rst`` (``u_core_down``, from the port's own core_clk register ``u_core_reset``) in each SRAM port
      - two-flop synchronizers, levels
      - level arrival
    * - pin, PLLs, ``mgmt_clk``
@@ -440,7 +440,7 @@ The bits of ``status_sync`` and ``u_status_sync`` are independent levels and can
 
 ``word_toggle``, ``word_long`` and ``spi_cs_n`` share one synchronizer. A word is taken only after CS# has been seen high in two consecutive ``mgmt_clk`` cycles, so the length flag, which can change up to one ``spi_sclk`` edge after the toggle, has settled by then.
 
-Both SRAM ports synchronize ``core_rst`` into ``sram_clk`` alike, so synthesis may keep one of the two ``u_core_down`` copies. Each port therefore takes its own registered copy of it (``u_down``), which holds the port's controller in reset a cycle after the synchronizer. The return room flag is cleared by the synchronizer itself, so no item issues in the cycle before the copy rises.
+Each SRAM port registers ``core_rst`` on core_clk beside itself (``u_core_reset``) before its ``u_core_down`` synchronizer, so the crossing starts beside the port and the route from the core's reset synchronizer is timed as a core_clk path. The controller follows a registered copy of the synchronizer's output (``u_down``), a cycle later. The return room flag is cleared by the synchronizer itself, so no item issues in the cycle before the copy rises.
 
 The request flop of ``sram_rst`` (``u_clocks.sram_request``) is set by the board reset and clears at the next ``mgmt_clk`` edge, exactly as the first stage of the ``mgmt_rst`` synchronizer does, so synthesis keeps one flop for both.
 
@@ -507,7 +507,7 @@ Until the first frame header the receiver checks each word against the training 
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
-The deskewed word is registered once more beside the framer, which adds a cycle to the receive path. The receive CRC folds the data terms of a 96-bit word a cycle ahead, and a frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
+The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
 
 The receive side sends the transmit side four kinds of note through one ordered queue of 16 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
@@ -710,7 +710,7 @@ The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure c
 Floorplan
 ---------
 
-The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's pin logic in columns 98 to 126 and the rest of the port in rows 28 to 64 from column 102. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
+The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 98 to 126. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
 The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 

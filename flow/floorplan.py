@@ -1,8 +1,8 @@
 # nextpnr hook before placement: the core floorplan
 #
 # The shell keeps to regions by its pins: the link in the left columns, SRAM A's port under
-# the top edge, SRAM B's port at the right edge, each port's pin logic along its pins and the
-# rest of the port in a smaller box beside them. The register port is left to the placer,
+# the top edge, with its pin logic along its pins and the rest of the port in a smaller box
+# beside them, and SRAM B's port at the right edge. The register port is left to the placer,
 # because with it held at the right edge the static placer's strict legalisation did not finish.
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
@@ -35,14 +35,14 @@ SLACK = 5
 
 # shell regions as x0, y0, x1, y1, with the shell hierarchies that they hold; a cell takes
 # the region of the longest hierarchy that contains it
-# SRAM A's data pins lie in columns 69 to 116 of the top edge, SRAM B's in rows 47 to 83 of
-# the right edge with its address pins in rows 11 to 38. With the whole port held to the
-# pins' span the static placer spread its request FIFO and head logic over 35 columns.
+# SRAM A's data pins lie in columns 69 to 116 of the top edge. With the whole port held to
+# the pins' span the static placer spread its request FIFO and head logic over 35 columns.
+# SRAM B's port keeps the whole right region: with a smaller box in rows 28 to 64, where the
+# placer also puts the register port and the update engine, the flow image did not route.
 SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
          ("sram_a_pins", (60, 0, 126, 16), ("u_sram_a.u_pins",)),
          ("sram_a", (70, 0, 110, 12), ("u_sram_a",)),
-         ("sram_b_pins", (98, 17, 126, 88), ("u_sram_b.u_pins",)),
-         ("sram_b", (102, 28, 126, 64), ("u_sram_b",)))
+         ("right", (98, 17, 126, 88), ("u_sram_b",)))
 
 # only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
