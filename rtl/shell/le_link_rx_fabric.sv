@@ -49,6 +49,13 @@ module le_link_rx_fabric (
     .delay_move   (delay_move)
   );
 
+  // The framer and the write sides of its queues reset from a copy of rx_rst, which the
+  // placer can keep beside them, as rx_rst also reaches the lanes at the left edge. The
+  // copy is a primitive, so that it is set at configuration like the synchronizer.
+  logic framer_rst;
+
+  FD1S3BX u_framer_rst (.PD(1'b0), .D(rx_rst), .CK(rx_clk), .Q(framer_rst));
+
   // frames
   logic                     rxq_write;
   logic [RXQ_W-1:0]         rxq_entry;
@@ -60,7 +67,7 @@ module le_link_rx_fabric (
 
   le_link_rx_framer u_framer (
     .clk            (rx_clk),
-    .rst            (rx_rst),
+    .rst            (framer_rst),
     .flow_image     (flow_image),
     .locked         (rx_locked),
     .word           (word),
@@ -84,7 +91,7 @@ module le_link_rx_fabric (
     .BLOCK_RAM  (1)
   ) u_rxq (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_rst),
+    .wr_rst   (framer_rst),
     .wr_en    (rxq_write),
     .wr_data  (rxq_entry),
     .wr_full  (),
@@ -105,7 +112,7 @@ module le_link_rx_fabric (
     .BLOCK_RAM  (0)
   ) u_notes (
     .wr_clk   (rx_clk),
-    .wr_rst   (rx_rst),
+    .wr_rst   (framer_rst),
     .wr_en    (note_write),
     .wr_data  (note_entry),
     .wr_full  (),

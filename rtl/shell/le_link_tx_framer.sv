@@ -183,7 +183,7 @@ module le_link_tx_framer (
   assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
   assign intake_take  = framing && intake_valid && space_for_two;
   assign intake_open  = !intake_valid || (framing && space_for_two);
-  assign hold_open    = !hold_valid || intake_open;
+  assign hold_open    = !hold_valid || !intake_valid || (framing && space_for_two);
   assign reply_pop    = reply_valid && hold_open;
 
   always_ff @(posedge clk)
@@ -426,19 +426,26 @@ module le_link_tx_framer (
   assign c_word_next = r_resend ? r_replay : r_word;
 
   // the data terms of the crc are found a cycle ahead, as the word enters the crc stage,
-  // so only the 32 state bits remain in the loop
+  // so only the 32 state bits remain in the loop; each half of the word is folded alone
+  // and the halves meet in the loop's last LUT
   logic [TX_WORD_W-1:0] with_header, with_header_next;
   logic [31:0]          crc, crc_word, crc_tail;
-  logic [31:0]          data_part, data_part_next, tail_part, tail_part_next;
+  logic [31:0]          high_part, high_part_next, low_part, low_part_next, tail_part, tail_part_next;
   logic [31:0]          state_part, start_part, tail_state;
 
   assign with_header      = c_first ? {c_header, c_word[15:0]} : c_word;
   assign with_header_next = r_first ? {r_header, c_word_next[15:0]} : c_word_next;
 
-  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_data (
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_high (
     .crc_in  ('0),
-    .data    (with_header_next),
-    .crc_out (data_part_next)
+    .data    ({with_header_next[TX_WORD_W-1 -: TX_WORD_W/2], {(TX_WORD_W/2){1'b0}}}),
+    .crc_out (high_part_next)
+  );
+
+  le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_low (
+    .crc_in  ('0),
+    .data    ({{(TX_WORD_W/2){1'b0}}, with_header_next[TX_WORD_W/2-1:0]}),
+    .crc_out (low_part_next)
   );
 
   le_crc32 #(.WIDTH(16)) u_crc_tail_data (
@@ -448,7 +455,8 @@ module le_link_tx_framer (
   );
 
   always_ff @(posedge clk) begin
-    data_part <= data_part_next;
+    high_part <= high_part_next;
+    low_part  <= low_part_next;
     tail_part <= tail_part_next;
   end
 
@@ -470,7 +478,7 @@ module le_link_tx_framer (
     .crc_out (tail_state)
   );
 
-  assign crc_word = (c_first ? start_part : state_part) ^ data_part;
+  assign crc_word = (c_first ? start_part : state_part) ^ high_part ^ low_part;
   assign crc_tail = tail_state ^ tail_part;
 
   always_ff @(posedge clk) begin
