@@ -639,7 +639,7 @@ Each domain has its own reset, synchronized to its clock and released after its 
 |                | runs only if all its operands were written after the reset                    |
 +----------------+-------------------------------------------------------------------------------+
 
-Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
+Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the receive framer with the write sides of the receive and note queues, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
 
 The SPI shifter has no clock while SCLK is idle, so it is reset by CS# high. At the register port's reset release, the management side loads its toggle record from the synchronized SPI-side toggle, so a transfer shifted in during the reset is never taken afterwards.
 

@@ -76,7 +76,7 @@ Open: see the known issues.
 
 ## Known issues
 
-- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The dispatch has since been given a cycle for the wires to its queues beside the banks, and a head block per queue for the picker; out of context, with the queues held beside their banks as in the full image, it reaches 102.7 to 109.5 MHz against 100, where the previous RTL reached 60.1 to 72.1 MHz. Placed and routed on one seed, core_clk reached 64.5 MHz in the flow image and 50.5 MHz in L2, still limited by the dispatch, because the placer puts the input stage by the lanes, the picker at the right edge and the head blocks between them, so the stage's broadcasts cross the die (run `ooc-dispatch`). The shell's worst paths are short chains of logic stretched over the placement in the receive aligner, the transmit framer and SRAM A's request loop, and the SRAM event counters, which sit with the register port 70 columns from SRAM B's port.
+- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The dispatch has since been given a cycle for the wires to its queues beside the banks, and a head block per queue for the picker; out of context, with the queues held beside their banks as in the full image, it reaches 102.7 to 109.5 MHz against 100, where the previous RTL reached 60.1 to 72.1 MHz. Placed and routed on one seed, core_clk reached 64.5 MHz in the flow image and 50.5 MHz in L2, still limited by the dispatch, because the placer puts the input stage by the lanes, the picker at the right edge and the head blocks between them, so the stage's broadcasts cross the die (run `ooc-dispatch`). With the shell changes of run `shell-full` (commit 08b9cac) rx_clk and sram_clk meet 120 MHz on every route of both images (L2 seeds 1 to 4, flow seeds 1 to 3; flow seed 4 did not converge), and tx_clk on all of them but seed 2 of each image (113.5 and 119.0 MHz), where the reply intake's enables reach the reply queue's fetch and the acknowledgement compare reaches the send pointer. Out of context the receive fabric reaches 156.9 and 166.7 MHz against the 160 MHz a unit is held to, the SRAM port 175.0 and 178.3 MHz, and the transmit fabric 137 to 138 MHz, held by the block RAMs' unregistered outputs.
 - On one of the four routed images of commit 22efcf4 the crossing check fails: SRAM A's data pin output enables come from one register through one inverter and reach the far pins in 8.17 ns against the 6.31 ns phase budget (run `pnr-r5`, run JB). They need a copy for each group of nine pins, as the pin reset has.
 - The flow image routed on two of three seeds of commit 22efcf4. On the third (run JC) the router came down to 6 overused wires and then rose to 1,371, where it was stopped (run `pnr-r5`).
 - The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
