@@ -1,0 +1,41 @@
+# pnr-r6: both images with the dispatch's head blocks and the shell's changes
+
+Place-and-route runs of the whole top level with nextpnr-ecp5 0.11.1 through the `make pnr` rule (`--85k --package CABGA554 --speed 7 --placer static --router router2 --threads 2`, the constraints file, `FLOORPLAN=split`, timing-driven, no allow-fail or allow-unconstrained option), four runs side by side from an export of the tree named, each synthesized with `make synth`. The tree N5 is commit fea28c8: the tree of run `pnr-r5` with the dispatch of run `ooc-dispatch` (run 13: a second write stage beside each queue, a head block per queue, per-queue load counts), the shell changes of run `shell-full`, and the netlist and test changes between them.
+
+## Results
+
+Frequencies are nextpnr's after routing, in MHz, against 75 (core_clk) and 120 (rx_clk, tx_clk, sram_clk). capture_clk (239 to 276 MHz), mgmt_clk (84 to 115 MHz against 50) and the SPI clock (175 to 236 MHz against 50) pass in every run. The crossing column is `flow/check_cdc.py` on the run's netlist and report.
+
+| Run | Tree | Image | Seed | core_clk | rx_clk | tx_clk | sram_clk | Crossings | Overused wires |
+|---|---|---|---|---|---|---|---|---|---|
+| KA | N5 | L2 | 1 | 62.61 | 137.32 | 135.70 | 154.15 | 0 faults | 70,557, 41,808, 25,276, ..., 3,173 at 8, 0 at 67 |
+| KB | N5 | L2 | 2 | 63.85 | 141.18 | 122.77 | 145.48 | 0 faults | 70,605, 42,366, 25,403, ..., 3,127 at 8, 0 at 52 |
+| KC | N5 | flow | 1 | 62.58 | 123.38 | 116.95 | 150.67 | 0 faults | 80,229, 48,902, 30,569, ..., 5,813 at 8, 0 at 84 |
+| KD | N5 | flow | 2 | 55.03 | 132.19 | 126.20 | 123.67 | 0 faults | 78,445, 47,900, 29,839, ..., 5,394 at 8, 0 at 81 |
+
+All four routed, the L2 runs in 14 to 15 minutes and the flow runs in 21 minutes after synthesis. The L2 image uses 54,745 of 83,640 logic cells (65 %), 36,719 flip-flops, 1,173 distributed RAM slices, 139 of 208 EBRs and 165 I/O pins. The flow image uses 59,936 cells (71 %), 42,752 flip-flops, 1,525 distributed RAM slices, 139 EBRs and 165 I/O pins. Against run `pnr-r5` the second write stage and the head blocks add about 1,600 cells and 4,000 to 5,300 flip-flops.
+
+rx_clk and sram_clk meet 120 MHz in all four runs and tx_clk in three, and the crossing check has no fault in any, so the shell now meets every clock in both L2 runs. tx_clk misses on run KC:
+
+```
+u_link_tx.u_fabric.u_framer.staged_count -> u_framer.space_for_two    8.55 ns, 6.84 routing
+```
+
+## core_clk
+
+core_clk rose from 46.2 to 58.8 MHz in run `pnr-r5` to 55.0 to 63.9 MHz. In runs KA, KB and KC the worst path now runs from a head block's next stamp into the picker's stamp comparators and the grant tree, with one long wire from the head block, which the placer put beside its bank at the top or bottom edge, to the picker in the middle of the right half:
+
+```
+KA  bank[0].head.next_stamp (49,6) -> picker comparator (105,15): 10.69 ns routing, 15.97 ns in all
+KB  bank[1].head.next_stamp (68,8) -> picker comparator (70,54):   9.90 ns routing, 15.66 ns in all
+KC  bank[0].head.next_stamp (47,3) -> picker comparator (62,53):   9.62 ns routing, 15.98 ns in all
+KD  lane_pair (stage)              -> bank[1].head.next_stamp:     16.46 ns routing, 18.17 ns in all
+```
+
+In run KA the median places of the 16 head blocks lie at rows 4 to 12 for banks 0 to 3 and rows 77 to 91 for banks 8 to 15, and the picker's at (99,54). The head blocks hold 9,544 cells and the picker 7,607 in the L2 image, so the grant loop between them spans the die. Run KD's worst path is the stage's pair flag into a head block, the broadcast that has no register of its own beside each head block.
+
+The picture `img/pnr-l2-r6.png` shows run KA's placement and `img/pnr-flow-r6.png` run KC's, in the colours of run `pnr-r3`.
+
+## What follows
+
+The shell meets its clocks on three of four routes, and tx_clk's remaining path is the transmit framer's staging count. core_clk is held by the grant loop between the head blocks and the picker, and by the stage's broadcasts to the head blocks. The head blocks need to sit beside the picker, which a region could do only if their 9,544 cells fit there with the picker's, or the loop needs a register stage, which changes the picker's rule for a bank granted in consecutive cycles.
