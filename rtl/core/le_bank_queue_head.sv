@@ -1,17 +1,13 @@
-module le_bank_queue_head
-  import le_pkg::*;
-#(
+module le_bank_queue_head #(
   parameter int STAMP_W = 12
 ) (
   input  logic               clk,
   input  logic               rst,
 
-  input  logic               stage_lane0,
-  input  qmeta_t [1:0]       stage_meta,
-  input  logic [1:0]         write,
-  input  qmeta_t [1:0]       write_meta,
-  input  logic               lane_pair,
-  input  logic               write_any,
+  input  logic [1:0]         stage,
+  input  logic               stage_first,
+  input  logic               stage_pair,
+  input  logic               stage_any,
 
   input  logic               allow,
   input  logic               chosen,
@@ -27,9 +23,28 @@ module le_bank_queue_head
 
   localparam int TAG_W = STAMP_W + 1;
 
-  // own copy of the stamp
-  // every queue counts the write cycles itself, so that no single stamp register drives
-  // all 16 queues across the die
+  // local copy of the stage
+  // the head block registers the stage's write bits and same-bucket flags beside itself, so
+  // the wires from the stage end in registers. The copies are kept, because every head block
+  // and entry store registers the same flops and synthesis would merge them.
+  logic [1:0] write;
+  logic       write_any;
+  logic       first_flag, lane_pair;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write     <= '0;
+      write_any <= 1'b0;
+    end else begin
+      write     <= stage;
+      write_any <= stage_any;
+    end
+    first_flag <= stage_first;
+    lane_pair  <= stage_pair;
+  end
+
+  // own copy of the stamp, advanced on every write cycle
   logic [STAMP_W-1:0] stamp;
 
   always_ff @(posedge clk)
@@ -37,33 +52,6 @@ module le_bank_queue_head
       stamp <= '0;
     else if (write_any)
       stamp <= stamp + 1'b1;
-
-  // same-bucket flag
-  // the first lane leaving the stage is compared with the tail as it will be once the
-  // entries being written are in, so the flag is a register when it is needed
-  logic       tail_lookup;
-  logic [8:0] tail_bucket;
-  logic       next_tail_lookup;
-  logic [8:0] next_tail_bucket;
-  logic [1:0] follows_tail;
-  logic       first_flag;
-
-  assign next_tail_lookup = |write ? write_meta[write[1]].kind == Q_LOOKUP : tail_lookup;
-  assign next_tail_bucket = |write ? write_meta[write[1]].bucket : tail_bucket;
-
-  for (genvar l = 0; l < 2; l++) begin : lane
-    assign follows_tail[l] = next_tail_lookup && stage_meta[l].kind == Q_LOOKUP
-                             && stage_meta[l].bucket == next_tail_bucket;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      tail_lookup <= 1'b0;
-    else
-      tail_lookup <= next_tail_lookup;
-    tail_bucket <= next_tail_bucket;
-    first_flag  <= stage_lane0 ? follows_tail[0] : follows_tail[1];
-  end
 
   // read and write addresses
   // even and odd positions sit in separate RAMs, so two entries are written and two

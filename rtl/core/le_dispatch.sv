@@ -34,13 +34,13 @@ module le_dispatch
 
   // input stage
   // a token is taken only with enq_ready low, into lane 0. Entries spend a cycle in the stage
-  // and are written in the next, because each queue registers them again beside its RAMs.
-  logic [15:0][1:0]       arrival, stage, write;
-  qmeta_t [1:0]           arrival_meta, stage_meta, write_meta;
-  logic [15:0]            written;
+  // and are written in the next, because each queue and head block registers them again
+  // beside itself.
+  logic [15:0][1:0]       arrival, stage;
+  qmeta_t [1:0]           arrival_meta, stage_meta;
+  logic [15:0]            stage_first, written;
   logic [1:0][KEY_W-1:0]  stage_key;
-  logic                   stage_pair, lane_pair;
-  logic                   write_any;
+  logic                   stage_pair, stage_any;
   logic                   token_taken;
 
   assign token_taken     = tok_valid && tok_ready;
@@ -55,29 +55,45 @@ module le_dispatch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage   <= '0;
-      write   <= '0;
-      written <= '0;
+      stage     <= '0;
+      stage_any <= 1'b0;
+      written   <= '0;
     end else begin
-      stage <= arrival;
-      write <= stage;
+      stage     <= arrival;
+      stage_any <= (enq_ready && |enq_valid) || token_taken;
       for (int b = 0; b < 16; b++)
         written[b] <= |stage[b];
     end
     stage_meta <= arrival_meta;
-    write_meta <= stage_meta;
     stage_key  <= enq_key;
     stage_pair <= arrival_meta[0].kind == Q_LOOKUP && arrival_meta[1].kind == Q_LOOKUP
                   && arrival_meta[0].bucket == arrival_meta[1].bucket;
-    lane_pair  <= stage_pair;
   end
 
-  // a write cycle, which advances every queue's copy of the stamp
-  always_ff @(posedge clk)
-    if (rst)
-      write_any <= 1'b0;
-    else
-      write_any <= |stage;
+  // queue tails
+  // each queue's last accepted entry is kept here, and the first arrival is compared with
+  // it, so that the head blocks take only flags from the stage
+  logic [15:0]      tail_lookup;
+  logic [15:0][8:0] tail_bucket;
+
+  for (genvar b = 0; b < 16; b++) begin : tail
+    logic [1:0] follows;
+
+    for (genvar l = 0; l < 2; l++) begin : lane
+      assign follows[l] = tail_lookup[b] && arrival_meta[l].kind == Q_LOOKUP
+                          && arrival_meta[l].bucket == tail_bucket[b];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        tail_lookup[b] <= 1'b0;
+      else if (|arrival[b])
+        tail_lookup[b] <= arrival_meta[arrival[b][1]].kind == Q_LOOKUP;
+      if (|arrival[b])
+        tail_bucket[b] <= arrival_meta[arrival[b][1]].bucket;
+      stage_first[b] <= arrival[b][0] ? follows[0] : follows[1];
+    end
+  end
 
   // bank queues
   // the head block holds what the picker needs every cycle and the queue holds the entries,
@@ -94,12 +110,10 @@ module le_dispatch
     ) head (
       .clk         (clk),
       .rst         (rst),
-      .stage_lane0 (stage[b][0]),
-      .stage_meta  (stage_meta),
-      .write       (write[b]),
-      .write_meta  (write_meta),
-      .lane_pair   (lane_pair),
-      .write_any   (write_any),
+      .stage       (stage[b]),
+      .stage_first (stage_first[b]),
+      .stage_pair  (stage_pair),
+      .stage_any   (stage_any),
       .allow       (allow),
       .chosen      (chosen[b]),
       .next_valid  (next_valid[b]),
@@ -200,7 +214,7 @@ module le_dispatch
     // count against the entries held, written or staged, plus last cycle's pops
     int held;
 
-    assign held = $countones(bank[b].head.level) + $countones(write[b]) + $countones(stage[b]);
+    assign held = $countones(bank[b].head.level) + $countones(bank[b].head.write) + $countones(stage[b]);
 
     always_ff @(posedge clk)
       if (!rst && $countones(load[b]) != held + int'(popped))

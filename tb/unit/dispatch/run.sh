@@ -33,13 +33,13 @@ mutants=(
   "rtl/core/le_picker.sv|s/(present_j\[0\] ? older\[i\]\[j\] : 1'b1)/(present_j[0] ? older[i][j] : 1'b0)/"
   "rtl/core/le_picker.sv|s/ONE_OF_THREE:  init\[n\] = d \&\& ones <= 3'd1;/ONE_OF_THREE:  init[n] = d \&\& ones <= 3'd2;/"
   "rtl/core/le_bank_queue_head.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
-  "rtl/core/le_bank_queue_head.sv|s/= next_tail_lookup \&\& stage_meta/= stage_meta/"
+  "rtl/core/le_dispatch.sv|s/assign follows\[l\] = tail_lookup\[b\] \&\& /assign follows[l] = /"
   "rtl/core/le_bank_queue_head.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
   "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : fetch\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k]/"
   "rtl/core/le_dispatch.sv|s/enq_ready <= !token_waiting \&\& /enq_ready <= /"
-  "rtl/core/le_dispatch.sv|s/.write       (write\[b\]),/.write       (stage[b]),/"
+  "rtl/core/le_dispatch.sv|/) head (/,/);/s/.stage       (stage\[b\]),/.stage       (arrival[b]),/"
   "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(fetch[b]))/"
-  "rtl/core/le_dispatch.sv|s/.write_any   (write_any),/.write_any   (|write[b]),/"
+  "rtl/core/le_dispatch.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
 )
 
