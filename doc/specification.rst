@@ -547,7 +547,7 @@ Bank queues
 
 Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes per cycle. An entry holds the key, the tag, the bucket, the epoch, its kind (lookup, bad, read token, write token), an arrival stamp, and a same-bucket flag. The flag is set at enqueue when the entry and the entry before it in the same queue are both lookups of one bucket. Update tokens never set or accept the flag, so they are always fetched alone. The lanes stall while any queue might not take two more entries, which stalls the receive FIFO and, through the outstanding limit, the host.
 
-A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its queue in c + 2, and can be granted from c + 3. The queues sit beside their banks, spread over the die, so each queue registers the stage's entries beside its RAMs, and the write takes the second cycle. Each queue is split in two: the entry store beside its bank, and a head block with the stamps, same-bucket flags, pointers and occupancy that the picker reads every cycle, which can be placed near the picker. Every head block counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the fetches it sees, so no queue state is gathered across the die for the stall decision.
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its queue in c + 2, and can be granted from c + 3. The queues sit beside their banks, spread over the die, so each queue registers the stage's entries beside its RAMs, and the write takes the second cycle. Each queue is split in two: the entry store beside its bank, and a head block with the stamps, same-bucket flags, pointers and occupancy that the picker reads every cycle, which can be placed near the picker. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head block takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head block counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the fetches it sees, so no queue state is gathered across the die for the stall decision.
 
 Dispatch picker
 ~~~~~~~~~~~~~~~

@@ -204,6 +204,37 @@ The spread placement out of context does not show this, because it leaves the wh
 
 Holding the stage and the head blocks in one region of the die was tried on the L2 image, seed 1, with a changed copy of the floorplan hook that was not kept. With the picker as well in x 45 to 85, y 25 to 70, the placer could not legalise. With the picker in x 38 to 92, y 18 to 78, and without it in x 45 to 85, y 25 to 70, the placer's core_clk estimates were 67.37 and 65.08 MHz against 66.71 MHz without the region, but the router's overuse grew to 5,566 and 4,630 wires by its 40th iteration, where the run without the region was down to 27 and converged after 79. Both were stopped at the 43rd iteration. A region alone crowds the middle of the die, so the next step is in the RTL.
 
+## Head blocks' own registers
+
+**Run 14.** In the full L2 image of run 13 the worst path began at the stage's pair flag, which went straight to all 16 head blocks, and the head blocks also compared the staged metadata with their tails in the stage cycle. The placer put the stage by the lanes and several head blocks at the right edge, so these wires crossed the die inside a cycle that also held logic. Each head block now registers what it takes from the stage beside itself, as the entry stores already did: the two write bits, the first lane's same-bucket flag, the pair flag and the write-cycle flag that advances its stamp. The tails move to the input stage, which keeps each queue's last accepted entry and compares the first arrival for that queue with it in the arrival cycle, so the stage sends each head block five flag bits instead of both lanes' metadata. The copies carry `keep`, because all 16 head blocks register the same pair and write-cycle flags and synthesis would merge them. The output of the comparison is registered in the stage and again in the head block, so the flag is in place in the write cycle as before and the latency is unchanged (grant from c + 3).
+
+Spread out of context (MHz):
+
+| Image | Seed | Run 13 | Run 14 |
+|---|---|---|---|
+| L2 | 1 | 105.09 | 105.82 |
+| L2 | 2 | 104.72 | 107.55 |
+| flow | 1 | 102.75 | 110.05 |
+| flow | 2 | 107.48 | 105.90 |
+
+The L2 unit takes 26,754 TRELLIS_COMB and 7,886 TRELLIS_FF against 26,904 and 7,829 in run 13, and the flow unit 31,695 and 10,790 against 31,916 and 10,733. On the L2 seed 1 the worst path now runs from a head block's next stamp into the picker, one of the picker's own inputs from the head blocks:
+
+```
+  9.45 ns, 14 logic steps, 6.95 ns routing, bank[12].head.next_stamp_TRELLIS_FF_Q_3 -> picker.bank[12].quads[1].other_quad.none_lut.c_TRELLIS_FF_Q
+```
+
+On the other three seeds the worst path lies within one head block, from a registered pop select through the pair select to its next stamp, and no endpoint is later than 9.6 ns:
+
+```
+seed 1: 110.05 MHz met, COMB 31695, FF 10790, RAMW 1312
+  9.09 ns, 9 logic steps, 6.76 ns routing, bank[10].head.advance.lane[43].mux.b_TRELLIS_FF_Q -> bank[10].head.next_stamp_TRELLIS_FF_Q_8
+  0 of 41277 endpoints later than 9.60 ns
+```
+
+Three rows of the unit testbench's planted bugs were on lines that moved and were re-aimed at the same faults: the tail's lookup test dropped from the stage's comparison, the head block given the arrival bits instead of the staged ones (written in the stage cycle), and a head block's stamp advanced by its own staged bits. All 12 rows are caught (`mutants: 12 passed, 0 failed`). Seeds 1 to 3 of 100,000 cycles passed at both widths, the core testbench with the real dispatch passed 9 of 9 for both images, `make sim-ci` passed every scenario with worst latencies of 1,326 to 1,656 ns, and `make lint`, `make mutants`, `make docs` and `make tb-icarus` passed.
+
+The full L2 image with run 14's dispatch had not finished routing when this record was written, so its core_clk is not known yet. Run 14 was placed spread out of context on seeds 1 and 2 only, and not compact.
+
 ## Unit testbench
 
 `tb/unit/dispatch/run.sh <KEY_W> <seed> <cycles>` builds `tb/unit/dispatch/le_dispatch_tb.sv` in Verilator and checks every cycle against a model of the queues: the exact grant set (oldest heads by acceptance cycle, ties to the lower bank, two whenever two queues can be granted), every fetched entry and its pair against the queue order, `enq_ready` and `tok_ready` against the admission rule, and at the end that every accepted entry was fetched once. The model takes an entry accepted in cycle c as grantable from c + 3. On the RTL of run 13, seeds 1, 2 and 3 of 100,000 cycles passed at both widths, and so did seed 21 of 300,000 cycles, shown here for the 104-bit image:
