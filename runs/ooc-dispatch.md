@@ -233,7 +233,27 @@ seed 1: 110.05 MHz met, COMB 31695, FF 10790, RAMW 1312
 
 Three rows of the unit testbench's planted bugs were on lines that moved and were re-aimed at the same faults: the tail's lookup test dropped from the stage's comparison, the head block given the arrival bits instead of the staged ones (written in the stage cycle), and a head block's stamp advanced by its own staged bits. All 12 rows are caught (`mutants: 12 passed, 0 failed`). Seeds 1 to 3 of 100,000 cycles passed at both widths, the core testbench with the real dispatch passed 9 of 9 for both images, `make sim-ci` passed every scenario with worst latencies of 1,326 to 1,656 ns, and `make lint`, `make mutants`, `make docs` and `make tb-icarus` passed.
 
-The full L2 image with run 14's dispatch had not finished routing when this record was written, so its core_clk is not known yet. Run 14 was placed spread out of context on seeds 1 and 2 only, and not compact.
+The full L2 image with run 14's dispatch was placed and routed on seed 1 as in the previous section. core_clk rose from 50.46 to 61.01 MHz, and the endpoints later than 12.93 ns fell from 221 to 84, of which 67 are in the dispatch (189 before):
+
+| Late endpoints | Count | Worst (ns) |
+|---|---|---|
+| picker quadrant flags (`none_lut` inputs) | 50 | 16.39 |
+| admission load counts | 13 | 13.77 |
+| entry stores' registered lanes | 3 | 13.24 |
+| head block write-cycle flag | 1 | 13.10 |
+
+No path from the stage's pair flag or metadata is late any more. The limit is now the picker's own inputs from the head blocks: the worst path is a head block's next stamp, placed at (53,13) in the upper half, into the picker's comparator at (59,52):
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_core.u_dispatch.bank[0].head.next_stamp_TRELLIS_FF_Q_9.Q
+Info:    routing  10.96  11.42 Net u_core.u_dispatch.next_stamp[9] (53,13) -> (59,52)
+Info:      setup  0.00  16.39 Source u_core.u_dispatch.picker.bank[8].quads[0].other_quad.none_lut.a_TRELLIS_FF_Q.DI
+Info: 2.31 ns logic, 14.08 ns routing
+```
+
+The head blocks are still left to the placer, which spreads them between the stage and the entry stores, so `head_stamp`, `next_stamp` and `next_valid` cross up to half the die into the picker's comparators. The same route left rx_clk at 95.20 MHz against 120 MHz, which was not examined. The router needed 194 iterations to clear its overuse.
+
+Run 14 was placed spread out of context on seeds 1 and 2 only, and not compact. The full image was routed on one seed, and the flow image was not placed.
 
 ## Unit testbench
 
