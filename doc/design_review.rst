@@ -23,7 +23,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Three divided edge clocks on the left side, which has only CLKDIV_L0 and CLKDIV_L1.
      - serious
      - One forwarded receive clock on edge clock 1 for all 24 lanes, bridged to bank 7, per-lane delay and word alignment. Transmit on edge clock 0.
-     - partly covered: both images placed and routed with both edge clocks and dividers, two seeds each (run ``pnr-r5``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 99.9 to 119.9 MHz and tx_clk 114.1 to 126.7 MHz against 120, so the clocks route but do not yet meet their frequency
+     - partly covered: both images placed and routed with both edge clocks and dividers, two seeds each (run ``pnr-r6``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 123.4 to 141.2 MHz against 120 on all four and tx_clk 122.8 to 135.7 MHz on three, with 116.95 MHz on the fourth
    * - R3
      - Top and bottom banks offer 99 pins at 3.3 V for two SRAMs that need 116.
      - serious
@@ -88,7 +88,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
      - The arrival skew between the bits of each Gray pointer is bounded by one source clock period with margin, checked in the routed delays.
-     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the four routed images of run ``pnr-r5``, every crossing within its bound on three and SRAM A's data pin output enables over their phase budget on the fourth; the Gray pointers' own skew is within its bound in all four
+     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the four routed images of run ``pnr-r6``, every crossing within its bound in all four, after SRAM A's data pin output enables had exceeded their phase budget on one of four in run ``pnr-r5`` and were copied per group of nine pins (run ``shell-full``)
    * - R16
      - With 192 requests outstanding, two hot keys in one bank give 192 / 75 M/s = 2.56 us per request.
      - serious
@@ -117,4 +117,5 @@ The design departs from the reviewed plan in the points below. They were checked
 - Each SRAM return FIFO has a two-entry buffer behind it in the response merge (run ``merge-buffer``).
 - The route packs its items with one multiplexer per place and registers them a cycle earlier, so the SRAM request stage is at G + 9.
 - The counters are read back to the register port one word at a time into a LUT RAM instead of being held in wide shadow registers.
-- The shell's resets are copied per group of loads, and the link and the SRAM ports are pipelined further (run ``ooc-shell``).
+- The shell's resets are copied per group of loads, and the link and the SRAM ports are pipelined further (runs ``ooc-shell``, ``shell-full``). The receive path is two rx_clk cycles longer, the SRAM data pins' output enables are copied per group of nine pins, and the SRAM access counters lag their events by a cycle.
+- Each bank queue has a head block, which holds what the picker needs and registers what it takes from the dispatch stage beside itself, and an entry store, which registers its entries again beside the queue before the RAM write. An entry accepted in cycle c can be granted from c + 3 instead of c + 2 (run ``ooc-dispatch``).
