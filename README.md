@@ -36,7 +36,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check and of the place-and-route summary, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios and the empty-table scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 13 to 19 minutes (18 minutes at commit f1c64cb).
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check and of the place-and-route summary, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios and the empty-table scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 14 to 19 minutes (15 minutes at commit 42686d4).
 
 Other targets:
 
@@ -57,15 +57,15 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the tree of commit 22efcf4 (run `pnr-r5`). The release simulations are at commit 4d25cf5 (run `sim-full-r4`), which differs from 22efcf4 only in the bank's simulation backdoor and the SPI host model. CI (`make test`) passed from a fresh clone with an empty home at commit f3a55c6 in 19 minutes.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the trees of commits fea28c8 and 42686d4 (run `pnr-r6`). The release simulations are at commit 178958d (run `sim-full-r5`), whose RTL is that of fea28c8; commit 42686d4 changes only the dispatch's head blocks, without a change of latency, and was checked with the unit testbenches and `make sim-ci`. CI (`make test`) passed from a fresh clone with an empty home at commit 42686d4 in 15 minutes. The commits after it change records and documents only.
 
 Met:
 
-- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,680 ns (L2) and 1,678 ns (flow) against the 2 us bound (run `sim-full-r4`, commit 4d25cf5).
-- One hot key at the full rate of each image with updates of that key: worst latency 1,066 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,066 ns (run `sim-full-r4`).
-- Both images are placed and routed at full size, every pin and edge clock on its site, the flow image on two of three seeds with 58,410 of 83,640 logic cells (69 %), 37,410 flip-flops, 139 of 208 EBRs and 165 I/O pins, and the L2 image on two seeds with 53,131 logic cells (63 %), 32,785 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r5`, runs JA, JB, JD and JE).
-- capture_clk, mgmt_clk and the SPI clock meet their targets in every routed image, sram_clk meets 120 MHz in both routed flow images and tx_clk in one (run `pnr-r5`).
-- The routed crossing check passes on three of the four routed images of commit 22efcf4, every crossing within its bound (run `pnr-r5`).
+- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,736 ns (L2) and 1,630 ns (flow) against the 2 us bound (run `sim-full-r5`, commit 178958d).
+- One hot key at the full rate of each image with updates of that key: worst latency 1,117 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,117 ns (run `sim-full-r5`).
+- Both images are placed and routed at full size on every seed run on commit 42686d4, two each, every pin and edge clock on its site: L2 with 54,488 of 83,640 logic cells (65 %), 36,777 flip-flops, 139 of 208 EBRs and 165 I/O pins, and flow with 59,740 logic cells (71 %), 42,810 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r6`, runs KE to KH).
+- The shell meets every one of its clocks on six of the eight routes of run `pnr-r6`: rx_clk 123.4 to 141.2 MHz and sram_clk 123.7 to 154.2 MHz against 120 on all eight, tx_clk 121.3 to 135.7 MHz on six, and capture_clk, mgmt_clk and the SPI clock on all eight.
+- The routed crossing check passes on all eight routed images of run `pnr-r6`, every crossing within its bound.
 - The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
 - The empty-table scenario, a table filled from empty over SPI and then looked up, passes on the synthesized netlist of both images in Verilator, with yosys's cell models, and its log is identical to the RTL run's (run `sim-netlist`, commit 6e7d2c6).
 - The pin plan passes its check against the package database (run `pins`).
@@ -76,22 +76,25 @@ Open: see the known issues.
 
 ## Known issues
 
-- Timing is not closed. In the routed images of commit 22efcf4 core_clk reached 46.2 to 58.8 MHz against 75, rx_clk 99.9 to 119.9 MHz, tx_clk 114.1 to 126.7 MHz and sram_clk 109.1 to 130.2 MHz against 120 (run `pnr-r5`). The worst core_clk paths all lie in the dispatch, whose input stage broadcasts the write stamp and the write key to 16 queues placed beside their banks over the whole die (16.99 to 21.64 ns, over 90 % routing); out of context, with its queues placed together, the same unit met 100 MHz (run `ooc-dispatch`). The dispatch has since been given a cycle for the wires to its queues beside the banks, and a head block per queue for the picker; out of context, with the queues held beside their banks as in the full image, it reaches 102.7 to 109.5 MHz against 100, where the previous RTL reached 60.1 to 72.1 MHz. Placed and routed on one seed, core_clk reached 64.5 MHz in the flow image and 50.5 MHz in L2, still limited by the dispatch, because the placer puts the input stage by the lanes, the picker at the right edge and the head blocks between them, so the stage's broadcasts cross the die (run `ooc-dispatch`). With the shell changes of run `shell-full` (commit 08b9cac) rx_clk and sram_clk meet 120 MHz on every route of both images (L2 seeds 1 to 4, flow seeds 1 to 3; flow seed 4 did not converge), and tx_clk on all of them but seed 2 of each image (113.5 and 119.0 MHz), where the reply intake's enables reach the reply queue's fetch and the acknowledgement compare reaches the send pointer. Out of context the receive fabric reaches 156.9 and 166.7 MHz against the 160 MHz a unit is held to, the SRAM port 175.0 and 178.3 MHz, and the transmit fabric 137 to 138 MHz, held by the block RAMs' unregistered outputs.
-- On one of the four routed images of commit 22efcf4 the crossing check fails: SRAM A's data pin output enables come from one register through one inverter and reach the far pins in 8.17 ns against the 6.31 ns phase budget (run `pnr-r5`, run JB). They need a copy for each group of nine pins, as the pin reset has.
-- The flow image routed on two of three seeds of commit 22efcf4. On the third (run JC) the router came down to 6 overused wires and then rose to 1,371, where it was stopped (run `pnr-r5`).
+- core_clk does not meet 75 MHz. In the routed images of commit 42686d4 it reached 67.5 and 67.8 MHz (L2) and 58.5 and 62.9 MHz (flow) (run `pnr-r6`). Every worst path runs from bank 0's head block into the picker's stamp comparators and grant tree, with 12.5 to 14.7 ns of routing. The head blocks and the picker take about 16,500 cells, and a region holding them with the stage in the middle of the die congested the router (run `ooc-dispatch`). Out of context, with the queues held beside their banks as in the full image, the dispatch reaches 105.8 to 110.1 MHz against 100 (run `ooc-dispatch`), so the grant loop between the head blocks and the picker has to be shortened in the full image, by a placement that fits or by a register stage in the loop.
+- tx_clk misses 120 MHz on two of the eight routes of run `pnr-r6` (116.95 MHz on run KC, 118.23 MHz on run KF), on the transmit framer's staging count and on its resend flag into the word select, and on seed 2 of both images in the shell's own runs (113.5 and 119.0 MHz, run `shell-full`). Out of context the transmit fabric reaches 137 to 138 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs, and the receive fabric 156.9 MHz on one of two seeds (run `shell-full`).
+- Hold timing is not checked. nextpnr-ecp5 0.11.1 reports setup figures only for this device, in its log and its report, and has no option for a hold analysis, so the release's hold requirement needs another check of the routed delays.
+- Only two seeds per image were placed and routed on commit 42686d4, and the release's four reported seeds have not been run on it. On earlier trees one flow seed in three or four did not converge in the router (runs `pnr-r5`, `shell-full`).
 - The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
 - The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. The byte-identical shell placement of the two images is therefore not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
 - During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
 - The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,006 ns, above the 2 us bound (run `sim-full-r4`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,066 ns.
-- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more (run `sim-netlist`).
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,011 ns, above the 2 us bound (run `sim-full-r5`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,117 ns.
+- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more. Their failing case, a netlist with one net broken, was made by hand and is not a committed target (run `sim-netlist`).
 - The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
+- The link unit testbench in Icarus (`SIM=icarus tb/unit/link/run.sh`) fails 5 of 202 checks in a short run, on the trees both before and after the shell changes of run `shell-full`; the cause was not traced. In Verilator it passes.
+- The link testbench's planted fault `start_step_after_rewind` is caught only with the host clock 50 ppm fast on one seed since the transmit intake change, which is a fragile catch, and the widened lane-phase check at lock was not seen to fail on a bad input (run `shell-full`).
+- The dispatch's unit testbench runs in Verilator only, as Icarus does not take its unpacked structures, and its out-of-context runs use nextpnr's default router and leave the ports untimed (run `ooc-dispatch`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
 - The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix. The FIFO's pointer clear is safe only while the other side's clear arrives a cycle after its flag, which a simulation check tests at the design's ratios but which would not hold at ratios of eight to one or more.
 - Some planted faults are caught only by the core unit testbench and not by `make mutants`: the response merge taking an item without room and popping while full. A route reservation window shortened by one cycle is caught by no test, and the SRAM counter group's hold in the counter read-back is not exercised, because snapshots are at least 58 cycles apart in every test.
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
-- Out of context the transmit fabric reaches 140 to 142 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs (run `ooc-shell`).
 - The unit testbench scripts build with eight Verilator jobs whatever the machine has.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back, the shell's reset copies and pipelining, and the dispatch's head blocks and second write stage) have not had a review of their own.
+- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back, the shell's reset copies and pipelining, the SRAM ports' output enable copies, and the dispatch's head blocks and second write stage) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.

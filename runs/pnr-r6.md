@@ -1,10 +1,10 @@
 # pnr-r6: both images with the dispatch's head blocks and the shell's changes
 
-Place-and-route runs of the whole top level with nextpnr-ecp5 0.11.1 through the `make pnr` rule (`--85k --package CABGA554 --speed 7 --placer static --router router2 --threads 2`, the constraints file, `FLOORPLAN=split`, timing-driven, no allow-fail or allow-unconstrained option), four runs side by side from an export of the tree named, each synthesized with `make synth`. The tree N5 is commit fea28c8: the tree of run `pnr-r5` with the dispatch of run `ooc-dispatch` (run 13: a second write stage beside each queue, a head block per queue, per-queue load counts), the shell changes of run `shell-full`, and the netlist and test changes between them.
+Place-and-route runs of the whole top level with nextpnr-ecp5 0.11.1 through the `make pnr` rule (`--85k --package CABGA554 --speed 7 --placer static --router router2 --threads 2`, the constraints file, `FLOORPLAN=split`, timing-driven, no allow-fail or allow-unconstrained option), four runs side by side from an export of the tree named, each synthesized with `make synth`. The tree N5 is commit fea28c8: the tree of run `pnr-r5` with the dispatch of run `ooc-dispatch` (run 13: a second write stage beside each queue, a head block per queue, per-queue load counts), the shell changes of run `shell-full`, and the netlist and test changes between them. The tree N6 is commit 42686d4, N5 with the dispatch of run 14 of `ooc-dispatch`, in which every head block registers beside itself what it takes from the dispatch stage. N6 ran with `--threads 3`.
 
 ## Results
 
-Frequencies are nextpnr's after routing, in MHz, against 75 (core_clk) and 120 (rx_clk, tx_clk, sram_clk). capture_clk (239 to 276 MHz), mgmt_clk (84 to 115 MHz against 50) and the SPI clock (175 to 236 MHz against 50) pass in every run. The crossing column is `flow/check_cdc.py` on the run's netlist and report.
+Frequencies are nextpnr's after routing, in MHz, against 75 (core_clk) and 120 (rx_clk, tx_clk, sram_clk). capture_clk (239 to 276 MHz), mgmt_clk (76 to 115 MHz against 50) and the SPI clock (152 to 236 MHz against 50) pass in every run. The crossing column is `flow/check_cdc.py` on the run's netlist and report.
 
 | Run | Tree | Image | Seed | core_clk | rx_clk | tx_clk | sram_clk | Crossings | Overused wires |
 |---|---|---|---|---|---|---|---|---|---|
@@ -12,8 +12,12 @@ Frequencies are nextpnr's after routing, in MHz, against 75 (core_clk) and 120 (
 | KB | N5 | L2 | 2 | 63.85 | 141.18 | 122.77 | 145.48 | 0 faults | 70,605, 42,366, 25,403, ..., 3,127 at 8, 0 at 52 |
 | KC | N5 | flow | 1 | 62.58 | 123.38 | 116.95 | 150.67 | 0 faults | 80,229, 48,902, 30,569, ..., 5,813 at 8, 0 at 84 |
 | KD | N5 | flow | 2 | 55.03 | 132.19 | 126.20 | 123.67 | 0 faults | 78,445, 47,900, 29,839, ..., 5,394 at 8, 0 at 81 |
+| KE | N6 | L2 | 1 | 67.46 | 127.55 | 121.30 | 131.54 | 0 faults | 70,574, 42,177, 25,774, ..., 3,439 at 8, 0 at 48 |
+| KF | N6 | L2 | 2 | 67.79 | 127.63 | 118.23 | 141.40 | 0 faults | 70,489, 41,873, 25,464, ..., 3,319 at 8, 0 at 52 |
+| KG | N6 | flow | 1 | 58.48 | 131.58 | 130.74 | 142.76 | 0 faults | 78,756, 48,124, 30,016, ..., 5,437 at 8, 0 at 74 |
+| KH | N6 | flow | 2 | 62.93 | 131.04 | 130.53 | 130.07 | 0 faults | 79,091, 47,908, 29,825, ..., 5,388 at 8, 0 at 137 |
 
-All four routed, the L2 runs in 14 to 15 minutes and the flow runs in 21 minutes after synthesis. The L2 image uses 54,745 of 83,640 logic cells (65 %), 36,719 flip-flops, 1,173 distributed RAM slices, 139 of 208 EBRs and 165 I/O pins. The flow image uses 59,936 cells (71 %), 42,752 flip-flops, 1,525 distributed RAM slices, 139 EBRs and 165 I/O pins. Against run `pnr-r5` the second write stage and the head blocks add about 1,600 cells and 4,000 to 5,300 flip-flops.
+All eight routed. After synthesis the L2 runs took 14 to 17 minutes and the flow runs 21 to 25, the N6 runs beside a CI run and a release simulation set. The L2 image uses 54,745 of 83,640 logic cells (65 %), 36,719 flip-flops, 1,173 distributed RAM slices, 139 of 208 EBRs and 165 I/O pins. The flow image uses 59,936 cells (71 %), 42,752 flip-flops, 1,525 distributed RAM slices, 139 EBRs and 165 I/O pins. Against run `pnr-r5` the second write stage and the head blocks add about 1,600 cells and 4,000 to 5,300 flip-flops.
 
 rx_clk and sram_clk meet 120 MHz in all four runs and tx_clk in three, and the crossing check has no fault in any, so the shell now meets every clock in both L2 runs. tx_clk misses on run KC:
 
@@ -34,8 +38,23 @@ KD  lane_pair (stage)              -> bank[1].head.next_stamp:     16.46 ns rout
 
 In run KA the median places of the 16 head blocks lie at rows 4 to 12 for banks 0 to 3 and rows 77 to 91 for banks 8 to 15, and the picker's at (99,54). The head blocks hold 9,544 cells and the picker 7,607 in the L2 image, so the grant loop between them spans the die. Run KD's worst path is the stage's pair flag into a head block, the broadcast that has no register of its own beside each head block.
 
-The picture `img/pnr-l2-r6.png` shows run KA's placement and `img/pnr-flow-r6.png` run KC's, in the colours of run `pnr-r3`.
+## The head blocks' own registers (N6)
+
+With the stage's bits registered beside each head block, no path from the stage is late any more, and core_clk rose to 67.46 and 67.79 MHz in L2 and 58.48 and 62.93 MHz in the flow image. The N6 images use 54,488 (L2) and 59,740 (flow) logic cells and 36,777 and 42,810 flip-flops. Every worst core_clk path now runs from a head block's next stamp into the picker:
+
+```
+KE  bank[0].head.next_stamp -> picker.bank[6] quadrant flag    14.82 ns, 12.51 routing
+KF  bank[0].head.next_stamp -> picker.bank[0] quadrant flag    14.75 ns, 12.52 routing
+KG  bank[0].head.next_stamp -> picker.bank[12] quadrant flag   17.10 ns, 14.66 routing
+KH  bank[0].head.next_stamp -> picker.bank[9] quadrant flag    15.89 ns, 13.58 routing
+```
+
+The head blocks moved towards the picker: in run KE their cells' median place is (72,54) and the picker's (101,54), and in run KH (80,53) and (110,53). In all four runs the worst path starts at bank 0's head block, and why that block rather than another was not traced.
+
+tx_clk misses on run KF (118.23 MHz), on the transmit framer's resend flag through five LUTs into the word select (8.46 ns, 6.96 routing). The shell meets every clock on runs KE, KG and KH, and the crossing check has no fault on any N6 run.
+
+The picture `img/pnr-l2-r6.png` shows run KE's placement and `img/pnr-flow-r6.png` run KH's, in the colours of run `pnr-r3`.
 
 ## What follows
 
-The shell meets its clocks on three of four routes, and tx_clk's remaining path is the transmit framer's staging count. core_clk is held by the grant loop between the head blocks and the picker, and by the stage's broadcasts to the head blocks. The head blocks need to sit beside the picker, which a region could do only if their 9,544 cells fit there with the picker's, or the loop needs a register stage, which changes the picker's rule for a bank granted in consecutive cycles.
+The shell meets its clocks on six of the eight routes, and tx_clk's remaining paths are in the transmit framer's staging count and word select. core_clk is held by the grant loop between the head blocks and the picker. The head blocks need to sit beside the picker, which a region could do only if their 9,544 cells fit there with the picker's, or the loop needs a register stage, which changes the picker's rule for a bank granted in consecutive cycles.
