@@ -70,7 +70,7 @@ Met:
 - The empty-table scenario, a table filled from empty over SPI and then looked up, passes on the synthesized netlist of both images in Verilator, with yosys's cell models, and its log is identical to the RTL run's (run `sim-netlist`, commit 6e7d2c6).
 - The pin plan passes its check against the package database (run `pins`).
 - Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
-- Line coverage of the RTL by the CI scenarios is 92.6 % (run `sim-ci`, commit f438e07).
+- Line coverage of the RTL by the CI scenarios is 92.7 % (run `sim-ci`, commit 04bae50).
 
 Open: see the known issues.
 

@@ -54,6 +54,8 @@ The SRAM resets lose nothing and leave the mirrors equal. The three link-side re
 
 On the tree of commit f438e07, whose RTL is that of commit 4d25cf5, the same target covered 1,804 of 1,949 lines, 92.6 %, in 6 minutes. The files below 90 % are `le_picker.sv` (43.6 %), `le_update.sv` (66.1 %), `le_clocks.sv` (80.6 %), `le_regs_agent.sv` (85.0 %) and `le_bank.sv` (89.7 %). The picker's figure fell from 76.9 % because Verilator now counts the lines of its two functions (`no_later` and `lut_init`), which it reports as never hit, as it does for `le_crc32.sv`. Every one of the picker's 22 lines without a hit lies in them, as the annotated listing of `verilator_coverage --annotate` shows.
 
+On the tree of commit 04bae50 (the RTL of commit 42686d4, with the dispatch's head blocks and the shell changes of run `shell-full`), the same target, over the five scenarios of `tests/cases/ci.list`, covered 1,883 of 2,032 lines, 92.7 %, in 6 minutes. The files below 90 % are the same five.
+
 ## Fixes to the testbench
 
 | Problem | Before | After |
