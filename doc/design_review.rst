@@ -23,7 +23,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Three divided edge clocks on the left side, which has only CLKDIV_L0 and CLKDIV_L1.
      - serious
      - One forwarded receive clock on edge clock 1 for all 24 lanes, bridged to bank 7, per-lane delay and word alignment. Transmit on edge clock 0.
-     - partly covered: both images placed and routed with both edge clocks and dividers, four seeds each over two trees (run ``pnr-r6``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 123.4 to 141.2 MHz against 120 on all eight and tx_clk 121.3 to 135.7 MHz on six, with 116.95 and 118.23 MHz on the other two
+     - partly covered: both images placed and routed with both edge clocks and dividers, six seeds each over two trees (run ``pnr-r6``), and the shell routed with them (run ``shell-eclk``); in those routes rx_clk reached 123.4 to 146.5 MHz against 120 on all twelve and tx_clk 121.3 to 135.8 MHz on ten, with 116.95 and 118.23 MHz on the other two
    * - R3
      - Top and bottom banks offer 99 pins at 3.3 V for two SRAMs that need 116.
      - serious
@@ -88,7 +88,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
      - The arrival skew between the bits of each Gray pointer is bounded by one source clock period with margin, checked in the routed delays.
-     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the eight routed images of run ``pnr-r6``, every crossing within its bound in all eight, after SRAM A's data pin output enables had exceeded their phase budget on one of four in run ``pnr-r5`` and were copied per group of nine pins (run ``shell-full``)
+     - partly covered: ``flow/check_cdc.py`` on the routed shell, all 2,429 crossing endpoints within their bounds (run ``cdc-routed``), and on the twelve routed images of run ``pnr-r6``, every crossing within its bound in all twelve, after SRAM A's data pin output enables had exceeded their phase budget on one of four in run ``pnr-r5`` and were copied per group of nine pins (run ``shell-full``)
    * - R16
      - With 192 requests outstanding, two hot keys in one bank give 192 / 75 M/s = 2.56 us per request.
      - serious

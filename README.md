@@ -63,9 +63,9 @@ Met:
 
 - Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,736 ns (L2) and 1,630 ns (flow) against the 2 us bound (run `sim-full-r5`, commit 178958d).
 - One hot key at the full rate of each image with updates of that key: worst latency 1,117 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,117 ns (run `sim-full-r5`).
-- Both images are placed and routed at full size on every seed run on commit 42686d4, two each, every pin and edge clock on its site: L2 with 54,488 of 83,640 logic cells (65 %), 36,777 flip-flops, 139 of 208 EBRs and 165 I/O pins, and flow with 59,740 logic cells (71 %), 42,810 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r6`, runs KE to KH).
-- The shell meets every one of its clocks on six of the eight routes of run `pnr-r6`: rx_clk 123.4 to 141.2 MHz and sram_clk 123.7 to 154.2 MHz against 120 on all eight, tx_clk 121.3 to 135.7 MHz on six, and capture_clk, mgmt_clk and the SPI clock on all eight.
-- The routed crossing check passes on all eight routed images of run `pnr-r6`, every crossing within its bound.
+- Both images are placed and routed at full size on all four seeds run on commit 42686d4 for each image, every pin and edge clock on its site: L2 with 54,488 of 83,640 logic cells (65 %), 36,777 flip-flops, 139 of 208 EBRs and 165 I/O pins, and flow with 59,740 logic cells (71 %), 42,810 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r6`, runs KE to KL).
+- The shell meets every one of its clocks on ten of the twelve routes of run `pnr-r6`, and on seven of the eight of commit 42686d4: rx_clk 123.4 to 146.5 MHz and sram_clk 123.7 to 154.2 MHz against 120 on all twelve, tx_clk 121.3 to 135.8 MHz on ten, and capture_clk, mgmt_clk and the SPI clock on all twelve.
+- The routed crossing check passes on all twelve routed images of run `pnr-r6`, every crossing within its bound.
 - The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
 - The empty-table scenario, a table filled from empty over SPI and then looked up, passes on the synthesized netlist of both images in Verilator, with yosys's cell models, and its log is identical to the RTL run's (run `sim-netlist`, commit 6e7d2c6).
 - The pin plan passes its check against the package database (run `pins`).
@@ -76,10 +76,10 @@ Open: see the known issues.
 
 ## Known issues
 
-- core_clk does not meet 75 MHz. In the routed images of commit 42686d4 it reached 67.5 and 67.8 MHz (L2) and 58.5 and 62.9 MHz (flow) (run `pnr-r6`). Every worst path runs from bank 0's head block into the picker's stamp comparators and grant tree, with 12.5 to 14.7 ns of routing. The head blocks and the picker take about 16,500 cells, and a region holding them with the stage in the middle of the die congested the router (run `ooc-dispatch`). Out of context, with the queues held beside their banks as in the full image, the dispatch reaches 105.8 to 110.1 MHz against 100 (run `ooc-dispatch`), so the grant loop between the head blocks and the picker has to be shortened in the full image, by a placement that fits or by a register stage in the loop.
-- tx_clk misses 120 MHz on two of the eight routes of run `pnr-r6` (116.95 MHz on run KC, 118.23 MHz on run KF), on the transmit framer's staging count and on its resend flag into the word select, and on seed 2 of both images in the shell's own runs (113.5 and 119.0 MHz, run `shell-full`). Out of context the transmit fabric reaches 137 to 138 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs, and the receive fabric 156.9 MHz on one of two seeds (run `shell-full`).
+- core_clk does not meet 75 MHz. In the routed images of commit 42686d4 it reached 67.1 to 69.4 MHz (L2) and 58.5 to 64.6 MHz (flow) over four seeds each (run `pnr-r6`). On seven of the eight the worst path runs from a queue's head block into the picker's stamp comparators and grant tree, with 12.0 to 14.7 ns of routing, and on the eighth from the dispatch stage's key register to a queue's entry store, one wire of 15.9 ns. The head blocks and the picker take about 16,500 cells, and a region holding them with the stage in the middle of the die congested the router (run `ooc-dispatch`). Out of context, with the queues held beside their banks as in the full image, the dispatch reaches 105.8 to 110.1 MHz against 100 (run `ooc-dispatch`), so the grant loop between the head blocks and the picker has to be shortened in the full image, by a placement that fits or by a register stage in the loop.
+- tx_clk misses 120 MHz on two of the twelve routes of run `pnr-r6` (116.95 MHz on run KC, 118.23 MHz on run KF), on the transmit framer's staging count and on its resend flag into the word select, and on seed 2 of both images in the shell's own runs (113.5 and 119.0 MHz, run `shell-full`). Out of context the transmit fabric reaches 137 to 138 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs, and the receive fabric 156.9 MHz on one of two seeds (run `shell-full`).
 - Hold timing is not checked. nextpnr-ecp5 0.11.1 reports setup figures only for this device, in its log and its report, and has no option for a hold analysis, so the release's hold requirement needs another check of the routed delays.
-- Only two seeds per image were placed and routed on commit 42686d4, and the release's four reported seeds have not been run on it. On earlier trees one flow seed in three or four did not converge in the router (runs `pnr-r5`, `shell-full`).
+- On earlier trees one flow seed in three or four did not converge in the router (runs `pnr-r5`, `shell-full`); all eight routes of commit 42686d4 converged, in 48 to 137 iterations.
 - The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
 - The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. The byte-identical shell placement of the two images is therefore not yet shown.
 - Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
