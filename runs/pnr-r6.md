@@ -44,7 +44,7 @@ In run KA the median places of the 16 head blocks lie at rows 4 to 12 for banks 
 
 ## The head blocks' own registers (N6)
 
-With the stage's bits registered beside each head block, core_clk rose to 67.11 to 69.40 MHz in L2 and 58.48 to 64.61 MHz in the flow image over four seeds each. The N6 images use 54,488 (L2) and 59,740 (flow) logic cells and 36,777 and 42,810 flip-flops. The worst core_clk path of seven of the eight N6 runs runs from a head block's stamps into the picker:
+With the stage's bits registered beside each head block, core_clk rose to 67.11 to 69.40 MHz in L2 and 58.48 to 64.61 MHz in the flow image over four seeds each. The N6 images use 54,488 (L2) and 59,740 (flow) logic cells and 36,777 and 42,810 flip-flops. In seven of the eight N6 runs the worst core_clk path runs from a head block's stamps into the picker:
 
 ```
 KE  bank[0].head.next_stamp -> picker.bank[6] quadrant flag    14.82 ns, 12.51 routing
@@ -66,4 +66,4 @@ The picture `img/pnr-l2-r6.png` shows run KE's placement and `img/pnr-flow-r6.pn
 
 ## What follows
 
-The shell meets its clocks on ten of the twelve routes, and tx_clk's remaining paths are in the transmit framer's staging count and word select. core_clk is held by the grant loop between the head blocks and the picker. The head blocks need to sit beside the picker, which a region could do only if their 9,544 cells fit there with the picker's, or the loop needs a register stage, which changes the picker's rule for a bank granted in consecutive cycles.
+The shell meets its clocks on ten of the twelve routes, and tx_clk's remaining paths are in the transmit framer's staging count and word select. core_clk is held by the grant loop between the head blocks and the picker. The head blocks need to sit beside the picker, which a region could do only if their 8,900 cells (L2, run KE) fit there with the picker's 7,600, or the loop needs a register stage, which changes the picker's rule for a bank granted in consecutive cycles.
