@@ -17,11 +17,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr fifo lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest FORCE
+.PHONY: all test pytest ebr fifo lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest pnr-selftest ebr fifo lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest hold-selftest pnr-selftest ebr fifo lint sim-ci synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -32,6 +32,9 @@ pins:
 
 cdc-selftest:
 	$(PYTHON) flow/check_cdc.py --self-test
+
+hold-selftest:
+	$(PYTHON) flow/check_hold.py --self-test
 
 pnr-selftest:
 	$(PYTHON) flow/pnr_summary.py --self-test
@@ -147,9 +150,11 @@ $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(B
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
+	  --sdf $(BUILD)/pnr/$(1)-s$$*.sdf \
 	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log; echo $$$$? > $(BUILD)/pnr/$(1)-s$$*.rc
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/pnr/$(1)-s$$*.log
 	$(PYTHON) flow/check_cdc.py $$< $(BUILD)/pnr/$(1)-s$$*.report.json
+	$(PYTHON) flow/check_hold.py $$< $(BUILD)/pnr/$(1)-s$$*.sdf
 	test "$$$$(cat $(BUILD)/pnr/$(1)-s$$*.rc)" = 0
 	mv $$@.tmp $$@
 endef

@@ -12,11 +12,18 @@ INVENTORY = CASES / "example_crossings.py"
 COMMON = [ROOT / "rtl" / "common" / "le_sync.sv", ROOT / "rtl" / "common" / "le_async_fifo.sv"]
 
 
+def run_steps(folder, steps):
+    for step in steps:
+        if not shutil.which(step[0]):
+            raise Fault(f"{step[0]} not found, so the example cannot be routed")
+    for step in steps:
+        done = subprocess.run(step, capture_output=True, text=True, timeout=600)
+        if done.returncode != 0:
+            raise Fault(f"{step[0]} failed in {folder}: {(done.stderr or done.stdout).strip()[-300:]}")
+
+
 def route(folder, design):
     folder.mkdir(parents=True, exist_ok=True)
-    for tool in ("yosys", "nextpnr-ecp5"):
-        if not shutil.which(tool):
-            raise Fault(f"{tool} not found, so the example cannot be routed")
     netlist = folder / "example.json"
     report = folder / "example.report.json"
     sources = " ".join(str(p) for p in COMMON + [design])
@@ -28,10 +35,7 @@ def route(folder, design):
          "--json", str(netlist), "--pre-pack", str(CASES / "example_clocks.py"),
          "--report", str(report), "--detailed-timing-report", "-l", str(folder / "pnr.log"), "-q"],
     ]
-    for step in steps:
-        done = subprocess.run(step, capture_output=True, text=True, timeout=600)
-        if done.returncode != 0:
-            raise Fault(f"{step[0]} failed in {folder}: {(done.stderr or done.stdout).strip()[-300:]}")
+    run_steps(folder, steps)
     return netlist, report
 
 
@@ -111,6 +115,16 @@ PLANTED = [
 ]
 
 
+def judge(case, faults):
+    """Print whether a planted fault was caught by its own message, and return 1 if not."""
+    hits = [fault for fault in faults if case["expect"] in fault and case.get("detail", "") in fault]
+    if hits:
+        print(f"pass  {case['name']}: {hits[0]}")
+    else:
+        print(f"FAIL  {case['name']}: expected '{case['expect']}', got " + ("; ".join(faults[:2]) or "no fault"))
+    return 0 if hits else 1
+
+
 def run(build):
     try:
         base_netlist, base_report = route(build / "clean", CASES / "le_cdc_example.sv")
@@ -156,11 +170,6 @@ def run(build):
             faults, _ = check(netlist, report, inventory, rtl_root=rtl_root, quiet=True)
         except Fault as fault:
             faults = [str(fault)]
-        hits = [fault for fault in faults if case["expect"] in fault]
-        missed += not hits
-        if hits:
-            print(f"pass  {case['name']}: {hits[0]}")
-        else:
-            print(f"FAIL  {case['name']}: expected '{case['expect']}', got " + ("; ".join(faults[:2]) or "no fault"))
+        missed += judge(case, faults)
     print(f"{len(PLANTED) - missed} of {len(PLANTED)} planted faults caught")
     return 1 if missed else 0

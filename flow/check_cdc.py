@@ -511,6 +511,10 @@ def main():
         faults, _ = check(args.netlist, args.report, args.inventory, rtl)
     except Fault as fault:
         faults = [str(fault)]
+    finish(faults)
+
+
+def finish(faults):
     for fault in faults:
         print(f"FAULT: {fault}")
     print(f"{len(faults)} faults")

@@ -1,0 +1,76 @@
+module le_hold_example (
+  input  logic       clk_25m,
+  input  logic       rst_n,
+  input  logic       side_clk,
+  input  logic       seed,
+  input  logic       pin_in,
+  output logic       pin_out,
+  output logic [3:0] result
+);
+
+  // the engine's own clocks
+  logic sram_clk, capture_clk, core_clk, mgmt_clk;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  le_clocks u_clocks (
+    .clk_25m(clk_25m), .rst_n(rst_n), .reset_request(5'b00000),
+    .sram_clk(sram_clk), .capture_clk(capture_clk), .core_clk(core_clk), .mgmt_clk(mgmt_clk),
+    .tx_eclk(), .pll_s_locked(), .pll_t_locked(), .mgmt_rst(), .core_rst(), .sram_rst(),
+    .sram_port_rst(), .rx_arst(), .tx_arst()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // pattern on sram_clk
+  logic [7:0] pattern = 8'h01;
+
+  always_ff @(posedge sram_clk)
+    pattern <= {pattern[6:0], pattern[7] ^ pattern[5] ^ pattern[4] ^ pattern[3] ^ seed};
+
+  // into the capture clock, then back through a falling-edge stage
+  logic [7:0] late_q;
+  logic [7:0] late_half;
+  logic [7:0] back_q;
+
+  always_ff @(posedge capture_clk)
+    late_q <= pattern;
+
+  always_ff @(negedge capture_clk)
+    late_half <= late_q;
+
+  always_ff @(posedge sram_clk)
+    back_q <= late_half;
+
+  // into the core clock and back, and on to the management clock
+  logic [7:0] slow_q;
+  logic [7:0] return_q;
+  logic [7:0] mgmt_q;
+
+  always_ff @(posedge core_clk)
+    slow_q <= pattern ^ back_q;
+
+  always_ff @(posedge sram_clk)
+    return_q <= slow_q;
+
+  always_ff @(posedge mgmt_clk)
+    mgmt_q <= slow_q ^ return_q;
+
+  // i/o registers
+  (* syn_useioff *) logic out_q;
+  (* syn_useioff *) logic in_q;
+
+  always_ff @(posedge sram_clk) begin
+    out_q <= ^return_q;
+    in_q  <= pin_in;
+  end
+
+  assign pin_out = out_q;
+
+  // a level into an unrelated clock
+  logic side_seen;
+
+  le_sync u_side_sync (.clk(side_clk), .d(in_q), .q(side_seen));
+
+  always_ff @(posedge side_clk)
+    result <= {side_seen, slow_q[1], ^mgmt_q, pattern[7]};
+
+endmodule
