@@ -492,6 +492,120 @@ It prints the worst figure of every crossing against its limit. ``python3 flow/c
 
 The check cannot tell a Gray pointer from a binary one, because both are flop outputs wired straight to a synchronizer. The pointer encoding is left to the FIFO's unit testbench.
 
+Hold timing
+-----------
+
+nextpnr-ecp5 reports setup timing only, so ``flow/check_hold.py`` checks the hold time of every register-to-register path of a routed image. It reads the netlist that nextpnr was given, the SDF that the place-and-route rule writes with ``--sdf``, and the cell figures of the speed grade 7 timing database of Project Trellis (``cells.json`` in ``ECP5/timing/speed_7``). The database is read at run time from the folder named by ``TRELLIS_DB``, or else from ``share/trellis/database`` beside ``ecppack``, and nothing of it is kept in the repository::
+
+    python3 flow/check_hold.py build/synth/l2.json build/pnr/l2-s1.sdf
+
+Slack
+~~~~~
+
+Every input of a flop, LUT RAM, block RAM or I/O register that another register reaches, through any logic, is checked against each launching clock and edge. Its slack must not be negative::
+
+    slack = launch clock arrival + clock-to-output + data path
+            - capture clock arrival - hold + edge gap - margin
+
++-----------------------+------------------------------------------------+-------------------+
+| Term                  | Source                                         | Value used        |
++=======================+================================================+===================+
+| clock-to-output       | database                                       | smallest minimum  |
++-----------------------+------------------------------------------------+-------------------+
+| data path             | SDF interconnect and LUT, carry and mux arcs   | minimum           |
++-----------------------+------------------------------------------------+-------------------+
+| hold                  | database                                       | largest maximum   |
++-----------------------+------------------------------------------------+-------------------+
+| launch clock arrival  | SDF, from the PLL output or clock pin          | minimum           |
++-----------------------+------------------------------------------------+-------------------+
+| capture clock arrival | SDF, from the PLL output or clock pin          | maximum           |
++-----------------------+------------------------------------------------+-------------------+
+| edge gap              | PLL settings and clock pin frequencies         | see below         |
++-----------------------+------------------------------------------------+-------------------+
+| margin                | assumed (A)                                    | 0.3 ns            |
++-----------------------+------------------------------------------------+-------------------+
+
+The largest hold figure is set against the smallest delays, which is pessimistic by up to 0.054 ns on a fabric flop. Each routed cell takes its figures from one database entry.
+
++------------------------------+------------------------------------------+---------------------------------------------+
+| Routed cell                  | Database entry                           | Pins                                        |
++==============================+==========================================+=============================================+
+| ``TRELLIS_FF``               | ``SLOGICB``                              | DI (DI0, DI1), M (M0, M1), CE, LSR, and     |
+|                              |                                          | CLK to Q (Q0, Q1)                           |
++------------------------------+------------------------------------------+---------------------------------------------+
+| ``TRELLIS_COMB`` of a LUT    | ``SDPRAME``                              | WD (WD0, WD1), WAD0 to WAD3, WRE, and WCK   |
+| RAM                          |                                          | to F (F0, F1)                               |
++------------------------------+------------------------------------------+---------------------------------------------+
+| ``DP16KD``                   | ``DP16KD`` of the block's REGMODE_A and  | as named                                    |
+|                              | REGMODE_B                                |                                             |
++------------------------------+------------------------------------------+---------------------------------------------+
+| ``IOLOGIC``, ``SIOLOGIC``    | ``IOLOGIC`` of each mode the cell's      | as named                                    |
+|                              | ports show: IDDRX2F, ODDRX2F, IDDRX1F,   |                                             |
+|                              | ODDRX1F, OREG, TSREG, IREG               |                                             |
++------------------------------+------------------------------------------+---------------------------------------------+
+
+The database has no figure for three arcs that the images use, and these take a neighbouring figure, which the check prints with its count:
+
+- a 36-bit block RAM writes its upper data (DIB) through port A, and each DIB input is held against CLKA for the larger of DIA on CLKA and DIB on CLKB (0.228 ns, the figure nextpnr writes in the SDF as well),
+- the same block RAM reads its lower data (DOA) through port B, and CLKB to DOA takes the smaller of CLKA to DOA and CLKB to DOB,
+- the reset of the IDDRX2F and ODDRX2F gearing takes the LSR hold of the single register modes (zero).
+
+nextpnr times the input delay's controls (LOADN, MOVE, DIRECTION) and the delayed pad data (INDD) of an IOLOGIC cell against its clock. The delay line takes its controls as pulses of its own and INDD comes from the pin, so these are listed and not checked.
+
+Clocks and edge gaps
+~~~~~~~~~~~~~~~~~~~~
+
+Each register's clock pin is traced back through the SDF, across clock buffers (DCCA), edge clock buffers, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF and any LUT, to a PLL output or a clock pin. The clock is named by the first net on the way that matches a domain of the crossing inventory. Its period and phase come from the PLL's parameters in the netlist, with the reference frequency from the pin constraints, or from the clock pin's FREQUENCY, and a CLKDIVF multiplies the period by its divide. The frequency found must agree with the inventory's within 0.5 %. The divided clock of an edge clock is taken to rise with it.
+
+Two clocks are related when they come from one PLL or one pin. Between related clocks the edge gap is the smallest time from a capture edge to the launch edge at or after it, over the clocks' common period, with a falling-edge register's edge half a period after its rising one.
+
++------------------------------------+------------------------------------+----------+
+| Launch                             | Capture                            | Edge gap |
++====================================+====================================+==========+
+| any clock                          | the same clock and edge            | 0        |
++------------------------------------+------------------------------------+----------+
+| sram_clk, core_clk, mgmt_clk       | each other (rising edges coincide  | 0        |
+|                                    | every 40 ns)                       |          |
++------------------------------------+------------------------------------+----------+
+| sram_clk                           | capture_clk (5/8 VCO cycle after   | 0.63 ns  |
+|                                    | its previous edge)                 |          |
++------------------------------------+------------------------------------+----------+
+| capture_clk, rising                | capture_clk, falling               | 4.17 ns  |
++------------------------------------+------------------------------------+----------+
+| capture_clk, falling               | sram_clk                           | 3.54 ns  |
++------------------------------------+------------------------------------+----------+
+| rx_clk, tx_clk                     | their edge clocks                  | 0        |
++------------------------------------+------------------------------------+----------+
+
+Paths between unrelated clocks are crossings. A pair of unrelated clocks is left out only when ``flow/cdc_crossings.py`` lists a crossing between them, and the routed crossing check bounds its paths one by one. Any other path between unrelated clocks is a fault. Paths from input pins belong to the interface budgets and are not checked here.
+
+What the SDF contains
+~~~~~~~~~~~~~~~~~~~~~
+
+The SDF of nextpnr 0.11.1 gives every net arc as INTERCONNECT with its minimum and maximum routed delay, every LUT, carry and mux arc and clock-to-output as IOPATH, and the setup and hold checks of every register input. Its clock arrivals see less than the device has:
+
+- nextpnr returns a route delay of zero for every net on the ECP5 global network, and for the edge clock nets, so all loads of one global clock arrive together at the DCC input. The route from the PLL output or pin to the DCC is given, at 50 ps per pip, which is the delay the chip database gives every pip whose class ``interconnect.json`` lacks. The skew of the global network itself and the static phase error between two outputs of one PLL are not in the SDF, and the margin stands for both.
+- A clock routed through the fabric, as a clock that nextpnr leaves off the global network, has its real routed delay, and the check sees its skew.
+- nextpnr writes its own placeholder figures for IOLOGIC cells (0.5 ns clock-to-output, no hold) and no arc from a LUT RAM's write clock to its read data. The check takes all of these from the database.
+- The delays inside CLKDIVF and ECLKSYNCB are not in the SDF and count as zero.
+- An LSR used as an asynchronous reset is checked with its hold figure (zero), not for removal, and the transfer from ECLK to SCLK inside the gearing is not checked.
+
+Faults
+~~~~~~
+
+The check fails on any of the following:
+
+- a negative slack,
+- an SDF line it cannot parse, an SDF cut short, or a missing SDF, netlist, constraint file, inventory or database,
+- a routed cell type it has no model for, or a register arc with no database figure, each listed with its count,
+- a path between unrelated clocks with no crossing in the inventory,
+- a clock that traces to no domain, a domain fed from two sources, or a clock whose frequency differs from the inventory's,
+- a combinational loop.
+
+It prints the worst slack of every clock pair, its edge gap and the number of paths (a path being one register input with one launching clock and edge), the pairs left out as crossings, the substituted arcs, and the ten worst paths cell by cell. ``python3 flow/check_hold.py --self-test`` routes a small design on the engine's own ``le_clocks`` and an unrelated clock pin (``tests/cases/hold``) on the whole device, checks that it passes, and plants eleven faults in its design, its SDF, a copy of the database and its inventory, each of which must be caught by its own message.
+
+On the L2 image of seed 1 (RTL of commit 9cc6db7), 86,505 paths were checked and every pair of clocks passes except core_clk to itself. There the write data of 38 bank block RAM inputs (DIB, from each bank's ``local_word`` register 77 ps away) miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns (run ``hold``).
+
 Link
 ----
 

@@ -368,7 +368,8 @@ class Clocks:
             label = base_cell(cell)
             if label not in self.frequencies:
                 raise Fault(f"clock pin {label} has no FREQUENCY in the constraints")
-            found = Source(domain or self.pin_domain(label), cell, 1000 / self.frequencies[label], Fraction(0), 0.0, 0.0)
+            period = 1000 / self.frequencies[label]
+            found = Source(domain or self.pin_domain(label), cell, period, Fraction(0), 0.0, 0.0)
         elif kind in PASS_THROUGH or kind == "TRELLIS_COMB":
             inputs = [PASS_THROUGH[kind]] if kind in PASS_THROUGH else \
                 [arc[0] for arc in self.sdf.arcs[cell] if arc[1] == port]
@@ -612,8 +613,8 @@ def check(netlist_path, sdf_path, inventory_path, lpf_path, margin=MARGIN_NS, qu
     table = [(pair, counts[pair], *worst[pair]) for pair in sorted(worst)]
     if not quiet:
         print_report(sdf, arrival, table, worst_paths, excluded, clocks, endpoints, unlaunched, margin)
-        for label, counts_by_kind in kinds.items():
-            print(f"  {label} by cell type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts_by_kind.items())))
+        for label, by_kind in kinds.items():
+            print(f"  {label} by cell type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
         for label, count in sorted(substituted.items()):
             print(f"  substituted figure, {count} arcs: {label}")
         for label, count in sorted(unclocked.items()):

@@ -14,7 +14,8 @@ CASES = ROOT / "tests" / "cases" / "hold"
 INVENTORY = CASES / "example_crossings.py"
 LPF = CASES / "example.lpf"
 DESIGN = CASES / "le_hold_example.sv"
-RTL = [ROOT / "rtl" / "common" / name for name in ("le_sync.sv", "le_reset_sync.sv")] + [ROOT / "rtl" / "shell" / "le_clocks.sv"]
+RTL = [ROOT / "rtl" / "common" / "le_sync.sv", ROOT / "rtl" / "common" / "le_reset_sync.sv",
+       ROOT / "rtl" / "shell" / "le_clocks.sv"]
 
 
 def route(folder, design):
@@ -64,11 +65,11 @@ def without(cell_type, wanted):
 
 
 # the capture register of core_clk takes its clock through a LUT, and its data straight from sram_clk
-LATE_CLOCK = ("  always_ff @(posedge core_clk)\n    slow_q <= pattern ^ back_q;",
+LATE_CLOCK = ("  always_ff @(posedge core_clk)\n    core_q <= pattern ^ back_q;",
               "  logic core_late;\n\n"
               "  (* keep *) LUT4 #(.INIT(16'hAAAA)) u_late (.A(core_clk), .B(1'b0), .C(1'b0), .D(1'b0), "
               ".Z(core_late));\n\n"
-              "  always_ff @(posedge core_late)\n    slow_q <= pattern;")
+              "  always_ff @(posedge core_late)\n    core_q <= pattern;")
 
 # slang needs the device's LUT4 declared, and yosys then takes it from its own library
 LUT4_DECLARATION = """

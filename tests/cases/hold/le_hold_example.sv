@@ -27,32 +27,32 @@ module le_hold_example (
     pattern <= {pattern[6:0], pattern[7] ^ pattern[5] ^ pattern[4] ^ pattern[3] ^ seed};
 
   // into the capture clock, then back through a falling-edge stage
-  logic [7:0] late_q;
-  logic [7:0] late_half;
+  logic [7:0] capture_q;
+  logic [7:0] capture_half;
   logic [7:0] back_q;
 
   always_ff @(posedge capture_clk)
-    late_q <= pattern;
+    capture_q <= pattern;
 
   always_ff @(negedge capture_clk)
-    late_half <= late_q;
+    capture_half <= capture_q;
 
   always_ff @(posedge sram_clk)
-    back_q <= late_half;
+    back_q <= capture_half;
 
   // into the core clock and back, and on to the management clock
-  logic [7:0] slow_q;
+  logic [7:0] core_q;
   logic [7:0] return_q;
   logic [7:0] mgmt_q;
 
   always_ff @(posedge core_clk)
-    slow_q <= pattern ^ back_q;
+    core_q <= pattern ^ back_q;
 
   always_ff @(posedge sram_clk)
-    return_q <= slow_q;
+    return_q <= core_q;
 
   always_ff @(posedge mgmt_clk)
-    mgmt_q <= slow_q ^ return_q;
+    mgmt_q <= core_q ^ return_q;
 
   // i/o registers
   (* syn_useioff *) logic out_q;
@@ -71,6 +71,6 @@ module le_hold_example (
   le_sync u_side_sync (.clk(side_clk), .d(in_q), .q(side_seen));
 
   always_ff @(posedge side_clk)
-    result <= {side_seen, slow_q[1], ^mgmt_q, pattern[7]};
+    result <= {side_seen, core_q[1], ^mgmt_q, pattern[7]};
 
 endmodule
