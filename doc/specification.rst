@@ -525,7 +525,7 @@ Every input of a flop, LUT RAM, block RAM or I/O register that another register 
 | margin                | assumed (A)                                    | 0.3 ns            |
 +-----------------------+------------------------------------------------+-------------------+
 
-The largest hold figure is set against the smallest delays, which is pessimistic by up to 0.054 ns on a fabric flop. Each routed cell takes its figures from one database entry.
+The largest hold figure is set against the smallest delays, which is pessimistic by up to 0.054 ns on a fabric flop. Each routed cell takes its figures from the database entries below.
 
 +------------------------------+------------------------------------------+---------------------------------------------+
 | Routed cell                  | Database entry                           | Pins                                        |
@@ -567,8 +567,8 @@ Two clocks are related when they come from one PLL or one pin. Between related c
 | sram_clk, core_clk, mgmt_clk       | each other (rising edges coincide  | 0        |
 |                                    | every 40 ns)                       |          |
 +------------------------------------+------------------------------------+----------+
-| sram_clk                           | capture_clk (5/8 VCO cycle after   | 0.63 ns  |
-|                                    | its previous edge)                 |          |
+| sram_clk                           | capture_clk (rising 3/8 VCO cycle  | 0.63 ns  |
+|                                    | before sram_clk)                   |          |
 +------------------------------------+------------------------------------+----------+
 | capture_clk, rising                | capture_clk, falling               | 4.17 ns  |
 +------------------------------------+------------------------------------+----------+
@@ -596,15 +596,15 @@ Faults
 The check fails on any of the following:
 
 - a negative slack,
-- an SDF line it cannot parse, an SDF cut short, or a missing SDF, netlist, constraint file, inventory or database,
+- an SDF line it cannot parse, an SDF cut short, an SDF whose flops, block RAMs or PLLs are not in the netlist, or a missing SDF, netlist, constraint file, inventory or database,
 - a routed cell type it has no model for, or a register arc with no database figure, each listed with its count,
 - a path between unrelated clocks with no crossing in the inventory,
 - a clock that traces to no domain, a domain fed from two sources, or a clock whose frequency differs from the inventory's,
 - a combinational loop.
 
-It prints the worst slack of every clock pair, its edge gap and the number of paths (a path being one register input with one launching clock and edge), the pairs left out as crossings, the substituted arcs, and the ten worst paths cell by cell. ``python3 flow/check_hold.py --self-test`` routes a small design on the engine's own ``le_clocks`` and an unrelated clock pin (``tests/cases/hold``) on the whole device, checks that it passes, and plants eleven faults in its design, its SDF, a copy of the database and its inventory, each of which must be caught by its own message.
+It prints the worst slack of every clock pair, its edge gap and the number of paths (a path being one register input with one launching clock and edge), the pairs left out as crossings, the substituted arcs, and the ten worst paths cell by cell. ``python3 flow/check_hold.py --self-test`` routes a small design on the engine's own ``le_clocks`` and an unrelated clock pin (``tests/cases/hold``) on the whole device, checks that it passes, and plants twelve faults in its design, its SDF, a copy of the database and its inventory, each of which must be caught by its own message.
 
-On the L2 image of seed 1 (RTL of commit 9cc6db7), 86,505 paths were checked and every pair of clocks passes except core_clk to itself. There the write data of 38 bank block RAM inputs (DIB, from each bank's ``local_word`` register 77 ps away) miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns (run ``hold``).
+On L2 seeds 1 and 2 and flow seed 1 (RTL of commit 9cc6db7), every pair of related clocks passes except where a register drives the DIB inputs of a 36-bit block RAM beside it. Those 33 to 41 paths per route, in the banks and once in the receive FIFO, miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns. Every other path has at least 0.392 ns before the margin (run ``hold``).
 
 Link
 ----

@@ -483,6 +483,12 @@ def check(netlist_path, sdf_path, inventory_path, lpf_path, margin=MARGIN_NS, qu
             strangers[kind].append(cell)
     for kind, cells in sorted(strangers.items()):
         faults.append(f"cell type {kind} has no timing model here: {len(cells)} cells (first {cells[0]})")
+    # flops, block RAMs and PLLs keep their netlist names through packing
+    foreign = sorted(cell for cell, kind in sdf.cells.items()
+                     if kind in ("TRELLIS_FF", "DP16KD", "EHXPLLL") and cell not in netlist.cells)
+    if foreign:
+        faults.append(f"SDF and netlist differ: {len(foreign)} flops, block RAMs or PLLs of the SDF are not in "
+                      f"the netlist (first {foreign[0]})")
 
     # launches
     starts = []

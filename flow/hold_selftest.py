@@ -88,6 +88,8 @@ PLANTED = [
          sdf=edit_line(r"IOPATH CLK Q", lambda line: line.replace(") (", ") ((", 1))),
     dict(name="SDF cut short", expect="cut short", sdf=cut_short),
     dict(name="SDF missing", expect="cannot be read", sdf="missing"),
+    dict(name="SDF of another netlist", expect="SDF and netlist differ",
+         sdf=edit_line(r"INSTANCE pattern_TRELLIS_FF_Q\)", lambda line: line.replace("pattern", "pattern_other"))),
     dict(name="cell type without a model", expect="cell type TRELLIS_FX",
          sdf=edit_line(r'CELLTYPE "TRELLIS_FF"', lambda line: line.replace("TRELLIS_FF", "TRELLIS_FX"))),
     dict(name="flop hold missing from the database", expect="no figure for hold TRELLIS_FF M against CLK",
