@@ -42,7 +42,7 @@ CLOCK_PINS = {
 
 # cells whose timing the check knows: the sequential ones above, combinational ones whose
 # arcs the SDF gives, and the clock network
-KNOWN = set(CLOCK_PINS) | {"TRELLIS_RAMW", "TRELLIS_IO", "DELAYF", "EHXPLLL", "DCCA", "ECLKSYNCB",
+KNOWN = set(CLOCK_PINS) | {"TRELLIS_RAMW", "TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB",
                            "TRELLIS_ECLKBUF", "CLKDIVF", "ECLKBRIDGECS"}
 
 # IOLOGIC pins that nextpnr times against CLK but the device does not: the input delay takes
@@ -195,6 +195,7 @@ class Database:
         self.folder = folder
         self.holds = defaultdict(list)
         self.outputs = defaultdict(list)
+        # the routed delays come from the SDF, and interconnect.json is read only to find the folder whole
         try:
             cells = json.loads((folder / "cells.json").read_text())
             json.loads((folder / "interconnect.json").read_text())
@@ -619,6 +620,7 @@ def check(netlist_path, sdf_path, inventory_path, lpf_path, margin=MARGIN_NS, qu
     table = [(pair, counts[pair], *worst[pair]) for pair in sorted(worst)]
     if not quiet:
         print_report(sdf, arrival, table, worst_paths, excluded, clocks, endpoints, unlaunched, margin)
+        print(f"  cell figures from {database.folder}")
         for label, by_kind in kinds.items():
             print(f"  {label} by cell type: " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
         for label, count in sorted(substituted.items()):
