@@ -1,6 +1,6 @@
 # hold: hold check of the routed images
 
-`flow/check_hold.py` was written to check the hold time of the routed images from nextpnr's SDF and the speed grade 7 cell figures of the Trellis database, and was then run on its own small design and on three full routes. The full images were synthesized with `make synth` from commit 9cc6db7, whose RTL is that of tree N6 of run `pnr-r6` (commit 42686d4), and placed and routed through the `make pnr` rule with `--sdf` added (nextpnr-ecp5 0.11.1, floorplan `split`, timing-driven). L2 seed 1 ran with `PNR_THREADS=2` beside flow seed 1 with `PNR_THREADS=1`, and L2 seed 2 with `PNR_THREADS=2` after them.
+`flow/check_hold.py` was written to check the hold time of the routed images from nextpnr's SDF and the speed grade 7 cell figures of the Trellis database, and was then run on its own small design and on three full routes. The full images were synthesized with `make synth` from commit 9cc6db7, whose RTL is that of tree N6 of run `pnr-r6` (commit 42686d4), and placed and routed through the `make pnr` rule with `--sdf` added (nextpnr-ecp5 0.11.1, floorplan `split`, timing-driven). L2 seed 1 ran with `PNR_THREADS=2` beside flow seed 1 with `PNR_THREADS=1`, and L2 seed 2 with `PNR_THREADS=2` after them. The figures below come from the check as committed in 4ac3843, run again on the three SDFs, which gave the same tables as the runs inside the rule.
 
 ## What the SDF gives
 
