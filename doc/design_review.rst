@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +99,16 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - serious
      - Accepted tags and acknowledgements cross in one ordered FIFO, acknowledged tags are cleared before the same frame's tags are set, and the host acknowledges a reply no later than the frame that reuses its tag.
      - partly covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``) and a host with a last-in first-out tag list in every scenario; the RTL's map is not yet built
+   * - R18
+     - In cycle G the picker grants a same-bucket pair in bank 3 and a lookup in bank 7, and SRAM B's reset begins at G + 2. At the route's push the three items find room for two in SRAM A and none in B, and no stage holds the third, so its tag is never answered, since an SRAM reset starts no retrain. Every grant cycle in flight can lose up to two items, and the same limit returns while B owes its replayed write.
+     - serious
+     - While one SRAM is closed or owes a replayed write, a cycle's grants carry at most two items, and the items already granted for the closed SRAM wait in the route and are never dropped.
+     - not yet covered
+   * - R19
+     - The grant permission needs room in both SRAM request queues. An SRAM reset held over SPI for at least 1.16 us (a 960 ns transfer and 200 ns with CS# high) stops every grant for about 87 core cycles, and a request waiting in a bank queue then takes about 2.03 us from pin to pin.
+     - moderate
+     - While one SRAM is in reset, the permission follows the open SRAM's room alone, with the two-item cap of R18, and the specification states the rate that one SRAM carries during the reset.
+     - not yet covered
 
 Changes since the review
 ------------------------
