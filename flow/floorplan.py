@@ -7,7 +7,8 @@
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
 # banks 4r to 4r + 3 on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
-# held to a rectangle around those sites. Everything else is left to the placer.
+# held to a rectangle around those sites. With FLOORPLAN=split the dispatch's grant block is
+# held to a box in the middle of the die. Everything else is left to the placer.
 # FLOORPLAN=none adds nothing.
 
 import os
@@ -44,6 +45,14 @@ SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
          ("sram_a", (70, 0, 110, 12), ("u_sram_a",)),
          ("right", (98, 17, 126, 88), ("u_sram_b",)))
 
+# the grant block as x0, y0, x1, y1: the head stores, the age matrix and the grant logic, so
+# the whole grant loop lies inside it. It spans the middle channel and the inner slack columns
+# of the banks beside it, from below SRAM A's pin region to the bottom bank row, and it must
+# keep a quarter of its logic sites free for the legaliser.
+GRANT = (47, 17, 81, 92)
+GRANT_PREFIX = "u_core.u_dispatch.grant."
+GRANT_FILL = 0.8
+
 # only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
@@ -62,6 +71,28 @@ def ebr_site(bank, ebr, mode):
     return "X%d/Y%d/EBR%d" % (SITES[index], row, index % 4)
 
 
+def logic_sites(box):
+    """TRELLIS_COMB sites inside a box, both corners included."""
+    x0, y0, x1, y1 = box
+    sites = 0
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
+            loc = ctx.getBelLocation(bel)
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                sites += 1
+    return sites
+
+
+def check_fill(name, cells, box):
+    """Fails unless the cells leave the legaliser a quarter of the box's logic sites."""
+    sites = logic_sites(box)
+    if cells > GRANT_FILL * sites:
+        raise RuntimeError("%s: %d logic cells in %d sites of %s, more than %d %%"
+                           % (name, cells, sites, box, round(100 * GRANT_FILL)))
+    print("%s: %d logic cells in %d sites of %s (%.0f %%)"
+          % (name, cells, sites, box, 100.0 * cells / sites))
+
+
 def main():
     mode = os.environ.get("FLOORPLAN", "split")
     if mode == "none":
@@ -78,6 +109,8 @@ def main():
         x0, y0, x1, y1 = bank_box(bank, mode)
         ctx.createRectangularRegion(name, x0, y0, x1, y1)
         regions.append(name)
+    if mode == "split":
+        ctx.createRectangularRegion("grant", *GRANT)
     shell = {}
     for region, box, parts in SHELL:
         ctx.createRectangularRegion(region, *box)
@@ -89,6 +122,7 @@ def main():
     # way's EBRs are neighbours and the read token's copy shifts between neighbours
     wanted = {}
     pinned = 0
+    grant_logic = 0
     for name, cell in ctx.cells:
         if str(cell.type) not in FABRIC:
             continue
@@ -100,6 +134,10 @@ def main():
         prefix = next((p for p in prefixes if name.startswith(p)), None)
         if prefix:
             wanted[name] = shell[prefix]
+            continue
+        if mode == "split" and name.startswith(GRANT_PREFIX):
+            wanted[name] = "grant"
+            grant_logic += str(cell.type) == "TRELLIS_COMB"
             continue
         match = re.match(pattern, name)
         if match:
@@ -138,20 +176,27 @@ def main():
                 freed += 1
 
     held = 0
+    grant = 0
     counts = [0] * 16
     for name, region in wanted.items():
         ctx.constrainCellToRegion(name, region)
         if region.startswith("bank"):
             counts[int(region[4:])] += 1
+        elif region == "grant":
+            grant += 1
         else:
             held += 1
     if min(counts) == 0:
         raise RuntimeError("floorplan: a bank without cells, counts %s" % counts)
+    if mode == "split":
+        if grant == 0:
+            raise RuntimeError("floorplan: no grant block cells under %s" % GRANT_PREFIX)
+        check_fill("floorplan grant block", grant_logic, GRANT)
     if pinned != 128:
         raise RuntimeError("floorplan: %d bank EBRs found, expected 128" % pinned)
     print("floorplan %s: %d shell cells in %d regions, %d bank cells in 16 regions, "
-          "128 bank EBRs on their sites, %d cells of mixed carry chains left free"
-          % (mode, held, len(SHELL), sum(counts), freed))
+          "%d grant block cells, 128 bank EBRs on their sites, %d cells of mixed carry chains "
+          "left free" % (mode, held, len(SHELL), sum(counts), grant, freed))
 
 
 main()

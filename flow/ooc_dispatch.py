@@ -12,20 +12,20 @@ def unit_of(cell_name):
     # the queues' output selects take their names from the ports that they drive
     if re.match(r"bank\[\d+\]\.queue\.|fetch_(key|meta)[01]_", cell_name):
         return "queues"
-    if re.match(r"bank\[\d+\]\.head\.", cell_name):
+    if re.match(r"(grant\.)?bank\[\d+\]\.head\.", cell_name):
         return "heads"
-    if cell_name.startswith("picker."):
+    if re.match(r"(grant\.)?picker\.", cell_name):
         return "picker"
     return "other"
 
 
-def netlist_counts(path):
+def netlist_counts(path, top):
     design = json.loads(Path(path).read_text())
     modules = design["modules"]
-    if "le_dispatch" not in modules:
-        raise SystemExit(f"{path}: no le_dispatch module")
+    if top not in modules:
+        raise SystemExit(f"{path}: no {top} module")
     counts = collections.defaultdict(collections.Counter)
-    for name, cell in modules["le_dispatch"]["cells"].items():
+    for name, cell in modules[top]["cells"].items():
         counts[unit_of(name)][cell["type"]] += 1
     return counts
 
@@ -74,12 +74,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--target", type=float, required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="le_dispatch")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--groups", type=int, default=8, help="late endpoint groups to list")
     parser.add_argument("seeds", nargs="+")
     args = parser.parse_args()
 
-    counts = netlist_counts(args.netlist)
+    counts = netlist_counts(args.netlist, args.top)
     for unit in ("queues", "heads", "picker", "other"):
         row = counts.get(unit, collections.Counter())
         print(f"{unit:7s} LUT4 {row['LUT4']:6d}  CCU2C {row['CCU2C']:5d}  "

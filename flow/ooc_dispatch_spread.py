@@ -1,7 +1,9 @@
 # nextpnr hook before placement: the dispatch spread over the die as in the full image
-# Queue b is held to bank b's region of the split floorplan, because its fetch registers feed
-# bank b, and the picker to a box in the middle of the die. The head blocks and the input
-# stage are left to the placer, as they are in the full image.
+# Entry store b is held to bank b's region of the split floorplan, because its fetch registers
+# feed bank b, and the grant block to its own region. The input stage and the quarter
+# registers are left to the placer, as they are in the full image. A netlist without entry
+# stores is the grant block alone, whose every cell, port registers included, is held to the
+# block's region.
 
 import ast
 import collections
@@ -13,27 +15,33 @@ path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan.py")
 with open(path) as source:
     tree = ast.parse(source.read())
 tree.body = [node for node in tree.body if not isinstance(node, ast.Expr)]
-plan = {}
+plan = {"ctx": ctx}
 exec(compile(tree, path, "exec"), plan)
-
-PICKER = (55, 25, 104, 65)
 
 for bank in range(16):
     ctx.createRectangularRegion("bank%d" % bank, *plan["bank_box"](bank, "split"))
-ctx.createRectangularRegion("picker", *PICKER)
+ctx.createRectangularRegion("grant", *plan["GRANT"])
 
-wanted = {}
+# the cell map's iterator only serves a plain for loop
+cells = []
 for name, cell in ctx.cells:
+    cells.append((name, cell))
+
+alone = not any(re.match(r"bank\[\d+\]\.queue\.", name) for name, _ in cells)
+wanted = {}
+for name, cell in cells:
+    if str(cell.type) not in plan["FABRIC"]:
+        continue
     match = re.match(r"bank\[(\d+)\]\.queue\.", name)
     if match:
         wanted[name] = "bank%s" % match.group(1)
-    elif name.startswith("picker."):
-        wanted[name] = "picker"
+    elif alone or name.startswith("grant."):
+        wanted[name] = "grant"
 
 # nextpnr renames some cells of a carry chain and places a chain as one cluster, so every
 # cell of a chain joins the region of its named cells
 chain_nets = collections.defaultdict(set)
-for name, cell in ctx.cells:
+for name, cell in cells:
     for port, info in cell.ports:
         if str(port) in ("FCI", "FCO") and info.net is not None:
             chain_nets[info.net.name].add(name)
@@ -63,7 +71,13 @@ counts = collections.Counter(wanted.values())
 for name, region in wanted.items():
     ctx.constrainCellToRegion(name, region)
 
-if min(counts["bank%d" % bank] for bank in range(16)) == 0 or counts["picker"] == 0:
-    raise RuntimeError("ooc_dispatch_spread: a bank or the picker without cells, counts %s" % counts)
-print("ooc_dispatch_spread: %d queue cells in 16 bank regions, %d picker cells held"
-      % (sum(counts["bank%d" % bank] for bank in range(16)), counts["picker"]))
+plan["check_fill"]("ooc_dispatch_spread grant block",
+                   sum(1 for name, cell in cells
+                       if wanted.get(name) == "grant" and str(cell.type) == "TRELLIS_COMB"),
+                   plan["GRANT"])
+banks = sum(counts["bank%d" % bank] for bank in range(16))
+if counts["grant"] == 0 or not alone and min(counts["bank%d" % bank] for bank in range(16)) == 0:
+    raise RuntimeError("ooc_dispatch_spread: a bank or the grant block without cells, counts %s"
+                       % counts)
+print("ooc_dispatch_spread: %d entry store cells in 16 bank regions, %d grant block cells in %s"
+      % (banks, counts["grant"], plan["GRANT"]))

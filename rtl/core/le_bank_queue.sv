@@ -10,10 +10,10 @@ module le_bank_queue
   input  qmeta_t [1:0]          stage_meta,
   input  logic [1:0][KEY_W-1:0] stage_key,
 
-  input  logic [1:0][2:0]       read_addr,
-  input  logic                  read_odd,
-  input  logic                  fetch,
-  input  logic                  fetch_pair,
+  input  logic                  pop_command,
+  input  logic                  pop_pair,
+  output logic                  fetch,
+  output logic                  fetch_pair,
   output qmeta_t                fetch_meta0,
   output qmeta_t                fetch_meta1,
   output logic [KEY_W-1:0]      fetch_key0,
@@ -22,10 +22,9 @@ module le_bank_queue
 
   localparam int ENTRY_W = $bits(qmeta_t) + KEY_W;
 
-  // local copy of the stage
-  // each queue registers the stage beside its RAMs, so the broadcast from the stage has a
-  // cycle of its own. The write bits are kept, because le_dispatch holds the same flops for
-  // the head blocks and synthesis would merge the two.
+  // local copy of the quarter register
+  // the write bits are kept, because the other queues of the quarter register the same
+  // flops and synthesis would merge them
   logic [1:0]              write;
   logic [1:0][ENTRY_W-1:0] lane_entry;
 
@@ -42,20 +41,43 @@ module le_bank_queue
         lane_entry[l] <= {stage_meta[l], stage_key[l]};
 
   // write side
-  // the pointer follows the head block's, and even and odd positions sit in separate RAMs
+  // the pointer follows the head store's a cycle later, and even and odd positions sit in
+  // separate RAMs
+  function automatic logic [1:0][2:0] span_addr(input logic [3:0] position);
+    return {position[3:1], position[3:1] + {2'b00, position[0]}};
+  endfunction
+
   logic [3:0]              write_ptr;
   logic [1:0][2:0]         write_addr;
   logic [1:0]              part_we;
   logic [1:0][ENTRY_W-1:0] part_wdata, part_rdata;
 
-  assign write_addr[1] = write_ptr[3:1];
-  assign write_addr[0] = write_ptr[3:1] + 3'(write_ptr[0]);
+  assign write_addr = span_addr(write_ptr);
 
   always_ff @(posedge clk)
     if (rst)
       write_ptr <= '0;
     else
       write_ptr <= write_ptr + 4'(write[0]) + 4'(write[1]);
+
+  // read side
+  // the store keeps its own read pointer and address, advanced by the pop command, so the
+  // address that drives the RAMs never leaves the store
+  logic [3:0]      read_ptr;
+  logic [1:0][2:0] read_addr;
+  logic [3:0]      after_one, after_two;
+
+  assign after_one = read_ptr + 4'd1;
+  assign after_two = read_ptr + 4'd2;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      read_ptr  <= '0;
+      read_addr <= span_addr(4'd0);
+    end else if (pop_command) begin
+      read_ptr  <= pop_pair ? after_two : after_one;
+      read_addr <= span_addr(pop_pair ? after_two : after_one);
+    end
 
   for (genvar p = 0; p < 2; p++) begin : part
     assign part_we[p]    = |write && (write_ptr[0] == p[0] || &write);
@@ -67,39 +89,75 @@ module le_bank_queue
   end
 
   // fetch registers
-  // both parts are registered as read and put in order behind the registers, which keeps
-  // the odd-head select and its fanout out of the cycle that crosses from the head block
+  // both parts are registered as read and put in order behind the registers
   logic [1:0][ENTRY_W-1:0] part_held;
   logic                    held_odd;
 
   always_ff @(posedge clk) begin
     part_held <= part_rdata;
-    held_odd  <= read_odd;
+    held_odd  <= read_ptr[0];
+    if (rst) begin
+      fetch      <= 1'b0;
+      fetch_pair <= 1'b0;
+    end else begin
+      fetch      <= pop_command;
+      fetch_pair <= pop_pair;
+    end
   end
 
   assign {fetch_meta0, fetch_key0} = held_odd ? part_held[1] : part_held[0];
   assign {fetch_meta1, fetch_key1} = held_odd ? part_held[0] : part_held[1];
 
 `ifndef SYNTHESIS
-  // an entry is fetched only after its RAM write, so the entries fetched so far never exceed
-  // those written before the grant cycle
-  longint written_total, written_before, fetched_total;
+  // occupancy and write margin
+  // an entry that reaches an empty queue is written into its RAM at the end of the cycle
+  // before the pop command reads it, so every read must find its entry written in an
+  // earlier cycle. A position read is marked unwritten until its next write.
+  int         count;
+  longint     cycle = 0;
+  longint     written_at [16];
+  int         margin;
+  logic [3:0] second_ptr;
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      written_total  <= 0;
-      written_before <= 0;
-      fetched_total  <= 0;
-    end else begin
-      written_total  <= written_total + longint'(write[0]) + longint'(write[1]);
-      written_before <= written_total;
-      if (fetch) begin
-        fetched_total <= fetched_total + 1 + longint'(fetch_pair);
-        if (fetched_total + 1 + longint'(fetch_pair) > written_before)
-          $error("queue fetched %0d entries, only %0d were written before the grant",
-                 fetched_total + 1 + longint'(fetch_pair), written_before);
-      end
+  assign second_ptr = read_ptr + 4'd1;
+
+  always_comb begin
+    margin = 0;
+    if (pop_command) begin
+      margin = written_at[read_ptr] < 0 ? -1 : int'(cycle - written_at[read_ptr]);
+      if (pop_pair && (written_at[second_ptr] < 0 || int'(cycle - written_at[second_ptr]) < margin))
+        margin = written_at[second_ptr] < 0 ? -1 : int'(cycle - written_at[second_ptr]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst) begin
+      count <= 0;
+      for (int n = 0; n < 16; n++)
+        written_at[n] <= -1;
+    end else begin
+      count <= count + int'(write[0]) + int'(write[1]) - (pop_command ? 1 + int'(pop_pair) : 0);
+      if (pop_command)
+        written_at[read_ptr] <= -1;
+      if (pop_command && pop_pair)
+        written_at[second_ptr] <= -1;
+      if (write[0])
+        written_at[write_ptr] <= cycle;
+      if (write[1])
+        written_at[write_ptr + 4'(write[0])] <= cycle;
+      if (pop_command && margin < 1)
+        $error("pop command reads position %0d before its entry is written (margin %0d)",
+               read_ptr, margin);
+    end
+  end
+
+  // a pair is two lookups of one bucket
+  always_ff @(posedge clk)
+    if (!rst && fetch_pair && (fetch_meta0.kind != Q_LOOKUP || fetch_meta1.kind != Q_LOOKUP
+                               || fetch_meta0.bucket != fetch_meta1.bucket))
+      $error("pair fetched with kinds %0d and %0d in buckets %0d and %0d", fetch_meta0.kind,
+             fetch_meta1.kind, fetch_meta0.bucket, fetch_meta1.bucket);
 `endif
 
 endmodule

@@ -9,24 +9,22 @@ module le_bank_queue_head #(
   input  logic               stage_pair,
   input  logic               stage_any,
 
-  input  logic               allow,
+  input  logic               enable,
   input  logic               chosen,
+  output logic               written,
   output logic               next_valid,
   output logic [STAMP_W-1:0] head_stamp,
   output logic [STAMP_W-1:0] next_stamp,
 
-  output logic [1:0][2:0]    read_addr,
-  output logic               read_odd,
-  output logic               fetch,
-  output logic               fetch_pair
+  output logic               pop_command,
+  output logic               pop_pair
 );
 
   localparam int TAG_W = STAMP_W + 1;
 
   // local copy of the stage
-  // the head block registers the stage's write bits and same-bucket flags beside itself, so
-  // the wires from the stage end in registers. The copies are kept, because every head block
-  // and entry store registers the same flops and synthesis would merge them.
+  // the copies are kept, because every head store registers the same flops and synthesis
+  // would merge them
   logic [1:0] write;
   logic       write_any;
   logic       first_flag, lane_pair;
@@ -65,7 +63,7 @@ module le_bank_queue_head #(
   logic [1:0][1:0][2:0] tag_addr;
 
   assign write_addr = span_addr(write_ptr);
-  assign read_odd   = read_ptr[0];
+  assign written    = |write;
 
   // tags at head + 1 to head + 4, in two copies of each part
   logic [1:0][TAG_W-1:0]      part_wtag;
@@ -119,7 +117,7 @@ module le_bank_queue_head #(
   end
 
   // pair, next stamp and next presence after k pops
-  logic                    pop, pair;
+  logic                    popping, pair;
   logic [16:1]             level_popped;
   logic [3:0]              read_ptr_popped;
   logic [2:0]              pair_after, next_valid_after;
@@ -127,7 +125,7 @@ module le_bank_queue_head #(
 
   assign level_popped    = pair ? kept[18:3] : kept[17:2];
   assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};
-  assign pop             = allow && chosen;
+  assign popping         = enable && chosen;
 
   for (genvar k = 0; k < 3; k++) begin : after
     assign pair_after[k]       = ahead_flag[k+1] && kept[k+2];
@@ -136,30 +134,28 @@ module le_bank_queue_head #(
   end
 
   // next state without and with a pop
-  localparam int STATE_W = 4 + 6 + 12 + 16 + 2 + 2 * STAMP_W;
+  localparam int STATE_W = 4 + 12 + 16 + 2 + 2 * STAMP_W;
 
   logic [STATE_W-1:0] state_stay, state_pop, state_next;
   logic [3:0]         read_ptr_far;
 
   assign read_ptr_far = read_ptr_popped + 4'd3;
 
-  assign state_stay = {read_ptr, read_addr, tag_addr, kept[16:1], pair_after[0],
+  assign state_stay = {read_ptr, tag_addr, kept[16:1], pair_after[0],
                        next_valid_after[0], level[1] ? head_stamp : stamp, next_stamp_after[0]};
-  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_popped),
-                       span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1), level_popped,
+  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1), level_popped,
                        pair ? pair_after[2] : pair_after[1],
                        pair ? next_valid_after[2] : next_valid_after[1],
                        next_valid ? next_stamp : stamp,
                        pair ? next_stamp_after[2] : next_stamp_after[1]};
 
   le_dispatch_select #(.WIDTH(STATE_W)) advance (
-    .select (chosen), .enable (allow), .low (state_stay), .high (state_pop), .z (state_next));
+    .select (chosen), .enable (enable), .low (state_stay), .high (state_pop), .z (state_next));
 
   always_ff @(posedge clk) begin
-    {read_ptr, read_addr, tag_addr, level, pair, next_valid, head_stamp, next_stamp} <= state_next;
+    {read_ptr, tag_addr, level, pair, next_valid, head_stamp, next_stamp} <= state_next;
     if (rst) begin
       read_ptr   <= '0;
-      read_addr  <= span_addr(4'd0);
       tag_addr   <= {span_addr(4'd3), span_addr(4'd1)};
       level      <= '0;
       pair       <= 1'b0;
@@ -169,13 +165,13 @@ module le_bank_queue_head #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr  <= '0;
-      fetch      <= 1'b0;
-      fetch_pair <= 1'b0;
+      write_ptr   <= '0;
+      pop_command <= 1'b0;
+      pop_pair    <= 1'b0;
     end else begin
-      write_ptr  <= write_ptr + 4'(write[0]) + 4'(write[1]);
-      fetch      <= pop;
-      fetch_pair <= pop && pair;
+      write_ptr   <= write_ptr + 4'(write[0]) + 4'(write[1]);
+      pop_command <= popping;
+      pop_pair    <= popping && pair;
     end
   end
 

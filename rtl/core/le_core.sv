@@ -77,6 +77,7 @@ module le_core #(
     .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready,
     .tok_valid, .tok_bank, .tok_meta, .tok_ready,
     .allow,
+    .single (1'b0),
     .fetch, .fetch_pair, .fetch_meta0, .fetch_meta1, .fetch_key0, .fetch_key1,
     .stall
   );

@@ -18,6 +18,7 @@ module le_dispatch
   output logic                        tok_ready,
 
   input  logic                        allow,
+  input  logic                        single,
   output logic [15:0]                 fetch,
   output logic [15:0]                 fetch_pair,
   output qmeta_t [15:0]               fetch_meta0,
@@ -34,11 +35,12 @@ module le_dispatch
 
   // input stage
   // a token is taken only with enq_ready low, into lane 0. Entries spend a cycle in the stage
-  // and are written in the next, because each queue and head block registers them again
-  // beside itself.
+  // and are written into the head stores in the next, because each head store registers them
+  // again beside itself. The entry stores take them a cycle later still, through the quarter
+  // registers.
   logic [15:0][1:0]       arrival, stage;
   qmeta_t [1:0]           arrival_meta, stage_meta;
-  logic [15:0]            stage_first, written;
+  logic [15:0]            stage_first;
   logic [1:0][KEY_W-1:0]  stage_key;
   logic                   stage_pair, stage_any;
   logic                   token_taken;
@@ -57,12 +59,9 @@ module le_dispatch
     if (rst) begin
       stage     <= '0;
       stage_any <= 1'b0;
-      written   <= '0;
     end else begin
       stage     <= arrival;
       stage_any <= (enq_ready && |enq_valid) || token_taken;
-      for (int b = 0; b < 16; b++)
-        written[b] <= |stage[b];
     end
     stage_meta <= arrival_meta;
     stage_key  <= enq_key;
@@ -95,46 +94,64 @@ module le_dispatch
     end
   end
 
-  // bank queues
-  // the head block holds what the picker needs every cycle and the queue holds the entries,
-  // so that the heads can sit by the picker and the entries by their banks
-  logic [15:0]              chosen, next_valid;
-  logic [15:0][STAMP_W-1:0] head_stamp, next_stamp;
+  // grant block
+  // the head stores, the age matrix and the grant logic sit together, so the whole grant
+  // loop stays inside the block, and the block sends each entry store its pops as a
+  // registered command
+  logic [15:0] pop_command, pop_pair;
 
+  le_dispatch_grant #(
+    .STAMP_W (STAMP_W)
+  ) grant (
+    .clk         (clk),
+    .rst         (rst),
+    .stage       (stage),
+    .stage_first (stage_first),
+    .stage_pair  (stage_pair),
+    .stage_any   (stage_any),
+    .allow       (allow),
+    .single      (single),
+    .pop_command (pop_command),
+    .pop_pair    (pop_pair)
+  );
+
+  // quarter registers
+  // the stage reaches the entry stores through one register per quarter of the die (banks
+  // 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left), so no wire from
+  // the stage spans more than half the die. The four copies are kept, because synthesis
+  // would merge them.
+  logic [15:0][1:0]           quarter_stage;
+  qmeta_t [3:0][1:0]          quarter_meta;
+  logic [3:0][1:0][KEY_W-1:0] quarter_key;
+
+  always_ff @(posedge clk)
+    if (rst)
+      quarter_stage <= '0;
+    else
+      quarter_stage <= stage;
+
+  for (genvar q = 0; q < 4; q++) begin : quarter
+    (* keep *)
+    always_ff @(posedge clk) begin
+      quarter_meta[q] <= stage_meta;
+      quarter_key[q]  <= stage_key;
+    end
+  end
+
+  // entry stores
   for (genvar b = 0; b < 16; b++) begin : bank
-    logic [1:0][2:0] read_addr;
-    logic            read_odd;
-
-    le_bank_queue_head #(
-      .STAMP_W (STAMP_W)
-    ) head (
-      .clk         (clk),
-      .rst         (rst),
-      .stage       (stage[b]),
-      .stage_first (stage_first[b]),
-      .stage_pair  (stage_pair),
-      .stage_any   (stage_any),
-      .allow       (allow),
-      .chosen      (chosen[b]),
-      .next_valid  (next_valid[b]),
-      .head_stamp  (head_stamp[b]),
-      .next_stamp  (next_stamp[b]),
-      .read_addr   (read_addr),
-      .read_odd    (read_odd),
-      .fetch       (fetch[b]),
-      .fetch_pair  (fetch_pair[b])
-    );
+    localparam int Q = (b / 8) * 2 + (b % 4) / 2;
 
     le_bank_queue #(
       .KEY_W (KEY_W)
     ) queue (
       .clk         (clk),
       .rst         (rst),
-      .stage       (stage[b]),
-      .stage_meta  (stage_meta),
-      .stage_key   (stage_key),
-      .read_addr   (read_addr),
-      .read_odd    (read_odd),
+      .stage       (quarter_stage[b]),
+      .stage_meta  (quarter_meta[Q]),
+      .stage_key   (quarter_key[Q]),
+      .pop_command (pop_command[b]),
+      .pop_pair    (pop_pair[b]),
       .fetch       (fetch[b]),
       .fetch_pair  (fetch_pair[b]),
       .fetch_meta0 (fetch_meta0[b]),
@@ -144,24 +161,13 @@ module le_dispatch
     );
   end
 
-  le_picker #(
-    .STAMP_W (STAMP_W)
-  ) picker (
-    .clk        (clk),
-    .rst        (rst),
-    .allow      (allow),
-    .written    (written),
-    .next_valid (next_valid),
-    .head_stamp (head_stamp),
-    .next_stamp (next_stamp),
-    .chosen     (chosen)
-  );
-
   // admission
-  // each queue's load is counted here from the lanes and the fetch registers, so that no
-  // queue state is gathered across the die. Pops are seen a cycle late, so the count exceeds
-  // the load by last cycle's pops, and the room tests take those off again. Only lane entries
-  // can arrive while enq_ready is high, and only a token while it is low.
+  // each queue's load is counted here from the lanes and the pop commands, so that no queue
+  // state is gathered across the die. Pops are seen a cycle late, so the count exceeds the
+  // load by last cycle's pops, and the room tests take those off again. The entry stores
+  // follow the head stores a cycle later in both writes and pops, so the head stores' room
+  // is theirs as well. Only lane entries can arrive while enq_ready is high, and only a token
+  // while it is low.
 
   // thermometer moved up by the arrivals and down by the pops
   function automatic logic [18:1] moved(input logic [18:1] at_least, input logic [1:0] up,
@@ -189,12 +195,12 @@ module le_dispatch
 
     assign lanes  = {enq_valid[1] && enq_bank[1] == 4'(b), enq_valid[0] && enq_bank[0] == 4'(b)};
     assign token  = tok_valid && tok_bank == 4'(b);
-    assign popped = fetch[b] ? 2'd1 + 2'(fetch_pair[b]) : 2'd0;
+    assign popped = pop_command[b] ? 2'd1 + 2'(pop_pair[b]) : 2'd0;
 
     // room for two and for one after k arrivals
     for (genvar k = 0; k < 3; k++) begin : after
-      assign two_after[k] = fetch_pair[b] ? !load[b][17-k] : fetch[b] ? !load[b][16-k] : !load[b][15-k];
-      assign one_after[k] = fetch_pair[b] ? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k];
+      assign two_after[k] = pop_pair[b] ? !load[b][17-k] : pop_command[b] ? !load[b][16-k] : !load[b][15-k];
+      assign one_after[k] = pop_pair[b] ? !load[b][18-k] : pop_command[b] ? !load[b][17-k] : !load[b][16-k];
     end
 
     assign lane_room[b]  = &lanes ? two_after[2] : |lanes ? two_after[1] : two_after[0];
@@ -214,7 +220,8 @@ module le_dispatch
     // count against the entries held, written or staged, plus last cycle's pops
     int held;
 
-    assign held = $countones(bank[b].head.level) + $countones(bank[b].head.write) + $countones(stage[b]);
+    assign held = $countones(grant.bank[b].head.level) + $countones(grant.bank[b].head.write)
+                  + $countones(stage[b]);
 
     always_ff @(posedge clk)
       if (!rst && $countones(load[b]) != held + int'(popped))
@@ -236,5 +243,47 @@ module le_dispatch
   end
 
   assign stall = !enq_ready;
+
+`ifndef SYNTHESIS
+  // head and entry stores
+  // an entry store follows its head store a cycle later in writes and pops, so its count and
+  // pointers equal those of the head store in the previous cycle, and are zero after a reset
+  int         head_count [16];
+  logic [3:0] head_read_ptr [16];
+  logic [3:0] head_write_ptr [16];
+  int         entry_count [16];
+  logic [3:0] entry_read_ptr [16];
+  logic [3:0] entry_write_ptr [16];
+  // cycles from the RAM write to the pop command's read, for testbenches
+  /* verilator lint_off UNUSEDSIGNAL */
+  int         entry_margin [16];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar b = 0; b < 16; b++) begin : store
+    int         count_before;
+    logic [3:0] read_before, write_before;
+
+    assign head_count[b]      = $countones(grant.bank[b].head.level);
+    assign head_read_ptr[b]   = grant.bank[b].head.read_ptr;
+    assign head_write_ptr[b]  = grant.bank[b].head.write_ptr;
+    assign entry_count[b]     = bank[b].queue.count;
+    assign entry_read_ptr[b]  = bank[b].queue.read_ptr;
+    assign entry_write_ptr[b] = bank[b].queue.write_ptr;
+    assign entry_margin[b]    = bank[b].queue.margin;
+
+    always_ff @(posedge clk) begin
+      count_before <= rst ? 0 : head_count[b];
+      read_before  <= rst ? '0 : head_read_ptr[b];
+      write_before <= rst ? '0 : head_write_ptr[b];
+    end
+
+    always_ff @(posedge clk)
+      if (entry_count[b] != count_before || entry_read_ptr[b] != read_before
+          || entry_write_ptr[b] != write_before)
+        $error("entry store %0d holds %0d from %0d to %0d, its head store held %0d from %0d to %0d",
+               b, entry_count[b], entry_read_ptr[b], entry_write_ptr[b], count_before,
+               read_before, write_before);
+  end
+`endif
 
 endmodule

@@ -4,11 +4,13 @@ module le_picker #(
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     allow,
+  input  logic                     single,
   input  logic [15:0]              written,
   input  logic [15:0]              next_valid,
   input  logic [15:0][STAMP_W-1:0] head_stamp,
   input  logic [15:0][STAMP_W-1:0] next_stamp,
-  output logic [15:0]              chosen
+  output logic [15:0]              chosen,
+  output logic [15:0]              enable
 );
 
   // x was written no later than y, equal stamps go by bank order
@@ -39,7 +41,7 @@ module le_picker #(
   localparam int ONE_OF_THREE  = 3;
   localparam int NONE_OF_BOTH  = 4;
   localparam int ONE_OF_BOTH   = 5;
-  localparam int SELECT        = 6;
+  localparam int GRANT_ENABLE  = 6;
 
   function automatic logic [15:0] lut_init(input int kind);
     logic [15:0] init;
@@ -55,7 +57,7 @@ module le_picker #(
         ONE_OF_THREE:  init[n] = d && ones <= 3'd1;
         NONE_OF_BOTH:  init[n] = a && c;
         ONE_OF_BOTH:   init[n] = (a && d) || (b && c);
-        default:       init[n] = a ? c : b;
+        default:       init[n] = a && (!b || (c && d));
       endcase
     end
     return init;
@@ -63,7 +65,8 @@ module le_picker #(
 
   // at most one older head
   // three levels of hand-placed LUT4, because the mapper shares the queues' allow-qualified
-  // grant and adds levels, and allow is left to the users of chosen
+  // grant and adds levels. Allow and single are left to enable, which the users of chosen
+  // take on a spare LUT input, so neither adds a level to the loop.
   for (genvar i = 0; i < BANKS; i++) begin : bank
     logic [3:0][1:0] quad;
     logic [1:0][1:0] half;
@@ -103,6 +106,10 @@ module le_picker #(
 
     le_dispatch_lut #(.INIT(lut_init(ONE_OF_BOTH))) chosen_lut (
       .a (half[0][1]), .b (half[0][0]), .c (half[1][1]), .d (half[1][0]), .z (chosen[i]));
+
+    // with single high only a head without an older one is granted
+    le_dispatch_lut #(.INIT(lut_init(GRANT_ENABLE))) enable_lut (
+      .a (allow), .b (single), .c (half[0][1]), .d (half[1][1]), .z (enable[i]));
   end
 
   // matrix update
@@ -131,13 +138,9 @@ module le_picker #(
       assign ahead[3] = present_i[1] ? (present_j[1] ? no_later(next_stamp[i], next_stamp[j]) : 1'b1)
                                      : !present_j[1];
 
-      // outcomes with allow folded in
       for (genvar k = 0; k < 4; k++) begin : result
-        logic [1:0] pick;
-
-        assign pick         = allow ? 2'(k) : 2'd0;
-        assign outcome_i[k] = valid_i[pick[1]] && ahead[pick];
-        assign outcome_j[k] = valid_j[pick[0]] && !ahead[pick];
+        assign outcome_i[k] = valid_i[k/2] && ahead[k];
+        assign outcome_j[k] = valid_j[k%2] && !ahead[k];
       end
 
       // two levels of hand-placed muxes, chosen[j] first
@@ -146,12 +149,12 @@ module le_picker #(
         logic [1:0] by_j;
 
         assign outcome = side == 0 ? outcome_i : outcome_j;
-        le_dispatch_lut #(.INIT(lut_init(SELECT))) stay_lut (
-          .a (chosen[j]), .b (outcome[0]), .c (outcome[1]), .d (1'b0), .z (by_j[0]));
-        le_dispatch_lut #(.INIT(lut_init(SELECT))) pop_lut (
-          .a (chosen[j]), .b (outcome[2]), .c (outcome[3]), .d (1'b0), .z (by_j[1]));
-        le_dispatch_lut #(.INIT(lut_init(SELECT))) out_lut (
-          .a (chosen[i]), .b (by_j[0]), .c (by_j[1]), .d (1'b0), .z (bit_next[side]));
+        le_dispatch_select #(.WIDTH(2)) by_j_mux (
+          .select (chosen[j]), .enable (enable[j]), .low ({outcome[2], outcome[0]}),
+          .high ({outcome[3], outcome[1]}), .z (by_j));
+        le_dispatch_select #(.WIDTH(1)) out_mux (
+          .select (chosen[i]), .enable (enable[i]), .low (by_j[0]), .high (by_j[1]),
+          .z (bit_next[side]));
       end
 
       assign older_next[i][j] = bit_next[0];
@@ -164,7 +167,7 @@ module le_picker #(
 
   for (genvar b = 0; b < BANKS; b++) begin : advance
     le_dispatch_select #(.WIDTH(1)) mux (
-      .select (chosen[b]), .enable (allow), .low (stay_valid[b]), .high (pop_valid[b]),
+      .select (chosen[b]), .enable (enable[b]), .low (stay_valid[b]), .high (pop_valid[b]),
       .z (head_next[b]));
   end
 

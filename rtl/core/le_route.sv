@@ -26,9 +26,9 @@ module le_route (
   import le_core_pkg::*;
 
   // push and room lags
-  // items are gathered seven cycles after their grant and pushed two cycles later, and the
+  // items are gathered eight cycles after their grant and pushed two cycles later, and the
   // room lag counts one cycle more than the fifo needs, in case the room is registered
-  localparam int GATHER_LAG = 7;
+  localparam int GATHER_LAG = 8;
   localparam int PUSH_LAG   = GATHER_LAG + 2;
   localparam int ROOM_LAG   = 2;
   localparam int WINDOW     = PUSH_LAG + ROOM_LAG - 1;

@@ -20,6 +20,7 @@ module le_dispatch_tb;
   qmeta_t                 tok_meta;
   logic                   tok_ready;
   logic                   allow;
+  logic                   single;
   logic [15:0]            fetch, fetch_pair;
   qmeta_t [15:0]          fetch_meta0, fetch_meta1;
   logic [15:0][KEY_W-1:0] fetch_key0, fetch_key1;
@@ -81,14 +82,14 @@ module le_dispatch_tb;
   endtask
 
   // grant check
-  // the grant of cycle c - 1 shows on fetch in cycle c
-  logic prev_allow;
+  // the grant of cycle c - 2 shows on fetch in cycle c, and single allows one fetch
+  logic [1:0] allow_before, single_before;
 
   task automatic check_fetch();
     longint     visible;
     logic [15:0] want;
     int         first, second;
-    visible = cycle - 4;
+    visible = cycle - 5;
     first  = -1;
     second = -1;
     for (int b = 0; b < 16; b++) begin
@@ -101,13 +102,13 @@ module le_dispatch_tb;
         second = b;
     end
     want = '0;
-    if (prev_allow) begin
+    if (allow_before[1]) begin
       if (first >= 0)
         want[first] = 1'b1;
-      if (second >= 0)
+      if (second >= 0 && !single_before[1])
         want[second] = 1'b1;
     end
-    if (prev_allow && second >= 0)
+    if (allow_before[1] && second >= 0 && !single_before[1])
       busy_cycles++;
     if (fetch !== want)
       fail($sformatf("fetch %04h, expected %04h", fetch, want));
@@ -149,7 +150,7 @@ module le_dispatch_tb;
       int held;
       held = 0;
       foreach (model[b][k])
-        if (model[b][k].accepted <= cycle - 2)
+        if (model[b][k].accepted <= cycle - 3)
           held++;
       if (held > DEPTH)
         fail($sformatf("bank %0d holds %0d entries", b, held));
@@ -173,6 +174,7 @@ module le_dispatch_tb;
   int         allow_mode;
   int         token_rate;
   int         bad_rate;
+  int         single_rate;
   logic [3:0] hot_bank;
   logic [8:0] hot_bucket, other_bucket;
   logic [3:0] few [3];
@@ -241,6 +243,7 @@ module le_dispatch_tb;
     allow_mode = $urandom_range(3);
     token_rate = $urandom_range(3) == 0 ? 0 : $urandom_range(1, 8);
     bad_rate   = $urandom_range(3) == 0 ? 10 : 0;
+    single_rate = $urandom_range(3) == 0 ? $urandom_range(5, 50) : 0;
     hot_bank   = 4'($urandom);
     hot_bucket = 9'($urandom);
     other_bucket = hot_bucket ^ 9'($urandom_range(1, 511));
@@ -251,6 +254,7 @@ module le_dispatch_tb;
       lane_rate  = 100;
       allow_mode = 0;
       bad_rate   = 0;
+      single_rate = 0;
     end
   endtask
 
@@ -277,6 +281,7 @@ module le_dispatch_tb;
     endcase
     if (!sending)
       allow = 1'b1;
+    single = sending && percent() < single_rate;
 
     for (int l = 0; l < 2; l++)
       if (sending && !pending_valid[l] && percent() < lane_rate)
@@ -323,7 +328,8 @@ module le_dispatch_tb;
     prev_tok_valid = tok_valid;
     prev_tok_ready = tok_ready;
     prev_tok_bank  = tok_bank;
-    prev_allow     = allow;
+    allow_before   = {allow_before[0], allow};
+    single_before  = {single_before[0], single};
     prev_rst       = rst;
   endtask
 
@@ -341,8 +347,8 @@ module le_dispatch_tb;
 
   task automatic step();
     @(negedge clk);
-    check_admission();
     check_fetch();
+    check_admission();
     drive();
   endtask
 
@@ -373,6 +379,8 @@ module le_dispatch_tb;
     tok_bank = '0;
     tok_meta = '0;
     allow = 1'b0;
+    single = 1'b0;
+    single_rate = 0;
     pending_valid = '0;
     pending_tok_valid = 1'b0;
     pending_tok_bank = '0;
@@ -380,7 +388,8 @@ module le_dispatch_tb;
     allow_burst = 1'b0;
     allow_left = 0;
     prev_rst = 1'b1;
-    prev_allow = 1'b0;
+    allow_before = '0;
+    single_before = '0;
     prev_tok_valid = 1'b0;
     prev_tok_ready = 1'b0;
     prev_tok_bank = '0;
@@ -407,12 +416,12 @@ module le_dispatch_tb;
     drain_lookups = 0;
     while (model[hot_bank].size() != 0 && cycle < 200) begin
       @(negedge clk);
-      check_admission();
       if (fetch[hot_bank]) begin
         drain_fetches++;
         drain_lookups += fetch_pair[hot_bank] ? 2 : 1;
       end
       check_fetch();
+      check_admission();
       drive();
     end
     $display("hot bucket drain: %0d queued, %0d lookups in %0d fetches", drain_queued, drain_lookups,

@@ -8,12 +8,12 @@ out=$root/build/dispatch
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
   rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
-  rtl/core/le_picker.sv rtl/core/le_dispatch.sv)
+  rtl/core/le_picker.sv rtl/core/le_dispatch_grant.sv rtl/core/le_dispatch.sv)
 
 build() {
   local src=$1 key_w=$2 dir=$3
   mkdir -p "$dir"
-  verilator --binary --timing -O2 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -O2 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
     -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
     "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1
 }
@@ -34,13 +34,15 @@ mutants=(
   "rtl/core/le_picker.sv|s/ONE_OF_THREE:  init\[n\] = d \&\& ones <= 3'd1;/ONE_OF_THREE:  init[n] = d \&\& ones <= 3'd2;/"
   "rtl/core/le_bank_queue_head.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
   "rtl/core/le_dispatch.sv|s/assign follows\[l\] = tail_lookup\[b\] \&\& /assign follows[l] = /"
-  "rtl/core/le_bank_queue_head.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
-  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : fetch\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k]/"
+  "rtl/core/le_bank_queue_head.sv|s/.enable (enable), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
+  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : pop_command\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : pop_command[b] ? !load[b][17-k] : !load[b][16-k]/"
   "rtl/core/le_dispatch.sv|s/enq_ready <= !token_waiting \&\& /enq_ready <= /"
-  "rtl/core/le_dispatch.sv|/) head (/,/);/s/.stage       (stage\[b\]),/.stage       (arrival[b]),/"
-  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(fetch[b]))/"
-  "rtl/core/le_dispatch.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
+  "rtl/core/le_dispatch.sv|s/.stage       (stage),/.stage       (arrival),/"
+  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(pop_command[b]))/"
+  "rtl/core/le_dispatch_grant.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
+  "rtl/core/le_picker.sv|s/default:       init\[n\] = a \&\& (!b || (c \&\& d));/default:       init[n] = a;/"
+  "rtl/core/le_dispatch.sv|s/quarter_stage <= stage;/quarter_stage <= arrival;/"
 )
 
 missed=0

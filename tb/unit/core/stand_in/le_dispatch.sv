@@ -17,6 +17,7 @@ module le_dispatch #(
   output logic                        tok_ready,
 
   input  logic                        allow,
+  input  logic                        single,
   output logic [15:0]                 fetch,
   output logic [15:0]                 fetch_pair,
   output le_pkg::qmeta_t [15:0]       fetch_meta0,
@@ -60,6 +61,10 @@ module le_dispatch #(
 
   assign stall = !enq_ready;
 
+  logic [15:0]            granted, granted_pair;
+  qmeta_t [15:0]          granted_meta0, granted_meta1;
+  logic [15:0][KEY_W-1:0] granted_key0, granted_key1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int b = 0; b < 16; b++)
@@ -67,15 +72,15 @@ module le_dispatch #(
       now        <= 0;
       enq_ready  <= 1'b0;
       tok_ready  <= 1'b0;
-      fetch      <= '0;
-      fetch_pair <= '0;
+      granted      <= '0;
+      granted_pair <= '0;
     end else begin
       int picked [2];
       int count;
 
       // oldest heads first, at most two banks
-      fetch      <= '0;
-      fetch_pair <= '0;
+      granted      <= '0;
+      granted_pair <= '0;
       count = 0;
       if (allow)
         for (int n = 0; n < 2; n++) begin
@@ -95,15 +100,15 @@ module le_dispatch #(
         entry_t head;
         b = picked[n];
         head = queue[b].pop_front();
-        fetch[b]       <= 1'b1;
-        fetch_meta0[b] <= head.meta;
-        fetch_key0[b]  <= head.key;
+        granted[b]       <= 1'b1;
+        granted_meta0[b] <= head.meta;
+        granted_key0[b]  <= head.key;
         if (queue[b].size() > 0 && queue[b][0].same) begin
           entry_t next;
           next = queue[b].pop_front();
-          fetch_pair[b]  <= 1'b1;
-          fetch_meta1[b] <= next.meta;
-          fetch_key1[b]  <= next.key;
+          granted_pair[b]  <= 1'b1;
+          granted_meta1[b] <= next.meta;
+          granted_key1[b]  <= next.key;
         end
       end
 
@@ -119,6 +124,16 @@ module le_dispatch #(
       enq_ready <= has_room(4);
       tok_ready <= has_room(4) && !(tok_valid && tok_ready);
     end
+  end
+
+  // the fetch follows its grant by two cycles, as in the dispatch unit
+  always_ff @(posedge clk) begin
+    fetch       <= rst ? '0 : granted;
+    fetch_pair  <= rst ? '0 : granted_pair;
+    fetch_meta0 <= granted_meta0;
+    fetch_meta1 <= granted_meta1;
+    fetch_key0  <= granted_key0;
+    fetch_key1  <= granted_key1;
   end
 
 endmodule
