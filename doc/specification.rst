@@ -547,12 +547,18 @@ Bank queues
 
 Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes per cycle. An entry holds the key, the tag, the bucket, the epoch, its kind (lookup, bad, read token, write token), an arrival stamp, and a same-bucket flag. The flag is set at enqueue when the entry and the entry before it in the same queue are both lookups of one bucket. Update tokens never set or accept the flag, so they are always fetched alone. The lanes stall while any queue might not take two more entries, which stalls the receive FIFO and, through the outstanding limit, the host.
 
-A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its queue in c + 2, and can be granted from c + 3. The queues sit beside their banks, spread over the die, so each queue registers the stage's entries beside its RAMs, and the write takes the second cycle. Each queue is split in two: the entry store beside its bank, and a head block with the stamps, same-bucket flags, pointers and occupancy that the picker reads every cycle, which can be placed near the picker. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head block takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head block counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the fetches it sees, so no queue state is gathered across the die for the stall decision.
+Each queue is split in two. The head store keeps the arrival stamps and same-bucket flags in distributed RAM, and in registers the read pointer, the occupancy and the stamps of the head and of the head that a pop would leave. It holds no key bits. The 16 head stores sit with the picker in the grant block in the middle of the die. The entry store holds the keys, tags, buckets and the rest of each entry beside its bank, whose fetch registers it feeds.
+
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and no wire from the stage spans more than half the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision.
 
 Dispatch picker
 ~~~~~~~~~~~~~~~
 
 The window is the head of every queue together with its flagged successor. Each cycle the picker grants up to two fetches to distinct banks, oldest head first, and only when the result path has room for everything the pipeline could still deliver. Ages are a registered 16 x 16 matrix over the heads, updated when a head changes, so no stamp or bucket comparator sits inside the grant loop. A bank can be granted in consecutive cycles.
+
+The picker, the age matrix and the 16 head stores form the grant block, which the floorplan holds to one region, so the whole grant loop lies inside it. A grant in cycle G pops the head store at the end of G and leaves the block as a registered pop command in G + 1. Each entry store keeps its own read pointer and address, reads both of its RAM parts in G + 1 and registers them, so the fetch is in G + 2. An entry store therefore follows its head store by exactly one cycle in both writes and pops, and holds the same entries in the same order. An entry that reaches an empty queue is written into its entry store at the end of c + 3 and read by the pop command in c + 4 at the earliest, which leaves a margin of one cycle. Simulation checks both rules in every cycle and on every read.
+
+While the input ``single`` is high, the picker grants only the oldest head, so the cycle's grants carry at most two items. It is used while one SRAM is in reset. Its driver registers it, as it does allow. Both enter a grant enable per queue, computed beside the last level of the grant tree, which every user of a grant takes on a spare LUT input, so neither lengthens the loop.
 
 Bank storage and match
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -567,9 +573,9 @@ Every lookup result becomes one SRAM request item. A hit reads the slot's result
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
 
-A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5 and gathered into one register in F+6, where the items are packed in order. Item 1 of a bus never comes without item 0, so the packing is one multiplexer per place. In F+7 the packed items are held in registers together with the choice of item, write or probe for each SRAM request slot, and all items of one cycle enter the SRAM request FIFOs together at G + 9, which keeps each bank's order. The route takes a probe or a replayed write no earlier than the cycle after the update engine raises it. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
+A grant in cycle G is fetched in cycle F = G + 2. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5 and gathered into one register in F+6, where the items are packed in order. Item 1 of a bus never comes without item 0, so the packing is one multiplexer per place. In F+7 the packed items are held in registers together with the choice of item, write or probe for each SRAM request slot, and all items of one cycle enter the SRAM request FIFOs together at G + 10, which keeps each bank's order. The route takes a probe or a replayed write no earlier than the cycle after the update engine raises it. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
-A grant pushes at most one pair entry into each SRAM request FIFO at G + 9, and the room is assumed to show a push within two cycles, so every cycle that may grant keeps one entry of each FIFO reserved from that cycle through G + 10. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need at least 12 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
+A grant pushes at most one pair entry into each SRAM request FIFO at G + 10, and the room is assumed to show a push within two cycles, so every cycle that may grant keeps one entry of each FIFO reserved from that cycle through G + 11. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need at least 13 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
@@ -657,7 +663,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | receive FIFO, unpack, hash               | 123 ns    |
 +------------------------------------------+-----------+
-| bank queue and picker wait               | 413 ns    |
+| bank queue and picker wait               | 426 ns    |
 +------------------------------------------+-----------+
 | bucket read and compare                  | 55 ns     |
 +------------------------------------------+-----------+
@@ -668,7 +674,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | reply frame wait and serialization       | 200 ns    |
 +------------------------------------------+-----------+
-| total                                    | 1,267 ns  |
+| total                                    | 1,280 ns  |
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.
@@ -710,9 +716,11 @@ The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure c
 Floorplan
 ---------
 
-The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 98 to 126. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
+The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 98 to 126. The register port and the core, apart from the banks and the grant block, are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
-The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
+The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the grant block and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The entry stores, the input stage and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The grant block (the head stores, the age matrix and the grant logic) is held to columns 47 to 81 of rows 17 to 92, over the middle channel and the inner columns of the banks beside it, below SRAM A's pin region and clear of every shell region. The box holds 19,600 logic cells, and out of context the block packs into 14,608 of them (run ``ooc-dispatch``, run 15), which leaves a quarter of the box free for the legaliser. The floorplan fails if the block would take more than 80 % of the box.
+
+The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. Its placement is taken from a reference run, written as a placement constraint for every shell cell, and applied unchanged to both images, and the placed shell cells and pins of the two images are compared after routing.
 
 Verification
 ------------

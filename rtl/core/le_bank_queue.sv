@@ -111,27 +111,28 @@ module le_bank_queue
 `ifndef SYNTHESIS
   // occupancy and write margin
   // an entry that reaches an empty queue is written into its RAM at the end of the cycle
-  // before the pop command reads it, so every read must find its entry written in an
-  // earlier cycle. A position read is marked unwritten until its next write.
-  int         count;
-  longint     cycle = 0;
-  longint     written_at [16];
-  int         margin;
-  logic [3:0] second_ptr;
+  // before the pop command reads it. The margin is taken at the RAM ports, and a position
+  // read is marked unwritten until its next write.
+  int              count;
+  longint          cycle;
+  longint          written_at [16];
+  int              margin;
+  logic [1:0][3:0] read_position;
 
-  assign second_ptr = read_ptr + 4'd1;
+  assign read_position[0] = {read_addr[read_ptr[0]], read_ptr[0]};
+  assign read_position[1] = {read_addr[!read_ptr[0]], !read_ptr[0]};
+
+  // cycles since the write of each position read, -1 if it is unwritten
+  int age [2];
 
   always_comb begin
-    margin = 0;
-    if (pop_command) begin
-      margin = written_at[read_ptr] < 0 ? -1 : int'(cycle - written_at[read_ptr]);
-      if (pop_pair && (written_at[second_ptr] < 0 || int'(cycle - written_at[second_ptr]) < margin))
-        margin = written_at[second_ptr] < 0 ? -1 : int'(cycle - written_at[second_ptr]);
-    end
+    for (int n = 0; n < 2; n++)
+      age[n] = written_at[read_position[n]] < 0 ? -1 : int'(cycle - written_at[read_position[n]]);
+    margin = !pop_command ? 0 : pop_pair && age[1] < age[0] ? age[1] : age[0];
   end
 
   always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
+    cycle <= rst ? 0 : cycle + 1;
     if (rst) begin
       count <= 0;
       for (int n = 0; n < 16; n++)
@@ -139,16 +140,15 @@ module le_bank_queue
     end else begin
       count <= count + int'(write[0]) + int'(write[1]) - (pop_command ? 1 + int'(pop_pair) : 0);
       if (pop_command)
-        written_at[read_ptr] <= -1;
+        written_at[read_position[0]] <= -1;
       if (pop_command && pop_pair)
-        written_at[second_ptr] <= -1;
-      if (write[0])
-        written_at[write_ptr] <= cycle;
-      if (write[1])
-        written_at[write_ptr + 4'(write[0])] <= cycle;
+        written_at[read_position[1]] <= -1;
+      for (int p = 0; p < 2; p++)
+        if (part_we[p])
+          written_at[{write_addr[p], p[0]}] <= cycle;
       if (pop_command && margin < 1)
         $error("pop command reads position %0d before its entry is written (margin %0d)",
-               read_ptr, margin);
+               read_position[0], margin);
     end
   end
 

@@ -143,7 +143,8 @@ module le_bank_queue_head #(
 
   assign state_stay = {read_ptr, tag_addr, kept[16:1], pair_after[0],
                        next_valid_after[0], level[1] ? head_stamp : stamp, next_stamp_after[0]};
-  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1), level_popped,
+  assign state_pop  = {read_ptr_popped, span_addr(read_ptr_far), span_addr(read_ptr_popped + 4'd1),
+                       level_popped,
                        pair ? pair_after[2] : pair_after[1],
                        pair ? next_valid_after[2] : next_valid_after[1],
                        next_valid ? next_stamp : stamp,

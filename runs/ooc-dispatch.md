@@ -2,7 +2,7 @@
 
 `le_dispatch` was synthesized alone by yosys (`read_slang`, then `synth_ecp5 -nowidelut`) and placed and routed by nextpnr-ecp5 0.11 for the LFE5U-85F, CABGA554, speed grade 7, with `--out-of-context --freq 100 --placer static`. The target of 100 MHz is a third above the 75 MHz core clock. Seeds ran side by side, at most three at a time. The command is `flow/ooc_dispatch.sh <KEY_W> <seed> ...`, which prints the cell counts per unit, each seed's figures and the groups of endpoints later than 9.6 ns, and fails unless every seed's report reaches 100 MHz.
 
-Runs 1 to 12 left the whole unit to the placer, which keeps the 16 queues together (the compact placement). From run 13 every seed is also placed spread: with `SPREAD=1`, `flow/ooc_dispatch_spread.py` holds each queue's entries to its bank's region of the split floorplan (`flow/floorplan.py`), as the full image places them, and the picker to a box in the middle of the die (x 55 to 104, y 25 to 65). It leaves the head blocks and the input stage to the placer.
+Runs 1 to 12 left the whole unit to the placer, which keeps the 16 queues together (the compact placement). From run 13 every seed is also placed spread: with `SPREAD=1`, `flow/ooc_dispatch_spread.py` holds each queue's entries to its bank's region of the split floorplan (`flow/floorplan.py`), as the full image places them, and the picker to a box in the middle of the die (x 55 to 104, y 25 to 65). It leaves the head blocks and the input stage to the placer. From run 15 the spread placement holds the grant block to its floorplan region instead of the picker's box, and `flow/ooc_dispatch.sh grant <seed> ...` places the grant block alone.
 
 ## Result
 
@@ -254,6 +254,60 @@ Info: 2.31 ns logic, 14.08 ns routing
 The head blocks are still left to the placer, which spreads them between the stage and the entry stores, so `head_stamp`, `next_stamp` and `next_valid` cross up to half the die into the picker's comparators. The same route left rx_clk at 95.20 MHz against 120 MHz, which was not examined. The router needed 194 iterations to clear its overuse.
 
 Run 14 was placed spread out of context on seeds 1 and 2 only, and not compact. The full image was routed on one seed, and the flow image was not placed.
+
+## Grant block
+
+**Run 15**, on commit 306569c. In the full images of run `pnr-r6` core_clk reached 67.1 to 69.4 MHz (L2) and 58.5 to 64.6 MHz (flow), limited on seven of eight routes by the grant loop between the head blocks, which the placer kept near the entry stores and banks, and the picker in the middle of the die, with 12.0 to 14.7 ns of routing. The eighth route was limited by one 15.9 ns wire from the stage's key register to an entry store. Out of context the spread dispatch of run 14 met 100 MHz because it left the whole die to the dispatch, so it did not show either path.
+
+The head stores now sit with the picker and the age matrix in one module, `le_dispatch_grant`, and the floorplan holds that module to columns 47 to 81 of rows 17 to 92, so the whole loop lies in one box. The head stores no longer send a read address to the entry stores. Each entry store keeps its own read pointer and follows the grants through a pop command registered in its head store, a cycle behind, so the fetch moves from G + 1 to G + 2 and the route's gather lag from 7 to 8. The stage's entries reach the entry stores through one register per quarter of the die, so no wire from the stage spans more than half the die, and the entry store is written a cycle after its head store. The admission counts pops from the pop commands, which come at the time the fetches came before, so its room tests are unchanged. The new input `single` and `allow` enter a grant enable per queue, computed beside the grant tree's last LUT, which the matrix muxes, the head presence and the head stores take on a spare LUT input. Allow therefore left the picker's outcome logic, and the picker went from 2,311 LUT4 in run 13 to 1,970.
+
+The grant block was placed alone, with every port registered in a wrapper (`flow/ooc_grant.sv`) whose registers are held to the block's region like the rest, so the paths from the ports (the stage's flags, allow, single, reset) and to them (the pop commands) are timed inside the region. The wires from the stage into the block and from the pop commands to the entry stores are register to register with no logic, and are timed only in the full build. The block has no key bits and no `KEY_W` parameter, so one netlist stands for both images. Seeds 1 to 3 ran two at a time with one thread each and nextpnr's default router:
+
+| Seed | MHz | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | Endpoints later than 9.6 ns |
+|---|---|---|---|---|---|
+| 1 | 109.73 | 14,608 | 1,637 | 256 | 0 of 7,824 |
+| 2 | 114.09 | 14,608 | 1,637 | 256 | 0 of 7,824 |
+| 3 | 115.92 | 14,608 | 1,637 | 256 | 0 of 7,824 |
+
+The worst paths are the picker's own, from a head store's next stamp through a comparator's carry chain and the two matrix muxes (seeds 1 and 3), or from one matrix bit through the tree into another (seed 2). The wrapper adds 69 flip-flops and no logic cells. On seed 1 the stamp crosses 30 rows of the box:
+
+```
+Info:   clk-to-q  0.46  0.46 Source grant.bank[2].head.next_stamp_TRELLIS_FF_Q_6.Q
+Info:    routing  3.82  4.28 Net grant.next_stamp[29] (52,78) -> (63,48)
+Info:    routing  0.84  8.78 Net grant.picker.row[2].column[12].select[0].by_j[1] (60,50) -> (59,52)
+Info:      setup  0.00  9.11 Source grant.picker.bank[12].quads[0].other_quad.none_lut.c_TRELLIS_FF_Q.DI
+Info: 2.23 ns logic, 6.88 ns routing
+```
+
+Cells of the head stores and picker, from the synthesized netlists (LUT4 equivalents count a `CCU2C` as two LUT4 and a `TRELLIS_DPR16X4` as four):
+
+| Unit | Run 13 (LUT4 / CCU2C / DPR16X4 / FF) | Run 15 | LUT4 equivalents, run 13 | Run 15 |
+|---|---|---|---|---|
+| 16 head stores | 6,051 / 96 / 256 / 1,504 | 5,083 / 96 / 256 / 1,312 | 7,267 | 6,299 |
+| picker | 2,311 / 2,160 / 0 / 256 | 1,970 / 2,160 / 0 / 256 | 6,631 | 6,290 |
+| grant block, full L2 netlist | | 7,436 / 2,256 / 256 / 1,568 | | 12,972 |
+| grant block, full flow netlist | | 7,349 / 2,256 / 256 / 1,568 | | 12,885 |
+
+The head stores shrank by the read address and its six state bits. The block is still far larger than a box of about 10,000 logic cells could hold with a quarter of it free, because 4,320 of its LUT4 equivalents are the picker's 360 twelve-bit comparators and 6,299 are the head stores, whose four tag reads, bypasses and pop selects on every stamp bit were not cut. The box was therefore sized to the block: it holds 19,600 logic cells, of which the block takes 74.5 %. The floorplan's fill check was seen to fail on the first box tried, columns 52 to 78:
+
+```
+RuntimeError: ooc_dispatch_spread grant block: 14608 logic cells in 15120 sites of (52, 17, 78, 92), more than 80 %
+```
+
+The box overlaps the inner slack columns of the bank regions of columns 1 and 2 by 14 and 18 columns, which those banks' logic shares. How the router copes with that in the full image is not known until the images are placed.
+
+**Checks.** The unit testbench takes the fetch at G + 2, drives `single` at random in a quarter of its phases, expecting only the oldest head's grant in those cycles, and checks the admission after the cycle's fetches. Seeds 1 to 3 of 100,000 cycles passed at both widths. Simulation checks in the RTL compare, every cycle and through resets, each entry store's count and read and write pointers with those its head store had a cycle earlier, and check at the entry RAMs' ports that every position read by a pop command was written in an earlier cycle. With the entry RAMs written a cycle late in a copy of the RTL, the check stopped the testbench at the first read (`pop command reads position 2 before its entry is written (margin -1)`). In the unmodified run of seed 1 (20,000 cycles) 10,550 of 18,979 reads were at the margin of exactly one cycle, none below it. `make lint` and `make sim-ci` passed, with worst latencies of 1,368 to 1,632 ns per scenario, and `make synth` built both images.
+
+`tb/unit/dispatch/run.sh mutants` catches all 14 rows (`mutants: 14 passed, 0 failed`). Five rows were re-aimed at the moved lines: the head store advanced with its enable tied high, the admission's room tests and its pop count taken from the pop commands, the grant block given the arrival bits instead of the staged ones, and a head store's stamp advanced by its own staged bits. Two rows were added:
+
+| Planted bug | First error |
+|---|---|
+| `single` ignored by the grant enable | cycle 89: fetch 1008, expected 1000 |
+| entry stores written from the arrival bits, a cycle early | `entry store 9 holds 2 from 0 to 2, its head store held 0 from 0 to 0` |
+
+A pair formed before its second entry is written is now caught first by the margin check (`pop command reads position 1 before its entry is written (margin -1)`).
+
+Not checked: the full images were not placed with this RTL. The spread placement of the whole dispatch (entry stores beside their banks, the quarter registers and the stage left to the placer) was not run for run 15, so the quarter registers' wires and the pop commands' wires to the entry stores have no figure yet. The head stores' `keep` copies and own stamps were left as they were, although the block now keeps them together and one copy could serve all 16.
 
 ## Unit testbench
 
