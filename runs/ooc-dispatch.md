@@ -259,7 +259,7 @@ Run 14 was placed spread out of context on seeds 1 and 2 only, and not compact. 
 
 **Run 15**, on commit 306569c. In the full images of run `pnr-r6` core_clk reached 67.1 to 69.4 MHz (L2) and 58.5 to 64.6 MHz (flow), limited on seven of eight routes by the grant loop between the head blocks, which the placer kept near the entry stores and banks, and the picker in the middle of the die, with 12.0 to 14.7 ns of routing. The eighth route was limited by one 15.9 ns wire from the stage's key register to an entry store. Out of context the spread dispatch of run 14 met 100 MHz because it left the whole die to the dispatch, so it did not show either path.
 
-The head stores now sit with the picker and the age matrix in one module, `le_dispatch_grant`, and the floorplan holds that module to columns 47 to 81 of rows 17 to 92, so the whole loop lies in one box. The head stores no longer send a read address to the entry stores. Each entry store keeps its own read pointer and follows the grants through a pop command registered in its head store, a cycle behind, so the fetch moves from G + 1 to G + 2 and the route's gather lag from 7 to 8. The stage's entries reach the entry stores through one register per quarter of the die, so no wire from the stage spans more than half the die, and the entry store is written a cycle after its head store. The admission counts pops from the pop commands, which come at the time the fetches came before, so its room tests are unchanged. The new input `single` and `allow` enter a grant enable per queue, computed beside the grant tree's last LUT, which the matrix muxes, the head presence and the head stores take on a spare LUT input. Allow therefore left the picker's outcome logic, and the picker went from 2,311 LUT4 in run 13 to 1,970.
+The head stores now sit with the picker and the age matrix in `le_dispatch_grant`, which the floorplan holds to columns 47 to 81 of rows 17 to 92, so the whole loop lies in one box. Each entry store keeps its own read pointer and follows a pop command registered in its head store, so the fetch moves from G + 1 to G + 2 and the route's gather lag from 7 to 8. The stage reaches the entry stores through one register per quarter of the die. The new input `single` joins `allow` in a grant enable per queue, computed beside the grant tree's last LUT, which also took allow out of the picker's outcome logic.
 
 The grant block was placed alone, with every port registered in a wrapper (`flow/ooc_grant.sv`) whose registers are held to the block's region like the rest, so the paths from the ports (the stage's flags, allow, single, reset) and to them (the pop commands) are timed inside the region. The wires from the stage into the block and from the pop commands to the entry stores are register to register with no logic, and are timed only in the full build. The block has no key bits and no `KEY_W` parameter, so one netlist stands for both images. Seeds 1 to 3 ran two at a time with one thread each and nextpnr's default router:
 
@@ -296,7 +296,7 @@ RuntimeError: ooc_dispatch_spread grant block: 14608 logic cells in 15120 sites 
 
 The box overlaps the inner slack columns of the bank regions of columns 1 and 2 by 14 and 18 columns, which those banks' logic shares. How the router copes with that in the full image is not known until the images are placed.
 
-**Checks.** The unit testbench takes the fetch at G + 2, drives `single` at random in a quarter of its phases, expecting only the oldest head's grant in those cycles, and checks the admission after the cycle's fetches. Seeds 1 to 3 of 100,000 cycles passed at both widths. Simulation checks in the RTL compare, every cycle and through resets, each entry store's count and read and write pointers with those its head store had a cycle earlier, and check at the entry RAMs' ports that every position read by a pop command was written in an earlier cycle. With the entry RAMs written a cycle late in a copy of the RTL, the check stopped the testbench at the first read (`pop command reads position 2 before its entry is written (margin -1)`). In the unmodified run of seed 1 (20,000 cycles) 10,550 of 18,979 reads were at the margin of exactly one cycle, none below it. `make lint` and `make sim-ci` passed, with worst latencies of 1,368 to 1,632 ns per scenario, and `make synth` built both images.
+**Checks.** The unit testbench takes the fetch at G + 2, drives `single` at random in a quarter of its phases, expecting only the oldest head's grant in those cycles, and checks the admission after the cycle's fetches. Seeds 1 to 3 of 100,000 cycles passed at both widths. Simulation checks in the RTL compare, every cycle and through resets, each entry store's count and read and write pointers with those its head store had a cycle earlier, and check at the entry RAMs' ports that every position read by a pop command was written in an earlier cycle. With the entry RAMs written a cycle late in a copy of the RTL, the check stopped the testbench at the first read (`pop command reads position 2 before its entry is written (margin -1)`). In the unmodified run of seed 1 (20,000 cycles) 10,550 of 18,979 reads were at the margin of exactly one cycle, none below it. The unit testbench resets the unit only at its start. In `make sim-resets` the core reset in mid-traffic failed as before on lost replies, which retrain and epochs are to fix, and none of these checks fired across the reset. `make lint` and `make sim-ci` passed, with worst latencies of 1,368 to 1,632 ns per scenario, and `make synth` built both images.
 
 `tb/unit/dispatch/run.sh mutants` catches all 14 rows (`mutants: 14 passed, 0 failed`). Five rows were re-aimed at the moved lines: the head store advanced with its enable tied high, the admission's room tests and its pop count taken from the pop commands, the grant block given the arrival bits instead of the staged ones, and a head store's stamp advanced by its own staged bits. Two rows were added:
 
@@ -307,7 +307,16 @@ The box overlaps the inner slack columns of the bank regions of columns 1 and 2 
 
 A pair formed before its second entry is written is now caught first by the margin check (`pop command reads position 1 before its entry is written (margin -1)`).
 
-Not checked: the full images were not placed with this RTL. The spread placement of the whole dispatch (entry stores beside their banks, the quarter registers and the stage left to the placer) was not run for run 15, so the quarter registers' wires and the pop commands' wires to the entry stores have no figure yet. The head stores' `keep` copies and own stamps were left as they were, although the block now keeps them together and one copy could serve all 16.
+The whole dispatch was also placed spread, on seed 1 of each image, with the entry stores held beside their banks, the grant block in its box and the input stage and quarter registers left to the placer. Both met 100 MHz with no endpoint later than 9.6 ns, and the worst paths lie within a head store:
+
+| Image | Seed | Run 14, spread (MHz) | Run 15, spread (MHz) | TRELLIS_COMB, run 14 | Run 15 |
+|---|---|---|---|---|---|
+| L2 | 1 | 105.82 | 112.97 | 26,754 | 26,417 |
+| flow | 1 | 110.05 | 112.21 | 31,695 | 31,349 |
+
+The paths that now cross the die end in registers with little or no logic. Their latest arrivals on these two routes, against 13.33 ns at 75 MHz, were 3.8 to 4.2 ns into the entry stores' lane registers from the quarter registers, 4.9 to 5.2 ns into the quarter registers, 4.6 to 5.2 ns from the pop commands into the entry stores' read addresses, 5.9 to 6.2 ns into the head stores' copies of the stage flags, and 8.3 to 8.7 ns through the admission into `enq_ready` and `tok_ready`. The spread placement leaves the rest of the die to the dispatch, so in the full image these paths can be longer.
+
+Not checked: the full images were not placed with this RTL. The spread runs used seed 1 only and leave the ports untimed. The head stores' `keep` copies and own stamps were left as they were, although the block now keeps them together and one copy could serve all 16.
 
 ## Unit testbench
 
