@@ -549,7 +549,7 @@ Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes
 
 Each queue is split in two. The head store keeps the arrival stamps and same-bucket flags in distributed RAM, and in registers the read pointer, the occupancy and the stamps of the head and of the head that a pop would leave. It holds no key bits. The 16 head stores sit with the picker in the grant block in the middle of the die. The entry store holds the keys, tags, buckets and the rest of each entry beside its bank, whose fetch registers it feeds.
 
-A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and no wire from the stage spans more than half the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision.
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and the stage drives four registers instead of 16 stores spread over the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision.
 
 Dispatch picker
 ~~~~~~~~~~~~~~~
@@ -682,7 +682,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The queue row is from run 13 of ``ooc-dispatch``, which the whole-image figures predate. The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The queue and picker rows are from run 15 of ``ooc-dispatch``, which the whole-image figures predate. The queue row counts the entry stores and the head stores, and the head stores, the picker and the age matrix together form the grant block. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -690,10 +690,10 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | bank storage and match, 16     | 16,000 LUTs,   | 9,024 LUTs,        | 8,032 LUTs,        |
 |                                | 128 EBRs       | 128 EBRs           | 128 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
-| 16 bank queues, LUT4           | 7,200 LUTs     | 15,715             | 20,281             |
+| 16 bank queues, LUT4           | 7,200 LUTs     | 15,229             | 19,441             |
 | equivalents                    |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| dispatch picker, LUT4          | 9,000 LUTs     | 6,631              | 6,631              |
+| dispatch picker, LUT4          | 9,000 LUTs     | 6,288              | 6,290              |
 | equivalents                    |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
 | unpack and two hash lanes      | 1,800 LUTs     | 804                | 1,056              |
@@ -711,7 +711,7 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (982 LUT4 equivalents per L2 queue, 1,268 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
+The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
 
 Floorplan
 ---------

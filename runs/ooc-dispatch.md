@@ -279,12 +279,16 @@ Info:      setup  0.00  9.11 Source grant.picker.bank[12].quads[0].other_quad.no
 Info: 2.23 ns logic, 6.88 ns routing
 ```
 
-Cells of the head stores and picker, from the synthesized netlists (LUT4 equivalents count a `CCU2C` as two LUT4 and a `TRELLIS_DPR16X4` as four):
+Cells by unit, from the block's own netlist, the whole dispatch's netlist of the spread runs below and the full images of `make synth` (LUT4 equivalents count a `CCU2C` as two LUT4 and a `TRELLIS_DPR16X4` as four):
 
 | Unit | Run 13 (LUT4 / CCU2C / DPR16X4 / FF) | Run 15 | LUT4 equivalents, run 13 | Run 15 |
 |---|---|---|---|---|
 | 16 head stores | 6,051 / 96 / 256 / 1,504 | 5,083 / 96 / 256 / 1,312 | 7,267 | 6,299 |
 | picker | 2,311 / 2,160 / 0 / 256 | 1,970 / 2,160 / 0 / 256 | 6,631 | 6,290 |
+| 16 entry stores, L2 (spread netlist) | 5,632 / 0 / 704 / 5,552 | 5,760 / 0 / 704 / 5,696 | 8,448 | 8,576 |
+| 16 entry stores, flow (spread netlist) | 8,448 / 0 / 1,056 / 8,368 | 8,575 / 0 / 1,056 / 8,512 | 12,672 | 12,799 |
+| 16 head stores, L2 (spread netlist) | | 5,437 / 96 / 256 / 1,312 | | 6,653 |
+| 16 head stores, flow (spread netlist) | | 5,426 / 96 / 256 / 1,312 | | 6,642 |
 | grant block, full L2 netlist | | 7,436 / 2,256 / 256 / 1,568 | | 12,972 |
 | grant block, full flow netlist | | 7,349 / 2,256 / 256 / 1,568 | | 12,885 |
 
@@ -296,7 +300,7 @@ RuntimeError: ooc_dispatch_spread grant block: 14608 logic cells in 15120 sites 
 
 The box overlaps the inner slack columns of the bank regions of columns 1 and 2 by 14 and 18 columns, which those banks' logic shares. How the router copes with that in the full image is not known until the images are placed.
 
-**Checks.** The unit testbench takes the fetch at G + 2, drives `single` at random in a quarter of its phases, expecting only the oldest head's grant in those cycles, and checks the admission after the cycle's fetches. Seeds 1 to 3 of 100,000 cycles passed at both widths. Simulation checks in the RTL compare, every cycle and through resets, each entry store's count and read and write pointers with those its head store had a cycle earlier, and check at the entry RAMs' ports that every position read by a pop command was written in an earlier cycle. With the entry RAMs written a cycle late in a copy of the RTL, the check stopped the testbench at the first read (`pop command reads position 2 before its entry is written (margin -1)`). In the unmodified run of seed 1 (20,000 cycles) 10,550 of 18,979 reads were at the margin of exactly one cycle, none below it. The unit testbench resets the unit only at its start. In `make sim-resets` the core reset in mid-traffic failed as before on lost replies, which retrain and epochs are to fix, and none of these checks fired across the reset. `make lint` and `make sim-ci` passed, with worst latencies of 1,368 to 1,632 ns per scenario, and `make synth` built both images.
+**Checks.** The unit testbench takes the fetch at G + 2, drives `single` at random in a quarter of its phases, expecting only the oldest head's grant in those cycles, and checks the admission after the cycle's fetches. Seeds 1 to 3 of 100,000 cycles passed at both widths. Simulation checks in the RTL compare, every cycle and through resets, each entry store's count and read and write pointers with those its head store had a cycle earlier, and check at the entry RAMs' ports that every position read by a pop command was written in an earlier cycle. With the entry RAMs written a cycle late in a copy of the RTL, the check stopped the testbench at the first read (`pop command reads position 2 before its entry is written (margin -1)`). In the unmodified run of seed 1 (20,000 cycles) 10,550 of 18,979 reads were at the margin of exactly one cycle, none below it. The unit testbench resets the unit only at its start. The core unit testbench (`tb/unit/core/run.sh`, built with two jobs) passed 9 of 9 in both images with the real dispatch, its core reset in traffic included, and with the stand-in, which now fetches at G + 2 as well. In `make sim-resets` the core reset in mid-traffic failed as before on lost replies, which retrain and epochs are to fix, and none of these checks fired across either reset. The four-state smoke run in Icarus (`make tb-icarus`) passed. `make lint` and `make sim-ci` passed, with worst latencies of 1,368 to 1,632 ns per scenario, and `make synth` built both images.
 
 `tb/unit/dispatch/run.sh mutants` catches all 14 rows (`mutants: 14 passed, 0 failed`). Five rows were re-aimed at the moved lines: the head store advanced with its enable tied high, the admission's room tests and its pop count taken from the pop commands, the grant block given the arrival bits instead of the staged ones, and a head store's stamp advanced by its own staged bits. Two rows were added:
 
