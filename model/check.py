@@ -13,12 +13,20 @@ must be answered exactly once with the status and result of a table version that
 current between its send and reply times: version k (after command k) counts when command k started
 before the reply and command k+1 finished after the send. Commands run one at a time and must
 match exactly. When params.txt sets lookups_after_commands, every lookup must also have been sent
-after the last command was done. Exits 1 on any mismatch, missing or duplicate line, unparsed line or missing file."""
+after the last command was done. A reply with status error and a zero result is also taken when the
+request was in flight across a reset or retrain window of windows.txt (sent before the window ended,
+answered after it started). A request whose frame the device had acknowledged before a retrain window
+ended was taken in the old epoch, so after that window it may only be answered with status error. The bucket RAMs and SRAM A,
+as read back at the end of the run, must hold the table after the last command. Exits 1 on any
+mismatch, missing or duplicate line, unparsed line or missing file."""
 
 EPILOG = """Log formats, one record a line, fields separated by spaces. replies.txt: index tag status
-result send_ns reply_ns (index, tag and status decimal, result hex, times decimal ns).
+result send_ns reply_ns acked_ns (index, tag and status decimal, result hex, times decimal ns,
+acked_ns -1 when the request's frame was not acknowledged before its reply).
 commands_out.txt: index start_ns done_ns code valid slot key result (index, code and valid decimal,
-times decimal ns, slot, key and result hex). summary.txt: name value."""
+times decimal ns, slot, key and result hex). windows.txt: kind start_ns end_ns retrain (retrain 1 or
+0). banks.hex: 8,192 buckets of 72 hex digits in bank order, sram.hex: 32,768 words of 9 hex digits,
+both as read back at the end. summary.txt: name value."""
 
 DEC = r"(\d+)"
 HEX = r"([0-9a-fA-F]+)"
@@ -27,7 +35,7 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
                 "crc_errors_injected", "replays_seen", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
-OPTIONAL_PARAM_KEYS = ("lookups_after_commands",)
+OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit")
 STATUS_NAMES = {lm.ST_MISS: "miss", lm.ST_HIT: "hit", lm.ST_ERROR: "error"}
 
 
@@ -255,6 +263,29 @@ class History:
         return found
 
 
+# reset and retrain windows
+def read_windows(log, report):
+    windows = []
+    for number, (kind, start, end, retrain) in read_rows(log, "windows.txt",
+                                                         (r"([a-z_0-9]+)", TIME, TIME, r"([01])"), report):
+        if float(end) < float(start):
+            report.error(f"windows.txt:{number}: window ends before it starts")
+        windows.append((kind, float(start), float(end), retrain == "1"))
+    report.figure("reset and retrain windows", ", ".join(f"{kind} {start:.0f}-{end:.0f}"
+                                                         for kind, start, end, _ in windows) or "none")
+    return windows
+
+
+def in_flight(windows, send, reply):
+    return any(send < end and reply > start for _, start, end, _ in windows)
+
+
+# an acknowledgement that reached the host before the first frame after a retrain covers a request
+# frame of the old epoch
+def stale(windows, acked, reply):
+    return acked >= 0 and any(retrain and acked < end and reply > end for _, start, end, retrain in windows)
+
+
 # commands
 def check_commands(log, variant, table, commands, report):
     history = History(table)
@@ -305,20 +336,21 @@ def check_commands(log, variant, table, commands, report):
 
 
 # replies
-def check_replies(log, variant, history, lookups, starts, dones, after_commands, args, report):
-    rows = read_rows(log, "replies.txt", (DEC, DEC, DEC, HEX, TIME, TIME), report)
+def check_replies(log, variant, history, lookups, starts, dones, after_commands, windows, report):
+    rows = read_rows(log, "replies.txt", (DEC, DEC, DEC, HEX, TIME, TIME, r"(-1|\d+(?:\.\d+)?)"), report)
     answered = [None] * len(lookups)
     located = {}
     latencies = []
+    crossing = []
     reply_times = []
     counts = {name: 0 for name in STATUS_NAMES.values()}
     raced = 0
-    accepted_errors = 0
+    in_flight_errors = 0
     last_done = max((done for done in dones if done < math.inf), default=-math.inf) if after_commands else -math.inf
     for number, fields in rows:
         index, tag, status = int(fields[0]), int(fields[1]), int(fields[2])
         result = int(fields[3], 16)
-        send, reply = float(fields[4]), float(fields[5])
+        send, reply, acked = float(fields[4]), float(fields[5]), float(fields[6])
         where = f"replies.txt:{number}"
         if index >= len(lookups):
             report.error(f"{where}: index {index} is beyond lookups.txt")
@@ -332,6 +364,7 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
             continue
         counts[STATUS_NAMES[status]] += 1
         latencies.append(reply - send)
+        crossing.append(in_flight(windows, send, reply))
         reply_times.append(reply)
 
         if send < last_done:
@@ -351,10 +384,14 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
             allowed = history.outcomes(*located[key], key, low, high)
         if len(allowed) > 1:
             raced += 1
+        if status != lm.ST_ERROR and stale(windows, acked, reply):
+            report.error(f"{where}: lookup {index} got {STATUS_NAMES[status]} {result:07x} after a retrain, "
+                         f"though its frame was acknowledged at {acked:g} ns, before the retrain ended")
+            continue
         if (status, result) in allowed:
             continue
-        if args.allow_error_replies and status == lm.ST_ERROR and result == 0:
-            accepted_errors += 1
+        if status == lm.ST_ERROR and result == 0 and in_flight(windows, send, reply):
+            in_flight_errors += 1
             continue
         wanted = " or ".join(f"{STATUS_NAMES[s]} {r:07x}" for s, r in sorted(allowed))
         report.error(f"{where}: lookup {index} key {key:x} got {STATUS_NAMES[status]} {result:07x}, "
@@ -367,15 +404,54 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     report.figure("replies", len(rows))
     report.figure("hits / misses / errors", f"{counts['hit']} / {counts['miss']} / {counts['error']}")
     report.figure("lookups racing a command with two outcomes", raced)
-    if args.allow_error_replies:
-        report.figure("error replies taken for any lookup", accepted_errors)
-    return latencies, reply_times, len(rows)
+    if windows:
+        report.figure("error replies of requests in flight across a window", in_flight_errors)
+    for kind, start, end, _ in windows:
+        inside = sum(1 for time in reply_times if start <= time <= end)
+        report.figure(f"replies during the {kind} window at {start:.0f} ns",
+                      f"{inside} in {(end - start) / 1000.0:.2f} us, {inside * 1000.0 / max(end - start, 1.0):.1f} per us")
+    return latencies, crossing, reply_times, len(rows)
 
 
-def figures(latencies, reply_times, args, report):
+def check_readback(log, history, report):
+    """The bucket RAMs and SRAM A at the end against the table after the last command."""
+    rows = read_rows(log, "banks.hex", (r"([0-9a-fA-F]{72})",), report)
+    final = [[history._at(history.bucket_changes.get((bank, bucket)), history.buckets[bank][bucket], math.inf)
+              for bucket in range(lm.BUCKETS)] for bank in range(lm.BANKS)]
+    loaded = [int(text, 16) for _, (text,) in rows]
+    expected = [bucket for bank in final for bucket in bank]
+    if len(loaded) != len(expected):
+        report.error(f"banks.hex has {len(loaded)} lines, {len(expected)} expected")
+    else:
+        wrong = [index for index, (have, want) in enumerate(zip(loaded, expected)) if have != want]
+        for index in wrong[:4]:
+            report.error(f"banks.hex: bank {index // lm.BUCKETS} bucket {index % lm.BUCKETS} reads "
+                         f"{loaded[index]:072x}, table {expected[index]:072x}")
+        if wrong:
+            report.error(f"{len(wrong)} buckets differ from the table after the last command")
+    rows = read_rows(log, "sram.hex", (r"([0-9a-fA-F]{9})",), report)
+    words = [int(text, 16) for _, (text,) in rows]
+    expected = [history._at(history.word_changes.get(address), history.sram[address], math.inf)
+                for address in range(len(history.sram))]
+    if len(words) != len(expected):
+        report.error(f"sram.hex has {len(words)} lines, {len(expected)} expected")
+        return
+    wrong = [address for address, (have, want) in enumerate(zip(words, expected)) if have != want]
+    for address in wrong[:4]:
+        report.error(f"sram.hex: word {address:04x} reads {words[address]:09x}, table {expected[address]:09x}")
+    if wrong:
+        report.error(f"{len(wrong)} result words differ from the table after the last command")
+    report.figure("table read back", f"{len(loaded)} buckets and {len(words)} result words")
+
+
+# the latency bound holds for requests that no window crossed
+def figures(latencies, crossing, reply_times, args, report):
     if not latencies:
         report.error("no replies to measure")
         return {}
+    if any(crossing):
+        report.figure("latency max ns, requests in flight across a window",
+                      f"{max(value for value, crossed in zip(latencies, crossing) if crossed):.1f}")
     ordered = sorted(latencies)
     p99 = ordered[max(0, math.ceil(0.99 * len(ordered)) - 1)]
     worst = ordered[-1]
@@ -386,9 +462,10 @@ def figures(latencies, reply_times, args, report):
     report.figure("latency p99 ns", f"{p99:.1f}")
     report.figure("latency mean ns", f"{sum(latencies) / len(latencies):.1f}")
     report.figure("rate M/s (replies 10% to 90%)", f"{rate:.2f}")
-    if args.latency_limit_ns and worst > args.latency_limit_ns:
-        over = sum(1 for value in latencies if value > args.latency_limit_ns)
-        report.error(f"{over} replies exceed {args.latency_limit_ns:g} ns, worst {worst:.1f} ns")
+    bounded = [value for value, crossed in zip(latencies, crossing) if not crossed]
+    if args.latency_limit_ns and bounded and max(bounded) > args.latency_limit_ns:
+        over = sum(1 for value in bounded if value > args.latency_limit_ns)
+        report.error(f"{over} replies exceed {args.latency_limit_ns:g} ns, worst {max(bounded):.1f} ns")
     if args.min_rate_mlps and rate < args.min_rate_mlps:
         report.error(f"rate {rate:.2f} M/s is below {args.min_rate_mlps:g} M/s")
     return {"latency_max_ns": worst, "last_reply": times[-1]}
@@ -434,8 +511,8 @@ def main(argv):
     parser.add_argument("--latency-limit-ns", type=float, default=2000.0,
                         help="fail if a reply took longer (0 turns it off; default 2000)")
     parser.add_argument("--min-rate-mlps", type=float, default=0.0, help="fail below this rate (default off)")
-    parser.add_argument("--allow-error-replies", action="store_true",
-                        help="take an error reply with a zero result for any lookup (runs with retrains or resets)")
+    parser.add_argument("--no-readback", action="store_true",
+                        help="skip the table read-back, for a design without the bank RAMs' backdoor")
     parser.add_argument("--show", type=int, default=20, help="faults printed (default 20)")
     args = parser.parse_args(argv)
 
@@ -444,9 +521,12 @@ def main(argv):
         variant, table, lookups, commands, (request_errors, reply_errors), after_commands = \
             load_scenario(args.scenario, report)
         history, starts, dones = check_commands(args.log, variant, table, commands, report)
-        latencies, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts, dones,
-                                                            after_commands, args, report)
-        measured = figures(latencies, reply_times, args, report)
+        windows = read_windows(args.log, report)
+        latencies, crossing, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts,
+                                                                      dones, after_commands, windows, report)
+        if not args.no_readback:
+            check_readback(args.log, history, report)
+        measured = figures(latencies, crossing, reply_times, args, report)
         check_summary(args.log, lookups, reply_lines, request_errors + reply_errors, reply_errors, measured, report)
     except CheckError as error:
         report.error(str(error))

@@ -67,6 +67,17 @@ def arguments(argv):
                              "ways into one bucket of bank 0 and the others into the banks in turn, then "
                              "rewrite one, delete a present and an absent key, insert the refused key "
                              "again, search and read a slot; the lookups start after the last command")
+    parser.add_argument("--resets", default="", help="reset plan for the testbench, domain@when[/hold_ns] items "
+                        "(see the testbench's documentation)")
+    parser.add_argument("--lane-faults", default="", help="lane faults, lane@from_ns/length_ns:garbage or :stuck items")
+    parser.add_argument("--crc-burst", default="", metavar="FIRST:COUNT",
+                        help="that many consecutive request frames with a bad CRC, added to the others")
+    parser.add_argument("--reply-crc-burst", default="", metavar="FIRST:COUNT",
+                        help="that many consecutive reply frames discarded by the host, added to the others")
+    parser.add_argument("--burst-limit", type=int, default=0,
+                        help="bad frames in a row that retrain a receiver (0 leaves bursts unwatched)")
+    parser.add_argument("--ack-lag", type=int, default=0,
+                        help="reply frames by which the host's data frames acknowledge late")
     parser.add_argument("--batch", help="list of scenarios, one 'name arguments' a line")
     parser.add_argument("--root", help="with --batch, folder that receives the scenarios")
     parser.add_argument("--digests", help="with --batch, fail unless every file has this SHA-256")
@@ -80,6 +91,11 @@ def arguments(argv):
         args.rate_mlps = 75.0 if args.variant == "flow" else 120.0
     if args.lookups < 1 or args.rate_mlps <= 0:
         parser.error("lookups and rate must be positive")
+    for burst in (args.crc_burst, args.reply_crc_burst):
+        if burst and not (len(burst.split(":")) == 2 and all(part.isdigit() for part in burst.split(":"))):
+            parser.error(f"burst {burst} is not FIRST:COUNT")
+    if not 0 <= args.ack_lag <= 15 or args.burst_limit < 0:
+        parser.error("--ack-lag must lie in 0 to 15 and --burst-limit must not be negative")
     if args.empty_table:
         ways = lm.VARIANTS[args.variant].ways
         if args.updates or args.ecc_faults or args.parity_faults or args.dist != "uniform":
@@ -398,7 +414,7 @@ class Scenario:
         replies = parse_frames(self.args.reply_crc_error_frames)
         if self.args.reply_crc_errors:
             replies = sorted(generator.sample(range(1, reply_frames), min(self.args.reply_crc_errors, reply_frames - 1)))
-        return requests, replies
+        return add_burst(requests, self.args.crc_burst), add_burst(replies, self.args.reply_crc_burst)
 
     # files
     def write(self, folder):
@@ -416,6 +432,9 @@ class Scenario:
                   ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
         if self.args.empty_table:
             params.append(("lookups_after_commands", 1))
+        for name in ("resets", "lane_faults", "ack_lag", "burst_limit"):
+            if getattr(self.args, name):
+                params.append((name, getattr(self.args, name)))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
@@ -440,9 +459,16 @@ class Scenario:
 # options added later are listed only when given, so earlier scenarios keep their origin.txt
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
-    later = ("empty_table",)
+    later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
+
+
+def add_burst(frames, burst):
+    if not burst:
+        return frames
+    first, count = (int(part) for part in burst.split(":"))
+    return sorted(set(frames) | set(range(first, first + count)))
 
 
 def number(value):

@@ -95,6 +95,8 @@ module le_tb #(
     .dq      (sb_dq)
   );
 
+  le_tb_resets resets ();
+
   le_tb_spi_host #(
     .VARIANT(VARIANT)
   ) spi (
@@ -124,6 +126,10 @@ module le_tb #(
   string reply_crc_error_frames = "";
   int    lookups = -1;
   int    lookups_after_commands;
+  string reset_plan = "none";
+  string lane_faults = "none";
+  int    ack_lag;
+  int    burst_limit;
   int    commands;
   real   time_limit_ps;
   real   watchdog_ps = 200.0e6;
@@ -169,6 +175,14 @@ module le_tb #(
         lookups = value.atoi();
       else if (name == "lookups_after_commands")
         lookups_after_commands = value.atoi();
+      else if (name == "resets")
+        reset_plan = value;
+      else if (name == "lane_faults")
+        lane_faults = value;
+      else if (name == "ack_lag")
+        ack_lag = value.atoi();
+      else if (name == "burst_limit")
+        burst_limit = value.atoi();
       else
         fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
     end
@@ -177,7 +191,7 @@ module le_tb #(
     if (variant_name != (VARIANT == 1 ? "flow" : "l2"))
       fail("testbench", $sformatf("params.txt variant '%s' does not match the built image", variant_name));
     if (seed < 0 || rate_mlps <= 0.0 || outstanding < 1 || outstanding > TAGS || host_ppm > 1.0e6
-        || lane_skew_ps < 0.0 || lookups < 0)
+        || lane_skew_ps < 0.0 || lookups < 0 || ack_lag < 0 || ack_lag > 15 || burst_limit < 0)
       fail("testbench", "params.txt lacks a key or has a value out of range");
     if (list_item(crc_error_frames, 0) < -1 || list_item(reply_crc_error_frames, 0) < -1
         || crc_error_frames == "" || reply_crc_error_frames == "")
@@ -218,7 +232,9 @@ module le_tb #(
       fail("testbench", $sformatf("%0d SRAM words differ between A and B", mirror_mismatches));
   endtask
 
-  // the device's counters against what the testbench saw; domain resets make them inexact
+  // the device's counters against what the testbench saw; resets and retrains make them inexact
+  bit disturbed;
+
   task automatic check_counters();
     string names [27] = '{"lookups", "hits", "misses", "error replies", "corrected", "uncorrectable",
                           "inserts", "rejected inserts", "deletes", "stalled cycles", "", "", "", "", "",
@@ -245,13 +261,62 @@ module le_tb #(
     for (int c = 0; c < 27; c++)
       if (names[c] != "") begin
         $display("counter %02h %-18s %0d", 8'(32 + c), names[c], spi.counters[c]);
-        if (expected[c] >= 0 && spi.counters[c] != 32'(expected[c]) && spi.reset_plan == "")
+        if (expected[c] >= 0 && spi.counters[c] != 32'(expected[c]) && !disturbed)
           fail("testbench", $sformatf("counter %s reads %0d, the testbench saw %0d", names[c],
                                       spi.counters[c], expected[c]));
-        if (spi.snapped_in_traffic && spi.counters_in_traffic[c] > spi.counters[c] && spi.reset_plan == "")
+        if (spi.snapped_in_traffic && spi.counters_in_traffic[c] > spi.counters[c] && !disturbed)
           fail("testbench", $sformatf("counter %s read %0d during the lookups and %0d after them", names[c],
                                       spi.counters_in_traffic[c], spi.counters[c]));
       end
+  endtask
+
+  // the table as the design holds it at the end, through the bank RAMs' simulation backdoor
+  logic [287:0] read_back [16*512];
+  event         read_back_request;
+
+`ifdef LE_DESIGN_PROBES
+  for (genvar b = 0; b < 16; b++) begin : g_read_back
+    for (genvar e = 0; e < 8; e++) begin : g_ebr
+      always @(read_back_request)
+        for (int i = 0; i < 512; i++)
+          read_back[512*b + i][36*e +: 36] = dut.u_core.g_bank[b].u_bank.g_ebr[e].u_ebr.ram[i];
+    end
+  end
+`elsif LE_STUB_PROBES
+  always @(read_back_request)
+    for (int i = 0; i < 16 * 512; i++)
+      read_back[i] = dut.buckets[i];
+`endif
+
+  task automatic write_read_back();
+    int fd;
+`ifdef LE_DESIGN_PROBES
+    -> read_back_request;
+    #1;
+    for (int i = 0; i < 16 * 512; i++)
+      read_back[i] = le_core_pkg::interleave(read_back[i], VARIANT == 1 ? 2 : 4, 1'b0);
+`elsif LE_STUB_PROBES
+    -> read_back_request;
+    #1;
+`else
+    return;
+`endif
+    fd = $fopen({log_dir, "/banks.hex"}, "w");
+    if (fd == 0) begin
+      fail("testbench", {"cannot write ", log_dir, "/banks.hex"});
+      return;
+    end
+    for (int i = 0; i < 16 * 512; i++)
+      $fdisplay(fd, "%072h", read_back[i]);
+    $fclose(fd);
+    fd = $fopen({log_dir, "/sram.hex"}, "w");
+    if (fd == 0) begin
+      fail("testbench", {"cannot write ", log_dir, "/sram.hex"});
+      return;
+    end
+    for (int a = 0; a < 32768; a++)
+      $fdisplay(fd, "%09h", sram_a.memory[a]);
+    $fclose(fd);
   endtask
 
   task automatic report_missing();
@@ -279,6 +344,8 @@ module le_tb #(
       fail("host link", "frame with a bad CRC");
     report_missing();
     check_mirrors();
+    resets.finish(log_dir);
+    write_read_back();
     if (spi.commands_done != commands)
       fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));
     pass = errors == 0;
@@ -347,8 +414,10 @@ module le_tb #(
       $fatal(1, "no scenario");
     end
     void'($value$plusargs("plant=%s", plant));
-    void'($value$plusargs("resets=%s", spi.reset_plan));
     read_params();
+    void'($value$plusargs("resets=%s", reset_plan));
+    void'($value$plusargs("lane_faults=%s", lane_faults));
+    disturbed = reset_plan != "none" || lane_faults != "none" || burst_limit > 0;
     commands = count_lines({scenario, "/commands.txt"});
     if (commands < 0)
       fail("testbench", {"cannot read ", scenario, "/commands.txt"});
@@ -369,6 +438,9 @@ module le_tb #(
     host.hold = lookups_after_commands != 0;
     host.start({scenario, "/lookups.txt"}, {log_dir, "/replies.txt"}, lookups, rate_mlps, outstanding,
                host_ppm, lane_skew_ps, 64'(seed), crc_error_frames, reply_crc_error_frames, plant);
+    host.link.ack_lag = ack_lag;
+    host.link.burst_limit = burst_limit;
+    resets.start(reset_plan, lane_faults, 24);
     #1000000;
     rst_n = 1;
 

@@ -56,6 +56,8 @@ module le_tb_host #(
   bit  tag_busy [TAGS];
   int  tag_index [TAGS];
   real tag_send_ps [TAGS];
+  int  tag_frame [TAGS];
+  int  tag_freed [TAGS];
   int  outstanding;
   int  outstanding_peak;
 
@@ -88,8 +90,10 @@ module le_tb_host #(
     link.setup("host link", 1, corrupt, discard);
     mark_low = lookups / 10 + 1;
     mark_high = lookups * 9 / 10 + 1;
-    for (int t = 0; t < TAGS; t++)
+    for (int t = 0; t < TAGS; t++) begin
       free_tags[t] = 10'(TAGS - 1 - t);
+      tag_freed[t] = -1;
+    end
     free_count = TAGS;
     if (lookups_fd != 0)
       read_next();
@@ -124,10 +128,20 @@ module le_tb_host #(
     next_ready = 1;
   endtask
 
+  // the time the device acknowledged the request's frame, or -1 if that is not known
+  function automatic real acked_ps(input logic [9:0] tag);
+    int seq;
+    seq = tag_frame[tag];
+    if (seq >= link.base || link.acked_seq[seq % 256] != seq)
+      return -1.0;
+    return link.acked_ps[seq % 256];
+  endfunction
+
   task automatic take_reply(input logic [39:0] slot, input real end_ps);
     logic [9:0] tag;
     int index;
     real latency_ps;
+    real acked;
     int bin;
     tag = slot[39:30];
     if (!tag_busy[tag]) begin
@@ -136,8 +150,11 @@ module le_tb_host #(
     end
     index = tag_index[tag];
     latency_ps = end_ps - tag_send_ps[tag];
-    $fdisplay(replies_fd, "%0d %0d %0d %07h %0d %0d", index, tag, slot[29:28], slot[27:0],
-              longint'($floor(tag_send_ps[tag] / 1000.0)), longint'($ceil(end_ps / 1000.0)));
+    acked = acked_ps(tag);
+    $fdisplay(replies_fd, "%0d %0d %0d %07h %0d %0d %0d", index, tag, slot[29:28], slot[27:0],
+              longint'($floor(tag_send_ps[tag] / 1000.0)), longint'($ceil(end_ps / 1000.0)),
+              acked < 0.0 ? -1 : longint'($floor(acked / 1000.0)));
+    tag_freed[tag] = link.expected - 1;
     status_count[slot[29:28]]++;
     tag_busy[tag] = 0;
     free_tags[free_count] = tag;
@@ -214,6 +231,10 @@ module le_tb_host #(
     if (link.tx_frames && offer_start_ps < 0.0 && !hold)
       offer_start_ps = $realtime;
 
+    // the schedule pauses while this direction trains again, so no backlog builds up
+    if (offer_start_ps >= 0.0 && !link.tx_frames)
+      offer_start_ps += 4.0 * link.serdes.bit_ps;
+
     while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS
            && offer_start_ps + real'(next_index) * interval_ps <= $realtime) begin
       pending_opcode.push_back(next_opcode);
@@ -233,6 +254,9 @@ module le_tb_host #(
         tag_busy[tag] = 1;
         tag_index[tag] = pending_index.pop_front();
         tag_send_ps[tag] = pin_ps;
+        tag_frame[tag] = link.next_new;
+        if (tag_freed[tag] > link.ack_floor)
+          link.ack_floor = tag_freed[tag];
         if (VARIANT == 1)
           frame[927 - 128*i -: 128] = pack_flow_request(tag, pending_opcode.pop_front(), pending_key.pop_front());
         else

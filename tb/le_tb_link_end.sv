@@ -27,6 +27,8 @@ module le_tb_link_end #(
   bit    bad_crc_fatal;
   string corrupt_list = "none";
   string discard_list = "none";
+  int    burst_limit;
+  int    ack_lag;
 
   task automatic setup(input string link_name, input bit fatal, input string corrupt, input string discard);
     name = link_name;
@@ -64,7 +66,6 @@ module le_tb_link_end #(
   int   rx_pos;
   int   rx_len;
   int   expected;
-  logic [7:0] last_good = 8'hFF;
   int   nak_for = -1;
   bit   nak_pending;
   int   previous_seq = -1;
@@ -82,6 +83,9 @@ module le_tb_link_end #(
   int   epochs_seen;
   bit   relock_request;
   bit   crc_suspect;
+  int   bad_run;
+  int   reply_bursts;
+  int   burst_retrains;
 
   // transmit state
   bit   tx_frames;
@@ -104,6 +108,15 @@ module le_tb_link_end #(
   int   timeouts;
   int   injected_tx;
   int   tx_retrains;
+  int   request_bursts;
+
+  // acknowledgements: the time each request frame was covered, the highest number sent so far,
+  // the number a data frame must acknowledge at least, and a device that sends idle frames only
+  real  acked_ps [256];
+  int   acked_seq [256];
+  int   ack_sent = -1;
+  int   ack_floor = -1;
+  bit   hold_data;
 
   function automatic bit own_lock();
     return lanes_locked && (rx_frames || rx_blocks >= 1);
@@ -114,9 +127,10 @@ module le_tb_link_end #(
     return !tx_frames && tx_cycle == 0 && own_lock() && s_blocks >= 2 && (partner_s || rx_frames);
   endfunction
 
-  // a new data frame would start with the next word
+  // a new data frame would start with the next word; leaving training resends every unacknowledged
+  // frame first, so a new frame offered then would be dropped
   function automatic bit can_take();
-    return tx_pos == tx_len && (tx_frames && !tx_retrain || may_leave_training())
+    return tx_pos == tx_len && !hold_data && (tx_frames && !tx_retrain || may_leave_training() && base == next_new)
            && resend == next_new && next_new - base < WINDOW;
   endfunction
 
@@ -124,12 +138,33 @@ module le_tb_link_end #(
     return next_new - base;
   endfunction
 
-  // the epoch of the other direction is echoed
+  // the epoch of the other direction is echoed; with ack_lag a data frame acknowledges that many
+  // frames late, but never less than its own reused tags need, and an idle frame acknowledges all
   function automatic logic [31:0] header(input logic [7:0] sync, input logic [7:0] seq);
     logic [31:0] value;
-    value = {sync, seq, last_good, 3'b000, nak_pending, rx_epoch};
+    int ack;
+    ack = expected - 1;
+    if (sync == SYNC_DATA && ack_lag > 0)
+      ack = expected - 1 - ack_lag > ack_floor ? expected - 1 - ack_lag : ack_floor;
+    if (ack > expected - 1)
+      ack = expected - 1;
+    if (ack < ack_sent)
+      ack = ack_sent;
+    ack_sent = ack;
+    value = {sync, seq, 8'(ack), 3'b000, nak_pending, rx_epoch};
     nak_pending = 0;
     return value;
+  endfunction
+
+  // a listed frame that starts a run of at least burst_limit listed frames
+  function automatic bit burst_start(input string list, input int index);
+    int length;
+    if (burst_limit <= 0 || list_has(list, index - 1))
+      return 0;
+    length = 0;
+    while (list_has(list, index + length))
+      length++;
+    return length >= burst_limit;
   endfunction
 
   // lanes lost or a new lock: both directions train again
@@ -157,6 +192,8 @@ module le_tb_link_end #(
     if (list_has(corrupt_list, tx_data_index)) begin
       frame[500] = ~frame[500];
       injected_tx++;
+      if (burst_start(corrupt_list, tx_data_index))
+        request_bursts++;
     end
     tx_data_index++;
     tx_frame = frame;
@@ -200,7 +237,9 @@ module le_tb_link_end #(
     end
 
     if (tx_pos == tx_len) begin
-      if (resend < next_new) begin
+      if (hold_data)
+        build_idle();
+      else if (resend < next_new) begin
         build_data(resend);
         resend++;
         resent++;
@@ -252,6 +291,10 @@ module le_tb_link_end #(
     int covered;
     covered = int'(8'(ack - 8'(base)));
     if (covered < next_new - base) begin
+      for (int s = base; s <= base + covered; s++) begin
+        acked_ps[s % 256] = $realtime;
+        acked_seq[s % 256] = s;
+      end
       base += covered + 1;
       timer = 0;
       if (resend < base)
@@ -262,6 +305,16 @@ module le_tb_link_end #(
       timer = 0;
       naks_seen++;
     end
+  endtask
+
+  // a run of bad frames at the burst limit retrains this receiver, as the device's does
+  task automatic bad_frame();
+    bad_run++;
+    if (burst_limit > 0 && bad_run == burst_limit) begin
+      relock_request = 1;
+      burst_retrains++;
+    end
+    discard();
   endtask
 
   task automatic discard();
@@ -362,14 +415,16 @@ module le_tb_link_end #(
     if ((data ? rx_frame[31:0] : rx_frame[895:864]) != link_crc(rx_frame, data ? 928 : 64)) begin
       bad_crc++;
       crc_suspect = bad_crc_fatal;
-      discard();
+      bad_frame();
       return;
     end
     if (data) begin
       if (list_has(discard_list, rx_data_index)) begin
+        if (burst_start(discard_list, rx_data_index))
+          reply_bursts++;
         rx_data_index++;
         injected_rx++;
-        discard();
+        bad_frame();
         return;
       end
       rx_data_index++;
@@ -398,8 +453,8 @@ module le_tb_link_end #(
       return;
     end
     expected++;
-    last_good = head[23:16];
     accepted++;
+    bad_run = 0;
     got = 1;
   endtask
 

@@ -37,6 +37,29 @@ module le_tb_serdes
   logic [TX_LANES*4-1:0] ring [64];
   longint words_in;
 
+  // lane faults: lanes that carry random bits, or stop toggling, from one time to another
+  logic [TX_LANES-1:0] fault_lanes [$];
+  real fault_from_ps [$];
+  real fault_to_ps [$];
+  bit  fault_garbage [$];
+
+  task automatic add_fault(input logic [TX_LANES-1:0] lanes, input real from_ps, input real to_ps,
+                           input bit garbage);
+    fault_lanes.push_back(lanes);
+    fault_from_ps.push_back(from_ps);
+    fault_to_ps.push_back(to_ps);
+    fault_garbage.push_back(garbage);
+  endtask
+
+  function automatic logic faulty_bit(input int l, input longint n, input logic good, input logic previous);
+    logic [63:0] noise;
+    noise = mix64(64'(n) ^ (64'(l) << 48));
+    for (int f = 0; f < fault_lanes.size(); f++)
+      if (fault_lanes[f][l] && $realtime >= fault_from_ps[f] && $realtime < fault_to_ps[f])
+        return fault_garbage[f] ? noise[0] : previous;
+    return good;
+  endfunction
+
   task automatic start(input real ppm, input real max_skew_ps, input logic [63:0] seed, input bit check,
                        input bit eye);
     check_window = check;
@@ -93,7 +116,7 @@ module le_tb_serdes
       wait (running);
       for (longint n = 0; ; n++) begin
         wait_until(start_ps + (real'(n) + 4.0) * bit_ps + skew_ps[l]);
-        value = ring[int'((n / 4) % 64)][4*l + 3 - int'(n % 4)];
+        value = faulty_bit(l, n, ring[int'((n / 4) % 64)][4*l + 3 - int'(n % 4)], value);
       end
     end
   end

@@ -129,66 +129,40 @@ module le_tb_spi_host
   logic [31:0] counters_in_traffic [27];
   bit          snapped_in_traffic;
 
-  // domain resets through CONTROL, planned as a comma list of name@ns items
-  string reset_plan = "";
+  // timed items of the reset plan: a CONTROL write for a domain with a CONTROL bit, and for the
+  // register port a forced reset followed by a transfer whose first edge is in the first mgmt_clk
+  // cycle after the release; a register port reset waits until no command runs
   int    resets_done;
 
-  // item k as mask << 40 | ns, 0 past the end, -1 if malformed
-  function automatic longint reset_item(input string plan, input int k);
-    string item;
-    string name;
-    int at;
-    longint ns;
-    logic [4:0] mask;
-    item = field_at(plan, 8'd44, k);
-    if (item == "")
-      return 0;
-    at = -1;
-    for (int j = 0; j < item.len(); j++)
-      if (item[j] == 8'd64)
-        at = j;
-    if (at < 1 || at == item.len() - 1)
-      return -1;
-    name = item.substr(0, at - 1);
-    if (name == "rx")
-      mask = 5'b00001;
-    else if (name == "tx")
-      mask = 5'b00010;
-    else if (name == "core")
-      mask = 5'b00100;
-    else if (name == "sram_a")
-      mask = 5'b01000;
-    else if (name == "sram_b")
-      mask = 5'b10000;
-    else
-      return -1;
-    ns = 0;
-    for (int j = at + 1; j < item.len(); j++) begin
-      if (item[j] < 8'd48 || item[j] > 8'd57)
-        return -1;
-      ns = ns * 10 + longint'(item[j]) - 48;
-    end
-    return longint'(mask) << 40 | ns;
-  endfunction
-
-  // wait until until_ps (all remaining resets if negative), writing CONTROL on the way
-  task automatic serve_resets(input real until_ps);
-    longint item;
+  task automatic serve_resets(input real until_ps, input bit command_running);
     real at_ps;
-    forever begin
-      item = reset_item(reset_plan, resets_done);
-      if (item < 0)
-        fail("spi", {"reset plan not understood: ", reset_plan});
-      if (item <= 0)
-        break;
-      at_ps = real'(item & 64'hFF_FFFF_FFFF) * 1000.0;
+    logic [47:0] first;
+    while (resets_done < resets.timed_count()) begin
+      if (!resets.timed(resets_done)) begin
+        resets_done++;
+        continue;
+      end
+      at_ps = real'(resets.item_value[resets_done]) * 1000.0;
       if (until_ps >= 0.0 && at_ps > until_ps)
+        break;
+      if (resets.domain_name(resets.item_domain[resets_done]) == "regs" && command_running)
         break;
       if (at_ps > $realtime)
         #(at_ps - $realtime);
-      batch[0] = request(1, CONTROL, 32'(item >> 40));
-      run_batch(1);
-      $display("%0t ps CONTROL written with %b", $realtime, 5'(item >> 40));
+      if (resets.domain_name(resets.item_domain[resets_done]) == "regs") begin
+        resets.reset_regs(resets_done);
+        shift(request(0, ID, 0), first);
+        if (first[47])
+          fail("spi", "the first transfer after a register port reset reported ready");
+        read_register(ID, first[31:0]);
+        if (first[31:0] != 32'h4C45_0000 + VARIANT)
+          fail("spi", $sformatf("ID reads %h after a register port reset", first[31:0]));
+      end else begin
+        resets.arm(resets_done);
+        batch[0] = request(1, CONTROL, 32'(1) << resets.item_domain[resets_done]);
+        run_batch(1);
+        $display("%0t ps CONTROL written for %s", $realtime, resets.domain_name(resets.item_domain[resets_done]));
+      end
       resets_done++;
     end
     if (until_ps > $realtime)
@@ -236,7 +210,7 @@ module le_tb_spi_host
         fail("spi", $sformatf("commands.txt line %0d not understood: %s", index + 1, line));
         break;
       end
-      serve_resets(real'(not_before_ns) * 1000.0);
+      serve_resets(real'(not_before_ns) * 1000.0, 0);
 
       batch[0] = request(1, KEY0, key[31:0]);
       batch[1] = request(1, KEY0 + 1, key[63:32]);
@@ -258,7 +232,7 @@ module le_tb_spi_host
       done_ps = 0.0;
       value = 32'h8000_0000;
       while (!(value[15:8] == sequence_before + 8'd1 && !value[31]) && $realtime < give_up_ps) begin
-        serve_resets($realtime);
+        serve_resets($realtime, 1);
         read_register(CMD_STATUS, value);
         if (done_ps == 0.0 && status[39:32] == sequence_before + 8'd1)
           done_ps = status_ps;
@@ -299,7 +273,7 @@ module le_tb_spi_host
         snapped_in_traffic  = 1;
       end
     end
-    serve_resets(-1.0);
+    serve_resets(-1.0, 0);
     $fclose(in_fd);
     $fclose(out_fd);
     finished = 1;

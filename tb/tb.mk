@@ -2,7 +2,7 @@ TB_BUILD ?= $(or $(BUILD),build)/tb
 TB_JOBS ?= 4
 
 TB_SOURCES := tb/le_tb_pkg.sv tb/le_tb_serdes.sv tb/le_tb_link_end.sv tb/le_tb_host.sv \
-  tb/le_tb_sram.sv tb/le_tb_spi_host.sv tb/le_tb.sv
+  tb/le_tb_sram.sv tb/le_tb_spi_host.sv tb/le_tb_resets.sv tb/le_tb.sv
 TB_STUB := tb/stub/le_tb_device.sv
 
 # packages first, because verilator and iverilog need them before their users
@@ -17,7 +17,7 @@ TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 TB_IMAGES_NAMES := l2 flow
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
   sim-netlist-l2 sim-netlist-flow
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
@@ -67,7 +67,7 @@ TB_PLANTS := crc:bad.CRC duplicate:no.request.outstanding drop:no.reply.for.look
   miso:reserved.bits sram_hold:changed.*after.the.clock.edge
 TB_CASE := $(TB_BUILD)/cases/selftest-l2
 
-tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
+tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb tb-selftest-resets
 	python3 tb/selftest.py $(TB_CASE) --lookups 3000 --crc-errors 5,40 --reply-crc-errors 3,30
 	$(MAKE) --no-print-directory tb-run SCENARIO=$(TB_CASE) TB_IMAGE=stub-l2 LOG=$(TB_BUILD)/log/selftest
 	@set -e; for item in $(TB_PLANTS); do \
@@ -90,6 +90,31 @@ tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb
 	    echo "broken $$fault: the run passed"; exit 1; fi; \
 	  grep -q "error: .*$$expect" $$log/sim.log || { echo "broken $$fault: no '$$expect' error"; exit 1; }; \
 	  echo "broken $$fault: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
+	done
+
+# the stand-in through resets and retrains, whose replies the model checks, then once per fault
+# planted in the stand-in, each of which the testbench or the model must catch
+TB_RESET_SELFTEST := $(TB_BUILD)/cases/selftest-resets
+TB_RESET_PLAN := core@t15000,sram_a@t22000/2000,tx@t28000,regs@33000
+TB_RESET_PLANTS := reset_duplicate:no.request.outstanding reset_drop:no.reply.for.lookup \
+  stale_hit:after.a.retrain error_not_in_flight:got.error.0000000 mirror_write:mirrors.differ \
+  no_retrain:no.retrain regs_ready:reset.reported.ready
+
+tb-selftest-resets: $(TB_BUILD)/stub-l2/Vle_tb
+	python3 model/gen.py $(TB_RESET_SELFTEST) --variant l2 --seed 9 --lookups 4000 --resets $(TB_RESET_PLAN) > /dev/null
+	@log=$(TB_BUILD)/log/selftest-resets; rm -rf $$log; mkdir -p $$log; \
+	$(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_RESET_SELFTEST) +table=$(TB_RESET_SELFTEST) +log=$$log \
+	  > $$log/sim.log 2>&1 || { grep -m8 error: $$log/sim.log; exit 1; }; \
+	python3 model/check.py $(TB_RESET_SELFTEST) $$log > $$log/check.log 2>&1 || { tail -20 $$log/check.log; exit 1; }; \
+	echo "resets on the stand-in: $$(grep -c opens $$log/sim.log) windows, $$(tail -1 $$log/check.log)"
+	@set -e; for item in $(TB_RESET_PLANTS); do \
+	  plant=$${item%%:*}; expect=$${item#*:}; log=$(TB_BUILD)/log/plant-$$plant; rm -rf $$log; mkdir -p $$log; \
+	  $(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_RESET_SELFTEST) +table=$(TB_RESET_SELFTEST) +log=$$log \
+	    +plant=$$plant +watchdog_us=50 > $$log/sim.log 2>&1 || true; \
+	  python3 model/check.py $(TB_RESET_SELFTEST) $$log > $$log/check.log 2>&1 || true; \
+	  if ! grep -q "error: .*$$expect" $$log/sim.log && ! grep -q "FAIL .*$$expect" $$log/check.log; then \
+	    echo "planted $$plant: no '$$expect' failure"; exit 1; fi; \
+	  echo "planted $$plant: failed as it must: $$(grep -h -m1 -E "(error:|FAIL) .*$$expect" $$log/sim.log $$log/check.log | head -1)"; \
 	done
 
 # four-state runs in icarus: the smoke scenario on the design, and a short one on the stand-in
@@ -151,22 +176,12 @@ sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.l
 
 sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))
 
-# each domain reset alone in mid-traffic, on the first CI case, where error replies are allowed
-TB_RESET_DOMAINS := rx tx core sram_a sram_b
-TB_RESET_CASE := $(TB_BUILD)/ci/l2-uniform
+# reset and retrain scenarios: the CI set of tests/cases/resets.list, each checked with the rule for
+# requests in flight across the windows that the testbench logs
+$(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES)
+	$(TB_RUN_CASE)
 
-sim-resets: $(TB_BUILD)/ci/.generated $(TB_BUILD)/l2/Vle_tb
-	@failed=""; for domain in $(TB_RESET_DOMAINS); do \
-	  log=$(TB_BUILD)/log/reset-$$domain; mkdir -p $$log; \
-	  if $(TB_BUILD)/l2/Vle_tb +scenario=$(TB_RESET_CASE) +table=$(TB_RESET_CASE) +log=$$log \
-	      +resets=$$domain@60000 +watchdog_us=100 > $$log/sim.log 2>&1 \
-	    && python3 model/check.py --allow-error-replies $(TB_RESET_CASE) $$log > $$log/check.log 2>&1; then \
-	    echo "reset of $$domain: pass"; \
-	  else \
-	    echo "reset of $$domain: FAIL, $$(grep -m1 error: $$log/sim.log || grep -m1 FAIL $$log/check.log)"; \
-	    failed="$$failed $$domain"; \
-	  fi; \
-	done; test -z "$$failed"
+sim-resets: $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
 
 # line coverage of rtl/ over the CI scenarios, both images merged
 sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb
@@ -185,6 +200,7 @@ sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/co
 # project's own for the primitives yosys leaves as black boxes (sim/, sim/netlist/); yosys's
 # library is read without its Diamond wrappers, which sim/ models with their own delays.
 # The netlist's C++ is compiled at -O1, because at -O2 a single unit of it ran for over 14 minutes.
+# The netlist has no backdoor into its bank RAMs, so the table is not read back after its run.
 NETLIST_LIB = $(firstword $(shell yosys-config --datdir))/ecp5
 NETLIST_MODELS := $(sort $(wildcard sim/netlist/*.sv))
 
@@ -204,7 +220,7 @@ sim-netlist-$(1): $(TB_BUILD)/netlist-$(1)/Vle_tb $(TB_BUILD)/netlist/.generated
 	$(TB_BUILD)/netlist-$(1)/Vle_tb +scenario=$$$$case +log=$$$$log $(TB_ARGS) > $$$$log/sim.log 2>&1; status=$$$$?; \
 	echo "simulation took $$$$(( $$$$(date +%s) - start )) s"; grep -E 'error|summary' $$$$log/sim.log | head -20; \
 	test $$$$status = 0 || exit 1; \
-	python3 model/check.py $$$$case $$$$log > $$$$log/check.log 2>&1 || { tail -30 $$$$log/check.log; exit 1; }; \
+	python3 model/check.py --no-readback $$$$case $$$$log > $$$$log/check.log 2>&1 || { tail -30 $$$$log/check.log; exit 1; }; \
 	tail -8 $$$$log/check.log
 endef
 $(foreach i,$(TB_IMAGES_NAMES),$(eval $(call TB_NETLIST_RUN,$(i))))

@@ -382,20 +382,28 @@ def run_command(table, row):
     return (index, start, done, full["code"], full["valid"], full["slot"], full["key"], full["result"])
 
 
-def write_log(folder, params, replies, outcomes, summary=None):
+# replies are (index, tag, status, result, send, reply) with the frame acknowledged 50 ns after the
+# send, or carry the acknowledgement time as a seventh item; the table is the one after the commands
+def write_log(folder, params, replies, outcomes, table, summary=None, windows=()):
     os.makedirs(folder, exist_ok=True)
-    write_lines(folder, "replies.txt", (f"{index} {tag} {status} {result:07x} {send:.1f} {reply:.1f}"
-                                        for index, tag, status, result, send, reply in replies))
+    rows = [reply if len(reply) == 7 else (*reply, reply[4] + 50.0) for reply in replies]
+    write_lines(folder, "replies.txt", (f"{index} {tag} {status} {result:07x} {send:.1f} {reply:.1f} {acked:.1f}"
+                                        if acked >= 0 else f"{index} {tag} {status} {result:07x} {send:.1f} {reply:.1f} -1"
+                                        for index, tag, status, result, send, reply, acked in rows))
+    write_lines(folder, "windows.txt", (f"{kind} {start:.1f} {end:.1f} {int(retrain)}"
+                                        for kind, start, end, retrain in windows))
+    write_lines(folder, "banks.hex", (f"{table.bucket(bank, bucket):072x}" for bank in range(16) for bucket in range(512)))
+    write_lines(folder, "sram.hex", (f"{table.word_at(slot):09x}" for slot in range(SRAM_WORDS)))
     write_lines(folder, "commands_out.txt",
                 (f"{index} {start:.1f} {done:.1f} {code} {valid} {slot:04x} {key:x} {result:07x}"
                  for index, start, done, code, valid, slot, key, result in outcomes))
     injected = sum(len(params[name].split(",")) for name in ("crc_error_frames", "reply_crc_error_frames")
                    if params[name] != "none")
-    latencies = [reply - send for _, _, _, _, send, reply in replies]
+    latencies = [reply[5] - reply[4] for reply in replies]
     values = {"lookups_sent": len(replies), "replies": len(replies), "rate_mlps": params["rate_mlps"],
               "latency_max_ns": f"{max(latencies):.1f}", "latency_p99_ns": f"{max(latencies):.1f}",
               "crc_errors_injected": injected, "replays_seen": injected,
-              "sim_end_ns": f"{max(reply for *_, reply in replies) + 100:.1f}", "result": "pass"}
+              "sim_end_ns": f"{max(reply[5] for reply in replies) + 100:.1f}", "result": "pass"}
     values.update(summary or {})
     write_lines(folder, "summary.txt", (f"{name} {value}" for name, value in values.items()))
 

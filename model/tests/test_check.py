@@ -52,7 +52,7 @@ def tiny(keys, code, tmp_path_factory):
     params, loaded, lookups, commands = ref.read_scenario(scenario, code)
     replies, outcomes = ref.run_log(params, loaded, lookups, commands)
     log = str(root / "log")
-    ref.write_log(log, params, replies, outcomes)
+    ref.write_log(log, params, replies, outcomes, loaded)
     return scenario, log
 
 
@@ -190,6 +190,20 @@ def lookup_count_differs(scenario, log):
     set_pair(scenario, "params.txt", "lookups", "13")
 
 
+def bucket_read_back_wrong(scenario, log):
+    rows = ref.read_lines(log, "banks.hex")
+    edit(log, "banks.hex", set_field(700, 0, f"{int(rows[700][0], 16) ^ 1 << 5:072x}"))
+
+
+def result_word_read_back_wrong(scenario, log):
+    rows = ref.read_lines(log, "sram.hex")
+    edit(log, "sram.hex", set_field(123, 0, f"{int(rows[123][0], 16) ^ 1 << 30:09x}"))
+
+
+def unparsed_window_line(scenario, log):
+    ref.write_lines(log, "windows.txt", ["core 100.0 50.0"])
+
+
 def removed(folder_index, name):
     def corrupt(scenario, log):
         os.remove(os.path.join((scenario, log)[folder_index], name))
@@ -201,8 +215,9 @@ CORRUPTIONS = [wrong_result, hit_as_miss, error_as_miss, missing_reply, duplicat
                unparsed_command_line, unparsed_lookup_line, unparsed_summary_line, empty_replies, wrong_command_code,
                wrong_command_slot, wrong_search_result, missing_command, command_before_its_time, summary_says_fail,
                summary_lacks_a_figure, late_reply, image_word_flipped, short_bank_file, table_key_changed,
-               lookup_count_differs]
-CORRUPTIONS += [removed(1, name) for name in ("replies.txt", "commands_out.txt", "summary.txt")]
+               lookup_count_differs, bucket_read_back_wrong, result_word_read_back_wrong, unparsed_window_line]
+CORRUPTIONS += [removed(1, name) for name in ("replies.txt", "commands_out.txt", "summary.txt", "windows.txt",
+                                              "banks.hex", "sram.hex")]
 CORRUPTIONS += [removed(0, name) for name in ("params.txt", "table.txt", "lookups.txt", "commands.txt", "sram.hex",
                                               "bank07.hex", "faults.txt")]
 
@@ -229,11 +244,12 @@ def test_version_window(keys, code, tmp_path, send, reply, status, passes):
     scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
     key = keys["added"]
     ref.write_scenario(scenario, table, [(1, key)], [(0, 1, key, 0x1234, 0)])
+    table.execute(1, key, 0x1234, 0)
     slot = ref.slot_of(IMAGE, *ref.place(IMAGE, key), 0)
     result = 0x1234 if status == 2 else 0
     params = dict(ref.read_lines(scenario, "params.txt"))
     ref.write_log(log, params, [(0, 5, status, result, float(send), float(reply))],
-                  [(0, 1000.0, 2000.0, 0, 1, slot, key, 0x1234)])
+                  [(0, 1000.0, 2000.0, 0, 1, slot, key, 0x1234)], table)
     if passes:
         assert_passes(scenario, log)
     else:
@@ -247,7 +263,7 @@ def generated_pair(root, code, arguments, start_ns=8000.0):
     params, loaded, lookups, commands = ref.read_scenario(scenario, code)
     replies, outcomes = ref.run_log(params, loaded, lookups, commands, start_ns=start_ns)
     log = str(root / "log")
-    ref.write_log(log, params, replies, outcomes)
+    ref.write_log(log, params, replies, outcomes, loaded)
     return scenario, log
 
 
@@ -295,3 +311,31 @@ def test_lookup_before_last_command_fails(emptied, tmp_path):
                                            for row in rows])
     run = check(scenario, log)
     assert run.returncode != 0 and "before the last command was done" in run.stdout, run.stdout
+
+
+# one lookup of a present key across a core reset from 1000 to 1600 ns, followed by a retrain
+@pytest.mark.parametrize("send, reply, acked, status, passes", [
+    (500, 1500, 550, 3, True),
+    (500, 2400, 550, 3, True),
+    (500, 2400, -1, 2, True),
+    (500, 2400, 550, 2, False),
+    (500, 2400, 1200, 2, False),
+    (500, 2400, 1700, 2, True),
+    (500, 900, 550, 3, False),
+    (1700, 2500, 1750, 3, False),
+    (1700, 2500, 1750, 2, True),
+])
+def test_reset_window(keys, code, tmp_path, send, reply, acked, status, passes):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["lone"]
+    table.insert(key, 0x4321)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)], [])
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    result = 0x4321 if status == 2 else 0
+    ref.write_log(log, params, [(0, 5, status, result, float(send), float(reply), float(acked))], [], table,
+                  windows=[("core", 1000.0, 1600.0, True)])
+    if passes:
+        assert_passes(scenario, log)
+    else:
+        assert_fails(scenario, log)

@@ -59,11 +59,144 @@ module le_tb_device #(
   logic [39:0] replies [$];
   int          counts [27];
 
-  // hits, misses and error replies are counters 1, 2 and 3
+  // hits, misses and error replies are counters 1, 2 and 3; the reply of a request taken before
+  // a retrain is dropped
   task automatic answer(input logic [39:0] value);
+    if (retired[value[39:30]]) begin
+      held_reply[value[39:30]] = value;
+      return;
+    end
+    if (plant == "error_not_in_flight" && value[29:28] == 2'b10 && exchanges > 0 && !exchange_due
+        && $realtime > exchange_ps + 5.0e6 && !planted_error) begin
+      value[29:0] = {2'b11, 28'd0};
+      planted_error = 1;
+    end
     replies.push_back(value);
     counts[value[29:28] == 2'b10 ? 1 : value[29:28] == 2'b01 ? 2 : 3]++;
   endtask
+
+  // domain resets: request flops that follow CONTROL's 320 ns hold on a 50 MHz clock, each reset
+  // released through three edges of that clock, and a register port reset that only the testbench
+  // forces
+  logic mgmt_clk = 0;
+  logic [4:0] held = '0;
+  logic rx_request = 0;
+  logic tx_request = 0;
+  logic core_request = 0;
+  logic sram_a_request = 0;
+  logic sram_b_request = 0;
+  logic [2:0] rx_stage, tx_stage, core_stage, sram_a_stage, sram_b_stage;
+  logic [2:0] mgmt_stage = '0;
+  logic rx_rst, tx_rst, core_rst, sram_a_rst, sram_b_rst, mgmt_rst;
+
+  always #10000 mgmt_clk = ~mgmt_clk;
+
+  always @(posedge mgmt_clk or posedge rx_request)
+    rx_stage <= rx_request ? 3'b111 : {rx_stage[1:0], 1'b0};
+  always @(posedge mgmt_clk or posedge tx_request)
+    tx_stage <= tx_request ? 3'b111 : {tx_stage[1:0], 1'b0};
+  always @(posedge mgmt_clk or posedge core_request)
+    core_stage <= core_request ? 3'b111 : {core_stage[1:0], 1'b0};
+  always @(posedge mgmt_clk or posedge sram_a_request)
+    sram_a_stage <= sram_a_request ? 3'b111 : {sram_a_stage[1:0], 1'b0};
+  always @(posedge mgmt_clk or posedge sram_b_request)
+    sram_b_stage <= sram_b_request ? 3'b111 : {sram_b_stage[1:0], 1'b0};
+  always @(posedge mgmt_clk) begin
+    mgmt_stage <= {mgmt_stage[1:0], 1'b0};
+    {sram_b_request, sram_a_request, core_request, tx_request, rx_request} <= held;
+  end
+
+  assign rx_rst     = rx_stage[2];
+  assign tx_rst     = tx_stage[2];
+  assign core_rst   = core_stage[2];
+  assign sram_a_rst = sram_a_stage[2];
+  assign sram_b_rst = sram_b_stage[2];
+  assign mgmt_rst   = mgmt_stage[2];
+
+  task automatic request_reset(input logic [4:0] mask);
+    held |= mask;
+    #320000;
+    held &= ~mask;
+  endtask
+
+  // the outstanding-tag map: set when a request is taken, cleared when the host acknowledges the
+  // reply frame that carried it; after a retrain every tag still mapped gets an error reply
+  bit  in_map [1024];
+  bit  retired [1024];
+  bit  exchange_due;
+  int  acked_upto;
+  int  retrains_at_reset;
+  int  headers_seen;
+  int  exchanges;
+  real exchange_ps;
+  bit  planted_error;
+  logic [39:0] held_reply [1024];
+  bit  stale_sent;
+
+  always @(posedge rx_rst or posedge tx_rst or posedge core_rst)
+    if (!(plant == "no_retrain" && tx_rst))
+      start_retrain();
+
+  task automatic start_retrain();
+    logic [39:0] kept [$];
+    for (int t = 0; t < 1024; t++)
+      retired[t] = in_map[t];
+    while (replies.size() > 0) begin
+      if (!retired[replies[0][39:30]])
+        kept.push_back(replies[0]);
+      else
+        held_reply[replies[0][39:30]] = replies[0];
+      void'(replies.pop_front());
+    end
+    replies = kept;
+    retrains_at_reset = link.tx_retrains;
+    exchange_due = 1;
+    link.hold_data = 1;
+    link.relock_request = 1;
+  endtask
+
+  // the exchange: the host's first header after the retrain has been applied, so the unacknowledged
+  // reply frames are dropped and every tag still mapped gets its error
+  task automatic exchange();
+    bit first;
+    clear_acknowledged();
+    link.next_new = link.base;
+    link.resend = link.base;
+    first = 1;
+    for (int t = 0; t < 1024; t++)
+      retired[t] = 0;
+    for (int t = 0; t < 1024; t++)
+      if (in_map[t]) begin
+        if (first && plant == "reset_drop") begin
+          in_map[t] = 0;
+          first = 0;
+          continue;
+        end
+        if (plant == "stale_hit" && !stale_sent && held_reply[t][39:30] == 10'(t) && held_reply[t][29:28] == 2'b10) begin
+          answer(held_reply[t]);
+          stale_sent = 1;
+        end else
+          answer({10'(t), 2'b11, 28'd0});
+        if (first && plant == "reset_duplicate")
+          answer({10'(t), 2'b11, 28'd0});
+        first = 0;
+      end
+    exchange_due = 0;
+    link.hold_data = 0;
+    exchanges++;
+    exchange_ps = $realtime;
+  endtask
+
+  // a frame's acknowledgement is applied before its own tags are set, so a reused tag stays mapped
+  task automatic clear_acknowledged();
+    while (acked_upto < link.base) begin
+      for (int s = 0; s < 22; s++)
+        if (link.replay[acked_upto % 256][927 - 40*s - 10 -: 2] != 0)
+          in_map[link.replay[acked_upto % 256][927 - 40*s -: 10]] = 0;
+      acked_upto++;
+    end
+  endtask
+
 
   // planted fault for four-state runs: an unknown interrupt output well after reset
   initial begin
@@ -76,6 +209,7 @@ module le_tb_device #(
 
   initial begin
     link.setup("device link", 0, "none", "none");
+    void'($value$plusargs("burst_limit=%d", link.burst_limit));
     @(posedge rst_n);
     repeat (10) @(posedge clk_25m);
     link.serdes.start(0.0, 0.0, 64'd1, 0, 0);
@@ -103,10 +237,19 @@ module le_tb_device #(
     real end_ps;
     bit got;
     link.receive(got, frame, end_ps);
+    clear_acknowledged();
+    if (exchange_due && link.tx_retrains > retrains_at_reset && link.tx_frames && link.rx_frames
+        && link.accepted + link.idles_in != headers_seen)
+      exchange();
+    headers_seen = link.accepted + link.idles_in;
     if (got)
       for (int s = 0; s < SLOTS; s++) begin
         slot = request_slot(frame, VARIANT, s);
-        if (slot[117:116] != 0)
+        if (slot[117:116] == 0)
+          continue;
+        in_map[slot[127:118]] = 1;
+        held_reply[slot[127:118]] = '0;
+        if (!exchange_due)
           look_up(slot[127:118], slot[117:116], VARIANT == 1 ? slot[103:0] : {44'd0, slot[107:48]});
       end
   end
@@ -283,10 +426,24 @@ module le_tb_device #(
     else if (match < 0)
       answer({tag, 2'b01, 28'd0});
     else begin
+      if (next_reader == 0 ? sram_a_rst : sram_b_rst)
+        next_reader = 1 - next_reader;
       access(next_reader, READ, slot_of(index, match), '0, {tag, 2'b10, 28'd0});
       next_reader = 1 - next_reader;
     end
   endtask
+
+  // queued reads of an SRAM in reset return with an error, started ones finish
+  always @(posedge sram_a_rst or posedge sram_b_rst) begin
+    logic [92:0] item;
+    while (sram_a_rst && pending_a.size() > 0 || sram_b_rst && pending_b.size() > 0) begin
+      item = sram_a_rst && pending_a.size() > 0 ? pending_a.pop_front() : pending_b.pop_front();
+      if (item[92:91] == READ)
+        answer({item[39:30], 2'b11, 28'd0});
+    end
+    if (plant == "mirror_write")
+      access(1, WRITE, 15'd1234, 36'hF_FFFF_FFFF, '0);
+  end
 
   // register port: mode 0, MISO changes on the falling edge
 
@@ -297,7 +454,16 @@ module le_tb_device #(
   bit          taken;
   initial read_data = 0;
 
+  // a transfer is taken only if the register port was out of reset all through it
+  bit reset_in_transfer;
+
+  always @(posedge mgmt_rst) begin
+    reset_in_transfer = 1;
+    taken = plant == "regs_ready" ? taken : 0;
+  end
+
   always @(negedge spi_cs_n) begin
+    reset_in_transfer = mgmt_rst;
     bit_count = 0;
     shift_out = {taken, busy, 5'd0, plant == "miso", command_sequence, read_data};
     spi_miso = shift_out[47];
@@ -314,7 +480,7 @@ module le_tb_device #(
       spi_miso = shift_out[47 - bit_count];
 
   always @(posedge spi_cs_n) begin
-    taken = bit_count == 48;
+    taken = bit_count == 48 && !reset_in_transfer && !mgmt_rst;
     if (taken && shift_in[47])
       write_register(shift_in[46:40], shift_in[31:0]);
     else if (taken)
@@ -330,6 +496,10 @@ module le_tb_device #(
     end
     if (address >= 7'h04 && address <= 7'h09)
       registers[address] = data;
+    if (address == 7'h02)
+      fork
+        request_reset(data[4:0]);
+      join_none
     if (address == 7'h0A && !busy) begin
       busy = 1;
       registers[7'h0B] = {1'b1, 15'd0, command_sequence, 8'd0};
@@ -437,3 +607,4 @@ module le_tb_device #(
   end
 
 endmodule
+

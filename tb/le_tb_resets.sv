@@ -1,0 +1,519 @@
+`timescale 1ps/1ps
+// design signals that the resets reach by hierarchical reference; only the stand-in's build
+// defines LE_DUT, and only a netlist build defines LE_DUT_PARAMETERS
+`ifdef LE_DUT
+`define LE_RESET_RX       dut.rx_rst
+`define LE_RESET_TX       dut.tx_rst
+`define LE_RESET_CORE     dut.core_rst
+`define LE_RESET_SRAM_A   dut.sram_a_rst
+`define LE_RESET_SRAM_B   dut.sram_b_rst
+`define LE_RESET_REGS     dut.mgmt_rst
+`define LE_REQUEST_RX     dut.rx_request
+`define LE_REQUEST_TX     dut.tx_request
+`define LE_REQUEST_CORE   dut.core_request
+`define LE_REQUEST_SRAM_A dut.sram_a_request
+`define LE_REQUEST_SRAM_B dut.sram_b_request
+`define LE_REQUEST_REGS   dut.mgmt_stage
+`define LE_MGMT_CLK       dut.mgmt_clk
+`define LE_STUB_PROBES
+`elsif LE_DUT_PARAMETERS
+`else
+`define LE_RESET_RX       dut.u_shell.u_link_rx.rx_rst
+`define LE_RESET_TX       dut.u_shell.u_link_tx.tx_rst
+`define LE_RESET_CORE     dut.u_shell.u_clocks.core_rst
+`define LE_RESET_SRAM_A   dut.u_shell.u_clocks.sram_port_rst[0]
+`define LE_RESET_SRAM_B   dut.u_shell.u_clocks.sram_port_rst[1]
+`define LE_RESET_REGS     dut.u_shell.u_clocks.mgmt_rst
+`define LE_REQUEST_RX     dut.u_shell.u_clocks.rx_request
+`define LE_REQUEST_TX     dut.u_shell.u_clocks.tx_request
+`define LE_REQUEST_CORE   dut.u_shell.u_clocks.core_request
+`define LE_REQUEST_SRAM_A dut.u_shell.u_clocks.sram_a_request
+`define LE_REQUEST_SRAM_B dut.u_shell.u_clocks.sram_b_request
+`define LE_REQUEST_REGS   dut.u_shell.u_clocks.u_mgmt_rst.stage
+`define LE_MGMT_CLK       dut.u_shell.mgmt_clk
+`define LE_CORE_CLK       dut.core_clk
+`define LE_ACCEPT         dut.u_shell.u_link_rx.u_fabric.u_framer.accept
+`define LE_DESIGN_PROBES
+`endif
+module le_tb_resets;
+
+  import le_tb_pkg::*;
+
+  localparam int RX     = 0;
+  localparam int TX     = 1;
+  localparam int CORE   = 2;
+  localparam int SRAM_A = 3;
+  localparam int SRAM_B = 4;
+  localparam int REGS   = 5;
+
+  // how an item starts: a CONTROL write at or after its time, a forced request at its time,
+  // or a forced request at an event
+  localparam int CONTROL    = 0;
+  localparam int AT         = 1;
+  localparam int ACK        = 2;
+  localparam int ACCEPT     = 3;
+  localparam int WRITE      = 4;
+  localparam int SRAM_WRITE = 5;
+  localparam int AFTER      = 6;
+
+  localparam real REQUEST_PS = 320000.0;
+  localparam real RETRAIN_LIMIT_PS = 400.0e6;
+
+  string  plan = "";
+  string  lane_plan = "";
+  int     item_domain [$];
+  int     item_mode [$];
+  longint item_value [$];
+  real    item_hold_ps [$];
+  int     item_window [$];
+  int     regs_resets;
+
+  // windows, written to windows.txt
+  string window_kind [$];
+  real   window_start_ps [$];
+  real   window_end_ps [$];
+  bit    window_retrain [$];
+  bit    window_open [$];
+  int    window_retrains [$];
+
+  function automatic string domain_name(input int domain);
+    case (domain)
+      RX: return "rx";
+      TX: return "tx";
+      CORE: return "core";
+      SRAM_A: return "sram_a";
+      SRAM_B: return "sram_b";
+      REGS: return "regs";
+      default: return "lanes";
+    endcase
+  endfunction
+
+  function automatic int domain_of(input string name);
+    for (int d = RX; d <= REGS; d++)
+      if (name == domain_name(d))
+        return d;
+    return -1;
+  endfunction
+
+  // decimal digits of text from first to last, -1 if there are none or another character
+  function automatic longint number(input string text, input int first, input int last);
+    longint value;
+    if (first > last)
+      return -1;
+    value = 0;
+    for (int i = first; i <= last; i++) begin
+      if (text[i] < "0" || text[i] > "9")
+        return -1;
+      value = value * 10 + longint'(text[i]) - 48;
+    end
+    return value;
+  endfunction
+
+  function automatic int find(input string text, input logic [7:0] character);
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == character)
+        return i;
+    return -1;
+  endfunction
+
+  // domain@when[/hold_ns]: when is ns (CONTROL write), t<ns>, ack<k>, accept<k>, write<k>,
+  // sramwrite<k> or end
+  function automatic bit parse_item(input string item);
+    int at;
+    int slash;
+    int last;
+    string when;
+    int domain;
+    int mode;
+    longint value;
+    at = find(item, "@");
+    slash = find(item, "/");
+    if (at < 1)
+      return 0;
+    domain = domain_of(item.substr(0, at - 1));
+    last = slash > at ? slash - 1 : item.len() - 1;
+    if (domain < 0 || last <= at)
+      return 0;
+    when = item.substr(at + 1, last);
+    mode = CONTROL;
+    value = number(when, 0, when.len() - 1);
+    if (value < 0) begin
+      for (int m = AT; m <= AFTER; m++) begin
+        string prefix;
+        prefix = m == AT ? "t" : m == ACK ? "ack" : m == ACCEPT ? "accept" : m == WRITE ? "write"
+               : m == SRAM_WRITE ? "sramwrite" : "end";
+        if (when.len() >= prefix.len() && when.substr(0, prefix.len() - 1) == prefix) begin
+          mode = m;
+          value = m == AFTER ? (when == "end" ? 0 : -1) : number(when, prefix.len(), when.len() - 1);
+        end
+      end
+      if (mode == CONTROL || value < 0)
+        return 0;
+    end
+    if (mode == AFTER && item_domain.size() == 0)
+      return 0;
+    item_domain.push_back(domain);
+    item_mode.push_back(mode);
+    item_value.push_back(value);
+    item_hold_ps.push_back(slash > at ? real'(number(item, slash + 1, item.len() - 1)) * 1000.0 : 0.0);
+    item_window.push_back(-1);
+    return slash < 0 || item_hold_ps[$] > 0.0;
+  endfunction
+
+  // lane@from_ns/length_ns:garbage or :stuck, where lane is a number or all
+  task automatic parse_lane_fault(input string item, input int lanes, output bit ok);
+    int at;
+    int slash;
+    int colon;
+    longint lane;
+    longint from_ns;
+    longint length_ns;
+    logic [23:0] mask;
+    string kind;
+    at = find(item, "@");
+    slash = find(item, "/");
+    colon = find(item, ":");
+    if (at < 1 || slash < at || colon < slash) begin
+      ok = 0;
+      return;
+    end
+    lane = item.substr(0, at - 1) == "all" ? lanes : number(item, 0, at - 1);
+    from_ns = number(item, at + 1, slash - 1);
+    length_ns = number(item, slash + 1, colon - 1);
+    kind = item.substr(colon + 1, item.len() - 1);
+    if (lane < 0 || lane > lanes || from_ns < 0 || length_ns <= 0 || kind != "garbage" && kind != "stuck") begin
+      ok = 0;
+      return;
+    end
+    mask = lane == lanes ? '1 : 24'(1) << lane;
+    host.link.serdes.add_fault(mask, real'(from_ns) * 1000.0, real'(from_ns + length_ns) * 1000.0,
+                               kind == "garbage");
+    fork
+      lane_window(real'(from_ns) * 1000.0, real'(from_ns + length_ns) * 1000.0);
+    join_none
+    ok = 1;
+  endtask
+
+  // the timed items of the plan, served by the SPI host between its transfers
+  function automatic int timed_count();
+    return item_domain.size();
+  endfunction
+
+  function automatic bit timed(input int k);
+    return item_mode[k] == CONTROL;
+  endfunction
+
+  function automatic bit reset_level(input int domain);
+`ifdef LE_RESET_RX
+    case (domain)
+      RX: return `LE_RESET_RX;
+      TX: return `LE_RESET_TX;
+      CORE: return `LE_RESET_CORE;
+      SRAM_A: return `LE_RESET_SRAM_A;
+      SRAM_B: return `LE_RESET_SRAM_B;
+      REGS: return `LE_RESET_REGS;
+      default: return 0;
+    endcase
+`else
+    return 0;
+`endif
+  endfunction
+
+  // hold a domain's reset request, as the CONTROL register's request flop would
+  task automatic hold_request(input int domain, input bit on);
+`ifdef LE_RESET_RX
+    if (on)
+      case (domain)
+        RX: force `LE_REQUEST_RX = 1'b1;
+        TX: force `LE_REQUEST_TX = 1'b1;
+        CORE: force `LE_REQUEST_CORE = 1'b1;
+        SRAM_A: force `LE_REQUEST_SRAM_A = 1'b1;
+        SRAM_B: force `LE_REQUEST_SRAM_B = 1'b1;
+        default: force `LE_REQUEST_REGS = 3'b111;
+      endcase
+    else
+      case (domain)
+        RX: release `LE_REQUEST_RX;
+        TX: release `LE_REQUEST_TX;
+        CORE: release `LE_REQUEST_CORE;
+        SRAM_A: release `LE_REQUEST_SRAM_A;
+        SRAM_B: release `LE_REQUEST_SRAM_B;
+        default: release `LE_REQUEST_REGS;
+      endcase
+`else
+    fail("resets", "this build has no reset probes");
+`endif
+  endtask
+
+  task automatic start(input string reset_plan, input string lane_faults, input int lanes);
+    string item;
+    bit ok;
+    plan = reset_plan;
+    lane_plan = lane_faults;
+    for (int k = 0; plan != "" && plan != "none"; k++) begin
+      item = field_at(plan, 8'd44, k);
+      if (item == "")
+        break;
+      if (!parse_item(item))
+        fail("resets", {"reset plan item not understood: ", item});
+    end
+    for (int k = 0; lane_plan != "" && lane_plan != "none"; k++) begin
+      item = field_at(lane_plan, 8'd44, k);
+      if (item == "")
+        break;
+      parse_lane_fault(item, lanes, ok);
+      if (!ok)
+        fail("resets", {"lane fault not understood: ", item});
+    end
+    for (int k = 0; k < item_domain.size(); k++)
+      if (!timed(k))
+        fork
+          automatic int index = k;
+          serve_forced(index);
+        join_none
+    fork
+      watch_bursts();
+    join_none
+  endtask
+
+  function automatic int open_window(input string kind);
+    window_kind.push_back(kind);
+    window_start_ps.push_back($realtime);
+    window_end_ps.push_back(-1.0);
+    window_retrain.push_back(0);
+    window_open.push_back(1);
+    window_retrains.push_back(host.link.tx_retrains);
+    $display("%0t ps window %0d opens: %s", $realtime, window_kind.size() - 1, kind);
+    return window_kind.size() - 1;
+  endfunction
+
+  task automatic wait_level(input int domain, input bit level, input real limit_ps, output bit seen);
+    real give_up_ps;
+    give_up_ps = $realtime + limit_ps;
+    while (reset_level(domain) != level && $realtime < give_up_ps)
+      #100;
+    seen = reset_level(domain) == level;
+  endtask
+
+  // a retrain stops data frames both ways; the window ends with the first frame the host receives
+  // after it, and the retrain once the host sends frames again as well
+  task automatic close_window(input int w, input bit want_retrain, input int retrains_before, input string what);
+    real give_up_ps;
+    real end_ps;
+    end_ps = $realtime;
+    if (want_retrain) begin
+      give_up_ps = $realtime + RETRAIN_LIMIT_PS;
+      while (host.link.tx_retrains == retrains_before && $realtime < give_up_ps)
+        #1000;
+      if (host.link.tx_retrains == retrains_before)
+        fail("resets", $sformatf("no retrain within %0.0f us of %s", RETRAIN_LIMIT_PS / 1.0e6, what));
+      else begin
+        while (!host.link.rx_frames && $realtime < give_up_ps)
+          #100;
+        end_ps = $realtime;
+        while (!(host.link.tx_frames && host.link.rx_frames && !host.link.tx_retrain) && $realtime < give_up_ps)
+          #1000;
+      end
+    end
+    window_retrain[w] = host.link.tx_retrains != retrains_before;
+    window_end_ps[w] = end_ps;
+    window_open[w] = 0;
+    if (window_retrain[w])
+      $display("%0t ps window %0d closes after a retrain", $realtime, w);
+    else
+      $display("%0t ps window %0d closes", $realtime, w);
+  endtask
+
+  // from the synchronizer's assertion: the window, an optional hold, the release and any retrain
+  task automatic follow(input int k, input int retrains_before, input bit hold_here);
+    int domain;
+    int w;
+    bit seen;
+    domain = item_domain[k];
+    wait_level(domain, 1, 10.0e6, seen);
+    if (!seen) begin
+      fail("resets", $sformatf("the %s reset never asserted", domain_name(domain)));
+      return;
+    end
+    w = open_window(domain_name(domain));
+    item_window[k] = w;
+    if (domain == REGS)
+      regs_resets++;
+    if (hold_here && item_hold_ps[k] > 0.0) begin
+      hold_request(domain, 1);
+      #(item_hold_ps[k]);
+      hold_request(domain, 0);
+    end
+    wait_level(domain, 0, 20.0e6, seen);
+    if (!seen)
+      fail("resets", $sformatf("the %s reset did not release", domain_name(domain)));
+    $display("%0t ps %s reset released", $realtime, domain_name(domain));
+    check_case(k);
+    close_window(w, domain == RX || domain == TX || domain == CORE, retrains_before,
+                 {"the ", domain_name(domain), " reset"});
+  endtask
+
+  // called by the SPI host before its CONTROL write for item k
+  task automatic arm(input int k);
+    int retrains_before;
+    retrains_before = host.link.tx_retrains;
+    fork
+      follow(k, retrains_before, 1);
+    join_none
+  endtask
+
+  // a forced request, held from its start
+  task automatic pulse(input int k);
+    int retrains_before;
+    retrains_before = host.link.tx_retrains;
+    $display("%0t ps %s reset forced (item %0d)", $realtime, domain_name(item_domain[k]), k);
+    hold_request(item_domain[k], 1);
+    fork
+      follow(k, retrains_before, 0);
+    join_none
+    #(item_hold_ps[k] > 0.0 ? item_hold_ps[k] : REQUEST_PS);
+    hold_request(item_domain[k], 0);
+  endtask
+
+  // a register port reset, served by the SPI host between commands; returns at the release
+  task automatic reset_regs(input int k);
+    pulse(k);
+    while (item_window[k] < 0 || window_open[item_window[k]])
+      #1000;
+  endtask
+
+  task automatic wait_event(input int k);
+    int mode;
+    longint count;
+    mode = item_mode[k];
+    count = 0;
+    case (mode)
+      AT: if (real'(item_value[k]) * 1000.0 > $realtime)
+        #(real'(item_value[k]) * 1000.0 - $realtime);
+      ACK: while (host.link.base <= int'(item_value[k]))
+        #100;
+      AFTER: while (item_window[k - 1] < 0 || window_open[item_window[k - 1]])
+        #1000;
+`ifdef LE_DESIGN_PROBES
+      ACCEPT: while (count <= item_value[k]) begin
+        @(posedge `LE_ACCEPT);
+        count++;
+      end
+      WRITE: while (count <= item_value[k]) begin
+        @(posedge `LE_CORE_CLK);
+        #1;
+        if (bucket_write())
+          count++;
+      end
+      SRAM_WRITE: while (count <= item_value[k]) begin
+        @(posedge `LE_CORE_CLK);
+        #1;
+        if (sram_write(item_domain[k] == SRAM_B))
+          count++;
+      end
+`endif
+      default: begin
+        fail("resets", $sformatf("reset item %0d waits for an event this build cannot see", k));
+        wait (0);
+      end
+    endcase
+  endtask
+
+`ifdef LE_DESIGN_PROBES
+  // a write token that carries an SRAM write, in its fetch cycle
+  function automatic bit bucket_write();
+    for (int b = 0; b < 16; b++)
+      if (dut.u_core.fetch[b] && dut.u_core.fetch_meta0[b].kind == le_pkg::Q_WRITE && dut.u_core.write_sram)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit sram_write(input bit b_side);
+    logic [1:0] push;
+    le_pkg::sram_req_t [1:0] request;
+    push = b_side ? dut.u_shell.u_sram_b.req_push : dut.u_shell.u_sram_a.req_push;
+    request = b_side ? dut.u_shell.u_sram_b.req : dut.u_shell.u_sram_a.req;
+    return push[0] && request[0].kind == le_pkg::SR_WRITE || push[1] && request[1].kind == le_pkg::SR_WRITE;
+  endfunction
+`endif
+
+  task automatic serve_forced(input int k);
+    int outstanding;
+    wait_event(k);
+    if (item_mode[k] == ACK) begin
+      outstanding = 0;
+      for (int t = 0; t < TAGS; t++)
+        if (host.tag_busy[t] && host.tag_frame[t] == int'(item_value[k]))
+          outstanding++;
+      if (outstanding == 0)
+        fail("resets", $sformatf("case not reached: every request of frame %0d was answered before its ack came",
+                                 item_value[k]));
+    end
+    pulse(k);
+  endtask
+
+  // a reset at a frame's acceptance must come before its acknowledgement reaches the host
+  task automatic check_case(input int k);
+    if (item_mode[k] == ACCEPT && host.link.base > int'(item_value[k]))
+      fail("resets", $sformatf("case not reached: frame %0d was acknowledged to the host before the reset",
+                               item_value[k]));
+  endtask
+
+  task automatic lane_window(input real from_ps, input real to_ps);
+    int w;
+    int retrains_before;
+    if (from_ps > $realtime)
+      #(from_ps - $realtime);
+    retrains_before = host.link.tx_retrains;
+    w = open_window("lanes");
+    if (to_ps > $realtime)
+      #(to_ps - $realtime);
+    close_window(w, 1, retrains_before, "a lane fault");
+  endtask
+
+  // a run of CRC errors at the burst limit opens a window in either direction
+  task automatic watch_bursts();
+    int request_seen;
+    int reply_seen;
+    forever begin
+      #1000;
+      if (host.link.request_bursts != request_seen || host.link.reply_bursts != reply_seen)
+        fork
+          automatic string kind = host.link.request_bursts != request_seen ? "crc_request" : "crc_reply";
+          automatic int retrains = host.link.tx_retrains;
+          crc_window(kind, retrains);
+        join_none
+      request_seen = host.link.request_bursts;
+      reply_seen = host.link.reply_bursts;
+    end
+  endtask
+
+  task automatic crc_window(input string kind, input int retrains_before);
+    int w;
+    w = open_window(kind);
+    close_window(w, 1, retrains_before, {"a ", kind, " burst"});
+  endtask
+
+  // end of run: every item served, every window closed, windows.txt written
+  task automatic finish(input string log_dir);
+    int fd;
+    for (int k = 0; k < item_domain.size(); k++)
+      if (item_window[k] < 0)
+        fail("resets", $sformatf("%s reset item %0d never happened", domain_name(item_domain[k]), k));
+    fd = $fopen({log_dir, "/windows.txt"}, "w");
+    if (fd == 0) begin
+      fail("resets", {"cannot write ", log_dir, "/windows.txt"});
+      return;
+    end
+    for (int w = 0; w < window_kind.size(); w++) begin
+      if (window_open[w] && host.link.tx_retrains == window_retrains[w])
+        fail("resets", $sformatf("window %0d (%s) still open at the end, no retrain seen", w, window_kind[w]));
+      else if (window_open[w])
+        fail("resets", $sformatf("window %0d (%s) still open at the end", w, window_kind[w]));
+      $fdisplay(fd, "%s %0d %0d %0d", window_kind[w], longint'($floor(window_start_ps[w] / 1000.0)),
+                longint'($ceil((window_open[w] ? $realtime : window_end_ps[w]) / 1000.0)), window_retrain[w]);
+    end
+    $fclose(fd);
+  endtask
+
+endmodule
