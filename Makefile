@@ -21,7 +21,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest pnr-selftest ebr fifo lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest pnr-selftest ebr fifo lint sim-ci sim-resets synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py

@@ -35,8 +35,10 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
                 "crc_errors_injected", "replays_seen", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
-OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit")
+OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers")
+COVERS = ("window_error", "error_reuse")
 STATUS_NAMES = {lm.ST_MISS: "miss", lm.ST_HIT: "hit", lm.ST_ERROR: "error"}
+RC_ABORTED = 5
 
 
 class CheckError(Exception):
@@ -109,6 +111,9 @@ def load_scenario(folder, report):
         after_commands = int(params.get("lookups_after_commands", "0")) != 0
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")
+    covers = [name for name in params.get("covers", "").split(",") if name]
+    if any(name not in COVERS for name in covers):
+        raise CheckError(f"params.txt: covers {params['covers']} not understood")
 
     # image from table.txt and faults.txt
     table = lm.Table(variant)
@@ -159,7 +164,7 @@ def load_scenario(folder, report):
                              hex_value(result, lm.RESULT_BITS, "result"), hex_value(slot, lm.SLOT_BITS_MAX, "slot")))
         except ValueError as error:
             report.error(f"commands.txt:{number}: {error}")
-    return variant, table, lookups, commands, crc_frames, after_commands
+    return variant, table, lookups, commands, crc_frames, after_commands, covers
 
 
 def frame_list(text):
@@ -287,7 +292,30 @@ def stale(windows, acked, reply):
 
 
 # commands
-def check_commands(log, variant, table, commands, report):
+# a command aborted by a core reset may or may not have changed its bucket, which the read-back
+# decides as long as no later command touches that bucket
+def aborted_applies(index, variant, table, commands, read_back, report):
+    _, op, key, result, slot = commands[index]
+    trial = lm.Table(variant, [list(bank) for bank in table.buckets], list(table.sram))
+    trial.execute(op, key, result, slot)
+    changed = sorted(trial.dirty_buckets)
+    if not changed:
+        return False
+    later = set()
+    for _, other_op, other_key, _, _ in commands[index + 1:]:
+        if other_op == lm.CMD_CLEAR:
+            later.update(changed)
+        elif other_op in (lm.CMD_INSERT, lm.CMD_DELETE):
+            later.add(lm.locate(variant, other_key))
+    if read_back is None or later.intersection(changed):
+        report.error(f"command {index} (op {op}) was aborted by a core reset and its outcome cannot be told "
+                     f"from the table read back")
+        return False
+    bank, bucket = changed[0]
+    return read_back[bank * lm.BUCKETS + bucket] == trial.buckets[bank][bucket]
+
+
+def check_commands(log, variant, table, commands, windows, read_back, report):
     history = History(table)
     rows = read_rows(log, "commands_out.txt", (DEC, TIME, TIME, DEC, DEC, HEX, HEX, HEX), report)
     logged = {}
@@ -314,7 +342,15 @@ def check_commands(log, variant, table, commands, report):
         starts[index], dones[index] = start, done
 
     # the model runs the commands in order, whatever the log says
+    aborted = 0
     for index, (_, op, key, result, slot) in enumerate(commands):
+        if index in seen and int(logged[index][3]) == RC_ABORTED and any(
+                kind == "core" and starts[index] < end and dones[index] > start for kind, start, end, _ in windows):
+            aborted += 1
+            if aborted_applies(index, variant, table, commands, read_back, report):
+                table.execute(op, key, result, slot)
+            history.record(index + 1, table)
+            continue
         try:
             expected = table.execute(op, key, result, slot)
         except ValueError as error:
@@ -332,11 +368,13 @@ def check_commands(log, variant, table, commands, report):
                              f"model {getattr(expected, field):x}")
                 break
     report.figure("commands", f"{len(seen)} of {len(commands)} logged")
+    if aborted:
+        report.figure("commands aborted by a core reset", aborted)
     return history, starts, dones
 
 
 # replies
-def check_replies(log, variant, history, lookups, starts, dones, after_commands, windows, report):
+def check_replies(log, variant, history, lookups, starts, dones, after_commands, windows, covers, report):
     rows = read_rows(log, "replies.txt", (DEC, DEC, DEC, HEX, TIME, TIME, r"(-1|\d+(?:\.\d+)?)"), report)
     answered = [None] * len(lookups)
     located = {}
@@ -346,6 +384,8 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     counts = {name: 0 for name in STATUS_NAMES.values()}
     raced = 0
     in_flight_errors = 0
+    errored_tags = {}
+    reused = 0
     last_done = max((done for done in dones if done < math.inf), default=-math.inf) if after_commands else -math.inf
     for number, fields in rows:
         index, tag, status = int(fields[0]), int(fields[1]), int(fields[2])
@@ -384,6 +424,10 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
             allowed = history.outcomes(*located[key], key, low, high)
         if len(allowed) > 1:
             raced += 1
+        if status != lm.ST_ERROR and send > errored_tags.get(tag, math.inf):
+            reused += 1
+        if status == lm.ST_ERROR and in_flight(windows, send, reply):
+            errored_tags[tag] = reply
         if status != lm.ST_ERROR and stale(windows, acked, reply):
             report.error(f"{where}: lookup {index} got {STATUS_NAMES[status]} {result:07x} after a retrain, "
                          f"though its frame was acknowledged at {acked:g} ns, before the retrain ended")
@@ -406,6 +450,11 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     report.figure("lookups racing a command with two outcomes", raced)
     if windows:
         report.figure("error replies of requests in flight across a window", in_flight_errors)
+        report.figure("tags answered with an error in a window and reused", reused)
+    if "window_error" in covers and not in_flight_errors:
+        report.error("case not reached: no request in flight across a window was answered with an error")
+    if "error_reuse" in covers and not reused:
+        report.error("case not reached: no tag answered with an error was reused by a request answered normally")
     for kind, start, end, _ in windows:
         inside = sum(1 for time in reply_times if start <= time <= end)
         report.figure(f"replies during the {kind} window at {start:.0f} ns",
@@ -413,12 +462,14 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     return latencies, crossing, reply_times, len(rows)
 
 
-def check_readback(log, history, report):
+def read_banks(log, report):
+    return [int(text, 16) for _, (text,) in read_rows(log, "banks.hex", (r"([0-9a-fA-F]{72})",), report)]
+
+
+def check_readback(log, history, loaded, report):
     """The bucket RAMs and SRAM A at the end against the table after the last command."""
-    rows = read_rows(log, "banks.hex", (r"([0-9a-fA-F]{72})",), report)
     final = [[history._at(history.bucket_changes.get((bank, bucket)), history.buckets[bank][bucket], math.inf)
               for bucket in range(lm.BUCKETS)] for bank in range(lm.BANKS)]
-    loaded = [int(text, 16) for _, (text,) in rows]
     expected = [bucket for bank in final for bucket in bank]
     if len(loaded) != len(expected):
         report.error(f"banks.hex has {len(loaded)} lines, {len(expected)} expected")
@@ -518,14 +569,15 @@ def main(argv):
 
     report = Report(args.show)
     try:
-        variant, table, lookups, commands, (request_errors, reply_errors), after_commands = \
+        variant, table, lookups, commands, (request_errors, reply_errors), after_commands, covers = \
             load_scenario(args.scenario, report)
-        history, starts, dones = check_commands(args.log, variant, table, commands, report)
         windows = read_windows(args.log, report)
+        read_back = None if args.no_readback else read_banks(args.log, report)
+        history, starts, dones = check_commands(args.log, variant, table, commands, windows, read_back, report)
         latencies, crossing, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts,
-                                                                      dones, after_commands, windows, report)
+                                                                      dones, after_commands, windows, covers, report)
         if not args.no_readback:
-            check_readback(args.log, history, report)
+            check_readback(args.log, history, read_back, report)
         measured = figures(latencies, crossing, reply_times, args, report)
         check_summary(args.log, lookups, reply_lines, request_errors + reply_errors, reply_errors, measured, report)
     except CheckError as error:

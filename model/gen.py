@@ -78,6 +78,9 @@ def arguments(argv):
                         help="bad frames in a row that retrain a receiver (0 leaves bursts unwatched)")
     parser.add_argument("--ack-lag", type=int, default=0,
                         help="reply frames by which the host's data frames acknowledge late")
+    parser.add_argument("--covers", default="", help="cases check.py must see reached, comma list of "
+                        "window_error (an error reply for a request in flight across a window) and error_reuse "
+                        "(a tag answered with an error, then reused by a request answered normally)")
     parser.add_argument("--batch", help="list of scenarios, one 'name arguments' a line")
     parser.add_argument("--root", help="with --batch, folder that receives the scenarios")
     parser.add_argument("--digests", help="with --batch, fail unless every file has this SHA-256")
@@ -432,7 +435,7 @@ class Scenario:
                   ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
         if self.args.empty_table:
             params.append(("lookups_after_commands", 1))
-        for name in ("resets", "lane_faults", "ack_lag", "burst_limit"):
+        for name in ("resets", "lane_faults", "ack_lag", "burst_limit", "covers"):
             if getattr(self.args, name):
                 params.append((name, getattr(self.args, name)))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
@@ -459,7 +462,8 @@ class Scenario:
 # options added later are listed only when given, so earlier scenarios keep their origin.txt
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
-    later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag")
+    later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
+             "covers")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 

@@ -130,6 +130,7 @@ module le_tb #(
   string lane_faults = "none";
   int    ack_lag;
   int    burst_limit;
+  string covers = "";
   int    commands;
   real   time_limit_ps;
   real   watchdog_ps = 200.0e6;
@@ -183,6 +184,8 @@ module le_tb #(
         ack_lag = value.atoi();
       else if (name == "burst_limit")
         burst_limit = value.atoi();
+      else if (name == "covers")
+        covers = value;
       else
         fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
     end
@@ -356,6 +359,8 @@ module le_tb #(
     $display("link: %0d reply frames, %0d idle, %0d out of sequence, %0d replays, %0d injected, %0d retrains",
              host.link.accepted, host.link.idles_in, host.link.out_of_sequence, host.link.replays_seen,
              host.link.injected_rx, host.link.retrains_seen);
+    $display("link: %0d host retrains, %0d after bad frame bursts, %0d realignments inside windows",
+             host.link.tx_retrains, host.link.burst_retrains, host.link.realigned);
     $display("sram: A %0d reads %0d writes, B %0d reads %0d writes", sram_a.reads, sram_a.writes,
              sram_b.reads, sram_b.writes);
     $display("host: %0d lookups sent, %0d replies, peak %0d outstanding, %0d commands, %0d SPI retries",

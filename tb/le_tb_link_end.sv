@@ -86,6 +86,8 @@ module le_tb_link_end #(
   int   bad_run;
   int   reply_bursts;
   int   burst_retrains;
+  int   open_windows;
+  int   realigned;
 
   // transmit state
   bit   tx_frames;
@@ -381,6 +383,9 @@ module le_tb_link_end #(
       if (training_shape(word)) begin
         retrains_seen++;
         training_word(word);
+      end else if (open_windows > 0) begin
+        realigned++;
+        relock_request = 1;
       end else begin
         framing_errors++;
         fail(name, $sformatf("lost frame alignment (word %h)", word));
@@ -388,10 +393,10 @@ module le_tb_link_end #(
       end
       return;
     end
-    if (rx_pos == 0 && crc_suspect) begin
+    if (rx_pos == 0 && crc_suspect && open_windows == 0)
       fail(name, "frame with a bad CRC");
+    if (rx_pos == 0)
       crc_suspect = 0;
-    end
 
     if (rx_pos == 0)
       rx_len = sync == SYNC_DATA ? RX_FRAME : RX_IDLE;

@@ -46,8 +46,8 @@ module le_tb_resets;
   localparam int SRAM_B = 4;
   localparam int REGS   = 5;
 
-  // how an item starts: a CONTROL write at or after its time, a forced request at its time,
-  // or a forced request at an event
+  // how an item starts: a CONTROL write at or after its time or once the host has sent so many
+  // request frames, a forced request at its time, or a forced request at an event
   localparam int CONTROL    = 0;
   localparam int AT         = 1;
   localparam int ACK        = 2;
@@ -55,6 +55,8 @@ module le_tb_resets;
   localparam int WRITE      = 4;
   localparam int SRAM_WRITE = 5;
   localparam int AFTER      = 6;
+  localparam int FRAME      = 7;
+  localparam int CONTROL_AT_FRAME = 8;
 
   localparam real REQUEST_PS = 320000.0;
   localparam real RETRAIN_LIMIT_PS = 400.0e6;
@@ -116,8 +118,8 @@ module le_tb_resets;
     return -1;
   endfunction
 
-  // domain@when[/hold_ns]: when is ns (CONTROL write), t<ns>, ack<k>, accept<k>, write<k>,
-  // sramwrite<k> or end
+  // domain@when[/hold_ns]: when is ns or f<k> (CONTROL write), t<ns>, frame<k>, ack<k>, accept<k>,
+  // write<k>, sramwrite<k> or end
   function automatic bit parse_item(input string item);
     int at;
     int slash;
@@ -138,11 +140,12 @@ module le_tb_resets;
     mode = CONTROL;
     value = number(when, 0, when.len() - 1);
     if (value < 0) begin
-      for (int m = AT; m <= AFTER; m++) begin
+      for (int m = AT; m <= CONTROL_AT_FRAME; m++) begin
         string prefix;
         prefix = m == AT ? "t" : m == ACK ? "ack" : m == ACCEPT ? "accept" : m == WRITE ? "write"
-               : m == SRAM_WRITE ? "sramwrite" : "end";
-        if (when.len() >= prefix.len() && when.substr(0, prefix.len() - 1) == prefix) begin
+               : m == SRAM_WRITE ? "sramwrite" : m == AFTER ? "end" : m == FRAME ? "frame" : "f";
+        if (when.len() > prefix.len() && when.substr(0, prefix.len() - 1) == prefix && mode == CONTROL
+            || prefix == "end" && when == "end") begin
           mode = m;
           value = m == AFTER ? (when == "end" ? 0 : -1) : number(when, prefix.len(), when.len() - 1);
         end
@@ -200,7 +203,18 @@ module le_tb_resets;
   endfunction
 
   function automatic bit timed(input int k);
-    return item_mode[k] == CONTROL;
+    return item_mode[k] == CONTROL || item_mode[k] == CONTROL_AT_FRAME;
+  endfunction
+
+  function automatic bit at_frame(input int k);
+    return item_mode[k] == CONTROL_AT_FRAME;
+  endfunction
+
+  // a timed item is due at its time, or once the host has sent its number of request frames
+  function automatic bit due(input int k);
+    if (item_mode[k] == CONTROL_AT_FRAME)
+      return host.link.sent_new >= int'(item_value[k]);
+    return real'(item_value[k]) * 1000.0 <= $realtime;
   endfunction
 
   function automatic bit reset_level(input int domain);
@@ -283,6 +297,7 @@ module le_tb_resets;
     window_retrain.push_back(0);
     window_open.push_back(1);
     window_retrains.push_back(host.link.tx_retrains);
+    host.link.open_windows++;
     $display("%0t ps window %0d opens: %s", $realtime, window_kind.size() - 1, kind);
     return window_kind.size() - 1;
   endfunction
@@ -318,6 +333,7 @@ module le_tb_resets;
     window_retrain[w] = host.link.tx_retrains != retrains_before;
     window_end_ps[w] = end_ps;
     window_open[w] = 0;
+    host.link.open_windows--;
     if (window_retrain[w])
       $display("%0t ps window %0d closes after a retrain", $realtime, w);
     else
@@ -391,6 +407,8 @@ module le_tb_resets;
       AT: if (real'(item_value[k]) * 1000.0 > $realtime)
         #(real'(item_value[k]) * 1000.0 - $realtime);
       ACK: while (host.link.base <= int'(item_value[k]))
+        #100;
+      FRAME: while (host.link.sent_new < int'(item_value[k]))
         #100;
       AFTER: while (item_window[k - 1] < 0 || window_open[item_window[k - 1]])
         #1000;

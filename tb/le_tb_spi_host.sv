@@ -142,7 +142,13 @@ module le_tb_spi_host
         resets_done++;
         continue;
       end
-      at_ps = real'(resets.item_value[resets_done]) * 1000.0;
+      if (!resets.due(resets_done) && resets.at_frame(resets_done)) begin
+        while (!resets.due(resets_done) && (until_ps < 0.0 || $realtime < until_ps))
+          #100000;
+        if (!resets.due(resets_done))
+          break;
+      end
+      at_ps = resets.at_frame(resets_done) ? $realtime : real'(resets.item_value[resets_done]) * 1000.0;
       if (until_ps >= 0.0 && at_ps > until_ps)
         break;
       if (resets.domain_name(resets.item_domain[resets_done]) == "regs" && command_running)

@@ -339,3 +339,49 @@ def test_reset_window(keys, code, tmp_path, send, reply, acked, status, passes):
         assert_passes(scenario, log)
     else:
         assert_fails(scenario, log)
+
+
+# an insert answered with return code 5, with and without a core reset across it, applied or not
+@pytest.mark.parametrize("window, applied, status, passes", [
+    (True, True, 2, True),
+    (True, False, 1, True),
+    (True, True, 1, False),
+    (False, True, 2, False),
+])
+def test_aborted_command(keys, code, tmp_path, window, applied, status, passes):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["added"]
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)], [(0, 1, key, 0x1234, 0)])
+    if applied:
+        table.execute(1, key, 0x1234, 0)
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    result = 0x1234 if status == 2 else 0
+    windows = [("core", 1200.0, 1500.0, True)] if window else []
+    ref.write_log(log, params, [(0, 5, status, result, 2100.0, 2500.0)], [(0, 1000.0, 2000.0, 5, 0, 0, 0, 0)], table,
+                  windows=windows)
+    if passes:
+        assert_passes(scenario, log)
+    else:
+        assert_fails(scenario, log)
+
+
+# covers: an error reply in a window, and its tag reused by a request answered normally
+@pytest.mark.parametrize("covers, replies, passes", [
+    ("window_error", [(0, 5, 3, 0, 500.0, 1500.0)], True),
+    ("window_error", [(0, 5, 2, 0x4321, 500.0, 900.0)], False),
+    ("window_error,error_reuse", [(0, 5, 3, 0, 500.0, 1500.0), (1, 5, 2, 0x4321, 1800.0, 2400.0)], True),
+    ("error_reuse", [(0, 5, 3, 0, 500.0, 1500.0), (1, 6, 2, 0x4321, 1800.0, 2400.0)], False),
+])
+def test_covers(keys, code, tmp_path, covers, replies, passes):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["lone"]
+    table.insert(key, 0x4321)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)] * len(replies), [], {"covers": covers})
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    ref.write_log(log, params, replies, [], table, windows=[("rx", 1000.0, 1600.0, True)])
+    if passes:
+        assert_passes(scenario, log)
+    else:
+        assert_fails(scenario, log)

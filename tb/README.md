@@ -10,6 +10,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `le_tb_serdes.sv` | `le_tb_serdes` | lane drivers with clock offset and skew, receive sampling, lane alignment and deskew |
 | `le_tb_sram.sv` | `le_tb_sram` | pipelined no-turnaround SRAM with board timing and pin checks |
 | `le_tb_spi_host.sv` | `le_tb_spi_host` | 48-bit mode 0 transfers at 50 MHz, `commands.txt`, `commands_out.txt` |
+| `le_tb_resets.sv` | `le_tb_resets` | domain resets, lane faults, reset and retrain windows, `windows.txt` |
 | `le_tb_pkg.sv` | `le_tb_pkg` | link CRC, key hash, slot packing, random source, list parsing |
 | `stub/le_tb_device.sv` | `le_tb_device` | a behavioural stand-in for `le_top`, used only to test the testbench itself |
 
@@ -21,11 +22,12 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-run SCENARIO=<folder>` | one run of the image named in `params.txt`, log in `build/tb/log/<name>` |
 | `make sim-ci` | the CI scenarios of `tests/cases/ci.list` and the empty-table scenarios of `tests/cases/netlist.list`, each checked by `model/check.py`, then the self-test |
 | `make sim-full` | the release scenarios of `tests/cases/release.list`, outside CI |
-| `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault |
+| `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault, then `make tb-selftest-resets` |
+| `make tb-selftest-resets` | the stand-in through four resets and two retrains, checked by `model/check.py`, then once per planted fault of the stand-in |
 | `make tb-icarus` | the short smoke scenario in Icarus, four-state |
 | `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
-| `make sim-resets` | the first CI scenario once per domain, with that domain reset alone at 60 µs and error replies allowed |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`, each checked by `model/check.py` (part of `make test`) |
 | `make sim-coverage` | line coverage of `rtl/` over the CI scenarios, both images merged, by `tb/coverage.py` |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the image's empty-table scenario of `tests/cases/netlist.list` on its synthesized netlist, checked by `model/check.py`, outside CI; `TB_ARGS` is passed to the run |
 
@@ -39,9 +41,12 @@ A run takes these plusargs.
 | `+time_limit_us=<n>` | simulated time limit (default 1 ms plus 3 times the offered lookup time plus 200 µs a command) |
 | `+watchdog_us=<n>` | longest time without a reply while requests are outstanding (default 200) |
 | `+plant=<fault>` | a planted fault, see below |
-| `+resets=<domain>@<ns>,...` | CONTROL writes that reset a domain alone (`rx`, `tx`, `core`, `sram_a`, `sram_b`), each at or soon after its time |
+| `+resets=<item>,...` | the reset plan, in place of the scenario's own (see Resets and retrains) |
+| `+lane_faults=<item>,...` | the lane faults, in place of the scenario's own |
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
+
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error) and `error_reuse` (a tag answered so, then reused by a request answered normally).
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
@@ -49,17 +54,43 @@ A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups 
 
 The host's bit period is 480 Mb/s offset by `host_ppm` against the board's 25 MHz reference, which the testbench generates exactly. The forwarded clock has its edges in the middle of the data bits. Each receive lane gets its own fixed skew, drawn from the seed between zero and `lane_skew_ps`. The host trains with the S bit as the interface specifies, and it sends at least two training blocks with S set before its first frame, so the device is sure to see it.
 
-Lookups become due at the offered rate from the moment the host starts sending frames. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives. The host resends from its oldest unacknowledged frame on a nak or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header.
+Lookups become due at the offered rate from the moment the host starts sending frames, and the schedule pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. The host resends from its oldest unacknowledged frame on a nak or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header.
 
 Received reply lanes are sampled at the centre of the eye, found from the circular mean of the data transition phase against the forwarded clock over the first 256 transitions. Lanes are aligned on the run of four ones of the training block and deskewed by the cycle in which it appears. The host's own lock needs four consistent blocks on every lane and one clean block at word level.
 
 Before any frame has been accepted in a direction the header carries ack 255, one before the first sequence number. The host echoes the epoch of the last good reply frame in its request headers, and it resends from its oldest unacknowledged frame when that epoch changes.
+
+With `burst_limit` set to n, n bad reply frames in a row (bad CRC or listed in `reply_crc_error_frames`) make the host drop its receive lock and train again, as the device does for request frames. A burst is a run of at least n listed frames, and the testbench opens a window when it starts.
 
 Sequence numbers run on across a retrain in both directions. When the device's transmit lanes stop, or its training blocks report S clear, the host trains its own direction again and then resends every unacknowledged frame under its old number. A frame with a bad CRC that is followed at once by training was cut short by a retrain and is discarded without an error. Any other bad CRC, or a frame start that is neither a header nor training, fails the run.
 
 ## Injected CRC errors
 
 `crc_error_frames` counts every request data frame the host transmits, resends included, from zero. The host inverts frame bit 500 after the CRC is computed. `reply_crc_error_frames` counts every reply data frame that arrives with a good CRC, from zero, and the host discards the listed ones as if their CRC were bad. `crc_errors_injected` in the summary is the number of frames actually corrupted in both directions. `replays_seen` counts go-back-N rewinds in both directions: the host's own (on nak or timeout) and the device's, seen as a reply frame whose sequence number does not advance on the one before.
+
+## Resets and retrains
+
+A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains are `rx`, `tx`, `core`, `sram_a`, `sram_b` and `regs` (the register port).
+
+| `<when>` | The reset starts |
+|---|---|
+| `<ns>` | with a CONTROL write at or soon after that time, between the SPI host's transfers |
+| `f<k>` | with a CONTROL write once the host has sent k request data frames |
+| `t<ns>` | at exactly that time, by forcing the domain's reset request flop |
+| `frame<k>` | by force, when the host starts sending request data frame k (counted from 0) |
+| `ack<k>` | by force, when an acknowledgement covering request frame k reaches the host |
+| `accept<k>` | by force, when the device accepts request frame k (`le_link_rx_framer`'s `accept`) |
+| `write<k>` | by force, in the fetch cycle of write token k that carries an SRAM write (k counted from 0) |
+| `sramwrite<k>` | by force, when write item k enters that SRAM port's request queue (`sram_a` or `sram_b`) |
+| `end` | by force, when the window of the item before ends |
+
+A forced request is held for 320 ns, as CONTROL holds it for 16 mgmt_clk cycles, or for `hold_ns` when given. With a CONTROL write, `hold_ns` holds the request by force for that long after the synchronizer asserts. The register port has no CONTROL bit, so `regs` is always forced, on the stage flops of its synchronizer (`u_clocks.u_mgmt_rst.stage`), and only between commands. The SPI host then starts a read of ID at the release, so that its first SCLK edge comes 10 to 12 ns into the first mgmt_clk cycle after the reset, and it must report ready 0.
+
+The testbench finds each reset through the output of the domain's reset synchronizer, by hierarchical reference. A reset opens a window when that output rises. A register port or SRAM reset closes it when the output falls. A receive, transmit or core reset must be followed by a retrain, seen as the host's own direction training again, and its window ends when the host receives its first frame after the retrain. A lane fault opens a window for its duration and a CRC burst at its first frame, and both must also be followed by a retrain. A retrain not seen within 400 µs, or a window still open at the end of the run, fails it.
+
+Link resets need no extra timing for the first access after them, because the host sends its first frame as soon as the retrain ends. At the full rate an SRAM port has requests queued when its reset ends, and a core reset is followed by a retrain, after which the first request frame reaches the core. The cases `ack<k>` and `accept<k>` check that they were reached: at the reset some request of frame k must still be unanswered, and for `accept<k>` no acknowledgement of frame k may have reached the host by the release.
+
+A lane fault is `<lane>@<from_ns>/<length_ns>:<kind>`, where lane is a number from 0 to 23 or `all`, and kind is `garbage` (random bits) or `stuck` (the lane stops toggling).
 
 ## SRAM model
 
@@ -87,23 +118,29 @@ A check that cannot run fails the run, as does any error message. The testbench 
 |---|---|
 | run ends before the time limit, and replies keep coming while requests are outstanding | testbench |
 | every tag answered exactly once, no reply for a tag that is not outstanding | testbench |
+| every planned reset happened, was followed by a retrain where one is due, and its window closed | testbench |
+| the first transfer after a register port reset reports ready 0, and ID reads correctly after it | testbench |
 | every lookup sent and answered, every command done | testbench |
 | good CRC on every reply and idle frame except one cut short by a retrain, header and idle reserved bits zero, frame alignment kept | testbench |
 | reply lane transitions at least 0.15 bit from the host's sampling point, no unknown lane value | testbench |
 | SRAM pin timing and control, and the two mirrors equal at the end | testbench |
 | no unknown status, interrupt, SRAM control or forwarded clock output once the core is out of reset (four-state runs) | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
-| counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with domain resets) | testbench |
-| counters read once during the lookups no larger than at the end (skipped in runs with domain resets) | testbench |
+| counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with a reset plan, lane faults or a burst limit) | testbench |
+| counters read once during the lookups no larger than at the end (skipped as above) | testbench |
 | no counter read while its group is being copied, no snapshot register changed while it is copied | design's own checks in `le_regs` and `le_top` |
 | scenario files complete and parsed | testbench and `model/check.py` |
 | status, result and slot of every reply and command against the model and table versions | `model/check.py` |
-| latency bound and rate | `model/check.py` (`--latency-limit-ns`, `--min-rate-mlps`) |
+| an error reply (zero result) beyond the model only for a request in flight across a window, sent before it ended and answered after it started | `model/check.py` |
+| no hit or miss after a retrain for a request whose frame was acknowledged before the retrain's window ended | `model/check.py` |
+| return code 5 only for a command that a core reset window overlaps, its outcome taken from the read-back | `model/check.py` |
+| the bucket RAMs (read through their backdoor, `banks.hex`) and SRAM A (`sram.hex`) at the end equal the table after the last command | `model/check.py` |
+| latency bound, for requests no window crossed, and rate | `model/check.py` (`--latency-limit-ns`, `--min-rate-mlps`) |
 | summary consistent with the logs | `model/check.py` |
 
 ## Netlist runs
 
-`flow/netlist.tcl` writes the stitched netlist of `make synth` as Verilog (`build/netlist/<image>.v`), and a netlist run builds the testbench around its `le_top`, which has lost the `VARIANT` parameter, so `LE_DUT_PARAMETERS` is defined empty. The image is still told by the build, and the ID register must agree with it. The cells take yosys's own simulation models (`common_sim.vh` and `ccu2c_sim.vh` of `yosys-config --datdir`/ecp5, read with `NO_INCLUDES` so that its Diamond wrappers stay out), and the primitives that yosys leaves as black boxes take the project's models.
+`flow/netlist.tcl` writes the stitched netlist of `make synth` as Verilog (`build/netlist/<image>.v`), and a netlist run builds the testbench around its `le_top`, which has lost the `VARIANT` parameter, so `LE_DUT_PARAMETERS` is defined empty. The image is still told by the build, and the ID register must agree with it. A netlist has no reset probes and no bank backdoor, so it takes no reset plan and `model/check.py` runs with `--no-readback`. The cells take yosys's own simulation models (`common_sim.vh` and `ccu2c_sim.vh` of `yosys-config --datdir`/ecp5, read with `NO_INCLUDES` so that its Diamond wrappers stay out), and the primitives that yosys leaves as black boxes take the project's models.
 
 | Netlist cell | Model |
 |---|---|
@@ -133,5 +170,17 @@ Bank RAMs have no backdoor in a netlist, and both SRAM models are still loaded f
 | `miso` | the stand-in sets a reserved MISO bit | reserved bits |
 | `sram_hold` | the stand-in changes an SRAM address bit 200 ps after the edge | SRAM hold |
 | (`+time_limit_us=30`) | a limit shorter than the run | time limit |
+
+`make tb-selftest-resets` runs a scenario of `model/gen.py` on the stand-in with a forced core reset, a 2 µs reset of SRAM A, a transmit reset and a register port reset. The stand-in keeps a tag map, retrains its link on a receive, transmit or core reset, and after the host's first header answers every tag still mapped with an error. The clean run must pass the testbench and `model/check.py`, and each planted run must fail one of them with its own message.
+
+| `+plant=` | Fault in the stand-in | Expected failure |
+|---|---|---|
+| `reset_duplicate` | the first error reply after a retrain sent twice | reply for a tag that is not outstanding |
+| `reset_drop` | the first error reply after a retrain not sent | missing reply |
+| `stale_hit` | one held hit sent after a retrain in place of its error | `check.py`: hit after a retrain |
+| `error_not_in_flight` | one hit answered with an error 5 µs after a retrain | `check.py`: error where the model has a hit |
+| `mirror_write` | a write to SRAM B alone when SRAM A is reset | mirror mismatch |
+| `no_retrain` | no retrain after a transmit reset | no retrain seen |
+| `regs_ready` | the ready bit kept across a register port reset | first transfer after the reset reported ready |
 
 `make tb-icarus-stub` plants one more in Icarus, `unknown`, where the stand-in drives an unknown interrupt output 20 µs into the run and the testbench must report an unknown control output. The self-test also runs three broken copies of the scenario, which must fail: a `params.txt` line with one field, a `lookups.txt` one line short, and a `sram.hex` one line short.
