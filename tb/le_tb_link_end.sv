@@ -22,19 +22,25 @@ module le_tb_link_end #(
   localparam int WINDOW   = 16;
   localparam int TIMEOUT  = 512;
 
-  // settings
+  // settings; hold_data makes a device send idle frames only, and open_windows counts the reset
+  // and retrain windows open, inside which a cut frame or lost alignment retrains the host
   string name;
   bit    bad_crc_fatal;
   string corrupt_list = "none";
   string discard_list = "none";
   int    burst_limit;
   int    ack_lag;
+  bit    hold_data;
+  int    open_windows;
 
   task automatic setup(input string link_name, input bit fatal, input string corrupt, input string discard);
     name = link_name;
     bad_crc_fatal = fatal;
     corrupt_list = corrupt;
     discard_list = discard;
+    ack_lag = 0;
+    hold_data = 0;
+    open_windows = 0;
   endtask
 
   logic [TX_W-1:0] tx_word;
@@ -86,7 +92,6 @@ module le_tb_link_end #(
   int   bad_run;
   int   reply_bursts;
   int   burst_retrains;
-  int   open_windows;
   int   realigned;
 
   // transmit state
@@ -112,13 +117,12 @@ module le_tb_link_end #(
   int   tx_retrains;
   int   request_bursts;
 
-  // acknowledgements: the time each request frame was covered, the highest number sent so far,
-  // the number a data frame must acknowledge at least, and a device that sends idle frames only
+  // acknowledgements: the time each request frame was covered, the highest number sent so far
+  // and the number a data frame must acknowledge at least
   real  acked_ps [256];
   int   acked_seq [256];
   int   ack_sent = -1;
   int   ack_floor = -1;
-  bit   hold_data;
 
   function automatic bit own_lock();
     return lanes_locked && (rx_frames || rx_blocks >= 1);

@@ -180,15 +180,15 @@ module le_tb_resets;
       ok = 0;
       return;
     end
-    lane = item.substr(0, at - 1) == "all" ? lanes : number(item, 0, at - 1);
+    lane = item.substr(0, at - 1) == "all" ? longint'(lanes) : number(item, 0, at - 1);
     from_ns = number(item, at + 1, slash - 1);
     length_ns = number(item, slash + 1, colon - 1);
     kind = item.substr(colon + 1, item.len() - 1);
-    if (lane < 0 || lane > lanes || from_ns < 0 || length_ns <= 0 || kind != "garbage" && kind != "stuck") begin
+    if (lane < 0 || lane > longint'(lanes) || from_ns < 0 || length_ns <= 0 || kind != "garbage" && kind != "stuck") begin
       ok = 0;
       return;
     end
-    mask = lane == lanes ? '1 : 24'(1) << lane;
+    mask = lane == longint'(lanes) ? '1 : 24'(1) << lane;
     host.link.serdes.add_fault(mask, real'(from_ns) * 1000.0, real'(from_ns + length_ns) * 1000.0,
                                kind == "garbage");
     fork

@@ -53,10 +53,13 @@ module le_tb_serdes
 
   function automatic logic faulty_bit(input int l, input longint n, input logic good, input logic previous);
     logic [63:0] noise;
+    logic [TX_LANES-1:0] lanes;
     noise = mix64(64'(n) ^ (64'(l) << 48));
-    for (int f = 0; f < fault_lanes.size(); f++)
-      if (fault_lanes[f][l] && $realtime >= fault_from_ps[f] && $realtime < fault_to_ps[f])
+    for (int f = 0; f < fault_lanes.size(); f++) begin
+      lanes = fault_lanes[f];
+      if (lanes[l] && $realtime >= fault_from_ps[f] && $realtime < fault_to_ps[f])
         return fault_garbage[f] ? noise[0] : previous;
+    end
     return good;
   endfunction
 

@@ -55,9 +55,10 @@ tb-run:
 	  echo $$? > $(LOG)/exit) | tee $(LOG)/sim.log; exit $$(cat $(LOG)/exit)
 
 # behavioural testbench code: blocking assignments in clocked processes, computed delays,
-# initialised variables and helpers that use part of a word are all intended
+# initialised variables, helpers that use part of a word and the stand-in's reset request flops,
+# which are flopped and feed asynchronous resets as in the design, are all intended
 tb-lint:
-	verilator --lint-only -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL --timing --timescale 1ps/1ps --top-module le_tb +define+LE_DUT=le_tb_device \
+	verilator --lint-only -Wall -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --timing --timescale 1ps/1ps --top-module le_tb +define+LE_DUT=le_tb_device \
 	  $(TB_STUB) $(TB_SOURCES)
 
 # the testbench against its stand-in device, then once per planted fault, each of which must fail

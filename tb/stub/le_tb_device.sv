@@ -59,6 +59,20 @@ module le_tb_device #(
   logic [39:0] replies [$];
   int          counts [27];
 
+  // the outstanding-tag map: set when a request is taken, cleared when the host acknowledges the
+  // reply frame that carried it; after a retrain every tag still mapped gets an error reply
+  bit  in_map [1024];
+  bit  retired [1024];
+  bit  exchange_due;
+  int  acked_upto;
+  int  retrains_at_reset;
+  int  headers_seen;
+  int  exchanges;
+  real exchange_ps;
+  bit  planted_error;
+  logic [39:0] held_reply [1024];
+  bit  stale_sent;
+
   // hits, misses and error replies are counters 1, 2 and 3; the reply of a request taken before
   // a retrain is dropped
   task automatic answer(input logic [39:0] value);
@@ -119,34 +133,21 @@ module le_tb_device #(
     held &= ~mask;
   endtask
 
-  // the outstanding-tag map: set when a request is taken, cleared when the host acknowledges the
-  // reply frame that carried it; after a retrain every tag still mapped gets an error reply
-  bit  in_map [1024];
-  bit  retired [1024];
-  bit  exchange_due;
-  int  acked_upto;
-  int  retrains_at_reset;
-  int  headers_seen;
-  int  exchanges;
-  real exchange_ps;
-  bit  planted_error;
-  logic [39:0] held_reply [1024];
-  bit  stale_sent;
-
   always @(posedge rx_rst or posedge tx_rst or posedge core_rst)
     if (!(plant == "no_retrain" && tx_rst))
       start_retrain();
 
   task automatic start_retrain();
     logic [39:0] kept [$];
+    logic [39:0] reply;
     for (int t = 0; t < 1024; t++)
       retired[t] = in_map[t];
     while (replies.size() > 0) begin
-      if (!retired[replies[0][39:30]])
-        kept.push_back(replies[0]);
+      reply = replies.pop_front();
+      if (!retired[reply[39:30]])
+        kept.push_back(reply);
       else
-        held_reply[replies[0][39:30]] = replies[0];
-      void'(replies.pop_front());
+        held_reply[reply[39:30]] = reply;
     end
     replies = kept;
     retrains_at_reset = link.tx_retrains;
@@ -189,10 +190,12 @@ module le_tb_device #(
 
   // a frame's acknowledgement is applied before its own tags are set, so a reused tag stays mapped
   task automatic clear_acknowledged();
+    logic [959:0] frame;
     while (acked_upto < link.base) begin
+      frame = link.replay[acked_upto % 256];
       for (int s = 0; s < 22; s++)
-        if (link.replay[acked_upto % 256][927 - 40*s - 10 -: 2] != 0)
-          in_map[link.replay[acked_upto % 256][927 - 40*s -: 10]] = 0;
+        if (frame[927 - 40*s - 10 -: 2] != 0)
+          in_map[frame[927 - 40*s -: 10]] = 0;
       acked_upto++;
     end
   endtask
@@ -437,7 +440,10 @@ module le_tb_device #(
   always @(posedge sram_a_rst or posedge sram_b_rst) begin
     logic [92:0] item;
     while (sram_a_rst && pending_a.size() > 0 || sram_b_rst && pending_b.size() > 0) begin
-      item = sram_a_rst && pending_a.size() > 0 ? pending_a.pop_front() : pending_b.pop_front();
+      if (sram_a_rst && pending_a.size() > 0)
+        item = pending_a.pop_front();
+      else
+        item = pending_b.pop_front();
       if (item[92:91] == READ)
         answer({item[39:30], 2'b11, 28'd0});
     end
