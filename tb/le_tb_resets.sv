@@ -68,7 +68,6 @@ module le_tb_resets;
   longint item_value [$];
   real    item_hold_ps [$];
   int     item_window [$];
-  int     regs_resets;
 
   // windows, written to windows.txt
   string window_kind [$];
@@ -353,8 +352,6 @@ module le_tb_resets;
     end
     w = open_window(domain_name(domain));
     item_window[k] = w;
-    if (domain == REGS)
-      regs_resets++;
     if (hold_here && item_hold_ps[k] > 0.0) begin
       hold_request(domain, 1);
       #(item_hold_ps[k]);
