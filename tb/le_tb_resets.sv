@@ -361,6 +361,10 @@ module le_tb_resets;
     if (!seen)
       fail("resets", $sformatf("the %s reset did not release", domain_name(domain)));
     $display("%0t ps %s reset released", $realtime, domain_name(domain));
+    if (domain == SRAM_A || domain == SRAM_B)
+      fork
+        first_access(domain == SRAM_B);
+      join_none
     check_case(k);
     close_window(w, domain == RX || domain == TX || domain == CORE, retrains_before,
                  {"the ", domain_name(domain), " reset"});
@@ -465,6 +469,19 @@ module le_tb_resets;
                                  item_value[k]));
     end
     pulse(k);
+  endtask
+
+  // the first access at the pins after an SRAM port's reset, in sram_clk cycles from the release
+  task automatic first_access(input bit b_side);
+    int accesses;
+    real released_ps;
+    released_ps = $realtime;
+    accesses = b_side ? sram_b.reads + sram_b.writes : sram_a.reads + sram_a.writes;
+    while ((b_side ? sram_b.reads + sram_b.writes : sram_a.reads + sram_a.writes) == accesses
+           && $realtime < released_ps + 20.0e6)
+      #100;
+    $display("%0t ps first access of SRAM %s after its reset, %0.1f sram_clk cycles after the release", $realtime,
+             b_side ? "B" : "A", ($realtime - released_ps) / 8333.3);
   endtask
 
   // a reset at a frame's acceptance must come before its acknowledgement reaches the host
