@@ -426,6 +426,7 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
             raced += 1
         if status != lm.ST_ERROR and send > errored_tags.get(tag, math.inf):
             reused += 1
+            del errored_tags[tag]
         if status == lm.ST_ERROR and in_flight(windows, send, reply):
             errored_tags[tag] = reply
         if status != lm.ST_ERROR and stale(windows, acked, reply):
