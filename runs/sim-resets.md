@@ -93,6 +93,18 @@ The model's own tests add the window rules, the covers, the read-back and an abo
 | lookups fell due at the offered rate through a retrain of 24 to 44 us | the host sent the backlog above the full rate, and latencies after the retrain exceeded 2 us | the schedule pauses while the host trains |
 | a word neither header nor training after a transmit reset | the run failed on lost frame alignment | inside a window the host realigns, and the count is reported |
 
+## Long run
+
+l2-long-retrains ran on the merged branches in 13 minutes: one million lookups at 120 M/s with 40 CRC errors in each direction and a receive, a transmit and a core reset through CONTROL. Every lookup was answered once and matched the model, 269 with an error across the three windows, and the table read back intact, but 24 replies outside any window took 2,058 to 2,141 ns, so `check.py` failed on the latency bound:
+
+```
+host: 1000000 lookups sent, 1000000 replies, peak 144 outstanding, 100 commands, 1 SPI retries
+summary: 1000000 replies, 114.595 M/s, latency max 46212 ns p99 1148 ns, result pass
+FAIL 24 replies exceed 2000 ns, worst 2141.0 ns
+```
+
+The 24 were sent at 6,441 to 6,442 us, 700 us after the core reset's window, and answered in two reply frames 167 ns apart. Their cause, presumably a replay after one of the injected reply CRC errors, was not traced.
+
 ## Time in CI
 
 `make test` runs `sim-resets` after `sim-ci`. On three cores the 22 scenarios took 118 s on today's design, where most fail on the 200 us watchdog, and 74 s on the merged branches, against 80 s for `make sim-ci`. CI took 15 minutes at commit 42686d4 with `make -j4`, so the set should add one to two minutes, which keeps it under 20 minutes. This was estimated from these runs, not measured in CI.
@@ -103,5 +115,5 @@ The model's own tests add the window rules, the covers, the read-back and an abo
 - A window ends when the host receives its first frame after the retrain. A request sent just before a window whose frame was lost may be answered with an error and pass, because the host cannot tell whether the device accepted it.
 - The first access after an SRAM or core reset is not timed to the synchronizer's release. At the full rate the port has requests queued at the release, and after a core reset the link retrains first.
 - l2-core-reset-mid-insert expects the insert either to take effect or not, as return code 5 allows, and decides which from the read-back. The bank model's stronger outcome, that the new result is always seen, is not checked.
-- The long runs of `tests/cases/release.list` (l2-long-retrains, flow-long-retrains) were generated and their digests recorded, but not run.
+- Of the two long runs of `tests/cases/release.list`, only l2-long-retrains was run, once, on the merged branches, and flow-long-retrains not at all.
 - The netlist runs have no reset probes and no bank backdoor, so they take no reset plan and skip the read-back.
