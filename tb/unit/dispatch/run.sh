@@ -1,21 +1,30 @@
 #!/usr/bin/env bash
 # usage: run.sh [KEY_W [SEED [CYCLES]]]   run the unit testbench
 #        run.sh mutants                   check that each planted bug fails the testbench
+# JOBS sets the number of Verilator build jobs (default 3)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/dispatch
+jobs=${JOBS:-3}
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
   rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
   rtl/core/le_picker.sv rtl/core/le_dispatch.sv)
 
+# The generated C++ is about 12 MB and takes over three minutes to compile at Verilator's
+# default -Os, against about 20 s at -O0, which costs a factor of four in run time.
 build() {
   local src=$1 key_w=$2 dir=$3
   mkdir -p "$dir"
-  verilator --binary --timing -O2 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style \
-    -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
-    "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1
+  if ! verilator --binary --timing -O2 --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
+      "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1; then
+    tail -20 "$dir/build.log"
+    echo "build failed, log in $dir/build.log"
+    return 1
+  fi
 }
 
 if [[ ${1:-} != mutants ]]; then
@@ -23,7 +32,7 @@ if [[ ${1:-} != mutants ]]; then
   seed=${2:-1}
   cycles=${3:-100000}
   build "$root" "$key_w" "$out/tb-k$key_w"
-  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles"
+  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles" +single_off
   exit
 fi
 
@@ -43,27 +52,45 @@ mutants=(
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
 )
 
-missed=0
-for n in "${!mutants[@]}"; do
-  IFS='|' read -r file script <<< "${mutants[$n]}"
-  dir=$out/mutant-$n
+# copy of the design with one script applied, or none for the baseline
+plant() {
+  local dir=$1 file=${2:-} script=${3:-}
   rm -rf "$dir/src"
   mkdir -p "$dir/src/rtl/core"
   for f in "${rtl[@]}"; do
     cp "$root/$f" "$dir/src/$f"
   done
-  sed -i -e "$script" "$dir/src/$file"
+  [[ -z $file ]] || sed -i -e "$script" "$dir/src/$file"
+}
+
+# the unchanged design must pass the mutants' run, or no mutant can be judged
+plant "$out/mutant-base"
+build "$out/mutant-base/src" 60 "$out/mutant-base"
+if ! "$out/mutant-base/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +single_off > "$out/mutant-base/run.log" 2>&1; then
+  tail -5 "$out/mutant-base/run.log"
+  echo "baseline fails, so no mutant can be judged"
+  exit 1
+fi
+
+missed=0
+for n in "${!mutants[@]}"; do
+  IFS='|' read -r file script <<< "${mutants[$n]}"
+  dir=$out/mutant-$n
+  plant "$dir" "$file" "$script"
   if cmp -s "$root/$file" "$dir/src/$file"; then
     echo "mutant $n: pattern not found in $file"
     missed=$((missed + 1))
     continue
   fi
-  build "$dir/src" 60 "$dir"
-  if "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$dir/run.log" 2>&1; then
+  if ! build "$dir/src" 60 "$dir" > /dev/null; then
+    echo "mutant $n: does not build ($file: $script)"
+    missed=$((missed + 1))
+  elif "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +single_off > "$dir/run.log" 2>&1; then
     echo "mutant $n: not caught ($file: $script)"
     missed=$((missed + 1))
   else
     echo "mutant $n: caught, $(grep -m1 '^error\|^%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
+    echo "  $(grep -m1 '^failed checks' "$dir/run.log" || echo 'failed checks: none listed')"
   fi
 done
 
