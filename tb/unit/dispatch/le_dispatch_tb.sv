@@ -2,7 +2,7 @@ module le_dispatch_tb;
   import le_pkg::*;
 
   parameter int KEY_W     = 60;
-  parameter int FETCH_LAT = 1;
+  parameter int FETCH_LAT = 2;
   parameter int ADMIT_LAG = 2;
 
   // an entry accepted in cycle c can be granted from c + GRANT_LAT, a grant in G shows on the
@@ -66,7 +66,7 @@ module le_dispatch_tb;
   // corners
   typedef enum int {
     EMPTY_EARLIEST, CONSECUTIVE, LATE_PARTNER, TOKEN_BETWEEN, QUEUE_FULL, STALLED, TOKEN_HELD,
-    RESET_BUSY, SINGLE_CUT, ALLOW_HELD, TWO_GRANTS, CORNERS
+    RESET_BUSY, SINGLE_CUT, ALLOW_HELD, TWO_GRANTS, MARGIN_ONE, CORNERS
   } corner_t;
 
   int    corner [CORNERS];
@@ -81,7 +81,8 @@ module le_dispatch_tb;
     "reset with entries queued",
     "cycles with single cutting a grant",
     "cycles with allow low and a head waiting",
-    "cycles with two grants"
+    "cycles with two grants",
+    "entry read by the pop command a cycle after its write"
   };
 
   // model
@@ -278,6 +279,68 @@ module le_dispatch_tb;
       corner[TOKEN_HELD]++;
   endtask
 
+  // head and entry stores
+  // every entry store repeats its head store's writes and pops a cycle later, so its count and
+  // pointers equal the head store's of the cycle before
+  localparam int STORE_LAG = 1;
+
+  int         head_count_at [16][RING];
+  logic [3:0] head_read_at [16][RING], head_write_at [16][RING];
+  logic [3:0] entry_read_seen [16], entry_write_seen [16];
+  longint     written_in [16][16];
+  logic       unread [16][16];
+
+  task automatic check_stores();
+    logic in_reset;
+    in_reset = 1'b0;
+    for (longint c = cycle - STORE_LAG; c < cycle; c++)
+      in_reset |= rst_at[ring(c)];
+
+    for (int b = 0; b < 16; b++) begin
+      int         want_count;
+      logic [3:0] want_read, want_write;
+      want_count = in_reset ? 0 : head_count_at[b][ring(cycle - STORE_LAG)];
+      want_read  = in_reset ? '0 : head_read_at[b][ring(cycle - STORE_LAG)];
+      want_write = in_reset ? '0 : head_write_at[b][ring(cycle - STORE_LAG)];
+      if (dut.entry_count[b] != want_count || dut.entry_read_ptr[b] !== want_read
+          || dut.entry_write_ptr[b] !== want_write)
+        fail("store", $sformatf("entry store %0d holds %0d from %0d to %0d, its head store %0d from %0d to %0d",
+                                b, dut.entry_count[b], dut.entry_read_ptr[b], dut.entry_write_ptr[b],
+                                want_count, want_read, want_write));
+      if (dut.entry_write_ptr[b] - dut.entry_read_ptr[b] != 4'(dut.entry_count[b]))
+        fail("store", $sformatf("entry store %0d holds %0d between pointers %0d and %0d", b,
+                                dut.entry_count[b], dut.entry_read_ptr[b], dut.entry_write_ptr[b]));
+      head_count_at[b][ring(cycle)] = dut.head_count[b];
+      head_read_at[b][ring(cycle)]  = dut.head_read_ptr[b];
+      head_write_at[b][ring(cycle)] = dut.head_write_ptr[b];
+    end
+
+    // write to read margin
+    // a pointer that moves at the start of cycle t was used for a RAM write or read in t - 1
+    for (int b = 0; b < 16; b++) begin
+      if (rst_at[ring(cycle - 1)]) begin
+        for (int p = 0; p < 16; p++)
+          unread[b][p] = 1'b0;
+      end else begin
+        for (logic [3:0] p = entry_write_seen[b]; p != dut.entry_write_ptr[b]; p++) begin
+          if (unread[b][p])
+            fail("margin", $sformatf("entry store %0d wrote place %0d in cycle %0d before it was read", b, p, cycle - 1));
+          unread[b][p]     = 1'b1;
+          written_in[b][p] = cycle - 1;
+        end
+        for (logic [3:0] p = entry_read_seen[b]; p != dut.entry_read_ptr[b]; p++) begin
+          if (!unread[b][p] || written_in[b][p] >= cycle - 1)
+            fail("margin", $sformatf("entry store %0d read place %0d in cycle %0d, not after its write", b, p, cycle - 1));
+          else if (written_in[b][p] == cycle - 2)
+            corner[MARGIN_ONE]++;
+          unread[b][p] = 1'b0;
+        end
+      end
+      entry_write_seen[b] = dut.entry_write_ptr[b];
+      entry_read_seen[b]  = dut.entry_read_ptr[b];
+    end
+  endtask
+
   // stimulus
   typedef enum int {UNIFORM, HOT_KEY, RUNS, TWO_HOT, FEW_BANKS, HOT_FULL_RATE} traffic_t;
 
@@ -295,7 +358,6 @@ module le_dispatch_tb;
   logic       allow_burst, single_burst;
   int         allow_left, single_left;
   int         reset_left;
-  logic       single_off;
 
   function automatic entry_t make_entry(input logic [8:0] bucket, input logic [1:0] kind);
     entry_t       e;
@@ -355,7 +417,7 @@ module le_dispatch_tb;
     traffic      = kind;
     lane_rate    = $urandom_range(30, 100);
     allow_mode   = $urandom_range(3);
-    single_mode  = single_off ? 0 : $urandom_range(3);
+    single_mode  = $urandom_range(3);
     token_rate   = $urandom_range(3) == 0 ? 0 : $urandom_range(1, 8);
     bad_rate     = $urandom_range(3) == 0 ? 10 : 0;
     hot_bank     = 4'($urandom);
@@ -486,12 +548,13 @@ module le_dispatch_tb;
     @(negedge clk);
     check_fetch();
     check_admission();
+    check_stores();
     drive();
   endtask
 
   // main loop
   int     drain_queued, drain_fetches, drain_lookups;
-  int     phase_left, phase_age, reset_age, hot_cycles;
+  int     phase_left, phase_age, reset_age, alone_age, hot_cycles;
   longint cycles, drain_limit;
 
   initial begin
@@ -500,7 +563,6 @@ module le_dispatch_tb;
       seed = 1;
     if (!$value$plusargs("cycles=%d", cycles))
       cycles = 100000;
-    single_off = $test$plusargs("single_off");
     void'($urandom(seed));
     $display("le_dispatch_tb KEY_W=%0d FETCH_LAT=%0d ADMIT_LAG=%0d seed=%0d cycles=%0d", KEY_W, FETCH_LAT,
              ADMIT_LAG, seed, cycles);
@@ -534,8 +596,12 @@ module le_dispatch_tb;
       rst_at[k]    = 1'b1;
     end
     for (int b = 0; b < 16; b++) begin
-      last_grant[b] = -10;
-      last_valid[b] = 1'b0;
+      last_grant[b]       = -10;
+      last_valid[b]       = 1'b0;
+      entry_read_seen[b]  = '0;
+      entry_write_seen[b] = '0;
+      for (int p = 0; p < 16; p++)
+        unread[b][p] = 1'b0;
     end
 
     reset_left = 4;
@@ -565,6 +631,7 @@ module le_dispatch_tb;
       end
       check_fetch();
       check_admission();
+      check_stores();
       drive();
     end
     $display("hot bucket drain: %0d queued, %0d lookups in %0d fetches", drain_queued, drain_lookups,
@@ -592,7 +659,13 @@ module le_dispatch_tb;
         reset_count++;
       end
       step();
-      if (traffic == HOT_FULL_RATE && token_rate == 0 && phase_age > 100) begin
+
+      // one hot bucket alone, once older entries of other banks have left
+      alone_age = traffic == HOT_FULL_RATE && token_rate == 0 ? alone_age + 1 : 0;
+      for (int b = 0; b < 16; b++)
+        if (b != hot_bank && model[b].size() != 0)
+          alone_age = 0;
+      if (alone_age > 50) begin
         hot_cycles++;
         if (!enq_ready)
           fail("hot stall", "a single hot bucket at two lookups per cycle stalled the lanes");
@@ -624,7 +697,7 @@ module le_dispatch_tb;
     $display("cycles of one hot bucket at full rate without a stall %0d", hot_cycles);
     for (int k = 0; k < CORNERS; k++) begin
       $display("corner: %s: %0d", corner_label[k], corner[k]);
-      if (corner[k] == 0 && !(k == SINGLE_CUT && single_off))
+      if (corner[k] == 0)
         fail("corner", $sformatf("corner not reached: %s", corner_label[k]));
     end
     if (hot_cycles == 0)

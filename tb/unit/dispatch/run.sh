@@ -10,7 +10,7 @@ jobs=${JOBS:-3}
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
   rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
-  rtl/core/le_picker.sv rtl/core/le_dispatch.sv)
+  rtl/core/le_picker.sv rtl/core/le_dispatch_grant.sv rtl/core/le_dispatch.sv)
 
 # The generated C++ is about 12 MB and takes over three minutes to compile at Verilator's
 # default -Os, against about 20 s at -O0, which costs a factor of four in run time.
@@ -32,7 +32,7 @@ if [[ ${1:-} != mutants ]]; then
   seed=${2:-1}
   cycles=${3:-100000}
   build "$root" "$key_w" "$out/tb-k$key_w"
-  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles" +single_off
+  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles"
   exit
 fi
 
@@ -66,7 +66,7 @@ plant() {
 # the unchanged design must pass the mutants' run, or no mutant can be judged
 plant "$out/mutant-base"
 build "$out/mutant-base/src" 60 "$out/mutant-base"
-if ! "$out/mutant-base/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +single_off > "$out/mutant-base/run.log" 2>&1; then
+if ! "$out/mutant-base/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$out/mutant-base/run.log" 2>&1; then
   tail -5 "$out/mutant-base/run.log"
   echo "baseline fails, so no mutant can be judged"
   exit 1
@@ -85,7 +85,7 @@ for n in "${!mutants[@]}"; do
   if ! build "$dir/src" 60 "$dir" > /dev/null; then
     echo "mutant $n: does not build ($file: $script)"
     missed=$((missed + 1))
-  elif "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +single_off > "$dir/run.log" 2>&1; then
+  elif "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$dir/run.log" 2>&1; then
     echo "mutant $n: not caught ($file: $script)"
     missed=$((missed + 1))
   else
