@@ -43,13 +43,24 @@ mutants=(
   "rtl/core/le_picker.sv|s/ONE_OF_THREE:  init\[n\] = d \&\& ones <= 3'd1;/ONE_OF_THREE:  init[n] = d \&\& ones <= 3'd2;/"
   "rtl/core/le_bank_queue_head.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
   "rtl/core/le_dispatch.sv|s/assign follows\[l\] = tail_lookup\[b\] \&\& /assign follows[l] = /"
-  "rtl/core/le_bank_queue_head.sv|s/.enable (allow), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
-  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : fetch\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : fetch[b] ? !load[b][17-k] : !load[b][16-k]/"
+  "rtl/core/le_bank_queue_head.sv|s/.enable (enable), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
+  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : pop_command\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : pop_command[b] ? !load[b][17-k] : !load[b][16-k]/"
   "rtl/core/le_dispatch.sv|s/enq_ready <= !token_waiting \&\& /enq_ready <= /"
-  "rtl/core/le_dispatch.sv|/) head (/,/);/s/.stage       (stage\[b\]),/.stage       (arrival[b]),/"
-  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(fetch[b]))/"
-  "rtl/core/le_dispatch.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
+  "rtl/core/le_dispatch.sv|s/.stage       (stage),/.stage       (arrival),/"
+  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(pop_command[b]))/"
+  "rtl/core/le_dispatch_grant.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
+  "rtl/core/le_picker.sv|s/default:       init\[n\] = a \&\& (!b || (c \&\& d));/default:       init[n] = a;/"
+  "rtl/core/le_dispatch.sv|s/quarter_stage <= stage;/quarter_stage <= arrival;/"
+  "rtl/core/le_bank_queue_head.sv|s/pop_command <= popping;/pop_command <= chosen;/"
+  "rtl/core/le_bank_queue.sv|s/read_addr <= span_addr(pop_pair ? after_two : after_one);/read_addr <= span_addr(after_one);/"
+  "rtl/core/le_dispatch.sv|s/quarter_key\[q\]  <= stage_key;/quarter_key[q]  <= enq_key;/"
+  "rtl/core/le_bank_queue_head.sv|s/assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};/assign read_ptr_popped = read_ptr + 4'd1;/"
+  "rtl/core/le_picker.sv|s/.b (single), .c (half\[0\]\[1\])/.b (!single), .c (half[0][1])/"
+  "rtl/core/le_bank_queue_head.sv|s/assign written    = |write;/assign written    = |stage;/"
+  "rtl/core/le_bank_queue.sv|s/held_odd  <= read_ptr\[0\];/held_odd  <= !read_ptr[0];/"
+  "rtl/core/le_dispatch.sv|s/tok_ready <= token_waiting \&\& (enq_ready ? lane_one\[tok_bank\] : still_one\[tok_bank\]);/tok_ready <= token_waiting;/"
+  "rtl/core/le_bank_queue.sv|s/      fetch      <= 1'b0;/      fetch      <= pop_command;/"
 )
 
 # copy of the design with one script applied, or none for the baseline
@@ -63,11 +74,19 @@ plant() {
   [[ -z $file ]] || sed -i -e "$script" "$dir/src/$file"
 }
 
-# the unchanged design must pass the mutants' run, or no mutant can be judged
+# The design's own assertions are kept from stopping a run, so that the testbench's summary
+# lists every check that failed. A run fails on its exit status or on any assertion message.
+judge() {
+  local dir=$1
+  "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +verilator+error+limit+1000000 > "$dir/run.log" 2>&1 \
+    && ! grep -q '%Error' "$dir/run.log"
+}
+
+# the unchanged design must pass, or no mutant can be judged
 plant "$out/mutant-base"
 build "$out/mutant-base/src" 60 "$out/mutant-base"
-if ! "$out/mutant-base/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$out/mutant-base/run.log" 2>&1; then
-  tail -5 "$out/mutant-base/run.log"
+if ! judge "$out/mutant-base"; then
+  grep -m5 '^error\|%Error' "$out/mutant-base/run.log" || tail -5 "$out/mutant-base/run.log"
   echo "baseline fails, so no mutant can be judged"
   exit 1
 fi
@@ -85,11 +104,11 @@ for n in "${!mutants[@]}"; do
   if ! build "$dir/src" 60 "$dir" > /dev/null; then
     echo "mutant $n: does not build ($file: $script)"
     missed=$((missed + 1))
-  elif "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$dir/run.log" 2>&1; then
+  elif judge "$dir"; then
     echo "mutant $n: not caught ($file: $script)"
     missed=$((missed + 1))
   else
-    echo "mutant $n: caught, $(grep -m1 '^error\|^%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
+    echo "mutant $n: caught, $(grep -m1 '^error\|%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
     echo "  $(grep -m1 '^failed checks' "$dir/run.log" || echo 'failed checks: none listed')"
   fi
 done
