@@ -122,13 +122,16 @@ module le_dispatch_tb;
     return is_lookup(head) && is_lookup(next) && head.bucket == next.bucket;
   endfunction
 
-  task automatic compare(input int b, input int place, input qmeta_t meta, input logic [KEY_W-1:0] key);
+  task automatic compare(input int b, input int place, input qmeta_t meta,
+                         input logic [KEY_W-1:0] key);
     entry_t want;
     want = model[b][0];
     if (meta !== want.meta)
-      fail("order", $sformatf("bank %0d meta%0d %h, expected %h (id %0d)", b, place, meta, want.meta, want.id));
+      fail("order", $sformatf("bank %0d meta%0d %h, expected %h (id %0d)", b, place, meta, want.meta,
+                              want.id));
     if (!is_token(want.meta) && key !== want.key)
-      fail("order", $sformatf("bank %0d key%0d %h, expected %h (id %0d)", b, place, key, want.key, want.id));
+      fail("order", $sformatf("bank %0d key%0d %h, expected %h (id %0d)", b, place, key, want.key,
+                              want.id));
   endtask
 
   task automatic take(input int b, input int slot);
@@ -176,7 +179,8 @@ module le_dispatch_tb;
     if ((fetch & ~eligible) != '0)
       fail("early", $sformatf("fetch %04h, eligible heads %04h", fetch, eligible));
     if ($countones(taken) < want_count)
-      fail("idle", $sformatf("fetch %04h with eligible heads %04h and room for %0d", fetch, eligible, limit));
+      fail("idle", $sformatf("fetch %04h with eligible heads %04h and room for %0d", fetch, eligible,
+                             limit));
     if ((fetch_pair & ~fetch) != '0)
       fail("pair", $sformatf("fetch_pair %04h without fetch %04h", fetch_pair, fetch));
 
@@ -304,9 +308,9 @@ module le_dispatch_tb;
       want_write = in_reset ? '0 : head_write_at[b][ring(cycle - STORE_LAG)];
       if (dut.entry_count[b] != want_count || dut.entry_read_ptr[b] !== want_read
           || dut.entry_write_ptr[b] !== want_write)
-        fail("store", $sformatf("entry store %0d holds %0d from %0d to %0d, its head store %0d from %0d to %0d",
-                                b, dut.entry_count[b], dut.entry_read_ptr[b], dut.entry_write_ptr[b],
-                                want_count, want_read, want_write));
+        fail("store", $sformatf("entry store %0d holds %0d from %0d to %0d, its head store %0d from %0d to %0d", b,
+                                dut.entry_count[b], dut.entry_read_ptr[b], dut.entry_write_ptr[b], want_count,
+                                want_read, want_write));
       if (dut.entry_write_ptr[b] - dut.entry_read_ptr[b] != 4'(dut.entry_count[b]))
         fail("store", $sformatf("entry store %0d holds %0d between pointers %0d and %0d", b,
                                 dut.entry_count[b], dut.entry_read_ptr[b], dut.entry_write_ptr[b]));
@@ -324,13 +328,15 @@ module le_dispatch_tb;
       end else begin
         for (logic [3:0] p = entry_write_seen[b]; p != dut.entry_write_ptr[b]; p++) begin
           if (unread[b][p])
-            fail("margin", $sformatf("entry store %0d wrote place %0d in cycle %0d before it was read", b, p, cycle - 1));
+            fail("store", $sformatf("entry store %0d wrote place %0d in cycle %0d before it was read", b, p,
+                                    cycle - 1));
           unread[b][p]     = 1'b1;
           written_in[b][p] = cycle - 1;
         end
         for (logic [3:0] p = entry_read_seen[b]; p != dut.entry_read_ptr[b]; p++) begin
           if (!unread[b][p] || written_in[b][p] >= cycle - 1)
-            fail("margin", $sformatf("entry store %0d read place %0d in cycle %0d, not after its write", b, p, cycle - 1));
+            fail("margin", $sformatf("entry store %0d read place %0d in cycle %0d, not after its write", b, p,
+                                     cycle - 1));
           else if (written_in[b][p] == cycle - 2)
             corner[MARGIN_ONE]++;
           unread[b][p] = 1'b0;
@@ -650,7 +656,7 @@ module le_dispatch_tb;
         phases++;
         phase_left = $urandom_range(200, 3000);
         phase_age  = 0;
-        reset_age  = (traffic != HOT_FULL_RATE && $urandom_range(4) == 0) ? $urandom_range(20, phase_left - 1) : -1;
+        reset_age  = (traffic != HOT_FULL_RATE && $urandom_range(2) == 0) ? $urandom_range(20, phase_left - 1) : -1;
       end
       phase_left--;
       phase_age++;
