@@ -78,7 +78,7 @@ plant() {
 # lists every check that failed. A run fails on its exit status or on any assertion message.
 judge() {
   local dir=$1
-  "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 +verilator+error+limit+1000000 > "$dir/run.log" 2>&1 \
+  "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=50000 +verilator+error+limit+1000000 > "$dir/run.log" 2>&1 \
     && ! grep -q '%Error' "$dir/run.log"
 }
 
