@@ -291,6 +291,7 @@ module le_dispatch_tb;
   int         head_count_at [16][RING];
   logic [3:0] head_read_at [16][RING], head_write_at [16][RING];
   logic [3:0] entry_read_seen [16], entry_write_seen [16];
+  int         store_margin [16];
   longint     written_in [16][16];
   logic       unread [16][16];
 
@@ -320,12 +321,17 @@ module le_dispatch_tb;
     end
 
     // write to read margin
-    // a pointer that moves at the start of cycle t was used for a RAM write or read in t - 1
+    // a pointer that moves at the start of cycle t was used for a RAM write or read in t - 1.
+    // The store's own margin, taken at its RAM ports, is checked for the same reads, because
+    // the pointers do not show a wrong RAM address.
     for (int b = 0; b < 16; b++) begin
       if (rst_at[ring(cycle - 1)]) begin
         for (int p = 0; p < 16; p++)
           unread[b][p] = 1'b0;
       end else begin
+        if (entry_read_seen[b] != dut.entry_read_ptr[b] && store_margin[b] < 1)
+          fail("margin", $sformatf("entry store %0d read its RAM in cycle %0d with a margin of %0d at its ports", b,
+                                   cycle - 1, store_margin[b]));
         for (logic [3:0] p = entry_write_seen[b]; p != dut.entry_write_ptr[b]; p++) begin
           if (unread[b][p])
             fail("store", $sformatf("entry store %0d wrote place %0d in cycle %0d before it was read", b, p,
@@ -344,6 +350,7 @@ module le_dispatch_tb;
       end
       entry_write_seen[b] = dut.entry_write_ptr[b];
       entry_read_seen[b]  = dut.entry_read_ptr[b];
+      store_margin[b]     = dut.entry_margin[b];
     end
   endtask
 
