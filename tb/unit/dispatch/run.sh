@@ -12,8 +12,8 @@ rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
   rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
   rtl/core/le_picker.sv rtl/core/le_dispatch_grant.sv rtl/core/le_dispatch.sv)
 
-# The generated C++ is about 12 MB and takes over three minutes to compile at Verilator's
-# default -Os, against about 20 s at -O0, which costs a factor of four in run time.
+# The C++ is compiled at -O0, because the generated code is about 19 MB. At Verilator's default
+# -Os a build of 12 MB took 200 s, and at -O0 a build takes about 20 s and runs four times slower.
 build() {
   local src=$1 key_w=$2 dir=$3
   mkdir -p "$dir"
