@@ -1,6 +1,6 @@
 # Dispatch unit testbench on the grant block
 
-The unit testbench drives `le_dispatch` at its ports and checks it against a model of the 16 queues by the rules of the specification's dispatch sections, not against a grant vector worked out in advance, so any tie between heads of equal age may go either way. The RTL is the grant block of commit 6df4fd3, merged into commit faa6de6, at which every run below was made. It runs in Verilator 5.046 only, because Icarus does not take the testbench's unpacked structures. A build takes about 25 s with three jobs and the C++ compiled at -O0, where the default -Os had taken 200 s, and 100,000 cycles run in 12 to 16 s.
+The unit testbench drives `le_dispatch` at its ports and checks it against a model of the 16 queues by the rules of the specification's dispatch sections, not against a grant vector worked out in advance, so any tie between heads of equal age may go either way. The design is the grant block of commit 6df4fd3, and every run below was made at commit faa6de6, which merges it. The testbench runs in Verilator 5.046 only, because Icarus does not take its unpacked structures. A build takes about 25 s with three jobs and the C++ compiled at -O0 (the default -Os had taken 200 s on the smaller design before the grant block), and 100,000 cycles run in 12 to 16 s.
 
 The model takes the timing from the specification: an entry accepted in cycle c can be granted from c + 3, a grant in G shows on the fetch outputs in G + 2, and enq_ready counts the pops of grants up to two cycles back. The head and entry store checks read the design's simulation signals (`head_count`, `head_read_ptr`, `head_write_ptr`, `entry_count`, `entry_read_ptr`, `entry_write_ptr`, `entry_margin`).
 
