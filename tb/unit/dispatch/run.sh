@@ -1,21 +1,30 @@
 #!/usr/bin/env bash
 # usage: run.sh [KEY_W [SEED [CYCLES]]]   run the unit testbench
 #        run.sh mutants                   check that each planted bug fails the testbench
+# JOBS sets the number of Verilator build jobs (default 3)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/dispatch
+jobs=${JOBS:-3}
 
 rtl=(rtl/le_pkg.sv rtl/core/le_dispatch_lutram.sv rtl/core/le_bank_queue.sv
   rtl/core/le_bank_queue_head.sv rtl/core/le_dispatch_lut.sv rtl/core/le_dispatch_select.sv
   rtl/core/le_picker.sv rtl/core/le_dispatch_grant.sv rtl/core/le_dispatch.sv)
 
+# The C++ is compiled at -O0, because the generated code is about 19 MB. At Verilator's default
+# -Os a build of 12 MB took 200 s, and at -O0 a build takes about 20 s and runs four times slower.
 build() {
   local src=$1 key_w=$2 dir=$3
   mkdir -p "$dir"
-  verilator --binary --timing -O2 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
-    -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
-    "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1
+  if ! verilator --binary --timing -O2 --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      -GKEY_W="$key_w" --top-module le_dispatch_tb -Mdir "$dir/obj" \
+      "${rtl[@]/#/$src/}" "$root/tb/unit/dispatch/le_dispatch_tb.sv" > "$dir/build.log" 2>&1; then
+    tail -20 "$dir/build.log"
+    echo "build failed, log in $dir/build.log"
+    return 1
+  fi
 }
 
 if [[ ${1:-} != mutants ]]; then
@@ -43,29 +52,64 @@ mutants=(
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
   "rtl/core/le_picker.sv|s/default:       init\[n\] = a \&\& (!b || (c \&\& d));/default:       init[n] = a;/"
   "rtl/core/le_dispatch.sv|s/quarter_stage <= stage;/quarter_stage <= arrival;/"
+  "rtl/core/le_bank_queue_head.sv|s/pop_command <= popping;/pop_command <= chosen;/"
+  "rtl/core/le_bank_queue.sv|s/read_addr <= span_addr(pop_pair ? after_two : after_one);/read_addr <= span_addr(after_one);/"
+  "rtl/core/le_dispatch.sv|s/quarter_key\[q\]  <= stage_key;/quarter_key[q]  <= enq_key;/"
+  "rtl/core/le_bank_queue_head.sv|s/assign read_ptr_popped = read_ptr + 4'd1 + {3'b000, pair};/assign read_ptr_popped = read_ptr + 4'd1;/"
+  "rtl/core/le_picker.sv|s/.b (single), .c (half\[0\]\[1\])/.b (!single), .c (half[0][1])/"
+  "rtl/core/le_bank_queue_head.sv|s/assign written    = |write;/assign written    = |stage;/"
+  "rtl/core/le_bank_queue.sv|s/held_odd  <= read_ptr\[0\];/held_odd  <= !read_ptr[0];/"
+  "rtl/core/le_dispatch.sv|s/tok_ready <= token_waiting \&\& (enq_ready ? lane_one\[tok_bank\] : still_one\[tok_bank\]);/tok_ready <= token_waiting;/"
+  "rtl/core/le_bank_queue.sv|s/      fetch      <= 1'b0;/      fetch      <= pop_command;/"
 )
 
-missed=0
-for n in "${!mutants[@]}"; do
-  IFS='|' read -r file script <<< "${mutants[$n]}"
-  dir=$out/mutant-$n
+# copy of the design with one script applied, or none for the baseline
+plant() {
+  local dir=$1 file=${2:-} script=${3:-}
   rm -rf "$dir/src"
   mkdir -p "$dir/src/rtl/core"
   for f in "${rtl[@]}"; do
     cp "$root/$f" "$dir/src/$f"
   done
-  sed -i -e "$script" "$dir/src/$file"
+  [[ -z $file ]] || sed -i -e "$script" "$dir/src/$file"
+}
+
+# The design's own assertions are kept from stopping a run, so that the testbench's summary
+# lists every check that failed. A run fails on its exit status or on any assertion message.
+judge() {
+  local dir=$1
+  "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=50000 +verilator+error+limit+1000000 > "$dir/run.log" 2>&1 \
+    && ! grep -q '%Error' "$dir/run.log"
+}
+
+# the unchanged design must pass, or no mutant can be judged
+plant "$out/mutant-base"
+build "$out/mutant-base/src" 60 "$out/mutant-base"
+if ! judge "$out/mutant-base"; then
+  grep -m5 '^error\|%Error' "$out/mutant-base/run.log" || tail -5 "$out/mutant-base/run.log"
+  echo "baseline fails, so no mutant can be judged"
+  exit 1
+fi
+
+missed=0
+for n in "${!mutants[@]}"; do
+  IFS='|' read -r file script <<< "${mutants[$n]}"
+  dir=$out/mutant-$n
+  plant "$dir" "$file" "$script"
   if cmp -s "$root/$file" "$dir/src/$file"; then
     echo "mutant $n: pattern not found in $file"
     missed=$((missed + 1))
     continue
   fi
-  build "$dir/src" 60 "$dir"
-  if "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=20000 > "$dir/run.log" 2>&1; then
+  if ! build "$dir/src" 60 "$dir" > /dev/null; then
+    echo "mutant $n: does not build ($file: $script)"
+    missed=$((missed + 1))
+  elif judge "$dir"; then
     echo "mutant $n: not caught ($file: $script)"
     missed=$((missed + 1))
   else
-    echo "mutant $n: caught, $(grep -m1 '^error\|^%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
+    echo "mutant $n: caught, $(grep -m1 '^error\|%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
+    echo "  $(grep -m1 '^failed checks' "$dir/run.log" || echo 'failed checks: none listed')"
   fi
 done
 
