@@ -168,8 +168,11 @@ def main():
     freed = 0
     for chain_root, members in chains.items():
         members.add(chain_root)
-        kinds = {wanted.get(name) for name in members}
+        kinds = {wanted.get(name) for name in members} - {None}
         if len(kinds) == 1:
+            region = kinds.pop()
+            for name in members:
+                wanted[name] = region
             continue
         for name in members:
             if wanted.pop(name, None) is not None:
