@@ -93,6 +93,8 @@ Bank model
 
 The bank model runs the core cycle by cycle, with the SRAMs on their own clock. One bank queue feeds the picker, which grants the head, together with the next entry when that entry carries the same-bucket flag. A fetch reads or writes the bucket, the result passes two match stages, and at the route stage every lookup becomes one SRAM item (a read for a hit, a pass for a miss) while a write token's result word enters both SRAM queues. Each SRAM serves its queue in order, and its returns reach the core through a clock crossing, so the core sees them an arbitrary time later. The update engine runs one insert or delete at a time with a read token and a write token, and it waits for both SRAMs to acknowledge an insert's write. Two keys share one bucket of one way, so a delete and a re-insert of the other key reuse the same slot and the same result word. An SRAM reset and a core reset can each fall anywhere once.
 
+The paired configuration adds a second bank, whose fetch can join each grant with up to two lookups, all misses, so one cycle's grant carries up to four items. An SRAM reset there closes its SRAM for any number of cycles before it reopens. The route pushes at most one pair entry of two items into each open SRAM per cycle, and only into an SRAM whose room was checked at the items' grant. While an SRAM is closed or misses the pending write, a grant carries at most two items and only the other SRAM's room is checked. A lookup that finds no place at the route is answered there with status error.
+
 +----------------------+-------------------------------------------------------------+
 | Check                | Meaning                                                     |
 +======================+=============================================================+
@@ -109,10 +111,27 @@ The bank model runs the core cycle by cycle, with the SRAMs on their own clock. 
 +----------------------+-------------------------------------------------------------+
 | overflow             | no SRAM queue is pushed while full                          |
 +----------------------+-------------------------------------------------------------+
+| answered             | every granted lookup is answered exactly once, by an SRAM   |
+|                      | return or at the route                                      |
++----------------------+-------------------------------------------------------------+
+| cap                  | a lookup granted while an SRAM was closed or missed the     |
+|                      | write finds a place at the route                            |
++----------------------+-------------------------------------------------------------+
 | deadlock             | some rule can always change the state                       |
 +----------------------+-------------------------------------------------------------+
 
-The record check is stricter than the interface, which allows the old or the new result of a lookup's own key. Five covers make sure that the races are reached: two lookups sharing a fetch, a read served after its slot was rewritten, an SRAM read aborted by a reset, a mirrored write replayed, and a core reset with a write pending. The run explores 4.2 M states.
+The record check is stricter than the interface, which allows the old or the new result of a lookup's own key. The answered check counts lookups from their grant, so it holds at every state in which the pipeline and both SRAM queues are empty. Seven covers make sure that the races are reached: two lookups sharing a fetch, a read served after its slot was rewritten, an SRAM read aborted by a reset, a mirrored write replayed, a core reset with a write pending, four items granted in one cycle, and a lookup answered at the route. The first configuration cannot reach the last two.
+
++---------------+----------------------------------------------------------+------------------+
+| Run           | Size                                                     | SRAM reset       |
++===============+==========================================================+==================+
+| ``bank``      | 2 keys, 3 results, queue 2, SRAM queues 3, one bank      | instant          |
++---------------+----------------------------------------------------------+------------------+
+| ``bank_pair`` | 1 key, 2 results, queue 2, SRAM queues 3, a second       | held             |
+|               | bank of up to two lookups per grant                      |                  |
++---------------+----------------------------------------------------------+------------------+
+
+Both runs have one SRAM reset and one core reset.
 
 Bank rules
 ~~~~~~~~~~
@@ -123,12 +142,12 @@ A mirrored write is pending from its write token's fetch until both SRAMs have a
 
 The core learns of an SRAM reset before that SRAM's request queue takes anything new. It takes the replay decision at that moment, not when the aborted write's return arrives, and it ignores that return. A read or pass aborted by an SRAM reset is answered with status error.
 
-The picker grants only when each SRAM queue has room for the batch, for the fetch ahead of it, and for one replayed write. The update engine starts a command only when no mirrored write is pending.
+The picker grants only when each SRAM queue that can take reads has room for the batch, for the fetch ahead of it, and for one replayed write, and a batch goes only to those queues. While an SRAM is closed or misses the pending write, a cycle's grant carries at most two items, because the route pushes at most one pair entry into each SRAM per cycle. Without this cap a lookup granted after the close finds no place at the route. A lookup granted before the close that finds no place is answered with status error there. Without that answer its tag is never answered, since an SRAM reset starts no retrain. The update engine starts a command only when no mirrored write is pending.
 
 Bank model limits
 ~~~~~~~~~~~~~~~~~
 
-The model has one bank, so the picker's age order and its two grants to distinct banks are not exercised. The bucket has one way, and its write is atomic by construction, so a torn bucket is not modelled. Only insert and delete are issued, and the result word's code and the bucket parity are left out. Lookups arrive at most one per cycle, the bank queue holds two entries and each SRAM queue three. Lookups dropped by a core reset are not followed, since the link's tag map answers them. Liveness is not checked beyond rumur's deadlock detection.
+The model has one bank with a table, so the picker's age order is not exercised, and the second bank of the paired configuration only offers misses that compete for SRAM places. The core learns of an SRAM reset and the SRAM aborts its queue in one step, so the cycles between the port's close and the start of its abort, in which the port may still serve items pushed before the close, are argued in the specification and checked in simulation rather than here. The route's answer queues have no depth limit in the model. The bucket has one way, and its write is atomic by construction, so a torn bucket is not modelled. Only insert and delete are issued, and the result word's code and the bucket parity are left out. Lookups arrive at most one per cycle, the bank queue holds two entries and each SRAM queue three. Lookups dropped by a core reset are not followed, since the link's tag map answers them. Liveness is not checked beyond rumur's deadlock detection.
 
 Bank testbench cases
 ~~~~~~~~~~~~~~~~~~~~

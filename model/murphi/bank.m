@@ -5,6 +5,9 @@ const
   SRAM_DEPTH   : 3;
   SRAM_RESETS  : 1;
   CORE_RESETS  : 1;
+  OTHER_ITEMS  : 0;
+  RESET_HELD   : 0;
+  IN_FLIGHT    : 20;
 
 type
   key_t    : 0..KEYS-1;
@@ -27,9 +30,12 @@ type
   fetch_t : record
     valid  : boolean;
     kind   : kind_t;
-    count  : 1..2;
+    count  : 0..2;
     hit    : array [lane_t] of boolean;
     expect : array [lane_t] of result_t;
+    other  : 0..OTHER_ITEMS;
+    capped : boolean;
+    room   : array [sram_t] of boolean;
   end;
 
   item_t : record
@@ -62,6 +68,9 @@ var
   pending      : record active : boolean; travelling : boolean; data : result_t;
                         queued : array [sram_t] of boolean; acked : array [sram_t] of boolean; end;
 
+  closed       : array [sram_t] of boolean;
+  unanswered   : 0..IN_FLIGHT;
+
   sram_resets_left : 0..SRAM_RESETS;
   core_resets_left : 0..CORE_RESETS;
 
@@ -73,24 +82,47 @@ begin
   return bucket_valid & bucket_key = k;
 end;
 
--- an sram can take reads unless it misses the pending write
+-- an sram can take reads while it is open and does not miss the pending write
 function readable(s : sram_t) : boolean;
 begin
-  return !pending.active | pending.travelling | pending.queued[s] | pending.acked[s];
+  return !closed[s] &
+         (!pending.active | pending.travelling | pending.queued[s] | pending.acked[s]);
+end;
+
+function all_readable() : boolean;
+begin
+  return forall s : sram_t do readable(s) end;
+end;
+
+-- places a fetch can take in one sram queue, which the route fills with at
+-- most one pair entry per cycle
+function load(f : fetch_t) : 0..2;
+begin
+  if !f.valid then
+    return 0;
+  elsif f.count + f.other > 2 then
+    return 2;
+  end;
+  return f.count + f.other;
 end;
 
 -- the result path must take the batch and the fetch ahead of it, with one
--- place in each sram queue kept for a replayed write
-function room_for(batch : 0..2) : boolean;
-var ahead : 0..2;
+-- place in each readable sram queue kept for a replayed write; while an sram
+-- is closed or misses the write, only the other one's room counts and a
+-- cycle's grant takes at most two places
+function room_for(g : fetch_t) : boolean;
 begin
-  ahead := 0;
-  if route.valid then
-    ahead := route.count;
-  end;
   return forall s : sram_t do
-    sram_count[s] + ahead + batch + 1 <= SRAM_DEPTH
+    !readable(s) | sram_count[s] + load(route) + load(g) + 1 <= SRAM_DEPTH
   end & exists s : sram_t do readable(s) end;
+end;
+
+procedure answer();
+begin
+  if unanswered = 0 then
+    error "lookup answered twice";
+  end;
+  unanswered := unanswered - 1;
 end;
 
 procedure sram_push(s : sram_t; it : item_t);
@@ -166,6 +198,7 @@ begin
     sram_count[s] := 0;
     undefine sram_queue[s];
   end;
+  unanswered := 0;
 end;
 
 startstate
@@ -181,6 +214,9 @@ begin
   undefine pending;
   pending.active := false;
 
+  for s : sram_t do
+    closed[s] := false;
+  end;
   sram_resets_left := SRAM_RESETS;
   core_resets_left := CORE_RESETS;
 
@@ -206,7 +242,7 @@ ruleset operation : operation_t; k : key_t do
 end;
 
 -- one core clock cycle
-ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
+ruleset arrival : 0..KEYS; first : sram_t; second : sram_t; extra : 0..OTHER_ITEMS do
   rule "core cycle"
     true
   ==>
@@ -215,42 +251,66 @@ ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
       it : item_t;
       s : sram_t;
       batch : 0..2;
+      others : 0..OTHER_ITEMS;
+      ours : 0..2;
+      places : array [sram_t] of 0..2;
+      granted : boolean;
       seen_valid : boolean;
       seen_key : key_t;
   begin
-    -- route stage
+    -- route stage, with one pair entry of two places in each sram that had
+    -- room at the grant and is still open
     if route.valid then
+      for t : sram_t do
+        places[t] := 0;
+        if !closed[t] & route.room[t] then
+          places[t] := 2;
+        end;
+      end;
+      ours := 0;
       if route.kind = WRITE_TOKEN then
         if pending.active then
           pending.travelling := false;
           for t : sram_t do
-            write_pending(t);
+            if places[t] > 0 then
+              write_pending(t);
+              places[t] := places[t] - 1;
+            end;
           end;
         end;
       elsif route.kind = LOOKUP then
-        for l : lane_t do
-          if l < route.count then
-            if l = 0 then
-              s := first;
-            else
-              s := second;
+        ours := route.count;
+      end;
+
+      for l : 0..3 do
+        if l < ours + route.other then
+          if l = 0 then
+            s := first;
+          else
+            s := second;
+          end;
+          if !readable(s) | places[s] = 0 then
+            s := 1 - s;
+          end;
+          if !readable(s) | places[s] = 0 then
+            cover "lookup answered with error at the route" true;
+            if route.capped then
+              error "lookup granted under the cap finds no place";
             end;
-            if !readable(s) then
-              s := 1 - s;
-            end;
-            if !readable(s) then
-              error "no sram can take a lookup";
-            end;
+            answer();
+          else
             undefine it;
             it.done := false;
             it.failed := false;
-            if route.hit[l] then
-              it.kind := SR_READ;
-              it.data := route.expect[l];
-            else
-              it.kind := SR_PASS;
+            it.kind := SR_PASS;
+            if l < ours then
+              if route.hit[l] then
+                it.kind := SR_READ;
+                it.data := route.expect[l];
+              end;
             end;
             sram_push(s, it);
+            places[s] := places[s] - 1;
           end;
         end;
       end;
@@ -259,7 +319,7 @@ ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
     -- replay of a write an sram missed
     for t : sram_t do
       if pending.active & !pending.travelling & !pending.queued[t] & !pending.acked[t] &
-         sram_count[t] < SRAM_DEPTH then
+         !closed[t] & sram_count[t] < SRAM_DEPTH then
         cover "mirrored write replayed" true;
         write_pending(t);
       end;
@@ -268,7 +328,7 @@ ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
     route := match;
 
     -- grant and fetch
-    clear_fetch(f);
+    undefine f;
     batch := 0;
     if queue_count > 0 then
       batch := 1;
@@ -276,11 +336,30 @@ ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
         batch := 2;
       end;
     end;
-    if batch > 0 & room_for(batch) then
-      f.valid := true;
+    -- while an sram is closed or misses the pending write, one fetch of at most two items
+    others := extra;
+    if !all_readable() & batch > 0 then
+      others := 0;
+    end;
+    f.valid := batch + others > 0;
+    f.kind := LOOKUP;
+    if batch > 0 then
       f.kind := queue[0].kind;
-      f.count := batch;
+    end;
+    f.count := batch;
+    f.other := others;
+    f.capped := !all_readable();
+    for t : sram_t do
+      f.room[t] := readable(t);
+    end;
+    granted := f.valid & room_for(f);
+    if granted then
       cover "two lookups share a fetch" batch = 2;
+      cover "four items granted in one cycle" batch + others = 4;
+      unanswered := unanswered + others;
+      if f.kind = LOOKUP then
+        unanswered := unanswered + batch;
+      end;
 
       -- the read port shows the bucket as it was at the start of the cycle
       seen_valid := bucket_valid;
@@ -340,6 +419,9 @@ ruleset arrival : 0..KEYS; first : sram_t; second : sram_t do
         end;
       end;
     end;
+    if !granted then
+      clear_fetch(f);
+    end;
     match := f;
 
     -- update engine
@@ -383,6 +465,9 @@ ruleset s : sram_t do
     if it.kind = SR_WRITE & !it.failed then
       pending.acked[s] := true;
     end;
+    if it.kind != SR_WRITE then
+      answer();
+    end;
   end;
 
   rule "sram serves a request"
@@ -410,10 +495,11 @@ ruleset s : sram_t do
   -- a started access finishes, and the core learns of the reset before the
   -- request queue takes anything new
   rule "sram reset"
-    sram_resets_left > 0
+    sram_resets_left > 0 & !closed[s]
   ==>
   begin
     sram_resets_left := sram_resets_left - 1;
+    closed[s] := RESET_HELD > 0;
     for i : 0..SRAM_DEPTH-1 do
       if i < sram_count[s] & !sram_queue[s][i].done then
         sram_queue[s][i].done := true;
@@ -424,6 +510,15 @@ ruleset s : sram_t do
         end;
       end;
     end;
+  end;
+end;
+
+ruleset s : sram_t do
+  rule "sram reset ends"
+    closed[s]
+  ==>
+  begin
+    closed[s] := false;
   end;
 end;
 
@@ -452,3 +547,6 @@ invariant "mirrors equal when no write is pending"
 invariant "result word matches the table when no write is pending"
   (!pending.active & bucket_valid) ->
     forall s : sram_t do sram_word[s] = table_result end;
+
+invariant "every granted lookup is answered"
+  (!match.valid & !route.valid & sram_count[0] = 0 & sram_count[1] = 0) -> unanswered = 0;

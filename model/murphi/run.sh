@@ -5,6 +5,7 @@ set -u
 models=$(cd "$(dirname "$0")" && pwd)
 out=${1:-$models/../../build/murphi}
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-3}
 mkdir -p "$out" || exit 1
 failures=0
 
@@ -38,14 +39,15 @@ configure() {
   mv "$target.new" "$target"
 }
 
-# check one model; expect is pass, pass without one named cover that the
-# configuration cannot reach, or the text of the error it must report
+# check one model; expect is pass, pass without the named covers (separated
+# by semicolons) that the configuration cannot reach, or the text of the
+# error it must report
 check() {
   local name=$1 model=$2 expect=$3
   shift 3
   local log=$out/$name.log
 
-  if ! rumur "$@" "$model" -o "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
+  if ! rumur --threads "$threads" "$@" "$model" -o "$out/$name.c" > "$out/$name.rumur.log" 2>&1; then
     echo "FAIL $name: rumur did not translate the model"
     failures=$((failures + 1))
     return
@@ -82,12 +84,14 @@ check() {
       failures=$((failures + 1))
     fi
   elif [ "${expect#uncovered=}" != "$expect" ]; then
-    local unhit
-    unhit=$(grep 'not hit$' "$log" | sed 's/^[[:space:]]*//')
-    if [ "$status" = 1 ] && [ "$unhit" = "cover \"${expect#uncovered=}\" not hit" ] &&
-       grep -q '^[[:space:]]*1 error(s) found\.' "$log" &&
+    local unhit wanted count
+    unhit=$(grep 'not hit$' "$log" | sed 's/^[[:space:]]*//' | sort)
+    wanted=$(echo "${expect#uncovered=}" | tr ';' '\n' | sed 's/.*/cover "&" not hit/' | sort)
+    count=$(echo "$wanted" | wc -l)
+    if [ "$status" = 1 ] && [ "$unhit" = "$wanted" ] &&
+       grep -q "^[[:space:]]*$count error(s) found\\." "$log" &&
        ! grep -q '^The following is the error trace' "$log"; then
-      echo "PASS $name: $states states in $seconds s, cover \"${expect#uncovered=}\" out of reach"
+      echo "PASS $name: $states states in $seconds s, out of reach: ${expect#uncovered=}"
     else
       echo "FAIL $name: ${reported:-exit status $status} after $states states"
       failures=$((failures + 1))
@@ -128,15 +132,23 @@ mutant link_set_before_clear "$out/link.m" "error owed for a tag with a current 
 mutant link_epoch_wraps "$out/link_retrains.m" "hit of an older epoch after a retrain"
 mutant link_sequence_restarts_at_lock "$out/link.m" "tag set twice in the map"
 
-# bank pipeline
+# bank pipeline: one fetch per cycle with instant sram resets, then a second
+# bank's items beside it with a reset held over many cycles
 configure "$models/bank.m" "$out/bank.m"
-check bank "$out/bank.m" pass
+check bank "$out/bank.m" \
+  "uncovered=four items granted in one cycle;lookup answered with error at the route"
+configure "$models/bank.m" "$out/bank_pair.m" OTHER_ITEMS=2 RESET_HELD=1 KEYS=1 RESULTS=2
+check bank_pair "$out/bank_pair.m" pass
 
 mutant bank_token_paired "$out/bank.m" "lookup compared against another version of its bucket"
 mutant bank_pending_write_reset_with_core "$out/bank.m" \
   'invariant "result word matches the table when no write is pending" failed'
 mutant bank_sram_reset_seen_late "$out/bank.m" "lookup reads another record than its fetch saw"
 mutant bank_write_at_fetch "$out/bank.m" "lookup reads another record than its fetch saw"
+mutant bank_aborted_write_acked "$out/bank.m" "lookup reads another record than its fetch saw"
+mutant bank_no_cap "$out/bank_pair.m" "lookup granted under the cap finds no place"
+mutant bank_no_route_answer "$out/bank_pair.m" \
+  'invariant "every granted lookup is answered" failed'
 
 if [ "$failures" != 0 ]; then
   echo "$failures model check(s) failed"
