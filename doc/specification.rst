@@ -170,7 +170,9 @@ Interface timing
 SRAM interface
 ~~~~~~~~~~~~~~
 
-Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. The wait does not look at the abort flag, so an aborted write may also wait. During a reset of one SRAM port alone, the request side shows no room within two core cycles, every queued or in-flight item then returns with its error flag set and makes no new access, and an access already started at the pins finishes.
+Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. The wait does not look at the abort flag, so an aborted write may also wait.
+
+During a reset of one SRAM port alone, the port lowers ``sram_open`` and shows no room within two core cycles. The core places nothing new into the port from the cycle after, so its last push reaches the FIFO at most three cycles after ``sram_open`` falls. The port starts its abort five core cycles after ``sram_open`` falls, from a request that crosses to sram_clk. From then every queued item returns with its error flag set and makes no access, while an access already started at the pins finishes. The abort lasts until the reset is released and the request FIFO is empty, so no item behind an aborted one is ever served. The port then raises ``sram_open`` again. The core side requests the next abort only after it has seen the previous abort's end flag fall, so every close gets an abort of its own.
 
 Address, control and write data leave from I/O registers, the SRAM clock is forwarded inverted through an ODDRX1F so that the SRAM samples half a cycle after the address leaves, and read data is captured in I/O registers on the capture clock. The budget below takes each figure from the speed grade 7 timing database (D) or assumes it until a part and a board are chosen (A).
 
@@ -353,12 +355,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival
    * - ``sram_clk``
      - ``core_clk``
-     - port reset seen (``u_port_down`` in each SRAM port)
+     - port reset seen (``u_port_down``) and abort done (``u_port_done``) in each SRAM port
      - two-flop synchronizer, level
      - level arrival
    * - ``core_clk``
      - ``sram_clk``
-     - port closed (``u_port_closed``) and ``core_rst`` (``u_core_down``, from the port's own core_clk register ``u_core_reset``) in each SRAM port
+     - abort request (``u_port_closed``, from the flop ``shut``) and ``core_rst`` (``u_core_down``, from the port's own core_clk register ``u_core_reset``) in each SRAM port
      - two-flop synchronizers, levels
      - level arrival
    * - pin, PLLs, ``mgmt_clk``
@@ -562,14 +564,56 @@ Each bank is eight 512 x 36 EBRs, so 512 buckets of 288 bits. The ways are inter
 Result path
 ~~~~~~~~~~~
 
-Every lookup result becomes one SRAM request item. A hit reads the slot's result word, and a miss or error passes through with its reply. Items go to the SRAM with more room. A write token's result word travels the same pipeline and enters both SRAM request queues in one cycle, at the stage where hits enter. A mirrored write is pending from its write token's fetch until both SRAMs acknowledge it, and the pending record is held outside the core reset. No read goes to an SRAM that misses the pending write, and an aborted write's return is not an acknowledgement. The core must learn of an SRAM reset before that SRAM's request queue takes anything new, and decide the replay at that moment. After a core reset no lookup is granted until the replay is queued. The picker grants only when each SRAM queue has room for the batch, the fetch ahead of it and one replayed write, and the update engine starts a command only when no mirrored write is pending. These rules were decided with the bank pipeline model. The response merge takes one return per SRAM per cycle, checks the result word's code, and writes up to two replies per cycle into the transmit FIFO.
+Every lookup result becomes one SRAM request item. A hit reads the slot's result word, and a miss or error passes through with its reply. Items go to the SRAM with more room. A write token's result word travels the same pipeline and enters both SRAM request queues in one cycle, at the stage where hits enter. The response merge takes one return per SRAM per cycle, checks the result word's code, and writes up to two replies per cycle into the transmit FIFO.
+
+A mirrored write is pending from its write token's fetch until both SRAMs acknowledge it, and the pending record is held outside the core reset. The update engine starts a command only when no mirrored write is pending, so at most one write is pending at a time. After a core reset the engine replays the write to both SRAMs, and no lookup is granted until both have acknowledged it. The rules of this section were decided with the bank pipeline model.
+
+The route keeps three things per SRAM.
+
++----------------+-----------------------------------------------------------------------------+
+| State          | Meaning                                                                     |
++================+=============================================================================+
+| ``open_seen``  | ``sram_open`` registered; nothing is placed into a closed SRAM              |
++----------------+-----------------------------------------------------------------------------+
+| ``owes``       | the SRAM misses the pending write and takes no lookup and no probe          |
++----------------+-----------------------------------------------------------------------------+
+| ``generation`` | four bits, advanced at every close and carried in the tag of every write    |
++----------------+-----------------------------------------------------------------------------+
+
+An SRAM is usable while it is open and owes nothing. The rules are these:
+
+- In the cycle the route sees ``sram_open`` fall, the SRAM owes the write if one is pending and that SRAM has not acknowledged it, and its generation advances. The decision never waits for the aborted write's return.
+- A write goes to every SRAM that was booked at its grant and is still open. An SRAM that does not take it owes it.
+- An SRAM that owes the write and is open again gets it replayed alone, as item 0 of a pair entry with a booking of its own, once the write token's bank write has passed the route. Placing the write clears the debt.
+- A write's return is an acknowledgement only without the error flag and with the SRAM's current generation. The return of a write placed before a close therefore never counts, whether it was aborted or served, and the replay decides.
+
+Each cycle that may grant books one pair entry in the request FIFO of every usable SRAM, and that cycle's items go only to an SRAM that was booked at their grant and is still open. While one SRAM is not usable, the route raises ``single``, registered beside ``allow``, and the picker grants at most one fetch in that cycle, so its items fit the one pair entry of the usable SRAM. The permission then follows that SRAM's room alone.
+
+Items granted before ``single`` reaches the picker can outnumber the places that are left. The route sees ``sram_open`` fall a cycle after the port lowers it and raises ``single`` a cycle later, so grants of GATHER_LAG + 1 cycles (8 at GATHER_LAG = 7) meet the closed SRAM at the route. Each such cycle brings up to four lookups to two places, or to none when both SRAMs close together. The route answers every lookup that finds no place with status error. It keeps one queue of 16 entries per position of the cycle's four, since the replies may leave in any order, and each position receives at most one lookup in each of those cycles. The response merge takes an answered lookup into a return place that its buffer leaves empty, so these replies use the same transmit credit as the others.
+
+One SRAM in reset
+~~~~~~~~~~~~~~~~~
+
+An SRAM serves one item per sram_clk cycle, which is 120 M items/s, and every lookup takes one item, so one SRAM alone carries at most 120 M lookups/s, less one item for each write. While one SRAM is in reset the picker grants one fetch per core cycle, which is 75 M fetches/s. Lookups of distinct buckets are therefore carried at 75 M/s, and only pairs of one bucket can approach the SRAM's 120 M/s.
+
++-------------------------------------------+---------------------------+-------------------------+
+| Quantity                                  | L2                        | Flow                    |
++===========================================+===========================+=========================+
+| rate carried, distinct buckets            | 75 M/s of 120 M/s offered | 75 M/s of 75 M/s        |
++-------------------------------------------+---------------------------+-------------------------+
+| backlog after a 1.16 us reset             | 52 requests               | none                    |
++-------------------------------------------+---------------------------+-------------------------+
+| latency while the reset lasts             | up to 2.0 us              | up to 2.0 us            |
++-------------------------------------------+---------------------------+-------------------------+
+
+At the full L2 rate the backlog grows by 45 M requests/s, which is 52 requests over a reset held for 1.16 us by a CONTROL write (a 960 ns transfer and 200 ns with CS# high). A reset held longer brings the host to its outstanding limit, where the latency is 144 / 75 M/s = 1.92 us plus the frame and serialization time outside the host's count, as at a saturated bank (2,002 ns in run ``sim-release-r1``). The flow image runs at exactly the one-fetch rate, so any burst above it backs up in the same way. Before the change the permission needed room in both SRAMs and no grant was made for the whole reset (about 87 core cycles for 1.16 us).
 
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
 
 A grant in cycle G is fetched in cycle F = G + 1. The bucket RAM is read (or written, for a write token) in F, its output appears in F+1 and is held in the EBR output register in F+2, the key compares are made per EBR slice with the parity partials in F+3, and the result bus carries the status and slot of up to two lookups, a write token's SRAM write or a token's completion in F+4. Every operation leaves its bank exactly four cycles after its fetch. The buses of each quarter of the banks are ORed into a register in F+5 and gathered into one register in F+6, where the items are packed in order. Item 1 of a bus never comes without item 0, so the packing is one multiplexer per place. In F+7 the packed items are held in registers together with the choice of item, write or probe for each SRAM request slot, and all items of one cycle enter the SRAM request FIFOs together at G + 9, which keeps each bank's order. The route takes a probe or a replayed write no earlier than the cycle after the update engine raises it. A write token must be fetched at least two cycles after the update engine hands it over, because each bank keeps its own copy of the write data.
 
-A grant pushes at most one pair entry into each SRAM request FIFO at G + 9, and the room is assumed to show a push within two cycles, so every cycle that may grant keeps one entry of each FIFO reserved from that cycle through G + 10. The grant permission for the next cycle is high only if both rooms exceed those reservations, so continuous grants need at least 12 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
+A grant pushes at most one pair entry into each SRAM request FIFO at G + 9, and the room is assumed to show a push within two cycles, so every cycle that may grant keeps one entry of each usable FIFO reserved from that cycle through G + 10. The grant permission for the next cycle is high only if the room of every usable SRAM exceeds its reservations, so continuous grants need at least 12 of the 32 pair entries free. It is also low while the update engine holds grants. The response merge keeps a two-entry buffer behind each SRAM return FIFO. A buffer pops its FIFO whenever its own count is below two, so a pop depends only on that count, the FIFO's registered valid flag and the core reset. The merge takes at most one return from each buffer per cycle and pushes its reply three cycles after the take. The syndrome is registered with the taken item, the corrected word a cycle later, and the packed replies, their epoch and the event counts in the third cycle. The transmit room is also assumed to show a push within two cycles. It is registered, and the permission to take a reply is registered from that copy, so a reply is taken only when the room seen two cycles earlier exceeds the number of cycles among the last six that took a reply, the most recent cycle always counting as one. Continuous replies therefore need 7 of the 512 transmit entries free. When the heads of the two buffers carry different epochs, SRAM B's return waits a cycle, because the replies of one push share an epoch.
 
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
@@ -627,7 +671,7 @@ Each domain has its own reset, synchronized to its clock and released after its 
 | SRAM A or B    | stops new commands at that SRAM's request FIFO, lets a started access finish, |
 |                | returns reads in flight with status error, and replays every mirrored write   |
 |                | that SRAM missed before it serves reads again; meanwhile all reads go to the  |
-|                | other SRAM                                                                    |
+|                | other SRAM and the picker grants one fetch per cycle                          |
 +----------------+-------------------------------------------------------------------------------+
 | core           | restarts the queues, picker and update engine, forces both link directions to |
 |                | retrain, and the tag map answers the dropped requests; the pending mirrored   |

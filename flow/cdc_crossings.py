@@ -139,6 +139,9 @@ SYNCS = [
     sync("SRAM port A closed", "level", "core_clk", "sram_clk", "u_shell.u_sram_a.u_port_closed", 1,
          rtl=["le_sram_port.u_port_closed"]),
     sync("SRAM port B closed", "level", "core_clk", "sram_clk", "u_shell.u_sram_b.u_port_closed", 1),
+    sync("SRAM port A abort done", "level", "sram_clk", "core_clk", "u_shell.u_sram_a.u_port_done", 1,
+         rtl=["le_sram_port.u_port_done"]),
+    sync("SRAM port B abort done", "level", "sram_clk", "core_clk", "u_shell.u_sram_b.u_port_done", 1),
     # each port registers core_rst in its own primitive first, so both synchronizers are kept
     crossing("core reset to SRAM ports", "level", "core_clk", "sram_clk", r"^u_shell\.u_sram_[ab]\.u_core_down\.",
              start=r"^u_shell\.u_sram_[ab]\.u_core_reset", count=2, rtl=["le_sram_port.u_core_down"]),

@@ -54,6 +54,7 @@ module le_top
   logic [1:0][1:0]      sreq_push;
   sram_req_t [1:0][1:0] sreq;
   logic [1:0][5:0]      sreq_room;
+  logic [1:0]           sram_open;
   logic [1:0]           sret_valid;
   sram_ret_t [1:0]      sret;
   logic [1:0]           sret_pop;
@@ -83,7 +84,7 @@ module le_top
     .core_clk, .core_rst,
     .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
-    .sreq_push, .sreq, .sreq_room,
+    .sreq_push, .sreq, .sreq_room, .sram_open,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,
     .snap_req, .snap_done, .count_index, .count_word,
@@ -94,7 +95,7 @@ module le_top
     .core_clk, .core_rst,
     .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
-    .sreq_push, .sreq, .sreq_room,
+    .sreq_push, .sreq, .sreq_room, .sram_open,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,
     .snap_req, .snap_done, .count_index, .count_word

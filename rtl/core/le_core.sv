@@ -18,6 +18,7 @@ module le_core #(
   output logic [1:0][1:0]                        sreq_push,
   output le_pkg::sram_req_t [1:0][1:0]           sreq,
   input  logic [1:0][5:0]                        sreq_room,
+  input  logic [1:0]                             sram_open,
 
   input  logic [1:0]                             sret_valid,
   input  le_pkg::sram_ret_t [1:0]                sret,
@@ -101,6 +102,8 @@ module le_core #(
   logic                   replay_valid;
   logic [14:0]            replay_slot;
   logic                   replay_ready;
+  logic [1:0]             unacked;
+  logic                   write_ahead;
 
   // busy is only needed by the register port, which sees it through the command handshake
   /* verilator lint_off PINCONNECTEMPTY */
@@ -112,7 +115,7 @@ module le_core #(
     .tok_done, .tok_beat_valid(beat_valid), .tok_beat(beat),
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
     .write_done,
-    .hold_grants, .replay_valid, .replay_slot, .replay_ready,
+    .hold_grants, .unacked, .write_ahead, .replay_valid, .replay_slot, .replay_ready,
     .busy   (),
     .events
   );
@@ -189,6 +192,16 @@ module le_core #(
   end
 
   // sram requests
+  // the picker does not take single yet, so a cycle can still bring four items while an
+  // sram is closed, and the route answers those it cannot place
+  logic [1:0][GENERATION_W-1:0] generation;
+  logic                         failed_valid;
+  failed_t                      failed;
+  logic                         failed_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                         single;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   le_route u_route (
     .clk, .rst,
     .bank_bus,
@@ -196,9 +209,11 @@ module le_core #(
     .token_done   (tok_done),
     .probe_valid, .probe_slot, .probe_ready,
     .replay_valid, .replay_slot, .replay_ready,
+    .unacked, .write_ahead, .generation,
+    .failed_valid, .failed, .failed_pop,
     .hold         (hold_grants),
-    .allow,
-    .sreq_push, .sreq, .sreq_room
+    .allow, .single,
+    .sram_open, .sreq_push, .sreq, .sreq_room
   );
 
   // replies
@@ -207,8 +222,9 @@ module le_core #(
   le_merge u_merge (
     .clk, .rst,
     .sret_valid, .sret, .sret_pop,
+    .failed_valid, .failed, .failed_pop,
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
-    .probe_done, .probe_ret, .write_done,
+    .probe_done, .probe_ret, .generation, .write_done,
     .hits, .misses, .errors, .corrected, .uncorrectable
   );
 

@@ -17,6 +17,16 @@ package le_core_pkg;
     logic               token_done;
   } bank_bus_t;
 
+  // a write carries its sram's generation in the tag, and a return of an older
+  // generation is never an acknowledgement
+  localparam int GENERATION_W = 4;
+
+  // a lookup answered with status error at the route, without an sram item
+  typedef struct packed {
+    logic [9:0] tag;
+    logic [3:0] epoch;
+  } failed_t;
+
   // a bucket is stored way-interleaved: EBR e holds 36 / ways bits of every way, so one way
   // is written through its own byte enables and the compare of a key slice stays beside the
   // EBR that holds it

@@ -6,6 +6,10 @@ module le_merge (
   input  le_pkg::sram_ret_t [1:0]      sret,
   output logic [1:0]                   sret_pop,
 
+  input  logic                         failed_valid,
+  input  le_core_pkg::failed_t         failed,
+  output logic                         failed_pop,
+
   output logic [1:0]                   txq_push,
   output le_pkg::reply_t [1:0]         txq_reply,
   output logic [3:0]                   txq_epoch,
@@ -13,6 +17,7 @@ module le_merge (
 
   output logic                         probe_done,
   output le_pkg::sram_ret_t            probe_ret,
+  input  logic [1:0][le_core_pkg::GENERATION_W-1:0] generation,
   output logic [1:0]                   write_done,
 
   output logic [1:0]                   hits,
@@ -24,6 +29,7 @@ module le_merge (
 
   import le_pkg::*;
   import le_ecc_pkg::*;
+  import le_core_pkg::GENERATION_W;
 
   // push and room lags
   // the transmit room shows a push within two cycles, and room_seen one cycle after that
@@ -38,6 +44,9 @@ module le_merge (
   logic [1:0]      take;
   logic [1:0]      head_valid;
   sram_ret_t [1:0] head;
+  logic [1:0]      buffered;
+  sram_ret_t [1:0] buffer_head;
+  logic [1:0]      inject;
 
   for (genvar s = 0; s < 2; s++) begin : g_buffer
     sram_ret_t [1:0] entry;
@@ -57,16 +66,36 @@ module le_merge (
         write_slot <= 1'b0;
         read_slot  <= 1'b0;
       end else begin
-        count      <= count + 2'(pop[s]) - 2'(take[s]);
+        count      <= count + 2'(pop[s]) - 2'(take[s] && buffered[s]);
         write_slot <= write_slot ^ pop[s];
-        read_slot  <= read_slot ^ take[s];
+        read_slot  <= read_slot ^ (take[s] && buffered[s]);
       end
 
-    assign head_valid[s] = count != 2'd0;
-    assign head[s]       = entry[read_slot];
+    assign buffered[s]    = count != 2'd0;
+    assign buffer_head[s] = entry[read_slot];
   end
 
   assign sret_pop = pop;
+
+  // lookups answered at the route take a return place that its buffer leaves empty
+  sram_ret_t failed_ret;
+
+  always_comb begin
+    failed_ret       = '0;
+    failed_ret.kind  = SR_PASS;
+    failed_ret.data  = {6'd0, ST_ERROR, 28'd0};
+    failed_ret.tag   = failed.tag;
+    failed_ret.epoch = failed.epoch;
+  end
+
+  assign inject[0]  = failed_valid && !buffered[0];
+  assign inject[1]  = failed_valid && buffered[0] && !buffered[1];
+  assign failed_pop = |(take & inject);
+
+  for (genvar s = 0; s < 2; s++) begin : g_head
+    assign head_valid[s] = buffered[s] || inject[s];
+    assign head[s]       = buffered[s] ? buffer_head[s] : failed_ret;
+  end
 
   // transmit credit
   // room_ok is registered before the take of its own cycle is known, so that take is
@@ -139,8 +168,21 @@ module le_merge (
     assign taken_probe[s] = taken && item.kind == SR_PROBE;
     assign taken_item[s]  = item;
 
+    // a write's return counts only without the error flag and from the sram's current generation
     always_ff @(posedge clk)
-      write_done[s] <= !rst && taken && item.kind == SR_WRITE;
+      write_done[s] <= !rst && taken && item.kind == SR_WRITE && !item.error
+                    && item.tag[GENERATION_W-1:0] == generation[s];
+
+`ifndef SYNTHESIS
+    logic aborted_write;
+
+    always_ff @(posedge clk)
+      aborted_write <= taken && item.kind == SR_WRITE && item.error;
+
+    always @(posedge clk)
+      if (write_done[s] && aborted_write)
+        $error("an aborted write's return from sram %0d counted as an acknowledgement", s);
+`endif
 
     always_ff @(posedge clk) begin
       checked_reply <= !rst && taken && (item.kind == SR_PASS || item.kind == SR_READ);

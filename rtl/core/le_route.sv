@@ -14,9 +14,19 @@ module le_route (
   input  logic [14:0]                            replay_slot,
   output logic                                   replay_ready,
 
+  input  logic [1:0]                             unacked,
+  input  logic                                   write_ahead,
+  output logic [1:0][le_core_pkg::GENERATION_W-1:0] generation,
+
+  output logic                                   failed_valid,
+  output le_core_pkg::failed_t                   failed,
+  input  logic                                   failed_pop,
+
   input  logic                                   hold,
   output logic                                   allow,
+  output logic                                   single,
 
+  input  logic [1:0]                             sram_open,
   output logic [1:0][1:0]                        sreq_push,
   output le_pkg::sram_req_t [1:0][1:0]           sreq,
   input  logic [1:0][5:0]                        sreq_room
@@ -62,31 +72,59 @@ module le_route (
     else
       gathered <= bus_any;
 
-  // grant credit
-  // every cycle that may grant reserves one pair entry in each fifo until the room shows it,
-  // and allow leaves a register because it enters the picker's grant loop
-  logic [WINDOW-1:0]         reserved;
-  logic                      reserve;
-  logic                      reserve_next;
-  logic [$clog2(WINDOW+1):0] pending;
-
-  always_comb begin
-    pending = ($clog2(WINDOW+1)+1)'(reserve);
-    for (int i = 0; i < WINDOW; i++)
-      pending += ($clog2(WINDOW+1)+1)'(reserved[i]);
-  end
-
-  assign reserve_next = sreq_room[0] > 6'(pending) && sreq_room[1] > 6'(pending);
+  // sram state
+  // an sram that is closed or owes the pending write takes no lookup, and while one does,
+  // the picker grants one fetch a cycle and only the other sram's room counts
+  logic [1:0] open_seen;
+  logic [1:0] owes;
+  logic [1:0] usable;
+  logic [1:0] closing;
 
   always_ff @(posedge clk)
+    open_seen <= sram_open;
+
+  assign closing = open_seen & ~sram_open;
+  assign usable  = open_seen & ~owes;
+
+  // grant credit
+  // every cycle that may grant reserves one pair entry in each usable fifo until the room
+  // shows it, and allow leaves a register because it enters the picker's grant loop
+  localparam int PENDING_W = $clog2(WINDOW+1) + 1;
+
+  logic [1:0][WINDOW-1:0]    reserved;
+  logic [1:0]                reserve;
+  logic [1:0]                reserve_next;
+  logic [1:0]                room_ok;
+  logic                      grant_ok;
+  logic [1:0][PENDING_W-1:0] pending;
+  logic [1:0]                replay_own;
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      pending[s] = PENDING_W'(reserve[s]);
+      for (int i = 0; i < WINDOW; i++)
+        pending[s] += PENDING_W'(reserved[s][i]);
+      room_ok[s] = sreq_room[s] > 6'(pending[s]);
+    end
+
+  assign grant_ok     = |usable && (room_ok | ~usable) == 2'b11;
+  assign reserve_next = grant_ok ? usable : 2'b00;
+
+  // a write replayed to one sram books its own entry, as if granted GATHER_LAG cycles before
+  always_ff @(posedge clk)
     if (rst) begin
-      reserve  <= 1'b0;
+      reserve  <= '0;
       allow    <= 1'b0;
+      single   <= 1'b0;
       reserved <= '0;
     end else begin
-      reserve  <= reserve_next;
-      allow    <= reserve_next && !hold && !(probe_valid && !probe_ready);
-      reserved <= {reserved[WINDOW-2:0], reserve};
+      reserve <= reserve_next;
+      allow   <= grant_ok && !hold && !(probe_valid && !probe_ready);
+      single  <= usable != 2'b11;
+      for (int s = 0; s < 2; s++) begin
+        reserved[s]             <= {reserved[s][WINDOW-2:0], reserve[s]};
+        reserved[s][GATHER_LAG] <= reserved[s][GATHER_LAG-1] || replay_own[s];
+      end
     end
 
   // items of this cycle in order
@@ -129,21 +167,64 @@ module le_route (
       replay_asked <= replay_valid && !replay_take;
     end
 
-  // a replayed write after a core reset takes a reserved cycle that the banks left empty, and
-  // a probe takes a free place in a reserved cycle
-  logic bank_write;
-  logic idle_slot;
+  // places of this cycle
+  // a cycle's items go only to an sram that was booked at their grant and is still open,
+  // and lookups only to one that does not owe the pending write
+  logic [1:0] booked;
+  logic [1:0] takes;
+  logic       both;
+  logic       bank_write;
+  logic [1:0] write_to;
+  logic [2:0] capacity;
+  logic [3:0] excess;
 
-  assign bank_write   = gathered[0].write || gathered[1].write;
-  assign idle_slot    = reserved[GATHER_LAG-1] && !bank_write && count == 3'd0;
-  assign replay_take  = replay_asked && idle_slot;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign booked[s] = reserved[s][GATHER_LAG-1] && open_seen[s];
+    assign takes[s]  = booked[s] && !owes[s];
+  end
+
+  assign both       = takes == 2'b11;
+  assign bank_write = gathered[0].write || gathered[1].write;
+
+  // a replayed write after a core reset takes a booked cycle that the banks left empty, and
+  // a write that one sram missed goes to it alone once the bank write has passed
+  assign replay_take  = replay_asked && !bank_write && count == 3'd0 && |booked;
   assign write        = bank_write || replay_take;
+  assign write_to     = write ? booked : replay_own;
   assign write_slot   = gathered[0].write ? gathered[0].write_slot
                       : gathered[1].write ? gathered[1].write_slot : replay_slot;
   assign replay_ready = replay_take;
 
-  assign probe_take  = probe_asked && reserved[GATHER_LAG-1] && count < (bank_write ? 3'd2 : 3'd4);
+  always_comb
+    for (int s = 0; s < 2; s++)
+      replay_own[s] = owes[s] && unacked[s] && open_seen[s] && room_ok[s] && !write_ahead
+                   && !bank_write && !replay_asked;
+
+  assign capacity = both ? (bank_write ? 3'd2 : 3'd4)
+                  : |takes ? (bank_write ? 3'd1 : 3'd2) : 3'd0;
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      excess[k] = 3'(k) < count && 3'(k) >= capacity;
+
+  assign probe_take  = probe_asked && |takes && count < capacity;
   assign probe_ready = probe_take;
+
+  // owed writes
+  // the replay is decided when the close is seen, before anything new is placed, and a
+  // write placed before it belongs to the older generation
+  always_ff @(posedge clk)
+    if (rst) begin
+      owes       <= '0;
+      generation <= '0;
+    end else
+      for (int s = 0; s < 2; s++) begin
+        if (closing[s]) begin
+          owes[s]       <= unacked[s];
+          generation[s] <= generation[s] + 1'b1;
+        end else
+          owes[s] <= unacked[s] && (owes[s] || write) && !write_to[s];
+      end
 
   function automatic sram_req_t lookup_request(input lookup_item_t item);
     sram_req_t request;
@@ -168,12 +249,15 @@ module le_route (
   endfunction
 
   // sram placement
-  // the write takes item 0 of both srams, then items alternate starting with the sram that
-  // had more room in the cycle before
+  // the write takes item 0 of every sram it goes to, then items alternate starting with the
+  // sram that had more room in the cycle before; with one sram taking lookups, it takes the
+  // first two and the rest are answered at once
   localparam int FROM_WRITE = 4;
   localparam int FROM_PROBE = 5;
 
   logic       first;
+  logic [1:0][GENERATION_W-1:0] write_generation;
+  logic [1:0][1:0][5:0]         picked;
   sram_req_t  [3:0] lined;
   sram_req_t  write_request;
   sram_req_t  probe_request;
@@ -206,27 +290,48 @@ module le_route (
       // item 0 holds the write or the sram's first item, item 1 its next one
       always_comb begin
         pick = '0;
-        if (i == 0) begin
-          pick[FROM_WRITE]  = write;
-          pick[rank]        = !bank_write && rank < count;
-          pick[FROM_PROBE]  = !write && probe_take && rank == count;
-        end else begin
-          pick[rank]        = bank_write && rank < count;
-          pick[rank + 3'd2] = !bank_write && rank + 3'd2 < count;
-          pick[FROM_PROBE]  = probe_take && (write ? rank : rank + 3'd2) == count;
+        if (both) begin
+          if (i == 0) begin
+            pick[FROM_WRITE]  = write;
+            pick[rank]        = !bank_write && rank < count;
+            pick[FROM_PROBE]  = !write && probe_take && rank == count;
+          end else begin
+            pick[rank]        = bank_write && rank < count;
+            pick[rank + 3'd2] = !bank_write && rank + 3'd2 < count;
+            pick[FROM_PROBE]  = probe_take && (write ? rank : rank + 3'd2) == count;
+          end
+        end else if (takes[s]) begin
+          if (i == 0) begin
+            pick[FROM_WRITE]  = write;
+            pick[0]           = !bank_write && count != 3'd0;
+            pick[FROM_PROBE]  = !write && probe_take && count == 3'd0;
+          end else begin
+            pick[0]           = bank_write && count != 3'd0;
+            pick[1]           = !bank_write && count > 3'd1;
+            pick[FROM_PROBE]  = probe_take && count == (write ? 3'd0 : 3'd1);
+          end
+        end else if (i == 0) begin
+          pick[FROM_WRITE]    = write_to[s];
         end
       end
 
-      always_ff @(posedge clk)
+      assign picked[s][i] = pick;
+
+      always_ff @(posedge clk) begin
         source <= rst ? '0 : pick;
+        if (i == 0)
+          write_generation[s] <= generation[s];
+      end
 
       always_comb begin
         request = '0;
         for (int k = 0; k < 4; k++)
           if (source[k])
             request |= lined[k];
-        if (source[FROM_WRITE])
-          request |= write_request;
+        if (source[FROM_WRITE]) begin
+          request     |= write_request;
+          request.tag |= 10'(write_generation[s]);
+        end
         if (source[FROM_PROBE])
           request |= probe_request;
       end
@@ -237,5 +342,100 @@ module le_route (
       end
     end
   end
+
+  // lookups answered at the route
+  // Items granted before the close was seen can outnumber the places left, at most two a
+  // cycle with one sram taking lookups and four with none, for about GATHER_LAG + 1 cycles.
+  // Each position keeps its own queue, since the order of replies is free.
+  localparam int FAILED_LOG2 = 4;
+
+  logic [3:0]          failed_push;
+  failed_t [3:0]       failed_item;
+  logic [3:0]          failed_any;
+  failed_t [3:0]       failed_head;
+  logic [3:0]          failed_take;
+
+  always_ff @(posedge clk) begin
+    failed_push <= rst ? '0 : excess;
+    for (int k = 0; k < 4; k++)
+      failed_item[k] <= '{tag: lookup[k].tag, epoch: lookup[k].epoch};
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_failed
+    failed_t              store [1 << FAILED_LOG2];
+    logic [FAILED_LOG2:0] head_index;
+    logic [FAILED_LOG2:0] tail_index;
+
+    always_ff @(posedge clk)
+      if (failed_push[k])
+        store[tail_index[FAILED_LOG2-1:0]] <= failed_item[k];
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        head_index <= '0;
+        tail_index <= '0;
+      end else begin
+        head_index <= head_index + (FAILED_LOG2+1)'(failed_take[k]);
+        tail_index <= tail_index + (FAILED_LOG2+1)'(failed_push[k]);
+      end
+
+    assign failed_any[k]  = head_index != tail_index;
+    assign failed_head[k] = store[head_index[FAILED_LOG2-1:0]];
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+      if (!rst && failed_push[k] && tail_index - head_index == (FAILED_LOG2+1)'(1 << FAILED_LOG2))
+        $error("failed lookup queue %0d overflows", k);
+`endif
+  end
+
+  always_comb begin
+    failed_take  = '0;
+    failed_valid = |failed_any;
+    failed       = failed_head[3];
+    for (int k = 3; k >= 0; k--)
+      if (failed_any[k])
+        failed = failed_head[k];
+    for (int k = 0; k < 4; k++)
+      if (failed_any[k] && (failed_any & 4'((1 << k) - 1)) == '0)
+        failed_take[k] = failed_pop;
+  end
+
+`ifndef SYNTHESIS
+  // every gathered lookup is placed exactly once or answered, no sram that is closed or owes
+  // the write gets a lookup, and a cycle granted under single carries at most two items
+  logic [GATHER_LAG-1:0] single_age;
+  logic                  cap_unchecked;
+
+  initial cap_unchecked = $test$plusargs("cap_unchecked");
+
+  always_ff @(posedge clk)
+    single_age <= rst ? '0 : {single_age[GATHER_LAG-2:0], single};
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int k = 0; k < 4; k++) begin
+        int places;
+        places = 0;
+        for (int s = 0; s < 2; s++)
+          for (int i = 0; i < 2; i++)
+            places += int'(picked[s][i][k]);
+        if (3'(k) < count && places + int'(excess[k]) != 1)
+          $error("lookup %0d of this cycle placed %0d times and failed %0d times", k, places,
+                 int'(excess[k]));
+        for (int s = 0; s < 2; s++)
+          if ((picked[s][0][k] || picked[s][1][k]) && !(open_seen[s] && !owes[s]))
+            $error("lookup placed in sram %0d, which is closed or owes a write", s);
+      end
+      for (int s = 0; s < 2; s++)
+        if ((picked[s][0][FROM_PROBE] || picked[s][1][FROM_PROBE])
+            && !(open_seen[s] && !owes[s]))
+          $error("probe placed in sram %0d, which is closed or owes a write", s);
+      if (single_age[GATHER_LAG-1] && !cap_unchecked && int'(count) + int'(bank_write) > 2)
+        $error("%0d items granted in one cycle under single", int'(count) + int'(bank_write));
+      if (bank_write && count > 3'd2)
+        $error("a write arrives with %0d lookups", count);
+    end
+`endif
 
 endmodule

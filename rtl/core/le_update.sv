@@ -35,6 +35,8 @@ module le_update
   input  logic [1:0]                    write_done,
 
   output logic                          hold_grants,
+  output logic [1:0]                    unacked,
+  output logic                          write_ahead,
   output logic                          replay_valid,
   output logic [14:0]                   replay_slot,
   input  logic                          replay_ready,
@@ -393,6 +395,8 @@ module le_update
   assign probe_slot  = slot;
 
   assign hold_grants  = replaying;
+  assign unacked      = {2{pending}} & ~acked;
+  assign write_ahead  = state == WRITE_TOKEN || (state == WRITE_WAIT && !token_finished);
   assign replay_valid = state == REPLAY;
   assign replay_slot  = pending_slot;
 

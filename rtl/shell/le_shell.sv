@@ -49,6 +49,7 @@ module le_shell
   input  logic [1:0][1:0]             sreq_push,
   input  sram_req_t [1:0][1:0]        sreq,
   output logic [1:0][5:0]             sreq_room,
+  output logic [1:0]                  sram_open,
   output logic [1:0]                  sret_valid,
   output sram_ret_t [1:0]             sret,
   input  logic [1:0]                  sret_pop,
@@ -148,7 +149,7 @@ module le_shell
 
   le_sram_port u_sram_a (
     .core_clk, .core_rst,
-    .req_push(sreq_push[0]), .req(sreq[0]), .req_room(sreq_room[0]),
+    .req_push(sreq_push[0]), .req(sreq[0]), .req_room(sreq_room[0]), .open(sram_open[0]),
     .ret_valid(sret_valid[0]), .ret(sret[0]), .ret_pop(sret_pop[0]),
     .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[0]),
     .read_event(sram_read[0]), .write_event(sram_write[0]),
@@ -158,7 +159,7 @@ module le_shell
 
   le_sram_port u_sram_b (
     .core_clk, .core_rst,
-    .req_push(sreq_push[1]), .req(sreq[1]), .req_room(sreq_room[1]),
+    .req_push(sreq_push[1]), .req(sreq[1]), .req_room(sreq_room[1]), .open(sram_open[1]),
     .ret_valid(sret_valid[1]), .ret(sret[1]), .ret_pop(sret_pop[1]),
     .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[1]),
     .read_event(sram_read[1]), .write_event(sram_write[1]),

@@ -6,6 +6,7 @@ module le_sram_port
   input  logic [1:0]          req_push,
   input  sram_req_t [1:0]     req,
   output logic [5:0]          req_room,
+  output logic                open,
   output logic                ret_valid,
   output sram_ret_t           ret,
   input  logic                ret_pop,
@@ -56,33 +57,39 @@ module le_sram_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // port reset
-  // The request side closes first and the controller answers with errors only once it
-  // sees the close, so no request is taken while the controller is in reset. A reset that
-  // comes back before the request side has reopened joins the one before, because the
-  // close seen then may be the old one.
-  // Both sides follow one sampled copy of the reset, so a release and a new reset between
-  // two sram_clk edges cannot reopen the request side under a running abort.
-  logic reset_seen, port_down, port_closed, armed, aborting;
+  // The abort starts from shut, five core cycles after open falls, so the core's last push
+  // is already in the fifo, and it runs until the reset is released and the fifo is empty.
+  // No item behind an aborted one is then served. shut is raised again only after done has
+  // been seen low, so every close gets an abort of its own.
+  /* verilator lint_off PROCASSINIT */
+  logic       open_flag = 1'b0;
+  logic       shut      = 1'b0;
+  logic [1:0] delay     = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       reset_seen, port_down, port_closed, aborting, done, done_seen;
 
   always_ff @(posedge sram_clk)
     reset_seen <= port_rst;
 
   le_sync u_port_down (.clk(core_clk), .d(reset_seen), .q(port_down));
-  le_sync u_port_closed (.clk(sram_clk), .d(port_down), .q(port_closed));
+  le_sync u_port_done (.clk(core_clk), .d(done), .q(done_seen));
 
-  assign req_room = port_down ? '0 : request_room;
-
-  always_ff @(posedge sram_clk)
-    if (sram_rst) begin
-      armed    <= 1'b0;
-      aborting <= 1'b0;
-    end else begin
-      if (!port_closed)
-        armed <= 1'b1;
-      else if (aborting)
-        armed <= 1'b0;
-      aborting <= reset_seen && port_closed && (aborting || armed);
+  always_ff @(posedge core_clk)
+    if (open_flag) begin
+      open_flag <= !port_down;
+      delay     <= '0;
+    end else if (!shut) begin
+      delay <= done_seen || core_rst ? 2'd0 : delay + 2'd1;
+      shut  <= delay == 2'd3;
+    end else if (done_seen && !port_down) begin
+      shut      <= 1'b0;
+      open_flag <= 1'b1;
     end
+
+  le_sync u_port_closed (.clk(sram_clk), .d(shut), .q(port_closed));
+
+  assign open     = open_flag && !port_down;
+  assign req_room = open ? request_room : '0;
 
   // core reset
   // The port registers core_rst on core_clk before its synchronizer, so the crossing starts
@@ -124,6 +131,18 @@ module le_sram_port
       head       <= next_item;
       head_read  <= next_item.kind == SR_READ || next_item.kind == SR_PROBE;
       head_write <= next_item.kind == SR_WRITE;
+    end
+
+  always_ff @(posedge sram_clk)
+    if (sram_rst || !port_closed) begin
+      aborting <= 1'b0;
+      done     <= 1'b0;
+    end else if (!done) begin
+      aborting <= 1'b1;
+      if (aborting && !reset_seen && !pair_valid && !head_valid) begin
+        aborting <= 1'b0;
+        done     <= 1'b1;
+      end
     end
 
   assign head_access = (head_read || head_write) && !aborting;

@@ -36,6 +36,7 @@ module tb_core #(
   logic [1:0][1:0]          sreq_push;
   sram_req_t [1:0][1:0]     sreq;
   logic [1:0][5:0]          sreq_room;
+  logic [1:0]               sram_open = 2'b11;
   logic [1:0]               sret_valid;
   sram_ret_t [1:0]          sret;
   logic [1:0]               sret_pop;
@@ -327,7 +328,9 @@ module tb_core #(
         if (!busy_tag[tag])
           fail($sformatf("reply for tag %0d, which is not outstanding", tag));
         else begin
-          if ({txq_reply[i].status, txq_reply[i].result} != want[tag])
+          if (errors_allowed && txq_reply[i].status == ST_ERROR && txq_reply[i].result == '0)
+            error_replies++;
+          else if ({txq_reply[i].status, txq_reply[i].result} != want[tag])
             fail($sformatf("tag %0d: status %0d result %h, expected status %0d result %h", tag,
                            txq_reply[i].status, txq_reply[i].result, want[tag][29:28], want[tag][27:0]));
           if (txq_epoch != want_epoch[tag])
@@ -341,7 +344,12 @@ module tb_core #(
 
   // sram models behind their request and return fifos
   // with abort_every set, every so many reads return with the error flag, as after an sram reset
-  bit sram_throttle = 0;
+  bit         sram_throttle = 0;
+  bit         errors_allowed = 0;
+  int         error_replies = 0;
+  logic [1:0] aborting = '0;
+  logic [1:0] request_busy;
+  int         aborted_writes = 0;
   int abort_every = 0;
   int aborted = 0;
   int reads_seen = 0;
@@ -389,7 +397,8 @@ module tb_core #(
       .rd_clk (sram_clk), .rd_rst (sram_rst), .rd_en (request_pop), .rd_data (request_word), .rd_valid (request_valid)
     );
 
-    assign sreq_room[s] = request_room;
+    assign sreq_room[s]    = request_room;
+    assign request_busy[s] = request_valid;
     assign {entry_push, entry} = request_word;
     assign take        = request_valid && go && return_room > 2;
     assign request_pop = take && (second || !entry_push[1]);
@@ -420,11 +429,15 @@ module tb_core #(
           answer.data = memory[request.slot];
         if (request.kind == SR_READ)
           reads_seen++;
-        if (request.kind == SR_READ && abort_every > 0 && reads_seen % abort_every == 0) begin
+        if (request.kind == SR_READ && (aborting[s] || abort_every > 0 && reads_seen % abort_every == 0)) begin
           answer.error = 1'b1;
           abort_read(int'(request.tag), request.slot);
         end
-        if (request.kind == SR_WRITE)
+        if (aborting[s] && request.kind != SR_READ)
+          answer.error = 1'b1;
+        if (aborting[s] && request.kind == SR_WRITE)
+          aborted_writes++;
+        if (request.kind == SR_WRITE && !aborting[s])
           memory[request.slot] = request.data;
         return_push <= 1'b1;
         return_item <= answer;
@@ -558,6 +571,110 @@ module tb_core #(
     send_frames(40, 55, 30, 5);
     drain();
   endtask
+
+  // an sram reset as the port makes it: open falls, four cycles later every queued item
+  // returns with the error flag until the reset ends and the queue is empty, then open rises
+  task automatic sram_reset(input int s, input int hold);
+    int quiet;
+    sram_open[s] <= 1'b0;
+    repeat (4) @(posedge core_clk);
+    aborting[s] = 1'b1;
+    repeat (hold) @(posedge core_clk);
+    quiet = 0;
+    while (quiet < 3) begin
+      @(posedge sram_clk);
+      quiet = request_busy[s] ? 0 : quiet + 1;
+    end
+    aborting[s] = 1'b0;
+    repeat (2) @(posedge core_clk);
+    sram_open[s] <= 1'b1;
+  endtask
+
+  // present keys, each twice in a row, so most fetches carry a pair
+  task automatic send_paired_frames(input int frames);
+    logic [1:0]        opcodes [SLOTS];
+    logic [KEY_W-1:0]  keys [SLOTS];
+    for (int f = 0; f < frames; f++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        opcodes[s] = OP_LOOKUP;
+        keys[s]    = s % 2 == 1 ? keys[s - 1] : present_keys[$urandom_range(present_keys.size() - 1)];
+      end
+      send_frame(opcodes, keys);
+    end
+  endtask
+
+  // an insert under lookups with an sram reset at a given offset from the command: every tag
+  // is answered once, the key then hits its new result, and both srams hold the same words
+  task automatic sram_reset_rounds(input int rounds);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    host_rsp_t        answer;
+    int               way, differ;
+
+    for (int round = 0; round < rounds; round++) begin
+      do begin
+        key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
+        way = free_way(key);
+      end while (way < 0 || bad_bucket.exists(bucket_of(key)) || table_result.exists(key));
+      slot   = 15'(bucket_of(key) << WAY_BITS | way);
+      result = 28'($urandom);
+
+      errors_allowed = 1;
+      sram_throttle  = round % 4 < 2;
+      fork
+        send_paired_frames(10);
+        command(CMD_INSERT, key, result, '0, answer);
+        begin
+          repeat (16 + round / 2) @(posedge core_clk);
+          sram_reset(round % 2, 6 + round % 5 * 17);
+        end
+      join
+      drain();
+      errors_allowed = 0;
+      sram_throttle  = 0;
+
+      check_response("insert across an sram reset", answer, RC_OK, 1'b1, slot, result);
+      table_result[key] = result;
+      table_slot[key]   = slot;
+      slot_used[int'(slot)] = 1;
+      lookup_keys(key, 2);
+      drain();
+
+      differ = 0;
+      for (int i = 0; i < 32768; i++)
+        if (g_sram[0].memory[i] !== g_sram[1].memory[i])
+          differ++;
+      if (differ > 0)
+        fail($sformatf("round %0d: the srams differ in %0d words", round, differ));
+    end
+    $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route",
+             NAME, rounds, error_replies, aborted_writes, failed_at_route);
+    covered("an aborted write", aborted_writes);
+    covered("a lookup answered at the route", failed_at_route);
+  endtask
+
+  // with sram b held in reset the picker grants one fetch a cycle and only sram a's room counts
+  task automatic rate_with_one_sram();
+    errors_allowed = 1;
+    fork
+      sram_reset(1, 5000);
+      begin
+        repeat (40) @(posedge core_clk);
+        measure_rate(200);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+    if (rate < 0.9)
+      fail($sformatf("rate %0.3f per cycle with one sram is below 0.9", rate));
+  endtask
+
+  int failed_at_route = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst && dut.failed_pop)
+      failed_at_route++;
 
   // after a clear every lookup misses, bad buckets included
   task automatic clear_table();
@@ -704,6 +821,11 @@ module tb_core #(
     start_errors = errors;
     check_counters();
     phase("counters", start_errors);
+
+    start_errors = errors;
+    sram_reset_rounds(64);
+    rate_with_one_sram();
+    phase("sram resets", start_errors);
 
     start_errors = errors;
     reset_in_traffic();

@@ -77,8 +77,9 @@ module le_dispatch #(
       fetch      <= '0;
       fetch_pair <= '0;
       count = 0;
+      // the route's single, taken from the core directly, as the port list is the real unit's
       if (allow)
-        for (int n = 0; n < 2; n++) begin
+        for (int n = 0; n < (tb_core.dut.single ? 1 : 2); n++) begin
           int best;
           best = -1;
           for (int b = 0; b < 16; b++)
