@@ -572,12 +572,12 @@ module tb_core #(
     drain();
   endtask
 
-  // an sram reset as the port makes it: open falls, four cycles later every queued item
+  // an sram reset as the port makes it: open falls, some cycles later every queued item
   // returns with the error flag until the reset ends and the queue is empty, then open rises
-  task automatic sram_reset(input int s, input int hold);
+  task automatic sram_reset(input int s, input int hold, input int lead = 4);
     int quiet;
     sram_open[s] <= 1'b0;
-    repeat (4) @(posedge core_clk);
+    repeat (lead) @(posedge core_clk);
     aborting[s] = 1'b1;
     repeat (hold) @(posedge core_clk);
     quiet = 0;
@@ -625,7 +625,13 @@ module tb_core #(
       fork
         send_paired_frames(10);
         command(CMD_INSERT, key, result, '0, answer);
-        begin
+        if (round % 4 == 3) begin
+          // a short reset just after the write token is handed over, so the sram can reopen
+          // while the bank write is still on its way
+          @(posedge core_clk iff (dut.tok_valid && dut.tok_ready && dut.tok_meta.kind == Q_WRITE));
+          repeat (round / 4 % 4) @(posedge core_clk);
+          sram_reset(round % 2, 0, 1);
+        end else begin
           repeat (16 + round / 2) @(posedge core_clk);
           sram_reset(round % 2, 6 + round % 5 * 17);
         end
@@ -648,10 +654,11 @@ module tb_core #(
       if (differ > 0)
         fail($sformatf("round %0d: the srams differ in %0d words", round, differ));
     end
-    $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route",
-             NAME, rounds, error_replies, aborted_writes, failed_at_route);
+    $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route, %0d cycles open and owing",
+             NAME, rounds, error_replies, aborted_writes, failed_at_route, reopened_owing);
     covered("an aborted write", aborted_writes);
     covered("a lookup answered at the route", failed_at_route);
+    covered("an sram open while it owes the write", reopened_owing);
   endtask
 
   // with sram b held in reset the picker grants one fetch a cycle and only sram a's room counts
@@ -671,6 +678,11 @@ module tb_core #(
   endtask
 
   int failed_at_route = 0;
+  int reopened_owing = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst && |(dut.u_route.open_seen & dut.u_route.owes & ~dut.u_route.replay_own))
+      reopened_owing++;
 
   always @(posedge core_clk)
     if (!core_rst && dut.failed_pop)

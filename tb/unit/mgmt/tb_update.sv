@@ -39,6 +39,8 @@ module tb_update #(
   sram_ret_t          probe_ret = '0;
   logic [1:0]         write_done = '0;
   logic               hold_grants;
+  logic [1:0]         unacked;
+  logic               write_ahead;
   logic               replay_valid;
   logic [14:0]        replay_slot;
   logic               replay_ready = 1'b0;
