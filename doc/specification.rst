@@ -594,7 +594,7 @@ Items granted before ``single`` reaches the picker can outnumber the places that
 One SRAM in reset
 ~~~~~~~~~~~~~~~~~
 
-An SRAM serves one item per sram_clk cycle, which is 120 M items/s, and every lookup takes one item, so one SRAM alone carries at most 120 M lookups/s, less one item for each write. While one SRAM is in reset the picker grants one fetch per core cycle, which is 75 M fetches/s. Lookups of distinct buckets are therefore carried at 75 M/s, and only pairs of one bucket can approach the SRAM's 120 M/s.
+An SRAM serves one item per sram_clk cycle, which is 120 M items/s, and every lookup takes one item, so one SRAM alone carries at most 120 M lookups/s, less one item for each write. While one SRAM is in reset the picker grants one fetch per core cycle, which is 75 M fetches/s. Lookups of distinct buckets are therefore carried at 75 M/s, and only pairs of one bucket can approach the SRAM's 120 M/s. The core unit testbench carried 74.0 M/s (L2) and 73.4 M/s (flow) of present keys with SRAM B held in reset (run ``sram-reset``).
 
 +-------------------------------------------+---------------------------+-------------------------+
 | Quantity                                  | L2                        | Flow                    |

@@ -194,7 +194,7 @@ module le_core #(
   // sram requests
   // the picker does not take single yet, so a cycle can still bring four items while an
   // sram is closed, and the route answers those it cannot place
-  logic [1:0][GENERATION_W-1:0] generation;
+  generation_t [1:0]            generation;
   logic                         failed_valid;
   failed_t                      failed;
   logic                         failed_pop;

@@ -19,7 +19,7 @@ package le_core_pkg;
 
   // a write carries its sram's generation in the tag, and a return of an older
   // generation is never an acknowledgement
-  localparam int GENERATION_W = 4;
+  typedef logic [3:0] generation_t;
 
   // a lookup answered with status error at the route, without an sram item
   typedef struct packed {

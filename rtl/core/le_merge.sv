@@ -17,7 +17,7 @@ module le_merge (
 
   output logic                         probe_done,
   output le_pkg::sram_ret_t            probe_ret,
-  input  logic [1:0][le_core_pkg::GENERATION_W-1:0] generation,
+  input  le_core_pkg::generation_t [1:0] generation,
   output logic [1:0]                   write_done,
 
   output logic [1:0]                   hits,
@@ -29,7 +29,7 @@ module le_merge (
 
   import le_pkg::*;
   import le_ecc_pkg::*;
-  import le_core_pkg::GENERATION_W;
+  import le_core_pkg::generation_t;
 
   // push and room lags
   // the transmit room shows a push within two cycles, and room_seen one cycle after that
@@ -171,7 +171,7 @@ module le_merge (
     // a write's return counts only without the error flag and from the sram's current generation
     always_ff @(posedge clk)
       write_done[s] <= !rst && taken && item.kind == SR_WRITE && !item.error
-                    && item.tag[GENERATION_W-1:0] == generation[s];
+                    && item.tag[$bits(generation_t)-1:0] == generation[s];
 
 `ifndef SYNTHESIS
     logic aborted_write;

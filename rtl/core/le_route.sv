@@ -16,7 +16,7 @@ module le_route (
 
   input  logic [1:0]                             unacked,
   input  logic                                   write_ahead,
-  output logic [1:0][le_core_pkg::GENERATION_W-1:0] generation,
+  output le_core_pkg::generation_t [1:0]         generation,
 
   output logic                                   failed_valid,
   output le_core_pkg::failed_t                   failed,
@@ -256,7 +256,7 @@ module le_route (
   localparam int FROM_PROBE = 5;
 
   logic       first;
-  logic [1:0][GENERATION_W-1:0] write_generation;
+  generation_t [1:0]            write_generation;
   logic [1:0][1:0][5:0]         picked;
   sram_req_t  [3:0] lined;
   sram_req_t  write_request;

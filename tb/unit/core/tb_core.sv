@@ -572,6 +572,78 @@ module tb_core #(
     drain();
   endtask
 
+  // a core reset between an insert's bucket write and its sram write: the held write is
+  // replayed to both srams before any lookup is granted, so the key then hits its new result
+  task automatic core_reset_mid_insert(input int delay);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    int               waited, differ;
+
+    pick_new_key(key, slot);
+    result = 28'($urandom);
+
+    @(posedge core_clk);
+    cmd       <= '{op: CMD_INSERT, key: 104'(key), result: result, slot: '0};
+    cmd_valid <= 1'b1;
+    @(posedge core_clk);
+    cmd_valid <= 1'b0;
+    waited = 0;
+    while (!write_fetched() && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 1000)
+      fail("no write token fetched");
+    repeat (delay) @(posedge core_clk);
+    core_rst <= 1'b1;
+    repeat (3) @(posedge core_clk);
+    core_rst <= 1'b0;
+    waited = 0;
+    while (dut.u_update.replaying && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut.u_update.replaying)
+      fail("the held write was not replayed");
+
+    settle_insert(key, slot, result, differ);
+    if (differ > 0 || g_sram[0].memory[slot][27:0] != result)
+      fail($sformatf("core reset %0d cycles after the write token's fetch: %0d words differ, slot %h holds %h",
+                     delay, differ, slot, g_sram[0].memory[slot]));
+  endtask
+
+  // a new key of a bucket with room, away from the faults
+  task automatic pick_new_key(output logic [KEY_W-1:0] key, output logic [14:0] slot);
+    int way;
+    do begin
+      key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
+      way = free_way(key);
+    end while (way < 0 || bad_bucket.exists(bucket_of(key)) || table_result.exists(key));
+    slot = 15'(bucket_of(key) << WAY_BITS | way);
+  endtask
+
+  // the inserted key joins the table and is looked up, and the words the srams differ in are counted
+  task automatic settle_insert(input logic [KEY_W-1:0] key, input logic [14:0] slot, input logic [27:0] result,
+                               output int differ);
+    table_result[key] = result;
+    table_slot[key]   = slot;
+    slot_used[int'(slot)] = 1;
+    lookup_keys(key, 2);
+    drain();
+    differ = 0;
+    for (int i = 0; i < 32768; i++)
+      if (g_sram[0].memory[i] !== g_sram[1].memory[i])
+        differ++;
+  endtask
+
+  function automatic bit write_fetched();
+    for (int b = 0; b < 16; b++)
+      if (dut.fetch[b] && dut.fetch_meta0[b].kind == Q_WRITE)
+        return 1;
+    return 0;
+  endfunction
+
   // an sram reset as the port makes it: open falls, some cycles later every queued item
   // returns with the error flag until the reset ends and the queue is empty, then open rises
   task automatic sram_reset(input int s, input int hold, input int lead = 4);
@@ -610,14 +682,10 @@ module tb_core #(
     logic [27:0]      result;
     logic [14:0]      slot;
     host_rsp_t        answer;
-    int               way, differ;
+    int               differ;
 
     for (int round = 0; round < rounds; round++) begin
-      do begin
-        key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
-        way = free_way(key);
-      end while (way < 0 || bad_bucket.exists(bucket_of(key)) || table_result.exists(key));
-      slot   = 15'(bucket_of(key) << WAY_BITS | way);
+      pick_new_key(key, slot);
       result = 28'($urandom);
 
       errors_allowed = 1;
@@ -641,16 +709,7 @@ module tb_core #(
       sram_throttle  = 0;
 
       check_response("insert across an sram reset", answer, RC_OK, 1'b1, slot, result);
-      table_result[key] = result;
-      table_slot[key]   = slot;
-      slot_used[int'(slot)] = 1;
-      lookup_keys(key, 2);
-      drain();
-
-      differ = 0;
-      for (int i = 0; i < 32768; i++)
-        if (g_sram[0].memory[i] !== g_sram[1].memory[i])
-          differ++;
+      settle_insert(key, slot, result, differ);
       if (differ > 0)
         fail($sformatf("round %0d: the srams differ in %0d words", round, differ));
     end
@@ -840,8 +899,10 @@ module tb_core #(
     phase("sram resets", start_errors);
 
     start_errors = errors;
+    for (int delay = 0; delay < 12; delay++)
+      core_reset_mid_insert(delay);
     reset_in_traffic();
-    phase("core reset in traffic", start_errors);
+    phase("core resets", start_errors);
 
     start_errors = errors;
     clear_table();
