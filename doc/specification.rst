@@ -606,7 +606,7 @@ An SRAM serves one item per sram_clk cycle, which is 120 M items/s, and every lo
 | latency while the reset lasts             | up to 2.0 us              | up to 2.0 us            |
 +-------------------------------------------+---------------------------+-------------------------+
 
-At the full L2 rate the backlog grows by 45 M requests/s, which is 52 requests over a reset held for 1.16 us by a CONTROL write (a 960 ns transfer and 200 ns with CS# high). A reset held longer brings the host to its outstanding limit, where the latency is 144 / 75 M/s = 1.92 us plus the frame and serialization time outside the host's count, as at a saturated bank (2,002 ns in run ``sim-release-r1``). The flow image runs at exactly the one-fetch rate, so any burst above it backs up in the same way. Before the change the permission needed room in both SRAMs and no grant was made for the whole reset (about 87 core cycles for 1.16 us).
+At the full L2 rate the backlog grows by 45 M requests/s, which is 52 requests over a reset held for 1.16 us by a CONTROL write (a 960 ns transfer and 200 ns with CS# high). A reset held longer brings the host to its outstanding limit, where the latency is 144 / 75 M/s = 1.92 us plus the frame and serialization time outside the host's count, as at a saturated bank (2,002 ns in run ``sim-release-r1``). The flow image runs at exactly the one-fetch rate, so any burst above it backs up in the same way. A permission that needed room in both SRAMs would make no grant for the whole reset, about 87 core cycles for 1.16 us.
 
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -669,9 +669,9 @@ Each domain has its own reset, synchronized to its clock and released after its 
 |                | so every request that loses its reply is answered with status error           |
 +----------------+-------------------------------------------------------------------------------+
 | SRAM A or B    | stops new commands at that SRAM's request FIFO, lets a started access finish, |
-|                | returns reads in flight with status error, and replays every mirrored write   |
-|                | that SRAM missed before it serves reads again; meanwhile all reads go to the  |
-|                | other SRAM and the picker grants one fetch per cycle                          |
+|                | returns the reads still queued with status error, and replays every mirrored  |
+|                | write that SRAM missed before it serves reads again; meanwhile all reads go   |
+|                | to the other SRAM and the picker grants one fetch per cycle                   |
 +----------------+-------------------------------------------------------------------------------+
 | core           | restarts the queues, picker and update engine, forces both link directions to |
 |                | retrain, and the tag map answers the dropped requests; the pending mirrored   |
