@@ -98,6 +98,7 @@ module le_route (
   logic                      grant_ok;
   logic [1:0][PENDING_W-1:0] pending;
   logic [1:0]                replay_own;
+  logic                      failed_backlog;
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -119,7 +120,7 @@ module le_route (
       reserved <= '0;
     end else begin
       reserve <= reserve_next;
-      allow   <= grant_ok && !hold && !(probe_valid && !probe_ready);
+      allow   <= grant_ok && !hold && !(probe_valid && !probe_ready) && !failed_backlog;
       single  <= usable != 2'b11;
       for (int s = 0; s < 2; s++) begin
         reserved[s]             <= {reserved[s][WINDOW-2:0], reserve[s]};
@@ -346,14 +347,25 @@ module le_route (
   // lookups answered at the route
   // Items granted before the close was seen can outnumber the places left, at most two a
   // cycle with one sram taking lookups and four with none, for about GATHER_LAG + 1 cycles.
-  // Each position keeps its own queue, since the order of replies is free.
+  // Each position keeps its own queue, since the order of replies is free. Grants stop while
+  // a queue holds FAILED_HOLD or more, so a picker that ignores single cannot overflow one:
+  // at most GATHER_LAG + 2 more lookups reach a queue after it passes that mark.
   localparam int FAILED_LOG2 = 4;
+  localparam int FAILED_HOLD = 4;
 
   logic [3:0]          failed_push;
   failed_t [3:0]       failed_item;
   logic [3:0]          failed_any;
   failed_t [3:0]       failed_head;
   logic [3:0]          failed_take;
+  logic [3:0]          failed_many;
+
+  always_ff @(posedge clk)
+    failed_backlog <= !rst && |failed_many;
+
+  if (FAILED_HOLD + GATHER_LAG + 2 > 1 << FAILED_LOG2) begin : g_failed_depth
+    $error("answer queues of %0d entries are too shallow for GATHER_LAG %0d", 1 << FAILED_LOG2, GATHER_LAG);
+  end
 
   always_ff @(posedge clk) begin
     failed_push <= rst ? '0 : excess;
@@ -380,6 +392,7 @@ module le_route (
       end
 
     assign failed_any[k]  = head_index != tail_index;
+    assign failed_many[k] = tail_index - head_index >= (FAILED_LOG2+1)'(FAILED_HOLD);
     assign failed_head[k] = store[head_index[FAILED_LOG2-1:0]];
 
 `ifndef SYNTHESIS

@@ -49,6 +49,8 @@ The rate matches one fetch per core cycle. The core reset phase now also resets 
 | stand-in picker ignores `single` | `3 items granted in one cycle under single` |
 | no replay after a core reset (`replaying <= 1'b0`) | `tag 732: status 2 result 0000000, expected status 2 result c59664e` |
 
+The dispatch of this tree does not take `single`, so the route also stops grants while any of its answer queues holds four or more lookups. At most GATHER_LAG + 2 more reach a queue after that, 13 of its 16 entries, and an elaboration check fails when the lag outgrows the depth. With the stand-in picker made to ignore `single` and `+cap_unchecked`, the L2 testbench passes with 262 lookups answered at the route, and with 295 when the rate phase sends pairs (1.293 replies per cycle with SRAM B in reset). Queues cut to two entries overflow (`failed lookup queue 3 overflows`), and the elaboration check reports them too shallow. Without the grant stop the same runs also pass, so the stop was not seen to matter in any run.
+
 Two faults were not caught. A booking of an SRAM that owes the write only wastes an entry, because lookups are still kept from it. A merge that ignores the generation and looks only at the error flag passed, because a write served before the abort did reach the SRAM and no round makes its late return overlap a later write.
 
 ## Top-level runs
