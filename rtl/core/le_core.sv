@@ -18,6 +18,7 @@ module le_core #(
   output logic [1:0][1:0]                        sreq_push,
   output le_pkg::sram_req_t [1:0][1:0]           sreq,
   input  logic [1:0][5:0]                        sreq_room,
+  input  logic [1:0]                             sram_open,
 
   input  logic [1:0]                             sret_valid,
   input  le_pkg::sram_ret_t [1:0]                sret,
@@ -64,6 +65,7 @@ module le_core #(
   qmeta_t                        tok_meta;
   logic                          tok_ready;
   logic                          allow;
+  logic                          single;
   logic [15:0]                   fetch;
   logic [15:0]                   fetch_pair;
   qmeta_t [15:0]                 fetch_meta0;
@@ -77,7 +79,7 @@ module le_core #(
     .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready,
     .tok_valid, .tok_bank, .tok_meta, .tok_ready,
     .allow,
-    .single (1'b0),
+    .single,
     .fetch, .fetch_pair, .fetch_meta0, .fetch_meta1, .fetch_key0, .fetch_key1,
     .stall
   );
@@ -102,6 +104,8 @@ module le_core #(
   logic                   replay_valid;
   logic [14:0]            replay_slot;
   logic                   replay_ready;
+  logic [1:0]             unacked;
+  logic                   write_ahead;
 
   // busy is only needed by the register port, which sees it through the command handshake
   /* verilator lint_off PINCONNECTEMPTY */
@@ -113,7 +117,7 @@ module le_core #(
     .tok_done, .tok_beat_valid(beat_valid), .tok_beat(beat),
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
     .write_done,
-    .hold_grants, .replay_valid, .replay_slot, .replay_ready,
+    .hold_grants, .unacked, .write_ahead, .replay_valid, .replay_slot, .replay_ready,
     .busy   (),
     .events
   );
@@ -190,6 +194,11 @@ module le_core #(
   end
 
   // sram requests
+  generation_t [1:0]            generation;
+  logic                         failed_valid;
+  failed_t                      failed;
+  logic                         failed_pop;
+
   le_route u_route (
     .clk, .rst,
     .bank_bus,
@@ -197,9 +206,11 @@ module le_core #(
     .token_done   (tok_done),
     .probe_valid, .probe_slot, .probe_ready,
     .replay_valid, .replay_slot, .replay_ready,
+    .unacked, .write_ahead, .generation,
+    .failed_valid, .failed, .failed_pop,
     .hold         (hold_grants),
-    .allow,
-    .sreq_push, .sreq, .sreq_room
+    .allow, .single,
+    .sram_open, .sreq_push, .sreq, .sreq_room
   );
 
   // replies
@@ -208,8 +219,9 @@ module le_core #(
   le_merge u_merge (
     .clk, .rst,
     .sret_valid, .sret, .sret_pop,
+    .failed_valid, .failed, .failed_pop,
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
-    .probe_done, .probe_ret, .write_done,
+    .probe_done, .probe_ret, .generation, .write_done,
     .hits, .misses, .errors, .corrected, .uncorrectable
   );
 

@@ -36,6 +36,7 @@ module tb_core #(
   logic [1:0][1:0]          sreq_push;
   sram_req_t [1:0][1:0]     sreq;
   logic [1:0][5:0]          sreq_room;
+  logic [1:0]               sram_open = 2'b11;
   logic [1:0]               sret_valid;
   sram_ret_t [1:0]          sret;
   logic [1:0]               sret_pop;
@@ -327,7 +328,9 @@ module tb_core #(
         if (!busy_tag[tag])
           fail($sformatf("reply for tag %0d, which is not outstanding", tag));
         else begin
-          if ({txq_reply[i].status, txq_reply[i].result} != want[tag])
+          if (errors_allowed && txq_reply[i].status == ST_ERROR && txq_reply[i].result == '0)
+            error_replies++;
+          else if ({txq_reply[i].status, txq_reply[i].result} != want[tag])
             fail($sformatf("tag %0d: status %0d result %h, expected status %0d result %h", tag,
                            txq_reply[i].status, txq_reply[i].result, want[tag][29:28], want[tag][27:0]));
           if (txq_epoch != want_epoch[tag])
@@ -341,7 +344,12 @@ module tb_core #(
 
   // sram models behind their request and return fifos
   // with abort_every set, every so many reads return with the error flag, as after an sram reset
-  bit sram_throttle = 0;
+  bit         sram_throttle = 0;
+  bit         errors_allowed = 0;
+  int         error_replies = 0;
+  logic [1:0] aborting = '0;
+  logic [1:0] request_busy;
+  int         aborted_writes = 0;
   int abort_every = 0;
   int aborted = 0;
   int reads_seen = 0;
@@ -389,7 +397,8 @@ module tb_core #(
       .rd_clk (sram_clk), .rd_rst (sram_rst), .rd_en (request_pop), .rd_data (request_word), .rd_valid (request_valid)
     );
 
-    assign sreq_room[s] = request_room;
+    assign sreq_room[s]    = request_room;
+    assign request_busy[s] = request_valid;
     assign {entry_push, entry} = request_word;
     assign take        = request_valid && go && return_room > 2;
     assign request_pop = take && (second || !entry_push[1]);
@@ -420,11 +429,15 @@ module tb_core #(
           answer.data = memory[request.slot];
         if (request.kind == SR_READ)
           reads_seen++;
-        if (request.kind == SR_READ && abort_every > 0 && reads_seen % abort_every == 0) begin
+        if (request.kind == SR_READ && (aborting[s] || abort_every > 0 && reads_seen % abort_every == 0)) begin
           answer.error = 1'b1;
           abort_read(int'(request.tag), request.slot);
         end
-        if (request.kind == SR_WRITE)
+        if (aborting[s] && request.kind != SR_READ)
+          answer.error = 1'b1;
+        if (aborting[s] && request.kind == SR_WRITE)
+          aborted_writes++;
+        if (request.kind == SR_WRITE && !aborting[s])
           memory[request.slot] = request.data;
         return_push <= 1'b1;
         return_item <= answer;
@@ -558,6 +571,181 @@ module tb_core #(
     send_frames(40, 55, 30, 5);
     drain();
   endtask
+
+  // a core reset between an insert's bucket write and its sram write: the held write is
+  // replayed to both srams before any lookup is granted, so the key then hits its new result
+  task automatic core_reset_mid_insert(input int delay);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    int               waited, differ;
+
+    pick_new_key(key, slot);
+    result = 28'($urandom);
+
+    @(posedge core_clk);
+    cmd       <= '{op: CMD_INSERT, key: 104'(key), result: result, slot: '0};
+    cmd_valid <= 1'b1;
+    @(posedge core_clk);
+    cmd_valid <= 1'b0;
+    waited = 0;
+    while (!write_fetched() && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited == 1000)
+      fail("no write token fetched");
+    repeat (delay) @(posedge core_clk);
+    core_rst <= 1'b1;
+    repeat (3) @(posedge core_clk);
+    core_rst <= 1'b0;
+    waited = 0;
+    while (dut.u_update.replaying && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (dut.u_update.replaying)
+      fail("the held write was not replayed");
+
+    settle_insert(key, slot, result, differ);
+    if (differ > 0 || g_sram[0].memory[slot][27:0] != result)
+      fail($sformatf("core reset %0d cycles after the write token's fetch: %0d words differ, slot %h holds %h",
+                     delay, differ, slot, g_sram[0].memory[slot]));
+  endtask
+
+  // a new key of a bucket with room, away from the faults
+  task automatic pick_new_key(output logic [KEY_W-1:0] key, output logic [14:0] slot);
+    int way;
+    do begin
+      key = KEY_W'({$urandom, $urandom, $urandom, $urandom});
+      way = free_way(key);
+    end while (way < 0 || bad_bucket.exists(bucket_of(key)) || table_result.exists(key));
+    slot = 15'(bucket_of(key) << WAY_BITS | way);
+  endtask
+
+  // the inserted key joins the table and is looked up, and the words the srams differ in are counted
+  task automatic settle_insert(input logic [KEY_W-1:0] key, input logic [14:0] slot, input logic [27:0] result,
+                               output int differ);
+    table_result[key] = result;
+    table_slot[key]   = slot;
+    slot_used[int'(slot)] = 1;
+    lookup_keys(key, 2);
+    drain();
+    differ = 0;
+    for (int i = 0; i < 32768; i++)
+      if (g_sram[0].memory[i] !== g_sram[1].memory[i])
+        differ++;
+  endtask
+
+  function automatic bit write_fetched();
+    for (int b = 0; b < 16; b++)
+      if (dut.fetch[b] && dut.fetch_meta0[b].kind == Q_WRITE)
+        return 1;
+    return 0;
+  endfunction
+
+  // an sram reset as the port makes it: open falls, some cycles later every queued item
+  // returns with the error flag until the reset ends and the queue is empty, then open rises
+  task automatic sram_reset(input int s, input int hold, input int lead = 4);
+    int quiet;
+    sram_open[s] <= 1'b0;
+    repeat (lead) @(posedge core_clk);
+    aborting[s] = 1'b1;
+    repeat (hold) @(posedge core_clk);
+    quiet = 0;
+    while (quiet < 3) begin
+      @(posedge sram_clk);
+      quiet = request_busy[s] ? 0 : quiet + 1;
+    end
+    aborting[s] = 1'b0;
+    repeat (2) @(posedge core_clk);
+    sram_open[s] <= 1'b1;
+  endtask
+
+  // present keys, each twice in a row, so most fetches carry a pair
+  task automatic send_paired_frames(input int frames);
+    logic [1:0]        opcodes [SLOTS];
+    logic [KEY_W-1:0]  keys [SLOTS];
+    for (int f = 0; f < frames; f++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        opcodes[s] = OP_LOOKUP;
+        keys[s]    = s % 2 == 1 ? keys[s - 1] : present_keys[$urandom_range(present_keys.size() - 1)];
+      end
+      send_frame(opcodes, keys);
+    end
+  endtask
+
+  // an insert under lookups with an sram reset at a given offset from the command: every tag
+  // is answered once, the key then hits its new result, and both srams hold the same words
+  task automatic sram_reset_rounds(input int rounds);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    host_rsp_t        answer;
+    int               differ;
+
+    for (int round = 0; round < rounds; round++) begin
+      pick_new_key(key, slot);
+      result = 28'($urandom);
+
+      errors_allowed = 1;
+      sram_throttle  = round % 4 < 2;
+      fork
+        send_paired_frames(10);
+        command(CMD_INSERT, key, result, '0, answer);
+        if (round % 4 == 3) begin
+          // a short reset just after the write token is handed over, so the sram can reopen
+          // while the bank write is still on its way
+          @(posedge core_clk iff (dut.tok_valid && dut.tok_ready && dut.tok_meta.kind == Q_WRITE));
+          repeat (round / 4 % 4) @(posedge core_clk);
+          sram_reset(round % 2, 0, 1);
+        end else begin
+          repeat (16 + round / 2) @(posedge core_clk);
+          sram_reset(round % 2, 6 + round % 5 * 17);
+        end
+      join
+      drain();
+      errors_allowed = 0;
+      sram_throttle  = 0;
+
+      check_response("insert across an sram reset", answer, RC_OK, 1'b1, slot, result);
+      settle_insert(key, slot, result, differ);
+      if (differ > 0)
+        fail($sformatf("round %0d: the srams differ in %0d words", round, differ));
+    end
+    $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route, %0d cycles open and owing",
+             NAME, rounds, error_replies, aborted_writes, failed_at_route, reopened_owing);
+    covered("an aborted write", aborted_writes);
+    covered("a lookup answered at the route", failed_at_route);
+    covered("an sram open while it owes the write", reopened_owing);
+  endtask
+
+  // with sram b held in reset the picker grants one fetch a cycle and only sram a's room counts
+  task automatic rate_with_one_sram();
+    errors_allowed = 1;
+    fork
+      sram_reset(1, 5000);
+      begin
+        repeat (40) @(posedge core_clk);
+        measure_rate(200);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+    if (rate < 0.9)
+      fail($sformatf("rate %0.3f per cycle with one sram is below 0.9", rate));
+  endtask
+
+  int failed_at_route = 0;
+  int reopened_owing = 0;
+
+  always @(posedge core_clk)
+    if (!core_rst && |(dut.u_route.open_seen & dut.u_route.owes & ~dut.u_route.replay_own))
+      reopened_owing++;
+
+  always @(posedge core_clk)
+    if (!core_rst && dut.failed_pop)
+      failed_at_route++;
 
   // after a clear every lookup misses, bad buckets included
   task automatic clear_table();
@@ -706,8 +894,15 @@ module tb_core #(
     phase("counters", start_errors);
 
     start_errors = errors;
+    sram_reset_rounds(64);
+    rate_with_one_sram();
+    phase("sram resets", start_errors);
+
+    start_errors = errors;
+    for (int delay = 0; delay < 12; delay++)
+      core_reset_mid_insert(delay);
     reset_in_traffic();
-    phase("core reset in traffic", start_errors);
+    phase("core resets", start_errors);
 
     start_errors = errors;
     clear_table();
