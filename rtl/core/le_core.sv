@@ -106,13 +106,18 @@ module le_core #(
   logic                   replay_ready;
   logic [1:0]             unacked;
   logic                   write_ahead;
+  logic                   upd_tok_valid;
+  logic [3:0]             upd_tok_bank;
+  qmeta_t                 upd_tok_meta;
+  logic                   upd_tok_ready;
 
   // busy is only needed by the register port, which sees it through the command handshake
   /* verilator lint_off PINCONNECTEMPTY */
   le_update #(.VARIANT(VARIANT)) u_update (
     .clk, .rst,
     .cmd_valid, .cmd, .cmd_done, .rsp,
-    .tok_valid, .tok_bank, .tok_meta, .tok_ready,
+    .tok_valid (upd_tok_valid), .tok_bank (upd_tok_bank), .tok_meta (upd_tok_meta),
+    .tok_ready (upd_tok_ready),
     .upd_clear, .upd_way, .upd_way_word, .upd_sram_write, .upd_sram_word,
     .tok_done, .tok_beat_valid(beat_valid), .tok_beat(beat),
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
@@ -122,6 +127,21 @@ module le_core #(
     .events
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // token request
+  // the update engine sits far from the dispatch stage, so its request crosses in a register
+  // of its own. The engine leaves its token state in the cycle of the take, so the register
+  // clears then and never offers a token twice.
+  always_ff @(posedge clk) begin
+    if (rst)
+      tok_valid <= 1'b0;
+    else
+      tok_valid <= upd_tok_valid && !(tok_valid && tok_ready);
+    tok_bank <= upd_tok_bank;
+    tok_meta <= upd_tok_meta;
+  end
+
+  assign upd_tok_ready = tok_valid && tok_ready;
 
   // write token data
   // upd_* are stable from the token's enqueue, and each bank keeps its own copy a cycle later
