@@ -41,6 +41,7 @@ endmodule
 """
 
 PIN = re.compile(r"^(DI|DO|AD)[AB]\d+$")
+CELLS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "common", "le_ebr_cells.sv")
 EXPECTED = {"DATA_WIDTH_A": 36, "DATA_WIDTH_B": 36, "REGMODE_A": "OUTREG", "REGMODE_B": "OUTREG"}
 
 
@@ -48,8 +49,8 @@ def synthesize(source, top, folder):
     """Synthesize one source and return the pin map and parameters of its DP16KD."""
     out = os.path.join(folder, top + ".json")
     script = ("read_verilog -lib +/ecp5/cells_sim.v; "
-              "read_slang -D SYNTHESIS {} --top {}; hierarchy -top {}; "
-              "synth_ecp5 -nowidelut -top {}; write_json {}").format(source, top, top, top, out)
+              "read_slang -D SYNTHESIS {} {} --top {}; hierarchy -top {}; "
+              "synth_ecp5 -nowidelut -top {}; write_json {}").format(CELLS, source, top, top, top, out)
     run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if run.returncode != 0:
         raise RuntimeError("yosys failed on %s:\n%s" % (top, run.stderr[-2000:]))

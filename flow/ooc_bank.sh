@@ -12,12 +12,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 case $unit in
-  bank)  top=le_bank;  sources=(rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv) ;;
+  bank)  top=le_bank;  sources=(rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv rtl/common/le_ebr_cells.sv) ;;
   lanes) top=le_lanes; sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv) ;;
   route) top=le_route; sources=(rtl/core/le_route.sv) ;;
   merge) top=le_merge; sources=(rtl/core/le_merge.sv) ;;
   core)  top=le_core;  sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv
-                                rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv rtl/core/le_route.sv rtl/core/le_merge.sv
+                                rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv rtl/common/le_ebr_cells.sv rtl/core/le_route.sv rtl/core/le_merge.sv
                                 rtl/core/le_core_counters.sv rtl/core/le_update.sv rtl/core/le_dispatch*.sv
                                 rtl/core/le_bank_queue*.sv rtl/core/le_picker*.sv rtl/core/le_core.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;

@@ -1,7 +1,8 @@
 module le_async_fifo #(
   parameter int WIDTH      = 8,
   parameter int DEPTH_LOG2 = 4,
-  parameter bit BLOCK_RAM  = 0
+  parameter bit BLOCK_RAM  = 0,
+  parameter bit OUTPUT_REG = 0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -88,11 +89,13 @@ module le_async_fifo #(
   assign wr_in_reset = wr_rst || wr_blocked;
   assign rd_in_reset = rd_rst || rd_blocked;
 
-  // storage
-  logic [WIDTH-1:0] mem [DEPTH];
-
   logic [PTR_W-1:0] wr_bin, wr_gray;
   logic [PTR_W-1:0] rd_bin, rd_gray;
+
+  // storage, left unread when the block RAM is read through its output register
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] mem [DEPTH];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // write side
   // the room is registered from the next write pointer and a registered copy
@@ -152,26 +155,84 @@ module le_async_fifo #(
 
   assign rd_nonempty = !rd_in_reset && wr_gray_seen != rd_gray;
 
-  if (BLOCK_RAM) begin : g_block
+  // read pointer, moved by each storage branch's own fetch or pop
+  logic rd_move, rd_clear;
+
+  assign rd_clear = rd_hold_age[2] || wr_hold_at_rd;
+
+  always_ff @(posedge rd_clk)
+    if (rd_clear) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (rd_move) begin
+      rd_bin  <= rd_bin + 1'b1;
+      rd_gray <= to_gray(rd_bin + 1'b1);
+    end
+
+  if (BLOCK_RAM && OUTPUT_REG) begin : g_block_out
+    // The word passes the block RAM's latch and then its output register, each a stage
+    // with its own valid flag. The valid flag of the pointer compare is registered as in
+    // the LUT branch, so the fetch, the RAM's clock enables and the pointer enables are
+    // one LUT of flops and the reader's pop.
+    logic             latch_valid, out_valid, out_open, fetch;
+    logic             rd_open, filled;
+    (* keep *) logic  filled_kept, filled_moved;
+
+    assign out_open = !out_valid || rd_en;
+    assign fetch    = filled && !rd_rst && (!latch_valid || out_open);
+    assign rd_move  = fetch;
+    assign rd_open  = !(rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd);
+
+    le_block_ram #(.WIDTH(WIDTH), .ADDRESS_W(DEPTH_LOG2)) u_ram (
+      .wr_clk     (wr_clk),
+      .wr_en      (wr_take),
+      .wr_address (wr_bin[DEPTH_LOG2-1:0]),
+      .wr_data    (wr_data),
+      .rd_clk     (rd_clk),
+      .rd_en      (fetch),
+      .rd_out_en  (out_open),
+      .rd_address (rd_bin[DEPTH_LOG2-1:0]),
+      .rd_data    (rd_data)
+    );
+
+    assign filled_kept  = rd_open && wr_gray_at_rd != (rd_clear ? '0 : rd_gray);
+    assign filled_moved = rd_open && wr_gray_at_rd != (rd_clear ? '0 : to_gray(rd_bin + 1'b1));
+
+    always_ff @(posedge rd_clk)
+      filled <= fetch ? filled_moved : filled_kept;
+
+    always_ff @(posedge rd_clk)
+      if (rd_in_reset) begin
+        latch_valid <= 1'b0;
+        out_valid   <= 1'b0;
+      end else begin
+        if (fetch)
+          latch_valid <= 1'b1;
+        else if (out_open)
+          latch_valid <= 1'b0;
+        if (out_open)
+          out_valid <= latch_valid;
+      end
+
+    assign rd_valid = out_valid && !rd_in_reset;
+
+`ifndef SYNTHESIS
+    always @(posedge rd_clk)
+      if ((filled && !rd_rst) != rd_nonempty)
+        $error("registered valid %0b differs from the pointer compare", filled);
+`endif
+  end else if (BLOCK_RAM) begin : g_block
     // registered read with a show-ahead output word
     logic             out_valid;
     logic             fetch;
     logic [WIDTH-1:0] ram_q;
 
     assign fetch = rd_nonempty && (!out_valid || rd_en);
+    assign rd_move = fetch;
 
     always_ff @(posedge rd_clk)
       if (fetch)
         ram_q <= mem[rd_bin[DEPTH_LOG2-1:0]];
-
-    always_ff @(posedge rd_clk)
-      if (rd_hold_age[2] || wr_hold_at_rd) begin
-        rd_bin  <= '0;
-        rd_gray <= '0;
-      end else if (fetch) begin
-        rd_bin  <= rd_bin + 1'b1;
-        rd_gray <= to_gray(rd_bin + 1'b1);
-      end
 
     always_ff @(posedge rd_clk)
       if (rd_in_reset)
@@ -186,23 +247,14 @@ module le_async_fifo #(
   end else begin : g_lut
     // the valid flag is registered from the next pointers and the next blocked flag, so a
     // reader's pop sees a flop and the reset input rather than the pointer compare
-    logic rd_take, rd_clear, rd_open, filled;
+    logic rd_take, rd_open, filled;
 
     // both outcomes of a pop are kept as nets, so that the pop selects one in the last LUT
     (* keep *) logic filled_kept, filled_moved;
 
     assign rd_take  = rd_en && rd_valid;
-    assign rd_clear = rd_hold_age[2] || wr_hold_at_rd;
+    assign rd_move  = rd_take;
     assign rd_open  = !(rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd);
-
-    always_ff @(posedge rd_clk)
-      if (rd_clear) begin
-        rd_bin  <= '0;
-        rd_gray <= '0;
-      end else if (rd_take) begin
-        rd_bin  <= rd_bin + 1'b1;
-        rd_gray <= to_gray(rd_bin + 1'b1);
-      end
 
     // the next pointers are compared in gray code, as the write pointer arrives
     assign filled_kept  = rd_open && wr_gray_at_rd != (rd_clear ? '0 : rd_gray);

@@ -55,7 +55,8 @@ module le_link_tx_fabric (
   le_async_fifo #(
     .WIDTH      (2 * REPLY_W + 4),
     .DEPTH_LOG2 (9),
-    .BLOCK_RAM  (1)
+    .BLOCK_RAM  (1),
+    .OUTPUT_REG (1)
   ) u_txq (
     .wr_clk   (core_clk),
     .wr_rst   (core_rst),

@@ -82,10 +82,11 @@ module le_link_tx_framer (
   logic       nak_out;
   logic [9:0] timer;
 
-  // replies staged for the slots, in a ring of four
+  // replies staged for the slots, in a ring of four, with a fill in thermometer code
+  // (bit i set while more than i replies are staged)
   reply_t [STAGED-1:0] staged;
   logic [1:0]          read_pointer, write_pointer;
-  logic [2:0]          staged_count;
+  logic [STAGED-1:0]   staged_fill;
   reply_t              staged_first, staged_second;
 
   assign staged_first  = staged[read_pointer];
@@ -108,7 +109,7 @@ module le_link_tx_framer (
 
     if (send_seq != next_seq)
       kind_choice = KIND_RESEND;
-    else if (staged_count != 0 && outstanding < 8'(REPLAY_FRAMES))
+    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES))
       kind_choice = KIND_NEW;
     else
       kind_choice = KIND_IDLE;
@@ -138,68 +139,53 @@ module le_link_tx_framer (
 
   // slots for this word; the schedule of 40-bit slots in 48-bit words repeats every
   // five words, so the bits left over from the last word follow from the word count alone
-  logic       filling, filling_next;
+  logic       filling, filling_next, needs_two;
   logic [5:0] left_count, left_count_next;
-  logic [1:0] slots_needed, slots_taken;
+  logic [1:0] slots_taken;
   reply_t     slot_first, slot_second;
 
   assign filling_next = framing_next && (last_word ? kind_choice == KIND_NEW
                                          : new_frame && word_count < 5'(LAST_SLOTS));
 
   always_comb begin
-    if (at_start || 7'(left_count) + 7'd40 >= 7'(TX_WORD_W))
-      slots_needed = 2'd1;
-    else
-      slots_needed = 2'd2;
-
     slots_taken = '0;
     if (filling)
-      slots_taken = (staged_count >= 3'(slots_needed)) ? slots_needed : 2'(staged_count);
+      slots_taken = (needs_two && staged_fill[1]) ? 2'd2 : 2'(staged_fill[0]);
 
     slot_first  = (slots_taken != 0) ? staged_first : '0;
     slot_second = (slots_taken == 2) ? staged_second : '0;
 
     left_count_next = left_count;
     if (filling)
-      left_count_next = at_start ? 6'd24 : (slots_needed == 2) ? left_count + 6'd32 : left_count - 6'd8;
+      left_count_next = at_start ? 6'd24 : needs_two ? left_count + 6'd32 : left_count - 6'd8;
   end
 
-  // reply intake through a holding register, dropping replies of another epoch;
-  // the fifo's block RAM output is slow, so nothing else is computed from it
-  // The valid replies of a held entry are packed to the front in a second register, so
-  // the ring's write selects depend on the write pointer alone and its enables on flags.
-  // Each register loads whenever it is open, valid or not, so its enable is one LUT of
-  // flops and the fifo's valid flag reaches only the pop and the valid flag.
-  logic [2*REPLY_W+3:0] hold;
-  logic                 hold_valid, hold_open, first_valid, second_valid, space_for_two;
-  logic [2:0]           staged_count_next;
+  // reply intake, dropping replies of another epoch
+  // The entry comes straight from the output register of the queue's block RAM. Its valid
+  // replies are packed to the front in an intake register, so the ring's write selects
+  // depend on the write pointer alone and its enables on flags. The intake register loads
+  // whenever it is open, valid or not, so its enable is one LUT of flops.
+  logic                 first_valid, second_valid, space_for_two;
   reply_t               first_reply, second_reply;
   logic [3:0]           reply_epoch;
   logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
   reply_t               packed_reply, spare_reply;
 
-  assign {reply_epoch, second_reply, first_reply} = hold;
-  assign first_valid  = reply_epoch == epoch && first_reply.status != ST_EMPTY;
-  assign second_valid = reply_epoch == epoch && second_reply.status != ST_EMPTY;
-  assign intake_take  = framing && intake_valid && space_for_two;
-  assign intake_open  = !intake_valid || (framing && space_for_two);
-  assign hold_open    = !hold_valid || !intake_valid || (framing && space_for_two);
-  assign reply_pop    = reply_valid && hold_open;
+  assign {reply_epoch, second_reply, first_reply} = reply_entry;
+  assign first_valid   = reply_epoch == epoch && first_reply.status != ST_EMPTY;
+  assign second_valid  = reply_epoch == epoch && second_reply.status != ST_EMPTY;
+  assign space_for_two = !staged_fill[STAGED-2];
+  assign intake_take   = framing && intake_valid && space_for_two;
+  assign intake_open   = !intake_valid || (framing && space_for_two);
+  assign reply_pop     = reply_valid && intake_open;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      hold_valid   <= 1'b0;
+    if (rst)
       intake_valid <= 1'b0;
-    end else begin
-      if (hold_open)
-        hold_valid <= reply_valid;
-      if (intake_open)
-        intake_valid <= hold_valid;
-    end
+    else if (intake_open)
+      intake_valid <= reply_valid;
 
   always_ff @(posedge clk) begin
-    if (hold_open)
-      hold <= reply_entry;
     if (intake_open) begin
       packed_first  <= first_valid || second_valid;
       packed_second <= first_valid && second_valid;
@@ -208,20 +194,29 @@ module le_link_tx_framer (
     end
   end
 
-  // the count and the space for two more replies are kept in registers
-  assign staged_count_next = staged_count - 3'(slots_taken) + (intake_take ? 3'(packed_first) + 3'(packed_second) : 3'd0);
+  // The fill moves down by the slots taken and up by the replies added. Shifts rather than
+  // an adder keep the space for two more replies a few LUTs from flops.
+  logic [STAGED-1:0] fill_taken, fill_next;
+
+  assign fill_taken = staged_fill >> slots_taken;
+
+  always_comb begin
+    fill_next = fill_taken;
+    if (intake_take && packed_second)
+      fill_next = {fill_taken[STAGED-3:0], 2'b11};
+    else if (intake_take && packed_first)
+      fill_next = {fill_taken[STAGED-2:0], 1'b1};
+  end
 
   always_ff @(posedge clk)
     if (rst) begin
       staged        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
-      staged_count  <= '0;
-      space_for_two <= 1'b1;
+      staged_fill   <= '0;
     end else begin
       read_pointer  <= read_pointer + slots_taken;
-      staged_count  <= staged_count_next;
-      space_for_two <= staged_count_next <= 3'(STAGED - 2);
+      staged_fill   <= fill_next;
       if (intake_take)
         write_pointer <= write_pointer + 2'(packed_first) + 2'(packed_second);
       if (intake_take) begin
@@ -309,6 +304,7 @@ module le_link_tx_framer (
       kind_ahead  <= KIND_IDLE;
       frame_seq_q <= '0;
       filling     <= 1'b0;
+      needs_two   <= 1'b0;
       left_count  <= '0;
       sent        <= 1'b0;
       created     <= 1'b0;
@@ -328,12 +324,19 @@ module le_link_tx_framer (
       kind_ahead  <= kind_choice;
       frame_seq_q <= frame_seq;
       filling     <= filling_next;
+      needs_two   <= !last_word && left_count_next < 6'd8;
       left_count  <= left_count_next;
     end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (left_count[2:0] != 0 || left_count > 6'd32))
+      $error("left count %0d is not a whole byte of 0 to 32", left_count);
+`endif
+
   // gearbox stage: slots merged behind the bits left over from the last word
   logic                 g_fill, g_start, g_new, g_train, g_first, g_last, g_resend;
-  logic [5:0]           g_shift;
+  logic [4:0]           g_shift;
   reply_t               g_slot_first, g_slot_second;
   logic [8:0]           g_address;
   header_t              g_header;
@@ -350,7 +353,7 @@ module le_link_tx_framer (
     g_first       <= framing && at_start;
     g_last        <= framing && last_word;
     g_resend      <= framing && kind == KIND_RESEND;
-    g_shift       <= left_count;
+    g_shift       <= 5'(1) << left_count[5:3];
     g_slot_first  <= slot_first;
     g_slot_second <= slot_second;
     g_address     <= {frame_seq[3:0], word_count};
@@ -358,8 +361,19 @@ module le_link_tx_framer (
     g_train_word  <= {TX_LANES{train_nibble}};
   end
 
+  // The bits left over are always a whole number of bytes, 0 to 32, so the shift is one
+  // of five and is kept one-hot rather than as a count.
+  logic [79:0] shifted;
+
   always_comb begin
-    merged    = {left, 48'b0} | ({g_slot_first, g_slot_second} >> g_shift);
+    shifted = '0;
+    for (int k = 0; k < 5; k++)
+      if (g_shift[k])
+        shifted |= {g_slot_first, g_slot_second} >> (8 * k);
+  end
+
+  always_comb begin
+    merged    = {left, 48'b0} | shifted;
     generated = '0;
     left_next = left;
     if (g_fill) begin
@@ -379,51 +393,70 @@ module le_link_tx_framer (
     else
       left <= left_next;
 
-  // replay buffer, one 48-bit word per address
-  logic [TX_WORD_W-1:0] replay_ram [REPLAY_FRAMES * 32];
-  logic [TX_WORD_W-1:0] replay_q;
-
-  always_ff @(posedge clk) begin
-    if (g_new)
-      replay_ram[g_address] <= generated;
-    replay_q <= replay_ram[g_address];
-  end
-
-  // buffer read, a plain register behind the block RAM's slow output, then header and crc
-  logic                 b_train, b_first, b_last, b_resend;
+  // buffer read and word select, then header and crc
+  logic                 b_train, b_first, b_last, b_resend, b_new;
+  logic [8:0]           b_address;
   logic [TX_WORD_W-1:0] b_word;
   header_t              b_header;
   logic                 r_train, r_first, r_last, r_resend;
-  logic [TX_WORD_W-1:0] r_word, r_replay;
+  logic [TX_WORD_W-1:0] r_word;
   header_t              r_header;
+  logic                 s_train, s_first, s_last;
+  logic [TX_WORD_W-1:0] s_word;
+  header_t              s_header;
   logic                 c_train, c_first, c_last;
-  logic [TX_WORD_W-1:0] c_word, c_word_next;
+  logic [TX_WORD_W-1:0] c_word;
   header_t              c_header;
 
+  // replay buffer, one word per address, read through the RAM's output register
+  // A word is written a cycle after the read of its own address, so the addresses of a
+  // cycle differ in the word count, and a frame is resent no sooner than a frame after it
+  // was written. The resent word is selected into a register of its own before the crc
+  // stage, at the cost of a cycle, because the select fans out across the word and the
+  // crc terms would otherwise follow it in the same cycle.
+  logic [TX_WORD_W-1:0] replay_word;
+
+  le_block_ram #(.WIDTH(TX_WORD_W), .ADDRESS_W($bits(b_address))) u_replay (
+    .wr_clk     (clk),
+    .wr_en      (b_new),
+    .wr_address (b_address),
+    .wr_data    (b_word),
+    .rd_clk     (clk),
+    .rd_en      (1'b1),
+    .rd_out_en  (1'b1),
+    .rd_address (g_address),
+    .rd_data    (replay_word)
+  );
+
   always_ff @(posedge clk) begin
-    b_train  <= g_train;
-    b_first  <= g_first;
-    b_last   <= g_last;
-    b_resend <= g_resend;
-    b_word   <= g_train ? g_train_word : generated;
-    b_header <= g_header;
+    b_train   <= g_train;
+    b_first   <= g_first;
+    b_last    <= g_last;
+    b_resend  <= g_resend;
+    b_new     <= g_new;
+    b_address <= g_address;
+    b_word    <= g_train ? g_train_word : generated;
+    b_header  <= g_header;
 
     r_train  <= b_train;
     r_first  <= b_first;
     r_last   <= b_last;
     r_resend <= b_resend;
     r_word   <= b_word;
-    r_replay <= replay_q;
     r_header <= b_header;
 
-    c_train  <= r_train;
-    c_first  <= r_first;
-    c_last   <= r_last;
-    c_word   <= c_word_next;
-    c_header <= r_header;
-  end
+    s_train  <= r_train;
+    s_first  <= r_first;
+    s_last   <= r_last;
+    s_word   <= r_resend ? replay_word : r_word;
+    s_header <= r_header;
 
-  assign c_word_next = r_resend ? r_replay : r_word;
+    c_train  <= s_train;
+    c_first  <= s_first;
+    c_last   <= s_last;
+    c_word   <= s_word;
+    c_header <= s_header;
+  end
 
   // the data terms of the crc are found a cycle ahead, as the word enters the crc stage,
   // so only the 32 state bits remain in the loop; each half of the word is folded alone
@@ -434,7 +467,7 @@ module le_link_tx_framer (
   logic [31:0]          state_part, start_part, tail_state;
 
   assign with_header      = c_first ? {c_header, c_word[15:0]} : c_word;
-  assign with_header_next = r_first ? {r_header, c_word_next[15:0]} : c_word_next;
+  assign with_header_next = s_first ? {s_header, s_word[15:0]} : s_word;
 
   le_crc32 #(.WIDTH(TX_WORD_W)) u_crc_high (
     .crc_in  ('0),

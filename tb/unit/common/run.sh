@@ -1,5 +1,6 @@
 #!/bin/sh
-# async FIFO unit testbench, both storage kinds, at the clock ratios of the design's FIFOs
+# async FIFO unit testbench, every storage kind, at the clock ratios of the design's FIFOs
+# storage 0 is LUT RAM, 1 block RAM, 2 block RAM read through its output register
 # usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/common/run.sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -8,16 +9,18 @@ cd "$root"
 build=${BUILD:-build/common}/tb-$sim
 mkdir -p "$build"
 
-sources="rtl/common/le_sync.sv rtl/common/le_async_fifo.sv tb/unit/common/tb_async_fifo.sv"
+sources="rtl/common/le_sync.sv rtl/common/le_block_ram.sv rtl/common/le_async_fifo.sv tb/unit/common/tb_async_fifo.sv"
 
-for storage in 0 1; do
+for storage in 0 1 2; do
+  block=$((storage > 0))
+  output=$((storage == 2))
   case $sim in
     verilator)
-      verilator --binary --timing -Wno-fatal -j 2 --top-module tb_async_fifo -GBLOCK_RAM=$storage \
+      verilator --binary --timing -Wno-fatal -j 2 --top-module tb_async_fifo -GBLOCK_RAM=$block -GOUTPUT_REG=$output \
         --Mdir "$build/obj$storage" -o tb $sources > "$build/build$storage.log" 2>&1 \
         || { tail -40 "$build/build$storage.log"; exit 1; } ;;
     icarus)
-      iverilog -g2012 -s tb_async_fifo -P tb_async_fifo.BLOCK_RAM=$storage -o "$build/tb$storage.vvp" $sources \
+      iverilog -g2012 -s tb_async_fifo -P tb_async_fifo.BLOCK_RAM=$block -P tb_async_fifo.OUTPUT_REG=$output -o "$build/tb$storage.vvp" $sources \
         > "$build/build$storage.log" 2>&1 || { tail -40 "$build/build$storage.log"; exit 1; } ;;
     *) echo "unknown simulator $sim" >&2; exit 2 ;;
   esac
@@ -32,7 +35,7 @@ run() {
 
 # write and read periods in ps: 120 against 75 MHz both ways, and two 120 MHz clocks 120 ppm apart
 failed=0
-for storage in 0 1; do
+for storage in 0 1 2; do
   for ratio in 8333:13333 13333:8333 8333:8334; do
     for seed in ${SEEDS:-1 2 3}; do
       log="$build/run-$storage-${ratio%:*}-${ratio#*:}-s$seed.log"

@@ -2,7 +2,8 @@
 
 module tb_async_fifo;
 
-  parameter bit BLOCK_RAM = 0;
+  parameter bit BLOCK_RAM  = 0;
+  parameter bit OUTPUT_REG = 0;
 
   localparam int DEPTH = 16;
 
@@ -14,7 +15,7 @@ module tb_async_fifo;
   logic [4:0] wr_room;
   logic [31:0] rd_data;
 
-  le_async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .BLOCK_RAM(BLOCK_RAM)) dut (.*);
+  le_async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .BLOCK_RAM(BLOCK_RAM), .OUTPUT_REG(OUTPUT_REG)) dut (.*);
 
   int unsigned seed    = 1;
   int unsigned resets  = 40;

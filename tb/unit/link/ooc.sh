@@ -20,7 +20,7 @@ case $unit in
 esac
 
 common=(rtl/le_pkg.sv rtl/shell/le_link_pkg.sv rtl/common/le_sync.sv rtl/common/le_reset_sync.sv
-        rtl/common/le_async_fifo.sv rtl/shell/le_crc32.sv rtl/shell/le_link_snap.sv)
+        rtl/common/le_async_fifo.sv rtl/common/le_block_ram.sv rtl/common/le_ebr_cells.sv rtl/shell/le_crc32.sv rtl/shell/le_link_snap.sv)
 
 out=${BUILD:-build/link}/ooc/$unit
 mkdir -p "$out"

@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv sim/FD1S3BX.sv
   rtl/le_pkg.sv rtl/shell/le_link_pkg.sv
-  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv
+  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv rtl/common/le_block_ram.sv
   rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv
   rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_snap.sv rtl/shell/le_link_rx_fabric.sv
   rtl/shell/le_link_rx_phy.sv rtl/shell/le_link_rx.sv
