@@ -74,6 +74,43 @@ The transmit side first ran at 88.9 MHz, limited by the frame-start decision fee
 
 The receive figures of the last two rows are both limited by the FIFO's room path, so their difference is placement.
 
+## Transmit block RAMs read through their output registers
+
+These runs are of the tree of commit eb6bc87, against the tree of commit 9cc6db7 before it, with the same command and targets as above (`tb/unit/link/ooc.sh tx <seed>`). Before the change every seed was limited by the replay buffer's block RAM, whose array output went through a LUT into a plain register in the fabric:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_framer.replay_ram.0.0.DOB17
+Info:      setup  0.00  7.23 Source u_framer.r_replay_TRELLIS_FF_Q_35.DI
+Info: 5.25 ns logic, 1.97 ns routing
+```
+
+A DP16KD's output register has a clock-to-output of 0.81 ns against 5.03 ns for its array output (speed grade 7), but yosys never infers it, so the two transmit RAMs are now DP16KD instances of `le_block_ram` with the output register on. The reply queue's read side moves its word from the RAM's latch into the output register as a second pipeline stage, and the framer's own holding register is gone, so the queue adds no cycle. The replay buffer is read with the gearbox stage's registered address, written a cycle later, and the resent word is selected into a register of its own before the CRC stage, which adds one `tx_clk` cycle to every reply frame. The staged reply count became a thermometer code, so the space for two replies comes from shifts rather than an adder, and the gearbox shift became one of five byte offsets held one-hot, which removed a 6-bit barrel shifter in front of the replay buffer's data pins.
+
+| Step | tx_clk seed 1 / 2 / 3 | Limit of seed 1 |
+|---|---|---|
+| commit 9cc6db7 | 137.04 / 138.35 / 140.67 | replay buffer array output |
+| output registers, thermometer count | 141.08 / not run / not run | gearbox shift into the replay buffer's data pins |
+| one-hot shift, buffer written a stage later | 142.31 / 153.35 / not run | read address from the framing stage to the RAM, 5.34 ns routing |
+| read with the gearbox address, select stage | 165.86 / 155.40 / 167.56 | reply queue's read pointer into its registered valid flag |
+
+The last row is the committed tree. Seed 2 misses 160 MHz by 0.19 ns, and seed 3 meets it by 0.28 ns. A working tree with the same logic, which differed only in how the FIFO source was arranged, gave 169.52, 172.98 and 164.55 MHz, so the spread between seeds is mostly placement. The worst paths of seeds 2 and 3 run in the replay window:
+
+```
+seed 2  send_seq -> frame kind -> count              1.50 ns logic, 4.93 ns routing, 6.43 ns
+seed 3  note_distance -> advance, behind -> send_distance reset   2.06 ns logic, 3.90 ns routing, 5.97 ns
+```
+
+| Unit | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|
+| le_link_tx_fabric, commit 9cc6db7 | 2,185 | 120 | 1,518 | 5 |
+| le_link_tx_fabric, commit eb6bc87 | 1,969 | 120 | 1,351 | 8 |
+
+The 18-bit mode takes five EBRs for the reply queue's 84-bit entries and three for the 48-bit replay words, three more than the 36-bit mode. core_clk (187 to 208 MHz) and mgmt_clk (257 to 301 MHz) pass on every seed of both trees.
+
+## Ports out of context
+
+nextpnr inserts no I/O cells out of context and times no path that starts or ends at a top-level port, so every figure here is register to register inside the unit. The paths from the note queue's LUT RAM in the receive fabric to `note_distance`, from the reply FIFO's write side in the core to the queue's RAM, and from `word` to the serializers are timed only in the full-device routes. No logic was moved onto such a path by this change.
+
 ## Edge clocks
 
 A first placement with pins (four receive lanes on banks 6 and 7, one ECLKSYNCB and one CLKDIVF) routed without an ECLKBRIDGECS, because nextpnr promoted the one edge clock to both banks:
