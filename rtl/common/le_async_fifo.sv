@@ -195,8 +195,22 @@ module le_async_fifo #(
       .rd_data    (rd_data)
     );
 
-    assign filled_kept  = rd_open && wr_gray_at_rd != (rd_clear ? '0 : rd_gray);
-    assign filled_moved = rd_open && wr_gray_at_rd != (rd_clear ? '0 : to_gray(rd_bin + 1'b1));
+    // The Gray pointer after the next move is kept in a register, and each compare is kept
+    // as a net of flops alone, so the clear and the fetch select among them in the last LUTs.
+    logic [PTR_W-1:0] rd_gray_ahead;
+    (* keep *) logic  differs_kept, differs_moved, differs_cleared;
+
+    always_ff @(posedge rd_clk)
+      if (rd_clear)
+        rd_gray_ahead <= to_gray(PTR_W'(1));
+      else if (fetch)
+        rd_gray_ahead <= to_gray(rd_bin + PTR_W'(2));
+
+    assign differs_kept    = wr_gray_at_rd != rd_gray;
+    assign differs_moved   = wr_gray_at_rd != rd_gray_ahead;
+    assign differs_cleared = wr_gray_at_rd != '0;
+    assign filled_kept     = rd_open && (rd_clear ? differs_cleared : differs_kept);
+    assign filled_moved    = rd_open && (rd_clear ? differs_cleared : differs_moved);
 
     always_ff @(posedge rd_clk)
       filled <= fetch ? filled_moved : filled_kept;

@@ -44,7 +44,7 @@ FAULTS = {
         []),
     "transmit_ignores_nak": (
         "rtl/shell/le_link_tx_framer.sv",
-        "assign rewind    = (note_ack && note_q.nak) || timeout || !framing;",
+        "assign rewind    = (ack_valid && ack_nak) || timeout || !framing;",
         "assign rewind    = timeout || !framing;",
         []),
     # the fault shows only when a rewind meets a frame start, which seed 2 gives with the host clock 50 ppm fast
@@ -55,8 +55,8 @@ FAULTS = {
         ["+ppm=50"]),
     "no_timeout": (
         "rtl/shell/le_link_tx_framer.sv",
-        "assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);",
-        "assign timeout   = 1'b0;",
+        "        timer <= timer + 1'b1;",
+        "        timer <= timer;",
         []),
     "transmit_crc_seed": (
         "rtl/shell/le_link_tx_framer.sv",
