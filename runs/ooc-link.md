@@ -107,6 +107,25 @@ seed 3  note_distance -> advance, behind -> send_distance reset   2.06 ns logic,
 
 The 18-bit mode takes five EBRs for the reply queue's 84-bit entries and three for the 48-bit replay words, three more than the 36-bit mode. core_clk (187 to 208 MHz) and mgmt_clk (257 to 301 MHz) pass on every seed of both trees.
 
+## Replay window registered
+
+These runs are of the tree of commit 1cb27bc, with the same command. The worst paths of commit eb6bc87 ran through the replay window's compares into the send pointer. An acknowledgement now passes a stage of its own, where its distance is compared with the window as the window will stand in the next cycle, and it is applied from those registered results. The next note waits until the acknowledgement has been applied, so neither the base nor the distance can be stale. The replay timeout is registered a cycle ahead of the timer, the send pointer's catch-up with the newest frame is a register chosen among three compares of flops, and the reply queue keeps its next Gray read pointer in a register. A simulation check compares each registered flag with the expression it replaces, and each was seen to fail with a planted fault.
+
+| Tree | tx_clk seed 1 / 2 / 3 | LUT4 | CCU2C | FF | EBR |
+|---|---|---|---|---|---|
+| commit eb6bc87 | 165.86 / 155.40 / 167.56 | 1,969 | 120 | 1,351 | 8 |
+| commit 1cb27bc | 182.85 / 189.04 / 179.31 | 2,008 | 125 | 1,392 | 8 |
+
+Every seed now meets 160 MHz, the worst by 0.67 ns. The limits are the transmit CRC and the reply queue's valid flag:
+
+```
+seed 1  s_first -> crc data terms -> high_part              1.50 ns logic, 3.97 ns routing, 5.47 ns
+seed 2  crc -> crc                                          1.71 ns logic, 3.58 ns routing, 5.29 ns
+seed 3  u_txq rd_gray_ahead -> compare -> filled            1.50 ns logic, 4.08 ns routing, 5.58 ns
+```
+
+core_clk (157 to 194 MHz) and mgmt_clk (244 to 281 MHz) pass on every seed.
+
 ## Ports out of context
 
 nextpnr inserts no I/O cells out of context and times no path that starts or ends at a top-level port, so every figure here is register to register inside the unit. The paths from the note queue's LUT RAM in the receive fabric to `note_distance`, from the reply FIFO's write side in the core to the queue's RAM, and from `word` to the serializers are timed only in the full-device routes. No logic was moved onto such a path by this change.
