@@ -1,7 +1,7 @@
 #!/bin/sh
 # async FIFO unit testbench, every storage kind, at the clock ratios of the design's FIFOs
 # storage 0 is LUT RAM, 1 block RAM, 2 block RAM read through its output register
-# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/common/run.sh
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] [TB_JOBS=3] tb/unit/common/run.sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sim=${SIM:-verilator}
@@ -16,7 +16,7 @@ for storage in 0 1 2; do
   output=$((storage == 2))
   case $sim in
     verilator)
-      verilator --binary --timing -Wno-fatal -j 2 --top-module tb_async_fifo -GBLOCK_RAM=$block -GOUTPUT_REG=$output \
+      verilator --binary --timing -Wno-fatal -j ${TB_JOBS:-3} --top-module tb_async_fifo -GBLOCK_RAM=$block -GOUTPUT_REG=$output \
         --Mdir "$build/obj$storage" -o tb $sources > "$build/build$storage.log" 2>&1 \
         || { tail -40 "$build/build$storage.log"; exit 1; } ;;
     icarus)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/unit/core/run.sh <l2|flow> [stand-in|real]
+# usage: [TB_JOBS=3] tb/unit/core/run.sh <l2|flow> [stand-in|real]
 # builds and runs the core unit testbench; the dispatch unit is the behavioural
 # stand-in unless "real" is given
 set -euo pipefail
@@ -27,7 +27,7 @@ mkdir -p "$out"
 
 python3 tb/unit/core/make_table.py "$variant" "$case_folder"
 
-verilator --binary --timing -j 8 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL \
+verilator --binary --timing -j ${TB_JOBS:-3} -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-UNUSEDSIGNAL \
   -GVARIANT=$number --top-module tb_core -Mdir "$out/obj" -o tb_core \
   rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv \
   rtl/common/le_sync.sv rtl/common/le_async_fifo.sv \

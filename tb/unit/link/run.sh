@@ -1,6 +1,6 @@
 #!/bin/sh
 # link unit testbench: bit-level host link end against le_link_rx and le_link_tx
-# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/link/run.sh [+flow] [+requests=N] [+ppm=X]
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] [TB_JOBS=3] tb/unit/link/run.sh [+flow] [+requests=N] [+ppm=X]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sim=${SIM:-verilator}
@@ -20,7 +20,7 @@ sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv sim/FD1S3BX.sv
 
 case $sim in
   verilator)
-    verilator --binary --timing -Wno-fatal --top-module tb_link -j ${TB_JOBS:-4} --Mdir "$build" -o tb_link \
+    verilator --binary --timing -Wno-fatal --top-module tb_link -j ${TB_JOBS:-3} --Mdir "$build" -o tb_link \
       tb/unit/link/lint.vlt $sources > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
     run="$build/tb_link" ;;
   icarus)

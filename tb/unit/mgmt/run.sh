@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tb/unit/mgmt/run.sh [mutants]
+# usage: [TB_JOBS=3] tb/unit/mgmt/run.sh [mutants]
 # lints and runs the register port and update engine unit testbenches; with
 # "mutants" it plants known bugs in copies of the rtl and fails unless every
 # one of them is caught
@@ -50,7 +50,7 @@ lint() {
 build_verilator() {
   local folder=$1 top=$2 parameter=$3
   shift 3
-  verilator --binary --timing -j 8 -Wno-fatal -Itb/unit/mgmt $parameter --top-module $top -Mdir "$folder" -o $top "$@" \
+  verilator --binary --timing -j ${TB_JOBS:-3} -Wno-fatal -Itb/unit/mgmt $parameter --top-module $top -Mdir "$folder" -o $top "$@" \
     > "$folder.build.log" 2>&1 || { tail -n 20 "$folder.build.log"; return 1; }
 }
 
