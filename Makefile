@@ -36,10 +36,13 @@ cdc-selftest:
 pnr-selftest:
 	$(PYTHON) flow/pnr_summary.py --self-test
 
-# the bank's DP16KD pins against yosys's mapping of an inferred memory
+# the bank's DP16KD pins against yosys's mapping of an inferred memory, and the
+# link's block RAM wrapper as synthesized against its RTL
 ebr:
 	$(PYTHON) flow/check_ebr.py
 	$(PYTHON) flow/check_ebr.py --self-test
+	BUILD=$(abspath $(BUILD))/common tb/unit/common/block_ram.sh
+	BUILD=$(abspath $(BUILD))/common tb/unit/common/block_ram.sh --self-test
 
 # the async FIFO on both storage branches, in Icarus and Verilator
 fifo:

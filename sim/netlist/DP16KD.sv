@@ -63,14 +63,18 @@ module DP16KD #(
   output logic DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  // Only the 36-bit mode is modelled, as yosys maps it: port A writes with the byte enables
-  // on ADA3 to ADA0 and takes the high half on DIB, port B reads onto DOA (low) and DOB (high).
+  // Two uses are modelled. In the 36-bit mode, as yosys maps it, port A writes with the byte
+  // enables on ADA3 to ADA0 and takes the high half on DIB, and port B reads onto DOA (low)
+  // and DOB (high). In the 18-bit mode port A only writes, with the byte enables on ADA1 and
+  // ADA0, and port B only reads onto DOB; port A's read output is not modelled.
   localparam bit OUTREG = REGMODE_B == "OUTREG";
+  localparam bit WIDE   = DATA_WIDTH_A == 36;
 
   initial begin
-    if (DATA_WIDTH_A != 36 || DATA_WIDTH_B != 36)
-      $fatal(1, "DP16KD model: only DATA_WIDTH 36 is modelled");
-    if (REGMODE_A != REGMODE_B || WRITEMODE_A != "NORMAL" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
+    if (!(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) && !(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18))
+      $fatal(1, "DP16KD model: DATA_WIDTH_A %0d and DATA_WIDTH_B %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+    if ((WIDE ? REGMODE_A != REGMODE_B : REGMODE_A != "NOREG") || WRITEMODE_A != "NORMAL"
+        || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD model: REGMODE_A %s, REGMODE_B %s, WRITEMODE_A %s or chip select decode not modelled",
              REGMODE_A, REGMODE_B, WRITEMODE_A);
     if ({INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
@@ -86,6 +90,7 @@ module DP16KD #(
 
   logic        write_clk, read_clk;
   logic [8:0]  write_addr, read_addr;
+  logic [9:0]  write_word, read_word;
   logic [3:0]  byte_write;
   logic [35:0] write_data;
   logic [35:0] memory [512];
@@ -97,6 +102,8 @@ module DP16KD #(
   assign read_clk   = CLKBMUX == "INV" ? !CLKB : CLKB;
   assign write_addr = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5};
   assign read_addr  = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5};
+  assign write_word = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4};
+  assign read_word  = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4};
   assign byte_write = {ADA3, ADA2, ADA1, ADA0};
   assign write_data = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5,
                        DIB4, DIB3, DIB2, DIB1, DIB0,
@@ -107,11 +114,19 @@ module DP16KD #(
     for (int i = 0; i < 512; i++)
       memory[i] = '0;
 
+  // an 18-bit word is kept in one half of a 36-bit entry
   always @(posedge write_clk)
-    if (CEA && WEA && {CSA2, CSA1, CSA0} == 3'b000)
-      for (int k = 0; k < 4; k++)
-        if (byte_write[k])
-          memory[write_addr][9*k +: 9] <= write_data[9*k +: 9];
+    if (CEA && WEA && {CSA2, CSA1, CSA0} == 3'b000) begin
+      if (WIDE) begin
+        for (int k = 0; k < 4; k++)
+          if (byte_write[k])
+            memory[write_addr][9*k +: 9] <= write_data[9*k +: 9];
+      end else begin
+        for (int k = 0; k < 2; k++)
+          if (byte_write[k])
+            memory[write_word[9:1]][18*write_word[0] + 9*k +: 9] <= write_data[9*k +: 9];
+      end
+    end
 
   // output latch and register, reset to zero
   initial begin
@@ -130,7 +145,7 @@ module DP16KD #(
       out_q <= '0;
     end else begin
       if (CEB && {CSB2, CSB1, CSB0} == 3'b000)
-        latch <= memory[read_addr];
+        latch <= WIDE ? memory[read_addr] : 36'(memory[read_word[9:1]][18*read_word[0] +: 18]);
       if (OCEB)
         out_q <= latch;
     end
@@ -139,6 +154,10 @@ module DP16KD #(
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5,
           DOB4, DOB3, DOB2, DOB1, DOB0,
           DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5,
-          DOA4, DOA3, DOA2, DOA1, DOA0} = read_data;
+          DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? read_data : {read_data[17:0], 18'b0};
+
+  always @(posedge read_clk)
+    if (!WIDE && CEB && WEB)
+      $error("DP16KD model: port B writes are not modelled in the 18-bit mode");
 
 endmodule

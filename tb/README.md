@@ -108,7 +108,7 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | Netlist cell | Model |
 |---|---|
 | LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4 | yosys |
-| DP16KD | `sim/netlist/DP16KD.sv`, the 36-bit mode only, as yosys maps it |
+| DP16KD | `sim/netlist/DP16KD.sv`, the 36-bit mode as yosys maps it and the 18-bit mode of `le_block_ram` (port A writes, port B reads) |
 | BB | `sim/BB.sv` |
 | EHXPLLL, ECLKBRIDGECS, ODDRX1F | `sim/` |
 | ECLKSYNCB, CLKDIVF, DELAYF, IDDRX2F, ODDRX2F | `sim/link_prims.sv` |
