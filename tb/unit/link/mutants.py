@@ -47,12 +47,12 @@ FAULTS = {
         "assign rewind    = (ack_valid && ack_nak) || timeout || !framing;",
         "assign rewind    = timeout || !framing;",
         []),
-    # the fault shows only when a rewind meets a frame start, which seed 2 gives with the host clock 50 ppm fast
+    # the fault shows only when a rewind meets a frame start, which the testbench forces once per run
     "start_step_after_rewind": (
         "rtl/shell/le_link_tx_framer.sv",
         "      sent    <= sending && !(rewind || (advance && behind));",
         "      sent    <= sending;",
-        ["+ppm=50"]),
+        []),
     "no_timeout": (
         "rtl/shell/le_link_tx_framer.sv",
         "        timer <= timer + 1'b1;",
@@ -82,6 +82,12 @@ FAULTS = {
         "rtl/shell/le_link_rx_delay.sv",
         "    judge_soon <= !rst && state == JUDGE && timer == 6'(JUDGE_AFTER - 3);",
         "    judge_soon <= !rst && state == JUDGE && timer == 6'(JUDGE_AFTER - 2);",
+        []),
+    # a lock after two settled cycles takes delays from lane phases that moved just before
+    "lock_settles_early": (
+        "rtl/shell/le_link_rx_align.sv",
+        "      locked <= settle == 3'd7;",
+        "      locked <= settle == 3'd1;",
         []),
     "sequence_compared_stale": (
         "rtl/shell/le_link_rx_framer.sv",

@@ -17,11 +17,23 @@ module tb_link;
   real         ui_device      = 1.0e6 / 480.0;
   real         ui_host;
 
-  // faults: request transmissions to corrupt or cut, reply frames to treat as bad or lose
-  int bad_request_send  = 6;
-  int cut_request_send  = 70;
-  int bad_reply_seq     = 20;
-  int lost_reply_seq    = 30;
+  // faults: request transmissions to corrupt or cut, reply frames to treat as bad or lose,
+  // and the request transmission that starts the line noise
+  // The places are those of a run of 900 requests, scaled down for a shorter run and kept
+  // in order, so that a short run applies every fault too.
+  localparam int FULL_RUN = 900;
+
+  int bad_request_send;
+  int cut_request_send;
+  int noise_send;
+  int bad_reply_seq;
+  int lost_reply_seq;
+
+  function automatic int scaled(int place, int least);
+    int at;
+    at = place * request_total / FULL_RUN;
+    return (at < least) ? least : (at > place) ? place : at;
+  endfunction
 
   int checks_passed;
   int checks_failed;
@@ -240,7 +252,6 @@ module tb_link;
 
   // the noise is longer than the receiver's limit of 20 words without a frame
   localparam int NOISE_WORDS = 40;
-  int noise_send = 90;
   int noise_words;
   bit noise_done;
 
@@ -794,6 +805,81 @@ module tb_link;
     end
   endtask
 
+  // directed cases at the transmit framer
+  // A rewind in the cycle that starts a data frame must leave the send pointer at the base.
+  // The rewind is forced at such a start, and the pointer is checked two cycles later,
+  // unless the window moved in between, in which case the rewind is forced again at a
+  // later start. A receive lock lost for a single cycle in mid-frame must leave the frame
+  // running, as framing ends only at a frame boundary. With frames outstanding and no
+  // acknowledgement applied, the replay timeout must fire within its 512 cycles; a rewind
+  // for another cause in that time restarts the case, and the forced rewind waits for it.
+  bit rewind_checked, glitch_checked, timeout_checked;
+
+  initial begin
+    wait (timeout_checked && hr_accepted >= 1);
+    while (!rewind_checked) begin
+      bit moved;
+
+      @(negedge tx_clk);
+      if (!(u_tx.u_fabric.u_framer.sending && !u_tx.u_fabric.u_framer.rewind))
+        continue;
+      force u_tx.u_fabric.u_framer.rewind = 1'b1;
+      @(posedge tx_clk);
+      #1;
+      release u_tx.u_fabric.u_framer.rewind;
+
+      @(negedge tx_clk);
+      moved = u_tx.u_fabric.u_framer.rewind || u_tx.u_fabric.u_framer.advance;
+      @(negedge tx_clk);
+      if (!moved) begin
+        check(u_tx.u_fabric.u_framer.send_seq == u_tx.u_fabric.u_framer.base,
+              "a rewind at a frame start leaves the send pointer at the base");
+        rewind_checked = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    wait (hr_accepted >= 1);
+    forever begin
+      @(negedge tx_clk);
+      if (u_tx.u_fabric.u_framer.framing && u_tx.u_fabric.u_framer.kind_q != 2'd0
+          && u_tx.u_fabric.u_framer.word_count == 5'd5)
+        break;
+    end
+    force u_tx.u_fabric.u_framer.rx_locked = 1'b0;
+    @(posedge tx_clk);
+    #1;
+    release u_tx.u_fabric.u_framer.rx_locked;
+    @(negedge tx_clk);
+    check(u_tx.u_fabric.u_framer.framing, "a receive lock lost for one cycle in mid-frame leaves the frame running");
+    glitch_checked = 1'b1;
+  end
+
+  initial begin
+    while (!timeout_checked) begin
+      int cycles;
+      bit rewound;
+
+      @(negedge tx_clk);
+      if (!(u_tx.u_fabric.u_framer.framing && u_tx.u_fabric.u_framer.outstanding != 0))
+        continue;
+      force u_tx.u_fabric.u_framer.advance = 1'b0;
+      cycles  = 0;
+      rewound = 1'b0;
+      while (!u_tx.u_fabric.u_framer.timeout && cycles < REPLAY_TIMEOUT + 8) begin
+        @(negedge tx_clk);
+        cycles++;
+        rewound = rewound || (u_tx.u_fabric.u_framer.rewind && !u_tx.u_fabric.u_framer.timeout);
+      end
+      release u_tx.u_fabric.u_framer.advance;
+      if (!rewound) begin
+        check(u_tx.u_fabric.u_framer.timeout, "the replay timeout fires with every acknowledgement dropped");
+        timeout_checked = 1'b1;
+      end
+    end
+  end
+
   // run
   real margin_least;
 
@@ -806,6 +892,11 @@ module tb_link;
     void'($value$plusargs("requests=%d", request_total));
     void'($value$plusargs("ppm=%f", host_ppm));
     void'($value$plusargs("outstanding=%d", outstanding_max));
+    bad_request_send = scaled(6, 1);
+    cut_request_send = scaled(70, bad_request_send + 1);
+    noise_send       = scaled(90, cut_request_send + 1);
+    bad_reply_seq    = scaled(20, 1);
+    lost_reply_seq   = scaled(30, bad_reply_seq + 1);
     $display("seed %0d, %0s frames, %0d requests, host clock %0.1f ppm",
              seed, flow ? "flow" : "L2", request_total, host_ppm);
     void'($urandom(seed));
@@ -835,7 +926,8 @@ module tb_link;
       begin
         wait (rx_locked && tx_locked && hr_locked && h_tx_framing);
         $display("%0t both directions locked", $time);
-        wait (requests_made == request_total && replies_seen == request_total);
+        wait (requests_made == request_total && replies_seen == request_total
+              && rewind_checked && glitch_checked && timeout_checked);
         $display("%0t all %0d replies received", $time, replies_seen);
       end
       begin
@@ -890,6 +982,9 @@ module tb_link;
       check(full_reply_frames >= 4, "the replies of the buffered requests leave in full frames");
     end
     check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && noise_done && h_resends_of_bad == 1, "every fault was applied");
+    check(rewind_checked, "the directed rewind case was applied");
+    check(glitch_checked, "the directed lock case was applied");
+    check(timeout_checked, "the directed timeout case was applied");
 
     $display("tb_link: %0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed != 0)
