@@ -126,6 +126,18 @@ seed 3  u_txq rd_gray_ahead -> compare -> filled            1.50 ns logic, 4.08 
 
 core_clk (157 to 194 MHz) and mgmt_clk (244 to 281 MHz) pass on every seed.
 
+## One full route
+
+The tree of commit b4508a2, whose RTL is that of commit 1cb27bc, was routed once in the L2 image (`make BUILD=... PNR_THREADS=2 SEED=1 <build>/pnr/l2-s1.config`, `FLOORPLAN=split`). tx_clk reached 131.94 MHz against 120, where run KE of run `pnr-r6` (the same image and seed on commit 42686d4, with three threads) reached 121.30 MHz. rx_clk (137.80), sram_clk (147.19), capture_clk and mgmt_clk pass, the crossing check reports 0 faults, and the image takes 142 EBRs. core_clk reached 60.72 MHz against 75, below the 67.46 MHz of run KE, so the target fails on the core as before. The worst tx_clk path now runs from the gearbox shift into the bits left over, almost all of it routing:
+
+```
+Source u_shell.u_link_tx.u_fabric.u_framer.g_shift_TRELLIS_FF_Q_3.Q
+Sink   u_shell.u_link_tx.u_fabric.u_framer.left_TRELLIS_FF_Q_6.DI
+1.08 ns logic, 6.49 ns routing
+```
+
+No other seed or the flow image was routed.
+
 ## Ports out of context
 
 nextpnr inserts no I/O cells out of context and times no path that starts or ends at a top-level port, so every figure here is register to register inside the unit. The paths from the note queue's LUT RAM in the receive fabric to `note_distance`, from the reply FIFO's write side in the core to the queue's RAM, and from `word` to the serializers are timed only in the full-device routes. No logic was moved onto such a path by this change.
