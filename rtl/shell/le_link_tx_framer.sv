@@ -253,9 +253,8 @@ module le_link_tx_framer (
 
   // acknowledgement stage
   // An acknowledgement is compared with the window a cycle before it is applied, against
-  // the values the window will have then. No acknowledgement is applied while one is in
-  // either stage, and the next note waits for both stages to empty, so neither the base
-  // nor the distance is stale.
+  // the values the window will have then. The next note waits until the acknowledgement
+  // has left both stages, so neither the base nor the distance is stale.
   logic       ack_valid, ack_nak, ack_counted, ack_within, ack_behind;
   logic [7:0] ack_following, ack_distance;
 
