@@ -126,17 +126,23 @@ seed 3  u_txq rd_gray_ahead -> compare -> filled            1.50 ns logic, 4.08 
 
 core_clk (157 to 194 MHz) and mgmt_clk (244 to 281 MHz) pass on every seed.
 
-## One full route
+## Full routes
 
-The tree of commit b4508a2, whose RTL is that of commit 1cb27bc, was routed once in the L2 image (`make BUILD=... PNR_THREADS=2 SEED=1 <build>/pnr/l2-s1.config`, `FLOORPLAN=split`). tx_clk reached 131.94 MHz against 120, where run KE of run `pnr-r6` (the same image and seed on commit 42686d4, with three threads) reached 121.30 MHz. rx_clk (137.80), sram_clk (147.19), capture_clk and mgmt_clk pass, the crossing check reports 0 faults, and the image takes 142 EBRs. core_clk reached 60.72 MHz against 75, below the 67.46 MHz of run KE, so the target fails on the core as before. The worst tx_clk path now runs from the gearbox shift into the bits left over, almost all of it routing:
+The tree of commit b4508a2, whose RTL is that of commit 1cb27bc, was routed once in each image (`make BUILD=... PNR_THREADS=2 SEED=1 <build>/pnr/<image>-s1.config`, `FLOORPLAN=split`). Runs KE and KG of run `pnr-r6` are the same images and seed on commit 42686d4, routed with three threads.
+
+| Image | tx_clk | rx_clk | sram_clk | core_clk | Crossings | tx_clk in run pnr-r6 |
+|---|---|---|---|---|---|---|
+| L2 | 131.94 | 137.80 | 147.19 | 60.72 | 0 faults | 121.30 (KE) |
+| flow | 128.09 | 128.57 | 138.27 | 55.56 | 0 faults | 130.74 (KG) |
+
+Every shell clock meets 120 MHz in both, and both images take 142 EBRs. core_clk stays short of 75 MHz, and below the 67.46 and 58.48 MHz of runs KE and KG. The worst tx_clk paths are almost all routing. In L2 it runs from the gearbox shift into the bits left over, and in the flow image from `framing` through the intake and the reply queue's fetch into a clock enable of its block RAM, the path that run `shell-full` found on seed 2, now with 0.5 ns to spare:
 
 ```
-Source u_shell.u_link_tx.u_fabric.u_framer.g_shift_TRELLIS_FF_Q_3.Q
-Sink   u_shell.u_link_tx.u_fabric.u_framer.left_TRELLIS_FF_Q_6.DI
-1.08 ns logic, 6.49 ns routing
+L2    u_framer.g_shift -> u_framer.left                        1.08 ns logic, 6.49 ns routing
+flow  u_framer.framing -> u_txq.g_block_out.u_ram.g_slice[4].ram.CEB   1.38 ns logic, 6.43 ns routing
 ```
 
-No other seed or the flow image was routed.
+No other seed was routed.
 
 ## Ports out of context
 
