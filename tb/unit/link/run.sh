@@ -1,6 +1,6 @@
 #!/bin/sh
 # link unit testbench: bit-level host link end against le_link_rx and le_link_tx
-# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] tb/unit/link/run.sh [+flow] [+requests=N] [+ppm=X]
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] [TB_JOBS=3] tb/unit/link/run.sh [+flow] [+requests=N] [+ppm=X]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sim=${SIM:-verilator}
@@ -10,7 +10,7 @@ mkdir -p "$build"
 
 sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv sim/FD1S3BX.sv
   rtl/le_pkg.sv rtl/shell/le_link_pkg.sv
-  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv
+  rtl/common/le_sync.sv rtl/common/le_reset_sync.sv rtl/common/le_async_fifo.sv rtl/common/le_block_ram.sv
   rtl/shell/le_crc32.sv rtl/shell/le_link_edge_clock.sv rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv
   rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_snap.sv rtl/shell/le_link_rx_fabric.sv
   rtl/shell/le_link_rx_phy.sv rtl/shell/le_link_rx.sv
@@ -20,7 +20,7 @@ sources="sim/link_prims.sv sim/ECLKBRIDGECS.sv sim/FD1S3BX.sv
 
 case $sim in
   verilator)
-    verilator --binary --timing -Wno-fatal --top-module tb_link -j ${TB_JOBS:-4} --Mdir "$build" -o tb_link \
+    verilator --binary --timing -Wno-fatal --top-module tb_link -j ${TB_JOBS:-3} --Mdir "$build" -o tb_link \
       tb/unit/link/lint.vlt $sources > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
     run="$build/tb_link" ;;
   icarus)
