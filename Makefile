@@ -6,6 +6,8 @@ SEEDS    ?= 1 2 3 4
 SEED     ?= 1
 FLOORPLAN ?= split
 PNR_THREADS ?= 3
+# router2's timing-driven rip-up (--tmg-ripup) took core_clk from 59.3 to 74.9 MHz (L2) and
+# from 66.4 to 74.5 MHz (flow) on one placement each (run pnr-r7)
 # PNR_TIMING=--no-tmdriv places and routes without timing, every clock still constrained
 # and reported; it placed faster but routed no better (run pnr-r3)
 PNR_TIMING ?=
@@ -150,7 +152,7 @@ define pnr_rule
 $(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
 	@mkdir -p $$(dir $$@)
 	PYTHONPATH=flow PLACEMENT_OUT=$(BUILD)/pnr/$(1)-s$$*.place \
-	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
+	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --tmg-ripup --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
 	  --sdf $(BUILD)/pnr/$(1)-s$$*.sdf \

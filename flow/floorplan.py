@@ -46,10 +46,10 @@ SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
          ("right", (98, 17, 126, 88), ("u_sram_b",)))
 
 # the grant block as x0, y0, x1, y1: the head stores, the age matrix and the grant logic, so
-# the whole grant loop lies inside it. It spans the middle channel and the inner slack columns
-# of the banks beside it, from below SRAM A's pin region to the bottom bank row, and it must
-# keep a quarter of its logic sites free for the legaliser.
-GRANT = (47, 17, 81, 92)
+# the whole grant loop lies inside it. The box is loose, about half full, and only keeps head
+# stores from drifting to the die's edges. A box of 69 to 76 % in the middle of the die left
+# the router with about 2,000 overused wires, or the placer without convergence (run pnr-r7).
+GRANT = (40, 20, 95, 85)
 GRANT_PREFIX = "u_core.u_dispatch.grant."
 GRANT_FILL = 0.8
 
