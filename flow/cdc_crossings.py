@@ -106,6 +106,12 @@ def four_phase(label, domain, agent, requester, forward=None, backward=None, rtl
 SYNCS = [
     sync("receive lock state", "level", "rx_clk", "tx_clk", "u_shell.u_link_tx.u_fabric.u_rx_state", 2,
          rtl=["le_link_tx_fabric.u_rx_state"]),
+    sync("core reset and drain to receive side", "level", "core_clk", "rx_clk",
+         "u_shell.u_link_rx.u_fabric.u_core_state", 2, rtl=["le_link_rx_fabric.u_core_state"]),
+    sync("transmit lock to receive side", "level", "tx_clk", "rx_clk", "u_shell.u_link_rx.u_fabric.u_tx_state", 1,
+         rtl=["le_link_rx_fabric.u_tx_state"]),
+    sync("link epoch to receive side", "gray", "tx_clk", "rx_clk", "u_shell.u_link_rx.u_fabric.u_epoch_sync", 4,
+         rtl=["le_link_rx_fabric.u_epoch_sync"]),
 
     # spi words
     sync("SPI chip select", "level", "async", "mgmt_clk", "u_shell.u_regs.spi_sync", 1,

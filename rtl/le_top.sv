@@ -50,6 +50,7 @@ module le_top
   reply_t [1:0] txq_reply;
   logic [3:0]   txq_epoch;
   logic [9:0]   txq_room;
+  logic         core_drained;
 
   logic [1:0][1:0]      sreq_push;
   sram_req_t [1:0][1:0] sreq;
@@ -82,7 +83,7 @@ module le_top
     .status,
     .core_clk, .core_rst,
     .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
-    .txq_push, .txq_reply, .txq_epoch, .txq_room,
+    .txq_push, .txq_reply, .txq_epoch, .txq_room, .core_drained,
     .sreq_push, .sreq, .sreq_room,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,
@@ -93,7 +94,7 @@ module le_top
   le_core #(.VARIANT(VARIANT)) u_core (
     .core_clk, .core_rst,
     .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
-    .txq_push, .txq_reply, .txq_epoch, .txq_room,
+    .txq_push, .txq_reply, .txq_epoch, .txq_room, .core_drained,
     .sreq_push, .sreq, .sreq_room,
     .sret_valid, .sret, .sret_pop,
     .cmd_valid, .cmd, .cmd_done, .rsp,

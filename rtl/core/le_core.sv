@@ -14,6 +14,7 @@ module le_core #(
   output le_pkg::reply_t [1:0]                   txq_reply,
   output logic [3:0]                             txq_epoch,
   input  logic [9:0]                             txq_room,
+  output logic                                   core_drained,
 
   output logic [1:0][1:0]                        sreq_push,
   output le_pkg::sram_req_t [1:0][1:0]           sreq,
@@ -210,6 +211,13 @@ module le_core #(
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .probe_done, .probe_ret, .write_done,
     .hits, .misses, .errors, .corrected, .uncorrectable
+  );
+
+  // requests taken and not yet answered, for the link's drain rule
+  le_core_inflight #(.VARIANT(VARIANT)) u_inflight (
+    .clk, .rst,
+    .rxq_valid, .rxq_pop, .rxq_first, .rxq_data, .txq_push,
+    .drained (core_drained)
   );
 
   // event counters

@@ -13,6 +13,13 @@ package le_link_pkg;
   localparam int REPLAY_FRAMES  = 16;
   localparam int REPLAY_TIMEOUT = 512;
 
+  // retrain on four bad frames among the sixteen from the first of them
+  localparam int CRC_BURST_BAD    = 4;
+  localparam int CRC_BURST_FRAMES = 16;
+
+  // cycles the drain condition must hold before a new epoch is taken
+  localparam int DRAIN_SETTLE = 8;
+
   // receive buffering
   localparam int RXQ_DEPTH_LOG2 = 7;
   localparam int RXQ_PAIRS      = 5;
@@ -33,6 +40,7 @@ package le_link_pkg;
 
   typedef struct packed {
     logic [1:0]  kind;
+    logic [3:0]  epoch;
     logic [7:0]  seq;
     logic        nak;
     logic [3:0]  tag_valid;

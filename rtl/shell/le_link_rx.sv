@@ -8,6 +8,7 @@ module le_link_rx (
 
   input  logic                                          core_clk,
   input  logic                                          core_rst,
+  input  logic                                          core_drained,
   output logic                                          rxq_valid,
   output logic [2*le_pkg::RX_WORD_W-1:0]                rxq_data,
   output logic                                          rxq_first,
@@ -15,7 +16,8 @@ module le_link_rx (
   input  logic                                          rxq_pop,
 
   input  logic                                          tx_clk,
-  input  logic                                          tx_rst,
+  input  logic                                          tx_locked,
+  input  logic [3:0]                                    tx_epoch_gray,
   output logic                                          note_valid,
   output le_link_pkg::note_t                            note,
   input  logic                                          note_pop,

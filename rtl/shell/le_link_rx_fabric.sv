@@ -10,6 +10,7 @@ module le_link_rx_fabric (
 
   input  logic                                          core_clk,
   input  logic                                          core_rst,
+  input  logic                                          core_drained,
   output logic                                          rxq_valid,
   output logic [2*le_pkg::RX_WORD_W-1:0]                rxq_data,
   output logic                                          rxq_first,
@@ -17,7 +18,8 @@ module le_link_rx_fabric (
   input  logic                                          rxq_pop,
 
   input  logic                                          tx_clk,
-  input  logic                                          tx_rst,
+  input  logic                                          tx_locked,
+  input  logic [3:0]                                    tx_epoch_gray,
   output logic                                          note_valid,
   output le_link_pkg::note_t                            note,
   input  logic                                          note_pop,
@@ -56,6 +58,29 @@ module le_link_rx_fabric (
 
   FD1S3BX u_framer_rst (.PD(1'b0), .D(rx_rst), .CK(rx_clk), .Q(framer_rst));
 
+  // core and transmit state
+  // A core reset holds the lanes out of lock, and the transmit side leaving its frames while
+  // the lanes are locked drops the lock, so every retrain takes both directions down.
+  logic       drained_seen, core_rst_seen, tx_locked_seen, tx_locked_last, force_retrain;
+  logic [3:0] epoch_gray_seen, link_epoch;
+
+  le_sync #(.WIDTH(2)) u_core_state (
+    .clk (rx_clk),
+    .d   ({core_drained, core_rst}),
+    .q   ({drained_seen, core_rst_seen})
+  );
+
+  le_sync u_tx_state (.clk(rx_clk), .d(tx_locked), .q(tx_locked_seen));
+
+  le_sync #(.WIDTH(4)) u_epoch_sync (.clk(rx_clk), .d(tx_epoch_gray), .q(epoch_gray_seen));
+
+  always_ff @(posedge rx_clk) begin
+    tx_locked_last <= tx_locked_seen;
+    force_retrain  <= core_rst_seen || (tx_locked_last && !tx_locked_seen && rx_locked);
+    for (int b = 0; b < 4; b++)
+      link_epoch[b] <= ^(epoch_gray_seen >> b);
+  end
+
   // frames
   logic                     rxq_write;
   logic [RXQ_W-1:0]         rxq_entry;
@@ -71,6 +96,9 @@ module le_link_rx_fabric (
     .flow_image     (flow_image),
     .locked         (rx_locked),
     .word           (word),
+    .link_epoch     (link_epoch),
+    .core_drained   (drained_seen),
+    .force_retrain  (force_retrain),
     .relock         (relock),
     .partner_locked (partner_locked),
     .rxq_write      (rxq_write),
@@ -106,19 +134,30 @@ module le_link_rx_fabric (
   assign {rxq_first, rxq_epoch, rxq_data} = rxq_out;
 
   // accepted tags and acknowledgements, in order, to the transmit side
+  // The queue is emptied only at configuration, so that no reset of either side loses the
+  // tags of a frame the host has seen acknowledged.
+  logic [2:0] rx_boot = '1;
+  logic [2:0] tx_boot = '1;
+
+  always_ff @(posedge rx_clk)
+    rx_boot <= rx_boot << 1;
+
+  always_ff @(posedge tx_clk)
+    tx_boot <= tx_boot << 1;
+
   le_async_fifo #(
     .WIDTH      (NOTE_W),
     .DEPTH_LOG2 (NOTE_DEPTH_LOG2),
     .BLOCK_RAM  (0)
   ) u_notes (
     .wr_clk   (rx_clk),
-    .wr_rst   (framer_rst),
+    .wr_rst   (rx_boot[2]),
     .wr_en    (note_write),
     .wr_data  (note_entry),
     .wr_full  (),
     .wr_room  (note_room),
     .rd_clk   (tx_clk),
-    .rd_rst   (tx_rst),
+    .rd_rst   (tx_boot[2]),
     .rd_en    (note_pop && note_valid),
     .rd_data  (note),
     .rd_valid (note_valid)

@@ -4,6 +4,9 @@ module le_link_rx_framer (
   input  logic                                        flow_image,
   input  logic                                        locked,
   input  logic [le_pkg::RX_WORD_W-1:0]                word,
+  input  logic [3:0]                                  link_epoch,
+  input  logic                                        core_drained,
+  input  logic                                        force_retrain,
   output logic                                        relock,
   output logic                                        partner_locked,
 
@@ -26,9 +29,8 @@ module le_link_rx_framer (
   localparam int          RXQ_NEEDED   = 2 * RXQ_PAIRS;
   localparam int          NOTES_NEEDED = 8;
 
-  // epoch advances with retrain, which this level does not have yet
-  logic [3:0] epoch;
-  assign epoch = '0;
+  // epoch of the frames taken, set only at configuration like the expected number
+  logic [3:0] epoch = '0;
 
   // The deskewed word is registered again here, because its lanes' registers span the left
   // edge and the word feeds the crc terms and the pattern checks below.
@@ -188,6 +190,7 @@ module le_link_rx_framer (
   logic    check_data, check_idle;
   logic [7:0] header_seq, header_ack;
   logic       header_nak;
+  logic [3:0] header_epoch;
   logic [6:0] stray_count;
 
   always_ff @(posedge clk) begin
@@ -195,12 +198,16 @@ module le_link_rx_framer (
     if (start_data || start_idle) begin
       header_seq <= current[RX_WORD_W-9 -: 8];
       header_ack <= current[RX_WORD_W-17 -: 8];
-      header_nak <= current[RX_WORD_W-28];
+      header_nak   <= current[RX_WORD_W-28];
+      header_epoch <= current[RX_WORD_W-29 -: 4];
     end
   end
 
+  logic burst_trip;
+
   always_ff @(posedge clk)
     if (rst || !locked) begin
+      relock         <= !rst && force_retrain;
       framing        <= 1'b0;
       block_seen     <= 1'b0;
       train_position <= '0;
@@ -210,7 +217,6 @@ module le_link_rx_framer (
       check_data     <= 1'b0;
       check_idle     <= 1'b0;
       stray_count    <= '0;
-      relock         <= 1'b0;
       write_address  <= '0;
       frame_base     <= '0;
     end else begin
@@ -218,7 +224,7 @@ module le_link_rx_framer (
       check_idle <= start_idle;
 
       if (!framing_now) begin
-        relock <= train_error;
+        relock <= train_error || force_retrain;
         if (all_ones) begin
           block_seen     <= 1'b1;
           train_position <= 4'd1;
@@ -230,7 +236,7 @@ module le_link_rx_framer (
       end else begin
         framing        <= 1'b1;
         partner_locked <= 1'b1;
-        relock         <= stray && stray_count == 7'(STRAY_LIMIT - 1);
+        relock         <= (stray && stray_count == 7'(STRAY_LIMIT - 1)) || burst_trip || force_retrain;
       end
 
       if (start_data) begin
@@ -260,16 +266,20 @@ module le_link_rx_framer (
   logic                       verdict_data, verdict_idle, crc_good;
   logic [7:0]                 verdict_seq, verdict_ack;
   logic                       verdict_nak;
+  logic [3:0]                 verdict_epoch;
   logic [TAG_SLOTS-1:0][11:0] verdict_heads;
   logic [3:0]                 verdict_base;
 
   // Data frames are ten words long, so the expected number has settled well before
   // a frame's header is compared with it here.
-  logic in_sequence;
+  logic in_sequence, epoch_live, epoch_new;
 
   always_ff @(posedge clk) begin
     crc_good      <= crc == 0;
     in_sequence   <= header_seq == expected;
+    epoch_live    <= header_epoch == link_epoch;
+    epoch_new     <= header_epoch != epoch;
+    verdict_epoch <= header_epoch;
     verdict_seq   <= header_seq;
     verdict_ack   <= header_ack;
     verdict_nak   <= header_nak;
@@ -293,18 +303,63 @@ module le_link_rx_framer (
     note_space <= note_room >= (NOTE_DEPTH_LOG2+1)'(3);
   end
 
-  logic       accept, bad_crc, out_of_sequence, no_room, discard;
+  logic       accept, bad_crc, stale, out_of_sequence, no_room, discard, room_now;
 
-  assign heard           = (verdict_data || verdict_idle) && crc_good;
+  // Frames of another epoch than the transmit side's are stale and only discarded. A frame of
+  // a new epoch waits, counted as one without room, until the old requests have drained.
+  assign heard           = (verdict_data || verdict_idle) && crc_good && epoch_live;
   assign bad_crc         = verdict_data && !crc_good;
-  assign out_of_sequence = verdict_data && crc_good && !in_sequence;
-  assign no_room         = verdict_data && crc_good && in_sequence && !room_ok;
-  assign accept          = verdict_data && crc_good && in_sequence && room_ok;
-  assign discard         = bad_crc || out_of_sequence || no_room;
+  assign stale           = verdict_data && crc_good && !epoch_live;
+  assign out_of_sequence = verdict_data && crc_good && epoch_live && !in_sequence;
+  assign room_now        = room_ok && (!epoch_new || drained);
+  assign no_room         = verdict_data && crc_good && epoch_live && in_sequence && !room_now;
+  assign accept          = verdict_data && crc_good && epoch_live && in_sequence && room_now;
+  assign discard         = bad_crc || stale || out_of_sequence || no_room;
 
   always_ff @(posedge clk)
-    if (!rst && accept)
+    if (!rst && accept) begin
       expected <= expected + 1'b1;
+      epoch    <= verdict_epoch;
+    end
+
+  // drain rule
+  // The queue's read pointer and core_drained reach this clock on synchronizers of their own,
+  // and a pop can show in either first, so both must hold for DRAIN_SETTLE cycles.
+  localparam logic [RXQ_DEPTH_LOG2:0] RXQ_EMPTY = (RXQ_DEPTH_LOG2+1)'(1 << RXQ_DEPTH_LOG2);
+
+  logic [3:0] drain_count;
+  logic       drained;
+
+  assign drained = drain_count == 4'(DRAIN_SETTLE);
+
+  always_ff @(posedge clk)
+    if (rxq_room != RXQ_EMPTY || !core_drained)
+      drain_count <= '0;
+    else if (!drained)
+      drain_count <= drain_count + 1'b1;
+
+  // crc bursts
+  // a window opens at a bad frame and holds it and the next frames up to CRC_BURST_FRAMES
+  logic       frame_bad;
+  logic [2:0] burst_bad;
+  logic [3:0] burst_left;
+
+  assign frame_bad  = (verdict_data || verdict_idle) && !crc_good;
+  assign burst_trip = frame_bad && burst_left != 0 && burst_bad == 3'(CRC_BURST_BAD - 1);
+
+  always_ff @(posedge clk)
+    if (rst || !locked) begin
+      burst_bad  <= '0;
+      burst_left <= '0;
+    end else if (verdict_data || verdict_idle) begin
+      if (burst_left != 0) begin
+        burst_left <= burst_left - 1'b1;
+        burst_bad  <= burst_bad + 3'(frame_bad);
+      end else if (frame_bad) begin
+        burst_left <= 4'(CRC_BURST_FRAMES - 1);
+        burst_bad  <= 3'd1;
+      end
+    end
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -343,16 +398,24 @@ module le_link_rx_framer (
   end
 
   // notes to the transmit side, in frame order
-  logic [7:0]                 ack_value, ack_last;
-  logic                       ack_pending, ack_nak, merge;
-  logic                       job_ack, job_accept, nak_pending, nak_done;
-  logic [TAG_NOTES-1:0]       job_tags;
+  // The notes of a frame taken are written whatever happens to the lock or to rx_rst
+  // afterwards, because the host counts the frame as taken once its ACCEPT arrives and the
+  // transmit side must then hold all its tags. The note queue keeps them across either.
+  logic [7:0]                 ack_last;
+  logic [7:0]                 ack_value  = '1;
+  logic [3:0]                 ack_epoch  = '0;
+  logic                       ack_pending = 1'b0;
+  logic                       ack_nak     = 1'b0;
+  logic                       job_ack     = 1'b0;
+  logic                       job_accept  = 1'b0;
+  logic [TAG_NOTES-1:0]       job_tags    = '0;
+  logic                       merge, nak_pending, nak_done;
   logic [12*TAG_SLOTS-1:0]   job_heads;
   logic [7:0]                 job_seq;
   logic                       take_job_ack, take_tags, take_accept, take_ack, take_nak;
   logic [1:0]                 tag_note;
 
-  assign merge = heard && (verdict_ack != ack_last || verdict_nak);
+  assign merge = heard && (verdict_ack != ack_last || verdict_nak || verdict_epoch != ack_epoch);
 
   always_comb begin
     tag_note = '0;
@@ -400,10 +463,12 @@ module le_link_rx_framer (
 
   always_comb begin
     note_next = '0;
+    note_next.epoch = epoch;
     if (take_job_ack || take_ack) begin
-      note_next.kind = NOTE_ACK;
-      note_next.seq  = ack_value;
-      note_next.nak  = ack_nak;
+      note_next.kind  = NOTE_ACK;
+      note_next.epoch = ack_epoch;
+      note_next.seq   = ack_value;
+      note_next.nak   = ack_nak;
     end else if (take_tags) begin
       note_next.kind      = NOTE_TAGS;
       note_next.tag_valid = group_valid;
@@ -417,14 +482,10 @@ module le_link_rx_framer (
     end
   end
 
-  always_ff @(posedge clk)
-    if (rst || !locked) begin
-      note_write <= 1'b0;
-      note       <= '0;
-    end else begin
-      note_write <= take_job_ack || take_tags || take_accept || take_ack || take_nak;
-      note       <= note_next;
-    end
+  always_ff @(posedge clk) begin
+    note_write <= take_job_ack || take_tags || take_accept || take_ack || take_nak;
+    note       <= note_next;
+  end
 
   function automatic logic [TAG_NOTES-1:0] tag_groups(logic [12*TAG_SLOTS-1:0] heads);
     tag_groups = '0;
@@ -433,43 +494,44 @@ module le_link_rx_framer (
         tag_groups[i / TAGS_PER_NOTE] = 1'b1;
   endfunction
 
+  always_ff @(posedge clk) begin
+    if (merge) begin
+      ack_pending <= 1'b1;
+      ack_value   <= verdict_ack;
+      ack_epoch   <= verdict_epoch;
+      ack_nak     <= verdict_nak || (ack_nak && !(take_ack || take_job_ack));
+    end else if (take_ack || take_job_ack) begin
+      ack_pending <= 1'b0;
+      ack_nak     <= 1'b0;
+    end
+
+    if (accept) begin
+      job_ack    <= merge || (ack_pending && !take_ack);
+      job_tags   <= tag_groups(verdict_heads);
+      job_heads  <= verdict_heads;
+      job_accept <= 1'b1;
+      job_seq    <= verdict_seq;
+    end else begin
+      if (take_job_ack)
+        job_ack <= 1'b0;
+      if (take_tags)
+        job_tags[tag_note] <= 1'b0;
+      if (take_accept)
+        job_accept <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk)
     if (rst || !locked) begin
       ack_last    <= '1;
-      ack_value   <= '1;
-      ack_pending <= 1'b0;
-      ack_nak     <= 1'b0;
-      job_ack     <= 1'b0;
-      job_tags    <= '0;
-      job_accept  <= 1'b0;
       nak_pending <= 1'b0;
       nak_done    <= 1'b0;
     end else begin
-      if (merge) begin
-        ack_pending <= 1'b1;
-        ack_value   <= verdict_ack;
-        ack_last    <= verdict_ack;
-        ack_nak     <= verdict_nak || (ack_nak && !(take_ack || take_job_ack));
-      end else if (take_ack || take_job_ack) begin
-        ack_pending <= 1'b0;
-        ack_nak     <= 1'b0;
-      end
+      if (merge)
+        ack_last <= verdict_ack;
 
-      if (accept) begin
-        nak_done   <= 1'b0;
-        job_ack    <= merge || (ack_pending && !take_ack);
-        job_tags   <= tag_groups(verdict_heads);
-        job_heads  <= verdict_heads;
-        job_accept <= 1'b1;
-        job_seq    <= verdict_seq;
-      end else begin
-        if (take_job_ack)
-          job_ack <= 1'b0;
-        if (take_tags)
-          job_tags[tag_note] <= 1'b0;
-        if (take_accept)
-          job_accept <= 1'b0;
-      end
+      if (accept)
+        nak_done <= 1'b0;
 
       if (discard && !nak_done) begin
         nak_pending <= 1'b1;
@@ -484,6 +546,6 @@ module le_link_rx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {relock && locked, no_room, out_of_sequence, bad_crc, accept};
+      count <= {relock && locked, no_room, out_of_sequence || stale, bad_crc, accept};
 
 endmodule

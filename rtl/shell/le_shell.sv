@@ -45,6 +45,7 @@ module le_shell
   input  reply_t [1:0]                txq_reply,
   input  logic [3:0]                  txq_epoch,
   output logic [9:0]                  txq_room,
+  input  logic                        core_drained,
 
   input  logic [1:0][1:0]             sreq_push,
   input  sram_req_t [1:0][1:0]        sreq,
@@ -81,7 +82,10 @@ module le_shell
 
   // link
   logic                                    rx_locked, partner_locked, tx_locked;
-  logic                                    tx_clk, tx_rst;
+  logic                                    tx_clk;
+  logic [3:0]                              tx_epoch_gray;
+
+  assign tx_epoch_gray = '0;
   logic                                    note_valid, note_pop;
   le_link_pkg::note_t                      note;
   logic                                    link_snap_req, rx_snap_done, tx_snap_done;
@@ -92,19 +96,22 @@ module le_shell
 
   le_link_rx u_link_rx (
     .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .partner_locked,
-    .core_clk, .core_rst, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
-    .tx_clk, .tx_rst, .note_valid, .note, .note_pop,
+    .core_clk, .core_rst, .core_drained, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
+    .tx_clk, .tx_locked, .tx_epoch_gray, .note_valid, .note, .note_pop,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .snap_missed(rx_missed),
     .count_index(rx_index), .count_word(rx_word)
   );
 
+  // tx_rst stays inside the transmit half, whose queues keep their contents across it
+  /* verilator lint_off PINCONNECTEMPTY */
   le_link_tx u_link_tx (
-    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst, .tx_locked,
+    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked,
     .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
     .core_clk, .core_rst, .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .snap_missed(tx_missed),
     .count_index(tx_index), .count_word(tx_word)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // link snapshot, after both halves have answered or given up
   logic rx_snapped, tx_snapped, link_snap_done;

@@ -1,0 +1,226 @@
+module le_link_tag_map (
+  input  logic                                    clk,
+  input  logic                                    rst,
+
+  input  logic                                    set_valid,
+  input  logic [le_link_pkg::TAGS_PER_NOTE-1:0]   set_mask,
+  input  logic [10*le_link_pkg::TAGS_PER_NOTE-1:0] set_tags,
+
+  input  logic [7:0]                              base,
+  output logic [7:0]                              clear_seq,
+  output logic                                    ready,
+
+  input  logic                                    slot_write,
+  input  logic [3:0]                              slot_frame,
+  input  logic [4:0]                              slot_index,
+  input  logic [1:0]                              slot_count,
+  input  logic [1:0]                              slot_used,
+  input  logic [1:0][9:0]                         slot_tags,
+
+  input  logic                                    scan_start,
+  output logic                                    owed_valid,
+  output logic [9:0]                              owed_tag,
+  input  logic                                    owed_take
+);
+
+  import le_link_pkg::*;
+
+  localparam int PORTS  = 4;
+  localparam int GROUPS = (le_pkg::REPLY_SLOTS + PORTS - 1) / PORTS;
+
+  // tags of every reply slot of the frames in the replay window, one RAM per slot modulo four,
+  // so that a cycle's two neighbouring slots are always written into different RAMs
+  logic [PORTS-1:0][10:0] list_read;
+  logic [2:0]             group;
+  logic [6:0]             read_address;
+
+  assign read_address = {clear_seq[3:0], group};
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_list
+    logic [10:0] list [128];
+    logic        write;
+    logic [10:0] entry;
+    logic [2:0]  slot_group;
+
+    always_comb begin
+      write = 1'b0;
+      entry = '0;
+      slot_group = '0;
+      for (int k = 0; k < 2; k++) begin
+        logic [4:0] position;
+        position = slot_index + 5'(k);
+        if (slot_write && k < int'(slot_count) && position[1:0] == 2'(p)) begin
+          write = 1'b1;
+          entry      = {slot_used[k], slot_tags[k]};
+          slot_group = position[4:2];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write)
+        list[{slot_frame, slot_group}] <= entry;
+      list_read[p] <= list[read_address];
+    end
+  end
+
+  // clear engine: the tags of each acknowledged frame, four slots a cycle, before any later set
+  // It follows the acknowledged base alone and is not reset with the framer, so a transmit
+  // reset never leaves a frame half cleared.
+  logic [7:0] clear_next = '0;
+  logic [2:0] read_group = '0;
+  logic       reading    = 1'b0;
+  logic       read_done, clear_busy;
+
+  assign group     = clear_next != base ? read_group : '0;
+  assign clear_seq = clear_next;
+  assign read_done = read_group == 3'(GROUPS - 1);
+
+  always_ff @(posedge clk) begin
+    reading <= clear_next != base;
+    if (clear_next != base) begin
+      read_group <= read_done ? '0 : read_group + 1'b1;
+      if (read_done)
+        clear_next <= clear_next + 1'b1;
+    end
+  end
+
+  // one write stage for sets and clears, which never share a cycle: each port's tag as a row
+  // and a column of the 32 x 32 map, both one-hot
+  logic [PORTS-1:0][31:0] write_row, write_column;
+  logic [PORTS-1:0]       write_port;
+  logic                   write_value;
+  logic                   set_taken;
+  logic [2:0]             read_group_last;
+
+  function automatic logic [31:0] one_hot(logic [4:0] index);
+    return 32'd1 << index;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    read_group_last <= group;
+    write_value     <= !reading;
+    for (int p = 0; p < PORTS; p++) begin
+      logic       enable;
+      logic [9:0] tag;
+      if (reading) begin
+        enable = list_read[p][10] && PORTS * int'(read_group_last) + p < le_pkg::REPLY_SLOTS;
+        tag    = list_read[p][9:0];
+      end else begin
+        enable = set_taken && set_mask[p];
+        tag    = set_tags[10*p +: 10];
+      end
+      write_port[p]   <= enable;
+      write_row[p]    <= enable ? one_hot(tag[9:5]) : '0;
+      write_column[p] <= one_hot(tag[4:0]);
+    end
+  end
+
+  // the map, cleared only at configuration
+  logic [31:0][31:0] map = '0;
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < 32; r++)
+      for (int c = 0; c < 32; c++) begin
+        logic hit;
+        hit = 1'b0;
+        for (int p = 0; p < PORTS; p++)
+          hit = hit || (write_row[p][r] && write_column[p][c]);
+        if (hit)
+          map[r][c] <= write_value;
+      end
+
+  // scan: after an exchange, every row holding a tag is copied into the owed rows in one pass,
+  // so tags set later are never answered with an error
+  logic       scanning, scan_wait;
+  logic [5:0] scan_row;
+  logic       row_valid;
+  logic [4:0] row_index;
+  logic [31:0] row_bits;
+
+  assign clear_busy = reading || clear_next != base || |write_port;
+  assign ready      = !clear_busy && !scanning && !scan_wait;
+  assign set_taken  = set_valid && ready;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      scan_wait <= 1'b0;
+      scanning  <= 1'b0;
+      scan_row  <= '0;
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= scanning;
+      row_index <= scan_row[4:0];
+      row_bits  <= map[scan_row[4:0]];
+      if (scan_start) begin
+        scan_wait <= 1'b1;
+        scanning  <= 1'b0;
+        row_valid <= 1'b0;
+      end else if (scan_wait && !clear_busy) begin
+        scan_wait <= 1'b0;
+        scanning  <= 1'b1;
+        scan_row  <= '0;
+      end else if (scanning) begin
+        scanning <= !scan_row[5] && scan_row != 6'd31;
+        scan_row <= scan_row + 1'b1;
+      end
+    end
+
+  // owed rows, then one error reply a cycle from the head row, lowest tag first
+  logic [36:0] owed_rows [32];
+  logic [5:0]  owed_write, owed_read;
+  logic        head_valid;
+  logic [4:0]  head_row;
+  logic [31:0] head_bits, head_low;
+  logic [4:0]  head_column;
+  logic        out_free;
+
+  always_ff @(posedge clk)
+    if (row_valid && row_bits != 0)
+      owed_rows[owed_write[4:0]] <= {row_index, row_bits};
+
+  always_comb begin
+    head_column = '0;
+    for (int c = 31; c >= 0; c--)
+      if (head_bits[c])
+        head_column = 5'(c);
+  end
+
+  assign head_low = head_bits & ~one_hot(head_column);
+  assign out_free = !owed_valid || owed_take;
+
+  always_ff @(posedge clk)
+    if (rst || scan_start) begin
+      owed_write <= '0;
+      owed_read  <= '0;
+      head_valid <= 1'b0;
+      owed_valid <= 1'b0;
+    end else begin
+      if (row_valid && row_bits != 0)
+        owed_write <= owed_write + 1'b1;
+
+      if (out_free) begin
+        owed_valid <= head_valid;
+        owed_tag   <= {head_row, head_column};
+      end
+
+      if (!head_valid || (out_free && head_low == 0)) begin
+        head_valid <= owed_read != owed_write;
+        {head_row, head_bits} <= owed_rows[owed_read[4:0]];
+        if (owed_read != owed_write)
+          owed_read <= owed_read + 1'b1;
+      end else if (out_free) begin
+        head_bits <= head_low;
+      end
+    end
+
+`ifndef SYNTHESIS
+  // every set finds its tag clear, and every clear finds its tag set
+  always @(posedge clk)
+    for (int p = 0; p < PORTS; p++)
+      if (write_port[p] && map[$clog2(write_row[p] + 1) - 1][$clog2(write_column[p] + 1) - 1] == write_value)
+        $error("tag %0d %s twice", 10'({5'($clog2(write_row[p] + 1) - 1), 5'($clog2(write_column[p] + 1) - 1)}),
+               write_value ? "set" : "cleared");
+`endif
+
+endmodule
