@@ -173,6 +173,13 @@ Sequence numbers count data frames modulo 256. They start at zero at configurati
 
 A sender keeps every data frame it has sent until a received ``ack`` covers it. It resends from the oldest unacknowledged frame when it receives ``nak`` or when 512 of its word cycles pass with frames outstanding and no new acknowledgement. At most 16 data frames are unacknowledged at a time in each direction.
 
+Retrain
+~~~~~~~
+
+The device retrains after a burst of bad frames, a loss of lane alignment or a reset of its receive, transmit or core logic, and it then takes both directions into training, so the host sees training blocks with ``S`` = 0 and must train its own direction too. The device advances the ``epoch`` field at every retrain. The host must copy the epoch of the last reply frame it received with a good CRC, idle frames included, into every header it sends, and it must resend from its oldest unacknowledged frame when that epoch changes. The device discards request frames of another epoch.
+
+Every request outstanding across a retrain still gets exactly one reply. It is the request's result if its reply frame reached the host before the retrain, and otherwise status error with a zero result.
+
 Outstanding requests
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -300,7 +307,7 @@ Return code 5 means that the command was aborted because the core was reset whil
 Counters
 ~~~~~~~~
 
-All counters restart at zero when the register port is reset and read as zero until the next SNAPSHOT. A SNAPSHOT taken while the core is in reset reads the core counters as zero. The SRAM writes counter counts every write made on either SRAM, so a mirrored write counts twice.
+All counters restart at zero when the register port is reset and read as zero until the next SNAPSHOT. Request frames out of sequence (0x32) include frames of another epoch than the device's and frames held back after a retrain while the core still answers requests of the earlier epoch. Receive retrains count every loss of the receive lock once gained, and transmit retrains every stop of the transmit side's framing. A SNAPSHOT taken while the core is in reset reads the core counters as zero. The SRAM writes counter counts every write made on either SRAM, so a mirrored write counts twice.
 
 +---------+----------------------------------+---------+----------------------------------+
 | Address | Counter                          | Address | Counter                          |

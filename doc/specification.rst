@@ -243,12 +243,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - pointer skew, level arrival
    * - ``rx_clk``
      - ``tx_clk``
-     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (5 bits), write reset hold, storage
-     - async FIFO, LUT RAM, 16 entries
+     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (6 bits), write reset hold, storage
+     - async FIFO, LUT RAM, 32 entries
      - pointer skew, level arrival
    * - ``tx_clk``
      - ``rx_clk``
-     - note queue: read pointer (5 bits), read reset hold
+     - note queue: read pointer (6 bits), read reset hold
      - async FIFO
      - pointer skew, level arrival
    * - ``core_clk``
@@ -286,6 +286,21 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - ``rx_locked`` and ``partner_locked`` (``u_link_tx.u_fabric.u_rx_state``)
      - two-flop synchronizer, levels
      - level arrival
+   * - ``core_clk``
+     - ``rx_clk``
+     - ``core_drained`` and ``core_rst`` (``u_link_rx.u_fabric.u_core_state``)
+     - two-flop synchronizer, levels
+     - level arrival
+   * - ``tx_clk``
+     - ``rx_clk``
+     - ``tx_locked`` (``u_link_rx.u_fabric.u_tx_state``)
+     - two-flop synchronizer, level
+     - level arrival
+   * - ``tx_clk``
+     - ``rx_clk``
+     - link epoch as a Gray count (``u_link_rx.u_fabric.u_epoch_sync``, 4 bits)
+     - two-flop synchronizer, Gray count
+     - pointer skew
    * - ``mgmt_clk``
      - ``rx_clk``, ``tx_clk``
      - counter snapshot request (``u_snap.u_request_sync`` in each link half)
@@ -502,19 +517,25 @@ While a direction is not locked, its sender repeats the training block of the in
 
 A lane's bit slip is the offset, within two consecutive nibbles, at which the nibble 1111 appears, and the cycle in which it appears is recorded against a block counter shared by all lanes. A lane is good after four consecutive blocks with the same slip and cycle and every other nibble as expected. Lock is declared when calibration is done, every lane is good, all recorded cycles lie within three consecutive cycles, and this has held for eight cycles. Each lane is then delayed by zero to two word cycles to match the latest lane.
 
-Until the first frame header the receiver checks each word against the training block and takes the partner's lock from the fourth word of each block. A word that fits neither drops the lock. Once frames have started, 20 consecutive words outside any frame drop the lock, which counts as a receive retrain and sends the transmit side back to training at the end of its current frame. A sender leaves training once its receiver has locked and the other end reports lock.
+Until the first frame header the receiver checks each word against the training block and takes the partner's lock from the fourth word of each block. A word that fits neither drops the lock. Once frames have started the lanes carry data and can no longer be checked one at a time, so the loss of a lane is found in the frames. A lane that slips its bit alignment or stops corrupts the CRC of every frame, which the burst rule below finds, and a word alignment lost on the lanes of the frame header makes frame starts disappear, so 20 consecutive words outside any frame drop the lock. Either counts as a receive retrain and sends the transmit side back to training at the end of its current frame. A sender leaves training once its receiver has locked and the other end reports lock.
+
+A burst of CRC errors is 4 bad frames, data or idle, among 16 consecutive frames counted from the first bad one. A lane that has lost its alignment fails every frame, so the burst is found within 4 frames (333 ns). An isolated bad frame never reaches it, because the frames behind a bad request frame have a good CRC and are only out of sequence, and a scenario injects at most two bad frames per direction, drawn from all its frames. A random error rate that reached the threshold would corrupt one frame in four.
+
+The receive side also drops its lock while the core is in reset, and when the transmit side stops framing while the lanes are locked. Every retrain therefore takes both directions into training, whichever side or reset starts it: the transmit side sends S = 0 once the lock has dropped, and the host trains its own direction.
 
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
 The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
 
-The receive side sends the transmit side four kinds of note through one ordered queue of 16 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
+The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
+
+The note queue is emptied only at configuration, and the notes of an accepted frame are written whatever the lock or the receive reset do afterwards. The host counts a frame as accepted once its acknowledgement arrives, so its tags must reach the tag map even when a receive reset empties the receive FIFO with the frame's requests in it. The transmit side takes a note only after the map has applied every note before it, which can hold the queue for six cycles per acknowledged reply frame, so the queue has twice the 16 entries the receive side alone would need.
 
 Reply framing
 ~~~~~~~~~~~~~
 
-Each reply frame's kind is chosen a cycle ahead. It is a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged and fewer than 16 frames are unacknowledged, else an idle frame. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
+Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 16 frames lie between the oldest frame whose tags the map has not yet cleared and the next, else an idle frame. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
 
 The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder.
 
@@ -528,13 +549,24 @@ A request frame for which the receive FIFO lacks room is discarded like a bad fr
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
 
-A burst of CRC errors or the loss of lane lock starts a retrain of that direction, and a core reset forces a retrain of both. A retrain advances the link epoch. The transmit side keeps a map of outstanding tags, set when a request frame is accepted and cleared when the reply frame carrying the tag's reply is acknowledged. The map and the link sequence numbers are cleared only at configuration, never by a reset. Accepted tags and acknowledgements cross from the receive side to the transmit side in one ordered FIFO, and the tags acknowledged by a frame are cleared before the tags accepted in the same frame are set, so an acknowledgement never clears a tag that the host has already reused. The host must acknowledge a reply no later than in the frame that reuses its tag. A request frame counts as accepted only once all its tags are in the map.
+A burst of CRC errors or the loss of lane lock starts a retrain, and a core reset, a receive reset and a transmit reset each start one too. As described under training and lock, every retrain takes both directions into training. A retrain advances the link epoch. The transmit side keeps a map of outstanding tags, set when a request frame is accepted and cleared when the reply frame carrying the tag's reply is acknowledged. The map and the link sequence numbers are cleared only at configuration, never by a reset. Accepted tags and acknowledgements cross from the receive side to the transmit side in one ordered FIFO, and the tags acknowledged by a frame are cleared before the tags accepted in the same frame are set, so an acknowledgement never clears a tag that the host has already reused. The host must acknowledge a reply no later than in the frame that reuses its tag. A request frame counts as accepted only once all its tags are in the map.
 
 The receive side puts the header of every good frame of the current epoch into the ordered queue to the transmit side, even when it discards the frame's payload for its sequence number or for lack of room, and every entry carries its frame's epoch. The sequence numbers of both directions and the replay buffers are kept across every retrain and reset, like the tag map. If sequence numbers restarted at lock, the host would resend a frame that the device had already accepted, and the request would be taken twice.
 
 A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame with the current acknowledgement, nak and epoch in every resent header. Until the exchange the transmit side sends idle frames only. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. The transmit side applies it, discards every unacknowledged reply frame, continues numbering after the acknowledged frame, and answers every tag still in the map with status error and a zero result. The host discards reply frames of another epoch, and the transmit framer drops replies of an older epoch, so a result never crosses a retrain. The receive side accepts frames of a new epoch only once no request of an older epoch remains in the core. This drain rule keeps at most two epochs in the core, so with four epoch bits the epoch never returns to a value that a request in the core or an entry of the ordered queue still carries.
 
+The transmit side owns the epoch. It advances the epoch as framing stops, for a retrain or a transmit reset, drops the replies of the old epoch from then on and empties its staged replies, which were taken under the old one. Every header it sends carries the epoch, idle frames included, and the host copies the epoch of the last good reply frame into its own headers and resends from its oldest unacknowledged frame when that epoch changes. This is how both ends advance. The receive side sees the transmit side's epoch as a Gray count through a synchronizer. It discards any request frame of another epoch without queuing its header, and it keeps the epoch of the last frame it accepted. A frame of a new epoch is accepted only when the receive FIFO is empty and the core reports ``core_drained``, both seen for 8 consecutive cycles, and until then it is discarded. Both kinds of discard count as out of sequence. The core holds ``core_drained`` high while every request it has taken from the receive FIFO has had its reply pushed into the transmit FIFO and no pair waits at the FIFO's output. It counts a frame's requests when the frame's last pair is taken, because the unpack stage drops a frame that a receive FIFO reset has cut short. The FIFO's read pointer and ``core_drained`` cross on separate synchronizers, and a pop can show on the receive side through either first, which the 8 cycles cover.
+
 The rules of this section were decided with the link protocol model, whose counterexamples are listed in the protocol models document.
+
+Tag map
+~~~~~~~
+
+The map is 1,024 flip-flops, one per tag in 32 rows of 32, with four write ports shared by sets and clears. The tags of every reply slot of the frames in the replay window are kept beside it in four RAMs of 128 entries, one per slot position modulo four, so the two slots a word can fill always go to different RAMs. A TAGS note sets its up to four tags in one cycle. When an acknowledgement moves the base, the clear engine reads the 22 slots of each newly acknowledged frame, four per cycle, and clears the used ones, which takes six cycles per frame. The transmit side takes no note while a clear is pending, which keeps sets and clears in the order of the queue.
+
+The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take ten notes, one cycle held behind the acknowledgement and six clear cycles, 17 of the 20 cycles.
+
+At the exchange the map waits for the clears of the exchange's acknowledgement, then copies every row that holds a tag into a queue of owed rows, one row per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, lowest first, as error replies staged ahead of the transmit FIFO's replies, and the 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 
 Core
 ----
@@ -619,12 +651,14 @@ Each domain has its own reset, synchronized to its clock and released after its 
 +----------------+-------------------------------------------------------------------------------+
 | Domain         | What a reset of this domain alone does                                        |
 +================+===============================================================================+
-| receive        | discards partial frames and starts a receive retrain; the receive FIFO is     |
-|                | emptied as a whole                                                            |
+| receive        | discards partial frames and starts a retrain; the receive FIFO is emptied as  |
+|                | a whole and the tag map answers the requests it held; the note queue and the  |
+|                | notes of a frame already accepted are kept                                    |
 +----------------+-------------------------------------------------------------------------------+
-| transmit       | keeps the replies in the transmit FIFO's block RAM but empties the FIFO as a  |
-|                | whole, starts a transmit retrain; the tag map and sequence numbers are kept,  |
-|                | so every request that loses its reply is answered with status error           |
+| transmit       | keeps the transmit FIFO, whose read side waits through the reset, advances    |
+|                | the epoch so that the framer drops the replies of the old one, and starts a   |
+|                | retrain; the tag map, sequence numbers and replay buffers are kept, so every  |
+|                | request that loses its reply is answered with status error                    |
 +----------------+-------------------------------------------------------------------------------+
 | SRAM A or B    | stops new commands at that SRAM's request FIFO, lets a started access finish, |
 |                | returns reads in flight with status error, and replays every mirrored write   |

@@ -303,21 +303,22 @@ module le_link_rx_framer (
     note_space <= note_room >= (NOTE_DEPTH_LOG2+1)'(3);
   end
 
-  logic       accept, bad_crc, stale, out_of_sequence, no_room, discard, room_now;
+  logic       accept, bad_crc, stale, held, out_of_sequence, no_room, discard;
 
-  // Frames of another epoch than the transmit side's are stale and only discarded. A frame of
-  // a new epoch waits, counted as one without room, until the old requests have drained.
+  // Frames of another epoch than the transmit side's are stale and only discarded, and a frame
+  // of a new epoch is held back until the old requests have drained. Both count as out of
+  // sequence. A verdict that meets rx_rst is not taken, as its notes would not be stopped by it.
   assign heard           = (verdict_data || verdict_idle) && crc_good && epoch_live;
   assign bad_crc         = verdict_data && !crc_good;
   assign stale           = verdict_data && crc_good && !epoch_live;
   assign out_of_sequence = verdict_data && crc_good && epoch_live && !in_sequence;
-  assign room_now        = room_ok && (!epoch_new || drained);
-  assign no_room         = verdict_data && crc_good && epoch_live && in_sequence && !room_now;
-  assign accept          = verdict_data && crc_good && epoch_live && in_sequence && room_now;
-  assign discard         = bad_crc || stale || out_of_sequence || no_room;
+  assign held            = verdict_data && crc_good && epoch_live && in_sequence && epoch_new && !drained;
+  assign no_room         = verdict_data && crc_good && epoch_live && in_sequence && !held && !room_ok;
+  assign accept          = !rst && verdict_data && crc_good && epoch_live && in_sequence && !held && room_ok;
+  assign discard         = bad_crc || stale || out_of_sequence || held || no_room;
 
   always_ff @(posedge clk)
-    if (!rst && accept) begin
+    if (accept) begin
       expected <= expected + 1'b1;
       epoch    <= verdict_epoch;
     end
@@ -546,6 +547,6 @@ module le_link_rx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {relock && locked, no_room, out_of_sequence || stale, bad_crc, accept};
+      count <= {relock && locked, no_room, out_of_sequence || stale || held, bad_crc, accept};
 
 endmodule

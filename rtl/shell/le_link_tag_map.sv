@@ -36,6 +36,23 @@ module le_link_tag_map (
 
   assign read_address = {clear_seq[3:0], group};
 
+  // slots are registered on arrival, as a list is read only once its frame is acknowledged
+  logic            written;
+  logic [3:0]      written_frame;
+  logic [4:0]      written_index;
+  logic [1:0]      written_count;
+  logic [1:0]      written_used;
+  logic [1:0][9:0] written_tags;
+
+  always_ff @(posedge clk) begin
+    written       <= slot_write;
+    written_frame <= slot_frame;
+    written_index <= slot_index;
+    written_count <= slot_count;
+    written_used  <= slot_used;
+    written_tags  <= slot_tags;
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : g_list
     logic [10:0] list [128];
     logic        write;
@@ -43,15 +60,15 @@ module le_link_tag_map (
     logic [2:0]  slot_group;
 
     always_comb begin
-      write = 1'b0;
-      entry = '0;
+      write      = 1'b0;
+      entry      = '0;
       slot_group = '0;
       for (int k = 0; k < 2; k++) begin
         logic [4:0] position;
-        position = slot_index + 5'(k);
-        if (slot_write && k < int'(slot_count) && position[1:0] == 2'(p)) begin
-          write = 1'b1;
-          entry      = {slot_used[k], slot_tags[k]};
+        position = written_index + 5'(k);
+        if (written && k < int'(written_count) && position[1:0] == 2'(p)) begin
+          write      = 1'b1;
+          entry      = {written_used[k], written_tags[k]};
           slot_group = position[4:2];
         end
       end
@@ -59,7 +76,7 @@ module le_link_tag_map (
 
     always_ff @(posedge clk) begin
       if (write)
-        list[{slot_frame, slot_group}] <= entry;
+        list[{written_frame, slot_group}] <= entry;
       list_read[p] <= list[read_address];
     end
   end
@@ -119,16 +136,21 @@ module le_link_tag_map (
   // the map, cleared only at configuration
   logic [31:0][31:0] map = '0;
 
-  always_ff @(posedge clk)
-    for (int r = 0; r < 32; r++)
-      for (int c = 0; c < 32; c++) begin
-        logic hit;
+  for (genvar r = 0; r < 32; r++) begin : g_row
+    for (genvar c = 0; c < 32; c++) begin : g_column
+      logic hit;
+
+      always_comb begin
         hit = 1'b0;
         for (int p = 0; p < PORTS; p++)
           hit = hit || (write_row[p][r] && write_column[p][c]);
+      end
+
+      always_ff @(posedge clk)
         if (hit)
           map[r][c] <= write_value;
-      end
+    end
+  end
 
   // scan: after an exchange, every row holding a tag is copied into the owed rows in one pass,
   // so tags set later are never answered with an error
@@ -138,9 +160,11 @@ module le_link_tag_map (
   logic [4:0] row_index;
   logic [31:0] row_bits;
 
-  assign clear_busy = reading || clear_next != base || |write_port;
-  assign ready      = !clear_busy && !scanning && !scan_wait;
-  assign set_taken  = set_valid && ready;
+  // A note is taken once the last clear has been read, since its tags reach the write stage
+  // two cycles later, after that clear.
+  assign clear_busy = reading || clear_next != base || (|write_port && !write_value);
+  assign ready      = clear_next == base && !scanning && !scan_wait;
+  assign set_taken  = set_valid && !reading;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -156,7 +180,7 @@ module le_link_tag_map (
         scan_wait <= 1'b1;
         scanning  <= 1'b0;
         row_valid <= 1'b0;
-      end else if (scan_wait && !clear_busy) begin
+      end else if (scan_wait && !clear_busy && !(|write_port)) begin
         scan_wait <= 1'b0;
         scanning  <= 1'b1;
         scan_row  <= '0;
@@ -215,6 +239,10 @@ module le_link_tag_map (
     end
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (set_valid && reading)
+      $error("tags offered to the map during a clear");
+
   // every set finds its tag clear, and every clear finds its tag set
   always @(posedge clk)
     for (int p = 0; p < PORTS; p++)

@@ -6,6 +6,7 @@ module le_link_tx (
   output logic                                          tx_clk,
   output logic                                          tx_rst,
   output logic                                          tx_locked,
+  output logic [3:0]                                    tx_epoch_gray,
   input  logic                                          rx_locked,
   input  logic                                          partner_locked,
 

@@ -4,6 +4,7 @@ module le_link_tx_fabric (
   input  logic                                          rx_locked,
   input  logic                                          partner_locked,
   output logic                                          tx_locked,
+  output logic [3:0]                                    tx_epoch_gray,
   output logic [le_pkg::TX_WORD_W-1:0]                  word,
 
   input  logic                                          note_valid,
@@ -38,12 +39,20 @@ module le_link_tx_fabric (
     .q   ({rx_locked_seen, partner_locked_seen})
   );
 
-  // The reply queue's read side and the framer reset from a copy of tx_rst, which the
-  // placer can keep beside them, as tx_rst also reaches the serializers and the note queue.
-  // The copy is a primitive, so that it is set at configuration like the synchronizer.
+  // The framer resets from a copy of tx_rst, which the placer can keep beside it, as tx_rst
+  // also reaches the serializers. The copy is a primitive, so that it is set at
+  // configuration like the synchronizer.
   logic framer_rst;
 
   FD1S3BX u_framer_rst (.PD(1'b0), .D(tx_rst), .CK(tx_clk), .Q(framer_rst));
+
+  // The reply queue's read side is reset only at configuration, so its replies wait through
+  // tx_rst; they are of the epoch before the retrain that tx_rst starts, and the framer
+  // drops them.
+  logic [2:0] boot = '1;
+
+  always_ff @(posedge tx_clk)
+    boot <= boot << 1;
 
   // reply queue from the core, a second reply empty when only one is pushed
   logic                   reply_valid, reply_pop;
@@ -65,7 +74,7 @@ module le_link_tx_fabric (
     .wr_full  (),
     .wr_room  (txq_room),
     .rd_clk   (tx_clk),
-    .rd_rst   (framer_rst),
+    .rd_rst   (boot[2]),
     .rd_en    (reply_pop),
     .rd_data  (reply_entry),
     .rd_valid (reply_valid)
@@ -87,6 +96,7 @@ module le_link_tx_fabric (
     .reply_entry    (reply_entry),
     .reply_pop      (reply_pop),
     .word           (word),
+    .epoch_gray     (tx_epoch_gray),
     .count          (count)
   );
 

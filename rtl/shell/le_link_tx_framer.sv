@@ -14,6 +14,7 @@ module le_link_tx_framer (
   output logic                                  reply_pop,
 
   output logic [le_pkg::TX_WORD_W-1:0]          word,
+  output logic [3:0]                            epoch_gray,
   output logic [le_link_pkg::TX_COUNTERS-1:0]   count
 );
 
@@ -30,16 +31,34 @@ module le_link_tx_framer (
   localparam logic [1:0] KIND_NEW    = 2'd1;
   localparam logic [1:0] KIND_RESEND = 2'd2;
 
-  // epoch advances with retrain, which this level does not have yet
-  logic [3:0] epoch;
-  assign epoch = '0;
-
   // training until both ends have locked
   logic       framing, framing_next;
   logic [3:0] train_position;
   logic [3:0] train_nibble;
 
   assign tx_locked = framing;
+
+  // link epoch
+  // The epoch steps as framing stops, for a retrain or a transmit reset, and the replies of
+  // the old epoch are dropped from then on. Data frames wait for the exchange, the first
+  // acknowledgement of the new epoch. None of this is reset.
+  logic [3:0] epoch        = '0;
+  logic       live         = 1'b0;
+  logic       exchange_due = 1'b0;
+  logic       retrain_start, exchange;
+
+  assign retrain_start = live && !framing;
+
+  always_ff @(posedge clk) begin
+    live <= framing;
+    if (retrain_start)
+      epoch <= epoch + 1'b1;
+    if (retrain_start)
+      exchange_due <= 1'b1;
+    else if (exchange)
+      exchange_due <= 1'b0;
+    epoch_gray <= epoch ^ (epoch >> 1);
+  end
 
   always_comb
     case (train_position)
@@ -95,6 +114,7 @@ module le_link_tx_framer (
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
+  logic       list_room;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
@@ -107,9 +127,11 @@ module le_link_tx_framer (
     if (at_start)
       kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
 
-    if (send_seq != next_seq)
+    if (exchange_due)
+      kind_choice = KIND_IDLE;
+    else if (send_seq != next_seq)
       kind_choice = KIND_RESEND;
-    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES))
+    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room)
       kind_choice = KIND_NEW;
     else
       kind_choice = KIND_IDLE;
@@ -171,16 +193,23 @@ module le_link_tx_framer (
   logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
   reply_t               packed_reply, spare_reply;
 
+  // Error replies owed after an exchange are staged ahead of the queue's replies. The queue's
+  // read side is not reset with the framer, so nothing is popped during rst.
+  logic       owed_valid, error_take;
+  logic [9:0] owed_tag;
+
   assign {reply_epoch, second_reply, first_reply} = reply_entry;
   assign first_valid   = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid  = reply_epoch == epoch && second_reply.status != ST_EMPTY;
   assign space_for_two = !staged_fill[STAGED-2];
-  assign intake_take   = framing && intake_valid && space_for_two;
-  assign intake_open   = !intake_valid || (framing && space_for_two);
-  assign reply_pop     = reply_valid && intake_open;
+  assign error_take    = framing && owed_valid && space_for_two;
+  assign intake_take   = framing && intake_valid && space_for_two && !owed_valid;
+  assign intake_open   = !intake_valid || (framing && space_for_two && !owed_valid);
+  assign reply_pop     = reply_valid && intake_open && !rst;
 
+  // the intake was packed against the old epoch, so it is emptied as a retrain starts
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || retrain_start)
       intake_valid <= 1'b0;
     else if (intake_open)
       intake_valid <= reply_valid;
@@ -202,14 +231,16 @@ module le_link_tx_framer (
 
   always_comb begin
     fill_next = fill_taken;
-    if (intake_take && packed_second)
+    if (error_take)
+      fill_next = {fill_taken[STAGED-2:0], 1'b1};
+    else if (intake_take && packed_second)
       fill_next = {fill_taken[STAGED-3:0], 2'b11};
     else if (intake_take && packed_first)
       fill_next = {fill_taken[STAGED-2:0], 1'b1};
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || retrain_start) begin
       staged        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
@@ -217,6 +248,12 @@ module le_link_tx_framer (
     end else begin
       read_pointer  <= read_pointer + slots_taken;
       staged_fill   <= fill_next;
+      if (error_take) begin
+        write_pointer                <= write_pointer + 1'b1;
+        staged[write_pointer].tag    <= owed_tag;
+        staged[write_pointer].status <= ST_ERROR;
+        staged[write_pointer].result <= '0;
+      end
       if (intake_take)
         write_pointer <= write_pointer + 2'(packed_first) + 2'(packed_second);
       if (intake_take) begin
@@ -228,17 +265,19 @@ module le_link_tx_framer (
     end
 
   // notes from the receive side, registered with their distance from the base;
-  // an acknowledgement holds the next note back a cycle, so that distance is never stale
-  // the tags are for the outstanding-tag map, which this level does not have yet
-  /* verilator lint_off UNUSEDSIGNAL */
+  // an acknowledgement holds the next note back a cycle, so that distance is never stale,
+  // and a note is taken only while the tag map has applied everything before it; the queue
+  // is not reset with the framer, so nothing is taken during rst
   note_t      note_q;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic       note_q_valid;
+  logic       map_ready;
+  logic [7:0] clear_seq;
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
   logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
 
   assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
-  assign note_pop = note_valid && !(note_q_valid && note_q.kind == NOTE_ACK);
+  assign note_pop = !rst && note_valid && map_ready && !(note_q_valid && note_q.kind == NOTE_ACK);
+  assign exchange = note_ack && exchange_due && note_q.epoch == epoch;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -275,16 +314,62 @@ module le_link_tx_framer (
     end
   end
 
+  // the exchange drops every unacknowledged frame and numbers on from the acknowledged one
+  logic [7:0] next_seq_next;
+
+  assign next_seq_next = exchange ? base_next : next_seq + 8'(created);
+
   always_ff @(posedge clk)
     if (!rst) begin
       base          <= base_next;
-      send_seq      <= send_next;
-      next_seq      <= next_seq + 8'(created);
-      outstanding   <= outstanding_next;
-      send_distance <= send_distance_next;
+      send_seq      <= exchange ? base_next : send_next;
+      next_seq      <= next_seq_next;
+      outstanding   <= exchange ? '0 : outstanding_next;
+      send_distance <= exchange ? '0 : send_distance_next;
       if (note_q_valid && (note_q.kind == NOTE_ACCEPT || note_q.kind == NOTE_NAK))
         ack_out <= note_q.seq;
     end
+
+  // the tags of a frame are kept until the map has cleared them, so a new frame needs their place
+  always_ff @(posedge clk)
+    list_room <= 8'(next_seq_next - clear_seq) < 8'(REPLAY_FRAMES);
+
+  // outstanding tags, with the tags of every reply slot of the frames in the window
+  logic [4:0] slot_index, slot_at;
+
+  assign slot_at = at_start ? '0 : slot_index;
+
+  always_ff @(posedge clk)
+    if (filling)
+      slot_index <= slot_at + (needs_two ? 5'd2 : 5'd1);
+
+  le_link_tag_map u_map (
+    .clk        (clk),
+    .rst        (rst),
+    .set_valid  (note_q_valid && note_q.kind == NOTE_TAGS),
+    .set_mask   (note_q.tag_valid),
+    .set_tags   (note_q.tags),
+    .base       (base),
+    .clear_seq  (clear_seq),
+    .ready      (map_ready),
+    .slot_write (filling),
+    .slot_frame (frame_seq[3:0]),
+    .slot_index (slot_at),
+    .slot_count (needs_two ? 2'd2 : 2'd1),
+    .slot_used  ({slots_taken == 2'd2, slots_taken != 2'd0}),
+    .slot_tags  ({slot_second.tag, slot_first.tag}),
+    .scan_start (exchange),
+    .owed_valid (owed_valid),
+    .owed_tag   (owed_tag),
+    .owed_take  (error_take)
+  );
+
+`ifndef SYNTHESIS
+  // a new frame fills exactly its reply slots
+  always @(posedge clk)
+    if (filling && slot_at + (needs_two ? 5'd2 : 5'd1) > 5'(REPLY_SLOTS))
+      $error("reply slot %0d beyond the frame", slot_at + 1'b1);
+`endif
 
   always_ff @(posedge clk)
     if (rst)
@@ -529,6 +614,6 @@ module le_link_tx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {framing && !framing_next, framing && at_start && kind == KIND_RESEND, framing && at_start && kind == KIND_NEW};
+      count <= {retrain_start, framing && at_start && kind == KIND_RESEND, framing && at_start && kind == KIND_NEW};
 
 endmodule

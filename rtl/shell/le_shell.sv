@@ -84,8 +84,6 @@ module le_shell
   logic                                    rx_locked, partner_locked, tx_locked;
   logic                                    tx_clk;
   logic [3:0]                              tx_epoch_gray;
-
-  assign tx_epoch_gray = '0;
   logic                                    note_valid, note_pop;
   le_link_pkg::note_t                      note;
   logic                                    link_snap_req, rx_snap_done, tx_snap_done;
@@ -105,7 +103,7 @@ module le_shell
   // tx_rst stays inside the transmit half, whose queues keep their contents across it
   /* verilator lint_off PINCONNECTEMPTY */
   le_link_tx u_link_tx (
-    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked,
+    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked, .tx_epoch_gray,
     .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
     .core_clk, .core_rst, .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .snap_missed(tx_missed),

@@ -71,6 +71,9 @@ module tb_link;
   logic [1:0]             txq_push;
   reply_t [1:0]           txq_reply;
   logic [9:0]             txq_room;
+  logic [3:0]             txq_epoch;
+  logic [3:0]             tx_epoch_gray;
+  logic                   core_drained;
 
   logic                             snap_req, rx_snap_done, snap_done;
   logic                             rx_missed, tx_missed;
@@ -89,7 +92,7 @@ module tb_link;
     .partner_locked (partner_locked),
     .core_clk       (core_clk),
     .core_rst       (core_rst),
-    .core_drained   (1'b1),
+    .core_drained   (core_drained),
     .rxq_valid      (rxq_valid),
     .rxq_data       (rxq_data),
     .rxq_first      (rxq_first),
@@ -97,7 +100,7 @@ module tb_link;
     .rxq_pop        (rxq_pop),
     .tx_clk         (tx_clk),
     .tx_locked      (tx_locked),
-    .tx_epoch_gray  (4'd0),
+    .tx_epoch_gray  (tx_epoch_gray),
     .note_valid     (note_valid),
     .note           (note),
     .note_pop       (note_pop),
@@ -118,6 +121,7 @@ module tb_link;
     .tx_clk         (tx_clk),
     .tx_rst         (tx_rst),
     .tx_locked      (tx_locked),
+    .tx_epoch_gray  (tx_epoch_gray),
     .rx_locked      (rx_locked),
     .partner_locked (partner_locked),
     .note_valid     (note_valid),
@@ -127,7 +131,7 @@ module tb_link;
     .core_rst       (core_rst),
     .txq_push       (txq_push),
     .txq_reply      (txq_reply),
-    .txq_epoch      (4'd0),
+    .txq_epoch      (txq_epoch),
     .txq_room       (txq_room),
     .mgmt_clk       (mgmt_clk),
     .mgmt_rst       (mgmt_rst),
@@ -166,6 +170,13 @@ module tb_link;
   bit  hr_locked;
   bit  device_s;
 
+  // the device's epoch, echoed in every header; a change starts the window again
+  logic [3:0] hr_epoch = '0;
+
+  // requests outstanding when the device leaves its frames may be answered with an error
+  bit error_allowed [1024];
+  int error_replies;
+
   // frames the core must see, in order
   logic [FRAME_W-1:0] core_expect[$];
 
@@ -180,7 +191,7 @@ module tb_link;
     header.ack   = 8'(h_last_good);
     header.zero  = '0;
     header.nak   = h_nak_pending;
-    header.epoch = '0;
+    header.epoch = hr_epoch;
     frame[FRAME_W-1 -: 32] = header;
     frame[31:0]            = crc_bits(frame >> 32, FRAME_W - 32);
     return frame;
@@ -188,7 +199,7 @@ module tb_link;
 
   function automatic logic [FRAME_W-1:0] idle_frame(int seq);
     logic [RX_WORD_W-1:0] idle;
-    idle       = {SYNC_IDLE, 8'(seq), 8'(h_last_good), 3'b000, h_nak_pending, 4'd0, 64'd0};
+    idle       = {SYNC_IDLE, 8'(seq), 8'(h_last_good), 3'b000, h_nak_pending, hr_epoch, 64'd0};
     idle[31:0] = crc_bits(FRAME_W'(idle[95:32]), 64);
     return {idle, 864'd0};
   endfunction
@@ -539,6 +550,12 @@ module tb_link;
       return;
     end
 
+    if (header.epoch != hr_epoch) begin
+      hr_epoch   = header.epoch;
+      h_send_seq = h_base;
+      h_timer    = 0;
+    end
+
     // acknowledgements for the host's own frames
     if (mod256(header.ack - h_base + 1) != 0 && mod256(header.ack - h_base + 1) <= mod256(h_next_seq - h_base)) begin
       if (mod256(h_send_seq - h_base) < mod256(header.ack - h_base + 1))
@@ -591,8 +608,15 @@ module tb_link;
       if (reply.status != ST_EMPTY) begin
         used++;
         check(tag_busy[reply.tag], $sformatf("reply for tag %0d is outstanding", reply.tag));
-        check(reply.status == ST_HIT && reply.result == (tag_key[reply.tag][27:0] ^ 28'h5A5_A5A5),
-              $sformatf("reply for tag %0d carries its result", reply.tag));
+        if (reply.status == ST_ERROR) begin
+          check(error_allowed[reply.tag] && reply.result == 0,
+                $sformatf("error reply for tag %0d, outstanding across a retrain", reply.tag));
+          error_replies++;
+        end else begin
+          check(reply.status == ST_HIT && reply.result == (tag_key[reply.tag][27:0] ^ 28'h5A5_A5A5),
+                $sformatf("reply for tag %0d carries its result", reply.tag));
+        end
+        error_allowed[reply.tag] = 1'b0;
         tag_busy[reply.tag] = 1'b0;
         free_tags.push_back(int'(reply.tag));
         outstanding--;
@@ -618,7 +642,16 @@ module tb_link;
   logic [FRAME_W-1:0] core_frame;
   int                 core_pairs;
   int                 core_frames;
-  logic [REPLY_W-1:0] core_replies[$];
+  logic [REPLY_W+3:0] core_replies[$];
+  logic [3:0]         core_epoch;
+
+  always @(posedge core_clk)
+    core_drained <= core_replies.size() == 0 && core_pairs == 0 && !rxq_valid;
+
+  always @(negedge tx_locked)
+    foreach (tag_busy[t])
+      if (tag_busy[t])
+        error_allowed[t] = 1'b1;
 
   // with full frames the core first holds off until the host has its limit outstanding
   // and every frame is acknowledged, which the receive FIFO must absorb; it then answers
@@ -653,7 +686,9 @@ module tb_link;
       core_pairs = 0;
     end else if (rxq_pop) begin
       check(rxq_first == (core_pairs == 0), "first pair flag");
-      check(rxq_epoch == 0, "epoch of a received pair");
+      if (core_pairs == 0)
+        core_epoch = rxq_epoch;
+      check(rxq_epoch == core_epoch, "one epoch in every pair of a frame");
       core_frame[FRAME_W - 1 - 2 * RX_WORD_W * core_pairs -: 2 * RX_WORD_W] = rxq_data;
       core_pairs++;
       if (core_pairs == RXQ_PAIRS) begin
@@ -675,14 +710,14 @@ module tb_link;
           reply.status = ST_HIT;
           reply.result = request[128 - slot_width +: 28] ^ 28'h5A5_A5A5;
           if (request[117:116] != OP_EMPTY)
-            core_replies.push_back(reply);
+            core_replies.push_back({core_epoch, reply});
         end
       end
     end
   end
 
   always @(posedge core_clk) begin
-    logic [REPLY_W-1:0] reply;
+    logic [REPLY_W+3:0] reply;
     txq_push  <= '0;
     txq_reply <= '0;
     if (core_replies.size() >= outstanding_max)
@@ -691,12 +726,14 @@ module tb_link;
       txq_push[0]  <= 1'b1;
       reply                        = core_replies.pop_front();
       reply_push_time[reply[39:30]] = $realtime;
-      txq_reply[0] <= reply;
-      if (core_replies.size() != 0 && (full || $urandom_range(0, 1) != 0)) begin
+      txq_reply[0] <= reply[REPLY_W-1:0];
+      txq_epoch    <= reply[REPLY_W +: 4];
+      if (core_replies.size() != 0 && core_replies[0][REPLY_W +: 4] == reply[REPLY_W +: 4]
+          && (full || $urandom_range(0, 1) != 0)) begin
         txq_push[1]  <= 1'b1;
         reply                         = core_replies.pop_front();
         reply_push_time[reply[39:30]] = $realtime;
-        txq_reply[1] <= reply;
+        txq_reply[1] <= reply[REPLY_W-1:0];
       end
     end
   end
@@ -862,6 +899,7 @@ module tb_link;
              rx_counts[0 +: 32], rx_counts[32 +: 32], rx_counts[64 +: 32], rx_counts[96 +: 32], rx_counts[128 +: 32]);
     $display("transmit counters: sent %0d, resent %0d, retrains %0d",
              tx_counts[0 +: 32], tx_counts[32 +: 32], tx_counts[64 +: 32]);
+    $display("%0d requests answered with an error after the retrain", error_replies);
 
     margin_least = ui_host;
     for (int lane = 0; lane < RX_LANES; lane++)
@@ -877,7 +915,9 @@ module tb_link;
     if (!full)
       check(rx_counts[96 +: 32] == 0, "no room counter stays zero");
     check(rx_counts[128 +: 32] == 1 && tx_counts[64 +: 32] == 1, "one retrain in each direction after the noise");
-    check(tx_counts[0 +: 32] == hr_accepted, "reply frames sent counter");
+    // frames cut or left unacknowledged by the retrain are numbered again after the exchange
+    check(tx_counts[0 +: 32] >= hr_accepted && tx_counts[0 +: 32] <= hr_accepted + REPLAY_FRAMES,
+          "reply frames sent counter");
     check(tx_counts[32 +: 32] >= 2, "reply frames resent after the nak and the timeout");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");

@@ -68,6 +68,7 @@ module tb_tag_map;
     @(negedge clk);
     while (!ready)
       @(negedge clk);
+    @(negedge clk);
     set_valid = 1'b1;
     @(negedge clk);
     set_valid = 1'b0;
