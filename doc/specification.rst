@@ -535,7 +535,7 @@ The note queue is emptied only at configuration, and the notes of an accepted fr
 Reply framing
 ~~~~~~~~~~~~~
 
-Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 16 frames lie between the oldest frame whose tags the map has not yet cleared and the next, else an idle frame. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
+Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
 
 The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder.
 
@@ -562,9 +562,9 @@ The rules of this section were decided with the link protocol model, whose count
 Tag map
 ~~~~~~~
 
-The map is 1,024 flip-flops, one per tag in 32 rows of 32, with four write ports shared by sets and clears. The tags of every reply slot of the frames in the replay window are kept beside it in four RAMs of 128 entries, one per slot position modulo four, so the two slots a word can fill always go to different RAMs. A TAGS note sets its up to four tags in one cycle. When an acknowledgement moves the base, the clear engine reads the 22 slots of each newly acknowledged frame, four per cycle, and clears the used ones, which takes six cycles per frame. The transmit side takes no note while a clear is pending, which keeps sets and clears in the order of the queue.
+The map is 1,024 flip-flops, one per tag in 32 rows of 32, with four write ports shared by sets and clears. The tags of every reply slot of the frames in the replay window are kept beside it in four RAMs of 128 entries, one per slot position modulo four, so the two slots a word can fill always go to different RAMs. A TAGS note sets its up to four tags in one cycle. When an acknowledgement moves the base, the clear engine reads the 22 slots of each newly acknowledged frame, four per cycle, and clears the used ones, which takes six cycles per frame. The transmit side takes no note while a clear is pending, and for two cycles after an acknowledgement, until the moved base shows in the map's registered ready flag, which keeps sets and clears in the order of the queue.
 
-The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take ten notes, one cycle held behind the acknowledgement and six clear cycles, 17 of the 20 cycles.
+The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the eight cycles for which notes wait behind the acknowledgement while its frame is cleared, 17 of the 20 cycles.
 
 At the exchange the map waits for the clears of the exchange's acknowledgement, then copies every row that holds a tag into a queue of owed rows, one row per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, lowest first, as error replies staged ahead of the transmit FIFO's replies, and the 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 
@@ -737,11 +737,15 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | register port and counters     | 1,500 LUTs,    | 1,034, no EBR      | 1,034, no EBR      |
 |                                | 2 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
+| outstanding-tag map and its    | none           | 4,688 LUTs,        | 4,688 LUTs,        |
+| tag lists                      |                | 1,765 FFs, 116     | 1,765 FFs, 116     |
+|                                |                | LUT RAMs           | LUT RAMs           |
++--------------------------------+----------------+--------------------+--------------------+
 | whole image, packed logic      | 48,400 LUTs,   | 51,389 cells,      | 55,589 cells,      |
 | cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (982 LUT4 equivalents per L2 queue, 1,268 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
+The tag map's row is the growth of the transmit fabric out of context with the map (run ``link-retrain``); the whole-image figures predate it. The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (982 LUT4 equivalents per L2 queue, 1,268 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
 
 Floorplan
 ---------

@@ -303,6 +303,24 @@ module le_link_rx_framer (
     note_space <= note_room >= (NOTE_DEPTH_LOG2+1)'(3);
   end
 
+  // drain rule
+  // The queue's read pointer and core_drained reach this clock on synchronizers of their own,
+  // and a pop can show in either first, so both must hold for DRAIN_SETTLE cycles.
+  localparam logic [RXQ_DEPTH_LOG2:0] RXQ_EMPTY = (RXQ_DEPTH_LOG2+1)'(1 << RXQ_DEPTH_LOG2);
+
+  logic [3:0] drain_count;
+  logic       drained;
+
+  always_ff @(posedge clk)
+    if (rxq_room != RXQ_EMPTY || !core_drained) begin
+      drain_count <= '0;
+      drained     <= 1'b0;
+    end else if (drain_count != 4'(DRAIN_SETTLE)) begin
+      drain_count <= drain_count + 1'b1;
+    end else begin
+      drained <= 1'b1;
+    end
+
   logic       accept, bad_crc, stale, held, out_of_sequence, no_room, discard;
 
   // Frames of another epoch than the transmit side's are stale and only discarded, and a frame
@@ -322,22 +340,6 @@ module le_link_rx_framer (
       expected <= expected + 1'b1;
       epoch    <= verdict_epoch;
     end
-
-  // drain rule
-  // The queue's read pointer and core_drained reach this clock on synchronizers of their own,
-  // and a pop can show in either first, so both must hold for DRAIN_SETTLE cycles.
-  localparam logic [RXQ_DEPTH_LOG2:0] RXQ_EMPTY = (RXQ_DEPTH_LOG2+1)'(1 << RXQ_DEPTH_LOG2);
-
-  logic [3:0] drain_count;
-  logic       drained;
-
-  assign drained = drain_count == 4'(DRAIN_SETTLE);
-
-  always_ff @(posedge clk)
-    if (rxq_room != RXQ_EMPTY || !core_drained)
-      drain_count <= '0;
-    else if (!drained)
-      drain_count <= drain_count + 1'b1;
 
   // crc bursts
   // a window opens at a bad frame and holds it and the next frames up to CRC_BURST_FRAMES

@@ -36,7 +36,8 @@ module le_link_tag_map (
 
   assign read_address = {clear_seq[3:0], group};
 
-  // slots are registered on arrival, as a list is read only once its frame is acknowledged
+  // slots are registered on arrival and once more per RAM, as a list is read only once its
+  // frame is acknowledged
   logic            written;
   logic [3:0]      written_frame;
   logic [4:0]      written_index;
@@ -55,9 +56,10 @@ module le_link_tag_map (
 
   for (genvar p = 0; p < PORTS; p++) begin : g_list
     logic [10:0] list [128];
-    logic        write;
-    logic [10:0] entry;
-    logic [2:0]  slot_group;
+    logic        write, write_q;
+    logic [10:0] entry, entry_q;
+    logic [2:0]  slot_group, slot_group_q;
+    logic [3:0]  frame_q;
 
     always_comb begin
       write      = 1'b0;
@@ -75,8 +77,12 @@ module le_link_tag_map (
     end
 
     always_ff @(posedge clk) begin
-      if (write)
-        list[{written_frame, slot_group}] <= entry;
+      write_q      <= write;
+      entry_q      <= entry;
+      slot_group_q <= slot_group;
+      frame_q      <= written_frame;
+      if (write_q)
+        list[{frame_q, slot_group_q}] <= entry_q;
       list_read[p] <= list[read_address];
     end
   end
@@ -89,7 +95,7 @@ module le_link_tag_map (
   logic       reading    = 1'b0;
   logic       read_done, clear_busy;
 
-  assign group     = clear_next != base ? read_group : '0;
+  assign group     = read_group;
   assign clear_seq = clear_next;
   assign read_done = read_group == 3'(GROUPS - 1);
 
@@ -161,26 +167,45 @@ module le_link_tag_map (
   logic [31:0] row_bits;
 
   // A note is taken once the last clear has been read, since its tags reach the write stage
-  // two cycles later, after that clear.
+  // two cycles later, after that clear. The flag is registered, so the framer holds notes for
+  // two cycles after an acknowledgement, until a moved base shows here.
   assign clear_busy = reading || clear_next != base || (|write_port && !write_value);
-  assign ready      = clear_next == base && !scanning && !scan_wait;
   assign set_taken  = set_valid && !reading;
+
+  // the scan starts from a registered copy of the idle clear engine, a cycle late
+  logic clear_idle;
+
+  always_ff @(posedge clk) begin
+    ready      <= clear_next == base && !scanning && !scan_wait && !scan_start;
+    clear_idle <= !clear_busy && !(|write_port);
+  end
+
+  // a row is read in two steps, one of eight rows in each quarter and then the quarter
+  logic [3:0][31:0] quarter_bits;
+  logic [4:0]       quarter_index;
+  logic             quarter_valid;
 
   always_ff @(posedge clk)
     if (rst) begin
-      scan_wait <= 1'b0;
-      scanning  <= 1'b0;
-      scan_row  <= '0;
-      row_valid <= 1'b0;
+      scan_wait     <= 1'b0;
+      scanning      <= 1'b0;
+      scan_row      <= '0;
+      quarter_valid <= 1'b0;
+      row_valid     <= 1'b0;
     end else begin
-      row_valid <= scanning;
-      row_index <= scan_row[4:0];
-      row_bits  <= map[scan_row[4:0]];
+      quarter_valid <= scanning;
+      quarter_index <= scan_row[4:0];
+      for (int q = 0; q < 4; q++)
+        quarter_bits[q] <= map[{2'(q), scan_row[2:0]}];
+      row_valid <= quarter_valid;
+      row_index <= quarter_index;
+      row_bits  <= quarter_bits[quarter_index[4:3]];
       if (scan_start) begin
-        scan_wait <= 1'b1;
-        scanning  <= 1'b0;
-        row_valid <= 1'b0;
-      end else if (scan_wait && !clear_busy && !(|write_port)) begin
+        scan_wait     <= 1'b1;
+        scanning      <= 1'b0;
+        quarter_valid <= 1'b0;
+        row_valid     <= 1'b0;
+      end else if (scan_wait && clear_idle) begin
         scan_wait <= 1'b0;
         scanning  <= 1'b1;
         scan_row  <= '0;
@@ -191,50 +216,56 @@ module le_link_tag_map (
     end
 
   // owed rows, then one error reply a cycle from the head row, lowest tag first
+  // Every row is queued, empty or not, so the queue's write needs no test of the row. The
+  // lowest tag is isolated with a carry chain, and an emptied head row is replaced a cycle
+  // later, so no priority encoder sits in a loop.
   logic [36:0] owed_rows [32];
   logic [5:0]  owed_write, owed_read;
-  logic        head_valid;
   logic [4:0]  head_row;
-  logic [31:0] head_bits, head_low;
-  logic [4:0]  head_column;
-  logic        out_free;
+  logic [31:0] head_bits, head_rest, head_lowest;
+  logic        head_empty, out_free;
+
+  assign head_rest   = head_bits & (head_bits - 1'b1);
+  assign head_lowest = head_bits & ~(head_bits - 1'b1);
+  assign head_empty  = head_bits == 0;
+  assign out_free    = !owed_valid || owed_take;
+
+  function automatic logic [31:0] columns_with(logic [2:0] b);
+    for (int c = 0; c < 32; c++) begin
+      logic [4:0] column;
+      column          = 5'(c);
+      columns_with[c] = column[b];
+    end
+  endfunction
 
   always_ff @(posedge clk)
-    if (row_valid && row_bits != 0)
+    if (row_valid)
       owed_rows[owed_write[4:0]] <= {row_index, row_bits};
-
-  always_comb begin
-    head_column = '0;
-    for (int c = 31; c >= 0; c--)
-      if (head_bits[c])
-        head_column = 5'(c);
-  end
-
-  assign head_low = head_bits & ~one_hot(head_column);
-  assign out_free = !owed_valid || owed_take;
 
   always_ff @(posedge clk)
     if (rst || scan_start) begin
       owed_write <= '0;
       owed_read  <= '0;
-      head_valid <= 1'b0;
+      head_bits  <= '0;
       owed_valid <= 1'b0;
     end else begin
-      if (row_valid && row_bits != 0)
+      if (row_valid)
         owed_write <= owed_write + 1'b1;
 
       if (out_free) begin
-        owed_valid <= head_valid;
-        owed_tag   <= {head_row, head_column};
+        owed_valid    <= !head_empty;
+        owed_tag[9:5] <= head_row;
+        for (int b = 0; b < 5; b++)
+          owed_tag[b] <= |(head_lowest & columns_with(3'(b)));
       end
 
-      if (!head_valid || (out_free && head_low == 0)) begin
-        head_valid <= owed_read != owed_write;
-        {head_row, head_bits} <= owed_rows[owed_read[4:0]];
-        if (owed_read != owed_write)
-          owed_read <= owed_read + 1'b1;
+      if (head_empty) begin
+        if (owed_read != owed_write) begin
+          {head_row, head_bits} <= owed_rows[owed_read[4:0]];
+          owed_read             <= owed_read + 1'b1;
+        end
       end else if (out_free) begin
-        head_bits <= head_low;
+        head_bits <= head_rest;
       end
     end
 

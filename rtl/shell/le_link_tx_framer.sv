@@ -42,20 +42,25 @@ module le_link_tx_framer (
   // The epoch steps as framing stops, for a retrain or a transmit reset, and the replies of
   // the old epoch are dropped from then on. Data frames wait for the exchange, the first
   // acknowledgement of the new epoch. None of this is reset.
+  // The exchange applies its acknowledgement like any other and resets the window from the
+  // new base a cycle later, so the resets stay out of the acknowledgement's own paths; data
+  // frames wait until then.
   logic [3:0] epoch        = '0;
   logic       live         = 1'b0;
   logic       exchange_due = 1'b0;
+  logic       exchange_q   = 1'b0;
   logic       retrain_start, exchange;
 
   assign retrain_start = live && !framing;
 
   always_ff @(posedge clk) begin
-    live <= framing;
+    live       <= framing;
+    exchange_q <= exchange;
     if (retrain_start)
       epoch <= epoch + 1'b1;
     if (retrain_start)
       exchange_due <= 1'b1;
-    else if (exchange)
+    else if (exchange_q)
       exchange_due <= 1'b0;
     epoch_gray <= epoch ^ (epoch >> 1);
   end
@@ -193,32 +198,35 @@ module le_link_tx_framer (
   logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
   reply_t               packed_reply, spare_reply;
 
-  // Error replies owed after an exchange are staged ahead of the queue's replies. The queue's
-  // read side is not reset with the framer, so nothing is popped during rst.
+  // Error replies owed after an exchange enter the intake register ahead of the queue's
+  // replies, so the staging ring keeps its one source. The queue's read side is not reset
+  // with the framer, so nothing is popped during rst.
   logic       owed_valid, error_take;
   logic [9:0] owed_tag;
+  reply_t     error_reply;
 
   assign {reply_epoch, second_reply, first_reply} = reply_entry;
   assign first_valid   = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid  = reply_epoch == epoch && second_reply.status != ST_EMPTY;
   assign space_for_two = !staged_fill[STAGED-2];
-  assign error_take    = framing && owed_valid && space_for_two;
-  assign intake_take   = framing && intake_valid && space_for_two && !owed_valid;
-  assign intake_open   = !intake_valid || (framing && space_for_two && !owed_valid);
-  assign reply_pop     = reply_valid && intake_open && !rst;
+  assign intake_take   = framing && intake_valid && space_for_two;
+  assign intake_open   = !intake_valid || (framing && space_for_two);
+  assign error_take    = intake_open && owed_valid && !rst;
+  assign reply_pop     = reply_valid && intake_open && !owed_valid && !rst;
+  assign error_reply   = '{tag: owed_tag, status: ST_ERROR, result: '0};
 
   // the intake was packed against the old epoch, so it is emptied as a retrain starts
   always_ff @(posedge clk)
     if (rst || retrain_start)
       intake_valid <= 1'b0;
     else if (intake_open)
-      intake_valid <= reply_valid;
+      intake_valid <= reply_valid || owed_valid;
 
   always_ff @(posedge clk) begin
     if (intake_open) begin
-      packed_first  <= first_valid || second_valid;
-      packed_second <= first_valid && second_valid;
-      packed_reply  <= first_valid ? first_reply : second_reply;
+      packed_first  <= owed_valid || first_valid || second_valid;
+      packed_second <= !owed_valid && first_valid && second_valid;
+      packed_reply  <= owed_valid ? error_reply : first_valid ? first_reply : second_reply;
       spare_reply   <= second_reply;
     end
   end
@@ -231,9 +239,7 @@ module le_link_tx_framer (
 
   always_comb begin
     fill_next = fill_taken;
-    if (error_take)
-      fill_next = {fill_taken[STAGED-2:0], 1'b1};
-    else if (intake_take && packed_second)
+    if (intake_take && packed_second)
       fill_next = {fill_taken[STAGED-3:0], 2'b11};
     else if (intake_take && packed_first)
       fill_next = {fill_taken[STAGED-2:0], 1'b1};
@@ -248,12 +254,6 @@ module le_link_tx_framer (
     end else begin
       read_pointer  <= read_pointer + slots_taken;
       staged_fill   <= fill_next;
-      if (error_take) begin
-        write_pointer                <= write_pointer + 1'b1;
-        staged[write_pointer].tag    <= owed_tag;
-        staged[write_pointer].status <= ST_ERROR;
-        staged[write_pointer].result <= '0;
-      end
       if (intake_take)
         write_pointer <= write_pointer + 2'(packed_first) + 2'(packed_second);
       if (intake_take) begin
@@ -265,30 +265,41 @@ module le_link_tx_framer (
     end
 
   // notes from the receive side, registered with their distance from the base;
-  // an acknowledgement holds the next note back a cycle, so that distance is never stale,
-  // and a note is taken only while the tag map has applied everything before it; the queue
-  // is not reset with the framer, so nothing is taken during rst
+  // an acknowledgement holds the next notes back two cycles, so that distance is never stale
+  // and the tag map has seen the new base, and a note is taken only while the map has
+  // applied everything before it; the queue is not reset with the framer, so nothing is
+  // taken during rst
+  // a note's epoch is compared as the note is taken
+  /* verilator lint_off UNUSEDSIGNAL */
   note_t      note_q;
-  logic       note_q_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       note_q_valid, note_q_current;
   logic       map_ready;
   logic [7:0] clear_seq;
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
   logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
 
   assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
-  assign note_pop = !rst && note_valid && map_ready && !(note_q_valid && note_q.kind == NOTE_ACK);
-  assign exchange = note_ack && exchange_due && note_q.epoch == epoch;
+  logic ack_held;
+
+  always_ff @(posedge clk)
+    ack_held <= note_ack;
+
+  assign note_pop = !rst && note_valid && map_ready && !ack_held && !(note_q_valid && note_q.kind == NOTE_ACK);
+  assign exchange = note_ack && exchange_due && note_q_current && !exchange_q;
 
   always_ff @(posedge clk)
     if (rst) begin
-      note_q_valid  <= 1'b0;
-      note_q        <= '0;
-      note_distance <= '0;
+      note_q_valid   <= 1'b0;
+      note_q         <= '0;
+      note_q_current <= 1'b0;
+      note_distance  <= '0;
     end else begin
       note_q_valid <= note_pop;
       if (note_pop) begin
-        note_q        <= note;
-        note_distance <= note.seq - base;
+        note_q         <= note;
+        note_q_current <= note.epoch == epoch;
+        note_distance  <= note.seq - base;
       end
     end
 
@@ -314,25 +325,25 @@ module le_link_tx_framer (
     end
   end
 
-  // the exchange drops every unacknowledged frame and numbers on from the acknowledged one
-  logic [7:0] next_seq_next;
-
-  assign next_seq_next = exchange ? base_next : next_seq + 8'(created);
-
+  // The exchange drops every unacknowledged frame and numbers on from the acknowledged one.
+  // Until then only idle frames leave, and every acknowledgement leaves the send pointer at
+  // the base, so it needs no reset.
   always_ff @(posedge clk)
     if (!rst) begin
       base          <= base_next;
-      send_seq      <= exchange ? base_next : send_next;
-      next_seq      <= next_seq_next;
-      outstanding   <= exchange ? '0 : outstanding_next;
-      send_distance <= exchange ? '0 : send_distance_next;
+      send_seq      <= send_next;
+      next_seq      <= exchange_q ? base : next_seq + 8'(created);
+      outstanding   <= exchange_q ? '0 : outstanding_next;
+      send_distance <= send_distance_next;
       if (note_q_valid && (note_q.kind == NOTE_ACCEPT || note_q.kind == NOTE_NAK))
         ack_out <= note_q.seq;
     end
 
-  // the tags of a frame are kept until the map has cleared them, so a new frame needs their place
+  // The tags of a frame are kept until the map has cleared them, so a new frame needs their
+  // place. The room is taken from the registered pointers with one frame to spare, because a
+  // frame may start in the cycle the flag is registered.
   always_ff @(posedge clk)
-    list_room <= 8'(next_seq_next - clear_seq) < 8'(REPLAY_FRAMES);
+    list_room <= 8'(next_seq - clear_seq) < 8'(REPLAY_FRAMES - 1);
 
   // outstanding tags, with the tags of every reply slot of the frames in the window
   logic [4:0] slot_index, slot_at;
@@ -356,8 +367,8 @@ module le_link_tx_framer (
     .slot_frame (frame_seq[3:0]),
     .slot_index (slot_at),
     .slot_count (needs_two ? 2'd2 : 2'd1),
-    .slot_used  ({slots_taken == 2'd2, slots_taken != 2'd0}),
-    .slot_tags  ({slot_second.tag, slot_first.tag}),
+    .slot_used  ({needs_two && staged_fill[1], staged_fill[0]}),
+    .slot_tags  ({staged_second.tag, staged_first.tag}),
     .scan_start (exchange),
     .owed_valid (owed_valid),
     .owed_tag   (owed_tag),
@@ -614,6 +625,6 @@ module le_link_tx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {retrain_start, framing && at_start && kind == KIND_RESEND, framing && at_start && kind == KIND_NEW};
+      count <= {retrain_start, g_first && g_resend, g_first && g_new};
 
 endmodule
