@@ -172,12 +172,14 @@ module le_link_tag_map (
   assign clear_busy = reading || clear_next != base || (|write_port && !write_value);
   assign set_taken  = set_valid && !reading;
 
-  // the scan starts from a registered copy of the idle clear engine, a cycle late
-  logic clear_idle;
+  // The scan starts from a registered copy of the idle clear engine. The exchange's base
+  // arrives with scan_wait, so the copy is trusted only from the second cycle of the wait.
+  logic clear_idle, scan_waited;
 
   always_ff @(posedge clk) begin
-    ready      <= clear_next == base && !scanning && !scan_wait && !scan_start;
-    clear_idle <= !clear_busy && !(|write_port);
+    ready       <= clear_next == base && !scanning && !scan_wait && !scan_start;
+    clear_idle  <= !clear_busy && !(|write_port);
+    scan_waited <= scan_wait && !scan_start;
   end
 
   // a row is read in two steps, one of eight rows in each quarter and then the quarter
@@ -205,7 +207,7 @@ module le_link_tag_map (
         scanning      <= 1'b0;
         quarter_valid <= 1'b0;
         row_valid     <= 1'b0;
-      end else if (scan_wait && clear_idle) begin
+      end else if (scan_wait && scan_waited && clear_idle) begin
         scan_wait <= 1'b0;
         scanning  <= 1'b1;
         scan_row  <= '0;

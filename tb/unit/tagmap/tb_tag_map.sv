@@ -112,7 +112,7 @@ module tb_tag_map;
     next_seq++;
   endtask
 
-  task automatic acknowledge(int frames);
+  function automatic void release_frames(int frames);
     for (int f = 0; f < frames && acked < next_seq; f++) begin
       foreach (frame_tags[acked % 256][i]) begin
         in_map[frame_tags[acked % 256][i]] = 1'b0;
@@ -120,18 +120,26 @@ module tb_tag_map;
       end
       acked++;
     end
+  endfunction
+
+  task automatic acknowledge(int frames);
+    release_frames(frames);
     @(negedge clk);
     base = 8'(acked);
   endtask
 
   // every tag still mapped after the clears is owed once, and no other
-  task automatic scan_and_check();
+  // the exchange's own acknowledgement moves the base a cycle after the scan is asked for,
+  // as the framer's registered base does
+  task automatic scan_and_check(int frames);
     bit owed [1024];
     int expected, seen;
+    release_frames(frames);
     @(negedge clk);
     scan_start = 1'b1;
     @(negedge clk);
     scan_start = 1'b0;
+    base       = 8'(acked);
     while (!ready)
       @(negedge clk);
     expected = 0;
@@ -176,11 +184,10 @@ module tb_tag_map;
         0, 1, 2, 3: set_note();
         4, 5, 6:    send_frame();
         7, 8:       acknowledge($urandom_range(1, 3));
-        default:    if ($urandom_range(0, 9) == 0) scan_and_check();
+        default:    if ($urandom_range(0, 9) == 0) scan_and_check($urandom_range(0, 2));
       endcase
     end
-    acknowledge(REPLAY_FRAMES);
-    scan_and_check();
+    scan_and_check(REPLAY_FRAMES);
 
     $display("tag map: %0d checks passed, %0d failed, seed %0d", checks_passed, checks_failed, seed);
     if (checks_failed != 0)
