@@ -19,7 +19,7 @@ case $unit in
   core)  top=le_core;  sources=(rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv
                                 rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv rtl/common/le_ebr_cells.sv rtl/core/le_route.sv rtl/core/le_merge.sv
                                 rtl/core/le_core_counters.sv rtl/core/le_update.sv rtl/core/le_dispatch*.sv
-                                rtl/core/le_bank_queue*.sv rtl/core/le_picker*.sv rtl/core/le_core.sv) ;;
+                                rtl/core/le_bank_queue*.sv rtl/core/le_picker*.sv rtl/core/le_core_inflight.sv rtl/core/le_core.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac
 

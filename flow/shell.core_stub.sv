@@ -16,6 +16,7 @@ module le_core
   output reply_t [1:0]                txq_reply,
   output logic [3:0]                  txq_epoch,
   input  logic [9:0]                  txq_room,
+  output logic                        core_drained,
 
   output logic [1:0][1:0]             sreq_push,
   output sram_req_t [1:0][1:0]        sreq,
@@ -65,15 +66,17 @@ module le_core
 
   always_ff @(posedge core_clk)
     if (core_rst) begin
-      txq_push  <= '0;
-      sreq_push <= '0;
-      cmd_done  <= 1'b0;
-      snap_done <= 1'b0;
+      txq_push     <= '0;
+      sreq_push    <= '0;
+      cmd_done     <= 1'b0;
+      snap_done    <= 1'b0;
+      core_drained <= 1'b1;
     end else begin
-      txq_push  <= {take && mix[0], take};
-      sreq_push <= {{take && mix[1], take}, {take && mix[2], take}};
-      cmd_done  <= cmd_valid;
-      snap_done <= snap_req;
+      txq_push     <= {take && mix[0], take};
+      sreq_push    <= {{take && mix[1], take}, {take && mix[2], take}};
+      cmd_done     <= cmd_valid;
+      snap_done    <= snap_req;
+      core_drained <= !take;
     end
 
   always_ff @(posedge core_clk) begin

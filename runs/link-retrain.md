@@ -69,6 +69,19 @@ Seed 1 of the transmit fabric on commit 7222313 reached 152.81 MHz.
 
 The first tree with the map reached 79 MHz, limited by a priority encoder for the owed tags and by the clear engine's read address, and the changes of commit 7f876fe were found one critical path at a time. The remaining worst paths are the reply queue's read pointer into its registered valid flag (seeds 1 and 3, 6.36 and 6.62 ns) and the framer's send distance into its reset (seed 2, 6.47 ns).
 
+## Shell alone
+
+The shell was placed and routed alone on seed 1, as `flow/shell.sh` does it, with the stand-in core given the new `core_drained` output, two nextpnr threads and `--detailed-timing-report`, and the routed crossing check was run on the result. The route used no floorplan. It took 15,793 LUT4s, and every clock met its target:
+
+```
+Info: Max frequency for clock           '$glbnet$u_shell.tx_clk': 152.30 MHz (PASS at 120.02 MHz)
+Info: Max frequency for clock '$glbnet$u_shell.u_link_rx.rx_clk': 149.01 MHz (PASS at 120.02 MHz)
+core reset and drain to receive side   level      core_clk        rx_clk       2     1.92      6.93      pass
+transmit lock to receive side          level      tx_clk          rx_clk       1     2.15      6.93      pass
+link epoch to receive side             gray       tx_clk          rx_clk       4     0.39      6.93      pass
+0 faults
+```
+
 ## Not done or not checked
 
-The transmit fabric misses 160 MHz on all three seeds, although it stays above 150. The routed crossing check was not run with the three new synchronizers, and neither image was placed with the map, whose 4,688 LUT4s may not fit the link's region. The Icarus runs of the unit testbenches and of the smoke scenario, and `make mutants`, were not run. The simulation checks of the in-flight count and of a frame's reply slots each failed once on a planted fault, a reply pushed with no request taken in a small testbench of `le_core_inflight` (`reply pushed for a request the core did not take`) and slots counted three at a time in the link testbench (`reply slot 23 beyond the frame`). That small testbench is not committed.
+The transmit fabric misses 160 MHz out of context on all three seeds, although it stays above 150. Neither image was placed with the map, and the link's region of the floorplan, columns 0 to 25, was not tried with its 4,688 more LUT4s. The Icarus runs of the unit testbenches and of the smoke scenario, and `make mutants`, were not run. The simulation checks of the in-flight count and of a frame's reply slots each failed once on a planted fault, a reply pushed with no request taken in a small testbench of `le_core_inflight` (`reply pushed for a request the core did not take`) and slots counted three at a time in the link testbench (`reply slot 23 beyond the frame`). That small testbench is not committed.
