@@ -18,6 +18,7 @@ Transmit side. The framer steps the epoch when framing stops, empties its staged
 |---|---|---|
 | `make lint` | pass | pass |
 | `make sim-ci` | pass | pass, 7 scenarios and the self-test |
+| `make test`, on commit f185b97 | pass | pass in 16 minutes, both images synthesized and packed, 5 of 5 planted faults caught |
 | `tb/unit/link/run.sh`, L2 seeds 1 to 3 | pass, no retrain error replies | pass, 93 to 103 error replies after the retrain |
 | `tb/unit/link/run.sh +flow`, seed 4 | not run | pass, 3,836 checks |
 | `tb/unit/tagmap/run.sh +rounds=2000`, seeds 1 to 5 | | pass, 20,990 to 38,134 checks per seed |
