@@ -14,6 +14,7 @@ module le_link_tx_framer (
   output logic                                  reply_pop,
 
   output logic [le_pkg::TX_WORD_W-1:0]          word,
+  output logic [3:0]                            epoch_gray,
   output logic [le_link_pkg::TX_COUNTERS-1:0]   count
 );
 
@@ -30,16 +31,39 @@ module le_link_tx_framer (
   localparam logic [1:0] KIND_NEW    = 2'd1;
   localparam logic [1:0] KIND_RESEND = 2'd2;
 
-  // epoch advances with retrain, which this level does not have yet
-  logic [3:0] epoch;
-  assign epoch = '0;
-
   // training until both ends have locked
   logic       framing, framing_next;
   logic [3:0] train_position;
   logic [3:0] train_nibble;
 
   assign tx_locked = framing;
+
+  // link epoch
+  // The epoch steps as framing stops, for a retrain or a transmit reset, and the replies of
+  // the old epoch are dropped from then on. Data frames wait for the exchange, the first
+  // acknowledgement of the new epoch. None of this is reset.
+  // The exchange applies its acknowledgement like any other and resets the window from the
+  // new base a cycle later, so the resets stay out of the acknowledgement's own paths; data
+  // frames wait until then.
+  logic [3:0] epoch        = '0;
+  logic       live         = 1'b0;
+  logic       exchange_due = 1'b0;
+  logic       exchange_q   = 1'b0;
+  logic       retrain_start, exchange;
+
+  assign retrain_start = live && !framing;
+
+  always_ff @(posedge clk) begin
+    live       <= framing;
+    exchange_q <= exchange;
+    if (retrain_start)
+      epoch <= epoch + 1'b1;
+    if (retrain_start)
+      exchange_due <= 1'b1;
+    else if (exchange_q)
+      exchange_due <= 1'b0;
+    epoch_gray <= epoch ^ (epoch >> 1);
+  end
 
   always_comb
     case (train_position)
@@ -79,8 +103,6 @@ module le_link_tx_framer (
   logic [7:0] outstanding   = '0;
   logic [7:0] send_distance = '0;
   logic [7:0] ack_out       = '1;
-  logic       caught_up     = 1'b1;
-  logic [7:0] next_after    = 8'd1;
   logic       nak_out;
   logic [9:0] timer;
 
@@ -97,6 +119,7 @@ module le_link_tx_framer (
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
+  logic       list_room;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
@@ -107,11 +130,13 @@ module le_link_tx_framer (
   always_comb begin
     kind = kind_q;
     if (at_start)
-      kind = (kind_ahead == KIND_RESEND && caught_up) ? KIND_IDLE : kind_ahead;
+      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
 
-    if (!caught_up)
+    if (exchange_due)
+      kind_choice = KIND_IDLE;
+    else if (send_seq != next_seq)
       kind_choice = KIND_RESEND;
-    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES))
+    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room)
       kind_choice = KIND_NEW;
     else
       kind_choice = KIND_IDLE;
@@ -173,25 +198,35 @@ module le_link_tx_framer (
   logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
   reply_t               packed_reply, spare_reply;
 
+  // Error replies owed after an exchange enter the intake register ahead of the queue's
+  // replies, so the staging ring keeps its one source. The queue's read side is not reset
+  // with the framer, so nothing is popped during rst.
+  logic       owed_valid, error_take;
+  logic [9:0] owed_tag;
+  reply_t     error_reply;
+
   assign {reply_epoch, second_reply, first_reply} = reply_entry;
   assign first_valid   = reply_epoch == epoch && first_reply.status != ST_EMPTY;
   assign second_valid  = reply_epoch == epoch && second_reply.status != ST_EMPTY;
   assign space_for_two = !staged_fill[STAGED-2];
   assign intake_take   = framing && intake_valid && space_for_two;
   assign intake_open   = !intake_valid || (framing && space_for_two);
-  assign reply_pop     = reply_valid && intake_open;
+  assign error_take    = intake_open && owed_valid && !rst;
+  assign reply_pop     = reply_valid && intake_open && !owed_valid && !rst;
+  assign error_reply   = '{tag: owed_tag, status: ST_ERROR, result: '0};
 
+  // the intake was packed against the old epoch, so it is emptied as a retrain starts
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || retrain_start)
       intake_valid <= 1'b0;
     else if (intake_open)
-      intake_valid <= reply_valid;
+      intake_valid <= reply_valid || owed_valid;
 
   always_ff @(posedge clk) begin
     if (intake_open) begin
-      packed_first  <= first_valid || second_valid;
-      packed_second <= first_valid && second_valid;
-      packed_reply  <= first_valid ? first_reply : second_reply;
+      packed_first  <= owed_valid || first_valid || second_valid;
+      packed_second <= !owed_valid && first_valid && second_valid;
+      packed_reply  <= owed_valid ? error_reply : first_valid ? first_reply : second_reply;
       spare_reply   <= second_reply;
     end
   end
@@ -211,7 +246,7 @@ module le_link_tx_framer (
   end
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || retrain_start) begin
       staged        <= '0;
       read_pointer  <= '0;
       write_pointer <= '0;
@@ -229,96 +264,123 @@ module le_link_tx_framer (
       end
     end
 
-  // notes from the receive side, registered with their distance from the base
-  // the tags are for the outstanding-tag map, which this level does not have yet
+  // notes from the receive side, registered with their distance from the base;
+  // an acknowledgement holds the next notes back two cycles, so that distance is never stale
+  // and the tag map has seen the new base, and a note is taken only while the map has
+  // applied everything before it; the queue is not reset with the framer, so nothing is
+  // taken during rst
+  // a note's epoch is compared as the note is taken
   /* verilator lint_off UNUSEDSIGNAL */
   note_t      note_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic       note_q_valid;
+  logic       note_q_valid, note_q_current;
+  logic       map_ready;
+  logic [7:0] clear_seq;
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
-  logic       advance, behind, rewind, timeout, sending, sent, created;
+  logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
+
+  assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
+  logic ack_held;
+
+  always_ff @(posedge clk)
+    ack_held <= note_ack;
+
+  assign note_pop = !rst && note_valid && map_ready && !ack_held && !(note_q_valid && note_q.kind == NOTE_ACK);
+  assign exchange = note_ack && exchange_due && note_q_current && !exchange_q;
 
   always_ff @(posedge clk)
     if (rst) begin
-      note_q_valid  <= 1'b0;
-      note_q        <= '0;
-      note_distance <= '0;
+      note_q_valid   <= 1'b0;
+      note_q         <= '0;
+      note_q_current <= 1'b0;
+      note_distance  <= '0;
     end else begin
       note_q_valid <= note_pop;
       if (note_pop) begin
-        note_q        <= note;
-        note_distance <= note.seq - base;
+        note_q         <= note;
+        note_q_current <= note.epoch == epoch;
+        note_distance  <= note.seq - base;
       end
     end
 
-  // acknowledgement stage
-  // An acknowledgement is compared with the window a cycle before it is applied, against
-  // the values the window will have then. The next note waits until the acknowledgement
-  // has left both stages, so neither the base nor the distance is stale.
-  logic       ack_valid, ack_nak, ack_counted, ack_within, ack_behind;
-  logic [7:0] ack_following, ack_distance;
-
-  assign note_pop = note_valid && !(note_q_valid && note_q.kind == NOTE_ACK) && !ack_valid;
-
-  always_ff @(posedge clk)
-    if (rst)
-      ack_valid <= 1'b0;
-    else
-      ack_valid <= note_q_valid && note_q.kind == NOTE_ACK;
-
-  always_ff @(posedge clk) begin
-    ack_nak       <= note_q.nak;
-    ack_following <= note_q.seq + 1'b1;
-    ack_distance  <= note_distance;
-    ack_counted   <= note_distance != 8'hFF;
-    ack_within    <= created ? note_distance <= outstanding : note_distance < outstanding;
-    ack_behind    <= rewind || (sent ? send_distance < note_distance : send_distance <= note_distance);
-  end
-
   // the acknowledged count is the distance plus one, and minus that is the distance inverted
-  assign advance   = ack_valid && ack_counted && ack_within;
-  assign behind    = ack_behind;
-  assign rewind    = (ack_valid && ack_nak) || timeout || !framing;
-  assign base_next = advance ? ack_following : base;
-  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && caught_up));
-
-  // The send pointer can meet the next frame number in three ways, each compared from flops
-  // alone, so the window's own decision only selects among them.
-  logic       moved_to_base, caught_at_ack, caught_at_base, caught_at_send;
-  logic [7:0] next_seq_next;
-
-  assign next_seq_next  = created ? next_after : next_seq;
-  assign moved_to_base  = rewind || (advance && behind);
-  assign caught_at_ack  = ack_following == next_seq_next;
-  assign caught_at_base = base == next_seq_next;
-  assign caught_at_send = send_seq + 8'(sent) == next_seq_next;
+  assign advance   = note_ack && note_distance != 8'hFF && note_distance < outstanding;
+  assign behind    = send_distance <= note_distance;
+  assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
+  assign rewind    = (note_ack && note_q.nak) || timeout || !framing;
+  assign base_next = advance ? note_q.seq + 1'b1 : base;
+  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
 
   // a data frame's start moves the pointers a cycle later, long before the next start, unless
   // the send pointer is set in the start cycle itself; a send pointer left behind the new base
   // moves up to it, and waits at the base in training
   always_comb begin
-    outstanding_next = advance ? outstanding + ~ack_distance + 8'(created) : outstanding + 8'(created);
-    if (moved_to_base) begin
+    outstanding_next = advance ? outstanding + ~note_distance + 8'(created) : outstanding + 8'(created);
+    if (rewind || (advance && behind)) begin
       send_next          = base_next;
       send_distance_next = '0;
     end else begin
       send_next          = send_seq + 8'(sent);
-      send_distance_next = advance ? send_distance + ~ack_distance + 8'(sent) : send_distance + 8'(sent);
+      send_distance_next = advance ? send_distance + ~note_distance + 8'(sent) : send_distance + 8'(sent);
     end
   end
 
+  // The exchange drops every unacknowledged frame and numbers on from the acknowledged one.
+  // Until then only idle frames leave, and every acknowledgement leaves the send pointer at
+  // the base, so it needs no reset.
   always_ff @(posedge clk)
     if (!rst) begin
       base          <= base_next;
       send_seq      <= send_next;
-      next_seq      <= next_seq_next;
-      next_after    <= next_seq_next + 1'b1;
-      outstanding   <= outstanding_next;
+      next_seq      <= exchange_q ? base : next_seq + 8'(created);
+      outstanding   <= exchange_q ? '0 : outstanding_next;
       send_distance <= send_distance_next;
-      caught_up     <= moved_to_base ? (advance ? caught_at_ack : caught_at_base) : caught_at_send;
       if (note_q_valid && (note_q.kind == NOTE_ACCEPT || note_q.kind == NOTE_NAK))
         ack_out <= note_q.seq;
     end
+
+  // The tags of a frame are kept until the map has cleared them, so a new frame needs their
+  // place. The room is taken from the registered pointers with one frame to spare, because a
+  // frame may start in the cycle the flag is registered.
+  always_ff @(posedge clk)
+    list_room <= 8'(next_seq - clear_seq) < 8'(REPLAY_FRAMES - 1);
+
+  // outstanding tags, with the tags of every reply slot of the frames in the window
+  logic [4:0] slot_index, slot_at;
+
+  assign slot_at = at_start ? '0 : slot_index;
+
+  always_ff @(posedge clk)
+    if (filling)
+      slot_index <= slot_at + (needs_two ? 5'd2 : 5'd1);
+
+  le_link_tag_map u_map (
+    .clk        (clk),
+    .rst        (rst),
+    .set_valid  (note_q_valid && note_q.kind == NOTE_TAGS),
+    .set_mask   (note_q.tag_valid),
+    .set_tags   (note_q.tags),
+    .base       (base),
+    .clear_seq  (clear_seq),
+    .ready      (map_ready),
+    .slot_write (filling),
+    .slot_frame (frame_seq[3:0]),
+    .slot_index (slot_at),
+    .slot_count (needs_two ? 2'd2 : 2'd1),
+    .slot_used  ({needs_two && staged_fill[1], staged_fill[0]}),
+    .slot_tags  ({staged_second.tag, staged_first.tag}),
+    .scan_start (exchange),
+    .owed_valid (owed_valid),
+    .owed_tag   (owed_tag),
+    .owed_take  (error_take)
+  );
+
+`ifndef SYNTHESIS
+  // a new frame fills exactly its reply slots
+  always @(posedge clk)
+    if (filling && slot_at + (needs_two ? 5'd2 : 5'd1) > 5'(REPLY_SLOTS))
+      $error("reply slot %0d beyond the frame", slot_at + 1'b1);
+`endif
 
   always_ff @(posedge clk)
     if (rst)
@@ -331,7 +393,6 @@ module le_link_tx_framer (
   always_ff @(posedge clk)
     if (rst || !framing) begin
       timer       <= '0;
-      timeout     <= 1'b0;
       word_count  <= '0;
       at_start    <= 1'b1;
       last_word   <= 1'b0;
@@ -351,7 +412,6 @@ module le_link_tx_framer (
         timer <= '0;
       else
         timer <= timer + 1'b1;
-      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind);
 
       word_count  <= last_word ? '0 : word_count + 1'b1;
       at_start    <= last_word;
@@ -365,17 +425,6 @@ module le_link_tx_framer (
     end
 
 `ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (next_after != next_seq + 1'b1)
-      $error("next frame number %0d with %0d after it", next_seq, next_after);
-    if (caught_up != (send_seq == next_seq))
-      $error("caught-up flag %0b with send %0d and next %0d", caught_up, send_seq, next_seq);
-    if (timeout != (timer == 10'(REPLAY_TIMEOUT - 1)))
-      $error("timeout flag %0b at timer %0d", timeout, timer);
-    if (ack_valid && (ack_within != (ack_distance < outstanding) || ack_behind != (send_distance <= ack_distance)))
-      $error("acknowledgement at distance %0d compared with a stale window", ack_distance);
-  end
-
   always @(posedge clk)
     if (!rst && (left_count[2:0] != 0 || left_count > 6'd32))
       $error("left count %0d is not a whole byte of 0 to 32", left_count);
@@ -576,6 +625,6 @@ module le_link_tx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {framing && !framing_next, framing && at_start && kind == KIND_RESEND, framing && at_start && kind == KIND_NEW};
+      count <= {retrain_start, g_first && g_resend, g_first && g_new};
 
 endmodule
