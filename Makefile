@@ -17,11 +17,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr fifo lint synth pack pnr bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest FORCE
+.PHONY: all test pytest ebr fifo lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest pnr-selftest ebr fifo lint sim-ci synth pack mutants
+test: pytest docs pins cdc-selftest pnr-selftest shell-selftest ebr fifo lint sim-ci synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -35,6 +35,9 @@ cdc-selftest:
 
 pnr-selftest:
 	$(PYTHON) flow/pnr_summary.py --self-test
+
+shell-selftest:
+	cd flow && $(PYTHON) compare_shell.py --self-test
 
 # the bank's DP16KD pins against yosys's mapping of an inferred memory
 ebr:
@@ -68,7 +71,7 @@ $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
 
 # the place-and-route scripts and the floorplan chosen
-PNR_SCRIPTS := flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
+PNR_SCRIPTS := flow/tie_constants.py flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
 $(BUILD)/stamp/pnr.sha: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(FLOORPLAN) $(PNR_TIMING)" > $(BUILD)/stamp/floorplan.txt
@@ -132,25 +135,28 @@ $(BUILD)/pack/%.ok: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha
 
 # place and route, one image and seed per target, with the floorplan of
 # flow/floorplan.py (FLOORPLAN=none leaves everything to the placer); with
-# SHELL_LOCK set to a reference placement every shell cell is placed from it
+# SHELL_LOCK set to a reference placement every shell cell is placed from it,
+# and the results go to $(BUILD)/locked
 LOCK = $(if $(SHELL_LOCK),--pre-place flow/lock_shell.py)
 export LOCK_IN = $(SHELL_LOCK)
 export FLOORPLAN
+PNR_OUT = $(BUILD)/$(if $(SHELL_LOCK),locked,pnr)
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
 # a run that misses timing still writes its routed report, so nextpnr's status is kept
 # until its summary and the crossing check have run on it
 define pnr_rule
-$(BUILD)/pnr/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
+$(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha $(SHELL_LOCK)
 	@mkdir -p $$(dir $$@)
-	PYTHONPATH=flow PLACEMENT_OUT=$(BUILD)/pnr/$(1)-s$$*.place \
+	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(PNR_OUT)/$(1)-s$$*.place \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
-	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
-	  --report $(BUILD)/pnr/$(1)-s$$*.report.json --detailed-timing-report \
-	  --textcfg $$@.tmp -l $(BUILD)/pnr/$(1)-s$$*.log; echo $$$$? > $(BUILD)/pnr/$(1)-s$$*.rc
-	$(PYTHON) flow/pnr_summary.py $(BUILD)/pnr/$(1)-s$$*.log
-	$(PYTHON) flow/check_cdc.py $$< $(BUILD)/pnr/$(1)-s$$*.report.json
-	test "$$$$(cat $(BUILD)/pnr/$(1)-s$$*.rc)" = 0
+	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/tie_constants.py \
+	  --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
+	  --report $(PNR_OUT)/$(1)-s$$*.report.json --detailed-timing-report \
+	  --textcfg $$@.tmp -l $(PNR_OUT)/$(1)-s$$*.log; echo $$$$? > $(PNR_OUT)/$(1)-s$$*.rc
+	$(PYTHON) flow/pnr_summary.py $(PNR_OUT)/$(1)-s$$*.log
+	$(PYTHON) flow/check_cdc.py $$< $(PNR_OUT)/$(1)-s$$*.report.json
+	test "$$$$(cat $(PNR_OUT)/$(1)-s$$*.rc)" = 0
 	mv $$@.tmp $$@
 endef
 $(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
@@ -165,14 +171,39 @@ $(BUILD)/bit/%.bit: $(BUILD)/pnr/%-s$(SEED).config
 model:
 	model/murphi/run.sh $(BUILD)/murphi
 
+# the shell lock: the reference route (L2, seed SEED) places the shell, every other
+# image and seed is placed around it, and the shells and pins of every pair of routed
+# images are compared. A route that misses timing keeps its text configuration in
+# .config.tmp, which the comparison takes when there is no .config.
+LOCK_REF := l2-s$(SEED)
+LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
+LOCK_RUNS := $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
+
+# a placement newer than its netlist is kept, so a route that only missed timing is not repeated
+$(LOCK_PLACE): $(BUILD)/synth/l2.json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
+	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config || test $@ -nt $<
+
+pnr-locked: $(LOCK_PLACE)
+	$(foreach r,$(LOCK_RUNS),test $(BUILD)/locked/$(r).place -nt $(LOCK_PLACE) || \
+	  $(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/locked/$(r).config || true;)
+	cd $(BUILD) && status=0 && set -- pnr/$(LOCK_REF) $(addprefix locked/,$(LOCK_RUNS)) && \
+	for first; do shift; for second; do \
+	  echo "compare_shell $$first $$second"; \
+	  config1=$$first.config; test -f $$config1 || config1=$$config1.tmp; \
+	  config2=$$second.config; test -f $$config2 || config2=$$config2.tmp; \
+	  $(PYTHON) $(CURDIR)/flow/compare_shell.py $$first.place $$second.place \
+	    --config $$config1 $$config2 --lpf $(CURDIR)/$(LPF) || status=1; \
+	done; done; exit $$status
+
 # every full-size result, outside CI
 full:
 	$(MAKE) model
 	$(MAKE) synth
 	$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(MAKE) $(BUILD)/pnr/$(i)-s$(s).config || true;))
+	$(MAKE) pnr-locked || true
 	$(MAKE) sim-full
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/bit $(BUILD)/stamp
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/locked $(BUILD)/bit $(BUILD)/stamp
 
 -include tb/tb.mk

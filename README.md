@@ -36,14 +36,15 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check and of the place-and-route summary, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios and the empty-table scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 14 to 19 minutes (15 minutes at commit 42686d4).
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the place-and-route summary and of the shell comparison, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios and the empty-table scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 14 to 19 minutes (15 minutes at commit 42686d4).
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
-| `make pnr SEED=n` | placed and routed images in `build/pnr/`, with the floorplan of `flow/floorplan.py` (`FLOORPLAN=none` for none), timing-driven unless `PNR_TIMING=--no-tmdriv`; nextpnr exits with an error while a clock misses its target and still writes the log, the report and the configuration (as `.config.tmp`), so the target prints the run's summary and runs the routed crossing check first and then fails; with `SHELL_LOCK=<placement>` every shell cell is placed from a reference run |
+| `make pnr SEED=n` | placed and routed images in `build/pnr/`, with the floorplan of `flow/floorplan.py` (`FLOORPLAN=none` for none), timing-driven unless `PNR_TIMING=--no-tmdriv`; nextpnr exits with an error while a clock misses its target and still writes the log, the report and the configuration (as `.config.tmp`), so the target prints the run's summary and runs the routed crossing check first and then fails; with `SHELL_LOCK=<placement>` every shell cell, and every cell that nextpnr packs into a cluster with one, is placed from a reference run, and the results go to `build/locked/` |
+| `make pnr-locked` | the reference route (L2, seed `SEED`), then every other image and seed of `SEEDS` with the shell locked to it, then the shell cells, pads and pin settings of every pair compared by `flow/compare_shell.py`; fails if any pair differs or cannot be compared |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
@@ -51,7 +52,7 @@ Other targets:
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
 | `make sim-resets` | one CI scenario per clock domain, with that domain reset alone in mid-traffic |
 | `make sim-coverage` | line coverage of the RTL over the CI scenarios |
-| `make full` | every full-size result: models, place and route of both images on four seeds, full-length simulations |
+| `make full` | every full-size result: models, place and route of both images on four seeds, the shell-locked set of `make pnr-locked`, full-length simulations |
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
