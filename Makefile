@@ -71,7 +71,7 @@ $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
 
 # the place-and-route scripts and the floorplan chosen
-PNR_SCRIPTS := flow/tie_constants.py flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
+PNR_SCRIPTS := flow/pair_shell.py flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
 $(BUILD)/stamp/pnr.sha: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(FLOORPLAN) $(PNR_TIMING)" > $(BUILD)/stamp/floorplan.txt
@@ -150,7 +150,7 @@ $(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUI
 	@mkdir -p $$(dir $$@)
 	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(PNR_OUT)/$(1)-s$$*.place \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router router2 --seed $$* \
-	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/tie_constants.py \
+	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/pair_shell.py \
 	  --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
 	  --report $(PNR_OUT)/$(1)-s$$*.report.json --detailed-timing-report \
 	  --textcfg $$@.tmp -l $(PNR_OUT)/$(1)-s$$*.log; echo $$$$? > $(PNR_OUT)/$(1)-s$$*.rc
@@ -177,7 +177,7 @@ model:
 # .config.tmp, which the comparison takes when there is no .config.
 LOCK_REF := l2-s$(SEED)
 LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
-LOCK_RUNS := $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
+LOCK_RUNS ?= $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
 
 # a placement newer than its netlist is kept, so a route that only missed timing is not repeated
 $(LOCK_PLACE): $(BUILD)/synth/l2.json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha

@@ -6,7 +6,7 @@ import re
 import sys
 import tempfile
 
-from placement_keys import in_shell
+from placement_keys import in_shell, is_partner
 
 # sites of the pins, their I/O logic and the clocking, which hold shell cells whatever their names
 PIN_SITE = re.compile(r"/((S?IOLOGIC|PIO)[A-D]|[LRTB]?DCC\w*|EHXPLL\w*|\w*ECLK\w*|CLKDIV\w*|DDRDLL\w*|DQSBUF\w*)$")
@@ -31,7 +31,8 @@ def read_lines(path):
 
 
 def shell_cells(cells):
-    return {key: value for key, value in cells.items() if in_shell(key) or PIN_SITE.search(value[0])}
+    return {key: value for key, value in cells.items()
+            if (in_shell(key) or PIN_SITE.search(value[0])) and not is_partner(key)}
 
 
 def read_pin_tiles(path):
@@ -101,6 +102,7 @@ def compare(first_path, second_path, configs=None, lpf=None, out=sys.stdout):
 SHELL = ("u_shell.u_link_rx.word_TRELLIS_FF_Q\tX3/Y20/SLICEA.FF0\tGSR=DISABLED,SD=1\n"
          "u_shell.u_link_rx.word_LUT4_Z\tX3/Y20/SLICEA.COMB0\tINITVAL=0x6666,MODE=LOGIC\n"
          "u_shell.u_sram_a.mem.0.0$DPRAM_COMB0~>F:DI\tX80/Y5/SLICEA.FF0\tSD=1\n"
+         "partner:u_shell.u_sram_a.mem.0.1$DPRAM_COMB0~>F:DI\tX80/Y6/SLICEA.FF0\tSD=1\n"
          "rx_clk_pad\tX0/Y20/PIOA\tDIR=INPUT\n"
          "$gbuf$core_clk\tX3/Y46/LDCC0\t\n"
          "u_core.u_picker.grant_TRELLIS_FF_Q\tX60/Y40/SLICEB.FF1\tSD=0\n")
@@ -116,6 +118,7 @@ def self_test():
     cases = (
         ("identical", SHELL, CONFIG, LPF, True),
         ("core moved", core_moved, CONFIG, LPF, True),
+        ("core partner absent", SHELL.replace(SHELL.splitlines(True)[3], ""), CONFIG, LPF, True),
         ("other routing", SHELL, routed_apart, LPF, True),
         ("shell cell moved", SHELL.replace("X3/Y20/SLICEA.FF0", "X3/Y21/SLICEA.FF0"), CONFIG, LPF, False),
         ("cluster partner moved", SHELL.replace("X80/Y5", "X81/Y5"), CONFIG, LPF, False),

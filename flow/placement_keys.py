@@ -2,8 +2,8 @@
 # rest of the design, so it is known by the names of the nets on its ports.
 # A cell packed into a cluster with shell cells (a carry chain, a LUT and its
 # flip-flop, a LUT RAM and its write port) is known by its path from the
-# cluster's first named shell cell, so that a core cell or a constant driver
-# that shares a slice with the shell gets the same key in every image.
+# cluster's first named shell cell. A core cell in such a cluster is a partner
+# of the shell, whose key names the same slice position in every image.
 
 from collections import defaultdict
 
@@ -38,6 +38,10 @@ def cell_key(name, cell):
 
 def in_shell(key):
     return key.startswith("u_shell.") or "=u_shell." in key
+
+
+def is_partner(key):
+    return key.startswith("partner:")
 
 
 def cluster_links(ctx):
@@ -103,8 +107,10 @@ def cell_keys(ctx):
                     following.append(other)
             frontier = sorted(following, key=paths.get)
         for name in group:
-            if name.startswith("$nextpnr") or not in_shell(name):
+            if name.startswith("$nextpnr"):
                 keys[name] = "%s~%s" % (anchor, paths[name][len(anchor) + 1:])
+            elif not in_shell(name):
+                keys[name] = "partner:%s~%s" % (anchor, paths[name][len(anchor) + 1:])
     return keys
 
 
