@@ -11,8 +11,9 @@ from placement_keys import in_shell, is_partner
 # sites of the pins, their I/O logic and the clocking, which hold shell cells whatever their names
 PIN_SITE = re.compile(r"/((S?IOLOGIC|PIO)[A-D]|[LRTB]?DCC\w*|EHXPLL\w*|\w*ECLK\w*|CLKDIV\w*|DDRDLL\w*|DQSBUF\w*)$")
 PAD_SITE = re.compile(r"/PIO[A-D]$")
-# tiles of the text configuration that hold pin, I/O logic, bank, edge clock and PLL settings
-PIN_TILE = re.compile(r"PIC|BANKREF|DQS|DDRDLL|ECLK|PLL")
+# tiles of the text configuration that hold pin, I/O logic, bank, edge clock and PLL settings,
+# leaving out the interconnect tiles beside them
+PIN_TILE = re.compile(r"^(?!CIB).*(PIC|BANKREF|DQS|DDRDLL|ECLK|PLL)")
 LOCATE = re.compile(r'^\s*LOCATE\s+COMP\s+"[^"]+"\s+SITE\s+"[^"]+"\s*;')
 
 
@@ -53,9 +54,10 @@ def read_pin_tiles(path):
                 name = None
             elif name and not line.startswith("arc:"):
                 tiles[name].append(line)
+    tiles = {name: sorted(lines) for name, lines in tiles.items() if lines}
     if not tiles:
         raise ValueError(f"{path}: no pin tiles")
-    return {name: sorted(lines) for name, lines in tiles.items()}
+    return tiles
 
 
 def compare(first_path, second_path, configs=None, lpf=None, out=sys.stdout):
@@ -120,6 +122,7 @@ def self_test():
         ("core moved", core_moved, CONFIG, LPF, True),
         ("core partner absent", SHELL.replace(SHELL.splitlines(True)[3], ""), CONFIG, LPF, True),
         ("other routing", SHELL, routed_apart, LPF, True),
+        ("routing through a clock tile", SHELL, CONFIG + ".tile R4C125:CIB_PLL0\narc: E F\n\n", LPF, True),
         ("shell cell moved", SHELL.replace("X3/Y20/SLICEA.FF0", "X3/Y21/SLICEA.FF0"), CONFIG, LPF, False),
         ("cluster partner moved", SHELL.replace("X80/Y5", "X81/Y5"), CONFIG, LPF, False),
         ("parameter changed", SHELL.replace("MODE=LOGIC", "MODE=CCU2"), CONFIG, LPF, False),
