@@ -3,12 +3,11 @@ import os
 
 from placement_keys import in_shell
 
-# nextpnr hook before packing. The packer puts a flip-flop in one slice with the
-# LUT, carry or LUT RAM output that drives its data, choosing among several such
-# flip-flops, and among the flip-flops of constant data for its one constant
-# driver, by the order in which it meets them, which differs between images.
-# These choices are fixed here, so that the shell packs the same way in every
-# image.
+# nextpnr hook before packing. the packer puts a flip-flop in one slice with the
+# LUT, carry or LUT RAM output that drives its data, and it chooses among several
+# such flip-flops, and among the flip-flops of constant data for its one constant
+# driver, by the order in which it meets them, which differs between images. the
+# choices are fixed here, so that the shell packs the same way in every image.
 PAIRED_OUTPUTS = {"LUT4": ("Z",), "CCU2C": ("S0", "S1"),
                   "TRELLIS_DPR16X4": ("DO[0]", "DO[1]", "DO[2]", "DO[3]")}
 
