@@ -712,7 +712,7 @@ Floorplan
 
 The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 98 to 126. The register port and the core are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
-The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. One route of the L2 image is the reference, and every other image and seed is placed with each shell cell on the bel that the reference gave it. nextpnr packs a flip-flop with the LUT that drives it, carry cells into chains and a LUT RAM with its write port, and its static placer takes such a cluster as fixed once its first cell is placed. Each cluster that holds a shell cell is therefore placed whole, with the carry cells that nextpnr adds and any core cell packed into a shell slice, and the run stops if a cluster would be placed in part or a flip-flop would be placed apart from the LUT that feeds it inside the slice. The packer chooses which of several flip-flops shares a slice with the LUT, carry or LUT RAM output that drives them all, and which flip-flop of constant data shares one with its single constant driver, by the order in which it meets them, and that order differs between the images. Before packing, every flip-flop but the first shell flip-flop of such a shared output therefore takes it through a LUT of its own, and every shell flip-flop whose data the shell itself holds constant is given a constant LUT. A constant that the core drives into the shell comes from a LUT in the core, because the packer would otherwise fold it into the shell's LUTs, and every shell flip-flop whose data comes from outside the shell takes it through a shell LUT, so that it shares its slice with the same cell in both images. Two routed images have the same shell when their placements agree in every shell cell (bel and cell parameters) and in every cell on a pad, I/O logic or clocking site, and their configurations agree in every pin, bank, edge clock and PLL tile apart from routing. The L2 and flow images of run ``shell-lock`` agree in all 18,353 shell cells, 165 pads and 192 pin tiles.
+The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the queues, the picker and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The queues, the picker and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. One route of the L2 image is the reference, and every other image and seed is placed with each shell cell on the bel that the reference gave it. nextpnr packs a flip-flop with the LUT that drives it, carry cells into chains and a LUT RAM with its write port, and its static placer takes such a cluster as fixed once its first cell is placed. Each cluster that holds a shell cell is therefore placed whole, with the carry cells that nextpnr adds and any core cell packed into a shell slice, and the run stops if a cluster would be placed in part or a flip-flop would be placed apart from the LUT that feeds it inside the slice. The packer chooses which of several flip-flops shares a slice with the LUT, carry or LUT RAM output that drives them all, and which flip-flop of constant data shares one with its single constant driver, by the order in which it meets them, and that order differs between the images. Before packing, every flip-flop but the first shell flip-flop of such a shared output therefore takes it through a LUT of its own, and every shell flip-flop whose data the shell itself holds constant is given a constant LUT. A constant that the core drives into the shell comes from a LUT in the core, because the packer would otherwise fold it into the shell's LUTs, and every shell flip-flop whose data comes from outside the shell takes it through a shell LUT, so that it shares its slice with the same cell in both images. Two routed images have the same shell when their placements agree in every shell cell (bel and cell parameters) and in every cell on a pad, I/O logic or clocking site, and their configurations agree in every pin, bank, edge clock and PLL tile apart from routing. The L2 and flow images of run ``shell-lock`` (two seeds each) agree in all 18,353 shell cells, 165 pads and 192 pin tiles.
 
 Verification
 ------------

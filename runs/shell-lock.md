@@ -51,6 +51,7 @@ The hook adds 443 logic cells to L2 (54,931 against 54,488 in run LA, with 36,77
 | LK | 4c49e53 | L2, 1 | none, all four pairing rules | routed, reference of LL and LM |
 | LL | 4c49e53 | flow, 1 | whole clusters | routed, shell identical to LK |
 | LM | 4c49e53 | L2, 2 | whole clusters | routed, shell identical to LK |
+| LN | 4c49e53 | flow, 2 | whole clusters | routed, shell identical to LK |
 
 A first form of the constant LUTs covered every shell flip-flop of constant data. L2 has 74 and flow 31, because the L2 core drives 43 of the shell's inputs with constants, so those LUTs would have made the images differ further. Only the shell's own constants (29, read from the shell's netlist) now get one.
 
@@ -64,9 +65,7 @@ A first form of the constant LUTs covered every shell flip-flop of constant data
 | LH and LJ | 18,198 | 0 | 165 | 192, same |
 | LH and LI | 18,198 | 18, all on the same bels | 165 | 192, same |
 | LI and LJ | 18,198 | 18 | 165 | 192, same |
-| LK and LL | 18,353 | 0 | 165 | 192, same |
-| LK and LM | 18,353 | 0 | 165 | 192, same |
-| LL and LM | 18,353 | 0 | 165 | 192, same |
+| each of the six pairs of LK, LL, LM and LN | 18,353 | 0 | 165 | 192, same |
 
 For LK and LL the sorted shell lines are 2,718,828 bytes in each image and the pin tiles' settings 3,816 lines in 192 tiles, and both are byte-identical (SHA-256 c97cd52ceb5726a3... and 8963c749df5ba014...). The 18 cells of LH and LI differed only in parameters that the core decided, before the last two pairing rules:
 
@@ -75,7 +74,7 @@ u_shell.u_link_rx.u_fabric.u_framer.slot_head_TRELLIS_FF_Q_10_CE_LUT4_Z: X9/Y42/
 u_shell.u_regs.command_agent.held_TRELLIS_FF_Q_119: X49/Y3/SLICEA.FF0 SD=1 / SD=0
 ```
 
-The comparison fails when it finds no shell cell, fewer pads than the constraints locate, a repeated shell key, no pin tile or an unparsed line. Planted on copies of LH's files, a shell flip-flop moved by one row, a pad drive changed from 8 to 4 mA in 45 pin settings, nine pads removed and an empty placement were each caught (exit status 1). Its self-test (`make shell-selftest`, part of `make test`) plants 13 faults and checks six cases that must pass, in under a second. The last three rows come from `make pnr-locked LOCK_RUNS="flow-s1 l2-s2"`, which found the routes of LL and LM newer than the reference, compared the three pairs and exited with status 0 (4 s). With one shell flip-flop of LM's placement moved by one row it failed on the two pairs holding LM.
+The comparison fails when it finds no shell cell, fewer pads than the constraints locate, a repeated shell key, no pin tile or an unparsed line. Planted on copies of LH's files, a shell flip-flop moved by one row, a pad drive changed from 8 to 4 mA in 45 pin settings, nine pads removed and an empty placement were each caught (exit status 1). Its self-test (`make shell-selftest`, part of `make test`) plants 13 faults and checks six cases that must pass, in under a second. The last row comes from `make pnr-locked LOCK_RUNS="flow-s1 l2-s2 flow-s2"`, which kept the routes of LK, LL and LM as newer than their inputs, made LN, compared the six pairs and exited with status 0 in 16 minutes. With one shell flip-flop of LM's placement moved by one row, the same target without LN failed on the two pairs holding LM.
 
 ## Timing
 
@@ -92,9 +91,10 @@ Frequencies are nextpnr's after routing, in MHz. capture_clk, mgmt_clk and the S
 | LK | L2, 1 | none | 13 min 56 s | 64.43 | 140.75 | 142.49 | 134.99 |
 | LL | flow, 1 | LK | 15 min 4 s | 68.06 | 149.77 | 134.90 | 146.84 |
 | LM | L2, 2 | LK | 10 min 59 s | 67.13 | 142.17 | 131.30 | 141.36 |
+| LN | flow, 2 | LK | 15 min 46 s | 63.99 | 150.33 | 139.51 | 136.69 |
 
-LA repeats run KE of `pnr-r6` exactly. The unlocked flow image on the same RTL took 21 to 25 minutes on the four seeds of `pnr-r6` (core_clk 58.48 to 64.61 MHz, 58.48 on seed 1), and the locked flow routes LI and LL took 17 and 15 minutes with core_clk at 61.16 and 68.06 MHz, so on these seeds the lock neither slowed the flow route nor lowered its core_clk. This is not a controlled comparison, as the pairing hook also changes the netlist and no unlocked flow route was made with it. The locked shell keeps the reference's shell placement, and with it the reference's shell clocks: LE missed tx_clk and sram_clk, and so did its locked L2 image on sram_clk. The reference must therefore be a route whose shell meets its clocks, as LH and LK do.
+LA repeats run KE of `pnr-r6` exactly. The unlocked flow image on the same RTL took 21 to 25 minutes on the four seeds of `pnr-r6` (core_clk 58.48 to 64.61 MHz, 58.48 on seed 1), and the locked flow routes LI, LL and LN took 15 to 17 minutes with core_clk at 61.16 to 68.06 MHz, so on these seeds the lock neither slowed the flow route nor lowered its core_clk. This is not a controlled comparison, as the pairing hook also changes the netlist and no unlocked flow route was made with it. The locked shell keeps the reference's shell placement, and with it the reference's shell clocks: LE missed tx_clk and sram_clk, and so did its locked L2 image on sram_clk. The reference must therefore be a route whose shell meets its clocks, as LH and LK do.
 
 ## Not checked
 
-The comparison covers placement and pin settings, not the routing of shell nets, which differs between images, so the shell's routed timing differs as well (tx_clk 142.49 MHz in LK, 134.90 in LL). Neither image was packed into a bitstream or simulated as a netlist with the added LUTs, flow seeds 2 to 4 and L2 seeds 3 and 4 were not run with the lock, and `make pnr-locked` was run only on the three routes of LK to LM, whose routes it did not repeat. The crash of LC was not analysed. The cluster rules follow the nets of nextpnr 0.11.1's ECP5 packer (carry, flip-flop data and LUT RAM write nets), and a cluster of another kind would be caught by the lock only if it left a cluster in part.
+The comparison covers placement and pin settings, not the routing of shell nets, which differs between images, so the shell's routed timing differs as well (tx_clk 142.49 MHz in LK, 134.90 in LL). Neither image was packed into a bitstream or simulated as a netlist with the added LUTs, flow seeds 3 and 4 and L2 seeds 3 and 4 were not run with the lock, and `make pnr-locked` made only LN and did not repeat LK to LM. The crash of LC was not analysed. The cluster rules follow the nets of nextpnr 0.11.1's ECP5 packer (carry, flip-flop data and LUT RAM write nets), and a cluster of another kind would be caught by the lock only if it left a cluster in part.
