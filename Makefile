@@ -184,7 +184,8 @@ $(LOCK_PLACE): $(BUILD)/synth/l2.json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.
 	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config || test $@ -nt $<
 
 pnr-locked: $(LOCK_PLACE)
-	$(foreach r,$(LOCK_RUNS),test $(BUILD)/locked/$(r).place -nt $(LOCK_PLACE) || \
+	$(foreach r,$(LOCK_RUNS),{ test $(BUILD)/locked/$(r).place -nt $(LOCK_PLACE) && \
+	  test $(BUILD)/locked/$(r).place -nt $(BUILD)/synth/$(firstword $(subst -, ,$(r))).json; } || \
 	  $(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/locked/$(r).config || true;)
 	cd $(BUILD) && status=0 && set -- pnr/$(LOCK_REF) $(addprefix locked/,$(LOCK_RUNS)) && \
 	for first; do shift; for second; do \
