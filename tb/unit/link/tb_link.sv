@@ -268,6 +268,9 @@ module tb_link;
   int noise_words;
   bit noise_done;
 
+  // new request frames wait while the directed timeout case holds the notes
+  bit requests_held;
+
   // a resend on a nak comes well inside the 512-cycle timeout
   localparam int NAK_BOUND = 300;
   int  bad_request_seq = -1;
@@ -330,7 +333,7 @@ module tb_link;
         h_send_seq = mod256(h_send_seq + 1);
         h_resends++;
       end else if (mod256(h_next_seq - h_base) < REPLAY_FRAMES && requests_made < request_total
-                   && outstanding < outstanding_max) begin
+                   && outstanding < outstanding_max && !requests_held) begin
         logic [FRAME_W-1:0] frame;
         frame = new_request_frame();
         if (frame_has_requests(frame)) begin
@@ -850,8 +853,12 @@ module tb_link;
   // unless the window moved in between, in which case the rewind is forced again at a
   // later start. A receive lock lost for a single cycle in mid-frame must leave the frame
   // running, as framing ends only at a frame boundary. With frames outstanding and no
-  // acknowledgement applied, the replay timeout must fire within its 512 cycles; a rewind
+  // acknowledgement applied, the replay timeout must fire within its 512 cycles. A rewind
   // for another cause in that time restarts the case, and the forced rewind waits for it.
+  // The timeout case holds every note in the queue instead of dropping acknowledgements,
+  // because a dropped acknowledgement leaves tags in the map that the host then reuses. The
+  // host makes no request frames meanwhile to keep the queue's room, and the case waits for
+  // both nak timing checks, as a held nak note delays the resend.
   bit rewind_checked, glitch_checked, timeout_checked;
 
   initial begin
@@ -896,6 +903,7 @@ module tb_link;
   end
 
   initial begin
+    wait (h_resends_of_bad == 1 && hr_bad_resent);
     while (!timeout_checked) begin
       int cycles;
       bit rewound;
@@ -903,7 +911,8 @@ module tb_link;
       @(negedge tx_clk);
       if (!(u_tx.u_fabric.u_framer.framing && u_tx.u_fabric.u_framer.outstanding != 0))
         continue;
-      force u_tx.u_fabric.u_framer.advance = 1'b0;
+      requests_held = 1'b1;
+      force u_tx.u_fabric.u_framer.note_pop = 1'b0;
       cycles  = 0;
       rewound = 1'b0;
       while (!u_tx.u_fabric.u_framer.timeout && cycles < REPLAY_TIMEOUT + 8) begin
@@ -911,9 +920,10 @@ module tb_link;
         cycles++;
         rewound = rewound || (u_tx.u_fabric.u_framer.rewind && !u_tx.u_fabric.u_framer.timeout);
       end
-      release u_tx.u_fabric.u_framer.advance;
+      release u_tx.u_fabric.u_framer.note_pop;
+      requests_held = 1'b0;
       if (!rewound) begin
-        check(u_tx.u_fabric.u_framer.timeout, "the replay timeout fires with every acknowledgement dropped");
+        check(u_tx.u_fabric.u_framer.timeout, "the replay timeout fires with every note held");
         timeout_checked = 1'b1;
       end
     end
