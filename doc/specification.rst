@@ -653,7 +653,7 @@ Reply framing
 
 Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
 
-The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder. An acknowledgement note is compared with the replay window a cycle before it is applied, and the next note is taken only after that, so an acknowledgement occupies the note input for three cycles.
+The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder. An acknowledgement note is compared with the replay window a cycle before it is applied, and the next note is taken only after that, so an acknowledgement occupies the note input for three cycles. The replay timeout is registered a cycle ahead of the timer, and whether the send pointer has reached the newest frame is kept in a register of its own, which the exchange also sets.
 
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
@@ -678,9 +678,9 @@ The rules of this section were decided with the link protocol model, whose count
 Tag map
 ~~~~~~~
 
-The map is 1,024 flip-flops, one per tag in 32 rows of 32, with four write ports shared by sets and clears. The tags of every reply slot of the frames in the replay window are kept beside it in four RAMs of 128 entries, one per slot position modulo four, so the two slots a word can fill always go to different RAMs. A TAGS note sets its up to four tags in one cycle. When an acknowledgement moves the base, the clear engine reads the 22 slots of each newly acknowledged frame, four per cycle, and clears the used ones, which takes six cycles per frame. The transmit side takes no note while a clear is pending, and for two cycles after an acknowledgement, until the moved base shows in the map's registered ready flag, which keeps sets and clears in the order of the queue.
+The map is 1,024 flip-flops, one per tag in 32 rows of 32, with four write ports shared by sets and clears. The tags of every reply slot of the frames in the replay window are kept beside it in four RAMs of 128 entries, one per slot position modulo four, so the two slots a word can fill always go to different RAMs. A TAGS note sets its up to four tags in one cycle. When an acknowledgement moves the base, the clear engine reads the 22 slots of each newly acknowledged frame, four per cycle, and clears the used ones, which takes six cycles per frame. The transmit side takes no note while a clear is pending, nor while an acknowledgement is compared and applied and for one cycle after, until the moved base shows in the map's registered ready flag, which keeps sets and clears in the order of the queue.
 
-The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the eight cycles for which notes wait behind the acknowledgement while its frame is cleared, 17 of the 20 cycles.
+The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the nine cycles for which notes wait behind the acknowledgement while its frame is cleared, 18 of the 20 cycles.
 
 At the exchange the map waits for the clears of the exchange's acknowledgement, then copies its 32 rows, one per cycle, into a queue of owed rows, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, lowest first, with one more cycle per row, and enter the transmit framer's intake register ahead of the transmit FIFO's replies. The 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 

@@ -103,6 +103,8 @@ module le_link_tx_framer (
   logic [7:0] outstanding   = '0;
   logic [7:0] send_distance = '0;
   logic [7:0] ack_out       = '1;
+  logic       caught_up     = 1'b1;
+  logic [7:0] next_after    = 8'd1;
   logic       nak_out;
   logic [9:0] timer;
 
@@ -130,11 +132,11 @@ module le_link_tx_framer (
   always_comb begin
     kind = kind_q;
     if (at_start)
-      kind = (kind_ahead == KIND_RESEND && send_seq == next_seq) ? KIND_IDLE : kind_ahead;
+      kind = (kind_ahead == KIND_RESEND && caught_up) ? KIND_IDLE : kind_ahead;
 
     if (exchange_due)
       kind_choice = KIND_IDLE;
-    else if (send_seq != next_seq)
+    else if (!caught_up)
       kind_choice = KIND_RESEND;
     else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room)
       kind_choice = KIND_NEW;
@@ -264,12 +266,9 @@ module le_link_tx_framer (
       end
     end
 
-  // notes from the receive side, registered with their distance from the base;
-  // an acknowledgement holds the next notes back two cycles, so that distance is never stale
-  // and the tag map has seen the new base, and a note is taken only while the map has
-  // applied everything before it; the queue is not reset with the framer, so nothing is
-  // taken during rst
-  // a note's epoch is compared as the note is taken
+  // notes from the receive side, registered with their distance from the base
+  // The queue is not reset with the framer, so nothing is taken during rst. A note's epoch
+  // is compared as the note is taken.
   /* verilator lint_off UNUSEDSIGNAL */
   note_t      note_q;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -280,13 +279,6 @@ module le_link_tx_framer (
   logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
 
   assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
-  logic ack_held;
-
-  always_ff @(posedge clk)
-    ack_held <= note_ack;
-
-  assign note_pop = !rst && note_valid && map_ready && !ack_held && !(note_q_valid && note_q.kind == NOTE_ACK);
-  assign exchange = note_ack && exchange_due && note_q_current && !exchange_q;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -303,25 +295,68 @@ module le_link_tx_framer (
       end
     end
 
+  // acknowledgement stage
+  // An acknowledgement is compared with the window a cycle before it is applied, against the
+  // values the window will have then. The next note waits while an acknowledgement is in
+  // either stage and for one cycle after it is applied, until the moved base shows in the
+  // map's registered ready flag. Neither the base nor the distance is then stale, and the map
+  // takes every note after the clears of the acknowledgement before it.
+  logic       ack_valid, ack_held, ack_nak, ack_exchange, ack_counted, ack_within, ack_behind;
+  logic [7:0] ack_following, ack_distance;
+
+  assign note_pop = !rst && note_valid && map_ready && !note_ack && !ack_valid && !ack_held;
+  assign exchange = ack_valid && ack_exchange && !exchange_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      ack_valid <= 1'b0;
+      ack_held  <= 1'b0;
+    end else begin
+      ack_valid <= note_ack;
+      ack_held  <= ack_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    ack_nak       <= note_q.nak;
+    ack_exchange  <= exchange_due && note_q_current;
+    ack_following <= note_q.seq + 1'b1;
+    ack_distance  <= note_distance;
+    ack_counted   <= note_distance != 8'hFF;
+    ack_within    <= created ? note_distance <= outstanding : note_distance < outstanding;
+    ack_behind    <= rewind || (sent ? send_distance < note_distance : send_distance <= note_distance);
+  end
+
   // the acknowledged count is the distance plus one, and minus that is the distance inverted
-  assign advance   = note_ack && note_distance != 8'hFF && note_distance < outstanding;
-  assign behind    = send_distance <= note_distance;
-  assign timeout   = timer == 10'(REPLAY_TIMEOUT - 1);
-  assign rewind    = (note_ack && note_q.nak) || timeout || !framing;
-  assign base_next = advance ? note_q.seq + 1'b1 : base;
-  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && send_seq == next_seq));
+  assign advance   = ack_valid && ack_counted && ack_within;
+  assign behind    = ack_behind;
+  assign rewind    = (ack_valid && ack_nak) || timeout || !framing;
+  assign base_next = advance ? ack_following : base;
+  assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && caught_up));
+
+  // The send pointer can meet the next frame number in three ways, each compared from flops
+  // alone, so the window's own decision only selects among them. No data frame leaves
+  // between a retrain and the exchange, so the send pointer is at the base when the exchange
+  // moves the next number there, and the flag is simply set.
+  logic       moved_to_base, caught_at_ack, caught_at_base, caught_at_send;
+  logic [7:0] next_seq_next;
+
+  assign next_seq_next  = created ? next_after : next_seq;
+  assign moved_to_base  = rewind || (advance && behind);
+  assign caught_at_ack  = ack_following == next_seq_next;
+  assign caught_at_base = base == next_seq_next;
+  assign caught_at_send = send_seq + 8'(sent) == next_seq_next;
 
   // a data frame's start moves the pointers a cycle later, long before the next start, unless
   // the send pointer is set in the start cycle itself; a send pointer left behind the new base
   // moves up to it, and waits at the base in training
   always_comb begin
-    outstanding_next = advance ? outstanding + ~note_distance + 8'(created) : outstanding + 8'(created);
-    if (rewind || (advance && behind)) begin
+    outstanding_next = advance ? outstanding + ~ack_distance + 8'(created) : outstanding + 8'(created);
+    if (moved_to_base) begin
       send_next          = base_next;
       send_distance_next = '0;
     end else begin
       send_next          = send_seq + 8'(sent);
-      send_distance_next = advance ? send_distance + ~note_distance + 8'(sent) : send_distance + 8'(sent);
+      send_distance_next = advance ? send_distance + ~ack_distance + 8'(sent) : send_distance + 8'(sent);
     end
   end
 
@@ -332,9 +367,11 @@ module le_link_tx_framer (
     if (!rst) begin
       base          <= base_next;
       send_seq      <= send_next;
-      next_seq      <= exchange_q ? base : next_seq + 8'(created);
+      next_seq      <= exchange_q ? base : next_seq_next;
+      next_after    <= exchange_q ? base + 1'b1 : next_seq_next + 1'b1;
       outstanding   <= exchange_q ? '0 : outstanding_next;
       send_distance <= send_distance_next;
+      caught_up     <= exchange_q || (moved_to_base ? (advance ? caught_at_ack : caught_at_base) : caught_at_send);
       if (note_q_valid && (note_q.kind == NOTE_ACCEPT || note_q.kind == NOTE_NAK))
         ack_out <= note_q.seq;
     end
@@ -393,6 +430,7 @@ module le_link_tx_framer (
   always_ff @(posedge clk)
     if (rst || !framing) begin
       timer       <= '0;
+      timeout     <= 1'b0;
       word_count  <= '0;
       at_start    <= 1'b1;
       last_word   <= 1'b0;
@@ -412,6 +450,7 @@ module le_link_tx_framer (
         timer <= '0;
       else
         timer <= timer + 1'b1;
+      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind);
 
       word_count  <= last_word ? '0 : word_count + 1'b1;
       at_start    <= last_word;
@@ -425,6 +464,19 @@ module le_link_tx_framer (
     end
 
 `ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (next_after != next_seq + 1'b1)
+      $error("next frame number %0d with %0d after it", next_seq, next_after);
+    if (caught_up != (send_seq == next_seq))
+      $error("caught-up flag %0b with send %0d and next %0d", caught_up, send_seq, next_seq);
+    if (timeout != (timer == 10'(REPLAY_TIMEOUT - 1)))
+      $error("timeout flag %0b at timer %0d", timeout, timer);
+    if (exchange_q && (send_seq != base || sent || created))
+      $error("exchange with send %0d and base %0d while a frame leaves", send_seq, base);
+    if (ack_valid && (ack_within != (ack_distance < outstanding) || ack_behind != (send_distance <= ack_distance)))
+      $error("acknowledgement at distance %0d compared with a stale window", ack_distance);
+  end
+
   always @(posedge clk)
     if (!rst && (left_count[2:0] != 0 || left_count > 6'd32))
       $error("left count %0d is not a whole byte of 0 to 32", left_count);

@@ -14,13 +14,13 @@ BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "link")).resolve()
 FAULTS = {
     "sequence_ignored": (
         "rtl/shell/le_link_rx_framer.sv",
-        "assign accept          = verdict_data && crc_good && in_sequence && room_ok;",
-        "assign accept          = verdict_data && crc_good && room_ok;",
+        "assign accept          = !rst && verdict_data && crc_good && epoch_live && in_sequence && !held && room_ok;",
+        "assign accept          = !rst && verdict_data && crc_good && epoch_live && !held && room_ok;",
         []),
     "sequence_restarts_at_lock": (
         "rtl/shell/le_link_rx_framer.sv",
-        "    if (!rst && accept)\n      expected <= expected + 1'b1;",
-        "    if (!locked)\n      expected <= '0;\n    else if (accept)\n      expected <= expected + 1'b1;",
+        "    if (accept) begin\n      expected <= expected + 1'b1;",
+        "    if (!locked)\n      expected <= '0;\n    else if (accept) begin\n      expected <= expected + 1'b1;",
         []),
     "receive_never_naks": (
         "rtl/shell/le_link_rx_framer.sv",
@@ -52,6 +52,28 @@ FAULTS = {
         "rtl/shell/le_link_tx_framer.sv",
         "      sent    <= sending && !(rewind || (advance && behind));",
         "      sent    <= sending;",
+        []),
+    # the exchange drops the unacknowledged frames, which the host lost during the noise
+    "exchange_keeps_numbers": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      next_seq      <= exchange_q ? base : next_seq_next;",
+        "      next_seq      <= next_seq_next;",
+        []),
+    "catch_up_misses_exchange": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      caught_up     <= exchange_q || (",
+        "      caught_up     <= (",
+        []),
+    "catch_up_compared_stale": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "  assign caught_at_send = send_seq + 8'(sent) == next_seq_next;",
+        "  assign caught_at_send = send_seq + 8'(sent) == next_seq;",
+        []),
+    # without the hold the map's ready flag still shows the old base when the next note is taken
+    "note_taken_before_base_shows": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "map_ready && !note_ack && !ack_valid && !ack_held;",
+        "map_ready && !note_ack && !ack_valid;",
         []),
     "no_timeout": (
         "rtl/shell/le_link_tx_framer.sv",

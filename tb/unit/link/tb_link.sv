@@ -266,7 +266,7 @@ module tb_link;
   // the noise is longer than the receiver's limit of 20 words without a frame
   localparam int NOISE_WORDS = 40;
   int noise_words;
-  bit noise_done;
+  bit noise_done, noise_retrained;
 
   // new request frames wait while the directed timeout case holds the notes
   bit requests_held;
@@ -515,6 +515,7 @@ module tb_link;
       device_s   = 1'b0;
       for (int lane = 0; lane < TX_LANES; lane++)
         hr_blocks[lane] = 0;
+      noise_retrained = noise_done;
       $display("%0t host receive sees training, lock dropped", $time);
       return;
     end
@@ -594,6 +595,12 @@ module tb_link;
     end
     if (header.seq == 8'(lost_reply_seq) && !hr_lost_done) begin
       hr_lost_done = 1'b1;
+      hr_lost++;
+      hr_nak_done = 1'b1;
+      return;
+    end
+    // reply frames are lost from the noise to the retrain, so the exchange finds frames to drop
+    if (noise_done && !noise_retrained) begin
       hr_lost++;
       hr_nak_done = 1'b1;
       return;
@@ -929,6 +936,13 @@ module tb_link;
     end
   end
 
+  // exchanges that drop unacknowledged reply frames
+  int exchanges_dropping;
+
+  always @(posedge tx_clk)
+    if (u_tx.u_fabric.u_framer.exchange_q && u_tx.u_fabric.u_framer.next_seq != u_tx.u_fabric.u_framer.base)
+      exchanges_dropping++;
+
   // run
   real margin_least;
 
@@ -1021,6 +1035,7 @@ module tb_link;
     check(tx_counts[0 +: 32] >= hr_accepted && tx_counts[0 +: 32] <= hr_accepted + REPLAY_FRAMES,
           "reply frames sent counter");
     check(tx_counts[32 +: 32] >= 2, "reply frames resent after the nak and the timeout");
+    check(exchanges_dropping == 1, "the exchange after the noise drops unacknowledged frames");
     check(h_resends >= 2, "the host resent request frames");
     check(notes_accepted == h_frames_made && tag_expect.size() == 0, "every accepted frame crossed to the transmit side");
     if (full) begin
