@@ -144,6 +144,37 @@ flow  u_framer.framing -> u_txq.g_block_out.u_ram.g_slice[4].ram.CEB   1.38 ns l
 
 No other seed was routed.
 
+## Acknowledgement stage with the tag map
+
+These runs are of the tree of commit d8dcb4a, against the tree of commit 738070f before it, with `tb/unit/link/ooc.sh tx 1 2 3` and `tb/unit/link/ooc.sh rx 1 2 3`. The merge of the retrain work (commit 738070f) took the transmit framer without the acknowledgement stage, the registered replay timeout and the catch-up flag of commit 1cb27bc. Commit d8dcb4a puts them back beside the tag map. The next note now waits while an acknowledgement is in either stage and for one cycle after it is applied, so that the map's registered ready flag shows the moved base before more tags are taken. The exchange is taken from the stage and sets the catch-up flag directly, because no data frame leaves between a retrain and the exchange. A simulation check asserts that condition at every exchange.
+
+| Tree | tx_clk seed 1 / 2 / 3 | LUT4 | CCU2C | DPR16X4 | FF | EBR |
+|---|---|---|---|---|---|---|
+| commit 7f876fe (run `link-retrain`) | 157.11 / 154.44 / 150.94 | 6,657 | 163 | 116 | 3,116 | 8 |
+| commit 738070f | 141.92 / 158.48 / 141.26 | 6,676 | 168 | 116 | 3,127 | 8 |
+| commit d8dcb4a | 156.99 / 146.78 / 149.88 | 6,714 | 172 | 116 | 3,159 | 8 |
+
+No seed meets 160 MHz on either tree. On commit 738070f seed 3 was limited by the window path that the stage removes, and seeds 1 and 2 by the map's owed-tag head:
+
+```
+seed 1  u_map.head_bits -> u_map.head_bits (CE)            1.71 ns logic, 5.34 ns routing, 7.05 ns
+seed 3  send_distance -> advance, behind -> send_distance (LSR)   2.06 ns logic, 5.01 ns routing, 7.08 ns
+```
+
+On commit d8dcb4a none of the three worst paths passes through the replay window. Each runs through logic the port did not change, and each is mostly routing:
+
+```
+seed 1  u_map.clear_next -> read_done -> u_map.clear_next (CE)     1.29 ns logic, 5.08 ns routing, 6.37 ns
+seed 2  u_framer_rst -> u_txq out_open, fetch -> u_txq RAM (CEB)  1.17 ns logic, 5.64 ns routing, 6.81 ns
+seed 3  needs_two -> u_map slot_used -> fill_next -> staged_fill  1.50 ns logic, 5.17 ns routing, 6.67 ns
+```
+
+A first version of the port compared the catch-up flag with a next frame number that the exchange could also move. It reached 160.72, 153.30 and 150.15 MHz, and its seed 1 was limited by that compare (`exchange_q` through the next number into `caught_up`, 1.71 ns logic, 4.51 ns routing). The committed tree takes the exchange out of the compare, and its lower figures on seeds 1 and 2 come from the paths above, so the difference between the two versions is placement. The transmit fabric is now three times its size before the map, and its routing spread, not its logic depth, keeps it under 160 MHz.
+
+The receive fabric did not change. It reached 174.73, 170.91 and 167.59 MHz on seeds 1 to 3 (3,460 LUT4, 314 CCU2C, 54 DPR16X4, 3,585 FF, 6 EBR), with core_clk 174 to 185 MHz and mgmt_clk 267 to 280 MHz. core_clk (167 to 182 MHz) and mgmt_clk (266 to 281 MHz) of the transmit fabric pass on every seed.
+
+The link unit testbench passes seeds 1 to 5 and the flow image's seeds 1 to 3 on commit d8dcb4a, and all 20 planted faults of `tb/unit/link/mutants.py` are caught on seeds 1 to 3. The fault `start_step_after_rewind` fails the directed rewind case on each of seeds 1 to 5 when run alone. The full-device routes were not run on this tree.
+
 ## Ports out of context
 
 nextpnr inserts no I/O cells out of context and times no path that starts or ends at a top-level port, so every figure here is register to register inside the unit. The paths from the note queue's LUT RAM in the receive fabric to `note_distance`, from the reply FIFO's write side in the core to the queue's RAM, and from `word` to the serializers are timed only in the full-device routes. No logic was moved onto such a path by this change.
