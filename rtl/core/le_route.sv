@@ -370,7 +370,7 @@ module le_route (
   always_ff @(posedge clk) begin
     failed_push <= rst ? '0 : excess;
     for (int k = 0; k < 4; k++)
-      failed_item[k] <= '{tag: lookup[k].tag, epoch: lookup[k].epoch};
+      failed_item[k] <= {lookup[k].tag, lookup[k].epoch};
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_failed

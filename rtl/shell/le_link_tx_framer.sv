@@ -215,7 +215,11 @@ module le_link_tx_framer (
   assign intake_open   = !intake_valid || (framing && space_for_two);
   assign error_take    = intake_open && owed_valid && !rst;
   assign reply_pop     = reply_valid && intake_open && !owed_valid && !rst;
-  assign error_reply   = '{tag: owed_tag, status: ST_ERROR, result: '0};
+  always_comb begin
+    error_reply        = '0;
+    error_reply.tag    = owed_tag;
+    error_reply.status = ST_ERROR;
+  end
 
   // the intake was packed against the old epoch, so it is emptied as a retrain starts
   always_ff @(posedge clk)
