@@ -56,6 +56,10 @@ GRANT_FILL = 0.8
 # only logic, RAM and EBR cells are held; I/O, clock and PLL cells have fixed sites
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
+# the outstanding-tag map is left to the placer, because with its 4,700 LUTs the link region
+# left the static placer's strict legalisation running for over ten minutes (run pnr-r7)
+FREE = ("u_shell.u_link_tx.u_fabric.u_framer.u_map.",)
+
 
 def bank_box(bank, mode="banks"):
     row = ROWS[bank // BANKS_PER_ROW]
@@ -130,6 +134,8 @@ def main():
         if match and str(cell.type) == "DP16KD":
             cell.setAttr("BEL", ebr_site(int(match.group(1)), int(match.group(2)), mode))
             pinned += 1
+            continue
+        if name.startswith(FREE):
             continue
         prefix = next((p for p in prefixes if name.startswith(p)), None)
         if prefix:
