@@ -43,22 +43,22 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One bad reply frame lost 22 replies. A hit held through a transmit retrain went out after the host could reuse its tag.
      - serious
      - Sequence numbers with go-back-N replay in both directions, the epoch checked at the framer, error replies for every outstanding tag after a retrain.
-     - partly covered: the link model (run ``model-link``) and single bad request and reply frames in every scenario (run ``sim-ci``); a transmit retrain under traffic fails until epochs and the tag map are built (run ``sim-ci``, domain resets)
+     - covered: the link model (run ``model-link``), single bad request and reply frames in every scenario, and a transmit reset, a reply CRC burst, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (run ``sim-resets``, 21 of 22 scenarios pass, the one failing scenario being an SRAM case)
    * - R7
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
      - Per-frame sequence numbers with go-back-N, so counts are exact.
-     - partly covered: CRC errors in both directions in every full-length run with every tag answered once (run ``sim-full``); a long run with random errors is not yet run
+     - covered: CRC errors in both directions in every full-length run, and a million lookups at the full L2 rate with random CRC errors in both directions and retrains, every tag answered once (run ``sim-full-r6``, l2-long-retrains)
    * - R8
      - A core reset dropped queued requests without a reply.
      - serious
      - The outstanding-tag map in the transmit domain answers every dropped request with status error after the forced retrain.
-     - not yet covered: the tag map's error replies are not built, and the core reset case fails (run ``sim-ci``, domain resets)
+     - covered: a core reset alone in mid-traffic in each image, every request answered once and those in flight with status error (run ``sim-resets``, l2-reset-core and flow-reset-core)
    * - R9
      - An SRAM reset between the two halves of a mirrored write left the mirrors different, and an all-zero word passed a plain SEC-DED check.
      - serious
      - A started access finishes, missed mirrored writes are replayed before that SRAM serves reads, and the check bits cover the slot address and are inverted.
-     - partly covered: SRAM A and SRAM B resets alone in mid-traffic with the mirrors compared after the run (run ``sim-ci``, domain resets) and the bank pipeline model (run ``model-bank``); the core's replay of a missed mirrored write is not built
+     - partly covered: the bank pipeline model with an aborted write taken as an acknowledgement and a late close seeded as bugs (run ``sram-reset``), resets of SRAM A and SRAM B alone in mid-traffic and during an insert's write with the mirrors compared after the run (run ``sim-resets``), and 64 SRAM resets at chosen offsets in the core unit testbench; that testbench's check that a lookup is answered at the route is not met (run ``sram-reset``)
    * - R10
      - A command shifted in over SPI during a register port reset was lost or replayed with cleared operands.
      - serious
@@ -78,12 +78,12 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A core reset between a write token's bucket write and its SRAM write leaves the new key pointing at the old key's result word, whose check bits are correct for the slot.
      - serious
      - The pending mirrored write is held in registers that the core reset does not clear and is replayed to both SRAMs before any lookup is granted.
-     - partly covered: the bank pipeline model with the pending write cleared by the core reset seeded as a bug (run ``model-bank``) and the update engine's unit test of the replay; the top-level case l2-core-reset-mid-insert is not yet run
+     - covered: the bank pipeline model with the pending write cleared by the core reset seeded as a bug (run ``model-bank``), 12 core resets just after a write token's fetch in the core unit testbench (run ``sram-reset``), and the top-level case l2-core-reset-mid-insert with both SRAMs read back equal (run ``sim-resets``), which accepts the old or the new result as the interface allows
    * - R14
      - A transmit reset clears the outstanding-tag map, so requests in the core, in the transmit FIFO and in unacknowledged frames are never answered.
      - serious
      - The map and the link sequence numbers are cleared only at configuration. A request frame counts as accepted only once all its tags are in the map.
-     - partly covered: the link model's counterexample for a map cleared by a transmit reset (run ``model-link``); the map is not yet built in the RTL
+     - covered: transmit resets after a request's acknowledgement, before it, and with late acknowledgements, every request answered once (run ``sim-resets``, l2-treset-after-ack, l2-treset-before-ack, l2-ack-late-treset); the map, the sequence numbers and the replay buffers are cleared only at configuration (run ``link-retrain``)
    * - R15
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
@@ -98,22 +98,22 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A late acknowledgement crossing on a separate path clears the map bit of a tag that the host has already reused.
      - serious
      - Accepted tags and acknowledgements cross in one ordered FIFO, acknowledged tags are cleared before the same frame's tags are set, and the host acknowledges a reply no later than the frame that reuses its tag.
-     - partly covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``) and a host with a last-in first-out tag list in every scenario; the RTL's map is not yet built
+     - covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``), the tag map's unit testbench, and a host with a last-in first-out tag list that acknowledges late (run ``sim-resets``, l2-ack-late-treset)
    * - R18
      - In cycle G the picker grants a same-bucket pair in bank 3 and a lookup in bank 7, and SRAM B's reset begins at G + 2. At the route's push the three items find room for two in SRAM A and none in B, and no stage holds the third, so its tag is never answered, since an SRAM reset starts no retrain. Every grant cycle in flight can lose up to two items, and the same limit returns while B owes its replayed write.
      - serious
      - While one SRAM is closed or owes a replayed write, a cycle's grants carry at most two items, and the items already granted for the closed SRAM wait in the route and are never dropped.
-     - not yet covered
+     - partly covered: the bank pipeline model with a second bank, paired grants and an SRAM held in reset, with the cap and the route's answer seeded as bugs (run ``sram-reset``), and 2 us resets of each SRAM at the full L2 rate with Zipfian keys, every tag answered once (run ``sim-resets``, l2-sram-a-hold); in l2-sram-b-hold no request was in flight at the close, so its required error case was not reached and the scenario fails
    * - R19
      - The grant permission needs room in both SRAM request queues. An SRAM reset held over SPI for at least 1.16 us (a 960 ns transfer and 200 ns with CS# high) stops every grant for about 87 core cycles, and a request waiting in a bank queue then takes about 2.03 us from pin to pin.
      - moderate
      - While one SRAM is in reset, the permission follows the open SRAM's room alone, with the two-item cap of R18, and the specification states the rate that one SRAM carries during the reset.
-     - not yet covered
+     - covered: with one SRAM held in reset for 2.03 us at the full L2 rate, 168 replies left during the reset (82.7 per us) and the worst latency of a request across it was 1,960 ns (run ``sim-resets``, l2-sram-a-hold and l2-sram-b-hold)
 
 Changes since the review
 ------------------------
 
-The design departs from the reviewed plan in the points below. They were checked by the runs named, but they have not had a review of their own.
+The design departs from the reviewed plan in the points below. The points up to the dispatch's head blocks were read once more, together with the plan's grant loop placement, in the review that found R18 and R19. That review found the placement sound in every case it worked (an entry reaching an empty queue, a flagged partner arriving a cycle later, the two-entry stall rule, a core reset, and the per-bank limit with the fetch at G + 2), with one narrow margin: an entry reaching an empty queue is written into its entry store only one cycle before the pop command reads it, which the dispatch's unit testbench now asserts (run ``dispatch-unit``). The points after the head blocks were checked by the runs named, but they have not had a review of their own.
 
 - Every lookup result, misses and errors included, passes through an SRAM request queue, so the response merge has one input per SRAM.
 - The host's outstanding limit is 144 instead of 192, and the per-bank limit for distinct buckets is 72 M/s.
@@ -129,3 +129,9 @@ The design departs from the reviewed plan in the points below. They were checked
 - The counters are read back to the register port one word at a time into a LUT RAM instead of being held in wide shadow registers.
 - The shell's resets are copied per group of loads, and the link and the SRAM ports are pipelined further (runs ``ooc-shell``, ``shell-full``). The receive path is two rx_clk cycles longer, the SRAM data pins' output enables are copied per group of nine pins, and the SRAM access counters lag their events by a cycle.
 - Each bank queue has a head block, which holds what the picker needs and registers what it takes from the dispatch stage beside itself, and an entry store, which registers its entries again beside the queue before the RAM write. An entry accepted in cycle c can be granted from c + 3 instead of c + 2 (run ``ooc-dispatch``).
+- The head stores, the age matrix and the grant logic form one grant block held to a loose box in the middle of the die, and each entry store follows its head store through a registered pop command, so the fetch is at G + 2. The stage reaches the entry stores through a register per quarter of the die. The head stores hold no entry kinds, because the stage's tail compare already keeps tokens out of pairs (runs ``ooc-dispatch``, ``pnr-r7``).
+- While one SRAM is closed or owes a replayed write, ``single`` limits the picker to one fetch a cycle rather than to two items, so lookups of distinct buckets run at 75 M/s during an SRAM reset. Lookups granted before the cap that find no open SRAM are answered with status error from four 16-entry queues at the route, and grants stop while any of them holds four or more (run ``sram-reset``).
+- The update engine's token request crosses to the dispatch stage in a register of its own (run ``pnr-r7``).
+- The outstanding-tag map is held in 1,024 flip-flops with four write ports rather than in block or distributed RAM, and the note queue holds 32 entries (run ``link-retrain``).
+- The transmit block RAMs are read through their output registers, and the transmit framer compares each acknowledgement with the replay window in a stage of its own, which adds a tx_clk cycle to every reply (runs ``ooc-link``, ``link-unit``).
+- The shell lock places LUTs in front of shell inputs from the core and of shared shell outputs before packing, so that the packer makes the same choices in both images (run ``shell-lock``).
