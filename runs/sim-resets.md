@@ -117,3 +117,36 @@ The 24 were sent at 6,441 to 6,442 us, 700 us after the core reset's window, and
 - l2-core-reset-mid-insert expects the insert either to take effect or not, as return code 5 allows, and decides which from the read-back. The bank model's stronger outcome, that the new result is always seen, is not checked.
 - Of the two long runs of `tests/cases/release.list`, only l2-long-retrains was run, once, on the merged branches, and flow-long-retrains not at all.
 - The netlist runs have no reset probes and no bank backdoor, so they take no reset plan and skip the read-back.
+
+## On the integrated design
+
+`make -k -j2 sim-resets` on commit ba26f2f, which holds the grant block, the SRAM reset handling with `single` joined to the picker, the link retrain with the tag map and the transmit framer's acknowledgement stage. 21 of the 22 scenarios pass. The figures come from each run's `replies.txt` and `windows.txt`: the error replies, the worst latency of a request in flight across a window, and the worst latency of every other request.
+
+| Scenario | Result | Error replies | Worst across a window (ns) | Worst of the others (ns) |
+|---|---|---|---|---|
+| l2-reset-rx | pass | 26 | 45,636 | 1,632 |
+| l2-reset-tx | pass | 144 | 46,370 | 1,349 |
+| l2-reset-core | pass | 76 | 45,704 | 1,131 |
+| l2-reset-sram-a | pass | 2 | 1,334 | 1,251 |
+| l2-reset-sram-b | pass | 2 | 1,300 | 1,217 |
+| l2-reset-regs | pass | 0 | | 1,069 |
+| flow-reset-rx | pass | 15 | 45,053 | 1,071 |
+| flow-reset-tx | pass | 99 | 46,783 | 1,288 |
+| flow-reset-core | pass | 46 | 46,120 | 1,072 |
+| l2-sram-a-hold | pass | 1 | 1,960 | 1,294 |
+| l2-sram-b-hold | fail: its required case, an error reply for a request in flight, was not reached | 0 | 1,960 | 1,376 |
+| l2-lane-one | pass | 41 | 25,510 | 1,127 |
+| l2-lane-all | pass | 41 | 25,427 | 1,127 |
+| l2-crc-burst-request | pass | 40 | 25,493 | 1,144 |
+| l2-crc-burst-reply | pass | 144 | 31,327 | 1,319 |
+| l2-treset-after-ack | pass | 130 | 26,464 | 1,314 |
+| l2-treset-before-ack | pass | 144 | 26,493 | 1,402 |
+| l2-retrain-reuse | pass | 10 | 25,135 | 1,052 |
+| l2-double-retrain | pass | 19 | 49,477 | 1,394 |
+| l2-core-reset-mid-insert | pass | 84 | 26,193 | 1,143 |
+| l2-sram-reset-mid-insert | pass | 4 | 1,377 | 1,210 |
+| l2-ack-late-treset | pass | 131 | 26,473 | 1,364 |
+
+A request in flight across a retrain waits 25 to 49 us, because each retrain recalibrates every lane's input delay before lock. During the 2.03 us SRAM holds the engine sent 168 replies (82.7 per us), against 62 (30.5 per us) on the design before the permission followed the open SRAM alone.
+
+l2-sram-b-hold ran at 120.00 M/s with every reply matching the model, and it fails only because no request in flight was answered with an error, so no read was aborted at SRAM B. Why no read was left in SRAM B's queue when its abort began was not traced. The scenario's fixed reset time does not ensure one, and it stays in the list as a failing test until its stimulus does.
