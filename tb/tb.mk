@@ -179,8 +179,20 @@ sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cas
 
 # reset and retrain scenarios: the CI set of tests/cases/resets.list, each checked with the rule for
 # requests in flight across the windows that the testbench logs
-$(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES)
+# a scenario listed in tests/cases/resets.known still runs and must still fail, and the target
+# fails if it passes, so the list cannot go stale
+$(TB_BUILD)/resets/%.outcome: $(TB_BUILD)/resets/.generated $(TB_IMAGES)
 	$(TB_RUN_CASE)
+
+$(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES) tests/cases/resets.known
+	@reason=$$(awk '$$1 == "$*" {$$1 = ""; print}' tests/cases/resets.known); \
+	if $(MAKE) --no-print-directory $(TB_BUILD)/resets/$*.outcome; then \
+	  if [ -n "$$reason" ]; then echo "$*: FAIL, passed though tests/cases/resets.known lists it"; exit 1; fi; \
+	else \
+	  if [ -z "$$reason" ]; then exit 1; fi; \
+	  echo "$*: known failure:$$reason"; \
+	fi
+	@touch $@
 
 sim-resets: $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
 
