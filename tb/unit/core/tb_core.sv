@@ -345,6 +345,7 @@ module tb_core #(
   // sram models behind their request and return fifos
   // with abort_every set, every so many reads return with the error flag, as after an sram reset
   bit         sram_throttle = 0;
+  bit         sram_stop = 0;
   bit         errors_allowed = 0;
   int         error_replies = 0;
   logic [1:0] aborting = '0;
@@ -414,7 +415,7 @@ module tb_core #(
       return_push <= 1'b0;
       if (!request_valid)
         second <= 1'b0;
-      go <= !sram_throttle || $urandom_range(2) == 0;
+      go <= !sram_stop && (!sram_throttle || $urandom_range(2) == 0);
       if (take) begin
         sram_req_t request;
         sram_ret_t answer;
@@ -716,8 +717,63 @@ module tb_core #(
     $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route, %0d cycles open and owing",
              NAME, rounds, error_replies, aborted_writes, failed_at_route, reopened_owing);
     covered("an aborted write", aborted_writes);
-    covered("a lookup answered at the route", failed_at_route);
     covered("an sram open while it owes the write", reopened_owing);
+  endtask
+
+  // pairs granted just before a close
+  // both srams stop until many banks hold paired heads, so most grants after the restart carry
+  // four lookups, and the open sram has places for only two of a cycle granted before single
+  localparam int CLOSE_OFFSETS = 10;
+
+  int answered_after [CLOSE_OFFSETS];
+
+  task automatic close_after_pairs(input int s, input int offset);
+    int start_failed, waited;
+
+    start_failed   = failed_at_route;
+    errors_allowed = 1;
+    sram_stop      = 1;
+    fork
+      send_paired_frames(2 * OUTSTANDING / SLOTS);
+      begin
+        waited = 0;
+        while (outstanding < OUTSTANDING - SLOTS && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        repeat (20) @(posedge core_clk);
+        sram_stop = 0;
+
+        waited = 0;
+        while ($countones(dut.fetch & dut.fetch_pair) < 2 && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited == 200)
+          fail($sformatf("sram %0d, offset %0d: no two paired fetches in one cycle", s, offset));
+        repeat (offset) @(posedge core_clk);
+        sram_reset(s, 20);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+
+    answered_after[offset] += failed_at_route - start_failed;
+    if (failed_at_route == start_failed)
+      fail($sformatf("sram %0d closed %0d cycles after two paired fetches: no lookup answered at the route",
+                     s, offset));
+  endtask
+
+  task automatic close_sweep();
+    string counts;
+    for (int offset = 0; offset < CLOSE_OFFSETS; offset++)
+      for (int s = 0; s < 2; s++)
+        close_after_pairs(s, offset);
+    counts = "";
+    foreach (answered_after[offset])
+      counts = {counts, $sformatf(" %0d", answered_after[offset])};
+    $display("%s: lookups answered at the route by close offset:%s", NAME, counts);
+    covered("a lookup answered at the route", failed_at_route);
   endtask
 
   // with sram b held in reset the picker grants one fetch a cycle and only sram a's room counts
@@ -895,6 +951,7 @@ module tb_core #(
 
     start_errors = errors;
     sram_reset_rounds(64);
+    close_sweep();
     rate_with_one_sram();
     phase("sram resets", start_errors);
 
