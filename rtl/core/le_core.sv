@@ -14,6 +14,7 @@ module le_core #(
   output le_pkg::reply_t [1:0]                   txq_reply,
   output logic [3:0]                             txq_epoch,
   input  logic [9:0]                             txq_room,
+  output logic                                   core_drained,
 
   output logic [1:0][1:0]                        sreq_push,
   output le_pkg::sram_req_t [1:0][1:0]           sreq,
@@ -106,13 +107,18 @@ module le_core #(
   logic                   replay_ready;
   logic [1:0]             unacked;
   logic                   write_ahead;
+  logic                   upd_tok_valid;
+  logic [3:0]             upd_tok_bank;
+  qmeta_t                 upd_tok_meta;
+  logic                   upd_tok_ready;
 
   // busy is only needed by the register port, which sees it through the command handshake
   /* verilator lint_off PINCONNECTEMPTY */
   le_update #(.VARIANT(VARIANT)) u_update (
     .clk, .rst,
     .cmd_valid, .cmd, .cmd_done, .rsp,
-    .tok_valid, .tok_bank, .tok_meta, .tok_ready,
+    .tok_valid (upd_tok_valid), .tok_bank (upd_tok_bank), .tok_meta (upd_tok_meta),
+    .tok_ready (upd_tok_ready),
     .upd_clear, .upd_way, .upd_way_word, .upd_sram_write, .upd_sram_word,
     .tok_done, .tok_beat_valid(beat_valid), .tok_beat(beat),
     .probe_valid, .probe_slot, .probe_ready, .probe_done, .probe_ret,
@@ -122,6 +128,21 @@ module le_core #(
     .events
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // token request
+  // the update engine sits far from the dispatch stage, so its request crosses in a register
+  // of its own. The engine leaves its token state in the cycle of the take, so the register
+  // clears then and never offers a token twice.
+  always_ff @(posedge clk) begin
+    if (rst)
+      tok_valid <= 1'b0;
+    else
+      tok_valid <= upd_tok_valid && !(tok_valid && tok_ready);
+    tok_bank <= upd_tok_bank;
+    tok_meta <= upd_tok_meta;
+  end
+
+  assign upd_tok_ready = tok_valid && tok_ready;
 
   // write token data
   // upd_* are stable from the token's enqueue, and each bank keeps its own copy a cycle later
@@ -223,6 +244,13 @@ module le_core #(
     .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .probe_done, .probe_ret, .generation, .write_done,
     .hits, .misses, .errors, .corrected, .uncorrectable
+  );
+
+  // requests taken and not yet answered, for the link's drain rule
+  le_core_inflight #(.VARIANT(VARIANT)) u_inflight (
+    .clk, .rst,
+    .rxq_valid, .rxq_pop, .rxq_first, .rxq_data, .txq_push,
+    .drained (core_drained)
   );
 
   // event counters

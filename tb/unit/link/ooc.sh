@@ -13,14 +13,14 @@ case $unit in
   rx) top=le_link_rx_fabric
       sources=(rtl/shell/le_lane_align.sv rtl/shell/le_link_rx_delay.sv rtl/shell/le_link_rx_align.sv rtl/shell/le_link_rx_framer.sv rtl/shell/le_link_rx_fabric.sv) ;;
   tx) top=le_link_tx_fabric
-      sources=(rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv) ;;
+      sources=(rtl/shell/le_link_tag_map.sv rtl/shell/le_link_tx_framer.sv rtl/shell/le_link_tx_fabric.sv) ;;
   sram) top=le_sram_port
       sources=(rtl/shell/le_sram_pins.sv rtl/shell/le_sram_port.sv) ;;
   *) echo "unknown unit $unit" >&2; exit 2 ;;
 esac
 
 common=(rtl/le_pkg.sv rtl/shell/le_link_pkg.sv rtl/common/le_sync.sv rtl/common/le_reset_sync.sv
-        rtl/common/le_async_fifo.sv rtl/shell/le_crc32.sv rtl/shell/le_link_snap.sv)
+        rtl/common/le_async_fifo.sv rtl/common/le_block_ram.sv rtl/common/le_ebr_cells.sv rtl/shell/le_crc32.sv rtl/shell/le_link_snap.sv)
 
 out=${BUILD:-build/link}/ooc/$unit
 mkdir -p "$out"
