@@ -32,7 +32,8 @@ verilator --binary --timing -j ${TB_JOBS:-3} -Wno-fatal -Wno-WIDTHTRUNC -Wno-WID
   rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv \
   rtl/common/le_sync.sv rtl/common/le_async_fifo.sv \
   rtl/core/le_unpack.sv rtl/core/le_hash_lane.sv rtl/core/le_lanes.sv rtl/core/le_bank.sv rtl/core/le_bank_ebr.sv \
-  rtl/core/le_route.sv rtl/core/le_merge.sv rtl/core/le_core_counters.sv rtl/core/le_core.sv rtl/core/le_update.sv \
+  rtl/core/le_route.sv rtl/core/le_merge.sv rtl/core/le_core_counters.sv rtl/core/le_core_inflight.sv rtl/core/le_core.sv \
+  rtl/core/le_update.sv \
   "${others[@]}" tb/unit/core/tb_core.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 "$out/obj/tb_core" +table="$case_folder" | tee "$out/run.log"

@@ -33,6 +33,7 @@ module tb_core #(
   reply_t [1:0]             txq_reply;
   logic [3:0]               txq_epoch;
   logic [9:0]               txq_room = 10'd512;
+  logic                     core_drained;
   logic [1:0][1:0]          sreq_push;
   sram_req_t [1:0][1:0]     sreq;
   logic [1:0][5:0]          sreq_room;
