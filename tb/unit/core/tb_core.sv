@@ -648,7 +648,7 @@ module tb_core #(
 
   // an sram reset as the port makes it: open falls, some cycles later every queued item
   // returns with the error flag until the reset ends and the queue is empty, then open rises
-  task automatic sram_reset(input int s, input int hold, input int lead = 4);
+  task automatic sram_reset(input int s, input int hold, input int lead = 4, input int settle = 2);
     int quiet;
     sram_open[s] <= 1'b0;
     repeat (lead) @(posedge core_clk);
@@ -660,7 +660,7 @@ module tb_core #(
       quiet = request_busy[s] ? 0 : quiet + 1;
     end
     aborting[s] = 1'b0;
-    repeat (2) @(posedge core_clk);
+    repeat (settle) @(posedge core_clk);
     sram_open[s] <= 1'b1;
   endtask
 
@@ -718,7 +718,6 @@ module tb_core #(
     $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route, %0d cycles open and owing",
              NAME, rounds, error_replies, aborted_writes, failed_at_route, reopened_owing);
     covered("an aborted write", aborted_writes);
-    covered("an sram open while it owes the write", reopened_owing);
   endtask
 
   // pairs granted just before a close
@@ -775,6 +774,49 @@ module tb_core #(
       counts = {counts, $sformatf(" %0d", answered_after[offset])};
     $display("%s: lookups answered at the route by close offset:%s", NAME, counts);
     covered("a lookup answered at the route", failed_at_route);
+  endtask
+
+  // an insert alone, with one sram closed a cycle after the write token is handed over and
+  // reopened as soon as its queue is empty, which is before the bank write reaches the route
+  task automatic reopen_before_write(input int s);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    host_rsp_t        answer;
+    int               start_owing, differ;
+
+    pick_new_key(key, slot);
+    result      = 28'($urandom);
+    start_owing = reopened_owing;
+
+    errors_allowed = 1;
+    fork
+      command(CMD_INSERT, key, result, '0, answer);
+      begin
+        @(posedge core_clk iff (dut.tok_valid && dut.tok_ready && dut.tok_meta.kind == Q_WRITE));
+        @(posedge core_clk);
+        sram_reset(s, 0, 0, 0);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+
+    check_response("insert across a short sram reset", answer, RC_OK, 1'b1, slot, result);
+    settle_insert(key, slot, result, differ);
+    if (differ > 0)
+      fail($sformatf("sram %0d reopened before the write: the srams differ in %0d words", s, differ));
+    if (reopened_owing == start_owing)
+      fail($sformatf("sram %0d reopened before the write, but never open while owing it", s));
+  endtask
+
+  task automatic reopen_sweep();
+    int start_owing;
+    start_owing = reopened_owing;
+    for (int round = 0; round < 4; round++)
+      reopen_before_write(round % 2);
+    $display("%s: %0d cycles open and owing after 4 short resets before the write", NAME,
+             reopened_owing - start_owing);
+    covered("an sram open while it owes the write", reopened_owing);
   endtask
 
   // with sram b held in reset the picker grants one fetch a cycle and only sram a's room counts
@@ -953,6 +995,7 @@ module tb_core #(
     start_errors = errors;
     sram_reset_rounds(64);
     close_sweep();
+    reopen_sweep();
     rate_with_one_sram();
     phase("sram resets", start_errors);
 
