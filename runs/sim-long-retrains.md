@@ -32,6 +32,13 @@ The worst reply outside the windows here was carried by the request frame after 
 | reply frame discarded by the host | 40 | 1,627 ns | 1,771 ns |
 | reply frame resent by the device | 37 | 1,632 ns | 1,771 ns |
 
+flow-long-retrains then ran on the same tree in 1,068 s and also passes, with no reply outside a window above 1,746 ns (p99 1,081 ns, 74.10 M/s). Its host saw 1,454 naks for 40 injected request CRC errors, and replies fell to 53 M/s in the quarter millisecond after the receive reset's window and to 71 M/s after the core reset's, each followed by a catch-up at 84 M/s. The times of its naks were not traced.
+
+```
+link: 155875 request frames, 4110 resent, 1454 naks and 0 timeouts seen, 40 injected
+summary: 1000000 replies, 74.101 M/s, latency max 45892 ns p99 1081 ns, result pass
+```
+
 ## Requests refused after the core reset
 
 The core reset's retrain is followed by 1.1 ms in which the device naks a request frame about every 0.5 us: 2,243 of the run's 2,281 naks lie between 5,203 and 6,371 us. Replies come at 70 to 73 M/s against the 120 M/s offered, and the host then catches up at 131 M/s. The latency bound still holds, because the host keeps the due lookups until a frame can take them and measures from the frame that carries them, and `model/check.py` checks no rate unless `--min-rate-mlps` is given.
@@ -50,6 +57,5 @@ This is a fault of the specified link rule, not of the testbench or the checker.
 
 ## Not checked
 
-- flow-long-retrains was not run.
 - The proposed change was run only on the short scenario above. The link protocol model, the link unit testbench, `make sim-ci` and `make sim-resets` were not run with it.
 - No check in the release or reset sets sees the rate after a retrain, so the slow period fails nothing.
