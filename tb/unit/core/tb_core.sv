@@ -33,6 +33,7 @@ module tb_core #(
   reply_t [1:0]             txq_reply;
   logic [3:0]               txq_epoch;
   logic [9:0]               txq_room = 10'd512;
+  logic                     core_drained;
   logic [1:0][1:0]          sreq_push;
   sram_req_t [1:0][1:0]     sreq;
   logic [1:0][5:0]          sreq_room;
@@ -345,6 +346,7 @@ module tb_core #(
   // sram models behind their request and return fifos
   // with abort_every set, every so many reads return with the error flag, as after an sram reset
   bit         sram_throttle = 0;
+  bit         sram_stop = 0;
   bit         errors_allowed = 0;
   int         error_replies = 0;
   logic [1:0] aborting = '0;
@@ -414,7 +416,7 @@ module tb_core #(
       return_push <= 1'b0;
       if (!request_valid)
         second <= 1'b0;
-      go <= !sram_throttle || $urandom_range(2) == 0;
+      go <= !sram_stop && (!sram_throttle || $urandom_range(2) == 0);
       if (take) begin
         sram_req_t request;
         sram_ret_t answer;
@@ -646,7 +648,7 @@ module tb_core #(
 
   // an sram reset as the port makes it: open falls, some cycles later every queued item
   // returns with the error flag until the reset ends and the queue is empty, then open rises
-  task automatic sram_reset(input int s, input int hold, input int lead = 4);
+  task automatic sram_reset(input int s, input int hold, input int lead = 4, input int settle = 2);
     int quiet;
     sram_open[s] <= 1'b0;
     repeat (lead) @(posedge core_clk);
@@ -658,7 +660,7 @@ module tb_core #(
       quiet = request_busy[s] ? 0 : quiet + 1;
     end
     aborting[s] = 1'b0;
-    repeat (2) @(posedge core_clk);
+    repeat (settle) @(posedge core_clk);
     sram_open[s] <= 1'b1;
   endtask
 
@@ -716,7 +718,104 @@ module tb_core #(
     $display("%s: %0d sram resets, %0d error replies, %0d aborted writes, %0d lookups answered at the route, %0d cycles open and owing",
              NAME, rounds, error_replies, aborted_writes, failed_at_route, reopened_owing);
     covered("an aborted write", aborted_writes);
+  endtask
+
+  // pairs granted just before a close
+  // both srams stop until many banks hold paired heads, so most grants after the restart carry
+  // four lookups, and the open sram has places for only two of a cycle granted before single
+  localparam int CLOSE_OFFSETS = 10;
+
+  int answered_after [CLOSE_OFFSETS];
+
+  task automatic close_after_pairs(input int s, input int offset);
+    int start_failed, waited;
+
+    start_failed   = failed_at_route;
+    errors_allowed = 1;
+    sram_stop      = 1;
+    fork
+      send_paired_frames(2 * OUTSTANDING / SLOTS);
+      begin
+        waited = 0;
+        while (outstanding < OUTSTANDING - SLOTS && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        repeat (20) @(posedge core_clk);
+        sram_stop = 0;
+
+        waited = 0;
+        while ($countones(dut.fetch & dut.fetch_pair) < 2 && waited < 200) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (waited == 200)
+          fail($sformatf("sram %0d, offset %0d: no two paired fetches in one cycle", s, offset));
+        repeat (offset) @(posedge core_clk);
+        sram_reset(s, 20);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+
+    answered_after[offset] += failed_at_route - start_failed;
+    if (failed_at_route == start_failed)
+      fail($sformatf("sram %0d closed %0d cycles after two paired fetches: no lookup answered at the route",
+                     s, offset));
+  endtask
+
+  task automatic close_sweep();
+    string counts;
+    for (int offset = 0; offset < CLOSE_OFFSETS; offset++)
+      for (int s = 0; s < 2; s++)
+        close_after_pairs(s, offset);
+    counts = "";
+    foreach (answered_after[offset])
+      counts = {counts, $sformatf(" %0d", answered_after[offset])};
+    $display("%s: lookups answered at the route by close offset:%s", NAME, counts);
     covered("a lookup answered at the route", failed_at_route);
+  endtask
+
+  // an insert alone, with one sram closed a cycle after the write token is handed over and
+  // reopened as soon as its queue is empty, which is before the bank write reaches the route
+  task automatic reopen_before_write(input int s);
+    logic [KEY_W-1:0] key;
+    logic [27:0]      result;
+    logic [14:0]      slot;
+    host_rsp_t        answer;
+    int               start_owing, differ;
+
+    pick_new_key(key, slot);
+    result      = 28'($urandom);
+    start_owing = reopened_owing;
+
+    errors_allowed = 1;
+    fork
+      command(CMD_INSERT, key, result, '0, answer);
+      begin
+        @(posedge core_clk iff (dut.tok_valid && dut.tok_ready && dut.tok_meta.kind == Q_WRITE));
+        @(posedge core_clk);
+        sram_reset(s, 0, 0, 0);
+      end
+    join
+    drain();
+    errors_allowed = 0;
+
+    check_response("insert across a short sram reset", answer, RC_OK, 1'b1, slot, result);
+    settle_insert(key, slot, result, differ);
+    if (differ > 0)
+      fail($sformatf("sram %0d reopened before the write: the srams differ in %0d words", s, differ));
+    if (reopened_owing == start_owing)
+      fail($sformatf("sram %0d reopened before the write, but never open while owing it", s));
+  endtask
+
+  task automatic reopen_sweep();
+    int start_owing;
+    start_owing = reopened_owing;
+    for (int round = 0; round < 4; round++)
+      reopen_before_write(round % 2);
+    $display("%s: %0d cycles open and owing after 4 short resets before the write", NAME,
+             reopened_owing - start_owing);
     covered("an sram open while it owes the write", reopened_owing);
   endtask
 
@@ -895,6 +994,8 @@ module tb_core #(
 
     start_errors = errors;
     sram_reset_rounds(64);
+    close_sweep();
+    reopen_sweep();
     rate_with_one_sram();
     phase("sram resets", start_errors);
 
