@@ -57,7 +57,7 @@ GRANT_FILL = 0.8
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # the outstanding-tag map is left to the placer, because with its 4,700 LUTs the link region
-# left the static placer's strict legalisation running for over ten minutes (run pnr-r7)
+# left the static placer's strict legalisation running for over ten minutes (run pnr-r8)
 FREE = ("u_shell.u_link_tx.u_fabric.u_framer.u_map.",)
 
 

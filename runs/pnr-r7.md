@@ -50,3 +50,5 @@ F1 L2    u_update.state (109,28) -> u_dispatch.load (19,54): 4.57 + 3.07 ns rout
 ```
 
 The token request now crosses in a register of its own (commit c79bee2), the Makefile routes with `--tmg-ripup`, and the floorplan holds the block to the box of run F1 (commit a888b12).
+
+Pictures: `img/pnr-l2-r7.png` (run F1, L2) and `img/pnr-flow-r7.png` (run E3, flow), in the colours of `flow/place_png.py`, with the grant block's head stores in pink and its picker in white.
