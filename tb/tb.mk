@@ -119,6 +119,7 @@ tb-selftest-resets: $(TB_BUILD)/stub-l2/Vle_tb
 	done
 
 # four-state runs in icarus: the smoke scenario on the design, and a short one on the stand-in
+# icarus prints a failed $error and still exits with 0, so the log is searched for it
 TB_ICARUS_CASE ?= $(TB_BUILD)/ci/smoke-l2
 TB_ICARUS_STUB_CASE := $(TB_BUILD)/cases/selftest-small
 
@@ -128,6 +129,7 @@ tb-icarus: $(TB_BUILD)/ci/.generated
 	@(vvp -n $(TB_BUILD)/icarus/le_tb.vvp +scenario=$(TB_ICARUS_CASE) +table=$(TB_ICARUS_CASE) \
 	  +log=$(TB_BUILD)/icarus/log; echo $$? > $(TB_BUILD)/icarus/exit) | tee $(TB_BUILD)/icarus/sim.log; \
 	  exit $$(cat $(TB_BUILD)/icarus/exit)
+	@! grep -m5 '^ERROR:' $(TB_BUILD)/icarus/sim.log || { echo "tb-icarus: assertions failed"; false; }
 
 tb-icarus-stub:
 	@mkdir -p $(TB_BUILD)/icarus-stub/log

@@ -102,9 +102,11 @@ module le_route (
 
   always_comb
     for (int s = 0; s < 2; s++) begin
+      logic [WINDOW-1:0] window;
+      window     = reserved[s];
       pending[s] = PENDING_W'(reserve[s]);
       for (int i = 0; i < WINDOW; i++)
-        pending[s] += PENDING_W'(reserved[s][i]);
+        pending[s] += PENDING_W'(window[i]);
       room_ok[s] = sreq_room[s] > 6'(pending[s]);
     end
 
@@ -123,8 +125,11 @@ module le_route (
       allow   <= grant_ok && !hold && !(probe_valid && !probe_ready) && !failed_backlog;
       single  <= usable != 2'b11;
       for (int s = 0; s < 2; s++) begin
-        reserved[s]             <= {reserved[s][WINDOW-2:0], reserve[s]};
-        reserved[s][GATHER_LAG] <= reserved[s][GATHER_LAG-1] || replay_own[s];
+        logic [WINDOW-1:0] window;
+        window             = reserved[s];
+        window             = {window[WINDOW-2:0], reserve[s]};
+        window[GATHER_LAG] = window[GATHER_LAG] || replay_own[s];
+        reserved[s]       <= window;
       end
     end
 
@@ -258,7 +263,7 @@ module le_route (
 
   logic       first;
   generation_t [1:0]            write_generation;
-  logic [1:0][1:0][5:0]         picked;
+  logic [5:0]                   picked [2][2];
   sram_req_t  [3:0] lined;
   sram_req_t  write_request;
   sram_req_t  probe_request;

@@ -30,9 +30,9 @@ module le_link_tag_map (
 
   // tags of every reply slot of the frames in the replay window, one RAM per slot modulo four,
   // so that a cycle's two neighbouring slots are always written into different RAMs
-  logic [PORTS-1:0][10:0] list_read;
-  logic [2:0]             group;
-  logic [6:0]             read_address;
+  logic [10:0] list_read [PORTS];
+  logic [2:0]  group;
+  logic [6:0]  read_address;
 
   assign read_address = {clear_seq[3:0], group};
 
@@ -110,11 +110,12 @@ module le_link_tag_map (
 
   // one write stage for sets and clears, which never share a cycle: each port's tag as a row
   // and a column of the 32 x 32 map, both one-hot
-  logic [PORTS-1:0][31:0] write_row, write_column;
-  logic [PORTS-1:0]       write_port;
-  logic                   write_value;
-  logic                   set_taken;
-  logic [2:0]             read_group_last;
+  logic [31:0]      write_row [PORTS];
+  logic [31:0]      write_column [PORTS];
+  logic [PORTS-1:0] write_port;
+  logic             write_value;
+  logic             set_taken;
+  logic [2:0]       read_group_last;
 
   function automatic logic [31:0] one_hot(logic [4:0] index);
     return 32'd1 << index;
@@ -277,11 +278,23 @@ module le_link_tag_map (
       $error("tags offered to the map during a clear");
 
   // every set finds its tag clear, and every clear finds its tag set
+  function automatic logic [4:0] highest_bit(logic [31:0] bits);
+    highest_bit = '0;
+    for (int b = 0; b < 32; b++)
+      if (bits[b])
+        highest_bit = 5'(b);
+  endfunction
+
   always @(posedge clk)
-    for (int p = 0; p < PORTS; p++)
-      if (write_port[p] && map[$clog2(write_row[p] + 1) - 1][$clog2(write_column[p] + 1) - 1] == write_value)
-        $error("tag %0d %s twice", 10'({5'($clog2(write_row[p] + 1) - 1), 5'($clog2(write_column[p] + 1) - 1)}),
-               write_value ? "set" : "cleared");
+    for (int p = 0; p < PORTS; p++) begin
+      logic [4:0]  row, column;
+      logic [31:0] map_row;
+      row     = highest_bit(write_row[p]);
+      column  = highest_bit(write_column[p]);
+      map_row = map[row];
+      if (write_port[p] && map_row[column] == write_value)
+        $error("tag %0d %s twice", {row, column}, write_value ? "set" : "cleared");
+    end
 `endif
 
 endmodule

@@ -388,8 +388,12 @@ module le_link_tx_framer (
 
   // outstanding tags, with the tags of every reply slot of the frames in the window
   logic [4:0] slot_index, slot_at;
+  logic       note_tags;
 
   assign slot_at = at_start ? '0 : slot_index;
+
+  // Icarus takes a package constant in a port expression for an implicit net
+  assign note_tags = note_q_valid && note_q.kind == NOTE_TAGS;
 
   always_ff @(posedge clk)
     if (filling)
@@ -398,7 +402,7 @@ module le_link_tx_framer (
   le_link_tag_map u_map (
     .clk        (clk),
     .rst        (rst),
-    .set_valid  (note_q_valid && note_q.kind == NOTE_TAGS),
+    .set_valid  (note_tags),
     .set_mask   (note_q.tag_valid),
     .set_tags   (note_q.tags),
     .base       (base),
