@@ -30,6 +30,10 @@ case $sim in
   *) echo "unknown simulator $sim" >&2; exit 2 ;;
 esac
 
+# icarus prints a failed $error and still exits with 0, so each log is searched for it
 for seed in ${SEEDS:-1 2 3}; do
-  $run +seed=$seed "$@"
+  log="$build/seed-$seed.log"
+  $run +seed=$seed "$@" > "$log" 2>&1 || { cat "$log"; exit 1; }
+  cat "$log"
+  ! grep -m5 '^ERROR:' "$log" || { echo "seed $seed: assertions failed"; exit 1; }
 done

@@ -738,7 +738,7 @@ module tb_link;
   end
 
   always @(posedge core_clk) begin
-    logic [REPLY_W+3:0] reply;
+    logic [REPLY_W+3:0] reply, following;
     txq_push  <= '0;
     txq_reply <= '0;
     if (core_replies.size() >= outstanding_max)
@@ -749,7 +749,8 @@ module tb_link;
       reply_push_time[reply[39:30]] = $realtime;
       txq_reply[0] <= reply[REPLY_W-1:0];
       txq_epoch    <= reply[REPLY_W +: 4];
-      if (core_replies.size() != 0 && core_replies[0][REPLY_W +: 4] == reply[REPLY_W +: 4]
+      following = core_replies.size() != 0 ? core_replies[0] : '0;
+      if (core_replies.size() != 0 && following[REPLY_W +: 4] == reply[REPLY_W +: 4]
           && (full || $urandom_range(0, 1) != 0)) begin
         txq_push[1]  <= 1'b1;
         reply                         = core_replies.pop_front();
