@@ -58,44 +58,46 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. Both images are placed and routed on the trees of commits fea28c8 and 42686d4 (run `pnr-r6`). The release simulations are at commit 178958d (run `sim-full-r5`), whose RTL is that of fea28c8; commit 42686d4 changes only the dispatch's head blocks, without a change of latency, and was checked with the unit testbenches and `make sim-ci`. CI (`make test`) passed from a fresh clone with an empty home at commit 42686d4 in 15 minutes. The commits after it change records and documents only.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The head of this branch holds the whole function: the grant block, the SRAM reset handling, the link retrain with epochs and the outstanding-tag map, and the shell lock. The release simulations are at commit a68e844 (run `sim-full-r6`), the reset and retrain scenarios at commit ba26f2f (run `sim-resets`), and the last routed images are of trees before the link's retrain work (runs `pnr-r7`, `shell-lock`). The head itself does not yet route (run `pnr-r8`).
 
 Met:
 
-- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,736 ns (L2) and 1,630 ns (flow) against the 2 us bound (run `sim-full-r5`, commit 178958d).
-- One hot key at the full rate of each image with updates of that key: worst latency 1,117 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,117 ns (run `sim-full-r5`).
-- Both images are placed and routed at full size on all four seeds run on commit 42686d4 for each image, every pin and edge clock on its site: L2 with 54,488 of 83,640 logic cells (65 %), 36,777 flip-flops, 139 of 208 EBRs and 165 I/O pins, and flow with 59,740 logic cells (71 %), 42,810 flip-flops, 139 EBRs and 165 I/O pins (run `pnr-r6`, runs KE to KL).
-- The shell meets every one of its clocks on ten of the twelve routes of run `pnr-r6`, and on seven of the eight of commit 42686d4: rx_clk 123.4 to 146.5 MHz and sram_clk 123.7 to 154.2 MHz against 120 on all twelve, tx_clk 121.3 to 135.8 MHz on ten, and capture_clk, mgmt_clk and the SPI clock on all twelve.
-- The routed crossing check passes on all twelve routed images of run `pnr-r6`, every crossing within its bound.
-- The four-state smoke run in Icarus passes with no unknown control output (run `sim-ci`).
-- The empty-table scenario, a table filled from empty over SPI and then looked up, passes on the synthesized netlist of both images in Verilator, with yosys's cell models, and its log is identical to the RTL run's (run `sim-netlist`, commit 6e7d2c6).
+- Both images simulate end to end at full width through the pins (24 receive lanes, 12 transmit lanes, 16 banks, both SRAMs) with every reply matching the model: L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s over a full table, under uniform and Zipfian (0.99) keys, with the host clock 100 ppm slow, lane skew, CRC errors in both directions and 400 concurrent SPI commands. The worst pin-to-pin latency was 1,760 ns (L2) and 1,741 ns (flow) against the 2 us bound (run `sim-full-r6`, commit a68e844).
+- One hot key at the full rate of each image with updates of that key: worst latency 1,133 ns. Two hot keys in one bank at the per-bank limit of 72 M/s: worst latency 1,137 ns (run `sim-full-r6`).
+- A million lookups at the full rate of each image with 40 CRC errors in each direction and a receive, a transmit and a core reset in turn: every lookup answered once, those in flight across a retrain with status error, every other reply matching the model within 1,794 ns (run `sim-full-r6`).
+- Every domain reset alone in mid-traffic (receive, transmit, core, SRAM A, SRAM B, register port), lane-lock loss on one lane and on all lanes, CRC bursts in each direction, the protocol models' cases and a host that acknowledges late: 21 of 22 scenarios pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact (run `sim-resets`, commit ba26f2f). `make test` runs them.
+- With one SRAM held in reset for 2.03 us at the full L2 rate, the engine sent 82.7 replies per us and the worst latency across the reset was 1,960 ns (run `sim-resets`).
+- The grant loop lies within one grant block, which meets 109.7 to 115.9 MHz out of context (run `ooc-dispatch`), and the dispatch's unit testbench compares every head store with its entry store each cycle and catches its 23 planted faults (run `dispatch-unit`).
+- On the tree of run `shell-lock`, the flow image and a second L2 seed were placed around the shell of an L2 reference route, and all 18,353 shell cells, 165 pads and 192 pin tiles of the four routes were identical in every pair; every shell clock met its target on all four (tx_clk 131.3 to 142.5, rx_clk 140.8 to 150.3, sram_clk 135.0 to 146.8 MHz against 120), with no crossing fault.
+- The hold check (`flow/check_hold.py`) runs on every route from nextpnr's SDF and the speed grade 7 database, and its self-test catches twelve planted faults (run `hold`).
+- The transmit fabric met 179.3 to 189.0 MHz out of context before the tag map (run `ooc-link`), and the link unit testbench passes in Verilator with 20 of 20 planted faults caught (runs `link-unit`, `ooc-link`).
 - The pin plan passes its check against the package database (run `pins`).
-- Both protocol models pass and catch their eight seeded bugs (runs `model-link`, `model-bank`).
-- Line coverage of the RTL by the CI scenarios is 92.7 % (run `sim-ci`, commit 04bae50).
+- Both protocol models pass and catch their seeded bugs, the bank model with a second bank, paired grants and a held SRAM reset (runs `model-link`, `model-bank`, `sram-reset`).
+- The four-state smoke run in Icarus passes with no unknown control output and no error in its log, and the link unit testbench passes in Icarus on three seeds, after an Icarus fault that left the tag map's set input unknown was worked around (commit 5b887e4).
 
 Open: see the known issues.
 
 ## Known issues
 
-- core_clk does not meet 75 MHz. In the routed images of commit 42686d4 it reached 67.1 to 69.4 MHz (L2) and 58.5 to 64.6 MHz (flow) over four seeds each (run `pnr-r6`). On seven of the eight the worst path runs from a queue's head block into the picker's stamp comparators and grant tree, with 12.0 to 14.7 ns of routing, and on the eighth from the dispatch stage's key register to a queue's entry store, one wire of 15.9 ns. The head blocks and the picker take about 16,500 cells, and a region holding them with the stage in the middle of the die congested the router (run `ooc-dispatch`). Out of context, with the queues held beside their banks as in the full image, the dispatch reaches 105.8 to 110.1 MHz against 100 (run `ooc-dispatch`), so the grant loop between the head blocks and the picker has to be shortened in the full image, by a placement that fits or by a register stage in the loop.
-- tx_clk misses 120 MHz on two of the twelve routes of run `pnr-r6` (116.95 MHz on run KC, 118.23 MHz on run KF), on the transmit framer's staging count and on its resend flag into the word select, and on seed 2 of both images in the shell's own runs (113.5 and 119.0 MHz, run `shell-full`). Out of context the transmit fabric reaches 137 to 138 MHz against the 160 MHz a unit is held to, limited by the block RAMs' unregistered outputs, and the receive fabric 156.9 MHz on one of two seeds (run `shell-full`).
-- Hold timing is not checked. nextpnr-ecp5 0.11.1 reports setup figures only for this device, in its log and its report, and has no option for a hold analysis, so the release's hold requirement needs another check of the routed delays.
-- On earlier trees one flow seed in three or four did not converge in the router (runs `pnr-r5`, `shell-full`); all eight routes of commit 42686d4 converged, in 48 to 137 iterations.
-- The static placer's strict legalisation did not finish in 50 to 70 minutes with the register port held at the right edge once its counter store became a LUT RAM, and did finish with the register port left to the placer, which is what the floorplan now does. The cause inside nextpnr was not found (run `pnr-r5`).
-- The shell lock is built (`flow/lock_shell.py`, `flow/compare_shell.py`) and placed every shell cell of the flow image, but nextpnr then failed an internal assertion in its annealing refinement, also with every carry chain left unlocked, so the cause is not yet known (run `pnr-r2`); it was not tried again with the floorplan. The byte-identical shell placement of the two images is therefore not yet shown.
-- Retrain, epochs and the outstanding-tag map's error replies are not built. A receive, transmit or core reset alone in mid-traffic therefore loses or duplicates replies (`make sim-resets`: rx, tx and core fail, SRAM A and SRAM B pass). Review rows R6, R8, R14 and R17 stay open until they are.
-- During a reset of one SRAM port, that port's request room reads zero, so the picker grants nothing until the port returns; the plan's rule that reads go to the other SRAM meanwhile is not built.
-- The core does not yet learn of an SRAM reset before that SRAM's queue takes new items, does not steer reads away from it, and does not replay a mirrored write it missed; the response merge also counts an aborted write's return as an acknowledgement. The bank pipeline model shows that this can leave the mirrors different (review row R9).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,011 ns, above the 2 us bound (run `sim-full-r5`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,117 ns.
-- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more. Their failing case, a netlist with one net broken, was made by hand and is not a committed target (run `sim-netlist`).
-- The four-state Icarus run is outside `make test`, so a change that breaks it is caught only when it is run by hand; it had been broken for several commits before it was run again (run `sim-ci`).
-- The link unit testbench in Icarus (`SIM=icarus tb/unit/link/run.sh`) fails 5 of 202 checks in a short run, on the trees both before and after the shell changes of run `shell-full`; the cause was not traced. In Verilator it passes.
-- The link testbench's planted fault `start_step_after_rewind` is caught only with the host clock 50 ppm fast on one seed since the transmit intake change, which is a fragile catch, and the widened lane-phase check at lock was not seen to fail on a bad input (run `shell-full`).
-- The dispatch's unit testbench runs in Verilator only, as Icarus does not take its unpacked structures, and its out-of-context runs use nextpnr's default router and leave the ports untimed (run `ooc-dispatch`).
-- Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only.
+- core_clk does not meet 75 MHz. The grant loop now lies within one grant block, as the plan places it, and out of context that block reaches 109.7 to 115.9 MHz (run `ooc-dispatch`, run 15). In the full images, before the link's retrain work was added, router2's timing-driven rip-up brought core_clk to 74.80 and 74.88 MHz (L2) and 74.50 MHz (flow) on one placement each, 0.02 to 0.09 ns short, with the last worst path running from the update engine to the dispatch's admission counts, which now cross in a register (run `pnr-r7`). The head does not finish routing (next item), so it has no routed figure, and the placer estimated its core_clk at 48.9 to 52.2 MHz (run `pnr-r8`). Hold is not met either (see below), so no seed of either image meets every clock, hold included.
+- The images are full. The outstanding-tag map, held in 1,024 flip-flops with four write ports, added about 6,500 logic cells, so the L2 image packs to about 65,800 of 83,640 cells and the flow image to about 73,500 (88 %). In the link region the static placer's strict legalisation ran for over ten minutes, so the map is now left to the placer. A map in block RAM, which needs more than its two ports at the peak rate, was not tried.
+- The head does not route. In four runs of commit 1f4f96c router2 reached its lowest count of overused wires (4,309 to 24,251) after 9 to 20 iterations and then diverged, with or without the timing-driven rip-up, and one flow seed stayed in the static placer's strict legalisation (run `pnr-r8`). The placer estimated tx_clk at 80.4 to 80.8 MHz and sram_clk at 79.8 to 80.3 MHz against 120 on this tree, against routed figures above 120 MHz on every earlier tree. The routed crossing check, the hold check and the shell comparison were therefore not run on it.
+- Hold fails by 0.073 ns on 33 to 41 paths of every checked route, all into the DIB inputs of 36-bit block RAMs from the register beside them (run `hold`). The speed grade 7 database has no hold figure for those inputs on the write clock, so the check takes the larger neighbouring figure (0.228 ns), and it adds an assumed 0.3 ns for the skew of the global clock network, which nextpnr's SDF does not show. Before that margin the paths have 0.227 ns. No design change was made for them. The check also leaves out the input delay controls, the removal of asynchronous resets and the edge-clock to word-clock transfer inside the gearing.
+- The shell lock works on the tree of its own run, on which the flow image and a second L2 seed routed with their shell byte-identical to the L2 reference (run `shell-lock`, runs LK to LN), but the head has not been routed, so the four locked seeds of each image and their comparison are not shown on it. The lock's pre-pack rules add about 440 logic cells to an image.
+- After a core reset's retrain the device sets nak on duplicate request frames, each nak rewinds the host to a base that lags the device, and the loop lasts about 1.1 ms, during which replies fall to 70 to 76 M/s against 120 offered (run `sim-long-retrains`). No check fails, because the release scenarios check no minimum rate after a retrain. Setting no nak for a frame 1 to 16 behind the expected number removed it in a trial on a scratch copy, but that changes a rule of the link protocol, which has not been run through the link model, so it is not applied. The flow image's rate also dips after its receive retrain, and its cause was not traced.
+- A request in flight across a retrain waits 25 to 49 us, because every retrain recalibrates each lane's input delay (runs `sim-resets`, `sim-full-r6`). The specification bounds latency at full rate and says nothing of requests across a retrain.
+- `l2-sram-b-hold` fails: no request was in flight at SRAM B's abort, so its required error case was not reached (run `sim-resets`). `make sim-resets` runs it as a known failure listed in `tests/cases/resets.known`. During an SRAM reset the picker grants one fetch a cycle, so lookups of distinct buckets run at about 75 M/s and the engine sent 82.7 replies per us at 120 M/s offered.
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,010 ns, above the 2 us bound (run `sim-full-r6`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
+- The release set (run `sim-full-r6`) ran on commit a68e844. The transmit framer's acknowledgement stage (commit 18ca6fa) and the later commits were checked with `make sim-ci`, `make sim-resets` and the link unit testbench, not with the release set.
+- The transmit fabric reaches 146.8 to 157.0 MHz out of context with the tag map, against the 160 MHz a unit is held to (run `ooc-link`).
+- The four-state Icarus run is outside `make test` and runs the L2 smoke scenario only. Icarus took a package constant in a port expression for an implicit wire, which left the tag map's set input unknown without a failed check until the run was made to fail on logged errors, and nothing in the flow stops such a case from coming back.
+- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more. Their failing case, a netlist with one net broken, was made by hand and is not a committed target (run `sim-netlist`). They take no reset plan.
+- The dispatch's unit testbench runs in Verilator only, as Icarus does not take its unpacked structures, and it is not part of `make test`. The grant block's out-of-context runs use nextpnr's default router (run `ooc-dispatch`).
+- Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only. The bank model's held SRAM reset fits only at one key and two results.
 - The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix. The FIFO's pointer clear is safe only while the other side's clear arrives a cycle after its flag, which a simulation check tests at the design's ratios but which would not hold at ratios of eight to one or more.
-- Some planted faults are caught only by the core unit testbench and not by `make mutants`: the response merge taking an item without room and popping while full. A route reservation window shortened by one cycle is caught by no test, and the SRAM counter group's hold in the counter read-back is not exercised, because snapshots are at least 58 cycles apart in every test.
+- Some planted faults are caught only by the core unit testbench and not by `make mutants`: the response merge taking an item without room and popping while full. A route reservation window shortened by one cycle is caught by no test, and the SRAM counter group's hold in the counter read-back is not exercised, because snapshots are at least 58 cycles apart in every test. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
+- The top-level reset scenarios find the end of each reset through internal names, and `l2-core-reset-mid-insert` accepts the old or the new result, as the interface allows, rather than the bank model's stronger outcome. The first access after a reset is timed only for the register port and the link domains.
+- The widened lane-phase check at lock fires on a two-cycle settle count, but as well when narrowed to three cycles, so the added cycle has not been shown to catch anything by itself (run `link-unit`).
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
-- The unit testbench scripts build with eight Verilator jobs whatever the machine has.
-- The changes made since the design review (misses through the SRAM queues, the outstanding and per-bank limits, the result word's check columns, the receive edge clock bridge, the read token's beats, the floorplan, the banks' output registers and interleaved ways, the quarter registers of the result buses, the update engine's beat-wise search, the merge's return buffers, the route's later request stage, the counters' word-wise read-back, the shell's reset copies and pipelining, the SRAM ports' output enable copies, and the dispatch's head blocks and second write stage) have not had a review of their own.
+- The changes listed at the end of the design review after the dispatch's head blocks (the grant block and its `single` cap, the route's answer queues, the token request register, the tag map in flip-flops, the transmit framer's stages and the shell lock's netlist rules) have not had a review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
