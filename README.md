@@ -90,12 +90,13 @@ Open: see the known issues.
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) hold the host at its outstanding limit and reach 2,010 ns, above the 2 us bound (run `sim-full-r6`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
 - The release set (run `sim-full-r6`) ran on commit a68e844. The transmit framer's acknowledgement stage (commit 18ca6fa) and the later commits were checked with `make sim-ci`, `make sim-resets` and the link unit testbench, not with the release set.
 - The transmit fabric reaches 146.8 to 157.0 MHz out of context with the tag map, against the 160 MHz a unit is held to (run `ooc-link`).
-- The four-state Icarus run is outside `make test` and runs the L2 smoke scenario only. Icarus took a package constant in a port expression for an implicit wire, which left the tag map's set input unknown without a failed check until the run was made to fail on logged errors, and nothing in the flow stops such a case from coming back.
+- The four-state Icarus run is outside `make test`, which is near its twenty-minute aim with the reset scenarios, and it runs the L2 smoke scenario only. Icarus took a package constant in a port expression for an implicit wire, which left the tag map's set input unknown without a failed check until the run was made to fail on logged errors, and nothing in the flow stops such a case from coming back.
 - The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more. Their failing case, a netlist with one net broken, was made by hand and is not a committed target (run `sim-netlist`). They take no reset plan.
 - The dispatch's unit testbench runs in Verilator only, as Icarus does not take its unpacked structures, and it is not part of `make test`. The grant block's out-of-context runs use nextpnr's default router (run `ooc-dispatch`).
 - Liveness is not checked by the protocol models, and the two-tag link model runs with a window of one frame only. The bank model's held SRAM reset fits only at one key and two results.
 - The async FIFO's unit testbench (`tb/unit/common/run.sh`) runs random resets of either side at the design's clock ratios, but it has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix. The FIFO's pointer clear is safe only while the other side's clear arrives a cycle after its flag, which a simulation check tests at the design's ratios but which would not hold at ratios of eight to one or more.
 - Some planted faults are caught only by the core unit testbench and not by `make mutants`: the response merge taking an item without room and popping while full. A route reservation window shortened by one cycle is caught by no test, and the SRAM counter group's hold in the counter read-back is not exercised, because snapshots are at least 58 cycles apart in every test. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
+- The flow image's reset scenarios cover the receive, transmit and core resets only. SRAM and register port resets, the lane faults, the CRC bursts and the protocol models' cases run on the L2 image only, to keep `make test` near twenty minutes.
 - The top-level reset scenarios find the end of each reset through internal names, and `l2-core-reset-mid-insert` accepts the old or the new result, as the interface allows, rather than the bank model's stronger outcome. The first access after a reset is timed only for the register port and the link domains.
 - The widened lane-phase check at lock fires on a two-cycle settle count, but as well when narrowed to three cycles, so the added cycle has not been shown to catch anything by itself (run `link-unit`).
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
