@@ -36,7 +36,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary and of the shell comparison, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it takes about 14 to 19 minutes (15 minutes at commit 42686d4).
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary and of the shell comparison, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone it took 10 minutes at commit 4ec6632, on a machine that ran nothing else, and 15 to 16 minutes on earlier trees beside other runs.
 
 Other targets:
 
@@ -58,7 +58,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The head of this branch holds the whole function: the grant block, the SRAM reset handling, the link retrain with epochs and the outstanding-tag map, and the shell lock. The release simulations are at commit a68e844 (run `sim-full-r6`), the reset and retrain scenarios at commit ba26f2f (run `sim-resets`), and the last routed images are of trees before the link's retrain work (runs `pnr-r7`, `shell-lock`). The head itself does not yet route (run `pnr-r8`).
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The head of this branch holds the whole function: the grant block, the SRAM reset handling, the link retrain with epochs and the outstanding-tag map, and the shell lock. The release simulations are at commit a68e844 (run `sim-full-r6`), the reset and retrain scenarios at commit ba26f2f (run `sim-resets`), and the last routed images are of trees before the link's retrain work (runs `pnr-r7`, `shell-lock`). The head itself does not yet route (run `pnr-r8`). CI (`make test`, with the reset and retrain scenarios) passed from a fresh clone with an empty home at commit 4ec6632 in 10 minutes, and the commits after it change documents only.
 
 Met:
 
@@ -80,7 +80,7 @@ Open: see the known issues.
 ## Known issues
 
 - core_clk does not meet 75 MHz. The grant loop now lies within one grant block, as the plan places it, and out of context that block reaches 109.7 to 115.9 MHz (run `ooc-dispatch`, run 15). In the full images, before the link's retrain work was added, router2's timing-driven rip-up brought core_clk to 74.80 and 74.88 MHz (L2) and 74.50 MHz (flow) on one placement each, 0.02 to 0.09 ns short, with the last worst path running from the update engine to the dispatch's admission counts, which now cross in a register (run `pnr-r7`). The head does not finish routing (next item), so it has no routed figure, and the placer estimated its core_clk at 48.9 to 52.2 MHz (run `pnr-r8`). Hold is not met either (see below), so no seed of either image meets every clock, hold included.
-- The images are full. The outstanding-tag map, held in 1,024 flip-flops with four write ports, added about 6,500 logic cells, so the L2 image packs to about 65,800 of 83,640 cells and the flow image to about 73,500 (88 %). In the link region the static placer's strict legalisation ran for over ten minutes, so the map is now left to the placer. A map in block RAM, which needs more than its two ports at the peak rate, was not tried.
+- The images are full. The outstanding-tag map, held in 1,024 flip-flops with four write ports, added about 6,500 logic cells, so the L2 image takes 61,008 of 83,640 logic cells (72 %) and the flow image 66,314 (79 %) (run `pnr-r8`). In the link region the static placer's strict legalisation ran for over ten minutes, so the map is now left to the placer. A map in block RAM, which needs more than its two ports at the peak rate, was not tried.
 - The head does not route. In four runs of commit 1f4f96c router2 reached its lowest count of overused wires (4,309 to 24,251) after 9 to 20 iterations and then diverged, with or without the timing-driven rip-up, and one flow seed stayed in the static placer's strict legalisation (run `pnr-r8`). The placer estimated tx_clk at 80.4 to 80.8 MHz and sram_clk at 79.8 to 80.3 MHz against 120 on this tree, against routed figures above 120 MHz on every earlier tree. The routed crossing check, the hold check and the shell comparison were therefore not run on it.
 - Hold fails by 0.073 ns on 33 to 41 paths of every checked route, all into the DIB inputs of 36-bit block RAMs from the register beside them (run `hold`). The speed grade 7 database has no hold figure for those inputs on the write clock, so the check takes the larger neighbouring figure (0.228 ns), and it adds an assumed 0.3 ns for the skew of the global clock network, which nextpnr's SDF does not show. Before that margin the paths have 0.227 ns. No design change was made for them. The check also leaves out the input delay controls, the removal of asynchronous resets and the edge-clock to word-clock transfer inside the gearing.
 - The shell lock works on the tree of its own run, on which the flow image and a second L2 seed routed with their shell byte-identical to the L2 reference (run `shell-lock`, runs LK to LN), but the head has not been routed, so the four locked seeds of each image and their comparison are not shown on it. The lock's pre-pack rules add about 440 logic cells to an image.
