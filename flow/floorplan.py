@@ -126,8 +126,9 @@ def main():
     # way's EBRs are neighbours and the read token's copy shifts between neighbours
     wanted = {}
     pinned = 0
-    grant_logic = 0
+    cell_types = {}
     for name, cell in ctx.cells:
+        cell_types[name] = str(cell.type)
         if str(cell.type) not in FABRIC:
             continue
         match = re.match(r"u_core\.g_bank\[(\d+)\]\.u_bank\.g_ebr\[(\d+)\]\.", name)
@@ -143,7 +144,6 @@ def main():
             continue
         if mode == "split" and name.startswith(GRANT_PREFIX):
             wanted[name] = "grant"
-            grant_logic += str(cell.type) == "TRELLIS_COMB"
             continue
         match = re.match(pattern, name)
         if match:
@@ -184,6 +184,9 @@ def main():
             if wanted.pop(name, None) is not None:
                 freed += 1
 
+    # the fill counts the chains' feed cells too, since they now keep to the block's box
+    grant_logic = sum(1 for name, region in wanted.items()
+                      if region == "grant" and cell_types[name] == "TRELLIS_COMB")
     held = 0
     grant = 0
     counts = [0] * 16
