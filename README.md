@@ -58,7 +58,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, each of which names its tree. The head of this branch holds the whole function: the grant block, the SRAM reset handling, the link retrain with epochs and the outstanding-tag map, and the shell lock. The release simulations are at commit a68e844 (run `sim-full-r6`), the reset and retrain scenarios at commit ba26f2f (run `sim-resets`), and the last routed images are of trees before the link's retrain work (runs `pnr-r7`, `shell-lock`). The head itself does not yet route (run `pnr-r8`). CI (`make test`, with the reset and retrain scenarios) passed from a fresh clone with an empty home at commit 4ec6632 in 10 minutes, and the commits after it change documents only.
+The figures below come from the runs recorded in `runs/`, each of which names its tree. The head of this branch holds the whole function: the grant block, the SRAM reset handling, the link retrain with epochs and the outstanding-tag map, and the shell lock. The release simulations are at commit a68e844 (run `sim-full-r6`), the reset and retrain scenarios at commit ba26f2f (run `sim-resets`), and the last routed images are of trees before the link's retrain work (runs `pnr-r7`, `shell-lock`). The head itself does not yet route (run `pnr-r8`). CI (`make test`, with the reset and retrain scenarios) passed from a fresh clone with an empty home at commit 4ec6632 in 10 minutes, and the commits after it change documents and the floorplan's fill count, which `make test` does not run.
 
 Met:
 
