@@ -50,6 +50,7 @@ module le_core #(
   // parse and hash
   logic [1:0]             enq_valid;
   logic [1:0][3:0]        enq_bank;
+  logic [1:0][15:0]       enq_hit;
   qmeta_t [1:0]           enq_meta;
   logic [1:0][KEY_W-1:0]  enq_key;
   logic                   enq_ready;
@@ -57,12 +58,13 @@ module le_core #(
   le_lanes #(.VARIANT(VARIANT)) u_lanes (
     .clk, .rst,
     .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
-    .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready
+    .enq_valid, .enq_bank, .enq_hit, .enq_meta, .enq_key, .enq_ready
   );
 
   // queues and picker
   logic                          tok_valid;
   logic [3:0]                    tok_bank;
+  logic [15:0]                   tok_hit;
   qmeta_t                        tok_meta;
   logic                          tok_ready;
   logic                          allow;
@@ -77,8 +79,8 @@ module le_core #(
 
   le_dispatch #(.KEY_W(KEY_W)) u_dispatch (
     .clk, .rst,
-    .enq_valid, .enq_bank, .enq_meta, .enq_key, .enq_ready,
-    .tok_valid, .tok_bank, .tok_meta, .tok_ready,
+    .enq_valid, .enq_bank, .enq_hit, .enq_meta, .enq_key, .enq_ready,
+    .tok_valid, .tok_bank, .tok_hit, .tok_meta, .tok_ready,
     .allow,
     .single,
     .fetch, .fetch_pair, .fetch_meta0, .fetch_meta1, .fetch_key0, .fetch_key1,
@@ -132,12 +134,16 @@ module le_core #(
   // token request
   // the update engine sits far from the dispatch stage, so its request crosses in a register
   // of its own. The engine leaves its token state in the cycle of the take, so the register
-  // clears then and never offers a token twice.
+  // clears then and never offers a token twice. Its bank also crosses decoded, one bit per
+  // bank and zero without a token.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       tok_valid <= 1'b0;
-    else
+      tok_hit   <= '0;
+    end else begin
       tok_valid <= upd_tok_valid && !(tok_valid && tok_ready);
+      tok_hit   <= upd_tok_valid && !(tok_valid && tok_ready) ? 16'(1) << upd_tok_bank : '0;
+    end
     tok_bank <= upd_tok_bank;
     tok_meta <= upd_tok_meta;
   end

@@ -8,12 +8,14 @@ module le_dispatch
 
   input  logic [1:0]                  enq_valid,
   input  logic [1:0][3:0]             enq_bank,
+  input  logic [1:0][15:0]            enq_hit,
   input  qmeta_t [1:0]                enq_meta,
   input  logic [1:0][KEY_W-1:0]       enq_key,
   output logic                        enq_ready,
 
   input  logic                        tok_valid,
   input  logic [3:0]                  tok_bank,
+  input  logic [15:0]                 tok_hit,
   input  qmeta_t                      tok_meta,
   output logic                        tok_ready,
 
@@ -49,11 +51,24 @@ module le_dispatch
   assign arrival_meta[0] = tok_ready ? tok_meta : enq_meta[0];
   assign arrival_meta[1] = enq_meta[1];
 
+  // the lanes and the token register send their banks decoded as well (enq_hit, tok_hit),
+  // so that every arrival and room test starts from a register bit of its own queue
   for (genvar b = 0; b < 16; b++) begin : target
-    assign arrival[b][0] = (enq_ready && enq_valid[0] && enq_bank[0] == 4'(b))
-                           || (token_taken && tok_bank == 4'(b));
-    assign arrival[b][1] = enq_ready && enq_valid[1] && enq_bank[1] == 4'(b);
+    assign arrival[b][0] = (enq_ready && enq_hit[0][b]) || (tok_ready && tok_hit[b]);
+    assign arrival[b][1] = enq_ready && enq_hit[1][b];
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      for (int l = 0; l < 2; l++)
+        if (enq_hit[l] != (enq_valid[l] ? 16'(1) << enq_bank[l] : 16'(0)))
+          $error("lane %0d sends bank hits %h for bank %0d, valid %0b", l, enq_hit[l],
+                 enq_bank[l], enq_valid[l]);
+      if (tok_hit != (tok_valid ? 16'(1) << tok_bank : 16'(0)))
+        $error("token sends bank hits %h for bank %0d, valid %0b", tok_hit, tok_bank, tok_valid);
+    end
+`endif
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -193,8 +208,8 @@ module le_dispatch
     logic [1:0] arriving, popped;
     logic [2:0] two_after, one_after;
 
-    assign lanes  = {enq_valid[1] && enq_bank[1] == 4'(b), enq_valid[0] && enq_bank[0] == 4'(b)};
-    assign token  = tok_valid && tok_bank == 4'(b);
+    assign lanes  = {enq_hit[1][b], enq_hit[0][b]};
+    assign token  = tok_hit[b];
     assign popped = pop_command[b] ? 2'd1 + 2'(pop_pair[b]) : 2'd0;
 
     // room for two and for one after k arrivals
@@ -238,7 +253,7 @@ module le_dispatch
       tok_ready <= 1'b0;
     end else begin
       enq_ready <= !token_waiting && (enq_ready ? &lane_room : &token_room);
-      tok_ready <= token_waiting && (enq_ready ? lane_one[tok_bank] : still_one[tok_bank]);
+      tok_ready <= !tok_ready && |(tok_hit & (enq_ready ? lane_one : still_one));
     end
   end
 

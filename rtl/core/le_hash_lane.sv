@@ -14,6 +14,7 @@ module le_hash_lane #(
 
   output logic              out_valid,
   output logic [3:0]        out_bank,
+  output logic [15:0]       out_hit,
   output le_pkg::qmeta_t    out_meta,
   output logic [KEY_W-1:0]  out_key
 );
@@ -68,11 +69,16 @@ module le_hash_lane #(
 
   // bank, bucket and kind
 
+  // the bank also leaves decoded, one bit per bank and zero without an entry, so that the
+  // dispatch's admission takes each queue's arrivals straight from a register
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       out_valid <= 1'b0;
-    else if (advance)
+      out_hit   <= '0;
+    end else if (advance) begin
       out_valid <= mid_valid;
+      out_hit   <= mid_valid ? 16'(1) << hash[3:0] : '0;
+    end
 
   always_ff @(posedge clk)
     if (advance) begin

@@ -13,6 +13,7 @@ module le_lanes #(
 
   output logic [1:0]                   enq_valid,
   output logic [1:0][3:0]              enq_bank,
+  output logic [1:0][15:0]             enq_hit,
   output le_pkg::qmeta_t [1:0]         enq_meta,
   output logic [1:0][KEY_W-1:0]        enq_key,
   input  logic                         enq_ready
@@ -42,6 +43,7 @@ module le_lanes #(
       .in_epoch   (req_epoch),
       .out_valid  (enq_valid[lane]),
       .out_bank   (enq_bank[lane]),
+      .out_hit    (enq_hit[lane]),
       .out_meta   (enq_meta[lane]),
       .out_key    (enq_key[lane])
     );

@@ -19,11 +19,13 @@ module le_dispatch_tb;
 
   logic [1:0]             enq_valid;
   logic [1:0][3:0]        enq_bank;
+  logic [1:0][15:0]       enq_hit;
   qmeta_t [1:0]           enq_meta;
   logic [1:0][KEY_W-1:0]  enq_key;
   logic                   enq_ready;
   logic                   tok_valid;
   logic [3:0]             tok_bank;
+  logic [15:0]            tok_hit;
   qmeta_t                 tok_meta;
   logic                   tok_ready;
   logic                   allow;
@@ -549,11 +551,13 @@ module le_dispatch_tb;
     for (int l = 0; l < 2; l++) begin
       enq_valid[l] = pending_valid[l];
       enq_bank[l]  = pending_bank[l];
+      enq_hit[l]   = pending_valid[l] ? 16'(1) << pending_bank[l] : '0;
       enq_meta[l]  = pending[l].meta;
       enq_key[l]   = pending[l].key;
     end
     tok_valid = pending_tok_valid;
     tok_bank  = pending_tok_bank;
+    tok_hit   = pending_tok_valid ? 16'(1) << pending_tok_bank : '0;
     tok_meta  = pending_tok.meta;
   endtask
 
@@ -582,10 +586,12 @@ module le_dispatch_tb;
 
     enq_valid         = '0;
     enq_bank          = '0;
+    enq_hit           = '0;
     enq_meta          = '0;
     enq_key           = '0;
     tok_valid         = 1'b0;
     tok_bank          = '0;
+    tok_hit           = '0;
     tok_meta          = '0;
     allow             = 1'b0;
     single            = 1'b0;

@@ -7,12 +7,18 @@ module le_dispatch #(
 
   input  logic [1:0]                  enq_valid,
   input  logic [1:0][3:0]             enq_bank,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][15:0]            enq_hit,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  le_pkg::qmeta_t [1:0]        enq_meta,
   input  logic [1:0][KEY_W-1:0]       enq_key,
   output logic                        enq_ready,
 
   input  logic                        tok_valid,
   input  logic [3:0]                  tok_bank,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]                 tok_hit,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  le_pkg::qmeta_t              tok_meta,
   output logic                        tok_ready,
 
