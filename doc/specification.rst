@@ -213,7 +213,7 @@ Every clock crossing ends in the shell. The core runs on ``core_clk`` alone and 
 - an async FIFO (``le_async_fifo``) for every stream, with Gray-coded pointers and a reset hold flag passed each way through ``le_sync``,
 - a two-flop synchronizer (``le_sync``) for single-bit levels and toggles,
 - a handshake, whose data is held in the source domain and sampled in the destination domain without a synchronizer, once the request has passed its own synchronizer,
-- a reset synchronizer (``le_reset_sync``) per domain reset, asserted asynchronously and released after three clock edges.
+- a reset synchronizer (``le_reset_sync``) per domain reset, asserted asynchronously and released after three clock edges, with copies of its last flop where its loads are spread over the die.
 
 A LUT RAM FIFO registers its valid flag from the next read pointer and the synchronized write pointer, so the reader's pop starts from a flop and the two reset inputs rather than from the pointer compare. The flag equals the compare in every cycle, and the simulation asserts this.
 
@@ -723,7 +723,7 @@ Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes
 
 Each queue is split in two. The head store keeps the arrival stamps and same-bucket flags in distributed RAM, and in registers the read pointer, the occupancy and the stamps of the head and of the head that a pop would leave. It holds no key bits. The 16 head stores sit with the picker in the grant block in the middle of the die. The entry store holds the keys, tags, buckets and the rest of each entry beside its bank, whose fetch registers it feeds.
 
-A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and the stage drives four registers instead of 16 stores spread over the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision.
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and the stage drives four registers instead of 16 stores spread over the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision. The hash lanes and the token register send each entry's bank decoded as well as binary, one bit per bank, so each queue's arrivals and room are tested from register bits of that queue alone, without a bank compare after the long wire from the lanes.
 
 Dispatch picker
 ~~~~~~~~~~~~~~~
@@ -767,7 +767,7 @@ An SRAM is usable while it is open and owes nothing. The rules are these:
 
 Each cycle that may grant books one pair entry in the request FIFO of every usable SRAM, and that cycle's items go only to an SRAM that was booked at their grant and is still open. While one SRAM is not usable, the route raises ``single``, registered beside ``allow``, and the picker grants at most one fetch in that cycle, so its items fit the one pair entry of the usable SRAM. The permission then follows that SRAM's room alone.
 
-Items granted before ``single`` reaches the picker can outnumber the places that are left. The route sees ``sram_open`` fall a cycle after the port lowers it and raises ``single`` a cycle later, so grants of GATHER_LAG + 1 cycles (9 at GATHER_LAG = 8) meet the closed SRAM at the route. Each such cycle brings up to four lookups to two places, or to none when both SRAMs close together. The route answers every lookup that finds no place with status error. It keeps one queue of 16 entries per position of the cycle's four, since the replies may leave in any order, and each position receives at most one lookup in each of those cycles. Grants also stop while any queue holds four or more, so that a picker which ignores ``single`` cannot overflow one: after a queue reaches four, at most GATHER_LAG + 2 more lookups arrive, which is 14 of its 16 entries. The response merge takes an answered lookup into a return place that its buffer leaves empty, so these replies use the same transmit credit as the others.
+Items granted before ``single`` reaches the picker can outnumber the places that are left. The route sees ``sram_open`` fall a cycle after the port lowers it and raises ``single`` a cycle later, so grants of GATHER_LAG + 1 cycles (9 at GATHER_LAG = 8) meet the closed SRAM at the route. Each such cycle brings up to four lookups to two places, or to none when both SRAMs close together. The route answers every lookup that finds no place with status error. It keeps one queue of 16 entries per position of the cycle's four, since the replies may leave in any order, and each position receives at most one lookup in each of those cycles. Grants also stop while any queue holds four or more, so that a picker which ignores ``single`` cannot overflow one: after a queue reaches four, at most GATHER_LAG + 2 more lookups arrive, which is 14 of its 16 entries. The next answer waits in a register of the route, filled from the lowest-numbered queue that holds one, so the merge's take does not wait for the queue reads. The response merge takes an answered lookup into a return place that its buffer leaves empty, so these replies use the same transmit credit as the others.
 
 One SRAM in reset
 ~~~~~~~~~~~~~~~~~
@@ -863,7 +863,7 @@ Each domain has its own reset, synchronized to its clock and released after its 
 |                | runs only if all its operands were written after the reset                    |
 +----------------+-------------------------------------------------------------------------------+
 
-Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the receive framer with the write sides of the receive and note queues, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
+The core reset synchronizer has six copies of its last flop, all released in the same cycle, one each for the core, the receive link, the transmit link, each SRAM port and the register port, because a single flop for loads across the whole die left a route of 5.6 ns ahead of the receive queue's read side (run ``pnr-r10``). Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the receive framer with the write sides of the receive and note queues, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
 
 The SPI shifter has no clock while SCLK is idle, so it is reset by CS# high. At the register port's reset release, the management side loads its toggle record from the synchronized SPI-side toggle, so a transfer shifted in during the reset is never taken afterwards.
 

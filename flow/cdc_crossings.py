@@ -171,18 +171,18 @@ HANDSHAKES = (
 )
 
 # The last stage of a reset synchronizer is named after the reset it drives, so the three
-# stages are found by their shared arst net.
+# stages, and the core reset's five further copies of the last, are found by their shared arst net.
 RESETS = [
     crossing(f"{label} reset synchronizer", "reset", ("async", "mgmt_clk"), domain, r".", port="LSR",
-             net=inside(path) + "arst$", src=r"le_reset_sync\.sv", count=3, rtl=[rtl])
-    for label, domain, path, rtl in [
-        ("mgmt", "mgmt_clk", "u_shell.u_clocks.u_mgmt_rst", "le_clocks.u_mgmt_rst"),
-        ("core", "core_clk", "u_shell.u_clocks.u_core_rst", "le_clocks.u_core_rst"),
-        ("sram", "sram_clk", "u_shell.u_clocks.u_sram_rst", "le_clocks.u_sram_rst"),
-        ("SRAM port A", "sram_clk", "u_shell.u_clocks.u_sram_a_rst", "le_clocks.u_sram_a_rst"),
-        ("SRAM port B", "sram_clk", "u_shell.u_clocks.u_sram_b_rst", "le_clocks.u_sram_b_rst"),
-        ("receive", "rx_clk", "u_shell.u_link_rx.u_rx_rst", "le_link_rx.u_rx_rst"),
-        ("transmit", "tx_clk", "u_shell.u_link_tx.u_tx_rst", "le_link_tx.u_tx_rst")]
+             net=inside(path) + "arst$", src=r"le_reset_sync\.sv", count=flops, rtl=[rtl])
+    for label, domain, path, rtl, flops in [
+        ("mgmt", "mgmt_clk", "u_shell.u_clocks.u_mgmt_rst", "le_clocks.u_mgmt_rst", 3),
+        ("core", "core_clk", "u_shell.u_clocks.u_core_rst", "le_clocks.u_core_rst", 8),
+        ("sram", "sram_clk", "u_shell.u_clocks.u_sram_rst", "le_clocks.u_sram_rst", 3),
+        ("SRAM port A", "sram_clk", "u_shell.u_clocks.u_sram_a_rst", "le_clocks.u_sram_a_rst", 3),
+        ("SRAM port B", "sram_clk", "u_shell.u_clocks.u_sram_b_rst", "le_clocks.u_sram_b_rst", 3),
+        ("receive", "rx_clk", "u_shell.u_link_rx.u_rx_rst", "le_link_rx.u_rx_rst", 3),
+        ("transmit", "tx_clk", "u_shell.u_link_tx.u_tx_rst", "le_link_tx.u_tx_rst", 3)]
 ] + [
     crossing("board reset to the reset-request hold", "reset", "async", "mgmt_clk", r".", port="LSR",
              src=r"le_clocks\.sv"),

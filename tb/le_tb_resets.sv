@@ -20,7 +20,7 @@
 `else
 `define LE_RESET_RX       dut.u_shell.u_link_rx.rx_rst
 `define LE_RESET_TX       dut.u_shell.u_link_tx.tx_rst
-`define LE_RESET_CORE     dut.u_shell.u_clocks.core_rst
+`define LE_RESET_CORE     dut.u_shell.u_clocks.core_rst[0]
 `define LE_RESET_SRAM_A   dut.u_shell.u_clocks.sram_port_rst[0]
 `define LE_RESET_SRAM_B   dut.u_shell.u_clocks.sram_port_rst[1]
 `define LE_RESET_REGS     dut.u_shell.u_clocks.mgmt_rst

@@ -407,16 +407,31 @@ module le_route (
 `endif
   end
 
+  // the merge sees the next answer in a register, so its take does not wait for the queue
+  // reads and the choice between the four queues
+  logic    failed_load;
+  failed_t failed_next;
+
+  assign failed_load = !failed_valid || failed_pop;
+
   always_comb begin
-    failed_take  = '0;
-    failed_valid = |failed_any;
-    failed       = failed_head[3];
+    failed_take = '0;
+    failed_next = failed_head[3];
     for (int k = 3; k >= 0; k--)
       if (failed_any[k])
-        failed = failed_head[k];
+        failed_next = failed_head[k];
     for (int k = 0; k < 4; k++)
       if (failed_any[k] && (failed_any & 4'((1 << k) - 1)) == '0)
-        failed_take[k] = failed_pop;
+        failed_take[k] = failed_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      failed_valid <= 1'b0;
+    else if (failed_load)
+      failed_valid <= |failed_any;
+    if (failed_load)
+      failed <= failed_next;
   end
 
 `ifndef SYNTHESIS

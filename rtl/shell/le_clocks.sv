@@ -12,7 +12,7 @@ module le_clocks (
   output logic       pll_t_locked,
 
   output logic       mgmt_rst,
-  output logic       core_rst,
+  output logic [5:0] core_rst,
   output logic       sram_rst,
   output logic [1:0] sram_port_rst,
   output logic       rx_arst,
@@ -133,7 +133,10 @@ module le_clocks (
 
   // domain resets
   le_reset_sync u_mgmt_rst   (.clk(mgmt_clk), .arst(board_arst),     .rst(mgmt_rst));
-  le_reset_sync u_core_rst   (.clk(core_clk), .arst(core_request),   .rst(core_rst));
+  // the core reset drives the whole core and six shell units across the die, so each group
+  // takes a copy of its own: the core, the receive and transmit links, the SRAM ports and the
+  // register port
+  le_reset_sync #(.COPIES(6)) u_core_rst (.clk(core_clk), .arst(core_request), .rst(core_rst));
   le_reset_sync u_sram_rst   (.clk(sram_clk), .arst(sram_request),   .rst(sram_rst));
   le_reset_sync u_sram_a_rst (.clk(sram_clk), .arst(sram_a_request), .rst(sram_port_rst[0]));
   le_reset_sync u_sram_b_rst (.clk(sram_clk), .arst(sram_b_request), .rst(sram_port_rst[1]));

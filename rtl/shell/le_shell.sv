@@ -73,12 +73,15 @@ module le_shell
   logic       pll_s_locked, pll_t_locked;
   logic       mgmt_rst, sram_rst, rx_arst, tx_arst;
   logic [1:0] sram_port_rst;
+  logic [5:0] core_copies;
+
+  assign core_rst = core_copies[0];
   logic [4:0] reset_request;
 
   le_clocks u_clocks (
     .clk_25m, .rst_n, .reset_request,
     .sram_clk, .capture_clk, .core_clk, .mgmt_clk, .tx_eclk, .pll_s_locked, .pll_t_locked,
-    .mgmt_rst, .core_rst, .sram_rst, .sram_port_rst, .rx_arst, .tx_arst
+    .mgmt_rst, .core_rst(core_copies), .sram_rst, .sram_port_rst, .rx_arst, .tx_arst
   );
 
   // link
@@ -95,7 +98,7 @@ module le_shell
 
   le_link_rx u_link_rx (
     .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .partner_locked,
-    .core_clk, .core_rst, .core_drained, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
+    .core_clk, .core_rst(core_copies[1]), .core_drained, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
     .tx_clk, .tx_locked, .tx_epoch_gray, .note_valid, .note, .note_pop,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .snap_missed(rx_missed),
     .count_index(rx_index), .count_word(rx_word)
@@ -106,7 +109,7 @@ module le_shell
   le_link_tx u_link_tx (
     .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked, .tx_epoch_gray,
     .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
-    .core_clk, .core_rst, .txq_push, .txq_reply, .txq_epoch, .txq_room,
+    .core_clk, .core_rst(core_copies[2]), .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .snap_missed(tx_missed),
     .count_index(tx_index), .count_word(tx_word)
   );
@@ -153,7 +156,7 @@ module le_shell
   logic [1:0] sram_read, sram_write;
 
   le_sram_port u_sram_a (
-    .core_clk, .core_rst,
+    .core_clk, .core_rst(core_copies[3]),
     .req_push(sreq_push[0]), .req(sreq[0]), .req_room(sreq_room[0]), .open(sram_open[0]),
     .ret_valid(sret_valid[0]), .ret(sret[0]), .ret_pop(sret_pop[0]),
     .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[0]),
@@ -163,7 +166,7 @@ module le_shell
   );
 
   le_sram_port u_sram_b (
-    .core_clk, .core_rst,
+    .core_clk, .core_rst(core_copies[4]),
     .req_push(sreq_push[1]), .req(sreq[1]), .req_room(sreq_room[1]), .open(sram_open[1]),
     .ret_valid(sret_valid[1]), .ret(sret[1]), .ret_pop(sret_pop[1]),
     .sram_clk, .capture_clk, .sram_clk_rst(sram_rst), .port_rst(sram_port_rst[1]),
@@ -175,12 +178,12 @@ module le_shell
   // register port
   logic [4:0] status_bits;
 
-  assign status_bits = {pll_t_locked, pll_s_locked, tx_locked, rx_locked, !core_rst};
+  assign status_bits = {pll_t_locked, pll_s_locked, tx_locked, rx_locked, !core_copies[5]};
 
   le_regs #(.LINK_COUNTERS(8)) u_regs (
     .mgmt_clk, .mgmt_rst, .image_flow(flow_image), .status_in(status_bits), .reset_request, .irq_n,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
-    .core_clk, .core_rst, .cmd_valid, .cmd, .cmd_done, .rsp, .snap_req, .snap_done,
+    .core_clk, .core_rst(core_copies[5]), .cmd_valid, .cmd, .cmd_done, .rsp, .snap_req, .snap_done,
     .core_count_index(count_index), .core_count_word(count_word),
     .link_snap_req, .link_snap_done, .link_count_index, .link_count_word, .link_count_missed,
     .sram_clk, .sram_read, .sram_write
