@@ -116,6 +116,12 @@ FAULTS = {
         "    room_ok    <= rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
         "    room_ok    <= 1'b1 || rxq_room >= (RXQ_DEPTH_LOG2+1)'(RXQ_NEEDED + 1)",
         ["+full", "+outstanding=400"]),
+    # a note room margin near the queue's depth refuses frames that ordinary traffic sends
+    "note_room_overstated": (
+        "rtl/shell/le_link_rx_framer.sv",
+        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 2);",
+        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 20);",
+        ["+ppm=50"]),
     "judged_a_cycle_late": (
         "rtl/shell/le_link_rx_delay.sv",
         "    judge_soon <= !rst && state == JUDGE && timer == 6'(JUDGE_AFTER - 3);",

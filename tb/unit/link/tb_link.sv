@@ -18,10 +18,11 @@ module tb_link;
   real         ui_host;
 
   // faults: request transmissions to corrupt or cut, reply frames to treat as bad or lose,
-  // and the request transmission that starts the line noise
+  // and the request transmission from which the line noise may start
   // The places are those of a run of 900 requests, scaled down for a shorter run and kept
   // in order, so that a short run applies every fault too.
-  localparam int FULL_RUN = 900;
+  localparam int FULL_RUN     = 900;
+  localparam int SHORTEST_RUN = 40;
 
   int bad_request_send;
   int cut_request_send;
@@ -271,6 +272,12 @@ module tb_link;
   int noise_words;
   bit noise_done, noise_retrained;
 
+  // The noise comes after the reply faults have been repaired and the directed timeout case
+  // has run, while a new reply frame is on its way in. The host loses that frame, so the
+  // exchange always has a frame to drop. A short run can answer every request before then,
+  // so one request is kept back until the noise is armed.
+  localparam int NOISE_KEPT = 1;
+
   // new request frames wait while the directed timeout case holds the notes
   bit requests_held;
   bit rewind_checked, glitch_checked, timeout_checked;
@@ -282,6 +289,7 @@ module tb_link;
   // case's frames carry one request each, and the host keeps back three requests for them,
   // starting the noise early if a short run would otherwise stop before it.
   localparam int NAK_QUIET = 200;
+  localparam int NAK_KEPT  = 3;
 
   typedef enum {NAK_WAIT, NAK_SETTLE, NAK_FIRST, NAK_ACKED, NAK_QUIET_WAIT, NAK_WITHHOLD, NAK_GAP, NAK_GAP_WAIT,
                 NAK_DONE} nak_step_t;
@@ -312,11 +320,13 @@ module tb_link;
 
   // requests a new frame may take
   function automatic int frame_room();
+    int left;
     if (nak_step == NAK_DONE)
       return slots;
     if (nak_step != NAK_WAIT)
       return 1;
-    return (request_total - 3 - requests_made < slots) ? request_total - 3 - requests_made : slots;
+    left = request_total - NAK_KEPT - requests_made - ((noise_armed() || noise_done) ? 0 : NOISE_KEPT);
+    return (left < slots) ? left : slots;
   endfunction
 
   task automatic nak_case_step();
@@ -378,8 +388,8 @@ module tb_link;
         ht_train_position = 0;
         h_send_seq        = h_base;
         $display("%0t host transmit back in training", $time);
-      end else if ((h_data_sends >= noise_send || (requests_made + 3 >= request_total && h_base == h_next_seq && outstanding != 0))
-                   && !noise_done) begin
+      end else if ((h_data_sends >= noise_send || requests_made + NAK_KEPT >= request_total)
+                   && noise_armed() && new_reply_arriving() && !noise_done) begin
         noise_done  = 1'b1;
         noise_time  = $realtime;
         noise_words = NOISE_WORDS - 1;
@@ -588,7 +598,15 @@ module tb_link;
   int                 hr_frame_words, hr_frame_index;
   logic [FRAME_W-1:0] hr_frame;
   int                 hr_accepted, hr_bad, hr_discarded, hr_lost, full_reply_frames;
-  bit                 hr_bad_done, hr_lost_done, hr_bad_resent;
+  bit                 hr_bad_done, hr_lost_done, hr_bad_resent, hr_lost_resent;
+
+  function automatic bit noise_armed();
+    return hr_bad_resent && hr_lost_resent && timeout_checked && !requests_held;
+  endfunction
+
+  function automatic bit new_reply_arriving();
+    return hr_in_frame && hr_frame_words == TX_FRAME_WORDS && hr_frame[FRAME_W-9 -: 8] == 8'(hr_expected);
+  endfunction
 
   task automatic host_take_word();
     logic [TX_WORD_W-1:0] word;
@@ -703,6 +721,8 @@ module tb_link;
       check(host_nak_lost || retrained_since(bad_reply_time) || $realtime - bad_reply_time < NAK_BOUND * 4.0 * ui_device,
             "a bad reply frame is resent on the nak");
     end
+    if (header.seq == 8'(lost_reply_seq) && hr_lost_done)
+      hr_lost_resent = 1'b1;
     hr_accepted++;
     hr_expected = mod256(hr_expected + 1);
     h_last_good = header.seq;
@@ -1054,11 +1074,17 @@ module tb_link;
         rewound = rewound || (u_tx.u_fabric.u_framer.rewind && !u_tx.u_fabric.u_framer.timeout);
       end
       release u_tx.u_fabric.u_framer.note_pop;
-      requests_held = 1'b0;
       if (!rewound) begin
         check(u_tx.u_fabric.u_framer.timeout, "the replay timeout fires with every note held");
         timeout_checked = 1'b1;
       end
+
+      // Every reply frame acknowledged during the hold left a note of its own, and each takes
+      // about ten cycles once released. New request frames are kept back until the queue is
+      // empty, because their notes would otherwise fill it and frames would be refused for room.
+      while (note_valid)
+        @(negedge tx_clk);
+      requests_held = 1'b0;
     end
   end
 
@@ -1088,6 +1114,19 @@ module tb_link;
     lost_reply_seq   = scaled(30, bad_reply_seq + 1);
     $display("seed %0d, %0s frames, %0d requests, host clock %0.1f ppm",
              seed, flow ? "flow" : "L2", request_total, host_ppm);
+
+    // A short run puts its reply faults on reply frames 1 and 2, and the noise needs a new
+    // reply frame after both resends. Below 40 requests the replies of some seeds fit in too
+    // few frames, and the run would wait for the noise until it timed out.
+    if (request_total < SHORTEST_RUN)
+      $fatal(1, "refused: %0d requests, the fault schedule needs at least %0d", request_total, SHORTEST_RUN);
+
+    // full frames wait until the outstanding limit has been reached, besides the requests kept
+    // back for the noise and the nak case, which a shorter run never does
+    if (full && request_total < outstanding_max + NOISE_KEPT + NAK_KEPT)
+      $fatal(1, "refused: +full with %0d requests, fewer than the %0d outstanding it waits for and %0d kept back",
+             request_total, outstanding_max, NOISE_KEPT + NAK_KEPT);
+
     void'($urandom(seed));
     ui_host = ui_device * (1.0 - host_ppm * 1.0e-6);
 
@@ -1174,7 +1213,7 @@ module tb_link;
       end
       check(full_reply_frames >= 4, "the replies of the buffered requests leave in full frames");
     end
-    check(hr_bad_done && hr_bad_resent && hr_lost_done && cut_done && noise_done && h_resends_of_bad == 1, "every fault was applied");
+    check(hr_bad_done && hr_bad_resent && hr_lost_done && hr_lost_resent && cut_done && noise_done && h_resends_of_bad == 1, "every fault was applied");
     check(rewind_checked, "the directed rewind case was applied");
     check(glitch_checked, "the directed lock case was applied");
     check(timeout_checked, "the directed timeout case was applied");
