@@ -723,7 +723,7 @@ Each of the 16 queues holds 16 entries in distributed RAM and accepts two writes
 
 Each queue is split in two. The head store keeps the arrival stamps and same-bucket flags in distributed RAM, and in registers the read pointer, the occupancy and the stamps of the head and of the head that a pop would leave. It holds no key bits. The 16 head stores sit with the picker in the grant block in the middle of the die. The entry store holds the keys, tags, buckets and the rest of each entry beside its bank, whose fetch registers it feeds.
 
-A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and the stage drives four registers instead of 16 stores spread over the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision. The hash lanes and the token register send each entry's bank decoded as well as binary, one bit per bank, so each queue's arrivals and room are tested from register bits of that queue alone, without a bank compare after the long wire from the lanes.
+A request that a lane hands over in cycle c waits in the input stage in c + 1, is written into its head store in c + 2, and can be granted from c + 3. The stage reaches the entry stores through one register per quarter of the die (banks 0, 1, 4, 5 top left, 2, 3, 6, 7 top right, 8, 9, 12, 13 bottom left and 10, 11, 14, 15 bottom right) and a second register beside each store, so an entry is written into its entry store in c + 3, a cycle after its head store, and the stage drives four registers instead of 16 stores spread over the die. The input stage keeps each queue's tail and compares the first arriving entry with it, so each head store takes only the write bits and the same-bucket flags from the stage and registers them beside itself. Every head store counts write cycles in its own copy of the stamp. The input stage counts each queue's load from the entries it accepts and the pop commands it sees, so no queue state is gathered across the die for the stall decision. It registers the pop commands again before it counts them, because the head stores lie across the grant block from it, and its room test takes off only the pops of two cycles before. A queue popped in the current cycle is therefore judged up to two entries fuller than it is, which costs up to two of its 16 places while it is being served, and the route from a head store to the stall decision ends in a register (run ``pnr-r10``). The hash lanes and the token register send each entry's bank decoded as well as binary, one bit per bank, so each queue's arrivals and room are tested from register bits of that queue alone, without a bank compare after the long wire from the lanes.
 
 Dispatch picker
 ~~~~~~~~~~~~~~~

@@ -178,27 +178,41 @@ module le_dispatch
 
   // admission
   // each queue's load is counted here from the lanes and the pop commands, so that no queue
-  // state is gathered across the die. Pops are seen a cycle late, so the count exceeds the
-  // load by last cycle's pops, and the room tests take those off again. The entry stores
-  // follow the head stores a cycle later in both writes and pops, so the head stores' room
-  // is theirs as well. Only lane entries can arrive while enq_ready is high, and only a token
-  // while it is low.
+  // state is gathered across the die. The pop commands are registered again here before
+  // they are counted, because the head stores lie across the grant block from this logic.
+  // The count therefore exceeds the load by the pops of the last two cycles, and the room
+  // tests take off only the older of them, so a queue popped in this cycle is judged up to
+  // two entries fuller than it is. The entry stores follow the head stores a cycle later in
+  // both writes and pops, so the head stores' room is theirs as well. Only lane entries can
+  // arrive while enq_ready is high, and only a token while it is low.
+  localparam int LOAD_W = 20;
 
   // thermometer moved up by the arrivals and down by the pops
-  function automatic logic [18:1] moved(input logic [18:1] at_least, input logic [1:0] up,
-                                        input logic [1:0] down);
-    logic [20:-1] wide;
+  function automatic logic [LOAD_W:1] moved(input logic [LOAD_W:1] at_least,
+                                            input logic [1:0] up, input logic [1:0] down);
+    logic [LOAD_W+2:-1] wide;
     wide = {2'b00, at_least, 2'b11};
     case (int'(down) - int'(up))
-      -2:      return wide[16:-1];
-      -1:      return wide[17:0];
-      1:       return wide[19:2];
-      2:       return wide[20:3];
+      -2:      return wide[LOAD_W-2:-1];
+      -1:      return wide[LOAD_W-1:0];
+      1:       return wide[LOAD_W+1:2];
+      2:       return wide[LOAD_W+2:3];
       default: return at_least;
     endcase
   endfunction
 
-  logic [15:0][18:1] load;
+  logic [15:0] pop_seen, pair_seen;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      pop_seen  <= '0;
+      pair_seen <= '0;
+    end else begin
+      pop_seen  <= pop_command;
+      pair_seen <= pop_pair;
+    end
+
+  logic [15:0][LOAD_W:1] load;
   logic [15:0]       lane_room, token_room, lane_one, still_one;
   logic              token_waiting;
 
@@ -210,12 +224,12 @@ module le_dispatch
 
     assign lanes  = {enq_hit[1][b], enq_hit[0][b]};
     assign token  = tok_hit[b];
-    assign popped = pop_command[b] ? 2'd1 + 2'(pop_pair[b]) : 2'd0;
+    assign popped = pop_seen[b] ? 2'd1 + 2'(pair_seen[b]) : 2'd0;
 
     // room for two and for one after k arrivals
     for (genvar k = 0; k < 3; k++) begin : after
-      assign two_after[k] = pop_pair[b] ? !load[b][17-k] : pop_command[b] ? !load[b][16-k] : !load[b][15-k];
-      assign one_after[k] = pop_pair[b] ? !load[b][18-k] : pop_command[b] ? !load[b][17-k] : !load[b][16-k];
+      assign two_after[k] = pair_seen[b] ? !load[b][17-k] : pop_seen[b] ? !load[b][16-k] : !load[b][15-k];
+      assign one_after[k] = pair_seen[b] ? !load[b][18-k] : pop_seen[b] ? !load[b][17-k] : !load[b][16-k];
     end
 
     assign lane_room[b]  = &lanes ? two_after[2] : |lanes ? two_after[1] : two_after[0];
@@ -232,16 +246,17 @@ module le_dispatch
         load[b] <= moved(load[b], arriving, popped);
 
 `ifndef SYNTHESIS
-    // count against the entries held, written or staged, plus last cycle's pops
-    int held;
+    // count against the entries held, written or staged, plus the pops of the last two cycles
+    int held, commanded;
 
     assign held = $countones(grant.bank[b].head.level) + $countones(grant.bank[b].head.write)
                   + $countones(stage[b]);
+    assign commanded = pop_command[b] ? 1 + int'(pop_pair[b]) : 0;
 
     always_ff @(posedge clk)
-      if (!rst && $countones(load[b]) != held + int'(popped))
-        $error("admission counts %0d in queue %0d, which holds %0d and popped %0d",
-               $countones(load[b]), b, held, popped);
+      if (!rst && $countones(load[b]) != held + commanded + int'(popped))
+        $error("admission counts %0d in queue %0d, which holds %0d and popped %0d and %0d",
+               $countones(load[b]), b, held, commanded, popped);
 `endif
   end
 

@@ -3,7 +3,7 @@ module le_dispatch_tb;
 
   parameter int KEY_W     = 60;
   parameter int FETCH_LAT = 2;
-  parameter int ADMIT_LAG = 2;
+  parameter int ADMIT_LAG = 3;
 
   // an entry accepted in cycle c can be granted from c + GRANT_LAT, a grant in G shows on the
   // fetch outputs in G + FETCH_LAT, and enq_ready in cycle t counts the pops of grants up to

@@ -44,10 +44,10 @@ mutants=(
   "rtl/core/le_bank_queue_head.sv|s/assign pair_after\[k\]       = ahead_flag\[k+1\] \&\& kept\[k+2\];/assign pair_after[k] = ahead_flag[k+1] \&\& kept[k+1];/"
   "rtl/core/le_dispatch.sv|s/assign follows\[l\] = tail_lookup\[b\] \&\& /assign follows[l] = /"
   "rtl/core/le_bank_queue_head.sv|s/.enable (enable), .low (state_stay)/.enable (1'b1), .low (state_stay)/"
-  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : pop_command\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : pop_command[b] ? !load[b][17-k] : !load[b][16-k]/"
+  "rtl/core/le_dispatch.sv|s/? !load\[b\]\[17-k\] : pop_seen\[b\] ? !load\[b\]\[16-k\] : !load\[b\]\[15-k\]/? !load[b][18-k] : pop_seen[b] ? !load[b][17-k] : !load[b][16-k]/"
   "rtl/core/le_dispatch.sv|s/enq_ready <= !token_waiting \&\& /enq_ready <= /"
   "rtl/core/le_dispatch.sv|s/.stage       (stage),/.stage       (arrival),/"
-  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(pop_command[b]))/"
+  "rtl/core/le_dispatch.sv|s/moved(load\[b\], arriving, popped)/moved(load[b], arriving, 2'(pop_seen[b]))/"
   "rtl/core/le_dispatch_grant.sv|s/.stage_any   (stage_any),/.stage_any   (|stage[b]),/"
   "rtl/core/le_bank_queue.sv|s/if (stage\[l\])/if (stage[0])/"
   "rtl/core/le_picker.sv|s/default:       init\[n\] = a \&\& (!b || (c \&\& d));/default:       init[n] = a;/"
@@ -59,7 +59,7 @@ mutants=(
   "rtl/core/le_picker.sv|s/.b (single), .c (half\[0\]\[1\])/.b (!single), .c (half[0][1])/"
   "rtl/core/le_bank_queue_head.sv|s/assign written    = |write;/assign written    = |stage;/"
   "rtl/core/le_bank_queue.sv|s/held_odd  <= read_ptr\[0\];/held_odd  <= !read_ptr[0];/"
-  "rtl/core/le_dispatch.sv|s/tok_ready <= token_waiting \&\& (enq_ready ? lane_one\[tok_bank\] : still_one\[tok_bank\]);/tok_ready <= token_waiting;/"
+  "rtl/core/le_dispatch.sv|s/tok_ready <= !tok_ready \&\& |(tok_hit \& (enq_ready ? lane_one : still_one));/tok_ready <= !tok_ready \&\& |tok_hit;/"
   "rtl/core/le_bank_queue.sv|s/      fetch      <= 1'b0;/      fetch      <= pop_command;/"
 )
 
