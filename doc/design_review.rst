@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R22 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -109,11 +109,26 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - moderate
      - While one SRAM is in reset, the permission follows the open SRAM's room alone, with the two-item cap of R18, and the specification states the rate that one SRAM carries during the reset.
      - covered: with one SRAM held in reset for 2.03 us at the full L2 rate, 168 replies left during the reset (82.7 per us) and the worst latency of a request across it was 1,960 ns (run ``sim-resets``, l2-sram-a-hold and l2-sram-b-hold)
+   * - R20
+     - SRAM B is in reset and the picker grants under ``single``, booking SRAM A alone. A write token is granted 1 to 7 cycles before ``sram_open`` of B rises. B becomes usable a cycle after it rises, ``single`` falls a cycle later, and the picker grants two fetches a cycle again with both SRAMs booked. The token's bank write then reaches the route while B is open but was not booked at the token's grant, so ``write_to`` leaves B out and ``owes`` of B is set with no close. From the next cycle B takes no lookup, and the cycles granted without ``single`` since the reopen reach the route with places for two lookups, so up to two lookups a cycle are answered with status error. These lookups were granted after the reset had ended, with one SRAM open, which the rule of the result path excludes.
+     - fault
+     - Keep ``single`` and the one-SRAM permission until every cycle granted without the reopened SRAM's booking has passed the route, which is GATHER_LAG + 1 cycles after it becomes usable, so that a write token granted during the reset sets ``owes`` before any cycle granted without the cap arrives. The core unit testbench accepts every error reply in its SRAM reset rounds, so it should count the lookups answered at the route by grant cycle as well.
+     - not yet covered; the route testbench ``tb/unit/route/run.sh +token=n`` fails for n of 1 to 7 and passes without a token and for n = 8, and it passes for every n on a copy of the route that holds ``single`` so
+   * - R21
+     - A retrain starts (``retrain_start``) in the cycle the transmit framer takes the first acknowledgement of the new epoch, or in one of the two cycles after. The note was current when taken, so ``ack_exchange`` is set and the exchange is made even though the epoch has just advanced again. ``exchange_q`` then clears ``exchange_due`` a cycle after ``retrain_start`` set it, so the new epoch never waits for an exchange of its own. The stale exchange scans the map before the notes queued behind its acknowledgement are applied, and the TAGS note of the frame that carried the acknowledgement (accepted in the old epoch) sets its tags after the scan. Those requests are answered in the old epoch, whose replies the framer now drops, and no later exchange owes them, so they get no reply until another retrain.
+     - fault
+     - Clear ``exchange_due`` only at an exchange of the epoch then current, for example by keeping the epoch of the exchange's note and comparing it with ``epoch`` at ``exchange_q``, so that ``retrain_start`` always leads to an exchange in the new epoch.
+     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, and passes on a copy of the framer with the fix above
+   * - R22
+     - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, ``failed_backlog`` and ``allow`` each add a register, so grants stop three cycles after the push and 11 more lookups reach the queue, not GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
+     - weakness
+     - Make the check FAILED_HOLD + GATHER_LAG + 3 at most 16, and give the same count in the result path section of the specification.
+     - not yet covered; the route testbench's fill case (``+fill +cap_unchecked``) reaches 15 of 16 entries without an overflow at GATHER_LAG = 8
 
 Changes since the review
 ------------------------
 
-The design departs from the reviewed plan in the points below. The points up to the dispatch's head blocks were read once more, together with the plan's grant loop placement, in the review that found R18 and R19. That review found the placement sound in every case it worked (an entry reaching an empty queue, a flagged partner arriving a cycle later, the two-entry stall rule, a core reset, and the per-bank limit with the fetch at G + 2), with one narrow margin: an entry reaching an empty queue is written into its entry store only one cycle before the pop command reads it, which the dispatch's unit testbench now asserts (run ``dispatch-unit``). The points after the head blocks were checked by the runs named, but they have not had a review of their own.
+The design departs from the reviewed plan in the points below. The points up to the dispatch's head blocks were read once more, together with the plan's grant loop placement, in the review that found R18 and R19. That review found the placement sound in every case it worked (an entry reaching an empty queue, a flagged partner arriving a cycle later, the two-entry stall rule, a core reset, and the per-bank limit with the fetch at G + 2), with one narrow margin: an entry reaching an empty queue is written into its entry store only one cycle before the pop command reads it, which the dispatch's unit testbench now asserts (run ``dispatch-unit``). The points after the head blocks were checked by the runs named, and the review described after the list, which found R20 to R22, read them.
 
 - Every lookup result, misses and errors included, passes through an SRAM request queue, so the response merge has one input per SRAM.
 - The host's outstanding limit is 144 instead of 192, and the per-bank limit for distinct buckets is 72 M/s.
@@ -138,3 +153,19 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The receive framer sets no nak for a duplicate request frame, one whose number is 1 to 16 behind the expected one, because the old rule kept the host resending after a core reset's retrain (run ``link-naks``).
 - The transmit framer holds a note that it has taken through a transmit reset and applies it after, because a dropped acknowledgement left its tags in the map (run ``sim-full-r7``).
 - The images are routed with router1, because router2 did not converge on the head's congestion around the grant block (run ``pnr-r9``).
+- The hash lanes and the token register send their banks decoded, one bit per bank (``enq_hit``, ``tok_hit``), so that the dispatch's arrival and room tests start from a register of their own queue.
+
+Review of the later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth review read the RTL of each point after the head blocks and worked these cases through it: a tag reused at once after its acknowledgement, two acknowledgements back to back, an exchange while clears are pending, a transmit reset in each state of the transmit framer (training, mid-frame, either acknowledgement stage, the wait for the exchange, the scan and the owed replies), an SRAM closing in the cycle ``single`` rises, an SRAM reopening with a write token on its way, a duplicate request frame across an epoch change, and a token meeting lane entries. It found no fault in these cases apart from R20 to R22. Three points need a note.
+
+- A transmit reset cannot make a held acknowledgement into an exchange, because the framer's reset lasts at least three cycles and ``note_q_current`` falls in the first. A reset of one cycle would meet the case of R21.
+- A duplicate of another epoch sets no nak. This follows the interface document, but the specification's list of discards that count includes a frame whose epoch is another, so that list should name the exception.
+- The transmit framer's window check is skipped while framing is stopped, so an acknowledgement held through a transmit reset is applied without a check in simulation. It was checked here by reading only.
+
+The shell lock's netlist rules were read. Every LUT they insert is a buffer of one input or a constant, so the logic is unchanged, and the routed crossing and hold checks take their paths from the nextpnr report and the SDF, which contain those LUTs. The rules treat data inputs only. That clock enables and resets need no rule rests on the identical shells of run ``pnr-r9``.
+
+The newest change, in which the hash lanes and the token register send their banks decoded (``enq_hit``, ``tok_hit``), was proven equivalent to the decode it replaced. An induction from a reset shows that each hit vector equals the decode of its bank and valid flag, and a sequential equivalence check with state matched by name shows the dispatch equal to the dispatch of the commit before, for 60-bit and 4-bit keys (``tests/cases/bank_hits/run.sh``, about 25 minutes). The check failed as it should with the token's one-cycle ready rule removed, and the induction failed with the lane's valid dropped from its decode and with the token's bank taken from the wrong register.
+
+Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.

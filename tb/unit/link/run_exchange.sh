@@ -1,0 +1,16 @@
+#!/bin/bash
+# usage: tb/unit/link/run_exchange.sh
+# the transmit framer alone, with a retrain meeting the exchange's acknowledgement
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+cd "$root"
+out=build/link/tb_framer_exchange
+mkdir -p "$out"
+
+verilator --binary --timing -j 2 -Wno-fatal --top-module tb_framer_exchange -Mdir "$out/obj" -o tb_framer_exchange \
+  tb/unit/link/lint.vlt rtl/le_pkg.sv rtl/shell/le_link_pkg.sv rtl/common/le_block_ram.sv rtl/common/le_lutram.sv \
+  rtl/shell/le_crc32.sv rtl/shell/le_link_tag_map.sv rtl/shell/le_link_tx_framer.sv tb/unit/link/tb_framer_exchange.sv \
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
+"$out/obj/tb_framer_exchange" "$@"
