@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R22 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +124,16 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - weakness
      - Make the check FAILED_HOLD + GATHER_LAG + 3 at most 16, and give the same count in the result path section of the specification.
      - not yet covered; the route testbench's fill case (``+fill +cap_unchecked``) reaches 15 of 16 entries without an overflow at GATHER_LAG = 8
+   * - R23
+     - After an exchange the map owes many tags, and their error replies pass one a cycle through the transmit framer's intake register into the staging ring. A retrain then empties the intake register and the ring, but not the map's queue of owed rows, so while the framer waits for the next exchange the intake register takes owed tags again and the ring fills with error replies. The next exchange resets the owed rows and scans the map, which still holds those tags, and the replies staged before the exchange go out as well, so each of those tags is answered twice in the new epoch. The host sees a reply for a tag it no longer has outstanding, or takes it as the reply to a new request with that tag, and the map, which inverts a tag's bit at every clear, is left with that bit wrong.
+     - fault
+     - Take no owed tag into the intake register while ``exchange_due`` is high, so that the ring holds no error reply at an exchange, or empty the owed rows at ``retrain_start`` as well as at the exchange.
+     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh +owed`` places four tags twice after the second exchange, and passes on a copy of the framer that takes no owed tag while ``exchange_due`` is high
 
 Changes since the review
 ------------------------
 
-The design departs from the reviewed plan in the points below. The points up to the dispatch's head blocks were read once more, together with the plan's grant loop placement, in the review that found R18 and R19. That review found the placement sound in every case it worked (an entry reaching an empty queue, a flagged partner arriving a cycle later, the two-entry stall rule, a core reset, and the per-bank limit with the fetch at G + 2), with one narrow margin: an entry reaching an empty queue is written into its entry store only one cycle before the pop command reads it, which the dispatch's unit testbench now asserts (run ``dispatch-unit``). The points after the head blocks were checked by the runs named, and the review described after the list, which found R20 to R22, read them.
+The design departs from the reviewed plan in the points below. The points up to the dispatch's head blocks were read once more, together with the plan's grant loop placement, in the review that found R18 and R19. That review found the placement sound in every case it worked (an entry reaching an empty queue, a flagged partner arriving a cycle later, the two-entry stall rule, a core reset, and the per-bank limit with the fetch at G + 2), with one narrow margin: an entry reaching an empty queue is written into its entry store only one cycle before the pop command reads it, which the dispatch's unit testbench now asserts (run ``dispatch-unit``). The points after the head blocks were checked by the runs named, and the review described after the list, which found R20 to R23, read them.
 
 - Every lookup result, misses and errors included, passes through an SRAM request queue, so the response merge has one input per SRAM.
 - The host's outstanding limit is 144 instead of 192, and the per-bank limit for distinct buckets is 72 M/s.
@@ -158,7 +163,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fourth review read the RTL of each point after the head blocks and worked these cases through it: a tag reused at once after its acknowledgement, two acknowledgements back to back, an exchange while clears are pending, a transmit reset in each state of the transmit framer (training, mid-frame, either acknowledgement stage, the wait for the exchange, the scan and the owed replies), an SRAM closing in the cycle ``single`` rises, an SRAM reopening with a write token on its way, a duplicate request frame across an epoch change, and a token meeting lane entries. It found no fault in these cases apart from R20 to R22. Three points need a note.
+The fourth review read the RTL of each point after the head blocks and worked these cases through it: a tag reused at once after its acknowledgement, two acknowledgements back to back, an exchange while clears are pending, a retrain while owed error replies leave, a transmit reset in each state of the transmit framer (training, mid-frame, either acknowledgement stage, the wait for the exchange, the scan and the owed replies), an SRAM closing in the cycle ``single`` rises, an SRAM reopening with a write token on its way, a duplicate request frame across an epoch change, and a token meeting lane entries. It found no fault in these cases apart from R20 to R23. Three points need a note.
 
 - A transmit reset cannot make a held acknowledgement into an exchange, because the framer's reset lasts at least three cycles and ``note_q_current`` falls in the first. A reset of one cycle would meet the case of R21.
 - A duplicate of another epoch sets no nak. This follows the interface document, but the specification's list of discards that count includes a frame whose epoch is another, so that list should name the exception.
@@ -168,4 +173,4 @@ The shell lock's netlist rules were read. Every LUT they insert is a buffer of o
 
 The newest change, in which the hash lanes and the token register send their banks decoded (``enq_hit``, ``tok_hit``), was proven equivalent to the decode it replaced. An induction from a reset shows that each hit vector equals the decode of its bank and valid flag, and a sequential equivalence check with state matched by name shows the dispatch equal to the dispatch of the commit before, for 60-bit and 4-bit keys (``tests/cases/bank_hits/run.sh``, about 25 minutes). The check failed as it should with the token's one-cycle ready rule removed, and the induction failed with the lane's valid dropped from its decode and with the token's bank taken from the wrong register.
 
-Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.
+Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21 and R23, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.

@@ -39,6 +39,17 @@ module tb_framer_exchange;
     if (note_pop)
       void'(notes.pop_front());
 
+  task automatic send_tags(input logic [3:0] epoch, input int first);
+    note_t entry;
+    entry           = '0;
+    entry.kind      = NOTE_TAGS;
+    entry.epoch     = epoch;
+    entry.tag_valid = 4'b1111;
+    for (int t = 0; t < 4; t++)
+      entry.tags[10*t +: 10] = 10'(first + t);
+    notes.push_back(entry);
+  endtask
+
   task automatic send_ack(input logic [3:0] epoch);
     note_t entry;
     entry       = '0;
@@ -72,6 +83,28 @@ module tb_framer_exchange;
       if (wrong <= 3)
         $display("lock lost %0d cycles after the queueing: exchange wait ended at epoch %0d by an acknowledgement of epoch %0d",
                  offset_now, dut.epoch, taken_epoch);
+    end
+  end
+
+  // error replies placed in new frames, per tag, since the last exchange
+  int placed [1024];
+  int repeated = 0;
+
+  always @(posedge clk) begin
+    if (dut.exchange)
+      foreach (placed[t])
+        placed[t] = 0;
+    for (int k = 0; k < 2; k++) begin
+      reply_t slot;
+      slot = k == 0 ? dut.slot_first : dut.slot_second;
+      if (dut.filling && k < int'(dut.slots_taken) && slot.status == ST_ERROR) begin
+        placed[slot.tag]++;
+        if (placed[slot.tag] == 2) begin
+          repeated++;
+          if (repeated <= 3)
+            $display("tag %0d placed twice with status error in the frames of epoch %0d", slot.tag, dut.epoch);
+        end
+      end
     end
   end
 
@@ -118,6 +151,42 @@ module tb_framer_exchange;
     repeat (5) @(posedge clk);
   endtask
 
+  // with +owed, 40 tags are set and owed at an exchange, and a retrain comes while their error
+  // replies leave; after the next exchange each tag must be placed once
+  task automatic owed_across_retrain();
+    int waited;
+    for (int first = 0; first < 40; first += 4)
+      send_tags(dut.epoch, first);
+    wait_exchange();
+    rx_locked <= 1'b0;
+    repeat (30) @(posedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    wait_exchange();
+    waited = 0;
+    while (placed[0] == 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (10) @(posedge clk);
+
+    rx_locked <= 1'b0;
+    repeat (30) @(posedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    repeat (40) @(posedge clk);
+    wait_exchange();
+    repeat (600) @(posedge clk);
+
+    $display("framer_exchange: %0d tags placed twice after a retrain during the error replies", repeated);
+    if (placed.sum() == 0)
+      $fatal(1, "framer_exchange: no error reply placed, so the case was not reached");
+    if (repeated > 0)
+      $fatal(1, "framer_exchange: FAILED");
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -125,6 +194,8 @@ module tb_framer_exchange;
     partner_locked <= 1'b1;
     wait_framing();
     repeat (20) @(posedge clk);
+    if ($test$plusargs("owed"))
+      owed_across_retrain();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch",
