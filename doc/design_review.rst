@@ -118,7 +118,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A retrain starts (``retrain_start``) in the cycle the transmit framer takes the first acknowledgement of the new epoch, or in one of the two cycles after. The note was current when taken, so ``ack_exchange`` is set and the exchange is made even though the epoch has just advanced again. ``exchange_q`` then clears ``exchange_due`` a cycle after ``retrain_start`` set it, so the new epoch never waits for an exchange of its own. The stale exchange scans the map before the notes queued behind its acknowledgement are applied, and the TAGS note of the frame that carried the acknowledgement (accepted in the old epoch) sets its tags after the scan. Those requests are answered in the old epoch, whose replies the framer now drops, and no later exchange owes them, so they get no reply until another retrain.
      - fault
      - Clear ``exchange_due`` only at an exchange of the epoch then current, for example by keeping the epoch of the exchange's note and comparing it with ``epoch`` at ``exchange_q``, so that ``retrain_start`` always leads to an exchange in the new epoch.
-     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, and passes on a copy of the framer with the fix above
+     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, and passes on a copy of the framer that keeps the exchange's epoch as above
    * - R22
      - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, ``failed_backlog`` and ``allow`` each add a register, so grants stop three cycles after the push and 11 more lookups reach the queue, not GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
      - weakness
@@ -167,10 +167,10 @@ The fourth review read the RTL of each point after the head blocks and worked th
 
 - A transmit reset cannot make a held acknowledgement into an exchange, because the framer's reset lasts at least three cycles and ``note_q_current`` falls in the first. A reset of one cycle would meet the case of R21.
 - A duplicate of another epoch sets no nak. This follows the interface document, but the specification's list of discards that count includes a frame whose epoch is another, so that list should name the exception.
-- The transmit framer's window check is skipped while framing is stopped, so an acknowledgement held through a transmit reset is applied without a check in simulation. It was checked here by reading only.
+- The transmit framer's window check is skipped while framing is stopped, so an acknowledgement held through a transmit reset is applied without that check. The transmit framer testbench's ``+treset`` case forces a transmit reset of three cycles at chosen offsets from an acknowledgement whose frame reuses the acknowledged tags, and the map's own checks pass on the head and fail on a copy of the framer that drops the held note.
 
 The shell lock's netlist rules were read. Every LUT they insert is a buffer of one input or a constant, so the logic is unchanged, and the routed crossing and hold checks take their paths from the nextpnr report and the SDF, which contain those LUTs. The rules treat data inputs only. That clock enables and resets need no rule rests on the identical shells of run ``pnr-r9``.
 
 The newest change, in which the hash lanes and the token register send their banks decoded (``enq_hit``, ``tok_hit``), was proven equivalent to the decode it replaced. An induction from a reset shows that each hit vector equals the decode of its bank and valid flag, and a sequential equivalence check with state matched by name shows the dispatch equal to the dispatch of the commit before, for 60-bit and 4-bit keys (``tests/cases/bank_hits/run.sh``, about 25 minutes). The check failed as it should with the token's one-cycle ready rule removed, and the induction failed with the lane's valid dropped from its decode and with the token's bank taken from the wrong register.
 
-Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21 and R23, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.
+Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21, R23 and the held notes, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.

@@ -20,14 +20,41 @@ module tb_framer_exchange;
   logic [3:0]                    epoch_gray;
   logic [TX_COUNTERS-1:0]        count;
 
+  logic                          reply_valid;
+  logic [2*REPLY_W+3:0]          reply_entry;
+  logic                          reply_pop;
+
   le_link_tx_framer dut (
     .clk, .rst, .rx_locked, .partner_locked, .tx_locked,
     .note_valid, .note, .note_pop,
-    .reply_valid (1'b0),
-    .reply_entry ('0),
-    .reply_pop   (),
+    .reply_valid, .reply_entry, .reply_pop,
     .word, .epoch_gray, .count
   );
+
+  // reply queue, one reply an entry
+  logic [2*REPLY_W+3:0] replies [$];
+
+  assign reply_valid = replies.size() > 0;
+  assign reply_entry = replies.size() > 0 ? replies[0] : '0;
+
+  // the queues change on the falling edge, so the framer samples them settled
+  logic reply_taken = 1'b0;
+
+  always @(posedge clk)
+    reply_taken <= reply_pop;
+
+  always @(negedge clk)
+    if (reply_taken)
+      void'(replies.pop_front());
+
+  task automatic send_miss(input int tag);
+    reply_t reply;
+    reply        = '0;
+    reply.tag    = 10'(tag);
+    reply.status = ST_MISS;
+    @(negedge clk);
+    replies.push_back({dut.epoch, REPLY_W'(0), reply});
+  endtask
 
   // note queue
   note_t notes [$];
@@ -35,8 +62,13 @@ module tb_framer_exchange;
   assign note_valid = notes.size() > 0;
   assign note       = notes.size() > 0 ? notes[0] : '0;
 
+  logic note_taken = 1'b0;
+
   always @(posedge clk)
-    if (note_pop)
+    note_taken <= note_pop;
+
+  always @(negedge clk)
+    if (note_taken)
       void'(notes.pop_front());
 
   task automatic send_tags(input logic [3:0] epoch, input int first);
@@ -47,15 +79,17 @@ module tb_framer_exchange;
     entry.tag_valid = 4'b1111;
     for (int t = 0; t < 4; t++)
       entry.tags[10*t +: 10] = 10'(first + t);
+    @(negedge clk);
     notes.push_back(entry);
   endtask
 
-  task automatic send_ack(input logic [3:0] epoch);
+  task automatic send_ack(input logic [3:0] epoch, input logic [7:0] seq = 8'hFF);
     note_t entry;
     entry       = '0;
     entry.kind  = NOTE_ACK;
     entry.epoch = epoch;
-    entry.seq   = 8'hFF;
+    entry.seq   = seq;
+    @(negedge clk);
     notes.push_back(entry);
   endtask
 
@@ -151,6 +185,53 @@ module tb_framer_exchange;
     repeat (5) @(posedge clk);
   endtask
 
+  // with +treset, four tags are answered in a frame, and the host acknowledges the frame and
+  // reuses the tags in one request frame; a transmit reset of three cycles starts <offset>
+  // cycles after the acknowledgement is queued, and the map's own checks must see every tag
+  // cleared once before it is set again
+  int resets_met = 0;
+
+  task automatic reset_at_note(input int offset, input int first);
+    int waited;
+    for (int t = 0; t < 4; t++)
+      send_miss(first + t);
+    send_tags(dut.epoch, first);
+    waited = 0;
+    while ((replies.size() > 0 || dut.staged_fill[0] || !dut.at_start) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (25) @(posedge clk);
+
+    send_ack(dut.epoch, dut.next_seq - 8'd1);
+    send_tags(dut.epoch, first);
+    repeat (offset) @(posedge clk);
+    if (dut.note_q_valid || dut.ack_valid || dut.ack_held)
+      resets_met++;
+    rst <= 1'b1;
+    repeat (3) @(posedge clk);
+    rst <= 1'b0;
+    wait_framing();
+    wait_exchange();
+    if (dut.u_map.map_view[first +: 4] != 4'b1111)
+      $fatal(1, "framer_exchange: tags %0d to %0d reused across a transmit reset at offset %0d are not set",
+             first, first + 3, offset);
+    repeat (20) @(posedge clk);
+    send_ack(dut.epoch, dut.next_seq - 8'd1);
+    wait_exchange();
+    repeat (200) @(posedge clk);
+  endtask
+
+  task automatic resets_at_notes();
+    for (int offset = 0; offset < 8; offset++)
+      reset_at_note(offset, 8 * offset);
+    $display("framer_exchange: %0d transmit resets met a note in the framer", resets_met);
+    if (resets_met == 0)
+      $fatal(1, "framer_exchange: no transmit reset met a note, so the case was not reached");
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   // with +owed, 40 tags are set and owed at an exchange, and a retrain comes while their error
   // replies leave; after the next exchange each tag must be placed once
   task automatic owed_across_retrain();
@@ -196,6 +277,8 @@ module tb_framer_exchange;
     repeat (20) @(posedge clk);
     if ($test$plusargs("owed"))
       owed_across_retrain();
+    if ($test$plusargs("treset"))
+      resets_at_notes();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch",
