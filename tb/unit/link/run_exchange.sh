@@ -1,6 +1,7 @@
 #!/bin/bash
-# usage: tb/unit/link/run_exchange.sh
-# the transmit framer alone, with a retrain meeting the exchange's acknowledgement
+# usage: tb/unit/link/run_exchange.sh [+owed|+treset]
+# the transmit framer alone: a retrain meeting the exchange's acknowledgement, or with +owed a
+# retrain while owed error replies leave, or with +treset a transmit reset at chosen notes
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

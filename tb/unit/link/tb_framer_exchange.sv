@@ -31,21 +31,29 @@ module tb_framer_exchange;
     .word, .epoch_gray, .count
   );
 
-  // reply queue, one reply an entry
+  // reply and note queues
+  // Both change on the falling edge, so the framer samples them settled.
   logic [2*REPLY_W+3:0] replies [$];
+  note_t                notes [$];
+  logic                 reply_taken = 1'b0;
+  logic                 note_taken = 1'b0;
 
   assign reply_valid = replies.size() > 0;
   assign reply_entry = replies.size() > 0 ? replies[0] : '0;
+  assign note_valid  = notes.size() > 0;
+  assign note        = notes.size() > 0 ? notes[0] : '0;
 
-  // the queues change on the falling edge, so the framer samples them settled
-  logic reply_taken = 1'b0;
-
-  always @(posedge clk)
+  always @(posedge clk) begin
     reply_taken <= reply_pop;
+    note_taken  <= note_pop;
+  end
 
-  always @(negedge clk)
+  always @(negedge clk) begin
     if (reply_taken)
       void'(replies.pop_front());
+    if (note_taken)
+      void'(notes.pop_front());
+  end
 
   task automatic send_miss(input int tag);
     reply_t reply;
@@ -55,21 +63,6 @@ module tb_framer_exchange;
     @(negedge clk);
     replies.push_back({dut.epoch, REPLY_W'(0), reply});
   endtask
-
-  // note queue
-  note_t notes [$];
-
-  assign note_valid = notes.size() > 0;
-  assign note       = notes.size() > 0 ? notes[0] : '0;
-
-  logic note_taken = 1'b0;
-
-  always @(posedge clk)
-    note_taken <= note_pop;
-
-  always @(negedge clk)
-    if (note_taken)
-      void'(notes.pop_front());
 
   task automatic send_tags(input logic [3:0] epoch, input int first);
     note_t entry;
