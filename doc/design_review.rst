@@ -118,7 +118,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A retrain starts (``retrain_start``) in the cycle the transmit framer takes the first acknowledgement of the new epoch, or in one of the two cycles after. The note was current when taken, so ``ack_exchange`` is set and the exchange is made even though the epoch has just advanced again. ``exchange_q`` then clears ``exchange_due`` a cycle after ``retrain_start`` set it, so the new epoch never waits for an exchange of its own. The stale exchange scans the map before the notes queued behind its acknowledgement are applied, and the TAGS note of the frame that carried the acknowledgement (accepted in the old epoch) sets its tags after the scan. Those requests are answered in the old epoch, whose replies the framer now drops, and no later exchange owes them, so they get no reply until another retrain.
      - fault
      - Clear ``exchange_due`` only at an exchange of the epoch then current, for example by keeping the epoch of the exchange's note and comparing it with ``epoch`` at ``exchange_q``, so that ``retrain_start`` always leads to an exchange in the new epoch.
-     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, and passes on a copy of the framer that keeps the exchange's epoch as above
+     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, with the four tags of the frame that carried it left unanswered, and passes on a copy of the framer that keeps the exchange's epoch as above
    * - R22
      - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, ``failed_backlog`` and ``allow`` each add a register, so grants stop three cycles after the push and 11 more lookups reach the queue, not GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
      - weakness

@@ -55,13 +55,13 @@ module tb_framer_exchange;
       void'(notes.pop_front());
   end
 
-  task automatic send_miss(input int tag);
+  task automatic send_miss(input int tag, input logic [3:0] epoch);
     reply_t reply;
     reply        = '0;
     reply.tag    = 10'(tag);
     reply.status = ST_MISS;
     @(negedge clk);
-    replies.push_back({dut.epoch, REPLY_W'(0), reply});
+    replies.push_back({epoch, REPLY_W'(0), reply});
   endtask
 
   task automatic send_tags(input logic [3:0] epoch, input int first);
@@ -159,23 +159,52 @@ module tb_framer_exchange;
       $fatal(1, "framer_exchange: no exchange");
   endtask
 
-  // a retrain, then the first acknowledgement of the new epoch with the lock lost again
-  // <offset> cycles after it is queued
+  // replies placed in new frames, per tag, over the whole run
+  int answers [1024];
+
+  always @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      reply_t slot;
+      slot = k == 0 ? dut.slot_first : dut.slot_second;
+      if (dut.filling && k < int'(dut.slots_taken))
+        answers[slot.tag]++;
+    end
+
+  // a retrain, then the first acknowledgement of the new epoch, in a request frame with four
+  // tags, with the lock lost again <offset> cycles after it is queued; the core answers the four
+  // requests in the epoch of their frame, and each tag must be answered once
+  int unanswered = 0;
+
   task automatic round(input int offset);
+    logic [3:0] epoch;
+    int         first;
     offset_now = offset;
+    first      = 512 + 4 * offset;
     rx_locked <= 1'b0;
     repeat (30) @(posedge clk);
     rx_locked <= 1'b1;
     wait_framing();
     repeat (5) @(posedge clk);
-    send_ack(dut.epoch);
+    epoch = dut.epoch;
+    send_ack(epoch);
+    send_tags(epoch, first);
     repeat (offset) @(posedge clk);
     rx_locked <= 1'b0;
     repeat (30) @(posedge clk);
     rx_locked <= 1'b1;
     wait_framing();
     wait_exchange();
-    repeat (5) @(posedge clk);
+    for (int t = 0; t < 4; t++)
+      send_miss(first + t, epoch);
+    repeat (300) @(posedge clk);
+    for (int t = first; t < first + 4; t++)
+      if (answers[t] != 1) begin
+        unanswered++;
+        if (unanswered <= 4)
+          $display("lock lost %0d cycles after the queueing: tag %0d answered %0d times", offset, t, answers[t]);
+      end
+    send_ack(dut.epoch, dut.next_seq - 8'd1);
+    repeat (100) @(posedge clk);
   endtask
 
   // with +treset, four tags are answered in a frame, and the host acknowledges the frame and
@@ -187,7 +216,7 @@ module tb_framer_exchange;
   task automatic reset_at_note(input int offset, input int first);
     int waited;
     for (int t = 0; t < 4; t++)
-      send_miss(first + t);
+      send_miss(first + t, dut.epoch);
     send_tags(dut.epoch, first);
     waited = 0;
     while ((replies.size() > 0 || dut.staged_fill[0] || !dut.at_start) && waited < 500) begin
@@ -274,11 +303,11 @@ module tb_framer_exchange;
       resets_at_notes();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
-    $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch",
-             retrain_in_window, wrong);
+    $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch, %0d tags not answered once",
+             retrain_in_window, wrong, unanswered);
     if (retrain_in_window == 0)
       $fatal(1, "framer_exchange: no retrain met an acknowledgement's take, so the case was not reached");
-    if (wrong > 0)
+    if (wrong > 0 || unanswered > 0)
       $fatal(1, "framer_exchange: FAILED");
     $display("framer_exchange: passed");
     $finish;
