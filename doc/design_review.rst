@@ -120,7 +120,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Clear ``exchange_due`` only at an exchange of the epoch then current, for example by keeping the epoch of the exchange's note and comparing it with ``epoch`` at ``exchange_q``, so that ``retrain_start`` always leads to an exchange in the new epoch.
      - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, with the four tags of the frame that carried it left unanswered, and passes on a copy of the framer that keeps the exchange's epoch as above
    * - R22
-     - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, ``failed_backlog`` and ``allow`` each add a register, so grants stop three cycles after the push and 11 more lookups reach the queue, not GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
+     - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, and ``failed_backlog`` and ``allow`` add a register each, so grants stop three cycles after the push and 11 more lookups reach the queue rather than GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
      - weakness
      - Make the check FAILED_HOLD + GATHER_LAG + 3 at most 16, and give the same count in the result path section of the specification.
      - not yet covered; the route testbench's fill case (``+fill +cap_unchecked``) reaches 15 of 16 entries without an overflow at GATHER_LAG = 8
