@@ -23,7 +23,7 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr fifo tagmap-unit dispatch-unit lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest ebr fifo tagmap-unit dispatch-unit route-unit route-unit lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
@@ -68,6 +68,12 @@ tagmap-unit:
 
 dispatch-unit:
 	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 1 30000
+
+# the route's reopen after an SRAM reset, with a write token 1 to 8 cycles before it, and its
+# answer queues with single ignored
+route-unit:
+	for plus in "" $(foreach t,1 2 3 4 5 6 7 8,+token=$(t)) "+fill +cap_unchecked"; do \
+	  tb/unit/route/run.sh $$plus || exit 1; done
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:

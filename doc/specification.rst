@@ -765,9 +765,9 @@ An SRAM is usable while it is open and owes nothing. The rules are these:
 - An SRAM that owes the write and is open again gets it replayed alone, as item 0 of a pair entry with a booking of its own, once the write token's bank write has passed the route. Placing the write clears the debt.
 - A write's return is an acknowledgement only without the error flag and with the SRAM's current generation. The return of a write placed before a close therefore never counts, whether it was aborted or served, and the replay decides.
 
-Each cycle that may grant books one pair entry in the request FIFO of every usable SRAM, and that cycle's items go only to an SRAM that was booked at their grant and is still open. While one SRAM is not usable, the route raises ``single``, registered beside ``allow``, and the picker grants at most one fetch in that cycle, so its items fit the one pair entry of the usable SRAM. The permission then follows that SRAM's room alone.
+Each cycle that may grant books one pair entry in the request FIFO of every usable SRAM, and that cycle's items go only to an SRAM that was booked at their grant and is still open. While one SRAM is not usable, the route raises ``single``, registered beside ``allow``, and the picker grants at most one fetch in that cycle, so its items fit the one pair entry of the usable SRAM. The permission then follows that SRAM's room alone. ``single`` stays high for GATHER_LAG + 1 cycles after both SRAMs are usable again, because a write token granted before the reopen reaches the route unbooked and leaves the reopened SRAM owing its write, and lookups granted two to a cycle in that time would find only one SRAM.
 
-Items granted before ``single`` reaches the picker can outnumber the places that are left. The route sees ``sram_open`` fall a cycle after the port lowers it and raises ``single`` a cycle later, so grants of GATHER_LAG + 1 cycles (9 at GATHER_LAG = 8) meet the closed SRAM at the route. Each such cycle brings up to four lookups to two places, or to none when both SRAMs close together. The route answers every lookup that finds no place with status error. It keeps one queue of 16 entries per position of the cycle's four, since the replies may leave in any order, and each position receives at most one lookup in each of those cycles. Grants also stop while any queue holds four or more, so that a picker which ignores ``single`` cannot overflow one: after a queue reaches four, at most GATHER_LAG + 2 more lookups arrive, which is 14 of its 16 entries. The next answer waits in a register of the route, filled from the lowest-numbered queue that holds one, so the merge's take does not wait for the queue reads. The response merge takes an answered lookup into a return place that its buffer leaves empty, so these replies use the same transmit credit as the others.
+Items granted before ``single`` reaches the picker can outnumber the places that are left. The route sees ``sram_open`` fall a cycle after the port lowers it and raises ``single`` a cycle later, so grants of GATHER_LAG + 1 cycles (9 at GATHER_LAG = 8) meet the closed SRAM at the route. Each such cycle brings up to four lookups to two places, or to none when both SRAMs close together. The route answers every lookup that finds no place with status error. It keeps one queue of 16 entries per position of the cycle's four, since the replies may leave in any order, and each position receives at most one lookup in each of those cycles. Grants also stop while any queue holds four or more, so that a picker which ignores ``single`` cannot overflow one: after a queue reaches four, at most GATHER_LAG + 3 more lookups arrive, which is 15 of its 16 entries, because the stop passes the grant permission's register as well as the queue's count. The next answer waits in a register of the route, filled from the lowest-numbered queue that holds one, so the merge's take does not wait for the queue reads. The response merge takes an answered lookup into a return place that its buffer leaves empty, so these replies use the same transmit credit as the others.
 
 One SRAM in reset
 ~~~~~~~~~~~~~~~~~

@@ -113,6 +113,19 @@ module le_route (
   assign grant_ok     = |usable && (room_ok | ~usable) == 2'b11;
   assign reserve_next = grant_ok ? usable : 2'b00;
 
+  // single stays up for GATHER_LAG + 1 cycles after both srams are usable again, because a
+  // write token granted before the reopen reaches the route unbooked and leaves the reopened
+  // sram owing its write
+  logic [$clog2(GATHER_LAG + 2)-1:0] settle;
+
+  always_ff @(posedge clk)
+    if (rst)
+      settle <= '0;
+    else if (usable != 2'b11)
+      settle <= $bits(settle)'(GATHER_LAG + 1);
+    else if (settle != '0)
+      settle <= settle - 1'b1;
+
   // a write replayed to one sram books its own entry, as if granted GATHER_LAG cycles before
   always_ff @(posedge clk)
     if (rst) begin
@@ -123,7 +136,7 @@ module le_route (
     end else begin
       reserve <= reserve_next;
       allow   <= grant_ok && !hold && !(probe_valid && !probe_ready) && !failed_backlog;
-      single  <= usable != 2'b11;
+      single  <= usable != 2'b11 || settle != '0;
       for (int s = 0; s < 2; s++) begin
         logic [WINDOW-1:0] window;
         window             = reserved[s];
@@ -354,7 +367,7 @@ module le_route (
   // cycle with one sram taking lookups and four with none, for about GATHER_LAG + 1 cycles.
   // Each position keeps its own queue, since the order of replies is free. Grants stop while
   // a queue holds FAILED_HOLD or more, so a picker that ignores single cannot overflow one:
-  // at most GATHER_LAG + 2 more lookups reach a queue after it passes that mark.
+  // at most GATHER_LAG + 3 more lookups reach a queue after it passes that mark.
   localparam int FAILED_LOG2 = 4;
   localparam int FAILED_HOLD = 4;
 
@@ -368,7 +381,7 @@ module le_route (
   always_ff @(posedge clk)
     failed_backlog <= !rst && |failed_many;
 
-  if (FAILED_HOLD + GATHER_LAG + 2 > 1 << FAILED_LOG2) begin : g_failed_depth
+  if (FAILED_HOLD + GATHER_LAG + 3 > 1 << FAILED_LOG2) begin : g_failed_depth
     $error("answer queues of %0d entries are too shallow for GATHER_LAG %0d", 1 << FAILED_LOG2, GATHER_LAG);
   end
 
