@@ -113,7 +113,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - SRAM B is in reset and the picker grants under ``single``, booking SRAM A alone. A write token is granted 1 to 7 cycles before ``sram_open`` of B rises. B becomes usable a cycle after it rises, ``single`` falls a cycle later, and the picker grants two fetches a cycle again with both SRAMs booked. The token's bank write then reaches the route while B is open but was not booked at the token's grant, so ``write_to`` leaves B out and ``owes`` of B is set with no close. From the next cycle B takes no lookup, and the cycles granted without ``single`` since the reopen reach the route with places for two lookups, so up to two lookups a cycle are answered with status error. These lookups were granted after the reset had ended, with one SRAM open, which the rule of the result path excludes.
      - fault
      - Keep ``single`` and the one-SRAM permission until every cycle granted without the reopened SRAM's booking has passed the route, which is GATHER_LAG + 1 cycles after it becomes usable, so that a write token granted during the reset sets ``owes`` before any cycle granted without the cap arrives. The core unit testbench accepts every error reply in its SRAM reset rounds, so it should count the lookups answered at the route by grant cycle as well.
-     - not yet covered; the route testbench ``tb/unit/route/run.sh +token=n`` fails for n of 1 to 7 and passes without a token and for n = 8, and it passes for every n on a copy of the route that holds ``single`` so
+     - covered: the route holds ``single`` for GATHER_LAG + 1 cycles after the reopen (commit 0a267b0), and the route testbench (``make route-unit``, in ``make test``) passes without a token and with a token 1 to 8 cycles before the reopen, where the tree before failed for 1 to 7; the core unit testbench still accepts every error reply in its SRAM reset rounds
    * - R21
      - A retrain starts (``retrain_start``) in the cycle the transmit framer takes the first acknowledgement of the new epoch, or in one of the two cycles after. The note was current when taken, so ``ack_exchange`` is set and the exchange is made even though the epoch has just advanced again. ``exchange_q`` then clears ``exchange_due`` a cycle after ``retrain_start`` set it, so the new epoch never waits for an exchange of its own. The stale exchange scans the map before the notes queued behind its acknowledgement are applied, and the TAGS note of the frame that carried the acknowledgement (accepted in the old epoch) sets its tags after the scan. Those requests are answered in the old epoch, whose replies the framer now drops, and no later exchange owes them, so they get no reply until another retrain.
      - fault
@@ -123,7 +123,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, and ``failed_backlog`` and ``allow`` add a register each, so grants stop three cycles after the push and 11 more lookups reach the queue rather than GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
      - weakness
      - Make the check FAILED_HOLD + GATHER_LAG + 3 at most 16, and give the same count in the result path section of the specification.
-     - not yet covered; the route testbench's fill case (``+fill +cap_unchecked``) reaches 15 of 16 entries without an overflow at GATHER_LAG = 8
+     - covered: the check counts GATHER_LAG + 3 (commit 0a267b0), and the route testbench's fill case (``+fill +cap_unchecked``, in ``make route-unit``) reaches 15 of 16 entries without an overflow at GATHER_LAG = 8
    * - R23
      - After an exchange the map owes many tags, and their error replies pass one a cycle through the transmit framer's intake register into the staging ring. A retrain then empties the intake register and the ring, but not the map's queue of owed rows, so while the framer waits for the next exchange the intake register takes owed tags again and the ring fills with error replies. The next exchange resets the owed rows and scans the map, which still holds those tags, and the replies staged before the exchange go out as well, so each of those tags is answered twice in the new epoch. The host sees a reply for a tag it no longer has outstanding, or takes it as the reply to a new request with that tag, and the map, which inverts a tag's bit at every clear, is left with that bit wrong.
      - fault
