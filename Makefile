@@ -15,6 +15,11 @@ PNR_TIMING ?=
 # (PNR_ROUTER=router2 PNR_ROUTE_OPTS=--tmg-ripup), did not converge on them (run pnr-r9)
 PNR_ROUTER ?= router1
 PNR_ROUTE_OPTS ?=
+# the placer; static unless PNR_PLACER names another (heap)
+PNR_PLACER ?= static
+# HOLD_MOVE=1 runs flow/hold_move.py before routing: it moves every flop that drives a DIB
+# pin directly off the rows beside the EBR rows (see the specification's hold section)
+HOLD_MOVE ?=
 PYTHON   ?= python3
 
 RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))
@@ -97,10 +102,11 @@ $(BUILD)/stamp/lpf.sha: FORCE
 	@flow/stamp.sh $@ $(LPF)
 
 # the place-and-route scripts and the floorplan chosen
-PNR_SCRIPTS := flow/pair_shell.py flow/floorplan.py flow/lock_shell.py flow/dump_placement.py flow/placement_keys.py
+PNR_SCRIPTS := flow/pair_shell.py flow/floorplan.py flow/lock_shell.py flow/hold_move.py flow/hold_floorplan.py \
+  flow/dump_placement.py flow/placement_keys.py
 $(BUILD)/stamp/pnr.sha: FORCE
 	@mkdir -p $(dir $@)
-	@echo "$(FLOORPLAN) $(PNR_TIMING)" > $(BUILD)/stamp/floorplan.txt
+	@echo "$(FLOORPLAN) $(PNR_TIMING) $(PNR_PLACER) $(HOLD_MOVE)" > $(BUILD)/stamp/floorplan.txt
 	@flow/stamp.sh $@ $(PNR_SCRIPTS) $(BUILD)/stamp/floorplan.txt
 
 # lint, with the primitive models standing in for the device's black boxes
@@ -175,9 +181,9 @@ define pnr_rule
 $(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha $(SHELL_LOCK)
 	@mkdir -p $$(dir $$@)
 	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(PNR_OUT)/$(1)-s$$*.place \
-	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer static --router $(PNR_ROUTER) $(PNR_ROUTE_OPTS) --seed $$* \
+	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer $(PNR_PLACER) --router $(PNR_ROUTER) $(PNR_ROUTE_OPTS) --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/pair_shell.py \
-	  --pre-place flow/floorplan.py $(LOCK) --pre-route flow/dump_placement.py \
+	  --pre-place flow/floorplan.py $(LOCK) $(if $(HOLD_MOVE),--pre-route flow/hold_move.py) --pre-route flow/dump_placement.py \
 	  --report $(PNR_OUT)/$(1)-s$$*.report.json --detailed-timing-report \
 	  --sdf $(PNR_OUT)/$(1)-s$$*.sdf \
 	  --textcfg $$@.tmp -l $(PNR_OUT)/$(1)-s$$*.log; echo $$$$? > $(PNR_OUT)/$(1)-s$$*.rc
