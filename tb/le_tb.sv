@@ -99,6 +99,8 @@ module le_tb #(
 
   le_tb_booking booking ();
 
+  le_tb_notes notes ();
+
   le_tb_spi_host #(
     .VARIANT(VARIANT)
   ) spi (
@@ -351,6 +353,7 @@ module le_tb #(
     check_mirrors();
     resets.finish(log_dir);
     booking.finish();
+    notes.finish();
     write_read_back();
     if (spi.commands_done != commands)
       fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));

@@ -33,6 +33,7 @@
 `define LE_MGMT_CLK       dut.u_shell.mgmt_clk
 `define LE_CORE_CLK       dut.core_clk
 `define LE_ACCEPT         dut.u_shell.u_link_rx.u_fabric.u_framer.accept
+`define LE_TX_FRAMER      dut.u_shell.u_link_tx.u_fabric.u_framer
 `define LE_DESIGN_PROBES
 `endif
 module le_tb_resets;
@@ -58,6 +59,7 @@ module le_tb_resets;
   localparam int FRAME      = 7;
   localparam int CONTROL_AT_FRAME = 8;
   localparam int WIDE       = 9;
+  localparam int NOTE       = 10;
 
   localparam real REQUEST_PS = 320000.0;
   localparam real RETRAIN_LIMIT_PS = 400.0e6;
@@ -69,6 +71,8 @@ module le_tb_resets;
   longint item_value [$];
   real    item_hold_ps [$];
   int     item_window [$];
+  string  item_note [$];
+  bit     item_reached [$];
 
   // windows, written to windows.txt
   string window_kind [$];
@@ -118,13 +122,26 @@ module le_tb_resets;
     return -1;
   endfunction
 
+  // the kind of a note<kind><k> item; base is an acknowledgement that moves the window's base, and
+  // ack one that leaves it there (a nak alone, or a number already acknowledged)
+  function automatic string note_kind(input string when);
+    string kind;
+    for (int i = 0; i < 5; i++) begin
+      kind = i == 0 ? "accept" : i == 1 ? "base" : i == 2 ? "tags" : i == 3 ? "ack" : "nak";
+      if (when.len() > 4 + kind.len() && when.substr(0, 3 + kind.len()) == {"note", kind})
+        return kind;
+    end
+    return "";
+  endfunction
+
   // domain@when[/hold_ns]: when is ns or f<k> (CONTROL write), t<ns>, frame<k>, ack<k>, accept<k>,
-  // write<k>, sramwrite<k>, wide<k> or end
+  // write<k>, sramwrite<k>, wide<k>, note<kind><k> or end
   function automatic bit parse_item(input string item);
     int at;
     int slash;
     int last;
     string when;
+    string kind;
     int domain;
     int mode;
     longint value;
@@ -139,7 +156,13 @@ module le_tb_resets;
     when = item.substr(at + 1, last);
     mode = CONTROL;
     value = number(when, 0, when.len() - 1);
-    if (value < 0) begin
+    kind = note_kind(when);
+    if (kind != "") begin
+      mode = NOTE;
+      value = number(when, 4 + kind.len(), when.len() - 1);
+      if (value < 0 || domain != TX)
+        return 0;
+    end else if (value < 0) begin
       for (int m = AT; m <= WIDE; m++) begin
         string prefix;
         prefix = m == AT ? "t" : m == ACK ? "ack" : m == ACCEPT ? "accept" : m == WRITE ? "write"
@@ -161,6 +184,8 @@ module le_tb_resets;
     item_value.push_back(value);
     item_hold_ps.push_back(slash > at ? real'(number(item, slash + 1, item.len() - 1)) * 1000.0 : 0.0);
     item_window.push_back(-1);
+    item_note.push_back(kind);
+    item_reached.push_back(0);
     return slash < 0 || item_hold_ps[$] > 0.0;
   endfunction
 
@@ -392,6 +417,12 @@ module le_tb_resets;
     join_none
     #(item_hold_ps[k] > 0.0 ? item_hold_ps[k] : REQUEST_PS);
     hold_request(item_domain[k], 0);
+    // confirmed here and not in a forked process, because a fork in these tasks made Verilator
+    // 5.046 serve the items of a two-item plan under each other's numbers
+`ifdef LE_DESIGN_PROBES
+    if (item_mode[k] == NOTE)
+      confirm_note(k);
+`endif
   endtask
 
   // a register port reset, served by the SPI host between commands; returns at the release
@@ -400,6 +431,10 @@ module le_tb_resets;
     while (item_window[k] < 0 || window_open[item_window[k]])
       #1000;
   endtask
+
+`ifdef LE_DESIGN_PROBES
+  le_link_pkg::note_t taken_note;
+`endif
 
   task automatic wait_event(input int k);
     int mode;
@@ -441,6 +476,15 @@ module le_tb_resets;
         end while (fetched_lookups() < 3);
         $display("%0t ps fetch cycle with %0d lookups", $realtime, fetched_lookups());
       end
+      NOTE: begin
+        while (host.link.sent_new < int'(item_value[k]))
+          #100;
+        do
+          @(negedge `LE_TX_FRAMER.clk);
+        while (!taking(item_note[k]));
+        taken_note = `LE_TX_FRAMER.note;
+        $display("%0t ps the transmit framer takes the %s note, number %0d", $realtime, item_note[k], taken_note.seq);
+      end
 `endif
       default: begin
         fail("resets", $sformatf("reset item %0d waits for an event this build cannot see", k));
@@ -473,6 +517,34 @@ module le_tb_resets;
       end
     return lookups;
   endfunction
+
+  // a note of the item's kind offered to the transmit framer and taken at the coming edge
+  function automatic bit taking(input string kind);
+    le_link_pkg::note_t note;
+    logic [7:0] distance;
+    note = `LE_TX_FRAMER.note;
+    distance = note.seq - `LE_TX_FRAMER.base;
+    if (!`LE_TX_FRAMER.note_pop)
+      return 0;
+    if (kind == "tags")
+      return note.kind == le_link_pkg::NOTE_TAGS;
+    if (kind == "accept")
+      return note.kind == le_link_pkg::NOTE_ACCEPT;
+    if (kind == "nak")
+      return note.kind == le_link_pkg::NOTE_NAK;
+    if (kind == "base")
+      return note.kind == le_link_pkg::NOTE_ACK && distance < `LE_TX_FRAMER.outstanding;
+    return note.kind == le_link_pkg::NOTE_ACK && distance >= `LE_TX_FRAMER.outstanding;
+  endfunction
+
+  // The request is forced at the falling edge of tx_clk, and the transmit reset stops the clock's
+  // divider, so the framer takes the note at the first edge after the release, and its reset copy
+  // must rise at that same edge.
+  task automatic confirm_note(input int k);
+    @(posedge `LE_TX_FRAMER.clk);
+    #1;
+    item_reached[k] = `LE_TX_FRAMER.rst && `LE_TX_FRAMER.note_q_valid && `LE_TX_FRAMER.note_q == taken_note;
+  endtask
 
   function automatic bit sram_write(input bit b_side);
     logic [1:0] push;
@@ -516,6 +588,9 @@ module le_tb_resets;
     if (item_mode[k] == ACCEPT && host.link.base > int'(item_value[k]))
       fail("resets", $sformatf("case not reached: frame %0d was acknowledged to the host before the reset",
                                item_value[k]));
+    if (item_mode[k] == NOTE && !item_reached[k])
+      fail("resets", $sformatf("case not reached: the framer's reset did not start on the edge that took the %s note",
+                               item_note[k]));
   endtask
 
   task automatic lane_window(input real from_ps, input real to_ps);

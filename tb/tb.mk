@@ -3,7 +3,7 @@ TB_JOBS ?= 4
 
 TB_SOURCES := tb/le_tb_pkg.sv tb/le_tb_serdes.sv tb/le_tb_link_end.sv tb/le_tb_host.sv \
   tb/le_tb_sram.sv tb/le_tb_spi_host.sv tb/le_tb_resets.sv \
-  tb/le_tb_booking.sv tb/le_tb.sv
+  tb/le_tb_booking.sv tb/le_tb_notes.sv tb/le_tb.sv
 TB_STUB := tb/stub/le_tb_device.sv
 
 # packages first, because verilator and iverilog need them before their users

@@ -13,6 +13,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `le_tb_resets.sv` | `le_tb_resets` | domain resets, lane faults, reset and retrain windows, `windows.txt` |
 | `le_tb_pkg.sv` | `le_tb_pkg` | link CRC, key hash, slot packing, random source, list parsing |
 | `le_tb_booking.sv` | `le_tb_booking` | the route's SRAM queue bookings against the grants of the last 12 cycles, and no push into a full SRAM request queue |
+| `le_tb_notes.sv` | `le_tb_notes` | every note the transmit framer takes, followed through a transmit reset to its effect |
 | `stub/le_tb_device.sv` | `le_tb_device` | a behavioural stand-in for `le_top`, used only to test the testbench itself |
 
 ## Running
@@ -84,13 +85,14 @@ A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains
 | `write<k>` | by force, in the fetch cycle of write token k that carries an SRAM write (k counted from 0) |
 | `sramwrite<k>` | by force, when write item k enters that SRAM port's request queue (`sram_a` or `sram_b`) |
 | `wide<k>` | by force, in the first fetch cycle after request frame k that grants three or four lookups, more than one open SRAM can take |
+| `note<kind><k>` | by force (transmit only), in the cycle before the transmit framer takes the first note of that kind after request frame k: `tags`, `accept`, `nak`, `base` (an ACK note that moves the replay window's base) or `ack` (an ACK note that leaves it, such as a nak alone) |
 | `end` | by force, when the window of the item before ends |
 
 A forced request is held for 320 ns, as CONTROL holds it for 16 mgmt_clk cycles, or for `hold_ns` when given. With a CONTROL write, `hold_ns` holds the request by force for that long after the synchronizer asserts. The register port has no CONTROL bit, so `regs` is always forced, on the stage flops of its synchronizer (`u_clocks.u_mgmt_rst.stage`), and only between commands. The SPI host then starts a read of ID at the release, so that its first SCLK edge comes 10 to 12 ns into the first mgmt_clk cycle after the reset, and it must report ready 0.
 
 The testbench finds each reset through the output of the domain's reset synchronizer, by hierarchical reference. A reset opens a window when that output rises. A register port or SRAM reset closes it when the output falls. A receive, transmit or core reset must be followed by a retrain, seen as the host's own direction training again, and its window ends when the host receives its first frame after the retrain. A lane fault opens a window for its duration and a CRC burst at its first frame, and both must also be followed by a retrain. A retrain not seen within 400 µs, or a window still open at the end of the run, fails it.
 
-Link resets need no extra timing for the first access after them, because the host sends its first frame as soon as the retrain ends. At the full rate an SRAM port has requests queued when its reset ends, and a core reset is followed by a retrain, after which the first request frame reaches the core. The cases `ack<k>` and `accept<k>` check that they were reached: at the reset some request of frame k must still be unanswered, and for `accept<k>` no acknowledgement of frame k may have reached the host by the release.
+Link resets need no extra timing for the first access after them, because the host sends its first frame as soon as the retrain ends. At the full rate an SRAM port has requests queued when its reset ends, and a core reset is followed by a retrain, after which the first request frame reaches the core. The cases `ack<k>` and `accept<k>` check that they were reached: at the reset some request of frame k must still be unanswered, and for `accept<k>` no acknowledgement of frame k may have reached the host by the release. A transmit reset stops tx_clk at its divider, so a request forced in the cycle before a note is taken lets the framer take the note at the first edge after the release, the edge at which the framer's own reset copy rises. The case `note<kind><k>` checks that the framer's reset and its note register both rose on that edge.
 
 A lane fault is `<lane>@<from_ns>/<length_ns>:<kind>`, where lane is a number from 0 to 23 or `all`, and kind is `garbage` (random bits) or `stuck` (the lane stops toggling).
 
@@ -127,6 +129,7 @@ A check that cannot run fails the run, as does any error message. The testbench 
 | reply lane transitions at least 0.15 bit from the host's sampling point, no unknown lane value | testbench |
 | SRAM pin timing and control, and the two mirrors equal at the end | testbench |
 | the route's booking count of each SRAM request queue equals the grants and replayed writes that may still push into it, and no push finds the queue full (design builds only) | `le_tb_booking` |
+| every note the transmit framer takes is in its note register in its first cycle out of reset, an ACK note reaches the compare stage after that cycle and, if it moves the base, the base one cycle later, an ACCEPT or NAK note sets the ack field after that cycle (and a NAK note the nak bit), and the tags of a TAGS note are in the map two cycles later (design builds only) | `le_tb_notes` |
 | no unknown status, interrupt, SRAM control or forwarded clock output once the core is out of reset (four-state runs) | testbench |
 | MISO reserved bits zero, ID of the built image, a command completes | testbench |
 | counters for hits, misses, error replies, inserts, rejected inserts, deletes, request frames accepted, request frames with bad CRC, SRAM reads and writes equal the testbench's own counts (skipped in runs with a reset plan, lane faults or a burst limit) | testbench |
