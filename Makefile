@@ -27,7 +27,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest ebr fifo tagmap-unit dispatch-unit lint sim-ci sim-resets synth pack mutants
+test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest ebr fifo tagmap-unit dispatch-unit lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -62,12 +62,12 @@ fifo:
 	SIM=icarus BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh
 
 # the tag map and dispatch unit testbenches in Verilator, short runs; their planted faults run
-# by hand with run.sh mutants
+# by hand with run.sh mutants, and each of the dispatch's seeds here fails on every one of them
 tagmap-unit:
 	BUILD=$(abspath $(BUILD))/tagmap SEEDS="1 2 3 4" TB_JOBS=3 tb/unit/tagmap/run.sh
 
 dispatch-unit:
-	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 1 30000
+	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 "1 2 3 4 5 6" 30000
 
 # planted faults: every row of tests/cases/mutants.csv must be caught
 mutants:

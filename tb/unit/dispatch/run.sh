@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# usage: run.sh [KEY_W [SEED [CYCLES]]]   run the unit testbench
+# usage: run.sh [KEY_W [SEEDS [CYCLES]]]  run the unit testbench once per seed of the list
 #        run.sh mutants                   check that each planted bug fails the testbench
-# JOBS sets the number of Verilator build jobs (default 3), BUILD the output folder
+# JOBS sets the Verilator build jobs and the runs side by side (default 3), BUILD the output
+# folder, SEEDS and CYCLES the runs that judge each mutant (default seed 1, 50000 cycles), and
+# MUTANTS a list of rows to plant (default all)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -27,13 +29,55 @@ build() {
   fi
 }
 
+# one build on each seed, at most JOBS side by side, each leaving seed-<n>.log and seed-<n>.status
+run_seeds() {
+  local dir=$1 cycles=$2 seed running=0
+  shift 2
+  for seed in "$@"; do
+    ( status=0
+      "$dir/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles" "${run_args[@]}" > "$dir/seed-$seed.log" 2>&1 \
+        || status=$?
+      echo $status > "$dir/seed-$seed.status" ) &
+    running=$((running + 1))
+    if ((running >= jobs)); then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+  wait
+}
+
+# a run fails on its exit status or on any assertion message
+failed_on() {
+  local dir=$1 seed=$2
+  [[ $(cat "$dir/seed-$seed.status" 2>/dev/null || echo missing) != 0 ]] || grep -q '%Error' "$dir/seed-$seed.log"
+}
+
+first_error() {
+  grep -m1 '^error\|%Error' "$1" || tail -1 "$1"
+}
+
+run_args=()
+
 if [[ ${1:-} != mutants ]]; then
   key_w=${1:-60}
-  seed=${2:-1}
+  seeds=${2:-1}
   cycles=${3:-100000}
-  build "$root" "$key_w" "$out/tb-k$key_w"
-  "$out/tb-k$key_w/obj/Vle_dispatch_tb" +seed="$seed" +cycles="$cycles"
-  exit
+  dir=$out/tb-k$key_w
+  build "$root" "$key_w" "$dir"
+  rm -f "$dir"/seed-*.log "$dir"/seed-*.status
+  run_seeds "$dir" "$cycles" $seeds
+  failed=0
+  for seed in $seeds; do
+    if failed_on "$dir" "$seed"; then
+      echo "KEY_W $key_w seed $seed: FAIL, $(first_error "$dir/seed-$seed.log")"
+      grep -m1 '^failed checks' "$dir/seed-$seed.log" || true
+      failed=1
+    else
+      echo "KEY_W $key_w seed $seed: pass, $(grep -m1 '^accepted' "$dir/seed-$seed.log")"
+    fi
+  done
+  exit $failed
 fi
 
 # planted bugs: file and sed script
@@ -59,7 +103,7 @@ mutants=(
   "rtl/core/le_picker.sv|s/.b (single), .c (half\[0\]\[1\])/.b (!single), .c (half[0][1])/"
   "rtl/core/le_bank_queue_head.sv|s/assign written    = |write;/assign written    = |stage;/"
   "rtl/core/le_bank_queue.sv|s/held_odd  <= read_ptr\[0\];/held_odd  <= !read_ptr[0];/"
-  "rtl/core/le_dispatch.sv|s/tok_ready <= token_waiting \&\& (enq_ready ? lane_one\[tok_bank\] : still_one\[tok_bank\]);/tok_ready <= token_waiting;/"
+  "rtl/core/le_dispatch.sv|s/tok_ready <= !tok_ready \&\& |(tok_hit \& (enq_ready ? lane_one : still_one));/tok_ready <= !tok_ready \&\& |tok_hit;/"
   "rtl/core/le_bank_queue.sv|s/      fetch      <= 1'b0;/      fetch      <= pop_command;/"
 )
 
@@ -67,32 +111,48 @@ mutants=(
 plant() {
   local dir=$1 file=${2:-} script=${3:-}
   rm -rf "$dir/src"
-  mkdir -p "$dir/src/rtl/core"
   for f in "${rtl[@]}"; do
+    mkdir -p "$(dirname "$dir/src/$f")"
     cp "$root/$f" "$dir/src/$f"
   done
   [[ -z $file ]] || sed -i -e "$script" "$dir/src/$file"
 }
 
 # The design's own assertions are kept from stopping a run, so that the testbench's summary
-# lists every check that failed. A run fails on its exit status or on any assertion message.
-judge() {
-  local dir=$1
-  "$dir/obj/Vle_dispatch_tb" +seed=1 +cycles=50000 +verilator+error+limit+1000000 > "$dir/run.log" 2>&1 \
-    && ! grep -q '%Error' "$dir/run.log"
+# lists every check that failed.
+run_args=(+verilator+error+limit+1000000)
+judge_seeds=${SEEDS:-1}
+judge_cycles=${CYCLES:-50000}
+
+# the seeds of the list on which a build fails
+caught_on() {
+  local dir=$1 seed
+  rm -f "$dir"/seed-*.log "$dir"/seed-*.status
+  run_seeds "$dir" "$judge_cycles" $judge_seeds
+  for seed in $judge_seeds; do
+    if failed_on "$dir" "$seed"; then
+      echo -n "$seed "
+    fi
+  done
 }
 
-# the unchanged design must pass, or no mutant can be judged
+# the unchanged design must pass every seed, or no mutant can be judged
 plant "$out/mutant-base"
 build "$out/mutant-base/src" 60 "$out/mutant-base"
-if ! judge "$out/mutant-base"; then
-  grep -m5 '^error\|%Error' "$out/mutant-base/run.log" || tail -5 "$out/mutant-base/run.log"
+base_failed=$(caught_on "$out/mutant-base")
+if [[ -n $base_failed ]]; then
+  for seed in $base_failed; do
+    echo "baseline seed $seed: $(first_error "$out/mutant-base/seed-$seed.log")"
+  done
   echo "baseline fails, so no mutant can be judged"
   exit 1
 fi
+echo "baseline passes seeds $judge_seeds at $judge_cycles cycles"
 
 missed=0
-for n in "${!mutants[@]}"; do
+planted=0
+for n in ${MUTANTS:-${!mutants[@]}}; do
+  planted=$((planted + 1))
   IFS='|' read -r file script <<< "${mutants[$n]}"
   dir=$out/mutant-$n
   plant "$dir" "$file" "$script"
@@ -104,14 +164,20 @@ for n in "${!mutants[@]}"; do
   if ! build "$dir/src" 60 "$dir" > /dev/null; then
     echo "mutant $n: does not build ($file: $script)"
     missed=$((missed + 1))
-  elif judge "$dir"; then
-    echo "mutant $n: not caught ($file: $script)"
-    missed=$((missed + 1))
   else
-    echo "mutant $n: caught, $(grep -m1 '^error\|%Error' "$dir/run.log" || tail -1 "$dir/run.log")"
-    echo "  $(grep -m1 '^failed checks' "$dir/run.log" || echo 'failed checks: none listed')"
+    caught=$(caught_on "$dir")
+    if [[ -z $caught ]]; then
+      echo "mutant $n: not caught ($file: $script)"
+      missed=$((missed + 1))
+    else
+      first=${caught%% *}
+      echo "mutant $n: caught on seeds ${caught% }, $(first_error "$dir/seed-$first.log")"
+      for seed in $caught; do
+        echo "  seed $seed: $(grep -m1 '^failed checks' "$dir/seed-$seed.log" || echo 'failed checks: none listed')"
+      done
+    fi
   fi
 done
 
-echo "mutants: $((${#mutants[@]} - missed)) passed, $missed failed"
+echo "mutants: $((planted - missed)) passed, $missed failed"
 [[ $missed -eq 0 ]]
