@@ -668,6 +668,13 @@ A ``nak`` for a duplicate rewinds the host to its oldest unacknowledged frame wh
 
 A request frame for which the receive FIFO lacks room is discarded like a bad frame. The host then replays it, so the FIFO never drops an accepted request.
 
+Reply repair
+~~~~~~~~~~~~
+
+Reply frames are repaired one at a time instead of by rewinding. The host takes every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one and holds it, and it passes the held replies on in sequence once the frames before them have arrived. Its ``ack`` field remains the cumulative acknowledgement. It sets ``nak`` when it discards a reply frame or first holds a frame ahead of the expected one, and it sets it again for the same expected number only after 96 of its word cycles, which is longer than a repair's round trip. On ``nak`` the device resends its oldest unacknowledged frame, once, and then carries on where it was. The replay timeout still resends every unacknowledged frame from the oldest, as the fallback. The tag map is cleared by the cumulative acknowledgement as before, and frames that the host holds at a retrain are dropped, so their tags are answered with errors like those of any other unacknowledged reply frame.
+
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a lost frame's backlog drains with only 9 % headroom. A rewind resent about four frames (667 ns of reply capacity) for each lost one, and two reply errors eight frames apart pushed 64 replies to 2,241 ns (run ``sim-full-r7``). A repair resends one frame, and the replies behind the gap wait only for the repair's round trip. The cost is a fourth frame kind in the transmit framer with one flag, a store of 15 frames at the host, and a second ``nak`` after a retrain for a frame whose first ``nak`` was sent before it. A request frame is still rewound, because the receive FIFO takes requests in order.
+
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
 

@@ -336,6 +336,10 @@ module le_tb #(
       end
     if (shown > 0)
       fail("testbench", $sformatf("%0d replies missing", shown));
+    foreach (host.held_tags[i])
+      if (host.tag_owed[host.held_tags[i]])
+        fail("testbench", $sformatf("no error reply after the retrain for tag %0d, answered ahead of a gap",
+                                    host.held_tags[i]));
     if (host.lookups_sent != lookups)
       fail("testbench", $sformatf("%0d of %0d lookups sent", host.lookups_sent, lookups));
   endtask
@@ -364,6 +368,8 @@ module le_tb #(
              host.link.injected_rx, host.link.retrains_seen);
     $display("link: %0d host retrains, %0d after bad frame bursts, %0d realignments inside windows",
              host.link.tx_retrains, host.link.burst_retrains, host.link.realigned);
+    $display("link: %0d reply frames taken ahead of a gap, %0d second error replies discarded",
+             host.link.held_frames, host.errors_discarded);
     $display("sram: A %0d reads %0d writes, B %0d reads %0d writes", sram_a.reads, sram_a.writes,
              sram_b.reads, sram_b.writes);
     $display("host: %0d lookups sent, %0d replies, peak %0d outstanding, %0d commands, %0d SPI retries",

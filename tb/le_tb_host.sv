@@ -61,6 +61,15 @@ module le_tb_host #(
   int  outstanding;
   int  outstanding_peak;
 
+  // A tag answered from a frame ahead of a gap stays mapped at the device until the cumulative
+  // acknowledgement covers the frame, so it is reused only then. A retrain before that makes
+  // the device answer it once more with an error, which is discarded.
+  int  tag_held_frame [TAGS];
+  bit  tag_owed [TAGS];
+  int  held_tags [$];
+  int  epochs_known;
+  int  errors_discarded;
+
   // replies
   int  replies;
   int  status_count [4];
@@ -137,13 +146,19 @@ module le_tb_host #(
     return link.acked_ps[seq % 256];
   endfunction
 
-  task automatic take_reply(input logic [39:0] slot, input real end_ps);
+  task automatic take_reply(input logic [39:0] slot, input real end_ps, input int seq);
     logic [9:0] tag;
     int index;
     real latency_ps;
     real acked;
     int bin;
     tag = slot[39:30];
+    if (!tag_busy[tag] && tag_owed[tag] && slot[29:28] == 2'b11) begin
+      tag_owed[tag] = 0;
+      tag_held_frame[tag] = seq;
+      errors_discarded++;
+      return;
+    end
     if (!tag_busy[tag]) begin
       fail("host", $sformatf("reply for tag %0d, which has no request outstanding", tag));
       return;
@@ -154,11 +169,16 @@ module le_tb_host #(
     $fdisplay(replies_fd, "%0d %0d %0d %07h %0d %0d %0d", index, tag, slot[29:28], slot[27:0],
               longint'($floor(tag_send_ps[tag] / 1000.0)), longint'($ceil(end_ps / 1000.0)),
               acked < 0.0 ? -1 : longint'($floor(acked / 1000.0)));
-    tag_freed[tag] = link.expected - 1;
     status_count[slot[29:28]]++;
     tag_busy[tag] = 0;
-    free_tags[free_count] = tag;
-    free_count++;
+    if (seq >= link.expected) begin
+      tag_held_frame[tag] = seq;
+      held_tags.push_back(tag);
+    end else begin
+      tag_freed[tag] = link.expected - 1;
+      free_tags[free_count] = tag;
+      free_count++;
+    end
     outstanding--;
     replies++;
     if (latency_ps > latency_max_ps)
@@ -171,7 +191,22 @@ module le_tb_host #(
       mark_high_ps = end_ps;
   endtask
 
-  task automatic take_frame(input logic [959:0] frame, input real end_ps);
+  // tags whose frames the acknowledgement now covers
+  task automatic free_held();
+    int keep [$];
+    foreach (held_tags[i]) begin
+      automatic int tag = held_tags[i];
+      if (!tag_owed[tag] && tag_held_frame[tag] < link.expected) begin
+        tag_freed[tag] = tag_held_frame[tag];
+        free_tags[free_count] = 10'(tag);
+        free_count++;
+      end else
+        keep.push_back(tag);
+    end
+    held_tags = keep;
+  endtask
+
+  task automatic take_frame(input logic [959:0] frame, input real end_ps, input int seq);
     logic [39:0] slot;
     if (plant == "crc" && !planted) begin
       link.serdes.flip_sample = link.serdes.samples + 2000;
@@ -189,10 +224,10 @@ module le_tb_host #(
         if (plant == "drop" && !planted)
           planted = 1;
         else
-          take_reply(slot, end_ps);
+          take_reply(slot, end_ps, seq);
         if (plant == "duplicate" && !planted) begin
           planted = 1;
-          take_reply(slot, end_ps);
+          take_reply(slot, end_ps, seq);
         end
       end
     end
@@ -277,8 +312,15 @@ module le_tb_host #(
     real end_ps;
     bit got;
     link.receive(got, frame, end_ps);
+    if (link.epochs_seen != epochs_known) begin
+      epochs_known = link.epochs_seen;
+      foreach (held_tags[i])
+        tag_owed[held_tags[i]] = 1;
+    end
     if (got)
-      take_frame(frame, end_ps);
+      take_frame(frame, end_ps, link.last_seq);
+    if (held_tags.size() > 0)
+      free_held();
   end
 
 endmodule

@@ -22,6 +22,13 @@ module le_tb_link_end #(
   localparam int WINDOW   = 16;
   localparam int TIMEOUT  = 512;
 
+  // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and its
+  // sender repairs a nak with one frame; a second nak for the same gap waits longer than a
+  // repair's round trip
+  localparam bit HOLDS   = RX_LANES == 12;
+  localparam bit REPAIRS = TX_LANES == 12;
+  localparam int NAK_REPEAT = 96;
+
   // settings; hold_data makes a device send idle frames only, and open_windows counts the reset
   // and retrain windows open, inside which a cut frame or lost alignment retrains the host
   string name;
@@ -74,6 +81,12 @@ module le_tb_link_end #(
   int   expected;
   int   nak_for = -1;
   bit   nak_pending;
+  int   nak_word;
+  int   rx_words;
+  bit   held_valid [256];
+  int   held_frames;
+  int   held_now;
+  int   last_seq;
   int   previous_seq = -1;
   logic [3:0] rx_epoch = '0;
   int   rx_data_index;
@@ -106,11 +119,13 @@ module le_tb_link_end #(
   int   base;
   int   next_new;
   int   resend;
+  bit   repair_due;
   int   timer;
   int   tx_data_index;
 
   int   sent_new;
   int   resent;
+  int   repairs;
   int   naks_seen;
   int   timeouts;
   int   injected_tx;
@@ -245,7 +260,12 @@ module le_tb_link_end #(
     if (tx_pos == tx_len) begin
       if (hold_data)
         build_idle();
-      else if (resend < next_new) begin
+      else if (repair_due && base != next_new) begin
+        build_data(base);
+        repair_due = 0;
+        resent++;
+        repairs++;
+      end else if (resend < next_new) begin
         build_data(resend);
         resend++;
         resent++;
@@ -303,15 +323,20 @@ module le_tb_link_end #(
       end
       base += covered + 1;
       timer = 0;
+      repair_due = 0;
       if (resend < base)
         resend = base;
     end
     if (nak && next_new != base) begin
-      resend = base;
+      if (REPAIRS)
+        repair_due = 1;
+      else
+        resend = base;
       timer = 0;
       naks_seen++;
     end
   endtask
+
 
   // a run of bad frames at the burst limit retrains this receiver, as the device's does
   task automatic bad_frame();
@@ -324,9 +349,10 @@ module le_tb_link_end #(
   endtask
 
   task automatic discard();
-    if (nak_for != expected) begin
+    if (nak_for != expected || HOLDS && rx_words - nak_word >= NAK_REPEAT) begin
       nak_pending = 1;
       nak_for = expected;
+      nak_word = rx_words;
     end
   endtask
 
@@ -361,6 +387,7 @@ module le_tb_link_end #(
     got = 0;
     frame = '0;
     lanes_locked = 1;
+    rx_words++;
     sync = word[RX_W-1 -: 8];
 
     if (!rx_frames) begin
@@ -445,6 +472,7 @@ module le_tb_link_end #(
     if (head[3:0] != rx_epoch) begin
       resend = base;
       epochs_seen++;
+      drop_held();
     end
     rx_epoch = head[3:0];
     if (!data) begin
@@ -456,15 +484,44 @@ module le_tb_link_end #(
     if (seq_full <= previous_seq)
       replays_seen++;
     previous_seq = seq_full;
+    last_seq = seq_full;
     if (head[23:16] != 8'(expected)) begin
       out_of_sequence++;
-      discard();
+      if (HOLDS && 8'(head[23:16] - 8'(expected)) < 8'(WINDOW)) begin
+        if (!held_valid[head[23:16]]) begin
+          held_valid[head[23:16]] = 1;
+          held_frames++;
+          held_now++;
+          accepted++;
+          bad_run = 0;
+          got = 1;
+        end
+        discard();
+      end else if (!HOLDS || 8'(8'(expected) - head[23:16]) > 8'(WINDOW))
+        discard();
       return;
     end
     expected++;
     accepted++;
     bad_run = 0;
     got = 1;
+
+    // the acknowledgement moves over the frames taken ahead of the gap
+    while (HOLDS && held_valid[8'(expected)]) begin
+      held_valid[8'(expected)] = 0;
+      held_now--;
+      expected++;
+    end
+    if (held_now > 0)
+      discard();
+  endtask
+
+  // frames taken ahead of a gap belong to their epoch, whose numbers the device uses again after
+  // the exchange
+  task automatic drop_held();
+    for (int s = 0; s < 256; s++)
+      held_valid[s] = 0;
+    held_now = 0;
   endtask
 
 endmodule

@@ -30,6 +30,7 @@ module le_link_tx_framer (
   localparam logic [1:0] KIND_IDLE   = 2'd0;
   localparam logic [1:0] KIND_NEW    = 2'd1;
   localparam logic [1:0] KIND_RESEND = 2'd2;
+  localparam logic [1:0] KIND_REPAIR = 2'd3;
 
   // training until both ends have locked
   logic       framing, framing_next;
@@ -119,23 +120,29 @@ module le_link_tx_framer (
   assign staged_second = staged[read_pointer + 1'b1];
 
   // frame kind, chosen a cycle ahead; a resend found empty at the start
-  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame
+  // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame, and so
+  // does a repair whose frame was acknowledged meanwhile
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
-  logic       list_room;
+  logic       list_room, repair_start;
+  logic       repair_due = 1'b0;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
   header_t    header;
 
-  assign new_frame = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
+  assign new_frame    = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
+  assign repair_start = kind_ahead == KIND_REPAIR && repair_due;
 
   always_comb begin
     kind = kind_q;
     if (at_start)
-      kind = (kind_ahead == KIND_RESEND && caught_up) ? KIND_IDLE : kind_ahead;
+      kind = ((kind_ahead == KIND_RESEND && caught_up) || (kind_ahead == KIND_REPAIR && !repair_due))
+             ? KIND_IDLE : kind_ahead;
 
     if (exchange_due)
       kind_choice = KIND_IDLE;
+    else if (repair_due)
+      kind_choice = KIND_REPAIR;
     else if (!caught_up)
       kind_choice = KIND_RESEND;
     else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room)
@@ -146,7 +153,7 @@ module le_link_tx_framer (
 
   // the last word of a frame is known a cycle ahead: an idle frame has two words
   assign frame_last = (kind_q == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : send_seq;
+  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : repair_start ? base : send_seq;
 
   // framing ends at a frame boundary, so every reply taken into a frame is in the replay buffer
   always_comb begin
@@ -284,7 +291,7 @@ module le_link_tx_framer (
   logic       map_ready;
   logic [7:0] clear_seq;
   logic [7:0] note_distance, base_next, send_next, outstanding_next, send_distance_next;
-  logic       note_ack, advance, behind, rewind, timeout, sending, sent, created;
+  logic       note_ack, advance, behind, rewind, timeout, sending, sent, created, nak_taken, repair_set;
 
   assign note_ack = note_q_valid && note_q.kind == NOTE_ACK;
 
@@ -333,7 +340,8 @@ module le_link_tx_framer (
   // the acknowledged count is the distance plus one, and minus that is the distance inverted
   assign advance   = ack_valid && ack_counted && ack_within;
   assign behind    = ack_behind;
-  assign rewind    = (ack_valid && ack_nak) || timeout || !framing;
+  assign nak_taken = ack_valid && ack_nak;
+  assign rewind    = timeout || !framing;
   assign base_next = advance ? ack_following : base;
   assign sending   = framing && at_start && (kind == KIND_RESEND || (kind == KIND_NEW && caught_up));
 
@@ -349,6 +357,21 @@ module le_link_tx_framer (
   assign caught_at_ack  = ack_following == next_seq_next;
   assign caught_at_base = base == next_seq_next;
   assign caught_at_send = send_seq + 8'(sent) == next_seq_next;
+
+  // repair
+  // A nak resends the oldest unacknowledged frame once and leaves the send pointer where it
+  // was, since the host holds the frames after a gap. A nak that leaves nothing outstanding,
+  // or one before the exchange, asks for nothing. Any later acknowledgement shows that the
+  // frame has arrived.
+  assign repair_set = nak_taken && framing && !exchange_due && !(advance ? caught_at_ack : caught_at_base);
+
+  always_ff @(posedge clk)
+    if (!framing || timeout || exchange_q)
+      repair_due <= 1'b0;
+    else if (repair_set)
+      repair_due <= 1'b1;
+    else if (advance || (at_start && kind == KIND_REPAIR))
+      repair_due <= 1'b0;
 
   // a data frame's start moves the pointers a cycle later, long before the next start, unless
   // the send pointer is set in the start cycle itself; a send pointer left behind the new base
@@ -454,11 +477,11 @@ module le_link_tx_framer (
       sent    <= sending && !(rewind || (advance && behind));
       created <= at_start && kind == KIND_NEW;
 
-      if (outstanding == 0 || advance || rewind)
+      if (outstanding == 0 || advance || rewind || nak_taken)
         timer <= '0;
       else
         timer <= timer + 1'b1;
-      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind);
+      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind || nak_taken);
 
       word_count  <= last_word ? '0 : word_count + 1'b1;
       at_start    <= last_word;
@@ -481,6 +504,8 @@ module le_link_tx_framer (
       $error("timeout flag %0b at timer %0d", timeout, timer);
     if (exchange_q && (send_seq != base || sent || created))
       $error("exchange with send %0d and base %0d while a frame leaves", send_seq, base);
+    if (framing && at_start && kind == KIND_REPAIR && (outstanding == 0 || frame_seq != base))
+      $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base, outstanding);
     // an acknowledgement held through rst is compared again once framing resumes
     if (ack_valid && !rst && framing && live &&
         (ack_within != (ack_distance < outstanding) || ack_behind != (send_distance <= ack_distance)))
@@ -510,7 +535,7 @@ module le_link_tx_framer (
     g_train       <= !framing;
     g_first       <= framing && at_start;
     g_last        <= framing && last_word;
-    g_resend      <= framing && kind == KIND_RESEND;
+    g_resend      <= framing && (kind == KIND_RESEND || kind == KIND_REPAIR);
     g_shift       <= 5'(1) << left_count[5:3];
     g_slot_first  <= slot_first;
     g_slot_second <= slot_second;
