@@ -653,27 +653,29 @@ The note queue is emptied only at configuration, and the notes of an accepted fr
 Reply framing
 ~~~~~~~~~~~~~
 
-Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. The replay timer restarts on every new acknowledgement and on every rewind.
+Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a repair of the oldest unacknowledged frame while a ``nak`` waits, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. A repair is chosen from a registered flag and leaves the send pointer where it is. At the frame's start it becomes an idle frame if an acknowledgement has cleared the flag since the choice, so it never carries a number that has been acknowledged. The replay timer restarts on every new acknowledgement, every ``nak`` and every rewind.
 
 The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder. An acknowledgement note is compared with the replay window a cycle before it is applied, and the next note is taken only after that, so an acknowledgement occupies the note input for three cycles. The replay timeout is registered a cycle ahead of the timer, and whether the send pointer has reached the newest frame is kept in a register of its own, which the exchange also sets.
 
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Both directions carry data frames numbered modulo 256, with at most 16 unacknowledged. A receiver accepts a frame only when its CRC is good and its number is the next expected one, and it reports the last accepted number in the ``ack`` field of every header it sends. Every other frame is discarded whole. A sender resends from the oldest unacknowledged frame on ``nak``, or after 512 word cycles with frames outstanding and no new acknowledgement. The device keeps sent reply frames in a replay buffer of 16 frames, and the host keeps its request frames. A single bad frame in either direction therefore loses nothing, and the outstanding count is exact without credit messages.
+Both directions carry data frames numbered modulo 256, with at most 16 unacknowledged. The device accepts a request frame only when its CRC is good and its number is the next expected one, and every other request frame is discarded whole. The host also takes reply frames ahead of a gap, as described under reply repair. Each end reports the last number received in order in the ``ack`` field of every header it sends. The host resends from its oldest unacknowledged frame on ``nak``, and the device resends its oldest unacknowledged frame alone. Either end resends every unacknowledged frame from the oldest after 512 word cycles with frames outstanding and no new acknowledgement. The device keeps sent reply frames in a replay buffer of 16 frames, and the host keeps its request frames. A single bad frame in either direction therefore loses nothing, and the outstanding count is exact without credit messages.
 
 The device sets ``nak`` in the next reply header for the first discarded request frame after an accepted one, unless that frame is a duplicate, and sets no other until it accepts a frame again. A duplicate is a frame with a good CRC whose number lies 1 to 16 behind the expected one. It repeats a frame that has been accepted, so it neither sets ``nak`` nor uses up the one that a later discard may set. Every other discarded frame counts, whether its CRC is bad, its number is ahead of the expected one, its epoch is another, or it is the expected frame and is refused for room or held by the drain rule. With at most 16 frames unacknowledged, a frame arrives between 16 behind and 15 ahead of the expected number, so a frame that follows a lost one is never taken for a duplicate.
 
-A ``nak`` for a duplicate rewinds the host to its oldest unacknowledged frame while the acknowledgements of the frames accepted since are still on their way. The resent frames are then duplicates as well, the first of them after the next accepted frame sets ``nak`` again, and the loop holds for as long as the host has a backlog. After a core reset's retrain it lasted about 1.1 ms, with replies at 70 to 76 M/s against 120 M/s offered (run ``sim-long-retrains``). Under the rule above the same scenario drew 41 naks for its 40 bad request frames instead of 2,578, and replies stayed at 120 M/s after every retrain (run ``link-naks``). The host's receiver may still set ``nak`` for a duplicate reply frame, as the interface allows, which costs reply frames resent but loses nothing.
+A ``nak`` for a duplicate rewinds the host to its oldest unacknowledged frame while the acknowledgements of the frames accepted since are still on their way. The resent frames are then duplicates as well, the first of them after the next accepted frame sets ``nak`` again, and the loop holds for as long as the host has a backlog. After a core reset's retrain it lasted about 1.1 ms, with replies at 70 to 76 M/s against 120 M/s offered (run ``sim-long-retrains``). Under the rule above the same scenario drew 41 naks for its 40 bad request frames instead of 2,578, and replies stayed at 120 M/s after every retrain (run ``link-naks``). A ``nak`` from the host costs the device a single resent frame, whatever its cause.
 
 A request frame for which the receive FIFO lacks room is discarded like a bad frame. The host then replays it, so the FIFO never drops an accepted request.
 
 Reply repair
 ~~~~~~~~~~~~
 
-Reply frames are repaired one at a time instead of by rewinding. The host takes every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one and holds it, and it passes the held replies on in sequence once the frames before them have arrived. Its ``ack`` field remains the cumulative acknowledgement. It sets ``nak`` when it discards a reply frame or first holds a frame ahead of the expected one, and it sets it again for the same expected number only after 96 of its word cycles, which is longer than a repair's round trip. On ``nak`` the device resends its oldest unacknowledged frame, once, and then carries on where it was. The replay timeout still resends every unacknowledged frame from the oldest, as the fallback. The tag map is cleared by the cumulative acknowledgement as before, and frames that the host holds at a retrain are dropped, so their tags are answered with errors like those of any other unacknowledged reply frame.
+A lost reply frame is resent alone rather than by a rewind. Replies carry their own tags and need no order, so the host takes the replies of every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one, and it records which numbers it holds. Its ``ack`` field stays the cumulative acknowledgement, which moves over the numbers held once the gap before them is filled. The host sets ``nak`` when it discards a reply frame or takes one ahead of the expected number, once per expected number and epoch, and again for the same number once 96 of its word cycles (800 ns, longer than a repair's round trip) have passed with the gap still open. On ``nak`` the device resends its oldest unacknowledged frame once and then carries on where it was. A later acknowledgement cancels a repair that has not started. The replay timeout still resends every unacknowledged frame from the oldest, as the fallback for a repair that is lost as well.
 
-The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a lost frame's backlog drains with only 9 % headroom. A rewind resent about four frames (667 ns of reply capacity) for each lost one, and two reply errors eight frames apart pushed 64 replies to 2,241 ns (run ``sim-full-r7``). A repair resends one frame, and the replies behind the gap wait only for the repair's round trip. The cost is a fourth frame kind in the transmit framer with one flag, a store of 15 frames at the host, and a second ``nak`` after a retrain for a frame whose first ``nak`` was sent before it. A request frame is still rewound, because the receive FIFO takes requests in order.
+The tag map is cleared by the cumulative acknowledgement, as before. A tag answered in a frame ahead of the gap therefore stays in the map until the gap is filled, and the host must not reuse it before then. If a retrain comes first, the exchange answers that tag once more with status error, and the host discards that second reply. The device numbers on from the exchange's acknowledgement, so the host forgets the numbers it held when the epoch changes.
+
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. Under the earlier rule every ``nak`` rewound the device by about four frames (667 ns of reply capacity), and two reply errors eight frames apart pushed 64 replies to 2,241 ns (run ``sim-full-r7``). A repair costs one frame, and only the replies of the lost frame wait for its round trip of about 500 ns. The rule costs a fourth frame kind and one flag in the transmit framer, a record of 15 frame numbers and of the tags answered ahead of a gap at the host, and the host's discard of the second reply after a retrain. Request frames are still rewound, because the receive FIFO takes requests in order.
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~

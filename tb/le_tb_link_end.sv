@@ -22,12 +22,12 @@ module le_tb_link_end #(
   localparam int WINDOW   = 16;
   localparam int TIMEOUT  = 512;
 
-  // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and its
-  // sender repairs a nak with one frame; a second nak for the same gap waits longer than a
-  // repair's round trip
+  // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and names
+  // the gap with its nak, and its sender resends just the frames named; a frame already named
+  // is named again only after longer than a repair's round trip
   localparam bit HOLDS   = RX_LANES == 12;
   localparam bit REPAIRS = TX_LANES == 12;
-  localparam int NAK_REPEAT = 96;
+  localparam int NAK_REPEAT = 192;
 
   // settings; hold_data makes a device send idle frames only, and open_windows counts the reset
   // and retrain windows open, inside which a cut frame or lost alignment retrains the host
@@ -82,6 +82,9 @@ module le_tb_link_end #(
   int   nak_for = -1;
   bit   nak_pending;
   int   nak_word;
+  int   nak_upto;
+  bit   bad_named;
+  int   nak_gap;
   int   rx_words;
   bit   held_valid [256];
   int   held_frames;
@@ -119,7 +122,8 @@ module le_tb_link_end #(
   int   base;
   int   next_new;
   int   resend;
-  bit   repair_due;
+  int   repair_next;
+  int   repair_left;
   int   timer;
   int   tx_data_index;
 
@@ -172,7 +176,7 @@ module le_tb_link_end #(
     if (ack < ack_sent)
       ack = ack_sent;
     ack_sent = ack;
-    value = {sync, seq, 8'(ack), 3'b000, nak_pending, rx_epoch};
+    value = {sync, seq, 8'(ack), nak_pending ? 3'(nak_gap) : 3'b000, nak_pending, rx_epoch};
     nak_pending = 0;
     return value;
   endfunction
@@ -260,9 +264,10 @@ module le_tb_link_end #(
     if (tx_pos == tx_len) begin
       if (hold_data)
         build_idle();
-      else if (repair_due && base != next_new) begin
-        build_data(base);
-        repair_due = 0;
+      else if (repair_left > 0 && repair_next >= base && repair_next < next_new) begin
+        build_data(repair_next);
+        repair_next++;
+        repair_left--;
         resent++;
         repairs++;
       end else if (resend < next_new) begin
@@ -313,7 +318,7 @@ module le_tb_link_end #(
     end_ps = rx_word_ps;
   endtask
 
-  task automatic take_ack(input logic [7:0] ack, input bit nak);
+  task automatic take_ack(input logic [7:0] ack, input bit nak, input logic [2:0] gap);
     int covered;
     covered = int'(8'(ack - 8'(base)));
     if (covered < next_new - base) begin
@@ -323,14 +328,15 @@ module le_tb_link_end #(
       end
       base += covered + 1;
       timer = 0;
-      repair_due = 0;
+      repair_left = 0;
       if (resend < base)
         resend = base;
     end
     if (nak && next_new != base) begin
-      if (REPAIRS)
-        repair_due = 1;
-      else
+      if (REPAIRS) begin
+        repair_next = base;
+        repair_left = int'(gap) + 1;
+      end else
         resend = base;
       timer = 0;
       naks_seen++;
@@ -339,20 +345,36 @@ module le_tb_link_end #(
 
 
   // a run of bad frames at the burst limit retrains this receiver, as the device's does
+  // The first bad reply frame after a good one or a change of epoch is nak'd at once. The
+  // rest of a run of them waits for the first good frame, whose number names the whole gap.
   task automatic bad_frame();
     bad_run++;
     if (burst_limit > 0 && bad_run == burst_limit) begin
       relock_request = 1;
       burst_retrains++;
     end
-    discard();
+    if (!HOLDS || !bad_named)
+      discard();
+    bad_named = 1;
   endtask
 
+  // the gap runs from the expected frame to the first one taken ahead of it, or is one frame
+  // when only bad frames have been seen
   task automatic discard();
-    if (nak_for != expected || HOLDS && rx_words - nak_word >= NAK_REPEAT) begin
+    int run;
+    run = 1;
+    while (HOLDS && run < WINDOW && !held_valid[8'(expected + run)])
+      run++;
+    if (run >= WINDOW || held_now == 0)
+      run = 1;
+    if (run > 8)
+      run = 8;
+    if (HOLDS ? expected + run > nak_upto || rx_words - nak_word >= NAK_REPEAT : nak_for != expected) begin
       nak_pending = 1;
       nak_for = expected;
       nak_word = rx_words;
+      nak_upto = expected + run;
+      nak_gap = run - 1;
     end
   endtask
 
@@ -466,9 +488,9 @@ module le_tb_link_end #(
       rx_data_index++;
     end
 
-    if (head[7:5] != 0 || !data && rx_frame[927:896] != 0)
+    if ((HOLDS || !head[4]) && head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
-    take_ack(head[15:8], head[4]);
+    take_ack(head[15:8], head[4], head[7:5]);
     if (head[3:0] != rx_epoch) begin
       resend = base;
       epochs_seen++;
@@ -494,6 +516,7 @@ module le_tb_link_end #(
           held_now++;
           accepted++;
           bad_run = 0;
+          bad_named = 0;
           got = 1;
         end
         discard();
@@ -504,6 +527,7 @@ module le_tb_link_end #(
     expected++;
     accepted++;
     bad_run = 0;
+    bad_named = 0;
     got = 1;
 
     // the acknowledgement moves over the frames taken ahead of the gap
@@ -522,6 +546,8 @@ module le_tb_link_end #(
     for (int s = 0; s < 256; s++)
       held_valid[s] = 0;
     held_now = 0;
+    nak_upto = 0;
+    bad_named = 0;
   endtask
 
 endmodule

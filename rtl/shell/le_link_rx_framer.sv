@@ -190,6 +190,7 @@ module le_link_rx_framer (
   logic    check_data, check_idle;
   logic [7:0] header_seq, header_ack;
   logic       header_nak;
+  logic [2:0] header_gap;
   logic [3:0] header_epoch;
   logic [6:0] stray_count;
 
@@ -199,6 +200,7 @@ module le_link_rx_framer (
       header_seq <= current[RX_WORD_W-9 -: 8];
       header_ack <= current[RX_WORD_W-17 -: 8];
       header_nak   <= current[RX_WORD_W-28];
+      header_gap   <= current[RX_WORD_W-25 -: 3];
       header_epoch <= current[RX_WORD_W-29 -: 4];
     end
   end
@@ -266,6 +268,7 @@ module le_link_rx_framer (
   logic                       verdict_data, verdict_idle, crc_good;
   logic [7:0]                 verdict_seq, verdict_ack;
   logic                       verdict_nak;
+  logic [2:0]                 verdict_gap;
   logic [3:0]                 verdict_epoch;
   logic [TAG_SLOTS-1:0][11:0] verdict_heads;
   logic [3:0]                 verdict_base;
@@ -287,6 +290,7 @@ module le_link_rx_framer (
     verdict_seq   <= header_seq;
     verdict_ack   <= header_ack;
     verdict_nak   <= header_nak;
+    verdict_gap   <= header_gap;
     verdict_heads <= slot_head;
     verdict_base  <= frame_base;
     if (rst || !locked) begin
@@ -414,6 +418,7 @@ module le_link_rx_framer (
   logic [3:0]                 ack_epoch  = '0;
   logic                       ack_pending = 1'b0;
   logic                       ack_nak     = 1'b0;
+  logic [2:0]                 ack_gap     = '0;
   logic                       job_ack     = 1'b0;
   logic                       job_accept  = 1'b0;
   logic [TAG_NOTES-1:0]       job_tags    = '0;
@@ -477,6 +482,8 @@ module le_link_rx_framer (
       note_next.epoch = ack_epoch;
       note_next.seq   = ack_value;
       note_next.nak   = ack_nak;
+      // an acknowledgement has no tags, so its note carries the nak's gap in the tag field
+      note_next.tags[2:0] = ack_gap;
     end else if (take_tags) begin
       note_next.kind      = NOTE_TAGS;
       note_next.tag_valid = group_valid;
@@ -508,6 +515,8 @@ module le_link_rx_framer (
       ack_value   <= verdict_ack;
       ack_epoch   <= verdict_epoch;
       ack_nak     <= verdict_nak || (ack_nak && !(take_ack || take_job_ack));
+      if (verdict_nak)
+        ack_gap <= verdict_gap;
     end else if (take_ack || take_job_ack) begin
       ack_pending <= 1'b0;
       ack_nak     <= 1'b0;

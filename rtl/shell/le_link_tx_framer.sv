@@ -121,31 +121,36 @@ module le_link_tx_framer (
 
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame, and so
-  // does a repair whose frame was acknowledged meanwhile
+  // does a repair whose frame an acknowledgement has covered meanwhile
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
-  logic       list_room, repair_start;
-  logic       repair_due = 1'b0;
+  logic       list_room, repair_start, new_ready;
+  logic       repair_yield = 1'b0;
+  logic       repair_due  = 1'b0;
+  logic       repair_live = 1'b0;
+  logic [7:0] repair_seq  = '0;
+  logic [3:0] repair_left = '0;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
   header_t    header;
 
   assign new_frame    = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
-  assign repair_start = kind_ahead == KIND_REPAIR && repair_due;
+  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live;
 
   always_comb begin
     kind = kind_q;
     if (at_start)
-      kind = ((kind_ahead == KIND_RESEND && caught_up) || (kind_ahead == KIND_REPAIR && !repair_due))
+      kind = ((kind_ahead == KIND_RESEND && caught_up) || (kind_ahead == KIND_REPAIR && !repair_start))
              ? KIND_IDLE : kind_ahead;
 
+    new_ready = staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room;
     if (exchange_due)
       kind_choice = KIND_IDLE;
-    else if (repair_due)
+    else if (repair_due && repair_live && !(repair_yield && new_ready && caught_up))
       kind_choice = KIND_REPAIR;
     else if (!caught_up)
       kind_choice = KIND_RESEND;
-    else if (staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room)
+    else if (new_ready)
       kind_choice = KIND_NEW;
     else
       kind_choice = KIND_IDLE;
@@ -153,7 +158,7 @@ module le_link_tx_framer (
 
   // the last word of a frame is known a cycle ahead: an idle frame has two words
   assign frame_last = (kind_q == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : repair_start ? base : send_seq;
+  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : repair_start ? repair_seq : send_seq;
 
   // framing ends at a frame boundary, so every reply taken into a frame is in the replay buffer
   always_comb begin
@@ -316,6 +321,7 @@ module le_link_tx_framer (
   logic       ack_valid = 1'b0;
   logic       ack_held  = 1'b0;
   logic       ack_nak, ack_exchange, ack_counted, ack_within, ack_behind;
+  logic [2:0] ack_gap;
   logic [7:0] ack_following, ack_distance;
 
   assign note_pop = !rst && note_valid && map_ready && !note_ack && !ack_valid && !ack_held;
@@ -329,6 +335,7 @@ module le_link_tx_framer (
 
   always_ff @(posedge clk) begin
     ack_nak       <= note_q.nak;
+    ack_gap       <= note_q.tags[2:0];
     ack_exchange  <= exchange_due && note_q_current;
     ack_following <= note_q.seq + 1'b1;
     ack_distance  <= note_distance;
@@ -359,19 +366,37 @@ module le_link_tx_framer (
   assign caught_at_send = send_seq + 8'(sent) == next_seq_next;
 
   // repair
-  // A nak resends the oldest unacknowledged frame once and leaves the send pointer where it
-  // was, since the host holds the frames after a gap. A nak that leaves nothing outstanding,
-  // or one before the exchange, asks for nothing. Any later acknowledgement shows that the
-  // frame has arrived.
+  // A nak resends the frames of the gap it names, from the oldest unacknowledged one, and
+  // leaves the send pointer where it was, since the host has taken the frames after the gap.
+  // A nak that leaves nothing outstanding, or one before the exchange, asks for nothing.
+  // The acknowledgements of a run's own frames stay behind it, so a run ends only when its
+  // next frame is no longer outstanding, at the newest frame or below a base that the host
+  // has moved past it. The live flag is a cycle old. A set makes it true at once, because
+  // the nak left a frame outstanding.
   assign repair_set = nak_taken && framing && !exchange_due && !(advance ? caught_at_ack : caught_at_base);
 
+  // After a repaired frame a new frame goes first while replies wait, so new replies lose at
+  // most every other frame to a long run. The first frame of a gap is repaired at once.
   always_ff @(posedge clk)
-    if (!framing || timeout || exchange_q)
+    if (framing && at_start && kind != KIND_IDLE)
+      repair_yield <= kind == KIND_REPAIR;
+
+  always_ff @(posedge clk) begin
+    repair_live <= repair_set || 8'(repair_seq - base) < outstanding;
+    if (!framing || timeout || exchange_q) begin
       repair_due <= 1'b0;
-    else if (repair_set)
-      repair_due <= 1'b1;
-    else if (advance || (at_start && kind == KIND_REPAIR))
+    end else if (repair_set) begin
+      repair_due  <= 1'b1;
+      repair_seq  <= base_next;
+      repair_left <= 4'(ack_gap) + 1'b1;
+    end else if (!repair_live) begin
       repair_due <= 1'b0;
+    end else if (at_start && kind == KIND_REPAIR) begin
+      repair_due  <= repair_left != 4'd1;
+      repair_seq  <= repair_seq + 1'b1;
+      repair_left <= repair_left - 1'b1;
+    end
+  end
 
   // a data frame's start moves the pointers a cycle later, long before the next start, unless
   // the send pointer is set in the start cycle itself; a send pointer left behind the new base
@@ -495,6 +520,14 @@ module le_link_tx_framer (
     end
 
 `ifndef SYNTHESIS
+  // a repair is checked against the window of the cycle before, which its live flag saw
+  logic [7:0] base_before, outstanding_before;
+
+  always @(posedge clk) begin
+    base_before        <= base;
+    outstanding_before <= outstanding;
+  end
+
   always @(posedge clk) begin
     if (next_after != next_seq + 1'b1)
       $error("next frame number %0d with %0d after it", next_seq, next_after);
@@ -504,8 +537,8 @@ module le_link_tx_framer (
       $error("timeout flag %0b at timer %0d", timeout, timer);
     if (exchange_q && (send_seq != base || sent || created))
       $error("exchange with send %0d and base %0d while a frame leaves", send_seq, base);
-    if (framing && at_start && kind == KIND_REPAIR && (outstanding == 0 || frame_seq != base))
-      $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base, outstanding);
+    if (framing && at_start && kind == KIND_REPAIR && 8'(frame_seq - base_before) >= outstanding_before)
+      $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base_before, outstanding_before);
     // an acknowledgement held through rst is compared again once framing resumes
     if (ack_valid && !rst && framing && live &&
         (ack_within != (ack_distance < outstanding) || ack_behind != (send_distance <= ack_distance)))
