@@ -153,10 +153,14 @@ module le_tb_link_end #(
   endfunction
 
   // a new data frame would start with the next word; leaving training resends every unacknowledged
-  // frame first, so a new frame offered then would be dropped
+  // frame first, and a repair goes ahead of new frames, so a new frame offered then would be dropped
   function automatic bit can_take();
     return tx_pos == tx_len && !hold_data && (tx_frames && !tx_retrain || may_leave_training() && base == next_new)
-           && resend == next_new && next_new - base < WINDOW;
+           && resend == next_new && next_new - base < WINDOW && !repair_waits();
+  endfunction
+
+  function automatic bit repair_waits();
+    return repair_left > 0 && repair_next >= base && repair_next < next_new;
   endfunction
 
   function automatic int unacked();
@@ -264,7 +268,7 @@ module le_tb_link_end #(
     if (tx_pos == tx_len) begin
       if (hold_data)
         build_idle();
-      else if (repair_left > 0 && repair_next >= base && repair_next < next_new) begin
+      else if (repair_waits()) begin
         build_data(repair_next);
         repair_next++;
         repair_left--;
