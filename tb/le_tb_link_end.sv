@@ -22,6 +22,13 @@ module le_tb_link_end #(
   localparam int WINDOW   = 16;
   localparam int TIMEOUT  = 512;
 
+  // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and names
+  // the gap with its nak, and its sender resends just the frames named; a frame already named
+  // is named again only after longer than a repair's round trip
+  localparam bit HOLDS   = RX_LANES == 12;
+  localparam bit REPAIRS = TX_LANES == 12;
+  localparam int NAK_REPEAT = 192;
+
   // settings; hold_data makes a device send idle frames only, and open_windows counts the reset
   // and retrain windows open, inside which a cut frame or lost alignment retrains the host
   string name;
@@ -74,6 +81,15 @@ module le_tb_link_end #(
   int   expected;
   int   nak_for = -1;
   bit   nak_pending;
+  int   nak_word;
+  int   nak_upto;
+  bit   bad_named;
+  int   nak_gap;
+  int   rx_words;
+  bit   held_valid [256];
+  int   held_frames;
+  int   held_now;
+  int   last_seq;
   int   previous_seq = -1;
   logic [3:0] rx_epoch = '0;
   int   rx_data_index;
@@ -106,11 +122,14 @@ module le_tb_link_end #(
   int   base;
   int   next_new;
   int   resend;
+  int   repair_next;
+  int   repair_left;
   int   timer;
   int   tx_data_index;
 
   int   sent_new;
   int   resent;
+  int   repairs;
   int   naks_seen;
   int   timeouts;
   int   injected_tx;
@@ -134,10 +153,14 @@ module le_tb_link_end #(
   endfunction
 
   // a new data frame would start with the next word; leaving training resends every unacknowledged
-  // frame first, so a new frame offered then would be dropped
+  // frame first, and a repair goes ahead of new frames, so a new frame offered then would be dropped
   function automatic bit can_take();
     return tx_pos == tx_len && !hold_data && (tx_frames && !tx_retrain || may_leave_training() && base == next_new)
-           && resend == next_new && next_new - base < WINDOW;
+           && resend == next_new && next_new - base < WINDOW && !repair_waits();
+  endfunction
+
+  function automatic bit repair_waits();
+    return repair_left > 0 && repair_next >= base && repair_next < next_new;
   endfunction
 
   function automatic int unacked();
@@ -157,7 +180,7 @@ module le_tb_link_end #(
     if (ack < ack_sent)
       ack = ack_sent;
     ack_sent = ack;
-    value = {sync, seq, 8'(ack), 3'b000, nak_pending, rx_epoch};
+    value = {sync, seq, 8'(ack), nak_pending ? 3'(nak_gap) : 3'b000, nak_pending, rx_epoch};
     nak_pending = 0;
     return value;
   endfunction
@@ -245,7 +268,13 @@ module le_tb_link_end #(
     if (tx_pos == tx_len) begin
       if (hold_data)
         build_idle();
-      else if (resend < next_new) begin
+      else if (repair_waits()) begin
+        build_data(repair_next);
+        repair_next++;
+        repair_left--;
+        resent++;
+        repairs++;
+      end else if (resend < next_new) begin
         build_data(resend);
         resend++;
         resent++;
@@ -293,7 +322,7 @@ module le_tb_link_end #(
     end_ps = rx_word_ps;
   endtask
 
-  task automatic take_ack(input logic [7:0] ack, input bit nak);
+  task automatic take_ack(input logic [7:0] ack, input bit nak, input logic [2:0] gap);
     int covered;
     covered = int'(8'(ack - 8'(base)));
     if (covered < next_new - base) begin
@@ -303,30 +332,53 @@ module le_tb_link_end #(
       end
       base += covered + 1;
       timer = 0;
+      repair_left = 0;
       if (resend < base)
         resend = base;
     end
     if (nak && next_new != base) begin
-      resend = base;
+      if (REPAIRS) begin
+        repair_next = base;
+        repair_left = int'(gap) + 1;
+      end else
+        resend = base;
       timer = 0;
       naks_seen++;
     end
   endtask
 
+
   // a run of bad frames at the burst limit retrains this receiver, as the device's does
+  // The first bad reply frame after a good one or a change of epoch is nak'd at once. The
+  // rest of a run of them waits for the first good frame, whose number names the whole gap.
   task automatic bad_frame();
     bad_run++;
     if (burst_limit > 0 && bad_run == burst_limit) begin
       relock_request = 1;
       burst_retrains++;
     end
-    discard();
+    if (!HOLDS || !bad_named)
+      discard();
+    bad_named = 1;
   endtask
 
+  // the gap runs from the expected frame to the first one taken ahead of it, or is one frame
+  // when only bad frames have been seen
   task automatic discard();
-    if (nak_for != expected) begin
+    int run;
+    run = 1;
+    while (HOLDS && run < WINDOW && !held_valid[8'(expected + run)])
+      run++;
+    if (run >= WINDOW || held_now == 0)
+      run = 1;
+    if (run > 8)
+      run = 8;
+    if (HOLDS ? expected + run > nak_upto || rx_words - nak_word >= NAK_REPEAT : nak_for != expected) begin
       nak_pending = 1;
       nak_for = expected;
+      nak_word = rx_words;
+      nak_upto = expected + run;
+      nak_gap = run - 1;
     end
   endtask
 
@@ -361,6 +413,7 @@ module le_tb_link_end #(
     got = 0;
     frame = '0;
     lanes_locked = 1;
+    rx_words++;
     sync = word[RX_W-1 -: 8];
 
     if (!rx_frames) begin
@@ -439,12 +492,13 @@ module le_tb_link_end #(
       rx_data_index++;
     end
 
-    if (head[7:5] != 0 || !data && rx_frame[927:896] != 0)
+    if ((HOLDS || !head[4]) && head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
-    take_ack(head[15:8], head[4]);
+    take_ack(head[15:8], head[4], head[7:5]);
     if (head[3:0] != rx_epoch) begin
       resend = base;
       epochs_seen++;
+      drop_held();
     end
     rx_epoch = head[3:0];
     if (!data) begin
@@ -456,15 +510,48 @@ module le_tb_link_end #(
     if (seq_full <= previous_seq)
       replays_seen++;
     previous_seq = seq_full;
+    last_seq = seq_full;
     if (head[23:16] != 8'(expected)) begin
       out_of_sequence++;
-      discard();
+      if (HOLDS && 8'(head[23:16] - 8'(expected)) < 8'(WINDOW)) begin
+        if (!held_valid[head[23:16]]) begin
+          held_valid[head[23:16]] = 1;
+          held_frames++;
+          held_now++;
+          accepted++;
+          bad_run = 0;
+          bad_named = 0;
+          got = 1;
+        end
+        discard();
+      end else if (!HOLDS || 8'(8'(expected) - head[23:16]) > 8'(WINDOW))
+        discard();
       return;
     end
     expected++;
     accepted++;
     bad_run = 0;
+    bad_named = 0;
     got = 1;
+
+    // the acknowledgement moves over the frames taken ahead of the gap
+    while (HOLDS && held_valid[8'(expected)]) begin
+      held_valid[8'(expected)] = 0;
+      held_now--;
+      expected++;
+    end
+    if (held_now > 0)
+      discard();
+  endtask
+
+  // frames taken ahead of a gap belong to their epoch, whose numbers the device uses again after
+  // the exchange
+  task automatic drop_held();
+    for (int s = 0; s < 256; s++)
+      held_valid[s] = 0;
+    held_now = 0;
+    nak_upto = 0;
+    bad_named = 0;
   endtask
 
 endmodule
