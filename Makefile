@@ -28,11 +28,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr fifo tagmap-unit dispatch-unit route-unit route-unit lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest ebr fifo tagmap-unit dispatch-unit lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -73,6 +73,12 @@ tagmap-unit:
 
 dispatch-unit:
 	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 "1 2 3 4 5 6" 30000
+
+# the transmit framer alone: a retrain within two cycles of the exchange's acknowledgement, a
+# retrain while owed error replies leave, and transmit resets at chosen notes
+link-exchange:
+	for plus in "" +owed +treset; do \
+	  BUILD=$(abspath $(BUILD)) tb/unit/link/run_exchange.sh $$plus || exit 1; done
 
 # the route's reopen after an SRAM reset, with a write token 1 to 8 cycles before it, and its
 # answer queues with single ignored

@@ -118,7 +118,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A retrain starts (``retrain_start``) in the cycle the transmit framer takes the first acknowledgement of the new epoch, or in one of the two cycles after. The note was current when taken, so ``ack_exchange`` is set and the exchange is made even though the epoch has just advanced again. ``exchange_q`` then clears ``exchange_due`` a cycle after ``retrain_start`` set it, so the new epoch never waits for an exchange of its own. The stale exchange scans the map before the notes queued behind its acknowledgement are applied, and the TAGS note of the frame that carried the acknowledgement (accepted in the old epoch) sets its tags after the scan. Those requests are answered in the old epoch, whose replies the framer now drops, and no later exchange owes them, so they get no reply until another retrain.
      - fault
      - Clear ``exchange_due`` only at an exchange of the epoch then current, for example by keeping the epoch of the exchange's note and comparing it with ``epoch`` at ``exchange_q``, so that ``retrain_start`` always leads to an exchange in the new epoch.
-     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh`` fails when the lock is lost as the acknowledgement is queued, with the four tags of the frame that carried it left unanswered, and passes on a copy of the framer that keeps the exchange's epoch as above
+     - covered: the framer keeps the epoch in which the exchange's acknowledgement was taken and clears ``exchange_due`` only at an exchange of the current epoch; ``tb/unit/link/run_exchange.sh``, in ``make link-exchange`` and ``make test``, passes with two retrains met within two cycles of the acknowledgement's take and fails on the framer before the fix (tag map assertion, a tag cleared twice)
    * - R22
      - An answer queue at the route reaches four entries with the picker ignoring ``single``. The count shows in ``failed_many`` a cycle after the push, and ``failed_backlog`` and ``allow`` add a register each, so grants stop three cycles after the push and 11 more lookups reach the queue rather than GATHER_LAG + 2. The queue fills to 15 of its 16 entries, and the elaboration check, which counts GATHER_LAG + 2, would accept a GATHER_LAG of 10 at which the queue overflows.
      - weakness
@@ -128,7 +128,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - After an exchange the map owes many tags, and their error replies pass one a cycle through the transmit framer's intake register into the staging ring. A retrain then empties the intake register and the ring, but not the map's queue of owed rows, so while the framer waits for the next exchange the intake register takes owed tags again and the ring fills with error replies. The next exchange resets the owed rows and scans the map, which still holds those tags, and the replies staged before the exchange go out as well, so each of those tags is answered twice in the new epoch. The host sees a reply for a tag it no longer has outstanding, or takes it as the reply to a new request with that tag, and the map, which inverts a tag's bit at every clear, is left with that bit wrong.
      - fault
      - Take no owed tag into the intake register while ``exchange_due`` is high, so that the ring holds no error reply at an exchange, or empty the owed rows at ``retrain_start`` as well as at the exchange.
-     - not yet covered; the transmit framer testbench ``tb/unit/link/run_exchange.sh +owed`` places four tags twice after the second exchange, and passes on a copy of the framer that takes no owed tag while ``exchange_due`` is high
+     - covered: the framer takes no owed tag into the intake register while ``exchange_due`` is high; ``tb/unit/link/run_exchange.sh +owed``, in ``make link-exchange`` and ``make test``, passes with no tag placed twice and fails on the framer before the fix
 
 Changes since the review
 ------------------------
@@ -159,6 +159,9 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The transmit framer holds a note that it has taken through a transmit reset and applies it after, because a dropped acknowledgement left its tags in the map (run ``sim-full-r7``).
 - The images are routed with router1, because router2 did not converge on the head's congestion around the grant block (run ``pnr-r9``).
 - The hash lanes and the token register send their banks decoded, one bit per bank (``enq_hit``, ``tok_hit``), so that the dispatch's arrival and room tests start from a register of their own queue.
+- The dispatch's admission registers the pop commands again before it counts them, and judges a queue popped in this cycle up to two entries fuller, because a head store's pop command crossed the grant block into the room test in one cycle.
+- The route keeps ``single`` for GATHER_LAG + 1 cycles after both SRAMs are usable again (R20), and the transmit framer keeps the exchange's epoch and takes no owed tag while an exchange is due (R21, R23).
+- A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review and has had no review of its own; it is checked only by the top-level scenarios and the link unit testbench (runs ``sim-resets``, ``link-unit``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -51,6 +51,10 @@ module le_link_tx_framer (
   logic       exchange_due = 1'b0;
   logic       exchange_q   = 1'b0;
   logic       retrain_start, exchange;
+  // epoch in which the exchange's acknowledgement was taken; an exchange whose epoch has
+  // passed by the time it is made leaves exchange_due set, so every retrain_start leads to
+  // an exchange of the epoch it starts
+  logic [3:0] ack_epoch, exchange_epoch;
 
   assign retrain_start = live && !framing;
 
@@ -61,8 +65,10 @@ module le_link_tx_framer (
       epoch <= epoch + 1'b1;
     if (retrain_start)
       exchange_due <= 1'b1;
-    else if (exchange_q)
+    else if (exchange_q && exchange_epoch == epoch)
       exchange_due <= 1'b0;
+    if (exchange)
+      exchange_epoch <= ack_epoch;
     epoch_gray <= epoch ^ (epoch >> 1);
   end
 
@@ -215,7 +221,7 @@ module le_link_tx_framer (
   // Error replies owed after an exchange enter the intake register ahead of the queue's
   // replies, so the staging ring keeps its one source. The queue's read side is not reset
   // with the framer, so nothing is popped during rst.
-  logic       owed_valid, error_take;
+  logic       owed_valid, owed_ready, error_take;
   logic [9:0] owed_tag;
   reply_t     error_reply;
 
@@ -225,8 +231,11 @@ module le_link_tx_framer (
   assign space_for_two = !staged_fill[STAGED-2];
   assign intake_take   = framing && intake_valid && space_for_two;
   assign intake_open   = !intake_valid || (framing && space_for_two);
-  assign error_take    = intake_open && owed_valid && !rst;
-  assign reply_pop     = reply_valid && intake_open && !owed_valid && !rst;
+  // no owed tag is taken while an exchange is due: the exchange scans the map again, and an
+  // error reply staged before it would answer that tag twice in the new epoch
+  assign owed_ready    = owed_valid && !exchange_due;
+  assign error_take    = intake_open && owed_ready && !rst;
+  assign reply_pop     = reply_valid && intake_open && !owed_ready && !rst;
   always_comb begin
     error_reply        = '0;
     error_reply.tag    = owed_tag;
@@ -238,13 +247,13 @@ module le_link_tx_framer (
     if (rst || retrain_start)
       intake_valid <= 1'b0;
     else if (intake_open)
-      intake_valid <= reply_valid || owed_valid;
+      intake_valid <= reply_valid || owed_ready;
 
   always_ff @(posedge clk) begin
     if (intake_open) begin
-      packed_first  <= owed_valid || first_valid || second_valid;
-      packed_second <= !owed_valid && first_valid && second_valid;
-      packed_reply  <= owed_valid ? error_reply : first_valid ? first_reply : second_reply;
+      packed_first  <= owed_ready || first_valid || second_valid;
+      packed_second <= !owed_ready && first_valid && second_valid;
+      packed_reply  <= owed_ready ? error_reply : first_valid ? first_reply : second_reply;
       spare_reply   <= second_reply;
     end
   end
@@ -337,6 +346,7 @@ module le_link_tx_framer (
     ack_nak       <= note_q.nak;
     ack_gap       <= note_q.tags[2:0];
     ack_exchange  <= exchange_due && note_q_current;
+    ack_epoch     <= epoch;
     ack_following <= note_q.seq + 1'b1;
     ack_distance  <= note_distance;
     ack_counted   <= note_distance != 8'hFF;

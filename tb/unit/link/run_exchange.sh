@@ -6,7 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-out=build/link/tb_framer_exchange
+out=${BUILD:-build}/link/tb_framer_exchange
 mkdir -p "$out"
 
 verilator --binary --timing -j 2 -Wno-fatal --top-module tb_framer_exchange -Mdir "$out/obj" -o tb_framer_exchange \
