@@ -258,3 +258,7 @@ The window ends at the first frame the host receives after the retrain (61,075 n
 - `make tb-icarus` does not compile at this commit or at its parent, because Icarus 13 rejects the `'{default: '0}` initializer of `le_lutram` (`rtl/common/le_lutram.sv:37: syntax error`). With that initializer replaced by a loop in a scratch copy, the smoke scenario passed in Icarus with the booking check (8,581 cycles checked). No `wide<k>` run was made in Icarus.
 - The booking check reads the route's internal count, so it is tied to that implementation, and it only shows the margin, not an overflow.
 - The testbench's documentation does not yet describe `wide<k>` or the booking check.
+
+## Reply repair and the R21 and R23 framer fixes (commit c4ed098)
+
+`make -k -j4 sim-ci sim-resets` on the tree of commit c4ed098, with the testbench rebuilt from it: 43 scenarios passed, with no failure and no make error, and every planted fault of the testbench failed as it must. This includes the 11 CI scenarios, the five transmit-reset note scenarios and both reply-burst scenarios. flow-crc-burst-reply, listed as a known failure until then, now passes, with a worst latency of 27,710 ns across its retrain (l2-crc-burst-reply: 27,893 ns). The same set passed once before on the reply repair alone (commit 1a263c6). It is not certain whether that testbench build already held the framer fixes, because they were written while it compiled. l2-long-retrains and the release set were not run.
