@@ -328,6 +328,7 @@ module le_tb #(
 
   task automatic report_missing();
     int shown;
+    int owed;
     shown = 0;
     for (int t = 0; t < TAGS; t++)
       if (host.tag_busy[t]) begin
@@ -338,10 +339,10 @@ module le_tb #(
       end
     if (shown > 0)
       fail("testbench", $sformatf("%0d replies missing", shown));
-    foreach (host.held_tags[i])
-      if (host.tag_owed[host.held_tags[i]])
-        fail("testbench", $sformatf("no error reply after the retrain for tag %0d, answered ahead of a gap",
-                                    host.held_tags[i]));
+    owed = host.held_owed_count();
+    for (int k = 0; k < owed; k++)
+      fail("testbench", $sformatf("no error reply after the retrain for tag %0d, answered ahead of a gap",
+                                  host.held_owed_tag(k)));
     if (host.lookups_sent != lookups)
       fail("testbench", $sformatf("%0d of %0d lookups sent", host.lookups_sent, lookups));
   endtask

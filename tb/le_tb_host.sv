@@ -191,6 +191,29 @@ module le_tb_host #(
       mark_high_ps = end_ps;
   endtask
 
+  // held tags still owed their error reply after a retrain; le_tb reads them through these two
+  // functions, since a foreach over another module's queue does not compile in Icarus
+  function automatic int held_owed_count();
+    int n;
+    n = 0;
+    foreach (held_tags[i])
+      if (tag_owed[held_tags[i]])
+        n++;
+    return n;
+  endfunction
+
+  function automatic int held_owed_tag(input int k);
+    int n;
+    n = 0;
+    foreach (held_tags[i])
+      if (tag_owed[held_tags[i]]) begin
+        if (n == k)
+          return held_tags[i];
+        n++;
+      end
+    return -1;
+  endfunction
+
   // tags whose frames the acknowledgement now covers
   task automatic free_held();
     int keep [$];
