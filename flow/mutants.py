@@ -152,9 +152,14 @@ def run(ids, build_root):
         lines = path.read_text().splitlines(keepends=True)
         number = int(row["line"]) - 1
         if number >= len(lines) or lines[number].strip() != row["text"]:
-            print(f"mutant {row['id']}: line gone from {row['file']}:{row['line']}")
-            failed.append(row["id"])
-            continue
+            # a line that other edits moved is taken where it now stands, if it stands once
+            matches = [index for index, line in enumerate(lines) if line.strip() == row["text"]]
+            if len(matches) != 1:
+                print(f"mutant {row['id']}: line gone from {row['file']}:{row['line']}")
+                failed.append(row["id"])
+                continue
+            number = matches[0]
+            print(f"mutant {row['id']}: line {row['line']} of {row['file']} now at {number + 1}")
         lines[number] = apply(row["operator"], lines[number])
         path.write_text("".join(lines))
         caught = first_failure(row, tree)
