@@ -28,11 +28,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -52,6 +52,9 @@ pnr-selftest:
 
 shell-selftest:
 	cd flow && $(PYTHON) compare_shell.py --self-test
+
+region-selftest:
+	$(PYTHON) flow/region_fill.py --self-test
 
 # the bank's DP16KD pins against yosys's mapping of an inferred memory, and the
 # link's block RAM wrapper as synthesized against its RTL
@@ -200,6 +203,23 @@ $(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUI
 	mv $$@.tmp $$@
 endef
 $(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
+
+# each floorplan region's demand against its box's logic sites, from the packed netlist; nextpnr
+# stops by design after the dump, so only a missing dump fails
+regions: $(foreach i,$(IMAGES),$(BUILD)/regions/$(i)-$(FLOORPLAN).txt)
+
+$(BUILD)/stamp/regions.sha: FORCE
+	@flow/stamp.sh $@ flow/region_fill.py flow/region_stop.py
+
+$(BUILD)/regions/%-$(FLOORPLAN).txt: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha \
+  $(BUILD)/stamp/regions.sha
+	@mkdir -p $(dir $@)
+	rm -f $(BUILD)/regions/$*-$(FLOORPLAN).json
+	-PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json REGION_DUMP=$(BUILD)/regions/$*-$(FLOORPLAN).json \
+	  $(NEXTPNR) --json $< --lpf $(LPF) --pre-pack flow/pair_shell.py --pre-place flow/floorplan.py \
+	  --pre-place flow/region_stop.py -l $(BUILD)/regions/$*-$(FLOORPLAN).log > /dev/null 2>&1
+	$(PYTHON) flow/region_fill.py $(BUILD)/regions/$*-$(FLOORPLAN).json | tee $@.tmp
+	mv $@.tmp $@
 
 bit: $(foreach i,$(IMAGES),$(BUILD)/bit/$(i).bit)
 

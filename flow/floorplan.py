@@ -25,13 +25,20 @@ BANKS_PER_ROW = 4
 # traffic between the link on the left and the SRAM ports on the right. With the fourth
 # column at the right edge, beside SRAM B's port, strict legalisation did not finish on any
 # of five runs (run pnr-r9).
-COLUMNS = {"banks": (26, 44, 62, 82), "queues": (26, 44, 62, 82), "split": (22, 40, 69, 87)}
+COLUMNS = {"banks": (26, 44, 62, 82), "queues": (26, 44, 62, 82), "split": (22, 40, 69, 87),
+           "tiles": (22, 40, 69, 87)}
 
 # rows of logic held around each EBR row as first and last row; the bands of rows 70 and 82,
 # which lie 12 rows apart, overlap, and a smaller band left the legaliser without room for
 # the banks' flip-flops
 BANDS = {22: (10, 34), 46: (34, 58), 70: (58, 80), 82: (70, 93)}
-MODES = ("banks", "queues", "split")
+MODES = ("banks", "queues", "split", "tiles")
+
+# FLOORPLAN=tiles gives the banks boxes that neither overlap each other nor the shell's regions,
+# split halfway between EBR rows and between columns of banks, and holds no grant block, so no
+# tile lies in more than one region
+TILE_COLUMNS = ((26, 40), (41, 62), (63, 84), (85, 103))
+TILE_BANDS = {22: (10, 31), 46: (32, 55), 70: (56, 75), 82: (76, 93)}
 # columns that a bank's region reaches past its first and last EBR site, into its neighbours'
 # regions; with one column the flow image's banks could not be legalised
 SLACK = 5
@@ -46,6 +53,9 @@ SHELL = (("link", (0, 8, 25, 90), ("u_link_rx", "u_link_tx")),
          ("sram_a_pins", (60, 0, 126, 16), ("u_sram_a.u_pins",)),
          ("sram_a", (70, 0, 110, 12), ("u_sram_a",)),
          ("right", (98, 17, 126, 88), ("u_sram_b",)))
+# with FLOORPLAN=tiles the fourth column of banks reaches column 103, and SRAM B's port, about
+# a tenth full in the box above, starts at column 104
+RIGHT_TILES = (104, 17, 126, 88)
 
 # the grant block as x0, y0, x1, y1: the head stores, the age matrix and the grant logic, so
 # the whole grant loop lies inside it. The box is loose, about half full, and only keeps head
@@ -61,8 +71,17 @@ GRANT_FILL = 0.8
 FABRIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 
+def shell_regions(mode):
+    if mode != "tiles":
+        return SHELL
+    return tuple((name, RIGHT_TILES if name == "right" else box, parts) for name, box, parts in SHELL)
+
+
 def bank_box(bank, mode="banks"):
     row = ROWS[bank // BANKS_PER_ROW]
+    if mode == "tiles":
+        x0, x1 = TILE_COLUMNS[bank % BANKS_PER_ROW]
+        return x0, TILE_BANDS[row][0], x1, TILE_BANDS[row][1]
     first = SITES.index(COLUMNS[mode][bank % BANKS_PER_ROW])
     xs = SITES[first:first + 8]
     return xs[0] - SLACK, BANDS[row][0], xs[-1] + 1 + SLACK, BANDS[row][1]
@@ -97,6 +116,32 @@ def check_fill(name, cells, box):
           % (name, cells, sites, box, 100.0 * cells / sites))
 
 
+def dump_regions(path, mode, wanted, cell_types):
+    """Writes each region's box and cell counts, and the logic sites of every tile, for
+    flow/region_fill.py."""
+    import json
+    boxes = {"bank%d" % bank: bank_box(bank, mode) for bank in range(16)}
+    if mode == "split":
+        boxes["grant"] = GRANT
+    for region, box, parts in shell_regions(mode):
+        boxes[region] = box
+    counts = {}
+    for name, kind in cell_types.items():
+        if kind not in FABRIC or kind == "DP16KD":
+            continue
+        region = wanted.get(name, "free")
+        counts.setdefault(region, {}).setdefault(kind, 0)
+        counts[region][kind] += 1
+    sites = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
+            loc = ctx.getBelLocation(bel)
+            key = "%d,%d" % (loc.x, loc.y)
+            sites[key] = sites.get(key, 0) + 1
+    with open(path, "w") as out:
+        json.dump({"mode": mode, "boxes": boxes, "counts": counts, "sites": sites}, out, indent=1)
+
+
 def main():
     mode = os.environ.get("FLOORPLAN", "split")
     if mode == "none":
@@ -116,7 +161,7 @@ def main():
     if mode == "split":
         ctx.createRectangularRegion("grant", *GRANT)
     shell = {}
-    for region, box, parts in SHELL:
+    for region, box, parts in shell_regions(mode):
         ctx.createRectangularRegion(region, *box)
         for part in parts:
             shell["u_shell.%s." % part] = region
@@ -204,6 +249,8 @@ def main():
         check_fill("floorplan grant block", grant_logic, GRANT)
     if pinned != 128:
         raise RuntimeError("floorplan: %d bank EBRs found, expected 128" % pinned)
+    if os.environ.get("REGION_DUMP"):
+        dump_regions(os.environ["REGION_DUMP"], mode, wanted, cell_types)
     print("floorplan %s: %d shell cells in %d regions, %d bank cells in 16 regions, "
           "%d grant block cells, 128 bank EBRs on their sites, %d cells of mixed carry chains "
           "left free" % (mode, held, len(SHELL), sum(counts), grant, freed))

@@ -1,0 +1,1 @@
+raise RuntimeError("region dump written, placement not wanted")
