@@ -872,7 +872,7 @@ Each domain has its own reset, synchronized to its clock and released after its 
 |                | runs only if all its operands were written after the reset                    |
 +----------------+-------------------------------------------------------------------------------+
 
-The core reset synchronizer has six copies of its last flop, all released in the same cycle, one each for the core, the receive link, the transmit link, each SRAM port and the register port, because a single flop for loads across the whole die left a route of 5.6 ns ahead of the receive queue's read side (run ``pnr-r10``). Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the receive framer with the write sides of the receive and note queues, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
+The core reset synchronizer has six copies of its last flop, all released in the same cycle, one each for the core, the receive link, the transmit link, each SRAM port and the register port, because a single flop for loads across the whole die left a route of 5.6 ns ahead of the receive queue's read side (run ``pnr-r10``). The five further copies are device flops (``FD1S3BX``), because synthesis merged inferred copies into one (run ``pnr-r13``). Inside a domain, logic far from the reset synchronizer takes the reset from a registered copy, a cycle later: each group of receive lanes and the receive calibration, the receive framer with the write sides of the receive and note queues, the transmit framer with the reply queue's read side, each SRAM port's queues and its pins, and each group of nine DQ pins.
 
 The SPI shifter has no clock while SCLK is idle, so it is reset by CS# high. At the register port's reset release, the management side loads its toggle record from the synchronized SPI-side toggle, so a transfer shifted in during the reset is never taken afterwards.
 

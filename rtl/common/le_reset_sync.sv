@@ -16,17 +16,10 @@ module le_reset_sync #(
 
   assign rst[0] = stage[2];
 
-  // further copies of the last stage, one per group of loads, released in the same cycle
+  // further copies of the last stage, one per group of loads, released in the same cycle; they
+  // are device flops because synthesis merged inferred copies into one, keep or not
   for (genvar c = 1; c < COPIES; c++) begin : copy
-    (* keep *) logic last = 1'b1;
-
-    always_ff @(posedge clk or posedge arst)
-      if (arst)
-        last <= 1'b1;
-      else
-        last <= stage[1];
-
-    assign rst[c] = last;
+    FD1S3BX u_last (.PD(arst), .D(stage[1]), .CK(clk), .Q(rst[c]));
   end
 
 endmodule
