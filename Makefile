@@ -4,7 +4,8 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
-FLOORPLAN ?= split
+# disjoint bank boxes and no grant box; with split the placers could not legalise (run pnr-r13)
+FLOORPLAN ?= tiles
 PNR_THREADS ?= 3
 # router2's timing-driven rip-up (--tmg-ripup) took core_clk from 59.3 to 74.9 MHz (L2) and
 # from 66.4 to 74.5 MHz (flow) on one placement each (run pnr-r7)
@@ -17,9 +18,9 @@ PNR_ROUTER ?= router1
 PNR_ROUTE_OPTS ?=
 # the placer; static unless PNR_PLACER names another (heap)
 PNR_PLACER ?= static
-# HOLD_MOVE=1 runs flow/hold_move.py before routing: it moves every flop that drives a DIB
-# pin directly off the rows beside the EBR rows (see the specification's hold section)
-HOLD_MOVE ?=
+# flow/hold_move.py runs before routing and moves every flop that drives a DIB pin directly off
+# the rows beside the EBR rows (see the specification's hold section); HOLD_MOVE= leaves them
+HOLD_MOVE ?= 1
 PYTHON   ?= python3
 
 RTL_PKG  := rtl/le_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv))

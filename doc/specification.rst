@@ -623,7 +623,7 @@ It prints the worst slack of every clock pair, its edge gap and the number of pa
 
 On L2 seeds 1 and 2 and flow seed 1 (RTL of commit 9cc6db7), every pair of related clocks passes except where a register drives the DIB inputs of a 36-bit block RAM beside it. Those 33 to 41 paths per route, in the banks and once in the receive FIFO, miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns. Every other path has at least 0.392 ns before the margin (run ``hold``). A later flow route (seed 2) also failed on mgmt_clk by 0.006 ns, from a write address flop of the register store into its LUT RAM, whose WAD inputs hold for up to 0.320 ns (run ``hold-figures``).
 
-The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. The pass cannot move a flop fed through DI from the LUT beside it, and lists it instead. On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The floorplan of the images does not use it yet.
+The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. The pass cannot move a flop fed through DI from the LUT beside it, and lists it instead. On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The images use the pre-route pass alone (``HOLD_MOVE=1``, the default of ``make pnr``), and with it every route of run ``pnr-r13`` passed the hold check, the worst slack of every clock being 0.092 ns.
 
 Link
 ----
@@ -739,7 +739,7 @@ Dispatch picker
 
 The window is the head of every queue together with its flagged successor. Each cycle the picker grants up to two fetches to distinct banks, oldest head first, and only when the result path has room for everything the pipeline could still deliver. Ages are a registered 16 x 16 matrix over the heads, updated when a head changes, so no stamp or bucket comparator sits inside the grant loop. A bank can be granted in consecutive cycles.
 
-The picker, the age matrix and the 16 head stores form the grant block, which the floorplan holds to one region, so the whole grant loop lies inside it. A grant in cycle G pops the head store at the end of G and leaves the block as a registered pop command in G + 1. Each entry store keeps its own read pointer and address, reads both of its RAM parts in G + 1 and registers them, so the fetch is in G + 2. An entry store therefore follows its head store by exactly one cycle in both writes and pops, and holds the same entries in the same order. An entry that reaches an empty queue is written into its entry store at the end of c + 3 and read by the pop command in c + 4 at the earliest, which leaves a margin of one cycle. Simulation checks both rules in every cycle and on every read.
+The picker, the age matrix and the 16 head stores form the grant block, which contains the whole grant loop. The placer keeps it together in the middle of the die without a region (run ``pnr-r13``). A grant in cycle G pops the head store at the end of G and leaves the block as a registered pop command in G + 1. Each entry store keeps its own read pointer and address, reads both of its RAM parts in G + 1 and registers them, so the fetch is in G + 2. An entry store therefore follows its head store by exactly one cycle in both writes and pops, and holds the same entries in the same order. An entry that reaches an empty queue is written into its entry store at the end of c + 3 and read by the pop command in c + 4 at the earliest, which leaves a margin of one cycle. Simulation checks both rules in every cycle and on every read.
 
 While the input ``single`` is high, the picker grants only the oldest head, so the cycle's grants carry at most two items. It is used while one SRAM is in reset. Its driver registers it, as it does allow. Both enter a grant enable per queue, computed beside the last level of the grant tree, which every user of a grant takes on a spare LUT input, so neither lengthens the loop.
 
@@ -946,9 +946,11 @@ The tag map's row is the growth of the transmit fabric out of context with the m
 Floorplan
 ---------
 
-The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 98 to 126. The register port and the core, apart from the banks and the grant block, are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
+The link shell sits in the left columns, SRAM A's port under the top edge and SRAM B's port at the right edge, each beside its pins. ``flow/floorplan.py`` holds these as placement regions: the link's logic in columns 0 to 25, SRAM A's pin logic in rows 0 to 16 from column 60 and the rest of the port in columns 70 to 110 of rows 0 to 12, and SRAM B's port in columns 104 to 126. The register port and the core, apart from the banks and the grant block, are left to the placer. With the register port held beside SRAM B's port, the static placer's strict legalisation did not finish once the counter store became a LUT RAM (run ``pnr-r5``).
 
-The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87, which leaves the sites of columns 58 to 64 free as a channel down the middle of the die for the grant block and the traffic between the link and the SRAM ports. Each bank's match logic is held to its sites' columns, five more on each side, and a band of rows around its EBR row (rows 10 to 34, 34 to 58, 58 to 80 and 70 to 93; the bands of rows 70 and 82 overlap because those rows lie 12 apart). The entry stores, the input stage and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``). The grant block (the head stores, the age matrix and the grant logic) is held to a loose box of columns 40 to 95 and rows 20 to 85, which it fills to about half. The box keeps head stores from drifting to the die's edges, while a box in the middle of the die filled to 69 to 76 % left the router or the placer without convergence (run ``pnr-r7``). The floorplan fails if the block would take more than 80 % of the box.
+The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87. Each bank's match logic is held to a box of its own, and no two boxes overlap. The boxes are split between the EBR rows (rows 10 to 31, 32 to 55, 56 to 75 and 76 to 93) and between the columns of banks (columns 26 to 40, 41 to 62, 63 to 84 and 85 to 103), so SRAM B's port starts at column 104. A bank fills about half its box. The grant block, the entry stores, the input stage and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``).
+
+The static placer ignores regions until it legalises, and its legaliser never moves a cell of a cluster (such as a LUT and the flip-flop it feeds through DI) out of a site it has taken, so a region that shares tiles with others can be left without room. Overlapping bank boxes and a grant box over eight of them (``FLOORPLAN=split``) left every route of runs ``pnr-r12`` and ``pnr-r13`` unplaced, although every region fitted its box even at 75 % of each tile's sites. ``make regions`` writes each region's demand against its box, as a maximum flow of cells onto tiles and as the fill of each group of tiles if every region spread evenly.
 
 The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. One route of the L2 image is the reference, and every other image and seed is placed with each shell cell on the bel that the reference gave it. nextpnr packs a flip-flop with the LUT that drives it, carry cells into chains and a LUT RAM with its write port, and its static placer takes such a cluster as fixed once its first cell is placed. Each cluster that holds a shell cell is therefore placed whole, with the carry cells that nextpnr adds and any core cell packed into a shell slice, and the run stops if a cluster would be placed in part or a flip-flop would be placed apart from the LUT that feeds it inside the slice. The packer chooses which of several flip-flops shares a slice with the LUT, carry or LUT RAM output that drives them all, and which flip-flop of constant data shares one with its single constant driver, by the order in which it meets them, and that order differs between the images. Before packing, every flip-flop but the first shell flip-flop of such a shared output therefore takes it through a LUT of its own, and every shell flip-flop whose data the shell itself holds constant is given a constant LUT. A constant that the core drives into the shell comes from a LUT in the core, because the packer would otherwise fold it into the shell's LUTs, and every shell flip-flop whose data comes from outside the shell takes it through a shell LUT, so that it shares its slice with the same cell in both images. Two routed images have the same shell when their placements agree in every shell cell (bel and cell parameters) and in every cell on a pad, I/O logic or clocking site, and their configurations agree in every pin, bank, edge clock and PLL tile apart from routing. The L2 and flow images of run ``shell-lock`` (two seeds each) agree in all 18,353 shell cells, 165 pads and 192 pin tiles.
 
