@@ -6,7 +6,7 @@ Two protocols were model-checked with rumur before their RTL was written: the li
 Link model
 ----------
 
-The model has both ends of the link. The host sends request frames and keeps them for replay, and it reuses a tag as soon as its reply arrives, choosing any free tag, so a last-in first-out free list is included. The device's receive side checks sequence numbers and feeds the core, the core answers each request, and the transmit side frames replies, keeps them for replay and owns the outstanding-tag map. Each direction's wire is a short FIFO that can lose or corrupt a frame. Acknowledgements and accepted tags cross from the receive side to the transmit side through one ordered queue. The receive side's last good sequence number crosses by handshake, so the acknowledgement in a reply header can lag by one frame. The core and the transmit FIFO are modelled together as one unordered bag, so replies can leave in any order.
+The model has both ends of the link. The host sends request frames and keeps them for replay, and it reuses a tag once its reply has arrived and the cumulative acknowledgement covers the reply's frame, choosing any free tag, so a last-in first-out free list is included. It takes reply frames in order and also ahead of a gap. The device's receive side checks sequence numbers and feeds the core, the core answers each request, and the transmit side frames replies, keeps them for replay, repairs a lost frame on ``nak`` and owns the outstanding-tag map. Each direction's wire is a short FIFO that can lose or corrupt a frame. Acknowledgements and accepted tags cross from the receive side to the transmit side through one ordered queue. The receive side's last good sequence number crosses by handshake, so the acknowledgement in a reply header can lag by one frame. The core and the transmit FIFO are modelled together as one unordered bag, so replies can leave in any order.
 
 +----------------------+-------------------------------------------------------------+
 | Check                | Meaning                                                     |
@@ -16,47 +16,59 @@ The model has both ends of the link. The host sends request frames and keeps the
 |                      | an answer is still owed                                     |
 +----------------------+-------------------------------------------------------------+
 | one reply            | the host never receives a second reply for a request, nor a |
-|                      | reply of an earlier use of its tag                          |
+|                      | reply of an earlier use of its tag, apart from the error    |
+|                      | reply that it discards after a retrain                      |
 +----------------------+-------------------------------------------------------------+
 | no stale hit         | no hit of a request accepted before a retrain reaches the   |
 |                      | host after that retrain                                     |
 +----------------------+-------------------------------------------------------------+
-| order                | a frame accepted by either receiver is exactly the frame    |
-|                      | its sender holds at that sequence number                    |
+| order                | a request frame accepted by the device, or a reply frame    |
+|                      | taken by the host at the expected number or ahead of a gap, |
+|                      | is exactly the frame its sender holds at that number, and   |
+|                      | no acknowledgement covers a reply frame before the host has |
+|                      | taken every frame up to it                                  |
 +----------------------+-------------------------------------------------------------+
 | window               | every acknowledgement lies inside its sender's window       |
 +----------------------+-------------------------------------------------------------+
 | map                  | a tag is never set twice, and an acknowledgement never      |
 |                      | clears a tag that is not set                                |
 +----------------------+-------------------------------------------------------------+
-| duplicate            | a request frame taken for a duplicate by its number repeats |
-|                      | a frame already accepted, and no other frame is taken for   |
-|                      | one                                                         |
+| held tag             | a tag that the host keeps back for a gap is still in the    |
+|                      | map with the use the host was answered for                  |
++----------------------+-------------------------------------------------------------+
+| duplicate            | a frame taken for a duplicate by its number, in either      |
+|                      | direction, repeats a frame already taken, and no other      |
+|                      | frame is taken for one                                      |
 +----------------------+-------------------------------------------------------------+
 | loss answered        | once the device has discarded a bad request frame that is   |
 |                      | no duplicate, or a frame after a lost one, the host never   |
-|                      | needs its timeout to resend the lost frame                  |
+|                      | needs its timeout to resend the lost frame, and once the    |
+|                      | host has discarded a bad reply frame that it has not taken, |
+|                      | or taken one ahead of a gap, the device never needs its     |
+|                      | replay timeout to resend the lost frame                     |
 +----------------------+-------------------------------------------------------------+
 | deadlock             | some rule can always change the state                       |
 +----------------------+-------------------------------------------------------------+
 
-Seven covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded and a frame after a lost one discarded.
+Thirteen covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded, a request frame after a lost one discarded, a reply frame taken ahead of a gap, a tag answered ahead of a gap released once the gap fills, a repair sent, a repair cancelled by a later acknowledgement, a ``nak`` repeated for an open gap, and a second reply discarded after a retrain.
 
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 | Run               | Tags  | Sequence  | Wire      | Retrains   | Faults   | States |
 |                   |       | modulus,  | depth     |            |          |        |
 |                   |       | window    |           |            |          |        |
 +===================+=======+===========+===========+============+==========+========+
-| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 5.7 M  |
+| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 3.7 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_retrains`` | 1     | 4, 2      | 2         | 2          | 0        | 2.0 M  |
+| ``link_retrains`` | 1     | 4, 2      | 2         | 2          | 0        | 1.1 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 1.0 M  |
+| ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 0.5 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 16.5 M |
+| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 10.8 M |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| ``link_gaps``     | 2     | 4, 2      | 1         | 1          | 1        | 12.2 M |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 
-A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, so only ``link_naks`` reaches that case. It has no retrain, because two tags with a window of two and a retrain did not finish within the time limit (run ``model-link``).
+The state counts are those of run ``model-link-repair``. A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, in either direction, so only ``link_naks`` and ``link_gaps`` reach the cases of a gap. ``link_gaps`` adds the retrain and limits the host to three requests in all. Without the limit it did not finish within the time limit (31.8 M states after 300 s in run ``model-link-repair``), so ``link_naks`` stands for unbounded traffic and ``link_gaps`` for a gap that a retrain interrupts.
 
 Link rules
 ~~~~~~~~~~
@@ -69,6 +81,10 @@ A retrain of either direction stops data frames in both directions. When it ends
 
 The receive side accepts a data frame of a new epoch only once no request of an older epoch remains in the core. With four epoch bits this keeps at most two epochs in the core, so the epoch never returns to a value that a request in the core or an entry in the ordered queue still carries. The model's epoch has one bit, so it also holds the end of a retrain until no such request or entry is left.
 
+Request frames are rewound: on ``nak`` the host resends every unacknowledged request frame from the oldest. Reply frames are repaired. The host takes a good reply frame of the current epoch whose number lies 1 to W - 1 ahead of the expected one, for a window of W, and records its number. Its acknowledgement stays cumulative and moves over the recorded numbers once the gap before them fills. It sets ``nak`` when it discards a reply frame or takes one ahead, once per expected number and epoch, and sets it again while a gap stays open after longer than a repair's round trip. The transmit side applies the acknowledgement of a ``nak`` first, and if a frame is then still unacknowledged and no exchange is awaited, it resends its oldest unacknowledged frame once, ahead of any other frame and without moving its send pointer. An acknowledgement of a new frame cancels a repair that has not been sent. The replay timeout still resends every unacknowledged reply frame from the oldest. A ``nak`` in a request header that finds the ordered queue full goes out with the next acknowledgement queued, as the receive side's pending acknowledgement does in the RTL.
+
+The map is cleared by the cumulative acknowledgement only, so a tag answered in a frame ahead of a gap stays in the map until the gap fills, and the host keeps the tag back until then. If a retrain comes first, the exchange answers the tag again with status error, and the host discards that second reply and keeps the tag back until the cumulative acknowledgement covers the error reply's frame. At the epoch change the host forgets the numbers it recorded, because the device numbers on from the exchange's acknowledgement. Five seeded bugs break these rules. A host that frees such a tag at once reuses it while it is still in the map (``tag set twice in the map``). A repair of the newest frame instead of the oldest, and a host that sets no ``nak`` for a frame taken ahead, each leave the gap to the device's replay timeout (``the device timed out on a loss that the host had seen``). A host that takes the error reply after a retrain counts it as a second reply (``second reply for one request``), and a host that keeps its recorded numbers across the epoch change moves its acknowledgement over a number that the device has not sent yet (``ack outside the window``).
+
 An acknowledgement outside the window from the oldest unacknowledged frame minus one to the newest sent frame is a protocol error. A window smaller than the sequence modulus (16 of 256) keeps it from happening.
 
 The receive side sets nak for the first discarded request frame after an accepted one, unless that frame is a duplicate, which is a good frame whose number lies 1 to W behind the expected one for a window of W. A duplicate neither sets nak nor uses up the nak of a later discard. A frame arrives between W behind and W - 1 ahead of the expected number, so the rule needs a modulus of at least twice the window, and the model runs at a modulus of 4 for its window of 2. At a modulus of 3 a frame one ahead of the expected number reads as two behind and is taken for a duplicate. Without a nak for a frame after a lost one, or with a duplicate that uses up the nak, the lost frame waits for the host's timeout. Each of these three is a seeded bug. The earlier rule, which also set nak for a duplicate, breaks no check, because a nak only adds resends. Its cost is in the rate, which the simulations measure.
@@ -76,7 +92,7 @@ The receive side sets nak for the first discarded request frame after an accepte
 Link model limits
 ~~~~~~~~~~~~~~~~~
 
-Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the nak's part of it. It counts the host's timeout as needed only when the host has nothing left to send and no nak waits at the device, and only for the first loss of each expected frame, because a second loss of the same frame waits for the timeout by design. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, and with a window of two and a fault but no retrain. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip, and the host's timeout also waits for a nak that the device has still to send. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
+Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the nak's part of it. It counts a timeout as needed only when the end that times out has nothing left to send and no ``nak`` is on its way to it, nor a repair waiting at the device, and only for the first loss of each expected frame, because a second loss of the same frame waits for the timeout or the repeated ``nak`` by design. The host's repeated ``nak`` is taken only while both wires are empty and no ``nak`` or repair is on its way, which models its 96 word cycles against a repair's round trip. The model's host sets ``nak`` for every discarded reply frame, a duplicate included, as the specification states, while the testbench host sets none for a reply frame behind the expected one. A copy of the model with the testbench host's rule kept every check in ``link_naks`` and ``link_gaps`` (4.1 M and 6.0 M states), and there the repeated ``nak`` is never reached, because with one fault it is needed only after a duplicate has used up the ``nak`` of the expected number (run ``model-link-repair``). The rate cost of naks for duplicate reply frames is not modelled. With a window of two a gap holds one frame and at most one frame is taken ahead, so a second gap behind the first and a repair of more than one frame are not reached. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, with a window of two and a fault but no retrain, and with both but no more than three requests. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip, and the host's timeout also waits for a nak that the device has still to send. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
 
 Link testbench cases
 ~~~~~~~~~~~~~~~~~~~~

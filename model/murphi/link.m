@@ -6,6 +6,8 @@ const
   QUEUE_DEPTH   : 2;
   RETRAINS      : 1;
   FAULTS        : 1;
+  -- requests sent in all, 0 for no limit
+  REQUEST_LIMIT : 0;
 
 type
   seq_t    : 0..SEQ_MOD-1;
@@ -62,26 +64,39 @@ var
   epoch         : epoch_t;
   retrains_left : 0..RETRAINS;
   faults_left   : 0..FAULTS;
+  requests_left : 0..REQUEST_LIMIT;
 
   -- wires
   wire_count    : array [wire_t] of 0..CHANNEL_DEPTH;
   wire          : array [wire_t] of array [0..CHANNEL_DEPTH-1] of frame_t;
 
   -- host
-  host_tag      : array [tag_t] of record waiting : boolean; use : use_t; end;
+  -- a tag answered in a frame ahead of a gap is held until the gap fills, and owed is set
+  -- for a held tag when a retrain makes the exchange answer it once more
+  host_tag      : array [tag_t] of record
+                    waiting : boolean;
+                    use     : use_t;
+                    held    : boolean;
+                    frame   : seq_t;
+                    owed    : boolean;
+                  end;
   host_base     : seq_t;
   host_next     : seq_t;
   host_send     : seq_t;
   host_buffer   : array [slot_t] of request_t;
   host_expect   : seq_t;
+  host_ahead    : array [seq_t] of boolean;
   host_nak_sent : boolean;
   host_nak      : boolean;
+  -- ghost: a reply loss seen while no nak was sent for the expected frame
+  host_loss_seen : boolean;
 
   -- device receive side
   rx_expect     : seq_t;
   rx_nak_sent   : boolean;
   rx_nak        : boolean;
   rx_ack_lags   : boolean;
+  rx_nak_held   : boolean;
   -- ghosts: a loss the device has seen and owes a nak for, and a nak given since the last accept
   loss_seen     : boolean;
   nak_given     : boolean;
@@ -99,6 +114,7 @@ var
   tag_map       : array [tag_t] of record set : boolean; use : use_t; end;
   error_owed    : array [tag_t] of boolean;
   tx_exchange   : boolean;
+  tx_repair     : boolean;
 
 function advance(s : seq_t) : seq_t;
 begin
@@ -146,13 +162,72 @@ begin
          distance(host_base, s) < distance(host_base, rx_expect);
 end;
 
--- nak once per expected sequence
+-- ghost: reply frames the host has taken, before the expected one or ahead of it
+function host_has(s : seq_t) : boolean;
+begin
+  return distance(tx_base, s) >= distance(tx_base, tx_next) |
+         distance(tx_base, s) < distance(tx_base, host_expect) | host_ahead[s];
+end;
+
+function host_holds() : boolean;
+begin
+  return exists s : seq_t do host_ahead[s] end;
+end;
+
+function reply_behind(s : seq_t) : boolean;
+begin
+  return distance(s, host_expect) >= 1 & distance(s, host_expect) <= WINDOW;
+end;
+
+function queued_nak() : boolean;
+begin
+  return exists i : 0..QUEUE_DEPTH-1 do
+    i < queue_count & queue[i].kind = ENTRY_ACK & queue[i].nak
+  end;
+end;
+
+-- nak once per expected sequence and epoch
 procedure host_discard();
 begin
   if !host_nak_sent then
     host_nak := true;
     host_nak_sent := true;
   end;
+end;
+
+-- a bad reply frame that the host has not taken, or a frame ahead of a gap, shows a loss,
+-- counted only while no nak was sent for the expected frame
+procedure host_loss();
+begin
+  if !host_nak_sent then
+    host_loss_seen := true;
+  end;
+end;
+
+-- tags answered in a frame that the cumulative acknowledgement now passes
+procedure host_release(s : seq_t);
+begin
+  for t : tag_t do
+    if host_tag[t].held & !host_tag[t].owed & host_tag[t].frame = s then
+      cover "tag taken ahead of a gap released" true;
+      host_tag[t].held := false;
+      undefine host_tag[t].frame;
+    end;
+  end;
+end;
+
+-- the acknowledgement moves over the frames taken ahead once the gap fills
+procedure host_advance();
+begin
+  host_release(host_expect);
+  host_expect := advance(host_expect);
+  while host_ahead[host_expect] do
+    host_ahead[host_expect] := false;
+    host_release(host_expect);
+    host_expect := advance(host_expect);
+  end;
+  host_nak_sent := false;
+  host_loss_seen := false;
 end;
 
 procedure rx_discard();
@@ -215,7 +290,8 @@ begin
   e.kind := ENTRY_ACK;
   e.epoch := f.epoch;
   e.ack := f.ack;
-  e.nak := f.nak;
+  e.nak := f.nak | rx_nak_held;
+  rx_nak_held := false;
   queue_push(e);
 end;
 
@@ -288,18 +364,25 @@ begin
   end;
 end;
 
--- acknowledgements at the transmit side clear the map
+-- acknowledgements at the transmit side clear the map, and a nak asks for a repair
 procedure tx_take_ack(ack : seq_t; nak : boolean);
 var newly : seq_t;
-    rewind : boolean;
+    passed : boolean;
     t : tag_t;
 begin
   newly := acknowledged(ack, tx_base, tx_next);
-  rewind := nak | distance(tx_base, tx_send) < newly;
+  passed := distance(tx_base, tx_send) < newly;
+  if newly > 0 & tx_repair then
+    cover "repair cancelled by a later acknowledgement" true;
+    tx_repair := false;
+  end;
   while newly > 0 do
     t := tx_buffer[0].tag;
     if !tag_map[t].set then
       error "acknowledged tag not in the map";
+    end;
+    if tx_base = host_expect then
+      error "reply frame acknowledged that the host has not taken in order";
     end;
     undefine tag_map[t];
     tag_map[t].set := false;
@@ -312,14 +395,20 @@ begin
     tx_base := advance(tx_base);
     newly := newly - 1;
   end;
-  if rewind then
+  if passed then
     tx_send := tx_base;
+  end;
+
+  -- no repair before the exchange
+  if nak & link_up & !tx_exchange & tx_base != tx_next then
+    tx_repair := true;
   end;
 end;
 
 procedure retrain_start();
 begin
   link_up := false;
+  tx_repair := false;
   retrains_left := retrains_left - 1;
 end;
 
@@ -367,6 +456,7 @@ begin
   epoch := 0;
   retrains_left := RETRAINS;
   faults_left := FAULTS;
+  requests_left := REQUEST_LIMIT;
   for w : wire_t do
     wire_count[w] := 0;
   end;
@@ -374,6 +464,9 @@ begin
   for t : tag_t do
     host_tag[t].waiting := false;
     host_tag[t].use := 0;
+    host_tag[t].held := false;
+    undefine host_tag[t].frame;
+    host_tag[t].owed := false;
     undefine tag_map[t];
     tag_map[t].set := false;
     error_owed[t] := false;
@@ -387,13 +480,18 @@ begin
   host_next := 0;
   host_send := 0;
   host_expect := 0;
+  for s : seq_t do
+    host_ahead[s] := false;
+  end;
   host_nak_sent := false;
   host_nak := false;
+  host_loss_seen := false;
 
   rx_expect := 0;
   rx_nak_sent := false;
   rx_nak := false;
   rx_ack_lags := false;
+  rx_nak_held := false;
   loss_seen := false;
   nak_given := false;
   queue_count := 0;
@@ -402,18 +500,23 @@ begin
   tx_next := 0;
   tx_send := 0;
   tx_exchange := false;
+  tx_repair := false;
 end;
 
 -- host sender, any free tag so a lifo free list is covered
 ruleset t : tag_t do
   rule "host sends a request"
-    link_up & !host_tag[t].waiting & host_send = host_next &
+    link_up & !host_tag[t].waiting & !host_tag[t].held & host_send = host_next &
+    (REQUEST_LIMIT = 0 | requests_left > 0) &
     distance(host_base, host_next) < WINDOW & wire_count[REQUESTS] < CHANNEL_DEPTH
   ==>
   var f : frame_t;
   begin
     cover "tag reused before its frame is acknowledged" in_host_buffer(t, host_tag[t].use);
     host_tag[t].waiting := true;
+    if REQUEST_LIMIT > 0 then
+      requests_left := requests_left - 1;
+    end;
     host_tag[t].use := 1 - host_tag[t].use;
     request_header(f);
     f.data := true;
@@ -469,19 +572,27 @@ rule "host receives a reply frame"
 var f : frame_t;
     t : tag_t;
     k : seq_t;
+    ahead : boolean;
 begin
   f := wire[REPLIES][0];
   remove(REPLIES, 0);
 
   if f.bad then
+    if f.data & !host_has(f.seq) then
+      host_loss();
+    end;
     host_discard();
   elsif f.epoch != epoch then
     error "reply frame of another epoch";
   else
     host_take_ack(f.ack, f.nak);
     if f.data then
-      if f.seq = host_expect then
-        k := distance(tx_base, host_expect);
+      if reply_behind(f.seq) != (host_has(f.seq) & !host_ahead[f.seq]) then
+        error "reply frame number taken for a duplicate wrongly";
+      end;
+      ahead := distance(host_expect, f.seq) >= 1 & distance(host_expect, f.seq) < WINDOW;
+      if f.seq = host_expect | (ahead & !host_ahead[f.seq]) then
+        k := distance(tx_base, f.seq);
         if k >= distance(tx_base, tx_next) then
           error "reply frame accepted that is not outstanding";
         end;
@@ -490,24 +601,52 @@ begin
         end;
 
         t := f.reply.tag;
-        if !host_tag[t].waiting then
-          error "second reply for one request";
+        if !host_tag[t].waiting & host_tag[t].owed & f.reply.status = ST_ERROR then
+          -- the exchange answered a tag taken ahead of a gap once more
+          cover "second reply discarded after a retrain" true;
+          host_tag[t].owed := false;
+          host_tag[t].frame := f.seq;
+        else
+          if !host_tag[t].waiting then
+            error "second reply for one request";
+          end;
+          if f.reply.use != host_tag[t].use then
+            error "reply of an earlier use of the tag";
+          end;
+          if f.reply.status = ST_HIT & f.reply.stale then
+            error "hit of an older epoch after a retrain";
+          end;
+          cover "error reply reaches the host" f.reply.status = ST_ERROR;
+          host_tag[t].waiting := false;
+          if ahead then
+            host_tag[t].held := true;
+            host_tag[t].frame := f.seq;
+          end;
         end;
-        if f.reply.use != host_tag[t].use then
-          error "reply of an earlier use of the tag";
+
+        if ahead then
+          cover "frame taken ahead of a gap" true;
+          host_ahead[f.seq] := true;
+          host_loss();
+          host_discard();
+        else
+          host_advance();
         end;
-        if f.reply.status = ST_HIT & f.reply.stale then
-          error "hit of an older epoch after a retrain";
-        end;
-        cover "error reply reaches the host" f.reply.status = ST_ERROR;
-        host_tag[t].waiting := false;
-        host_expect := advance(host_expect);
-        host_nak_sent := false;
       else
         host_discard();
       end;
     end;
   end;
+end;
+
+-- while a gap stays open the nak is sent again, after longer than a repair's round trip
+rule "host repeats its nak"
+  link_up & host_nak_sent & !host_nak & host_holds() & quiet_wires() &
+  !rx_nak_held & !queued_nak() & !tx_repair
+==>
+begin
+  cover "nak repeated for an open gap" true;
+  host_nak := true;
 end;
 
 -- device receiver, a frame without room costs a fault
@@ -573,9 +712,12 @@ ruleset room : boolean do
         loss_seen := false;
         rx_discard();
       end;
-      -- the header of a good frame is still used
+      -- the header of a good frame is still used, and a nak that finds the queue full goes
+      -- with the next acknowledgement queued
       if queue_count < QUEUE_DEPTH then
         push_ack(f);
+      elsif f.nak then
+        rx_nak_held := true;
       end;
     end;
   end;
@@ -625,7 +767,7 @@ end;
 -- framer
 ruleset t : tag_t do
   rule "transmit side frames a reply"
-    link_up & !tx_exchange & tx_send = tx_next &
+    link_up & !tx_exchange & !tx_repair & tx_send = tx_next &
     distance(tx_base, tx_next) < WINDOW & wire_count[REPLIES] < CHANNEL_DEPTH &
     (error_owed[t] | core[t][epoch].valid)
   ==>
@@ -657,7 +799,7 @@ ruleset t : tag_t do
 end;
 
 rule "transmit side resends"
-  link_up & !tx_exchange & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
+  link_up & !tx_exchange & !tx_repair & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
 ==>
 var f : frame_t;
 begin
@@ -669,8 +811,23 @@ begin
   push(REPLIES, f);
 end;
 
+-- a repair goes ahead of every other frame and leaves the send pointer where it is
+rule "transmit side repairs its oldest frame"
+  link_up & !tx_exchange & tx_repair & wire_count[REPLIES] < CHANNEL_DEPTH
+==>
+var f : frame_t;
+begin
+  cover "repair sent" true;
+  reply_header(f);
+  f.data := true;
+  f.seq := tx_base;
+  f.reply := tx_buffer[0];
+  tx_repair := false;
+  push(REPLIES, f);
+end;
+
 rule "transmit side sends idle"
-  link_up & quiet_wires()
+  link_up & !tx_repair & quiet_wires()
 ==>
 var f : frame_t;
 begin
@@ -679,10 +836,15 @@ begin
   push(REPLIES, f);
 end;
 
+-- as at the host, a timeout waits for a nak still on its way and for its repair
 rule "transmit side timeout"
-  link_up & !tx_exchange & tx_send != tx_base & quiet_wires()
+  link_up & !tx_exchange & tx_send != tx_base & quiet_wires() &
+  !host_nak & !rx_nak_held & !queued_nak() & !tx_repair
 ==>
 begin
+  if host_loss_seen & tx_send = tx_next then
+    error "the device timed out on a loss that the host had seen";
+  end;
   tx_send := tx_base;
 end;
 
@@ -759,6 +921,19 @@ begin
   link_up := true;
   host_send := host_base;
   tx_exchange := true;
+
+  -- the host forgets the numbers it took ahead, and every tag it holds for a gap will be
+  -- answered once more
+  for s : seq_t do
+    host_ahead[s] := false;
+  end;
+  for t : tag_t do
+    if host_tag[t].held then
+      host_tag[t].owed := true;
+    end;
+  end;
+  host_nak_sent := false;
+  host_loss_seen := false;
 end;
 
 -- checks
@@ -771,4 +946,10 @@ invariant "every outstanding request has a custodian"
 
 invariant "owed errors only for mapped tags"
   forall t : tag_t do error_owed[t] -> tag_map[t].set end;
+
+invariant "every tag the host holds back is still in the map"
+  forall t : tag_t do
+    host_tag[t].held ->
+      ((tag_map[t].set & tag_map[t].use = host_tag[t].use) | in_queue(t, host_tag[t].use))
+  end;
 

@@ -119,18 +119,22 @@ mutant() {
 }
 
 # link
-# one tag never leaves a frame outstanding behind a lost one
+# one tag never leaves a frame outstanding behind a lost one in either direction
+gaps="frame taken ahead of a gap;tag taken ahead of a gap released;nak repeated for an open gap"
+gaps="$gaps;second reply discarded after a retrain;frame after a lost one discarded"
 configure "$models/link.m" "$out/link.m"
-check link "$out/link.m" "uncovered=frame after a lost one discarded"
+check link "$out/link.m" "uncovered=$gaps"
 configure "$models/link.m" "$out/link_retrains.m" RETRAINS=2 FAULTS=0
-check link_retrains "$out/link_retrains.m" "uncovered=frame after a lost one discarded"
+check link_retrains "$out/link_retrains.m" "uncovered=$gaps"
 configure "$models/link.m" "$out/link_tags.m" TAGS=2 SEQ_MOD=2 WINDOW=1 CHANNEL_DEPTH=1 FAULTS=0
-check link_tags "$out/link_tags.m" \
-  "uncovered=tag reused before its frame is acknowledged;frame after a lost one discarded"
+check link_tags "$out/link_tags.m" "uncovered=tag reused before its frame is acknowledged;$gaps"
 # two tags and a window of two, the smallest size at which a frame follows a lost one
 configure "$models/link.m" "$out/link_naks.m" TAGS=2 CHANNEL_DEPTH=1 RETRAINS=0
-check link_naks "$out/link_naks.m" \
-  "uncovered=error reply reaches the host;exchange owes an error;framer drops a stale reply"
+retrains="error reply reaches the host;exchange owes an error;framer drops a stale reply"
+check link_naks "$out/link_naks.m" "uncovered=$retrains;second reply discarded after a retrain"
+# the same with a retrain, which finishes only with the host's requests limited to three
+configure "$models/link.m" "$out/link_gaps.m" TAGS=2 CHANNEL_DEPTH=1 REQUEST_LIMIT=3
+check link_gaps "$out/link_gaps.m" pass
 
 mutant link_map_cleared_by_transmit_reset "$out/link.m" \
   'invariant "every outstanding request has a custodian" failed'
@@ -140,6 +144,11 @@ mutant link_sequence_restarts_at_lock "$out/link.m" "tag set twice in the map"
 mutant link_no_gap_nak "$out/link_naks.m" "the host timed out on a loss that the device had seen"
 mutant link_duplicate_spends_nak "$out/link_naks.m" "the host timed out on a loss that the device had seen"
 mutant link_modulus_below_twice_window "$out/link_naks.m" "frame number taken for a duplicate wrongly"
+mutant link_no_ahead_nak "$out/link_naks.m" "the device timed out on a loss that the host had seen"
+mutant link_repair_not_oldest "$out/link_naks.m" "the device timed out on a loss that the host had seen"
+mutant link_tag_reused_ahead_of_gap "$out/link_naks.m" "tag set twice in the map"
+mutant link_second_reply_taken "$out/link_gaps.m" "second reply for one request"
+mutant link_ahead_kept_across_retrain "$out/link_gaps.m" "ack outside the window"
 
 # bank pipeline: one fetch per cycle with instant sram resets, then a second
 # bank's items beside it with a reset held over many cycles

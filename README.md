@@ -82,7 +82,7 @@ Met:
 - Hold fails by 0.073 ns on every route (on 49 and 51 paths of the two routes counted), all into the DIB inputs of 36-bit block RAMs from a flop in the row beside the EBR row, and by 0.006 ns on four paths of one flow route from a register store write-address flop into its LUT RAM (runs `pnr-r9`, `hold-figures`). The DIB figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found. A placement rule that keeps the DIB flops three rows off the EBR rows, with a pre-route move of any left beside them, cleared these paths on a study design (`flow/hold_floorplan.py`). On L2 seed 1 the pre-route move alone changed no placement and the route failed as before (run `pnr-r9`), so it is not in the `make pnr` rule, and the placement rule has not been tried on a full image.
 - l2-long-retrains misses the 2 us bound: two reply CRC errors eight frames apart each cost a go-back-N rewind of about four reply frames, and 64 replies reach 2,241 ns (runs `link-naks`, `sim-full-r7`). The same scenario failed the same way before the nak rule. The reply repair that replaced the rewind made flow-crc-burst-reply pass (run `sim-resets`), but l2-long-retrains and the release set have not been run on it.
 - core_clk on the RTL after commit 10b6d8c is not known: every route of run `pnr-r12` (static placer, six runs, and the heap placer, two) stopped before routing, the static placer in strict legalisation with about 20 % of logic overlapping, the heap placer naming a bank 5 cell it could not place. The last routed figures are L2 84.63 and 79.45 MHz (seeds 1 and 2, unlocked, every clock met) and flow 71.97 and 70.06 MHz (locked, on the RTL before the reset copies), from runs whose logs were lost with the machine (run `pnr-r10`). The shell lock and both images closing around it are therefore open.
-- The reply repair (resending only the frames a nak names) changed the link rule after the last review and has had no review of its own, and the Murphi link model still describes the earlier rewind rule.
+- The reply repair (resending only the frames a nak names) changed the link rule after the last review and has had no review of its own. The specification still describes a repair of the oldest frame alone, and the Murphi link model follows it. At the model's window of two a gap is one frame long, so the two rules do not differ there (run `model-link-repair`).
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,010 ns, above the 2 us bound (run `sim-full-r7`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
 - The transmit fabric reaches 154.3 to 156.0 MHz out of context, against the 160 MHz a unit is held to (run `pnr-r9`). In the full images tx_clk met 120 MHz on every route, with 120.85 MHz the lowest.
