@@ -158,6 +158,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The receive framer sets no nak for a duplicate request frame, one whose number is 1 to 16 behind the expected one, because the old rule kept the host resending after a core reset's retrain (run ``link-naks``).
 - The transmit framer holds a note that it has taken through a transmit reset and applies it after, because a dropped acknowledgement left its tags in the map (run ``sim-full-r7``).
 - The images are routed with router1, because router2 did not converge on the head's congestion around the grant block (run ``pnr-r9``).
+- Each bank's logic is held to a box that no other region overlaps, and the grant block has no region, because overlapping regions left the static and heap placers without a legal placement. The five further copies of the core reset's last flop are device flops, because synthesis had merged them into one. With both, every route of both images met every clock and hold with the shell locked (runs ``pnr-r13``, ``pnr-r14``). Neither change has had a review of its own.
 - The hash lanes and the token register send their banks decoded, one bit per bank (``enq_hit``, ``tok_hit``), so that the dispatch's arrival and room tests start from a register of their own queue.
 - The dispatch's admission registers the pop commands again before it counts them, and judges a queue popped in this cycle up to two entries fuller, because a head store's pop command crossed the grant block into the room test in one cycle.
 - The route keeps ``single`` for GATHER_LAG + 1 cycles after both SRAMs are usable again (R20), and the transmit framer keeps the exchange's epoch and takes no owed tag while an exchange is due (R21, R23).
