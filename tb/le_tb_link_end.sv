@@ -23,11 +23,11 @@ module le_tb_link_end #(
   localparam int TIMEOUT  = 512;
 
   // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and names
-  // the gap with its nak, and its sender resends just the frames named; a frame already named
-  // is named again only after longer than a repair's round trip
+  // the gap with nak in every header while it is open, and its sender resends just the frames
+  // named, except those it repaired within REPAIR_HOLD of its word cycles
   localparam bit HOLDS   = RX_LANES == 12;
   localparam bit REPAIRS = TX_LANES == 12;
-  localparam int NAK_REPEAT = 192;
+  localparam int REPAIR_HOLD = 64;
 
   // settings; hold_data makes a device send idle frames only, and open_windows counts the reset
   // and retrain windows open, inside which a cut frame or lost alignment retrains the host
@@ -79,12 +79,9 @@ module le_tb_link_end #(
   int   rx_pos;
   int   rx_len;
   int   expected;
-  int   nak_for = -1;
-  bit   nak_pending;
-  int   nak_word;
-  int   nak_upto;
-  bit   bad_named;
-  int   nak_gap;
+  bit   nak_state;
+  bit   lost_above;
+  int   naks_sent;
   int   rx_words;
   bit   held_valid [256];
   int   held_frames;
@@ -124,6 +121,8 @@ module le_tb_link_end #(
   int   resend;
   int   repair_next;
   int   repair_left;
+  int   repair_word = -REPAIR_HOLD;
+  int   tx_words;
   int   timer;
   int   tx_data_index;
 
@@ -131,6 +130,7 @@ module le_tb_link_end #(
   int   resent;
   int   repairs;
   int   naks_seen;
+  int   nak_key = -1;
   int   timeouts;
   int   injected_tx;
   int   tx_retrains;
@@ -180,9 +180,40 @@ module le_tb_link_end #(
     if (ack < ack_sent)
       ack = ack_sent;
     ack_sent = ack;
-    value = {sync, seq, 8'(ack), nak_pending ? 3'(nak_gap) : 3'b000, nak_pending, rx_epoch};
-    nak_pending = 0;
+    if (HOLDS) begin
+      value = {sync, seq, 8'(ack), gap_open() ? 3'(gap_run() - 1) : 3'b000, gap_open(), rx_epoch};
+      naks_sent += int'(gap_open());
+    end else
+      value = {sync, seq, 8'(ack), 3'b000, nak_state, rx_epoch};
     return value;
+  endfunction
+
+  // a gap is open while frames are held ahead of the expected one or a frame was lost after the
+  // newest one taken
+  function automatic bit gap_open();
+    return held_now > 0 || lost_above;
+  endfunction
+
+  // distance from the expected frame to the newest one held, zero when none is held
+  function automatic int newest_held();
+    int newest;
+    newest = 0;
+    for (int d = 1; d < WINDOW; d++)
+      if (held_valid[8'(expected + d)])
+        newest = d;
+    return newest;
+  endfunction
+
+  // the gap runs from the expected frame to the first one held ahead of it, at most 8 frames,
+  // or is the expected frame alone when nothing is held
+  function automatic int gap_run();
+    int run;
+    run = 1;
+    while (run < WINDOW && !held_valid[8'(expected + run)])
+      run++;
+    if (run >= WINDOW || held_now == 0)
+      run = 1;
+    return run > 8 ? 8 : run;
   endfunction
 
   // a listed frame that starts a run of at least burst_limit listed frames
@@ -203,6 +234,7 @@ module le_tb_link_end #(
     rx_blocks = 0;
     rx_pos = 0;
     partner_s = 0;
+    nak_state = 0;
     tx_retrain = tx_frames;
   endtask
 
@@ -272,6 +304,7 @@ module le_tb_link_end #(
         build_data(repair_next);
         repair_next++;
         repair_left--;
+        repair_word = tx_words;
         resent++;
         repairs++;
       end else if (resend < next_new) begin
@@ -290,11 +323,13 @@ module le_tb_link_end #(
     end
     word = tx_frame[959 - tx_pos*TX_W -: TX_W];
     tx_pos++;
+    tx_words++;
 
     if (next_new != base) begin
       timer++;
       if (timer >= TIMEOUT) begin
         resend = base;
+        end_repairs();
         timer = 0;
         timeouts++;
       end
@@ -322,8 +357,20 @@ module le_tb_link_end #(
     end_ps = rx_word_ps;
   endtask
 
-  task automatic take_ack(input logic [7:0] ack, input bit nak, input logic [2:0] gap);
+  // a run ends at a timeout or an exchange, and the frames repaired before it are forgotten
+  task automatic end_repairs();
+    repair_left = 0;
+    repair_word = tx_words - REPAIR_HOLD;
+  endtask
+
+  // An acknowledgement moves a repair run up to the new base and shortens it. A nak with a gap
+  // resends the frames named, but a run resumes after the frames repaired within REPAIR_HOLD
+  // word cycles, whose repairs the host has not seen yet. A nak without a gap is a go-back-N
+  // request, and it stays set until the next frame is accepted, so it is taken once per
+  // acknowledgement and epoch.
+  task automatic take_ack(input logic [7:0] ack, input bit nak, input logic [2:0] gap, input logic [3:0] epoch);
     int covered;
+    int named_end;
     covered = int'(8'(ack - 8'(base)));
     if (covered < next_new - base) begin
       for (int s = base; s <= base + covered; s++) begin
@@ -332,54 +379,50 @@ module le_tb_link_end #(
       end
       base += covered + 1;
       timer = 0;
-      repair_left = 0;
       if (resend < base)
         resend = base;
+      if (repair_next < base) begin
+        repair_left -= base - repair_next;
+        repair_next = base;
+      end
     end
     if (nak && next_new != base) begin
       if (REPAIRS) begin
-        repair_next = base;
-        repair_left = int'(gap) + 1;
-      end else
+        named_end = base + int'(gap) + 1;
+        if (tx_words - repair_word < REPAIR_HOLD && repair_next >= base && repair_next < base + WINDOW) begin
+          repair_left = named_end - repair_next;
+        end else begin
+          repair_next = base;
+          repair_left = int'(gap) + 1;
+        end
+        naks_seen++;
+      end else if (nak_key != {epoch, ack}) begin
+        nak_key = {epoch, ack};
         resend = base;
-      timer = 0;
-      naks_seen++;
+        timer = 0;
+        naks_seen++;
+      end
     end
   endtask
 
 
   // a run of bad frames at the burst limit retrains this receiver, as the device's does
-  // The first bad reply frame after a good one or a change of epoch is nak'd at once. The
-  // rest of a run of them waits for the first good frame, whose number names the whole gap.
   task automatic bad_frame();
     bad_run++;
     if (burst_limit > 0 && bad_run == burst_limit) begin
       relock_request = 1;
       burst_retrains++;
     end
-    if (!HOLDS || !bad_named)
-      discard();
-    bad_named = 1;
+    discard();
   endtask
 
-  // the gap runs from the expected frame to the first one taken ahead of it, or is one frame
-  // when only bad frames have been seen
+  // a discard is taken as a frame lost after the newest one, until a newer frame or an idle frame
+  // shows what is missing; without holding, nak is set from a discard until a frame is accepted
   task automatic discard();
-    int run;
-    run = 1;
-    while (HOLDS && run < WINDOW && !held_valid[8'(expected + run)])
-      run++;
-    if (run >= WINDOW || held_now == 0)
-      run = 1;
-    if (run > 8)
-      run = 8;
-    if (HOLDS ? expected + run > nak_upto || rx_words - nak_word >= NAK_REPEAT : nak_for != expected) begin
-      nak_pending = 1;
-      nak_for = expected;
-      nak_word = rx_words;
-      nak_upto = expected + run;
-      nak_gap = run - 1;
-    end
+    if (HOLDS)
+      lost_above = 1;
+    else
+      nak_state = 1;
   endtask
 
   task automatic training_word(input logic [RX_W-1:0] word);
@@ -494,7 +537,7 @@ module le_tb_link_end #(
 
     if ((HOLDS || !head[4]) && head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
-    take_ack(head[15:8], head[4], head[7:5]);
+    take_ack(head[15:8], head[4], head[7:5], head[3:0]);
     if (head[3:0] != rx_epoch) begin
       resend = base;
       epochs_seen++;
@@ -503,6 +546,8 @@ module le_tb_link_end #(
     rx_epoch = head[3:0];
     if (!data) begin
       idles_in++;
+      if (head[23:16] == 8'(expected) && held_now == 0)
+        lost_above = 0;
       return;
     end
 
@@ -514,24 +559,27 @@ module le_tb_link_end #(
     if (head[23:16] != 8'(expected)) begin
       out_of_sequence++;
       if (HOLDS && 8'(head[23:16] - 8'(expected)) < 8'(WINDOW)) begin
+        if (int'(8'(head[23:16] - 8'(expected))) > newest_held())
+          lost_above = 0;
         if (!held_valid[head[23:16]]) begin
           held_valid[head[23:16]] = 1;
           held_frames++;
           held_now++;
           accepted++;
           bad_run = 0;
-          bad_named = 0;
           got = 1;
         end
-        discard();
-      end else if (!HOLDS || 8'(8'(expected) - head[23:16]) > 8'(WINDOW))
+      end else if (HOLDS ? 8'(8'(expected) - head[23:16]) > 8'(WINDOW)
+                         : 8'(8'(expected) - head[23:16] - 1) >= 8'(WINDOW))
         discard();
       return;
     end
+    if (held_now == 0)
+      lost_above = 0;
     expected++;
     accepted++;
     bad_run = 0;
-    bad_named = 0;
+    nak_state = 0;
     got = 1;
 
     // the acknowledgement moves over the frames taken ahead of the gap
@@ -540,8 +588,6 @@ module le_tb_link_end #(
       held_now--;
       expected++;
     end
-    if (held_now > 0)
-      discard();
   endtask
 
   // frames taken ahead of a gap belong to their epoch, whose numbers the device uses again after
@@ -550,8 +596,7 @@ module le_tb_link_end #(
     for (int s = 0; s < 256; s++)
       held_valid[s] = 0;
     held_now = 0;
-    nak_upto = 0;
-    bad_named = 0;
+    lost_above = 0;
   endtask
 
 endmodule

@@ -12,6 +12,7 @@ package le_link_pkg;
   // replay
   localparam int REPLAY_FRAMES  = 16;
   localparam int REPLAY_TIMEOUT = 512;
+  localparam int REPAIR_HOLD    = 64;
 
   // retrain on four bad frames among the sixteen from the first of them
   localparam int CRC_BURST_BAD    = 4;

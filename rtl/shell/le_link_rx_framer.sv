@@ -28,6 +28,8 @@ module le_link_rx_framer (
   localparam int          STRAY_LIMIT  = 2 * TRAIN_CYCLES;
   localparam int          RXQ_NEEDED   = 2 * RXQ_PAIRS;
   localparam int          NOTES_NEEDED = 8;
+  // cycles after which a header that repeats the last nak and gap is queued again
+  localparam int          NAK_AGAIN    = 16;
 
   // epoch of the frames taken, set only at configuration like the expected number
   logic [3:0] epoch = '0;
@@ -422,13 +424,20 @@ module le_link_rx_framer (
   logic                       job_ack     = 1'b0;
   logic                       job_accept  = 1'b0;
   logic [TAG_NOTES-1:0]       job_tags    = '0;
-  logic                       merge, nak_pending, nak_done;
+  logic                       merge, nak_pending, nak_done, nak_last, nak_again;
+  logic [2:0]                 gap_last;
+  logic [3:0]                 nak_quiet;
   logic [12*TAG_SLOTS-1:0]   job_heads;
   logic [7:0]                 job_seq;
   logic                       take_job_ack, take_tags, take_accept, take_ack, take_nak;
   logic [1:0]                 tag_note;
 
-  assign merge = heard && (verdict_ack != ack_last || verdict_nak || verdict_epoch != ack_epoch);
+  // The host names an open gap in every header, so a header that repeats the last nak and gap
+  // is queued only every NAK_AGAIN cycles, which keeps the note queue's load near that of the
+  // acknowledgements alone.
+  assign nak_again = nak_quiet == 4'(NAK_AGAIN - 1);
+  assign merge     = heard && (verdict_ack != ack_last || verdict_epoch != ack_epoch
+                               || verdict_nak && (!nak_last || verdict_gap != gap_last || nak_again));
 
   always_comb begin
     tag_note = '0;
@@ -510,13 +519,14 @@ module le_link_rx_framer (
   endfunction
 
   always_ff @(posedge clk) begin
+    // a newer header replaces the waiting one whole, because a gap is counted from its own
+    // acknowledgement and the host names an open gap in every header
     if (merge) begin
       ack_pending <= 1'b1;
       ack_value   <= verdict_ack;
       ack_epoch   <= verdict_epoch;
-      ack_nak     <= verdict_nak || (ack_nak && !(take_ack || take_job_ack));
-      if (verdict_nak)
-        ack_gap <= verdict_gap;
+      ack_nak     <= verdict_nak;
+      ack_gap     <= verdict_nak ? verdict_gap : 3'd0;
     end else if (take_ack || take_job_ack) begin
       ack_pending <= 1'b0;
       ack_nak     <= 1'b0;
@@ -541,11 +551,21 @@ module le_link_rx_framer (
   always_ff @(posedge clk)
     if (rst || !locked) begin
       ack_last    <= '1;
+      nak_last    <= 1'b0;
+      gap_last    <= '0;
+      nak_quiet   <= '0;
       nak_pending <= 1'b0;
       nak_done    <= 1'b0;
     end else begin
-      if (merge)
+      if (merge) begin
         ack_last <= verdict_ack;
+        nak_last <= verdict_nak;
+        gap_last <= verdict_gap;
+      end
+      if (merge && verdict_nak)
+        nak_quiet <= '0;
+      else if (!nak_again)
+        nak_quiet <= nak_quiet + 1'b1;
 
       if (accept)
         nak_done <= 1'b0;

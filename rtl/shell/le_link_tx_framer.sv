@@ -127,21 +127,23 @@ module le_link_tx_framer (
 
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame, and so
-  // does a repair whose frame an acknowledgement has covered meanwhile
+  // does a repair due to start in the cycle an acknowledgement is applied
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
   logic       list_room, repair_start, new_ready;
-  logic       repair_yield = 1'b0;
-  logic       repair_due  = 1'b0;
-  logic       repair_live = 1'b0;
-  logic [7:0] repair_seq  = '0;
-  logic [3:0] repair_left = '0;
+  logic       repair_due    = 1'b0;
+  logic       repair_live   = 1'b0;
+  logic       repair_recent = 1'b0;
+  logic [7:0] repair_seq    = '0;
+  logic [3:0] repair_left   = '0;
+  logic [6:0] repair_age    = '0;
+  logic       ack_valid     = 1'b0;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
   header_t    header;
 
   assign new_frame    = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
-  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live;
+  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live && !ack_valid;
 
   always_comb begin
     kind = kind_q;
@@ -152,7 +154,7 @@ module le_link_tx_framer (
     new_ready = staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room;
     if (exchange_due)
       kind_choice = KIND_IDLE;
-    else if (repair_due && repair_live && !(repair_yield && new_ready && caught_up))
+    else if (repair_due && repair_live)
       kind_choice = KIND_REPAIR;
     else if (!caught_up)
       kind_choice = KIND_RESEND;
@@ -327,11 +329,13 @@ module le_link_tx_framer (
   // either stage and for one cycle after it is applied, until the moved base shows in the
   // map's registered ready flag. Neither the base nor the distance is then stale, and the map
   // takes every note after the clears of the acknowledgement before it.
-  logic       ack_valid = 1'b0;
   logic       ack_held  = 1'b0;
   logic       ack_nak, ack_exchange, ack_counted, ack_within, ack_behind;
   logic [2:0] ack_gap;
-  logic [7:0] ack_following, ack_distance;
+  logic [7:0] ack_following, ack_distance, ack_resume;
+  logic       repair_starting;
+
+  assign repair_starting = framing && at_start && kind == KIND_REPAIR;
 
   assign note_pop = !rst && note_valid && map_ready && !note_ack && !ack_valid && !ack_held;
   assign exchange = !rst && ack_valid && ack_exchange && !exchange_q;
@@ -352,6 +356,9 @@ module le_link_tx_framer (
     ack_counted   <= note_distance != 8'hFF;
     ack_within    <= created ? note_distance <= outstanding : note_distance < outstanding;
     ack_behind    <= rewind || (sent ? send_distance < note_distance : send_distance <= note_distance);
+    // the next frame to repair, counted from the frame after the acknowledged one; no other
+    // acknowledgement is applied in this cycle, so only a repair's start can move it
+    ack_resume    <= repair_seq + ~note_q.seq + 8'(repair_starting);
   end
 
   // the acknowledged count is the distance plus one, and minus that is the distance inverted
@@ -376,37 +383,56 @@ module le_link_tx_framer (
   assign caught_at_send = send_seq + 8'(sent) == next_seq_next;
 
   // repair
-  // A nak resends the frames of the gap it names, from the oldest unacknowledged one, and
-  // leaves the send pointer where it was, since the host has taken the frames after the gap.
-  // A nak that leaves nothing outstanding, or one before the exchange, asks for nothing.
-  // The acknowledgements of a run's own frames stay behind it, so a run ends only when its
-  // next frame is no longer outstanding, at the newest frame or below a base that the host
-  // has moved past it. The live flag is a cycle old. A set makes it true at once, because
-  // the nak left a frame outstanding.
-  assign repair_set = nak_taken && framing && !exchange_due && !(advance ? caught_at_ack : caught_at_base);
+  // A nak names a run of frames from the one after its acknowledgement. The frames already
+  // repaired within REPAIR_HOLD cycles are not sent again, because the host names them until
+  // their repairs have reached it, so the run resumes at the next frame not yet repaired. A
+  // later acknowledgement moves a run up to the new base and shortens it, and the run ends
+  // when it is empty or its next frame is no longer outstanding. A nak that leaves nothing
+  // outstanding, or one before the exchange, asks for nothing. No repair starts in the cycle
+  // an acknowledgement is applied, so a repair never carries an acknowledged number.
+  logic       resume_behind, resume_near;
+  logic [4:0] run_left, left_after_ack;
 
-  // After a repaired frame a new frame goes first while replies wait, so new replies lose at
-  // most every other frame to a long run. The first frame of a gap is repaired at once.
-  always_ff @(posedge clk)
-    if (framing && at_start && kind != KIND_IDLE)
-      repair_yield <= kind == KIND_REPAIR;
+  assign repair_set     = nak_taken && framing && !exchange_due && !(advance ? caught_at_ack : caught_at_base);
+  assign resume_behind  = ack_resume[7];
+  assign resume_near    = repair_recent && ack_resume[7:4] == 4'h0;
+  assign run_left       = resume_near ? 5'(ack_gap) + 5'd1 - 5'(ack_resume[3:0]) : 5'(ack_gap) + 5'd1;
+  // the run left after an acknowledgement 1 to 16 frames past its next frame, plus 16
+  assign left_after_ack = 5'(repair_left) + 5'(ack_resume[3:0]);
 
   always_ff @(posedge clk) begin
     repair_live <= repair_set || 8'(repair_seq - base) < outstanding;
     if (!framing || timeout || exchange_q) begin
       repair_due <= 1'b0;
     end else if (repair_set) begin
-      repair_due  <= 1'b1;
+      repair_due  <= !run_left[4] && run_left != 0;
+      repair_seq  <= resume_near ? repair_seq : base_next;
+      repair_left <= run_left[3:0];
+    end else if (advance && resume_behind) begin
+      repair_due  <= repair_due && ack_resume[7:4] == 4'hF && left_after_ack[4] && left_after_ack[3:0] != 0
+                     && !caught_at_ack;
       repair_seq  <= base_next;
-      repair_left <= 4'(ack_gap) + 1'b1;
+      repair_left <= left_after_ack[3:0];
     end else if (!repair_live) begin
       repair_due <= 1'b0;
-    end else if (at_start && kind == KIND_REPAIR) begin
+    end else if (repair_starting) begin
       repair_due  <= repair_left != 4'd1;
       repair_seq  <= repair_seq + 1'b1;
       repair_left <= repair_left - 1'b1;
     end
   end
+
+  always_ff @(posedge clk)
+    if (!framing || timeout || exchange_q) begin
+      repair_recent <= 1'b0;
+    end else if (repair_starting) begin
+      repair_recent <= 1'b1;
+      repair_age    <= '0;
+    end else begin
+      repair_age <= repair_age + 1'b1;
+      if (repair_age == 7'(REPAIR_HOLD - 1))
+        repair_recent <= 1'b0;
+    end
 
   // a data frame's start moves the pointers a cycle later, long before the next start, unless
   // the send pointer is set in the start cycle itself; a send pointer left behind the new base
@@ -485,12 +511,14 @@ module le_link_tx_framer (
       $error("reply slot %0d beyond the frame", slot_at + 1'b1);
 `endif
 
+  // nak stays set in every header until a frame is accepted, so a reply frame lost with it
+  // costs the host one frame; the host rewinds once per acknowledgement and epoch
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || retrain_start)
       nak_out <= 1'b0;
     else if (note_q_valid && note_q.kind == NOTE_NAK)
       nak_out <= 1'b1;
-    else if (framing && at_start)
+    else if (note_q_valid && note_q.kind == NOTE_ACCEPT)
       nak_out <= 1'b0;
 
   always_ff @(posedge clk)
@@ -512,11 +540,11 @@ module le_link_tx_framer (
       sent    <= sending && !(rewind || (advance && behind));
       created <= at_start && kind == KIND_NEW;
 
-      if (outstanding == 0 || advance || rewind || nak_taken)
+      if (outstanding == 0 || advance || rewind)
         timer <= '0;
       else
         timer <= timer + 1'b1;
-      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind || nak_taken);
+      timeout <= timer == 10'(REPLAY_TIMEOUT - 2) && !(outstanding == 0 || advance || rewind);
 
       word_count  <= last_word ? '0 : word_count + 1'b1;
       at_start    <= last_word;
@@ -530,14 +558,6 @@ module le_link_tx_framer (
     end
 
 `ifndef SYNTHESIS
-  // a repair is checked against the window of the cycle before, which its live flag saw
-  logic [7:0] base_before, outstanding_before;
-
-  always @(posedge clk) begin
-    base_before        <= base;
-    outstanding_before <= outstanding;
-  end
-
   always @(posedge clk) begin
     if (next_after != next_seq + 1'b1)
       $error("next frame number %0d with %0d after it", next_seq, next_after);
@@ -547,8 +567,10 @@ module le_link_tx_framer (
       $error("timeout flag %0b at timer %0d", timeout, timer);
     if (exchange_q && (send_seq != base || sent || created))
       $error("exchange with send %0d and base %0d while a frame leaves", send_seq, base);
-    if (framing && at_start && kind == KIND_REPAIR && 8'(frame_seq - base_before) >= outstanding_before)
-      $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base_before, outstanding_before);
+    if (repair_starting && 8'(frame_seq - base) >= outstanding)
+      $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base, outstanding);
+    if (ack_valid && !rst && framing && live && ack_resume != 8'(repair_seq - ack_following))
+      $error("repair resumes at %0d, not %0d frames after the acknowledgement", repair_seq, ack_resume);
     // an acknowledgement held through rst is compared again once framing resumes
     if (ack_valid && !rst && framing && live &&
         (ack_within != (ack_distance < outstanding) || ack_behind != (send_distance <= ack_distance)))

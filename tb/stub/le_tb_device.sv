@@ -163,7 +163,7 @@ module le_tb_device #(
     clear_acknowledged();
     link.next_new = link.base;
     link.resend = link.base;
-    link.repair_left = 0;
+    link.end_repairs();
     first = 1;
     for (int t = 0; t < 1024; t++)
       retired[t] = 0;
