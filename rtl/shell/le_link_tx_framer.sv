@@ -127,7 +127,7 @@ module le_link_tx_framer (
 
   // frame kind, chosen a cycle ahead; a resend found empty at the start
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame, and so
-  // does a repair due to start in the cycle an acknowledgement is applied
+  // does a repair due to start in the cycle an acknowledgement is applied or the cycle after
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
   logic       list_room, repair_start, new_ready;
   logic       repair_due    = 1'b0;
@@ -137,13 +137,14 @@ module le_link_tx_framer (
   logic [3:0] repair_left   = '0;
   logic [6:0] repair_age    = '0;
   logic       ack_valid     = 1'b0;
+  logic       ack_near      = 1'b0;
   logic [4:0] word_count, frame_last;
   logic [7:0] frame_seq_q, frame_seq;
   logic       at_start, last_word, new_frame;
   header_t    header;
 
   assign new_frame    = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
-  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live && !ack_valid;
+  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live && !ack_near;
 
   always_comb begin
     kind = kind_q;
@@ -335,7 +336,7 @@ module le_link_tx_framer (
   logic [7:0] ack_following, ack_distance, ack_resume;
   logic       repair_starting;
 
-  assign repair_starting = framing && at_start && kind == KIND_REPAIR;
+  assign repair_starting = framing && at_start && repair_start;
 
   assign note_pop = !rst && note_valid && map_ready && !note_ack && !ack_valid && !ack_held;
   assign exchange = !rst && ack_valid && ack_exchange && !exchange_q;
@@ -344,6 +345,7 @@ module le_link_tx_framer (
     if (!rst) begin
       ack_valid <= note_ack;
       ack_held  <= ack_valid;
+      ack_near  <= note_ack || ack_valid;
     end
 
   always_ff @(posedge clk) begin
@@ -387,13 +389,15 @@ module le_link_tx_framer (
   // repaired within REPAIR_HOLD cycles are not sent again, because the host names them until
   // their repairs have reached it, so the run resumes at the next frame not yet repaired. A
   // later acknowledgement moves a run up to the new base and shortens it, and the run ends
-  // when it is empty or its next frame is no longer outstanding. A nak that leaves nothing
-  // outstanding, or one before the exchange, asks for nothing. No repair starts in the cycle
-  // an acknowledgement is applied, so a repair never carries an acknowledged number.
+  // when it is empty or its next frame is no longer outstanding. A nak before the exchange
+  // asks for nothing. No repair starts in the cycle an acknowledgement is applied or the
+  // cycle after, when the live flag still shows the window before it, so a repair never
+  // carries an acknowledged number, and a nak that leaves nothing outstanding costs at most
+  // an idle frame. The live flag is set at once by a nak, whose run is most often live.
   logic       resume_behind, resume_near;
   logic [4:0] run_left, left_after_ack;
 
-  assign repair_set     = nak_taken && framing && !exchange_due && !(advance ? caught_at_ack : caught_at_base);
+  assign repair_set     = nak_taken && framing && !exchange_due;
   assign resume_behind  = ack_resume[7];
   assign resume_near    = repair_recent && ack_resume[7:4] == 4'h0;
   assign run_left       = resume_near ? 5'(ack_gap) + 5'd1 - 5'(ack_resume[3:0]) : 5'(ack_gap) + 5'd1;
@@ -409,8 +413,7 @@ module le_link_tx_framer (
       repair_seq  <= resume_near ? repair_seq : base_next;
       repair_left <= run_left[3:0];
     end else if (advance && resume_behind) begin
-      repair_due  <= repair_due && ack_resume[7:4] == 4'hF && left_after_ack[4] && left_after_ack[3:0] != 0
-                     && !caught_at_ack;
+      repair_due  <= repair_due && ack_resume[7:4] == 4'hF && left_after_ack[4] && left_after_ack[3:0] != 0;
       repair_seq  <= base_next;
       repair_left <= left_after_ack[3:0];
     end else if (!repair_live) begin
