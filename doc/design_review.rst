@@ -161,7 +161,8 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The hash lanes and the token register send their banks decoded, one bit per bank (``enq_hit``, ``tok_hit``), so that the dispatch's arrival and room tests start from a register of their own queue.
 - The dispatch's admission registers the pop commands again before it counts them, and judges a queue popped in this cycle up to two entries fuller, because a head store's pop command crossed the grant block into the room test in one cycle.
 - The route keeps ``single`` for GATHER_LAG + 1 cycles after both SRAMs are usable again (R20), and the transmit framer keeps the exchange's epoch and takes no owed tag while an exchange is due (R21, R23).
-- A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review and has had no review of its own; it is checked only by the top-level scenarios and the link unit testbench (runs ``sim-resets``, ``link-unit``).
+- A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review. It is checked by the top-level scenarios (run ``sim-resets``), and the link unit testbench's host neither takes a frame ahead of a gap nor names one.
+- A review of the reply repair found that two adjacent lost reply frames missed 2 us because the second ``nak`` sent the first frame again and a new frame went between the run's frames, that a reply frame lost with the device's ``nak`` left the host to its replay timeout, that an acknowledgement of part of a named run cancelled the whole run, that a repair could carry a number acknowledged a cycle before, that the receive framer could pair an older gap with a newer acknowledgement, and that the documents and the testbench host described other rules than the RTL. The repair now skips the frames it repaired within the last 64 cycles and sends a run back to back, the host names an open gap in every header and the receive framer queues a repeated ``nak`` every 16 cycles, the device keeps ``nak`` set until it accepts a frame and the host rewinds once per acknowledgement, an acknowledgement shortens a run rather than ending it, no repair starts in the cycle an acknowledgement is applied, and a header's acknowledgement and gap are queued together. Two adjacent lost reply frames now reach 1,710 ns instead of 2,044 ns, and a lost device ``nak`` 1,810 ns instead of 6,044 ns. A lost repair (2,210 ns) and a request frame and the reply frame of its requests both lost (2,143 ns) still miss the bound, and flow-crc-burst-reply is a known failure again (runs ``link-repair``, ``sim-resets``). This change has had no independent review yet.
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,14 +126,17 @@ The header is the same in both directions.
 | 15:8    | ack    | sequence number of the last data frame received in order in  |
 |         |        | the other direction                                          |
 +---------+--------+--------------------------------------------------------------+
-| 7:5     |        | zero                                                         |
+| 7:5     | gap    | in a request header with ``nak`` set, the number of missing  |
+|         |        | reply frames named, minus one; zero otherwise, and zero in   |
+|         |        | every reply header                                           |
 +---------+--------+--------------------------------------------------------------+
-| 4       | nak    | a data frame was discarded since the last one accepted       |
+| 4       | nak    | in a reply header, a request frame was discarded since the   |
+|         |        | last one accepted; in a request header, a reply gap is open  |
 +---------+--------+--------------------------------------------------------------+
 | 3:0     | epoch  | link epoch                                                   |
 +---------+--------+--------------------------------------------------------------+
 
-The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final XOR (check value 0x0376E6E7 for ``123456789``). It covers frame bits 959 to 32 of a data frame and bits 95 to 32 of an idle frame, most significant first. Fields shown as zero are sent as zero and ignored by the receiver.
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final XOR (check value 0x0376E6E7 for ``123456789``). It covers frame bits 959 to 32 of a data frame and bits 95 to 32 of an idle frame, most significant first. Fields shown as zero are sent as zero and ignored by the receiver, and the receiver also ignores ``gap`` when ``nak`` is clear.
 
 Request slot
 ~~~~~~~~~~~~
@@ -169,21 +172,35 @@ Reply slot
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Sequence numbers count data frames modulo 256. They start at zero at configuration and run on across every retrain and reset, so a frame resent after a retrain keeps its number. Until a direction has accepted its first data frame, the ``ack`` field carries 255, the number before the first. A sender that starts training abandons the frame it is sending, and the receiver discards the cut frame like a bad one. A receiver accepts a data frame only when its CRC is good and its sequence number is the next expected one. It discards any other data frame whole, and it also discards a request frame for which the receive buffer has no room. After a discard it sets ``nak`` in the next header it sends, once per expected sequence number. The device sets no ``nak`` for a duplicate, a request frame with a good CRC whose number is 1 to 16 behind the expected one, because every frame it repeats has been accepted. A host may set ``nak`` for a duplicate reply frame.
+Sequence numbers count data frames modulo 256. They start at zero at configuration and run on across every retrain and reset, so a frame resent after a retrain keeps its number. Until a direction has accepted its first data frame, the ``ack`` field carries 255, the number before the first. Each end sends in ``ack`` the number of the last data frame it has received in order. A sender that starts training abandons the frame it is sending, and the receiver discards the cut frame like a bad one. A sender keeps every data frame it has sent until a received ``ack`` covers it, and at most 16 data frames are unacknowledged at a time in each direction. Either end resends every unacknowledged frame from the oldest when 512 of its word cycles pass with frames outstanding and no new acknowledgement.
 
-A sender keeps every data frame it has sent until a received ``ack`` covers it. It resends from the oldest unacknowledged frame when it receives ``nak`` or when 512 of its word cycles pass with frames outstanding and no new acknowledgement. At most 16 data frames are unacknowledged at a time in each direction.
+Request frames
+~~~~~~~~~~~~~~
+
+The device accepts a request frame only when its CRC is good and its sequence number is the next expected one. It discards any other request frame whole, and it also discards a request frame for which its receive buffer has no room. From the first discard after an accepted frame it sets ``nak`` in every header it sends, idle frames included, until it accepts a frame again. It sets no ``nak`` for a duplicate, a request frame with a good CRC whose number is 1 to 16 behind the expected one, because every frame it repeats has been accepted.
+
+The host must resend from its oldest unacknowledged request frame when it receives ``nak``, once for each value of ``ack`` and epoch that arrives with ``nak`` set. It applies the header's ``ack`` first, so the resend starts at the frame after it. A header that repeats the ``nak`` of an ``ack`` and epoch already taken is ignored.
+
+Reply frames
+~~~~~~~~~~~~
+
+The host takes a good reply frame of the current epoch whose number is the expected one, and also one whose number lies 1 to 15 ahead of it, whose replies it uses at once. It records which numbers it holds ahead of the expected one and moves its ``ack`` over them once the frames before them have arrived. A reply frame 1 to 16 behind the expected number, or one already held, is a repeat and is ignored.
+
+A reply gap is open while the host holds frames ahead of the expected one, or from a discarded reply frame (a bad CRC, or a number outside the range above) until a newer frame arrives or an idle frame arrives whose ``seq`` is the expected number with nothing held. While a gap is open, the host must set ``nak`` in every request header it sends, with ``gap`` naming the missing frames from the one after its ``ack`` up to the first frame held. The run is the expected frame alone when nothing is held, and it is at most 8 frames, so ``gap`` is its length minus one. Missing frames beyond the first frame held are named once the frames before them have arrived.
+
+On ``nak`` the device resends the frames named, back to back and ahead of new frames. While its last repair started less than 64 of its word cycles (533 ns) ago, it skips the named frames up to the last one it repaired, because the headers that crossed those repairs name them too. A frame whose repair is lost is therefore resent at the first ``nak`` after those 64 cycles. A later ``ack`` that covers part of the named frames cancels only those. The device's ``nak`` is never a repair request, and the host never resends request frames selectively.
 
 Retrain
 ~~~~~~~
 
-The device retrains after a burst of bad frames, a loss of lane alignment or a reset of its receive, transmit or core logic, and it then takes both directions into training, so the host sees training blocks with ``S`` = 0 and must train its own direction too. The device advances the ``epoch`` field at every retrain. The host must copy the epoch of the last reply frame it received with a good CRC, idle frames included, into every header it sends, and it must resend from its oldest unacknowledged frame when that epoch changes. The device discards request frames of another epoch.
+The device retrains after a burst of bad frames, a loss of lane alignment or a reset of its receive, transmit or core logic, and it then takes both directions into training, so the host sees training blocks with ``S`` = 0 and must train its own direction too. The device advances the ``epoch`` field at every retrain. The host must copy the epoch of the last reply frame it received with a good CRC, idle frames included, into every header it sends, and it must resend from its oldest unacknowledged frame when that epoch changes. The device discards request frames of another epoch. When the epoch changes, the host forgets the reply frame numbers it holds ahead of a gap and closes the gap, because the device numbers its reply frames on from the host's acknowledgement and sends the frames after it with new contents.
 
-Every request outstanding across a retrain still gets exactly one reply. It is the request's result if its reply frame reached the host before the retrain, and otherwise status error with a zero result.
+Every request outstanding across a retrain gets one reply that the host keeps. It is the request's result if its reply frame reached the host before the retrain, and otherwise status error with a zero result. A request answered in a frame that the host held ahead of a gap is answered again with status error after the retrain, unless the host's ``ack`` covered that frame before the retrain. The host must discard that second reply.
 
 Outstanding requests
 ~~~~~~~~~~~~~~~~~~~~
 
-The host must have at most 144 requests outstanding, counted from the request's frame being sent to its reply being received. Tags of outstanding requests must be distinct. Replies can leave in any order. Every request in an accepted frame gets exactly one reply.
+The host must have at most 144 requests outstanding, counted from the request's frame being sent to its reply being received. Tags of outstanding requests must be distinct. A tag whose reply arrived in a frame held ahead of a gap may be used again only once the host's ``ack`` covers that frame, and the host must acknowledge a reply no later than in the frame that reuses its tag. Replies can leave in any order. Every request in an accepted frame gets exactly one reply, apart from the second error reply above.
 
 Register port
 -------------

@@ -646,36 +646,71 @@ Receive buffering
 
 The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
 
-The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack and nak of a good received header, when they change), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
+The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
 The note queue is emptied only at configuration, and the notes of an accepted frame are written whatever the lock or the receive reset do afterwards. The host counts a frame as accepted once its acknowledgement arrives, so its tags must reach the tag map even when a receive reset empties the receive FIFO with the frame's requests in it. A note that the transmit side has already taken waits through a transmit reset and is applied after it, because a lost acknowledgement would leave its tags in the map when the host reuses them. The transmit side takes a note only after the map has applied every note before it, which can hold the queue for six cycles per acknowledged reply frame, so the queue has twice the 16 entries the receive side alone would need.
 
 Reply framing
 ~~~~~~~~~~~~~
 
-Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a repair of the oldest unacknowledged frame while a ``nak`` waits, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend. A repair is chosen from a registered flag and leaves the send pointer where it is. At the frame's start it becomes an idle frame if an acknowledgement has cleared the flag since the choice, so it never carries a number that has been acknowledged. The replay timer restarts on every new acknowledgement, every ``nak`` and every rewind.
+Each reply frame's kind is chosen a cycle ahead. It is an idle frame while the exchange after a retrain is awaited, else a repair while a repair run is due and its next frame is outstanding, else a resend while the send pointer is behind the newest frame, else a new frame while a reply is staged, fewer than 16 frames are unacknowledged and fewer than 15 frames have been numbered since the oldest one whose tags the map has not yet cleared, else an idle frame. The last condition is taken from registered pointers, with one frame to spare for a frame started in the same cycle. Slots are filled as the words leave, and a slot with no reply ready goes out empty, so no reply waits for a frame to fill. Frames are stored in the replay buffer without header and CRC, which are rebuilt with the current ack and nak on every resend and repair. A repair leaves the send pointer where it is. A repair due to start in the cycle in which an acknowledgement is applied, or in the cycle after, becomes an idle frame at the cost of two words. The run's live flag is registered from the window and shows the new base only from the second cycle, so no repair carries an acknowledged number. The replay timer restarts on every new acknowledgement and every rewind, and a ``nak`` does not restart it.
 
 The reply queue and the replay buffer are block RAMs read through their own output registers, built of DP16KDs in the 18-bit mode: five for the queue's 84-bit entries and three for the buffer's 48-bit words. The 36-bit mode is not used, because nextpnr's timing model clocks one half of its read data from the write port's clock. The queue's output register holds the entry that the framer unpacks, so the queue adds no cycle. A word of the replay buffer is read with its gearbox-stage address and written a cycle later, and a resent word is selected into a register of its own before the CRC stage. That register adds one ``tx_clk`` cycle to every reply frame. The staged reply count is kept in thermometer code and the gearbox shift as one of five byte offsets, so neither passes an adder. An acknowledgement note is compared with the replay window a cycle before it is applied, and the next note is taken only after that, so an acknowledgement occupies the note input for three cycles. The replay timeout is registered a cycle ahead of the timer, and whether the send pointer has reached the newest frame is kept in a register of its own, which the exchange also sets.
 
 Sequence and replay
 ~~~~~~~~~~~~~~~~~~~
 
-Both directions carry data frames numbered modulo 256, with at most 16 unacknowledged. The device accepts a request frame only when its CRC is good and its number is the next expected one, and every other request frame is discarded whole. The host also takes reply frames ahead of a gap, as described under reply repair. Each end reports the last number received in order in the ``ack`` field of every header it sends. The host resends from its oldest unacknowledged frame on ``nak``, and the device resends its oldest unacknowledged frame alone. Either end resends every unacknowledged frame from the oldest after 512 word cycles with frames outstanding and no new acknowledgement. The device keeps sent reply frames in a replay buffer of 16 frames, and the host keeps its request frames. A single bad frame in either direction therefore loses nothing, and the outstanding count is exact without credit messages.
+Both directions carry data frames numbered modulo 256, with at most 16 unacknowledged. The device accepts a request frame only when its CRC is good and its number is the next expected one, and every other request frame is discarded whole. The host takes reply frames ahead of a gap, as described under reply repair. Each end reports the last number received in order in the ``ack`` field of every header it sends. Request frames are recovered by go-back-N: the host resends from its oldest unacknowledged frame on the device's ``nak``, once per acknowledgement and epoch. Reply frames are recovered by the repair below. Either end resends every unacknowledged frame from the oldest after 512 word cycles with frames outstanding and no new acknowledgement. The device keeps sent reply frames in a replay buffer of 16 frames, and the host keeps its request frames. The outstanding count is therefore exact without credit messages.
 
-The device sets ``nak`` in the next reply header for the first discarded request frame after an accepted one, unless that frame is a duplicate, and sets no other until it accepts a frame again. A duplicate is a frame with a good CRC whose number lies 1 to 16 behind the expected one. It repeats a frame that has been accepted, so it neither sets ``nak`` nor uses up the one that a later discard may set. Every other discarded frame counts, whether its CRC is bad, its number is ahead of the expected one, its epoch is another, or it is the expected frame and is refused for room or held by the drain rule. With at most 16 frames unacknowledged, a frame arrives between 16 behind and 15 ahead of the expected number, so a frame that follows a lost one is never taken for a duplicate.
+The device sets ``nak`` from the first discarded request frame after an accepted one, unless that frame is a duplicate, and keeps it set in every reply header, idle frames included, until it accepts a frame again. A reply frame lost with the ``nak`` in its header therefore costs the host one reply frame (167 ns) rather than its replay timeout, and the host's rule of one rewind per acknowledgement keeps the repeated bit from rewinding it more than once. The receive side writes one NAK note per discard event, and the transmit side sets the bit at that note and clears it at the next ACCEPT note and at a retrain. A duplicate is a frame with a good CRC whose number lies 1 to 16 behind the expected one. It repeats a frame that has been accepted, so it neither sets ``nak`` nor uses up the one that a later discard may set. Every other discarded frame counts, whether its CRC is bad, its number is ahead of the expected one, its epoch is another, or it is the expected frame and is refused for room or held by the drain rule. With at most 16 frames unacknowledged, a frame arrives between 16 behind and 15 ahead of the expected number, so a frame that follows a lost one is never taken for a duplicate.
 
-A ``nak`` for a duplicate rewinds the host to its oldest unacknowledged frame while the acknowledgements of the frames accepted since are still on their way. The resent frames are then duplicates as well, the first of them after the next accepted frame sets ``nak`` again, and the loop holds for as long as the host has a backlog. After a core reset's retrain it lasted about 1.1 ms, with replies at 70 to 76 M/s against 120 M/s offered (run ``sim-long-retrains``). Under the rule above the same scenario drew 41 naks for its 40 bad request frames instead of 2,578, and replies stayed at 120 M/s after every retrain (run ``link-naks``). A ``nak`` from the host costs the device a single resent frame, whatever its cause.
+A ``nak`` for a duplicate rewinds the host to its oldest unacknowledged frame while the acknowledgements of the frames accepted since are still on their way. The resent frames are then duplicates as well, the first of them after the next accepted frame sets ``nak`` again, and the loop holds for as long as the host has a backlog. After a core reset's retrain it lasted about 1.1 ms, with replies at 70 to 76 M/s against 120 M/s offered (run ``sim-long-retrains``). Under the rule above the same scenario drew 41 naks for its 40 bad request frames instead of 2,578, and replies stayed at 120 M/s after every retrain (run ``link-naks``).
 
 A request frame for which the receive FIFO lacks room is discarded like a bad frame. The host then replays it, so the FIFO never drops an accepted request.
 
 Reply repair
 ~~~~~~~~~~~~
 
-A lost reply frame is resent alone rather than by a rewind. Replies carry their own tags and need no order, so the host takes the replies of every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one, and it records which numbers it holds. Its ``ack`` field stays the cumulative acknowledgement, which moves over the numbers held once the gap before them is filled. The host sets ``nak`` when it discards a reply frame or takes one ahead of the expected number, once per expected number and epoch, and again for the same number once 96 of its word cycles (800 ns, longer than a repair's round trip) have passed with the gap still open. On ``nak`` the device resends its oldest unacknowledged frame once and then carries on where it was. A later acknowledgement cancels a repair that has not started. The replay timeout still resends every unacknowledged frame from the oldest, as the fallback for a repair that is lost as well.
+A lost reply frame is resent alone rather than by a rewind. Replies carry their own tags and need no order, so the host takes the replies of every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one, and it records which numbers it holds. Its ``ack`` field stays the cumulative acknowledgement, which moves over the numbers held once the gap before them is filled.
 
-The tag map is cleared by the cumulative acknowledgement, as before. A tag answered in a frame ahead of the gap therefore stays in the map until the gap is filled, and the host must not reuse it before then. If a retrain comes first, the exchange answers that tag once more with status error, and the host discards that second reply. The device numbers on from the exchange's acknowledgement, so the host forgets the numbers it held when the epoch changes.
+A gap is open while the host holds frames ahead of the expected one, or after a discarded reply frame until a newer frame or an idle frame whose number is the expected one shows what is missing. While a gap is open the host sets ``nak`` in every request header, with header bits 7:5 (``gap``) naming the run of missing frames from the one after its acknowledgement. The run ends at the first frame held, or is that one frame when none is held, and it is at most 8 frames, so ``gap`` is the run's length minus one. A run of missing frames beyond the first frame held is named once the frames before it are filled.
 
-The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. Under the earlier rule every ``nak`` rewound the device by about four frames (667 ns of reply capacity), and two reply errors eight frames apart pushed 64 replies to 2,241 ns (run ``sim-full-r7``). A repair costs one frame, and only the replies of the lost frame wait for its round trip of about 500 ns. The rule costs a fourth frame kind and one flag in the transmit framer, a record of 15 frame numbers and of the tags answered ahead of a gap at the host, and the host's discard of the second reply after a retrain. Request frames are still rewound, because the receive FIFO takes requests in order.
+The receive side puts the header's ``ack``, ``nak`` and ``gap`` into one ACK note, the gap in the tag field, which an acknowledgement does not use. A newer header replaces a waiting ACK note whole, so a gap is never applied to an acknowledgement other than its own. A header that repeats the ``nak`` and ``gap`` of the last one queued is queued again only after 16 ``rx_clk`` cycles (``NAK_AGAIN``). Every request header of an open gap would otherwise add an ACK note, and in a first version the note queue filled, refused a request frame for room and rewound the host (run ``link-repair``).
+
+The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named, except those repaired within the last ``REPAIR_HOLD`` cycles (64 cycles, 533 ns), which are still on their way to the host or whose naming headers crossed them. The run then resumes at ``repair_seq`` if that lies 0 to 15 frames after the acknowledged one and the last repair started within the hold (``repair_recent``), else it starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
+
+The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore sent twice only when its naming headers are delayed by more than 133 ns beyond those runs, and a lost repair is sent again at the first ``nak`` after the hold.
+
+The tag map is cleared by the cumulative acknowledgement, as before. A tag answered in a frame ahead of the gap therefore stays in the map until the gap is filled, and the host must not reuse it before then. If a retrain comes first, the exchange answers that tag once more with status error, and the host discards that second reply. The device numbers on from the exchange's acknowledgement, so the host forgets the numbers it held when the epoch changes. Request frames are still rewound, because the receive FIFO takes requests in order.
+
+The rule costs a fourth frame kind and, in the transmit framer, four flags (``repair_due``, ``repair_live``, ``repair_recent`` and ``ack_near``, which marks the two cycles after an acknowledgement's compare), the run's 8-bit number and 4-bit count, a 7-bit hold counter and the 8-bit ``ack_resume``. The receive framer keeps the last ``nak`` and ``gap`` queued and a 4-bit counter. The host keeps a record of 15 frame numbers and of the tags answered ahead of a gap, and discards the second reply after a retrain.
+
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair costs one frame, and only the replies of the lost frame wait for its round trip. The 2 us bound holds as follows, at 120 M/s L2 with the scenarios' fault budget of at most two bad frames per direction (run ``link-repair``).
+
++-------------------------------+----------------------------------------------------------+----------+
+| Case                          | Recovery                                                 | Worst    |
++===============================+==========================================================+==========+
+| no fault                      |                                                          | 1,127 ns |
++-------------------------------+----------------------------------------------------------+----------+
+| one lost reply frame          | the next request header names it, and the repair         | 1,543 ns |
+|                               | arrives about 500 ns after the lost frame                |          |
++-------------------------------+----------------------------------------------------------+----------+
+| two adjacent lost frames      | the first ``nak`` names one frame and the next names     | 1,710 ns |
+|                               | both, and only the second is sent again                  |          |
++-------------------------------+----------------------------------------------------------+----------+
+| the device's ``nak`` lost on  | the next reply header carries it                         | 1,810 ns |
+| a lost reply frame            |                                                          |          |
++-------------------------------+----------------------------------------------------------+----------+
+| the host's ``nak`` lost on a  | the next request header carries it                       | 1,710 ns |
+| bad request frame             |                                                          |          |
++-------------------------------+----------------------------------------------------------+----------+
+| lost repair                   | sent again at the first ``nak`` after the hold           | 2,210 ns |
++-------------------------------+----------------------------------------------------------+----------+
+| one request frame and the     | a request rewind and a reply repair in series            | 2,143 ns |
+| reply frame of its requests   |                                                          |          |
++-------------------------------+----------------------------------------------------------+----------+
+
+The last two cases miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip.
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
@@ -701,7 +736,8 @@ A retrain lasts about as long as the receive calibration, because every loss of 
 +------------------------------------------------+--------------------------------+
 | exchange and the tag map's copy                | at most 1.1 us                 |
 +------------------------------------------------+--------------------------------+
-| error replies for 144 outstanding requests     | 1.2 us                         |
+| error replies for 144 outstanding requests,    | 1.2 us, and 167 ns for every   |
+| and for the tags answered ahead of a gap       | 22 tags more                   |
 +------------------------------------------------+--------------------------------+
 
 The host locks on the device's training while the device calibrates, so its own lock adds only the few training blocks in which the two ends report their lock. A request in flight across a retrain is answered with status error once these stages are over, and with the 2 us it may already have waited it waits at most about 50 us with a clean eye. Such a request is not covered by the 2 us latency bound. The link unit testbench checks every calibration against 59 k + 319 cycles with k at most 85, and a lock within 64 cycles after it. In its runs calibration took 4,390 to 5,275 cycles (36.6 to 44.0 us), and in the top-level runs a request across one retrain waited 25.1 to 47.0 us and one across two retrains back to back 49.5 us (run ``link-naks``). The top-level testbench fails a retrain only when it has not ended 400 us after its cause.
@@ -715,7 +751,7 @@ The map holds one bit per tag and has four write ports shared by sets and clears
 
 The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the nine cycles for which notes wait behind the acknowledgement while its frame is cleared, 18 of the 20 cycles.
 
-At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row, and enter the transmit framer's intake register ahead of the transmit FIFO's replies. The 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
+At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row, and enter the transmit framer's intake register ahead of the transmit FIFO's replies. The 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). The tags answered in frames that the host holds ahead of a gap are still in the map and are owed as well, 22 per held frame, which with the two lost frames of the fault budget is about three frames (0.5 us) more. An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 
 Core
 ----
