@@ -75,9 +75,10 @@ dispatch-unit:
 	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 "1 2 3 4 5 6" 30000
 
 # the transmit framer alone: a retrain within two cycles of the exchange's acknowledgement, a
-# retrain while owed error replies leave, and transmit resets at chosen notes
+# retrain while owed error replies leave, transmit resets at chosen notes, and the repair of the
+# frames that reply naks name
 link-exchange:
-	for plus in "" +owed +treset; do \
+	for plus in "" +owed +treset +repair; do \
 	  BUILD=$(abspath $(BUILD)) tb/unit/link/run_exchange.sh $$plus || exit 1; done
 
 # the route's reopen after an SRAM reset, with a write token 1 to 8 cycles before it, and its

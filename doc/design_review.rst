@@ -161,7 +161,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The hash lanes and the token register send their banks decoded, one bit per bank (``enq_hit``, ``tok_hit``), so that the dispatch's arrival and room tests start from a register of their own queue.
 - The dispatch's admission registers the pop commands again before it counts them, and judges a queue popped in this cycle up to two entries fuller, because a head store's pop command crossed the grant block into the room test in one cycle.
 - The route keeps ``single`` for GATHER_LAG + 1 cycles after both SRAMs are usable again (R20), and the transmit framer keeps the exchange's epoch and takes no owed tag while an exchange is due (R21, R23).
-- A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review and has had no review of its own; it is checked only by the top-level scenarios and the link unit testbench (runs ``sim-resets``, ``link-unit``).
+- A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review and has had no review of its own; it is checked by the top-level scenarios, the link unit testbench and the transmit framer testbench's ``+repair`` cases, four of the scenarios and two of the cases failing on the RTL of commit 34c38dc (runs ``sim-resets``, ``link-unit``, ``link-repair-tests``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -226,6 +226,15 @@ def test_two_hot_keys_share_a_bank(tmp_path):
     assert {first, second} <= present
 
 
+def test_crc_errors_at_chosen_frames(tmp_path):
+    folder = generate(tmp_path / "chosen", ["--variant", "l2", "--seed", "9", "--lookups", "40",
+                                            "--reply-crc-error-frames", "101,100", "--crc-error-frames", "206",
+                                            "--reply-crc-burst", "101:2"])
+    values = dict(ref.read_lines(folder, "params.txt"))
+    assert values["reply_crc_error_frames"] == "100,101,102"
+    assert values["crc_error_frames"] == "206"
+
+
 # a table filled over SPI from empty
 @pytest.fixture(scope="session", params=[("l2", ref.L2), ("flow", ref.FLOW)], ids=["l2", "flow"])
 def emptied(request, tmp_path_factory):

@@ -10,7 +10,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build" / "link")).resolve() / "mutants"
 
-# name: (file, text, replacement, testbench arguments)
+# name: (file, text, replacement, testbench arguments); the arguments may start with the
+# script to run in place of run.sh
 FAULTS = {
     "sequence_ignored": (
         "rtl/shell/le_link_rx_framer.sv",
@@ -60,9 +61,29 @@ FAULTS = {
         []),
     "transmit_ignores_nak": (
         "rtl/shell/le_link_tx_framer.sv",
-        "assign rewind    = (ack_valid && ack_nak) || timeout || !framing;",
-        "assign rewind    = timeout || !framing;",
-        []),
+        "assign nak_taken = ack_valid && ack_nak;",
+        "assign nak_taken = 1'b0;",
+        ["run_exchange.sh", "+repair=gap"]),
+    "repair_not_oldest": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      repair_seq  <= base_next;",
+        "      repair_seq  <= base_next + 1'b1;",
+        ["run_exchange.sh", "+repair=gap"]),
+    "repair_run_stops": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      repair_due  <= repair_left != 4'd1;",
+        "      repair_due  <= 1'b0;",
+        ["run_exchange.sh", "+repair=gap"]),
+    "repair_run_short": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "      repair_left <= 4'(ack_gap) + 1'b1;",
+        "      repair_left <= 4'(ack_gap);",
+        ["run_exchange.sh", "+repair=gap"]),
+    "repair_cancelled_by_ack": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "    end else if (!repair_live) begin",
+        "    end else if (!repair_live || advance) begin",
+        ["run_exchange.sh", "+repair=during"]),
     # the fault shows only when a rewind meets a frame start, which the testbench forces once per run
     "start_step_after_rewind": (
         "rtl/shell/le_link_tx_framer.sv",
@@ -158,11 +179,15 @@ def run(name):
     if text not in source:
         return name, "fault text not found"
     path.write_text(source.replace(text, replacement, 1))
+    script = "run.sh"
+    if arguments and arguments[0].endswith(".sh"):
+        script, arguments = arguments[0], arguments[1:]
     environment = dict(os.environ, BUILD=str(copy / "build"), SEEDS="1 2 3")
-    result = subprocess.run([str(copy / "tb/unit/link/run.sh"), *arguments], env=environment,
+    result = subprocess.run([str(copy / "tb/unit/link" / script), *arguments], env=environment,
                             capture_output=True, text=True)
     (copy / "out.txt").write_text(result.stdout + result.stderr)
     failures = [line.split(" FAIL ", 1)[1] for line in result.stdout.splitlines() if " FAIL " in line]
+    failures += [line.split("%Fatal: ", 1)[1] for line in result.stdout.splitlines() if "%Fatal: " in line]
     failures += [line.split("%Error: ", 1)[1] for line in result.stdout.splitlines() if "%Error: " in line]
     if result.returncode == 0:
         return name, "survived"

@@ -1,7 +1,9 @@
 #!/bin/bash
-# usage: tb/unit/link/run_exchange.sh [+owed|+treset]
+# usage: tb/unit/link/run_exchange.sh [+owed|+treset|+repair[=case]]
 # the transmit framer alone: a retrain meeting the exchange's acknowledgement, or with +owed a
-# retrain while owed error replies leave, or with +treset a transmit reset at chosen notes
+# retrain while owed error replies leave, or with +treset a transmit reset at chosen notes, or
+# with +repair the repairs of the frames that reply naks name (cases gap, during, ahead, whole,
+# idle, timeout and retrain)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

@@ -290,6 +290,442 @@ module tb_framer_exchange;
     $finish;
   endtask
 
+  // with +repair, the frames each reply nak names are checked against the repairs that follow;
+  // +repair=NAME runs one case alone
+  localparam logic [1:0] FRAME_IDLE   = 2'd0;
+  localparam logic [1:0] FRAME_NEW    = 2'd1;
+  localparam logic [1:0] FRAME_RESEND = 2'd2;
+  localparam logic [1:0] FRAME_REPAIR = 2'd3;
+
+  // frame starts per number since the last mark
+  // A repair must carry a number that is still unacknowledged in the cycle it starts.
+  int started [256];
+  int repaired [256];
+  int repairs = 0;
+  int stale = 0;
+  int timeouts = 0;
+
+  always @(posedge clk) begin
+    if (dut.timeout)
+      timeouts++;
+    if (dut.framing && dut.at_start && dut.kind != FRAME_IDLE) begin
+      started[dut.frame_seq]++;
+      if (dut.kind == FRAME_REPAIR) begin
+        repaired[dut.frame_seq]++;
+        repairs++;
+        if (8'(dut.frame_seq - dut.base) >= dut.outstanding) begin
+          stale++;
+          if (stale <= 4)
+            $display("framer_repair: repair of frame %0d starts with base %0d and %0d outstanding",
+                     dut.frame_seq, dut.base, dut.outstanding);
+        end
+      end
+    end
+  end
+
+  // repairs allowed per number since the mark
+  int    fewest [256];
+  int    most [256];
+  int    faults = 0;
+  string case_name;
+
+  task automatic fault(input string text);
+    faults++;
+    if (faults <= 8)
+      $display("framer_repair: %s: %s", case_name, text);
+  endtask
+
+  task automatic mark();
+    for (int s = 0; s < 256; s++) begin
+      started[s]  = 0;
+      repaired[s] = 0;
+      fewest[s]   = 0;
+      most[s]     = 0;
+    end
+  endtask
+
+  task automatic allow(input logic [7:0] first, input int count, input int low, input int high);
+    for (int k = 0; k < count; k++) begin
+      fewest[8'(first + k)] = low;
+      most[8'(first + k)]   = high;
+    end
+  endtask
+
+  task automatic judge();
+    for (int s = 0; s < 256; s++)
+      if (repaired[s] < fewest[s] || repaired[s] > most[s])
+        fault($sformatf("frame %0d repaired %0d times, expected %0d to %0d", s, repaired[s], fewest[s], most[s]));
+  endtask
+
+  function automatic int repaired_in(input logic [7:0] first, input int count);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < count; k++)
+      sum += repaired[8'(first + k)];
+    return sum;
+  endfunction
+
+  // notes are queued at the falling edge by the callers
+  task automatic queue_ack(input logic [7:0] seq, input bit nak = 1'b0, input int gap = 0);
+    note_t entry;
+    entry           = '0;
+    entry.kind      = NOTE_ACK;
+    entry.epoch     = dut.epoch;
+    entry.seq       = seq;
+    entry.nak       = nak;
+    entry.tags[2:0] = 3'(gap);
+    notes.push_back(entry);
+  endtask
+
+  // tags set four to a note, then their replies two to an entry, so the frames leave full
+  int next_tag = 0;
+
+  task automatic offer_replies(input int count);
+    int first;
+    int waited;
+    first = next_tag;
+    @(negedge clk);
+    for (int t = 0; t < count; t += 4) begin
+      note_t entry;
+      entry           = '0;
+      entry.kind      = NOTE_TAGS;
+      entry.epoch     = dut.epoch;
+      entry.tag_valid = 4'b1111;
+      for (int k = 0; k < 4; k++)
+        entry.tags[10*k +: 10] = 10'(first + t + k);
+      notes.push_back(entry);
+    end
+    waited = 0;
+    while ((notes.size() > 0 || !dut.map_ready) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int t = 0; t < count; t += 2) begin
+      reply_t one, two;
+      one        = '0;
+      one.tag    = 10'(first + t);
+      one.status = ST_MISS;
+      two        = one;
+      two.tag    = 10'(first + t + 1);
+      replies.push_back({dut.epoch, two, one});
+    end
+    next_tag = (first + count) % 1024;
+  endtask
+
+  // every reply sent and only idle frames leaving
+  task automatic settle();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while ((replies.size() > 0 || notes.size() > 0 || dut.intake_valid || dut.staged_fill[0] ||
+                !dut.caught_up || dut.kind_q != FRAME_IDLE || dut.exchange_due) && waited < 3000);
+    if (waited >= 3000)
+      $fatal(1, "framer_repair: %s: the framer did not settle", case_name);
+  endtask
+
+  task automatic acknowledge_all();
+    int waited;
+    settle();
+    queue_ack(dut.next_seq - 8'd1);
+    waited = 0;
+    while ((notes.size() > 0 || dut.outstanding != 0 || !dut.map_ready) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (dut.outstanding != 0)
+      $fatal(1, "framer_repair: %s: %0d frames still outstanding after their acknowledgement",
+             case_name, dut.outstanding);
+    repeat (20) @(negedge clk);
+  endtask
+
+  // a nak naming three frames, queued in the last word of the third while a fourth new frame
+  // is chosen to follow, so that a new frame leaves while the nak is taken
+  task automatic name_three_ahead_of_new(output logic [7:0] first);
+    int waited;
+    offer_replies(88);
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(dut.last_word && dut.kind_ahead == FRAME_NEW && dut.outstanding == 8'd3) && waited < 2000);
+    if (waited >= 2000)
+      $fatal(1, "framer_repair: %s: no fourth new frame", case_name);
+    first = dut.base;
+    mark();
+    queue_ack(first - 8'd1, 1'b1, 2);
+  endtask
+
+  task automatic until_repaired(input logic [7:0] seq);
+    int waited;
+    waited = 0;
+    while (repaired[seq] == 0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (repaired[seq] == 0)
+      fault($sformatf("frame %0d not repaired within 1000 cycles", seq));
+  endtask
+
+  // new frames, then a nak that acknowledges <acked> of them and names the next <gap> + 1,
+  // each to be repaired once
+  task automatic name_gap(input int count, input int acked, input int gap, output logic [7:0] first);
+    offer_replies(count);
+    settle();
+    if (dut.outstanding < 8'(acked + gap + 1))
+      fault($sformatf("only %0d frames out for a gap of %0d", dut.outstanding, gap + 1));
+    first = dut.base + 8'(acked);
+    mark();
+    queue_ack(first - 8'd1, 1'b1, gap);
+    allow(first, gap + 1, 1, 1);
+  endtask
+
+  task automatic repaired_once(input int count, input int gap);
+    logic [7:0] first;
+    name_gap(count, 0, gap, first);
+    repeat (300) @(negedge clk);
+    judge();
+    acknowledge_all();
+  endtask
+
+  // gaps of one to eight frames named from the base or two frames above it, with new replies
+  // offered during the run in the second half
+  task automatic case_gap();
+    for (int trial = 0; trial < 32; trial++) begin
+      int         gap, acked, timeouts_then;
+      logic [7:0] first;
+      gap   = trial % 8;
+      acked = 2 * ((trial / 8) % 2);
+      name_gap(4 * ((22 * (acked + gap + 2) + 3) / 4), acked, gap, first);
+      timeouts_then = timeouts;
+      if (trial >= 16)
+        offer_replies(88);
+      repeat (400) @(negedge clk);
+      judge();
+      if (timeouts != timeouts_then)
+        fault("replay timeout during a run");
+      acknowledge_all();
+    end
+  endtask
+
+  // acknowledgements that follow the run, each covering the frames already repaired
+  task automatic case_during();
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [7:0] first;
+      int         lag;
+      lag = trial % 2;
+      name_gap(4 * ((22 * 5 + 3) / 4), 0, 3, first);
+      for (int k = lag; k < 4; k++) begin
+        until_repaired(first + 8'(k));
+        queue_ack(first + 8'(k - lag));
+      end
+      repeat (300) @(negedge clk);
+      judge();
+      acknowledge_all();
+    end
+  endtask
+
+  // an acknowledgement that passes frames of the named gap not yet repaired, applied before
+  // the run starts or just after its first frame; the rest of the gap must still be repaired
+  task automatic case_ahead();
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [7:0] first;
+      int         covered;
+      covered = 1 + trial % 2;
+      if (trial < 4) begin
+        name_three_ahead_of_new(first);
+        queue_ack(first + 8'(covered - 1));
+        allow(first, covered, 0, 1);
+        allow(first + 8'(covered), 3 - covered, 1, 1);
+        while (dut.base != first + 8'(covered))
+          @(negedge clk);
+        if (repaired_in(first, 3) != 0)
+          fault("the acknowledgement came after the run's first frame");
+      end else begin
+        name_gap(4 * ((22 * 5 + 3) / 4), 0, 3, first);
+        until_repaired(first);
+        queue_ack(first + 8'(covered));
+        allow(first + 8'd1, covered, 0, 1);
+      end
+      repeat (300) @(negedge clk);
+      judge();
+      acknowledge_all();
+    end
+  endtask
+
+  // an acknowledgement of the whole gap <offset> cycles after the nak, while a new frame
+  // leaves; nothing may be repaired once it is applied
+  task automatic case_whole();
+    int none = 0;
+    int some = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      logic [7:0] first;
+      name_three_ahead_of_new(first);
+      allow(first, 3, 0, 1);
+      repeat (offset) @(negedge clk);
+      queue_ack(first + 8'd2);
+      repeat (300) @(negedge clk);
+      judge();
+      if (repaired_in(first, 3) == 0)
+        none++;
+      else
+        some++;
+      acknowledge_all();
+    end
+    $display("framer_repair: whole: %0d offsets with no repair, %0d with repairs before the acknowledgement",
+             none, some);
+    if (none == 0 || some == 0)
+      fault("the acknowledgement never met the run on one side");
+  endtask
+
+  // naks that leave nothing to repair, with nothing outstanding or with every frame acknowledged
+  // by the nak itself, and a nak after them that is repaired as before
+  task automatic case_idle();
+    for (int trial = 0; trial < 4; trial++) begin
+      settle();
+      mark();
+      queue_ack(dut.next_seq - 8'd1, 1'b1, 0);
+      repeat (200) @(negedge clk);
+      judge();
+    end
+
+    offer_replies(4 * ((22 * 3 + 3) / 4));
+    settle();
+    mark();
+    queue_ack(dut.next_seq - 8'd1, 1'b1, 0);
+    repeat (200) @(negedge clk);
+    judge();
+    if (dut.outstanding != 0)
+      fault($sformatf("%0d frames outstanding after a nak that acknowledged all of them", dut.outstanding));
+
+    repaired_once(44, 0);
+  endtask
+
+  // a nak while the replay timeout's rewind resends every frame; each named frame must leave
+  // again after the nak, and be repaired at most once
+  task automatic case_timeout();
+    int resending = 0;
+    for (int delay = 0; delay < 60; delay += 10) begin
+      logic [7:0] first;
+      int         timeouts_then, waited;
+      offer_replies(88);
+      settle();
+      first  = dut.base;
+      timeouts_then = timeouts;
+      waited = 0;
+      while ((timeouts == timeouts_then || dut.kind_q != FRAME_RESEND) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 1000)
+        $fatal(1, "framer_repair: timeout: no resend after the replay timeout");
+      repeat (delay) @(negedge clk);
+      while (!dut.last_word)
+        @(negedge clk);
+      mark();
+      if (!dut.caught_up)
+        resending++;
+      queue_ack(first, 1'b1, 1);
+      allow(first + 8'd1, 2, 0, 1);
+      repeat (300) @(negedge clk);
+      judge();
+      for (int k = 1; k < 3; k++)
+        if (started[8'(first + k)] == 0)
+          fault($sformatf("frame %0d named during a resend did not leave again", first + 8'(k)));
+      acknowledge_all();
+    end
+    if (resending == 0)
+      fault("no nak met the resend under way");
+  endtask
+
+  // a run cut by a retrain, and a nak in the exchange's own acknowledgement; the exchange drops
+  // the unacknowledged frames, so no repair may follow until a nak of the new epoch
+  task automatic case_retrain();
+    logic [7:0] first;
+    int         repairs_then;
+
+    offer_replies(4 * ((22 * 6 + 3) / 4));
+    settle();
+    first = dut.base;
+    mark();
+    queue_ack(first - 8'd1, 1'b1, 4);
+    until_repaired(first);
+    rx_locked <= 1'b0;
+    while (dut.framing)
+      @(negedge clk);
+    repairs_then = repairs;
+    if (repaired_in(first, 5) == 5)
+      fault("the run ended before the retrain");
+    repeat (30) @(negedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    wait_exchange();
+    repeat (300) @(negedge clk);
+    if (repairs != repairs_then)
+      fault($sformatf("%0d repairs after the retrain", repairs - repairs_then));
+    acknowledge_all();
+
+    offer_replies(88);
+    settle();
+    first = dut.base;
+    rx_locked <= 1'b0;
+    repeat (30) @(negedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    if (!dut.exchange_due)
+      $fatal(1, "framer_repair: retrain: no exchange due after the retrain");
+    @(negedge clk);
+    repairs_then = repairs;
+    queue_ack(first - 8'd1, 1'b1, 2);
+    wait_exchange();
+    repeat (300) @(negedge clk);
+    if (repairs != repairs_then)
+      fault($sformatf("%0d repairs after a nak in the exchange's acknowledgement", repairs - repairs_then));
+    acknowledge_all();
+
+    repaired_once(88, 1);
+  endtask
+
+  task automatic repair_cases();
+    string only, failed;
+    string names [7] = '{"gap", "during", "ahead", "whole", "idle", "timeout", "retrain"};
+    if (!$value$plusargs("repair=%s", only))
+      only = "";
+    failed = "";
+    foreach (names[i]) begin
+      int stale_before;
+      if (only != "" && only != names[i])
+        continue;
+      case_name    = names[i];
+      faults       = 0;
+      stale_before = stale;
+      case (names[i])
+        "gap":     case_gap();
+        "during":  case_during();
+        "ahead":   case_ahead();
+        "whole":   case_whole();
+        "idle":    case_idle();
+        "timeout": case_timeout();
+        "retrain": case_retrain();
+        default:   ;
+      endcase
+      if (stale != stale_before)
+        fault($sformatf("%0d repairs of an acknowledged number", stale - stale_before));
+      if (faults == 0)
+        $display("framer_repair: case %s passed", names[i]);
+      else begin
+        $display("framer_repair: case %s FAILED with %0d faults", names[i], faults);
+        failed = {failed, " ", names[i]};
+      end
+    end
+    $display("framer_repair: %0d repair frames in all", repairs);
+    if (failed != "")
+      $fatal(1, "framer_repair: FAILED:%s", failed);
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -301,6 +737,8 @@ module tb_framer_exchange;
       owed_across_retrain();
     if ($test$plusargs("treset"))
       resets_at_notes();
+    if ($test$plusargs("repair"))
+      repair_cases();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch, %0d tags not answered once",

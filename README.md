@@ -50,7 +50,7 @@ Other targets:
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
 | `make tb-icarus` | the smoke scenario in Icarus, four-state, failing on any unknown control output |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
-| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts and the protocol models' cases, part of `make test` |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair and the protocol models' cases, part of `make test` |
 | `make sim-coverage` | line coverage of the RTL over the CI scenarios |
 | `make full` | every full-size result: models, place and route of both images on four seeds, the shell-locked set of `make pnr-locked`, full-length simulations |
 
@@ -82,6 +82,7 @@ Met:
 - Hold fails by 0.073 ns on every route (on 49 and 51 paths of the two routes counted), all into the DIB inputs of 36-bit block RAMs from a flop in the row beside the EBR row, and by 0.006 ns on four paths of one flow route from a register store write-address flop into its LUT RAM (runs `pnr-r9`, `hold-figures`). The DIB figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found. A placement rule that keeps the DIB flops three rows off the EBR rows, with a pre-route move of any left beside them, cleared these paths on a study design (`flow/hold_floorplan.py`). On L2 seed 1 the pre-route move alone changed no placement and the route failed as before (run `pnr-r9`), so it is not in the `make pnr` rule, and the placement rule has not been tried on a full image.
 - l2-long-retrains misses the 2 us bound: two reply CRC errors eight frames apart each cost a go-back-N rewind of about four reply frames, and 64 replies reach 2,241 ns (runs `link-naks`, `sim-full-r7`). The same scenario failed the same way before the nak rule. The reply repair that replaced the rewind made flow-crc-burst-reply pass (run `sim-resets`), but l2-long-retrains and the release set have not been run on it.
 - core_clk on the RTL after commit 10b6d8c is not known: every route of run `pnr-r12` (static placer, six runs, and the heap placer, two) stopped before routing, the static placer in strict legalisation with about 20 % of logic overlapping, the heap placer naming a bank 5 cell it could not place. The last routed figures are L2 84.63 and 79.45 MHz (seeds 1 and 2, unlocked, every clock met) and flow 71.97 and 70.06 MHz (locked, on the RTL before the reset copies), from runs whose logs were lost with the machine (run `pnr-r10`). The shell lock and both images closing around it are therefore open.
+- The reply repair misses the 2 us bound when two reply frames are lost in a row (2,044 ns L2, 2,043 ns flow) and when a reply frame and a request frame are lost close together, where the host never saw the device's nak and waited for its replay timeout (6,044 ns in both images). The transmit framer testbench's repair cases `ahead` and `whole` fail as well: an acknowledgement that passes the run's next frame drops the rest of the run, and a repair can start in the cycle after its frame is acknowledged (run `link-repair-tests`). These four scenarios and `make link-exchange` therefore fail in `make test`, and `tests/cases/resets.known` does not list them.
 - The reply repair (resending only the frames a nak names) changed the link rule after the last review and has had no review of its own, and the Murphi link model still describes the earlier rewind rule.
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,010 ns, above the 2 us bound (run `sim-full-r7`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
