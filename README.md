@@ -50,7 +50,7 @@ Other targets:
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
 | `make tb-icarus` | the smoke scenario in Icarus, four-state, failing on any unknown control output |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
-| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts and the protocol models' cases, part of `make test` |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair and the protocol models' cases, part of `make test` |
 | `make sim-coverage` | line coverage of the RTL over the CI scenarios |
 | `make full` | every full-size result: models, place and route of both images on four seeds, the shell-locked set of `make pnr-locked`, full-length simulations |
 
