@@ -66,8 +66,8 @@ FAULTS = {
         ["run_exchange.sh", "+repair=gap"]),
     "repair_not_oldest": (
         "rtl/shell/le_link_tx_framer.sv",
-        "      repair_seq  <= base_next;",
-        "      repair_seq  <= base_next + 1'b1;",
+        "      repair_seq  <= resume_near ? repair_seq : base_next;",
+        "      repair_seq  <= resume_near ? repair_seq : base_next + 1'b1;",
         ["run_exchange.sh", "+repair=gap"]),
     "repair_run_stops": (
         "rtl/shell/le_link_tx_framer.sv",
@@ -76,8 +76,8 @@ FAULTS = {
         ["run_exchange.sh", "+repair=gap"]),
     "repair_run_short": (
         "rtl/shell/le_link_tx_framer.sv",
-        "      repair_left <= 4'(ack_gap) + 1'b1;",
-        "      repair_left <= 4'(ack_gap);",
+        "  assign run_left       = resume_near ? 5'(ack_gap) + 5'd1 - 5'(ack_resume[3:0]) : 5'(ack_gap) + 5'd1;",
+        "  assign run_left       = resume_near ? 5'(ack_gap) + 5'd1 - 5'(ack_resume[3:0]) : 5'(ack_gap);",
         ["run_exchange.sh", "+repair=gap"]),
     "repair_cancelled_by_ack": (
         "rtl/shell/le_link_tx_framer.sv",

@@ -304,6 +304,16 @@ module tb_framer_exchange;
   int repairs = 0;
   int stale = 0;
   int timeouts = 0;
+  int early_timeouts = 0;
+  int quiet = 0;
+
+  // a nak does not restart the replay timer, so only a timeout within 512 cycles of the last
+  // new acknowledgement is a fault
+  always @(posedge clk) begin
+    if (dut.timeout && quiet < REPLAY_TIMEOUT - 1)
+      early_timeouts++;
+    quiet = (dut.outstanding == 0 || dut.advance || dut.rewind) ? 0 : quiet + 1;
+  end
 
   always @(posedge clk) begin
     if (dut.timeout)
@@ -493,18 +503,18 @@ module tb_framer_exchange;
   // offered during the run in the second half
   task automatic case_gap();
     for (int trial = 0; trial < 32; trial++) begin
-      int         gap, acked, timeouts_then;
+      int         gap, acked, early_then;
       logic [7:0] first;
       gap   = trial % 8;
       acked = 2 * ((trial / 8) % 2);
       name_gap(4 * ((22 * (acked + gap + 2) + 3) / 4), acked, gap, first);
-      timeouts_then = timeouts;
+      early_then = early_timeouts;
       if (trial >= 16)
         offer_replies(88);
       repeat (400) @(negedge clk);
       judge();
-      if (timeouts != timeouts_then)
-        fault("replay timeout during a run");
+      if (early_timeouts != early_then)
+        fault("replay timeout during a run, within 512 cycles of a new acknowledgement");
       acknowledge_all();
     end
   endtask

@@ -87,3 +87,9 @@ In the same run `make sim-ci` passed, with every planted testbench fault failing
 - The planted faults run by hand, outside `make test`. Their lines are those of commit 34c38dc, and a rewrite of the repair logic will leave them as "fault text not found" until they are moved.
 - The flow sweep's 3,143 ns at request frame 133 was not traced and is not a scenario.
 - The release set and l2-long-retrains were not run.
+
+## On the reworked repair
+
+After the rework of run `link-repair` was merged with these tests, `make sim-resets` and `make link-exchange` were run on the merged tree. The four scenarios pass, l2-reply-crc-pair and flow-reply-crc-pair at 1,710 ns and l2-reply-crc-nak-lost and flow-reply-crc-nak-lost at 1,810 ns, and l2-reply-crc-three-beyond reaches 2,044 ns with no limit. The `+repair` cases `ahead` and `whole` pass.
+
+The `gap` case failed in 10 of its 32 trials with a replay timeout during the run, every time in a trial whose nak carried no new acknowledgement. The rework no longer restarts the replay timer on a nak, as the specification now states (a timeout after 512 word cycles with no new acknowledgement), so the case's check was wrong for that rule. It now counts a timeout as a fault only within 512 cycles of the last new acknowledgement, and it passes. With the timer's restart on an acknowledgement taken out of a scratch copy of the framer, the case fails with that message. The planted faults of `tb/unit/link/mutants.py` for the repair were moved to the reworked lines, and all five were caught again.
