@@ -90,6 +90,6 @@ In the same run `make sim-ci` passed, with every planted testbench fault failing
 
 ## On the reworked repair
 
-After the rework of run `link-repair` was merged with these tests, `make sim-resets` and `make link-exchange` were run on the merged tree. The four scenarios pass, l2-reply-crc-pair and flow-reply-crc-pair at 1,710 ns and l2-reply-crc-nak-lost and flow-reply-crc-nak-lost at 1,810 ns, and l2-reply-crc-three-beyond reaches 2,044 ns with no limit. The `+repair` cases `ahead` and `whole` pass.
+After the rework of run `link-repair` was merged with these tests, `make sim-resets` and `make link-exchange` were run on the merged tree. 40 of the 41 scenarios of `tests/cases/resets.list` pass, and flow-crc-burst-reply fails as its entry in `tests/cases/resets.known` states (3 replies at 2,043 ns). The four scenarios pass, l2-reply-crc-pair and flow-reply-crc-pair at 1,710 ns and l2-reply-crc-nak-lost and flow-reply-crc-nak-lost at 1,810 ns, and l2-reply-crc-three-beyond reaches 2,044 ns with no limit. The `+repair` cases `ahead` and `whole` pass.
 
 The `gap` case failed in 10 of its 32 trials with a replay timeout during the run, every time in a trial whose nak carried no new acknowledgement. The rework no longer restarts the replay timer on a nak, as the specification now states (a timeout after 512 word cycles with no new acknowledgement), so the case's check was wrong for that rule. It now counts a timeout as a fault only within 512 cycles of the last new acknowledgement, and it passes. With the timer's restart on an acknowledgement taken out of a scratch copy of the framer, the case fails with that message. The planted faults of `tb/unit/link/mutants.py` for the repair were moved to the reworked lines, and all five were caught again.
