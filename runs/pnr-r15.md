@@ -22,7 +22,7 @@ This path runs from a write-address flop of the register port's store into its L
 
 ## flow seed 1
 
-The static placer reached 9.8 % logic overlap and started strict legalisation at 21:17. It was still legalising at 21:52, with no further log line, and was stopped. On the same floorplan, 11 earlier routes placed in 20 to 30 minutes: round `pnr-r13`'s unlocked and locked flow routes and every route of `pnr-r14`. The cause was not found.
+The static placer reached 9.8 % logic overlap and started strict legalisation at 21:17. It was still legalising at 21:52, with no further log line, and was stopped. Every earlier route on this floorplan placed, 13 routes of rounds `pnr-r13` and `pnr-r14`, six of them flow routes. The cause was not found.
 
 ## Not run
 
