@@ -22,7 +22,7 @@ This path runs from a write-address flop of the register port's store into its L
 
 ## flow seed 1
 
-The static placer reached 9.8 % logic overlap and started strict legalisation at 21:17. It was still legalising at 21:52, with no further log line, and was stopped. Every earlier route on this floorplan placed, 13 routes of rounds `pnr-r13` and `pnr-r14`, six of them flow routes. The cause was not found.
+The static placer reached 9.8 % logic overlap and started strict legalisation at 21:17. It was still legalising at 21:52, with no further log line, and was stopped. Every one of the 14 earlier static-placer runs on this floorplan with the pre-route move placed (rounds `pnr-r13` and `pnr-r14`), eight of them of the flow image. The cause was not found.
 
 ## Not run
 
