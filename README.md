@@ -79,7 +79,7 @@ Met:
 - core_clk has little margin on the locked routes: L2 seeds 2 to 4 reach 75.80 to 80.56 MHz and flow seeds 1 to 4 reach 79.53 to 84.27 MHz, against 89.03 MHz on the L2 reference, which places the shell (run `pnr-r14`). No route reaches the third above target that a unit is held to out of context. These routes are of the RTL of commit 4d58297.
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1. `FLOORPLAN=split`, the earlier floorplan, is kept as an option but no longer places (runs `pnr-r12`, `pnr-r13`).
 - Hold is met on every route of run `pnr-r14` with the pre-route move of the DIB flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The move leaves 11 flops of the receive framer's queue entry beside an EBR row, because a LUT feeds each through DI; their paths passed the check.
-- The reply repair's rework, which changes the transmit and receive framers after commit 4d58297, has not been closed. Its only routes (run `pnr-r15`) both fail. L2 seed 1, unlocked, meets every setup target (core_clk 84.44 MHz) but misses hold by 0.006 ns on one path, from a register store write-address flop into its LUT RAM. Flow seed 1 was stopped after 35 minutes in the static placer's strict legalisation. The release set on it was started and had not finished when this tree was written.
+- The reply repair's rework, which changes the transmit and receive framers after commit 4d58297, has not been closed. Its only routes (run `pnr-r15`) both fail. L2 seed 1, unlocked, meets every setup target (core_clk 84.44 MHz) but misses hold by 0.006 ns on one path, from a register store write-address flop into its LUT RAM. Flow seed 1 was stopped after 35 minutes in the static placer's strict legalisation. The release set passes on it with the same figures as on commit 4d58297 (run `sim-full-r9`).
 - The reply repair (resending only the frames a nak names) was reviewed once and reworked after it, and the rework has had no independent review. The Murphi link model follows the first version, which resent the oldest frame alone (run `model-link-repair`), not the rework.
 - Two double faults on one request miss the 2 us bound at 120 M/s L2: a lost repair reaches 2,210 ns, because the frame is sent again only once the 533 ns repair hold has passed, and a request frame lost together with the reply frame of its requests reaches 2,143 ns, a request rewind and a reply repair in series (run `link-repair`). Each recovery takes a round trip of about 500 ns, so neither case fits beside the 1.1 us a reply takes without a fault. flow-crc-burst-reply, whose burst leaves four bad reply frames after its retrain, one of them a repair, fails for the same reason with 3 replies at 2,043 ns and is listed in `tests/cases/resets.known`. Three adjacent lost reply frames, beyond the two per direction of the scenarios, reach 2,044 to 2,127 ns.
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).

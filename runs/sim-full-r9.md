@@ -21,3 +21,7 @@ All eleven scenarios pass, with figures equal to those of run `sim-full-r8` to t
 The maximum of each long-retrains scenario belongs to requests in flight across a window. Those requests were answered with an error, 256 of them in l2-long-retrains and 174 in flow-long-retrains.
 
 The reply repair's rework, merged after this commit, has not been run through the release set.
+
+## On the reworked repair
+
+The same target ran again with `-j5` on a checkout of commit d6e2fa6, which holds the reply repair's rework (run `link-repair`), into a fresh build folder. All eleven scenarios pass again, and every figure of the table above and the long L2 run's link counts (42 naks, 100 reply frames out of sequence, 40 replays) are the same. The set's scattered CRC errors never put two faults on one repair, so the rework's changes to runs, held naks and the repair hold are not reached by these scenarios.
