@@ -491,12 +491,16 @@ module tb_framer_exchange;
     allow(first, gap + 1, 1, 1);
   endtask
 
-  task automatic repaired_once(input int count, input int gap);
-    logic [7:0] first;
-    name_gap(count, 0, gap, first);
+  task automatic judge_and_clear();
     repeat (300) @(negedge clk);
     judge();
     acknowledge_all();
+  endtask
+
+  task automatic repaired_once(input int count, input int gap);
+    logic [7:0] first;
+    name_gap(count, 0, gap, first);
+    judge_and_clear();
   endtask
 
   // gaps of one to eight frames named from the base or two frames above it, with new replies
@@ -530,9 +534,7 @@ module tb_framer_exchange;
         until_repaired(first + 8'(k));
         queue_ack(first + 8'(k - lag));
       end
-      repeat (300) @(negedge clk);
-      judge();
-      acknowledge_all();
+      judge_and_clear();
     end
   endtask
 
@@ -558,9 +560,7 @@ module tb_framer_exchange;
         queue_ack(first + 8'(covered));
         allow(first + 8'd1, covered, 0, 1);
       end
-      repeat (300) @(negedge clk);
-      judge();
-      acknowledge_all();
+      judge_and_clear();
     end
   endtask
 
