@@ -6,10 +6,11 @@
 # because with it held at the right edge the static placer's strict legalisation did not finish.
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
-# banks 4r to 4r + 3 on row r. The bank's match logic, and with FLOORPLAN=queues its dispatch queue too, is
-# held to a rectangle around those sites. With FLOORPLAN=split the dispatch's grant block is
-# held to a box in the middle of the die. Everything else is left to the placer.
-# FLOORPLAN=none adds nothing.
+# banks 4r to 4r + 3 on row r. The bank's match logic is held to a box around those sites.
+# With FLOORPLAN=tiles, the default, the boxes tile the core area and no two regions share a
+# tile. The older modes give each bank a band that overlaps its neighbours' (banks, and queues
+# with the bank's dispatch queue in it too), and split adds a box in the middle of the die for
+# the dispatch's grant block. Everything else is left to the placer. FLOORPLAN=none adds nothing.
 
 import os
 import re
@@ -94,16 +95,20 @@ def ebr_site(bank, ebr, mode):
     return "X%d/Y%d/EBR%d" % (SITES[index], row, index % 4)
 
 
-def logic_sites(box):
-    """TRELLIS_COMB sites inside a box, both corners included."""
-    x0, y0, x1, y1 = box
-    sites = 0
+def tile_sites():
+    """TRELLIS_COMB sites of every tile, by x and y."""
+    sites = {}
     for bel in ctx.getBels():
         if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
             loc = ctx.getBelLocation(bel)
-            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-                sites += 1
+            sites[loc.x, loc.y] = sites.get((loc.x, loc.y), 0) + 1
     return sites
+
+
+def logic_sites(box):
+    """TRELLIS_COMB sites inside a box, both corners included."""
+    x0, y0, x1, y1 = box
+    return sum(count for (x, y), count in tile_sites().items() if x0 <= x <= x1 and y0 <= y <= y1)
 
 
 def check_fill(name, cells, box):
@@ -132,18 +137,13 @@ def dump_regions(path, mode, wanted, cell_types):
         region = wanted.get(name, "free")
         counts.setdefault(region, {}).setdefault(kind, 0)
         counts[region][kind] += 1
-    sites = {}
-    for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
-            loc = ctx.getBelLocation(bel)
-            key = "%d,%d" % (loc.x, loc.y)
-            sites[key] = sites.get(key, 0) + 1
+    sites = {"%d,%d" % tile: count for tile, count in tile_sites().items()}
     with open(path, "w") as out:
         json.dump({"mode": mode, "boxes": boxes, "counts": counts, "sites": sites}, out, indent=1)
 
 
 def main():
-    mode = os.environ.get("FLOORPLAN", "split")
+    mode = os.environ.get("FLOORPLAN", "tiles")
     if mode == "none":
         print("floorplan: none")
         return

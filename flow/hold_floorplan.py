@@ -30,20 +30,31 @@ def grid(ctx):
     return sorted(rows), (0, 0, width, height)
 
 
-def dib_flops(ctx):
-    """Flops whose output drives a DIB pin directly, with the block RAMs they drive."""
+def flop_drivers(ctx, kind, wanted):
+    """Flops whose output drives a pin of a `kind` cell directly, for the pins that wanted(port)
+    accepts, with the cells they drive."""
     found = {}
     for name, cell in ctx.cells:
-        if str(cell.type) != "DP16KD":
+        if str(cell.type) != kind:
             continue
         for port, info in cell.ports:
             net = info.net
-            if not DIB.match(str(port)) or net is None or net.driver.cell is None:
+            if not wanted(str(port)) or net is None or net.driver.cell is None:
                 continue
             driver = net.driver.cell
             if str(driver.type) == "TRELLIS_FF" and str(net.driver.port) == "Q":
                 found.setdefault(str(driver.name), set()).add(name)
     return found
+
+
+def dib_flops(ctx):
+    """Flops whose output drives a DIB pin directly, with the block RAMs they drive."""
+    return flop_drivers(ctx, "DP16KD", DIB.match)
+
+
+def lut_ram_flops(ctx):
+    """Flops whose output drives a write input of a LUT RAM directly, with those RAMs."""
+    return flop_drivers(ctx, "TRELLIS_RAMW", lambda port: port != "WCK")
 
 
 def clear_runs(box, rows):
@@ -119,12 +130,13 @@ def keep_off_block_rams(ctx, wanted, boxes):
     return moved
 
 
-def move_off_block_rams(ctx, strength):
-    """For a --pre-route hook: moves every DIB flop that the placer left in a row next to an
-    EBR row to the nearest free flop site two or more rows away where the slice stays legal.
-    Returns the moves as (flop, old site, new site), and as (flop, reason) the flops left in
-    place: those fixed by the floorplan, and those whose data comes through DI from the LUT
-    beside them, which would have to move as well."""
+def move_flops(ctx, flops, banned, strength, rule):
+    """For a --pre-route hook: moves every flop of `flops` that the placer left on a site that
+    banned(flop, x, y) refuses to the nearest free flop site two or more rows from the EBR rows
+    that it allows, where the slice stays legal. Returns the moves as (flop, old site, new
+    site), and as (flop, reason) the flops left in place: those fixed by the floorplan, and
+    those whose data comes through DI from the LUT beside them, which would have to move as
+    well."""
     rows, _ = grid(ctx)
     cells = {}
     for name, cell in ctx.cells:
@@ -137,11 +149,11 @@ def move_off_block_rams(ctx, strength):
                 free.append((loc.x, loc.y, bel))
     moves = []
     kept = []
-    for flop in sorted(dib_flops(ctx)):
+    for flop in sorted(flops):
         cell = cells[flop]
         old = cell.bel
         here = ctx.getBelLocation(old)
-        if all(abs(here.y - row) >= 2 for row in rows):
+        if not banned(flop, here.x, here.y):
             continue
         if int(cell.belStrength) > int(strength):
             kept.append((flop, "fixed by the floorplan"))
@@ -152,7 +164,7 @@ def move_off_block_rams(ctx, strength):
         free.sort(key=lambda site: abs(site[0] - here.x) + abs(site[1] - here.y))
         ctx.unbindBel(old)
         for index, (x, y, bel) in enumerate(free):
-            if not ctx.checkBelAvail(bel):
+            if banned(flop, x, y) or not ctx.checkBelAvail(bel):
                 continue
             ctx.bindBel(bel, cell, strength)
             if ctx.isBelLocationValid(bel, False):
@@ -162,8 +174,28 @@ def move_off_block_rams(ctx, strength):
             ctx.unbindBel(bel)
         else:
             ctx.bindBel(old, cell, strength)
-            raise RuntimeError("hold rule: no legal flop site two rows from the EBR rows for %s" % flop)
+            raise RuntimeError("hold rule: no legal flop site %s for %s" % (rule, flop))
     return moves, kept
+
+
+def move_off_block_rams(ctx, strength):
+    """Every DIB flop off the rows next to an EBR row."""
+    rows, _ = grid(ctx)
+    return move_flops(ctx, dib_flops(ctx), lambda flop, x, y: any(abs(y - row) < 2 for row in rows),
+                      strength, "two rows from the EBR rows")
+
+
+def move_out_of_lut_ram_tiles(ctx, strength):
+    """Every LUT RAM write flop out of the tiles of the RAMs it writes. Within one tile the
+    flop reaches the RAM's write address in 0.17 ns, and one such path missed hold by 6 ps."""
+    sites = {}
+    for name, cell in ctx.cells:
+        sites[name] = ctx.getBelLocation(cell.bel) if cell.bel is not None else None
+    tiles = {}
+    for flop, rams in lut_ram_flops(ctx).items():
+        tiles[flop] = {(sites[ram].x, sites[ram].y) for ram in rams}
+    return move_flops(ctx, tiles, lambda flop, x, y: (x, y) in tiles[flop], strength,
+                      "outside its LUT RAMs' tiles")
 
 
 def keep_all_off_block_rams(ctx):
