@@ -75,7 +75,7 @@ def arguments(argv):
     parser.add_argument("--reply-crc-burst", default="", metavar="FIRST:COUNT",
                         help="that many consecutive reply frames discarded by the host, added to the others")
     parser.add_argument("--burst-limit", type=int, default=0,
-                        help="bad frames in a row that retrain a receiver (0 leaves bursts unwatched)")
+                        help="bad frames among 16 that retrain a receiver (0 leaves bursts unwatched)")
     parser.add_argument("--ack-lag", type=int, default=0,
                         help="reply frames by which the host's data frames acknowledge late")
     parser.add_argument("--covers", default="", help="cases check.py must see reached, comma list of "

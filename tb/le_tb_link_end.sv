@@ -21,6 +21,7 @@ module le_tb_link_end #(
   localparam int RX_IDLE  = 96 / RX_W;
   localparam int WINDOW   = 16;
   localparam int TIMEOUT  = 512;
+  localparam int BURST_FRAMES = 16;
 
   // the reply direction is the 12-lane one: its receiver takes frames ahead of a gap and names
   // the gap with nak in every header while it is open, and its sender resends just the frames
@@ -102,7 +103,8 @@ module le_tb_link_end #(
   int   epochs_seen;
   bit   relock_request;
   bit   crc_suspect;
-  int   bad_run;
+  int   burst_bad;
+  int   burst_left;
   int   reply_bursts;
   int   burst_retrains;
   int   realigned;
@@ -406,13 +408,27 @@ module le_tb_link_end #(
   endtask
 
 
-  // a run of bad frames at the burst limit retrains this receiver, as the device's does
-  task automatic bad_frame();
-    bad_run++;
-    if (burst_limit > 0 && bad_run == burst_limit) begin
+  // burst_limit bad frames, data or idle, among the BURST_FRAMES counted from the first bad one
+  // retrain this receiver, as the device's do; the count starts afresh with the frames after
+  // every lock, so a burst that outlasts its retrain retrains the link again
+  task automatic count_frame(input bit bad);
+    if (burst_left > 0) begin
+      burst_left--;
+      burst_bad += int'(bad);
+    end else if (bad) begin
+      burst_left = BURST_FRAMES - 1;
+      burst_bad = 1;
+    end
+    if (bad && burst_limit > 0 && burst_bad == burst_limit) begin
       relock_request = 1;
       burst_retrains++;
+      burst_left = 0;
+      burst_bad = 0;
     end
+  endtask
+
+  task automatic bad_frame();
+    count_frame(1);
     discard();
   endtask
 
@@ -472,6 +488,8 @@ module le_tb_link_end #(
       end
       rx_frames = 1;
       rx_pos = 0;
+      burst_left = 0;
+      burst_bad = 0;
     end
 
     // a frame with a bad CRC that training follows at once was cut short by a retrain
@@ -534,6 +552,7 @@ module le_tb_link_end #(
       end
       rx_data_index++;
     end
+    count_frame(0);
 
     if ((HOLDS || !head[4]) && head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
@@ -566,7 +585,6 @@ module le_tb_link_end #(
           held_frames++;
           held_now++;
           accepted++;
-          bad_run = 0;
           got = 1;
         end
       end else if (HOLDS ? 8'(8'(expected) - head[23:16]) > 8'(WINDOW)
@@ -578,7 +596,6 @@ module le_tb_link_end #(
       lost_above = 0;
     expected++;
     accepted++;
-    bad_run = 0;
     nak_state = 0;
     got = 1;
 

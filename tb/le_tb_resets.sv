@@ -606,20 +606,47 @@ module le_tb_resets;
   endtask
 
   // a run of CRC errors at the burst limit opens a window in either direction
+  int reply_windows;
+
   task automatic watch_bursts();
     int request_seen;
     int reply_seen;
+    fork
+      watch_burst_retrains();
+    join_none
     forever begin
       #1000;
-      if (host.link.request_bursts != request_seen || host.link.reply_bursts != reply_seen)
-        fork
-          automatic string kind = host.link.request_bursts != request_seen ? "crc_request" : "crc_reply";
-          automatic int retrains = host.link.tx_retrains;
-          crc_window(kind, retrains);
-        join_none
+      if (host.link.request_bursts != request_seen)
+        burst_window("crc_request");
+      if (host.link.reply_bursts != reply_seen) begin
+        reply_windows++;
+        burst_window("crc_reply");
+      end
       request_seen = host.link.request_bursts;
       reply_seen = host.link.reply_bursts;
     end
+  endtask
+
+  // A retrain by the host's burst rule beyond the reply bursts listed, as where the bad frames
+  // after a burst's retrain form a burst of their own, opens a window at the frame that completes
+  // the count. It is taken at once, because the host's direction can stop framing within the
+  // same nanosecond.
+  task automatic watch_burst_retrains();
+    forever begin
+      @(host.link.burst_retrains);
+      if (host.link.burst_retrains > reply_windows) begin
+        reply_windows++;
+        burst_window("crc_reply");
+      end
+    end
+  endtask
+
+  task automatic burst_window(input string kind);
+    fork
+      automatic string name = kind;
+      automatic int retrains = host.link.tx_retrains;
+      crc_window(name, retrains);
+    join_none
   endtask
 
   task automatic crc_window(input string kind, input int retrains_before);

@@ -62,7 +62,7 @@ Received reply lanes are sampled at the centre of the eye, found from the circul
 
 Before any frame has been accepted in a direction the header carries ack 255, one before the first sequence number. The host echoes the epoch of the last good reply frame in its request headers, and it resends from its oldest unacknowledged frame when that epoch changes.
 
-With `burst_limit` set to n, n bad reply frames in a row (bad CRC or listed in `reply_crc_error_frames`) make the host drop its receive lock and train again, as the device does for request frames. A burst is a run of at least n listed frames, and the testbench opens a window when it starts.
+With `burst_limit` set to n, n bad reply frames (bad CRC or listed in `reply_crc_error_frames`), data or idle, among 16 counted from the first bad one make the host drop its receive lock and train again, as the device does for request frames. The count starts afresh with the first frame after every lock. A burst is a run of at least n listed frames. Listed frames beyond those that retrain the host fall after the retrain, where they are counted again.
 
 Sequence numbers run on across a retrain in both directions. When the device's transmit lanes stop, or its training blocks report S clear, the host trains its own direction again and then resends every unacknowledged frame under its old number. A frame with a bad CRC that is followed at once by training was cut short by a retrain and is discarded without an error. Any other bad CRC, or a frame start that is neither a header nor training, fails the run.
 
@@ -90,7 +90,7 @@ A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains
 
 A forced request is held for 320 ns, as CONTROL holds it for 16 mgmt_clk cycles, or for `hold_ns` when given. With a CONTROL write, `hold_ns` holds the request by force for that long after the synchronizer asserts. The register port has no CONTROL bit, so `regs` is always forced, on the stage flops of its synchronizer (`u_clocks.u_mgmt_rst.stage`), and only between commands. The SPI host then starts a read of ID at the release, so that its first SCLK edge comes 10 to 12 ns into the first mgmt_clk cycle after the reset, and it must report ready 0.
 
-The testbench finds each reset through the output of the domain's reset synchronizer, by hierarchical reference. A reset opens a window when that output rises. A register port or SRAM reset closes it when the output falls. A receive, transmit or core reset must be followed by a retrain, seen as the host's own direction training again, and its window ends when the host receives its first frame after the retrain. A lane fault opens a window for its duration and a CRC burst at its first frame, and both must also be followed by a retrain. A retrain not seen within 400 µs, or a window still open at the end of the run, fails it.
+The testbench finds each reset through the output of the domain's reset synchronizer, by hierarchical reference. A reset opens a window when that output rises. A register port or SRAM reset closes it when the output falls. A receive, transmit or core reset must be followed by a retrain, seen as the host's own direction training again, and its window ends when the host receives its first frame after the retrain. A lane fault opens a window for its duration and a CRC burst at its first frame, and both must also be followed by a retrain. A retrain by the host's burst rule beyond the reply bursts listed opens a window at the frame that completes the count. A retrain not seen within 400 µs, or a window still open at the end of the run, fails it.
 
 Link resets need no extra timing for the first access after them, because the host sends its first frame as soon as the retrain ends. At the full rate an SRAM port has requests queued when its reset ends, and a core reset is followed by a retrain, after which the first request frame reaches the core. The cases `ack<k>` and `accept<k>` check that they were reached: at the reset some request of frame k must still be unanswered, and for `accept<k>` no acknowledgement of frame k may have reached the host by the release. A transmit reset stops tx_clk at its divider, so a request forced in the cycle before a note is taken lets the framer take the note at the first edge after the release, the edge at which the framer's own reset copy rises. The case `note<kind><k>` checks that the framer's reset and its note register both rose on that edge.
 
