@@ -637,7 +637,7 @@ A lane's bit slip is the offset, within two consecutive nibbles, at which the ni
 
 Until the first frame header the receiver checks each word against the training block and takes the partner's lock from the fourth word of each block. A word that fits neither drops the lock. Once frames have started the lanes carry data and can no longer be checked one at a time, so the loss of a lane is found in the frames. A lane that slips its bit alignment or stops corrupts the CRC of every frame, which the burst rule below finds, and a word alignment lost on the lanes of the frame header makes frame starts disappear, so 20 consecutive words outside any frame drop the lock. Either counts as a receive retrain and sends the transmit side back to training at the end of its current frame. A sender leaves training once its receiver has locked and the other end reports lock.
 
-A burst of CRC errors is 4 bad frames, data or idle, among 16 consecutive frames counted from the first bad one. A lane that has lost its alignment fails every frame, so the burst is found within 4 frames (333 ns). An isolated bad frame never reaches it, because the frames behind a bad request frame have a good CRC and are only out of sequence, and a scenario injects at most two bad frames per direction, drawn from all its frames. A random error rate that reached the threshold would corrupt one frame in four.
+A burst of CRC errors is 4 bad frames, data or idle, among 16 consecutive frames counted from the first bad one. A lane that has lost its alignment fails every frame, so the burst is found within 4 frames (333 ns). An isolated bad frame never reaches it, because the frames behind a bad request frame have a good CRC and are only out of sequence, and a scenario injects at most two bad frames per direction, drawn from all its frames. A random error rate that reached the threshold would corrupt one frame in four. The count starts afresh with the first frame after every lock, so bad frames that outlast the retrain of their burst are counted as a burst of their own. The host applies the same rule to reply frames.
 
 The receive side also drops its lock while the core is in reset, and when the transmit side stops framing while the lanes are locked. Every retrain therefore takes both directions into training, whichever side or reset starts it: the transmit side sends S = 0 once the lock has dropped, and the host trains its own direction.
 
@@ -710,7 +710,7 @@ The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M
 | reply frame of its requests   |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
 
-The last two cases miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip.
+The last two cases miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip. A host that reported a lost repair would save the rest of the hold but not that round trip, so a lost repair would still take about 2,040 ns, the 1,543 ns of one lost frame and 500 ns more.
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
@@ -995,7 +995,7 @@ Verification
 
 The bit-exact Python model (``model/le_model.py``) covers the hash, bucket fill, rejected inserts, deletes, result words with their code, reply status and the link frames. Its own tests (``model/tests``) take every expected value from the interface document and compute it by an independent method.
 
-The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a model of the host's link end (24 lanes with per-lane skew and a host clock offset, training, back-to-back frames, sequence numbers, go-back-N replay, CRC errors in both directions, tags from a last-in first-out free list, at most 144 outstanding), two SRAM models that check setup and hold at the pins and return unknown data outside the valid window, and an SPI host. The table is loaded through a simulation backdoor into the bucket RAMs and both SRAM models, or it starts empty and the SPI host inserts every entry before the lookups start. Only the second kind of scenario runs on the synthesized netlist, which has no backdoor. The testbench logs every reply and command, and ``model/check.py`` compares the log with the model. A lookup racing a command may see any table version that could have been current between its send and its reply, while commands have exact outcomes because they run one at a time.
+The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a model of the host's link end (24 lanes with per-lane skew and a host clock offset, training, back-to-back frames, sequence numbers, go-back-N replay, CRC errors in both directions, the burst rule on reply frames, tags from a last-in first-out free list, at most 144 outstanding), two SRAM models that check setup and hold at the pins and return unknown data outside the valid window, and an SPI host. The table is loaded through a simulation backdoor into the bucket RAMs and both SRAM models, or it starts empty and the SPI host inserts every entry before the lookups start. Only the second kind of scenario runs on the synthesized netlist, which has no backdoor. The testbench logs every reply and command, and ``model/check.py`` compares the log with the model. A lookup racing a command may see any table version that could have been current between its send and its reply, while commands have exact outcomes because they run one at a time.
 
 A scenario's full table is as many distinct random keys as the image has slots, offered in order. A bucket receives a binomial number of them with mean 4 (L2) or 2 (flow), so the expected number loaded is 8,192 times the mean of the smaller of that number and the ways. This is 26,367 keys (80.5 %) for L2 and 11,950 keys (72.9 %) for flow. The remainder are rejected inserts.
 
