@@ -372,8 +372,8 @@ module le_tb #(
              host.link.injected_rx, host.link.retrains_seen);
     $display("link: %0d host retrains, %0d after bad frame bursts, %0d realignments inside windows",
              host.link.tx_retrains, host.link.burst_retrains, host.link.realigned);
-    $display("link: %0d reply frames taken ahead of a gap, %0d second error replies discarded",
-             host.link.held_frames, host.errors_discarded);
+    $display("link: %0d reply frames taken ahead of a gap, %0d in order into a gap, %0d second error replies discarded",
+             host.link.held_frames, host.link.filled_in_order, host.errors_discarded);
     $display("sram: A %0d reads %0d writes, B %0d reads %0d writes", sram_a.reads, sram_a.writes,
              sram_b.reads, sram_b.writes);
     $display("host: %0d lookups sent, %0d replies, peak %0d outstanding, %0d commands, %0d SPI retries",
@@ -390,7 +390,7 @@ module le_tb #(
       $fdisplay(fd, "latency_max_ns %0d", longint'($ceil(host.latency_max_ps / 1000.0)));
       $fdisplay(fd, "latency_p99_ns %0d", host.latency_percentile_ns(0.99));
       $fdisplay(fd, "crc_errors_injected %0d", host.link.injected_tx + host.link.injected_rx);
-      $fdisplay(fd, "replays_seen %0d", host.link.replays_seen + host.link.naks_seen + host.link.timeouts);
+      $fdisplay(fd, "replays_seen %0d", host.link.replays_seen + host.link.filled_in_order);
       $fdisplay(fd, "sim_end_ns %0d", longint'($ceil($realtime / 1000.0)));
       $fdisplay(fd, "result %s", pass ? "pass" : "fail");
       $fclose(fd);

@@ -97,6 +97,7 @@ module le_tb_link_end #(
   int   bad_crc;
   int   injected_rx;
   int   replays_seen;
+  int   filled_in_order;
   int   framing_errors;
   int   retrains_seen;
   int   epochs_seen;
@@ -574,6 +575,8 @@ module le_tb_link_end #(
         discard();
       return;
     end
+    if (held_now == 0 && lost_above)
+      filled_in_order++;
     if (held_now == 0)
       lost_above = 0;
     expected++;

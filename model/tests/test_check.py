@@ -385,3 +385,24 @@ def test_covers(keys, code, tmp_path, covers, replies, passes):
         assert_passes(scenario, log)
     else:
         assert_fails(scenario, log)
+
+
+# a lost reply frame must be received again, out of order or into the host's open gap
+@pytest.mark.parametrize("lost, received_again, passes", [
+    ("none", 0, True),
+    ("3", 1, True),
+    ("3", 0, False),
+])
+def test_reply_frame_received_again(keys, code, tmp_path, lost, received_again, passes):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["lone"]
+    table.insert(key, 0x4321)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)], [], {"reply_crc_error_frames": lost})
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table, summary={"replays_seen": received_again})
+    run = check(scenario, log)
+    if passes:
+        assert run.returncode == 0 and "PASS" in run.stdout, run.stdout + run.stderr
+    else:
+        assert run.returncode != 0 and "device replayed none" in run.stdout, run.stdout
