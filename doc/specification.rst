@@ -673,7 +673,7 @@ Reply repair
 
 A lost reply frame is resent alone rather than by a rewind. Replies carry their own tags and need no order, so the host takes the replies of every good reply frame of the current epoch whose number lies 1 to 15 ahead of the expected one, and it records which numbers it holds. Its ``ack`` field stays the cumulative acknowledgement, which moves over the numbers held once the gap before them is filled.
 
-A gap is open while the host holds frames ahead of the expected one, or after a discarded reply frame until a newer frame or an idle frame whose number is the expected one shows what is missing. While a gap is open the host sets ``nak`` in every request header, with header bits 7:5 (``gap``) naming the run of missing frames from the one after its acknowledgement. The run ends at the first frame held, or is that one frame when none is held, and it is at most 8 frames, so ``gap`` is the run's length minus one. A run of missing frames beyond the first frame held is named once the frames before it are filled.
+A gap is open while the host holds frames ahead of the expected one, or after a discarded reply frame until a newer frame or an idle frame whose number is the expected one shows what is missing. With nothing held, an idle frame numbered 1 to 15 ahead of the expected one also opens the gap at the expected frame. The idle frame carries the send pointer (``send_seq``), so every frame numbered below it has left before it, and this holds across a retrain, because until the exchange the send pointer waits at the base, which the host has reached, and the exchange numbers on from the host's own acknowledgement. Without the rule, when the two newest frames sent are lost, the repair of the first arrives in order and closes the gap, and the second waits for the replay timeout (5.9 us in the scenario ``l2-reply-crc-newest-two``). While a gap is open the host sets ``nak`` in every request header, with header bits 7:5 (``gap``) naming the run of missing frames from the one after its acknowledgement. The run ends at the first frame held, or is that one frame when none is held, and it is at most 8 frames, so ``gap`` is the run's length minus one. A run of missing frames beyond the first frame held is named once the frames before it are filled.
 
 The receive side puts the header's ``ack``, ``nak`` and ``gap`` into one ACK note, the gap in the tag field, which an acknowledgement does not use. A newer header replaces a waiting ACK note whole, so a gap is never applied to an acknowledgement other than its own. A header that repeats the ``nak`` and ``gap`` of the last one queued is queued again only after 16 ``rx_clk`` cycles (``NAK_AGAIN``). Every request header of an open gap would otherwise add an ACK note, and in a first version the note queue filled, refused a request frame for room and rewound the host (run ``link-repair``).
 

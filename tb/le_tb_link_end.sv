@@ -547,8 +547,12 @@ module le_tb_link_end #(
     rx_epoch = head[3:0];
     if (!data) begin
       idles_in++;
+      // an idle frame carries the device's send pointer, and every frame numbered below it has
+      // been sent, so with nothing held one ahead of the expected number shows a loss
       if (head[23:16] == 8'(expected) && held_now == 0)
         lost_above = 0;
+      else if (HOLDS && held_now == 0 && 8'(head[23:16] - 8'(expected)) < 8'(WINDOW))
+        lost_above = 1;
       return;
     end
 
