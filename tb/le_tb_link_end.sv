@@ -169,12 +169,13 @@ module le_tb_link_end #(
   endfunction
 
   // the epoch of the other direction is echoed; with ack_lag a data frame acknowledges that many
-  // frames late, but never less than its own reused tags need, and an idle frame acknowledges all
+  // frames late, but never less than its own reused tags need, and an idle frame acknowledges all;
+  // no header lags while a gap is open, because gap counts from the ack it is sent with
   function automatic logic [31:0] header(input logic [7:0] sync, input logic [7:0] seq);
     logic [31:0] value;
     int ack;
     ack = expected - 1;
-    if (sync == SYNC_DATA && ack_lag > 0)
+    if (sync == SYNC_DATA && ack_lag > 0 && !gap_open())
       ack = expected - 1 - ack_lag > ack_floor ? expected - 1 - ack_lag : ack_floor;
     if (ack > expected - 1)
       ack = expected - 1;

@@ -56,7 +56,7 @@ A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups 
 
 The host's bit period is 480 Mb/s offset by `host_ppm` against the board's 25 MHz reference, which the testbench generates exactly. The forwarded clock has its edges in the middle of the data bits. Each receive lane gets its own fixed skew, drawn from the seed between zero and `lane_skew_ps`. The host trains with the S bit as the interface specifies, and it sends at least two training blocks with S set before its first frame, so the device is sure to see it.
 
-Lookups become due at the offered rate from the moment the host starts sending frames, and the schedule pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives, or, for a reply taken from a frame ahead of a gap, as soon as the host's acknowledgement covers that frame. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. The host resends from its oldest unacknowledged frame on a nak, once per acknowledgement and epoch, or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header. Its receiver takes reply frames up to 15 ahead of the expected one and sets nak with the gap field in every header while a gap is open, as the interface document describes. In the stand-in device the same link end plays the device's part: its receiver keeps nak set from a discard until it accepts a frame, and its sender repairs the frames a nak names except those it repaired within the last 64 word cycles.
+Lookups become due at the offered rate from the moment the host starts sending frames, and the schedule pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives, or, for a reply taken from a frame ahead of a gap, as soon as the host's acknowledgement covers that frame. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. Every header sent while a reply gap is open acknowledges everything received too, because its gap field counts from its ack. The host resends from its oldest unacknowledged frame on a nak, once per acknowledgement and epoch, or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header. Its receiver takes reply frames up to 15 ahead of the expected one and sets nak with the gap field in every header while a gap is open, as the interface document describes. In the stand-in device the same link end plays the device's part: its receiver keeps nak set from a discard until it accepts a frame, and its sender repairs the frames a nak names except those it repaired within the last 64 word cycles.
 
 Received reply lanes are sampled at the centre of the eye, found from the circular mean of the data transition phase against the forwarded clock over the first 256 transitions. Lanes are aligned on the run of four ones of the training block and deskewed by the cycle in which it appears. The host's own lock needs four consistent blocks on every lane and one clean block at word level.
 
