@@ -398,8 +398,14 @@ module le_tb_link_end #(
           repair_left = int'(gap) + 1;
         end
         naks_seen++;
-      end else if (nak_key != {epoch, ack}) begin
-        nak_key = {epoch, ack};
+      end
+    end
+
+    // the key is spent even with nothing outstanding, because the nak stays set until the device
+    // accepts a frame and would otherwise rewind over the next one sent
+    if (!REPAIRS && nak && nak_key != {epoch, ack}) begin
+      nak_key = {epoch, ack};
+      if (next_new != base) begin
         resend = base;
         timer = 0;
         naks_seen++;
