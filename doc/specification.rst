@@ -677,7 +677,7 @@ A gap is open while the host holds frames ahead of the expected one, or after a 
 
 The receive side puts the header's ``ack``, ``nak`` and ``gap`` into one ACK note, the gap in the tag field, which an acknowledgement does not use. A newer header replaces a waiting ACK note whole, so a gap is never applied to an acknowledgement other than its own. A header that repeats the ``nak`` and ``gap`` of the last one queued is queued again only after 16 ``rx_clk`` cycles (``NAK_AGAIN``). Every request header of an open gap would otherwise add an ACK note, and in a first version the note queue filled, refused a request frame for room and rewound the host (run ``link-repair``).
 
-The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named, except those repaired within the last ``REPAIR_HOLD`` cycles (64 cycles, 533 ns), which are still on their way to the host or whose naming headers crossed them. The run then resumes at ``repair_seq`` if that lies 0 to 15 frames after the acknowledged one and the last repair started within the hold (``repair_recent``), else it starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
+The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named. The hold flag (``repair_recent``) is high for the 64 cycles (``REPAIR_HOLD``, 533 ns) that follow the cycle in which a repair starts, so a ``nak`` applied 1 to 64 cycles after the start of the last repair is under the hold. Under the hold, if ``repair_seq`` lies 0 to 15 frames past the first frame named, the run resumes there and skips every named frame below it, because those repairs are still on their way to the host, or the naming headers crossed them. An early frame of a long run is therefore skipped for as long as later frames of the run keep starting within the hold. Otherwise the run starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
 
 The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore sent twice only when its naming headers are delayed by more than 133 ns beyond those runs, and a lost repair is sent again at the first ``nak`` after the hold.
 
