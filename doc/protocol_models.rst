@@ -92,7 +92,7 @@ The receive side sets nak for the first discarded request frame after an accepte
 Link model limits
 ~~~~~~~~~~~~~~~~~
 
-Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the nak's part of it. It counts a timeout as needed only when the end that times out has nothing left to send and no ``nak`` is on its way to it, nor a repair waiting at the device, and only for the first loss of each expected frame, because a second loss of the same frame waits for the timeout or the repeated ``nak`` by design. The host's repeated ``nak`` is taken only while both wires are empty and no ``nak`` or repair is on its way, which models its 96 word cycles against a repair's round trip. The model's host sets ``nak`` for every discarded reply frame, a duplicate included, as the specification states, while the testbench host sets none for a reply frame behind the expected one. A copy of the model with the testbench host's rule kept every check in ``link_naks`` and ``link_gaps`` (4.1 M and 6.0 M states), and there the repeated ``nak`` is never reached, because with one fault it is needed only after a duplicate has used up the ``nak`` of the expected number (run ``model-link-repair``). The rate cost of naks for duplicate reply frames is not modelled. With a window of two a gap holds one frame and at most one frame is taken ahead, so a second gap behind the first and a repair of more than one frame are not reached. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, with a window of two and a fault but no retrain, and with both but no more than three requests. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip, and the host's timeout also waits for a nak that the device has still to send. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
+Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the nak's part of it. It counts a timeout as needed only when the end that times out has nothing left to send and no ``nak`` is on its way to it, nor a repair waiting at the device, and only for the first loss of each expected frame, because a second loss of the same frame waits for the timeout or the repeated ``nak`` by design. The host's repeated ``nak`` is taken only while both wires are empty and no ``nak`` or repair is on its way, which models its 96 word cycles against a repair's round trip. The model's host sets ``nak`` for every discarded reply frame, a duplicate included, and differs there from both the specification and the interface document, under which a reply frame behind the expected one is a repeat that opens no gap, as in the testbench host. A copy of the model with the testbench host's rule kept every check in ``link_naks`` and ``link_gaps`` (4.1 M and 6.0 M states), and there the repeated ``nak`` is never reached, because with one fault it is needed only after a duplicate has used up the ``nak`` of the expected number (run ``model-link-repair``). The rate cost of naks for duplicate reply frames is not modelled. With a window of two a gap holds one frame and at most one frame is taken ahead, so a second gap behind the first and a repair of more than one frame are not reached. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, with a window of two and a fault but no retrain, and with both but no more than three requests. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip, and the host's timeout also waits for a nak that the device has still to send. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
 
 Link testbench cases
 ~~~~~~~~~~~~~~~~~~~~
