@@ -98,6 +98,7 @@ module le_tb_link_end #(
   int   bad_crc;
   int   injected_rx;
   int   replays_seen;
+  int   filled_in_order;
   int   framing_errors;
   int   retrains_seen;
   int   epochs_seen;
@@ -170,12 +171,13 @@ module le_tb_link_end #(
   endfunction
 
   // the epoch of the other direction is echoed; with ack_lag a data frame acknowledges that many
-  // frames late, but never less than its own reused tags need, and an idle frame acknowledges all
+  // frames late, but never less than its own reused tags need, and an idle frame acknowledges all;
+  // no header lags while a gap is open, because gap counts from the ack it is sent with
   function automatic logic [31:0] header(input logic [7:0] sync, input logic [7:0] seq);
     logic [31:0] value;
     int ack;
     ack = expected - 1;
-    if (sync == SYNC_DATA && ack_lag > 0)
+    if (sync == SYNC_DATA && ack_lag > 0 && !gap_open())
       ack = expected - 1 - ack_lag > ack_floor ? expected - 1 - ack_lag : ack_floor;
     if (ack > expected - 1)
       ack = expected - 1;
@@ -398,8 +400,14 @@ module le_tb_link_end #(
           repair_left = int'(gap) + 1;
         end
         naks_seen++;
-      end else if (nak_key != {epoch, ack}) begin
-        nak_key = {epoch, ack};
+      end
+    end
+
+    // the key is spent even with nothing outstanding, because the nak stays set until the device
+    // accepts a frame and would otherwise rewind over the next one sent
+    if (!REPAIRS && nak && nak_key != {epoch, ack}) begin
+      nak_key = {epoch, ack};
+      if (next_new != base) begin
         resend = base;
         timer = 0;
         naks_seen++;
@@ -565,8 +573,12 @@ module le_tb_link_end #(
     rx_epoch = head[3:0];
     if (!data) begin
       idles_in++;
+      // an idle frame carries the device's send pointer, and every frame numbered below it has
+      // been sent, so with nothing held one ahead of the expected number shows a loss
       if (head[23:16] == 8'(expected) && held_now == 0)
         lost_above = 0;
+      else if (HOLDS && held_now == 0 && 8'(head[23:16] - 8'(expected)) < 8'(WINDOW))
+        lost_above = 1;
       return;
     end
 
@@ -592,6 +604,8 @@ module le_tb_link_end #(
         discard();
       return;
     end
+    if (held_now == 0 && lost_above)
+      filled_in_order++;
     if (held_now == 0)
       lost_above = 0;
     expected++;
