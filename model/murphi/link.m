@@ -6,12 +6,22 @@ const
   QUEUE_DEPTH   : 2;
   RETRAINS      : 1;
   FAULTS        : 1;
+  -- 0 keeps faults off the request wire and the receive buffer
+  REQUEST_FAULTS : 1;
+  -- 0 keeps faults off idle frames
+  IDLE_FAULTS   : 1;
+  -- 0 lets the receive side's acknowledgement cross at once
+  ACK_LAG       : 1;
   -- requests sent in all, 0 for no limit
   REQUEST_LIMIT : 0;
+  -- longest run a gap field names
+  MAX_RUN       : 8;
 
 type
   seq_t    : 0..SEQ_MOD-1;
   slot_t   : 0..WINDOW-1;
+  gap_t    : 0..WINDOW-1;
+  run_t    : 0..WINDOW;
   tag_t    : scalarset(TAGS);
   epoch_t  : 0..1;
   use_t    : 0..1;
@@ -19,7 +29,8 @@ type
   entry_kind_t : enum { ENTRY_ACK, ENTRY_SET };
   wire_t   : enum { REQUESTS, REPLIES };
 
-  -- use and stale are ghost fields for the checks
+  -- use and stale are ghost fields for the checks, as are early (a request header sent
+  -- before the host took or lost the last repair) and repair (a reply frame sent as one)
   request_t : record
     tag : tag_t;
     use : use_t;
@@ -38,9 +49,12 @@ type
     epoch   : epoch_t;
     ack     : seq_t;
     nak     : boolean;
+    gap     : gap_t;
     seq     : seq_t;
     request : request_t;
     reply   : reply_t;
+    early   : boolean;
+    repair  : boolean;
   end;
 
   entry_t : record
@@ -48,6 +62,8 @@ type
     epoch : epoch_t;
     ack   : seq_t;
     nak   : boolean;
+    gap   : gap_t;
+    early : boolean;
     tag   : tag_t;
     use   : use_t;
   end;
@@ -86,20 +102,30 @@ var
   host_buffer   : array [slot_t] of request_t;
   host_expect   : seq_t;
   host_ahead    : array [seq_t] of boolean;
-  host_nak_sent : boolean;
-  host_nak      : boolean;
-  -- ghost: a reply loss seen while no nak was sent for the expected frame
-  host_loss_seen : boolean;
+  -- a discarded reply frame that no later frame has explained yet
+  host_discarded : boolean;
+  -- rewound already for the device's nak at this acknowledgement
+  host_rewound  : boolean;
 
   -- device receive side
   rx_expect     : seq_t;
-  rx_nak_sent   : boolean;
+  -- set from the first discard after an accept until the next accept
   rx_nak        : boolean;
   rx_ack_lags   : boolean;
-  rx_nak_held   : boolean;
-  -- ghosts: a loss the device has seen and owes a nak for, and a nak given since the last accept
+  -- ghost: a loss the device has seen and whose nak has not rewound the host yet
   loss_seen     : boolean;
-  nak_given     : boolean;
+  -- the acknowledgement note waiting for the queue, and the header last put into it
+  rx_waiting    : boolean;
+  rx_note       : entry_t;
+  rx_last       : record
+                    valid : boolean;
+                    epoch : epoch_t;
+                    ack   : seq_t;
+                    nak   : boolean;
+                    gap   : gap_t;
+                  end;
+  -- NAK_AGAIN cycles have passed since the last nak queued
+  rx_again      : boolean;
   queue_count   : 0..QUEUE_DEPTH;
   queue         : array [0..QUEUE_DEPTH-1] of entry_t;
 
@@ -114,7 +140,18 @@ var
   tag_map       : array [tag_t] of record set : boolean; use : use_t; end;
   error_owed    : array [tag_t] of boolean;
   tx_exchange   : boolean;
-  tx_repair     : boolean;
+
+  -- repair run and hold
+  repair_due    : boolean;
+  repair_seq    : seq_t;
+  repair_left   : run_t;
+  repair_recent : boolean;
+  -- ghosts: a repair of this run was sent, a lost repair's number, frames the host took from
+  -- a repair, and the device has heard the host's present header with the hold over
+  run_first     : boolean;
+  repair_lost   : record valid : boolean; seq : seq_t; end;
+  tx_repaired   : array [slot_t] of boolean;
+  tx_heard      : boolean;
 
 function advance(s : seq_t) : seq_t;
 begin
@@ -138,7 +175,8 @@ end;
 
 function old_entries() : boolean;
 begin
-  return exists i : 0..QUEUE_DEPTH-1 do i < queue_count & queue[i].epoch != epoch end;
+  return (rx_waiting & rx_note.epoch != epoch) |
+         exists i : 0..QUEUE_DEPTH-1 do i < queue_count & queue[i].epoch != epoch end;
 end;
 
 -- idle frames and timeouts only while nothing is in flight
@@ -174,6 +212,41 @@ begin
   return exists s : seq_t do host_ahead[s] end;
 end;
 
+function host_gap_open() : boolean;
+begin
+  return host_holds() | host_discarded;
+end;
+
+-- missing frames from the expected one up to the first frame held, less one
+function host_gap() : gap_t;
+var run : 0..SEQ_MOD;
+    s : seq_t;
+begin
+  run := 1;
+  if host_holds() then
+    s := advance(host_expect);
+    while !host_ahead[s] do
+      run := run + 1;
+      s := advance(s);
+    end;
+  end;
+  if run > MAX_RUN then
+    run := MAX_RUN;
+  end;
+  return run - 1;
+end;
+
+function host_nak() : boolean;
+begin
+  return host_gap_open();
+end;
+
+-- ghost: a header that says what the host would say now
+function host_says(ack : seq_t; nak : boolean; gap : gap_t) : boolean;
+begin
+  return ack = behind(host_expect) & nak = host_nak() & (!nak | gap = host_gap());
+end;
+
 function reply_behind(s : seq_t) : boolean;
 begin
   return distance(s, host_expect) >= 1 & distance(s, host_expect) <= WINDOW;
@@ -181,27 +254,30 @@ end;
 
 function queued_nak() : boolean;
 begin
-  return exists i : 0..QUEUE_DEPTH-1 do
-    i < queue_count & queue[i].kind = ENTRY_ACK & queue[i].nak
+  return (rx_waiting & rx_note.nak) |
+         exists i : 0..QUEUE_DEPTH-1 do
+           i < queue_count & queue[i].kind = ENTRY_ACK & queue[i].nak
+         end;
+end;
+
+-- ghost: the hold lasts while a repair is on its way and while a header sent before the
+-- host took it may still reach the transmit side
+function repair_flying() : boolean;
+begin
+  return exists i : 0..CHANNEL_DEPTH-1 do
+    i < wire_count[REPLIES] & wire[REPLIES][i].repair
   end;
 end;
 
--- nak once per expected sequence and epoch
-procedure host_discard();
+function early_headers() : boolean;
 begin
-  if !host_nak_sent then
-    host_nak := true;
-    host_nak_sent := true;
-  end;
-end;
-
--- a bad reply frame that the host has not taken, or a frame ahead of a gap, shows a loss,
--- counted only while no nak was sent for the expected frame
-procedure host_loss();
-begin
-  if !host_nak_sent then
-    host_loss_seen := true;
-  end;
+  return (rx_waiting & rx_note.early) |
+         (exists i : 0..CHANNEL_DEPTH-1 do
+            i < wire_count[REQUESTS] & wire[REQUESTS][i].early
+          end) |
+         (exists i : 0..QUEUE_DEPTH-1 do
+            i < queue_count & queue[i].kind = ENTRY_ACK & queue[i].early
+          end);
 end;
 
 -- tags answered in a frame that the cumulative acknowledgement now passes
@@ -226,26 +302,22 @@ begin
     host_release(host_expect);
     host_expect := advance(host_expect);
   end;
-  host_nak_sent := false;
-  host_loss_seen := false;
-end;
-
-procedure rx_discard();
-begin
-  if !rx_nak_sent then
-    rx_nak := true;
-    rx_nak_sent := true;
-    nak_given := true;
-  end;
 end;
 
 -- a bad data frame that is no duplicate, or a frame after a lost one, shows a loss, which
--- needs a nak unless one was given for the same expected frame
+-- needs a nak unless one was given since the last accept
 procedure rx_loss();
 begin
-  if !nak_given then
+  if !rx_nak then
     loss_seen := true;
   end;
+end;
+
+-- the nak carries the last accepted number with it, as both cross in one note
+procedure rx_discard();
+begin
+  rx_nak := true;
+  rx_ack_lags := false;
 end;
 
 procedure push(w : wire_t; f : frame_t);
@@ -283,16 +355,54 @@ begin
   queue_count := queue_count - 1;
 end;
 
-procedure push_ack(f : frame_t);
-var e : entry_t;
+procedure push_waiting();
 begin
-  undefine e;
-  e.kind := ENTRY_ACK;
-  e.epoch := f.epoch;
-  e.ack := f.ack;
-  e.nak := f.nak | rx_nak_held;
-  rx_nak_held := false;
-  queue_push(e);
+  queue_push(rx_note);
+  undefine rx_note;
+  rx_waiting := false;
+end;
+
+-- a header that changes the acknowledgement or the epoch, or names a new gap, is queued at
+-- once, or replaces the waiting note whole while the queue is full; a repeated nak and gap
+-- waits for NAK_AGAIN
+procedure rx_header(f : frame_t);
+var merge : boolean;
+begin
+  if !rx_last.valid then
+    merge := true;
+  elsif f.ack != rx_last.ack | f.epoch != rx_last.epoch then
+    merge := true;
+  elsif f.nak & (!rx_last.nak | f.gap != rx_last.gap) then
+    merge := true;
+  else
+    merge := f.nak & rx_again;
+    cover "nak repeated for an open gap" merge;
+  end;
+
+  if merge then
+    undefine rx_note;
+    rx_note.kind := ENTRY_ACK;
+    rx_note.epoch := f.epoch;
+    rx_note.ack := f.ack;
+    rx_note.nak := f.nak;
+    rx_note.gap := f.gap;
+    rx_note.early := f.early;
+    rx_waiting := true;
+    rx_last.valid := true;
+    rx_last.epoch := f.epoch;
+    rx_last.ack := f.ack;
+    rx_last.nak := f.nak;
+    rx_last.gap := f.gap;
+    if f.nak then
+      rx_again := false;
+    end;
+  end;
+  if !rx_last.nak then
+    rx_again := false;
+  end;
+  if rx_waiting & queue_count < QUEUE_DEPTH then
+    push_waiting();
+  end;
 end;
 
 procedure push_set(f : frame_t);
@@ -306,15 +416,29 @@ begin
   queue_push(e);
 end;
 
--- frame headers
+-- frame headers; the host names an open gap in every header
 procedure request_header(var f : frame_t);
 begin
   undefine f;
   f.bad := false;
   f.epoch := epoch;
   f.ack := behind(host_expect);
-  f.nak := host_nak;
-  host_nak := false;
+  f.nak := host_nak();
+  if f.nak then
+    f.gap := host_gap();
+  else
+    f.gap := 0;
+  end;
+  f.early := repair_recent & repair_flying();
+end;
+
+function reply_ack() : seq_t;
+begin
+  if rx_ack_lags then
+    return behind(behind(rx_expect));
+  else
+    return behind(rx_expect);
+  end;
 end;
 
 procedure reply_header(var f : frame_t);
@@ -322,13 +446,9 @@ begin
   undefine f;
   f.bad := false;
   f.epoch := epoch;
-  if rx_ack_lags then
-    f.ack := behind(behind(rx_expect));
-  else
-    f.ack := behind(rx_expect);
-  end;
+  f.ack := reply_ack();
   f.nak := rx_nak;
-  rx_nak := false;
+  f.repair := false;
 end;
 
 -- frames newly acknowledged
@@ -342,13 +462,22 @@ begin
   return newly;
 end;
 
--- acknowledgements at the host
+-- acknowledgements at the host, with one rewind per acknowledgement and epoch
 procedure host_take_ack(ack : seq_t; nak : boolean);
 var newly : seq_t;
     rewind : boolean;
 begin
   newly := acknowledged(ack, host_base, host_next);
-  rewind := nak | distance(host_base, host_send) < newly;
+  rewind := distance(host_base, host_send) < newly;
+  if newly > 0 then
+    host_rewound := false;
+  end;
+  -- the nak has done its part once the host rewinds for it
+  if nak & !host_rewound then
+    rewind := true;
+    host_rewound := true;
+    loss_seen := false;
+  end;
   while newly > 0 do
     for j : slot_t do
       if j < WINDOW-1 then
@@ -364,18 +493,83 @@ begin
   end;
 end;
 
--- acknowledgements at the transmit side clear the map, and a nak asks for a repair
-procedure tx_take_ack(ack : seq_t; nak : boolean);
+-- a run ends once its next frame is no longer outstanding, and a run's number matters only
+-- while it is due or the hold lasts
+procedure run_check();
+begin
+  if repair_due & distance(tx_base, repair_seq) >= distance(tx_base, tx_next) then
+    repair_due := false;
+  end;
+  if !repair_due then
+    undefine repair_left;
+    run_first := false;
+  end;
+  if !repair_due & !repair_recent then
+    undefine repair_seq;
+  end;
+end;
+
+-- ghost: at a repair every header in flight was sent before the host could take it
+procedure mark_early(early : boolean);
+begin
+  for i : 0..CHANNEL_DEPTH-1 do
+    if i < wire_count[REQUESTS] then
+      wire[REQUESTS][i].early := early;
+    end;
+  end;
+  if rx_waiting then
+    rx_note.early := early;
+  end;
+  for i : 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].kind = ENTRY_ACK then
+      queue[i].early := early;
+    end;
+  end;
+end;
+
+-- once the hold is over no header naming a frame the host took from a repair is left
+procedure hold_end();
+begin
+  repair_recent := false;
+  for i : slot_t do
+    tx_repaired[i] := false;
+  end;
+  for i : 0..CHANNEL_DEPTH-1 do
+    if i < wire_count[REPLIES] then
+      wire[REPLIES][i].repair := false;
+    end;
+  end;
+  mark_early(false);
+  run_check();
+end;
+
+-- a timeout, the exchange and a stop of framing end the run and the hold
+procedure repair_stop();
+begin
+  repair_due := false;
+  hold_end();
+  tx_heard := false;
+end;
+
+-- acknowledgements at the transmit side clear the map, and a nak asks for a repair run
+procedure tx_take_ack(e : entry_t);
 var newly : seq_t;
     passed : boolean;
     t : tag_t;
+    resume : -WINDOW..WINDOW;
+    run : -WINDOW..WINDOW;
+    near : boolean;
 begin
-  newly := acknowledged(ack, tx_base, tx_next);
+  newly := acknowledged(e.ack, tx_base, tx_next);
   passed := distance(tx_base, tx_send) < newly;
-  if newly > 0 & tx_repair then
-    cover "repair cancelled by a later acknowledgement" true;
-    tx_repair := false;
+
+  -- the run's next frame from the frame after the acknowledgement, both taken from the base
+  if repair_due | repair_recent then
+    resume := distance(tx_base, repair_seq) - distance(tx_base, advance(e.ack));
+  else
+    resume := 0;
   end;
+
   while newly > 0 do
     t := tx_buffer[0].tag;
     if !tag_map[t].set then
@@ -389,27 +583,65 @@ begin
     for j : slot_t do
       if j < WINDOW-1 then
         tx_buffer[j] := tx_buffer[j+1];
+        tx_repaired[j] := tx_repaired[j+1];
       end;
     end;
     undefine tx_buffer[WINDOW-1];
+    tx_repaired[WINDOW-1] := false;
+    if repair_lost.valid & repair_lost.seq = tx_base then
+      undefine repair_lost;
+      repair_lost.valid := false;
+    end;
     tx_base := advance(tx_base);
     newly := newly - 1;
   end;
   if passed then
     tx_send := tx_base;
   end;
+  tx_heard := link_up & !tx_exchange & !repair_recent & e.epoch = epoch &
+              host_says(e.ack, e.nak, e.gap) & tx_base != tx_next;
 
-  -- no repair before the exchange
-  if nak & link_up & !tx_exchange & tx_base != tx_next then
-    tx_repair := true;
+  -- a nak before the exchange asks for nothing; while the hold lasts the frames repaired
+  -- since the acknowledgement are skipped
+  if e.nak & link_up & !tx_exchange then
+    near := repair_recent & resume >= 0;
+    if near then
+      cover "repair suppressed by the hold" resume > 0;
+      run := e.gap + 1 - resume;
+    else
+      run := e.gap + 1;
+      repair_seq := tx_base;
+    end;
+    run_first := false;
+    repair_due := run > 0;
+    if repair_due then
+      repair_left := run;
+    end;
+  elsif (repair_due | repair_recent) & resume < 0 then
+    if repair_due then
+      if repair_left > -resume then
+        cover "run shortened by an acknowledgement" true;
+        repair_left := repair_left + resume;
+      else
+        cover "repair cancelled by a later acknowledgement" true;
+        repair_due := false;
+      end;
+    end;
+    repair_seq := tx_base;
   end;
+  run_check();
 end;
 
 procedure retrain_start();
 begin
   link_up := false;
-  tx_repair := false;
   retrains_left := retrains_left - 1;
+  repair_stop();
+  rx_nak := false;
+  loss_seen := false;
+  undefine rx_last;
+  rx_last.valid := false;
+  rx_again := false;
 end;
 
 -- custody of every outstanding request
@@ -483,24 +715,36 @@ begin
   for s : seq_t do
     host_ahead[s] := false;
   end;
-  host_nak_sent := false;
-  host_nak := false;
-  host_loss_seen := false;
+  host_discarded := false;
+  host_rewound := false;
 
   rx_expect := 0;
-  rx_nak_sent := false;
   rx_nak := false;
   rx_ack_lags := false;
-  rx_nak_held := false;
   loss_seen := false;
-  nak_given := false;
+  rx_waiting := false;
+  undefine rx_note;
+  undefine rx_last;
+  rx_last.valid := false;
+  rx_again := false;
   queue_count := 0;
 
   tx_base := 0;
   tx_next := 0;
   tx_send := 0;
   tx_exchange := false;
-  tx_repair := false;
+
+  repair_due := false;
+  undefine repair_seq;
+  undefine repair_left;
+  repair_recent := false;
+  run_first := false;
+  undefine repair_lost;
+  repair_lost.valid := false;
+  for i : slot_t do
+    tx_repaired[i] := false;
+  end;
+  tx_heard := false;
 end;
 
 -- host sender, any free tag so a lifo free list is covered
@@ -543,8 +787,10 @@ begin
   push(REQUESTS, f);
 end;
 
+-- an open gap is also named while reply frames are on their way, so that its headers can
+-- cross a repair
 rule "host sends idle"
-  link_up & quiet_wires()
+  link_up & wire_count[REQUESTS] = 0 & (wire_count[REPLIES] = 0 | host_nak())
 ==>
 var f : frame_t;
 begin
@@ -553,10 +799,11 @@ begin
   push(REQUESTS, f);
 end;
 
--- a nak waiting for a header is sent before any timeout, and a timeout is needed only
--- when the host has nothing left to send
+-- a nak that would still rewind the host is sent before any timeout, and a timeout is
+-- needed only when the host has nothing left to send
 rule "host timeout"
-  link_up & host_send != host_base & quiet_wires() & !rx_nak
+  link_up & host_send != host_base & quiet_wires() &
+  !(rx_nak & (!host_rewound | reply_ack() != behind(host_base)))
 ==>
 begin
   if loss_seen & host_send = host_next then
@@ -573,20 +820,28 @@ var f : frame_t;
     t : tag_t;
     k : seq_t;
     ahead : boolean;
+    said_expect : seq_t;
+    said_nak : boolean;
+    said_gap : gap_t;
 begin
   f := wire[REPLIES][0];
   remove(REPLIES, 0);
+  said_expect := host_expect;
+  said_nak := host_nak();
+  said_gap := host_gap();
 
   if f.bad then
-    if f.data & !host_has(f.seq) then
-      host_loss();
-    end;
-    host_discard();
+    host_discarded := true;
   elsif f.epoch != epoch then
     error "reply frame of another epoch";
   else
     host_take_ack(f.ack, f.nak);
-    if f.data then
+    if !f.data then
+      -- an idle frame at the expected number shows that nothing was lost
+      if host_discarded & !host_holds() & f.seq = host_expect then
+        host_discarded := false;
+      end;
+    else
       if reply_behind(f.seq) != (host_has(f.seq) & !host_ahead[f.seq]) then
         error "reply frame number taken for a duplicate wrongly";
       end;
@@ -598,6 +853,9 @@ begin
         end;
         if tx_buffer[k] != f.reply then
           error "reply frame accepted out of order";
+        end;
+        if f.repair then
+          tx_repaired[k] := true;
         end;
 
         t := f.reply.tag;
@@ -624,35 +882,26 @@ begin
           end;
         end;
 
+        host_discarded := false;
         if ahead then
           cover "frame taken ahead of a gap" true;
           host_ahead[f.seq] := true;
-          host_loss();
-          host_discard();
         else
           host_advance();
         end;
-      else
-        host_discard();
       end;
     end;
   end;
-end;
 
--- while a gap stays open the nak is sent again, after longer than a repair's round trip
-rule "host repeats its nak"
-  link_up & host_nak_sent & !host_nak & host_holds() & quiet_wires() &
-  !rx_nak_held & !queued_nak() & !tx_repair
-==>
-begin
-  cover "nak repeated for an open gap" true;
-  host_nak := true;
+  if host_expect != said_expect | host_nak() != said_nak | host_gap() != said_gap then
+    tx_heard := false;
+  end;
 end;
 
 -- device receiver, a frame without room costs a fault
 ruleset room : boolean do
   rule "device receives a request frame"
-    wire_count[REQUESTS] > 0 & (room | faults_left > 0)
+    wire_count[REQUESTS] > 0 & (room | (REQUEST_FAULTS = 1 & faults_left > 0))
   ==>
   var f : frame_t;
       k : seq_t;
@@ -681,7 +930,7 @@ ruleset room : boolean do
       end;
 
       -- acknowledgement ahead of the frame's tag
-      push_ack(f);
+      rx_header(f);
       push_set(f);
 
       if core[f.request.tag][epoch].valid then
@@ -691,9 +940,8 @@ ruleset room : boolean do
       core[f.request.tag][epoch].use := f.request.use;
       core[f.request.tag][epoch].stale := false;
       rx_expect := advance(rx_expect);
-      rx_ack_lags := true;
-      rx_nak_sent := false;
-      nak_given := false;
+      rx_ack_lags := ACK_LAG = 1;
+      rx_nak := false;
       loss_seen := false;
     else
       -- a duplicate repeats frames already taken and needs no nak
@@ -712,15 +960,17 @@ ruleset room : boolean do
         loss_seen := false;
         rx_discard();
       end;
-      -- the header of a good frame is still used, and a nak that finds the queue full goes
-      -- with the next acknowledgement queued
-      if queue_count < QUEUE_DEPTH then
-        push_ack(f);
-      elsif f.nak then
-        rx_nak_held := true;
-      end;
+      -- the header of a good frame is still used
+      rx_header(f);
     end;
   end;
+end;
+
+rule "nak repeat period passes"
+  rx_last.valid & rx_last.nak & !rx_again
+==>
+begin
+  rx_again := true;
 end;
 
 -- the last good request sequence crosses by handshake, modelled as a lag of one frame
@@ -739,10 +989,13 @@ var e : entry_t;
 begin
   e := queue[0];
   queue_pop();
+  if rx_waiting then
+    push_waiting();
+  end;
   if e.kind = ENTRY_ACK then
     cover "one frame clears and sets a tag"
       queue_count > 0 & queue[0].kind = ENTRY_SET & tag_map[queue[0].tag].set;
-    tx_take_ack(e.ack, e.nak);
+    tx_take_ack(e);
 
     -- the first header of a new epoch ends the exchange
     if tx_exchange & e.epoch = epoch then
@@ -754,6 +1007,9 @@ begin
       end;
       cover "exchange owes an error" exists t : tag_t do error_owed[t] end;
       tx_exchange := false;
+      repair_stop();
+      undefine repair_lost;
+      repair_lost.valid := false;
     end;
   else
     if tag_map[e.tag].set then
@@ -767,7 +1023,7 @@ end;
 -- framer
 ruleset t : tag_t do
   rule "transmit side frames a reply"
-    link_up & !tx_exchange & !tx_repair & tx_send = tx_next &
+    link_up & !tx_exchange & !repair_due & tx_send = tx_next &
     distance(tx_base, tx_next) < WINDOW & wire_count[REPLIES] < CHANNEL_DEPTH &
     (error_owed[t] | core[t][epoch].valid)
   ==>
@@ -799,7 +1055,7 @@ ruleset t : tag_t do
 end;
 
 rule "transmit side resends"
-  link_up & !tx_exchange & !tx_repair & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
+  link_up & !tx_exchange & !repair_due & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
 ==>
 var f : frame_t;
 begin
@@ -811,41 +1067,77 @@ begin
   push(REPLIES, f);
 end;
 
--- a repair goes ahead of every other frame and leaves the send pointer where it is
-rule "transmit side repairs its oldest frame"
-  link_up & !tx_exchange & tx_repair & wire_count[REPLIES] < CHANNEL_DEPTH
+-- a run's frames go back to back ahead of every other frame and leave the send pointer
+-- where it is, and each one starts the hold again
+rule "transmit side repairs a frame"
+  link_up & !tx_exchange & repair_due & wire_count[REPLIES] < CHANNEL_DEPTH
 ==>
 var f : frame_t;
+    k : slot_t;
 begin
+  k := distance(tx_base, repair_seq);
+  if tx_repaired[k] then
+    error "frame repaired again after the host took its repair";
+  end;
   cover "repair sent" true;
+  cover "repair run of two frames" run_first;
+  if repair_lost.valid & repair_lost.seq = repair_seq then
+    cover "lost repair repaired again" true;
+    undefine repair_lost;
+    repair_lost.valid := false;
+  end;
+  mark_early(true);
+
   reply_header(f);
   f.data := true;
-  f.seq := tx_base;
-  f.reply := tx_buffer[0];
-  tx_repair := false;
+  f.seq := repair_seq;
+  f.reply := tx_buffer[k];
+  f.repair := true;
+  if repair_seq = host_expect then
+    tx_heard := false;
+  end;
+
+  repair_seq := advance(repair_seq);
+  repair_left := repair_left - 1;
+  repair_due := repair_left > 0;
+  run_first := true;
+  repair_recent := true;
+  run_check();
   push(REPLIES, f);
 end;
 
+-- the hold ends once the last repair has reached the host or been lost, and every header
+-- the host sent before that has been applied
+rule "repair hold ends"
+  repair_recent & !repair_flying() & !early_headers()
+==>
+begin
+  hold_end();
+end;
+
 rule "transmit side sends idle"
-  link_up & !tx_repair & quiet_wires()
+  link_up & !repair_due & quiet_wires()
 ==>
 var f : frame_t;
 begin
   reply_header(f);
   f.data := false;
+  f.seq := tx_send;
   push(REPLIES, f);
 end;
 
--- as at the host, a timeout waits for a nak still on its way and for its repair
+-- as at the host, a timeout waits for a nak still on its way and for its run; it is a miss
+-- when the device has heard the host name its present gap with the hold over
 rule "transmit side timeout"
-  link_up & !tx_exchange & tx_send != tx_base & quiet_wires() &
-  !host_nak & !rx_nak_held & !queued_nak() & !tx_repair
+  link_up & !tx_exchange & tx_send != tx_base & quiet_wires() & !queued_nak() & !repair_due
 ==>
 begin
-  if host_loss_seen & tx_send = tx_next then
+  if tx_heard & !repair_recent & host_gap_open() & tx_send = tx_next &
+     distance(tx_base, host_expect) < distance(tx_base, tx_next) then
     error "the device timed out on a loss that the host had seen";
   end;
   tx_send := tx_base;
+  repair_stop();
 end;
 
 ruleset t : tag_t do
@@ -862,10 +1154,15 @@ end;
 -- wire faults
 ruleset w : wire_t; i : 0..CHANNEL_DEPTH-1; drop : boolean do
   rule "frame lost or corrupted"
-    faults_left > 0 & i < wire_count[w]
+    faults_left > 0 & i < wire_count[w] & (w = REPLIES | REQUEST_FAULTS = 1) &
+    (IDLE_FAULTS = 1 | wire[w][i].data)
   ==>
   begin
     faults_left := faults_left - 1;
+    if w = REPLIES & wire[w][i].data & wire[w][i].repair & !repair_lost.valid then
+      repair_lost.valid := true;
+      repair_lost.seq := wire[w][i].seq;
+    end;
     if drop then
       remove(w, i);
     else
@@ -922,8 +1219,8 @@ begin
   host_send := host_base;
   tx_exchange := true;
 
-  -- the host forgets the numbers it took ahead, and every tag it holds for a gap will be
-  -- answered once more
+  -- the host forgets the numbers it took ahead and closes its gap, and every tag it holds
+  -- for a gap will be answered once more
   for s : seq_t do
     host_ahead[s] := false;
   end;
@@ -932,8 +1229,9 @@ begin
       host_tag[t].owed := true;
     end;
   end;
-  host_nak_sent := false;
-  host_loss_seen := false;
+  host_discarded := false;
+  host_rewound := false;
+  tx_heard := false;
 end;
 
 -- checks
@@ -953,3 +1251,6 @@ invariant "every tag the host holds back is still in the map"
       ((tag_map[t].set & tag_map[t].use = host_tag[t].use) | in_queue(t, host_tag[t].use))
   end;
 
+-- the run's number is compared with the acknowledgement from the base
+invariant "the run's next frame lies in the window"
+  (repair_due | repair_recent) -> distance(tx_base, repair_seq) <= distance(tx_base, tx_next);

@@ -119,22 +119,37 @@ mutant() {
 }
 
 # link
-# one tag never leaves a frame outstanding behind a lost one in either direction
-gaps="frame taken ahead of a gap;tag taken ahead of a gap released;nak repeated for an open gap"
+# one tag never leaves a frame outstanding behind a lost one in either direction, and a
+# reply repair needs a fault, as the host ignores repeated frames
+gaps="frame taken ahead of a gap;tag taken ahead of a gap released"
 gaps="$gaps;second reply discarded after a retrain;frame after a lost one discarded"
+repairs="repair sent;nak repeated for an open gap;repair suppressed by the hold"
+repairs="$repairs;repair cancelled by a later acknowledgement"
+# a run of two frames needs a window of three and a lost repair two faults; no host that
+# keeps the contract lets an acknowledgement without nak shorten a run
+runs="repair run of two frames;lost repair repaired again"
+unshortened="run shortened by an acknowledgement"
 configure "$models/link.m" "$out/link.m"
-check link "$out/link.m" "uncovered=$gaps"
+check link "$out/link.m" "uncovered=$gaps;$runs;$unshortened"
 configure "$models/link.m" "$out/link_retrains.m" RETRAINS=2 FAULTS=0
-check link_retrains "$out/link_retrains.m" "uncovered=$gaps"
+check link_retrains "$out/link_retrains.m" "uncovered=$gaps;$repairs;$runs;$unshortened"
 configure "$models/link.m" "$out/link_tags.m" TAGS=2 SEQ_MOD=2 WINDOW=1 CHANNEL_DEPTH=1 FAULTS=0
-check link_tags "$out/link_tags.m" "uncovered=tag reused before its frame is acknowledged;$gaps"
+check link_tags "$out/link_tags.m" \
+  "uncovered=tag reused before its frame is acknowledged;$gaps;$repairs;$runs;$unshortened"
 # two tags and a window of two, the smallest size at which a frame follows a lost one
 configure "$models/link.m" "$out/link_naks.m" TAGS=2 CHANNEL_DEPTH=1 RETRAINS=0
 retrains="error reply reaches the host;exchange owes an error;framer drops a stale reply"
-check link_naks "$out/link_naks.m" "uncovered=$retrains;second reply discarded after a retrain"
+check link_naks "$out/link_naks.m" \
+  "uncovered=$retrains;second reply discarded after a retrain;$runs;$unshortened"
 # the same with a retrain, which finishes only with the host's requests limited to three
 configure "$models/link.m" "$out/link_gaps.m" TAGS=2 CHANNEL_DEPTH=1 REQUEST_LIMIT=3
-check link_gaps "$out/link_gaps.m" pass
+check link_gaps "$out/link_gaps.m" "uncovered=$runs;$unshortened"
+# three tags and a window of three, the smallest size with a run of two missing frames and
+# a frame held behind it, two faults on reply frames, no retrain and no acknowledgement lag
+configure "$models/link.m" "$out/link_rework.m" TAGS=3 SEQ_MOD=6 WINDOW=3 CHANNEL_DEPTH=1 \
+  RETRAINS=0 FAULTS=2 REQUEST_LIMIT=3 REQUEST_FAULTS=0 ACK_LAG=0
+check link_rework "$out/link_rework.m" \
+  "uncovered=$retrains;second reply discarded after a retrain;tag reused before its frame is acknowledged;$unshortened"
 
 mutant link_map_cleared_by_transmit_reset "$out/link.m" \
   'invariant "every outstanding request has a custodian" failed'
@@ -149,6 +164,11 @@ mutant link_repair_not_oldest "$out/link_naks.m" "the device timed out on a loss
 mutant link_tag_reused_ahead_of_gap "$out/link_naks.m" "tag set twice in the map"
 mutant link_second_reply_taken "$out/link_gaps.m" "second reply for one request"
 mutant link_ahead_kept_across_retrain "$out/link_gaps.m" "ack outside the window"
+mutant link_run_left_behind "$out/link_naks.m" \
+  'invariant "the run'"'"'s next frame lies in the window" failed'
+mutant link_resume_ignores_hold "$out/link_rework.m" "the device timed out on a loss that the host had seen"
+mutant link_hold_ignored "$out/link_rework.m" "frame repaired again after the host took its repair"
+mutant link_repeat_taken_again "$out/link_rework.m" "second reply for one request"
 
 # bank pipeline: one fetch per cycle with instant sram resets, then a second
 # bank's items beside it with a reset held over many cycles
