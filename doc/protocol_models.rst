@@ -6,7 +6,7 @@ Two protocols were model-checked with rumur before their RTL was written: the li
 Link model
 ----------
 
-The model has both ends of the link. The host sends request frames and keeps them for replay, and it reuses a tag once its reply has arrived and the cumulative acknowledgement covers the reply's frame, choosing any free tag, so a last-in first-out free list is included. It takes reply frames in order and also ahead of a gap. The device's receive side checks sequence numbers and feeds the core, the core answers each request, and the transmit side frames replies, keeps them for replay, repairs a lost frame on ``nak`` and owns the outstanding-tag map. Each direction's wire is a short FIFO that can lose or corrupt a frame. Acknowledgements and accepted tags cross from the receive side to the transmit side through one ordered queue. The receive side's last good sequence number crosses by handshake, so the acknowledgement in a reply header can lag by one frame. The core and the transmit FIFO are modelled together as one unordered bag, so replies can leave in any order.
+The model has both ends of the link. The host sends request frames and keeps them for replay, and it reuses a tag once its reply has arrived and the cumulative acknowledgement covers the reply's frame, choosing any free tag, so a last-in first-out free list is included. It takes reply frames in order and also ahead of a gap, and names an open gap in every request header. The device's receive side checks sequence numbers and feeds the core, the core answers each request, and the transmit side frames replies, keeps them for replay, repairs the frames a ``nak`` names and owns the outstanding-tag map. Each direction's wire is a short FIFO that can lose or corrupt a frame. Acknowledgements, with the host's ``nak`` and gap, and accepted tags cross from the receive side to the transmit side through one ordered queue, with one waiting acknowledgement note in front of it. The receive side's last good sequence number crosses by handshake, so the acknowledgement in a reply header can lag by one frame. The core and the transmit FIFO are modelled together as one unordered bag, so replies can leave in any order.
 
 +----------------------+-------------------------------------------------------------+
 | Check                | Meaning                                                     |
@@ -43,56 +43,83 @@ The model has both ends of the link. The host sends request frames and keeps the
 | loss answered        | once the device has discarded a bad request frame that is   |
 |                      | no duplicate, or a frame after a lost one, the host never   |
 |                      | needs its timeout to resend the lost frame, and once the    |
-|                      | host has discarded a bad reply frame that it has not taken, |
-|                      | or taken one ahead of a gap, the device never needs its     |
-|                      | replay timeout to resend the lost frame                     |
+|                      | transmit side has applied the header that the host sends    |
+|                      | for its present gap after the hold, the device never needs  |
+|                      | its replay timeout to resend the expected frame             |
++----------------------+-------------------------------------------------------------+
+| hold                 | a frame that the host has taken from a repair is not        |
+|                      | repaired again before the hold ends                         |
++----------------------+-------------------------------------------------------------+
+| run                  | the next frame of a run, or of the last run while the hold  |
+|                      | lasts, lies between the oldest unacknowledged frame and the |
+|                      | next frame number                                           |
 +----------------------+-------------------------------------------------------------+
 | deadlock             | some rule can always change the state                       |
 +----------------------+-------------------------------------------------------------+
 
-Thirteen covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded, a request frame after a lost one discarded, a reply frame taken ahead of a gap, a tag answered ahead of a gap released once the gap fills, a repair sent, a repair cancelled by a later acknowledgement, a ``nak`` repeated for an open gap, and a second reply discarded after a retrain.
+Seventeen covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded, a request frame after a lost one discarded, a reply frame taken ahead of a gap, a tag answered ahead of a gap released once the gap fills, a repair sent, a repair run of two frames, a repair suppressed by the hold, a lost repair repaired again, a run cancelled by a later acknowledgement, a run shortened by an acknowledgement, a ``nak`` and gap queued again after ``NAK_AGAIN``, and a second reply discarded after a retrain. No configuration reaches the shortened run, as explained under the link rules.
+
+The model compares a run's next frame with an acknowledgement by their distances from the oldest unacknowledged frame, and the RTL in 8 bits, as 0 to 15 frames ahead of the frame after the acknowledgement or 1 to 16 behind it. The run check keeps the run's next frame inside the window, so the two comparisons agree.
 
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 | Run               | Tags  | Sequence  | Wire      | Retrains   | Faults   | States |
 |                   |       | modulus,  | depth     |            |          |        |
 |                   |       | window    |           |            |          |        |
 +===================+=======+===========+===========+============+==========+========+
-| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 3.7 M  |
+| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 2.5 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_retrains`` | 1     | 4, 2      | 2         | 2          | 0        | 1.1 M  |
+| ``link_retrains`` | 1     | 4, 2      | 2         | 2          | 0        | 0.3 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 0.5 M  |
+| ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 0.1 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 10.8 M |
+| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 6.0 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_gaps``     | 2     | 4, 2      | 1         | 1          | 1        | 12.2 M |
+| ``link_gaps``     | 2     | 4, 2      | 1         | 1          | 1        | 7.6 M  |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| ``link_rework``   | 3     | 6, 3      | 1         | 0          | 2        | 3.3 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 
-The state counts are those of run ``model-link-repair``. A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, in either direction, so only ``link_naks`` and ``link_gaps`` reach the cases of a gap. ``link_gaps`` adds the retrain and limits the host to three requests in all. Without the limit it did not finish within the time limit (31.8 M states after 300 s in run ``model-link-repair``), so ``link_naks`` stands for unbounded traffic and ``link_gaps`` for a gap that a retrain interrupts.
+The state counts are those of run ``model-link-rework``. A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, in either direction, so only ``link_naks``, ``link_gaps`` and ``link_rework`` reach the cases of a gap. A repair needs a fault, because the host ignores a repeated reply frame, so ``link_retrains`` and ``link_tags`` send none. ``link_gaps`` adds the retrain and limits the host to three requests in all. Without the limit it did not finish within the time limit (31.8 M states after 300 s in run ``model-link-repair``), so ``link_naks`` stands for unbounded traffic and ``link_gaps`` for a gap that a retrain interrupts.
+
+``link_rework`` is the smallest size at which two missing reply frames are followed by a frame held ahead of them, so that a ``nak`` names a run of two and a repair can be lost behind another loss. It has three tags and a window of three, and the host sends three requests in all. Its two faults hit reply frames only, data or idle, and the receive side's acknowledgement crosses at once. With a window of four and four requests it did not finish within the time limit (over 13 M states after 300 s with faults on data frames only), nor with a window of three and the acknowledgement lag (17.4 M states in 265 s with faults on data frames only, too close to the limit to keep).
 
 Link rules
 ~~~~~~~~~~
 
 The sequence numbers of both directions, the replay buffers and the outstanding-tag map are cleared only at configuration. No domain reset and no retrain clears them, and sequence numbers start at zero only after configuration. If the map is cleared by a transmit reset, a request whose frame was already acknowledged to the host is never answered. If the sequence numbers restart when a direction locks, the host resends a frame that the device had already accepted and the request is taken twice.
 
-The receive side puts the header of every good frame of the current epoch into the ordered queue, even when it discards the frame's payload for its sequence number or for lack of room. A frame's acknowledgement goes into the queue ahead of the frame's tags, and the transmit side applies the entries in queue order. Each entry carries its frame's epoch.
+The receive side uses the header of every good frame of the current epoch, even when it discards the frame's payload for its sequence number or for lack of room, and queues it when it changes, as described below. A frame's acknowledgement goes into the queue ahead of the frame's tags, and the transmit side applies the entries in queue order. Each entry carries its frame's epoch.
 
 A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame. Every resent frame carries the current acknowledgement, nak and epoch in its header. The transmit side sends idle frames but no data frame until its exchange. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. The transmit side applies it, clearing the tags of the acknowledged reply frames, then discards every unacknowledged reply frame, continues numbering from the acknowledged frame, and owes an error reply with a zero result to every tag still in the map. The host discards any reply frame of another epoch, and the framer drops any reply of an older epoch.
 
 The receive side accepts a data frame of a new epoch only once no request of an older epoch remains in the core. With four epoch bits this keeps at most two epochs in the core, so the epoch never returns to a value that a request in the core or an entry in the ordered queue still carries. The model's epoch has one bit, so it also holds the end of a retrain until no such request or entry is left.
 
-Request frames are rewound: on ``nak`` the host resends every unacknowledged request frame from the oldest. Reply frames are repaired. The host takes a good reply frame of the current epoch whose number lies 1 to W - 1 ahead of the expected one, for a window of W, and records its number. Its acknowledgement stays cumulative and moves over the recorded numbers once the gap before them fills. It sets ``nak`` when it discards a reply frame or takes one ahead, once per expected number and epoch, and sets it again while a gap stays open after longer than a repair's round trip. The transmit side applies the acknowledgement of a ``nak`` first, and if a frame is then still unacknowledged and no exchange is awaited, it resends its oldest unacknowledged frame once, ahead of any other frame and without moving its send pointer. An acknowledgement of a new frame cancels a repair that has not been sent. The replay timeout still resends every unacknowledged reply frame from the oldest. A ``nak`` in a request header that finds the ordered queue full goes out with the next acknowledgement queued, as the receive side's pending acknowledgement does in the RTL.
+Request frames are rewound. The device sets ``nak`` at the first discarded request frame after an accepted one and keeps it in every reply header until it accepts a frame again, and the host resends every unacknowledged request frame from the oldest once per acknowledgement and epoch that arrives with ``nak``. The model sets the device's ``nak`` together with the receive side's current acknowledgement, as the RTL's NAK note carries both.
 
-The map is cleared by the cumulative acknowledgement only, so a tag answered in a frame ahead of a gap stays in the map until the gap fills, and the host keeps the tag back until then. If a retrain comes first, the exchange answers the tag again with status error, and the host discards that second reply and keeps the tag back until the cumulative acknowledgement covers the error reply's frame. At the epoch change the host forgets the numbers it recorded, because the device numbers on from the exchange's acknowledgement. Five seeded bugs break these rules. A host that frees such a tag at once reuses it while it is still in the map (``tag set twice in the map``). A repair of the newest frame instead of the oldest, and a host that sets no ``nak`` for a frame taken ahead, each leave the gap to the device's replay timeout (``the device timed out on a loss that the host had seen``). A host that takes the error reply after a retrain counts it as a second reply (``second reply for one request``), and a host that keeps its recorded numbers across the epoch change moves its acknowledgement over a number that the device has not sent yet (``ack outside the window``).
+Reply frames are repaired. The host takes a good reply frame of the current epoch whose number lies 1 to W - 1 ahead of the expected one, for a window of W, and records its number. It ignores a frame behind the expected one and one it already holds. Its acknowledgement stays cumulative and moves over the recorded numbers once the gap before them fills. A gap is open while the host holds a frame, and after a discarded reply frame until a newer frame arrives or an idle frame carries the expected number with nothing held. While a gap is open every request header carries ``nak`` and a gap field that names the missing frames from the expected one up to the first frame held, or the expected frame alone when none is held.
+
+The receive side queues a header's acknowledgement, ``nak`` and gap as one note when they differ from those it queued last, and queues a repeated ``nak`` and gap again only after ``NAK_AGAIN``. While the ordered queue is full a newer header replaces the waiting note whole. The transmit side applies the acknowledgement first. On a ``nak``, if no exchange is awaited, it sends the named frames as a run, back to back, ahead of any other frame and without moving its send pointer. While the hold after its last repair lasts, the run resumes at the last run's next frame when that lies at or after the frame following the acknowledgement, and the named frames before it are skipped. Otherwise the run starts at the frame after the acknowledgement. An acknowledgement without ``nak`` past the run's next frame moves the run up to the new base and shortens it, and ends it once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when a retrain stops framing. The replay timeout still resends every unacknowledged reply frame from the oldest.
+
+The shortened run is never reached. An acknowledgement without ``nak`` comes from a host whose gap is closed, and such a host has taken every frame up to the held frame that ended the named run, so its acknowledgement covers the whole run. In the RTL the shortening branch therefore only ends runs, as long as the host keeps its contract, and a ``nak`` whose acknowledgement passes the run's next frame starts a new run from its own gap field.
+
+The hold is not counted in cycles. It starts at every repair and ends in a step of its own, which the model allows once the last repair has reached the host or been lost and the transmit side has applied every request header that the host sent before then. This is the bound that the specification argues for ``REPAIR_HOLD``. The model admits every later end, until a timeout, the exchange or a retrain clears the hold, and no earlier one. A frame that the host has taken from a repair is not repaired again before the hold ends, which the hold check confirms, and a repair that was lost is sent again at the first ``nak`` applied after the hold. The ``NAK_AGAIN`` period is also a step of its own, allowed at any time after a ``nak`` was queued.
+
+The map is cleared by the cumulative acknowledgement only, so a tag answered in a frame ahead of a gap stays in the map until the gap fills, and the host keeps the tag back until then. If a retrain comes first, the exchange answers the tag again with status error, and the host discards that second reply and keeps the tag back until the cumulative acknowledgement covers the error reply's frame. At the epoch change the host forgets the numbers it recorded and closes its gap, because the device numbers on from the exchange's acknowledgement. Five seeded bugs break these rules. A host that frees such a tag at once reuses it while it is still in the map (``tag set twice in the map``). A run that starts at the newest frame instead of the frame after the acknowledgement, and a host that sets no ``nak`` while it holds a frame ahead, each leave the gap to the device's replay timeout (``the device timed out on a loss that the host had seen``). A host that takes the error reply after a retrain counts it as a second reply (``second reply for one request``), and a host that keeps its recorded numbers across the epoch change moves its acknowledgement over a number that the device has not sent yet (``ack outside the window``).
+
+Four more seeded bugs break the repair run. A run that resumes at the last run's next frame after the hold has ended never sends a lost repair again (``the device timed out on a loss that the host had seen``). Without the skip of the hold, a ``nak`` sent before the host took a repair has that frame sent again (``frame repaired again after the host took its repair``), which costs only a frame but is what the hold exists to prevent. A host that takes a frame it already holds answers its tags twice (``second reply for one request``). A run whose next frame is not moved up when an acknowledgement passes it leaves the window (``the run's next frame lies in the window``), and in the RTL its live flag would then end the run, which the next ``nak`` starts again.
 
 An acknowledgement outside the window from the oldest unacknowledged frame minus one to the newest sent frame is a protocol error. A window smaller than the sequence modulus (16 of 256) keeps it from happening.
 
-The receive side sets nak for the first discarded request frame after an accepted one, unless that frame is a duplicate, which is a good frame whose number lies 1 to W behind the expected one for a window of W. A duplicate neither sets nak nor uses up the nak of a later discard. A frame arrives between W behind and W - 1 ahead of the expected number, so the rule needs a modulus of at least twice the window, and the model runs at a modulus of 4 for its window of 2. At a modulus of 3 a frame one ahead of the expected number reads as two behind and is taken for a duplicate. Without a nak for a frame after a lost one, or with a duplicate that uses up the nak, the lost frame waits for the host's timeout. Each of these three is a seeded bug. The earlier rule, which also set nak for a duplicate, breaks no check, because a nak only adds resends. Its cost is in the rate, which the simulations measure.
+The receive side sets nak for the first discarded request frame after an accepted one, unless that frame is a duplicate, which is a good frame whose number lies 1 to W behind the expected one for a window of W. A duplicate neither sets nak nor uses up the nak of a later discard. A frame arrives between W behind and W - 1 ahead of the expected number, so the rule needs a modulus of at least twice the window, and the model runs at a modulus of 4 for a window of 2 and of 6 for a window of 3. At a modulus of 3 a frame one ahead of the expected number reads as two behind and is taken for a duplicate. Without a nak for a frame after a lost one, or with a duplicate that uses up the nak, the lost frame waits for the host's timeout. Each of these three is a seeded bug. The earlier rule, which also set nak for a duplicate, breaks no check, because a nak only adds resends. Its cost is in the rate, which the simulations measure.
 
 Link model limits
 ~~~~~~~~~~~~~~~~~
 
-Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the nak's part of it. It counts a timeout as needed only when the end that times out has nothing left to send and no ``nak`` is on its way to it, nor a repair waiting at the device, and only for the first loss of each expected frame, because a second loss of the same frame waits for the timeout or the repeated ``nak`` by design. The host's repeated ``nak`` is taken only while both wires are empty and no ``nak`` or repair is on its way, which models its 96 word cycles against a repair's round trip. The model's host sets ``nak`` for every discarded reply frame, a duplicate included, as the specification states, while the testbench host sets none for a reply frame behind the expected one. A copy of the model with the testbench host's rule kept every check in ``link_naks`` and ``link_gaps`` (4.1 M and 6.0 M states), and there the repeated ``nak`` is never reached, because with one fault it is needed only after a duplicate has used up the ``nak`` of the expected number (run ``model-link-repair``). The rate cost of naks for duplicate reply frames is not modelled. With a window of two a gap holds one frame and at most one frame is taken ahead, so a second gap behind the first and a repair of more than one frame are not reached. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, with a window of two and a fault but no retrain, and with both but no more than three requests. Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip, and the host's timeout also waits for a nak that the device has still to send. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one or two tags instead of 144 outstanding, a window of two instead of 16, one reply per frame instead of 22).
+Liveness is not checked, because rumur's liveness proof was far too slow at these sizes. Deadlock detection and the custodian invariant stand in for it, and they do not exclude a livelock in which a request is held forever. The loss check is a bounded stand-in for the ``nak``'s part of it. At the host it counts a timeout as needed only when the host has nothing left to send and no ``nak`` that would rewind it is on its way, and only for a loss the device saw before its ``nak`` last rewound the host. At the device it counts a timeout as needed only when the transmit side applied the header that the host sends for its present gap after the hold had ended, and has sent no repair of the expected frame since. A timeout in any other state is allowed and counts as nothing.
+
+Idle frames and timeouts are taken only while both wires are empty, which models a timeout longer than the round trip. The host's idle frames are also taken while reply frames are on their way if its gap is open, so that its ``nak`` can cross a repair. The hold and the ``NAK_AGAIN`` period are steps without a length, as described under the link rules, so a hold too short for the round trip is outside the model, and a hold that restarted at every suppressed ``nak`` could not be told from the correct one. A run is at most two frames long in ``link_rework`` and one frame in the other configurations, so the gap field's limit of 8 frames and a second gap behind the first, which needs a window of four, are not reached. ``link_rework`` has no retrain, faults on reply frames only, no acknowledgement lag and three requests in all, so a repair run interrupted by a retrain is checked only at a window of two in ``link_gaps``. In ``link_naks`` duplicates come from the host's timeouts and rewinds, as it has no retrain, so a duplicate after a retrain followed by a loss, the case of the simulations, is checked only in the link unit testbench. Two tags were checked with a window of one and a retrain but no fault, with a window of two and a fault but no retrain, and with both but no more than three requests.
+
+Whether the hold, ``NAK_AGAIN`` and the repeated ``nak`` in every header cost reply rate is a question the model cannot answer. Frames of an older epoch arriving after a retrain are an error in the model rather than a handled case, and the way both ends agree on the new epoch is taken as given. Counts are far below those of the device (one to three tags instead of 144 outstanding, a window of two or three instead of 16, one reply per frame instead of 22).
 
 Link testbench cases
 ~~~~~~~~~~~~~~~~~~~~
