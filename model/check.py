@@ -32,7 +32,7 @@ DEC = r"(\d+)"
 HEX = r"([0-9a-fA-F]+)"
 TIME = r"(\d+(?:\.\d+)?)"
 SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "latency_p99_ns",
-                "crc_errors_injected", "replays_seen", "sim_end_ns", "result")
+                "crc_errors_injected", "replays_seen", "reply_errors_retrained", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
 OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers")
@@ -543,8 +543,14 @@ def check_summary(log, lookups, reply_lines, injected, reply_errors, measured, r
     if values["crc_errors_injected"] != injected:
         report.error(f"summary.txt: crc_errors_injected {values['crc_errors_injected']:g}, "
                      f"params.txt lists {injected} frames")
-    if reply_errors and values["replays_seen"] < 1:
-        report.error("summary.txt: reply frames were corrupted but the device replayed none")
+    # bad reply frames that a burst's retrain took are answered with errors, not repaired
+    retrained = values["reply_errors_retrained"]
+    if retrained > reply_errors:
+        report.error(f"summary.txt: reply_errors_retrained {retrained:g}, params.txt lists {reply_errors} "
+                     f"reply frames")
+    elif reply_errors > retrained and values["replays_seen"] < 1:
+        report.error("summary.txt: reply frames were corrupted outside a retraining burst but the device "
+                     "replayed none")
     # each logged time is rounded to the ns on its own, so the two figures can differ by 2 ns
     if measured and abs(values["latency_max_ns"] - measured["latency_max_ns"]) > 2.0:
         report.error(f"summary.txt: latency_max_ns {values['latency_max_ns']:g}, "
@@ -553,7 +559,8 @@ def check_summary(log, lookups, reply_lines, injected, reply_errors, measured, r
         report.error(f"summary.txt: sim_end_ns {values['sim_end_ns']:g} is before the last reply")
     report.figure("testbench rate M/s", summary["rate_mlps"])
     report.figure("testbench latency max / p99 ns", f"{summary['latency_max_ns']} / {summary['latency_p99_ns']}")
-    report.figure("crc errors injected / replays seen", f"{summary['crc_errors_injected']} / {summary['replays_seen']}")
+    report.figure("crc errors injected / replays seen / reply errors retrained",
+                  f"{summary['crc_errors_injected']} / {summary['replays_seen']} / {summary['reply_errors_retrained']}")
 
 
 def main(argv):

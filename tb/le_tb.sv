@@ -391,6 +391,7 @@ module le_tb #(
       $fdisplay(fd, "latency_p99_ns %0d", host.latency_percentile_ns(0.99));
       $fdisplay(fd, "crc_errors_injected %0d", host.link.injected_tx + host.link.injected_rx);
       $fdisplay(fd, "replays_seen %0d", host.link.replays_seen + host.link.filled_in_order);
+      $fdisplay(fd, "reply_errors_retrained %0d", host.link.injected_retrained);
       $fdisplay(fd, "sim_end_ns %0d", longint'($ceil($realtime / 1000.0)));
       $fdisplay(fd, "result %s", pass ? "pass" : "fail");
       $fclose(fd);

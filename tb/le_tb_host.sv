@@ -173,7 +173,7 @@ module le_tb_host #(
     tag_busy[tag] = 0;
     if (seq >= link.expected) begin
       tag_held_frame[tag] = seq;
-      held_tags.push_back(tag);
+      held_tags.push_back(int'(tag));
     end else begin
       tag_freed[tag] = link.expected - 1;
       free_tags[free_count] = tag;

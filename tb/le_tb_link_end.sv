@@ -106,6 +106,8 @@ module le_tb_link_end #(
   bit   crc_suspect;
   int   burst_bad;
   int   burst_left;
+  int   burst_injected;
+  int   injected_retrained;
   int   reply_bursts;
   int   burst_retrains;
   int   realigned;
@@ -405,8 +407,8 @@ module le_tb_link_end #(
 
     // the key is spent even with nothing outstanding, because the nak stays set until the device
     // accepts a frame and would otherwise rewind over the next one sent
-    if (!REPAIRS && nak && nak_key != {epoch, ack}) begin
-      nak_key = {epoch, ack};
+    if (!REPAIRS && nak && nak_key != int'({epoch, ack})) begin
+      nak_key = int'({epoch, ack});
       if (next_new != base) begin
         resend = base;
         timer = 0;
@@ -419,24 +421,29 @@ module le_tb_link_end #(
   // burst_limit bad frames, data or idle, among the BURST_FRAMES counted from the first bad one
   // retrain this receiver, as the device's do; the count starts afresh with the frames after
   // every lock, so a burst that outlasts its retrain retrains the link again
-  task automatic count_frame(input bit bad);
+  // the injected frames of a burst that retrains are answered by the retrain, not by a repair
+  task automatic count_frame(input bit bad, input bit injected);
     if (burst_left > 0) begin
       burst_left--;
       burst_bad += int'(bad);
+      burst_injected += int'(injected);
     end else if (bad) begin
       burst_left = BURST_FRAMES - 1;
       burst_bad = 1;
+      burst_injected = int'(injected);
     end
     if (bad && burst_limit > 0 && burst_bad == burst_limit) begin
       relock_request = 1;
       burst_retrains++;
+      injected_retrained += burst_injected;
       burst_left = 0;
       burst_bad = 0;
+      burst_injected = 0;
     end
   endtask
 
-  task automatic bad_frame();
-    count_frame(1);
+  task automatic bad_frame(input bit injected);
+    count_frame(1, injected);
     discard();
   endtask
 
@@ -498,6 +505,7 @@ module le_tb_link_end #(
       rx_pos = 0;
       burst_left = 0;
       burst_bad = 0;
+      burst_injected = 0;
     end
 
     // a frame with a bad CRC that training follows at once was cut short by a retrain
@@ -546,7 +554,7 @@ module le_tb_link_end #(
     if ((data ? rx_frame[31:0] : rx_frame[895:864]) != link_crc(rx_frame, data ? 928 : 64)) begin
       bad_crc++;
       crc_suspect = bad_crc_fatal;
-      bad_frame();
+      bad_frame(0);
       return;
     end
     if (data) begin
@@ -555,12 +563,12 @@ module le_tb_link_end #(
           reply_bursts++;
         rx_data_index++;
         injected_rx++;
-        bad_frame();
+        bad_frame(1);
         return;
       end
       rx_data_index++;
     end
-    count_frame(0);
+    count_frame(0, 0);
 
     if ((HOLDS || !head[4]) && head[7:5] != 0 || !data && rx_frame[927:896] != 0)
       fail(name, $sformatf("reserved header or idle bits set (%h)", rx_frame[959:896]));
@@ -600,7 +608,7 @@ module le_tb_link_end #(
           got = 1;
         end
       end else if (HOLDS ? 8'(8'(expected) - head[23:16]) > 8'(WINDOW)
-                         : 8'(8'(expected) - head[23:16] - 1) >= 8'(WINDOW))
+                         : 8'(8'(expected) - head[23:16] - 8'd1) >= 8'(WINDOW))
         discard();
       return;
     end

@@ -402,7 +402,7 @@ def write_log(folder, params, replies, outcomes, table, summary=None, windows=()
     latencies = [reply[5] - reply[4] for reply in replies]
     values = {"lookups_sent": len(replies), "replies": len(replies), "rate_mlps": params["rate_mlps"],
               "latency_max_ns": f"{max(latencies):.1f}", "latency_p99_ns": f"{max(latencies):.1f}",
-              "crc_errors_injected": injected, "replays_seen": injected,
+              "crc_errors_injected": injected, "replays_seen": injected, "reply_errors_retrained": 0,
               "sim_end_ns": f"{max(reply[5] for reply in replies) + 100:.1f}", "result": "pass"}
     values.update(summary or {})
     write_lines(folder, "summary.txt", (f"{name} {value}" for name, value in values.items()))

@@ -387,22 +387,27 @@ def test_covers(keys, code, tmp_path, covers, replies, passes):
         assert_fails(scenario, log)
 
 
-# a lost reply frame must be received again, out of order or into the host's open gap
-@pytest.mark.parametrize("lost, received_again, passes", [
-    ("none", 0, True),
-    ("3", 1, True),
-    ("3", 0, False),
+# a lost reply frame must be received again, out of order or into the host's open gap, unless a
+# burst's retrain took it
+@pytest.mark.parametrize("lost, received_again, retrained, message", [
+    ("none", 0, 0, None),
+    ("3", 1, 0, None),
+    ("3", 0, 0, "device replayed none"),
+    ("3", 0, 1, None),
+    ("3,4", 0, 1, "device replayed none"),
+    ("3", 0, 2, "reply_errors_retrained 2"),
 ])
-def test_reply_frame_received_again(keys, code, tmp_path, lost, received_again, passes):
+def test_reply_frame_received_again(keys, code, tmp_path, lost, received_again, retrained, message):
     table = ref.ReferenceTable(IMAGE, code)
     key = keys["lone"]
     table.insert(key, 0x4321)
     scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
     ref.write_scenario(scenario, table, [(1, key)], [], {"reply_crc_error_frames": lost})
     params = dict(ref.read_lines(scenario, "params.txt"))
-    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table, summary={"replays_seen": received_again})
+    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table,
+                  summary={"replays_seen": received_again, "reply_errors_retrained": retrained})
     run = check(scenario, log)
-    if passes:
+    if message is None:
         assert run.returncode == 0 and "PASS" in run.stdout, run.stdout + run.stderr
     else:
-        assert run.returncode != 0 and "device replayed none" in run.stdout, run.stdout
+        assert run.returncode != 0 and message in run.stdout, run.stdout

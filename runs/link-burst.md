@@ -45,3 +45,16 @@ The round trip of a reply repair in flow-crc-burst-reply was 500.0 ns from the l
 Both crc-burst-reply scenarios now fail only `model/check.py`'s rule that corrupted reply frames must show at least one replay, and both are listed in `tests/cases/resets.known`. Every bad reply frame lies inside one of the two bursts, and the two repairs the device sent (its resent counter reads 2) were among the bad frames, so the host sees none. The rule was left as it is. It fails any scenario whose bad reply frames all lie inside bursts, unless a repair happens to arrive with a good CRC before a burst completes, because a retrain discards the unacknowledged frames instead of replaying them. Every other scenario of `sim-resets` and `sim-ci`, the stand-in's planted faults, `link-exchange`, `tagmap-unit`, `lint` and `tb-icarus` passed. `tb-lint` fails on five WIDTHEXPAND warnings in lines this change does not touch, and 76081ae gives the same five.
 
 Not run: the release set, `make test`'s other targets, synthesis and place and route (no RTL changed). The link protocol model takes a retrain as a free event, has no burst count and was not changed. The rule's restart at lock was checked only in the two crc-burst-reply scenarios and the spaced case above.
+
+## Replay rule
+
+The rule that corrupted reply frames must show a replay was wrong for frames that a burst's retrain takes, because a retrain answers their tags with errors and never resends them. The testbench host now counts, for every burst that retrains it, the injected frames inside that burst, and writes the total to `summary.txt` as `reply_errors_retrained`. `model/check.py` requires a replay only when more reply frames were injected than bursts took, and fails a count larger than the injected frames. Its unit test covers both cases and a frame taken by a burst, and fails on a log that claims more retrained frames than were injected and on one with a frame outside a burst and no replay.
+
+`make -j8 sim-resets` at commit 3510b3e with this change (working tree, committed after the run): all 43 scenarios pass and `tests/cases/resets.known` is empty. `make sim-ci tb-icarus tb-lint pytest` passed as well.
+
+```
+reset and retrain windows: crc_reply 36650-61075, crc_reply 62166-86025
+crc errors injected / replays seen / reply errors retrained: 8 / 0 / 8
+l2-crc-burst-reply: PASS
+flow-crc-burst-reply: PASS
+```
