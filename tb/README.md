@@ -68,7 +68,7 @@ Sequence numbers run on across a retrain in both directions. When the device's t
 
 ## Injected CRC errors
 
-`crc_error_frames` counts every request data frame the host transmits, resends included, from zero. The host inverts frame bit 500 after the CRC is computed. `reply_crc_error_frames` counts every reply data frame that arrives with a good CRC, from zero, and the host discards the listed ones as if their CRC were bad. `crc_errors_injected` in the summary is the number of frames actually corrupted in both directions. `replays_seen` counts the reply frames that the device sent again and the host received: a reply frame whose sequence number does not advance on the one before, and a reply frame taken in order while a gap was open with nothing held, which is how the repair of the newest lost frame arrives.
+`crc_error_frames` counts every request data frame the host transmits, resends included, from zero. The host inverts frame bit 500 after the CRC is computed. `reply_crc_error_frames` counts every reply data frame that arrives with a good CRC, from zero, and the host discards the listed ones as if their CRC were bad. `crc_errors_injected` in the summary is the number of frames actually corrupted in both directions. `replays_seen` counts the reply frames that the device sent again and the host received: a reply frame whose sequence number does not advance on the one before, and a reply frame taken in order while a gap was open with nothing held, which is how the repair of the newest lost frame arrives. `reply_errors_retrained` counts the listed reply frames that fell inside a burst that retrained the host, whose tags the retrain answers with errors instead of a resend.
 
 ## Resets and retrains
 
