@@ -163,7 +163,11 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The dispatch's admission registers the pop commands again before it counts them, and judges a queue popped in this cycle up to two entries fuller, because a head store's pop command crossed the grant block into the room test in one cycle.
 - The route keeps ``single`` for GATHER_LAG + 1 cycles after both SRAMs are usable again (R20), and the transmit framer keeps the exchange's epoch and takes no owed tag while an exchange is due (R21, R23).
 - A lost reply frame is repaired by resending only the frames that the host's ``nak`` names in header bits 7:5, instead of by a rewind; the host takes reply frames ahead of a gap and reuses their tags only once its cumulative acknowledgement covers them. This change to the link rule came after the fourth review. It is checked by the top-level scenarios (run ``sim-resets``), and by the link model at a window of two, where a named gap is one frame (run ``model-link-repair``). The link unit testbench's host neither takes a frame ahead of a gap nor names one. The transmit framer testbench's ``+repair`` cases and four top-level scenarios written from the review's cases failed on the RTL of commit 34c38dc (run ``link-repair-tests``).
-- A review of the reply repair found that two adjacent lost reply frames missed 2 us because the second ``nak`` sent the first frame again and a new frame went between the run's frames, that a reply frame lost with the device's ``nak`` left the host to its replay timeout, that an acknowledgement of part of a named run cancelled the whole run, that a repair could carry a number acknowledged a cycle before, that the receive framer could pair an older gap with a newer acknowledgement, and that the documents and the testbench host described other rules than the RTL. The repair now skips the frames it repaired within the last 64 cycles and sends a run back to back, the host names an open gap in every header and the receive framer queues a repeated ``nak`` every 16 cycles, the device keeps ``nak`` set until it accepts a frame and the host rewinds once per acknowledgement, an acknowledgement shortens a run rather than ending it, no repair starts in the cycle an acknowledgement is applied, and a header's acknowledgement and gap are queued together. Two adjacent lost reply frames now reach 1,710 ns instead of 2,044 ns, and a lost device ``nak`` 1,810 ns instead of 6,044 ns. A lost repair (2,210 ns) and a request frame and the reply frame of its requests both lost (2,143 ns) still miss the bound, and flow-crc-burst-reply is a known failure again (runs ``link-repair``, ``sim-resets``). This change has had no independent review yet.
+- A review of the reply repair found that two adjacent lost reply frames missed 2 us because the second ``nak`` sent the first frame again and a new frame went between the run's frames, that a reply frame lost with the device's ``nak`` left the host to its replay timeout, that an acknowledgement of part of a named run cancelled the whole run, that a repair could carry a number acknowledged a cycle before, that the receive framer could pair an older gap with a newer acknowledgement, and that the documents and the testbench host described other rules than the RTL. The repair now skips the frames it repaired within the last 64 cycles and sends a run back to back, the host names an open gap in every header and the receive framer queues a repeated ``nak`` every 16 cycles, the device keeps ``nak`` set until it accepts a frame and the host rewinds once per acknowledgement, an acknowledgement shortens a run rather than ending it, no repair starts in the cycle an acknowledgement is applied, and a header's acknowledgement and gap are queued together. Two adjacent lost reply frames now reach 1,710 ns instead of 2,044 ns, and a lost device ``nak`` 1,810 ns instead of 6,044 ns. A lost repair (2,210 ns) and a request frame and the reply frame of its requests both lost (2,143 ns) still miss the bound, and flow-crc-burst-reply was a known failure again (runs ``link-repair``, ``sim-resets``). The independent review of this change is the next entry.
+- An independent review of the reworked repair found that when the two newest reply frames sent were lost, the repair of the first closed the host's gap and the second waited for the replay timeout (5,943 ns). With nothing held, an idle frame numbered 1 to 15 ahead of the expected one now opens the gap, and the new scenarios of both images with the two newest frames lost reach 1,760 ns. The review also found that the specification's latency table gave single runs rather than bounds, that the hold rule was worded otherwise than it is built, that the testbench host lagged its ``ack`` while a gap was open and kept a ``nak``'s key unspent with nothing outstanding, that the replay check missed repairs arriving in order, and that the models document misquoted the specification. These are fixed in the testbench host, the checker and the documents, and the RTL is unchanged (runs ``review-repair-rework``, ``link-host-rules``). By the rules, one lost reply frame is bounded by about 1,860 ns and a lost repair by about 2.83 us.
+- The testbench host retrains on 4 bad reply frames among 16, data or idle, with its count restarted at every lock, as the device's receive framer does and as the interface document now requires of a host. It had counted bad frames in a row across retrains, so the four bad frames that each crc-burst-reply scenario leaves after its first retrain were repaired, and a reply of flow-crc-burst-reply waited 2,043 ns behind the repairs. The tags of bad reply frames inside a burst that retrains are answered by the retrain, so the replay check asks no resend for them (run ``link-burst``).
+- The link model follows the reworked repair, with a configuration of three tags, a window of three and two faults on reply frames, which reaches a run of two frames, a repair held back by the hold and a lost repair repaired again. It found no fault in the design. Its host lacks the idle-frame gap rule above, and its loss check allows the timeout of that case (run ``model-link-rework``).
+- The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``). The pass has had no review of its own.
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -677,15 +677,15 @@ A gap is open while the host holds frames ahead of the expected one, or after a 
 
 The receive side puts the header's ``ack``, ``nak`` and ``gap`` into one ACK note, the gap in the tag field, which an acknowledgement does not use. A newer header replaces a waiting ACK note whole, so a gap is never applied to an acknowledgement other than its own. A header that repeats the ``nak`` and ``gap`` of the last one queued is queued again only after 16 ``rx_clk`` cycles (``NAK_AGAIN``). Every request header of an open gap would otherwise add an ACK note, and in a first version the note queue filled, refused a request frame for room and rewound the host (run ``link-repair``).
 
-The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named. The hold flag (``repair_recent``) is high for the 64 cycles (``REPAIR_HOLD``, 533 ns) that follow the cycle in which a repair starts, so a ``nak`` applied 1 to 64 cycles after the start of the last repair is under the hold. Under the hold, if ``repair_seq`` lies 0 to 15 frames past the first frame named, the run resumes there and skips every named frame below it, because those repairs are still on their way to the host, or the naming headers crossed them. An early frame of a long run is therefore skipped for as long as later frames of the run keep starting within the hold. Otherwise the run starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
+The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named. The hold flag (``repair_recent``) is high for the 64 cycles (``REPAIR_HOLD``, 533 ns) that follow the cycle in which a repair starts, so a ``nak`` applied 1 to 64 cycles after the start of the last repair is under the hold. Under the hold, if ``repair_seq`` lies 0 to 15 frames past the first frame named, the run resumes there and skips every named frame below it, because those repairs are still on their way to the host, or the naming headers crossed them. An early frame of a long run is therefore skipped for as long as later frames of the run keep starting within the hold. Otherwise the run starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A host that keeps the contract sends such an acknowledgement only with ``nak`` clear once it holds every frame up to the end of the named run, so in the link model this branch only ever ends runs (run ``model-link-rework``). ``repair_seq`` always lies between the base and the next new frame number, which is what lets the 8-bit compares of 0 to 15 frames ahead and 1 to 16 behind decide the resume. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. A ``nak`` that names a frame not yet sent asks for nothing either and leaves the host's gap open, so if that frame is then lost its repair waits for the ``nak`` to be queued again after ``NAK_AGAIN``. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
 
-The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore sent twice only when its naming headers are delayed by more than 133 ns beyond those runs, and a lost repair is sent again at the first ``nak`` after the hold.
+The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore sent twice only when its naming headers are delayed by more than 133 ns beyond those runs, and a lost repair is sent again at the first ``nak`` after the hold. The hold's length rests on these runs and not on a derived bound, and the link model takes it as a step without a length.
 
 The tag map is cleared by the cumulative acknowledgement, as before. A tag answered in a frame ahead of the gap therefore stays in the map until the gap is filled, and the host must not reuse it before then. If a retrain comes first, the exchange answers that tag once more with status error, and the host discards that second reply. The device numbers on from the exchange's acknowledgement, so the host forgets the numbers it held when the epoch changes. Request frames are still rewound, because the receive FIFO takes requests in order.
 
 The rule costs a fourth frame kind and, in the transmit framer, four flags (``repair_due``, ``repair_live``, ``repair_recent`` and ``ack_near``, which marks the two cycles after an acknowledgement's compare), the run's 8-bit number and 4-bit count, a 7-bit hold counter and the 8-bit ``ack_resume``. The receive framer keeps the last ``nak`` and ``gap`` queued and a 4-bit counter. The host keeps a record of 15 frame numbers and of the tags answered ahead of a gap, and discards the second reply after a retrain.
 
-The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair costs one frame, and only the replies of the lost frame wait for its round trip. The 2 us bound holds as follows, at 120 M/s L2 with the scenarios' fault budget of at most two bad frames per direction (run ``link-repair``).
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair costs one frame, and only the replies of the lost frame wait for its round trip. The table gives the worst latency seen in the scenarios at 120 M/s L2, with the fault budget of at most two bad frames per direction (runs ``link-repair``, ``link-host-rules``).
 
 +-------------------------------+----------------------------------------------------------+----------+
 | Case                          | Recovery                                                 | Worst    |
@@ -704,13 +704,18 @@ The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M
 | the host's ``nak`` lost on a  | the next request header carries it                       | 1,710 ns |
 | bad request frame             |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
+| the two newest frames sent    | an idle frame numbered past the repair opens the gap     | 1,760 ns |
+| lost                          | again                                                    |          |
++-------------------------------+----------------------------------------------------------+----------+
 | lost repair                   | sent again at the first ``nak`` after the hold           | 2,210 ns |
 +-------------------------------+----------------------------------------------------------+----------+
 | one request frame and the     | a request rewind and a reply repair in series            | 2,143 ns |
 | reply frame of its requests   |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
 
-The last two cases miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip. A host that reported a lost repair would save the rest of the hold but not that round trip, so a lost repair would still take about 2,040 ns, the 1,543 ns of one lost frame and 500 ns more.
+These figures are the worst of single runs, not bounds. From the rules, a reply whose frame is lost waits at most about 735 ns longer than without the fault: up to 83 ns for the host's next request header, about 253 ns until its ``nak`` is applied (the 83 ns frame, the receive pipeline, the note queue and the acknowledgement's compare and apply), up to 183 ns until the reply frame being sent and the idle frame after an acknowledgement have left, and 216 ns from the repair's start to the host. With 1,127 ns without a fault, one lost reply frame is therefore bounded by about 1,860 ns, and at 100 ppm a run reached 1,749 ns (run ``review-repair-rework``). A lost repair adds the hold, a repeated ``nak`` after ``NAK_AGAIN`` and a second repair, about 2.83 us in all, and a run reached 2,582 ns.
+
+The lost repair and the request frame lost with its replies' frame miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip. A host that reported a lost repair would save the rest of the hold but not that round trip, so a lost repair would still take about 2,040 ns, the 1,543 ns of one lost frame and 500 ns more.
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
