@@ -623,7 +623,7 @@ It prints the worst slack of every clock pair, its edge gap and the number of pa
 
 On L2 seeds 1 and 2 and flow seed 1 (RTL of commit 9cc6db7), every pair of related clocks passes except where a register drives the DIB inputs of a 36-bit block RAM beside it. Those 33 to 41 paths per route, in the banks and once in the receive FIFO, miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns. Every other path has at least 0.392 ns before the margin (run ``hold``). A later flow route (seed 2) also failed on mgmt_clk by 0.006 ns, from a write address flop of the register store into its LUT RAM, whose WAD inputs hold for up to 0.320 ns (run ``hold-figures``).
 
-The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. The pass cannot move a flop fed through DI from the LUT beside it, and lists it instead. On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The images use the pre-route pass alone (``HOLD_MOVE=1``, the default of ``make pnr``), and with it every route of run ``pnr-r13`` passed the hold check, the worst slack of every clock being 0.092 ns.
+The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. The pass cannot move a flop fed through DI from the LUT beside it, and lists it instead. On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The images use the pre-route pass alone (``HOLD_MOVE=1``, the default of ``make pnr``), and with it every route of run ``pnr-r13`` passed the hold check, the worst slack of every clock being 0.092 ns. The same pass moves every flop that writes a LUT RAM with no logic between out of the tiles of the RAMs it writes, because within one tile the route to the write address takes 0.17 ns, and such a path from the register store's write address missed hold by 0.006 ns on L2 seed 1 of run ``pnr-r15``. With both moves every route of run ``pnr-r16`` passes, mgmt_clk with 0.094 ns.
 
 Link
 ----
