@@ -59,14 +59,15 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-At commit 4d58297 both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r14`), and the release set passes on the same RTL (run `sim-full-r9`, on commit 667e97a, which changes no RTL or testbench). The commits after 4d58297 change documents, the place-and-route rule's defaults (which `pnr-r14` already used) and the tests, and rework the reply repair in the transmit and receive framers (run `link-repair`), which was neither routed nor run through the release set. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 27b63de in 23 minutes, beside simulation and place-and-route runs. The commits after it change documents only.
+Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passed on the same RTL with the testbench before those host changes (run `sim-full-r9`). CI (`.ci/run`) from a fresh clone with an empty home passed at commit 27b63de in 23 minutes, beside simulation and place-and-route runs, and has not been run on the later commits.
 
 Met:
 
-- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `pnr-r14`, RTL of commit 4d58297). core_clk reaches 75.80 to 89.03 MHz (L2) and 79.53 to 84.27 MHz (flow) against 75, tx_clk 144.97 to 155.28, rx_clk 134.86 to 141.18 and sram_clk 144.78 to 152.98 MHz against 120, and mgmt_clk 125.69 to 133.71 and the SPI clock 180.51 to 195.77 MHz against 50. The worst hold slack is 0.092 ns in every clock, and the routed crossing check finds no fault on any route.
-- The shell lock holds: all 22,150 shell cells, 165 pads and 192 pin tiles are identical in all 28 pairs of the eight routes (run `pnr-r14`).
+- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `pnr-r16`, RTL of commit d6e2fa6, which no later commit changes). core_clk reaches 76.42 to 85.16 MHz (L2) and 81.08 to 84.74 MHz (flow) against 75, tx_clk 145.16 to 151.70, rx_clk 121.40 to 124.81 and sram_clk 150.13 to 166.22 MHz against 120, and mgmt_clk 118.19 to 123.46 and the SPI clock 197.51 to 201.21 MHz against 50. The worst hold slack is 0.092 ns in every clock, and the routed crossing check finds no fault on any route.
+- The shell lock holds: all 22,247 shell cells, 165 pads and 192 pin tiles are identical in all 28 pairs of the eight routes (run `pnr-r16`).
 - The release set on the RTL of the routed images (run `sim-full-r9`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate, worst 1,133 ns; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,137 ns; a million lookups of each image with 40 CRC errors in each direction and a receive, a transmit and a core reset, every lookup answered once and every reply outside the reset windows within 2 us.
-- Every domain reset alone in mid-traffic in both images (receive, transmit, core, SRAM A, SRAM B, register port), lane-lock loss on one lane and on all lanes, CRC bursts in each direction, SRAM resets held for 2 us, transmit resets at chosen notes, the protocol models' cases, a host that acknowledges late, and two adjacent lost reply frames or a lost reply frame with a lost request frame in each image: 40 of the 41 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and flow-crc-burst-reply is a listed known failure (run `link-repair-tests`, on the reworked repair). `make test` runs them all.
+- Every domain reset alone in mid-traffic in both images (receive, transmit, core, SRAM A, SRAM B, register port), lane-lock loss on one lane and on all lanes, CRC bursts in each direction, SRAM resets held for 2 us, transmit resets at chosen notes, the protocol models' cases, a host that acknowledges late, two adjacent lost reply frames, the two newest reply frames lost, or a lost reply frame with a lost request frame in each image: all 43 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact (runs `link-host-rules`, `link-burst`). `make test` runs them all.
+- The reworked reply repair had an independent review, whose seven findings are fixed in the testbench host, the checker and the documents (runs `review-repair-rework`, `link-host-rules`), and the link model follows it at a window of three with two reply faults, finding no fault in the design and catching 16 seeded bugs (run `model-link-rework`).
 - The outstanding-tag map is held in distributed RAM, one map per write port, which took the L2 image from 61,008 to 57,725 logic cells (69 %) and the flow image from 66,314 to 62,988 (75 %) (runs `pnr-r8`, `pnr-r9`). Its specification-based unit testbench passes on eight seeds and catches 18 planted faults (run `tagmap-unit`), and it runs in `make test` with the dispatch unit testbench.
 - The receive framer sets no nak for a duplicate request frame. The link model with a four-frame modulus and a two-tag configuration accepts the rule and catches three seeded bugs, and after a core reset's retrain the host saw 41 naks instead of 2,578 (run `link-naks`).
 - The route's booking check catches the reservation window shortened by one cycle, and `make mutants` catches all six rows (runs `sim-resets`, `mutants`).
@@ -76,15 +77,16 @@ Met:
 
 ## Known issues
 
-- core_clk has little margin on the locked routes: L2 seeds 2 to 4 reach 75.80 to 80.56 MHz and flow seeds 1 to 4 reach 79.53 to 84.27 MHz, against 89.03 MHz on the L2 reference, which places the shell (run `pnr-r14`). No route reaches the third above target that a unit is held to out of context. These routes are of the RTL of commit 4d58297.
+- core_clk has little margin on the locked routes: L2 seeds 2 to 4 reach 76.42 to 81.43 MHz and flow seeds 1 to 4 reach 81.08 to 84.74 MHz, against 85.16 MHz on the L2 reference, which places the shell (run `pnr-r16`). No route reaches the third above target that a unit is held to out of context.
+- rx_clk keeps 1.2 % margin on the L2 reference (121.40 MHz) and 3.4 to 4.0 % on the locked routes, against 12 to 18 % before the reply repair's rework (runs `pnr-r14`, `pnr-r16`). The worst path runs through the receive framer's drain, discard and nak logic with 5.9 ns of routing, and every route inherits the reference's placement of it through the shell lock.
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1. `FLOORPLAN=split`, the earlier floorplan, is kept as an option but no longer places (runs `pnr-r12`, `pnr-r13`).
-- Hold is met on every route of run `pnr-r14` with the pre-route move of the DIB flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The move leaves 11 flops of the receive framer's queue entry beside an EBR row, because a LUT feeds each through DI; their paths passed the check.
-- The reply repair's rework, which changes the transmit and receive framers after commit 4d58297, has not been closed. Its only routes (run `pnr-r15`) both fail. L2 seed 1, unlocked, meets every setup target (core_clk 84.44 MHz) but misses hold by 0.006 ns on one path, from a register store write-address flop into its LUT RAM. Flow seed 1 was stopped after 35 minutes in the static placer's strict legalisation. The release set passes on it with the same figures as on commit 4d58297 (run `sim-full-r9`).
-- The reply repair (resending only the frames a nak names) was reviewed once and reworked after it, and the rework has had no independent review. The Murphi link model follows the first version, which resent the oldest frame alone (run `model-link-repair`), not the rework.
-- Two double faults on one request miss the 2 us bound at 120 M/s L2: a lost repair reaches 2,210 ns, because the frame is sent again only once the 533 ns repair hold has passed, and a request frame lost together with the reply frame of its requests reaches 2,143 ns, a request rewind and a reply repair in series (run `link-repair`). Each recovery takes a round trip of about 500 ns, so neither case fits beside the 1.1 us a reply takes without a fault. flow-crc-burst-reply, whose burst leaves four bad reply frames after its retrain, one of them a repair, fails for the same reason with 3 replies at 2,043 ns and is listed in `tests/cases/resets.known`. Three adjacent lost reply frames, beyond the two per direction of the scenarios, reach 2,044 to 2,127 ns.
+- Hold is met on every route of run `pnr-r16` with the pre-route moves of the DIB flops and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The move leaves 11 flops of the receive framer's queue entry beside an EBR row, because a LUT feeds each through DI; their paths passed the check.
+- An unlocked flow route (seed 1, run `pnr-r15`) stalled in the static placer's strict legalisation for more than 35 minutes and was stopped, the first of 15 static runs on the disjoint bank boxes to do so. The cause was not found, and the locked flow routes of run `pnr-r16` placed normally.
+- The link model reaches repair runs of at most two frames, no second gap behind the first and no repair run across a retrain at a window of three, and it lacks the host's idle-frame gap rule, whose case it did not find (run `model-link-rework`). The rework's RTL was reviewed once, and the transmit fabric, the tag map and the note queue's crossing were left out of that review (run `review-repair-rework`).
+- Two double faults on one request miss the 2 us bound at 120 M/s L2: a lost repair reaches 2,210 ns in the scenarios and 2,582 ns at 100 ppm, with a derived bound of about 2.83 us, because the frame is sent again only once the 533 ns repair hold has passed, and a request frame lost together with the reply frame of its requests reaches 2,143 ns, a request rewind and a reply repair in series (runs `link-repair`, `review-repair-rework`). Each recovery takes a round trip of about 500 ns, so neither case fits beside the 1.1 us a reply takes without a fault, and a host that reported the lost repair would still leave it at about 2,040 ns (run `link-burst`). Three adjacent lost reply frames, beyond the two per direction of the scenarios, reach 2,044 to 2,127 ns. One lost reply frame is bounded by about 1,860 ns by the same arithmetic, 140 ns inside the bound.
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,010 ns, above the 2 us bound (run `sim-full-r7`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
-- The transmit fabric misses the 160 MHz a unit is held to out of context, at 155.6 to 156.3 MHz on three seeds with the repair's rework (run `link-repair`). In the full images tx_clk reached 144.97 to 155.28 MHz against 120 on the RTL before the rework (run `pnr-r14`).
+- The transmit fabric misses the 160 MHz a unit is held to out of context, at 155.6 to 156.3 MHz on three seeds with the repair's rework (run `link-repair`). In the full images tx_clk reaches 145.16 to 151.70 MHz against 120 (run `pnr-r16`).
 - The four-state Icarus run in `make test` runs the L2 smoke scenario only.
 - The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more (run `sim-netlist`). They take no reset plan.
 - The dispatch unit testbench's 23 planted faults run by hand (`run.sh mutants`), outside `make test`. The tag map testbench's planted faults are judged on one seed.
