@@ -43,7 +43,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One bad reply frame lost 22 replies. A hit held through a transmit retrain went out after the host could reuse its tag.
      - serious
      - Sequence numbers with go-back-N replay in both directions, the epoch checked at the framer, error replies for every outstanding tag after a retrain.
-     - covered: the link model (run ``model-link``), single bad request and reply frames in every scenario, and a transmit reset, a reply CRC burst, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (run ``sim-resets``, 21 of 22 scenarios pass, the one failing scenario being an SRAM case)
+     - covered: the link model (runs ``model-link``, ``model-link-rework``), single bad request and reply frames in every scenario, and a transmit reset, CRC bursts in both directions, lost reply frames around a repair, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (runs ``link-host-rules``, ``link-burst``, all 43 scenarios of the reset set pass)
    * - R7
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
@@ -83,7 +83,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A transmit reset clears the outstanding-tag map, so requests in the core, in the transmit FIFO and in unacknowledged frames are never answered.
      - serious
      - The map and the link sequence numbers are cleared only at configuration. A request frame counts as accepted only once all its tags are in the map.
-     - covered: transmit resets after a request's acknowledgement, before it, and with late acknowledgements, every request answered once (run ``sim-resets``, l2-treset-after-ack, l2-treset-before-ack, l2-ack-late-treset); the map, the sequence numbers and the replay buffers are cleared only at configuration (run ``link-retrain``). A note that the framer had taken from the queue was still dropped by a transmit reset, and the map then found a reused tag still set (l2-long-retrains, run ``sim-full-r7``); the framer now holds it through the reset. No scenario forces a transmit reset at a chosen note.
+     - covered: transmit resets after a request's acknowledgement, before it, and with late acknowledgements, every request answered once (run ``sim-resets``, l2-treset-after-ack, l2-treset-before-ack, l2-ack-late-treset); the map, the sequence numbers and the replay buffers are cleared only at configuration (run ``link-retrain``). A note that the framer had taken from the queue was still dropped by a transmit reset, and the map then found a reused tag still set (l2-long-retrains, run ``sim-full-r7``); the framer now holds it through the reset. Five scenarios (l2-treset-note-tags, -accept, -base, -ack and -nak) force a transmit reset at the edge on which the framer takes a note of each kind, and all pass (run ``link-burst``).
    * - R15
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
@@ -98,7 +98,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A late acknowledgement crossing on a separate path clears the map bit of a tag that the host has already reused.
      - serious
      - Accepted tags and acknowledgements cross in one ordered FIFO, acknowledged tags are cleared before the same frame's tags are set, and the host acknowledges a reply no later than the frame that reuses its tag.
-     - covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``), the tag map's unit testbench, and a host with a last-in first-out tag list that acknowledges late (run ``sim-resets``, l2-ack-late-treset)
+     - covered: the link model with the tags queued ahead of their acknowledgement seeded as a bug (run ``model-link``), the tag map's unit testbench, and a host with a last-in first-out tag list that acknowledges late (run ``sim-resets``, l2-ack-late-treset). Under last-in first-out reuse the host's acknowledgement lag hardly ever applies, none of 477 request headers lagging in that scenario (run ``link-host-rules``)
    * - R18
      - In cycle G the picker grants a same-bucket pair in bank 3 and a lookup in bank 7, and SRAM B's reset begins at G + 2. At the route's push the three items find room for two in SRAM A and none in B, and no stage holds the third, so its tag is never answered, since an SRAM reset starts no retrain. Every grant cycle in flight can lose up to two items, and the same limit returns while B owes its replayed write.
      - serious
