@@ -978,11 +978,11 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | outstanding-tag map and its    | none           | 1,084 LUTs, 526    | 1,084 LUTs, 526    |
 | tag lists                      |                | FFs, 180 LUT RAMs  | FFs, 180 LUT RAMs  |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image, packed logic      | 48,400 LUTs,   | 51,389 cells,      | 55,589 cells,      |
-| cells                          | 146 EBRs       | 139 EBRs           | 139 EBRs           |
+| whole image, placed logic      | 48,400 LUTs,   | 58,106 cells,      | 63,172 cells,      |
+| cells                          | 146 EBRs       | 142 EBRs           | 142 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The tag map's row is the growth of the transmit fabric out of context with the map (run ``pnr-r9``); the whole-image figures predate it. The packed figures are from run ``pnr-r3`` (commit f64d458). The packed figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 4,200 cells larger than L2, almost all in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 39 % and 34 % free. With the banks' output registers and interleaved ways and the quarter registers of the result buses, the routed L2 image takes 53,015 logic cells, 32,630 flip-flops and 139 EBRs (run ``pnr-r4``).
+The tag map's row is the growth of the transmit fabric out of context with the map (run ``pnr-r9``). The whole-image figures are those of the routes of run ``pnr-r16`` (RTL of commit d6e2fa6), which also use 38,639 (L2) and 45,016 (flow) flip-flops and 1,396 and 1,748 LUT RAM write ports. The cell figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,100 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 31 % and 25 % free.
 
 Floorplan
 ---------
