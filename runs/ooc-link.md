@@ -193,3 +193,16 @@ Which index each net takes depends on the order in which nextpnr meets the cells
 ## Not run
 
 The gearbox cells, the pads and the crossings were not timed here. The routed skew of the Gray pointers and of the snapshot data has not been extracted, and the DELAYF step and range have not been checked against a board.
+
+## Receive fabric after the reply repair's rework
+
+`tb/unit/link/ooc.sh rx 1 2 3` on the RTL of commit d6e2fa6 (run `ooc-rx-r16`), whose receive framer queues a header's acknowledgement and gap in one note and repeats a `nak` only after `NAK_AGAIN`:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| rx_clk | 160 | 165.78 | 165.13 | 167.48 |
+| core_clk | 100 | 218.53 | 197.08 | 191.35 |
+| tx_clk | 160 | 182.32 | 201.53 | 202.35 |
+| mgmt_clk | 66.67 | 297.09 | 271.96 | 293.08 |
+
+The fabric takes 3,485 LUT4, 54 DPR16X4, 3,607 flip-flops and 6 EBRs. Out of context rx_clk keeps its third of margin, while the full images of run `pnr-r16` reach only 121.40 to 124.81 MHz. Their worst path, through the framer's drain, discard and nak logic, has 5.9 ns of routing across the link's region, which is 26 columns wide and 83 rows tall, so the loss is in the placement of the locked shell rather than in the logic.
