@@ -78,7 +78,7 @@ Met:
 ## Known issues
 
 - core_clk has little margin on the locked routes: L2 seeds 2 to 4 reach 76.42 to 81.43 MHz and flow seeds 1 to 4 reach 81.08 to 84.74 MHz, against 85.16 MHz on the L2 reference, which places the shell (run `pnr-r16`). No route reaches the third above target that a unit is held to out of context.
-- rx_clk keeps 1.2 % margin on the L2 reference (121.40 MHz) and 3.4 to 4.0 % on the locked routes, against 12 to 18 % before the reply repair's rework (runs `pnr-r14`, `pnr-r16`). The worst path runs through the receive framer's drain, discard and nak logic with 5.9 ns of routing, and every route inherits the reference's placement of it through the shell lock.
+- rx_clk keeps 1.2 % margin on the L2 reference (121.40 MHz) and 3.4 to 4.0 % on the locked routes, against 12 to 18 % before the reply repair's rework (runs `pnr-r14`, `pnr-r16`). The worst path runs through the receive framer's drain, discard and nak logic with 5.9 ns of routing, and every route inherits the reference's placement of it through the shell lock. Out of context the receive fabric reaches 165.13 to 167.48 MHz (run `ooc-rx-r16`), so the loss lies in the placement within the link's tall region, which was not changed.
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1. `FLOORPLAN=split`, the earlier floorplan, is kept as an option but no longer places (runs `pnr-r12`, `pnr-r13`).
 - Hold is met on every route of run `pnr-r16` with the pre-route moves of the DIB flops and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The move leaves 11 flops of the receive framer's queue entry beside an EBR row, because a LUT feeds each through DI; their paths passed the check.
 - An unlocked flow route (seed 1, run `pnr-r15`) stalled in the static placer's strict legalisation for more than 35 minutes and was stopped, the first of 15 static runs on the disjoint bank boxes to do so. The cause was not found, and the locked flow routes of run `pnr-r16` placed normally.
