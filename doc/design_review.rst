@@ -83,7 +83,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A transmit reset clears the outstanding-tag map, so requests in the core, in the transmit FIFO and in unacknowledged frames are never answered.
      - serious
      - The map and the link sequence numbers are cleared only at configuration. A request frame counts as accepted only once all its tags are in the map.
-     - covered: transmit resets after a request's acknowledgement, before it, and with late acknowledgements, every request answered once (run ``sim-resets``, l2-treset-after-ack, l2-treset-before-ack, l2-ack-late-treset); the map, the sequence numbers and the replay buffers are cleared only at configuration (run ``link-retrain``). A note that the framer had taken from the queue was still dropped by a transmit reset, and the map then found a reused tag still set (l2-long-retrains, run ``sim-full-r7``); the framer now holds it through the reset. Five scenarios (l2-treset-note-tags, -accept, -base, -ack and -nak) force a transmit reset at the edge on which the framer takes a note of each kind, and all pass (run ``link-burst``).
+     - covered: transmit resets after a request's acknowledgement, before it, and with late acknowledgements, every request answered once (run ``sim-resets``, l2-treset-after-ack, l2-treset-before-ack, l2-ack-late-treset); the map, the sequence numbers and the replay buffers are cleared only at configuration (run ``link-retrain``). A note that the framer had taken from the queue was still dropped by a transmit reset, and the map then found a reused tag still set (l2-long-retrains, run ``sim-full-r7``); the framer now holds it through the reset. Five scenarios (l2-treset-note-tags, -accept, -base, -ack and -nak) force a transmit reset at the edge on which the framer takes a note of each kind, and all pass (runs ``test-debts``, ``link-burst``).
    * - R15
      - A Gray pointer whose bits arrive 10 ns apart within a one-period limit is sampled as a count two ahead.
      - serious
