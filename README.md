@@ -36,7 +36,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary, of the shell comparison and of the floorplan's region count, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's and the dispatch's unit testbenches in Verilator, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed in 21 and 23 minutes at commits 3ca9bb2 and 27b63de, with six jobs beside simulation runs, and in 10 minutes at commit 4ec6632 on a machine that ran nothing else.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary, of the shell comparison and of the floorplan's region count, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's and the dispatch's unit testbenches in Verilator, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed in 20 minutes at commit a0f8675, with six jobs beside simulation and place-and-route runs, and in 10 minutes at commit 4ec6632 on a machine that ran nothing else.
 
 Other targets:
 
@@ -59,7 +59,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passed on the same RTL with the testbench before those host changes (run `sim-full-r9`). CI (`.ci/run`) from a fresh clone with an empty home passed at commit 27b63de in 23 minutes, beside simulation and place-and-route runs, and has not been run on the later commits.
+Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passed on the same RTL with the testbench before those host changes (run `sim-full-r9`). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and the commits after it change documents and run records only.
 
 Met:
 
