@@ -26,7 +26,7 @@ Every route meets every clock. Figures are routed MHz.
 | flow s3, locked | 81.49 | 148.90 | 124.15 | 166.22 | 118.26 | 201.21 | 253.94 |
 | flow s4, locked | 84.74 | 145.45 | 124.81 | 150.13 | 121.27 | 199.32 | 267.95 |
 
-The hold check passes on all eight routes. The worst slack is 0.092 ns in every clock, and mgmt_clk, which failed by 0.006 ns in pnr-r15, has 0.094 ns. The routed crossing check reports 0 faults on every route. All 28 pairs of the eight routes compare equal, 22,247 shell cells, 165 pads and 192 pin tiles each (`flow/compare_shell.py`). No flow route stalled in legalisation. The stall of pnr-r15 was on an unlocked flow route, and none was run here, so its cause is still unknown.
+The hold check passes on all eight routes. The worst slack is 0.092 ns in every clock, and mgmt_clk, which failed by 0.006 ns in pnr-r15, has 0.094 ns. The routed crossing check reports 0 faults on every route. All 28 pairs of the eight routes compare equal, 22,247 shell cells, 165 pads and 192 pin tiles each (`flow/compare_shell.py`). No locked flow route stalled in legalisation.
 
 | Image | Logic cells | Flops | LUT RAM | EBR |
 |---|---|---|---|---|
@@ -47,6 +47,15 @@ The shell's placement is locked, so every route inherits it.
 ![L2 seed 1](img/pnr-l2-r16.png)
 ![flow seed 1, locked](img/pnr-flow-r16.png)
 
+## Unlocked flow seed 1
+
+The stall of pnr-r15 was on flow seed 1 without the lock, and the same route was run again on the same netlist with the scripts of commit 381cf7a, whose changes act only before routing. It repeated that run exactly: 9.8 % logic overlap when the spreading ended, then strict legalisation of 68,965 cells from 00:38, after which the log gained no line. It was stopped after 37 minutes. The static placer is deterministic for one netlist, floorplan and seed, so the stall reproduces, but its cause was not found, and no debugging symbols were at hand to see where the legaliser loops.
+
+```
+Info: overlap: COMB=9.8%, FF=3.6%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 68965 cells...
+```
+
 ## Not run
 
-No unlocked flow route ran, and the bitstreams were not packed. The RTL routed here predates the testbench and document changes that follow it, none of which changes the RTL.
+No other unlocked flow route ran, and the bitstreams were not packed. The RTL routed here predates the testbench and document changes that follow it, none of which changes the RTL.
