@@ -81,7 +81,7 @@ Met:
 - rx_clk keeps 1.2 % margin on the L2 reference (121.40 MHz) and 3.4 to 4.0 % on the locked routes, against 12 to 18 % before the reply repair's rework (runs `pnr-r14`, `pnr-r16`). The worst path runs through the receive framer's drain, discard and nak logic with 5.9 ns of routing, and every route inherits the reference's placement of it through the shell lock. Out of context the receive fabric reaches 165.13 to 167.48 MHz (run `ooc-rx-r16`), so the loss lies in the placement within the link's tall region, which was not changed.
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1. `FLOORPLAN=split`, the earlier floorplan, is kept as an option but no longer places (runs `pnr-r12`, `pnr-r13`).
 - Hold is met on every route of run `pnr-r16` with the pre-route moves of the DIB flops and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The move leaves 11 flops of the receive framer's queue entry beside an EBR row, because a LUT feeds each through DI; their paths passed the check.
-- The unlocked flow route of seed 1 stalls in the static placer's strict legalisation, the only one of 16 static runs on the disjoint bank boxes to do so. It stalled in the same state in runs `pnr-r15` and `pnr-r16` and was stopped after 35 and 37 minutes. The cause was not found. The flow image is always placed with the shell locked to the L2 reference, and those routes place normally.
+- The unlocked flow route of seed 1 stalls in the static placer's strict legalisation, the only route that stalled in 25 static runs on the disjoint bank boxes. It stalled in the same state in both of its runs (`pnr-r15`, `pnr-r16`) and was stopped after 35 and 37 minutes. The cause was not found. The flow image is always placed with the shell locked to the L2 reference, and those routes place normally.
 - The link model reaches repair runs of at most two frames, no second gap behind the first and no repair run across a retrain at a window of three, and it lacks the host's idle-frame gap rule, whose case it did not find (run `model-link-rework`). The rework's RTL was reviewed once, and the transmit fabric, the tag map and the note queue's crossing were left out of that review (run `review-repair-rework`).
 - Two double faults on one request miss the 2 us bound at 120 M/s L2: a lost repair reaches 2,210 ns in the scenarios and 2,582 ns at 100 ppm, with a derived bound of about 2.83 us, because the frame is sent again only once the 533 ns repair hold has passed, and a request frame lost together with the reply frame of its requests reaches 2,143 ns, a request rewind and a reply repair in series (runs `link-repair`, `review-repair-rework`). Each recovery takes a round trip of about 500 ns, so neither case fits beside the 1.1 us a reply takes without a fault, and a host that reported the lost repair would still leave it at about 2,040 ns (run `link-burst`). Three adjacent lost reply frames, beyond the two per direction of the scenarios, reach 2,044 to 2,127 ns. One lost reply frame is bounded by about 1,860 ns by the same arithmetic, 140 ns inside the bound.
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).
