@@ -95,5 +95,5 @@ Met:
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
 - The top-level reset scenarios find the end of each reset through internal names, and the first access after a reset is timed only for the register port and the link domains.
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
-- The changes listed at the end of the design review after the dispatch's head blocks (the grant block and its `single` cap, the route's answer queues, the token request register, the tag map, the transmit framer's stages and held notes, the nak rule and the shell lock's netlist rules) have not had a review of their own.
+- The fourth review (rows R20 to R23 of the design review) read the changes after the dispatch's head blocks, but not the bank queues and head stores beyond an equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. The disjoint bank boxes, the core reset's device-flop copies and the pre-route hold passes have had no review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
