@@ -48,7 +48,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
      - Per-frame sequence numbers with go-back-N, so counts are exact.
-     - covered: CRC errors in both directions in every full-length run, and a million lookups at the full L2 rate with random CRC errors in both directions and retrains, every tag answered once (run ``sim-full-r6``, l2-long-retrains)
+     - covered: CRC errors in both directions in every full-length run, and a million lookups at the full L2 rate with random CRC errors in both directions and retrains, every tag answered once (runs ``sim-full-r6`` and ``sim-full-r10``, l2-long-retrains and flow-long-retrains)
    * - R8
      - A core reset dropped queued requests without a reply.
      - serious

@@ -59,13 +59,13 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passed on the same RTL with the testbench before those host changes (run `sim-full-r9`). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and the commits after it change documents and run records only.
+Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passes on the same RTL with the changed host and check (run `sim-full-r10`, on commit a0f8675). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and the commits after it change documents and run records only.
 
 Met:
 
 - Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `pnr-r16`, RTL of commit d6e2fa6, which no later commit changes). core_clk reaches 76.42 to 85.16 MHz (L2) and 81.08 to 84.74 MHz (flow) against 75, tx_clk 145.16 to 151.70, rx_clk 121.40 to 124.81 and sram_clk 150.13 to 166.22 MHz against 120, and mgmt_clk 118.19 to 123.46 and the SPI clock 197.51 to 201.21 MHz against 50. The worst hold slack is 0.092 ns in every clock, and the routed crossing check finds no fault on any route.
 - The shell lock holds: all 22,247 shell cells, 165 pads and 192 pin tiles are identical in all 28 pairs of the eight routes (run `pnr-r16`).
-- The release set on the RTL of the routed images (run `sim-full-r9`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate, worst 1,133 ns; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,137 ns; a million lookups of each image with 40 CRC errors in each direction and a receive, a transmit and a core reset, every lookup answered once and every reply outside the reset windows within 2 us.
+- The release set on the RTL of the routed images (run `sim-full-r10`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate, worst 1,133 ns; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,137 ns; a million lookups of each image with 40 CRC errors in each direction and a receive, a transmit and a core reset, every lookup answered once and every reply outside the reset windows within 2 us.
 - Every domain reset alone in mid-traffic in both images (receive, transmit, core, SRAM A, SRAM B, register port), lane-lock loss on one lane and on all lanes, CRC bursts in each direction, SRAM resets held for 2 us, transmit resets at chosen notes, the protocol models' cases, a host that acknowledges late, two adjacent lost reply frames, the two newest reply frames lost, or a lost reply frame with a lost request frame in each image: all 43 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact (runs `link-host-rules`, `link-burst`). `make test` runs them all.
 - The reworked reply repair had an independent review, whose seven findings are fixed in the testbench host, the checker and the documents (runs `review-repair-rework`, `link-host-rules`), and the link model follows it at a window of three with two reply faults, finding no fault in the design and catching 16 seeded bugs (run `model-link-rework`).
 - The outstanding-tag map is held in distributed RAM, one map per write port, which took the L2 image from 61,008 to 57,725 logic cells (69 %) and the flow image from 66,314 to 62,988 (75 %) (runs `pnr-r8`, `pnr-r9`). Its specification-based unit testbench passes on eight seeds and catches 18 planted faults (run `tagmap-unit`), and it runs in `make test` with the dispatch unit testbench.
