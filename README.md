@@ -85,7 +85,7 @@ Met:
 - The link model reaches repair runs of at most two frames, no second gap behind the first and no repair run across a retrain at a window of three, and it lacks the host's idle-frame gap rule, whose case it did not find (run `model-link-rework`). The rework's RTL was reviewed once, and the transmit fabric, the tag map and the note queue's crossing were left out of that review (run `review-repair-rework`).
 - Two double faults on one request miss the 2 us bound at 120 M/s L2: a lost repair reaches 2,210 ns in the scenarios and 2,582 ns at 100 ppm, with a derived bound of about 2.83 us, because the frame is sent again only once the 533 ns repair hold has passed, and a request frame lost together with the reply frame of its requests reaches 2,143 ns, a request rewind and a reply repair in series (runs `link-repair`, `review-repair-rework`). Each recovery takes a round trip of about 500 ns, so neither case fits beside the 1.1 us a reply takes without a fault, and a host that reported the lost repair would still leave it at about 2,040 ns (run `link-burst`). Three adjacent lost reply frames, beyond the two per direction of the scenarios, reach 2,044 to 2,127 ns. One lost reply frame is bounded by about 1,860 ns by the same arithmetic, 140 ns inside the bound.
 - A request in flight across a retrain waits 25 to 50 us, as the specification now states, because every retrain recalibrates each lane's input delay (run `link-naks`).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,010 ns, above the 2 us bound (run `sim-full-r7`). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,016 ns, above the 2 us bound (run `sim-full-r10`, l2-hot2-beyond). The specification's per-bank limit is therefore 72 M/s, at which the worst latency is 1,137 ns.
 - The transmit fabric misses the 160 MHz a unit is held to out of context, at 155.6 to 156.3 MHz on three seeds with the repair's rework (run `link-repair`). In the full images tx_clk reaches 145.16 to 151.70 MHz against 120 (run `pnr-r16`).
 - The four-state Icarus run in `make test` runs the L2 smoke scenario only.
 - The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more (run `sim-netlist`). They take no reset plan.
