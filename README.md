@@ -93,7 +93,7 @@ Met:
 - Liveness is not checked by the protocol models. The link model's two-tag configuration has no retrain, so the duplicate after a retrain is checked only in the link unit testbench. The bank model's held SRAM reset fits only at one key and two results.
 - The async FIFO's unit testbench has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
-- The top-level reset scenarios find the end of each reset through internal names, and the first access after a reset is timed only for the register port and the link domains.
+- The top-level reset scenarios find the end of each reset through internal names, and an access is placed in the first cycle after the release only for the register port and the link domains. The SRAM ports' first access after their reset is logged, 22 to 36 sram_clk cycles after the release in the reset scenarios (run `link-burst`), and the core's first request follows the retrain that a core reset starts.
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
 - The fourth review (rows R20 to R23 of the design review) read the changes after the dispatch's head blocks, but not the bank queues and head stores beyond an equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. The disjoint bank boxes, the core reset's device-flop copies and the pre-route hold passes have had no review of their own.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.
