@@ -991,7 +991,9 @@ The link shell sits in the left columns, SRAM A's port under the top edge and SR
 
 The 128 bank EBRs take 32 of the 52 EBR sites of each of the four EBR rows (rows 22, 46, 70 and 82), four banks to a row and eight neighbouring sites to a bank in the order of the bank's EBRs, banks 4r to 4r + 3 on row r. The four columns of banks start at the sites in columns 22, 40, 69 and 87. Each bank's match logic is held to a box of its own, and no two boxes overlap. The boxes are split between the EBR rows (rows 10 to 31, 32 to 55, 56 to 75 and 76 to 93) and between the columns of banks (columns 26 to 40, 41 to 62, 63 to 84 and 85 to 103), so SRAM B's port starts at column 104. A bank fills about half its box. The grant block, the entry stores, the input stage and the other core units are left to the placer. Without regions the placer spread the EBRs of 14 of the 16 banks over two EBR rows and one bank's over 103 columns, and routing stalled on the nets inside the banks (run ``pnr-r3``). The EBRs of each bank are placed on their sites in order, so that the read token's copy shifts between neighbouring columns (run ``pnr-r4``).
 
-The static placer ignores regions until it legalises, and its legaliser never moves a cell of a cluster (such as a LUT and the flip-flop it feeds through DI) out of a site it has taken, so a region that shares tiles with others can be left without room. Overlapping bank boxes and a grant box over eight of them (``FLOORPLAN=split``) left every route of runs ``pnr-r12`` and ``pnr-r13`` unplaced, although every region fitted its box even at 75 % of each tile's sites. ``make regions`` writes each region's demand against its box, as a maximum flow of cells onto tiles and as the fill of each group of tiles if every region spread evenly.
+The static placer ignores regions until it legalises, and its legaliser never moves a cell of a cluster (such as a LUT and the flip-flop it feeds through DI) out of a site it has taken, so a region that shares tiles with others can be left without room. Overlapping bank boxes and a grant box over eight of them (``FLOORPLAN=split``) left every route of runs ``pnr-r12`` and ``pnr-r13`` unplaced, although every region fitted its box even at 75 % of each tile's sites. ``make regions`` writes each region's demand against its box, as a maximum flow of cells onto tiles and as the fill of each group of tiles if every region spread evenly. It counts logic cells, which include the two cells that fill a LUT RAM's write slice, flip-flops and LUT RAM write ports, one per tile. It pools the sites of a group of tiles, so it does not see that the flip-flops of a slice share their clock, clock enable and reset, and a region it passes can still fail to legalise (run ``review-floorplan-hold``).
+
+The bank boxes of EBR row 22 start at row 10 and share rows 10 to 16 of columns 60 to 103 with SRAM A's pin region, and rows 10 to 12 of columns 70 to 103 with the rest of SRAM A's port, 264 logic tiles in all. The routes of run ``pnr-r16`` placed 558 (L2) and 665 (flow) bank cells there beside 22 cells of the port. About 40 to 60 bank cells of each route lie outside their own box, most of them DIB flops that the pre-route pass moved to the nearest free site in any region and the rest LUTs that the placer's refinement left outside (run ``review-floorplan-hold``).
 
 The shell is synthesized as its own netlist, once for both images, and stitched under the top level with no optimization across the boundary, so both images contain the same shell cells under the same names. One route of the L2 image is the reference, and every other image and seed is placed with each shell cell on the bel that the reference gave it. nextpnr packs a flip-flop with the LUT that drives it, carry cells into chains and a LUT RAM with its write port, and its static placer takes such a cluster as fixed once its first cell is placed. Each cluster that holds a shell cell is therefore placed whole, with the carry cells that nextpnr adds and any core cell packed into a shell slice, and the run stops if a cluster would be placed in part or a flip-flop would be placed apart from the LUT that feeds it inside the slice. The packer chooses which of several flip-flops shares a slice with the LUT, carry or LUT RAM output that drives them all, and which flip-flop of constant data shares one with its single constant driver, by the order in which it meets them, and that order differs between the images. Before packing, every flip-flop but the first shell flip-flop of such a shared output therefore takes it through a LUT of its own, and every shell flip-flop whose data the shell itself holds constant is given a constant LUT. A constant that the core drives into the shell comes from a LUT in the core, because the packer would otherwise fold it into the shell's LUTs, and every shell flip-flop whose data comes from outside the shell takes it through a shell LUT, so that it shares its slice with the same cell in both images. Two routed images have the same shell when their placements agree in every shell cell (bel and cell parameters) and in every cell on a pad, I/O logic or clocking site, and their configurations agree in every pin, bank, edge clock and PLL tile apart from routing. The L2 and flow images of run ``shell-lock`` (two seeds each) agree in all 18,353 shell cells, 165 pads and 192 pin tiles.
 

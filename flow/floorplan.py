@@ -7,8 +7,8 @@
 # Each bank's 8 EBRs take 8 neighbouring sites of one EBR row in their own order, four banks
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
 # banks 4r to 4r + 3 on row r. The bank's match logic is held to a box around those sites.
-# With FLOORPLAN=tiles, the default, the boxes tile the core area and no two regions share a
-# tile. The older modes give each bank a band that overlaps its neighbours' (banks, and queues
+# With FLOORPLAN=tiles, the default, the boxes tile the core area and no two bank boxes share a
+# tile, though the boxes of EBR row 22 reach into SRAM A's regions in rows 10 to 16. The older modes give each bank a band that overlaps its neighbours' (banks, and queues
 # with the bank's dispatch queue in it too), and split adds a box in the middle of the die for
 # the dispatch's grant block. Everything else is left to the placer. FLOORPLAN=none adds nothing.
 
@@ -35,9 +35,9 @@ COLUMNS = {"banks": (26, 44, 62, 82), "queues": (26, 44, 62, 82), "split": (22, 
 BANDS = {22: (10, 34), 46: (34, 58), 70: (58, 80), 82: (70, 93)}
 MODES = ("banks", "queues", "split", "tiles")
 
-# FLOORPLAN=tiles gives the banks boxes that neither overlap each other nor the shell's regions,
-# split halfway between EBR rows and between columns of banks, and holds no grant block, so no
-# tile lies in more than one region
+# FLOORPLAN=tiles gives the banks boxes that do not overlap each other, split halfway between
+# EBR rows and between columns of banks, and holds no grant block; the first band shares rows
+# 10 to 16 with SRAM A's regions
 TILE_COLUMNS = ((26, 40), (41, 62), (63, 84), (85, 103))
 TILE_BANDS = {22: (10, 31), 46: (32, 55), 70: (56, 75), 82: (76, 93)}
 # columns that a bank's region reaches past its first and last EBR site, into its neighbours'

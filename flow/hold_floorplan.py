@@ -7,7 +7,8 @@
 # row, and a block RAM that is not yet placed is held to the EBR row beside those rows. The
 # third row is there because the static placer's annealing refinement moves a cell out of
 # its region when it is the partner of a swap, and a pre-route pass moves any flop that still
-# ends up next to an EBR row.
+# ends up next to an EBR row. The images use the pre-route pass alone, which leaves two rows
+# and takes the nearest free site whatever its region.
 
 import re
 
@@ -53,7 +54,9 @@ def dib_flops(ctx):
 
 
 def lut_ram_flops(ctx):
-    """Flops whose output drives a write input of a LUT RAM directly, with those RAMs."""
+    """Flops whose output drives a write address or data input of a LUT RAM directly, with
+    those RAMs. WRE is a pin of the RAM's logic cells and is not seen here, and its hold is
+    zero."""
     return flop_drivers(ctx, "TRELLIS_RAMW", lambda port: port != "WCK")
 
 
@@ -186,7 +189,7 @@ def move_off_block_rams(ctx, strength):
 
 
 def move_out_of_lut_ram_tiles(ctx, strength):
-    """Every LUT RAM write flop out of the tiles of the RAMs it writes. Within one tile the
+    """Every LUT RAM write address and data flop out of the tiles of the RAMs it writes. Within one tile the
     flop reaches the RAM's write address in 0.17 ns, and one such path missed hold by 6 ps."""
     sites = {}
     for name, cell in ctx.cells:

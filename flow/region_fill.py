@@ -4,12 +4,8 @@ import collections
 import json
 import sys
 
-# a RAMW takes its slice's two logic sites
-WEIGHT = {"TRELLIS_COMB": 1, "TRELLIS_RAMW": 2}
-
-
 def demand(counts, kinds):
-    return sum(WEIGHT.get(kind, 1) * number for kind, number in counts.items() if kind in kinds)
+    return sum(number for kind, number in counts.items() if kind in kinds)
 
 
 def atoms(boxes, sites):
@@ -107,6 +103,11 @@ def check(dump, kinds, limit):
     return True
 
 
+def write_ports(dump, limit):
+    """LUT RAM write ports against the one RAMW site of each tile."""
+    return check(dict(dump, sites={key: 1 for key in dump["sites"]}), ("TRELLIS_RAMW",), limit)
+
+
 def self_test():
     sites = {"%d,%d" % (x, y): 8 for x in range(10) for y in range(10)}
     good = {"boxes": {"a": (0, 0, 4, 9), "b": (3, 0, 9, 9)},
@@ -116,13 +117,16 @@ def self_test():
     bad = {"boxes": {"a": (0, 0, 4, 9), "b": (3, 0, 6, 9)},
            "counts": {"a": {"TRELLIS_COMB": 350}, "b": {"TRELLIS_COMB": 240}, "free": {"TRELLIS_COMB": 10}},
            "sites": sites}
-    # a region's RAMW counts twice
+    # the logic count already holds a LUT RAM's write slice, and a tile has one write port site
     ram = {"boxes": {"a": (0, 0, 1, 9)},
-           "counts": {"a": {"TRELLIS_COMB": 100, "TRELLIS_RAMW": 40}},
+           "counts": {"a": {"TRELLIS_COMB": 130, "TRELLIS_RAMW": 10}},
            "sites": sites}
-    ok = check(good, ("TRELLIS_COMB", "TRELLIS_RAMW"), 0.9)
-    caught = not check(bad, ("TRELLIS_COMB", "TRELLIS_RAMW"), 0.9)
-    caught_ram = not check(ram, ("TRELLIS_COMB", "TRELLIS_RAMW"), 0.9)
+    ram_over = {"boxes": {"a": (0, 0, 1, 9)},
+                "counts": {"a": {"TRELLIS_COMB": 100, "TRELLIS_RAMW": 25}},
+                "sites": sites}
+    ok = check(good, ("TRELLIS_COMB",), 0.9) and check(ram, ("TRELLIS_COMB",), 0.9) and write_ports(ram, 0.9)
+    caught = not check(bad, ("TRELLIS_COMB",), 0.9)
+    caught_ram = not write_ports(ram_over, 0.9)
     try:
         check({"boxes": {}, "counts": {"lost": {"TRELLIS_COMB": 1}}, "sites": sites}, ("TRELLIS_COMB",), 0.9)
         caught_unknown = False
@@ -131,7 +135,7 @@ def self_test():
     if ok and caught and caught_ram and caught_unknown:
         print("self-test passed")
         return 0
-    print("self-test FAILED: good %s, overfull caught %s, RAMW caught %s, unknown region caught %s"
+    print("self-test FAILED: good %s, overfull caught %s, write ports caught %s, unknown region caught %s"
           % (ok, caught, caught_ram, caught_unknown))
     return 1
 
@@ -148,9 +152,12 @@ def main():
         parser.error("a dump file is required")
     with open(args.dump) as source:
         dump = json.load(source)
-    logic = check(dump, ("TRELLIS_COMB", "TRELLIS_RAMW"), args.limit)
+    # the packer fills a LUT RAM's write slice with two RAMW_BLOCK logic cells, so the logic
+    # count already holds it
+    logic = check(dump, ("TRELLIS_COMB",), args.limit)
     flops = check(dump, ("TRELLIS_FF",), args.limit)
-    return 0 if logic and flops else 1
+    rams = write_ports(dump, args.limit)
+    return 0 if logic and flops and rams else 1
 
 
 if __name__ == "__main__":

@@ -95,5 +95,7 @@ Met:
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
 - The top-level reset scenarios find the end of each reset through internal names, and an access is placed in the first cycle after the release only for the register port and the link domains. The SRAM ports' first access after their reset is logged, 22 to 36 sram_clk cycles after the release in the reset scenarios (run `link-burst`), and the core's first request follows the retrain that a core reset starts.
 - The specification's resource rows for the unpack stage and the register port are from syntheses before their last changes.
-- The fourth review (rows R20 to R23 of the design review) read the changes after the dispatch's head blocks, but not the bank queues and head stores beyond an equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. The disjoint bank boxes, the core reset's device-flop copies and the pre-route hold passes have had no review of their own.
+- The fourth review (rows R20 to R23 of the design review) read the changes after the dispatch's head blocks, but not the bank queues and head stores beyond an equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. The bank boxes, the core reset's device-flop copies and the pre-route hold passes were reviewed once (run `review-floorplan-hold`).
+- The bank boxes of EBR row 22 share rows 10 to 16 of columns 60 to 103 with SRAM A's regions, and 38 to 63 bank cells per route lie outside their own box, most of them DIB flops that the pre-route hold pass moves to the nearest free site whatever its region (run `review-floorplan-hold`). Every route of run `pnr-r16` met its targets with them, and neither was changed, because a change would move the locked shell's reference.
+- `make regions` pools the sites of a group of tiles and does not see that a slice's flip-flops share clock, clock enable and reset, so a region it passes can still fail to legalise. The routed crossing check reports the reset synchronizers' rows without judging them, so a reset endpoint missing from the routed timing would not fail it. In every route of run `pnr-r16` all eight core reset flops were timed.
 - The per-entry hit bit and aging sweep, which follow the first release, are not built.

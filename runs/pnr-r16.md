@@ -2,7 +2,7 @@
 
 Run pnr-r15 left the RTL of the reply repair's rework (commit d6e2fa6, unchanged at commit 381cf7a) unclosed: L2 seed 1 missed hold by 6 ps from a register store write-address flop into its LUT RAM, and flow seed 1 stalled in strict legalisation. The placement of pnr-r15 showed the flop in the RAM's own slice (`X29/Y5/SLICEC.FF0`, the RAM at `X29/Y5/SLICEC.RAMW`), where the route to its write address takes 0.17 ns. The pre-route hold pass now moves every flop that writes a LUT RAM with no logic between out of the tiles of the RAMs it writes, to the nearest legal flop site, as it already moved the DIB flops off the EBR rows.
 
-`make synth`, then `make pnr` for L2 seed 1 and, with `SHELL_LOCK` set to its placement, L2 seeds 2 to 4 and flow seeds 1 to 4, with the Makefile's defaults (`FLOORPLAN=tiles`, `HOLD_MOVE=1`, two threads each). The L2 reference ran the first form of the pass and the locked runs the form of commit 381cf7a, which applies the same rule through a shared function.
+`make synth`, then `make pnr` for L2 seed 1 and, with `SHELL_LOCK` set to its placement, L2 seeds 2 to 4 and flow seeds 1 to 4, with the Makefile's defaults (`FLOORPLAN=tiles`, `HOLD_MOVE=1`, two threads each). The L2 reference ran the first form of the pass and the locked runs the form of commit 381cf7a, which applies the same rule through a shared function. The reference placed again with the committed form gave a byte-identical placement file (run `review-floorplan-hold`).
 
 ```
 hold move: 1082 DIB flops, 863 moved, 11 left beside them
