@@ -36,7 +36,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary, of the shell comparison and of the floorplan's region count, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's and the dispatch's unit testbenches in Verilator, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed in 20 minutes at commit a0f8675, with six jobs beside simulation and place-and-route runs, and in 10 minutes at commit 4ec6632 on a machine that ran nothing else.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database, runs the self-tests of the routed crossing check, of the routed hold check, of the place-and-route summary, of the shell comparison and of the floorplan's region count, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's and the dispatch's unit testbenches in Verilator, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model together with the testbench's own planted faults, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed in 20 and 17 minutes at commits a0f8675 and 3a97476, with six jobs beside simulation and place-and-route runs, and in 10 minutes at commit 4ec6632 on a machine that ran nothing else.
 
 Other targets:
 
@@ -59,7 +59,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passes on the same RTL with the changed host and check (run `sim-full-r10`, on commit a0f8675). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and the commits after it change documents and run records only.
+Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passes on the same RTL with the changed host and check (run `sim-full-r10`, on commit a0f8675). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and again at commit 3a97476 in 17 minutes (1,022 s), whose changes after a0f8675 are the region count's write-port check and comments of the place-and-route scripts. The commits after 3a97476 change documents only.
 
 Met:
 
@@ -90,7 +90,7 @@ Met:
 - The four-state Icarus run in `make test` runs the L2 smoke scenario only.
 - The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and they stay outside `make test` because a build takes 11 minutes or more (run `sim-netlist`). They take no reset plan.
 - The dispatch unit testbench's 23 planted faults run by hand (`run.sh mutants`), outside `make test`. The tag map testbench's planted faults are judged on one seed.
-- Liveness is not checked by the protocol models. The link model's two-tag configuration has no retrain, so the duplicate after a retrain is checked only in the link unit testbench. The bank model's held SRAM reset fits only at one key and two results.
+- Liveness is not checked by the protocol models. The link model's configuration with a fault and unbounded traffic (`link_naks`) has no retrain, so a duplicate after a retrain followed by a loss is checked only in the link unit testbench. The bank model's held SRAM reset fits only at one key and two results.
 - The async FIFO's unit testbench has no synchronizer skew, so it neither showed the reset race found by the routed crossing review nor shows its fix.
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
 - The top-level reset scenarios find the end of each reset through internal names, and an access is placed in the first cycle after the release only for the register port and the link domains. The SRAM ports' first access after their reset is logged, 22 to 36 sram_clk cycles after the release in the reset scenarios (run `link-burst`), and the core's first request follows the retrain that a core reset starts.
