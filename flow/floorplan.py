@@ -8,9 +8,10 @@
 # to a row, in the columns between the link on the left and the SRAM ports on the right,
 # banks 4r to 4r + 3 on row r. The bank's match logic is held to a box around those sites.
 # With FLOORPLAN=tiles, the default, the boxes tile the core area and no two bank boxes share a
-# tile, though the boxes of EBR row 22 reach into SRAM A's regions in rows 10 to 16. The older modes give each bank a band that overlaps its neighbours' (banks, and queues
-# with the bank's dispatch queue in it too), and split adds a box in the middle of the die for
-# the dispatch's grant block. Everything else is left to the placer. FLOORPLAN=none adds nothing.
+# tile, though the boxes of EBR row 22 reach into SRAM A's regions in rows 10 to 16. The older
+# modes give each bank a band that overlaps its neighbours' (banks, and queues with the bank's
+# dispatch queue in it too), and split adds a box in the middle of the die for the dispatch's
+# grant block. Everything else is left to the placer. FLOORPLAN=none adds nothing.
 
 import os
 import re

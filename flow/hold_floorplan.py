@@ -189,8 +189,9 @@ def move_off_block_rams(ctx, strength):
 
 
 def move_out_of_lut_ram_tiles(ctx, strength):
-    """Every LUT RAM write address and data flop out of the tiles of the RAMs it writes. Within one tile the
-    flop reaches the RAM's write address in 0.17 ns, and one such path missed hold by 6 ps."""
+    """Every LUT RAM write address and data flop out of the tiles of the RAMs it writes. Within
+    one tile the flop reaches the RAM's write address in 0.17 ns, and one such path missed hold
+    by 6 ps."""
     sites = {}
     for name, cell in ctx.cells:
         sites[name] = ctx.getBelLocation(cell.bel) if cell.bel is not None else None
