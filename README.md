@@ -59,7 +59,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Status
 
-Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passes on the same RTL with the changed host and check (run `sim-full-r10`, on commit a0f8675). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and again at commit 3a97476 in 17 minutes (1,022 s), whose changes after a0f8675 are the region count's write-port check and comments of the place-and-route scripts. The commits after 3a97476 change documents only.
+Both images meet every clock and hold on four seeds each around one locked shell (run `pnr-r16`), on the RTL of commit d6e2fa6, which no later commit changes. The later commits change the place-and-route scripts' hold pass, which `pnr-r16` used, the testbench host's link rules, the replay check and the documents. The release set passes on the same RTL with the changed host and check (run `sim-full-r10`, on commit a0f8675). CI (`.ci/run`) from a fresh clone with an empty home passed at commit a0f8675 in 20 minutes (1,212 s), beside simulation and place-and-route runs, and again at commit 3a97476 in 17 minutes (1,022 s), whose changes after a0f8675 are the region count's write-port check and comments of the place-and-route scripts. The commits after 3a97476 change documents and comments of two place-and-route scripts only.
 
 Met:
 
