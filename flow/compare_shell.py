@@ -101,43 +101,90 @@ def compare(first_path, second_path, configs=None, lpf=None, out=sys.stdout):
     return problems
 
 
-SHELL = ("u_shell.u_link_rx.word_TRELLIS_FF_Q\tX3/Y20/SLICEA.FF0\tGSR=DISABLED,SD=1\n"
-         "u_shell.u_link_rx.word_LUT4_Z\tX3/Y20/SLICEA.COMB0\tINITVAL=0x6666,MODE=LOGIC\n"
-         "u_shell.u_sram_a.mem.0.0$DPRAM_COMB0~>F:DI\tX80/Y5/SLICEA.FF0\tSD=1\n"
-         "partner:u_shell.u_sram_a.mem.0.1$DPRAM_COMB0~>F:DI\tX80/Y6/SLICEA.FF0\tSD=1\n"
-         "rx_clk_pad\tX0/Y20/PIOA\tDIR=INPUT\n"
-         "$gbuf$core_clk\tX3/Y46/LDCC0\t\n"
-         "u_core.u_picker.grant_TRELLIS_FF_Q\tX60/Y40/SLICEB.FF1\tSD=0\n")
-CONFIG = (".device LFE5U-85F\n\n.tile R20C0:PICL0\nenum: PIOA.BASE_TYPE INPUT_LVDS\narc: A B\n\n"
-          ".tile R20C3:PLC2\narc: C D\nword: SLICEA.K0.INIT 0110011001100110\n\n"
-          ".tile_group R4C0:PLL0_UL R5C0:PLL1_UL\nword: CLKOP_DIV 0000001\n\n")
-LPF = 'LOCATE COMP "rx_clk_pad" SITE "H2";\n'
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "shell")
+PLACE_LINES = open(os.path.join(CASES, "reference.place")).read().splitlines(True)
+
+# name, changes to the placement, changes to the configuration, verdict (None: cannot compare)
+SELF_TEST = (
+    ("identical", (), (), True),
+    ("core cell moved", (("X60/Y40/SLICEB.FF1", "X61/Y40/SLICEB.FF1"),), (), True),
+    ("core partner absent", ((PLACE_LINES[3], ""),), (), True),
+    ("other routing", (), (("E1_H02E0001 V06N0003", "E1_H02E0001 V06N0103"),
+                           ("N1_V02N0101 W1_H02E0101", "N1_V02N0101 W1_H02E0301")), True),
+    ("routing beside a PLL", (), ((None, ".tile CIB_R4C1:CIB_PLL0\narc: E1_H02E0001 V06N0003\n\n"),), True),
+    ("other spine taps", (), (("L_HPBX0400 G_VPTX0400", "R_HPBX0400 G_VPTX0400"),), True),
+    ("core LUT contents", (), (("0000111111110000", "0000111111111111"),), True),
+    ("shell LUT contents as routed", (), (("0110011001100110", "0101010101101010"),), True),
+
+    ("shell cell on another bel", (("X3/Y20/SLICEA.FF0", "X3/Y21/SLICEA.FF0"),), (), False),
+    ("cluster cell on another bel", (("X80/Y5", "X81/Y5"),), (), False),
+    ("shell flip-flop parameter", (("GSR=DISABLED,SD=1", "GSR=DISABLED,SD=0"),), (), False),
+    ("shell LUT contents", (("INITVAL=0110011001100110", "INITVAL=0110011001100111"),), (), False),
+    ("shell cell missing", ((PLACE_LINES[1], ""),), (), False),
+    ("shell cell renamed", (("u_shell.u_link_rx.word_LUT4_Z", "u_shell.u_link_rx.word_LUT4_Z_1"),), (), False),
+    ("core cell on an I/O logic site", ((None, "u_core.u_picker.spare\tX0/Y14/IOLOGICA\tMODE=IREG_OREG\n"),),
+     (), False),
+    ("pad on another site", (("X0/Y47/PIOC", "X0/Y47/PIOD"),), (), False),
+    ("input delay value in the placement", (("DEL_VALUE=00000000000000000000000000000000",
+                                             "DEL_VALUE=00000000000000000000000000000101"),), (), False),
+    ("edge clock divider in the placement", (("DIV=2.0,GSR", "DIV=3.5,GSR"),), (), False),
+    ("PLL divider in the placement", (("CLKOP_DIV=00000000000000000000000000000010",
+                                       "CLKOP_DIV=00000000000000000000000000000011"),), (), False),
+    ("global buffer on another site", (("LDCC0", "LDCC2"),), (), False),
+    ("shell key repeated", ((None, PLACE_LINES[0]),), (), False),
+
+    ("I/O type", (), (("PIOC.BASE_TYPE INPUT_LVDS\nenum: PIOC.DIFF", "PIOC.BASE_TYPE INPUT_LVCMOS25\nenum: PIOC.DIFF"),),
+     False),
+    ("termination", (), (("DIFFRESISTOR 100", "DIFFRESISTOR OFF"),), False),
+    ("drive of a top pin", (), (("PIOA.DRIVE 8", "PIOA.DRIVE 4"),), False),
+    ("slew rate of a top pin", (), (("PIOA.SLEWRATE FAST", "PIOA.SLEWRATE SLOW"),), False),
+    ("I/O type of a pin beside a block RAM row", (), (("INPUT_LVDS\n\n.tile MIB_R0C101", "INPUT\n\n.tile MIB_R0C101"),),
+     False),
+    ("input delay of a pin beside a block RAM row", (), (("DEL_VALUE 0000000\nenum: PIOC", "DEL_VALUE 0000101\nenum: PIOC"),),
+     False),
+    ("input delay in the configuration", (), (("DEL_VALUE 0000000\nenum: IOLOGICC", "DEL_VALUE 0000101\nenum: IOLOGICC"),),
+     False),
+    ("bank voltage", (), (("VCCIO 2V5", "VCCIO 3V3"),), False),
+    ("edge clock divider", (), (("CLKDIV_L1.DIV 2.0", "CLKDIV_L1.DIV 4.0"),), False),
+    ("edge clock source", (), (("W2_ECLKI0 G_JULCPLL0CLKOP", "W2_ECLKI0 G_JULCPLL0CLKOS"),), False),
+    ("edge clock of an I/O logic", (), (("arc: ECLKC BNK_ECLK1", "arc: ECLKC BNK_ECLK0"),), False),
+    ("edge clock of an I/O logic beside a block RAM row", (), (("N2_ECLKC BNK_ECLK1", "N2_ECLKC BNK_ECLK0"),), False),
+    ("global buffer input", (), (("G_LDCC0CLKI G_JLLCPLL0CLKOS2", "G_LDCC0CLKI G_JLLCPLL0CLKOS3"),), False),
+    ("centre clock mux", (), (("G_ULPCLK0 G_HPFW0100", "G_ULPCLK0 G_HPFW0200"),), False),
+    ("PLL reference input", (), (("E1_REFCLK1 E1_JREFCLK1_4", "E1_REFCLK1 E1_JREFCLK1_5"),), False),
+    ("PLL divider", (), (("CLKOP_DIV 0000001", "CLKOP_DIV 0000010"),), False),
+
+    ("no shell cells", "u_core.a\tX1/Y1/SLICEA.FF0\t\n", (), None),
+    ("unparsed line", ((None, "u_shell.x X1/Y1/SLICEA.FF0\n"),), (), None),
+    ("no pin tiles", (), ((":PICL0", ":PLC2"), (":PICL1", ":PLC2"), (":MIB_CIB_LR", ":PLC2"), (":PIOT0", ":PLC2"),
+                          (":PICT0", ":PLC2"), (":BANKREF6", ":PLC2")), None),
+    ("no clock tiles", (), ((":ECLK_L", ":PLC2"), (":LMID_0", ":PLC2"), (":CMUX_UL_0", ":PLC2"),
+                            (":PLL0_UL\n", ":PLC2\n"), (":PLL0_UL M", ":PLC2 M"), (":PLL1_UL", ":PLC2")), None),
+)
+
+
+def plant(text, changes):
+    """text with each change made exactly once; a change without an old text appends"""
+    if isinstance(changes, str):
+        return changes
+    for old, new in changes:
+        if old is None:
+            text += new
+        elif text.count(old) != 1:
+            raise AssertionError(f"{old!r} found {text.count(old)} times")
+        else:
+            text = text.replace(old, new)
+    return text
 
 
 def self_test():
-    core_moved = SHELL.replace("X60/Y40/SLICEB.FF1", "X61/Y40/SLICEB.FF1")
-    routed_apart = CONFIG.replace("arc: A B", "arc: A E").replace("arc: C D", "arc: C E")
-    cases = (
-        ("identical", SHELL, CONFIG, LPF, True),
-        ("core moved", core_moved, CONFIG, LPF, True),
-        ("core partner absent", SHELL.replace(SHELL.splitlines(True)[3], ""), CONFIG, LPF, True),
-        ("other routing", SHELL, routed_apart, LPF, True),
-        ("routing through a clock tile", SHELL, CONFIG + ".tile R4C125:CIB_PLL0\narc: E F\n\n", LPF, True),
-        ("shell cell moved", SHELL.replace("X3/Y20/SLICEA.FF0", "X3/Y21/SLICEA.FF0"), CONFIG, LPF, False),
-        ("cluster partner moved", SHELL.replace("X80/Y5", "X81/Y5"), CONFIG, LPF, False),
-        ("parameter changed", SHELL.replace("MODE=LOGIC", "MODE=CCU2"), CONFIG, LPF, False),
-        ("shell cell missing", SHELL.replace(SHELL.splitlines(True)[1], ""), CONFIG, LPF, False),
-        ("pin moved", SHELL.replace("X0/Y20/PIOA", "X0/Y20/PIOB"), CONFIG, LPF, False),
-        ("global buffer moved", SHELL.replace("LDCC0", "LDCC1"), CONFIG, LPF, False),
-        ("pin setting changed", SHELL, CONFIG.replace("INPUT_LVDS", "INPUT"), LPF, False),
-        ("PLL setting changed", SHELL, CONFIG.replace("CLKOP_DIV 0000001", "CLKOP_DIV 0000010"), LPF, False),
-        ("fabric setting changed", SHELL, CONFIG.replace("0110011001100110", "0110011001100111"), LPF, True),
-        ("fewer pads than located", SHELL, CONFIG, LPF + LPF.replace("rx_clk", "tx_clk"), False),
-        ("shell key repeated", SHELL + SHELL.splitlines(True)[0], CONFIG, LPF, False),
-        ("no shell cells", "u_core.a\tX1/Y1/SLICEA.FF0\t\n", CONFIG, LPF, None),
-        ("unparsed line", SHELL + "u_shell.x X1/Y1/SLICEA.FF0\n", CONFIG, LPF, None),
-        ("no pin tiles", SHELL, CONFIG.replace("PICL0", "PLC2").replace("PLL", "PLC"), LPF, None),
-    )
+    with open(os.path.join(CASES, "reference.config")) as handle:
+        config = handle.read()
+    place = "".join(PLACE_LINES)
+    lpf = os.path.join(CASES, "pins.lpf")
+    with open(lpf) as handle:
+        located = handle.read()
+    first = (os.path.join(CASES, "reference.place"), os.path.join(CASES, "reference.config"))
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         def write(name, text):
@@ -146,20 +193,40 @@ def self_test():
                 handle.write(text)
             return path
 
-        reference = write("reference.place", SHELL)
-        reference_config = write("reference.config", CONFIG)
-        for name, place, config, lpf, same in cases:
-            paths = (reference, write("image.place", place))
-            configs = (reference_config, write("image.config", config))
+        def verdict(second, configs, pins):
             try:
-                problems = compare(*paths, configs, write("pins.lpf", lpf), out=io.StringIO())
-                verdict = not problems
+                return not compare(first[0], second, configs, pins, out=io.StringIO())
             except ValueError:
-                verdict = None
-            if verdict != same:
-                failed += 1
-                print(f"compare_shell self-test: {name}: expected {same}, got {verdict}")
-    print(f"compare_shell self-test: {len(cases) - failed} passed, {failed} failed")
+                return None
+
+        results = []
+        for name, place_changes, config_changes, expected in SELF_TEST:
+            try:
+                second = write("image.place", plant(place, place_changes))
+                configs = (first[1], write("image.config", plant(config, config_changes)))
+            except AssertionError as error:
+                results.append((name, expected, f"nothing planted, {error}"))
+                continue
+            results.append((name, expected, verdict(second, configs, lpf)))
+
+        # pins located in the constraints but placed in neither image
+        second = write("image.place", place)
+        configs = (first[1], write("image.config", config))
+        results.append(("fewer pads than located", False,
+                        verdict(second, configs, write("pins.lpf", located + located.replace("sa_dq[0]", "sa_dq[1]")))))
+        results.append(("no configurations", None, verdict(second, None, lpf)))
+        results.append(("no constraints", None, verdict(second, configs, None)))
+
+        # a configuration older than its placement was left by an earlier route
+        stale = os.path.getmtime(second) - 60
+        os.utime(configs[1], (stale, stale))
+        results.append(("configuration older than its placement", None, verdict(second, configs, lpf)))
+
+    for name, expected, got in results:
+        if got != expected:
+            failed += 1
+            print(f"compare_shell self-test: {name}: expected {expected}, got {got}")
+    print(f"compare_shell self-test: {len(results) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
