@@ -187,10 +187,12 @@ PNR_OUT = $(BUILD)/$(if $(SHELL_LOCK),locked,pnr)
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
 # a run that misses timing still writes its routed report, so nextpnr's status is kept
-# until its summary and the crossing check have run on it
+# until its summary and the crossing check have run on it. The earlier run's outputs are
+# removed first, so that a run that stops early leaves nothing for the shell comparison.
 define pnr_rule
 $(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha $(SHELL_LOCK)
 	@mkdir -p $$(dir $$@)
+	rm -f $$@ $$@.tmp $(PNR_OUT)/$(1)-s$$*.place $(PNR_OUT)/$(1)-s$$*.rc
 	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(PNR_OUT)/$(1)-s$$*.place \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer $(PNR_PLACER) --router $(PNR_ROUTER) $(PNR_ROUTE_OPTS) --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/pair_shell.py \
@@ -236,7 +238,8 @@ model:
 # the shell lock: the reference route (L2, seed SEED) places the shell, every other
 # image and seed is placed around it, and the shells and pins of every pair of routed
 # images are compared. A route that misses timing keeps its text configuration in
-# .config.tmp, which the comparison takes when there is no .config.
+# .config.tmp, which the comparison takes when it is newer than .config, and a locked
+# placement older than the reference's fails.
 LOCK_REF := l2-s$(SEED)
 LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
 LOCK_RUNS ?= $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
@@ -250,10 +253,12 @@ pnr-locked: $(LOCK_PLACE)
 	  test $(BUILD)/locked/$(r).place -nt $(BUILD)/synth/$(firstword $(subst -, ,$(r))).json; } || \
 	  $(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/locked/$(r).config || true;)
 	cd $(BUILD) && status=0 && set -- pnr/$(LOCK_REF) $(addprefix locked/,$(LOCK_RUNS)) && \
+	for run in $(addprefix locked/,$(LOCK_RUNS)); do test $$run.place -nt pnr/$(LOCK_REF).place || \
+	  { echo "$$run.place is missing or older than the reference's"; status=1; }; done; \
 	for first; do shift; for second; do \
 	  echo "compare_shell $$first $$second"; \
-	  config1=$$first.config; test -f $$config1 || config1=$$config1.tmp; \
-	  config2=$$second.config; test -f $$config2 || config2=$$config2.tmp; \
+	  config1=$$first.config; test $$config1.tmp -nt $$config1 && config1=$$config1.tmp; \
+	  config2=$$second.config; test $$config2.tmp -nt $$config2 && config2=$$config2.tmp; \
 	  $(PYTHON) $(CURDIR)/flow/compare_shell.py $$first.place $$second.place \
 	    --config $$config1 $$config2 --lpf $(CURDIR)/$(LPF) || status=1; \
 	done; done; exit $$status
