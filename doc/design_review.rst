@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,31 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - fault
      - Take no owed tag into the intake register while ``exchange_due`` is high, so that the ring holds no error reply at an exchange, or empty the owed rows at ``retrain_start`` as well as at the exchange.
      - covered: the framer takes no owed tag into the intake register while ``exchange_due`` is high; ``tb/unit/link/run_exchange.sh +owed``, in ``make link-exchange`` and ``make test``, passes with no tag placed twice and fails on the framer before the fix
+   * - R39
+     - One image's SRAM A data pin drives 4 mA instead of 8 mA, or a receive pin beside a block RAM row is a single-ended input. The top pins keep drive, slew rate, pull mode and hysteresis in PIOT tiles, and five receive data pins, six SRAM B pins and the two SPI data pins sit in MIB_CIB_LR tiles, which hold their I/O type, input delay and I/O logic. The comparison read neither tile type, and both cases passed.
+     - serious
+     - The comparison reads every tile type that holds pin settings (PIC, PIOT, MIB_CIB_LR, SPICB, the EFB pin tiles, banks and DDRDLL), 258 tiles in each route of run ``pnr-r16`` against 192 before.
+     - covered: ``make shell-selftest`` plants both cases and a changed slew rate and input delay, and the comparison fails on a changed drive or I/O type planted into a copy of a ``pnr-r16`` route (run ``review-lock``)
+   * - R40
+     - One image's transmit lanes take their I/O logic clock from edge clock 1, the receive edge clock is fed from another source, or a global buffer takes another PLL output. These settings are arcs of the pin, edge clock, global buffer and PLL tiles. The comparison dropped every arc and read no global buffer or centre mux tile, so it compared only the modes of the dividers and the bridge and the PLL words.
+     - serious
+     - The pin tiles and the edge clock, global buffer (LMID, RMID, TMID, BMID), centre mux and PLL tiles are compared with their arcs. A PLL's two reference inputs are left out, because the 25 MHz reference arrives through the fabric and the router takes either input, which five of the seven locked routes of ``pnr-r16`` did differently from the reference. Spine and tap tiles follow each image's own loads and stay out.
+     - covered: ``make shell-selftest`` (edge clock source, edge clock of an I/O logic, global buffer input, centre mux, PLL feedback), and a changed edge clock source, I/O logic edge clock and global buffer input each planted into a copy of a ``pnr-r16`` route (run ``review-lock``)
+   * - R41
+     - A locked route fails before its files are written, or misses timing after an earlier run of the same seed met it, and the earlier run's placement or configuration is still beside it. ``make pnr-locked`` compared those files, taking ``.config`` whenever it existed, and passed.
+     - serious
+     - The place-and-route rule removes a route's earlier outputs before it starts, the comparison takes ``.config.tmp`` when it is newer than ``.config``, ``make pnr-locked`` fails on a locked placement that is missing or older than the reference's, and the comparison refuses a configuration older than its placement.
+     - covered: a stale configuration beside a newer one with a changed pin type, a stale configuration alone, and a placement older than the reference's behind a failed route, on copies of ``pnr-r16`` files, each passed before the fix and fails after it (run ``review-lock``); the configuration's age is also in ``make shell-selftest``
+   * - R42
+     - Run without ``--config``, the comparison compared no pin or clock setting and passed, and without ``--lpf`` it did not check that every located pad is placed. The placement file holds no I/O type, drive, slew rate or termination, because nextpnr keeps these as cell attributes and ``flow/dump_placement.py`` writes parameters only, so pins are compared through the configurations alone.
+     - moderate
+     - Both configurations and the constraints are required, and without them the comparison cannot compare.
+     - covered: ``make shell-selftest`` (no configurations, no constraints)
+   * - R43
+     - The comparison takes each shell cell's parameters from the placement file, which is written before routing. The router then permutes LUT inputs, so 4,473 to 4,729 of the 12,860 shell LUTs have other INIT bits in a locked route's configuration than in the reference's (L2 seed 2 and flow seeds 1 and 4 of ``pnr-r16``), although each computes the same function on the same site. The shells are identical as placed, not bit for bit as routed.
+     - weakness
+     - None to the scripts. The rule covers placement, parameters, pins and clocking, and the LUT input a net enters is routing, like the shell's other routes. Routing every image with ``--disable-router-lutperm`` would keep the shell's LUT bits identical, at a cost in timing that was not measured.
+     - not yet covered: no route was made without LUT permutation; the self-test keeps a changed routed LUT as a pass, so that the comparison's scope is explicit
 
 Changes since the review
 ------------------------
@@ -169,6 +194,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The link model follows the reworked repair, with a configuration of three tags, a window of three and two faults on reply frames, which reaches a run of two frames, a repair held back by the hold and a lost repair repaired again. It found no fault in the design. Its host lacks the idle-frame gap rule above, and its loss check allows the timeout of that case (run ``model-link-rework``).
 - The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``).
 - A review of the bank boxes, the pre-route hold passes and the core reset copies found that the boxes of EBR row 22 share 264 logic tiles with SRAM A's regions, that 38 to 63 bank cells per route lie outside their box, most of them DIB flops the hold pass moved to the nearest free site in any region, that ``make regions`` counted each LUT RAM's write slice twice and does not see control sets, that the reference route had been made by an uncommitted form of the LUT RAM pass, that the pass does not see WRE, whose hold is zero, and that a reset synchronizer endpoint missing from the routed report would not fail the crossing check. The region count now counts logic cells alone and write ports against one site per tile, the comments and the specification state the overlaps, and the reference placed again from the committed scripts is byte for byte the same. The overlaps, the cells outside their boxes and the unjudged reset rows are listed as known issues, and every route met its targets with them (run ``review-floorplan-hold``).
+- A review of the shell lock read ``flow/pair_shell.py``, ``flow/lock_shell.py``, ``flow/compare_shell.py``, ``flow/dump_placement.py``, ``flow/placement_keys.py`` and the ``pnr-locked`` target against the rule that both routed images have the same shell placement and pins. It worked a locked route against the reference, a shell cell on another bel, a changed parameter or LUT content, a changed I/O type, termination, drive, slew rate or input delay, a changed edge clock, divider or global buffer, a shell cell missing or renamed, a routing difference inside the shell, a core cell on a shell site, and the files of an earlier route left beside a failed one. It found that the top pins' drive and slew and the pins beside the block RAM rows were not compared (R39), that no clock arc was (R40), that a failed or late route could be compared through an earlier route's files (R41), that the comparison ran without configurations (R42), and that the routed shell LUT bits differ through the router's LUT permutation (R43). The first four are fixed, and all 28 pairs of the ``pnr-r16`` routes still compare equal with the fixed comparison. The pairing and lock hooks were read and not run, and no fault was found in them. The shell's connections are compared nowhere, since the comparison holds sites and parameters only. The review did not read ``flow/floorplan.py``, ``flow/hold_move.py`` or nextpnr's placers and router, and it ran no place and route (run ``review-lock``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
