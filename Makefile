@@ -79,10 +79,12 @@ dispatch-unit:
 	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 "1 2 3 4 5 6" 30000
 
 # the transmit framer alone: a retrain within two cycles of the exchange's acknowledgement, a
-# retrain while owed error replies leave, transmit resets at chosen notes, and the repair of the
-# frames that reply naks name
+# retrain while owed error replies leave, transmit resets at chosen notes, the repair of the
+# frames that reply naks name, a retrain starting as an acknowledgement is taken, and two runs of
+# random traffic with faults
 link-exchange:
-	for plus in "" +owed +treset +repair; do \
+	for plus in "" +owed +treset +repair +take "+stress +seed=2 +busy +loss=30 +cycles=300000" \
+	    "+stress +seed=4 +loss=30 +lag=4 +cycles=300000"; do \
 	  BUILD=$(abspath $(BUILD)) tb/unit/link/run_exchange.sh $$plus || exit 1; done
 
 # the route's reopen after an SRAM reset, with a write token 1 to 8 cycles before it, and its

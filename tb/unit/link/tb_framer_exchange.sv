@@ -40,7 +40,14 @@ module tb_framer_exchange;
 
   assign reply_valid = replies.size() > 0;
   assign reply_entry = replies.size() > 0 ? replies[0] : '0;
-  assign note_valid  = notes.size() > 0;
+  // with +stress a note waits in the queue for the crossing's latency before it shows
+  int note_due [$];
+  int now = 0;
+
+  always @(posedge clk)
+    now <= now + 1;
+
+  assign note_valid  = notes.size() > 0 && (note_due.size() == 0 || note_due[0] <= now);
   assign note        = notes.size() > 0 ? notes[0] : '0;
 
   always @(posedge clk) begin
@@ -51,8 +58,11 @@ module tb_framer_exchange;
   always @(negedge clk) begin
     if (reply_taken)
       void'(replies.pop_front());
-    if (note_taken)
+    if (note_taken) begin
       void'(notes.pop_front());
+      if (note_due.size() > 0)
+        void'(note_due.pop_front());
+    end
   end
 
   task automatic send_miss(input int tag, input logic [3:0] epoch);
@@ -91,7 +101,7 @@ module tb_framer_exchange;
   // last note taken must be of the epoch the framer is in.
   logic [3:0] taken_epoch;
   bit         due_before = 0;
-  int         offset_now;
+  int         offset_now = -1;
   int         wrong = 0;
   int         retrain_in_window = 0;
   int         since_pop = 100;
@@ -107,9 +117,12 @@ module tb_framer_exchange;
     due_before <= dut.exchange_due;
     if (due_before && !dut.exchange_due && taken_epoch != dut.epoch) begin
       wrong++;
-      if (wrong <= 3)
+      if (wrong <= 3 && offset_now >= 0)
         $display("lock lost %0d cycles after the queueing: exchange wait ended at epoch %0d by an acknowledgement of epoch %0d",
                  offset_now, dut.epoch, taken_epoch);
+      else if (wrong <= 3)
+        $display("cycle %0d: exchange wait ended at epoch %0d by an acknowledgement of epoch %0d",
+                 cycle, dut.epoch, taken_epoch);
     end
   end
 
@@ -170,10 +183,24 @@ module tb_framer_exchange;
         answers[slot.tag]++;
     end
 
+  // each of four tags from <first> must have been answered once; then everything is acknowledged
+  int unanswered = 0;
+
+  task automatic judge_four(input int first, input string where);
+    repeat (300) @(posedge clk);
+    for (int t = first; t < first + 4; t++)
+      if (answers[t] != 1) begin
+        unanswered++;
+        if (unanswered <= 4)
+          $display("%s: tag %0d answered %0d times", where, t, answers[t]);
+      end
+    send_ack(dut.epoch, dut.next_seq - 8'd1);
+    repeat (100) @(posedge clk);
+  endtask
+
   // a retrain, then the first acknowledgement of the new epoch, in a request frame with four
   // tags, with the lock lost again <offset> cycles after it is queued; the core answers the four
   // requests in the epoch of their frame, and each tag must be answered once
-  int unanswered = 0;
 
   task automatic round(input int offset);
     logic [3:0] epoch;
@@ -196,15 +223,7 @@ module tb_framer_exchange;
     wait_exchange();
     for (int t = 0; t < 4; t++)
       send_miss(first + t, epoch);
-    repeat (300) @(posedge clk);
-    for (int t = first; t < first + 4; t++)
-      if (answers[t] != 1) begin
-        unanswered++;
-        if (unanswered <= 4)
-          $display("lock lost %0d cycles after the queueing: tag %0d answered %0d times", offset, t, answers[t]);
-      end
-    send_ack(dut.epoch, dut.next_seq - 8'd1);
-    repeat (100) @(posedge clk);
+    judge_four(first, $sformatf("lock lost %0d cycles after the queueing", offset));
   endtask
 
   // with +treset, four tags are answered in a frame, and the host acknowledges the frame and
@@ -736,6 +755,513 @@ module tb_framer_exchange;
     $finish;
   endtask
 
+  // with +take, a retrain starts in the very cycle in which the framer takes an acknowledgement of
+  // the epoch it leaves, once after that epoch's exchange and once while its exchange is still due;
+  // four tags queued behind the acknowledgement are answered in the old epoch, so the new epoch's
+  // exchange must owe them, and each must be answered once
+  int takes_met = 0;
+
+  always @(posedge clk)
+    if (dut.note_pop && dut.retrain_start && note.kind == NOTE_ACK)
+      takes_met++;
+
+  task automatic take_at_retrain(input bit due_first, input int first);
+    logic [3:0] epoch;
+    if (due_first) begin
+      rx_locked <= 1'b0;
+      repeat (30) @(posedge clk);
+      rx_locked <= 1'b1;
+      wait_framing();
+      repeat (5) @(posedge clk);
+    end
+    epoch = dut.epoch;
+    rx_locked <= 1'b0;
+    do
+      @(negedge clk);
+    while (!dut.retrain_start);
+    notes.push_back('{kind: NOTE_ACK, epoch: epoch, seq: dut.base - 8'd1, nak: 1'b0, tag_valid: '0, tags: '0});
+    send_tags(epoch, first);
+    for (int t = 0; t < 4; t++)
+      send_miss(first + t, epoch);
+    repeat (30) @(posedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    wait_exchange();
+    judge_four(first, $sformatf("framer_take: exchange due %0b", due_first));
+  endtask
+
+  task automatic takes_at_retrains();
+    take_at_retrain(1'b0, 700);
+    take_at_retrain(1'b1, 720);
+    $display("framer_take: %0d acknowledgements taken as a retrain started, %0d exchange waits ended by an older epoch, %0d tags not answered once",
+             takes_met, wrong, unanswered);
+    if (takes_met < 2)
+      $fatal(1, "framer_take: an acknowledgement was not taken as a retrain started, so the case was not reached");
+    if (wrong > 0 || unanswered > 0)
+      $fatal(1, "framer_take: FAILED");
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
+  // with +stress, a host at the level of notes: request frames set tags, the core answers them in
+  // the frame's epoch, the host takes every reply frame that leaves whole, acknowledges it and
+  // reuses its tags at once, and retrains and transmit resets come at random, each a few cycles
+  // after an event of the framer; every tag must be answered exactly once, none may wait for
+  // ever, and the map must be empty at the end (+seed, +cycles, +busy for a request frame of 11
+  // tags every 10 cycles, +loss=N for N lost data frames in a thousand, +lag=N to acknowledge
+  // in every Nth header only)
+  int         stress_seed = 1;
+  int         stress_cycles = 200000;
+  int         cycle = 0;
+  int         stress_faults = 0;
+  logic [7:0] host_ack = 8'hFF;
+  logic [3:0] host_epoch = '0;
+  logic [7:0] ack_sent = 8'hFF;
+  logic [3:0] epoch_sent = '0;
+  logic [7:0] request_seq = '0;
+  bit         host_waiting [1024];
+  int         host_since [1024];
+  int         freed_by [1024];
+  int         tag_free [$];
+  int         answered_in [$];
+  int         replies_taken = 0;
+  int         errors_taken = 0;
+  int         retrains = 0;
+  int         resets = 0;
+  int         frames_whole = 0;
+
+  typedef struct {
+    int         due;
+    logic [3:0] epoch;
+    int         tag;
+  } core_reply_t;
+
+  core_reply_t core [$];
+
+  typedef struct {
+    int         due;
+    logic [1:0] kind;
+    logic [7:0] seq;
+    logic [3:0] epoch;
+    int         tags [$];
+    logic [1:0] statuses [$];
+  } frame_t;
+
+  frame_t     leaving [$];
+  frame_t     flight [$];
+  int         flight_last [$];
+  bit         flight_cut [$];
+  int         content_tags [256][$];
+  logic [1:0] content_status [256][$];
+
+  task automatic stress_fault(input string text);
+    stress_faults++;
+    if (stress_faults <= 10)
+      $display("framer_stress: cycle %0d: %s", cycle, text);
+  endtask
+
+  // frames as they leave the framer; a frame is whole if no transmit reset meets it or the six
+  // words behind it in the pipeline
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    foreach (flight[i])
+      if (rst && (flight_last[i] == 0 || cycle <= flight_last[i] + 6))
+        flight_cut[i] = 1;
+    while (flight.size() > 0 && flight_last[0] != 0 && cycle >= flight_last[0] + 6) begin
+      frame_t frame;
+      frame = flight.pop_front();
+      void'(flight_last.pop_front());
+      if (!flight_cut.pop_front()) begin
+        frame.due = cycle + 8;
+        if (frame.kind != FRAME_IDLE) begin
+          frame.tags     = content_tags[frame.seq];
+          frame.statuses = content_status[frame.seq];
+          frames_whole++;
+        end
+        leaving.push_back(frame);
+      end
+    end
+    if (dut.framing && !rst && dut.at_start) begin
+      frame_t frame;
+      frame.due   = 0;
+      frame.kind  = dut.kind;
+      frame.seq   = dut.frame_seq;
+      frame.epoch = dut.epoch;
+      flight.push_back(frame);
+      flight_last.push_back(0);
+      flight_cut.push_back(0);
+      if (dut.kind == FRAME_NEW) begin
+        content_tags[dut.frame_seq].delete();
+        content_status[dut.frame_seq].delete();
+      end
+    end
+    if (dut.framing && !rst && dut.last_word && flight.size() > 0)
+      flight_last[flight.size() - 1] = cycle;
+    if ((rst || !dut.framing) && flight.size() > 0 && flight_last[flight.size() - 1] == 0) begin
+      flight_cut[flight.size() - 1]  = 1;
+      flight_last[flight.size() - 1] = cycle;
+    end
+    if (dut.filling && !rst)
+      for (int k = 0; k < 2; k++) begin
+        reply_t slot;
+        slot = k == 0 ? dut.slot_first : dut.slot_second;
+        if (k < int'(dut.slots_taken)) begin
+          content_tags[dut.frame_seq].push_back(int'(slot.tag));
+          content_status[dut.frame_seq].push_back(slot.status);
+        end
+      end
+  end
+
+  // the host takes the frames that left whole, and with +loss=N drops N in a thousand data frames;
+  // it holds frames up to 15 ahead of the expected one, names a gap in its headers' nak, and
+  // forgets the frames it holds when the epoch changes, whose tags are then owed an error reply
+  int         loss = 0;
+  int         lost = 0;
+  bit         held [256];
+  bit         lost_open = 0;
+  bit         second_due [1024];
+
+  function automatic bit gap_open();
+    gap_open = lost_open;
+    foreach (held[s])
+      if (held[s])
+        gap_open = 1;
+  endfunction
+
+  function automatic int gap_run();
+    gap_run = 1;
+    for (int k = 1; k < 16; k++)
+      if (held[8'(host_ack + 8'(k))]) begin
+        gap_run = k - 1;
+        break;
+      end
+    if (gap_run == 0 || gap_run > 8)
+      gap_run = gap_run == 0 ? 1 : 8;
+  endfunction
+
+  task automatic take_replies(input frame_t frame);
+    foreach (frame.tags[i]) begin
+      int tag;
+      tag = frame.tags[i];
+      if (second_due[tag] && frame.statuses[i] == ST_ERROR) begin
+        second_due[tag] = 0;
+      end else begin
+        if (!host_waiting[tag])
+          stress_fault($sformatf("frame %0d answers tag %0d, which is not outstanding", frame.seq, tag));
+        host_waiting[tag] = 0;
+        replies_taken++;
+        if (frame.statuses[i] == ST_ERROR)
+          errors_taken++;
+      end
+      answered_in.push_back(tag);
+      freed_by[tag] = int'(frame.seq);
+    end
+  endtask
+
+  task automatic host_receive();
+    while (leaving.size() > 0 && leaving[0].due <= cycle) begin
+      frame_t frame;
+      logic [7:0] ahead;
+      frame = leaving.pop_front();
+      if (frame.kind != FRAME_IDLE && $urandom_range(999, 0) < loss) begin
+        lost++;
+        lost_open = 1;
+        continue;
+      end
+      if (frame.epoch != host_epoch) begin
+        host_epoch = frame.epoch;
+        lost_open  = 0;
+        foreach (held[s])
+          held[s] = 0;
+        for (int i = answered_in.size() - 1; i >= 0; i--)
+          if (8'(host_ack - 8'(freed_by[answered_in[i]])) >= 8'd128) begin
+            second_due[answered_in[i]] = 1;
+            answered_in.delete(i);
+          end
+      end
+      ahead = frame.seq - host_ack - 8'd1;
+      if (frame.kind == FRAME_IDLE) begin
+        if (ahead == 0 && !gap_open())
+          lost_open = 0;
+        else if (ahead != 0 && ahead < 8'd15 && !gap_open())
+          lost_open = 1;
+        continue;
+      end
+      if (ahead == 0) begin
+        take_replies(frame);
+        host_ack  = frame.seq;
+        lost_open = 0;
+        while (held[8'(host_ack + 8'd1)]) begin
+          host_ack       = host_ack + 8'd1;
+          held[host_ack] = 0;
+        end
+      end else if (ahead < 8'd15) begin
+        if (!held[frame.seq]) begin
+          take_replies(frame);
+          held[frame.seq] = 1;
+        end
+        lost_open = 0;
+      end else if (8'(host_ack - frame.seq) >= 8'd16) begin
+        stress_fault($sformatf("frame %0d arrived with %0d expected", frame.seq, host_ack + 8'd1));
+      end
+    end
+  endtask
+
+  // a request header: its acknowledgement when it changed, then a request frame unless the
+  // receive side would refuse it, hold it for the drain or find its epoch stale
+  int         ack_lag = 1;
+  bit         busy = 0;
+  int         headers = 0;
+  bit         nak_sent = 0;
+  int         gap_sent = 0;
+  int         nak_quiet = 0;
+
+  int last_due = 0;
+
+  task automatic stress_note(input note_t entry);
+    int due;
+    due = now + $urandom_range(8, 3);
+    if (due < last_due)
+      due = last_due;
+    last_due = due;
+    notes.push_back(entry);
+    note_due.push_back(due);
+  endtask
+
+  function automatic int waiting_count();
+    waiting_count = 0;
+    foreach (host_waiting[t])
+      waiting_count += int'(host_waiting[t]);
+  endfunction
+
+  int epoch_stepped = 0;
+
+  always @(posedge clk)
+    if (dut.retrain_start)
+      epoch_stepped <= cycle;
+
+  task automatic host_header(input bit with_requests);
+    bit old_in_core, nak;
+    int count, gap;
+    note_t entry;
+    // the receive side sees the new epoch a few cycles late and still hears the old one
+    if (host_epoch != dut.epoch && !(host_epoch == dut.epoch - 4'd1 && cycle - epoch_stepped < 4))
+      return;
+    headers++;
+    nak = gap_open();
+    gap = nak ? gap_run() - 1 : 0;
+    if ((host_ack != ack_sent && headers % ack_lag == 0) || host_epoch != epoch_sent ||
+        (nak && (!nak_sent || gap != gap_sent || cycle - nak_quiet >= 16))) begin
+      entry           = '0;
+      entry.kind      = NOTE_ACK;
+      entry.epoch     = host_epoch;
+      entry.seq       = host_ack;
+      entry.nak       = nak;
+      entry.tags[2:0] = 3'(gap);
+      stress_note(entry);
+      ack_sent   = host_ack;
+      epoch_sent = host_epoch;
+      nak_sent   = nak;
+      gap_sent   = gap;
+      if (nak)
+        nak_quiet = cycle;
+      for (int i = answered_in.size() - 1; i >= 0; i--)
+        if (8'(host_ack - 8'(freed_by[answered_in[i]])) < 8'd128 && !second_due[answered_in[i]]) begin
+          tag_free.push_back(answered_in[i]);
+          answered_in.delete(i);
+        end
+    end
+    old_in_core = 0;
+    foreach (core[i])
+      if (core[i].epoch != host_epoch)
+        old_in_core = 1;
+    if (!with_requests || old_in_core || notes.size() > 20)
+      return;
+    count = busy ? 11 : $urandom_range(11, 0);
+    if (count > tag_free.size())
+      count = tag_free.size();
+    if (waiting_count() + count > 144)
+      count = 144 - waiting_count();
+    if (count == 0)
+      return;
+    tag_free.shuffle();
+    for (int first = 0; first < count; first += 4) begin
+      entry       = '0;
+      entry.kind  = NOTE_TAGS;
+      entry.epoch = host_epoch;
+      for (int t = 0; t < 4 && first + t < count; t++) begin
+        int tag;
+        tag = tag_free[first + t];
+        entry.tag_valid[t]     = 1'b1;
+        entry.tags[10*t +: 10] = 10'(tag);
+        host_waiting[tag] = 1;
+        host_since[tag]   = cycle;
+        core.push_back('{due: cycle + $urandom_range(400, 20), epoch: host_epoch, tag: tag});
+      end
+      stress_note(entry);
+    end
+    repeat (count) void'(tag_free.pop_front());
+    entry       = '0;
+    entry.kind  = NOTE_ACCEPT;
+    entry.epoch = host_epoch;
+    entry.seq   = request_seq;
+    stress_note(entry);
+    request_seq++;
+  endtask
+
+  // the core answers two replies an entry, in the epoch of the request's frame
+  task automatic core_answer();
+    core_reply_t ready [$];
+    for (int i = core.size() - 1; i >= 0; i--)
+      if (core[i].due <= cycle) begin
+        ready.push_back(core[i]);
+        core.delete(i);
+      end
+    while (ready.size() > 0) begin
+      reply_t one, two;
+      core_reply_t a, b;
+      a          = ready.pop_back();
+      one        = '0;
+      one.tag    = 10'(a.tag);
+      one.status = ST_MISS;
+      two        = '0;
+      if (ready.size() > 0 && ready[ready.size() - 1].epoch == a.epoch) begin
+        b          = ready.pop_back();
+        two.tag    = 10'(b.tag);
+        two.status = ST_MISS;
+      end
+      replies.push_back({a.epoch, two, one});
+    end
+  endtask
+
+  int trigger = -1;
+  int trigger_delay = -1;
+
+  // sampled at the falling edge, so these are the values of the cycle that is ending
+  function automatic bit triggered(input int kind);
+    case (kind)
+      0: triggered = dut.note_pop && note.kind == NOTE_TAGS;
+      1: triggered = dut.note_pop && note.kind == NOTE_ACK;
+      2: triggered = dut.ack_valid;
+      3: triggered = dut.exchange;
+      4: triggered = dut.error_take;
+      5: triggered = dut.repair_starting;
+      6: triggered = dut.framing && dut.at_start && dut.kind == FRAME_NEW;
+      default: triggered = 1'b1;
+    endcase
+  endfunction
+
+  // +watch=<tag> traces one tag, with the acknowledgements, exchanges and faults around it
+  int watch = -1;
+
+  always @(posedge clk)
+    if (watch >= 0) begin
+      if (dut.note_pop && note.kind == NOTE_TAGS)
+        for (int t = 0; t < 4; t++)
+          if (note.tag_valid[t] && int'(note.tags[10*t +: 10]) == watch)
+            $display("watch %0d: cycle %0d: TAGS note of epoch %0d taken, framer epoch %0d due %0b", watch, cycle, note.epoch, dut.epoch, dut.exchange_due);
+      if (dut.note_pop && note.kind == NOTE_ACK)
+        $display("watch: cycle %0d: ACK %0d epoch %0d nak %0b taken, framer epoch %0d due %0b base %0d", cycle, note.seq, note.epoch, note.nak, dut.epoch, dut.exchange_due, dut.base);
+      if (dut.exchange)
+        $display("watch: cycle %0d: exchange", cycle);
+      if (dut.retrain_start)
+        $display("watch: cycle %0d: retrain start, epoch %0d", cycle, dut.epoch);
+      if (rst && dut.framing)
+        $display("watch: cycle %0d: transmit reset", cycle);
+      for (int k = 0; k < 2; k++) begin
+        reply_t slot;
+        slot = k == 0 ? dut.slot_first : dut.slot_second;
+        if (dut.filling && k < int'(dut.slots_taken) && int'(slot.tag) == watch)
+          $display("watch %0d: cycle %0d: placed in frame %0d status %0d epoch %0d", watch, cycle, dut.frame_seq, slot.status, dut.epoch);
+      end
+      if (dut.u_map.write_port != 0)
+        for (int p = 0; p < 4; p++)
+          if (dut.u_map.write_port[p] && int'(dut.u_map.write_tag[p]) == watch)
+            $display("watch %0d: cycle %0d: map %s", watch, cycle, dut.u_map.write_value ? "set" : "clear");
+      if (dut.reply_pop && reply_valid)
+        for (int k = 0; k < 2; k++) begin
+          reply_t r;
+          r = k == 0 ? reply_entry[REPLY_W-1:0] : reply_entry[2*REPLY_W-1:REPLY_W];
+          if (r.status != ST_EMPTY && int'(r.tag) == watch)
+            $display("watch %0d: cycle %0d: reply popped, epoch %0d, framer epoch %0d", watch, cycle, reply_entry[2*REPLY_W +: 4], dut.epoch);
+        end
+    end
+
+  task automatic stress();
+    int next_header, next_fault, stop_at;
+    void'($value$plusargs("seed=%d", stress_seed));
+    void'($value$plusargs("cycles=%d", stress_cycles));
+    void'($value$plusargs("loss=%d", loss));
+    void'($value$plusargs("lag=%d", ack_lag));
+    busy = $test$plusargs("busy");
+    void'($value$plusargs("watch=%d", watch));
+    void'($urandom(stress_seed));
+    for (int t = 0; t < 1024; t++)
+      tag_free.push_back(t);
+    host_epoch  = dut.epoch;
+    epoch_sent  = dut.epoch;
+    next_header = cycle + 10;
+    next_fault  = cycle + $urandom_range(6000, 1500);
+    stop_at     = cycle + stress_cycles;
+    while (cycle < stop_at + 20000) begin
+      @(negedge clk);
+      host_receive();
+      core_answer();
+      if (cycle >= next_header && rx_locked && (tx_locked && !rst || cycle - epoch_stepped < 4)) begin
+        host_header(cycle < stop_at);
+        next_header = cycle + (busy ? 10 : $urandom_range(30, 10));
+      end
+      // each fault waits for an event of the framer and comes 0 to 7 cycles after it, or up to
+      // 127 cycles after an exchange or an error reply
+      if (cycle >= next_fault && cycle < stop_at && trigger < 0) begin
+        trigger       = $urandom_range(7, 0);
+        trigger_delay = -1;
+      end
+      if (trigger >= 0 && trigger_delay < 0 && (triggered(trigger) || cycle >= next_fault + 3000))
+        trigger_delay = trigger == 3 || trigger == 4 ? $urandom_range(127, 0) : $urandom_range(7, 0);
+      if (trigger_delay == 0) begin
+        if (watch >= 0)
+          $display("watch: cycle %0d: fault after event %0d", cycle, trigger);
+        if ($urandom_range(1, 0) == 1) begin
+          retrains++;
+          rx_locked <= 1'b0;
+          repeat ($urandom_range(60, 30)) @(negedge clk);
+          rx_locked <= 1'b1;
+        end else begin
+          resets++;
+          rst <= 1'b1;
+          repeat ($urandom_range(5, 3)) @(negedge clk);
+          rst <= 1'b0;
+        end
+        // an exchange and its error replies follow a fault, so those events are awaited at once
+        trigger       = $urandom_range(3, 0) == 0 ? $urandom_range(4, 3) : -1;
+        trigger_delay = -1;
+        next_fault    = trigger >= 0 ? cycle : cycle + $urandom_range(2000, 300);
+      end
+      if (trigger_delay > 0)
+        trigger_delay--;
+      foreach (host_waiting[t])
+        if (host_waiting[t] && cycle - host_since[t] == 40000)
+          stress_fault($sformatf("tag %0d unanswered for 40000 cycles", t));
+    end
+    foreach (host_waiting[t])
+      if (host_waiting[t])
+        stress_fault($sformatf("tag %0d never answered", t));
+    if (watch >= 0)
+      $display("watch: end at epoch %0d (host %0d), base %0d, next %0d, host's ack %0d, %0d notes and %0d replies queued",
+               dut.epoch, host_epoch, dut.base, dut.next_seq, host_ack, notes.size(), replies.size());
+    if (dut.u_map.map_view != '0)
+      stress_fault($sformatf("%0d tags left set in the map", $countones(dut.u_map.map_view)));
+    if (wrong > 0)
+      stress_fault($sformatf("%0d exchange waits ended by an acknowledgement of an older epoch", wrong));
+    $display("framer_stress: seed %0d: %0d replies taken, %0d of them errors, %0d whole data frames, %0d lost, %0d repairs, %0d retrains, %0d transmit resets",
+             stress_seed, replies_taken, errors_taken, frames_whole, lost, repairs, retrains, resets);
+    if (stress_faults > 0)
+      $fatal(1, "framer_stress: FAILED with %0d faults", stress_faults);
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -749,6 +1275,10 @@ module tb_framer_exchange;
       resets_at_notes();
     if ($test$plusargs("repair"))
       repair_cases();
+    if ($test$plusargs("take"))
+      takes_at_retrains();
+    if ($test$plusargs("stress"))
+      stress();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch, %0d tags not answered once",
