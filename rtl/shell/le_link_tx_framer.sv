@@ -319,7 +319,9 @@ module le_link_tx_framer (
       note_q_valid <= note_pop;
       if (note_pop) begin
         note_q         <= note;
-        note_q_current <= note.epoch == epoch;
+        // a note taken as the epoch steps belongs to the old epoch, though it still matches
+        // the epoch register
+        note_q_current <= note.epoch == epoch && !retrain_start;
         note_distance  <= note.seq - base;
       end
     end
