@@ -829,6 +829,8 @@ module tb_framer_exchange;
   int         retrains = 0;
   int         resets = 0;
   int         frames_whole = 0;
+  int         window_full = 0;
+  int         notes_held = 0;
 
   typedef struct {
     int         due;
@@ -864,6 +866,10 @@ module tb_framer_exchange;
   // words behind it in the pipeline
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (dut.framing && (dut.outstanding == 8'(REPLAY_FRAMES) || !dut.list_room))
+      window_full++;
+    if (rst && dut.note_q_valid)
+      notes_held++;
     foreach (flight[i])
       if (rst && (flight_last[i] == 0 || cycle <= flight_last[i] + 6))
         flight_cut[i] = 1;
@@ -1136,6 +1142,8 @@ module tb_framer_exchange;
 
   int trigger = -1;
   int trigger_delay = -1;
+  int relock_at = 0;
+  int release_at = 0;
 
   // sampled at the falling edge, so these are the values of the cycle that is ending
   function automatic bit triggered(input int kind);
@@ -1147,6 +1155,7 @@ module tb_framer_exchange;
       4: triggered = dut.error_take;
       5: triggered = dut.repair_starting;
       6: triggered = dut.framing && dut.at_start && dut.kind == FRAME_NEW;
+      8: triggered = !dut.framing && !rst;
       default: triggered = 1'b1;
     endcase
   endfunction
@@ -1225,19 +1234,22 @@ module tb_framer_exchange;
         if ($urandom_range(1, 0) == 1) begin
           retrains++;
           rx_locked <= 1'b0;
-          repeat ($urandom_range(60, 30)) @(negedge clk);
-          rx_locked <= 1'b1;
+          relock_at = cycle + $urandom_range(60, 30);
         end else begin
           resets++;
           rst <= 1'b1;
-          repeat ($urandom_range(5, 3)) @(negedge clk);
-          rst <= 1'b0;
+          release_at = cycle + $urandom_range(5, 3);
         end
-        // an exchange and its error replies follow a fault, so those events are awaited at once
-        trigger       = $urandom_range(3, 0) == 0 ? $urandom_range(4, 3) : -1;
+        // an exchange and its error replies follow a fault, so those events are awaited at once,
+        // and so is the training, for a transmit reset while the lanes retrain
+        trigger       = $urandom_range(3, 0) == 0 ? $urandom_range(4, 3) : $urandom_range(7, 0) == 0 ? 8 : -1;
         trigger_delay = -1;
         next_fault    = trigger >= 0 ? cycle : cycle + $urandom_range(2000, 300);
       end
+      if (!rx_locked && cycle >= relock_at)
+        rx_locked <= 1'b1;
+      if (rst && cycle >= release_at)
+        rst <= 1'b0;
       if (trigger_delay > 0)
         trigger_delay--;
       foreach (host_waiting[t])
@@ -1256,6 +1268,8 @@ module tb_framer_exchange;
       stress_fault($sformatf("%0d exchange waits ended by an acknowledgement of an older epoch", wrong));
     $display("framer_stress: seed %0d: %0d replies taken, %0d of them errors, %0d whole data frames, %0d lost, %0d repairs, %0d retrains, %0d transmit resets",
              stress_seed, replies_taken, errors_taken, frames_whole, lost, repairs, retrains, resets);
+    $display("framer_stress: %0d cycles with the replay window or the tag lists full, %0d reset cycles holding a taken note, %0d acknowledgements taken as a retrain started",
+             window_full, notes_held, takes_met);
     if (stress_faults > 0)
       $fatal(1, "framer_stress: FAILED with %0d faults", stress_faults);
     $display("framer_exchange: passed");
