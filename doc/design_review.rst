@@ -133,7 +133,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - A retrain starts (``retrain_start``) in the very cycle in which the transmit framer takes an acknowledgement note of the epoch it is leaving. ``note_q_current`` compares the note with ``epoch``, which steps only at the end of that cycle, and in the compare cycle ``exchange_due`` is already set and ``ack_epoch`` already holds the new epoch. The old epoch's acknowledgement is therefore made the exchange of the new one and ``exchange_due`` is cleared, both when the old epoch's own exchange had been made and when it was still due, the take cycle of R21, which its fix missed because it samples the epoch a cycle after the take. Notes of the old epoch reach the framer for several cycles after framing stops, so any acknowledgement waiting in the note queue as framing stops can meet the case. The scan then runs before the TAGS notes queued behind the acknowledgement, whose requests are answered in the old epoch and never again. The window is renumbered from the old acknowledgement, so frames the host has already taken are sent again under numbers it ignores as repeats, and their replies are lost while their tags are cleared by later acknowledgements. A tag the host has seen answered can be answered again after the next retrain, and the map then sets it twice.
      - fault
      - A note taken in the cycle of ``retrain_start`` is not current, so it never becomes an exchange (``note_q_current``, one line of ``rtl/shell/le_link_tx_framer.sv``).
-     - covered: ``tb/unit/link/run_exchange.sh +take`` starts a retrain in the cycle an acknowledgement is taken, once after the epoch's exchange and once while it is due, and the two ``+stress`` runs of ``make link-exchange`` drive random traffic, lost reply frames, retrains and transmit resets; all three failed on the tree before the fix and pass with it. ``+take`` left eight tags unanswered, the stress runs each ended an exchange wait with an older epoch's acknowledgement, and an earlier form of the stress test found replies for tags not outstanding, tags never answered and a tag set twice in the map (run ``review-tx``)
+     - covered: ``tb/unit/link/run_exchange.sh +take`` starts a retrain in the cycle an acknowledgement is taken, once after the epoch's exchange and once while it is due, and the two ``+stress`` runs of ``make link-exchange`` drive random traffic, lost reply frames, retrains and transmit resets; all three failed on the tree before the fix and pass with it. ``+take`` left eight tags unanswered, the stress runs found a tag set twice in the map and an exchange wait ended by an older epoch's acknowledgement, and an earlier form of the stress test found replies for tags not outstanding and tags never answered (run ``review-tx``)
 
 Changes since the review
 ------------------------

@@ -56,7 +56,7 @@ module tb_framer_exchange;
   end
 
   always @(negedge clk) begin
-    if (reply_taken)
+    if (reply_taken && replies.size() > 0)
       void'(replies.pop_front());
     if (note_taken) begin
       void'(notes.pop_front());
@@ -808,7 +808,7 @@ module tb_framer_exchange;
   // reuses its tags at once, and retrains and transmit resets come at random, each a few cycles
   // after an event of the framer; every tag must be answered exactly once, none may wait for
   // ever, and the map must be empty at the end (+seed, +cycles, +busy for a request frame of 11
-  // tags every 10 cycles, +loss=N for N lost data frames in a thousand, +lag=N to acknowledge
+  // tags every 10 cycles, +loss=N for N lost frames in a thousand, +lag=N to acknowledge
   // in every Nth header only)
   int         stress_seed = 1;
   int         stress_cycles = 200000;
@@ -828,6 +828,7 @@ module tb_framer_exchange;
   int         errors_taken = 0;
   int         retrains = 0;
   int         resets = 0;
+  int         core_resets = 0;
   int         frames_whole = 0;
   int         window_full = 0;
   int         notes_held = 0;
@@ -918,7 +919,7 @@ module tb_framer_exchange;
       end
   end
 
-  // the host takes the frames that left whole, and with +loss=N drops N in a thousand data frames;
+  // the host takes the frames that left whole, and with +loss=N drops N in a thousand frames;
   // it holds frames up to 15 ahead of the expected one, names a gap in its headers' nak, and
   // forgets the frames it holds when the epoch changes, whose tags are then owed an error reply
   int         loss = 0;
@@ -969,7 +970,7 @@ module tb_framer_exchange;
       frame_t frame;
       logic [7:0] ahead;
       frame = leaving.pop_front();
-      if (frame.kind != FRAME_IDLE && $urandom_range(999, 0) < loss) begin
+      if ($urandom_range(999, 0) < loss) begin
         lost++;
         lost_open = 1;
         continue;
@@ -1197,7 +1198,7 @@ module tb_framer_exchange;
     end
 
   task automatic stress();
-    int next_header, next_fault, stop_at;
+    int next_header, next_fault, stop_at, kind;
     void'($value$plusargs("seed=%d", stress_seed));
     void'($value$plusargs("cycles=%d", stress_cycles));
     void'($value$plusargs("loss=%d", loss));
@@ -1231,7 +1232,14 @@ module tb_framer_exchange;
       if (trigger_delay == 0) begin
         if (watch >= 0)
           $display("watch: cycle %0d: fault after event %0d", cycle, trigger);
-        if ($urandom_range(1, 0) == 1) begin
+        kind = $urandom_range(3, 0);
+        if (kind == 3) begin
+          // a core reset drops the requests in the core and the reply queue, then retrains
+          core_resets++;
+          core.delete();
+          replies.delete();
+        end
+        if (kind >= 2) begin
           retrains++;
           rx_locked <= 1'b0;
           relock_at = cycle + $urandom_range(60, 30);
@@ -1266,8 +1274,8 @@ module tb_framer_exchange;
       stress_fault($sformatf("%0d tags left set in the map", $countones(dut.u_map.map_view)));
     if (wrong > 0)
       stress_fault($sformatf("%0d exchange waits ended by an acknowledgement of an older epoch", wrong));
-    $display("framer_stress: seed %0d: %0d replies taken, %0d of them errors, %0d whole data frames, %0d lost, %0d repairs, %0d retrains, %0d transmit resets",
-             stress_seed, replies_taken, errors_taken, frames_whole, lost, repairs, retrains, resets);
+    $display("framer_stress: seed %0d: %0d replies taken, %0d of them errors, %0d whole data frames, %0d lost, %0d repairs, %0d retrains (%0d by a core reset), %0d transmit resets",
+             stress_seed, replies_taken, errors_taken, frames_whole, lost, repairs, retrains, core_resets, resets);
     $display("framer_stress: %0d cycles with the replay window or the tag lists full, %0d reset cycles holding a taken note, %0d acknowledgements taken as a retrain started",
              window_full, notes_held, takes_met);
     if (stress_faults > 0)
