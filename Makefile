@@ -80,10 +80,11 @@ dispatch-unit:
 
 # the transmit framer alone: a retrain within two cycles of the exchange's acknowledgement, a
 # retrain while owed error replies leave, transmit resets at chosen notes, the repair of the
-# frames that reply naks name, a retrain starting as an acknowledgement is taken, and two runs of
-# random traffic with faults, the second acknowledging late enough to fill the replay window
+# frames that reply naks name, a retrain starting as an acknowledgement is taken, the time the
+# error replies of 144 owed tags take, and two runs of random traffic with faults, the second
+# acknowledging late enough to fill the replay window
 link-exchange:
-	for plus in "" +owed +treset +repair +take "+stress +seed=2 +busy +loss=30 +cycles=300000" \
+	for plus in "" +owed +treset +repair +take +error_time "+stress +seed=2 +busy +loss=30 +cycles=300000" \
 	    "+stress +seed=2 +busy +loss=30 +lag=40 +cycles=300000"; do \
 	  BUILD=$(abspath $(BUILD)) tb/unit/link/run_exchange.sh $$plus || exit 1; done
 

@@ -724,7 +724,7 @@ A burst of CRC errors or the loss of lane lock starts a retrain, and a core rese
 
 The receive side puts the header of every good frame of the current epoch into the ordered queue to the transmit side, even when it discards the frame's payload for its sequence number or for lack of room, and every entry carries its frame's epoch. The sequence numbers of both directions and the replay buffers are kept across every retrain and reset, like the tag map. If sequence numbers restarted at lock, the host would resend a frame that the device had already accepted, and the request would be taken twice.
 
-A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame with the current acknowledgement, nak and epoch in every resent header. Until the exchange the transmit side sends idle frames only. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. The transmit side applies it, discards every unacknowledged reply frame, continues numbering after the acknowledged frame, and answers every tag still in the map with status error and a zero result. The host discards reply frames of another epoch, and the transmit framer drops replies of an older epoch, so a result never crosses a retrain. The receive side accepts frames of a new epoch only once no request of an older epoch remains in the core. This drain rule keeps at most two epochs in the core, so with four epoch bits the epoch never returns to a value that a request in the core or an entry of the ordered queue still carries.
+A retrain of either direction stops data frames in both directions. When it ends, both ends advance the epoch, and the host resends from its oldest unacknowledged frame with the current acknowledgement, nak and epoch in every resent header. Until the exchange the transmit side sends idle frames only. The exchange is the first acknowledgement of the new epoch taken from the ordered queue. Notes of the old epoch still arrive for some cycles after framing stops, and one taken in the cycle in which the epoch steps counts for the old epoch, so it is never the exchange (R34). The transmit side applies the exchange, discards every unacknowledged reply frame, continues numbering after the acknowledged frame, and answers every tag still in the map with status error and a zero result. The host discards reply frames of another epoch, and the transmit framer drops replies of an older epoch, so a result never crosses a retrain. The receive side accepts frames of a new epoch only once no request of an older epoch remains in the core. This drain rule keeps at most two epochs in the core, so with four epoch bits the epoch never returns to a value that a request in the core or an entry of the ordered queue still carries.
 
 The transmit side owns the epoch. It advances the epoch as framing stops, for a retrain or a transmit reset, drops the replies of the old epoch from then on and empties its staged replies, which were taken under the old one. Every header it sends carries the epoch, idle frames included, and the host copies the epoch of the last good reply frame into its own headers and resends from its oldest unacknowledged frame when that epoch changes. This is how both ends advance. The receive side sees the transmit side's epoch as a Gray count through a synchronizer. It discards any request frame of another epoch without queuing its header, and it keeps the epoch of the last frame it accepted. A frame of a new epoch is accepted only when the receive FIFO is empty and the core reports ``core_drained``, both seen for 8 consecutive cycles, and until then it is discarded. Both kinds of discard count as out of sequence. The core holds ``core_drained`` high while every request it has taken from the receive FIFO has had its reply pushed into the transmit FIFO and no pair waits at the FIFO's output. It counts a frame's requests when the frame's last pair is taken, because the unpack stage drops a frame that a receive FIFO reset has cut short. The FIFO's read pointer and ``core_drained`` cross on separate synchronizers, and a pop can show on the receive side through either first, which the 8 cycles cover.
 
@@ -741,7 +741,7 @@ A retrain lasts about as long as the receive calibration, because every loss of 
 +------------------------------------------------+--------------------------------+
 | exchange and the tag map's copy                | at most 1.1 us                 |
 +------------------------------------------------+--------------------------------+
-| error replies for 144 outstanding requests,    | 1.2 us, and 167 ns for every   |
+| error replies for 144 outstanding requests,    | 1.5 us, and 183 ns for every   |
 | and for the tags answered ahead of a gap       | 22 tags more                   |
 +------------------------------------------------+--------------------------------+
 
@@ -756,7 +756,7 @@ The map holds one bit per tag and has four write ports shared by sets and clears
 
 The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the nine cycles for which notes wait behind the acknowledgement while its frame is cleared, 18 of the 20 cycles.
 
-At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row, and enter the transmit framer's intake register ahead of the transmit FIFO's replies. The 144 requests the host may have outstanding fill 7 reply frames (1.2 us at the frame rate). The tags answered in frames that the host holds ahead of a gap are still in the map and are owed as well, 22 per held frame, which with the two lost frames of the fault budget is about three frames (0.5 us) more. An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
+At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row, and enter the transmit framer's intake register ahead of the transmit FIFO's replies. The owed output rather than the frame rate sets the pace, so the 144 requests the host may have outstanding leave in at most 144 + 32 cycles (1.5 us), although they fill only 7 reply frames. With 144 tags spread over all 32 rows, the last error reply entered a frame 173 cycles after the first (run ``review-tx``). The tags answered in frames that the host holds ahead of a gap are still in the map and are owed as well, 22 per held frame, which with the two lost frames of the fault budget is about 0.5 us more. An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 
 Core
 ----

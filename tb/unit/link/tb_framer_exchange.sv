@@ -803,6 +803,59 @@ module tb_framer_exchange;
     $finish;
   endtask
 
+  // with +error_time, 144 tags spread over all 32 rows of the map are owed at an exchange, and their
+  // error replies must all enter frames within 144 + 32 cycles of the first, one a cycle with one
+  // more cycle per row; +error_limit=N checks against N cycles instead
+  int first_error = -1;
+  int last_error = -1;
+  int errors_placed = 0;
+
+  always @(posedge clk)
+    for (int k = 0; k < 2; k++) begin
+      reply_t slot;
+      slot = k == 0 ? dut.slot_first : dut.slot_second;
+      if (dut.filling && k < int'(dut.slots_taken) && slot.status == ST_ERROR) begin
+        if (first_error < 0)
+          first_error = cycle;
+        last_error = cycle;
+        errors_placed++;
+      end
+    end
+
+  task automatic error_time();
+    int limit;
+    limit = 144 + 32;
+    void'($value$plusargs("error_limit=%d", limit));
+    for (int first = 0; first < 144; first += 4) begin
+      note_t entry;
+      entry       = '0;
+      entry.kind  = NOTE_TAGS;
+      entry.epoch = dut.epoch;
+      for (int t = 0; t < 4; t++) begin
+        int j, row;
+        j   = first + t;
+        row = j % 32;
+        entry.tag_valid[t]     = 1'b1;
+        entry.tags[10*t +: 10] = 10'(((row & 1) << 9) | (((j / 32) % 8) << 6) | ((row >> 1) << 2) | (j / 256));
+      end
+      @(negedge clk);
+      notes.push_back(entry);
+    end
+    repeat (50) @(posedge clk);
+    rx_locked <= 1'b0;
+    repeat (30) @(posedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    wait_exchange();
+    repeat (2000) @(posedge clk);
+    $display("framer_error_time: %0d error replies placed, the last %0d cycles after the first, limit %0d",
+             errors_placed, last_error - first_error, limit);
+    if (errors_placed != 144 || last_error - first_error > limit)
+      $fatal(1, "framer_error_time: FAILED");
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   // with +stress, a host at the level of notes: request frames set tags, the core answers them in
   // the frame's epoch, the host takes every reply frame that leaves whole, acknowledges it and
   // reuses its tags at once, and retrains and transmit resets come at random, each a few cycles
@@ -1299,6 +1352,8 @@ module tb_framer_exchange;
       repair_cases();
     if ($test$plusargs("take"))
       takes_at_retrains();
+    if ($test$plusargs("error_time"))
+      error_time();
     if ($test$plusargs("stress"))
       stress();
     for (int offset = 0; offset < 12; offset++)
