@@ -174,6 +174,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The link model follows the reworked repair, with a configuration of three tags, a window of three and two faults on reply frames, which reaches a run of two frames, a repair held back by the hold and a lost repair repaired again. It found no fault in the design. Its host lacks the idle-frame gap rule above, and its loss check allows the timeout of that case (run ``model-link-rework``).
 - The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``).
 - A review of the bank boxes, the pre-route hold passes and the core reset copies found that the boxes of EBR row 22 share 264 logic tiles with SRAM A's regions, that 38 to 63 bank cells per route lie outside their box, most of them DIB flops the hold pass moved to the nearest free site in any region, that ``make regions`` counted each LUT RAM's write slice twice and does not see control sets, that the reference route had been made by an uncommitted form of the LUT RAM pass, that the pass does not see WRE, whose hold is zero, and that a reset synchronizer endpoint missing from the routed report would not fail the crossing check. The region count now counts logic cells alone and write ports against one site per tile, the comments and the specification state the overlaps, and the reference placed again from the committed scripts is byte for byte the same. The overlaps, the cells outside their boxes and the unjudged reset rows are listed as known issues, and every route met its targets with them (run ``review-floorplan-hold``).
+- A review of the transmit fabric, the outstanding-tag map and the note queue's crossing read the transmit framer, fabric, gearing and tag map, the note path of the receive framer and fabric and the LUT RAM branch of the async FIFO against the link sections of the specification and the interface document. It worked a request frame from its acceptance to the clear of its tags, a tag reused in the frame that acknowledges it, the note queue nearly full, notes taken during a retrain and held through a transmit reset, the pointers at the wrap, the replay window and tag lists full, a ``nak`` in each framer state and the map's four ports in one word, and drove the framer with a new stress test of random traffic, lost reply frames, retrains and resets. It found R34, an acknowledgement of the old epoch taken in the cycle a retrain starts and made the new epoch's exchange, which is fixed and covered, and that the specification gave the owed error replies 1.2 us where the owed output needs up to 1.5 us, which is corrected. It left two weaknesses unchanged: the map's read and write of one LUT RAM word in consecutive cycles use an arc that no timing check sees, and the async FIFO's reset exchange fails if one clock stops for the whole of the other side's reset, which was not found reachable. It did not read the repair rules beyond the stress test's use of them, the receive framer outside its note path or the counters, and it ran no synthesis, place and route or ``make test`` (run ``review-tx``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
