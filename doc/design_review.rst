@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,11 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - fault
      - Take no owed tag into the intake register while ``exchange_due`` is high, so that the ring holds no error reply at an exchange, or empty the owed rows at ``retrain_start`` as well as at the exchange.
      - covered: the framer takes no owed tag into the intake register while ``exchange_due`` is high; ``tb/unit/link/run_exchange.sh +owed``, in ``make link-exchange`` and ``make test``, passes with no tag placed twice and fails on the framer before the fix
+   * - R34
+     - A retrain starts (``retrain_start``) in the very cycle in which the transmit framer takes an acknowledgement note of the epoch it is leaving. ``note_q_current`` compares the note with ``epoch``, which steps only at the end of that cycle, and in the compare cycle ``exchange_due`` is already set and ``ack_epoch`` already holds the new epoch. The old epoch's acknowledgement is therefore made the exchange of the new one and ``exchange_due`` is cleared, both when the old epoch's own exchange had been made and when it was still due, the take cycle of R21, which its fix missed because it samples the epoch a cycle after the take. Notes of the old epoch reach the framer for several cycles after framing stops, so any acknowledgement waiting in the note queue as framing stops can meet the case. The scan then runs before the TAGS notes queued behind the acknowledgement, whose requests are answered in the old epoch and never again. The window is renumbered from the old acknowledgement, so frames the host has already taken are sent again under numbers it ignores as repeats, and their replies are lost while their tags are cleared by later acknowledgements. A tag the host has seen answered can be answered again after the next retrain, and the map then sets it twice.
+     - fault
+     - A note taken in the cycle of ``retrain_start`` is not current, so it never becomes an exchange (``note_q_current``, one line of ``rtl/shell/le_link_tx_framer.sv``).
+     - covered: ``tb/unit/link/run_exchange.sh +take`` starts a retrain in the cycle an acknowledgement is taken, once after the epoch's exchange and once while it is due, and the two ``+stress`` runs of ``make link-exchange`` drive random traffic, lost reply frames, retrains and transmit resets; all three failed on the tree before the fix and pass with it. ``+take`` left eight tags unanswered, the stress runs found a tag set twice in the map and an exchange wait ended by an older epoch's acknowledgement, and an earlier form of the stress test found replies for tags not outstanding and tags never answered (run ``review-tx``)
    * - R39
      - One image's SRAM A data pin drives 4 mA instead of 8 mA, or a receive pin beside a block RAM row is a single-ended input. The top pins keep drive, slew rate, pull mode and hysteresis in PIOT tiles, and five receive data pins, six SRAM B pins and the two SPI data pins sit in MIB_CIB_LR tiles, which hold their I/O type, input delay and I/O logic. The comparison read neither tile type, and both cases passed.
      - serious
@@ -195,6 +200,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``).
 - A review of the bank boxes, the pre-route hold passes and the core reset copies found that the boxes of EBR row 22 share 264 logic tiles with SRAM A's regions, that 38 to 63 bank cells per route lie outside their box, most of them DIB flops the hold pass moved to the nearest free site in any region, that ``make regions`` counted each LUT RAM's write slice twice and does not see control sets, that the reference route had been made by an uncommitted form of the LUT RAM pass, that the pass does not see WRE, whose hold is zero, and that a reset synchronizer endpoint missing from the routed report would not fail the crossing check. The region count now counts logic cells alone and write ports against one site per tile, the comments and the specification state the overlaps, and the reference placed again from the committed scripts is byte for byte the same. The overlaps, the cells outside their boxes and the unjudged reset rows are listed as known issues, and every route met its targets with them (run ``review-floorplan-hold``).
 - A review of the shell lock read ``flow/pair_shell.py``, ``flow/lock_shell.py``, ``flow/compare_shell.py``, ``flow/dump_placement.py``, ``flow/placement_keys.py`` and the ``pnr-locked`` target against the rule that both routed images have the same shell placement and pins. It worked a locked route against the reference, a shell cell on another bel, a changed parameter or LUT content, a changed I/O type, termination, drive, slew rate or input delay, a changed edge clock, divider or global buffer, a shell cell missing or renamed, a routing difference inside the shell, a core cell on a shell site, and the files of an earlier route left beside a failed one. It found that the top pins' drive and slew and the pins beside the block RAM rows were not compared (R39), that no clock arc was (R40), that a failed or late route could be compared through an earlier route's files (R41), that the comparison ran without configurations (R42), and that the routed shell LUT bits differ through the router's LUT permutation (R43). The first four are fixed, and all 28 pairs of the ``pnr-r16`` routes still compare equal with the fixed comparison. The pairing and lock hooks were read and not run, and no fault was found in them. The shell's connections are compared nowhere, since the comparison holds sites and parameters only. The review did not read ``flow/floorplan.py``, ``flow/hold_move.py`` or nextpnr's placers and router, and it ran no place and route (run ``review-lock``).
+- A review of the transmit fabric, the outstanding-tag map and the note queue's crossing read the transmit framer, fabric, gearing and tag map, the note path of the receive framer and fabric and the LUT RAM branch of the async FIFO against the link sections of the specification and the interface document. It worked a request frame from its acceptance to the clear of its tags, a tag reused in the frame that acknowledges it, the note queue nearly full, notes taken during a retrain and held through a transmit reset, the pointers at the wrap, the replay window and tag lists full, a ``nak`` in each framer state and the map's four ports in one word, and drove the framer with a new stress test of random traffic, lost reply frames, retrains and resets. It found R34, an acknowledgement of the old epoch taken in the cycle a retrain starts and made the new epoch's exchange, which is fixed and covered, and that the specification gave the owed error replies 1.2 us where the owed output needs up to 1.5 us, which is corrected. It left two weaknesses unchanged: the map's read and write of one LUT RAM word in consecutive cycles use an arc that no timing check sees, and the async FIFO's reset exchange fails if one clock stops for the whole of the other side's reset, which was not found reachable. It did not read the repair rules beyond the stress test's use of them, the receive framer outside its note path or the counters, and it ran no synthesis, place and route or ``make test`` (run ``review-tx``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
