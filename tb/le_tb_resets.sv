@@ -390,7 +390,8 @@ module le_tb_resets;
     $display("%0t ps %s reset released", $realtime, domain_name(domain));
     if (domain == SRAM_A || domain == SRAM_B)
       fork
-        first_access(domain == SRAM_B);
+        automatic bit b_side = domain == SRAM_B;
+        first_access(b_side);
       join_none
     check_case(k);
     close_window(w, domain == RX || domain == TX || domain == CORE, retrains_before,
@@ -402,7 +403,9 @@ module le_tb_resets;
     int retrains_before;
     retrains_before = host.link.tx_retrains;
     fork
-      follow(k, retrains_before, 1);
+      automatic int item = k;
+      automatic int retrains = retrains_before;
+      follow(item, retrains, 1);
     join_none
   endtask
 
@@ -413,7 +416,9 @@ module le_tb_resets;
     $display("%0t ps %s reset forced (item %0d)", $realtime, domain_name(item_domain[k]), k);
     hold_request(item_domain[k], 1);
     fork
-      follow(k, retrains_before, 0);
+      automatic int item = k;
+      automatic int retrains = retrains_before;
+      follow(item, retrains, 0);
     join_none
     #(item_hold_ps[k] > 0.0 ? item_hold_ps[k] : REQUEST_PS);
     hold_request(item_domain[k], 0);
@@ -655,9 +660,27 @@ module le_tb_resets;
     close_window(w, 1, retrains_before, {"a ", kind, " burst"});
   endtask
 
+`ifdef LE_DESIGN_PROBES
+  // writes that each SRAM port returned with the error flag, whether made at the pins or not
+  int error_writes [2];
+
+  always @(posedge dut.u_shell.sram_clk) begin
+    if (dut.u_shell.u_sram_a.stage_valid[6] && dut.u_shell.u_sram_a.returned.kind == le_pkg::SR_WRITE
+        && dut.u_shell.u_sram_a.returned.error)
+      error_writes[0]++;
+    if (dut.u_shell.u_sram_b.stage_valid[6] && dut.u_shell.u_sram_b.returned.kind == le_pkg::SR_WRITE
+        && dut.u_shell.u_sram_b.returned.error)
+      error_writes[1]++;
+  end
+`endif
+
   // end of run: every item served, every window closed, windows.txt written
   task automatic finish(input string log_dir);
     int fd;
+`ifdef LE_DESIGN_PROBES
+    if (item_domain.size() != 0)
+      $display("resets: writes returned with the error flag, SRAM A %0d, SRAM B %0d", error_writes[0], error_writes[1]);
+`endif
     for (int k = 0; k < item_domain.size(); k++)
       if (item_window[k] < 0)
         fail("resets", $sformatf("%s reset item %0d never happened", domain_name(item_domain[k]), k));
