@@ -74,7 +74,7 @@ module le_tb_sram
   // (equal trace delays cancel), read data leaves the window at 2 traces plus hold after the
   // next edge and is valid from 2 traces plus clock-to-output after its edge. The model stops
   // driving before a following write's data setup window, because the simulators cannot show
-  // the short contention that the real part has there.
+  // the short contention that the real part has there, and reports the write at its edge.
   real edge_ps;
   real period_ps = 8333.0;
   real select_change_ps = -1.0e9;
@@ -124,6 +124,8 @@ module le_tb_sram
       fail(NAME, $sformatf("unknown control or address, or a burst cycle, at a clock edge (CE# %b WE# %b ADV/LD# %b address %h)", ce_n, we_n, adv_ld_n, addr));
       current = IDLE;
     end
+    if (current == WRITE && previous == READ)
+      fail(NAME, "a write in the cycle after a read, whose data is still on the bus");
     if (current != IDLE)
       started = 1;
     if (started && $realtime - select_change_ps < SETUP_PS)

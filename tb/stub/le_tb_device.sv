@@ -362,18 +362,19 @@ module le_tb_device #(
   // 5.5 ns after its edge. The pipeline holds the access of the edge two cycles back.
   logic [92:0] pipeline [2][3];
 
-  task automatic next_access(input int sram, output logic [92:0] next);
+  // a write waits a cycle behind a read, as the design's port does
+  task automatic next_access(input int sram, input logic [1:0] last, output logic [92:0] next);
     next = '0;
-    if (sram == 0 && pending_a.size() > 0)
+    if (sram == 0 && pending_a.size() > 0 && !(pending_a[0][92:91] == WRITE && last == READ))
       next = pending_a.pop_front();
-    if (sram == 1 && pending_b.size() > 0)
+    if (sram == 1 && pending_b.size() > 0 && !(pending_b[0][92:91] == WRITE && last == READ))
       next = pending_b.pop_front();
   endtask
 
   always @(negedge sram_clk) begin
     logic [92:0] next;
     for (int sram = 0; sram < 2; sram++) begin
-      next_access(sram, next);
+      next_access(sram, pipeline[sram][0][92:91], next);
       if (next[92:91] == READ)
         counts[24 + sram]++;
       if (next[92:91] == WRITE)
