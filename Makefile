@@ -29,11 +29,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit sram-port-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit sram-port-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -77,6 +77,11 @@ tagmap-unit:
 
 dispatch-unit:
 	BUILD=$(abspath $(BUILD))/dispatch JOBS=3 tb/unit/dispatch/run.sh 60 "1 2 3 4 5 6" 30000
+
+# one SRAM port against the SRAM model with port and core resets in mid-traffic: item order, the
+# abort, the return fifo's room and the idle cycle between a read and a write
+sram-port-unit:
+	BUILD=$(abspath $(BUILD)) sim/test/run.sh sram_port verilator 1
 
 # the transmit framer alone: a retrain within two cycles of the exchange's acknowledgement, a
 # retrain while owed error replies leave, transmit resets at chosen notes, and the repair of the

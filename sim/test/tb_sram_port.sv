@@ -53,6 +53,9 @@ module tb_sram_port;
   bit          known [SLOTS];
   // items kept as plain vectors, because Icarus has no queues of structs
   logic [$bits(sram_req_t)-1:0] sent [$];
+  int          sent_reopens [$];
+  int          reopens, aborted_reopens = -1;
+  bit          stall_pops = 1'b0;
   int          pushed, returned, errors, failures, checked_reads;
   int          pop_percent = 100;
   bit          traffic = 1'b0;
@@ -89,27 +92,54 @@ module tb_sram_port;
       req[0] <= first;
       req[1] <= second;
       sent.push_back(first);
+      sent_reopens.push_back(reopens);
       pushed++;
       if ($urandom_range(1) == 1 && pushed < ITEMS) begin
         sent.push_back(second);
+        sent_reopens.push_back(reopens);
         pushed++;
         req_push <= 2'b11;
       end else
         req_push <= 2'b01;
     end
-    if (ret_valid && !core_rst && $urandom_range(99) < pop_percent)
+    if (ret_valid && !core_rst && !stall_pops && $urandom_range(99) < pop_percent)
       ret_pop <= 1'b1;
+  end
+
+  // time from each port reset to the close of the request side
+  real reset_rise_ps = -1.0;
+  real worst_close_ps = 0.0;
+
+  always @(posedge u_port.port_rst)
+    reset_rise_ps = $realtime;
+
+  always @(negedge u_port.open)
+    if (reset_rise_ps >= 0.0 && $realtime - reset_rise_ps > worst_close_ps)
+      worst_close_ps = $realtime - reset_rise_ps;
+
+  // reopens of the request side, so that an item can be told from one pushed after the reopen
+  logic open_before = 1'b0;
+  always @(posedge core_clk) begin
+    if (u_port.open && !open_before)
+      reopens++;
+    open_before <= u_port.open;
   end
 
   // checker, on the returns the driver pops
   always @(posedge core_clk)
     if (ret_pop && ret_valid) begin
       sram_req_t want;
+      int        pushed_reopens;
       returned++;
       if (sent.size() == 0)
         fail("a return with nothing outstanding");
       else begin
         want = sent.pop_front();
+        pushed_reopens = sent_reopens.pop_front();
+        if (ret.error)
+          aborted_reopens = pushed_reopens;
+        else if (pushed_reopens == aborted_reopens)
+          fail($sformatf("tag %0d served behind an aborted item pushed before the same reopen", ret.tag));
         if (ret.kind != want.kind || ret.slot != want.slot || ret.tag != want.tag || ret.epoch != want.epoch)
           fail($sformatf("return %0d out of order: tag %0d, expected %0d", returned, ret.tag, want.tag));
         else if (ret.error) begin
@@ -145,6 +175,25 @@ module tb_sram_port;
   always @(u_sram.drive or u_port.u_pins.g_dq[0].u_pad.drive)
     if (u_sram.drive && u_port.u_pins.g_dq[0].u_pad.drive)
       fail("the SRAM and the port drive the data pins at the same time");
+
+  // the return fifo is never written while full, except while a core reset blocks it
+  int least_return_room = 1 << 16;
+
+  always @(posedge sram_clk) begin
+    if (u_port.stage_valid[6] && !u_port.u_return.wr_in_reset) begin
+      if (u_port.u_return.wr_full)
+        fail("an item reached the return fifo while it was full");
+      else if (int'(u_port.return_room) < least_return_room)
+        least_return_room = int'(u_port.return_room);
+    end
+  end
+
+  // the part never sees a write in the cycle after a read, whose data is still on the bus
+  always @(posedge pin_clk) begin
+    #1;
+    if (u_sram.operation[0] == 2'd2 && u_sram.operation[1] == 2'd1)
+      fail("a write follows a read at the part with no idle cycle");
+  end
 
   // no request is taken while the controller is in reset, checked at every change
   always @(u_port.aborting or req_room or core_rst)
@@ -221,6 +270,20 @@ module tb_sram_port;
     $display("throughput: %0.1f M items/s into the port at full pop rate",
              4000.0 / (($realtime - start_ps) * 1.0e-6));
 
+    // a consumer that stops for 2 us, so the return fifo fills, and a port reset under it
+    stall_pops = 1'b1;
+    #(2.0e6);
+    stall_pops = 1'b0;
+    wait_items(500);
+    stall_pops = 1'b1;
+    fork
+      port_reset(1);
+      begin
+        #(1.0e6);
+        stall_pops = 1'b0;
+      end
+    join
+
     // port reset alone in mid-traffic, at several points, then two back to back, the
     // second before the request side has reopened
     repeat (4) begin
@@ -261,6 +324,7 @@ module tb_sram_port;
           known[pending.slot] = 1'b0;
       end
       sent.delete();
+      sent_reopens.delete();
       wait (!core_rst);
     end
     wait_items(2000);
@@ -278,6 +342,8 @@ module tb_sram_port;
       fail("the port reset returned no error items");
     $display("items %0d, returned %0d, reads checked %0d, error returns %0d, sram reads %0d writes %0d",
              pushed, returned, checked_reads, errors, reads_seen, writes_seen);
+    $display("least return fifo room seen at a write: %0d", least_return_room);
+    $display("latest close of the request side after a port reset: %0.0f ps", worst_close_ps);
     if (failures == 0)
       $display("PASS tb_sram_port");
     else
