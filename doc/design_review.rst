@@ -169,6 +169,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The link model follows the reworked repair, with a configuration of three tags, a window of three and two faults on reply frames, which reaches a run of two frames, a repair held back by the hold and a lost repair repaired again. It found no fault in the design. Its host lacks the idle-frame gap rule above, and its loss check allows the timeout of that case (run ``model-link-rework``).
 - The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``).
 - A review of the bank boxes, the pre-route hold passes and the core reset copies found that the boxes of EBR row 22 share 264 logic tiles with SRAM A's regions, that 38 to 63 bank cells per route lie outside their box, most of them DIB flops the hold pass moved to the nearest free site in any region, that ``make regions`` counted each LUT RAM's write slice twice and does not see control sets, that the reference route had been made by an uncommitted form of the LUT RAM pass, that the pass does not see WRE, whose hold is zero, and that a reset synchronizer endpoint missing from the routed report would not fail the crossing check. The region count now counts logic cells alone and write ports against one site per tile, the comments and the specification state the overlaps, and the reference placed again from the committed scripts is byte for byte the same. The overlaps, the cells outside their boxes and the unjudged reset rows are listed as known issues, and every route met its targets with them (run ``review-floorplan-hold``).
+- A review of the SRAM ports read ``le_sram_port``, ``le_sram_pins`` and ``le_sram_counters`` against the specification and the interface document, with the route and the response merge where they meet the ports, the testbench's SRAM model and the models of ``sim/``. It worked a lookup's read, a mirrored write, the idle cycle between a read and a write, a write behind reads in flight, the abort, an SRAM reset held for 2 us with the replayed write, the first access after the release, a core reset during an abort, ECC correction and an uncorrectable word, the return FIFO's room and accesses back to back at the full rate. It found no wrong, lost or duplicated result, contention, write left on one mirror, transfer taken in reset, deadlock or overflow, so it added no row, and the RTL is unchanged. The testbench served two reset items with overlapping windows under each other's numbers, because Verilator 5.046 shares a task's variables that a process forked inside it reads. It now hands copies to its forked processes, and the new scenario l2-sram-b-then-a, in which an insert's write is aborted in SRAM A while SRAM B is in reset, failed before that change and passes after it. A copy of the port without the idle cycle passed the reset scenarios tried and a CI scenario, so the SRAM model now reports a write in the cycle after a read, and the port's unit testbench, which checks contention, runs in ``make test`` with checks of the return FIFO's room and of the abort's order. The specification now states that one SRAM alone returns at most 75 M items/s through the merge and that the return FIFO can fill to its last entry. Against the interface document, a register port reset does not clear the SRAM counters, which was found by reading and left unchanged. The review did not read the rest of the register port, the clock block, the pin constraints or the routed timing, and ran no synthesis or place and route (run ``review-sram``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

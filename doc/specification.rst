@@ -170,9 +170,9 @@ Interface timing
 SRAM interface
 ~~~~~~~~~~~~~~
 
-Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO, and an item is issued only when that FIFO has room for it, for every item in flight and for two more. A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. The wait does not look at the abort flag, so an aborted write may also wait.
+Each SRAM port takes request pairs into a 32-pair distributed RAM FIFO and serves the items in order, one per sram_clk cycle. A pass item takes a cycle and makes no access. Every item returns exactly once, in order, through a 16-entry return FIFO. An item is issued only when the room that the FIFO showed two cycles before exceeds by two the items in flight a cycle before. The two are the item written into the FIFO and the item issued in the cycles that those counts do not show yet, so the FIFO can fill to its last entry, as it does in the port's unit testbench (run ``review-sram``). A read's data reaches sram_clk six cycles after issue. A write issued in the cycle after a read waits one cycle, because the read data is still on the bus when the write data would be driven. The wait does not look at the abort flag, so an aborted write may also wait.
 
-During a reset of one SRAM port alone, the port lowers ``sram_open`` and shows no room within two core cycles. The core places nothing new into the port from the cycle after, so its last push reaches the FIFO at most three cycles after ``sram_open`` falls. The port starts its abort five core cycles after ``sram_open`` falls, from a request that crosses to sram_clk. From then every queued item returns with its error flag set and makes no access, while an access already started at the pins finishes. The abort lasts until the reset is released and the request FIFO is empty, so no item behind an aborted one is ever served. The port then raises ``sram_open`` again. The core side requests the next abort only after it has seen the previous abort's end flag fall, so every close gets an abort of its own.
+During a reset of one SRAM port alone, the port lowers ``sram_open`` and shows no room within three core cycles of the reset (33 ns at most in the port's unit testbench, run ``review-sram``). The core places nothing new into the port from the cycle after, so its last push reaches the FIFO at most three cycles after ``sram_open`` falls. The port starts its abort five core cycles after ``sram_open`` falls, from a request that crosses to sram_clk. From then every queued item returns with its error flag set and makes no access, while an access already started at the pins finishes. The abort lasts until the reset is released and the request FIFO is empty, so no item behind an aborted one is ever served. The port then raises ``sram_open`` again. The core side requests the next abort only after it has seen the previous abort's end flag fall, so every close gets an abort of its own.
 
 Address, control and write data leave from I/O registers, the SRAM clock is forwarded inverted through an ODDRX1F so that the SRAM samples half a cycle after the address leaves, and read data is captured in I/O registers on the capture clock. The budget below takes each figure from the speed grade 7 timing database (D) or assumes it until a part and a board are chosen (A).
 
@@ -822,12 +822,12 @@ Items granted before ``single`` reaches the picker can outnumber the places that
 One SRAM in reset
 ~~~~~~~~~~~~~~~~~
 
-An SRAM serves one item per sram_clk cycle, which is 120 M items/s, and every lookup takes one item, so one SRAM alone carries at most 120 M lookups/s, less one item for each write. While one SRAM is in reset the picker grants one fetch per core cycle, which is 75 M fetches/s. Lookups of distinct buckets are therefore carried at 75 M/s, and only pairs of one bucket can approach the SRAM's 120 M/s. The core unit testbench carried 74.0 M/s (L2) and 73.4 M/s (flow) of present keys with SRAM B held in reset (run ``sram-reset``).
+An SRAM serves one item per sram_clk cycle, which is 120 M items/s, but the response merge takes one return per SRAM per core cycle, so one SRAM alone returns at most 75 M items/s. Every lookup takes one item. While one SRAM is in reset the picker grants one fetch per core cycle, which is 75 M fetches/s. Lookups are therefore carried at 75 M/s, less one item for each write, whether they fetch distinct buckets or pairs of one bucket. One hot key offered at 120 M/s with SRAM B held in reset for 4 us gave 75 replies in every microsecond of the reset (run ``review-sram``). The core unit testbench carried 74.0 M/s (L2) and 73.4 M/s (flow) of present keys with SRAM B held in reset (run ``sram-reset``).
 
 +-------------------------------------------+---------------------------+-------------------------+
 | Quantity                                  | L2                        | Flow                    |
 +===========================================+===========================+=========================+
-| rate carried, distinct buckets            | 75 M/s of 120 M/s offered | 75 M/s of 75 M/s        |
+| rate carried                              | 75 M/s of 120 M/s offered | 75 M/s of 75 M/s        |
 +-------------------------------------------+---------------------------+-------------------------+
 | backlog after a 1.16 us reset             | 52 requests               | none                    |
 +-------------------------------------------+---------------------------+-------------------------+
