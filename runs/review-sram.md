@@ -14,7 +14,7 @@ No wrong, lost or duplicated result, bus contention, write left on one mirror, t
 | One SRAM alone returns at most 75 M items/s, because the merge takes one return per SRAM per core cycle; the specification said pairs of one bucket could approach 120 M/s | document | one hot key at 120 M/s with SRAM B held for 4 us | specification corrected |
 | The return FIFO fills to its last entry, where the specification spoke of room for two more items | document | unit testbench, least room 1 before a write | specification corrected |
 | The request side closed up to 33 ns (2.5 core cycles) after the port's reset, where the specification said two core cycles | document | unit testbench | specification gives three |
-| The SRAM counters are cleared by the SRAM domain's reset alone, not by a register port reset as the interface document says; found by reading | low | | none, listed as a known issue |
+| The SRAM counters seemed to be cleared by the SRAM domain's reset alone, not by a register port reset as the interface document says; found by reading | none | | a second reading found that their reset (`sram_rst` in `le_regs`) is the register port reset synchronized into sram_clk, so the finding does not hold |
 
 With the testbench fixed, `l2-sram-b-then-a` shows the case it was written for: SRAM B is held in reset across an insert, the write goes to SRAM A alone, and SRAM A is reset at that write's push, so the write is aborted in A's queue and both SRAMs owe it. Each SRAM then made the write exactly once, the replay.
 
