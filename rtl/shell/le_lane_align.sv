@@ -13,7 +13,7 @@ module le_lane_align (
 
   import le_link_pkg::*;
 
-  logic [3:0] previous;
+  logic [3:0] arrived, previous;
   logic [7:0] window;
   logic [3:0] hit;
   logic [1:0] first_hit;
@@ -22,7 +22,12 @@ module le_lane_align (
   logic [3:0] at_slip;
   logic       pattern_ok;
 
-  assign window  = {previous, bits};
+  // The lane's bits are registered again here, because the gearbox registers lie along the
+  // left edge by their pins while the deskew and the framer lie in the middle of the region.
+  always_ff @(posedge clk)
+    arrived <= bits;
+
+  assign window  = {previous, arrived};
   assign at_slip = window[7 - slip -: 4];
 
   always_comb begin
@@ -43,7 +48,7 @@ module le_lane_align (
     endcase
 
   always_ff @(posedge clk) begin
-    previous <= bits;
+    previous <= arrived;
     aligned  <= at_slip;
   end
 

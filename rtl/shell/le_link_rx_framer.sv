@@ -278,12 +278,13 @@ module le_link_rx_framer (
   // Data frames are ten words long, so the expected number has settled well before
   // a frame's header is compared with it here. A duplicate lies 1 to 16 frames behind the
   // expected one, and its distance takes a cycle more, which the same margin covers.
-  logic       in_sequence, epoch_live, epoch_new, duplicate;
+  logic       in_sequence, epoch_live, live_in_sequence, epoch_new, duplicate;
   logic [7:0] lag;
 
   always_ff @(posedge clk) begin
     crc_good      <= crc == 0;
     in_sequence   <= header_seq == expected;
+    live_in_sequence <= header_seq == expected && header_epoch == link_epoch;
     lag           <= expected + ~header_seq;
     duplicate     <= lag < 8'(REPLAY_FRAMES);
     epoch_live    <= header_epoch == link_epoch;
@@ -331,19 +332,18 @@ module le_link_rx_framer (
       drained <= 1'b1;
     end
 
-  logic       accept, bad_crc, stale, held, out_of_sequence, no_room, discard;
+  logic       accept, bad_crc, in_order, out_of_order, no_room, taken, nak_cause;
 
   // Frames of another epoch than the transmit side's are stale and only discarded, and a frame
   // of a new epoch is held back until the old requests have drained. Both count as out of
   // sequence. A verdict that meets rx_rst is not taken, as its notes would not be stopped by it.
-  assign heard           = (verdict_data || verdict_idle) && crc_good && epoch_live;
-  assign bad_crc         = verdict_data && !crc_good;
-  assign stale           = verdict_data && crc_good && !epoch_live;
-  assign out_of_sequence = verdict_data && crc_good && epoch_live && !in_sequence;
-  assign held            = verdict_data && crc_good && epoch_live && in_sequence && epoch_new && !drained;
-  assign no_room         = verdict_data && crc_good && epoch_live && in_sequence && !held && !room_ok;
-  assign accept          = !rst && verdict_data && crc_good && epoch_live && in_sequence && !held && room_ok;
-  assign discard         = bad_crc || stale || out_of_sequence || held || no_room;
+  assign heard        = (verdict_data || verdict_idle) && crc_good && epoch_live;
+  assign in_order     = live_in_sequence && (!epoch_new || drained);
+  assign taken        = verdict_data && crc_good && in_order && room_ok;
+  assign bad_crc      = verdict_data && !crc_good;
+  assign out_of_order = verdict_data && crc_good && !in_order;
+  assign no_room      = verdict_data && crc_good && in_order && !room_ok;
+  assign accept       = !rst && taken;
 
   always_ff @(posedge clk)
     if (accept) begin
@@ -548,6 +548,23 @@ module le_link_rx_framer (
     end
   end
 
+  // The nak of a discarded frame is set a cycle after its verdict, which keeps the verdict's
+  // fan-in off nak_pending. No frame is accepted in that cycle, as verdicts of data frames lie
+  // a frame apart.
+  always_ff @(posedge clk)
+    nak_cause <= verdict_data && !taken && !(crc_good && duplicate);
+
+`ifndef SYNTHESIS
+  logic verdict_data_last;
+
+  always_ff @(posedge clk)
+    verdict_data_last <= verdict_data;
+
+  always @(posedge clk)
+    if (verdict_data_last && verdict_data)
+      $error("data verdicts in adjacent cycles");
+`endif
+
   always_ff @(posedge clk)
     if (rst || !locked) begin
       ack_last    <= '1;
@@ -572,7 +589,7 @@ module le_link_rx_framer (
 
       // A duplicate repeats frames already taken, so it sets no nak. A nak for it would rewind
       // the host behind frames taken since, whose resends would be duplicates again.
-      if (discard && !(crc_good && duplicate) && !nak_done) begin
+      if (nak_cause && !nak_done) begin
         nak_pending <= 1'b1;
         nak_done    <= 1'b1;
       end else if (take_nak) begin
@@ -585,6 +602,6 @@ module le_link_rx_framer (
     if (rst)
       count <= '0;
     else
-      count <= {relock && locked, no_room, out_of_sequence || stale || held, bad_crc, accept};
+      count <= {relock && locked, no_room, out_of_order, bad_crc, accept};
 
 endmodule
