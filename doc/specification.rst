@@ -633,7 +633,7 @@ Training and lock
 
 While a direction is not locked, its sender repeats the training block of the interface document. Each receive lane's DELAYF is calibrated before the lanes may lock. Its delay starts at zero and rises one 25 ps step at a time, and the lane's alignment is judged four training blocks after each step. The first step at which the lane's bit slip or block position changes, or at which it stops holding a steady alignment, is taken as a data edge, and the delay is set 42 steps (half of a 2,083 ps bit) from it. Calibration runs again whenever lock is lost, and it adds 35 to 40 us before lock.
 
-A lane's bit slip is the offset, within two consecutive nibbles, at which the nibble 1111 appears, and the cycle in which it appears is recorded against a block counter shared by all lanes. A lane is good after four consecutive blocks with the same slip and cycle and every other nibble as expected. Lock is declared when calibration is done, every lane is good, all recorded cycles lie within three consecutive cycles, and this has held for eight cycles. Each lane is then delayed by zero to two word cycles to match the latest lane.
+A lane's bit slip is the offset, within two consecutive nibbles, at which the nibble 1111 appears, and the cycle in which it appears is recorded against a block counter shared by all lanes. A lane is good after four consecutive blocks with the same slip and cycle and every other nibble as expected. Lock is declared when calibration is done, every lane is good, all recorded cycles lie within three consecutive cycles, and this has held for eight cycles. Each lane is then delayed by zero to two word cycles to match the latest lane. The search and the checks run a cycle behind the data, on registered copies of the lane's last two nibbles and of the block counter, because the gearbox registers lie along the edge by their pins. A lane therefore records the same slip and cycle as without the copies, and only its lock comes a cycle later.
 
 Until the first frame header the receiver checks each word against the training block and takes the partner's lock from the fourth word of each block. A word that fits neither drops the lock. Once frames have started the lanes carry data and can no longer be checked one at a time, so the loss of a lane is found in the frames. A lane that slips its bit alignment or stops corrupts the CRC of every frame, which the burst rule below finds, and a word alignment lost on the lanes of the frame header makes frame starts disappear, so 20 consecutive words outside any frame drop the lock. Either counts as a receive retrain and sends the transmit side back to training at the end of its current frame. A sender leaves training once its receiver has locked and the other end reports lock.
 
@@ -644,7 +644,7 @@ The receive side also drops its lock while the core is in reset, and when the tr
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
-The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes.
+The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
 
 The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
