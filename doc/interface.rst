@@ -316,8 +316,11 @@ A command is started by writing COMMAND after its operands. Only one command run
 +------+-------------+-------------------+------------------------------------------------+
 | 5    | CLEAR       | none              | empties every bucket                           |
 +------+-------------+-------------------+------------------------------------------------+
+| 6 to | reserved    | none              | return code 4, or 5 while the core is in reset |
+| 15   |             |                   |                                                |
++------+-------------+-------------------+------------------------------------------------+
 
-Any other code completes with return code 4 and changes nothing. A command runs only if every operand register it uses was written after the register port's last reset, and otherwise completes with return code 4. INSERT needs RESULT and the key registers of the image (KEY0 and KEY1 for L2, KEY0 to KEY3 for flow). DELETE and SEARCH need the same key registers, READ_SLOT needs SLOT, and CLEAR needs none. A READ_SLOT of a slot outside the image completes with return code 4.
+Code 0 completes at once with return code 4. The reserved codes go to the core like any command, so they make the port busy until the core answers, and they change nothing. A command runs only if every operand register it uses was written after the register port's last reset, and otherwise completes with return code 4. INSERT needs RESULT and the key registers of the image (KEY0 and KEY1 for L2, KEY0 to KEY3 for flow). DELETE and SEARCH need the same key registers, READ_SLOT needs SLOT, and CLEAR needs none. A READ_SLOT of a slot outside the image completes with return code 4.
 
 Return code 5 means that the command was aborted because the core was reset while it ran, or refused because the core was in reset. The table may or may not have been changed. A register port reset does not stop a command that is already running. Its answer is lost, and a later command starts only after it has finished.
 
@@ -350,7 +353,8 @@ All counters restart at zero when the register port is reset and read as zero un
 +---------+----------------------------------+---------+----------------------------------+
 | 0x29    | cycles with the lanes stalled    | 0x39    | SRAM B reads                     |
 +---------+----------------------------------+---------+----------------------------------+
-|         |                                  | 0x3A    | SRAM writes                      |
+| 0x2A to | reserved, read as zero           | 0x3A    | SRAM writes                      |
+| 0x2F    |                                  |         |                                  |
 +---------+----------------------------------+---------+----------------------------------+
 
 SRAMs

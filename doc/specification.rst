@@ -471,7 +471,7 @@ A SNAPSHOT write requests a snapshot from the core, from both link halves and fr
 +---------------+----------------------------------------------+-------+-------------------------------------+
 | Source        | Snapshot register                            | Words | Selected word                       |
 +===============+==============================================+=======+=====================================+
-| core          | ``u_core.u_counters.snapshot``               | 10    | into ``u_shell.u_regs.copy_word``   |
+| core          | ``u_core.u_counters.snapshot``               | 16    | into ``u_shell.u_regs.copy_word``   |
 +---------------+----------------------------------------------+-------+-------------------------------------+
 | receive link  | ``u_shell.u_link_rx.u_fabric.u_snap.counts`` | 5     | registered in ``u_snap.count_word`` |
 +---------------+----------------------------------------------+-------+-------------------------------------+
@@ -480,11 +480,17 @@ A SNAPSHOT write requests a snapshot from the core, from both link halves and fr
 | SRAM          | ``u_shell.u_regs.sram_counters.snapshot``    | 3     | into ``u_shell.u_regs.copy_word``   |
 +---------------+----------------------------------------------+-------+-------------------------------------+
 
+The register port copies 16 core words (``CORE_COUNTER_WORDS``) in both images, and the core's word select returns zero for the words past its 10 counters (``CORE_COUNTERS``), so that core counters can be added without a change to the shell.
+
 The SRAM access counters register each port's read and write events on arrival and count them a cycle later, so a snapshot can miss an access made in the cycle before its request.
 
 The link halves lie at the far side of the die from the register port, so each registers its selected word beside its counters and the word takes one ``mgmt_clk`` cycle to cross. The eight link words keep the register order of the interface document, receive counters 0 to 3, transmit counters 0 and 1, receive counter 4 and transmit counter 2, and ``le_shell`` maps each link index to its half.
 
-A group is copied as soon as it has answered and no other group is being copied, core before link before SRAM when more than one is waiting. Each word is written whole in one cycle. A group's next request waits until its copy has finished, so no snapshot register changes while it is read. A core or SRAM snapshot refused because the domain was in reset is stored as zeros, and a link half that gave up keeps its words. A flag per group, cleared by the register port reset, makes the group's counters read as zero until its first copy. With every domain running, the last word is written within 40 ``mgmt_clk`` cycles of the SNAPSHOT write, and a read can be taken no earlier than 58 cycles after it, since CS# stays high for 200 ns and a transfer takes 960 ns. Simulation reports a counter read taken during its group's copy and a snapshot register that changes while it is copied.
+A group is copied as soon as it has answered and no other group is being copied, core before link before SRAM when more than one is waiting. Each word is written whole in one cycle. A group's next request waits until its copy has finished, so no snapshot register changes while it is read. A core or SRAM snapshot refused because the domain was in reset is stored as zeros, and a link half that gave up keeps its words. A flag per group, cleared by the register port reset, makes the group's counters read as zero until its first copy. With every domain running, the last word is written within 39 ``mgmt_clk`` cycles of the SNAPSHOT write, and a read can be taken no earlier than 58 cycles after it, since CS# stays high for 200 ns and a transfer takes 960 ns.
+
+The bound counts ``mgmt_clk`` edges from the one that ends the cycle in which the register port takes the SNAPSHOT word (edge 1). Each crossing is given one destination cycle to the first sampling edge, one more for a sample that misses the change and one for the second synchronizer stage. The core and SRAM requests are set at edge 2. The SRAM counters answer within five ``sram_clk`` cycles and the core within six ``core_clk`` cycles, so the SRAM group is due at edge 8 at the latest and the core group at edge 10. The link request is toggled at edge 4, each half answers within four cycles of its own clock, and the answer passes two more registers on its way back, so the link group is due at edge 11. The first group is picked by edge 9, and the others fall due before it finishes, so the copy runs without a gap. A group takes one cycle to be picked and one per word, 30 cycles for the 27 words, so the last word is written at edge 39.
+
+Simulation reports a counter read taken during its group's copy and a snapshot register that changes while it is copied.
 
 Routed check
 ~~~~~~~~~~~~
@@ -846,7 +852,7 @@ A grant pushes at most one pair entry into each SRAM request FIFO at G + 10, and
 Table update engine
 ~~~~~~~~~~~~~~~~~~~
 
-The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank copies the bucket in F+3 into a register that shifts down by one EBR's width every cycle and sends it in eight 36-bit beats, one EBR's word each, lowest first, in F+4 to F+11. The core ORs the beats of all banks into one register and undoes the interleaving by wiring alone, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty.
+The engine runs one host command at a time. It hashes the key, places a read token in the bank's queue, and decides from the returned bucket. The bank copies the bucket in F+3 into a register that shifts down by one EBR's width every cycle and sends it in eight 36-bit beats, one EBR's word each, lowest first, in F+4 to F+11. The core ORs the beats of all banks into one register and undoes the interleaving by wiring alone, and the engine has the whole bucket in F+13. One command at a time keeps the beats of two buckets apart, and the bank checks it in simulation. An insert takes the way holding the key, or else the lowest free way, and is rejected when the bucket has neither. It then places a write token, which writes the bucket and carries the result word to both SRAMs. A delete writes only the bucket. A search or read-slot reads the result word through one SRAM. Clear writes every bucket empty. Codes 6 to 15 reach the engine without an operand check, and it answers them, like any code it does not know, with return code 4 and every other field zero.
 
 Ordering
 --------

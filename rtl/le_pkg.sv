@@ -128,7 +128,10 @@ package le_pkg;
   } host_rsp_t;
 
   // core event counters, in snapshot order, read back a word at a time
-  localparam int CORE_COUNTERS = 10;
-  localparam int CORE_INDEX_W  = $clog2(CORE_COUNTERS);
+  // The register port copies and reads all CORE_COUNTER_WORDS words, the unused ones as zero,
+  // so that counters added to the core later leave the shell unchanged.
+  localparam int CORE_COUNTERS      = 10;
+  localparam int CORE_COUNTER_WORDS = 16;
+  localparam int CORE_INDEX_W       = $clog2(CORE_COUNTER_WORDS);
 
 endpackage

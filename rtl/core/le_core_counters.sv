@@ -6,7 +6,7 @@ module le_core_counters #(
   input  logic [COUNT-1:0][1:0]      add,
   input  logic                       snap_req,
   output logic                       snap_done,
-  input  logic [$clog2(COUNT)-1:0]   count_index,
+  input  logic [le_pkg::CORE_INDEX_W-1:0] count_index,
   output logic [31:0]                count_word
 );
 
@@ -36,6 +36,6 @@ module le_core_counters #(
       snapshot <= count;
 
   // word select, indexed from the register port's clock
-  assign count_word = snapshot[count_index];
+  assign count_word = int'(count_index) < COUNT ? snapshot[count_index] : '0;
 
 endmodule

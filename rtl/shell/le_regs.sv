@@ -188,8 +188,9 @@ module le_regs
   assign write_address = word[38:32];
   assign write_data    = word[31:0];
 
-  assign runnable = write_data[3:0] >= CMD_INSERT && write_data[3:0] <= CMD_CLEAR
-                    && (operands(write_data[3:0], image_flow) & ~written) == '0;
+  // Codes above CMD_CLEAR go to the core, which answers those it does not know with
+  // RC_BAD_CMD, so that commands added to the core later leave the shell unchanged.
+  assign runnable = write_data[3:0] != CMD_NOP && (operands(write_data[3:0], image_flow) & ~written) == '0;
 
   assign command_start = write_enable && write_address == A_COMMAND && !busy && runnable;
   assign finish_local  = write_enable && write_address == A_COMMAND && !busy && !runnable;
@@ -345,7 +346,7 @@ module le_regs
 
   // copy sequence, one group at a time in the order core, link, SRAM
   assign completed = {sram_complete, link_snap_done, core_complete};
-  assign copy_last = copy_group[CORE] && copy_index == 4'(CORE_COUNTERS - 1)
+  assign copy_last = copy_group[CORE] && copy_index == 4'(CORE_COUNTER_WORDS - 1)
                   || copy_group[LINK] && copy_index == 4'(LINK_COUNTERS - 1)
                   || copy_group[SRAM] && copy_index == 4'(SRAM_COUNTERS - 1);
 
@@ -427,7 +428,7 @@ module le_regs
   logic [31:0] read_data;
   logic [2:0]  read_counter;
 
-  assign read_counter[CORE] = read_address >= A_CORE_COUNTS && read_address < A_CORE_COUNTS + 7'(CORE_COUNTERS);
+  assign read_counter[CORE] = read_address >= A_CORE_COUNTS && read_address < A_CORE_COUNTS + 7'(CORE_COUNTER_WORDS);
   assign read_counter[LINK] = read_address >= A_LINK_COUNTS && read_address < A_LINK_COUNTS + 7'(LINK_COUNTERS);
   assign read_counter[SRAM] = read_address >= A_SRAM_COUNTS && read_address < A_SRAM_COUNTS + 7'(SRAM_COUNTERS);
 

@@ -118,6 +118,7 @@ mutants=(
   "rtl/shell/le_regs.sv|    .hold        (copying[CORE]),|    .hold        (1'b0),|regs"
   "rtl/shell/le_regs.sv|(read_counter & filled) != '0|read_counter != '0|regs"
   "rtl/shell/le_sram_counters.sv|    if (snap_req)\n      snapshot <= count;|    snapshot <= count;|regs"
+  "rtl/shell/le_sram_counters.sv|count[0] + 32'(read_seen[0]);|count[0] + 32'(read_seen[0] && !snap_req);|regs"
   "rtl/shell/le_regs_agent.sv|end else if (!issued && !running) begin|end else if (!issued) begin|regs"
   "rtl/core/le_update.sv|replaying <= pending;|replaying <= 1'b0;|update"
   "rtl/core/le_update.sv|for (int w = 0; w < WAYS; w++)\n      if (ways_set[w])|for (int w = WAYS - 1; w >= 0; w--)\n      if (ways_set[w])|update"

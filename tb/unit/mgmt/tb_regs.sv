@@ -80,7 +80,7 @@ module tb_regs;
 
   logic [CORE_COUNTERS-1:0][31:0] core_snapshot = '0;
 
-  assign core_count_word = core_snapshot[core_count_index];
+  assign core_count_word = core_count_index < CORE_COUNTERS ? core_snapshot[core_count_index] : '0;
 
   function automatic host_rsp_t answer(input host_cmd_t c);
     return {4'd0, 1'b1, c.slot ^ 15'h5A5A, ~c.key, c.result + 28'd1};
@@ -159,6 +159,9 @@ module tb_regs;
   end
 
   // sram traffic that keeps the counters moving through the snapshots
+  // The scenario changes the SRAM events only at a falling edge, because Verilator applies a
+  // nonblocking assignment that follows an event control in an initial block at once, where
+  // the counters would sample it on the same rising edge (verilator issue 5210).
   bit         sram_traffic = 1'b0;
   int         sram_expected [3] = '{0, 0, 0};
   logic [3:0] sram_events;
@@ -343,11 +346,13 @@ module tb_regs;
     check(status_word[15:8] == 8'd2, "sequence advanced once");
     core_latency = 12;
 
-    // unknown codes finish at once with code 4
+    // codes above CLEAR go to the core without operands, code 0 finishes at once with code 4
+    commands_before = core_commands;
     spi_write(A_COMMAND, 32'h0000_0007);
+    wait_idle(40);
+    check(core_commands == commands_before + 1 && core_cmd.op == 4'd7, "code 7 reaches the core");
     spi_read(A_CMD_STATUS, status_word);
-    check(status_word[15:8] == 8'd3 && status_word[3:0] == RC_BAD_CMD && !status_word[31],
-          $sformatf("unknown code: CMD_STATUS %08h", status_word));
+    check(status_word[15:8] == 8'd3 && !status_word[31], $sformatf("code 7: CMD_STATUS %08h", status_word));
     spi_write(A_COMMAND, 32'h0000_0000);
     spi_read(A_CMD_STATUS, status_word);
     check(status_word[15:8] == 8'd4 && status_word[3:0] == RC_BAD_CMD, "code 0 is not a command");
@@ -374,19 +379,21 @@ module tb_regs;
 
     // counter snapshot
     repeat (37) begin
-      @(posedge sram_clk) sram_read <= 2'b01;
+      @(negedge sram_clk) sram_read = 2'b01;
     end
     repeat (5) begin
-      @(posedge sram_clk) sram_read <= 2'b10;
+      @(negedge sram_clk) sram_read = 2'b10;
     end
     repeat (9) begin
-      @(posedge sram_clk) begin sram_read <= 2'b00; sram_write <= 2'b11; end
+      @(negedge sram_clk) begin sram_read = 2'b00; sram_write = 2'b11; end
     end
-    @(posedge sram_clk) sram_write <= 2'b01;
-    @(posedge sram_clk) sram_write <= 2'b00;
+    @(negedge sram_clk) sram_write = 2'b01;
+    @(negedge sram_clk) sram_write = 2'b00;
     spi_write(A_SNAPSHOT, '0);
     for (int i = 0; i < CORE_COUNTERS; i++)
       expect_read(7'h20 + 7'(i), core_count(i, core_snapshots), $sformatf("core counter %0d", i));
+    for (int i = CORE_COUNTERS; i < CORE_COUNTER_WORDS; i++)
+      expect_read(7'h20 + 7'(i), '0, $sformatf("unused core counter word %0d", i));
     for (int i = 0; i < 8; i++)
       expect_read(7'h30 + 7'(i), link_count(i, link_snapshots), $sformatf("link counter %0d", i));
     expect_read(7'h38, 32'd37, "SRAM A reads");
@@ -536,13 +543,17 @@ module tb_regs;
     end
     snap_latency = 1;
 
-    // the traffic stops between two edges, so every event driven is counted once
-    @(negedge sram_clk) sram_traffic = 1'b0;
-    @(posedge sram_clk) begin sram_read <= '0; sram_write <= '0; end
-    spi_write(A_SNAPSHOT, '0);
-    expect_read(7'h38, 32'(sram_expected[0]), "SRAM A reads after the traffic");
-    expect_read(7'h39, 32'(sram_expected[1]), "SRAM B reads after the traffic");
-    expect_read(7'h3A, 32'(sram_expected[2]), "SRAM writes after the traffic");
+    // traffic stopped after 1 to 12 cycles, every event counted once
+    for (int stop = 0; stop < 12; stop++) begin
+      @(negedge sram_clk) sram_traffic = 1'b1;
+      repeat (stop + 1) @(negedge sram_clk);
+      sram_traffic = 1'b0;
+      @(negedge sram_clk) begin sram_read = '0; sram_write = '0; end
+      spi_write(A_SNAPSHOT, '0);
+      expect_read(7'h38, 32'(sram_expected[0]), $sformatf("SRAM A reads after the traffic stop %0d", stop));
+      expect_read(7'h39, 32'(sram_expected[1]), $sformatf("SRAM B reads after the traffic stop %0d", stop));
+      expect_read(7'h3A, 32'(sram_expected[2]), $sformatf("SRAM writes after the traffic stop %0d", stop));
+    end
 
     check(snapshots_overwritten == 0, $sformatf("%0d snapshots taken while the register port copied them", snapshots_overwritten));
     check(core_unstable == 0, "cmd held stable while the core works on it");
