@@ -4,6 +4,7 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
+REF_SEED ?= $(SEED)
 # disjoint bank boxes and no grant box; with split the placers could not legalise (run pnr-r13)
 FLOORPLAN ?= tiles
 PNR_THREADS ?= 3
@@ -29,11 +30,12 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest \
+  manifest-selftest release FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest manifest-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -53,6 +55,9 @@ pnr-selftest:
 
 shell-selftest:
 	cd flow && $(PYTHON) compare_shell.py --self-test
+
+manifest-selftest:
+	$(PYTHON) flow/manifest.py --self-test
 
 region-selftest:
 	$(PYTHON) flow/region_fill.py --self-test
@@ -233,11 +238,11 @@ $(BUILD)/bit/%.bit: $(BUILD)/pnr/%-s$(SEED).config
 model:
 	model/murphi/run.sh $(BUILD)/murphi
 
-# the shell lock: the reference route (L2, seed SEED) places the shell, every other
+# the shell lock: the reference route (L2, seed REF_SEED) places the shell, every other
 # image and seed is placed around it, and the shells and pins of every pair of routed
 # images are compared. A route that misses timing keeps its text configuration in
 # .config.tmp, which the comparison takes when there is no .config.
-LOCK_REF := l2-s$(SEED)
+LOCK_REF := l2-s$(REF_SEED)
 LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
 LOCK_RUNS ?= $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
 
@@ -258,6 +263,62 @@ pnr-locked: $(LOCK_PLACE)
 	    --config $$config1 $$config2 --lpf $(CURDIR)/$(LPF) || status=1; \
 	done; done; exit $$status
 
+# the release: the reference route, each image's release seed around the locked shell, the
+# summary, crossing, hold and shell checks written out, both bitstreams and the manifest, which
+# fails on any miss and on a dirty tree
+RELEASE_SEED_l2 ?= $(REF_SEED)
+# flow seed 4 kept the most core_clk and rx_clk margin of the four locked flow routes (run pnr-r16)
+RELEASE_SEED_flow ?= 4
+RELEASE := $(BUILD)/release
+release_route = $(if $(filter $(LOCK_REF),$(1)-s$(RELEASE_SEED_$(1))),pnr,locked)/$(1)-s$(RELEASE_SEED_$(1))
+RELEASE_ROUTES := $(foreach i,$(IMAGES),$(call release_route,$(i)))
+RELEASE_COMPARED := pnr/$(LOCK_REF) $(filter-out pnr/$(LOCK_REF),$(RELEASE_ROUTES))
+
+release:
+	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config
+	$(foreach r,$(filter locked/%,$(RELEASE_ROUTES)),$(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/$(r).config &&) true
+	$(MAKE) $(RELEASE)/manifest.json
+
+define release_rule
+$(RELEASE)/$(1).summary.txt: $(BUILD)/$(call release_route,$(1)).config
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) flow/pnr_summary.py $(BUILD)/$(call release_route,$(1)).log > $$@.tmp
+	mv $$@.tmp $$@
+
+$(RELEASE)/$(1).cdc.txt: $(BUILD)/$(call release_route,$(1)).config
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) flow/check_cdc.py $(BUILD)/synth/$(1).json $(BUILD)/$(call release_route,$(1)).report.json \
+	  > $$@.tmp || { cat $$@.tmp; false; }
+	mv $$@.tmp $$@
+
+$(RELEASE)/$(1).hold.txt: $(BUILD)/$(call release_route,$(1)).config
+	@mkdir -p $$(dir $$@)
+	$(PYTHON) flow/check_hold.py $(BUILD)/synth/$(1).json $(BUILD)/$(call release_route,$(1)).sdf \
+	  > $$@.tmp || { cat $$@.tmp; false; }
+	mv $$@.tmp $$@
+
+$(RELEASE)/$(1).bit: $(BUILD)/$(call release_route,$(1)).config
+	@mkdir -p $$(dir $$@)
+	ecppack --compress $$< $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach i,$(IMAGES),$(eval $(call release_rule,$(i))))
+
+$(RELEASE)/shell.txt: $(foreach r,$(RELEASE_COMPARED),$(BUILD)/$(r).config)
+	@mkdir -p $(dir $@)
+	cd $(BUILD) && status=0 && set -- $(RELEASE_COMPARED) && \
+	for first; do shift; for second; do \
+	  echo "compare_shell $$first $$second"; \
+	  $(PYTHON) $(CURDIR)/flow/compare_shell.py $$first.place $$second.place \
+	    --config $$first.config $$second.config --lpf $(CURDIR)/$(LPF) || status=1; \
+	done; done > $(abspath $@).tmp; cat $(abspath $@).tmp; exit $$status
+	mv $@.tmp $@
+
+$(RELEASE)/manifest.json: $(foreach i,$(IMAGES),$(addprefix $(RELEASE)/$(i),.summary.txt .cdc.txt .hold.txt .bit)) \
+  $(RELEASE)/shell.txt FORCE
+	$(PYTHON) flow/manifest.py $(BUILD) --reference l2:$(REF_SEED):pnr/$(LOCK_REF) \
+	  $(foreach i,$(IMAGES),--image $(i):$(RELEASE_SEED_$(i)):$(call release_route,$(i)))
+
 # every full-size result, outside CI
 full:
 	$(MAKE) model
@@ -267,6 +328,7 @@ full:
 	$(MAKE) sim-full
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/locked $(BUILD)/bit $(BUILD)/stamp
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/locked $(BUILD)/bit $(BUILD)/release \
+	  $(BUILD)/stamp
 
 -include tb/tb.mk
