@@ -18,7 +18,7 @@ TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 TB_IMAGES_NAMES := l2 flow
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-l2 tb-icarus-flow tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
   sim-netlist-l2 sim-netlist-flow
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
@@ -119,18 +119,20 @@ tb-selftest-resets: $(TB_BUILD)/stub-l2/Vle_tb
 	  echo "planted $$plant: failed as it must: $$(grep -h -m1 -E "(error:|FAIL) .*$$expect" $$log/sim.log $$log/check.log | head -1)"; \
 	done
 
-# four-state runs in icarus: the smoke scenario on the design, and a short one on the stand-in
+# four-state runs in icarus: the smoke scenario on each image, and a short one on the stand-in
 # icarus prints a failed $error and still exits with 0, so the log is searched for it
-TB_ICARUS_CASE ?= $(TB_BUILD)/ci/smoke-l2
 TB_ICARUS_STUB_CASE := $(TB_BUILD)/cases/selftest-small
 
-tb-icarus: $(TB_BUILD)/ci/.generated
-	@mkdir -p $(TB_BUILD)/icarus/log
-	iverilog -g2012 -Irtl -s le_tb -o $(TB_BUILD)/icarus/le_tb.vvp $(TB_DESIGN) $(TB_SOURCES)
-	@(vvp -n $(TB_BUILD)/icarus/le_tb.vvp +scenario=$(TB_ICARUS_CASE) +table=$(TB_ICARUS_CASE) \
-	  +log=$(TB_BUILD)/icarus/log; echo $$? > $(TB_BUILD)/icarus/exit) | tee $(TB_BUILD)/icarus/sim.log; \
-	  exit $$(cat $(TB_BUILD)/icarus/exit)
-	@! grep -m5 '^ERROR:' $(TB_BUILD)/icarus/sim.log || { echo "tb-icarus: assertions failed"; false; }
+tb-icarus: $(foreach i,$(TB_IMAGES_NAMES),tb-icarus-$(i))
+
+$(foreach i,$(TB_IMAGES_NAMES),tb-icarus-$(i)): tb-icarus-%: $(TB_BUILD)/ci/.generated
+	@mkdir -p $(TB_BUILD)/icarus-$*/log
+	iverilog -g2012 -Irtl -s le_tb -Ple_tb.VARIANT=$(TB_VARIANT_$*) -o $(TB_BUILD)/icarus-$*/le_tb.vvp \
+	  $(TB_DESIGN) $(TB_SOURCES)
+	@(vvp -n $(TB_BUILD)/icarus-$*/le_tb.vvp +scenario=$(TB_BUILD)/ci/smoke-$* +table=$(TB_BUILD)/ci/smoke-$* \
+	  +log=$(TB_BUILD)/icarus-$*/log; echo $$? > $(TB_BUILD)/icarus-$*/exit) | tee $(TB_BUILD)/icarus-$*/sim.log; \
+	  exit $$(cat $(TB_BUILD)/icarus-$*/exit)
+	@! grep -m5 '^ERROR:' $(TB_BUILD)/icarus-$*/sim.log || { echo "tb-icarus-$*: assertions failed"; false; }
 
 tb-icarus-stub:
 	@mkdir -p $(TB_BUILD)/icarus-stub/log

@@ -26,7 +26,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make sim-full` | the release scenarios of `tests/cases/release.list`, outside CI |
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault, then `make tb-selftest-resets` |
 | `make tb-selftest-resets` | the stand-in through four resets and two retrains, checked by `model/check.py`, then once per planted fault of the stand-in |
-| `make tb-icarus` | the short smoke scenario in Icarus, four-state (part of `make test`) |
+| `make tb-icarus` | the short smoke scenario of each image in Icarus, four-state (part of `make test`); `make tb-icarus-l2` and `make tb-icarus-flow` run one |
 | `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
 | `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`, each checked by `model/check.py` (part of `make test`); a scenario listed with its reason in `tests/cases/resets.known` must fail, and the target fails if it passes |
