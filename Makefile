@@ -274,37 +274,43 @@ release_route = $(if $(filter $(LOCK_REF),$(1)-s$(RELEASE_SEED_$(1))),pnr,locked
 RELEASE_ROUTES := $(foreach i,$(IMAGES),$(call release_route,$(i)))
 RELEASE_COMPARED := pnr/$(LOCK_REF) $(filter-out pnr/$(LOCK_REF),$(RELEASE_ROUTES))
 
+# the release files are redone when another seed or reference is chosen, even if its route is older
+$(BUILD)/stamp/release.sha: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(RELEASE_COMPARED) $(RELEASE_ROUTES)" > $(BUILD)/stamp/release.txt
+	@flow/stamp.sh $@ $(BUILD)/stamp/release.txt
+
 release:
 	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config
 	$(foreach r,$(filter locked/%,$(RELEASE_ROUTES)),$(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/$(r).config &&) true
 	$(MAKE) $(RELEASE)/manifest.json
 
 define release_rule
-$(RELEASE)/$(1).summary.txt: $(BUILD)/$(call release_route,$(1)).config
+$(RELEASE)/$(1).summary.txt: $(BUILD)/$(call release_route,$(1)).config $(BUILD)/stamp/release.sha
 	@mkdir -p $$(dir $$@)
 	$(PYTHON) flow/pnr_summary.py $(BUILD)/$(call release_route,$(1)).log > $$@.tmp
 	mv $$@.tmp $$@
 
-$(RELEASE)/$(1).cdc.txt: $(BUILD)/$(call release_route,$(1)).config
+$(RELEASE)/$(1).cdc.txt: $(BUILD)/$(call release_route,$(1)).config $(BUILD)/stamp/release.sha
 	@mkdir -p $$(dir $$@)
 	$(PYTHON) flow/check_cdc.py $(BUILD)/synth/$(1).json $(BUILD)/$(call release_route,$(1)).report.json \
 	  > $$@.tmp || { cat $$@.tmp; false; }
 	mv $$@.tmp $$@
 
-$(RELEASE)/$(1).hold.txt: $(BUILD)/$(call release_route,$(1)).config
+$(RELEASE)/$(1).hold.txt: $(BUILD)/$(call release_route,$(1)).config $(BUILD)/stamp/release.sha
 	@mkdir -p $$(dir $$@)
 	$(PYTHON) flow/check_hold.py $(BUILD)/synth/$(1).json $(BUILD)/$(call release_route,$(1)).sdf \
 	  > $$@.tmp || { cat $$@.tmp; false; }
 	mv $$@.tmp $$@
 
-$(RELEASE)/$(1).bit: $(BUILD)/$(call release_route,$(1)).config
+$(RELEASE)/$(1).bit: $(BUILD)/$(call release_route,$(1)).config $(BUILD)/stamp/release.sha
 	@mkdir -p $$(dir $$@)
 	ecppack --compress $$< $$@.tmp
 	mv $$@.tmp $$@
 endef
 $(foreach i,$(IMAGES),$(eval $(call release_rule,$(i))))
 
-$(RELEASE)/shell.txt: $(foreach r,$(RELEASE_COMPARED),$(BUILD)/$(r).config)
+$(RELEASE)/shell.txt: $(foreach r,$(RELEASE_COMPARED),$(BUILD)/$(r).config) $(BUILD)/stamp/release.sha
 	@mkdir -p $(dir $@)
 	cd $(BUILD) && status=0 && set -- $(RELEASE_COMPARED) && \
 	for first; do shift; for second; do \

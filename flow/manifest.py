@@ -26,7 +26,7 @@ RESOURCES = {"logic_cells": "TRELLIS_COMB", "flops": "TRELLIS_FF", "lut_ram": "T
 PREAMBLE = bytes.fromhex("ffffbdb3")
 
 ROUTED = "Info: Routing complete."
-HOLD_HEAD = re.compile(r"^hold check of ")
+HOLD_HEAD = re.compile(r"^hold check of (.+?): margin ")
 HOLD_ROW = re.compile(r"^  (\S+)\s+(\S+)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(pass|FAIL)$")
 CHECKED = re.compile(r"^  (\d+) paths checked$")
 FAULTS = re.compile(r"^(\d+) faults$")
@@ -112,16 +112,19 @@ def fault_count(path, lines, check, misses):
     return int(faults.group(1))
 
 
-def hold_figures(path, misses):
+def hold_figures(path, sdf, misses):
     text = read(path, misses)
     if text is None:
         return None
     lines = text.splitlines()
+    heads = [match for match in map(HOLD_HEAD.match, lines) if match]
     rows = [row for row in map(HOLD_ROW.match, lines) if row]
     checked = [match for match in map(CHECKED.match, lines) if match]
-    if not any(HOLD_HEAD.match(line) for line in lines) or not rows or not checked:
+    if not heads or not rows or not checked:
         misses.append(f"{path}: no hold table")
         return None
+    if Path(heads[0].group(1)).resolve() != Path(sdf).resolve():
+        misses.append(f"{path}: checks {heads[0].group(1)}, not {sdf}")
     faults = fault_count(path, lines, "hold", misses)
     if faults is None:
         return None
@@ -261,7 +264,7 @@ def collect(build, reference, images, git=git_state, tools=tool_versions):
         manifest_images[image] = {
             "seed": seed, "route": route, "locked": route != reference[2],
             "clocks": clocks, "utilization": utilization,
-            "hold": hold_figures(release / f"{image}.hold.txt", misses),
+            "hold": hold_figures(release / f"{image}.hold.txt", f"{stem}.sdf", misses),
             "crossings": crossing_figures(release / f"{image}.cdc.txt", misses),
             "bitstream": bitstream(release / f"{image}.bit", misses),
         }
@@ -341,7 +344,7 @@ Info: Max frequency for clock         '$glbnet$u_shell.mgmt_clk': 119.76 MHz (PA
 Info: Max frequency for clock                 '$glbnet$core_clk': 85.16 MHz (PASS at 75.00 MHz)
 Info: Program finished normally.
 """
-HOLD = """hold check of l2-s1.sdf: margin 0.30 ns, 94792 register inputs with a register launch, 4463 fed from pins
+HOLD = """hold check of {sdf}: margin 0.30 ns, 94792 register inputs with a register launch, 4463 fed from pins
   launch       capture      paths  worst slack ns  its edge gap ns  result
   core_clk     core_clk     73804  0.092           0.000            pass
   sram_clk     core_clk     302    0.276           0.000            pass
@@ -365,10 +368,12 @@ TOOLS = {"python": "3", "nextpnr-ecp5": "nextpnr", "ecppack": "ecppack", "trelli
 def self_test():
     reference = ("l2", 1, "pnr/l2-s1")
     images = [reference, ("flow", 4, "locked/flow-s4")]
+    hold = HOLD.format(sdf="{build}/pnr/l2-s1.sdf")
     files = {"synth/l2.log": "Yosys 0.69 (git sha1 v0.69)\n", "synth/flow.log": "Yosys 0.69 (git sha1 v0.69)\n",
              "pnr/l2-s1.log": LOG, "pnr/l2-s1.rc": "0\n", "pnr/l2-s1.config": ".device LFE5U-85F\n",
              "locked/flow-s4.log": LOG, "locked/flow-s4.rc": "0\n", "locked/flow-s4.config": ".device LFE5U-85F\n",
-             "release/l2.hold.txt": HOLD, "release/flow.hold.txt": HOLD, "release/l2.cdc.txt": CDC,
+             "release/l2.hold.txt": hold,
+             "release/flow.hold.txt": HOLD.format(sdf="{build}/locked/flow-s4.sdf"), "release/l2.cdc.txt": CDC,
              "release/flow.cdc.txt": CDC, "release/shell.txt": SHELL}
     bits = b"LSCC\0" + PREAMBLE + bytes(64)
     cases = [
@@ -378,10 +383,10 @@ def self_test():
             "")}, None, "no routed figure for sram_clk"),
         ("clock under target", {"locked/flow-s4.log": LOG.replace("121.40 MHz (PASS", "119.97 MHz (FAIL")},
          None, "rx_clk at 119.97 MHz, under its target"),
-        ("target off the specification", {"pnr/l2-s1.log": LOG.replace("85.16 MHz (PASS at 75.00", "85.16 MHz (PASS at 70.00")},
-         None, "core_clk constrained to 70.00 MHz"),
-        ("unknown clock", {"pnr/l2-s1.log": LOG.replace("Info: Program", "Info: Max frequency for clock "
-                                                        "'$glbnet$other': 90.00 MHz (PASS at 50.00 MHz)\nInfo: Program")},
+        ("target off the specification", {"pnr/l2-s1.log": LOG.replace("(PASS at 75.00", "(PASS at 70.00")}, None,
+         "core_clk constrained to 70.00 MHz"),
+        ("unknown clock", {"pnr/l2-s1.log": LOG.replace(
+            "Info: Program", "Info: Max frequency for clock '$glbnet$other': 90.00 MHz (PASS at 50.00 MHz)\nInfo: Program")},
          None, "clock $glbnet$other is no domain"),
         ("route unfinished", {"pnr/l2-s1.log": LOG.replace("Info: Routing complete.\n", "")}, None,
          "the route did not finish"),
@@ -393,11 +398,14 @@ def self_test():
         ("missing route log", {"locked/flow-s4.log": None}, None, "flow-s4.log: cannot be read"),
         ("missing configuration", {"pnr/l2-s1.config": None}, None, "l2-s1.config: missing"),
         ("nextpnr failed", {"pnr/l2-s1.rc": "1\n"}, None, "nextpnr exited with 1"),
-        ("hold fault", {"release/l2.hold.txt": HOLD.replace("0.276           0.000            pass",
+        ("hold of another route", {"release/flow.hold.txt": HOLD.format(sdf="{build}/locked/flow-s2.sdf")}, None,
+         "locked/flow-s2.sdf, not"),
+        ("hold fault", {"release/l2.hold.txt": hold.replace("0.276           0.000            pass",
                                                              "-0.012          0.000            FAIL")
                         .replace("0 faults", "1 faults")}, None, "hold fails from sram_clk to core_clk"),
         ("hold table missing", {"release/l2.hold.txt": "0 faults\n"}, None, "no hold table"),
-        ("hold stopped early", {"release/l2.hold.txt": HOLD.replace("0 faults\n", "")}, None, "no fault count"),
+        ("hold stopped early", {"release/l2.hold.txt": hold.replace("0 faults\n", "")},
+         None, "no fault count"),
         ("crossing fault", {"release/flow.cdc.txt": CDC.replace("0 faults", "FAULT: x\n1 faults")}, None,
          "crossing check reports 1 faults"),
         ("crossing table missing", {"release/flow.cdc.txt": "0 faults\n"}, None, "no crossing table"),
@@ -422,7 +430,7 @@ def self_test():
                 if isinstance(content, bytes):
                     (build / path).write_bytes(content)
                 else:
-                    (build / path).write_text(content)
+                    (build / path).write_text(content.replace("{build}", folder))
             probe = probe or {}
             state = {**CLEAN, "dirty": probe.get("dirty", [])}
             tools = probe.get("tools", TOOLS)
