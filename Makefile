@@ -41,7 +41,7 @@ docs:
 	$(PYTHON) flow/check_docs.py
 
 pins:
-	$(PYTHON) flow/check_pins.py
+	$(PYTHON) flow/check_pins.py --doc doc/pins.rst
 	$(PYTHON) flow/check_pins.py --self-test
 
 cdc-selftest:
@@ -263,9 +263,7 @@ pnr-locked: $(LOCK_PLACE)
 	    --config $$config1 $$config2 --lpf $(CURDIR)/$(LPF) || status=1; \
 	done; done; exit $$status
 
-# the release: the reference route, each image's release seed around the locked shell, the
-# summary, crossing, hold and shell checks written out, both bitstreams and the manifest, which
-# fails on any miss and on a dirty tree
+# release routes, their checks and bitstreams, and the manifest, which fails on any miss or a dirty tree
 RELEASE_SEED_l2 ?= $(REF_SEED)
 # flow seed 4 kept the most core_clk and rx_clk margin of the four locked flow routes (run pnr-r16)
 RELEASE_SEED_flow ?= 4

@@ -6,7 +6,7 @@ The lookup engine is one LFE5U-85F-7BG554C in CABGA554 with two mirrored 36-bit 
 Pins and banks
 --------------
 
-The link takes the left banks alone, and each SRAM takes a side of its own. Every pin and its I/O standard are in ``constraints/le_top.lpf`` and in the generated pin table of ``doc/pins.rst``, which ``make pins`` keeps equal to the constraints and checks against the package database. The bank arithmetic and the lane order are given in ``doc/pins.rst`` as well.
+The link takes the left banks alone, and each SRAM takes a side of its own. Every pin and its I/O standard are in ``constraints/le_top.lpf`` and in the generated pin table of ``doc/pins.rst``, which ``make pins`` compares with the constraints, as it checks the constraints against the package database. The bank arithmetic and the lane order are given in ``doc/pins.rst`` as well.
 
 +-------+--------+-------+-------------------------------------------------------------+
 | Banks | Side   | VCCIO | Pins                                                        |
