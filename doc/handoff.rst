@@ -26,21 +26,7 @@ Every single-ended pin is LVCMOS33. The SRAM pins drive 8 mA with fast slew, and
 
 The request lanes and the request clock are terminated on chip with 100 ohm (``DIFFRESISTOR=100``), so the board must not add termination to them. The reply lanes and the reply clock leave from true LVDS outputs on A/B pairs and are terminated at the network processor's receiver. The board ties the SRAMs' byte writes, OE#, ZZ and CEN#, and the device drives SRAM address lines 17 to 15 low.
 
-The status pins are high when their condition holds.
-
-+-----------+---------------------------------------------+
-| Pin       | High when                                   |
-+===========+=============================================+
-| status[0] | the core is out of reset                    |
-+-----------+---------------------------------------------+
-| status[1] | the request link is locked                  |
-+-----------+---------------------------------------------+
-| status[2] | the reply link is locked                    |
-+-----------+---------------------------------------------+
-| status[3] | both PLLs are locked                        |
-+-----------+---------------------------------------------+
-
-``irq_n`` is low from the end of every table command until the host reads CMD_STATUS.
+The status pins show the core's reset, the lock of each link direction and the lock of both PLLs, as listed in ``doc/pins.rst`` under Status outputs. ``irq_n`` is low from the end of every table command until the host reads CMD_STATUS.
 
 Clocks
 ------
@@ -59,11 +45,11 @@ The board supplies one clock, and the network processor supplies two. Entries ma
 |                |      |          | processor with its   | reply clock                | (A)                        |
 |                |      |          | request lanes        |                            |                            |
 +----------------+------+----------+----------------------+----------------------------+----------------------------+
-| ``spi_sclk``   | K23  | LVCMOS33 | 50 MHz at most, from | none needed                | none needed                |
+| ``spi_sclk``   | K23  | LVCMOS33 | 50 MHz at most, from | no figure assumed          | no figure assumed          |
 |                |      |          | the host             |                            |                            |
 +----------------+------+----------+----------------------+----------------------------+----------------------------+
 
-The reply clock and every internal clock but rx_clk come from the 25 MHz reference through the two PLLs. With both clocks within 50 ppm, the two ends differ by at most the 100 ppm that the simulations ran. The CI scenarios run the host's clock 100 ppm fast and 100 ppm slow, and the release set of run ``sim-full-r10`` runs it 100 ppm slow, six of its scenarios with 8 ns of lane skew. At 100 ppm slow the L2 request peak still exceeds 120 M/s (specification, Rates). The request lanes may be skewed against each other by up to two word cycles (16.7 ns), which the receiver removes.
+The reply clock and every internal clock but rx_clk come from the 25 MHz reference through the two PLLs. With both clocks within 50 ppm, the two ends differ by at most the 100 ppm that the simulations ran. The CI scenarios (``tests/cases/ci.list``) run the host's clock 100 ppm fast and 100 ppm slow, and the release set of run ``sim-full-r10`` runs it 100 ppm slow, six of its scenarios with 8 ns of lane skew. At 100 ppm slow the L2 request peak still exceeds 120 M/s (specification, Rates). The request lanes may be skewed against each other by up to two word cycles (16.7 ns), which the receiver removes.
 
 Power-up, configuration and reset
 ---------------------------------
@@ -71,8 +57,8 @@ Power-up, configuration and reset
 The supplies follow the ECP5 data sheet, and the design adds no order of its own between them. Bank 8 and the mode pins are left to the board's choice of configuration. The bitstreams are packed with ``ecppack --compress`` and no other option, so a faster SPI flash mode, a user code or a configuration frequency needs a repacked bitstream.
 
 1. The supplies come up and the device is configured with one image. Configuration empties the table and clears the link's sequence numbers and outstanding tags, so the host must reload the table and restart its own link state after every configuration.
-2. Every domain starts in reset at configuration. The register port, the core and both SRAM ports leave reset once PLL S has locked and ``rst_n`` is high, the reply side once PLL T has locked as well, and the request side once the forwarded clock runs. ``status[3]`` and ``status[0]`` go high.
-3. The host and the device train both link directions, and ``status[1]`` and ``status[2]`` go high.
+2. Every domain starts in reset at configuration. The register port, the core and both SRAM ports leave reset once PLL S has locked and ``rst_n`` is high, the reply side once PLL T has locked as well, and the request side once the forwarded clock runs. ``status[3]`` (both PLLs locked) and ``status[0]`` (core out of reset) go high.
+3. The host and the device train both link directions, and ``status[1]`` and ``status[2]`` (request and reply link locked) go high.
 4. The host checks the ID and STATUS registers, loads the table and starts traffic, as below.
 
 ``rst_n`` low holds every domain in reset and can be driven at any time, by a supervisor or by the host. The table survives it, as it survives every reset (specification, Resets). The host can also reset a single domain through the CONTROL register.
@@ -145,7 +131,7 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of a release are filled in from its manifest, whose field names are given, and the manifest's run record is named beside them. Each ``images.*`` field is read once for ``l2`` and once for ``flow``. Clock fields are given for ``core_clk``, ``tx_clk``, ``rx_clk``, ``sram_clk``, ``capture_clk``, ``mgmt_clk`` and ``spi_sclk``, and utilization fields for ``logic_cells``, ``flops``, ``lut_ram``, ``ebr`` and ``io``.
+The figures of a release will be filled in from its manifest under the field names below, together with the run record that holds the manifest. The chain was tried on the routes of run ``pnr-r16`` (run ``release-chain``), which is not a release. Each ``images.*`` field is read once for ``l2`` and once for ``flow``. Clock fields are given for ``core_clk``, ``tx_clk``, ``rx_clk``, ``sram_clk``, ``capture_clk``, ``mgmt_clk`` and ``spi_sclk``, and utilization fields for ``logic_cells``, ``flops``, ``lut_ram``, ``ebr`` and ``io``.
 
 +----------------------------------------------------+-----------+-----------+
 | Manifest field                                     | L2        | Flow      |
