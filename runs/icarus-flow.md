@@ -22,4 +22,4 @@ In both images `irq_n` is unknown until 1.98 us and `status[2:0]` until 2.01 us,
 
 ## Not checked
 
-The Icarus runs are not compared with the model, as before for L2. `make sim-ci` as a whole was not run with the new scenario, nor was `make test`.
+The Icarus runs are not compared with the model, as before for L2. `make -j2 -k test` passed afterwards at commit 25d3ba8 in 55 minutes, with both Icarus runs and `smoke-flow` in `make sim-ci` (PASS, 1,393 ns).
