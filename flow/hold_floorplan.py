@@ -133,23 +133,73 @@ def keep_off_block_rams(ctx, wanted, boxes):
     return moved
 
 
+def pair_driver(cell):
+    """The logic-mode LUT that feeds a flop through DI, if it drives nothing else, or None."""
+    net = cell.ports["DI"].net
+    lut = net.driver.cell
+    if lut is None or str(lut.type) != "TRELLIS_COMB" or sum(1 for _ in net.users) != 1:
+        return None
+    if dict((str(key), str(value)) for key, value in lut.params).get("MODE", "LOGIC") != "LOGIC":
+        return None
+    return lut
+
+
+def move_pair(ctx, flop, lut, banned, strength, sites):
+    """Moves a flop and the LUT that feeds it through DI to the nearest slice whose matching
+    LUT and flop sites are free and allowed; returns the new flop site or None."""
+    old_flop, old_lut = flop.bel, lut.bel
+    here = ctx.getBelLocation(old_flop)
+    ctx.unbindBel(old_flop)
+    ctx.unbindBel(old_lut)
+    try:
+        for x, y, flop_bel, lut_bel in sorted(sites, key=lambda site: abs(site[0] - here.x) + abs(site[1] - here.y)):
+            if banned(str(flop.name), x, y) or not ctx.checkBelAvail(flop_bel) or not ctx.checkBelAvail(lut_bel):
+                continue
+            ctx.bindBel(lut_bel, lut, strength)
+            ctx.bindBel(flop_bel, flop, strength)
+            if ctx.isBelLocationValid(flop_bel, False) and ctx.isBelLocationValid(lut_bel, False):
+                return flop_bel
+            ctx.unbindBel(flop_bel)
+            ctx.unbindBel(lut_bel)
+    except Exception:
+        for cell in (flop, lut):
+            if cell.bel is not None:
+                ctx.unbindBel(cell.bel)
+        ctx.bindBel(old_lut, lut, strength)
+        ctx.bindBel(old_flop, flop, strength)
+        raise
+    ctx.bindBel(old_lut, lut, strength)
+    ctx.bindBel(old_flop, flop, strength)
+    return None
+
+
 def move_flops(ctx, flops, banned, strength, rule):
     """For a --pre-route hook: moves every flop of `flops` that the placer left on a site that
     banned(flop, x, y) refuses to the nearest free flop site two or more rows from the EBR rows
-    that it allows, where the slice stays legal. Returns the moves as (flop, old site, new
-    site), and as (flop, reason) the flops left in place: those fixed by the floorplan, and
-    those whose data comes through DI from the LUT beside them, which would have to move as
-    well."""
+    that it allows, where the slice stays legal. A flop whose data comes through DI from the LUT
+    beside it moves with that LUT, if the LUT is a logic LUT with no other load. Returns the
+    moves as (flop, old site, new site), and as (flop, reason) the flops left in place: those
+    fixed by the floorplan, and those fed through DI that could not move with their LUT."""
     rows, _ = grid(ctx)
     cells = {}
     for name, cell in ctx.cells:
         cells[name] = cell
     free = []
+    by_name = {}
     for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == "TRELLIS_FF" and ctx.checkBelAvail(bel):
+        kind = str(ctx.getBelType(bel))
+        if kind in ("TRELLIS_FF", "TRELLIS_COMB"):
+            by_name[str(bel)] = bel
+        if kind == "TRELLIS_FF" and ctx.checkBelAvail(bel):
             loc = ctx.getBelLocation(bel)
             if all(abs(loc.y - row) >= 2 for row in rows):
                 free.append((loc.x, loc.y, bel))
+    # a flop site FFn and the LUT site Kn of its slice, which feeds it through DI
+    pairs = []
+    for x, y, bel in free:
+        lut_bel = by_name.get(str(bel)[:-3] + "K" + str(bel)[-1])
+        if lut_bel is not None and ctx.checkBelAvail(lut_bel):
+            pairs.append((x, y, bel, lut_bel))
     moves = []
     kept = []
     for flop in sorted(flops):
@@ -162,7 +212,19 @@ def move_flops(ctx, flops, banned, strength, rule):
             kept.append((flop, "fixed by the floorplan"))
             continue
         if "DI" in cell.ports and cell.ports["DI"].net is not None:
-            kept.append((flop, "fed through DI"))
+            lut = pair_driver(cell)
+            if lut is None or int(lut.belStrength) > int(strength):
+                kept.append((flop, "fed through DI"))
+                continue
+            try:
+                new = move_pair(ctx, cell, lut, banned, strength, pairs)
+            except Exception as error:
+                kept.append((flop, "fed through DI, pair move failed: %s" % error))
+                continue
+            if new is None:
+                kept.append((flop, "fed through DI, no free slice for it and its LUT"))
+                continue
+            moves.append((flop, str(old), str(new)))
             continue
         free.sort(key=lambda site: abs(site[0] - here.x) + abs(site[1] - here.y))
         ctx.unbindBel(old)
