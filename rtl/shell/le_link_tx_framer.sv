@@ -129,13 +129,18 @@ module le_link_tx_framer (
   // (an acknowledgement moved the send pointer up meanwhile) becomes an idle frame, and so
   // does a repair due to start in the cycle an acknowledgement is applied or the cycle after
   logic [1:0] kind_q, kind, kind_ahead, kind_choice;
-  logic       list_room, repair_start, new_ready;
+  logic       list_room, repair_start, copy_start, repair_ready, new_ready;
+  logic       copy_ahead    = 1'b0;
   logic       repair_due    = 1'b0;
   logic       repair_live   = 1'b0;
   logic       repair_recent = 1'b0;
   logic [7:0] repair_seq    = '0;
   logic [3:0] repair_left   = '0;
   logic [6:0] repair_age    = '0;
+  logic       copy_due      = 1'b0;
+  logic       copy_live     = 1'b0;
+  logic [7:0] copy_seq      = '0;
+  logic [7:0] repair_number;
   logic       ack_valid     = 1'b0;
   logic       ack_near      = 1'b0;
   logic [4:0] word_count, frame_last;
@@ -144,18 +149,21 @@ module le_link_tx_framer (
   header_t    header;
 
   assign new_frame    = at_start ? kind_ahead == KIND_NEW : kind_q == KIND_NEW;
-  assign repair_start = kind_ahead == KIND_REPAIR && repair_due && repair_live && !ack_near;
+  assign repair_ready  = (repair_due && repair_live) || (copy_due && copy_live);
+  assign repair_start  = kind_ahead == KIND_REPAIR && repair_due && repair_live && !ack_near;
+  assign copy_start    = kind_ahead == KIND_REPAIR && copy_ahead && copy_due && copy_live && !ack_near;
+  assign repair_number = copy_ahead ? copy_seq : repair_seq;
 
   always_comb begin
     kind = kind_q;
     if (at_start)
-      kind = ((kind_ahead == KIND_RESEND && caught_up) || (kind_ahead == KIND_REPAIR && !repair_start))
+      kind = ((kind_ahead == KIND_RESEND && caught_up) || (kind_ahead == KIND_REPAIR && !(repair_start || copy_start)))
              ? KIND_IDLE : kind_ahead;
 
     new_ready = staged_fill[0] && outstanding < 8'(REPLAY_FRAMES) && list_room;
     if (exchange_due)
       kind_choice = KIND_IDLE;
-    else if (repair_due && repair_live)
+    else if (repair_ready)
       kind_choice = KIND_REPAIR;
     else if (!caught_up)
       kind_choice = KIND_RESEND;
@@ -167,7 +175,8 @@ module le_link_tx_framer (
 
   // the last word of a frame is known a cycle ahead: an idle frame has two words
   assign frame_last = (kind_q == KIND_IDLE) ? 5'(LAST_IDLE) : 5'(LAST_DATA);
-  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq : repair_start ? repair_seq : send_seq;
+  assign frame_seq  = !at_start ? frame_seq_q : new_frame ? next_seq
+                    : repair_start || copy_start ? repair_number : send_seq;
 
   // framing ends at a frame boundary, so every reply taken into a frame is in the replay buffer
   always_comb begin
@@ -334,9 +343,10 @@ module le_link_tx_framer (
   logic       ack_nak, ack_exchange, ack_counted, ack_within, ack_behind;
   logic [2:0] ack_gap;
   logic [7:0] ack_following, ack_distance, ack_resume;
-  logic       repair_starting;
+  logic       repair_starting, copy_starting;
 
   assign repair_starting = framing && at_start && repair_start;
+  assign copy_starting   = framing && at_start && copy_start;
 
   assign note_pop = !rst && note_valid && map_ready && !note_ack && !ack_valid && !ack_held;
   assign exchange = !rst && ack_valid && ack_exchange && !exchange_q;
@@ -425,10 +435,30 @@ module le_link_tx_framer (
     end
   end
 
+  // second copy
+  // A repair frame is sent again at once, so a lost repair costs one frame and not a round
+  // trip. The next frame of a run goes first and takes the copy's place, because a run of two
+  // frames means two frames were lost, which spends the fault budget. The copy moves nothing
+  // in the run, and repair_start needs no term for it: a run that was not ready when
+  // copy_ahead was set can only become ready through an acknowledgement, which blocks the
+  // start. The acknowledgement's stages are therefore unchanged.
+  always_ff @(posedge clk) begin
+    copy_live <= repair_starting || 8'(copy_seq - base) < outstanding;
+    if (repair_starting)
+      copy_seq <= repair_seq;
+    if (!framing || timeout || exchange_q)
+      copy_due <= 1'b0;
+    else if (repair_starting)
+      copy_due <= 1'b1;
+    else if (copy_starting || !copy_live)
+      copy_due <= 1'b0;
+  end
+
+  // the hold restarts at the copy, the host's last chance to take the frame
   always_ff @(posedge clk)
     if (!framing || timeout || exchange_q) begin
       repair_recent <= 1'b0;
-    end else if (repair_starting) begin
+    end else if (repair_starting || copy_starting) begin
       repair_recent <= 1'b1;
       repair_age    <= '0;
     end else begin
@@ -533,6 +563,7 @@ module le_link_tx_framer (
       last_word   <= 1'b0;
       kind_q      <= KIND_IDLE;
       kind_ahead  <= KIND_IDLE;
+      copy_ahead  <= 1'b0;
       frame_seq_q <= '0;
       filling     <= 1'b0;
       needs_two   <= 1'b0;
@@ -554,6 +585,7 @@ module le_link_tx_framer (
       last_word   <= at_start ? kind == KIND_IDLE : word_count + 1'b1 == frame_last;
       kind_q      <= kind;
       kind_ahead  <= kind_choice;
+      copy_ahead  <= !(repair_due && repair_live);
       frame_seq_q <= frame_seq;
       filling     <= filling_next;
       needs_two   <= !last_word && left_count_next < 6'd8;
@@ -570,8 +602,14 @@ module le_link_tx_framer (
       $error("timeout flag %0b at timer %0d", timeout, timer);
     if (exchange_q && (send_seq != base || sent || created))
       $error("exchange with send %0d and base %0d while a frame leaves", send_seq, base);
-    if (repair_starting && 8'(frame_seq - base) >= outstanding)
+    if ((repair_starting || copy_starting) && 8'(frame_seq - base) >= outstanding)
       $error("repair of frame %0d with base %0d and %0d outstanding", frame_seq, base, outstanding);
+    if (repair_starting && frame_seq != repair_seq)
+      $error("repair of frame %0d while the run is at %0d", frame_seq, repair_seq);
+    if (copy_starting && frame_seq != copy_seq)
+      $error("copy of frame %0d after the repair of %0d", frame_seq, copy_seq);
+    if (repair_starting && copy_ahead)
+      $error("repair of frame %0d in a slot chosen for a copy", frame_seq);
     if (ack_valid && !rst && framing && live && ack_resume != 8'(repair_seq - ack_following))
       $error("repair resumes at %0d, not %0d frames after the acknowledgement", repair_seq, ack_resume);
     // an acknowledgement held through rst is compared again once framing resumes

@@ -298,11 +298,18 @@ module tb_framer_exchange;
   localparam logic [1:0] FRAME_REPAIR = 2'd3;
 
   // frame starts per number since the last mark
-  // A repair must carry a number that is still unacknowledged in the cycle it starts.
+  // A repair must carry a number that is still unacknowledged in the cycle it starts. Its copy
+  // is counted apart, and while the number is outstanding only the run's next repair may leave
+  // before it.
   int started [256];
   int repaired [256];
+  int copied [256];
   int repairs = 0;
+  int copies = 0;
   int stale = 0;
+  int uncopied = 0;
+  bit         copy_owed = 0;
+  logic [7:0] copy_owed_seq;
   int timeouts = 0;
   int early_timeouts = 0;
   int quiet = 0;
@@ -320,9 +327,27 @@ module tb_framer_exchange;
       timeouts++;
     if (dut.framing && dut.at_start && dut.kind != FRAME_IDLE) begin
       started[dut.frame_seq]++;
-      if (dut.kind == FRAME_REPAIR) begin
+      if (copy_owed && dut.kind != FRAME_REPAIR && 8'(copy_owed_seq - dut.base) < dut.outstanding) begin
+        uncopied++;
+        if (uncopied <= 4)
+          $display("framer_repair: frame %0d leaves before the copy of the repair of %0d",
+                   dut.frame_seq, copy_owed_seq);
+      end
+      if (dut.copy_starting && !(copy_owed && dut.frame_seq == copy_owed_seq)) begin
+        uncopied++;
+        $display("framer_repair: copy of frame %0d follows no repair of it", dut.frame_seq);
+      end
+      copy_owed = 0;
+      if (dut.kind == FRAME_REPAIR && dut.copy_starting) begin
+        copied[dut.frame_seq]++;
+        copies++;
+      end else if (dut.kind == FRAME_REPAIR) begin
         repaired[dut.frame_seq]++;
         repairs++;
+        copy_owed     = 1;
+        copy_owed_seq = dut.frame_seq;
+      end
+      if (dut.kind == FRAME_REPAIR) begin
         if (8'(dut.frame_seq - dut.base) >= dut.outstanding) begin
           stale++;
           if (stale <= 4)
@@ -349,6 +374,7 @@ module tb_framer_exchange;
     for (int s = 0; s < 256; s++) begin
       started[s]  = 0;
       repaired[s] = 0;
+      copied[s]   = 0;
       fewest[s]   = 0;
       most[s]     = 0;
     end
@@ -704,12 +730,13 @@ module tb_framer_exchange;
       only = "";
     failed = "";
     foreach (names[i]) begin
-      int stale_before;
+      int stale_before, uncopied_before;
       if (only != "" && only != names[i])
         continue;
       case_name    = names[i];
       faults       = 0;
       stale_before = stale;
+      uncopied_before = uncopied;
       case (names[i])
         "gap":     case_gap();
         "during":  case_during();
@@ -722,6 +749,8 @@ module tb_framer_exchange;
       endcase
       if (stale != stale_before)
         fault($sformatf("%0d repairs of an acknowledged number", stale - stale_before));
+      if (uncopied != uncopied_before)
+        fault($sformatf("%0d repairs without their copy", uncopied - uncopied_before));
       if (faults == 0)
         $display("framer_repair: case %s passed", names[i]);
       else begin
@@ -729,7 +758,7 @@ module tb_framer_exchange;
         failed = {failed, " ", names[i]};
       end
     end
-    $display("framer_repair: %0d repair frames in all", repairs);
+    $display("framer_repair: %0d repair frames and %0d copies in all", repairs, copies);
     if (failed != "")
       $fatal(1, "framer_repair: FAILED:%s", failed);
     $display("framer_exchange: passed");
