@@ -24,6 +24,72 @@ module le_tb_spi_host
   localparam logic [6:0] COUNTERS   = 7'h20;
   localparam int RETRIES = 1000;
 
+  // MISO at the host's pins in the register port budget (run pnr-r16): a bit changes between
+  // MISO_FIRST_PS and MISO_LAST_PS after the rising edge that launches it, and the host needs
+  // it steady for its setup before and its hold after the sampling point
+  localparam real MISO_FIRST_PS = 11715.0;
+  localparam real MISO_LAST_PS  = 16552.0;
+  localparam real HOST_SETUP_PS = 1500.0;
+  localparam real HOST_HOLD_PS  = 500.0;
+
+  // the host samples at the latest point the budget allows, unless told otherwise
+  // Planted faults move it 1 ps past the latest or before the earliest point.
+  real sample_ps = MISO_FIRST_PS - HOST_HOLD_PS;
+
+  initial begin : sample_point
+    string plant;
+    void'($value$plusargs("spi_sample_ps=%f", sample_ps));
+    if ($value$plusargs("plant=%s", plant)) begin
+      if (plant == "spi_late")
+        sample_ps = MISO_FIRST_PS - HOST_HOLD_PS + 1.0;
+      if (plant == "spi_early")
+        sample_ps = MISO_LAST_PS + HOST_SETUP_PS - 2.0 * HALF_PS - 1.0;
+    end
+    $display("spi host samples MISO %0.0f ps after its rising SCLK edge", sample_ps);
+  end
+
+  // every change of MISO in the current transfer, with its time
+  localparam int HISTORY = 256;
+  real  change_ps [HISTORY];
+  logic change_value [HISTORY];
+  int   changes;
+
+  always @(miso)
+    if (changes < HISTORY) begin
+      change_ps[changes]    = $realtime;
+      change_value[changes] = miso;
+      changes++;
+    end
+
+  task automatic restart_history();
+    if (changes > 0) begin
+      change_ps[0]    = change_ps[changes - 1];
+      change_value[0] = change_value[changes - 1];
+    end else begin
+      change_ps[0]    = 0.0;
+      change_value[0] = miso;
+    end
+    changes = 1;
+  endtask
+
+  // the bit the host takes at at_ps, which fails if MISO can change inside its setup and hold
+  task automatic sample(input real at_ps, output logic value);
+    real from_ps;
+    real to_ps;
+    from_ps = at_ps - HOST_SETUP_PS - MISO_LAST_PS;
+    to_ps   = at_ps + HOST_HOLD_PS - MISO_FIRST_PS;
+    value   = 1'bx;
+    if (changes >= HISTORY)
+      fail("spi", "more MISO changes in one transfer than the host records");
+    for (int i = 0; i < changes && i < HISTORY; i++) begin
+      if (change_ps[i] > from_ps && change_ps[i] < to_ps)
+        fail("spi", $sformatf("MISO changed at %0.0f ps, within the host's sampling window at %0.0f ps",
+                              change_ps[i], at_ps));
+      if (change_ps[i] < to_ps)
+        value = change_value[i];
+    end
+  endtask
+
   initial begin
     sclk = 0;
     cs_n = 1;
@@ -43,12 +109,14 @@ module le_tb_spi_host
   real status_ps;
 
   task automatic shift(input logic [47:0] out, output logic [47:0] in);
+    real rise_ps [48];
+    restart_history();
     cs_n = 0;
     for (int b = 47; b >= 0; b--) begin
       mosi = out[b];
       #(HALF_PS);
       sclk = 1;
-      in[b] = miso;
+      rise_ps[b] = $realtime;
       if (b == 32)
         status_ps = $realtime;
       if (b == 0)
@@ -59,6 +127,8 @@ module le_tb_spi_host
     #(HALF_PS);
     cs_n = 1;
     mosi = 0;
+    for (int b = 47; b >= 0; b--)
+      sample(rise_ps[b] + sample_ps, in[b]);
     if ($isunknown(in) || in[45:40] != 0)
       fail("spi", $sformatf("MISO word %h has unknown or nonzero reserved bits", in));
     #(GAP_PS);

@@ -66,7 +66,7 @@ tb-lint:
 # with its own message
 TB_PLANTS := crc:bad.CRC duplicate:no.request.outstanding drop:no.reply.for.lookup stall:no.reply.for \
   mirror:mirrors.differ time:time.limit counter:counter.hits.reads eye:from.the.sampling.point \
-  miso:reserved.bits sram_hold:changed.*after.the.clock.edge
+  miso:reserved.bits sram_hold:changed.*after.the.clock.edge spi_late:sampling.window spi_early:sampling.window
 TB_CASE := $(TB_BUILD)/cases/selftest-l2
 
 tb-selftest: $(TB_BUILD)/stub-l2/Vle_tb tb-selftest-resets

@@ -68,14 +68,16 @@ module le_spi_target (
     end
   end
 
-  // shift out on the falling edge
-  always_ff @(negedge spi_sclk or posedge spi_cs_n)
+  // shift out on the rising edge
+  // Each bit leaves on the edge at which the host samples the bit before it, so MISO has a
+  // whole SCLK period for the round trip through the pins (see the register port budget).
+  always_ff @(posedge spi_sclk or posedge spi_cs_n)
     if (spi_cs_n)
       first_bit <= 1'b1;
     else
       first_bit <= 1'b0;
 
-  always_ff @(negedge spi_sclk)
+  always_ff @(posedge spi_sclk)
     if (first_bit)
       out_shift <= reply;
     else

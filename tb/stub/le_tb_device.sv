@@ -452,7 +452,7 @@ module le_tb_device #(
       access(1, WRITE, 15'd1234, 36'hF_FFFF_FFFF, '0);
   end
 
-  // register port: mode 0, MISO changes on the falling edge
+  // register port: mode 0, MISO changes on the rising edge after the host's sample
 
   logic [47:0] shift_in;
   logic [47:0] shift_out;
@@ -480,11 +480,9 @@ module le_tb_device #(
     if (!spi_cs_n) begin
       shift_in = {shift_in[46:0], spi_mosi};
       bit_count++;
+      if (bit_count < 48)
+        spi_miso = shift_out[47 - bit_count];
     end
-
-  always @(negedge spi_sclk)
-    if (!spi_cs_n && bit_count < 48)
-      spi_miso = shift_out[47 - bit_count];
 
   always @(posedge spi_cs_n) begin
     taken = bit_count == 48 && !reset_in_transfer && !mgmt_rst;
