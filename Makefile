@@ -29,11 +29,11 @@ SIM_MODELS := $(sort $(wildcard sim/*.sv))
 LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
-.PHONY: all test pytest region-selftest regions ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
+.PHONY: all test pytest region-selftest regions io-selftest io-budget ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest io-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -56,6 +56,15 @@ shell-selftest:
 
 region-selftest:
 	$(PYTHON) flow/region_fill.py --self-test
+
+io-selftest:
+	$(PYTHON) flow/io_budget.py --self-test
+
+# the register port and link budgets of the specification from the L2 reference route and the
+# flow route placed around its shell; fails while any shell figure differs between the two
+IO_FLOW_SEED ?= $(SEED)
+io-budget:
+	$(PYTHON) flow/io_budget.py $(BUILD)/pnr/l2-s$(SEED) $(BUILD)/locked/flow-s$(IO_FLOW_SEED)
 
 # the bank's DP16KD pins against yosys's mapping of an inferred memory, and the
 # link's block RAM wrapper as synthesized against its RTL
