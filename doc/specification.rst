@@ -782,6 +782,8 @@ The window is the head of every queue together with its flagged successor. Each 
 
 The picker, the age matrix and the 16 head stores form the grant block, which contains the whole grant loop. The placer keeps it together in the middle of the die without a region (run ``pnr-r13``). A grant in cycle G pops the head store at the end of G and leaves the block as a registered pop command in G + 1. Each entry store keeps its own read pointer and address, reads both of its RAM parts in G + 1 and registers them, so the fetch is in G + 2. An entry store therefore follows its head store by exactly one cycle in both writes and pops, and holds the same entries in the same order. An entry that reaches an empty queue is written into its entry store at the end of c + 3 and read by the pop command in c + 4 at the earliest, which leaves a margin of one cycle. Simulation checks both rules in every cycle and on every read.
 
+The arrival stamp counts write cycles in 12 bits, and two stamps are compared modulo 4,096, with equal stamps ordered by bank number. Each queued entry has at most 255 older entries ahead of it, and while allow is high the oldest head is granted in every cycle, so an entry is granted within 256 such cycles, in which at most 1,024 entries leave. Every write cycle writes at least one entry, into the 256 places or the 1,024 that empty, so an entry sees at most 1,280 write cycles while it is queued, fewer than the 2,048 that the comparison orders. The dispatch's unit testbench queues entries up to 196 write cycles apart, which an 8-bit stamp fails (run ``review-queues``).
+
 While the input ``single`` is high, the picker grants only the oldest head, so the cycle's grants carry at most two items. It is used while one SRAM is in reset. Its driver registers it, as it does allow. Both enter a grant enable per queue, computed beside the last level of the grant tree, which every user of a grant takes on a spare LUT input, so neither lengthens the loop.
 
 Bank storage and match
@@ -982,7 +984,7 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | cells                          | 146 EBRs       | 142 EBRs           | 142 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The tag map's row is the growth of the transmit fabric out of context with the map (run ``pnr-r9``). The whole-image figures are those of the routes of run ``pnr-r16`` (RTL of commit d6e2fa6), which also use 38,639 (L2) and 45,016 (flow) flip-flops and 1,396 and 1,748 LUT RAM write ports. The cell figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,100 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 94 bits in the L2 image and 138 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 31 % and 25 % free.
+The tag map's row is the growth of the transmit fabric out of context with the map (run ``pnr-r9``). The whole-image figures are those of the routes of run ``pnr-r16`` (RTL of commit d6e2fa6), which also use 38,639 (L2) and 45,016 (flow) flip-flops and 1,396 and 1,748 LUT RAM write ports. The cell figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,100 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 31 % and 25 % free.
 
 Floorplan
 ---------

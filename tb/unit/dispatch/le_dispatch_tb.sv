@@ -68,7 +68,7 @@ module le_dispatch_tb;
   // corners
   typedef enum int {
     EMPTY_EARLIEST, CONSECUTIVE, LATE_PARTNER, TOKEN_BETWEEN, QUEUE_FULL, STALLED, TOKEN_HELD,
-    RESET_BUSY, SINGLE_CUT, ALLOW_HELD, TWO_GRANTS, MARGIN_ONE, CORNERS
+    RESET_BUSY, SINGLE_CUT, ALLOW_HELD, TWO_GRANTS, MARGIN_ONE, WIDE_STAMPS, CORNERS
   } corner_t;
 
   int    corner [CORNERS];
@@ -84,7 +84,8 @@ module le_dispatch_tb;
     "cycles with single cutting a grant",
     "cycles with allow low and a head waiting",
     "cycles with two grants",
-    "entry read by the pop command a cycle after its write"
+    "entry read by the pop command a cycle after its write",
+    "cycles with queued entries more than 128 write cycles apart"
   };
 
   // model
@@ -93,6 +94,7 @@ module le_dispatch_tb;
     qmeta_t           meta;
     logic [KEY_W-1:0] key;
     longint           accepted;
+    longint           write_cycle;
     logic             into_empty;
   } entry_t;
 
@@ -357,7 +359,7 @@ module le_dispatch_tb;
   endtask
 
   // stimulus
-  typedef enum int {UNIFORM, HOT_KEY, RUNS, TWO_HOT, FEW_BANKS, HOT_FULL_RATE} traffic_t;
+  typedef enum int {UNIFORM, HOT_KEY, RUNS, TWO_HOT, FEW_BANKS, HOT_FULL_RATE, IN_TURN} traffic_t;
 
   traffic_t   traffic;
   int         lane_rate;
@@ -373,6 +375,8 @@ module le_dispatch_tb;
   logic       allow_burst, single_burst;
   int         allow_left, single_left;
   int         reset_left;
+  int         turn_first, turn_count, turn_next;
+  longint     write_cycles, widest;
 
   function automatic entry_t make_entry(input logic [8:0] bucket, input logic [1:0] kind);
     entry_t       e;
@@ -421,6 +425,7 @@ module le_dispatch_tb;
         bucket = hot_bucket;
       end
       HOT_FULL_RATE: begin bank = hot_bank; bucket = hot_bucket; end
+      IN_TURN: begin bank = 4'(turn_first + turn_next % turn_count); turn_next++; end
       default: ;
     endcase
     pending[lane]       = make_entry(bucket, (percent() < bad_rate) ? Q_BAD : Q_LOOKUP);
@@ -473,6 +478,24 @@ module le_dispatch_tb;
       corner[RESET_BUSY]++;
   endtask
 
+  // write cycles between the oldest and the newest queued entry, which the stamps must order
+  task automatic track_stamps();
+    longint oldest, newest;
+    oldest = write_cycles;
+    newest = -1;
+    for (int b = 0; b < 16; b++)
+      if (model[b].size() != 0) begin
+        if (model[b][0].write_cycle < oldest)
+          oldest = model[b][0].write_cycle;
+        if (model[b][$].write_cycle > newest)
+          newest = model[b][$].write_cycle;
+      end
+    if (newest - oldest > widest)
+      widest = newest - oldest;
+    if (newest - oldest > 128)
+      corner[WIDE_STAMPS]++;
+  endtask
+
   // lanes and the token source hold an offer until it is taken, one token at a time
   task automatic drive();
     logic took [2];
@@ -504,7 +527,7 @@ module le_dispatch_tb;
       single = 1'b0;
 
     for (int l = 0; l < 2; l++)
-      if (sending && !pending_valid[l] && percent() < lane_rate)
+      if (sending && !pending_valid[l] && percent() < lane_rate && !(traffic == IN_TURN && l == 1))
         new_request(l);
     if (!sending) begin
       pending_valid     = '0;
@@ -524,20 +547,25 @@ module le_dispatch_tb;
     tok_took = !rst && tok_ready && tok_valid;
     for (int l = 0; l < 2; l++)
       if (took[l]) begin
-        pending[l].accepted   = cycle;
+        pending[l].accepted    = cycle;
+        pending[l].write_cycle = write_cycles;
         pending[l].into_empty = model[pending_bank[l]].size() == 0;
         model[pending_bank[l]].push_back(pending[l]);
         pending_valid[l] = 1'b0;
         accepted_count++;
       end
     if (tok_took) begin
-      pending_tok.accepted   = cycle;
+      pending_tok.accepted    = cycle;
+      pending_tok.write_cycle = write_cycles;
       pending_tok.into_empty = model[pending_tok_bank].size() == 0;
       model[pending_tok_bank].push_back(pending_tok);
       pending_tok_valid = 1'b0;
       accepted_count++;
       token_count++;
     end
+    if (took[0] || took[1] || tok_took)
+      write_cycles++;
+    track_stamps();
 
     prev_tok_valid         = tok_valid;
     prev_tok_ready         = tok_ready;
@@ -609,6 +637,9 @@ module le_dispatch_tb;
     prev_tok_ready    = 1'b0;
     prev_tok_bank     = '0;
     next_id           = 0;
+    write_cycles      = 0;
+    widest            = 0;
+    turn_next         = 0;
     for (int k = 0; k < RING; k++) begin
       allow_at[k]  = 1'b0;
       single_at[k] = 1'b0;
@@ -658,6 +689,25 @@ module le_dispatch_tb;
     if (drain_queued < DEPTH - 2 || drain_lookups != drain_queued
         || drain_fetches != (drain_queued + 1) / 2)
       fail("hot drain", "the hot bucket drain did not pair every fetch");
+
+    // wide stamps
+    // at the hot fill's rates lane 0 fills banks 0 to 13 in turn with allow low until the lanes
+    // stall, then feeds banks 14 and 15 while single drains one fetch a cycle, so a new head waits
+    // behind about 180 older entries and is compared with heads written that long before it
+    traffic     = IN_TURN;
+    turn_first  = 0;
+    turn_count  = 14;
+    allow_mode  = 4;
+    single_mode = 3;
+    sending     = 1'b1;
+    repeat (250)
+      step();
+    turn_first = 14;
+    turn_count = 2;
+    allow_mode = 0;
+    repeat (400)
+      step();
+    single_mode = 0;
 
     // random phases
     sending    = 1'b1;
@@ -714,6 +764,7 @@ module le_dispatch_tb;
     $display("accepted %0d (tokens %0d), fetches %0d, pairs %0d, resets %0d dropping %0d entries", accepted_count,
              token_count, fetch_count, pair_count, reset_count, dropped_count);
     $display("cycles of one hot bucket at full rate without a stall %0d", hot_cycles);
+    $display("queued entries at most %0d write cycles apart", widest);
     for (int k = 0; k < CORNERS; k++) begin
       $display("corner: %s: %0d", corner_label[k], corner[k]);
       if (corner[k] == 0)

@@ -105,6 +105,7 @@ mutants=(
   "rtl/core/le_bank_queue.sv|s/held_odd  <= read_ptr\[0\];/held_odd  <= !read_ptr[0];/"
   "rtl/core/le_dispatch.sv|s/tok_ready <= !tok_ready \&\& |(tok_hit \& (enq_ready ? lane_one : still_one));/tok_ready <= !tok_ready \&\& |tok_hit;/"
   "rtl/core/le_bank_queue.sv|s/      fetch      <= 1'b0;/      fetch      <= pop_command;/"
+  "rtl/core/le_dispatch.sv|s/localparam int STAMP_W = 12;/localparam int STAMP_W = 8;/"
 )
 
 # copy of the design with one script applied, or none for the baseline
