@@ -42,6 +42,9 @@ def arguments(argv):
     parser.add_argument("--lookups", type=int, default=500)
     parser.add_argument("--dist", choices=("uniform", "zipf", "hot1", "hot2"), default="uniform",
                         help="hot1 is one key, hot2 two keys in different buckets of one bank")
+    parser.add_argument("--hot-share", type=float, default=0.0,
+                        help="with hot1 or hot2, the fraction of lookups sent to the hot keys, the others "
+                             "going to loaded keys of the other banks (0 sends every lookup to them)")
     parser.add_argument("--zipf-exponent", type=float, default=0.99)
     parser.add_argument("--absent", type=float, default=0.125, help="fraction of absent keys (uniform, zipf)")
     parser.add_argument("--reserved", type=float, default=0.0, help="fraction of requests with a reserved opcode")
@@ -94,6 +97,8 @@ def arguments(argv):
         args.rate_mlps = 75.0 if args.variant == "flow" else 120.0
     if args.lookups < 1 or args.rate_mlps <= 0:
         parser.error("lookups and rate must be positive")
+    if not 0 <= args.hot_share < 1 or (args.hot_share and args.dist not in ("hot1", "hot2")):
+        parser.error("--hot-share lies below 1 and needs --dist hot1 or hot2")
     for burst in (args.crc_burst, args.reply_crc_burst):
         if burst and not (len(burst.split(":")) == 2 and all(part.isdigit() for part in burst.split(":"))):
             parser.error(f"burst {burst} is not FIRST:COUNT")
@@ -364,9 +369,19 @@ class Scenario:
 
         keys = []
         kinds = {"hot": 0} if self.hot else {"loaded": 0, "absent": 0}
+        if self.args.hot_share:
+            hot_banks = {lm.locate(self.variant, key)[0] for key in self.hot}
+            others = [key for key in loaded_keys if lm.locate(self.variant, key)[0] not in hot_banks]
+            kinds["other bank"] = 0
+        hot_sent = 0
         for index in range(count):
+            if self.hot and self.args.hot_share and generator.random() >= self.args.hot_share:
+                keys.append(generator.choice(others))
+                kinds["other bank"] += 1
+                continue
             if self.hot:
-                keys.append(self.hot[index % len(self.hot)])
+                keys.append(self.hot[hot_sent % len(self.hot)])
+                hot_sent += 1
                 kinds["hot"] += 1
                 continue
             if generator.random() < self.args.absent:
@@ -463,7 +478,7 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers")
+             "covers", "hot_share")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 
