@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +129,11 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - fault
      - Take no owed tag into the intake register while ``exchange_due`` is high, so that the ring holds no error reply at an exchange, or empty the owed rows at ``retrain_start`` as well as at the exchange.
      - covered: the framer takes no owed tag into the intake register while ``exchange_due`` is high; ``tb/unit/link/run_exchange.sh +owed``, in ``make link-exchange`` and ``make test``, passes with no tag placed twice and fails on the framer before the fix
+   * - R24
+     - The arrival stamp's width and the bound that makes 12 bits enough were given only in a comment of the RTL, and the dispatch's unit testbench passed seed 1 for 50,000 cycles with an 8-bit stamp, which orders stamps only up to 128 write cycles apart. Its random phases never queued entries far enough apart for the modular compare to matter, so a stamp too narrow for the queues, which misorders heads and can leave the grant tree with no head or with three, would have passed every test.
+     - weakness
+     - The specification gives the stamp's width, its compare and the bound of 1,280 write cycles. The unit testbench gains a phase in which lane 0 fills banks 0 to 13 in turn with allow low and then feeds banks 14 and 15 under ``single``, so that a new head waits behind about 180 older entries, and it counts the cycles with queued entries more than 128 write cycles apart as a corner.
+     - covered: the phase queues entries up to 196 write cycles apart, passes with the 12-bit stamp and fails with an 8-bit one on the age check, and the 8-bit stamp is row 23 of the planted faults of ``tb/unit/dispatch/run.sh mutants`` (run ``review-queues``)
 
 Changes since the review
 ------------------------
@@ -184,3 +189,10 @@ The shell lock's netlist rules were read. Every LUT they insert is a buffer of o
 The newest change, in which the hash lanes and the token register send their banks decoded (``enq_hit``, ``tok_hit``), was proven equivalent to the decode it replaced. An induction from a reset shows that each hit vector equals the decode of its bank and valid flag, and a sequential equivalence check with state matched by name shows the dispatch equal to the dispatch of the commit before, for 60-bit and 4-bit keys (``tests/cases/bank_hits/run.sh``, about 25 minutes). The check failed as it should with the token's one-cycle ready rule removed, and the induction failed with the lane's valid dropped from its decode and with the token's bank taken from the wrong register.
 
 Besides the equivalence check, the route testbench of R20 and R22 and the transmit framer testbench of R21, R23 and the held notes, the review ran the tag map and dispatch unit testbenches of ``make test``, which passed on the head. It did not read the bank queues and head stores beyond the equivalence check, the receive framer outside its sequence, drain and nak rules, the shell lock's placement and comparison scripts, the SRAM ports or the floorplan. It ran no top-level scenario, CI, synthesis or place and route.
+
+Review of the bank queues
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fifth review read the bank queues (``le_bank_queue``, ``le_bank_queue_head``), the input stage, tails and admission of ``le_dispatch``, the grant block and the picker against the specification, together with the token register of ``le_core`` and the advance rule of the unpack stage and hash lanes. It worked these cases cycle by cycle: a request entering an empty queue, granted in c + 3 and fetched in c + 5; two lookups of one bucket from both lanes in one cycle and from consecutive cycles, sharing a fetch; a full queue and the stall of the lanes; a token waiting for one place, never flagged and fetched at least five cycles after its take; a core reset of one cycle with entries in the stage, the quarter registers and the fetch registers; the two-entry stall rule with pairs popped; pops of one bank in adjacent cycles; and the pointers, the tag RAM addresses and the stamps across their wrap. It found no case in which the queues lose, repeat, reorder or tear an entry, overflow, deadlock or fall below the specification's rates. The one finding is R24. The specification's entry widths were also corrected from 94 and 138 bits to the 98 and 142 bits that the RTL holds.
+
+The review also ran directed top-level scenarios (run ``review-queues``). The full L2 rate with 72 M/s of it on two keys of one bank and the rest on the other banks reached 120.02 M/s with a worst latency of 1,474 ns, and it is now ``l2-hot2-mixed`` of the release set. A core reset with two keys of one bank offered at the full L2 rate answered every request once, and it is now ``l2-hot2-core-beyond`` of the reset set. In that saturated case the hot bank's head store never held more than 11 entries and the lanes were stalled in 47 of 35,409 cycles, so the wait of about 0.9 us that the outstanding limit sets was not spent in the bank queue as the per-bank limit section describes. Where it was spent was not found. The review did not read the route, the response merge, the bank's match logic, the update engine beyond its token requests, or the link, and it made no formal check of the queues and no synthesis or place and route.
