@@ -207,6 +207,9 @@ The design departs from the reviewed plan in the points below. The points up to 
 - A review of the shell lock read ``flow/pair_shell.py``, ``flow/lock_shell.py``, ``flow/compare_shell.py``, ``flow/dump_placement.py``, ``flow/placement_keys.py`` and the ``pnr-locked`` target against the rule that both routed images have the same shell placement and pins. It worked a locked route against the reference, a shell cell on another bel, a changed parameter or LUT content, a changed I/O type, termination, drive, slew rate or input delay, a changed edge clock, divider or global buffer, a shell cell missing or renamed, a routing difference inside the shell, a core cell on a shell site, and the files of an earlier route left beside a failed one. It found that the top pins' drive and slew and the pins beside the block RAM rows were not compared (R39), that no clock arc was (R40), that a failed or late route could be compared through an earlier route's files (R41), that the comparison ran without configurations (R42), and that the routed shell LUT bits differ through the router's LUT permutation (R43). The first four are fixed, and all 28 pairs of the ``pnr-r16`` routes still compare equal with the fixed comparison. The pairing and lock hooks were read and not run, and no fault was found in them. The shell's connections are compared nowhere, since the comparison holds sites and parameters only. The review did not read ``flow/floorplan.py``, ``flow/hold_move.py`` or nextpnr's placers and router, and it ran no place and route (run ``review-lock``).
 - A review of the transmit fabric, the outstanding-tag map and the note queue's crossing read the transmit framer, fabric, gearing and tag map, the note path of the receive framer and fabric and the LUT RAM branch of the async FIFO against the link sections of the specification and the interface document. It worked a request frame from its acceptance to the clear of its tags, a tag reused in the frame that acknowledges it, the note queue nearly full, notes taken during a retrain and held through a transmit reset, the pointers at the wrap, the replay window and tag lists full, a ``nak`` in each framer state and the map's four ports in one word, and drove the framer with a new stress test of random traffic, lost reply frames, retrains and resets. It found R34, an acknowledgement of the old epoch taken in the cycle a retrain starts and made the new epoch's exchange, which is fixed and covered, and that the specification gave the owed error replies 1.2 us where the owed output needs up to 1.5 us, which is corrected. It left two weaknesses unchanged: the map's read and write of one LUT RAM word in consecutive cycles use an arc that no timing check sees, and the async FIFO's reset exchange fails if one clock stops for the whole of the other side's reset, which was not found reachable. It did not read the repair rules beyond the stress test's use of them, the receive framer outside its note path or the counters, and it ran no synthesis, place and route or ``make test`` (run ``review-tx``).
 - A review of the SRAM ports read ``le_sram_port``, ``le_sram_pins`` and ``le_sram_counters`` against the specification and the interface document, with the route and the response merge where they meet the ports, the testbench's SRAM model and the models of ``sim/``. It worked a lookup's read, a mirrored write, the idle cycle between a read and a write, a write behind reads in flight, the abort, an SRAM reset held for 2 us with the replayed write, the first access after the release, a core reset during an abort, ECC correction and an uncorrectable word, the return FIFO's room and accesses back to back at the full rate. It found no wrong, lost or duplicated result, contention, write left on one mirror, transfer taken in reset, deadlock or overflow, so it added no row, and the RTL is unchanged. The testbench served two reset items with overlapping windows under each other's numbers, because Verilator 5.046 shares a task's variables that a process forked inside it reads. It now hands copies to its forked processes, and the new scenario l2-sram-b-then-a, in which an insert's write is aborted in SRAM A while SRAM B is in reset, failed before that change and passes after it. A copy of the port without the idle cycle passed the reset scenarios tried and a CI scenario, so the SRAM model now reports a write in the cycle after a read, and the port's unit testbench, which checks contention, runs in ``make test`` with checks of the return FIFO's room and of the abort's order. The specification now states that one SRAM alone returns at most 75 M items/s through the merge and that the return FIFO can fill to its last entry. A finding by reading, that a register port reset did not clear the SRAM counters, did not hold on a second reading, because their reset is the register port reset synchronized into sram_clk. The review did not read the rest of the register port, the clock block, the pin constraints or the routed timing, and ran no synthesis or place and route (run ``review-sram``).
+- The receive framer takes the sequence and epoch compares into one register ahead of the verdict and sets a discarded frame's ``nak`` a cycle after it, and each lane runs its block search and pattern checks a cycle behind its data on registered copies of the window and the block counter, because in run ``pnr-r16`` the verdict reached ``nak_pending`` across 30 rows of the link's region and the lanes' checks followed their gearbox registers from the pins. rx_clk rose from 121.40 to 145.92 MHz on a trial reference, and no scenario's latency changed. A floorplan that split the link's region in two did not legalise (run ``rx-margin``).
+- The pre-route hold pass moves a DIB flop fed through DI together with its LUT, when the LUT is a logic LUT with no other load, because a receive queue entry flop left beside an EBR row behind its shell buffer LUT missed hold by 0.073 ns (run ``rx-margin``).
+- The register port passes table command codes 6 to 15 to the core and copies all 16 core counter words, so that commands and counters added to the core later, such as those of an aging sweep, need no change to the locked shell (run ``regs-sram-race``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
