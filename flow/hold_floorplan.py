@@ -18,7 +18,8 @@ DIB = re.compile(r"DIB\d+$")
 SITE = re.compile(r"X(\d+)/Y(\d+)/EBR\d$")
 
 
-# the bel range of nextpnr's Python binding works in a for statement but not in a comprehension
+# the bel range and the users and parameters of nextpnr's Python binding work in a for
+# statement but not in a comprehension
 def grid(ctx):
     """EBR rows, and the die as a box."""
     rows = set()
@@ -137,10 +138,14 @@ def pair_driver(cell):
     """The logic-mode LUT that feeds a flop through DI, if it drives nothing else, or None."""
     net = cell.ports["DI"].net
     lut = net.driver.cell
-    if lut is None or str(lut.type) != "TRELLIS_COMB" or sum(1 for _ in net.users) != 1:
+    loads = 0
+    for _ in net.users:
+        loads += 1
+    if lut is None or str(lut.type) != "TRELLIS_COMB" or loads != 1:
         return None
-    if dict((str(key), str(value)) for key, value in lut.params).get("MODE", "LOGIC") != "LOGIC":
-        return None
+    for key, value in lut.params:
+        if str(key) == "MODE" and str(value) != "LOGIC":
+            return None
     return lut
 
 
@@ -212,11 +217,11 @@ def move_flops(ctx, flops, banned, strength, rule):
             kept.append((flop, "fixed by the floorplan"))
             continue
         if "DI" in cell.ports and cell.ports["DI"].net is not None:
-            lut = pair_driver(cell)
-            if lut is None or int(lut.belStrength) > int(strength):
-                kept.append((flop, "fed through DI"))
-                continue
             try:
+                lut = pair_driver(cell)
+                if lut is None or int(lut.belStrength) > int(strength):
+                    kept.append((flop, "fed through DI"))
+                    continue
                 new = move_pair(ctx, cell, lut, banned, strength, pairs)
             except Exception as error:
                 kept.append((flop, "fed through DI, pair move failed: %s" % error))
