@@ -146,10 +146,14 @@ var
   repair_seq    : seq_t;
   repair_left   : run_t;
   repair_recent : boolean;
-  -- ghosts: a repair of this run was sent, a lost repair's number, frames the host took from
-  -- a repair, and the device has heard the host's present header with the hold over
+  -- the copy of the last repair, sent next unless the run goes on
+  copy_due      : boolean;
+  copy_seq      : seq_t;
+  -- ghosts: a repair of this run was sent, a lost repair's number and whether its other copy
+  -- is still due or on its way, frames the host took from a repair, and the device has heard
+  -- the host's present header with the hold over
   run_first     : boolean;
-  repair_lost   : record valid : boolean; seq : seq_t; end;
+  repair_lost   : record valid : boolean; seq : seq_t; covered : boolean; end;
   tx_repaired   : array [slot_t] of boolean;
   tx_heard      : boolean;
 
@@ -507,6 +511,12 @@ begin
   if !repair_due & !repair_recent then
     undefine repair_seq;
   end;
+  if copy_due & distance(tx_base, copy_seq) >= distance(tx_base, tx_next) then
+    copy_due := false;
+  end;
+  if !copy_due then
+    undefine copy_seq;
+  end;
 end;
 
 -- ghost: at a repair every header in flight was sent before the host could take it
@@ -546,7 +556,11 @@ end;
 -- a timeout, the exchange and a stop of framing end the run and the hold
 procedure repair_stop();
 begin
+  if copy_due & repair_lost.valid & repair_lost.seq = copy_seq then
+    repair_lost.covered := false;
+  end;
   repair_due := false;
+  copy_due := false;
   hold_end();
   tx_heard := false;
 end;
@@ -738,6 +752,8 @@ begin
   undefine repair_seq;
   undefine repair_left;
   repair_recent := false;
+  copy_due := false;
+  undefine copy_seq;
   run_first := false;
   undefine repair_lost;
   repair_lost.valid := false;
@@ -1023,7 +1039,7 @@ end;
 -- framer
 ruleset t : tag_t do
   rule "transmit side frames a reply"
-    link_up & !tx_exchange & !repair_due & tx_send = tx_next &
+    link_up & !tx_exchange & !repair_due & !copy_due & tx_send = tx_next &
     distance(tx_base, tx_next) < WINDOW & wire_count[REPLIES] < CHANNEL_DEPTH &
     (error_owed[t] | core[t][epoch].valid)
   ==>
@@ -1055,7 +1071,7 @@ ruleset t : tag_t do
 end;
 
 rule "transmit side resends"
-  link_up & !tx_exchange & !repair_due & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
+  link_up & !tx_exchange & !repair_due & !copy_due & tx_send != tx_next & wire_count[REPLIES] < CHANNEL_DEPTH
 ==>
 var f : frame_t;
 begin
@@ -1068,7 +1084,8 @@ begin
 end;
 
 -- a run's frames go back to back ahead of every other frame and leave the send pointer
--- where it is, and each one starts the hold again
+-- where it is, and each one starts the hold again; the run's next frame takes the place of
+-- the last one's copy
 rule "transmit side repairs a frame"
   link_up & !tx_exchange & repair_due & wire_count[REPLIES] < CHANNEL_DEPTH
 ==>
@@ -1081,7 +1098,16 @@ begin
   end;
   cover "repair sent" true;
   cover "repair run of two frames" run_first;
+  cover "copy given up for the run's next frame" copy_due;
+  if copy_due & repair_lost.valid & repair_lost.seq = copy_seq then
+    repair_lost.covered := false;
+  end;
+  -- naming the frame takes a fault and losing both copies two more, unless the run went on,
+  -- which also took a fault
   if repair_lost.valid & repair_lost.seq = repair_seq then
+    if repair_lost.covered | FAULTS - faults_left < 3 then
+      error "lost repair repaired again";
+    end;
     cover "lost repair repaired again" true;
     undefine repair_lost;
     repair_lost.valid := false;
@@ -1097,6 +1123,8 @@ begin
     tx_heard := false;
   end;
 
+  copy_due := true;
+  copy_seq := repair_seq;
   repair_seq := advance(repair_seq);
   repair_left := repair_left - 1;
   repair_due := repair_left > 0;
@@ -1106,17 +1134,43 @@ begin
   push(REPLIES, f);
 end;
 
+-- the copy follows its repair at once and starts the hold again, so one lost copy costs no
+-- round trip
+rule "transmit side sends a repair's copy"
+  link_up & !tx_exchange & copy_due & !repair_due & wire_count[REPLIES] < CHANNEL_DEPTH
+==>
+var f : frame_t;
+begin
+  cover "repair's copy sent" true;
+  cover "copy of a lost repair sent" repair_lost.valid & repair_lost.seq = copy_seq;
+  mark_early(true);
+
+  reply_header(f);
+  f.data := true;
+  f.seq := copy_seq;
+  f.reply := tx_buffer[distance(tx_base, copy_seq)];
+  f.repair := true;
+  if copy_seq = host_expect then
+    tx_heard := false;
+  end;
+
+  copy_due := false;
+  repair_recent := true;
+  run_check();
+  push(REPLIES, f);
+end;
+
 -- the hold ends once the last repair has reached the host or been lost, and every header
--- the host sent before that has been applied
+-- the host sent before that has been applied; a copy leaves long before the hold's 64 cycles
 rule "repair hold ends"
-  repair_recent & !repair_flying() & !early_headers()
+  repair_recent & !copy_due & !repair_flying() & !early_headers()
 ==>
 begin
   hold_end();
 end;
 
 rule "transmit side sends idle"
-  link_up & !repair_due & quiet_wires()
+  link_up & !repair_due & !copy_due & quiet_wires()
 ==>
 var f : frame_t;
 begin
@@ -1129,7 +1183,7 @@ end;
 -- as at the host, a timeout waits for a nak still on its way and for its run; it is a miss
 -- when the device has heard the host name its present gap with the hold over
 rule "transmit side timeout"
-  link_up & !tx_exchange & tx_send != tx_base & quiet_wires() & !queued_nak() & !repair_due
+  link_up & !tx_exchange & tx_send != tx_base & quiet_wires() & !queued_nak() & !repair_due & !copy_due
 ==>
 begin
   if tx_heard & !repair_recent & host_gap_open() & tx_send = tx_next &
@@ -1159,9 +1213,17 @@ ruleset w : wire_t; i : 0..CHANNEL_DEPTH-1; drop : boolean do
   ==>
   begin
     faults_left := faults_left - 1;
-    if w = REPLIES & wire[w][i].data & wire[w][i].repair & !repair_lost.valid then
-      repair_lost.valid := true;
-      repair_lost.seq := wire[w][i].seq;
+    if w = REPLIES & wire[w][i].data & wire[w][i].repair then
+      if !repair_lost.valid then
+        repair_lost.valid := true;
+        repair_lost.seq := wire[w][i].seq;
+        repair_lost.covered := (copy_due & copy_seq = wire[w][i].seq) |
+          exists j : 0..CHANNEL_DEPTH-1 do
+            j < wire_count[w] & j != i & wire[w][j].data & wire[w][j].repair & wire[w][j].seq = wire[w][i].seq
+          end;
+      elsif repair_lost.seq = wire[w][i].seq then
+        repair_lost.covered := false;
+      end;
     end;
     if drop then
       remove(w, i);
@@ -1254,3 +1316,6 @@ invariant "every tag the host holds back is still in the map"
 -- the run's number is compared with the acknowledgement from the base
 invariant "the run's next frame lies in the window"
   (repair_due | repair_recent) -> distance(tx_base, repair_seq) <= distance(tx_base, tx_next);
+
+invariant "the copy's frame is outstanding"
+  copy_due -> distance(tx_base, copy_seq) < distance(tx_base, tx_next);

@@ -124,10 +124,12 @@ mutant() {
 gaps="frame taken ahead of a gap;tag taken ahead of a gap released"
 gaps="$gaps;second reply discarded after a retrain;frame after a lost one discarded"
 repairs="repair sent;nak repeated for an open gap;repair suppressed by the hold"
-repairs="$repairs;repair cancelled by a later acknowledgement"
-# a run of two frames needs a window of three and a lost repair two faults; no host that
-# keeps the contract lets an acknowledgement without nak shorten a run
-runs="repair run of two frames;lost repair repaired again"
+repairs="$repairs;repair cancelled by a later acknowledgement;repair's copy sent"
+# a run of two frames needs a window of three, a lost repair two faults and a repair lost
+# with its copy three; no host that keeps the contract lets an acknowledgement without nak
+# shorten a run
+runs="repair run of two frames;copy given up for the run's next frame;copy of a lost repair sent"
+runs="$runs;lost repair repaired again"
 unshortened="run shortened by an acknowledgement"
 configure "$models/link.m" "$out/link.m"
 check link "$out/link.m" "uncovered=$gaps;$runs;$unshortened"
@@ -149,6 +151,11 @@ check link_gaps "$out/link_gaps.m" "uncovered=$runs;$unshortened"
 configure "$models/link.m" "$out/link_rework.m" TAGS=3 SEQ_MOD=6 WINDOW=3 CHANNEL_DEPTH=1 \
   RETRAINS=0 FAULTS=2 REQUEST_LIMIT=3 REQUEST_FAULTS=0 ACK_LAG=0
 check link_rework "$out/link_rework.m" \
+  "uncovered=$retrains;second reply discarded after a retrain;tag reused before its frame is acknowledged;$unshortened;lost repair repaired again"
+# the same with three faults on reply data frames, the fewest that lose a repair and its copy
+configure "$models/link.m" "$out/link_copies.m" TAGS=3 SEQ_MOD=6 WINDOW=3 CHANNEL_DEPTH=1 \
+  RETRAINS=0 FAULTS=3 REQUEST_LIMIT=3 REQUEST_FAULTS=0 IDLE_FAULTS=0 ACK_LAG=0
+check link_copies "$out/link_copies.m" \
   "uncovered=$retrains;second reply discarded after a retrain;tag reused before its frame is acknowledged;$unshortened"
 
 mutant link_map_cleared_by_transmit_reset "$out/link.m" \
@@ -166,9 +173,11 @@ mutant link_second_reply_taken "$out/link_gaps.m" "second reply for one request"
 mutant link_ahead_kept_across_retrain "$out/link_gaps.m" "ack outside the window"
 mutant link_run_left_behind "$out/link_naks.m" \
   'invariant "the run'"'"'s next frame lies in the window" failed'
-mutant link_resume_ignores_hold "$out/link_rework.m" "the device timed out on a loss that the host had seen"
-mutant link_hold_ignored "$out/link_rework.m" "frame repaired again after the host took its repair"
+mutant link_resume_ignores_hold "$out/link_copies.m" "the device timed out on a loss that the host had seen"
+mutant link_hold_ignored "$out/link_copies.m" "frame repaired again after the host took its repair"
 mutant link_repeat_taken_again "$out/link_rework.m" "second reply for one request"
+mutant link_no_copy "$out/link_rework.m" "lost repair repaired again"
+mutant link_copy_outside_hold "$out/link_rework.m" "lost repair repaired again"
 
 # bank pipeline: one fetch per cycle with instant sram resets, then a second
 # bank's items beside it with a reset held over many cycles
