@@ -43,7 +43,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One bad reply frame lost 22 replies. A hit held through a transmit retrain went out after the host could reuse its tag.
      - serious
      - Sequence numbers with go-back-N replay in both directions, the epoch checked at the framer, error replies for every outstanding tag after a retrain.
-     - covered: the link model (runs ``model-link``, ``model-link-rework``), single bad request and reply frames in every scenario, and a transmit reset, CRC bursts in both directions, lost reply frames around a repair, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (runs ``link-host-rules``, ``link-burst``, all 43 scenarios of the reset set pass)
+     - covered: the link model (runs ``model-link``, ``model-link-rework``, ``link-double-fault``), single bad request and reply frames in every scenario, and a transmit reset, CRC bursts in both directions, lost reply frames around a repair, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (runs ``link-host-rules``, ``link-burst``, ``link-double-fault``, 45 of the 47 scenarios of the reset set pass, and the two that lose a request frame with the reply frame of its requests are listed known failures)
    * - R7
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
@@ -167,6 +167,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - An independent review of the reworked repair found that when the two newest reply frames sent were lost, the repair of the first closed the host's gap and the second waited for the replay timeout (5,943 ns). With nothing held, an idle frame numbered 1 to 15 ahead of the expected one now opens the gap, and the new scenarios of both images with the two newest frames lost reach 1,760 ns. The review also found that the specification's latency table gave single runs rather than bounds, that the hold rule was worded otherwise than it is built, that the testbench host lagged its ``ack`` while a gap was open and kept a ``nak``'s key unspent with nothing outstanding, that the replay check missed repairs arriving in order, and that the models document misquoted the specification. These are fixed in the testbench host, the checker and the documents, and the RTL is unchanged (runs ``review-repair-rework``, ``link-host-rules``). By the rules, one lost reply frame is bounded by about 1,860 ns and a lost repair by about 2.83 us.
 - The testbench host retrains on 4 bad reply frames among 16, data or idle, with its count restarted at every lock, as the device's receive framer does and as the interface document now requires of a host. It had counted bad frames in a row across retrains, so the four bad frames that each crc-burst-reply scenario leaves after its first retrain were repaired, and a reply of flow-crc-burst-reply waited 2,043 ns behind the repairs. The tags of bad reply frames inside a burst that retrains are answered by the retrain, so the replay check asks no resend for them (run ``link-burst``).
 - The link model follows the reworked repair, with a configuration of three tags, a window of three and two faults on reply frames, which reaches a run of two frames, a repair held back by the hold and a lost repair repaired again. It found no fault in the design. Its host lacks the idle-frame gap rule above, and its loss check allows the timeout of that case (run ``model-link-rework``).
+- Every repair frame is now sent a second time straight after it, unless the run's next frame is due, and the hold restarts at the copy. A lost repair falls from 2,210 ns to 1,710 ns in both images, and its derived bound from about 2.83 us to about 2,045 ns, still 45 ns above 2 us. The two newest frames lost rose from 1,760 ns to 1,860 ns. A request frame lost with the reply frame of its requests stays at 2,143 ns, and the specification derives why no rule within the frame format bounds it. The link model sends the copy and no longer repairs a lost repair within two faults, and it catches a framer without the copy and a copy outside the hold. Place and route was not run on the change (run ``link-double-fault``).
 - The pre-route hold pass also moves every flop that writes a LUT RAM out of that RAM's tile, because a register store write-address flop placed in its RAM's own slice missed hold by 6 ps. With it every route of run ``pnr-r16`` passes the hold check (runs ``pnr-r15``, ``pnr-r16``).
 - A review of the bank boxes, the pre-route hold passes and the core reset copies found that the boxes of EBR row 22 share 264 logic tiles with SRAM A's regions, that 38 to 63 bank cells per route lie outside their box, most of them DIB flops the hold pass moved to the nearest free site in any region, that ``make regions`` counted each LUT RAM's write slice twice and does not see control sets, that the reference route had been made by an uncommitted form of the LUT RAM pass, that the pass does not see WRE, whose hold is zero, and that a reset synchronizer endpoint missing from the routed report would not fail the crossing check. The region count now counts logic cells alone and write ports against one site per tile, the comments and the specification state the overlaps, and the reference placed again from the committed scripts is byte for byte the same. The overlaps, the cells outside their boxes and the unjudged reset rows are listed as known issues, and every route met its targets with them (run ``review-floorplan-hold``).
 

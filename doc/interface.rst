@@ -188,7 +188,7 @@ The host takes a good reply frame of the current epoch whose number is the expec
 
 A reply gap is open while the host holds frames ahead of the expected one, or from a discarded reply frame (a bad CRC, or a number outside the range above) until a newer frame arrives or an idle frame arrives whose ``seq`` is the expected number with nothing held. With nothing held, an idle frame whose ``seq`` lies 1 to 15 ahead of the expected number also opens the gap, which then names the expected frame. An idle frame carries the device's send pointer, so every data frame numbered below it has left before it, and the expected frame was lost. Without this rule, when the two newest frames sent are lost, the repair of the first arrives in order and closes the gap, and the second waits for the device's replay timeout. While a gap is open, the host must set ``nak`` in every request header it sends, with ``gap`` naming the missing frames from the one after its ``ack`` up to the first frame held. The run is the expected frame alone when nothing is held, and it is at most 8 frames, so ``gap`` is its length minus one. Missing frames beyond the first frame held are named once the frames before them have arrived.
 
-On ``nak`` the device resends the frames named, back to back and ahead of new frames. If its last repair started at most 64 of its word cycles (533 ns) before it applies the ``nak``, it skips the named frames up to the last one it repaired, because the headers that crossed those repairs name them too. A frame whose repair is lost is therefore resent at the first ``nak`` after those 64 cycles. A later ``ack`` that covers part of the named frames cancels only those. The device's ``nak`` is never a repair request, and the host never resends request frames selectively.
+On ``nak`` the device resends the frames named, back to back and ahead of new frames, and it sends each repaired frame a second time straight after it, unless the next frame named is due. The host takes whichever copy arrives first and ignores the other as a repeat. If the last repair or copy started at most 64 of the device's word cycles (533 ns) before it applies the ``nak``, it skips the named frames up to the last one it repaired, because the headers that crossed those repairs name them too. A frame whose repair and copy are both lost is therefore resent at the first ``nak`` after those 64 cycles. A later ``ack`` that covers part of the named frames cancels only those. The device's ``nak`` is never a repair request, and the host never resends request frames selectively.
 
 Retrain
 ~~~~~~~

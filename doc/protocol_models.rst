@@ -50,6 +50,10 @@ The model has both ends of the link. The host sends request frames and keeps the
 | hold                 | a frame that the host has taken from a repair is not        |
 |                      | repaired again before the hold ends                         |
 +----------------------+-------------------------------------------------------------+
+| copy                 | a frame whose repair was lost is not repaired again while   |
+|                      | its other copy is due or on its way, and the frame of a     |
+|                      | copy that is due is still outstanding                       |
++----------------------+-------------------------------------------------------------+
 | run                  | the next frame of a run, or of the last run while the hold  |
 |                      | lasts, lies between the oldest unacknowledged frame and the |
 |                      | next frame number                                           |
@@ -57,7 +61,7 @@ The model has both ends of the link. The host sends request frames and keeps the
 | deadlock             | some rule can always change the state                       |
 +----------------------+-------------------------------------------------------------+
 
-Seventeen covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded, a request frame after a lost one discarded, a reply frame taken ahead of a gap, a tag answered ahead of a gap released once the gap fills, a repair sent, a repair run of two frames, a repair suppressed by the hold, a lost repair repaired again, a run cancelled by a later acknowledgement, a run shortened by an acknowledgement, a ``nak`` and gap queued again after ``NAK_AGAIN``, and a second reply discarded after a retrain. No configuration reaches the shortened run, as explained under the link rules.
+Twenty covers make sure that the interesting cases are reached: a tag reused before its request frame is acknowledged, one frame that both clears and sets a tag, an exchange that owes an error, an error reply reaching the host, a stale reply dropped by the framer, a duplicate discarded, a request frame after a lost one discarded, a reply frame taken ahead of a gap, a tag answered ahead of a gap released once the gap fills, a repair sent, a repair run of two frames, a repair suppressed by the hold, a repair's copy sent, the copy of a lost repair sent, a copy given up for the run's next frame, a repair lost with its copy and repaired again, a run cancelled by a later acknowledgement, a run shortened by an acknowledgement, a ``nak`` and gap queued again after ``NAK_AGAIN``, and a second reply discarded after a retrain. No configuration reaches the shortened run, as explained under the link rules.
 
 The model compares a run's next frame with an acknowledgement by their distances from the oldest unacknowledged frame, and the RTL in 8 bits, as 0 to 15 frames ahead of the frame after the acknowledgement or 1 to 16 behind it. The run check keeps the run's next frame inside the window, so the two comparisons agree.
 
@@ -66,22 +70,24 @@ The model compares a run's next frame with an acknowledgement by their distances
 |                   |       | modulus,  | depth     |            |          |        |
 |                   |       | window    |           |            |          |        |
 +===================+=======+===========+===========+============+==========+========+
-| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 2.5 M  |
+| ``link``          | 1     | 4, 2      | 2         | 1          | 1        | 2.8 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 | ``link_retrains`` | 1     | 4, 2      | 2         | 2          | 0        | 0.3 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 | ``link_tags``     | 2     | 2, 1      | 1         | 1          | 0        | 0.1 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 6.0 M  |
+| ``link_naks``     | 2     | 4, 2      | 1         | 0          | 1        | 6.6 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_gaps``     | 2     | 4, 2      | 1         | 1          | 1        | 7.6 M  |
+| ``link_gaps``     | 2     | 4, 2      | 1         | 1          | 1        | 8.5 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
-| ``link_rework``   | 3     | 6, 3      | 1         | 0          | 2        | 3.3 M  |
+| ``link_rework``   | 3     | 6, 3      | 1         | 0          | 2        | 3.8 M  |
++-------------------+-------+-----------+-----------+------------+----------+--------+
+| ``link_copies``   | 3     | 6, 3      | 1         | 0          | 3        | 8.0 M  |
 +-------------------+-------+-----------+-----------+------------+----------+--------+
 
-The state counts are those of run ``model-link-rework``. A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, in either direction, so only ``link_naks``, ``link_gaps`` and ``link_rework`` reach the cases of a gap. A repair needs a fault, because the host ignores a repeated reply frame, so ``link_retrains`` and ``link_tags`` send none. ``link_gaps`` adds the retrain and limits the host to three requests in all. Without the limit it did not finish within the time limit (31.8 M states after 300 s in run ``model-link-repair``), so ``link_naks`` stands for unbounded traffic and ``link_gaps`` for a gap that a retrain interrupts.
+The state counts are those of run ``link-double-fault``. A fault is a lost or corrupted frame on either wire, or a request frame discarded for lack of receive buffer room. With one tag no frame is ever sent behind a lost one, in either direction, so only ``link_naks``, ``link_gaps`` and ``link_rework`` reach the cases of a gap. A repair needs a fault, because the host ignores a repeated reply frame, so ``link_retrains`` and ``link_tags`` send none. ``link_gaps`` adds the retrain and limits the host to three requests in all. Without the limit it did not finish within the time limit (31.8 M states after 300 s in run ``model-link-repair``), so ``link_naks`` stands for unbounded traffic and ``link_gaps`` for a gap that a retrain interrupts.
 
-``link_rework`` is the smallest size at which two missing reply frames are followed by a frame held ahead of them, so that a ``nak`` names a run of two and a repair can be lost behind another loss. It has three tags and a window of three, and the host sends three requests in all. Its two faults hit reply frames only, data or idle, and the receive side's acknowledgement crosses at once. With a window of four and four requests it did not finish within the time limit (over 13 M states after 300 s with faults on data frames only), nor with a window of three and the acknowledgement lag (17.4 M states in 265 s with faults on data frames only, too close to the limit to keep).
+``link_rework`` is the smallest size at which two missing reply frames are followed by a frame held ahead of them, so that a ``nak`` names a run of two and a repair can be lost behind another loss. Two faults are the fewest with which a repair can be lost, and there the repair's copy always follows, so no lost repair is repaired again. ``link_copies`` has the same size with three faults on reply data frames, the fewest with which a repair and its copy are both lost. It has three tags and a window of three, and the host sends three requests in all. Its two faults hit reply frames only, data or idle, and the receive side's acknowledgement crosses at once. With a window of four and four requests it did not finish within the time limit (over 13 M states after 300 s with faults on data frames only), nor with a window of three and the acknowledgement lag (17.4 M states in 265 s with faults on data frames only, too close to the limit to keep).
 
 Link rules
 ~~~~~~~~~~
@@ -98,15 +104,15 @@ Request frames are rewound. The device sets ``nak`` at the first discarded reque
 
 Reply frames are repaired. The host takes a good reply frame of the current epoch whose number lies 1 to W - 1 ahead of the expected one, for a window of W, and records its number. It ignores a frame behind the expected one and one it already holds. Its acknowledgement stays cumulative and moves over the recorded numbers once the gap before them fills. A gap is open while the host holds a frame, and after a discarded reply frame until a newer frame arrives or an idle frame carries the expected number with nothing held. While a gap is open every request header carries ``nak`` and a gap field that names the missing frames from the expected one up to the first frame held, or the expected frame alone when none is held.
 
-The receive side queues a header's acknowledgement, ``nak`` and gap as one note when they differ from those it queued last, and queues a repeated ``nak`` and gap again only after ``NAK_AGAIN``. While the ordered queue is full a newer header replaces the waiting note whole. The transmit side applies the acknowledgement first. On a ``nak``, if no exchange is awaited, it sends the named frames as a run, back to back, ahead of any other frame and without moving its send pointer. While the hold after its last repair lasts, the run resumes at the last run's next frame when that lies at or after the frame following the acknowledgement, and the named frames before it are skipped. Otherwise the run starts at the frame after the acknowledgement. An acknowledgement without ``nak`` past the run's next frame moves the run up to the new base and shortens it, and ends it once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when a retrain stops framing. The replay timeout still resends every unacknowledged reply frame from the oldest.
+The receive side queues a header's acknowledgement, ``nak`` and gap as one note when they differ from those it queued last, and queues a repeated ``nak`` and gap again only after ``NAK_AGAIN``. While the ordered queue is full a newer header replaces the waiting note whole. The transmit side applies the acknowledgement first. On a ``nak``, if no exchange is awaited, it sends the named frames as a run, back to back, ahead of any other frame and without moving its send pointer. While the hold after its last repair lasts, the run resumes at the last run's next frame when that lies at or after the frame following the acknowledgement, and the named frames before it are skipped. Otherwise the run starts at the frame after the acknowledgement. An acknowledgement without ``nak`` past the run's next frame moves the run up to the new base and shortens it, and ends it once it covers the whole run. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when a retrain stops framing. Each repair is followed by a copy of the same frame, ahead of any other frame, unless the run's next frame is due, which then goes first and takes the copy's place. The copy moves nothing in the run, is dropped once its frame is acknowledged and ends with the run. The replay timeout still resends every unacknowledged reply frame from the oldest.
 
 The shortened run is never reached. An acknowledgement without ``nak`` comes from a host whose gap is closed, and such a host has taken every frame up to the held frame that ended the named run, so its acknowledgement covers the whole run. In the RTL the shortening branch therefore only ends runs, as long as the host keeps its contract, and a ``nak`` whose acknowledgement passes the run's next frame starts a new run from its own gap field.
 
-The hold is not counted in cycles. It starts at every repair and ends in a step of its own, which the model allows once the last repair has reached the host or been lost and the transmit side has applied every request header that the host sent before then. This is the bound that the specification argues for ``REPAIR_HOLD``. The model admits every later end, until a timeout, the exchange or a retrain clears the hold, and no earlier one. A frame that the host has taken from a repair is not repaired again before the hold ends, which the hold check confirms, and a repair that was lost is sent again at the first ``nak`` applied after the hold. The ``NAK_AGAIN`` period is also a step of its own, allowed at any time after a ``nak`` was queued.
+The hold is not counted in cycles. It starts at every repair and every copy and ends in a step of its own, which the model allows once the last repair has reached the host or been lost and the transmit side has applied every request header that the host sent before then. This is the bound that the specification argues for ``REPAIR_HOLD``. The model admits every later end, until a timeout, the exchange or a retrain clears the hold, and no earlier one. A frame that the host has taken from a repair is not repaired again before the hold ends, which the hold check confirms, and a lost repair is not repaired again while its copy is due or on its way, which the copy check confirms. A repair lost together with its copy is sent again at the first ``nak`` applied after the hold, which ``link_copies`` reaches with its third fault. The ``NAK_AGAIN`` period is also a step of its own, allowed at any time after a ``nak`` was queued.
 
 The map is cleared by the cumulative acknowledgement only, so a tag answered in a frame ahead of a gap stays in the map until the gap fills, and the host keeps the tag back until then. If a retrain comes first, the exchange answers the tag again with status error, and the host discards that second reply and keeps the tag back until the cumulative acknowledgement covers the error reply's frame. At the epoch change the host forgets the numbers it recorded and closes its gap, because the device numbers on from the exchange's acknowledgement. Five seeded bugs break these rules. A host that frees such a tag at once reuses it while it is still in the map (``tag set twice in the map``). A run that starts at the newest frame instead of the frame after the acknowledgement, and a host that sets no ``nak`` while it holds a frame ahead, each leave the gap to the device's replay timeout (``the device timed out on a loss that the host had seen``). A host that takes the error reply after a retrain counts it as a second reply (``second reply for one request``), and a host that keeps its recorded numbers across the epoch change moves its acknowledgement over a number that the device has not sent yet (``ack outside the window``).
 
-Four more seeded bugs break the repair run. A run that resumes at the last run's next frame after the hold has ended never sends a lost repair again (``the device timed out on a loss that the host had seen``). Without the skip of the hold, a ``nak`` sent before the host took a repair has that frame sent again (``frame repaired again after the host took its repair``), which costs only a frame but is what the hold exists to prevent. A host that takes a frame it already holds answers its tags twice (``second reply for one request``). A run whose next frame is not moved up when an acknowledgement passes it leaves the window (``the run's next frame lies in the window``), and in the RTL its live flag would then end the run, which the next ``nak`` starts again.
+Four more seeded bugs break the repair run. A run that resumes at the last run's next frame after the hold has ended never sends a repair lost with its copy again, which ``link_copies`` reaches with its third fault (``the device timed out on a loss that the host had seen``). Without the skip of the hold, a ``nak`` sent before the host took a repair has that frame sent again (``frame repaired again after the host took its repair``, in ``link_copies``, since at two faults the copy check meets it first), which costs only a frame but is what the hold exists to prevent. A host that takes a frame it already holds answers its tags twice (``second reply for one request``). A run whose next frame is not moved up when an acknowledgement passes it leaves the window (``the run's next frame lies in the window``), and in the RTL its live flag would then end the run, which the next ``nak`` starts again. Two seeded bugs break the copy. A framer that sends no copy repairs a lost repair again at the first ``nak`` after the hold, and a copy that neither counts as a repair on its way nor marks the headers in flight lets the hold end before the host has taken it, so a ``nak`` sent before then has the frame repaired again. Both fail the copy check (``lost repair repaired again``).
 
 An acknowledgement outside the window from the oldest unacknowledged frame minus one to the newest sent frame is a protocol error. A window smaller than the sequence modulus (16 of 256) keeps it from happening.
 

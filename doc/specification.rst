@@ -677,15 +677,19 @@ A gap is open while the host holds frames ahead of the expected one, or after a 
 
 The receive side puts the header's ``ack``, ``nak`` and ``gap`` into one ACK note, the gap in the tag field, which an acknowledgement does not use. A newer header replaces a waiting ACK note whole, so a gap is never applied to an acknowledgement other than its own. A header that repeats the ``nak`` and ``gap`` of the last one queued is queued again only after 16 ``rx_clk`` cycles (``NAK_AGAIN``). Every request header of an open gap would otherwise add an ACK note, and in a first version the note queue filled, refused a request frame for room and rewound the host (run ``link-repair``).
 
-The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named. The hold flag (``repair_recent``) is high for the 64 cycles (``REPAIR_HOLD``, 533 ns) that follow the cycle in which a repair starts, so a ``nak`` applied 1 to 64 cycles after the start of the last repair is under the hold. Under the hold, if ``repair_seq`` lies 0 to 15 frames past the first frame named, the run resumes there and skips every named frame below it, because those repairs are still on their way to the host, or the naming headers crossed them. An early frame of a long run is therefore skipped for as long as later frames of the run keep starting within the hold. Otherwise the run starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames. An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A host that keeps the contract sends such an acknowledgement only with ``nak`` clear once it holds every frame up to the end of the named run, so in the link model this branch only ever ends runs (run ``model-link-rework``). ``repair_seq`` always lies between the base and the next new frame number, which is what lets the 8-bit compares of 0 to 15 frames ahead and 1 to 16 behind decide the resume. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. A ``nak`` that names a frame not yet sent asks for nothing either and leaves the host's gap open, so if that frame is then lost its repair waits for the ``nak`` to be queued again after ``NAK_AGAIN``. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
+The transmit framer keeps a run as its next frame (``repair_seq``) and the frames left (``repair_left``), with ``repair_due`` set while frames are left. On a ``nak`` it repairs the frames named. The hold flag (``repair_recent``) is high for the 64 cycles (``REPAIR_HOLD``, 533 ns) that follow the cycle in which a repair or its copy starts, so a ``nak`` applied 1 to 64 cycles after the start of the last one is under the hold. Under the hold, if ``repair_seq`` lies 0 to 15 frames past the first frame named, the run resumes there and skips every named frame below it, because those repairs are still on their way to the host, or the naming headers crossed them. An early frame of a long run is therefore skipped for as long as later frames of the run keep starting within the hold. Otherwise the run starts at the frame after the acknowledgement. The run's frames leave back to back, ahead of resends and new frames.
 
-The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore sent twice only when its naming headers are delayed by more than 133 ns beyond those runs, and a lost repair is sent again at the first ``nak`` after the hold. The hold's length rests on these runs and not on a derived bound, and the link model takes it as a step without a length.
+Every repair frame is sent a second time straight after it (``copy_due``, ``copy_seq``), so a lost repair costs one frame and not a round trip. If the run's next frame is due, that frame leaves first and takes the copy's place, because a run that goes on to a second frame means that two frames were lost, which spends the fault budget. The copy moves nothing in the run and leaves the send pointer where it is. Like a repair, it does not start in the cycle in which an acknowledgement is applied or in the cycle after, and it is dropped once an acknowledgement covers its frame, at a timeout, at the exchange and when framing stops. Whether a repair slot carries the run's next frame or the copy is decided with the frame's kind a cycle ahead (``copy_ahead``), so the slot's frame number is selected by a register. The acknowledgement's compare and apply cycles are unchanged.
+
+An acknowledgement past the run's next frame moves the run up to the new base and shortens it, and ends it only once it covers the whole run. A host that keeps the contract sends such an acknowledgement only with ``nak`` clear once it holds every frame up to the end of the named run, so in the link model this branch only ever ends runs (run ``model-link-rework``). ``repair_seq`` always lies between the base and the next new frame number, which is what lets the 8-bit compares of 0 to 15 frames ahead and 1 to 16 behind decide the resume. A run also ends when its next frame is no longer outstanding, at a timeout, at the exchange and when framing stops. A ``nak`` before the exchange asks for nothing, and one that leaves nothing outstanding costs at most an idle frame. A ``nak`` that names a frame not yet sent asks for nothing either and leaves the host's gap open, so if that frame is then lost its repair waits for the ``nak`` to be queued again after ``NAK_AGAIN``. The run's distance from the acknowledgement (``ack_resume``) is registered in the acknowledgement's compare stage, in which no other acknowledgement can move the run, so the apply cycle reads only registers and two 4-bit sums. Out of context the transmit fabric reaches 155.6 to 156.3 MHz on seeds 1 to 3, against 156.7 to 160.3 MHz before the change (run ``link-repair``).
+
+The hold must cover the time from a repair's start to the arrival at the transmit framer of the last ``nak`` sent before the host received that repair. The repair reaches the host 216 ns after its start. In 13 scenarios with one or two lost reply frames the last ``nak`` naming a repaired frame reached the framer 292 to 400 ns after the repair's start, and the first header sent after the host had taken the repair arrived after 458 ns (run ``link-repair``). A frame is therefore repaired again only when its naming headers are delayed by more than 133 ns beyond those runs. The hold restarts at the copy, so a host that lost the repair and waits for the copy names the frame under the hold as well. A repair lost together with its copy is sent again at the first ``nak`` after the hold. The hold's length rests on these runs and not on a derived bound, and the link model takes it as a step without a length.
 
 The tag map is cleared by the cumulative acknowledgement, as before. A tag answered in a frame ahead of the gap therefore stays in the map until the gap is filled, and the host must not reuse it before then. If a retrain comes first, the exchange answers that tag once more with status error, and the host discards that second reply. The device numbers on from the exchange's acknowledgement, so the host forgets the numbers it held when the epoch changes. Request frames are still rewound, because the receive FIFO takes requests in order.
 
-The rule costs a fourth frame kind and, in the transmit framer, four flags (``repair_due``, ``repair_live``, ``repair_recent`` and ``ack_near``, which marks the two cycles after an acknowledgement's compare), the run's 8-bit number and 4-bit count, a 7-bit hold counter and the 8-bit ``ack_resume``. The receive framer keeps the last ``nak`` and ``gap`` queued and a 4-bit counter. The host keeps a record of 15 frame numbers and of the tags answered ahead of a gap, and discards the second reply after a retrain.
+The rule costs a fourth frame kind and, in the transmit framer, four flags (``repair_due``, ``repair_live``, ``repair_recent`` and ``ack_near``, which marks the two cycles after an acknowledgement's compare), the run's 8-bit number and 4-bit count, a 7-bit hold counter and the 8-bit ``ack_resume``, and the copy three flags (``copy_due``, ``copy_live`` and ``copy_ahead``) and the 8-bit ``copy_seq``. The receive framer keeps the last ``nak`` and ``gap`` queued and a 4-bit counter. The host keeps a record of 15 frame numbers and of the tags answered ahead of a gap, and discards the second reply after a retrain.
 
-The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair costs one frame, and only the replies of the lost frame wait for its round trip. The table gives the worst latency seen in the scenarios at 120 M/s L2, with the fault budget of at most two bad frames per direction (runs ``link-repair``, ``link-host-rules``).
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair and its copy cost two frames (333 ns), during which 40 replies arrive at 120 M/s. The spare 12 M/s drains that backlog in about 3.3 us, and a reply queued behind it waits at most 333 ns more, plus an idle frame of 17 ns before each of the two if an acknowledgement is applied as it is due. Beside the 1,127 ns of a reply without a fault this stays within the bound. The flow image offers 75 M/s and drains the same two frames (25 replies) in about 0.4 us. Only the replies of the lost frame wait for the round trip. The table gives the worst latency seen in the scenarios at 120 M/s L2, with the fault budget of at most two bad frames per direction. The rows of the two newest frames, the lost repair and the request frame lost with its replies' frame are from run ``link-double-fault``, on the copy, and the others from runs ``link-repair`` and ``link-host-rules``, which run ``link-double-fault`` repeated for two adjacent frames and the device's lost ``nak``.
 
 +-------------------------------+----------------------------------------------------------+----------+
 | Case                          | Recovery                                                 | Worst    |
@@ -704,18 +708,39 @@ The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M
 | the host's ``nak`` lost on a  | the next request header carries it                       | 1,710 ns |
 | bad request frame             |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
-| the two newest frames sent    | an idle frame numbered past the repair opens the gap     | 1,760 ns |
-| lost                          | again                                                    |          |
+| the two newest frames sent    | an idle frame numbered past the repair's copy opens the  | 1,860 ns |
+| lost                          | gap again                                                |          |
 +-------------------------------+----------------------------------------------------------+----------+
-| lost repair                   | sent again at the first ``nak`` after the hold           | 2,210 ns |
+| lost repair                   | its copy follows at once                                 | 1,710 ns |
 +-------------------------------+----------------------------------------------------------+----------+
 | one request frame and the     | a request rewind and a reply repair in series            | 2,143 ns |
 | reply frame of its requests   |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
 
-These figures are the worst of single runs, not bounds. From the rules, a reply whose frame is lost waits at most about 735 ns longer than without the fault: up to 83 ns for the host's next request header, about 253 ns until its ``nak`` is applied (the 83 ns frame, the receive pipeline, the note queue and the acknowledgement's compare and apply), up to 183 ns until the reply frame being sent and the idle frame after an acknowledgement have left, and 216 ns from the repair's start to the host. With 1,127 ns without a fault, one lost reply frame is therefore bounded by about 1,860 ns, and at 100 ppm a run reached 1,749 ns (run ``review-repair-rework``). A lost repair adds the hold, a repeated ``nak`` after ``NAK_AGAIN`` and a second repair, about 2.83 us in all, and a run reached 2,582 ns.
+These figures are the worst of single runs, not bounds. From the rules, a reply whose frame is lost waits at most about 735 ns longer than without the fault: up to 83 ns for the host's next request header, about 253 ns until its ``nak`` is applied (the 83 ns frame, the receive pipeline, the note queue and the acknowledgement's compare and apply), up to 183 ns until the reply frame being sent and the idle frame after an acknowledgement have left, and 216 ns from the repair's start to the host. With 1,127 ns without a fault, one lost reply frame is therefore bounded by about 1,860 ns, and at 100 ppm a run reached 1,749 ns (run ``review-repair-rework``).
 
-The lost repair and the request frame lost with its replies' frame miss the bound. A repair's round trip is about 500 ns and a request rewind's about 500 ns, so a reply that takes 1.1 us without a fault exceeds 2 us whenever two recoveries lie in series on its request, and no choice of hold or repeat removes the second round trip. A host that reported a lost repair would save the rest of the hold but not that round trip, so a lost repair would still take about 2,040 ns, the 1,543 ns of one lost frame and 500 ns more.
+Before the copy, a lost repair added the hold, a repeated ``nak`` after ``NAK_AGAIN`` and a second repair, about 2.83 us in all, and a run reached 2,582 ns. With the copy it adds one reply frame (167 ns) and at most one idle frame (17 ns), if an acknowledgement is applied as the copy is due, so it is bounded by about 2,045 ns. This is 45 ns above the bound, because one lost frame leaves only 140 ns of margin and any second copy of a frame costs a whole frame. The scenarios of both images reach 1,710 ns, and at -100 and 100 ppm with 0 and 8,000 ps of skew an L2 case reached 1,715 to 1,749 ns (run ``link-double-fault``). Two adjacent lost frames are no worse than before when the second frame's ``nak`` arrives before the first frame's copy starts, and otherwise the second frame waits up to 183 ns more behind that copy.
+
+A request frame lost together with the reply frame that carries its requests' replies is not bounded by 2 us, and no rule within the frame format and the fault budget bounds it. The replies exist only once the resent request frame has been accepted, so the request rewind and the reply repair lie in series, and each is a round trip in which a whole frame of each direction must pass before its CRC can be trusted.
+
++--------------------------------+------------------------------------+------------------------------------+
+| Part                           | Request rewind                     | Reply repair                       |
++================================+====================================+====================================+
+| frame whose CRC is awaited     | the lost request frame, 83 ns      | the request frame naming the gap,  |
+| at the far end                 |                                    | 83 ns                              |
++--------------------------------+------------------------------------+------------------------------------+
+| frame that answers             | the reply frame carrying ``nak``,  | the repair, 167 ns                 |
+|                                | 167 ns                             |                                    |
++--------------------------------+------------------------------------+------------------------------------+
+| pipelines at both ends         | at least 100 ns                    | at least 100 ns                    |
+|                                |                                    |                                    |
++--------------------------------+------------------------------------+------------------------------------+
+| frames in progress at each end | up to 167 + 83 ns                  | up to 83 + 167 ns                  |
++--------------------------------+------------------------------------+------------------------------------+
+| in the scenarios               | 517 ns, run ``link-repair``        | 500 ns, run ``link-burst``         |
++--------------------------------+------------------------------------+------------------------------------+
+
+The pipelines take at least the 50 ns of deserializing and aligning and the 17 ns of the CRC verdict at the receiving end and about 50 ns from a frame's start to its first bit at the far end. With every wait at zero the two round trips therefore add at least 700 ns. The fastest reply of the reset scenarios takes 876 ns (run ``link-double-fault``), so even that reply keeps under 2 us only while the four waits, which together reach 500 ns, stay under 424 ns, and the frames of the two directions keep no fixed phase that a rule could choose. The scenarios of both images reach 2,143 ns, the 1,644 ns of the rewind alone and the repair's usual 500 ns (run ``link-double-fault``), so the repair does not wait behind the rewind, and the host already names the gap in every header, those of the rewind included. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The rewind resent seven request frames (77 requests) in the L2 scenario, whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns, with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The case is therefore outside the 2 us bound.
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
