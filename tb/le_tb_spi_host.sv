@@ -127,8 +127,12 @@ module le_tb_spi_host
     #(HALF_PS);
     cs_n = 1;
     mosi = 0;
-    for (int b = 47; b >= 0; b--)
-      sample(rise_ps[b] + sample_ps, in[b]);
+    // icarus drops an output written straight into a bit of another task's output
+    for (int b = 47; b >= 0; b--) begin
+      logic taken;
+      sample(rise_ps[b] + sample_ps, taken);
+      in[b] = taken;
+    end
     if ($isunknown(in) || in[45:40] != 0)
       fail("spi", $sformatf("MISO word %h has unknown or nonzero reserved bits", in));
     #(GAP_PS);
