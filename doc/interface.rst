@@ -74,6 +74,13 @@ The link is source-synchronous LVDS. The host sends requests on 24 data lanes wi
 
 Word bits ``4L+3`` to ``4L`` are carried by lane ``L`` in one word cycle, bit ``4L+3`` first. Lane skew up to two word cycles is removed by the receiver. The device forwards its transmit clock edge-aligned with the data, so the host samples each bit half a bit time (1.04 ns) after a clock edge.
 
+Board and host timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The receiver centres each request lane on its own and lines up whole bits and words, so the request lanes need no trace matching for timing. The lanes and the forwarded clock may differ at the device's pins by the two word cycles (16.6 ns) that the receiver removes, host and board together. The receiver cannot remove the transition zone of each lane against the forwarded clock: the host's transmit jitter and skew variation, the clock's jitter that the lane does not share, intersymbol interference, crosstalk and any drift of the lane-to-clock delay since the last retrain. Measured at the device's pins, each lane's eye must stay open for at least 1.44 ns of its 2.083 ns bit.
+
+Every reply lane changes within 0.16 ns of each edge of the reply clock at the device's pins. The board must match each reply lane to the reply clock within 0.1 ns. The host samples every reply lane half a bit (1.04 ns) after each clock edge, for example on its clock delayed by 90 degrees of 240 MHz, and its setup and its hold must each fit in the 0.78 ns left on either side.
+
 Training
 ~~~~~~~~
 
@@ -239,6 +246,31 @@ The register port is an SPI target in mode 0 (clock idle low, data sampled on th
 A read therefore takes two transfers, and the second one can itself be a read or a write. A transfer of any other length is ignored. CS# must stay high for at least 200 ns between transfers.
 
 The ready bit of a transfer is 1 only if the register port is out of reset and took the previous transfer. A transfer is taken only if the register port was out of reset from its first SCLK edge to its last, so a transfer shifted in during a reset is never taken, even when it ends after the reset, and the first transfer after a reset reports ready 0. The busy bit and command sequence of a transfer are those at the time the previous transfer was taken. After a write, the data field repeats the data returned before it.
+
+Register port timing
+~~~~~~~~~~~~~~~~~~~~
+
+The device samples MOSI on the rising SCLK edge, and the host changes MOSI and CS# after a falling edge. MISO changes on the rising edge at which the host samples the bit before it, not on the falling edge, so each bit has a whole SCLK period for the round trip through the pins and the board. A mode 0 host that samples on the rising edge takes every bit as usual, because the next bit reaches it long after that edge. The ready bit is formed from levels that settle while CS# is high, and it holds until the first rising edge.
+
++--------------------------------------------------+-----------------------------------------+
+| Parameter                                        | Requirement                             |
++==================================================+=========================================+
+| SCLK period                                      | 20 ns or more                           |
++--------------------------------------------------+-----------------------------------------+
+| CS# falling to the first rising SCLK edge        | 10 ns or more                           |
++--------------------------------------------------+-----------------------------------------+
+| last rising SCLK edge to CS# rising              | 10 ns or more                           |
++--------------------------------------------------+-----------------------------------------+
+| MOSI and CS# after the host's falling SCLK edge  | 1.0 ns or less                          |
++--------------------------------------------------+-----------------------------------------+
+| MISO change after the host's rising clock edge   | 11.72 to 16.55 ns                       |
++--------------------------------------------------+-----------------------------------------+
+| host sampling point                              | 1.95 ns before to 11.21 ns after the    |
+|                                                  | rising edge that follows the bit's      |
+|                                                  | launch                                  |
++--------------------------------------------------+-----------------------------------------+
+
+The last two rows hold for the board and host figures of the specification's register port budget: traces of 0.8 ns, SCLK leaving the host within 1.0 ns of its own clock edge, and a host that needs MISO 1.5 ns before and 0.5 ns after its sampling point. A host that samples on its rising edge is 1.95 ns inside the window. The top-level testbench's host samples at the latest point of the window and fails if MISO can change inside its setup and hold.
 
 Registers
 ~~~~~~~~~

@@ -200,10 +200,80 @@ Address, control and write data leave from I/O registers, the SRAM clock is forw
 
 The inputs are register clock-to-output 1.109 ns (D), ODDRX1F 0.861 to 0.865 ns (D), LVCMOS33 output buffer 1.903 to 2.433 ns (D), output enable 2.158 to 2.783 ns (D), input buffer 0.956 to 1.055 ns (D), skew between I/O registers 0.2 ns (A), board trace 0.8 ns each way (A), and an SRAM with setup 1.5 ns, hold 0.5 ns, clock-to-output 3.2 ns, output hold 1.0 ns and release 1.0 ns after its clock (A). The capture registers hand the data to sram_clk through a falling-edge stage, routed at 2.06 ns of 4.17 ns available and 2.04 ns of 4.79 ns (run ``shell-sram`` and the shell-alone route).
 
+Register port
+~~~~~~~~~~~~~
+
+The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 8.05 ns.
+
+The budget takes the worse of the L2 and flow routes of run ``pnr-r16``, as printed by ``make io-budget`` (run ``io-budget``).
+
++-------------------------------------------+---------------+-------------+----------+
+| Quantity                                  | Result        | Required    | Margin   |
++===========================================+===============+=============+==========+
+| MOSI setup at the shift flops             | 1.93 ns       | 0 (D)       | 1.93 ns  |
++-------------------------------------------+---------------+-------------+----------+
+| MOSI hold at the shift flops              | 13.09 ns      | 0.268 ns    | 12.82 ns |
+|                                           |               | (D)         |          |
++-------------------------------------------+---------------+-------------+----------+
+| CS# falling to the first rising SCLK      | 1.04 ns       | 0.356 ns    | 0.69 ns  |
+| edge, recovery of the bit counter         |               | (D)         |          |
++-------------------------------------------+---------------+-------------+----------+
+| CS# rising after the last rising SCLK     | 13.38 ns      | 0 (D)       | 13.38 ns |
+| edge                                      |               |             |          |
++-------------------------------------------+---------------+-------------+----------+
+| MISO setup at the host                    | 3.45 ns       | 1.5 ns (A)  | 1.95 ns  |
++-------------------------------------------+---------------+-------------+----------+
+| MISO hold at the host                     | 11.72 ns      | 0.5 ns (A)  | 11.22 ns |
++-------------------------------------------+---------------+-------------+----------+
+
+The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.14 to 7.02 ns from the MOSI pin to the data inputs of its flops, 5.43 to 7.91 ns from the CS# pin to their resets, and 7.01 to 8.71 ns from the SPI clock at a flop to the MISO pin's buffer (run ``io-budget``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.72 to 16.55 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 3.45 ns.
+
+nextpnr gives every load of a global clock a delay of zero, so the insertion delay of the SPI clock is not in the route. The Trellis database has no figure for it, and none was found in the vendor's searchable documents (run ``hold-figures``), so it is assumed.
+
+The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. ``first_bit`` reaches the MISO LUT within 1.32 ns of that edge and the ready logic no earlier than 2.16 ns, so the change is masked and the MISO figures above leave it out. ``flow/io_budget.py`` checks this order on every route, and without it the MISO launch would reach 10.33 ns.
+
+The routed figures of the SPI pins differ between the two routes by up to 0.65 ns, because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on this pair of routes (run ``io-budget``).
+
 LVDS link
 ~~~~~~~~~
 
-The link is source-synchronous and is not timed by nextpnr. The receive side centres each lane with its own DELAYF from the training block and removes up to two word cycles of lane skew. The transmit side forwards its clock edge-aligned with the data from the same ODDRX2F gearing, so the host samples half a bit after each edge. The skew between the receive lanes and the forwarded clock at the IDDRX2F, and the eye at the pins, are not checked by any run here. The testbench drives 8 ns of lane skew and a host clock 100 ppm slow, and it checks the eye margin of the reply lanes in simulation only.
+The link is source-synchronous and its pins are not timed by nextpnr. Each receive lane reaches its IDDRX2F through its own DELAYF, and the forwarded clock reaches every IDDRX2F through the bridge, the ECLKSYNCB and each bank's edge clock buffer. Each transmit lane and the forwarded transmit clock leave from an ODDRX2F on edge clock 0 of bank 6 or 7.
+
+nextpnr's model gives the dedicated wires of these paths fixed figures and leaves out the rest. Every receive lane arrives at its IDDRX2F 0.15 ns after its pin and the clock 0.50 ns after its pin on every lane, so the routed skew is -0.35 ns between lane and clock and zero between lanes, on both routes. Every transmit lane and the transmit clock take 0.10 ns from the ECLKSYNCB and 0.10 ns from the ODDRX2F to the pin, so the routed skew at the pins is zero (run ``io-budget``). The model has no delay for the input delay line, the ECLKBRIDGECS, the ECLKSYNCB, the edge clock buffers and the edge clock tree within and between banks, nor for the I/O cells and the package between the pads and the balls.
+
+These are bounded in two ways. On the receive side, calibration places each lane's sampling point from an edge that it finds on that lane, and word alignment then removes whole bits and words, so a static skew of any size within the alignment range costs no margin. What calibration cannot see is the transition zone of each lane (jitter, intersymbol interference, crosstalk and drift since the last calibration), and the budget gives the widest zone that the sampling point tolerates. On the transmit side, the vendor's high-speed I/O technical note gives 0.16 ns of data change each side of the clock at the pins for an aligned GDDRX2 transmit interface at its highest rate, which the budget takes as the skew that the model leaves out (A). The note refers to the family data sheet for the current figure, and the data sheet was not found.
+
++-------------------------------------------+---------------+-------------+----------+
+| Receive                                   | Result        | Required    | Margin   |
++===========================================+===============+=============+==========+
+| input delay range, 127 steps of 25 ps (A) | 3,175 ps      | a bit and a | 1,067 ps |
+|                                           |               | step, 2,108 |          |
+|                                           |               | ps          |          |
++-------------------------------------------+---------------+-------------+----------+
+| sampling point, 42 steps from the edge    | 1,050 ps      | half a bit, | 8 ps off |
+| found                                     |               | 1,042 ps    | centre   |
++-------------------------------------------+---------------+-------------+----------+
+| worse side of the sampling point, less    | 1,008 ps      | IDDRX2F     | 643 ps   |
+| one step of resolution                    |               | setup 365   |          |
+|                                           |               | ps (D)      |          |
++-------------------------------------------+---------------+-------------+----------+
+| lane skew removed by word alignment       | 16.67 ns      | routed 0 ps | 16.67 ns |
++-------------------------------------------+---------------+-------------+----------+
+
++-------------------------------------------+---------------+-------------+----------+
+| Transmit                                  | Result        | Required    | Margin   |
++===========================================+===============+=============+==========+
+| data valid window at the pins             | 1,763 ps      |             |          |
++-------------------------------------------+---------------+-------------+----------+
+| host setup, sampling half a bit after     | 782 ps        | 250 ps (A)  | 532 ps   |
+| each clock edge                           |               |             |          |
++-------------------------------------------+---------------+-------------+----------+
+| host hold at the same point               | 782 ps        | 250 ps (A)  | 532 ps   |
++-------------------------------------------+---------------+-------------+----------+
+
+The delay line has 128 steps (the 7-bit DEL_VALUE of the database's I/O logic tiles, D), and its step of 25 ps is the figure that the calibration is built on. Neither the timing database nor a vendor document found gives the step or its spread (A). Calibration looks for the first step at which a lane's alignment changes, which is the near side of its transition zone, and moves 42 steps from it, forward or back. One side of the sampling point is then a bit less 42 steps and the other 42 steps less the zone, and the edge is found to within one step. The zone may therefore be 643 ps wide, because the IDDRX2F needs 365 ps of setup and 55 ps of hold (D). Each picosecond by which the step differs from 25 ps moves the sampling point by 42 ps and takes it from this margin. The word alignment lines up lanes whose training cycles lie within three consecutive cycles, which removes two word cycles of skew whatever each lane's bit slip.
+
+On the transmit side the host's window is half a bit less the 0.16 ns and a board skew between each lane and the clock of 0.1 ns (A), and the host's setup and hold of 0.25 ns are assumed (A). The interface document gives what the host and the board must hold. The testbench drives 8 ns of lane skew and a host clock 100 ppm slow, and it checks the eye of the reply lanes in simulation only.
 
 Clock crossings
 ---------------
@@ -325,7 +395,7 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - level arrival, handshake lag
    * - ``mgmt_clk``
      - ``spi_sclk``
-     - ``ack_toggle`` (``u_regs.spi.ack_sync``), with the reply word (47 bits) into ``out_shift`` on the first falling edge of the next transfer
+     - ``ack_toggle`` (``u_regs.spi.ack_sync``), with the reply word (47 bits) into ``out_shift`` on the first rising edge of the next transfer
      - toggle handshake
      - level arrival, handshake lag
    * - ``mgmt_clk``
