@@ -32,9 +32,10 @@ module le_tb_spi_host
   localparam real HOST_SETUP_PS = 1500.0;
   localparam real HOST_HOLD_PS  = 500.0;
 
-  // the host samples at the latest point the budget allows, unless told otherwise
-  // Planted faults move it 1 ps past the latest or before the earliest point.
-  real sample_ps = MISO_FIRST_PS - HOST_HOLD_PS;
+  // the host samples at the earliest point the budget allows, unless told otherwise
+  // A launch on the falling edge passes at the latest point and fails only here, at the setup
+  // limit. Planted faults move the point 1 ps past the latest or before the earliest point.
+  real sample_ps = MISO_LAST_PS + HOST_SETUP_PS - 2.0 * HALF_PS;
 
   initial begin : sample_point
     string plant;

@@ -464,9 +464,14 @@ module le_tb_device #(
   // a transfer is taken only if the register port was out of reset all through it
   bit reset_in_transfer;
 
+  // the ready bit shows while CS# is high, as the device's does
+  initial spi_miso = 0;
+
   always @(posedge mgmt_rst) begin
     reset_in_transfer = 1;
     taken = plant == "regs_ready" ? taken : 0;
+    if (spi_cs_n)
+      spi_miso = taken;
   end
 
   always @(negedge spi_cs_n) begin
@@ -490,6 +495,7 @@ module le_tb_device #(
       write_register(shift_in[46:40], shift_in[31:0]);
     else if (taken)
       read_data = registers[shift_in[46:40]];
+    spi_miso = taken;
   end
 
   task automatic write_register(input logic [6:0] address, input logic [31:0] data);

@@ -31,9 +31,9 @@ MISO was launched on the falling SCLK edge, as mode 0 usually implies, which lea
 
 The other register port rows pass with the host's half periods before the first and after the last rising edge, which the interface document now requires. The least margin is CS# recovery at the bit counter, 0.69 ns, from the flow route's 7.91 ns CS# route and the host's 1.0 ns and the board's 0.2 ns of skew.
 
-The top-level testbench's host records every change of MISO and takes each bit at a chosen point after its rising edge, failing when MISO can change inside its setup and hold for any round trip from 11.715 to 16.552 ns. By default it samples at the latest point, 11.215 ns after its edge.
+The top-level testbench's host records every change of MISO and takes each bit at a chosen point after its rising edge, failing when MISO can change inside its setup and hold for any round trip from 11.715 to 16.552 ns. The window of sampling points is therefore -1.948 ns (16.552 + 1.5 - 20) to 11.215 ns (11.715 - 0.5) from the host's rising edge.
 
-`make -j2 sim-ci` passed at commit cf461d0 with the host at the latest point: the four CI scenarios, the smoke scenario and the two empty-table scenarios checked by the model, and the testbench's self-test on its stand-in device, whose MISO now also changes on the rising edge. Its two new planted faults move the sampling point 1 ps past the latest and 1 ps before the earliest point (16.552 + 1.5 - 20 = -1.948 ns), and each fails:
+`make -j2 sim-ci` first passed at commit cf461d0 with the host at the latest point: the four CI scenarios, the smoke scenario and the two empty-table scenarios checked by the model, and the testbench's self-test on its stand-in device, whose MISO now also changes on the rising edge. Its two new planted faults move the sampling point 1 ps past the latest and 1 ps before the earliest point, and each fails:
 
 ```
 planted spi_late: failed as it must: 3140000 ps error: spi: MISO changed at 2180000 ps, within the host's sampling window at 2191216 ps
@@ -42,15 +42,17 @@ planted spi_early: failed as it must: 3140000 ps error: spi: MISO changed at 218
 
 `make tb-icarus` then held in its wait for the register port, because Icarus drops a task output written straight into a bit of the transfer's word, so every MISO word was unknown. The host now takes each bit through a local variable (commit fe04960), and `make tb-icarus` and `make tb-icarus-stub` pass.
 
-On the L2 image the smoke scenario was also run by hand with `+spi_sample_ps`:
+The smoke scenario was run by hand with `+spi_sample_ps` on the L2 image, and on an L2 image built from the register port of commit 06217b2, which launches MISO on the falling edge:
 
-| Sampling point after the rising edge | Testbench | Model check |
+| Sampling point after the rising edge | Rising-edge launch | Falling-edge launch |
 |---|---|---|
-| 11,215 ps, the latest (default) | pass | PASS |
-| 11,216 ps | 40 errors, `MISO changed at 3350000 ps, within the host's sampling window at 3361216 ps` | FAIL |
-| 0 ps, a plain mode 0 host | pass | PASS |
-| -1,948 ps, the earliest | pass | PASS |
-| -1,949 ps | 40 errors, the same message | FAIL |
+| 11,216 ps | 40 errors, `MISO changed at 3350000 ps, within the host's sampling window at 3361216 ps`, model FAIL | not run |
+| 11,215 ps, the latest | pass, model PASS | pass, model PASS |
+| 0 ps, a plain mode 0 host | pass, model PASS | `ID reads 26228000`, the word one bit late, model FAIL |
+| -1,948 ps, the earliest | pass, model PASS | `ID reads 26228000`, model FAIL |
+| -1,949 ps | 40 errors, the same message, model FAIL | not run |
+
+A falling-edge launch meets the latest point, which lies just after the next falling edge, so a host that samples there would have been the other repair. It fails at the earliest point, the budget's setup limit, so the host now samples there by default, and the stand-in device shows its ready bit while CS# is high, as the device does, so that the earliest point reads it. With both changes `make -j2 sim-ci` passed again, every scenario with the host at -1,948 ps and both planted faults caught, and `make tb-icarus-stub` passed.
 
 ## LVDS link
 
