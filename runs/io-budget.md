@@ -52,7 +52,7 @@ The smoke scenario was run by hand with `+spi_sample_ps` on the L2 image, and on
 | -1,948 ps, the earliest | pass, model PASS | `ID reads 26228000`, model FAIL |
 | -1,949 ps | 40 errors, the same message, model FAIL | not run |
 
-A falling-edge launch meets the latest point, which lies just after the next falling edge, so a host that samples there would have been the other repair. It fails at the earliest point, the budget's setup limit, so the host now samples there by default, and the stand-in device shows its ready bit while CS# is high, as the device does, so that the earliest point reads it. With both changes `make -j2 sim-ci` passed again, every scenario with the host at -1,948 ps and both planted faults caught, and `make tb-icarus-stub` passed.
+A falling-edge launch meets the latest point, which lies just after the next falling edge, so a host that samples there would have been the other repair. It fails at the earliest point, the budget's setup limit, so the host now samples there by default, and the stand-in device shows its ready bit while CS# is high, as the device does, so that the earliest point reads it. With both changes `make -j2 sim-ci` passed again, every scenario with the host at -1,948 ps and both planted faults caught, and `make tb-icarus-stub` and `make tb-icarus` passed.
 
 ## LVDS link
 
