@@ -23,6 +23,8 @@ loaded, before the faults."""
 
 UPDATE_CYCLE = ("change", "reinsert", "insert_new", "delete", "search", "read_slot", "bad")
 HOT_UPDATE_CYCLE = ("change", "delete", "insert_same", "search", "read_slot")
+# kinds that --command-kinds may name besides those of the cycles
+EXTRA_KINDS = ("delete_absent", "insert_full")
 ECC_FAULTS = ("result_bit", "check_bit", "double")
 PARITY_FAULTS = ("key_bit", "spare_bit")
 BAD_COMMAND = 9
@@ -58,6 +60,9 @@ def arguments(argv):
                         help="expected time of the first request, used only to place the commands")
     parser.add_argument("--command-ns", type=float, default=19300,
                         help="expected time from one command's issue to the next over SPI, used only to place them")
+    parser.add_argument("--command-kinds", default="",
+                        help="comma list of command kinds cycled in place of the default cycle, from "
+                             + ", ".join(UPDATE_CYCLE + EXTRA_KINDS) + " (not with hot keys)")
     parser.add_argument("--focus", type=float, default=1 / 16,
                         help="fraction of the lookups near a command that ask for its keys")
     parser.add_argument("--ecc-faults", type=int, default=0, help="result words with injected bit errors")
@@ -97,6 +102,9 @@ def arguments(argv):
     for burst in (args.crc_burst, args.reply_crc_burst):
         if burst and not (len(burst.split(":")) == 2 and all(part.isdigit() for part in burst.split(":"))):
             parser.error(f"burst {burst} is not FIRST:COUNT")
+    kinds = [kind for kind in args.command_kinds.split(",") if kind]
+    if any(kind not in UPDATE_CYCLE + EXTRA_KINDS for kind in kinds) or (kinds and args.dist.startswith("hot")):
+        parser.error(f"--command-kinds {args.command_kinds} not understood")
     if not 0 <= args.ack_lag <= 15 or args.burst_limit < 0:
         parser.error("--ack-lag must lie in 0 to 15 and --burst-limit must not be negative")
     if args.empty_table:
@@ -230,7 +238,8 @@ class Scenario:
 
     def make_commands(self):
         generator = self.random["commands"]
-        cycle = itertools.cycle(HOT_UPDATE_CYCLE if self.hot else UPDATE_CYCLE)
+        kinds = [kind for kind in self.args.command_kinds.split(",") if kind]
+        cycle = itertools.cycle(HOT_UPDATE_CYCLE if self.hot else kinds or UPDATE_CYCLE)
         self.commands = []
         groups = []
         while len(self.commands) < self.args.updates:
@@ -250,6 +259,12 @@ class Scenario:
             elif kind == "delete":
                 key = target if target is not None else self.present_key(generator)[1]
                 group = [(lm.CMD_DELETE, key, 0, 0)]
+            elif kind == "delete_absent":
+                group = [(lm.CMD_DELETE, self.safe_fresh_key(generator), 0, 0)]
+            elif kind == "insert_full":
+                slot, _ = self.present_key(generator, full_bucket=True)
+                bank, bucket, _ = lm.split_slot(self.variant, slot)
+                group = [(lm.CMD_INSERT, self.key_in_bucket(generator, bank, bucket), result, 0)]
             elif kind == "insert_same":
                 group = [(lm.CMD_INSERT, target, result, 0)]
             elif kind == "search":
@@ -463,7 +478,7 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers")
+             "covers", "command_kinds")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 

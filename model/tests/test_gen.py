@@ -269,3 +269,21 @@ def test_empty_table_commands(emptied, code):
     present = {key for _, key in lookups if table.lookup(1, key)[0] == ref.HIT}
     assert set(inserted) <= keys
     assert present < set(inserted) and keys - set(inserted)
+
+
+# commands chosen by kind: a delete of an absent key and an insert into a full bucket
+@pytest.mark.parametrize("name, image", [("l2", ref.L2), ("flow", ref.FLOW)], ids=["l2", "flow"])
+def test_command_kinds(tmp_path, code, name, image):
+    folder = generate(tmp_path / "kinds", ["--variant", name, "--seed", "9", "--lookups", "200", "--updates", "6",
+                                           "--command-kinds", "delete_absent,insert_full,change"])
+    _, table, _, commands = ref.read_scenario(folder, code)
+    codes = [table.execute(op, key, result, slot)["code"] for _, op, key, result, slot in commands]
+    assert [op for _, op, *_ in commands] == [2, 1, 1] * 2
+    assert codes == [2, 1, 0] * 2
+
+
+@pytest.mark.parametrize("extra", [["--command-kinds", "delete,clear"],
+                                   ["--command-kinds", "delete", "--dist", "hot1"]])
+def test_command_kinds_refused(tmp_path, extra):
+    run = ref.run_script("gen.py", str(tmp_path / "refused"), "--variant", "l2", "--lookups", "40", *extra)
+    assert run.returncode != 0 and "--command-kinds" in run.stderr
