@@ -37,6 +37,11 @@ PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_s
               "crc_error_frames", "reply_crc_error_frames", "lookups")
 OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers")
 COVERS = ("window_error", "error_reuse")
+# counted by the testbench (tb/le_tb_covers.sv) and written to covers.txt
+TB_COVERS = ("bucket_shared", "two_banks", "four_lookups", "window_full", "queue_full", "link_backpressure",
+             "outstanding_limit", "insert_rejected", "delete_absent", "reply_miss", "reply_hit", "reply_error",
+             "read_write_a", "read_write_b", "write_read_a", "write_read_b", "ecc_corrected", "ecc_uncorrectable",
+             "write_race_old", "write_race_new", "read_in_traffic")
 STATUS_NAMES = {lm.ST_MISS: "miss", lm.ST_HIT: "hit", lm.ST_ERROR: "error"}
 RC_ABORTED = 5
 
@@ -112,7 +117,7 @@ def load_scenario(folder, report):
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")
     covers = [name for name in params.get("covers", "").split(",") if name]
-    if any(name not in COVERS for name in covers):
+    if any(name not in COVERS + TB_COVERS for name in covers):
         raise CheckError(f"params.txt: covers {params['covers']} not understood")
 
     # image from table.txt and faults.txt
@@ -463,6 +468,25 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     return latencies, crossing, reply_times, len(rows)
 
 
+def check_covers(log, covers, report):
+    wanted = [name for name in covers if name in TB_COVERS]
+    if not wanted:
+        return
+    counts = {}
+    for key, value in read_pairs(log, "covers.txt", report).items():
+        if key not in TB_COVERS or not value.isdigit():
+            report.error(f"covers.txt: {key} {value} not understood")
+            continue
+        counts[key] = int(value)
+    for name in wanted:
+        if name not in counts:
+            report.error(f"cover {name} was not counted by the testbench")
+        elif counts[name] == 0:
+            report.error(f"case not reached: cover {name} stayed at zero")
+        else:
+            report.figure(f"cover {name}", counts[name])
+
+
 def read_banks(log, report):
     return [int(text, 16) for _, (text,) in read_rows(log, "banks.hex", (r"([0-9a-fA-F]{72})",), report)]
 
@@ -584,6 +608,7 @@ def main(argv):
         history, starts, dones = check_commands(args.log, variant, table, commands, windows, read_back, report)
         latencies, crossing, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts,
                                                                       dones, after_commands, windows, covers, report)
+        check_covers(args.log, covers, report)
         if not args.no_readback:
             check_readback(args.log, history, read_back, report)
         measured = figures(latencies, crossing, reply_times, args, report)

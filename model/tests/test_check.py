@@ -20,6 +20,7 @@ def assert_passes(scenario, log):
 def assert_fails(scenario, log):
     run = check(scenario, log)
     assert run.returncode != 0 and "FAIL" in run.stdout, run.stdout + run.stderr
+    return run.stdout
 
 
 @pytest.fixture(scope="module")
@@ -385,6 +386,31 @@ def test_covers(keys, code, tmp_path, covers, replies, passes):
         assert_passes(scenario, log)
     else:
         assert_fails(scenario, log)
+
+
+# covers counted by the testbench: each one named must be in covers.txt and above zero
+@pytest.mark.parametrize("covers, counted, message", [
+    ("queue_full,reply_hit", "queue_full 7\nreply_hit 1\n", None),
+    ("queue_full", "queue_full 0\nreply_hit 1\n", "cover queue_full stayed at zero"),
+    ("queue_full", "reply_hit 1\n", "cover queue_full was not counted"),
+    ("queue_full", None, "covers.txt is missing"),
+    ("reply_hit", "reply_hit 1\nno_such_cover 3\n", "no_such_cover 3 not understood"),
+])
+def test_testbench_covers(keys, code, tmp_path, covers, counted, message):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["lone"]
+    table.insert(key, 0x4321)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)], [], {"covers": covers})
+    params = dict(ref.read_lines(scenario, "params.txt"))
+    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table)
+    if counted is not None:
+        with open(os.path.join(log, "covers.txt"), "w") as handle:
+            handle.write(counted)
+    if message is None:
+        assert_passes(scenario, log)
+    else:
+        assert message in assert_fails(scenario, log)
 
 
 # a lost reply frame must be received again, out of order or into the host's open gap, unless a
