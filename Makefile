@@ -33,7 +33,7 @@ NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 all: test
 
 # the continuous-integration set
-test: pytest docs pins tb-lint cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins tb-lint coverage-selftest cdc-selftest hold-selftest pnr-selftest shell-selftest region-selftest ebr fifo tagmap-unit dispatch-unit route-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
