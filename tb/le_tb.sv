@@ -101,6 +101,8 @@ module le_tb #(
 
   le_tb_notes notes ();
 
+  le_tb_covers covers_seen ();
+
   le_tb_spi_host #(
     .VARIANT(VARIANT)
   ) spi (
@@ -359,6 +361,7 @@ module le_tb #(
     resets.finish(log_dir);
     booking.finish();
     notes.finish();
+    covers_seen.finish(log_dir);
     write_read_back();
     if (spi.commands_done != commands)
       fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));

@@ -3,7 +3,7 @@ TB_JOBS ?= 4
 
 TB_SOURCES := tb/le_tb_pkg.sv tb/le_tb_serdes.sv tb/le_tb_link_end.sv tb/le_tb_host.sv \
   tb/le_tb_sram.sv tb/le_tb_spi_host.sv tb/le_tb_resets.sv \
-  tb/le_tb_booking.sv tb/le_tb_notes.sv tb/le_tb.sv
+  tb/le_tb_booking.sv tb/le_tb_notes.sv tb/le_tb_covers.sv tb/le_tb.sv
 TB_STUB := tb/stub/le_tb_device.sv
 
 # packages first, because verilator and iverilog need them before their users
@@ -18,7 +18,7 @@ TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 TB_IMAGES_NAMES := l2 flow
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage \
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-stub sim-ci sim-full sim-resets sim-coverage coverage-selftest \
   sim-netlist-l2 sim-netlist-flow
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
@@ -175,8 +175,14 @@ $(TB_BUILD)/release/%.pass: $(TB_BUILD)/release/.generated $(TB_IMAGES)
 $(TB_BUILD)/netlist/%.pass: $(TB_BUILD)/netlist/.generated $(TB_IMAGES)
 	$(TB_RUN_CASE)
 
+# the covers' counts of a set, per image; model/check.py has already failed every run whose named
+# covers stayed at zero, and every cover must be named for some image's scenarios in some set
+TB_COVER_LISTS := tests/cases/ci.list tests/cases/netlist.list tests/cases/resets.list
+
 sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.list)) \
   $(patsubst %,$(TB_BUILD)/netlist/%.pass,$(call TB_CASE_NAMES,tests/cases/netlist.list)) tb-selftest
+	python3 tb/covers.py $(TB_COVER_LISTS) --sum ci netlist --root $(TB_BUILD)
+
 
 sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))
 
@@ -198,6 +204,7 @@ $(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES) tests/case
 	@touch $@
 
 sim-resets: $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
+	python3 tb/covers.py $(TB_COVER_LISTS) --sum resets --root $(TB_BUILD)
 
 # line coverage of rtl/ over the CI scenarios, both images merged
 sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb
@@ -211,6 +218,9 @@ sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/co
 	done
 	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/runs/*.dat
 	python3 tb/coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ | tee $(TB_BUILD)/coverage/summary.txt
+
+coverage-selftest:
+	python3 tb/coverage.py --self-test
 
 # the empty-table scenario on the stitched netlist, with yosys's cell models and the
 # project's own for the primitives yosys leaves as black boxes (sim/, sim/netlist/); yosys's

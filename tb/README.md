@@ -14,6 +14,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `le_tb_pkg.sv` | `le_tb_pkg` | link CRC, key hash, slot packing, random source, list parsing |
 | `le_tb_booking.sv` | `le_tb_booking` | the route's SRAM queue bookings against the grants of the last 12 cycles, and no push into a full SRAM request queue |
 | `le_tb_notes.sv` | `le_tb_notes` | every note the transmit framer takes, followed through a transmit reset to its effect |
+| `le_tb_covers.sv` | `le_tb_covers` | counts of the specification's named conditions, `covers.txt` |
 | `stub/le_tb_device.sv` | `le_tb_device` | a behavioural stand-in for `le_top`, used only to test the testbench itself |
 
 ## Running
@@ -48,9 +49,36 @@ A run takes these plusargs.
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
-A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error) and `error_reuse` (a tag answered so, then reused by a request answered normally).
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.ered with an error) and `error_reuse` (a tag answered so, then reused by a request answered normally).
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
+
+## Covers
+
+`le_tb_covers` counts the conditions below in every run, prints them at the end (`cover <name> <count>`) and writes them to `covers.txt`. Each is counted in the core clock unless another clock is named. The design's signals come by hierarchical reference, so the stand-in and netlist builds count only `outstanding_limit`.
+
+| Cover | Counts | Signals |
+|---|---|---|
+| `bucket_shared` | cycles in which a bank fetches two lookups of one bucket | `fetch`, `fetch_pair` of `le_core` |
+| `two_banks` | cycles with fetches in two banks | `fetch` |
+| `four_lookups` | cycles with two fetches that both carry a pair, four lookups | `fetch`, `fetch_pair` |
+| `window_full` | cycles in which all 16 queues have a head in the picker | `head_valid` of `le_picker` |
+| `queue_full` | cycles in which the lanes are stopped because a queue might not take two more entries | `enq_ready`, `lane_room` of `le_dispatch` |
+| `link_backpressure` | cycles in which the lanes hold requests while a queue has no room and no token waits | `enq_ready`, `enq_valid`, `tok_valid` |
+| `outstanding_limit` | 25 MHz cycles with the host at 144 outstanding and a lookup due (not with a lower `outstanding`) | host |
+| `insert_rejected` | inserts answered with return code 1 | `cmd_done`, `rsp` of `le_update` |
+| `delete_absent` | deletes answered with return code 2 | `cmd_done`, `rsp`, `cmd` |
+| `reply_miss`, `reply_hit`, `reply_error` | replies of each status written into the transmit FIFO | `hits`, `misses`, `errors` of `le_merge` |
+| `read_write_a`, `read_write_b` | sram_clk cycles in which a write waits behind a read on that SRAM | `head_write`, `read_last` of `le_sram_port` |
+| `write_read_a`, `write_read_b` | reads issued in the sram_clk cycle after a write on that SRAM | `write_event`, `issue`, `head_read` |
+| `ecc_corrected`, `ecc_uncorrectable` | result words corrected, and uncorrectable, in lookup replies | `corrected`, `uncorrectable` of `le_merge` |
+| `write_race_old` | write tokens fetched within 4 cycles after a lookup of their bucket, which is still in the bank's pipeline and sees the old entry | `fetch_meta0` |
+| `write_race_new` | lookups fetched within 4 cycles after a write token of their bucket, which see the new entry | `fetch_meta0` |
+| `read_in_traffic` | register reads taken (mgmt_clk) while lookups are outstanding | `step`, `step_read` of `le_regs` |
+
+The picker grants at most two fetches a cycle, so grants to four distinct banks in one cycle cannot occur. The testbench fails a run that fetches in more than two banks in one cycle, and `four_lookups` counts the widest cycle that can occur. At the end a run also prints the deepest head store it saw and the cycles in which the receive FIFO held a word that a stall kept unread.
+
+`tb/covers.py` checks that every cover is named by some scenario of each image in `tests/cases/ci.list`, `netlist.list` or `resets.list`, and adds up and prints the counts of a set's runs. `make sim-ci` and `make sim-resets` end with it.
 
 ## Host link end
 
