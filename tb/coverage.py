@@ -79,7 +79,7 @@ def percent(hit, total):
 def report(images, uncovered):
     """Prints the table of every image; returns the line figure of each and of all together."""
     figures = {}
-    sources = sorted(set().union(*(points.lines for points in images.values())),
+    sources = sorted(set().union(*(set(points.lines) | set(points.toggles) for points in images.values())),
                      key=lambda source: ([name for name, _ in GROUPS].index(group_of(source))
                                          if group_of(source) != "other" else 9, source))
     for image, points in images.items():

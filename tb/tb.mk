@@ -30,11 +30,17 @@ $(TB_BUILD)/l2/Vle_tb $(TB_BUILD)/flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
 	@$(TB_VERILATOR) -GVARIANT=$(TB_VARIANT_$(notdir $(@D))) --Mdir $(@D)/obj -o ../Vle_tb \
 	  -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
 
-$(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN)
+# toggle points make the model's C++ several times larger, and at -O2 single units of it
+# compiled for over ten minutes, so the coverage images compile their run-time code at -O1 and
+# their construction code without optimization
+TB_COV_VERILATOR := $(subst -CFLAGS -O2,-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0,$(TB_VERILATOR))
+
+$(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb: $(TB_SOURCES) $(TB_DESIGN) tb/coverage.vlt
 	@echo "verilator $@"
 	@mkdir -p $(@D)
-	@$(TB_VERILATOR) --coverage-line -GVARIANT=$(TB_VARIANT_$(subst cov-,,$(notdir $(@D)))) --Mdir $(@D)/obj \
-	  -o ../Vle_tb -Irtl $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; false)
+	@$(TB_COV_VERILATOR) --coverage-line --coverage-toggle -GVARIANT=$(TB_VARIANT_$(subst cov-,,$(notdir $(@D)))) \
+	  --Mdir $(@D)/obj -o ../Vle_tb -Irtl tb/coverage.vlt $(TB_DESIGN) $(TB_SOURCES) > $(@D)/build.log 2>&1 \
+	  || (tail -30 $(@D)/build.log; false)
 
 $(TB_BUILD)/stub-l2/Vle_tb $(TB_BUILD)/stub-flow/Vle_tb: $(TB_SOURCES) $(TB_STUB)
 	@echo "verilator $@"
@@ -183,7 +189,6 @@ sim-ci: $(patsubst %,$(TB_BUILD)/ci/%.pass,$(call TB_CASE_NAMES,tests/cases/ci.l
   $(patsubst %,$(TB_BUILD)/netlist/%.pass,$(call TB_CASE_NAMES,tests/cases/netlist.list)) tb-selftest
 	python3 tb/covers.py $(TB_COVER_LISTS) --sum ci netlist --root $(TB_BUILD)
 
-
 sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cases/release.list))
 
 # reset and retrain scenarios: the CI set of tests/cases/resets.list, each checked with the rule for
@@ -206,18 +211,88 @@ $(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES) tests/case
 sim-resets: $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
 	python3 tb/covers.py $(TB_COVER_LISTS) --sum resets --root $(TB_BUILD)
 
-# line coverage of rtl/ over the CI scenarios, both images merged
-sim-coverage: $(TB_BUILD)/ci/.generated $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb
-	@rm -rf $(TB_BUILD)/coverage; mkdir -p $(TB_BUILD)/coverage/runs
-	@set -e; for name in $(call TB_CASE_NAMES,tests/cases/ci.list); do \
-	  image=cov-$$(awk '$$1 == "variant" {print $$2}' $(TB_BUILD)/ci/$$name/params.txt); \
-	  log=$(TB_BUILD)/log/coverage-$$name; mkdir -p $$log; \
-	  $(TB_BUILD)/$$image/Vle_tb +scenario=$(TB_BUILD)/ci/$$name +table=$(TB_BUILD)/ci/$$name +log=$$log \
-	    +verilator+coverage+file+$(TB_BUILD)/coverage/runs/$$name.dat > $$log/sim.log 2>&1 \
-	    || { grep -m4 error: $$log/sim.log; exit 1; }; \
+# line and toggle coverage of rtl/ per image, over the CI, empty-table and reset scenarios and the
+# unit testbenches of the update engine, the register port and the clocking; every line that
+# nothing reaches must be listed with its reason in tests/cases/coverage.waived
+TB_COVERAGE := $(TB_BUILD)/coverage
+TB_COV_IMAGES := $(TB_BUILD)/cov-l2/Vle_tb $(TB_BUILD)/cov-flow/Vle_tb
+TB_COV_RUNS = $(foreach set,ci netlist resets,$(patsubst %,$(TB_COVERAGE)/$(set)/%.dat,$(call TB_CASE_NAMES,tests/cases/$(set).list)))
+TB_COV_UNITS := $(foreach i,$(TB_IMAGES_NAMES),$(TB_COVERAGE)/unit/update-$(i).dat $(TB_COVERAGE)/unit/regs-$(i).dat) \
+  $(TB_COVERAGE)/unit/clocks.dat
+
+define TB_COVERAGE_RUN
+@case=$(TB_BUILD)/$(notdir $(@D))/$*; log=$(TB_BUILD)/log/coverage-$(notdir $(@D))-$*; rm -rf $$log; mkdir -p $$log $(@D); \
+image=cov-$$(awk '$$1 == "variant" {print $$2}' $$case/params.txt); \
+echo "coverage of $(notdir $(@D))/$* on $$image"; \
+$(TB_BUILD)/$$image/Vle_tb +scenario=$$case +table=$$case +log=$$log +verilator+coverage+file+$@.tmp \
+  > $$log/sim.log 2>&1 || { grep -E -m4 'error|summary' $$log/sim.log; exit 1; }
+@mv $@.tmp $@
+endef
+
+$(TB_COVERAGE)/ci/%.dat: $(TB_BUILD)/ci/.generated $(TB_COV_IMAGES)
+	$(TB_COVERAGE_RUN)
+
+$(TB_COVERAGE)/netlist/%.dat: $(TB_BUILD)/netlist/.generated $(TB_COV_IMAGES)
+	$(TB_COVERAGE_RUN)
+
+$(TB_COVERAGE)/resets/%.dat: $(TB_BUILD)/resets/.generated $(TB_COV_IMAGES)
+	$(TB_COVERAGE_RUN)
+
+TB_UNIT_UPDATE := rtl/le_pkg.sv rtl/core/le_hash_pkg.sv rtl/core/le_ecc_pkg.sv rtl/core/le_core_pkg.sv rtl/core/le_update.sv
+TB_UNIT_REGS := rtl/le_pkg.sv rtl/common/le_sync.sv rtl/shell/le_spi_target.sv rtl/shell/le_regs_agent.sv \
+  rtl/shell/le_regs_request.sv rtl/shell/le_sram_counters.sv rtl/shell/le_regs.sv
+TB_UNIT_VERILATOR := verilator --binary --timing -j $(TB_JOBS) -Wno-fatal --coverage-line --coverage-toggle -Itb/unit/mgmt
+
+$(TB_COVERAGE)/unit/update-%.dat: $(TB_UNIT_UPDATE) tb/unit/mgmt/tb_update.sv tb/unit/mgmt/update_cases.py
+	@mkdir -p $(@D)
+	python3 tb/unit/mgmt/update_cases.py $* $(@D)/update-$*.cases
+	$(TB_UNIT_VERILATOR) -GVARIANT=$(TB_VARIANT_$*) --top-module tb_update -Mdir $(@D)/update-$* -o tb_update \
+	  $(TB_UNIT_UPDATE) tb/unit/mgmt/tb_update.sv > $(@D)/update-$*.build.log 2>&1 || { tail -20 $(@D)/update-$*.build.log; false; }
+	$(@D)/update-$*/tb_update +cases=$(@D)/update-$*.cases +verilator+coverage+file+$@.tmp > $(@D)/update-$*.log 2>&1 \
+	  || { tail -20 $(@D)/update-$*.log; false; }
+	@grep -E '^[a-z_]+: [1-9][0-9]* passed, 0 failed$$' $(@D)/update-$*.log
+	@mv $@.tmp $@
+
+$(TB_COVERAGE)/unit/regs-%.dat: $(TB_UNIT_REGS) tb/unit/mgmt/tb_regs.sv
+	@mkdir -p $(@D)
+	$(TB_UNIT_VERILATOR) --top-module tb_regs -Mdir $(@D)/regs-$* -o tb_regs $(TB_UNIT_REGS) tb/unit/mgmt/tb_regs.sv \
+	  > $(@D)/regs-$*.build.log 2>&1 || { tail -20 $(@D)/regs-$*.build.log; false; }
+	$(@D)/regs-$*/tb_regs +flow=$(TB_VARIANT_$*) +verilator+coverage+file+$@.tmp > $(@D)/regs-$*.log 2>&1 \
+	  || { tail -20 $(@D)/regs-$*.log; false; }
+	@grep -E '^[a-z_]+: [1-9][0-9]* passed, 0 failed$$' $(@D)/regs-$*.log
+	@mv $@.tmp $@
+
+# the board reset pin pulled low while the clocks run, which no scenario does
+TB_UNIT_CLOCKS := rtl/common/le_reset_sync.sv rtl/shell/le_clocks.sv sim/EHXPLLL.sv sim/FD1S3BX.sv
+
+$(TB_COVERAGE)/unit/clocks.dat: $(TB_UNIT_CLOCKS) tb/unit/clocks/tb_clocks.sv
+	@mkdir -p $(@D)
+	$(TB_UNIT_VERILATOR) --timescale 1ps/1ps --top-module tb_clocks -Mdir $(@D)/clocks -o tb_clocks $(TB_UNIT_CLOCKS) \
+	  tb/unit/clocks/tb_clocks.sv > $(@D)/clocks.build.log 2>&1 || { tail -20 $(@D)/clocks.build.log; false; }
+	$(@D)/clocks/tb_clocks +verilator+coverage+file+$@.tmp > $(@D)/clocks.log 2>&1 || { tail -20 $(@D)/clocks.log; false; }
+	@grep -E '^[a-z_]+: [1-9][0-9]* passed, 0 failed$$' $(@D)/clocks.log
+	@mv $@.tmp $@
+
+# the scenario runs of each image merged; the unit testbenches add their lines but not their
+# toggle points, whose instances lie outside the image
+TB_COV_UNIT_ARGS := $(foreach i,$(TB_IMAGES_NAMES),--unit $(i) $(TB_COVERAGE)/unit/update-$(i).dat \
+  --unit $(i) $(TB_COVERAGE)/unit/regs-$(i).dat --unit $(i) $(TB_COVERAGE)/unit/clocks.dat)
+
+$(TB_COVERAGE)/summary.txt: $(TB_COV_RUNS) $(TB_COV_UNITS) tb/coverage.py tests/cases/coverage.waived
+	@set -e; for image in $(TB_IMAGES_NAMES); do \
+	  runs=$$(for file in $(TB_COV_RUNS); do \
+	    group=$$(basename $$(dirname $$file)); name=$$(basename $$file .dat); \
+	    if grep -q "^variant $$image$$" $(TB_BUILD)/$$group/$$name/params.txt; then echo $$file; fi; done); \
+	  verilator_coverage --write $(TB_COVERAGE)/$$image.dat $$runs; \
 	done
-	verilator_coverage --write $(TB_BUILD)/coverage/merged.dat $(TB_BUILD)/coverage/runs/*.dat
-	python3 tb/coverage.py $(TB_BUILD)/coverage/merged.dat rtl/ | tee $(TB_BUILD)/coverage/summary.txt
+	python3 tb/coverage.py --image l2 $(TB_COVERAGE)/l2.dat --image flow $(TB_COVERAGE)/flow.dat \
+	  --uncovered > $(TB_COVERAGE)/scenarios.txt
+	python3 tb/coverage.py --image l2 $(TB_COVERAGE)/l2.dat --image flow $(TB_COVERAGE)/flow.dat $(TB_COV_UNIT_ARGS) \
+	  --threshold 90 --waived tests/cases/coverage.waived --uncovered > $@.tmp || { cat $@.tmp; false; }
+	@mv $@.tmp $@
+
+sim-coverage: $(TB_COVERAGE)/summary.txt
+	@cat $<
 
 coverage-selftest:
 	python3 tb/coverage.py --self-test

@@ -31,7 +31,8 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
 | `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`, each checked by `model/check.py` (part of `make test`); a scenario listed with its reason in `tests/cases/resets.known` must fail, and the target fails if it passes |
-| `make sim-coverage` | line coverage of `rtl/` over the CI scenarios, both images merged, by `tb/coverage.py` |
+| `make sim-coverage` | line and toggle coverage of `rtl/` per image and file, over the CI, empty-table and reset scenarios and three unit testbenches, by `tb/coverage.py` (outside `make test`, see Coverage) |
+| `make coverage-selftest` | `tb/coverage.py` on planted inputs, each of which must fail |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the image's empty-table scenario of `tests/cases/netlist.list` on its synthesized netlist, checked by `model/check.py`, outside CI; `TB_ARGS` is passed to the run |
 
 A run takes these plusargs.
@@ -49,7 +50,7 @@ A run takes these plusargs.
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
-A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.ered with an error) and `error_reuse` (a tag answered so, then reused by a request answered normally).
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
@@ -79,6 +80,10 @@ A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups 
 The picker grants at most two fetches a cycle, so grants to four distinct banks in one cycle cannot occur. The testbench fails a run that fetches in more than two banks in one cycle, and `four_lookups` counts the widest cycle that can occur. At the end a run also prints the deepest head store it saw and the cycles in which the receive FIFO held a word that a stall kept unread.
 
 `tb/covers.py` checks that every cover is named by some scenario of each image in `tests/cases/ci.list`, `netlist.list` or `resets.list`, and adds up and prints the counts of a set's runs. `make sim-ci` and `make sim-resets` end with it.
+
+## Coverage
+
+`make sim-coverage` builds both images with Verilator's line and toggle coverage (`cov-l2`, `cov-flow`, with `tb/coverage.vlt` leaving the testbench and `sim/` out), runs every scenario of `tests/cases/ci.list`, `netlist.list` and `resets.list` on its image, and runs with coverage the unit testbenches of `tb/unit/mgmt` for the update engine (per image) and the register port (`+flow` per image), and `tb/unit/clocks/tb_clocks.sv`, which pulls the board reset pin low three times while the clocks run and checks that every domain reset asserts and releases. The scenario runs of each image are merged, and `tb/coverage.py` lists every file of `rtl/` with its lines and toggle points reached, and the totals of `rtl/core`, `rtl/shell`, `rtl/common` and the top. A line counts once however many points it carries, and the unit testbenches add their lines but not their toggle points, whose instances lie outside the image. A toggle point is one bit of one signal of one instance in one direction. The target fails if either image, or both together, reach less than 90 % of the lines, if a line that no run of either image reaches is missing from `tests/cases/coverage.waived`, or if a listed line is reached. Each entry of that file is a file, a line or range and the reason no run is seen to reach it, which is either that the line cannot run after elaboration or in any state, or that it is a branch of a function ending in a return, which Verilator 5.046 does not count although the branch runs. The figures of the scenarios alone are written beside the summary (`scenarios.txt`). `make coverage-selftest` runs `tb/coverage.py` on planted inputs: a line left unlisted, a stale entry, a figure below the threshold, an unreadable list, a file with no points and a broken record must each fail.
 
 ## Host link end
 
