@@ -1007,3 +1007,5 @@ The top-level testbench (``tb/``) drives the pins of ``le_top``. It contains a m
 A scenario's full table is as many distinct random keys as the image has slots, offered in order. A bucket receives a binomial number of them with mean 4 (L2) or 2 (flow), so the expected number loaded is 8,192 times the mean of the smaller of that number and the ways. This is 26,367 keys (80.5 %) for L2 and 11,950 keys (72.9 %) for flow. The remainder are rejected inserts.
 
 The protocol models and what they leave out are described in the protocol models document. Each of their counterexamples is a testbench case listed in the design review.
+
+The testbench counts the conditions that this document names: lookups of one bucket sharing a fetch, fetches in two banks in one cycle and two paired fetches in one, a window in which every queue shows a head, a full queue and the lanes it stops, the host at its outstanding limit, a refused insert, a delete of an absent key, each reply status, a write behind a read and a read behind a write on each SRAM, corrected and uncorrectable result words, lookups fetched just before and after a write of their bucket, and register reads during traffic. Grants to four distinct banks in one cycle cannot occur, because the picker grants two fetches at most, and the testbench fails a run that fetches in more. Each condition is named by a CI or reset scenario of both images, whose run fails if it stays at zero. Those scenarios and the unit testbenches of the update engine, the register port and the clocking reach 98.0 % of the RTL's lines in the L2 image and 98.1 % in the flow image, and the lines that no run reaches are listed with their reasons in ``tests/cases/coverage.waived`` (run ``coverage``).
