@@ -33,7 +33,7 @@ FAULTS = re.compile(r"^(\d+) faults$")
 CDC_HEAD = re.compile(r"^crossing\s+method\s+from\s+to\s+ends\s")
 SHELL_PAIR = re.compile(r"^compare_shell (\S+) (\S+)$")
 SHELL_LINE = re.compile(r"^shell cells: (\d+) and (\d+), (\d+) placed differently, (\d+) pads, "
-                        r"(\d+) pin tiles compared$")
+                        r"(\d+) pin tiles and (\d+) clock tiles compared$")
 YOSYS = re.compile(r"^\s*(Yosys \d\S*.*?)\s*$", re.M)
 
 
@@ -164,13 +164,13 @@ def shell_figures(path, routes, misses):
             if current not in expected:
                 misses.append(f"{path}: unexpected pair {current[0]} and {current[1]}")
         elif figures and current:
-            first, second, differ, pads, tiles = (int(group) for group in figures.groups())
+            first, second, differ, pads, tiles, clocks = (int(group) for group in figures.groups())
             if differ or first != second:
                 misses.append(f"{path}: shells of {current[0]} and {current[1]} differ: {line}")
-            if tiles == 0:
-                misses.append(f"{path}: no pin tiles compared for {current[0]} and {current[1]}")
+            if tiles == 0 or clocks == 0:
+                misses.append(f"{path}: no pin or clock tiles compared for {current[0]} and {current[1]}")
             pairs.append({"routes": list(current), "shell_cells": first, "differ": differ, "pads": pads,
-                          "pin_tiles": tiles})
+                          "pin_tiles": tiles, "clock_tiles": clocks})
             expected.discard(current)
             current = None
         else:
@@ -305,7 +305,8 @@ def text_form(manifest):
         lines.append("")
     for pair in manifest["shell"]:
         lines.append(f"shell {pair['routes'][0]} against {pair['routes'][1]}: {pair['shell_cells']} cells, "
-                     f"{pair['pads']} pads, {pair['pin_tiles']} pin tiles, {pair['differ']} differ")
+                     f"{pair['pads']} pads, {pair['pin_tiles']} pin tiles, {pair['clock_tiles']} clock tiles, "
+                     f"{pair['differ']} differ")
     lines.append("")
     for tool, version in manifest["tools"].items():
         if isinstance(version, dict):
@@ -358,7 +359,7 @@ receive queue write pointer            gray       rx_clk          core_clk     8
 0 faults
 """
 SHELL = """compare_shell pnr/l2-s1 locked/flow-s4
-shell cells: 22247 and 22247, 0 placed differently, 165 pads, 192 pin tiles compared
+shell cells: 22247 and 22247, 0 placed differently, 165 pads, 258 pin tiles and 11 clock tiles compared
 """
 CLEAN = {"commit": "0" * 40, "dirty": []}
 TOOLS = {"python": "3", "nextpnr-ecp5": "nextpnr", "ecppack": "ecppack", "trellis_database": {
@@ -413,6 +414,10 @@ def self_test():
         ("shell difference listed", {"release/shell.txt": SHELL + "pin tile R20C0:PICL0 differs\n"}, None,
          "pin tile R20C0:PICL0 differs"),
         ("shell not compared", {"release/shell.txt": ""}, None, "no comparison of pnr/l2-s1 and locked/flow-s4"),
+        ("no clock tiles compared", {"release/shell.txt": SHELL.replace("11 clock", "0 clock")}, None,
+         "no pin or clock tiles compared"),
+        ("shell line without clock tiles", {"release/shell.txt": SHELL.replace(" and 11 clock tiles", "")}, None,
+         "258 pin tiles compared"),
         ("bitstream missing", {"release/flow.bit": None}, None, "flow.bit: cannot be read"),
         ("bitstream without preamble", {"release/flow.bit": b"LSCC" + bytes(64)}, None, "no ECP5 preamble"),
         ("no yosys version", {"synth/flow.log": "-- Running command\n"}, None, "no yosys version"),
