@@ -1,7 +1,7 @@
 Board and host hand-off
 =======================
 
-The lookup engine is one LFE5U-85F-7BG554C in CABGA554 with two mirrored 36-bit synchronous SRAMs beside it. The network processor sends lookup requests over the 24-lane request link and receives replies over the 12-lane reply link, and its host software loads and edits the table through the SPI register port. The L2 and flow images have the same pins, pin settings and register map (run ``pnr-r16`` compared the pins and pin settings of all eight routes), so one board carries either image, and the host tells them apart by the ID register. The interface document holds the formats and rules in full, and the specification holds their derivation.
+The lookup engine is one LFE5U-85F-7BG554C in CABGA554 with two mirrored 36-bit synchronous SRAMs beside it. The network processor sends lookup requests over the 24-lane request link and receives replies over the 12-lane reply link, and its host software loads and edits the table through the SPI register port. The L2 and flow images have the same pins, pin settings and register map (run ``pnr-r17`` compared the pins, pin settings and clock settings of all eight routes), so one board carries either image, and the host tells them apart by the ID register. The interface document holds the formats and rules in full, and the specification holds their derivation.
 
 Pins and banks
 --------------
@@ -131,34 +131,44 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of a release will be filled in from its manifest under the field names below, together with the run record that holds the manifest. The chain was tried on the routes of run ``pnr-r16`` (run ``release-chain``), which is not a release. Each ``images.*`` field is read once for ``l2`` and once for ``flow``. Clock fields are given for ``core_clk``, ``tx_clk``, ``rx_clk``, ``sram_clk``, ``capture_clk``, ``mgmt_clk`` and ``spi_sclk``, and utilization fields for ``logic_cells``, ``flops``, ``lut_ram``, ``ebr`` and ``io``.
+The figures of release 1.0 come from its manifest, written by ``make release`` for the routes of run ``pnr-r17``. The manifest's commit is c2820ab, whose RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
 
-+----------------------------------------------------+-----------+-----------+
-| Manifest field                                     | L2        | Flow      |
-+====================================================+===========+===========+
-| ``commit``                                         |                       |
-+----------------------------------------------------+-----------+-----------+
-| ``images.*.seed``                                  |           |           |
-+----------------------------------------------------+-----------+-----------+
-| ``images.*.bitstream.sha256``                      |           |           |
-+----------------------------------------------------+-----------+-----------+
-| ``images.*.clocks.*.routed_mhz`` against           |           |           |
-| ``images.*.clocks.*.target_mhz``                   |           |           |
-+----------------------------------------------------+-----------+-----------+
-| ``images.*.hold.worst_slack_ns``                   |           |           |
-+----------------------------------------------------+-----------+-----------+
-| ``images.*.utilization.*.used`` and ``.percent``   |           |           |
-+----------------------------------------------------+-----------+-----------+
-| ``tools.yosys``, ``tools.nextpnr-ecp5``,           |                       |
-| ``tools.ecppack``,                                 |                       |
-| ``tools.trellis_database.ecp5_sha256``             |                       |
-+----------------------------------------------------+-----------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Manifest field
+     - L2
+     - Flow
+   * - ``images.*.seed``
+     - 1, the shell's reference
+     - 4, shell locked
+   * - ``images.*.bitstream.sha256``
+     - ``9dea646ebf8247c02f2f274aede2d490178b75575400ddb900a092dd38d59695``
+     - ``72ad464c9e1d1d63ef46738a66a5a8464b525b2e84ba966892e3faeca7ffacd9``
+   * - core_clk, routed against 75 MHz
+     - 93.55 MHz
+     - 81.19 MHz
+   * - tx_clk, rx_clk, sram_clk and capture_clk, routed against 120 MHz
+     - 155.62, 149.75, 160.69 and 217.01 MHz
+     - 156.54, 145.50, 159.01 and 217.01 MHz
+   * - mgmt_clk and the SPI clock, routed against 50 MHz
+     - 125.19 and 196.16 MHz
+     - 130.99 and 203.05 MHz
+   * - ``images.*.hold.worst_slack_ns``
+     - 0.092
+     - 0.092
+   * - ``images.*.utilization``: logic cells, flops, LUT RAM, EBR, I/O
+     - 58,304 (69.7 %), 38,751, 1,396, 142, 165
+     - 63,508 (75.9 %), 45,128, 1,748, 142, 165
+
+The tools are yosys 0.69+post, nextpnr-ecp5 0.11.1 and ecppack 1.4-12-ge821bcb, with a Trellis database that carries no version, recorded by its digest.
 
 Known issues for the board and host
 -----------------------------------
 
 - Every timing figure comes from nextpnr's timing model and from the hold check's own figures, of which the DIB hold figure is substituted and the 0.3 ns margin for clock skew is assumed (run ``hold-figures``). No image has run on a board.
-- rx_clk, which the forwarded request clock drives, keeps 1.2 % margin on the L2 reference route and 3.4 to 4.0 % on the locked routes (run ``pnr-r16``), so the request clock must not be raised above 240 MHz.
-- Two double faults on one request, a lost repair and a request frame lost together with the reply frame of its requests, exceed the 2 us latency bound at the full L2 rate, and one lost reply frame is bounded by about 1,860 ns (runs ``link-repair``, ``review-repair-rework``).
+- The register port's pin paths are routed afresh in each image, so its routed figures differ between the images by up to 0.60 ns. The budget takes the worse image, and MISO's setup at the host keeps 0.74 ns on the assumed board and host figures (run ``pnr-r17``).
+- A request frame lost together with the reply frame of its requests exceeds the 2 us latency bound at the full L2 rate (2,143 ns), and a lost repair, which now reaches 1,710 ns in the scenarios because each repair frame is sent twice, has a derived bound of about 2,045 ns. One lost reply frame is bounded by about 1,860 ns (runs ``link-double-fault``, ``review-repair-rework``).
 - Two hot keys in different buckets of one bank at 75 M/s reach 2,016 ns (run ``sim-full-r10``), which is why the per-bank limit is 72 M/s.
 - The per-entry hit bit and the aging sweep are not built, so the host must remove stale entries itself with DELETE.

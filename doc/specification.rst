@@ -205,34 +205,34 @@ Register port
 
 The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 8.05 ns.
 
-The budget takes the worse of the L2 and flow routes of run ``pnr-r16``, as printed by ``make io-budget`` (run ``io-budget``).
+The budget takes the worse of the release routes, the L2 reference and flow seed 4 of run ``pnr-r17``, as printed by ``make io-budget``. The same figures from the routes of run ``pnr-r16`` are in run ``io-budget``.
 
 +-------------------------------------------+---------------+-------------+----------+
 | Quantity                                  | Result        | Required    | Margin   |
 +===========================================+===============+=============+==========+
-| MOSI setup at the shift flops             | 1.93 ns       | 0 (D)       | 1.93 ns  |
+| MOSI setup at the shift flops             | 2.59 ns       | 0 (D)       | 2.59 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MOSI hold at the shift flops              | 13.09 ns      | 0.268 ns    | 12.82 ns |
+| MOSI hold at the shift flops              | 12.78 ns      | 0.268 ns    | 12.51 ns |
 |                                           |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# falling to the first rising SCLK      | 1.04 ns       | 0.356 ns    | 0.69 ns  |
+| CS# falling to the first rising SCLK      | 2.00 ns       | 0.356 ns    | 1.65 ns  |
 | edge, recovery of the bit counter         |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# rising after the last rising SCLK     | 13.38 ns      | 0 (D)       | 13.38 ns |
+| CS# rising after the last rising SCLK     | 12.95 ns      | 0 (D)       | 12.95 ns |
 | edge                                      |               |             |          |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO setup at the host                    | 3.45 ns       | 1.5 ns (A)  | 1.95 ns  |
+| MISO setup at the host                    | 2.24 ns       | 1.5 ns (A)  | 0.74 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO hold at the host                     | 11.72 ns      | 0.5 ns (A)  | 11.22 ns |
+| MISO hold at the host                     | 11.77 ns      | 0.5 ns (A)  | 11.27 ns |
 +-------------------------------------------+---------------+-------------+----------+
 
-The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.14 to 7.02 ns from the MOSI pin to the data inputs of its flops, 5.43 to 7.91 ns from the CS# pin to their resets, and 7.01 to 8.71 ns from the SPI clock at a flop to the MISO pin's buffer (run ``io-budget``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.72 to 16.55 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 3.45 ns.
+The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 4.83 to 6.36 ns from the MOSI pin to the data inputs of its flops, 5.00 to 6.95 ns from the CS# pin to their resets, and 7.06 to 9.93 ns from the SPI clock at a flop to the MISO pin's buffer, the last through the ready logic (run ``pnr-r17``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.77 to 17.76 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 2.24 ns.
 
 nextpnr gives every load of a global clock a delay of zero, so the insertion delay of the SPI clock is not in the route. The Trellis database has no figure for it, and none was found in the vendor's searchable documents (run ``hold-figures``), so it is assumed.
 
-The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. ``first_bit`` reaches the MISO LUT within 1.32 ns of that edge and the ready logic no earlier than 2.16 ns, so the change is masked and the MISO figures above leave it out. ``flow/io_budget.py`` checks this order on every route, and without it the MISO launch would reach 10.33 ns.
+The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. On the routes of run ``pnr-r16`` ``first_bit`` reached the MISO LUT before the ready logic did, so the change was masked. On flow seed 4 of run ``pnr-r17`` it is not, and ``flow/io_budget.py``, which checks this order on every route, then takes the path through the ready logic, 9.93 ns, as the MISO launch, which the table above includes.
 
-The routed figures of the SPI pins differ between the two routes by up to 0.65 ns, because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on this pair of routes (run ``io-budget``).
+The routed figures of the SPI pins differ between the two release routes by up to 0.60 ns, and between those of run ``pnr-r16`` by up to 0.65 ns, because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on both pairs of routes (runs ``io-budget``, ``pnr-r17``).
 
 LVDS link
 ~~~~~~~~~
@@ -699,7 +699,7 @@ It prints the worst slack of every clock pair, its edge gap and the number of pa
 
 On L2 seeds 1 and 2 and flow seed 1 (RTL of commit 9cc6db7), every pair of related clocks passes except where a register drives the DIB inputs of a 36-bit block RAM beside it. Those 33 to 41 paths per route, in the banks and once in the receive FIFO, miss by 0.073 ns. They rely on the substituted 0.228 ns hold and on the full margin, and their slack before the margin is 0.227 ns. Every other path has at least 0.392 ns before the margin (run ``hold``). A later flow route (seed 2) also failed on mgmt_clk by 0.006 ns, from a write address flop of the register store into its LUT RAM, whose WAD inputs hold for up to 0.320 ns (run ``hold-figures``).
 
-The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. The pass cannot move a flop fed through DI from the LUT beside it, and lists it instead. On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The images use the pre-route pass alone (``HOLD_MOVE=1``, the default of ``make pnr``), and with it every route of run ``pnr-r13`` passed the hold check, the worst slack of every clock being 0.092 ns. The same pass moves every flop that writes a LUT RAM with no logic between out of the tiles of the RAMs it writes, because within one tile the route to the write address takes 0.17 ns, and such a path from the register store's write address missed hold by 0.006 ns on L2 seed 1 of run ``pnr-r15``. With both moves every route of run ``pnr-r16`` passes, mgmt_clk with 0.094 ns.
+The failing flops sit in the row next to an EBR row, from which a single span-1 wire reaches the DIB pin in 77 ps. From two rows away the shortest route seen was 376 ps, and from three rows 560 ps. ``flow/hold_floorplan.py`` therefore gives a pre-place hook a rule that holds every flop driving a DIB pin directly to rows three or more from every EBR row, with a RAM not yet placed held to the EBR row beside them, and a pre-route pass that moves any such flop the placer still left next to an EBR row. A flop fed through DI from the LUT beside it moves together with that LUT, to the nearest slice where both sites are free, when the LUT is a logic LUT with no other load, and any other such flop is listed. Before that rule the pass left such flops in place, and a receive queue entry flop behind its shell buffer LUT missed hold by 0.073 ns on a trial reference (run ``rx-margin``). On an eight-RAM study design the rule raised the worst DIB slack from -0.073 ns to 0.393 ns at no cell cost (run ``hold-figures``). The images use the pre-route pass alone (``HOLD_MOVE=1``, the default of ``make pnr``), and with it every route of run ``pnr-r13`` passed the hold check, the worst slack of every clock being 0.092 ns. The same pass moves every flop that writes a LUT RAM with no logic between out of the tiles of the RAMs it writes, because within one tile the route to the write address takes 0.17 ns, and such a path from the register store's write address missed hold by 0.006 ns on L2 seed 1 of run ``pnr-r15``. With both moves every route of run ``pnr-r16`` passes, mgmt_clk with 0.094 ns.
 
 Link
 ----

@@ -24,11 +24,11 @@ module le_tb_spi_host
   localparam logic [6:0] COUNTERS   = 7'h20;
   localparam int RETRIES = 1000;
 
-  // MISO at the host's pins in the register port budget (run pnr-r16): a bit changes between
+  // MISO at the host's pins in the register port budget (run pnr-r17): a bit changes between
   // MISO_FIRST_PS and MISO_LAST_PS after the rising edge that launches it, and the host needs
   // it steady for its setup before and its hold after the sampling point
-  localparam real MISO_FIRST_PS = 11715.0;
-  localparam real MISO_LAST_PS  = 16552.0;
+  localparam real MISO_FIRST_PS = 11766.0;
+  localparam real MISO_LAST_PS  = 17763.0;
   localparam real HOST_SETUP_PS = 1500.0;
   localparam real HOST_HOLD_PS  = 500.0;
 
