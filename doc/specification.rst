@@ -1053,39 +1053,48 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below are the out-of-context syntheses of each unit (runs ``ooc-bank``, ``ooc-mgmt``, ``ooc-dispatch``) and, for the whole image, the packing of run ``pnr-r3``; the bank row predates the read token's beat output, which adds about 180 LUT4 per bank (run ``synth-r3``). The queue and picker rows are from run 15 of ``ooc-dispatch``, which the whole-image figures predate. The queue row counts the entry stores and the head stores, and the head stores, the picker and the age matrix together form the grant block. The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``pnr-r17`` (L2 seed 1 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
 +================================+================+====================+====================+
-| bank storage and match, 16     | 16,000 LUTs,   | 9,024 LUTs,        | 8,032 LUTs,        |
+| bank storage and match, 16     | 16,000 LUTs,   | 16,976 cells,      | 17,997 cells,      |
 |                                | 128 EBRs       | 128 EBRs           | 128 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
-| 16 bank queues, LUT4           | 7,200 LUTs     | 15,229             | 19,441             |
-| equivalents                    |                |                    |                    |
+| 16 bank queues: entry stores   | 7,200 LUTs     | 14,433 cells       | 18,003 cells       |
+| and head stores                |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| dispatch picker, LUT4          | 9,000 LUTs     | 6,288              | 6,290              |
-| equivalents                    |                |                    |                    |
+| dispatch picker and age        | 9,000 LUTs     | 7,011 cells        | 7,013 cells        |
+| matrix                         |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| unpack and two hash lanes      | 1,800 LUTs     | 804                | 1,056              |
+| dispatch input stage and       | none           | 714 cells          | 1,080 cells        |
+| admission                      |                |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| result routing and merge       | 3,000 LUTs,    | 2,022, no EBR      | 2,022, no EBR      |
+| unpack and two hash lanes      | 1,800 LUTs     | 1,200 cells        | 1,316 cells        |
++--------------------------------+----------------+--------------------+--------------------+
+| result routing and merge       | 3,000 LUTs,    | 2,551 cells, no    | 2,506 cells, no    |
+|                                | 4 EBRs         | EBR                | EBR                |
++--------------------------------+----------------+--------------------+--------------------+
+| table update engine            | 2,000 LUTs,    | 715 cells, no EBR  | 681 cells, no EBR  |
 |                                | 4 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| table update engine            | 2,000 LUTs,    | 1,371, no EBR      | 1,708, no EBR      |
-|                                | 4 EBRs         |                    |                    |
+| register port and counters     | 1,500 LUTs,    | 1,042 cells, no    | 1,042 cells, no    |
+|                                | 2 EBRs         | EBR                | EBR                |
 +--------------------------------+----------------+--------------------+--------------------+
-| register port and counters     | 1,500 LUTs,    | 1,034, no EBR      | 1,034, no EBR      |
-|                                | 2 EBRs         |                    |                    |
+| link: receive                  | 5,500 LUTs,    | 4,965 cells, 6     | 4,965 cells, 6     |
+|                                | 8 EBRs, both   | EBRs               | EBRs               |
++--------------------------------+ directions     +--------------------+--------------------+
+| link: transmit, with the       |                | 4,855 cells, 8     | 4,855 cells, 8     |
+| outstanding-tag map            |                | EBRs               | EBRs               |
 +--------------------------------+----------------+--------------------+--------------------+
-| outstanding-tag map and its    | none           | 1,084 LUTs, 526    | 1,084 LUTs, 526    |
-| tag lists                      |                | FFs, 180 LUT RAMs  | FFs, 180 LUT RAMs  |
+| SRAM ports, two                | 2,400 LUTs     | 2,044 cells        | 2,044 cells        |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image, placed logic      | 48,400 LUTs,   | 58,106 cells,      | 63,172 cells,      |
-| cells                          | 146 EBRs       | 142 EBRs           | 142 EBRs           |
+| whole image                    | 48,400 LUTs,   | 58,304 cells,      | 63,508 cells,      |
+|                                | 146 EBRs       | 38,751 flip-flops, | 45,128 flip-flops, |
+|                                |                | 142 EBRs           | 142 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The tag map's row is the growth of the transmit fabric out of context with the map (run ``pnr-r9``). The whole-image figures are those of the routes of run ``pnr-r16`` (RTL of commit d6e2fa6), which also use 38,639 (L2) and 45,016 (flow) flip-flops and 1,396 and 1,748 LUT RAM write ports. The cell figure counts nextpnr's logic cells, which include both halves of every carry cell and the logic half of every distributed RAM, so it is not directly comparable with the LUT4 counts of the unit rows. The flow image is about 5,100 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate (952 LUT4 equivalents per L2 queue, 1,215 per flow queue), which is why the flow image exceeds the plan's total. Both fit the device, whose 83,640 logic cells leave 31 % and 25 % free.
+The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 184, and nextpnr's own feed and constant cells 823. The images also use 1,396 (L2) and 1,748 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free.
 
 Floorplan
 ---------
