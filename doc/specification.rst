@@ -239,7 +239,7 @@ LVDS link
 
 The link is source-synchronous and its pins are not timed by nextpnr. Each receive lane reaches its IDDRX2F through its own DELAYF, and the forwarded clock reaches every IDDRX2F through the bridge, the ECLKSYNCB and each bank's edge clock buffer. Each transmit lane and the forwarded transmit clock leave from an ODDRX2F on edge clock 0 of bank 6 or 7.
 
-nextpnr's model gives the dedicated wires of these paths fixed figures and leaves out the rest. Every receive lane arrives at its IDDRX2F 0.15 ns after its pin and the clock 0.50 ns after its pin on every lane, so the routed skew is -0.35 ns between lane and clock and zero between lanes, on both routes. Every transmit lane and the transmit clock take 0.10 ns from the ECLKSYNCB and 0.10 ns from the ODDRX2F to the pin, so the routed skew at the pins is zero (run ``io-budget``). The model has no delay for the input delay line, the ECLKBRIDGECS, the ECLKSYNCB, the edge clock buffers and the edge clock tree within and between banks, nor for the I/O cells and the package between the pads and the balls.
+nextpnr's model gives the dedicated wires of these paths fixed figures and leaves out the rest. Every receive lane arrives at its IDDRX2F 0.15 ns after its pin and the clock 0.50 ns after its pin on every lane, so the routed skew is -0.35 ns between lane and clock and zero between lanes, on both routes. Every transmit lane and the transmit clock take 0.10 ns from the ECLKSYNCB and 0.10 ns from the ODDRX2F to the pin, so the routed skew at the pins is zero (run ``io-budget``). The release routes of run ``pnr-r17`` give the same figures on both images. The model has no delay for the input delay line, the ECLKBRIDGECS, the ECLKSYNCB, the edge clock buffers and the edge clock tree within and between banks, nor for the I/O cells and the package between the pads and the balls.
 
 These are bounded in two ways. On the receive side, calibration places each lane's sampling point from an edge that it finds on that lane, and word alignment then removes whole bits and words, so a static skew of any size within the alignment range costs no margin. What calibration cannot see is the transition zone of each lane (jitter, intersymbol interference, crosstalk and drift since the last calibration), and the budget gives the widest zone that the sampling point tolerates. On the transmit side, the vendor's high-speed I/O technical note gives 0.16 ns of data change each side of the clock at the pins for an aligned GDDRX2 transmit interface at its highest rate, which the budget takes as the skew that the model leaves out (A). The note refers to the family data sheet for the current figure, and the data sheet was not found.
 

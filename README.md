@@ -64,7 +64,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Release 1.0
 
-Release 1.0 is commit c2820ab's tree, built by `make release` (run `pnr-r17`). Its RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made, and later commits change the testbench, the documents and the release manifest's parser. The bitstreams' digests, every clock and the tool versions are in the hand-off document.
+Release 1.0 is commit c2820ab's tree, built by `make release` (run `pnr-r17`). Its RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made, and later commits change the testbench, the documents and the release manifest's parser. The frozen shell reference is the L2 route of seed 1 at commit beaaf0e, which `make` rebuilds byte for byte from a clean clone. The release seeds are L2 seed 1, the reference itself, with core_clk at 93.55 MHz (24.7 % above 75) and rx_clk at 149.75 MHz (24.8 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 81.19 MHz (8.3 %) and rx_clk at 145.50 MHz (21.2 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document.
 
 | Requirement | Shown by |
 |---|---|
