@@ -69,7 +69,7 @@ Release 1.0 is commit c2820ab's tree, built by `make release` (run `pnr-r17`). I
 | Requirement | Shown by |
 |---|---|
 | a bit-exact Python model of hashing, bucket fill, rejected inserts and results, against which the testbench compares | `model/le_model.py`, `model/check.py` on every scenario; the CI, empty-table, reset and release sets |
-| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `sim-full-r11`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,761 and 1,742 ns |
+| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `sim-full-r11`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,760 and 1,741 ns |
 | byte-identical shell placement and pins in both routed images | run `pnr-r17`: 22,589 shell cells, 165 pads, 258 pin tiles and 11 clock tiles equal in all 28 pairs of eight routes |
 | every clock met, hold too, on the committed seed and on three others | run `pnr-r17`: four seeds of each image, the shell locked to the L2 reference |
 | every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `pnr-r17`, 0 faults |
@@ -88,7 +88,7 @@ Met:
 - Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `pnr-r17`). core_clk reaches 84.92 to 93.55 MHz (L2) and 79.74 to 81.73 MHz (flow) against 75, rx_clk 144.30 to 153.99, tx_clk 151.49 to 156.67 and sram_clk 159.01 to 174.40 MHz against 120, and mgmt_clk 124.04 to 131.72 and the SPI clock 195.69 to 203.05 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route.
 - rx_clk, which had 1.2 to 4.0 % margin in run `pnr-r16`, has 20.2 to 28.3 %: the receive framer sets a discarded frame's `nak` a cycle after its verdict, and each lane runs its block search and checks a cycle behind its data, with no scenario's latency changed (run `rx-margin`).
 - The shell lock holds: all 22,589 shell cells, 165 pads, 258 pin tiles and 11 clock tiles are identical in all 28 pairs of the eight routes, with the comparison that now reads every pin and clock tile (runs `pnr-r17`, `review-lock`). The reference is rebuilt byte for byte from a second clean clone.
-- The release set (run `sim-full-r11`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,761 ns (L2) and 1,742 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,138 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
+- The release set (run `sim-full-r11`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,138 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
 - Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames in pairs, with the device's `nak`, as the two newest frames and as a lost repair, and the protocol models' cases: 45 of the 47 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the other two are the listed double fault (`make sim-resets`, in `make test`).
 - A lost repair reaches 1,710 ns instead of 2,210 ns, because each repair frame is sent a second time straight after it, and the link model follows the copy and catches 18 seeded bugs (run `link-double-fault`).
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
