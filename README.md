@@ -64,7 +64,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Release 1.0
 
-Release 1.0 is commit c2820ab's tree, built by `make release` (run `pnr-r17`). Its RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made, and later commits change the testbench, the documents and the release manifest's parser. The frozen shell reference is the L2 route of seed 1 at commit beaaf0e, which `make` rebuilds byte for byte from a clean clone. The release seeds are L2 seed 1, the reference itself, with core_clk at 93.55 MHz (24.7 % above 75) and rx_clk at 149.75 MHz (24.8 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 81.19 MHz (8.3 %) and rx_clk at 145.50 MHz (21.2 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document.
+Release 1.0 is commit c2820ab's tree, built by `make release` (run `pnr-r17`). Its RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made, and later commits change the testbench, the documents and the release manifest's parser. The frozen shell reference is the L2 route of seed 1 at commit beaaf0e. Two clean clones built both release routes, both bitstreams and the manifest byte for byte the same. The release seeds are L2 seed 1, the reference itself, with core_clk at 93.55 MHz (24.7 % above 75) and rx_clk at 149.75 MHz (24.8 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 81.19 MHz (8.3 %) and rx_clk at 145.50 MHz (21.2 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document.
 
 | Requirement | Shown by |
 |---|---|
@@ -87,7 +87,7 @@ Met:
 
 - Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `pnr-r17`). core_clk reaches 84.92 to 93.55 MHz (L2) and 79.74 to 81.73 MHz (flow) against 75, rx_clk 144.30 to 153.99, tx_clk 151.49 to 156.67 and sram_clk 159.01 to 174.40 MHz against 120, and mgmt_clk 124.04 to 131.72 and the SPI clock 195.69 to 203.05 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route.
 - rx_clk, which had 1.2 to 4.0 % margin in run `pnr-r16`, has 20.2 to 28.3 %: the receive framer sets a discarded frame's `nak` a cycle after its verdict, and each lane runs its block search and checks a cycle behind its data, with no scenario's latency changed (run `rx-margin`).
-- The shell lock holds: all 22,589 shell cells, 165 pads, 258 pin tiles and 11 clock tiles are identical in all 28 pairs of the eight routes, with the comparison that now reads every pin and clock tile (runs `pnr-r17`, `review-lock`). The reference is rebuilt byte for byte from a second clean clone.
+- The shell lock holds: all 22,589 shell cells, 165 pads, 258 pin tiles and 11 clock tiles are identical in all 28 pairs of the eight routes, with the comparison that now reads every pin and clock tile (runs `pnr-r17`, `review-lock`). Two clean clones built the same routes, bitstreams and manifest byte for byte.
 - The release set (run `sim-full-r11`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,138 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
 - Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames in pairs, with the device's `nak`, as the two newest frames and as a lost repair, and the protocol models' cases: 45 of the 47 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the other two are the listed double fault (`make sim-resets`, in `make test`).
 - A lost repair reaches 1,710 ns instead of 2,210 ns, because each repair frame is sent a second time straight after it, and the link model follows the copy and catches 18 seeded bugs (run `link-double-fault`).

@@ -61,10 +61,12 @@ The worst rx_clk path of the reference runs from `drained` through the accept de
 
 `make release` in the same clone, with the release seeds of the Makefile (L2 seed 1, the reference, and flow seed 4), wrote the manifest with every clock above, the worst hold slack and the bitstreams' digests (`build/release/manifest.txt`). It first stopped with two misses, because the manifest read the shell comparison's line in the form before the comparison counted clock tiles. The parser now reads the current line and fails when no clock tile is compared (commit c2820ab).
 
-A second clean clone of commit beaaf0e ran `make synth` and the reference route on its own. Its netlist, placement file and routed configuration are byte-identical to the first clone's:
+A second clean clone of commit beaaf0e ran `make synth`, the reference route and, once its placement was written, flow seed 4 with the shell locked to it, and then `make release`, which stopped at the manifest on the same parser miss. Checked out at commit c2820ab, its `make release` redid only the manifest and passed. The two clones' netlists, placement files and routed configurations of both routes are byte-identical, and so are their bitstreams and manifests:
 
 ```
 2692b461882bd05b6984fd33f1e8f989a5fcfd723d0308f765d6814f2ae98987  l2-s1.config (both clones)
+9dea646ebf8247c02f2f274aede2d490178b75575400ddb900a092dd38d59695  l2.bit (both clones)
+72ad464c9e1d1d63ef46738a66a5a8464b525b2e84ba966892e3faeca7ffacd9  flow.bit (both clones)
 ```
 
 ## Not run
