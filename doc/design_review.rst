@@ -211,6 +211,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The receive framer takes the sequence and epoch compares into one register ahead of the verdict and sets a discarded frame's ``nak`` a cycle after it, and each lane runs its block search and pattern checks a cycle behind its data on registered copies of the window and the block counter, because in run ``pnr-r16`` the verdict reached ``nak_pending`` across 30 rows of the link's region and the lanes' checks followed their gearbox registers from the pins. rx_clk rose from 121.40 to 145.92 MHz on a trial reference, and no scenario's latency changed. A floorplan that split the link's region in two did not legalise (run ``rx-margin``).
 - The pre-route hold pass moves a DIB flop fed through DI together with its LUT, when the LUT is a logic LUT with no other load, because a receive queue entry flop left beside an EBR row behind its shell buffer LUT missed hold by 0.073 ns (run ``rx-margin``).
 - The register port passes table command codes 6 to 15 to the core and copies all 16 core counter words, so that commands and counters added to the core later, such as those of an aging sweep, need no change to the locked shell (run ``regs-sram-race``).
+- The register port launches each MISO bit on the rising SCLK edge at which the host samples the bit before it, because the mode 0 launch on the falling edge left the pin round trip half a period, which it missed by 8.05 ns on the routes of run ``pnr-r16``. The testbench host samples at the earliest point of the budget's window and fails when MISO can change inside its setup and hold (runs ``io-budget``, ``pnr-r17``).
 
 Review of the later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
