@@ -114,7 +114,7 @@ Met:
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 151.49 to 156.67 MHz against 120 (run `pnr-r17`).
 - The netlist runs are two-state and without cell delays, on the synthesized netlist, with a table of at most 24 entries, outside `make test`, and were not run on the release RTL (run `sim-netlist`).
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, because CI already takes about 20 minutes on an idle machine. The tag map testbench's planted faults are judged on one seed.
-- The coverage figures come from the coverage branch on the shell RTL before the receive, register port, repair and SPI changes, and were not measured again on the release RTL (run `coverage`). The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
+- The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
 - The async FIFO's unit testbench has no synchronizer skew, and its reset exchange needs both clocks running, while tx_clk stops during a transmit reset; no way to reach that through the register port was found (run `review-tx`).
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
 - The top-level reset scenarios find the end of each reset through internal names, and an access is placed in the first cycle after the release only for the register port and the link domains. The SRAM ports' first access is logged 21 to 36 sram_clk cycles after the release, and the core's first request follows the retrain that a core reset starts (run `review-sram`).

@@ -146,6 +146,18 @@ The flow image's one-fetch rate is its full rate, so no queue grows while one SR
 
 An earlier attempt at the board reset edge pulled `rst_n` high for the first picosecond of every top-level run. With it, `flow-reset-sram-a` and `flow-reset-sram-b` failed their `window_error` cover (no request in flight across the 339 ns window answered with an error), and both passed again once the change was withdrawn. The list's own comment says a reset at a fixed time reaches that case only by chance, and these two runs show how little it takes, a shift of the start by 1 ps. The change was replaced by the clocking unit testbench.
 
+## On the release RTL
+
+`make -j3 sim-coverage` on a clone of commit bcad6c4, whose RTL is that of the release routes of run `pnr-r17`, with the receive, register port, repair and SPI changes, passed with the same line figures:
+
+```
+image l2    total (all files)   2564 / 2615    98.0 %  157491 / 178632  88.2 %
+image flow  total (all files)   2565 / 2615    98.1 %  167594 / 196016  85.5 %
+all images: 2566 of 2615 lines reached by some image, 98.1 %
+```
+
+The core reaches 96.7 % (L2) and 96.9 % (flow) of its lines, the shell 98.8 % in both, and the update engine 97.4 % and 98.4 %.
+
 ## Other checks run
 
 `make tb-icarus` elaborated the testbench with the covers in Icarus and passed smoke-l2 four-state (`summary: 40 replies, 8.458 M/s, latency max 1384 ns p99 1385 ns, result pass`, no assertion failed). `make tb-lint`, `make docs`, `make coverage-selftest` and the 217 tests of `model/tests` passed. The clocking unit testbench failed 3 of its 10 checks with the receive request's asynchronous set removed from a copy of `le_clocks.sv`, and `tb/covers.py` failed on a copy of `resets.list` without `window_full`.
