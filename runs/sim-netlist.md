@@ -90,3 +90,14 @@ At that speed the whole scenario would take about 80 minutes, so the lookups wer
 - Every cell is without delay except those modelled in `sim/` (pads, PLL, input delays and the SRAM clock output), so the run says nothing about timing, and the netlist is the synthesized one, not nextpnr's packed or routed design.
 - The table holds at most 24 entries, and the scenario has no result word or bucket faults, no reply CRC errors, no domain resets and a rate of 8 M/s.
 - The netlist runs are outside `make test`, which already takes 13 to 19 minutes and would take about 15 more with the L2 run.
+
+## Release RTL
+
+`make -j2 sim-netlist-l2 sim-netlist-flow` in the clone of run `pnr-r17`, on the netlists of its release routes (commit beaaf0e's RTL). Both images pass, with the same worst latency as the RTL runs of the same scenarios in CI (run `ci-r18`):
+
+| Image | Build (Verilator wall) | Simulation (wall) | Replies | Latency max / p99 (ns) | `check.py` |
+|---|---|---|---|---|---|
+| L2 | 48 min | under 4 min | 160 | 1,376 / 1,293 | PASS |
+| flow | 51 min | 223 s | 160 | 1,518 / 1,393 | PASS |
+
+The builds ran side by side beside CI and the coverage run, which is why they took about four times as long as above. The full logs were not compared line by line with the RTL runs this time.
