@@ -97,7 +97,7 @@ At that speed the whole scenario would take about 80 minutes, so the lookups wer
 
 | Image | Build (Verilator wall) | Simulation (wall) | Replies | Latency max / p99 (ns) | `check.py` |
 |---|---|---|---|---|---|
-| L2 | 48 min | under 4 min | 160 | 1,376 / 1,293 | PASS |
+| L2 | 48 min | 160 s | 160 | 1,376 / 1,293 | PASS |
 | flow | 51 min | 223 s | 160 | 1,518 / 1,393 | PASS |
 
 The builds ran side by side beside CI and the coverage run, which is why they took about four times as long as above. The full logs were not compared line by line with the RTL runs this time.
