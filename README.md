@@ -89,7 +89,7 @@ Met:
 - rx_clk, which had 1.2 to 4.0 % margin in run `pnr-r16`, has 20.2 to 28.3 %: the receive framer sets a discarded frame's `nak` a cycle after its verdict, and each lane runs its block search and checks a cycle behind its data, with no scenario's latency changed (run `rx-margin`).
 - The shell lock holds: all 22,589 shell cells, 165 pads, 258 pin tiles and 11 clock tiles are identical in all 28 pairs of the eight routes, with the comparison that now reads every pin and clock tile (runs `pnr-r17`, `review-lock`). Two clean clones built the same routes, bitstreams and manifest byte for byte.
 - The release set (run `sim-full-r11`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,760 ns (L2) and 1,741 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,138 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
-- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames in pairs, with the device's `nak`, as the two newest frames and as a lost repair, and the protocol models' cases: 45 of the 47 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the other two are the listed double fault (`make sim-resets`, in `make test`).
+- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames in pairs, with the device's `nak`, as the two newest frames and as a lost repair, and the protocol models' cases: 50 of the 52 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the other two are the listed double fault (`make sim-resets`, in `make test`, run `ci-r18`).
 - A lost repair reaches 1,710 ns instead of 2,210 ns, because each repair frame is sent a second time straight after it, and the link model follows the copy and catches 18 seeded bugs (run `link-double-fault`).
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
 - The testbench reaches 98.0 % (L2) and 98.1 % (flow) of the RTL's lines, and 21 functional covers, counted in both images, fail their scenario when they stay at zero (run `coverage`).
