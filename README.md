@@ -39,7 +39,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed at commit 751fbf6 in 100 minutes, beside the release routes and the release set on a machine loaded 15 to 20 deep, so that figure says nothing of the twenty minutes CI aims at (run `ci-r18`). A second run at commit 97df440, on a quieter machine, had passed every stage before the planted faults after 41 minutes and was still in them when this work was committed, so it gave no result. Earlier commits passed in 17 to 20 minutes beside other runs.
 
 Other targets:
 
@@ -81,7 +81,7 @@ Met are every clock with margin, including rx_clk at 20 to 28 % above 120 MHz on
 
 ## Status
 
-The figures below come from the routes of run `pnr-r17` (commit beaaf0e) and from the simulations on commit 751fbf6 or later, whose RTL is the same. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 751fbf6 (run `ci-r18`).
+The figures below come from the routes of run `pnr-r17` (commit beaaf0e) and from the simulations on commit 751fbf6 or later, whose RTL is the same. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 751fbf6 (run `ci-r18`). The commits after it change the testbench host's MISO figures, with which `make sim-ci` passes, the release manifest's parser, with which its self-test and `make release` pass, and documents.
 
 Met:
 

@@ -9,3 +9,7 @@ rc=0 seconds=5985
 ```
 
 The reset set ran 52 scenarios, of which the two request-plus-reply scenarios failed as `tests/cases/resets.known` lists them and the other 50 passed, and every cover named by a scenario was above zero.
+
+## A second run
+
+`.ci/run` again, in a fresh clone of commit 97df440, on a machine that ran only the coverage and netlist runs beside it. Its later commits over 751fbf6 change the testbench host's MISO figures to those of the release routes, the manifest's parser and self-test, and documents. Every stage before the planted faults had passed 41 minutes after the start, with the same 66 scenario and self-test results as above, including `sim-ci` with the host sampling at -737 ps and the manifest self-test's 28 cases. The planted faults had reached the second of six when the work was committed, so this run has no result, and its time is not known.
