@@ -21,6 +21,9 @@ CLOCK_TILE = re.compile(r"^(ECLK_[LR]|[LRTB]MID_|CMUX_|PLL\d_)")
 # two reference inputs (REFCLK0, REFCLK1), so those arcs are routing and are left out
 REFERENCE_ARC = re.compile(r"^arc: \w+_REFCLK[01] ")
 LOCATE = re.compile(r'^\s*LOCATE\s+COMP\s+"[^"]+"\s+SITE\s+"[^"]+"\s*;')
+# the summary line of a comparison, which the release manifest reads
+SUMMARY = re.compile(r"^shell cells: (\d+) and (\d+), (\d+) placed differently, (\d+) pads, "
+                     r"(\d+) pin tiles and (\d+) clock tiles compared$")
 
 
 def read_lines(path):
@@ -218,10 +221,14 @@ def self_test():
             return path
 
         def verdict(second, configs, pins):
+            out = io.StringIO()
             try:
-                return not compare(first[0], second, configs, pins, out=io.StringIO())
+                passed = not compare(first[0], second, configs, pins, out=out)
             except ValueError:
                 return None
+            if not SUMMARY.match(out.getvalue().splitlines()[-1]):
+                return "a summary line that SUMMARY does not read"
+            return passed
 
         results = []
         for name, place_changes, config_changes, expected in self_test_cases(place_lines):

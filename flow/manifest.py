@@ -11,6 +11,7 @@ from itertools import combinations
 from pathlib import Path
 
 import check_pins
+import compare_shell
 import pnr_summary
 from cdc_crossings import DOMAINS
 
@@ -32,8 +33,6 @@ CHECKED = re.compile(r"^  (\d+) paths checked$")
 FAULTS = re.compile(r"^(\d+) faults$")
 CDC_HEAD = re.compile(r"^crossing\s+method\s+from\s+to\s+ends\s")
 SHELL_PAIR = re.compile(r"^compare_shell (\S+) (\S+)$")
-SHELL_LINE = re.compile(r"^shell cells: (\d+) and (\d+), (\d+) placed differently, (\d+) pads, "
-                        r"(\d+) pin tiles and (\d+) clock tiles compared$")
 YOSYS = re.compile(r"^\s*(Yosys \d\S*.*?)\s*$", re.M)
 
 
@@ -158,7 +157,7 @@ def shell_figures(path, routes, misses):
     pairs, current = [], None
     for line in text.splitlines():
         pair = SHELL_PAIR.match(line)
-        figures = SHELL_LINE.match(line)
+        figures = compare_shell.SUMMARY.match(line)
         if pair:
             current = (pair.group(1), pair.group(2))
             if current not in expected:
