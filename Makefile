@@ -31,11 +31,11 @@ LPF      := constraints/le_top.lpf
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA554 --speed 7
 
 .PHONY: all test pytest region-selftest regions io-selftest io-budget ebr fifo tagmap-unit dispatch-unit route-unit sram-port-unit link-exchange lint synth pack pnr pnr-locked bit model full clean mutants sim-smoke docs pins cdc-selftest hold-selftest pnr-selftest shell-selftest \
-  manifest-selftest release FORCE
+  manifest-selftest full-selftest release FORCE
 all: test
 
 # the continuous-integration set
-test: pytest docs pins tb-lint coverage-selftest cdc-selftest hold-selftest pnr-selftest shell-selftest manifest-selftest region-selftest io-selftest ebr fifo tagmap-unit dispatch-unit route-unit sram-port-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
+test: pytest docs pins tb-lint coverage-selftest cdc-selftest hold-selftest pnr-selftest shell-selftest manifest-selftest full-selftest region-selftest io-selftest ebr fifo tagmap-unit dispatch-unit route-unit sram-port-unit link-exchange lint sim-ci sim-resets tb-icarus synth pack mutants
 
 docs:
 	$(PYTHON) flow/check_docs.py
@@ -58,6 +58,9 @@ shell-selftest:
 
 manifest-selftest:
 	$(PYTHON) flow/manifest.py --self-test
+
+full-selftest:
+	$(PYTHON) flow/full_verdict.py --self-test
 
 region-selftest:
 	$(PYTHON) flow/region_fill.py --self-test
