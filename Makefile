@@ -202,36 +202,50 @@ $(BUILD)/pack/%.ok: $(BUILD)/synth/%.json $(BUILD)/stamp/lpf.sha
 	@touch $@
 
 # place and route, one image and seed per target, with the floorplan of
-# flow/floorplan.py (FLOORPLAN=none leaves everything to the placer); with
-# SHELL_LOCK set to a reference placement every shell cell is placed from it,
-# and the results go to $(BUILD)/locked
-LOCK = $(if $(SHELL_LOCK),--pre-place flow/lock_shell.py)
+# flow/floorplan.py (FLOORPLAN=none leaves everything to the placer). A route in
+# $(BUILD)/locked places every shell cell from SHELL_LOCK, which by default is the
+# placement of the L2 reference route (seed REF_SEED), taken only once that route has passed.
+LOCK_REF := l2-s$(REF_SEED)
+LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
+SHELL_LOCK ?= $(LOCK_PLACE)
+LOCK_SOURCE := $(if $(filter $(LOCK_PLACE),$(SHELL_LOCK)),$(BUILD)/pnr/$(LOCK_REF).config,$(SHELL_LOCK))
 export LOCK_IN = $(SHELL_LOCK)
 export FLOORPLAN
-PNR_OUT = $(BUILD)/$(if $(SHELL_LOCK),locked,pnr)
+# a route still running after PNR_TIMEOUT is stopped and counts as stalled. The routes of run
+# pnr-r14 took 36 to 54 minutes, seven side by side, and the placer's legaliser has looped
+# without end on one seed (run pnr-r16).
+PNR_TIMEOUT ?= 150m
+ROUTE_FILES := .place .rc .log .report.json .sdf .cdc.txt .hold.txt
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 
 # a run that misses timing still writes its routed report, so nextpnr's status is kept
-# until its summary and the crossing check have run on it. The earlier run's outputs are
-# removed first, so that a run that stops early leaves nothing for the shell comparison.
+# until its summary and both routed checks have run on it, and each check's output is kept
+# beside the route. The earlier run's outputs are removed first, so that a run that stops
+# early leaves nothing for the shell comparison or the verdict of make full.
 define pnr_rule
-$(PNR_OUT)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha $(SHELL_LOCK)
+$(BUILD)/$(2)/$(1)-s%.config: $(BUILD)/synth/$(1).json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha $(3)
 	@mkdir -p $$(dir $$@)
-	rm -f $$@ $$@.tmp $(PNR_OUT)/$(1)-s$$*.place $(PNR_OUT)/$(1)-s$$*.rc
-	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(PNR_OUT)/$(1)-s$$*.place \
+	rm -f $$@ $$@.tmp $$(addprefix $(BUILD)/$(2)/$(1)-s$$*,$(ROUTE_FILES))
+	PYTHONPATH=flow SHELL_NETLIST=$(BUILD)/synth/shell.json PLACEMENT_OUT=$(BUILD)/$(2)/$(1)-s$$*.place \
+	  timeout --kill-after=1m $(PNR_TIMEOUT) \
 	  $(NEXTPNR) --json $$< --lpf $(LPF) --placer $(PNR_PLACER) --router $(PNR_ROUTER) $(PNR_ROUTE_OPTS) --seed $$* \
 	  --threads $(PNR_THREADS) $(PNR_TIMING) --pre-pack flow/pair_shell.py \
-	  --pre-place flow/floorplan.py $(LOCK) $(if $(HOLD_MOVE),--pre-route flow/hold_move.py) --pre-route flow/dump_placement.py \
-	  --report $(PNR_OUT)/$(1)-s$$*.report.json --detailed-timing-report \
-	  --sdf $(PNR_OUT)/$(1)-s$$*.sdf \
-	  --textcfg $$@.tmp -l $(PNR_OUT)/$(1)-s$$*.log; echo $$$$? > $(PNR_OUT)/$(1)-s$$*.rc
-	$(PYTHON) flow/pnr_summary.py $(PNR_OUT)/$(1)-s$$*.log
-	$(PYTHON) flow/check_cdc.py $$< $(PNR_OUT)/$(1)-s$$*.report.json
-	$(PYTHON) flow/check_hold.py $$< $(PNR_OUT)/$(1)-s$$*.sdf
-	test "$$$$(cat $(PNR_OUT)/$(1)-s$$*.rc)" = 0
+	  --pre-place flow/floorplan.py $(if $(3),--pre-place flow/lock_shell.py) \
+	  $(if $(HOLD_MOVE),--pre-route flow/hold_move.py) --pre-route flow/dump_placement.py \
+	  --report $(BUILD)/$(2)/$(1)-s$$*.report.json --detailed-timing-report \
+	  --sdf $(BUILD)/$(2)/$(1)-s$$*.sdf \
+	  --textcfg $$@.tmp -l $(BUILD)/$(2)/$(1)-s$$*.log; echo $$$$? > $(BUILD)/$(2)/$(1)-s$$*.rc
+	status=0; \
+	$(PYTHON) flow/pnr_summary.py $(BUILD)/$(2)/$(1)-s$$*.log || status=1; \
+	$(PYTHON) flow/check_cdc.py $$< $(BUILD)/$(2)/$(1)-s$$*.report.json > $(BUILD)/$(2)/$(1)-s$$*.cdc.txt || status=1; \
+	cat $(BUILD)/$(2)/$(1)-s$$*.cdc.txt; \
+	$(PYTHON) flow/check_hold.py $$< $(BUILD)/$(2)/$(1)-s$$*.sdf > $(BUILD)/$(2)/$(1)-s$$*.hold.txt || status=1; \
+	cat $(BUILD)/$(2)/$(1)-s$$*.hold.txt; \
+	test $$$$status = 0 && test "$$$$(cat $(BUILD)/$(2)/$(1)-s$$*.rc)" = 0
 	mv $$@.tmp $$@
 endef
-$(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i))))
+$(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i),pnr,)))
+$(foreach i,$(IMAGES),$(eval $(call pnr_rule,$(i),locked,$(LOCK_SOURCE))))
 
 # each floorplan region's demand against its box's logic sites, from the packed netlist; nextpnr
 # stops by design after the dump, so only a missing dump fails
@@ -265,18 +279,12 @@ model:
 # images are compared. A route that misses timing keeps its text configuration in
 # .config.tmp, which the comparison takes when it is newer than .config, and a locked
 # placement older than the reference's fails.
-LOCK_REF := l2-s$(REF_SEED)
-LOCK_PLACE := $(BUILD)/pnr/$(LOCK_REF).place
 LOCK_RUNS ?= $(filter-out $(LOCK_REF),$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(i)-s$(s))))
 
-# a placement newer than its netlist is kept, so a route that only missed timing is not repeated
-$(LOCK_PLACE): $(BUILD)/synth/l2.json $(BUILD)/stamp/lpf.sha $(BUILD)/stamp/pnr.sha
-	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config || test $@ -nt $<
-
-pnr-locked: $(LOCK_PLACE)
+pnr-locked: $(BUILD)/pnr/$(LOCK_REF).config
 	$(foreach r,$(LOCK_RUNS),{ test $(BUILD)/locked/$(r).place -nt $(LOCK_PLACE) && \
 	  test $(BUILD)/locked/$(r).place -nt $(BUILD)/synth/$(firstword $(subst -, ,$(r))).json; } || \
-	  $(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/locked/$(r).config || true;)
+	  $(MAKE) $(BUILD)/locked/$(r).config || true;)
 	cd $(BUILD) && status=0 && set -- pnr/$(LOCK_REF) $(addprefix locked/,$(LOCK_RUNS)) && \
 	for run in $(addprefix locked/,$(LOCK_RUNS)); do test $$run.place -nt pnr/$(LOCK_REF).place || \
 	  { echo "$$run.place is missing or older than the reference's"; status=1; }; done; \
@@ -305,7 +313,7 @@ $(BUILD)/stamp/release.sha: FORCE
 
 release:
 	$(MAKE) $(BUILD)/pnr/$(LOCK_REF).config
-	$(foreach r,$(filter locked/%,$(RELEASE_ROUTES)),$(MAKE) SHELL_LOCK=$(LOCK_PLACE) $(BUILD)/$(r).config &&) true
+	$(foreach r,$(filter locked/%,$(RELEASE_ROUTES)),$(MAKE) $(BUILD)/$(r).config &&) true
 	$(MAKE) $(RELEASE)/manifest.json
 
 define release_rule
@@ -348,16 +356,32 @@ $(RELEASE)/manifest.json: $(foreach i,$(IMAGES),$(addprefix $(RELEASE)/$(i),.sum
 	$(PYTHON) flow/manifest.py $(BUILD) --reference l2:$(REF_SEED):pnr/$(LOCK_REF) \
 	  $(foreach i,$(IMAGES),--image $(i):$(RELEASE_SEED_$(i)):$(call release_route,$(i)))
 
-# every full-size result, outside CI
+# every full-size result, outside CI. The protocol models and the full-length simulations run
+# beside the routes, the reference route first and then the seven routes locked to its shell,
+# and flow/full_verdict.py judges the routes. The locked routes are the product, so no other
+# seed is routed unlocked. The route run's own status is not used, because seeds other than
+# the release seed may miss, and the verdict fails on any route's file that is missing.
+FULL_JOBS ?= 8
+FULL_SIM_JOBS ?= 3
+FULL_ROUTES := pnr/$(LOCK_REF) $(addprefix locked/,$(LOCK_RUNS))
+
 full:
-	$(MAKE) model
 	$(MAKE) synth
-	$(foreach i,$(IMAGES),$(foreach s,$(SEEDS),$(MAKE) $(BUILD)/pnr/$(i)-s$(s).config || true;))
-	$(MAKE) pnr-locked || true
-	$(MAKE) sim-full
+	@mkdir -p $(BUILD)/full
+	rm -f $(BUILD)/full/simulation.rc $(BUILD)/full/verdict.txt
+	{ $(MAKE) -k -j$(FULL_SIM_JOBS) model sim-full > $(BUILD)/full/simulation.log 2>&1; \
+	  echo $$? > $(BUILD)/full/simulation.rc; } & \
+	$(MAKE) -k -j$(FULL_JOBS) $(foreach r,$(FULL_ROUTES),$(BUILD)/$(r).config); \
+	wait; status=0; \
+	$(PYTHON) flow/full_verdict.py $(BUILD) $(FULL_ROUTES) $(foreach i,$(IMAGES),--release $(i):$(RELEASE_SEED_$(i))) \
+	  --lpf $(LPF) > $(BUILD)/full/verdict.txt || status=1; \
+	cat $(BUILD)/full/verdict.txt; \
+	if test "$$(cat $(BUILD)/full/simulation.rc)" = 0; then echo "model and sim-full: pass"; \
+	else echo "model and sim-full: FAIL (log in $(BUILD)/full/simulation.log)"; status=1; fi; \
+	exit $$status
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/locked $(BUILD)/bit $(BUILD)/release \
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/locked $(BUILD)/bit $(BUILD)/release $(BUILD)/full \
 	  $(BUILD)/stamp
 
 -include tb/tb.mk
