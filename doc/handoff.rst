@@ -164,6 +164,20 @@ The figures of release 1.0 come from its manifest, written by ``make release`` f
 
 The tools are yosys 0.69+post, nextpnr-ecp5 0.11.1 and ecppack 1.4-12-ge821bcb, with a Trellis database that carries no version, recorded by its digest.
 
+Full-size run
+-------------
+
+``make full`` runs the full-size checks that a release needs, outside CI. A release takes them from a clean checkout, which the target itself does not check. It synthesizes both images and routes the L2 reference (seed ``REF_SEED``), then routes the seven other images and seeds side by side with their shells locked to it (up to ``FULL_JOBS`` routes at a time, 8 by default). The protocol models (``make model``) and the full-length simulations (``make sim-full``) run beside the routes. The locked routes are the product, so no seed but the reference is routed without the lock. The target passes only when all of these hold:
+
+- the protocol models and every full-length simulation pass,
+- the reference route passes, because no route locked to a failed reference is taken,
+- for each image, the route of the release seed (``RELEASE_SEED_l2``, ``RELEASE_SEED_flow``) and the route of at least one of the three other seeds pass,
+- the shells and pins of every pair of passing routes compare equal (``flow/compare_shell.py``).
+
+A route passes when nextpnr exits without error, every clock of the crossing inventory but the two edge clocks, for which nextpnr reports no figure, has a routed figure at or above its specified target, the hold check and the routed crossing check report no fault, and the text configuration is written. nextpnr runs with no allow-fail or allow-unconstrained option, and a clock constrained to any other frequency than the specification's also fails. A route still running after ``PNR_TIMEOUT`` (150 minutes by default) is stopped and counted as stalled.
+
+``flow/full_verdict.py`` judges the routes from the files each route leaves beside it and prints one table of all eight, with each clock's routed and constrained frequency, the hold and crossing results and the route's result (pass, miss or stalled). It fails on any missing route file and on any file older than the netlist or the reference route, and it never takes the ``.config.tmp`` of a missed route. The verdict is kept in ``build/full/verdict.txt`` and the output of the models and simulations in ``build/full/simulation.log``.
+
 Known issues for the board and host
 -----------------------------------
 
