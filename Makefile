@@ -79,8 +79,10 @@ ebr:
 	BUILD=$(abspath $(BUILD))/common tb/unit/common/block_ram.sh
 	BUILD=$(abspath $(BUILD))/common tb/unit/common/block_ram.sh --self-test
 
-# the async FIFO on both storage branches, in Icarus and Verilator
+# the async FIFO on every storage branch, in Icarus and Verilator, with its testbench's own
+# self-test against a behavioural stand-in and its planted faults
 fifo:
+	SIM=icarus BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh --self-test
 	SIM=verilator BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh
 	SIM=icarus BUILD=$(abspath $(BUILD))/common tb/unit/common/run.sh
 

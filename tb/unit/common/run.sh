@@ -2,7 +2,7 @@
 # async FIFO unit testbench, every storage kind, at the clock ratios of the design's FIFOs
 # and with stopped clocks against resets
 # storage 0 is LUT RAM, 1 block RAM, 2 block RAM read through its output register
-# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] [STOP_SEEDS="1 2 3 4"] [FIFO=file.sv] [TB_JOBS=3] tb/unit/common/run.sh
+# usage: [SIM=verilator|icarus] [SEEDS="1 2 3"] [STOP_SEEDS="1 2 3 4"] [FIFO=file.sv] [TB_JOBS=3] tb/unit/common/run.sh [--self-test]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 sim=${SIM:-verilator}
@@ -41,6 +41,54 @@ run() {
 passed() {
   grep -q "^PASS tb_async_fifo" "$1" && ! grep -qi "error" "$1"
 }
+
+# The self-test runs the behavioural stand-in, which must pass, and copies of it with one
+# fault each, which must fail on the check named beside them.
+if [ "$1" = --self-test ]; then
+  ideal=tb/unit/common/async_fifo_ideal.sv
+  failed=0
+  while IFS='|' read -r name scenario arguments expect edit; do
+    sed "$edit" $ideal > "$build/$name.sv"
+    if [ -n "$edit" ] && cmp -s $ideal "$build/$name.sv"; then
+      echo "self-test $name: the line to change was not found"
+      failed=1
+      continue
+    fi
+    compile "$build/$name.sv" 0 "$name"
+    log="$build/self-$name.log"
+    run "$name" +seed=1 +scenario=$scenario $arguments > "$log" 2>&1 || true
+    if [ -z "$expect" ]; then
+      if passed "$log"; then
+        echo "self-test $name, $scenario: passed as it must"
+      else
+        echo "self-test $name, $scenario: FAIL"
+        grep -i -m 5 "error" "$log" || tail -5 "$log"
+        failed=1
+      fi
+    elif ! passed "$log" && grep -q "$expect" "$log"; then
+      echo "self-test $name, $scenario: failed as it must: $(grep -m 1 "$expect" "$log" | sed 's/^ *//')"
+    else
+      echo "self-test $name, $scenario: \"$expect\" not reported"
+      failed=1
+    fi
+  done <<EOF
+ideal|random|||
+ideal|both_resets|||
+reached|read_reset|+rounds=0|errors: scenario reached|
+unwritten|read_reset||errors: unwritten word|s/= mem\[first % DEPTH\];/= mem[first % DEPTH] + WIDTH'(1000);/
+flags|stopped||errors: flags|s/(DEPTH - queued)/(DEPTH - queued - 1)/
+capacity|stopped||errors: one clock stopped|s/queued >= DEPTH;/queued >= DEPTH - 1;/
+repeated|stopped||errors: repeated word|s/rd_count <= first + 1;/rd_count <= first;/
+lost|stopped||errors: lost word|s/rd_count <= first + 1;/rd_count <= first + 2;/
+old|read_reset||errors: word from before a reset|s/rd_base   <= wr_count;/rd_base   <= rd_base;/
+read_wait|read_reset||errors: read side valid while waiting|s/rd_base   <= wr_count;/rd_base   <= rd_base;/; s/rd_valid = !blocked/rd_valid = rd_ack == wr_resets + rd_resets/
+write_wait|write_reset||errors: write side open while waiting|s/wr_full  = blocked/wr_full  = wr_ack != wr_resets + rd_resets/
+liveness|write_reset||errors: liveness|s/if (!rd_rst)$/if (!rd_rst \&\& rd_en \&\& rd_valid)/
+ending|write_reset||errors: end of run|s/if (!rd_rst)$/if (!rd_rst \&\& rd_en \&\& rd_valid)/
+planted|stopped||planted error|s/^endmodule/  initial begin repeat (100) @(posedge wr_clk); \$error("planted error"); end\nendmodule/
+EOF
+  exit $failed
+fi
 
 for storage in 0 1 2; do
   compile ${FIFO:-rtl/common/le_async_fifo.sv} $storage $storage
