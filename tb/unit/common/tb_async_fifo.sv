@@ -25,6 +25,7 @@ module tb_async_fifo;
   int unsigned rd_ps    = 0;
   int unsigned jitter   = 0;
   string       scenario = "traffic";
+  bit          read_faster;
   int          errors   = 0;
 
   // checks, each reported three times at most and counted
@@ -485,12 +486,17 @@ module tb_async_fifo;
     void'($value$plusargs("jitter=%d", jitter));
     void'($value$plusargs("scenario=%s", scenario));
     $display("seed %0d", seed);
+    read_faster = seed % 2;
     void'($urandom(seed));
 
-    // unless given, the periods are drawn within 3:1 of each other with a jitter of 1 %
+    // Unless given, the periods are drawn up to 3:1 apart with a jitter of 0.5 % of the
+    // slower one. Odd seeds run the read clock faster and even seeds the write clock, and
+    // the seed is taken before Icarus writes it back through $urandom.
     if (wr_ps == 0 || rd_ps == 0) begin
+      real factor;
+      factor = 1.0 + $urandom_range(0, 2000) / 1000.0;
       wr_ps  = $urandom_range(6000, 14000);
-      rd_ps  = $urandom_range(0, 1) ? $urandom_range(wr_ps / 3, wr_ps) : $urandom_range(wr_ps, 3 * wr_ps);
+      rd_ps  = read_faster ? int'(wr_ps / factor) : int'(wr_ps * factor);
       jitter = max(wr_ps, rd_ps) / 200;
     end
     slow_ns = max(wr_ps, rd_ps) * 1.05 / 1000.0;

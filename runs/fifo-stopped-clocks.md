@@ -4,7 +4,7 @@ The unit testbench of `le_async_fifo` now reads the FIFO through its ports alone
 
 A reset's exchange counts as complete for a write reset at the first write edge after it with `wr_full` low, and for a read reset at the first such edge after 64 cycles of the slower clock with both clocks running and neither reset asserted. A word written before a read reset is barred from the read edge after the one that sees the reset. A word written before a write reset is barred once the write reset's exchange is complete, or at once when the read clock was stopped as the write side saw its reset.
 
-The new scenarios run on every storage branch with four seeds each. Each seed draws the write period from 6 to 14 ns, a read period from a third to three times that, a random phase and a jitter of 0.5 % of the slower period on every half period.
+The new scenarios run on every storage branch with four seeds each. Each seed draws the write period from 6 to 14 ns, a ratio from 1:1 to 3:1, a random phase and a jitter of 0.5 % of the slower period on every half period. Odd seeds run the read clock faster and even seeds the write clock.
 
 | Scenario | Case |
 |---|---|
@@ -17,7 +17,7 @@ The new scenarios run on every storage branch with four seeds each. Each seed dr
 
 ## Results on the current FIFO
 
-`make fifo` at commit 5721f7c, with `TB_JOBS=2`, stops after the Verilator runs. The Icarus runs were started by hand with the same script. Both ran beside another simulation job.
+`make fifo` ran with `TB_JOBS=2` on the testbench of the commit that adds this record and stopped after the Verilator runs, as the FIFO fails. The Icarus runs were started by hand with the same script. Both ran beside another simulation job. The self-test and the Verilator runs took 29 s and the Icarus runs 90 s.
 
 | Scenario | Verilator, seeds 1 to 4 | Icarus, seeds 1 to 4 |
 |---|---|---|
@@ -27,41 +27,48 @@ The new scenarios run on every storage branch with four seeds each. Each seed dr
 | `read_reset` | fail, fail, fail, fail | fail, fail, fail, fail |
 | `write_reset` | fail, fail, fail, fail | fail, fail, fail, fail |
 | `both_resets` | fail, fail, fail, fail | fail, fail, fail, fail |
-| `mid_exchange` | pass, fail, fail, fail | pass, fail, fail, pass |
+| `mid_exchange` | pass, fail, fail, fail | fail, fail, pass, fail |
 | `random` | fail, fail, fail, fail | fail, fail, fail, fail |
 
-Each row is the same on all three storage branches. The self-test took 15 s together with the Verilator runs, and the Icarus runs 104 s.
+Each row is the same on all three storage branches. The periods drawn were 9.3/7.3, 6.0/12.0, 12.7/4.3 and 7.9/11.4 ns (write/read) in Verilator and 12.1/9.9, 9.3/13.5, 6.5/3.9 and 11.8/22.2 ns in Icarus.
 
 A read reset with the write clock stopped lets the reader clear its pointer against a stale write pointer, so it shows the queued words again and delivers them a second time (Verilator, LUT RAM, seed 2):
 
 ```
-8216000 error: read side valid while its reset waits for the stopped write clock
-8237000 error: read 336, written before a reset that had blocked the reader (words from 338 on)
-8291000 error: read 322 again or out of order, expected 338
-[9163000] %Error: le_async_fifo.sv:327: Assertion failed in tb_async_fifo.dut: cleared read pointer reached the write side before it was blocked
+1687000 error: read side valid while its reset waits for the stopped write clock
+1807000 error: read 16, written before a reset that had blocked the reader (words from 26 on)
+2119000 error: read 10 again or out of order, expected 26
+[4464000] %Error: le_async_fifo.sv:327: Assertion failed in tb_async_fifo.dut: cleared read pointer reached the write side before it was blocked
 ```
 
-A write reset with the read clock stopped ends before the reader sees the hold flag. The write side opens on a stale read pointer with more room than the depth, and the reader later skips words:
+A write reset with the read clock stopped ends before the reader sees the hold flag. The write side opens on a stale read pointer with more room than the depth, and the reader later skips words (seed 3):
 
 ```
-8358000 error: room 18 above the depth
-8358000 error: write side open (full 0, room 18) while its reset waits for the stopped read clock
-10831000 error: read 340, expected 322, and no reset dropped the words between
+2679000 error: room 30 above the depth
+2679000 error: write side open (full 0, room 30) while its reset waits for the stopped read clock
+5985000 error: read 108, expected 78, and no reset dropped the words between
 ```
 
-Counted over the twelve runs of each scenario in Verilator:
+A clock stopping during the exchange also lets old words through (`mid_exchange`, seed 3):
+
+```
+52962000 error: read 1651 again or out of order, expected 1658
+53022000 error: read 1652, written before a reset that had blocked the reader (words from 1659 on)
+```
+
+Runs failing each check, of the twelve of each scenario in Verilator:
 
 | Check | `read_reset` | `write_reset` | `both_resets` | `mid_exchange` | `random` |
 |---|---|---|---|---|---|
 | read side valid while waiting | 12 | 0 | 12 | 0 | 12 |
-| write side open while waiting | 0 | 12 | 12 | 6 | 12 |
+| write side open while waiting | 0 | 12 | 12 | 0 | 12 |
 | word from before a reset | 12 | 12 | 12 | 9 | 12 |
-| repeated word | 12 | 6 | 12 | 7 | 12 |
-| lost word | 1 | 12 | 0 | 7 | 12 |
-| flags | 5 | 12 | 12 | 7 | 12 |
+| repeated word | 12 | 5 | 12 | 7 | 12 |
+| lost word | 0 | 12 | 0 | 0 | 12 |
+| flags | 2 | 12 | 12 | 6 | 12 |
 | FIFO's own `$error` | 12 | 12 | 0 | 9 | 12 |
 
-The flag errors printed were all of a room above the depth (up to 31). The `mid_exchange` runs were not taken apart round by round, so it is not known which stopping points fail. Seed 1 passed there on every branch in both simulators, and seed 4 in Icarus.
+Every flag error printed was a room above the depth, up to 31. The `mid_exchange` runs were not taken apart round by round, so it is not known which stopping points fail.
 
 ## Self-test
 
