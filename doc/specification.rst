@@ -280,10 +280,12 @@ Clock crossings
 
 Every clock crossing ends in the shell. The core runs on ``core_clk`` alone and sees every shell signal in that domain, except the counter word index, which only selects a word of the core's counter snapshot on its way back to the register port. Data crosses in four ways:
 
-- an async FIFO (``le_async_fifo``) for every stream, with Gray-coded pointers and a reset hold flag passed each way through ``le_sync``,
+- an async FIFO (``le_async_fifo``) for every stream, with Gray-coded pointers and a reset handshake (a request and an answer flag) passed each way through ``le_sync``,
 - a two-flop synchronizer (``le_sync``) for single-bit levels and toggles,
 - a handshake, whose data is held in the source domain and sampled in the destination domain without a synchronizer, once the request has passed its own synchronizer,
 - a reset synchronizer (``le_reset_sync``) per domain reset, asserted asynchronously and released after three clock edges, with copies of its last flop where its loads are spread over the die.
+
+A reset of either side of an async FIFO empties it through a four-phase handshake in each direction. The side being reset raises its request flag and holds it until the other side answers. The answering side clears its pointer while it sees the request, and the requesting side clears its own pointer once it sees the answer, so each pointer is cleared only while the other side is blocked. Each side stays blocked until the other side's flags have fallen and three more cycles have passed, in which the cleared pointer passes its synchronizer. A request raised while the answer to the previous one is still seen waits for that answer to fall, so every answer belongs to the request it meets. The handshake needs both clocks, so a side whose partner's clock has stopped stays blocked, its queue empty or full, until that clock runs again, whatever the length of either reset. The handshake takes about 20 cycles of the slower clock. A side that restarts its clock without a reset of its own can move its pointer in its first two cycles, before it sees a handshake that started while its clock was stopped, and a word written then is dropped with the others. In the design only the receive queue's write side (``rx_clk``) restarts without a reset of its own, and the requests it drops are answered with status error by the retrain that the core reset forces, like every other request the reset drops.
 
 A LUT RAM FIFO registers its valid flag from the next read pointer and the synchronized write pointer, so the reader's pop starts from a flop and the two reset inputs rather than from the pointer compare. The flag equals the compare in every cycle, and the simulation asserts this.
 
@@ -305,52 +307,52 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - Bound
    * - ``rx_clk``
      - ``core_clk``
-     - receive queue ``u_link_rx.u_fabric.u_rxq``: write pointer (8 bits), write reset hold
+     - receive queue ``u_link_rx.u_fabric.u_rxq``: write pointer (8 bits), write reset handshake (2 bits)
      - async FIFO, block RAM, 128 entries
      - pointer skew, level arrival
    * - ``core_clk``
      - ``rx_clk``
-     - receive queue: read pointer (8 bits), read reset hold
+     - receive queue: read pointer (8 bits), read reset handshake (2 bits)
      - async FIFO
      - pointer skew, level arrival
    * - ``rx_clk``
      - ``tx_clk``
-     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (6 bits), write reset hold, storage
+     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (6 bits), write reset handshake (2 bits), storage
      - async FIFO, LUT RAM, 32 entries
      - pointer skew, level arrival
    * - ``tx_clk``
      - ``rx_clk``
-     - note queue: read pointer (6 bits), read reset hold
+     - note queue: read pointer (6 bits), read reset handshake (2 bits)
      - async FIFO
      - pointer skew, level arrival
    * - ``core_clk``
      - ``tx_clk``
-     - reply queue ``u_link_tx.u_fabric.u_txq``: write pointer (10 bits), write reset hold
+     - reply queue ``u_link_tx.u_fabric.u_txq``: write pointer (10 bits), write reset handshake (2 bits)
      - async FIFO, block RAM, 512 entries
      - pointer skew, level arrival
    * - ``tx_clk``
      - ``core_clk``
-     - reply queue: read pointer (10 bits), read reset hold
+     - reply queue: read pointer (10 bits), read reset handshake (2 bits)
      - async FIFO
      - pointer skew, level arrival
    * - ``core_clk``
      - ``sram_clk``
-     - request queues ``u_sram_a.u_request`` and ``u_sram_b.u_request``: write pointers (6 bits), write reset holds, storage
+     - request queues ``u_sram_a.u_request`` and ``u_sram_b.u_request``: write pointers (6 bits), write reset handshakes (2 bits each), storage
      - async FIFO, LUT RAM, 32 entries
      - pointer skew, level arrival
    * - ``sram_clk``
      - ``core_clk``
-     - request queues: read pointers (6 bits), read reset holds
+     - request queues: read pointers (6 bits), read reset handshakes (2 bits each)
      - async FIFO
      - pointer skew, level arrival
    * - ``sram_clk``
      - ``core_clk``
-     - return queues ``u_sram_a.u_return`` and ``u_sram_b.u_return``: write pointers (5 bits), write reset holds, storage
+     - return queues ``u_sram_a.u_return`` and ``u_sram_b.u_return``: write pointers (5 bits), write reset handshakes (2 bits each), storage
      - async FIFO, LUT RAM, 16 entries
      - pointer skew, level arrival
    * - ``core_clk``
      - ``sram_clk``
-     - return queues: read pointers (5 bits), read reset holds
+     - return queues: read pointers (5 bits), read reset handshakes (2 bits each)
      - async FIFO
      - pointer skew, level arrival
    * - ``rx_clk``

@@ -43,10 +43,10 @@ def fifo(label, path, write, read, depth_log2, block_ram, module, instance):
                  count=depth_log2 + 1, rtl=["le_async_fifo.u_wr_ptr_sync", f"{module}.{instance}"]),
         crossing(f"{label} read pointer", "gray", read, write, inside(path) + r"u_rd_ptr_sync\.",
                  count=depth_log2 + 1, rtl=["le_async_fifo.u_rd_ptr_sync"]),
-        crossing(f"{label} write reset hold", "level", write, read, inside(path) + r"u_wr_hold_sync\.",
-                 count=1, rtl=["le_async_fifo.u_wr_hold_sync"]),
-        crossing(f"{label} read reset hold", "level", read, write, inside(path) + r"u_rd_hold_sync\.",
-                 count=1, rtl=["le_async_fifo.u_rd_hold_sync"]),
+        crossing(f"{label} write reset handshake", "level", write, read, inside(path) + r"u_wr_flags_sync\.",
+                 count=2, rtl=["le_async_fifo.u_wr_flags_sync"]),
+        crossing(f"{label} read reset handshake", "level", read, write, inside(path) + r"u_rd_flags_sync\.",
+                 count=2, rtl=["le_async_fifo.u_rd_flags_sync"]),
     ]
     if not block_ram:
         rows.append(crossing(f"{label} storage", "memory", write, read, r".", start=inside(path) + r"mem\b",

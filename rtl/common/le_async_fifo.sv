@@ -20,7 +20,6 @@ module le_async_fifo #(
 
   localparam int DEPTH   = 1 << DEPTH_LOG2;
   localparam int PTR_W   = DEPTH_LOG2 + 1;
-  localparam int STRETCH = 8;
 
   function automatic logic [PTR_W-1:0] to_gray(logic [PTR_W-1:0] b);
     return b ^ (b >> 1);
@@ -35,57 +34,55 @@ module le_async_fifo #(
   endfunction
 
   // reset exchange
-  // each side holds its reset flag for STRETCH cycles after its own reset ends,
-  // so the other side sees it at any clock ratio and both pointers restart together.
-  // a side clears its own pointer only three cycles after raising its flag, so the
-  // other side always sees the flag no later than the cleared pointer
-  logic [3:0] wr_stretch, rd_stretch;
-  logic       wr_hold, rd_hold;
-  logic [2:0] wr_hold_age, rd_hold_age;
-  logic       rd_hold_at_wr, wr_hold_at_rd;
-  logic       wr_blocked, rd_blocked;
-  logic       wr_in_reset, rd_in_reset;
+  // A reset of either side empties the queue through a four-phase handshake in each direction.
+  // A side raises its request at its own reset and holds it until the other side answers. The
+  // answering side clears its pointer while it sees the request, and the requesting side clears
+  // its own once it sees the answer, so each pointer is cleared only while the other side is
+  // blocked. Nothing completes without both clocks, so a side whose partner's clock has stopped
+  // stays blocked until that clock runs again, whatever the length of either reset.
+  logic wr_request = 1'b0, wr_answer = 1'b0, wr_pending = 1'b0, wr_answered = 1'b0;
+  logic rd_request = 1'b0, rd_answer = 1'b0, rd_pending = 1'b0, rd_answered = 1'b0;
+  logic rd_request_at_wr, rd_answer_at_wr, wr_request_at_rd, wr_answer_at_rd;
+  logic [2:0] wr_settle = '0, rd_settle = '0;
+  logic wr_blocked = 1'b0, rd_blocked = 1'b0;
+  logic wr_blocked_next, rd_blocked_next;
+  logic wr_clear, rd_clear;
+  logic wr_in_reset, rd_in_reset;
 
-  always_ff @(posedge wr_clk)
-    if (wr_rst) begin
-      wr_stretch <= 4'(STRETCH);
-      wr_hold    <= 1'b1;
-    end else begin
-      if (wr_stretch != 0)
-        wr_stretch <= wr_stretch - 1'b1;
-      wr_hold <= wr_stretch != 0;
-    end
+  le_sync #(.WIDTH(2)) u_rd_flags_sync (.clk(wr_clk), .d({rd_request, rd_answer}), .q({rd_request_at_wr, rd_answer_at_wr}));
+  le_sync #(.WIDTH(2)) u_wr_flags_sync (.clk(rd_clk), .d({wr_request, wr_answer}), .q({wr_request_at_rd, wr_answer_at_rd}));
 
-  always_ff @(posedge rd_clk)
-    if (rd_rst) begin
-      rd_stretch <= 4'(STRETCH);
-      rd_hold    <= 1'b1;
-    end else begin
-      if (rd_stretch != 0)
-        rd_stretch <= rd_stretch - 1'b1;
-      rd_hold <= rd_stretch != 0;
-    end
+  // a new request waits until the answer to the last one has gone, so every answer seen is fresh
+  always_ff @(posedge wr_clk) begin
+    wr_pending  <= !wr_request && (wr_rst || wr_pending) && rd_answer_at_wr;
+    wr_request  <= wr_request ? wr_rst || !wr_answered : (wr_rst || wr_pending) && !rd_answer_at_wr;
+    wr_answered <= wr_request && (wr_answered || rd_answer_at_wr);
+    wr_answer   <= rd_request_at_wr;
+    wr_settle   <= {wr_settle[1:0], rd_request_at_wr || rd_answer_at_wr};
+    wr_blocked  <= wr_blocked_next;
+  end
 
-  always_ff @(posedge wr_clk)
-    wr_hold_age <= {wr_hold_age[1:0], wr_hold};
+  always_ff @(posedge rd_clk) begin
+    rd_pending  <= !rd_request && (rd_rst || rd_pending) && wr_answer_at_rd;
+    rd_request  <= rd_request ? rd_rst || !rd_answered : (rd_rst || rd_pending) && !wr_answer_at_rd;
+    rd_answered <= rd_request && (rd_answered || wr_answer_at_rd);
+    rd_answer   <= wr_request_at_rd;
+    rd_settle   <= {rd_settle[1:0], wr_request_at_rd || wr_answer_at_rd};
+    rd_blocked  <= rd_blocked_next;
+  end
 
-  always_ff @(posedge rd_clk)
-    rd_hold_age <= {rd_hold_age[1:0], rd_hold};
+  // Each side stays blocked for three cycles after the other side's flags fall, because the other
+  // side cleared its pointer before dropping them and the pointer's synchronizer must catch up.
+  assign wr_blocked_next = wr_rst || wr_pending || wr_request || wr_answer || rd_request_at_wr || rd_answer_at_wr
+                           || wr_settle != 0;
+  assign rd_blocked_next = rd_rst || rd_pending || rd_request || rd_answer || wr_request_at_rd || wr_answer_at_rd
+                           || rd_settle != 0;
 
-  le_sync u_rd_hold_sync (.clk(wr_clk), .d(rd_hold), .q(rd_hold_at_wr));
-  le_sync u_wr_hold_sync (.clk(rd_clk), .d(wr_hold), .q(wr_hold_at_rd));
+  assign wr_clear = rd_request_at_wr || (wr_request && rd_answer_at_wr);
+  assign rd_clear = wr_request_at_rd || (rd_request && wr_answer_at_rd);
 
-  // Each side is blocked from a register, so its enables start at a flop. The other side's
-  // flag blocks a cycle late, and in that cycle the pointer clear, which takes the flag
-  // directly, overrides any move. The other side's pointer seen here must still predate its
-  // clear then, which holds while that clock is not much slower than this one and is
-  // checked in simulation at the end of the file.
-  always_ff @(posedge wr_clk)
-    wr_blocked <= wr_rst || wr_stretch != 0 || wr_hold || wr_hold_age[1:0] != 0 || rd_hold_at_wr;
-
-  always_ff @(posedge rd_clk)
-    rd_blocked <= rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd;
-
+  // Each side is blocked from a register, so its enables start at a flop. The block starts a cycle
+  // after the other side's request is seen, and in that cycle the pointer clear overrides any move.
   assign wr_in_reset = wr_rst || wr_blocked;
   assign rd_in_reset = rd_rst || rd_blocked;
 
@@ -134,7 +131,7 @@ module le_async_fifo #(
       mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk)
-    if (wr_hold_age[2] || rd_hold_at_wr) begin
+    if (wr_clear) begin
       wr_bin  <= '0;
       wr_gray <= '0;
     end else if (wr_take) begin
@@ -156,9 +153,7 @@ module le_async_fifo #(
   assign rd_nonempty = !rd_in_reset && wr_gray_seen != rd_gray;
 
   // read pointer, moved by each storage branch's own fetch or pop
-  logic rd_move, rd_clear;
-
-  assign rd_clear = rd_hold_age[2] || wr_hold_at_rd;
+  logic rd_move;
 
   always_ff @(posedge rd_clk)
     if (rd_clear) begin
@@ -181,7 +176,7 @@ module le_async_fifo #(
     assign out_open = !out_valid || rd_en;
     assign fetch    = filled && !rd_rst && (!latch_valid || out_open);
     assign rd_move  = fetch;
-    assign rd_open  = !(rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd);
+    assign rd_open  = !rd_blocked_next;
 
     le_block_ram #(.WIDTH(WIDTH), .ADDRESS_W(DEPTH_LOG2)) u_ram (
       .wr_clk     (wr_clk),
@@ -268,7 +263,7 @@ module le_async_fifo #(
 
     assign rd_take  = rd_en && rd_valid;
     assign rd_move  = rd_take;
-    assign rd_open  = !(rd_rst || rd_stretch != 0 || rd_hold || rd_hold_age[1:0] != 0 || wr_hold_at_rd);
+    assign rd_open  = !rd_blocked_next;
 
     // the next pointers are compared in gray code, as the write pointer arrives
     assign filled_kept  = rd_open && wr_gray_at_rd != (rd_clear ? '0 : rd_gray);
@@ -299,11 +294,11 @@ module le_async_fifo #(
   int rd_epoch_sync, rd_epoch_at_wr, rd_epoch_seen;
 
   always_ff @(posedge wr_clk)
-    if ((wr_hold_age[2] || rd_hold_at_wr) && wr_bin != 0)
+    if (wr_clear && wr_bin != 0)
       wr_epoch <= wr_epoch + 1;
 
   always_ff @(posedge rd_clk)
-    if ((rd_hold_age[2] || wr_hold_at_rd) && rd_bin != 0)
+    if (rd_clear && rd_bin != 0)
       rd_epoch <= rd_epoch + 1;
 
   always_ff @(posedge rd_clk) begin

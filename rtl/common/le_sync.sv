@@ -7,7 +7,9 @@ module le_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
+  // cleared at configuration like every flop of the device, which the reset handshakes of the
+  // async FIFOs rely on
+  (* async_reg = "true" *) logic [STAGES-1:0][WIDTH-1:0] stage = '0;
 
   always_ff @(posedge clk) begin
     stage[0] <= d;

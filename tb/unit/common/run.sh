@@ -112,19 +112,25 @@ for storage in 0 1 2; do
   done
 done
 
-# A side eight times slower than the other can take a cleared pointer in the same cycle as
-# the hold flag, which the FIFO's own simulation check must report.
-for case in "reader 5000 40000 write" "writer 40000 5000 read"; do
-  set -- $case
-  log="$build/run-slow-$1.log"
-  run 0 +seed=1 +wr_ps=$2 +rd_ps=$3 > "$log" 2>&1 || true
-  if grep -q "cleared $4 pointer reached" "$log"; then
-    echo "slow $1: failed as it must: $(grep -m 1 "cleared $4 pointer reached" "$log" | sed 's/^ *//')"
+# A copy of the FIFO whose read side ignores the write side's handshake must trip the FIFO's
+# own pointer check.
+unblocked=$build/le_async_fifo_unblocked.sv
+sed -e 's/ || rd_answer || wr_request_at_rd || wr_answer_at_rd$/;/' -e '/^ *|| rd_settle != 0;$/d' \
+  rtl/common/le_async_fifo.sv > "$unblocked"
+if [ "$(diff rtl/common/le_async_fifo.sv "$unblocked" | grep -c '^[<>]')" != 3 ]; then
+  echo "unblocked reader: the copy could not be made"
+  failed=1
+else
+  compile "$unblocked" 0 unblocked
+  log="$build/run-unblocked.log"
+  run unblocked +seed=1 +scenario=random +cycles=20000 > "$log" 2>&1 || true
+  if grep -q "cleared write pointer reached" "$log"; then
+    echo "unblocked reader: failed as it must: $(grep -m 1 "cleared write pointer reached" "$log" | sed 's/^ *//')"
   else
-    echo "slow $1: the pointer clear check did not fire"
+    echo "unblocked reader: the pointer clear check did not fire"
     failed=1
   fi
-done
+fi
 
 # stopped clocks against resets, each seed drawing its own clock ratio, phase and jitter
 for storage in 0 1 2; do

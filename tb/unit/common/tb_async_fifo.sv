@@ -56,6 +56,7 @@ module tb_async_fifo;
   // so it must be delivered unless a later reset drops it. While a reset is pending any
   // queued word may be dropped.
   int unsigned floor = 0, drop_limit = 0;
+  int unsigned floor_due = 0, floor_due_starts, floor_due_edges;
   int unsigned wr_old = 0, rd_old = 0;
   bit          wr_pending = 0, rd_pending = 0;
   bit          wr_seen = 0, rd_seen = 0;
@@ -185,7 +186,9 @@ module tb_async_fifo;
       wr_seen    = 1;
       wr_pending = 1;
       if (rd_parked) begin
-        floor             = max(floor, wr_old);
+        floor_due         = max(floor_due, wr_old);
+        floor_due_starts  = rd_starts;
+        floor_due_edges   = 0;
         wr_waiting        = 1;
         wr_waiting_starts = rd_starts;
         if (next_write > expect_read)
@@ -211,7 +214,18 @@ module tb_async_fifo;
   always @(negedge rd_clk)
     rd_en <= drain || !hold_reads && (filling ? $urandom_range(0, 3) == 0 : $urandom_range(0, 3) != 0);
 
+  // A reader whose clock restarts without a reset of its own sees a write reset raised while it
+  // was stopped only through its synchronizer, so it may still deliver older words at its first
+  // three edges.
   always @(posedge rd_clk) begin
+    if (floor_due != 0 && rd_starts != floor_due_starts) begin
+      floor_due_edges++;
+      if (floor_due_edges > 3) begin
+        floor     = max(floor, floor_due);
+        floor_due = 0;
+      end
+    end
+
     if (rd_waiting && wr_starts != rd_waiting_starts)
       rd_waiting = 0;
     if (rd_waiting && rd_valid)
