@@ -4,6 +4,7 @@ module le_link_rx (
   input  logic [le_pkg::RX_LANES-1:0]                   rx_data_pad,
   input  logic                                          flow_image,
   output logic                                          rx_locked,
+  output logic                                          rx_locked_status,
   output logic                                          partner_locked,
 
   input  logic                                          core_clk,
@@ -52,5 +53,13 @@ module le_link_rx (
   le_reset_sync u_rx_rst (.clk(rx_clk), .arst(link_arst), .rst(rx_rst));
 
   le_link_rx_fabric u_fabric (.*);
+
+  // rx_clk stops while the link reset is asserted, so the lock shown on the status outputs is a
+  // copy that the reset clears asynchronously
+  always_ff @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst)
+      rx_locked_status <= 1'b0;
+    else
+      rx_locked_status <= rx_locked;
 
 endmodule

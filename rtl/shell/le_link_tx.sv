@@ -6,6 +6,7 @@ module le_link_tx (
   output logic                                          tx_clk,
   output logic                                          tx_rst,
   output logic                                          tx_locked,
+  output logic                                          tx_locked_status,
   output logic [3:0]                                    tx_epoch_gray,
   input  logic                                          rx_locked,
   input  logic                                          partner_locked,
@@ -47,5 +48,13 @@ module le_link_tx (
   le_reset_sync u_tx_rst (.clk(tx_clk), .arst(link_arst), .rst(tx_rst));
 
   le_link_tx_fabric u_fabric (.*);
+
+  // tx_clk stops while the link reset is asserted, so the lock shown on the status outputs is a
+  // copy that the reset clears asynchronously
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)
+      tx_locked_status <= 1'b0;
+    else
+      tx_locked_status <= tx_locked;
 
 endmodule

@@ -86,6 +86,7 @@ module le_shell
 
   // link
   logic                                    rx_locked, partner_locked, tx_locked;
+  logic                                    rx_locked_status, tx_locked_status;
   logic                                    tx_clk;
   logic [3:0]                              tx_epoch_gray;
   logic                                    note_valid, note_pop;
@@ -97,8 +98,8 @@ module le_shell
   logic [31:0]                             rx_word, tx_word;
 
   le_link_rx u_link_rx (
-    .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .partner_locked,
-    .core_clk, .core_rst(core_copies[1]), .core_drained, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
+    .link_arst(rx_arst), .rx_clk_pad, .rx_data_pad, .flow_image, .rx_locked, .rx_locked_status,
+    .partner_locked, .core_clk, .core_rst(core_copies[1]), .core_drained, .rxq_valid, .rxq_data, .rxq_first, .rxq_epoch, .rxq_pop,
     .tx_clk, .tx_locked, .tx_epoch_gray, .note_valid, .note, .note_pop,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(rx_snap_done), .snap_missed(rx_missed),
     .count_index(rx_index), .count_word(rx_word)
@@ -107,7 +108,8 @@ module le_shell
   // tx_rst stays inside the transmit half, whose queues keep their contents across it
   /* verilator lint_off PINCONNECTEMPTY */
   le_link_tx u_link_tx (
-    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked, .tx_epoch_gray,
+    .link_arst(tx_arst), .tx_eclk, .tx_clk_pad, .tx_data_pad, .tx_clk, .tx_rst(), .tx_locked, .tx_locked_status,
+    .tx_epoch_gray,
     .rx_locked, .partner_locked, .note_valid, .note, .note_pop,
     .core_clk, .core_rst(core_copies[2]), .txq_push, .txq_reply, .txq_epoch, .txq_room,
     .mgmt_clk, .mgmt_rst, .snap_req(link_snap_req), .snap_done(tx_snap_done), .snap_missed(tx_missed),
@@ -178,7 +180,7 @@ module le_shell
   // register port
   logic [4:0] status_bits;
 
-  assign status_bits = {pll_t_locked, pll_s_locked, tx_locked, rx_locked, !core_copies[5]};
+  assign status_bits = {pll_t_locked, pll_s_locked, tx_locked_status, rx_locked_status, !core_copies[5]};
 
   le_regs #(.LINK_COUNTERS(8)) u_regs (
     .mgmt_clk, .mgmt_rst, .image_flow(flow_image), .status_in(status_bits), .reset_request, .irq_n,
