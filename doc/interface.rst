@@ -285,8 +285,9 @@ Registers
 |         |               |        | locked                                         |
 +---------+---------------+--------+------------------------------------------------+
 | 0x02    | CONTROL       | W      | a 1 in bit 0, 1, 2, 3 or 4 resets the receive, |
-|         |               |        | transmit, core, SRAM A or SRAM B domain alone; |
-|         |               |        | reads as zero                                  |
+|         |               |        | transmit, core, SRAM A or SRAM B domain alone, |
+|         |               |        | holding its reset for 16 mgmt_clk cycles (320  |
+|         |               |        | ns); reads as zero                             |
 +---------+---------------+--------+------------------------------------------------+
 | 0x04    | KEY0          | RW     | key bits 31:0                                  |
 +---------+---------------+--------+------------------------------------------------+

@@ -932,12 +932,12 @@ An SRAM serves one item per sram_clk cycle, which is 120 M items/s, but the resp
 +===========================================+===========================+=========================+
 | rate carried                              | 75 M/s of 120 M/s offered | 75 M/s of 75 M/s        |
 +-------------------------------------------+---------------------------+-------------------------+
-| backlog after a 1.16 us reset             | 52 requests               | none                    |
+| backlog after a CONTROL write's reset     | about 22 requests         | none                    |
 +-------------------------------------------+---------------------------+-------------------------+
 | latency while the reset lasts             | up to 2.0 us              | up to 2.0 us            |
 +-------------------------------------------+---------------------------+-------------------------+
 
-At the full L2 rate the backlog grows by 45 M requests/s, which is 52 requests over a reset held for 1.16 us by a CONTROL write (a 960 ns transfer and 200 ns with CS# high). A reset held longer brings the host to its outstanding limit, where the latency is 144 / 75 M/s = 1.92 us plus the frame and serialization time outside the host's count, as at a saturated bank (2,002 ns in run ``sim-release-r1``). The flow image runs at exactly the one-fetch rate, so any burst above it backs up in the same way. A permission that needed room in both SRAMs would make no grant for the whole reset, about 87 core cycles for 1.16 us.
+A CONTROL write holds the SRAM's reset for 16 mgmt_clk cycles (320 ns). The picker grants one fetch per cycle from a few cycles after the reset starts until GATHER_LAG + 1 cycles after the port opens again, which with the synchronizers on the way is about 0.5 us. At the full L2 rate the backlog grows by 45 M requests/s, which is about 22 requests over that time. Such a reset of SRAM A at 120 M/s left 22 lookups behind, which the host made up within 2 us (run ``control-reset``). A longer reset, such as the 2 us holds of the reset scenarios, brings the host to its outstanding limit, where the latency is 144 / 75 M/s = 1.92 us plus the frame and serialization time outside the host's count, as at a saturated bank (2,002 ns in run ``sim-release-r1``). The flow image runs at exactly the one-fetch rate, so any burst above it backs up in the same way. A permission that needed room in both SRAMs would make no grant for the whole reset, at least 24 core cycles for 320 ns.
 
 Bank pipeline timing
 ~~~~~~~~~~~~~~~~~~~~
