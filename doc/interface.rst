@@ -202,7 +202,7 @@ Retrain
 
 The device retrains after a burst of bad frames, a loss of lane alignment or a reset of its receive, transmit or core logic, and it then takes both directions into training, so the host sees training blocks with ``S`` = 0 and must train its own direction too. The host must drop its receive lock and train again after a burst of bad reply frames, which is 4 frames with a bad CRC, data or idle, among 16 consecutive frames counted from the first bad one. Its count starts afresh with the first frame after every lock, as the device's does for request frames, so bad frames that outlast a retrain can start another. The device advances the ``epoch`` field at every retrain. The host must copy the epoch of the last reply frame it received with a good CRC, idle frames included, into every header it sends, and it must resend from its oldest unacknowledged frame when that epoch changes. The device discards request frames of another epoch. When the epoch changes, the host forgets the reply frame numbers it holds ahead of a gap and closes the gap, because the device numbers its reply frames on from the host's acknowledgement and sends the frames after it with new contents.
 
-Every request outstanding across a retrain gets one reply that the host keeps. It is the request's result if its reply frame reached the host before the retrain, and otherwise status error with a zero result. A request answered in a frame that the host held ahead of a gap is answered again with status error after the retrain, unless the host's ``ack`` covered that frame before the retrain. The host must discard that second reply.
+Every request whose frame the device had accepted before a retrain gets one reply that the host keeps. It is the request's result if its reply frame reached the host before the retrain, and otherwise status error with a zero result. The host knows that a frame was accepted once the frame's acknowledgement has arrived. A frame that the device had not accepted is resent after the retrain and its requests are answered normally. A request whose frame's acknowledgement had not arrived may therefore get either its result or status error. A request answered in a frame that the host held ahead of a gap is answered again with status error after the retrain, unless the host's ``ack`` covered that frame before the retrain. The host must discard that second reply.
 
 Outstanding requests
 ~~~~~~~~~~~~~~~~~~~~
