@@ -94,25 +94,40 @@ Operand registers keep their values, so an entry that shares a key register with
 Board figures of the I/O budgets
 --------------------------------
 
-The SRAM budget in the specification (Interface timing, SRAM interface) assumes these board and part figures. A board or SRAM outside them must be taken through that budget again.
+The I/O budgets of the specification (Interface timing) assume these board, SRAM and host figures (A). A board, SRAM or host outside them must be taken through its budget again.
 
-+-------------------------------------------+------------------+
-| Figure                                    | Assumed          |
-+===========================================+==================+
-| trace delay, each way                     | 0.8 ns           |
-+-------------------------------------------+------------------+
-| skew between the device's I/O registers   | 0.2 ns           |
-+-------------------------------------------+------------------+
-| SRAM setup and hold                       | 1.5 ns, 0.5 ns   |
-+-------------------------------------------+------------------+
-| SRAM clock to output and output hold      | 3.2 ns, 1.0 ns   |
-+-------------------------------------------+------------------+
-| SRAM bus release after its clock          | 1.0 ns           |
-+-------------------------------------------+------------------+
++-------------------------------------------+---------------------------------------+
+| Figure                                    | Assumed                               |
++===========================================+=======================================+
+| SRAM trace delay, each way                | 0.8 ns                                |
++-------------------------------------------+---------------------------------------+
+| skew between the device's SRAM I/O        | 0.2 ns                                |
+| registers                                 |                                       |
++-------------------------------------------+---------------------------------------+
+| SRAM setup and hold                       | 1.5 ns, 0.5 ns                        |
++-------------------------------------------+---------------------------------------+
+| SRAM clock to output and output hold      | 3.2 ns, 1.0 ns                        |
++-------------------------------------------+---------------------------------------+
+| SRAM bus release after its clock          | 1.0 ns                                |
++-------------------------------------------+---------------------------------------+
+| SPI trace delay, each way                 | 0.8 ns, with 0.2 ns between SCLK and  |
+|                                           | MOSI or CS#                           |
++-------------------------------------------+---------------------------------------+
+| host's SCLK after its own clock edge      | 0 to 1.0 ns                           |
++-------------------------------------------+---------------------------------------+
+| host's MOSI and CS# after its falling     | 1.0 ns or less                        |
+| SCLK edge                                 |                                       |
++-------------------------------------------+---------------------------------------+
+| host's MISO setup and hold                | 1.5 ns, 0.5 ns                        |
++-------------------------------------------+---------------------------------------+
+| reply lanes matched to the reply clock    | within 0.1 ns                         |
++-------------------------------------------+---------------------------------------+
+| device's reply lane change at the pins    | within 0.16 ns of each clock edge     |
++-------------------------------------------+---------------------------------------+
+| host's setup and hold on the reply lanes  | 0.25 ns each                          |
++-------------------------------------------+---------------------------------------+
 
 The SRAM is a 36-bit pipelined synchronous SRAM with no bus turnaround cycles, clocked at 120 MHz by the device's forwarded clock.
-
-The budgets of the SPI port and of the LVDS link are not yet part of the specification. Their board figures (trace delays, lane-to-clock skew on the board and the network processor's output timing) will be listed here when those budgets are added. Until then no run checks the link's eye at the pins or the skew between the request lanes and their clock at the device.
 
 Release images
 --------------
