@@ -243,7 +243,7 @@ The register port is an SPI target in mode 0 (clock idle low, data sampled on th
 | 31:0    | data of the register named by the previous read transfer          |
 +---------+-------------------------------------------------------------------+
 
-A read therefore takes two transfers, and the second one can itself be a read or a write. A transfer of any other length is ignored. CS# must stay high for at least 200 ns between transfers.
+A read therefore takes two transfers, and the second one can itself be a read or a write. A transfer of any other length is ignored. A CS# low time with no rising SCLK edge is no transfer, so the ready bit of the next transfer still refers to the transfer before it. CS# must stay high for at least 200 ns between transfers.
 
 The ready bit of a transfer is 1 only if the register port is out of reset and took the previous transfer. A transfer is taken only if the register port was out of reset from its first SCLK edge to its last, so a transfer shifted in during a reset is never taken, even when it ends after the reset, and the first transfer after a reset reports ready 0. The busy bit and command sequence of a transfer are those at the time the previous transfer was taken. After a write, the data field repeats the data returned before it.
 
@@ -324,7 +324,9 @@ Registers
 | 0x3A    |               |        |                                                |
 +---------+---------------+--------+------------------------------------------------+
 
-Unlisted addresses read as zero and ignore writes.
+Unlisted addresses read as zero and ignore writes, and so do the bits outside a register's field. KEY1 holds all 32 bits in both images, although the L2 image's commands use key bits 59:0 alone.
+
+The lock bits (STATUS bits 1 and 2) are low while their link half is in reset. The receive lock is held on the request clock, so while that clock is stopped it keeps the value it had when the clock stopped, normally high. A board reset or a CONTROL receive reset clears it at once.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -355,17 +357,19 @@ A command is started by writing COMMAND after its operands. Only one command run
 
 Code 0 completes at once with return code 4. The reserved codes go to the core like any command, so they make the port busy until the core answers, and they change nothing. A command runs only if every operand register it uses was written after the register port's last reset, and otherwise completes with return code 4. INSERT needs RESULT and the key registers of the image (KEY0 and KEY1 for L2, KEY0 to KEY3 for flow). DELETE and SEARCH need the same key registers, READ_SLOT needs SLOT, and CLEAR needs none. A READ_SLOT of a slot outside the image completes with return code 4.
 
+The RSP registers and the entry valid bit of CMD_STATUS show the entry of the last command. After an INSERT they hold the entry with valid 1, and after a DELETE the deleted key with valid 0 and result zero. A SEARCH of an absent key gives code 2 with its key and valid 0. A READ_SLOT of an empty way completes with code 0, valid 0, and key and result zero. A register port reset clears the operand and RSP registers and restarts the command sequence at zero.
+
 Return code 5 means that the command was aborted because the core was reset while it ran, or refused because the core was in reset. The table may or may not have been changed. A register port reset does not stop a command that is already running. Its answer is lost, and a later command starts only after it has finished.
 
 Counters
 ~~~~~~~~
 
-All counters restart at zero when the register port is reset and read as zero until the next SNAPSHOT. Request frames out of sequence (0x32) include frames of another epoch than the device's and frames held back after a retrain while the core still answers requests of the earlier epoch. Receive retrains count every loss of the receive lock once gained, and transmit retrains every stop of the transmit side's framing. A SNAPSHOT taken while the core is in reset reads the core counters as zero. The SRAM writes counter counts every write made on either SRAM, so a mirrored write counts twice.
+A receive, transmit or core reset restarts the counters of its own domain at zero, and an SRAM reset restarts none. A register port reset restarts the SRAM access counters (0x38 to 0x3A), and every counter then reads as zero until the next SNAPSHOT. Request frames out of sequence (0x32) include frames of another epoch than the device's and frames held back after a retrain while the core still answers requests of the earlier epoch. Receive retrains count every loss of the receive lock once gained, and transmit retrains every stop of the transmit side's framing. A SNAPSHOT taken while the core is in reset reads the core counters as zero. The SRAM writes counter counts every write made on either SRAM, so a mirrored write counts twice.
 
 +---------+----------------------------------+---------+----------------------------------+
 | Address | Counter                          | Address | Counter                          |
 +=========+==================================+=========+==================================+
-| 0x20    | lookups                          | 0x30    | request frames accepted          |
+| 0x20    | lookups (opcode 01)              | 0x30    | request frames accepted          |
 +---------+----------------------------------+---------+----------------------------------+
 | 0x21    | hits                             | 0x31    | request frames with bad CRC      |
 +---------+----------------------------------+---------+----------------------------------+
