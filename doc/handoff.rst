@@ -89,7 +89,7 @@ Every SPI transfer is 48 bits in mode 0, with CS# high for at least 200 ns betwe
 5. Optionally write SNAPSHOT (0x1F) and read the inserts (0x26) and rejected inserts (0x27) counters to confirm the count.
 6. Once STATUS bits 1 and 2 are set and the host's own receiver is locked, send lookups.
 
-Operand registers keep their values, so an entry that shares a key register with the previous one needs only the registers that differ. CLEAR (5) empties every bucket, which is needed only to reload a table without a new configuration. Inserts and deletes can go on while traffic runs.
+Operand registers keep their values, so an entry that shares a key register with the previous one needs only the registers that differ. CLEAR (5) empties every bucket, which is needed only to reload a table without a new configuration. Inserts and deletes can go on while traffic runs, but traffic should stop for a CLEAR. A CLEAR takes 1.53 ms, and lookups during it are not bounded by 2 us. In the L2 image they took up to 3.1 us at 20 M/s, and of 120 M/s offered about 105 M/s were carried, the rest waiting in the host until the backlog drained, about 2 ms after the CLEAR (run ``clear-traffic``).
 
 Board figures of the I/O budgets
 --------------------------------

@@ -359,6 +359,8 @@ Code 0 completes at once with return code 4. The reserved codes go to the core l
 
 The RSP registers and the entry valid bit of CMD_STATUS show the entry of the last command. After an INSERT they hold the entry with valid 1, and after a DELETE the deleted key with valid 0 and result zero. A SEARCH of an absent key gives code 2 with its key and valid 0. A READ_SLOT of an empty way completes with code 0, valid 0, and key and result zero. A register port reset clears the operand and RSP registers and restarts the command sequence at zero.
 
+CLEAR writes the 8,192 buckets one at a time and takes 1.53 ms, and each bucket stops the lanes for a core cycle. Lookups during a CLEAR are not bounded by 2 us. In the L2 image at 20 M/s the replies took 2.2 to 3.1 us while it ran, and of 120 M/s offered about 105 M/s were carried, the rest waiting in the host until the backlog drained at 132 M/s, about 2 ms after the CLEAR. The flow image kept 75 M/s within 1.1 us (run ``clear-traffic``). Traffic should therefore stop for a CLEAR.
+
 Return code 5 means that the command was aborted because the core was reset while it ran, or refused because the core was in reset. The table may or may not have been changed. A register port reset does not stop a command that is already running. Its answer is lost, and a later command starts only after it has finished.
 
 Counters

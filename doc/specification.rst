@@ -85,8 +85,10 @@ The core runs at 75 MHz. The L2 rate needs 120 / 75 = 1.6 lookups per cycle.
 +-----------------------+----------------------------+-------------------------+
 | Stage                 | Capacity                   | Needed (L2 peak)        |
 +=======================+============================+=========================+
-| unpack                | 2 requests per cycle,      | 132 M/s                 |
-|                       | 150 M/s                    |                         |
+| unpack                | 6 cycles per L2 and 4 per  | 12 M frames/s           |
+|                       | flow request frame,        |                         |
+|                       | whatever their fill, 12.5  |                         |
+|                       | M and 18.75 M frames/s     |                         |
 +-----------------------+----------------------------+-------------------------+
 | parse and hash lanes  | 2 x 75 M = 150 M/s         | 132 M/s                 |
 +-----------------------+----------------------------+-------------------------+
@@ -107,6 +109,8 @@ The core runs at 75 MHz. The L2 rate needs 120 / 75 = 1.6 lookups per cycle.
 +-----------------------+----------------------------+-------------------------+
 
 Each lookup, hit or not, takes one SRAM queue item, so the two SRAMs carry the lookup rate at 50 % of their 240 M items/s. The plan counts on 70 % (168 M/s), which leaves room for updates.
+
+The unpack stage emits one step of two slots per cycle whatever the slots hold, so a request frame costs the same with one request as with eleven, and the link's 12 M frames/s take 72 of the 75 M core cycles/s in the L2 image. Every update token stops the lanes for a cycle. Inserts, deletes and read-back stop them for under 1 % of the cycles, but a CLEAR stops them one cycle in 14, which exceeds that headroom, so lookups during a CLEAR are not bounded by 2 us (run ``clear-traffic``).
 
 Per-bank limit
 ~~~~~~~~~~~~~~
@@ -720,7 +724,7 @@ The receive side also drops its lock while the core is in reset, and when the tr
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
-The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests), more than the 144 requests the host may have outstanding. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
+The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests when full), more than the 144 requests the host may have outstanding. Sparse frames carry fewer requests, so a frame can be refused for room (counter 0x33) while the host is within its outstanding limit, as 84 frames were with 62 requests outstanding at most in run ``clear-traffic``. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
 
 The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
