@@ -326,7 +326,7 @@ Registers
 
 Unlisted addresses read as zero and ignore writes, and so do the bits outside a register's field. KEY1 holds all 32 bits in both images, although the L2 image's commands use key bits 59:0 alone.
 
-The lock bits (STATUS bits 1 and 2) are low while their link half is in reset. The receive lock is held on the request clock, so while that clock is stopped it keeps the value it had when the clock stopped, normally high. A board reset or a CONTROL receive reset clears it at once.
+The lock bits (STATUS bits 1 and 2) are low while their link half is in reset. The receive lock is held on the request clock, so while that clock is stopped it keeps the value it had when the clock stopped, normally high. A board reset or a CONTROL receive reset clears it, two or three cycles later through the status synchronizer.
 
 Table commands
 ~~~~~~~~~~~~~~

@@ -69,7 +69,7 @@ Status outputs
 | status[3] | both PLLs are locked                        |
 +-----------+---------------------------------------------+
 
-``status[1]`` and ``status[2]`` are low while their link half is in reset. The receive lock is held on the request clock, so while that clock is stopped ``status[1]`` keeps the value it had when the clock stopped, normally high. A board reset or a CONTROL receive reset clears it at once.
+``status[1]`` and ``status[2]`` are low while their link half is in reset. The receive lock is held on the request clock, so while that clock is stopped ``status[1]`` keeps the value it had when the clock stopped, normally high. A board reset or a CONTROL receive reset clears it, two or three cycles later through the status synchronizer.
 
 Checks
 ------
