@@ -197,6 +197,26 @@ mutant bank_no_cap "$out/bank_pair.m" "lookup granted under the cap finds no pla
 mutant bank_no_route_answer "$out/bank_pair.m" \
   'invariant "every granted lookup is answered" failed'
 
+# dual-clock queue's reset exchange, with a flag passing its synchronizer at
+# the first, second or third edge after it changes
+configure "$models/fifo.m" "$out/fifo.m"
+check fifo "$out/fifo.m" pass
+# resets low for good, where the longest exchange takes 27 rounds of both clocks
+configure "$models/fifo.m" "$out/fifo_rounds.m" ROUNDS=28
+check fifo_rounds "$out/fifo_rounds.m" pass
+# a flag at the second or third edge only, as through two flops, also four words deep
+configure "$models/fifo.m" "$out/fifo_two_stage.m" EARLY=0
+check fifo_two_stage "$out/fifo_two_stage.m" "uncovered=flag passed on at the first edge"
+configure "$models/fifo.m" "$out/fifo_deep.m" EARLY=0 DEPTH=4
+check fifo_deep "$out/fifo_deep.m" "uncovered=flag passed on at the first edge"
+
+mutant fifo_no_settle "$out/fifo.m" "read side took a write pointer from before its clear"
+mutant fifo_request_at_once "$out/fifo.m" "word from before a reset read after the exchange"
+mutant fifo_request_dropped_early "$out/fifo.m" "word from before a reset read after the exchange"
+mutant fifo_clear_at_own_reset "$out/fifo.m" "read side took a write pointer from before its clear"
+mutant fifo_request_held "$out/fifo_rounds.m" \
+  'invariant "both sides open within the bound once resets stay low" failed'
+
 if [ "$failures" != 0 ]; then
   echo "$failures model check(s) failed"
   exit 1
