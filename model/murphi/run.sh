@@ -216,6 +216,8 @@ mutant fifo_request_dropped_early "$out/fifo.m" "word from before a reset read a
 mutant fifo_clear_at_own_reset "$out/fifo.m" "read side took a write pointer from before its clear"
 mutant fifo_request_held "$out/fifo_rounds.m" \
   'invariant "both sides open within the bound once resets stay low" failed'
+mutant fifo_write_ignores_room "$out/fifo.m" "write over an unread word"
+mutant fifo_valid_without_compare "$out/fifo.m" "read of an empty slot"
 
 if [ "$failures" != 0 ]; then
   echo "$failures model check(s) failed"
