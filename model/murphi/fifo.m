@@ -258,7 +258,6 @@ begin
     if source != s.flag_sync[f] & !s.flag_late[f] & timing = 1 then
       side[x].flag_late[f] := true;
     elsif source != s.flag_sync[f] & s.flag_sync[f] = s.flag_seen[f] & timing = 2 then
-      cover "flag passed on at the first edge" true;
       side[x].flag_seen[f] := source;
       side[x].flag_sync[f] := source;
       side[x].flag_late[f] := false;

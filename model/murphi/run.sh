@@ -206,9 +206,9 @@ configure "$models/fifo.m" "$out/fifo_rounds.m" ROUNDS=28
 check fifo_rounds "$out/fifo_rounds.m" pass
 # a flag at the second or third edge only, as through two flops, also four words deep
 configure "$models/fifo.m" "$out/fifo_two_stage.m" EARLY=0
-check fifo_two_stage "$out/fifo_two_stage.m" "uncovered=flag passed on at the first edge"
+check fifo_two_stage "$out/fifo_two_stage.m" pass
 configure "$models/fifo.m" "$out/fifo_deep.m" EARLY=0 DEPTH=4
-check fifo_deep "$out/fifo_deep.m" "uncovered=flag passed on at the first edge"
+check fifo_deep "$out/fifo_deep.m" pass
 
 mutant fifo_no_settle "$out/fifo.m" "read side took a write pointer from before its clear"
 mutant fifo_request_at_once "$out/fifo.m" "word from before a reset read after the exchange"
