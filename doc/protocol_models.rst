@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-Two protocols were model-checked with rumur before their RTL was written: the link's sequence, acknowledgement and retrain rules (``model/murphi/link.m``) and the bank pipeline from queue to SRAM (``model/murphi/bank.m``). Each model is run at the smallest size at which requests collide, and at a few such sizes where one size would not finish within five minutes. ``make model`` builds and runs them all, together with copies of each model that carry a seeded bug, through ``model/murphi/run.sh``. The script fails if a tool is missing, if rumur reports an error, a violated invariant, a deadlock or an unhit cover, if a verifier does not finish within 300 s, or if a seeded bug is not caught with its expected message.
+Two protocols were model-checked with rumur before their RTL was written: the link's sequence, acknowledgement and retrain rules (``model/murphi/link.m``) and the bank pipeline from queue to SRAM (``model/murphi/bank.m``). The reset exchange of the dual-clock queue (``model/murphi/fifo.m``) was modelled from its RTL equations. Each model is run at the smallest size at which requests collide, and at a few such sizes where one size would not finish within five minutes. ``make model`` builds and runs them all, together with copies of each model that carry a seeded bug, through ``model/murphi/run.sh``. The script fails if a tool is missing, if rumur reports an error, a violated invariant, a deadlock or an unhit cover, if a verifier does not finish within 300 s, or if a seeded bug is not caught with its expected message.
 
 Link model
 ----------
@@ -232,3 +232,83 @@ Bank testbench cases
 |                                |                                               | result, and both SRAMs read    |
 |                                |                                               | back equal                     |
 +--------------------------------+-----------------------------------------------+--------------------------------+
+
+Reset exchange model
+--------------------
+
+A reset of either side of ``le_async_fifo`` empties the queue through a four-phase handshake in each direction. Each side sends its request and answer flags to the other through a two-flop synchronizer, and it clears its own pointer while it sees the other side's request, or while it requests and sees the other side's answer. The registers below are updated at every edge of the side's own clock, from the side's reset level and the two flags it sees.
+
++--------------+----------------------------------------------------------------------+
+| Register     | Next value                                                           |
++==============+======================================================================+
+| ``pending``  | no request, reset or pending, and the other side's answer still seen |
++--------------+----------------------------------------------------------------------+
+| ``request``  | once raised, held during reset and until answered, and raised at     |
+|              | reset or pending once the other side's answer is no longer seen      |
++--------------+----------------------------------------------------------------------+
+| ``answered`` | request, and answered before or the other side's answer seen         |
++--------------+----------------------------------------------------------------------+
+| ``answer``   | the other side's request seen                                        |
++--------------+----------------------------------------------------------------------+
+| ``settle``   | three-bit shift of "either of the other side's flags seen"           |
++--------------+----------------------------------------------------------------------+
+| ``blocked``  | reset, pending, request, answer, either flag seen, or settle         |
+|              | non-zero                                                             |
++--------------+----------------------------------------------------------------------+
+
+The model takes every edge of either clock as one step, in any order, so either clock may stop for any number of the other's edges. At each edge the environment chooses the reset level that the side's reset synchronizer presents until its next edge, and whether a write or read is asked for. The first stage of each flag synchronizer takes a change at the first edge after it, or resolves to the old value and takes it at the second, so a flag arrives at the second or third edge and the two flags of one side may arrive an edge apart. By default a flag may also pass both stages at the first edge, which no two-flop synchronizer does, so that the settle time is checked with a margin. A pointer is a binary count modulo twice the depth. Its synchronized copy may take the value of the other side's previous edge instead of the current one, and the first sample after a clear from a non-zero value is torn, which stands for any mix of the old and new Gray bits. The write side keeps its room flag and the read side its valid flag as in the LUT storage branch, each registered from the copy. Words carry a ghost status (empty, current or stale) instead of data.
+
++--------------+--------------------------------------------------------------+
+| Check        | Meaning                                                      |
++==============+==============================================================+
+| clear        | a pointer is cleared from a non-zero value only while the    |
+|              | other side is in reset or its blocked flag is set            |
++--------------+--------------------------------------------------------------+
+| settled copy | the write side computes its room, and the read side its      |
+|              | valid flag, only from a copy taken since the other pointer's |
+|              | last clear, never a torn one                                 |
++--------------+--------------------------------------------------------------+
+| fresh word   | a word written before a read reset is never read after it,   |
+|              | and one written before a write reset is read only at the     |
+|              | first four read edges after it                               |
++--------------+--------------------------------------------------------------+
+| lost word    | a word still unread when the write pointer clears, including |
+|              | one written at that edge, is never read                      |
++--------------+--------------------------------------------------------------+
+| overflow     | no write into a slot that holds an unread word, and no read  |
+|              | of an empty slot                                             |
++--------------+--------------------------------------------------------------+
+| bound        | once both resets stay low, both sides are open after 28      |
+|              | rounds in which each clock ticked at least once              |
++--------------+--------------------------------------------------------------+
+| liveness     | from every state, a state with both resets low and both      |
+|              | sides open can be reached                                    |
++--------------+--------------------------------------------------------------+
+| deadlock     | some rule can always change the state                        |
++--------------+--------------------------------------------------------------+
+
+The four read edges of the fresh-word check are the latest at which the read side can still act on a decision taken before the write side's request reached it, a late synchronizer stage included. They allow reads of old words before the read side has seen anything of the exchange, and with three edges the check fails on the RTL's equations. The bound is checked on every path, whatever the clock ratio and synchronizer timing, and it is exact, as 27 rounds fail. Ten covers make sure that the races are reached, among them a write and a read at the edge of a clear, a request that waits for the old answer to fall, a reset held after the answer, both sides requesting at once and a torn pointer sample.
+
++--------------------+--------+-------------------+--------------------+
+| Run                | Depth  | Flag arrival      | Rounds bound       |
++====================+========+===================+====================+
+| ``fifo``           | 2      | edge 1, 2 or 3    | none               |
++--------------------+--------+-------------------+--------------------+
+| ``fifo_rounds``    | 2      | edge 1, 2 or 3    | 28                 |
++--------------------+--------+-------------------+--------------------+
+| ``fifo_two_stage`` | 2      | edge 2 or 3       | none               |
++--------------------+--------+-------------------+--------------------+
+| ``fifo_deep``      | 4      | edge 2 or 3       | none               |
++--------------------+--------+-------------------+--------------------+
+
+Reset exchange rules
+~~~~~~~~~~~~~~~~~~~~
+
+The requester waits until the answer to its last request has gone before it raises a new one. Without that wait it takes the old answer for the new one, drops its request before the other side has seen it, and a word written before its reset is read after the exchange. A request held only while the reset lasts, not until the answer, fails the same way. A side that clears its own pointer at its reset, without waiting for the answer, lets the other side take a copy from before the clear. A write side that ignores its room flag, or a read side whose valid flag skips the pointer compare, fails the overflow check.
+
+The settle time covers a flag that arrives ahead of the pointer. With flags at the second or third edge no settle is needed, because the answering side's own answer register follows the request it sees by one edge and holds it blocked for the edge by which a torn pointer sample can trail the flag. With a flag at the first edge two settle edges are the fewest that pass, so the design's three leave one edge of margin. The ``answer`` term of the blocked flag changes no reachable state, as the flag seen and the settle time already cover it.
+
+Reset exchange model limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A torn pointer sample lasts one edge, so metastability that outlasts a clock period is not modelled. The read side is modelled on the LUT branch's valid flag. The block RAM branches take the copy at the same edges, but their read and output registers are not modelled, nor is the width of the data or the Gray conversion. The reset synchronizers themselves are outside the model. Depth is two words, or four with the two-stage flag timing, against 16 in the design.
