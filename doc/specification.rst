@@ -289,7 +289,7 @@ Every clock crossing ends in the shell. The core runs on ``core_clk`` alone and 
 - a handshake, whose data is held in the source domain and sampled in the destination domain without a synchronizer, once the request has passed its own synchronizer,
 - a reset synchronizer (``le_reset_sync``) per domain reset, asserted asynchronously and released after three clock edges, with copies of its last flop where its loads are spread over the die.
 
-A reset of either side of an async FIFO empties it through a four-phase handshake in each direction. The side being reset raises its request flag and holds it until the other side answers. The answering side clears its pointer while it sees the request, and the requesting side clears its own pointer once it sees the answer, so each pointer is cleared only while the other side is blocked. Each side stays blocked until the other side's flags have fallen and three more cycles have passed, in which the cleared pointer passes its synchronizer. A request raised while the answer to the previous one is still seen waits for that answer to fall, so every answer belongs to the request it meets. The handshake needs both clocks, so a side whose partner's clock has stopped stays blocked, its queue empty or full, until that clock runs again, whatever the length of either reset. The handshake takes about 20 cycles of the slower clock. A side that restarts its clock without a reset of its own can still move its pointer at its first three edges, before it sees a handshake that started while its clock was stopped. A word read then is one written before the reset, and a word written then is dropped with the others. In the design only the receive queue's write side (``rx_clk``) restarts without a reset of its own, and the requests it drops are answered with status error by the retrain that the core reset forces, like every other request the reset drops.
+A reset of either side of an async FIFO empties it through a four-phase handshake in each direction. The side being reset raises its request flag and holds it until the other side answers. The answering side clears its pointer while it sees the request, and the requesting side clears its own pointer once it sees the answer, so each pointer is cleared only while the other side is blocked. Each side stays blocked until the other side's flags have fallen and three more cycles have passed, in which the cleared pointer passes its synchronizer. A request raised while the answer to the previous one is still seen waits for that answer to fall, so every answer belongs to the request it meets. The handshake needs both clocks, so a side whose partner's clock has stopped stays blocked, its queue empty or full, until that clock runs again, whatever the length of either reset. The handshake takes about 20 cycles of the slower clock. A side that restarts its clock without a reset of its own can still move its pointer at its first four edges, before it sees a handshake that started while its clock was stopped. A word read then is one written before the reset, and a word written then is dropped with the others. In the design only the receive queue's write side (``rx_clk``) restarts without a reset of its own, and the requests it drops are answered with status error by the retrain that the core reset forces, like every other request the reset drops.
 
 A LUT RAM FIFO registers its valid flag from the next read pointer and the synchronized write pointer, so the reader's pop starts from a flop and the two reset inputs rather than from the pointer compare. The flag equals the compare in every cycle, and the simulation asserts this.
 

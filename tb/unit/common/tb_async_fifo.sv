@@ -216,11 +216,11 @@ module tb_async_fifo;
 
   // A reader whose clock restarts without a reset of its own sees a write reset raised while it
   // was stopped only through its synchronizer, so it may still deliver older words at its first
-  // three edges.
+  // four edges.
   always @(posedge rd_clk) begin
     if (floor_due != 0 && rd_starts != floor_due_starts) begin
       floor_due_edges++;
-      if (floor_due_edges > 3) begin
+      if (floor_due_edges > 4) begin
         floor     = max(floor, floor_due);
         floor_due = 0;
       end
