@@ -35,7 +35,8 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
                 "crc_errors_injected", "replays_seen", "reply_errors_retrained", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
-OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers")
+OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers",
+                       "reply_crc_follows_request")
 COVERS = ("window_error", "error_reuse")
 # counted by the testbench (tb/le_tb_covers.sv) and written to covers.txt
 TB_COVERS = ("bucket_shared", "two_banks", "four_lookups", "window_full", "queue_full", "link_backpressure",
@@ -113,6 +114,10 @@ def load_scenario(folder, report):
     try:
         lookups_expected = int(params["lookups"])
         crc_frames = [len(frame_list(params[key])) for key in ("crc_error_frames", "reply_crc_error_frames")]
+        follows = int(params.get("reply_crc_follows_request", "0"))
+        if follows not in (0, 1) or (follows and not crc_frames[0]):
+            raise ValueError(f"reply_crc_follows_request {follows} needs 0, or 1 with a bad request frame")
+        crc_frames[1] += follows
         after_commands = int(params.get("lookups_after_commands", "0")) != 0
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")

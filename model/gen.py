@@ -58,6 +58,9 @@ def arguments(argv):
     parser.add_argument("--crc-errors", type=int, default=0, help="that many request frames, drawn by seed")
     parser.add_argument("--reply-crc-error-frames", default="none", help="reply frame indices, comma list")
     parser.add_argument("--reply-crc-errors", type=int, default=0, help="that many reply frames, drawn by seed")
+    parser.add_argument("--reply-crc-follows-request", action="store_true",
+                        help="the host also discards the first new reply frame that answers a request of the "
+                             "first bad request frame")
     parser.add_argument("--updates", type=int, default=0, help="number of table commands")
     parser.add_argument("--start-ns", type=float, default=8000,
                         help="expected time of the first request, used only to place the commands")
@@ -110,6 +113,9 @@ def arguments(argv):
     kinds = [kind for kind in args.command_kinds.split(",") if kind]
     if any(kind not in UPDATE_CYCLE + EXTRA_KINDS for kind in kinds) or (kinds and args.dist.startswith("hot")):
         parser.error(f"--command-kinds {args.command_kinds} not understood")
+    if args.reply_crc_follows_request and args.crc_error_frames in ("none", "") and not args.crc_errors \
+            and not args.crc_burst:
+        parser.error("--reply-crc-follows-request needs a bad request frame")
     if not 0 <= args.ack_lag <= 15 or args.burst_limit < 0:
         parser.error("--ack-lag must lie in 0 to 15 and --burst-limit must not be negative")
     if args.empty_table:
@@ -465,6 +471,8 @@ class Scenario:
                   ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
         if self.args.empty_table:
             params.append(("lookups_after_commands", 1))
+        if self.args.reply_crc_follows_request:
+            params.append(("reply_crc_follows_request", 1))
         for name in ("resets", "lane_faults", "ack_lag", "burst_limit", "covers"):
             if getattr(self.args, name):
                 params.append((name, getattr(self.args, name)))
@@ -493,7 +501,7 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers", "hot_share", "command_kinds")
+             "covers", "hot_share", "command_kinds", "reply_crc_follows_request")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 

@@ -130,6 +130,7 @@ module le_tb #(
   real   lane_skew_ps = -1.0;
   string crc_error_frames = "";
   string reply_crc_error_frames = "";
+  int    reply_crc_follows_request;
   int    lookups = -1;
   int    lookups_after_commands;
   string reset_plan = "none";
@@ -178,6 +179,8 @@ module le_tb #(
         crc_error_frames = value;
       else if (name == "reply_crc_error_frames")
         reply_crc_error_frames = value;
+      else if (name == "reply_crc_follows_request")
+        reply_crc_follows_request = value.atoi();
       else if (name == "lookups")
         lookups = value.atoi();
       else if (name == "lookups_after_commands")
@@ -200,7 +203,8 @@ module le_tb #(
     if (variant_name != (VARIANT == 1 ? "flow" : "l2"))
       fail("testbench", $sformatf("params.txt variant '%s' does not match the built image", variant_name));
     if (seed < 0 || rate_mlps <= 0.0 || outstanding < 1 || outstanding > TAGS || host_ppm > 1.0e6
-        || lane_skew_ps < 0.0 || lookups < 0 || ack_lag < 0 || ack_lag > 15 || burst_limit < 0)
+        || lane_skew_ps < 0.0 || lookups < 0 || ack_lag < 0 || ack_lag > 15 || burst_limit < 0
+        || reply_crc_follows_request < 0 || reply_crc_follows_request > 1)
       fail("testbench", "params.txt lacks a key or has a value out of range");
     if (list_item(crc_error_frames, 0) < -1 || list_item(reply_crc_error_frames, 0) < -1
         || crc_error_frames == "" || reply_crc_error_frames == "")
@@ -208,6 +212,8 @@ module le_tb #(
     for (int k = 0; list_item(crc_error_frames, k) >= 0 || list_item(reply_crc_error_frames, k) >= 0; k++)
       if (list_item(crc_error_frames, k) == -2 || list_item(reply_crc_error_frames, k) == -2)
         fail("testbench", "params.txt frame lists not understood");
+    if (reply_crc_follows_request != 0 && list_item(crc_error_frames, 0) < 0)
+      fail("testbench", "params.txt: reply_crc_follows_request needs a request frame in crc_error_frames");
   endtask
 
   function automatic int count_lines(input string path);
@@ -365,6 +371,8 @@ module le_tb #(
     write_read_back();
     if (spi.commands_done != commands)
       fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));
+    if (reply_crc_follows_request != 0 && !(host.link.follow_done && !host.link.follow_armed))
+      fail("testbench", "no reply frame with a reply to the corrupted request frame was discarded");
     pass = errors == 0;
 
     $display("link: %0d request frames, %0d resent, %0d naks and %0d timeouts seen, %0d injected",
@@ -460,6 +468,8 @@ module le_tb #(
     host.hold = lookups_after_commands != 0;
     host.start({scenario, "/lookups.txt"}, {log_dir, "/replies.txt"}, lookups, rate_mlps, outstanding,
                host_ppm, lane_skew_ps, 64'(seed), crc_error_frames, reply_crc_error_frames, plant);
+    if (reply_crc_follows_request != 0)
+      host.link.follow_first_corrupt(request_slots(VARIANT), VARIANT == 1 ? 128 : 80);
     host.link.ack_lag = ack_lag;
     host.link.burst_limit = burst_limit;
     resets.start(reset_plan, lane_faults, 24);

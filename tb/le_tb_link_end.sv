@@ -41,6 +41,14 @@ module le_tb_link_end #(
   bit    hold_data;
   int    open_windows;
 
+  // with follow_slots set, the first corrupted data frame's tags are recorded, and the first new
+  // reply frame that answers one of them is discarded as well
+  int    follow_slots;
+  int    follow_slot_bits;
+  bit    follow_armed;
+  bit    follow_done;
+  bit    follow_tags [1024];
+
   task automatic setup(input string link_name, input bit fatal, input string corrupt, input string discard);
     name = link_name;
     bad_crc_fatal = fatal;
@@ -49,6 +57,11 @@ module le_tb_link_end #(
     ack_lag = 0;
     hold_data = 0;
     open_windows = 0;
+  endtask
+
+  task automatic follow_first_corrupt(input int slots, input int slot_bits);
+    follow_slots = slots;
+    follow_slot_bits = slot_bits;
   endtask
 
   logic [TX_W-1:0] tx_word;
@@ -257,6 +270,13 @@ module le_tb_link_end #(
     frame[959:928] = header(SYNC_DATA, 8'(seq));
     frame[31:0] = link_crc(frame, 928);
     if (list_has(corrupt_list, tx_data_index)) begin
+      if (follow_slots > 0 && !follow_done) begin
+        for (int i = 0; i < follow_slots; i++)
+          if (frame[917 - follow_slot_bits*i -: 2] != 0)
+            follow_tags[frame[927 - follow_slot_bits*i -: 10]] = 1;
+        follow_armed = 1;
+        follow_done = 1;
+      end
       frame[500] = ~frame[500];
       injected_tx++;
       if (burst_start(corrupt_list, tx_data_index))
@@ -558,7 +578,7 @@ module le_tb_link_end #(
       return;
     end
     if (data) begin
-      if (list_has(discard_list, rx_data_index)) begin
+      if (list_has(discard_list, rx_data_index) || follows_corrupt()) begin
         if (burst_start(discard_list, rx_data_index))
           reply_bursts++;
         rx_data_index++;
@@ -628,6 +648,26 @@ module le_tb_link_end #(
       expected++;
     end
   endtask
+
+  // a reply frame of the current epoch that the host has not taken yet, with a reply to a tag of
+  // the corrupted request frame; older frames and repeats may carry an earlier use of the tag
+  function automatic bit follows_corrupt();
+    logic [39:0] slot;
+    logic [7:0] ahead;
+    if (!follow_armed || rx_frame[931:928] != rx_epoch)
+      return 0;
+    ahead = 8'(rx_frame[951:944] - 8'(expected));
+    if (ahead >= 8'(WINDOW) || held_valid[rx_frame[951:944]])
+      return 0;
+    for (int s = 0; s < 22; s++) begin
+      slot = rx_frame[927 - 40*s -: 40];
+      if (slot[29:28] != 0 && follow_tags[slot[39:30]]) begin
+        follow_armed = 0;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // frames taken ahead of a gap belong to their epoch, whose numbers the device uses again after
   // the exchange

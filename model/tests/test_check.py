@@ -223,6 +223,16 @@ CORRUPTIONS += [removed(0, name) for name in ("params.txt", "table.txt", "lookup
                                               "bank07.hex", "faults.txt")]
 
 
+# the follow-up reply frame is counted as injected, and it needs a bad request frame to follow
+def test_reply_crc_follows_request(copy):
+    scenario, log = copy
+    edit(scenario, "params.txt", lambda rows: rows + [["reply_crc_follows_request", "1"]])
+    assert "reply_crc_follows_request 1 needs" in assert_fails(scenario, log)
+    set_pair(scenario, "params.txt", "crc_error_frames", "5")
+    set_pair(log, "summary.txt", "crc_errors_injected", "1")
+    assert "params.txt lists 2 frames" in assert_fails(scenario, log)
+
+
 @pytest.mark.parametrize("corrupt", CORRUPTIONS, ids=lambda corrupt: corrupt.__name__.replace("_", " "))
 def test_corrupted_log_fails(copy, corrupt):
     scenario, log = copy

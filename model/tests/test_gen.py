@@ -235,6 +235,14 @@ def test_crc_errors_at_chosen_frames(tmp_path):
     assert values["crc_error_frames"] == "206"
 
 
+def test_reply_crc_follows_request(tmp_path):
+    folder = generate(tmp_path / "follows", ["--variant", "l2", "--seed", "9", "--lookups", "40",
+                                             "--crc-error-frames", "12", "--reply-crc-follows-request"])
+    assert dict(ref.read_lines(folder, "params.txt"))["reply_crc_follows_request"] == "1"
+    alone = ref.run_script("gen.py", tmp_path / "alone", "--lookups", "40", "--reply-crc-follows-request")
+    assert alone.returncode != 0
+
+
 # a table filled over SPI from empty
 @pytest.fixture(scope="session", params=[("l2", ref.L2), ("flow", ref.FLOW)], ids=["l2", "flow"])
 def emptied(request, tmp_path_factory):
