@@ -18,7 +18,7 @@ TB_VARIANT_l2 := 0
 TB_VARIANT_flow := 1
 TB_IMAGES_NAMES := l2 flow
 
-.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-icarus tb-icarus-l2 tb-icarus-flow tb-icarus-stub sim-ci sim-full sim-resets sim-coverage coverage-selftest \
+.PHONY: tb-l2 tb-flow tb-run tb-lint tb-selftest tb-selftest-resets tb-bounds tb-icarus tb-icarus-l2 tb-icarus-flow tb-icarus-stub sim-ci sim-full sim-resets sim-coverage coverage-selftest \
   sim-netlist-l2 sim-netlist-flow
 
 tb-l2: $(TB_BUILD)/l2/Vle_tb
@@ -166,11 +166,19 @@ define TB_RUN_CASE
 @log=$(TB_BUILD)/log/$(notdir $(@D))-$*; mkdir -p $$log; \
 image=$$(awk '$$1 == "variant" {print $$2}' $(@D)/$*/params.txt); \
 limit=""; case $* in *beyond*) limit="--latency-limit-ns 0";; esac; \
-echo "run $(notdir $(@D))/$* on $$image"; \
-if ! $(TB_BUILD)/$$image/Vle_tb +scenario=$(@D)/$* +table=$(@D)/$* +log=$$log > $$log/sim.log 2>&1; then \
+bound=$$(awk '$$1 == "$*" {print $$2}' $(or $(TB_BOUNDS_$(notdir $(@D))),/dev/null)); \
+test -z "$$bound" || limit="--latency-limit-ns $$bound"; \
+echo "run $(notdir $(@D))/$* on $$image$${bound:+, latency bound $$bound ns}"; \
+if ! $(TB_BUILD)/$$image/Vle_tb +scenario=$(@D)/$* +table=$(@D)/$* +log=$$log $(TB_CASE_ARGS) > $$log/sim.log 2>&1; then \
   grep -E 'error|summary' $$log/sim.log | head -20; exit 1; fi; \
 python3 model/check.py $$limit $(@D)/$* $$log > $$log/check.log 2>&1 || { tail -30 $$log/check.log; exit 1; }; \
-grep -E '^(rate M/s \(|latency max ns|PASS)' $$log/check.log | sed "s|^|$*: |"
+grep -E '^(rate M/s \(|latency max ns|PASS)' $$log/check.log | sed "s|^|$*: |"; \
+if [ -n "$$bound" ]; then \
+  worst=$$(awk '/^latency max ns:/ {print $$4}' $$log/check.log); \
+  test -n "$$worst" || { echo "$*: FAIL, no latency max in $$log/check.log"; exit 1; }; \
+  if awk -v worst=$$worst 'BEGIN {exit !(worst <= $(TB_LATENCY_NS))}'; then \
+    echo "$*: FAIL, $$worst ns meets $(TB_LATENCY_NS) ns, so its entry in $(TB_BOUNDS_$(notdir $(@D))) must go"; exit 1; fi; \
+fi
 @touch $@
 endef
 
@@ -195,23 +203,24 @@ sim-full: $(patsubst %,$(TB_BUILD)/release/%.pass,$(call TB_CASE_NAMES,tests/cas
 
 # reset and retrain scenarios: the CI set of tests/cases/resets.list, each checked with the rule for
 # requests in flight across the windows that the testbench logs
-# a scenario listed in tests/cases/resets.known still runs and must still fail, and the target
-# fails if it passes, so the list cannot go stale
-$(TB_BUILD)/resets/%.outcome: $(TB_BUILD)/resets/.generated $(TB_IMAGES)
+# a scenario of tests/cases/resets.bounds is checked against its derived bound instead of 2,000 ns,
+# and it fails when its worst latency meets 2,000 ns, so the list cannot go stale
+TB_LATENCY_NS := 2000
+TB_BOUNDS_resets := tests/cases/resets.bounds
+
+$(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES) $(TB_BOUNDS_resets)
 	$(TB_RUN_CASE)
 
-$(TB_BUILD)/resets/%.pass: $(TB_BUILD)/resets/.generated $(TB_IMAGES) tests/cases/resets.known
-	@reason=$$(awk '$$1 == "$*" {$$1 = ""; print}' tests/cases/resets.known); \
-	if $(MAKE) --no-print-directory $(TB_BUILD)/resets/$*.outcome; then \
-	  if [ -n "$$reason" ]; then echo "$*: FAIL, passed though tests/cases/resets.known lists it"; exit 1; fi; \
-	else \
-	  if [ -z "$$reason" ]; then exit 1; fi; \
-	  echo "$*: known failure:$$reason"; \
-	fi
-	@touch $@
-
-sim-resets: $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
+sim-resets: tb-bounds $(patsubst %,$(TB_BUILD)/resets/%.pass,$(call TB_CASE_NAMES,tests/cases/resets.list))
 	python3 tb/covers.py $(TB_COVER_LISTS) --sum resets --root $(TB_BUILD)
+
+# every entry names a scenario of the set and a bound above 2,000 ns
+tb-bounds:
+	@awk 'NR == FNR { if (!/^#/ && NF) listed[$$1] = 1; next } \
+	  /^#/ || !NF { next } \
+	  !($$1 in listed) || $$2 !~ /^[0-9]+$$/ || $$2 <= $(TB_LATENCY_NS) || NF < 3 \
+	    { print FILENAME ":" FNR ": not a scenario of the set with a bound above $(TB_LATENCY_NS) ns: " $$0; bad = 1 } \
+	  END { exit bad }' tests/cases/resets.list $(TB_BOUNDS_resets)
 
 # line and toggle coverage of rtl/ per image, over the CI, empty-table and reset scenarios and the
 # unit testbenches of the update engine, the register port and the clocking; every line that

@@ -30,7 +30,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make tb-icarus` | the short smoke scenario of each image in Icarus, four-state (part of `make test`); `make tb-icarus-l2` and `make tb-icarus-flow` run one |
 | `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
-| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`, each checked by `model/check.py` (part of `make test`); a scenario listed with its reason in `tests/cases/resets.known` must fail, and the target fails if it passes |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`, each checked by `model/check.py` (part of `make test`); a scenario listed in `tests/cases/resets.bounds` is checked against its derived latency bound instead of 2,000 ns, and the target fails if its worst latency meets 2,000 ns, so the entry must be removed |
 | `make sim-coverage` | line and toggle coverage of `rtl/` per image and file, over the CI, empty-table and reset scenarios and three unit testbenches, by `tb/coverage.py` (outside `make test`, see Coverage) |
 | `make coverage-selftest` | `tb/coverage.py` on planted inputs, each of which must fail |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the image's empty-table scenario of `tests/cases/netlist.list` on its synthesized netlist, checked by `model/check.py`, outside CI; `TB_ARGS` is passed to the run |
