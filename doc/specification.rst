@@ -765,7 +765,7 @@ The tag map is cleared by the cumulative acknowledgement, as before. A tag answe
 
 The rule costs a fourth frame kind and, in the transmit framer, four flags (``repair_due``, ``repair_live``, ``repair_recent`` and ``ack_near``, which marks the two cycles after an acknowledgement's compare), the run's 8-bit number and 4-bit count, a 7-bit hold counter and the 8-bit ``ack_resume``, and the copy three flags (``copy_due``, ``copy_live`` and ``copy_ahead``) and the 8-bit ``copy_seq``. The receive framer keeps the last ``nak`` and ``gap`` queued and a 4-bit counter. The host keeps a record of 15 frame numbers and of the tags answered ahead of a gap, and discards the second reply after a retrain.
 
-The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair and its copy cost two frames (333 ns), during which 40 replies arrive at 120 M/s. The spare 12 M/s drains that backlog in about 3.3 us, and a reply queued behind it waits at most 333 ns more, plus an idle frame of 17 ns before each of the two if an acknowledgement is applied as it is due. Beside the 1,127 ns of a reply without a fault this stays within the bound. The flow image offers 75 M/s and drains the same two frames (25 replies) in about 0.4 us. Only the replies of the lost frame wait for the round trip. The table gives the worst latency seen in the scenarios at 120 M/s L2, with the fault budget of at most two bad frames per direction. The rows of the two newest frames, the lost repair and the request frame lost with its replies' frame are from run ``link-double-fault``, on the copy, and the others from runs ``link-repair`` and ``link-host-rules``, which run ``link-double-fault`` repeated for two adjacent frames and the device's lost ``nak``.
+The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M/s offered, so a backlog drains with only 9 % headroom. A repair and its copy cost two frames (333 ns), during which 40 replies arrive at 120 M/s. The spare 12 M/s drains that backlog in about 3.3 us, and a reply queued behind it waits at most 333 ns more, plus an idle frame of 17 ns before each of the two if an acknowledgement is applied as it is due. Beside the 1,127 ns of a reply without a fault this stays within the bound. The flow image offers 75 M/s and drains the same two frames (25 replies) in about 0.4 us. Only the replies of the lost frame wait for the round trip. The table gives the worst latency seen in the scenarios at 120 M/s L2, with the fault budget of at most two bad frames per direction. The rows of the two newest frames and the lost repair are from run ``link-double-fault``, on the copy, the row of the request frame lost with its replies' frame from run ``link-double-fault-bound``, with -100 to 100 ppm and up to 16,000 ps of skew, and the others from runs ``link-repair`` and ``link-host-rules``, which run ``link-double-fault`` repeated for two adjacent frames and the device's lost ``nak``.
 
 +-------------------------------+----------------------------------------------------------+----------+
 | Case                          | Recovery                                                 | Worst    |
@@ -789,34 +789,82 @@ The reply link carries 22 replies per 20 word cycles (132 M/s) against the 120 M
 +-------------------------------+----------------------------------------------------------+----------+
 | lost repair                   | its copy follows at once                                 | 1,710 ns |
 +-------------------------------+----------------------------------------------------------+----------+
-| one request frame and the     | a request rewind and a reply repair in series            | 2,143 ns |
-| reply frame of its requests   |                                                          |          |
+| one request frame and the     | a request rewind and a reply repair in series            | 2,407 ns |
+| first reply frame with a      |                                                          |          |
+| reply to its requests         |                                                          |          |
 +-------------------------------+----------------------------------------------------------+----------+
 
-These figures are the worst of single runs, not bounds. From the rules, a reply whose frame is lost waits at most about 735 ns longer than without the fault: up to 83 ns for the host's next request header, about 253 ns until its ``nak`` is applied (the 83 ns frame, the receive pipeline, the note queue and the acknowledgement's compare and apply), up to 183 ns until the reply frame being sent and the idle frame after an acknowledgement have left, and 216 ns from the repair's start to the host. With 1,127 ns without a fault, one lost reply frame is therefore bounded by about 1,860 ns, and at 100 ppm a run reached 1,749 ns (run ``review-repair-rework``).
+These figures are the worst of single runs, not bounds. A bound adds to the latency that the same reply has without a fault the time that each recovery adds, with every wait at its full length, because the frames of the two directions keep no fixed phase. The pipelines below are counted from the RTL, except the receive path from a frame's last bit at the pins to its verdict, which is fixed and was traced in simulation at 80 ns, where the latency budget gives 50 ns and the verdict two cycles more. The interface document sets no turnaround for the host, so the host's is that of the testbench's host, which starts a request frame when the one it is sending ends and drives its first bit two words later. Lane skew is the 16.6 ns that the receiver removes. A clock offset of 100 ppm changes the sums by less than 0.1 ns, and the phase it moves between the directions is covered by the full waits. A word is 8.33 ns.
 
-Before the copy, a lost repair added the hold, a repeated ``nak`` after ``NAK_AGAIN`` and a second repair, about 2.83 us in all, and a run reached 2,582 ns. With the copy it adds one reply frame (167 ns) and at most one idle frame (17 ns), if an acknowledgement is applied as the copy is due, so it is bounded by about 2,045 ns. This is 45 ns above the bound, because one lost frame leaves only 140 ns of margin and any second copy of a frame costs a whole frame. The scenarios of both images reach 1,710 ns, and at -100 and 100 ppm with 0 and 8,000 ps of skew an L2 case reached 1,715 to 1,749 ns (run ``link-double-fault``). Two adjacent lost frames are no worse than before when the second frame's ``nak`` arrives before the first frame's copy starts, and otherwise the second frame waits up to 183 ns more behind that copy.
++------------------------------------------------------------------+----------+
+| Step                                                             | Time     |
++==================================================================+==========+
+| Request rewind, from the first bit of the lost request frame to the first   |
+| bit of its resend                                                           |
++------------------------------------------------------------------+----------+
+| the lost request frame (10 words)                                | 83 ns    |
++------------------------------------------------------------------+----------+
+| lane skew                                                        | 17 ns    |
++------------------------------------------------------------------+----------+
+| deserializing, alignment, deskew and the CRC verdict, from the   | 80 ns    |
+| frame's last bit at the pins                                     |          |
++------------------------------------------------------------------+----------+
+| from the verdict to ``nak_out``: the discard, the pending flag   | 117 ns   |
+| and the NAK note (3 cycles), the note queue's crossing (5), the  |          |
+| note taken and the flag set (2), and the notes of the request    |          |
+| frame before (4)                                                 |          |
++------------------------------------------------------------------+----------+
+| the reply frame in progress, whose header has left               | 167 ns   |
++------------------------------------------------------------------+----------+
+| the reply frame that carries ``nak``, from its start to its last | 225 ns   |
+| bit at the host (six stages to the output word, the gearing and  |          |
+| 20 words), whose CRC the host must check                         |          |
++------------------------------------------------------------------+----------+
+| the host's request frame in progress, a word of phase between    | 108 ns   |
+| its receive and transmit clocks and two words to its pins        |          |
++------------------------------------------------------------------+----------+
+| rewind in all                                                    | 797 ns   |
++------------------------------------------------------------------+----------+
+| Reply repair, from the last bit of the lost reply frame to the last bit of  |
+| its repair                                                                  |
++------------------------------------------------------------------+----------+
+| the host's request frame in progress, the word of phase and two  | 108 ns   |
+| words to its pins                                                |          |
++------------------------------------------------------------------+----------+
+| the request frame that names the gap, lane skew, the receive     | 180 ns   |
+| path and the verdict                                             |          |
++------------------------------------------------------------------+----------+
+| from the verdict to the acknowledgement's apply cycle: the ACK   | 117 ns   |
+| note (2 cycles), the crossing (5), the note taken (1), compare   |          |
+| and apply (2), and the notes of the request frame before (4)     |          |
++------------------------------------------------------------------+----------+
+| the reply frame in progress and an idle frame for a repair due   | 183 ns   |
+| in the apply cycle or the cycle after                            |          |
++------------------------------------------------------------------+----------+
+| the repair, from its start to its last bit at the host           | 225 ns   |
++------------------------------------------------------------------+----------+
+| repair in all                                                    | 813 ns   |
++------------------------------------------------------------------+----------+
 
-A request frame lost together with the reply frame that carries its requests' replies is not bounded by 2 us, and no rule within the frame format and the fault budget bounds it. The replies exist only once the resent request frame has been accepted, so the request rewind and the reply repair lie in series, and each is a round trip in which a whole frame of each direction must pass before its CRC can be trusted.
+The notes of the request frame before hold the note input for up to 13 cycles (its acknowledgement's three, the clear of one reply frame and its other four notes) and arrive a frame ahead, so a note waits at most four cycles behind them. The latency without a fault is taken as the budget of the latency section, 1,288 ns. Uniform keys at the full rate stay within it (1,127 ns in the reset scenarios), but two hot keys at the per-bank limit beside uniform traffic reached 1,474 ns (run ``sim-full-r11``), and every bound then grows by the same amount.
 
-+--------------------------------+------------------------------------+------------------------------------+
-| Part                           | Request rewind                     | Reply repair                       |
-+================================+====================================+====================================+
-| frame whose CRC is awaited     | the lost request frame, 83 ns      | the request frame naming the gap,  |
-| at the far end                 |                                    | 83 ns                              |
-+--------------------------------+------------------------------------+------------------------------------+
-| frame that answers             | the reply frame carrying ``nak``,  | the repair, 167 ns                 |
-|                                | 167 ns                             |                                    |
-+--------------------------------+------------------------------------+------------------------------------+
-| pipelines at both ends         | at least 100 ns                    | at least 100 ns                    |
-|                                |                                    |                                    |
-+--------------------------------+------------------------------------+------------------------------------+
-| frames in progress at each end | up to 167 + 83 ns                  | up to 83 + 167 ns                  |
-+--------------------------------+------------------------------------+------------------------------------+
-| in the scenarios               | 517 ns, run ``link-repair``        | 500 ns, run ``link-burst``         |
-+--------------------------------+------------------------------------+------------------------------------+
++--------------------------------+----------------------------------------------+----------+
+| Case                           | Latency without a fault and recovery         | Bound    |
++================================+==============================================+==========+
+| one lost reply frame           | 1,288 ns and a repair                        | 2,101 ns |
++--------------------------------+----------------------------------------------+----------+
+| lost repair                    | as one lost reply frame, then the copy and   | 2,285 ns |
+|                                | an idle frame if an acknowledgement is       |          |
+|                                | applied as the copy is due (184 ns)          |          |
++--------------------------------+----------------------------------------------+----------+
+| one request frame and the      | 1,288 ns, a request rewind and then a reply  | 2,898 ns |
+| first reply frame with a reply | repair                                       |          |
+| to one of its requests         |                                              |          |
++--------------------------------+----------------------------------------------+----------+
 
-The pipelines take at least the 50 ns of deserializing and aligning and the 17 ns of the CRC verdict at the receiving end and about 50 ns from a frame's start to its first bit at the far end. With every wait at zero the two round trips therefore add at least 700 ns. The fastest reply of the reset scenarios takes 876 ns (run ``link-double-fault``), so even that reply keeps under 2 us only while the four waits, which together reach 500 ns, stay under 424 ns, and the frames of the two directions keep no fixed phase that a rule could choose. The scenarios of both images reach 2,143 ns, the 1,644 ns of the rewind alone and the repair's usual 500 ns (run ``link-double-fault``), so the repair does not wait behind the rewind, and the host already names the gap in every header, those of the rewind included. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The rewind resent seven request frames (77 requests) in the L2 scenario, whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns, with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The case is therefore outside the 2 us bound.
+None of the three is shown to meet 2 us. The first two stay under it in every run, at most 1,916 ns (runs ``review-repair-rework``, ``link-double-fault``, ``link-double-fault-bound``), and their scenarios are held to 2,000 ns. A lost repair costs only the copy, which follows it at once. Two adjacent lost frames are no worse than one when the second frame's ``nak`` arrives before the first frame's copy starts, and otherwise the second frame waits up to 183 ns more behind that copy.
+
+The third case misses 2 us. Its replies exist only once the resent request frame has been accepted, so the rewind and the repair lie in series, and each needs a whole frame of each direction and its pipelines even with no wait. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The L2 rewind resends seven or eight request frames (77 to 88 requests), whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The scenarios of this case are therefore held to its bound of 2,898 ns (``tests/cases/resets.bounds``). Over 256 runs of both images, with the bad request frame at six positions, -100 to 100 ppm and 0 to 16,000 ps of skew, it reached 2,049 to 2,407 ns, the most in L2 with 16,000 ps of skew. ``l2-request-first-reply-crc`` and ``flow-request-first-reply-crc`` repeat the worst run of each image (run ``link-double-fault-bound``).
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
