@@ -4,7 +4,10 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
-REF_SEED ?= $(SEED)
+# the reference route, whose shell placement every other route takes; on this netlist seed 1's
+# static legaliser had not finished after 29 minutes, and seed 4 routed with the most rx_clk
+# margin of seeds 3 and 4 (run full-r1)
+REF_SEED ?= 4
 # disjoint bank boxes and no grant box; with split the placers could not legalise (run pnr-r13)
 FLOORPLAN ?= tiles
 PNR_THREADS ?= 3
@@ -215,8 +218,8 @@ export LOCK_IN = $(SHELL_LOCK)
 export FLOORPLAN
 # a route still running after PNR_TIMEOUT is stopped and counts as stalled. The routes of run
 # pnr-r14 took 36 to 54 minutes, seven side by side, and the placer's legaliser has looped
-# without end on one seed (run pnr-r16).
-PNR_TIMEOUT ?= 150m
+# without end on one seed (runs pnr-r16, full-r1).
+PNR_TIMEOUT ?= 90m
 ROUTE_FILES := .place .rc .log .report.json .sdf .cdc.txt .hold.txt
 pnr: $(foreach i,$(IMAGES),$(BUILD)/pnr/$(i)-s$(SEED).config)
 

@@ -189,7 +189,7 @@ Full-size run
 - for each image, the route of the release seed (``RELEASE_SEED_l2``, ``RELEASE_SEED_flow``) and the route of at least one of the three other seeds pass,
 - the shells and pins of every pair of passing routes compare equal (``flow/compare_shell.py``).
 
-A route passes when nextpnr exits without error, every clock of the crossing inventory but the two edge clocks, for which nextpnr reports no figure, has a routed figure at or above its specified target, the hold check and the routed crossing check report no fault, and the text configuration is written. nextpnr runs with no allow-fail or allow-unconstrained option, and a clock constrained to any other frequency than the specification's also fails. A route still running after ``PNR_TIMEOUT`` (150 minutes by default) is stopped and counted as stalled.
+A route passes when nextpnr exits without error, every clock of the crossing inventory but the two edge clocks, for which nextpnr reports no figure, has a routed figure at or above its specified target, the hold check and the routed crossing check report no fault, and the text configuration is written. nextpnr runs with no allow-fail or allow-unconstrained option, and a clock constrained to any other frequency than the specification's also fails. A route still running after ``PNR_TIMEOUT`` (90 minutes by default) is stopped and counted as stalled.
 
 ``flow/full_verdict.py`` judges the routes from the files each route leaves beside it and prints one table of all eight, with each clock's routed and constrained frequency, the hold and crossing results and the route's result (pass, miss or stalled). It fails on any missing route file and on any file older than the netlist or the reference route, and it never takes the ``.config.tmp`` of a missed route. The verdict is kept in ``build/full/verdict.txt`` and the output of the models and simulations in ``build/full/simulation.log``.
 
