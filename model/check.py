@@ -35,7 +35,7 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
                 "crc_errors_injected", "replays_seen", "reply_errors_retrained", "sim_end_ns", "result")
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
-OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "ack_lag", "burst_limit", "covers")
+OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers")
 COVERS = ("window_error", "error_reuse")
 # counted by the testbench (tb/le_tb_covers.sv) and written to covers.txt
 TB_COVERS = ("bucket_shared", "two_banks", "four_lookups", "window_full", "queue_full", "link_backpressure",
@@ -350,7 +350,7 @@ def check_commands(log, variant, table, commands, windows, read_back, report):
     aborted = 0
     for index, (_, op, key, result, slot) in enumerate(commands):
         if index in seen and int(logged[index][3]) == RC_ABORTED and any(
-                kind == "core" and starts[index] < end and dones[index] > start for kind, start, end, _ in windows):
+                kind in ("core", "board") and starts[index] < end and dones[index] > start for kind, start, end, _ in windows):
             aborted += 1
             if aborted_applies(index, variant, table, commands, read_back, report):
                 table.execute(op, key, result, slot)

@@ -78,6 +78,10 @@ def arguments(argv):
     parser.add_argument("--resets", default="", help="reset plan for the testbench, domain@when[/hold_ns] items "
                         "(see the testbench's documentation)")
     parser.add_argument("--lane-faults", default="", help="lane faults, lane@from_ns/length_ns:garbage or :stuck items")
+    parser.add_argument("--pause", default="", metavar="AFTER/IDLE_NS/LENGTH_NS[/stop]",
+                        help="the host holds the lookups from index AFTER on: once every earlier one is answered and "
+                        "acknowledged, the link idles IDLE_NS, then the pause lasts LENGTH_NS, with the host's forwarded "
+                        "clock stopped throughout with /stop (reset items at pause<ns> count from its start)")
     parser.add_argument("--crc-burst", default="", metavar="FIRST:COUNT",
                         help="that many consecutive request frames with a bad CRC, added to the others")
     parser.add_argument("--reply-crc-burst", default="", metavar="FIRST:COUNT",
@@ -110,6 +114,11 @@ def arguments(argv):
     kinds = [kind for kind in args.command_kinds.split(",") if kind]
     if any(kind not in UPDATE_CYCLE + EXTRA_KINDS for kind in kinds) or (kinds and args.dist.startswith("hot")):
         parser.error(f"--command-kinds {args.command_kinds} not understood")
+    pause = args.pause.split("/")
+    if args.pause and not (len(pause) in (3, 4) and all(part.isdigit() for part in pause[:3])
+                           and 0 < int(pause[0]) < args.lookups and int(pause[2]) > 0
+                           and pause[3:] in ([], ["stop"])):
+        parser.error(f"--pause {args.pause} is not AFTER/IDLE_NS/LENGTH_NS[/stop] with AFTER below the lookups")
     if not 0 <= args.ack_lag <= 15 or args.burst_limit < 0:
         parser.error("--ack-lag must lie in 0 to 15 and --burst-limit must not be negative")
     if args.empty_table:
@@ -465,7 +474,7 @@ class Scenario:
                   ("reply_crc_error_frames", frames(replies)), ("lookups", self.args.lookups)]
         if self.args.empty_table:
             params.append(("lookups_after_commands", 1))
-        for name in ("resets", "lane_faults", "ack_lag", "burst_limit", "covers"):
+        for name in ("resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers"):
             if getattr(self.args, name):
                 params.append((name, getattr(self.args, name)))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
@@ -493,7 +502,7 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers", "hot_share", "command_kinds")
+             "covers", "hot_share", "command_kinds", "pause")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 

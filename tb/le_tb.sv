@@ -39,7 +39,7 @@ module le_tb #(
 
   `LE_DUT `LE_DUT_PARAMETERS dut (
     .clk_25m    (clk_25m),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n && !resets.board_low),
     .rx_clk_pad (rx_clk_pad),
     .rx_data_pad(rx_data_pad),
     .tx_clk_pad (tx_clk_pad),
@@ -134,6 +134,7 @@ module le_tb #(
   int    lookups_after_commands;
   string reset_plan = "none";
   string lane_faults = "none";
+  string pause = "none";
   int    ack_lag;
   int    burst_limit;
   string covers = "";
@@ -186,6 +187,8 @@ module le_tb #(
         reset_plan = value;
       else if (name == "lane_faults")
         lane_faults = value;
+      else if (name == "pause")
+        pause = value;
       else if (name == "ack_lag")
         ack_lag = value.atoi();
       else if (name == "burst_limit")
@@ -439,7 +442,7 @@ module le_tb #(
     read_params();
     void'($value$plusargs("resets=%s", reset_plan));
     void'($value$plusargs("lane_faults=%s", lane_faults));
-    disturbed = reset_plan != "none" || lane_faults != "none" || burst_limit > 0;
+    disturbed = reset_plan != "none" || lane_faults != "none" || burst_limit > 0 || pause != "none";
     commands = count_lines({scenario, "/commands.txt"});
     if (commands < 0)
       fail("testbench", {"cannot read ", scenario, "/commands.txt"});
@@ -463,6 +466,7 @@ module le_tb #(
     host.link.ack_lag = ack_lag;
     host.link.burst_limit = burst_limit;
     resets.start(reset_plan, lane_faults, 24);
+    resets.start_pause(pause);
     #1000000;
     rst_n = 1;
 

@@ -38,6 +38,9 @@ module le_tb_host #(
   string plant = "";
   bit    running;
   bit    hold;
+  // a pause (le_tb_resets): lookups from pause_after on wait while pause_hold is set
+  int    pause_after = -1;
+  bit    pause_hold;
 
   // lookups
   int         next_index;
@@ -279,6 +282,10 @@ module le_tb_host #(
     return running && next_index >= lookups_total && pending_index.size() == 0 && outstanding == 0;
   endfunction
 
+  function automatic bit pause_held();
+    return pause_hold && next_index >= pause_after;
+  endfunction
+
   // sending
   always @(posedge word_clk) begin
     logic [959:0] frame;
@@ -290,10 +297,10 @@ module le_tb_host #(
       offer_start_ps = $realtime;
 
     // the schedule pauses while this direction trains again, so no backlog builds up
-    if (offer_start_ps >= 0.0 && !link.tx_frames)
+    if (offer_start_ps >= 0.0 && (!link.tx_frames || pause_held()))
       offer_start_ps += 4.0 * link.serdes.bit_ps;
 
-    while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS
+    while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS && !pause_held()
            && offer_start_ps + real'(next_index) * interval_ps <= $realtime) begin
       pending_opcode.push_back(next_opcode);
       pending_key.push_back(next_key);

@@ -41,6 +41,12 @@ module le_tb_link_end #(
   bit    hold_data;
   int    open_windows;
 
+  // a sender whose forwarded clock is stopped sends idle frames only, into its stopped pins; once
+  // the clock runs again it trains its direction and leaves training only on S = 1 in a training
+  // block received after the restart
+  bit    stopped;
+  bit    restart_hold;
+
   task automatic setup(input string link_name, input bit fatal, input string corrupt, input string discard);
     name = link_name;
     bad_crc_fatal = fatal;
@@ -154,13 +160,14 @@ module le_tb_link_end #(
 
   // at least two blocks carry S before frames start, so the other end sees it
   function automatic bit may_leave_training();
-    return !tx_frames && tx_cycle == 0 && own_lock() && s_blocks >= 2 && (partner_s || rx_frames);
+    return !tx_frames && tx_cycle == 0 && own_lock() && s_blocks >= 2
+           && (restart_hold ? partner_s : partner_s || rx_frames);
   endfunction
 
   // a new data frame would start with the next word; leaving training resends every unacknowledged
   // frame first, and a repair goes ahead of new frames, so a new frame offered then would be dropped
   function automatic bit can_take();
-    return tx_pos == tx_len && !hold_data && (tx_frames && !tx_retrain || may_leave_training() && base == next_new)
+    return tx_pos == tx_len && !hold_data && !stopped && (tx_frames && !tx_retrain || may_leave_training() && base == next_new)
            && resend == next_new && next_new - base < WINDOW && !repair_waits();
   endfunction
 
@@ -246,6 +253,7 @@ module le_tb_link_end #(
 
   // sequence numbers run on across a retrain, and every unacknowledged frame is sent again
   task automatic enter_frames();
+    restart_hold = 0;
     resend = base;
     timer = 0;
     tx_frames = 1;
@@ -304,7 +312,7 @@ module le_tb_link_end #(
     end
 
     if (tx_pos == tx_len) begin
-      if (hold_data)
+      if (hold_data || stopped)
         build_idle();
       else if (repair_waits()) begin
         build_data(repair_next);
@@ -356,6 +364,20 @@ module le_tb_link_end #(
     end
     tx_word_out(have, frame, word);
     tx_word <= word;
+  endtask
+
+  // the forwarded clock stops and starts again
+  task automatic stop_clock();
+    stopped = 1;
+    serdes.stopped = 1;
+  endtask
+
+  task automatic restart_clock();
+    serdes.stopped = 0;
+    stopped = 0;
+    restart_hold = 1;
+    partner_s = 0;
+    tx_retrain = tx_frames;
   endtask
 
   task automatic receive(output bit got, output logic [959:0] frame, output real end_ps);

@@ -46,6 +46,7 @@ module le_tb_resets;
   localparam int SRAM_A = 3;
   localparam int SRAM_B = 4;
   localparam int REGS   = 5;
+  localparam int BOARD  = 6;
 
   // how an item starts: a CONTROL write at or after its time or once the host has sent so many
   // request frames, a forced request at its time, or a forced request at an event
@@ -60,9 +61,15 @@ module le_tb_resets;
   localparam int CONTROL_AT_FRAME = 8;
   localparam int WIDE       = 9;
   localparam int NOTE       = 10;
+  localparam int PAUSE      = 11;
 
   localparam real REQUEST_PS = 320000.0;
   localparam real RETRAIN_LIMIT_PS = 400.0e6;
+  // status[1] and status[2] cross a two-flop synchronizer on core_clk (u_status_sync, three
+  // cycles of 13.3 ns), and the lock flag behind each is a cycle of its link clock and a two-flop
+  // crossing on the other link clock (four cycles of 8.3 ns) from the reset, so 100 ns after a link
+  // half's reset asserts, or the board reset pin falls, the half's status bit must be low
+  localparam real STATUS_LAG_PS = 100000.0;
 
   string  plan = "";
   string  lane_plan = "";
@@ -73,6 +80,26 @@ module le_tb_resets;
   int     item_window [$];
   string  item_note [$];
   bit     item_reached [$];
+  bit     item_joined [$];
+
+  // the board reset pin, driven low by a board item; le_tb gates rst_n with it
+  bit board_low;
+
+  // when each domain's reset last asserted, -1 before the first
+  real asserted_ps [BOARD+1];
+
+  initial
+    for (int d = 0; d <= BOARD; d++)
+      asserted_ps[d] = -1.0;
+
+  // a pause: lookups from pause_after on wait, from the moment that every earlier one is answered,
+  // every request frame acknowledged and the link idle for pause_idle_ps, for pause_length_ps, with
+  // the host's forwarded clock stopped throughout if pause_stop is set; pause_ps is its start
+  int  pause_after = -1;
+  real pause_idle_ps;
+  real pause_length_ps;
+  bit  pause_stop;
+  real pause_ps = -1.0;
 
   // windows, written to windows.txt
   string window_kind [$];
@@ -90,12 +117,13 @@ module le_tb_resets;
       SRAM_A: return "sram_a";
       SRAM_B: return "sram_b";
       REGS: return "regs";
+      BOARD: return "board";
       default: return "lanes";
     endcase
   endfunction
 
   function automatic int domain_of(input string name);
-    for (int d = RX; d <= REGS; d++)
+    for (int d = RX; d <= BOARD; d++)
       if (name == domain_name(d))
         return d;
     return -1;
@@ -135,21 +163,32 @@ module le_tb_resets;
   endfunction
 
   // domain@when[/hold_ns]: when is ns or f<k> (CONTROL write), t<ns>, frame<k>, ack<k>, accept<k>,
-  // write<k>, sramwrite<k>, wide<k>, note<kind><k> or end
+  // write<k>, sramwrite<k>, wide<k>, note<kind><k>, end, or pause<ns> (a CONTROL write, or for
+  // board the pin, that long after the pause starts); two domains joined by + share one CONTROL write
   function automatic bit parse_item(input string item);
     int at;
     int slash;
     int last;
+    int plus;
     string when;
     string kind;
     int domain;
+    int joined;
     int mode;
     longint value;
     at = find(item, "@");
     slash = find(item, "/");
+    plus = find(item, "+");
     if (at < 1)
       return 0;
-    domain = domain_of(item.substr(0, at - 1));
+    joined = -1;
+    if (plus > 0 && plus < at) begin
+      domain = domain_of(item.substr(0, plus - 1));
+      joined = domain_of(item.substr(plus + 1, at - 1));
+      if (joined < 0 || joined > SRAM_B || domain > SRAM_B || joined == domain)
+        return 0;
+    end else
+      domain = domain_of(item.substr(0, at - 1));
     last = slash > at ? slash - 1 : item.len() - 1;
     if (domain < 0 || last <= at)
       return 0;
@@ -157,7 +196,12 @@ module le_tb_resets;
     mode = CONTROL;
     value = number(when, 0, when.len() - 1);
     kind = note_kind(when);
-    if (kind != "") begin
+    if (when.len() > 5 && when.substr(0, 4) == "pause") begin
+      mode = PAUSE;
+      value = number(when, 5, when.len() - 1);
+      if (value < 0)
+        return 0;
+    end else if (kind != "") begin
       mode = NOTE;
       value = number(when, 4 + kind.len(), when.len() - 1);
       if (value < 0 || domain != TX)
@@ -179,13 +223,20 @@ module le_tb_resets;
     end
     if (mode == AFTER && item_domain.size() == 0)
       return 0;
-    item_domain.push_back(domain);
-    item_mode.push_back(mode);
-    item_value.push_back(value);
-    item_hold_ps.push_back(slash > at ? real'(number(item, slash + 1, item.len() - 1)) * 1000.0 : 0.0);
-    item_window.push_back(-1);
-    item_note.push_back(kind);
-    item_reached.push_back(0);
+    // the board reset pin has no CONTROL bit, and joined domains share a CONTROL write
+    if (domain == BOARD && (mode == CONTROL || mode == CONTROL_AT_FRAME)
+        || joined >= 0 && mode != CONTROL && mode != CONTROL_AT_FRAME && mode != PAUSE)
+      return 0;
+    for (int d = 0; d < (joined >= 0 ? 2 : 1); d++) begin
+      item_domain.push_back(d == 0 ? domain : joined);
+      item_mode.push_back(mode);
+      item_value.push_back(value);
+      item_hold_ps.push_back(slash > at ? real'(number(item, slash + 1, item.len() - 1)) * 1000.0 : 0.0);
+      item_window.push_back(-1);
+      item_note.push_back(kind);
+      item_reached.push_back(0);
+      item_joined.push_back(d == 1);
+    end
     return slash < 0 || item_hold_ps[$] > 0.0;
   endfunction
 
@@ -229,23 +280,33 @@ module le_tb_resets;
   endfunction
 
   function automatic bit timed(input int k);
-    return item_mode[k] == CONTROL || item_mode[k] == CONTROL_AT_FRAME;
+    return item_mode[k] == CONTROL || item_mode[k] == CONTROL_AT_FRAME || item_mode[k] == PAUSE && item_domain[k] != BOARD;
   endfunction
 
+  // a timed item that waits for an event rather than a time
   function automatic bit at_frame(input int k);
-    return item_mode[k] == CONTROL_AT_FRAME;
+    return item_mode[k] == CONTROL_AT_FRAME || item_mode[k] == PAUSE;
   endfunction
 
-  // a timed item is due at its time, or once the host has sent its number of request frames
+  // the item after k shares its CONTROL write
+  function automatic bit joined_next(input int k);
+    return k + 1 < item_domain.size() && item_joined[k + 1];
+  endfunction
+
+  // a timed item is due at its time, once the host has sent its number of request frames, or that
+  // long after the pause started
   function automatic bit due(input int k);
     if (item_mode[k] == CONTROL_AT_FRAME)
       return host.link.sent_new >= int'(item_value[k]);
+    if (item_mode[k] == PAUSE)
+      return pause_ps >= 0.0 && pause_ps + real'(item_value[k]) * 1000.0 <= $realtime;
     return real'(item_value[k]) * 1000.0 <= $realtime;
   endfunction
 
   function automatic bit reset_level(input int domain);
 `ifdef LE_RESET_RX
     case (domain)
+      BOARD: return board_low || `LE_RESET_CORE;
       RX: return `LE_RESET_RX;
       TX: return `LE_RESET_TX;
       CORE: return `LE_RESET_CORE;
@@ -255,12 +316,16 @@ module le_tb_resets;
       default: return 0;
     endcase
 `else
-    return 0;
+    return domain == BOARD && board_low;
 `endif
   endfunction
 
   // hold a domain's reset request, as the CONTROL register's request flop would
   task automatic hold_request(input int domain, input bit on);
+    if (domain == BOARD) begin
+      board_low = on;
+      return;
+    end
 `ifdef LE_RESET_RX
     if (on)
       case (domain)
@@ -313,6 +378,8 @@ module le_tb_resets;
         join_none
     fork
       watch_bursts();
+      watch_status(RX);
+      watch_status(TX);
     join_none
   endtask
 
@@ -379,6 +446,7 @@ module le_tb_resets;
     end
     w = open_window(domain_name(domain));
     item_window[k] = w;
+    asserted_ps[domain] = $realtime;
     if (hold_here && item_hold_ps[k] > 0.0) begin
       hold_request(domain, 1);
       #(item_hold_ps[k]);
@@ -394,7 +462,7 @@ module le_tb_resets;
         first_access(b_side);
       join_none
     check_case(k);
-    close_window(w, domain == RX || domain == TX || domain == CORE, retrains_before,
+    close_window(w, domain == RX || domain == TX || domain == CORE || domain == BOARD, retrains_before,
                  {"the ", domain_name(domain), " reset"});
   endtask
 
@@ -455,6 +523,12 @@ module le_tb_resets;
         #100;
       AFTER: while (item_window[k - 1] < 0 || window_open[item_window[k - 1]])
         #1000;
+      PAUSE: begin
+        while (pause_ps < 0.0)
+          #1000;
+        if (pause_ps + real'(item_value[k]) * 1000.0 > $realtime)
+          #(pause_ps + real'(item_value[k]) * 1000.0 - $realtime);
+      end
 `ifdef LE_DESIGN_PROBES
       ACCEPT: while (count <= item_value[k]) begin
         @(posedge `LE_ACCEPT);
@@ -598,6 +672,113 @@ module le_tb_resets;
                                item_note[k]));
   endtask
 
+  // pause: after/idle_ns/length_ns, with /stop to stop the host's forwarded clock during it
+  task automatic start_pause(input string text);
+    longint after;
+    longint idle_ns;
+    longint length_ns;
+    string part [3];
+    string stop;
+    if (text == "" || text == "none")
+      return;
+    for (int i = 0; i < 3; i++)
+      part[i] = field_at(text, 8'd47, i);
+    after = number(part[0], 0, part[0].len() - 1);
+    idle_ns = number(part[1], 0, part[1].len() - 1);
+    length_ns = number(part[2], 0, part[2].len() - 1);
+    stop = field_at(text, 8'd47, 3);
+    if (after < 1 || idle_ns < 0 || length_ns < 1 || stop != "" && stop != "stop" || field_at(text, 8'd47, 4) != "") begin
+      fail("resets", {"pause not understood: ", text});
+      return;
+    end
+    pause_after = int'(after);
+    pause_idle_ps = real'(idle_ns) * 1000.0;
+    pause_length_ps = real'(length_ns) * 1000.0;
+    pause_stop = stop == "stop";
+    host.pause_after = pause_after;
+    host.pause_hold = 1;
+    fork
+      run_pause();
+    join_none
+  endtask
+
+  task automatic run_pause();
+    int w;
+    int retrains_before;
+    while (!(host.next_index >= pause_after && host.pending_index.size() == 0 && host.outstanding == 0
+             && host.link.base == host.link.next_new && !host.link.gap_open() && host.link.tx_frames
+             && host.link.rx_frames))
+      #1000;
+    $display("%0t ps lookups 0 to %0d answered and acknowledged, the link idles", $realtime, pause_after - 1);
+    #(pause_idle_ps);
+    pause_ps = $realtime;
+    if (pause_stop) begin
+      retrains_before = host.link.tx_retrains;
+      w = open_window("stop");
+      host.link.stop_clock();
+      $display("%0t ps the host stops its forwarded clock for %0.0f ns", $realtime, pause_length_ps / 1000.0);
+      #(pause_length_ps);
+      host.link.restart_clock();
+      $display("%0t ps the host's forwarded clock runs again", $realtime);
+      close_window(w, 1, retrains_before, "the stopped request clock");
+    end else begin
+      $display("%0t ps pause of %0.0f ns", $realtime, pause_length_ps / 1000.0);
+      #(pause_length_ps);
+    end
+    host.pause_hold = 0;
+  endtask
+
+  // the lock status pins against the link halves' resets
+  int status_samples [2];
+
+  function automatic bit half_in_reset(input int half);
+    return board_low || reset_level(half);
+  endfunction
+
+  task automatic watch_status(input int half);
+    real since;
+    bit reported;
+    string name;
+    name = half == RX ? "receive" : "transmit";
+    forever begin
+      while (!half_in_reset(half))
+        #2000;
+      since = $realtime;
+      reported = 0;
+      while (half_in_reset(half)) begin
+        if ($realtime - since >= STATUS_LAG_PS && le_tb.rst_n) begin
+          status_samples[half]++;
+          if (le_tb.status[half + 1] === 1'b1 && !reported) begin
+            fail("resets", $sformatf("status[%0d] (%s link locked) is high %0.0f ns after the %s link half entered reset",
+                                     half + 1, name, ($realtime - since) / 1000.0, name));
+            reported = 1;
+          end
+        end
+        #1000;
+      end
+    end
+  endtask
+
+  // a STATUS read made while item k's link reset is held: started at start_ps, value read
+  task automatic check_status_read(input int k, input real start_ps, input logic [31:0] value);
+    int domain;
+    string name;
+    domain = item_domain[k];
+    name = domain == RX ? "receive" : "transmit";
+    if (!(domain == RX || domain == TX) || item_hold_ps[k] <= 0.0)
+      return;
+    if (asserted_ps[domain] < 0.0 || start_ps - asserted_ps[domain] < 2.0 * STATUS_LAG_PS
+        || !reset_level(domain)) begin
+      fail("resets", $sformatf("case not reached: the STATUS read did not fall inside the held %s reset",
+                               domain_name(domain)));
+      return;
+    end
+    $display("%0t ps STATUS reads %h inside the %s reset", $realtime, value, domain_name(domain));
+    if (value[domain + 1])
+      fail("resets", $sformatf("STATUS bit %0d (%s locked) reads 1 while the %s link half is in reset (STATUS %h)",
+                               domain + 1, name, name, value));
+  endtask
+
   task automatic lane_window(input real from_ps, input real to_ps);
     int w;
     int retrains_before;
@@ -681,6 +862,11 @@ module le_tb_resets;
     if (item_domain.size() != 0)
       $display("resets: writes returned with the error flag, SRAM A %0d, SRAM B %0d", error_writes[0], error_writes[1]);
 `endif
+    if (status_samples[RX] + status_samples[TX] > 0)
+      $display("resets: lock status checked in %0d ns of receive and %0d ns of transmit reset", status_samples[RX],
+               status_samples[TX]);
+    if (pause_after >= 0 && pause_ps < 0.0)
+      fail("resets", "the pause never started");
     for (int k = 0; k < item_domain.size(); k++)
       if (item_window[k] < 0)
         fail("resets", $sformatf("%s reset item %0d never happened", domain_name(item_domain[k]), k));

@@ -32,6 +32,7 @@ module le_tb_serdes
   real min_skew_ps;
   real skew_ps [TX_LANES];
   bit  running;
+  bit  stopped;
   bit  check_window;
   bit  plant_eye;
   logic [TX_LANES*4-1:0] ring [64];
@@ -101,13 +102,14 @@ module le_tb_serdes
     words_in++;
   end
 
-  // the first edge of the forwarded clock is a rising edge in the middle of bit 0
+  // the first edge of the forwarded clock is a rising edge in the middle of bit 0; while stopped
+  // the clock and every lane stay low, and the clock resumes in its own phase
   initial begin
     tx_clk_pad = 0;
     wait (running);
     for (longint n = 0; ; n++) begin
       wait_until(start_ps + (real'(n) + 4.5) * bit_ps);
-      tx_clk_pad = ~tx_clk_pad;
+      tx_clk_pad = !stopped && n % 2 == 0;
     end
   end
 
@@ -119,7 +121,7 @@ module le_tb_serdes
       wait (running);
       for (longint n = 0; ; n++) begin
         wait_until(start_ps + (real'(n) + 4.0) * bit_ps + skew_ps[l]);
-        value = faulty_bit(l, n, ring[int'((n / 4) % 64)][4*l + 3 - int'(n % 4)], value);
+        value = stopped ? 1'b0 : faulty_bit(l, n, ring[int'((n / 4) % 64)][4*l + 3 - int'(n % 4)], value);
       end
     end
   end

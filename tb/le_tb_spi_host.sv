@@ -18,6 +18,7 @@ module le_tb_spi_host
   localparam logic [6:0] RESULT     = 7'h08;
   localparam logic [6:0] SLOT       = 7'h09;
   localparam logic [6:0] COMMAND    = 7'h0A;
+  localparam logic [6:0] STATUS     = 7'h01;
   localparam logic [6:0] CMD_STATUS = 7'h0B;
   localparam logic [6:0] RSP_SLOT   = 7'h0C;
   localparam logic [6:0] SNAPSHOT   = 7'h1F;
@@ -211,7 +212,10 @@ module le_tb_spi_host
 
   task automatic serve_resets(input real until_ps, input bit command_running);
     real at_ps;
+    real read_start_ps;
     logic [47:0] first;
+    logic [31:0] control;
+    string names;
     while (resets_done < resets.timed_count()) begin
       if (!resets.timed(resets_done)) begin
         resets_done++;
@@ -239,10 +243,25 @@ module le_tb_spi_host
         if (first[31:0] != 32'h4C45_0000 + VARIANT)
           fail("spi", $sformatf("ID reads %h after a register port reset", first[31:0]));
       end else begin
+        // items joined to this one share its CONTROL write
+        control = 32'(1) << resets.item_domain[resets_done];
+        names = resets.domain_name(resets.item_domain[resets_done]);
         resets.arm(resets_done);
-        batch[0] = request(1, CONTROL, 32'(1) << resets.item_domain[resets_done]);
+        while (resets.joined_next(resets_done)) begin
+          resets_done++;
+          control |= 32'(1) << resets.item_domain[resets_done];
+          names = {names, " and ", resets.domain_name(resets.item_domain[resets_done])};
+          resets.arm(resets_done);
+        end
+        batch[0] = request(1, CONTROL, control);
         run_batch(1);
-        $display("%0t ps CONTROL written for %s", $realtime, resets.domain_name(resets.item_domain[resets_done]));
+        $display("%0t ps CONTROL written with %h for %s", $realtime, control, names);
+        // a held receive or transmit reset: STATUS must show that link half unlocked
+        if (resets.item_hold_ps[resets_done] > 0.0 && resets.item_domain[resets_done] <= 1) begin
+          read_start_ps = $realtime;
+          read_register(STATUS, control);
+          resets.check_status_read(resets_done, read_start_ps, control);
+        end
       end
       resets_done++;
     end

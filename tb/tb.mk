@@ -106,7 +106,13 @@ TB_RESET_SELFTEST := $(TB_BUILD)/cases/selftest-resets
 TB_RESET_PLAN := core@t15000,sram_a@t22000/2000,tx@t28000,regs@33000
 TB_RESET_PLANTS := reset_duplicate:no.request.outstanding reset_drop:no.reply.for.lookup \
   stale_hit:after.a.retrain error_not_in_flight:got.error.0000000 mirror_write:mirrors.differ \
-  no_retrain:no.retrain regs_ready:reset.reported.ready
+  no_retrain:no.retrain regs_ready:reset.reported.ready status_locked:status.2..transmit.link.locked..is.high
+# the host's forwarded clock stopped for 20 us after lookups 0 to 99, with a core reset 2 us into the
+# stop, then a transmit reset held for 6 us with a STATUS read inside it and 2 us of rst_n low
+TB_STOP_SELFTEST := $(TB_BUILD)/cases/selftest-stop
+TB_STOP_ARGS := --variant l2 --seed 10 --lookups 1000 --rate-mlps 20 --pause 100/5000/20000/stop \
+  --resets core@pause2000,tx@pause40000/6000,board@end/2000
+TB_STOP_PLANTS := replay:no.request.outstanding status_locked:STATUS.bit.2
 
 tb-selftest-resets: $(TB_BUILD)/stub-l2/Vle_tb
 	python3 model/gen.py $(TB_RESET_SELFTEST) --variant l2 --seed 9 --lookups 4000 --resets $(TB_RESET_PLAN) > /dev/null
@@ -123,6 +129,20 @@ tb-selftest-resets: $(TB_BUILD)/stub-l2/Vle_tb
 	  if ! grep -q "error: .*$$expect" $$log/sim.log && ! grep -q "FAIL .*$$expect" $$log/check.log; then \
 	    echo "planted $$plant: no '$$expect' failure"; exit 1; fi; \
 	  echo "planted $$plant: failed as it must: $$(grep -h -m1 -E "(error:|FAIL) .*$$expect" $$log/sim.log $$log/check.log | head -1)"; \
+	done
+	python3 model/gen.py $(TB_STOP_SELFTEST) $(TB_STOP_ARGS) > /dev/null
+	@log=$(TB_BUILD)/log/selftest-stop; rm -rf $$log; mkdir -p $$log; \
+	$(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_STOP_SELFTEST) +table=$(TB_STOP_SELFTEST) +log=$$log \
+	  > $$log/sim.log 2>&1 || { grep -m8 error: $$log/sim.log; exit 1; }; \
+	python3 model/check.py $(TB_STOP_SELFTEST) $$log > $$log/check.log 2>&1 || { tail -20 $$log/check.log; exit 1; }; \
+	grep -q "forwarded clock runs again" $$log/sim.log || { echo "the stand-in's run did not stop the clock"; exit 1; }; \
+	echo "clock stop on the stand-in: $$(grep -c opens $$log/sim.log) windows, $$(tail -1 $$log/check.log)"
+	@set -e; for item in $(TB_STOP_PLANTS); do \
+	  plant=$${item%%:*}; expect=$${item#*:}; log=$(TB_BUILD)/log/plant-stop-$$plant; rm -rf $$log; mkdir -p $$log; \
+	  if $(TB_BUILD)/stub-l2/Vle_tb +scenario=$(TB_STOP_SELFTEST) +table=$(TB_STOP_SELFTEST) +log=$$log \
+	    +plant=$$plant +watchdog_us=50 > $$log/sim.log 2>&1; then echo "planted $$plant: the run passed"; exit 1; fi; \
+	  grep -q "error: .*$$expect" $$log/sim.log || { echo "planted $$plant: no '$$expect' error"; exit 1; }; \
+	  echo "planted $$plant: failed as it must: $$(grep -m1 "error: .*$$expect" $$log/sim.log)"; \
 	done
 
 # four-state runs in icarus: the smoke scenario on each image, and a short one on the stand-in
@@ -168,7 +188,7 @@ image=$$(awk '$$1 == "variant" {print $$2}' $(@D)/$*/params.txt); \
 limit=""; case $* in *beyond*) limit="--latency-limit-ns 0";; esac; \
 echo "run $(notdir $(@D))/$* on $$image"; \
 if ! $(TB_BUILD)/$$image/Vle_tb +scenario=$(@D)/$* +table=$(@D)/$* +log=$$log > $$log/sim.log 2>&1; then \
-  grep -E 'error|summary' $$log/sim.log | head -20; exit 1; fi; \
+  grep -E 'error|%Error|summary' $$log/sim.log | head -20; exit 1; fi; \
 python3 model/check.py $$limit $(@D)/$* $$log > $$log/check.log 2>&1 || { tail -30 $$log/check.log; exit 1; }; \
 grep -E '^(rate M/s \(|latency max ns|PASS)' $$log/check.log | sed "s|^|$*: |"
 @touch $@

@@ -57,6 +57,7 @@ module le_tb_device #(
   );
 
   logic [39:0] replies [$];
+  logic [39:0] answered [$];
   int          counts [27];
 
   // the outstanding-tag map: set when a request is taken, cleared when the host acknowledges the
@@ -86,6 +87,9 @@ module le_tb_device #(
       planted_error = 1;
     end
     replies.push_back(value);
+    answered.push_back(value);
+    if (answered.size() > 8)
+      void'(answered.pop_front());
     counts[value[29:28] == 2'b10 ? 1 : value[29:28] == 2'b01 ? 2 : 3]++;
   endtask
 
@@ -115,9 +119,12 @@ module le_tb_device #(
     sram_a_stage <= sram_a_request ? 3'b111 : {sram_a_stage[1:0], 1'b0};
   always @(posedge mgmt_clk or posedge sram_b_request)
     sram_b_stage <= sram_b_request ? 3'b111 : {sram_b_stage[1:0], 1'b0};
+  // the board reset pin low after power-up resets every domain
+  bit powered;
+
   always @(posedge mgmt_clk) begin
-    mgmt_stage <= {mgmt_stage[1:0], 1'b0};
-    {sram_b_request, sram_a_request, core_request, tx_request, rx_request} <= held;
+    mgmt_stage <= powered && !rst_n ? 3'b111 : {mgmt_stage[1:0], 1'b0};
+    {sram_b_request, sram_a_request, core_request, tx_request, rx_request} <= held | {5{powered && !rst_n}};
   end
 
   assign rx_rst     = rx_stage[2];
@@ -140,6 +147,11 @@ module le_tb_device #(
   task automatic start_retrain();
     logic [39:0] kept [$];
     logic [39:0] reply;
+    // planted fault: a core reset sends the last replies again, as a receive queue that keeps its
+    // old words would
+    if (plant == "replay" && core_rst)
+      foreach (answered[i])
+        replies.push_back(answered[i]);
     for (int t = 0; t < 1024; t++)
       retired[t] = in_map[t];
     while (replies.size() > 0) begin
@@ -215,18 +227,32 @@ module le_tb_device #(
     link.setup("device link", 0, "none", "none");
     void'($value$plusargs("burst_limit=%d", link.burst_limit));
     @(posedge rst_n);
+    powered = 1;
     repeat (10) @(posedge clk_25m);
     link.serdes.start(0.0, 0.0, 64'd1, 0, 0);
   end
 
-  always_comb
-    status = {1'b1, link.tx_frames, link.rx_frames, rst_n};
+  // the lock bits are low while their link half is in reset; with the planted fault status_locked
+  // they stay high from the first lock on
+  bit ever_locked;
+  bit plant_status;
+  initial plant_status = plant == "status_locked";
 
+  always @(posedge link.tx_frames)
+    ever_locked = 1;
+
+  always_comb
+    status = {1'b1, plant_status ? ever_locked : link.tx_frames && !tx_rst && rst_n,
+              plant_status ? ever_locked : link.rx_frames && !rx_rst && rst_n, rst_n};
+
+  // a link half cannot lock while a link or core reset, or the board reset pin, holds it
   always @(posedge word_clk) begin
     logic [959:0] frame;
     bit have;
     have = 0;
     frame = '0;
+    if (rx_rst || tx_rst || core_rst || powered && !rst_n)
+      link.relock_request = 1;
     if (link.can_take() && replies.size() > 0) begin
       for (int s = 0; s < 22 && replies.size() > 0; s++)
         frame[927 - 40*s -: 40] = replies.pop_front();
@@ -494,6 +520,8 @@ module le_tb_device #(
     taken = bit_count == 48 && !reset_in_transfer && !mgmt_rst;
     if (taken && shift_in[47])
       write_register(shift_in[46:40], shift_in[31:0]);
+    else if (taken && shift_in[46:40] == 7'h01)
+      read_data = {27'd0, status[3], status[3], status[2:0]};
     else if (taken)
       read_data = registers[shift_in[46:40]];
     spi_miso = taken;

@@ -26,7 +26,7 @@ The testbench drives every pin of `le_top` with real time. A model of the networ
 | `make sim-ci` | the CI scenarios of `tests/cases/ci.list` and the empty-table scenarios of `tests/cases/netlist.list`, each checked by `model/check.py`, then the self-test |
 | `make sim-full` | the release scenarios of `tests/cases/release.list`, outside CI |
 | `make tb-selftest` | the testbench against the stand-in, once clean and once per planted fault, then `make tb-selftest-resets` |
-| `make tb-selftest-resets` | the stand-in through four resets and two retrains, checked by `model/check.py`, then once per planted fault of the stand-in |
+| `make tb-selftest-resets` | the stand-in through four resets and two retrains, checked by `model/check.py`, then once per planted fault of the stand-in; then the stand-in through a stop of the host's forwarded clock with a core reset inside it, a held transmit reset and `rst_n` low, once clean and once per planted fault |
 | `make tb-icarus` | the short smoke scenario of each image in Icarus, four-state (part of `make test`); `make tb-icarus-l2` and `make tb-icarus-flow` run one |
 | `make tb-icarus-stub` | a short scenario against the stand-in in Icarus, which keeps the testbench itself runnable there |
 | `make tb-lint` | Verilator lint of the testbench with the stand-in |
@@ -50,7 +50,7 @@ A run takes these plusargs.
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
-A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `pause` (see Pauses and a stopped request clock), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
@@ -105,7 +105,7 @@ Sequence numbers run on across a retrain in both directions. When the device's t
 
 ## Resets and retrains
 
-A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains are `rx`, `tx`, `core`, `sram_a`, `sram_b` and `regs` (the register port).
+A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains are `rx`, `tx`, `core`, `sram_a`, `sram_b`, `regs` (the register port) and `board` (the `rst_n` pin, driven low for the hold). Two CONTROL domains joined by `+`, such as `tx+core`, are reset by one CONTROL write with both bits set (0x06), and each gets its own window.
 
 | `<when>` | The reset starts |
 |---|---|
@@ -120,14 +120,23 @@ A reset plan is a comma list of items `<domain>@<when>[/<hold_ns>]`. The domains
 | `wide<k>` | by force, in the first fetch cycle after request frame k that grants three or four lookups, more than one open SRAM can take |
 | `note<kind><k>` | by force (transmit only), in the cycle before the transmit framer takes the first note of that kind after request frame k: `tags`, `accept`, `nak`, `base` (an ACK note that moves the replay window's base) or `ack` (an ACK note that leaves it, such as a nak alone) |
 | `end` | by force, when the window of the item before ends |
+| `pause<ns>` | that long after the pause starts (see below), with a CONTROL write, or for `board` by force |
 
-A forced request is held for 320 ns, as CONTROL holds it for 16 mgmt_clk cycles, or for `hold_ns` when given. With a CONTROL write, `hold_ns` holds the request by force for that long after the synchronizer asserts. The register port has no CONTROL bit, so `regs` is always forced, on the stage flops of its synchronizer (`u_clocks.u_mgmt_rst.stage`), and only between commands. The SPI host then starts a read of ID at the release, so that its first SCLK edge comes 10 to 12 ns into the first mgmt_clk cycle after the reset, and it must report ready 0.
+A forced request is held for 320 ns, as CONTROL holds it for 16 mgmt_clk cycles, or for `hold_ns` when given. `board` has no CONTROL bit, so it takes only the forced forms and `pause<ns>`; it drives `rst_n` low for the hold, its window opens as the pin falls and lasts until the core reset has released and the link has retrained, and `model/check.py` treats it as a core window for return code 5. With a CONTROL write, `hold_ns` holds the request by force for that long after the synchronizer asserts. The register port has no CONTROL bit, so `regs` is always forced, on the stage flops of its synchronizer (`u_clocks.u_mgmt_rst.stage`), and only between commands. The SPI host then starts a read of ID at the release, so that its first SCLK edge comes 10 to 12 ns into the first mgmt_clk cycle after the reset, and it must report ready 0.
 
 The testbench finds each reset through the output of the domain's reset synchronizer, by hierarchical reference. A reset opens a window when that output rises. A register port or SRAM reset closes it when the output falls. A receive, transmit or core reset must be followed by a retrain, seen as the host's own direction training again, and its window ends when the host receives its first frame after the retrain. A lane fault opens a window for its duration and a CRC burst at its first frame, and both must also be followed by a retrain. A retrain by the host's burst rule beyond the reply bursts listed opens a window at the frame that completes the count. A retrain not seen within 400 µs, or a window still open at the end of the run, fails it.
 
 Link resets need no extra timing for the first access after them, because the host sends its first frame as soon as the retrain ends. At the full rate an SRAM port has requests queued when its reset ends, and a core reset is followed by a retrain, after which the first request frame reaches the core. The cases `ack<k>` and `accept<k>` check that they were reached: at the reset some request of frame k must still be unanswered, and for `accept<k>` no acknowledgement of frame k may have reached the host by the release. A transmit reset stops tx_clk at its divider, so a request forced in the cycle before a note is taken lets the framer take the note at the first edge after the release, the edge at which the framer's own reset copy rises. The case `note<kind><k>` checks that the framer's reset and its note register both rose on that edge.
 
+A receive or transmit item with `hold_ns`, written through CONTROL, is followed at once by a read of STATUS, which must fall inside the held reset (at least 200 ns after it asserted and before it released, or the case is not reached) and must show that link half unlocked (bit 1 receive, bit 2 transmit).
+
+In every run the testbench also watches the lock pins: from 100 ns after a link half's reset synchronizer output asserts, or after `rst_n` is driven low, until that reset releases, `status[1]` (receive) or `status[2]` (transmit) must not be high. The 100 ns are the status pins' two-flop synchronizer on core_clk (three cycles of 13.3 ns, specification, Clock crossings, `u_status_sync`) and a cycle of the link clock plus a two-flop crossing between the link clocks behind the lock flag (four cycles of 8.3 ns), with margin. The summary prints the time over which the pins were checked.
+
 A lane fault is `<lane>@<from_ns>/<length_ns>:<kind>`, where lane is a number from 0 to 23 or `all`, and kind is `garbage` (random bits) or `stuck` (the lane stops toggling).
+
+## Pauses and a stopped request clock
+
+A scenario's `pause` is `<after>/<idle_ns>/<length_ns>[/stop]` (`model/gen.py --pause`). The host holds lookup `after` and every later one; once all earlier lookups are answered, every request frame is acknowledged, no reply gap is open and both directions carry frames, the link idles for `idle_ns`, and the pause starts and lasts `length_ns`, while the lookup schedule waits. With `stop` the host stops its forwarded clock for the pause: `rx_clk_pad` and every request lane stay low, and its sender makes idle frames only, which reach no pin. When the clock runs again, in its own phase, the host trains its direction again and leaves training only on `S` = 1 in a training block received after the restart, so a device that kept a stale lock is seen to drop it and lock anew. The stop opens a window (`stop`) that must be followed by a retrain, and the held lookups follow once the host's direction carries frames again. Reset items at `pause<ns>` count from the pause's start. Such a run checks, as every run does, that no request already answered is answered again and that the lookups after the pause are answered once each.
 
 ## SRAM model
 
@@ -149,13 +158,15 @@ Transfers are 48 bits in mode 0 with a 20 ns SCLK period and 200 ns with CS# hig
 
 ## Checks
 
-A check that cannot run fails the run, as does any error message. The testbench exits non-zero and writes `result fail` in the summary.
+A check that cannot run fails the run, as does any error message. The testbench exits non-zero and writes `result fail` in the summary. A failed `$error` in the RTL, such as the async FIFO's checks of its reset exchange, stops a Verilator run at once (Verilator's error limit is 1): it prints `%Error: ... Assertion failed` and `Verilog $stop` and exits with 1, without a summary, so `make sim-ci` and `make sim-resets` fail the scenario and show the line. Icarus prints `ERROR:` and goes on, so `make tb-icarus` searches its log for that.
 
 | Check | Where |
 |---|---|
 | run ends before the time limit, and replies keep coming while requests are outstanding | testbench |
 | every tag answered exactly once, no reply for a tag that is not outstanding | testbench |
 | every planned reset happened, was followed by a retrain where one is due, and its window closed | testbench |
+| `status[1]` and `status[2]` low from 100 ns into a reset of their link half or of `rst_n`, and STATUS bits 1 and 2 low in a held receive or transmit reset | testbench |
+| every planned pause started, and a stopped request clock was followed by a retrain | testbench |
 | the first transfer after a register port reset reports ready 0, and ID reads correctly after it | testbench |
 | every lookup sent and answered, every command done | testbench |
 | good CRC on every reply and idle frame except one cut short by a retrain, header and idle reserved bits zero, frame alignment kept | testbench |
@@ -221,5 +232,9 @@ Bank RAMs have no backdoor in a netlist, and both SRAM models are still loaded f
 | `mirror_write` | a write to SRAM B alone when SRAM A is reset | mirror mismatch |
 | `no_retrain` | no retrain after a transmit reset | no retrain seen |
 | `regs_ready` | the ready bit kept across a register port reset | first transfer after the reset reported ready |
+| `status_locked` | the lock pins and STATUS bits 1 and 2 kept high from the first lock on | `status[2]` high in a transmit reset, and STATUS bit 2 in the held one of the stop scenario |
+| `replay` | a core reset sends the last eight replies again, as a receive queue that kept its old words would | reply for a tag that is not outstanding |
+
+The stand-in's lock pins and STATUS bits 1 and 2 are low while their link half, or `rst_n`, is in reset, its link stays unlocked while a link or core reset or `rst_n` holds it, and `rst_n` low after power-up resets every domain. The stop scenario (`selftest-stop`) stops the host's clock for 20 µs with a core reset 2 µs into the stop, then holds a transmit reset for 6 µs with a STATUS read inside it, then drives `rst_n` low for 2 µs, and must pass the testbench and `model/check.py` on the stand-in.
 
 `make tb-icarus-stub` plants one more in Icarus, `unknown`, where the stand-in drives an unknown interrupt output 20 µs into the run and the testbench must report an unknown control output. The self-test also runs three broken copies of the scenario, which must fail: a `params.txt` line with one field, a `lookups.txt` one line short, and a `sram.hex` one line short.
