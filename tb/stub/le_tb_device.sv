@@ -245,13 +245,14 @@ module le_tb_device #(
     status = {1'b1, plant_status ? ever_locked : link.tx_frames && !tx_rst && rst_n,
               plant_status ? ever_locked : link.rx_frames && !rx_rst && rst_n, rst_n};
 
-  // a link half cannot lock while a link or core reset, or the board reset pin, holds it
+  // a link half cannot lock while a link or core reset, or the board reset pin, holds it, except a
+  // transmit reset under the planted fault no_retrain
   always @(posedge word_clk) begin
     logic [959:0] frame;
     bit have;
     have = 0;
     frame = '0;
-    if (rx_rst || tx_rst || core_rst || powered && !rst_n)
+    if (rx_rst || tx_rst && plant != "no_retrain" || core_rst || powered && !rst_n)
       link.relock_request = 1;
     if (link.can_take() && replies.size() > 0) begin
       for (int s = 0; s < 22 && replies.size() > 0; s++)
