@@ -106,7 +106,7 @@ TB_RESET_SELFTEST := $(TB_BUILD)/cases/selftest-resets
 TB_RESET_PLAN := core@t15000,sram_a@t22000/2000,tx@t28000,regs@33000
 TB_RESET_PLANTS := reset_duplicate:no.request.outstanding reset_drop:no.reply.for.lookup \
   stale_hit:after.a.retrain error_not_in_flight:got.error.0000000 mirror_write:mirrors.differ \
-  no_retrain:no.retrain regs_ready:reset.reported.ready status_locked:status.2..transmit.link.locked..is.high
+  no_retrain:no.retrain regs_ready:reset.reported.ready status_locked:status.2...transmit.link.locked..is.high
 # the host's forwarded clock stopped for 20 us after lookups 0 to 99, with a core reset 2 us into the
 # stop, then a transmit reset held for 6 us with a STATUS read inside it and 2 us of rst_n low
 TB_STOP_SELFTEST := $(TB_BUILD)/cases/selftest-stop
