@@ -81,6 +81,10 @@ def arguments(argv):
     parser.add_argument("--resets", default="", help="reset plan for the testbench, domain@when[/hold_ns] items "
                         "(see the testbench's documentation)")
     parser.add_argument("--lane-faults", default="", help="lane faults, lane@from_ns/length_ns:garbage or :stuck items")
+    parser.add_argument("--pause", default="", metavar="AFTER/IDLE_NS/LENGTH_NS[/stop]",
+                        help="the host holds the lookups from index AFTER on: once every earlier one is answered and "
+                        "acknowledged, the link idles IDLE_NS, then the pause lasts LENGTH_NS, with the host's forwarded "
+                        "clock stopped throughout with /stop (reset items at pause<ns> count from its start)")
     parser.add_argument("--crc-burst", default="", metavar="FIRST:COUNT",
                         help="that many consecutive request frames with a bad CRC, added to the others")
     parser.add_argument("--reply-crc-burst", default="", metavar="FIRST:COUNT",
@@ -116,6 +120,11 @@ def arguments(argv):
     if args.reply_crc_follows_request and args.crc_error_frames in ("none", "") and not args.crc_errors \
             and not args.crc_burst:
         parser.error("--reply-crc-follows-request needs a bad request frame")
+    pause = args.pause.split("/")
+    if args.pause and not (len(pause) in (3, 4) and all(part.isdigit() for part in pause[:3])
+                           and 0 < int(pause[0]) < args.lookups and int(pause[2]) > 0
+                           and pause[3:] in ([], ["stop"])):
+        parser.error(f"--pause {args.pause} is not AFTER/IDLE_NS/LENGTH_NS[/stop] with AFTER below the lookups")
     if not 0 <= args.ack_lag <= 15 or args.burst_limit < 0:
         parser.error("--ack-lag must lie in 0 to 15 and --burst-limit must not be negative")
     if args.empty_table:
@@ -473,7 +482,7 @@ class Scenario:
             params.append(("lookups_after_commands", 1))
         if self.args.reply_crc_follows_request:
             params.append(("reply_crc_follows_request", 1))
-        for name in ("resets", "lane_faults", "ack_lag", "burst_limit", "covers"):
+        for name in ("resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers"):
             if getattr(self.args, name):
                 params.append((name, getattr(self.args, name)))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
@@ -501,7 +510,7 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers", "hot_share", "command_kinds", "reply_crc_follows_request")
+             "covers", "hot_share", "command_kinds", "reply_crc_follows_request", "pause")
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and not (name in later and not value))
 
