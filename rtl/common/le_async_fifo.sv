@@ -223,7 +223,7 @@ module le_async_fifo #(
           out_valid <= latch_valid;
       end
 
-    assign rd_valid = out_valid && !rd_in_reset;
+    assign rd_valid = out_valid && !rd_blocked;
 
 `ifndef SYNTHESIS
     always @(posedge rd_clk)
@@ -252,7 +252,7 @@ module le_async_fifo #(
         out_valid <= 1'b0;
 
     assign rd_data  = ram_q;
-    assign rd_valid = out_valid && !rd_in_reset;
+    assign rd_valid = out_valid && !rd_blocked;
   end else begin : g_lut
     // the valid flag is registered from the next pointers and the next blocked flag, so a
     // reader's pop sees a flop and the reset input rather than the pointer compare

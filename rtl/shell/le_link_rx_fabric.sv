@@ -116,7 +116,8 @@ module le_link_rx_fabric (
   le_async_fifo #(
     .WIDTH      (RXQ_W),
     .DEPTH_LOG2 (RXQ_DEPTH_LOG2),
-    .BLOCK_RAM  (1)
+    .BLOCK_RAM  (1),
+    .OUTPUT_REG (1)
   ) u_rxq (
     .wr_clk   (rx_clk),
     .wr_rst   (framer_rst),
