@@ -726,7 +726,7 @@ The receive side also drops its lock while the core is in reset, and when the tr
 Receive buffering
 ~~~~~~~~~~~~~~~~~
 
-The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests when full), more than the 144 requests the host may have outstanding. Sparse frames carry fewer requests, so a frame can be refused for room (counter 0x33) while the host is within its outstanding limit, as 84 frames were with 62 requests outstanding at most in run ``clear-traffic``. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
+The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO is a block RAM read through its output register, which adds one ``core_clk`` cycle to every request and keeps the RAM's 4.85 ns read delay off the unpack stage's inputs (run ``full-r2``). It holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests when full), more than the 144 requests the host may have outstanding. Sparse frames carry fewer requests, so a frame can be refused for room (counter 0x33) while the host is within its outstanding limit, as 84 frames were with 62 requests outstanding at most in run ``clear-traffic``. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
 
 The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
@@ -852,25 +852,25 @@ These figures are the worst of single runs, not bounds. A bound adds to the late
 | repair in all                                                    | 813 ns   |
 +------------------------------------------------------------------+----------+
 
-The notes of the request frame before hold the note input for up to 13 cycles (its acknowledgement's three, the clear of one reply frame and its other four notes) and arrive a frame ahead, so a note waits at most four cycles behind them. The latency without a fault is taken as the budget of the latency section, 1,288 ns. Uniform keys at the full rate stay within it (1,127 ns in the reset scenarios), but two hot keys at the per-bank limit beside uniform traffic reached 1,474 ns (run ``sim-full-r11``), and every bound then grows by the same amount.
+The notes of the request frame before hold the note input for up to 13 cycles (its acknowledgement's three, the clear of one reply frame and its other four notes) and arrive a frame ahead, so a note waits at most four cycles behind them. The latency without a fault is taken as the budget of the latency section, 1,301 ns. Uniform keys at the full rate stay within it (1,127 ns in the reset scenarios), but two hot keys at the per-bank limit beside uniform traffic reached 1,474 ns (run ``sim-full-r11``), and every bound then grows by the same amount.
 
 +--------------------------------+----------------------------------------------+----------+
 | Case                           | Latency without a fault and recovery         | Bound    |
 +================================+==============================================+==========+
-| one lost reply frame           | 1,288 ns and a repair                        | 2,101 ns |
+| one lost reply frame           | 1,301 ns and a repair                        | 2,114 ns |
 +--------------------------------+----------------------------------------------+----------+
-| lost repair                    | as one lost reply frame, then the copy and   | 2,285 ns |
+| lost repair                    | as one lost reply frame, then the copy and   | 2,298 ns |
 |                                | an idle frame if an acknowledgement is       |          |
 |                                | applied as the copy is due (184 ns)          |          |
 +--------------------------------+----------------------------------------------+----------+
-| one request frame and the      | 1,288 ns, a request rewind and then a reply  | 2,898 ns |
+| one request frame and the      | 1,301 ns, a request rewind and then a reply  | 2,911 ns |
 | first reply frame with a reply | repair                                       |          |
 | to one of its requests         |                                              |          |
 +--------------------------------+----------------------------------------------+----------+
 
 None of the three is shown to meet 2 us. The first two stay under it in every run, at most 1,916 ns (runs ``review-repair-rework``, ``link-double-fault``, ``link-double-fault-bound``), and their scenarios are held to 2,000 ns. A lost repair costs only the copy, which follows it at once. Two adjacent lost frames are no worse than one when the second frame's ``nak`` arrives before the first frame's copy starts, and otherwise the second frame waits up to 183 ns more behind that copy.
 
-The third case misses 2 us. Its replies exist only once the resent request frame has been accepted, so the rewind and the repair lie in series, and each needs a whole frame of each direction and its pipelines even with no wait. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The L2 rewind resends seven or eight request frames (77 to 88 requests), whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The scenarios of this case are therefore held to its bound of 2,898 ns (``tests/cases/resets.bounds``). Over 256 runs of both images, with the bad request frame at six positions, -100 to 100 ppm and 0 to 16,000 ps of skew, it reached 2,049 to 2,407 ns, the most in L2 with 16,000 ps of skew. ``l2-request-first-reply-crc`` and ``flow-request-first-reply-crc`` repeat the worst run of each image (run ``link-double-fault-bound``).
+The third case misses 2 us. Its replies exist only once the resent request frame has been accepted, so the rewind and the repair lie in series, and each needs a whole frame of each direction and its pipelines even with no wait. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The L2 rewind resends seven or eight request frames (77 to 88 requests), whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The scenarios of this case are therefore held to its bound of 2,911 ns (``tests/cases/resets.bounds``). Over 256 runs of both images, with the bad request frame at six positions, -100 to 100 ppm and 0 to 16,000 ps of skew, it reached 2,049 to 2,407 ns, the most in L2 with 16,000 ps of skew. ``l2-request-first-reply-crc`` and ``flow-request-first-reply-crc`` repeat the worst run of each image (run ``link-double-fault-bound``).
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~
@@ -1086,7 +1086,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | wait for the frame's CRC (10 words)      | 83 ns     |
 +------------------------------------------+-----------+
-| receive FIFO, unpack, hash               | 123 ns    |
+| receive FIFO, unpack, hash               | 136 ns    |
 +------------------------------------------+-----------+
 | bank queue and picker wait               | 426 ns    |
 +------------------------------------------+-----------+
@@ -1099,7 +1099,7 @@ The bound is 2 us from the first bit of a request frame at the pins to the last 
 +------------------------------------------+-----------+
 | reply frame wait and serialization       | 208 ns    |
 +------------------------------------------+-----------+
-| total                                    | 1,288 ns  |
+| total                                    | 1,301 ns  |
 +------------------------------------------+-----------+
 
 Only the queue wait depends on the key distribution. The full-length runs measure it.
