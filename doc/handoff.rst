@@ -146,7 +146,7 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of release 1.0 come from its manifest, written by ``make release`` for the routes of run ``pnr-r17``. The manifest's commit is c2820ab, whose RTL, constraints and place-and-route scripts are those of commit beaaf0e, at which the routes were made. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
+The figures of release 1.1 come from its manifest, written by ``make release`` in a clean clone of commit 5366033 after ``make full`` had routed all eight images there (run ``full-r3``). Later commits change the testbench, the documents and the scenario lists, and none changes ``rtl/``, ``sim/``, ``constraints/`` or the place-and-route scripts. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +156,26 @@ The figures of release 1.0 come from its manifest, written by ``make release`` f
      - L2
      - Flow
    * - ``images.*.seed``
-     - 1, the shell's reference
+     - 4, the shell's reference
      - 4, shell locked
    * - ``images.*.bitstream.sha256``
-     - ``9dea646ebf8247c02f2f274aede2d490178b75575400ddb900a092dd38d59695``
-     - ``72ad464c9e1d1d63ef46738a66a5a8464b525b2e84ba966892e3faeca7ffacd9``
+     - ``580d7490d1a8e8c88a1997b667ce5d2492973a095665da7eebad9a31afa50386``
+     - ``701792b181e5ee1837c44793dfa0285d6922452cd8536478482bbd08df906092``
    * - core_clk, routed against 75 MHz
-     - 93.55 MHz
-     - 81.19 MHz
+     - 89.12 MHz
+     - 85.73 MHz
    * - tx_clk, rx_clk, sram_clk and capture_clk, routed against 120 MHz
-     - 155.62, 149.75, 160.69 and 217.01 MHz
-     - 156.54, 145.50, 159.01 and 217.01 MHz
+     - 137.57, 151.84, 167.73 and 263.02 MHz
+     - 148.37, 151.84, 171.35 and 268.67 MHz
    * - mgmt_clk and the SPI clock, routed against 50 MHz
-     - 125.19 and 196.16 MHz
-     - 130.99 and 203.05 MHz
+     - 99.78 and 190.26 MHz
+     - 98.36 and 190.26 MHz
    * - ``images.*.hold.worst_slack_ns``
      - 0.092
      - 0.092
    * - ``images.*.utilization``: logic cells, flops, LUT RAM, EBR, I/O
-     - 58,304 (69.7 %), 38,751, 1,396, 142, 165
-     - 63,508 (75.9 %), 45,128, 1,748, 142, 165
+     - 58,294 (69.7 %), 38,769, 1,396, 147, 165
+     - 63,498 (75.9 %), 45,146, 1,748, 147, 165
 
 The tools are yosys 0.69+post, nextpnr-ecp5 0.11.1 and ecppack 1.4-12-ge821bcb, with a Trellis database that carries no version, recorded by its digest.
 
@@ -197,7 +197,7 @@ Known issues for the board and host
 -----------------------------------
 
 - Every timing figure comes from nextpnr's timing model and from the hold check's own figures, of which the DIB hold figure is substituted and the 0.3 ns margin for clock skew is assumed (run ``hold-figures``). No image has run on a board.
-- The register port's pin paths are routed afresh in each image, so its routed figures differ between the images by up to 0.60 ns. The budget takes the worse image, and MISO's setup at the host keeps 0.74 ns on the assumed board and host figures (run ``pnr-r17``).
+- The register port's pin paths are routed afresh in each image, so its routed figures differ between the images by up to 0.61 ns. The budget takes the worse image, and MISO's setup at the host keeps 1.84 ns and CS# its 0.62 ns recovery margin on the assumed board and host figures (run ``full-r3``).
 - A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 us latency bound. Its derived bound is 2,911 ns, to which its scenarios are held, and over -100 to 100 ppm and up to 16,000 ps of lane skew it reached 2,407 ns in L2 and 2,230 ns in flow. The same derivation bounds one lost reply frame by 2,114 ns and a lost repair by 2,298 ns, so neither is shown to meet 2 us, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault (runs ``link-double-fault``, ``link-double-fault-bound``).
 - Two hot keys in different buckets of one bank at 75 M/s reach 2,016 ns (run ``sim-full-r10``), which is why the per-bank limit is 72 M/s.
 - The per-entry hit bit and the aging sweep are not built, so the host must remove stale entries itself with DELETE.

@@ -209,41 +209,41 @@ Register port
 
 The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 8.05 ns.
 
-The budget takes the worse of the release routes, the L2 reference and flow seed 4 of run ``pnr-r17``, as printed by ``make io-budget``. The same figures from the routes of run ``pnr-r16`` are in run ``io-budget``.
+The budget takes the worse of the release routes, the L2 reference (seed 4) and flow seed 4 of run ``full-r3``, as printed by ``make io-budget SEED=4 IO_FLOW_SEED=4``. The figures of earlier routes are in runs ``io-budget`` and ``full-r3``.
 
 +-------------------------------------------+---------------+-------------+----------+
 | Quantity                                  | Result        | Required    | Margin   |
 +===========================================+===============+=============+==========+
-| MOSI setup at the shift flops             | 2.59 ns       | 0 (D)       | 2.59 ns  |
+| MOSI setup at the shift flops             | 2.25 ns       | 0 (D)       | 2.25 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MOSI hold at the shift flops              | 12.78 ns      | 0.268 ns    | 12.51 ns |
+| MOSI hold at the shift flops              | 13.26 ns      | 0.268 ns    | 12.99 ns |
 |                                           |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# falling to the first rising SCLK      | 2.00 ns       | 0.356 ns    | 1.65 ns  |
+| CS# falling to the first rising SCLK      | 0.97 ns       | 0.356 ns    | 0.62 ns  |
 | edge, recovery of the bit counter         |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# rising after the last rising SCLK     | 12.95 ns      | 0 (D)       | 12.95 ns |
+| CS# rising after the last rising SCLK     | 13.83 ns      | 0 (D)       | 13.83 ns |
 | edge                                      |               |             |          |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO setup at the host                    | 2.24 ns       | 1.5 ns (A)  | 0.74 ns  |
+| MISO setup at the host                    | 3.34 ns       | 1.5 ns (A)  | 1.84 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO hold at the host                     | 11.77 ns      | 0.5 ns (A)  | 11.27 ns |
+| MISO hold at the host                     | 11.24 ns      | 0.5 ns (A)  | 10.74 ns |
 +-------------------------------------------+---------------+-------------+----------+
 
-The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 4.83 to 6.36 ns from the MOSI pin to the data inputs of its flops, 5.00 to 6.95 ns from the CS# pin to their resets, and 7.06 to 9.93 ns from the SPI clock at a flop to the MISO pin's buffer, the last through the ready logic (run ``pnr-r17``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.77 to 17.76 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 2.24 ns.
+The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.31 to 6.70 ns from the MOSI pin to the data inputs of its flops, 5.88 to 7.98 ns from the CS# pin to their resets, and 6.53 to 8.82 ns from the SPI clock at a flop to the MISO pin's buffer (run ``full-r3``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.24 to 16.66 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 3.34 ns.
 
 nextpnr gives every load of a global clock a delay of zero, so the insertion delay of the SPI clock is not in the route. The Trellis database has no figure for it, and none was found in the vendor's searchable documents (run ``hold-figures``), so it is assumed.
 
-The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. On the routes of run ``pnr-r16`` ``first_bit`` reached the MISO LUT before the ready logic did, so the change was masked. On flow seed 4 of run ``pnr-r17`` it is not, and ``flow/io_budget.py``, which checks this order on every route, then takes the path through the ready logic, 9.93 ns, as the MISO launch, which the table above includes.
+The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. On both release routes of run ``full-r3`` ``first_bit`` reaches the MISO LUT before the ready logic does, so the change is masked. On flow seed 4 of run ``pnr-r17`` it was not, and ``flow/io_budget.py``, which checks this order on every route, then takes the path through the ready logic as the MISO launch.
 
-The routed figures of the SPI pins differ between the two release routes by up to 0.60 ns, and between those of run ``pnr-r16`` by up to 0.65 ns, because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on both pairs of routes (runs ``io-budget``, ``pnr-r17``).
+The routed figures of the SPI pins differ between the two release routes by up to 0.61 ns (run ``full-r3``), because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on every pair of release routes so far (runs ``io-budget``, ``pnr-r17``, ``full-r3``).
 
 LVDS link
 ~~~~~~~~~
 
 The link is source-synchronous and its pins are not timed by nextpnr. Each receive lane reaches its IDDRX2F through its own DELAYF, and the forwarded clock reaches every IDDRX2F through the bridge, the ECLKSYNCB and each bank's edge clock buffer. Each transmit lane and the forwarded transmit clock leave from an ODDRX2F on edge clock 0 of bank 6 or 7.
 
-nextpnr's model gives the dedicated wires of these paths fixed figures and leaves out the rest. Every receive lane arrives at its IDDRX2F 0.15 ns after its pin and the clock 0.50 ns after its pin on every lane, so the routed skew is -0.35 ns between lane and clock and zero between lanes, on both routes. Every transmit lane and the transmit clock take 0.10 ns from the ECLKSYNCB and 0.10 ns from the ODDRX2F to the pin, so the routed skew at the pins is zero (run ``io-budget``). The release routes of run ``pnr-r17`` give the same figures on both images. The model has no delay for the input delay line, the ECLKBRIDGECS, the ECLKSYNCB, the edge clock buffers and the edge clock tree within and between banks, nor for the I/O cells and the package between the pads and the balls.
+nextpnr's model gives the dedicated wires of these paths fixed figures and leaves out the rest. Every receive lane arrives at its IDDRX2F 0.15 ns after its pin and the clock 0.50 ns after its pin on every lane, so the routed skew is -0.35 ns between lane and clock and zero between lanes, on both routes. Every transmit lane and the transmit clock take 0.10 ns from the ECLKSYNCB and 0.10 ns from the ODDRX2F to the pin, so the routed skew at the pins is zero (run ``io-budget``). The release routes of run ``full-r3`` give the same figures on both images. The model has no delay for the input delay line, the ECLKBRIDGECS, the ECLKSYNCB, the edge clock buffers and the edge clock tree within and between banks, nor for the I/O cells and the package between the pads and the balls.
 
 These are bounded in two ways. On the receive side, calibration places each lane's sampling point from an edge that it finds on that lane, and word alignment then removes whole bits and words, so a static skew of any size within the alignment range costs no margin. What calibration cannot see is the transition zone of each lane (jitter, intersymbol interference, crosstalk and drift since the last calibration), and the budget gives the widest zone that the sampling point tolerates. On the transmit side, the vendor's high-speed I/O technical note gives 0.16 ns of data change each side of the clock at the pins for an aligned GDDRX2 transmit interface at its highest rate, which the budget takes as the skew that the model leaves out (A). The note refers to the family data sheet for the current figure, and the data sheet was not found.
 
@@ -1107,7 +1107,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``pnr-r17`` (L2 seed 1 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``full-r3`` (L2 seed 4 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -1132,23 +1132,23 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | table update engine            | 2,000 LUTs,    | 715 cells, no EBR  | 681 cells, no EBR  |
 |                                | 4 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| register port and counters     | 1,500 LUTs,    | 1,042 cells, no    | 1,042 cells, no    |
+| register port and counters     | 1,500 LUTs,    | 1,017 cells, no    | 1,017 cells, no    |
 |                                | 2 EBRs         | EBR                | EBR                |
 +--------------------------------+----------------+--------------------+--------------------+
-| link: receive                  | 5,500 LUTs,    | 4,965 cells, 6     | 4,965 cells, 6     |
+| link: receive                  | 5,500 LUTs,    | 5,007 cells, 11    | 5,007 cells, 11    |
 |                                | 8 EBRs, both   | EBRs               | EBRs               |
 +--------------------------------+ directions     +--------------------+--------------------+
-| link: transmit, with the       |                | 4,855 cells, 8     | 4,855 cells, 8     |
+| link: transmit, with the       |                | 4,833 cells, 8     | 4,833 cells, 8     |
 | outstanding-tag map            |                | EBRs               | EBRs               |
 +--------------------------------+----------------+--------------------+--------------------+
 | SRAM ports, two                | 2,400 LUTs     | 2,044 cells        | 2,044 cells        |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image                    | 48,400 LUTs,   | 58,304 cells,      | 63,508 cells,      |
-|                                | 146 EBRs       | 38,751 flip-flops, | 45,128 flip-flops, |
-|                                |                | 142 EBRs           | 142 EBRs           |
+| whole image                    | 48,400 LUTs,   | 58,294 cells,      | 63,498 cells,      |
+|                                | 146 EBRs       | 38,769 flip-flops, | 45,146 flip-flops, |
+|                                |                | 147 EBRs           | 147 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 184, and nextpnr's own feed and constant cells 823. The images also use 1,396 (L2) and 1,748 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free.
+The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 179, and nextpnr's own feed and constant cells 823 (824 in flow). The receive link's 11 EBRs are the receive queue's 197-bit entries in the 18-bit mode, which the queue's output register needs, where the 36-bit mode took six. The images also use 1,396 (L2) and 1,748 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free.
 
 Floorplan
 ---------
