@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. R44 to R48 are faults found in release 1.0 with a stopped request clock, resets after traffic and chosen double faults, and by reading the full-size and reset targets. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - One bad reply frame lost 22 replies. A hit held through a transmit retrain went out after the host could reuse its tag.
      - serious
      - Sequence numbers with go-back-N replay in both directions, the epoch checked at the framer, error replies for every outstanding tag after a retrain.
-     - covered: the link model (runs ``model-link``, ``model-link-rework``, ``link-double-fault``), single bad request and reply frames in every scenario, and a transmit reset, CRC bursts in both directions, lost reply frames around a repair, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (runs ``link-host-rules``, ``link-burst``, ``link-double-fault``, every scenario of the reset set passes, and the four that lose a request frame with the reply frame of its requests are held to their derived bound of 2,898 ns rather than 2 us, run ``link-double-fault-bound``)
+     - covered: the link model (runs ``model-link``, ``model-link-rework``, ``link-double-fault``), single bad request and reply frames in every scenario, and a transmit reset, CRC bursts in both directions, lost reply frames around a repair, a retrain with a reused tag and two retrains back to back in mid-traffic, every reply checked against the model and no result after a retrain for a request acknowledged before it (runs ``link-host-rules``, ``link-burst``, ``link-double-fault``, every scenario of the reset set passes, and the four that lose a request frame with the reply frame of its requests are held to their derived bound of 2,911 ns rather than 2 us, run ``link-double-fault-bound``)
    * - R7
      - Frame-counted credits leaked when a request frame was lost between two header updates.
      - serious
@@ -164,6 +164,31 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - weakness
      - None to the scripts. The rule covers placement, parameters, pins and clocking, and the LUT input a net enters is routing, like the shell's other routes. Routing every image with ``--disable-router-lutperm`` would keep the shell's LUT bits identical, at a cost in timing that was not measured.
      - not yet covered: no route was made without LUT permutation; the self-test keeps a changed routed LUT as a pass, so that the comparison's scope is explicit
+   * - R44
+     - The host stops the request clock with the link idle and writes CONTROL = 0x04. The receive queue's read side clears its read pointer and waits out its hold, but the write side on the stopped ``rx_clk`` never sees the hold and keeps its write pointer, so the core reads the queue's old requests again and the device sends hits for tags that were answered before. A reset that stops ``tx_clk`` (rst_n after traffic, or CONTROL = 0x06) let the reply queue's cleared write pointer reach the read side in the same edge as the hold flag, which the FIFO's own assertion reports.
+     - serious
+     - Every async FIFO resets through a four-phase handshake in each direction. A side raises its request at its own reset and holds it until the other side answers, the answering side clears its pointer while it sees the request, and the requester clears its own once it sees the answer. Each side stays blocked until the other side's flags have fallen and three more cycles have passed. A side whose partner's clock has stopped stays blocked until that clock runs again.
+     - covered: the FIFO testbench's stopped-clock scenarios (a reset of either side with the other clock stopped, both resets, a clock stopping inside the exchange, random stops and resets), in ``make fifo`` and ``make test``, failed on every storage kind before the fix and pass after it in Verilator and Icarus (run ``fifo-stopped-clocks``); the Murphi model of the handshake, in ``make model``, finds no violation and catches seven planted bugs (run ``model-fifo``); the top-level scenarios ``l2-stop-core`` and ``flow-stop-core`` (a core reset with the request clock stopped), ``*-board-after-traffic`` (rst_n for 200 ns) and ``*-tx-core-after-traffic`` (CONTROL = 0x06), in ``make sim-resets`` and ``make test``, failed on both images before the fix with replies for answered tags and the FIFO assertions and pass after it
+   * - R45
+     - rst_n is held low for 2 us with both directions trained, and the status pins read 0xE: the receive and transmit lock bits stay high while every domain is in reset, and the same holds through a CONTROL receive or transmit reset. The lock flops are cleared by synchronous resets on ``rx_clk`` and ``tx_clk``, which stop while the link reset is asserted.
+     - moderate
+     - The status pins and STATUS take a copy of each lock that the link half's reset clears asynchronously. The documents state that the receive lock keeps its last value while the request clock is stopped without a reset.
+     - covered: every top-level run checks that the lock pins are low from 100 ns after their link half's reset asserts until it releases, and ``*-board-status``, ``*-rx-status`` and ``*-tx-status`` also read STATUS inside a held reset; these six scenarios and 13 earlier reset scenarios failed on the lock check before the fix and pass after it (``make sim-resets``)
+   * - R46
+     - ``make full`` could not fail: every route and the shell comparison ran with ``|| true``, and a reference route that missed timing was taken when its placement was newer than its netlist.
+     - serious
+     - ``make full`` routes the reference and the seven locked routes, runs the models and the release simulations beside them and fails unless ``flow/full_verdict.py`` finds the reference, each image's release seed and at least one other seed per image meeting every clock, hold and crossing check, every pair of passing routes with equal shells, and the simulations passing. A route is stopped after ``PNR_TIMEOUT`` and counted as stalled.
+     - covered: ``make full-selftest``, in ``make test``, fails on a planted missed clock, hold miss, stalled route, missing report and shell difference among 22 planted faults; run ``full-r3`` passed from a clean checkout after runs ``full-r1`` (a reference that did not legalise) and ``full-r2`` (every flow route missing core_clk) had failed
+   * - R47
+     - A scenario listed as a known failure passed whatever made it fail, so a lost, stale or doubled reply, an assertion or a time-out in the two double-fault scenarios passed CI.
+     - serious
+     - Such scenarios are listed in ``tests/cases/resets.bounds`` with a derived latency bound above 2 us, run against that bound and must pass every other check, and an entry whose scenario meets 2 us fails until it is removed.
+     - covered: the rule fails on a planted lost reply, on a bound below the measured figure and on a listed scenario that meets 2 us (run ``link-double-fault-bound``)
+   * - R48
+     - One bad L2 request data frame at 120 M/s and then the first reply frame that carries a reply to one of its requests, also bad, reached 2,236 ns, above the 2,143 ns that the documents gave for the case.
+     - serious
+     - The case's figure is now a bound derived from the frame lengths, pipelines, lane skew and the latency budget, 2,911 ns, and its four scenarios are held to it. The same derivation shows that one lost reply frame (2,114 ns) and a lost repair (2,298 ns) are not shown to meet 2 us, which the known issues list.
+     - partly covered: 288 runs of both images at -100 to 100 ppm and up to 16,000 ps of lane skew stayed under the bound, worst 2,407 ns (run ``link-double-fault-bound``); the bound itself misses 2 us
 
 Changes since the review
 ------------------------

@@ -1,7 +1,7 @@
 Board and host hand-off
 =======================
 
-The lookup engine is one LFE5U-85F-7BG554C in CABGA554 with two mirrored 36-bit synchronous SRAMs beside it. The network processor sends lookup requests over the 24-lane request link and receives replies over the 12-lane reply link, and its host software loads and edits the table through the SPI register port. The L2 and flow images have the same pins, pin settings and register map (run ``pnr-r17`` compared the pins, pin settings and clock settings of all eight routes), so one board carries either image, and the host tells them apart by the ID register. The interface document holds the formats and rules in full, and the specification holds their derivation.
+The lookup engine is one LFE5U-85F-7BG554C in CABGA554 with two mirrored 36-bit synchronous SRAMs beside it. The network processor sends lookup requests over the 24-lane request link and receives replies over the 12-lane reply link, and its host software loads and edits the table through the SPI register port. The L2 and flow images have the same pins, pin settings and register map (run ``full-r3`` compared the pins, pin settings and clock settings of all eight routes), so one board carries either image, and the host tells them apart by the ID register. The interface document holds the formats and rules in full, and the specification holds their derivation.
 
 Pins and banks
 --------------
