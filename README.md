@@ -86,7 +86,7 @@ The figures below come from run `full-r3` (commit 5366033) unless a run is named
 
 Met:
 
-- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 4 reference (run `full-r3`). core_clk reaches 86.47 to 89.12 MHz (L2) and 85.73 to 89.65 MHz (flow) against 75, rx_clk 151.84 to 156.49, tx_clk 137.57 to 148.37 and sram_clk 157.93 to 172.80 MHz against 120, and mgmt_clk 97.37 to 100.53 and the SPI clock 184.43 to 191.42 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. The flow image's core_clk margin rose from 6 to 9 % to 14 to 20 %, because the receive queue is now read through its block RAM's output register, at one core_clk cycle (13.3 ns) on every request (runs `full-r2`, `full-r3`).
+- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 4 reference (run `full-r3`). core_clk reaches 86.47 to 89.12 MHz (L2) and 85.73 to 89.65 MHz (flow) against 75, rx_clk 151.84 to 156.49, tx_clk 137.57 to 148.37 and sram_clk 157.93 to 172.80 MHz against 120, and mgmt_clk 97.37 to 100.53 and the SPI clock 184.43 to 191.42 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. The flow image's core_clk margin is 14 to 20 %, against 6 to 9 % around the release 1.0 shell (run `pnr-r17`), once the receive queue's RAM read, which failed every flow route around this reference, was put behind the RAM's output register, at one core_clk cycle (13.3 ns) on every request (runs `full-r2`, `full-r3`).
 - `make full` passes from a clean checkout and can fail: its verdict fails on a missed clock, a hold miss, a stalled route, a missing report or a shell difference (`make full-selftest`, in `make test`), and its first two runs failed on a stalled reference and on missed flow routes (runs `full-r1`, `full-r2`).
 - Every async FIFO resets through a four-phase handshake in each direction, so a reset of either side empties it with the other side's clock stopped for any length of time. A core reset with the request clock stopped no longer answers requests again, and rst_n or CONTROL 0x06 after traffic no longer trips the reply queue's pointer check (R44). The FIFO testbench's stopped-clock scenarios, the top-level scenarios of each case and the Murphi model of the handshake, which catches seven planted bugs, all failed or were unbuilt before and pass now (runs `fifo-stopped-clocks`, `model-fifo`).
 - The lock bits on the status pins and in STATUS are low while their link half is in reset (R45), which every top-level run now checks.
@@ -95,6 +95,7 @@ Met:
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
 - The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 1.84 ns of setup at the host on the assumed board figures (runs `io-budget`, `full-r3`).
 - The pin plan passes its check against the package database and the pin document's table (run `pins`).
+- The documents state a CLEAR's effect on lookups, how long a CONTROL write holds a reset, which requests get an error reply across a retrain, the assumed board figures of both I/O budgets and the register behaviours that were left open (runs `clear-traffic`, `control-reset`).
 
 ## Known issues
 
