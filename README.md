@@ -76,7 +76,7 @@ Release 1.1 is commit 5366033's tree, built by `make release` in a clean clone a
 | every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r3`, 0 faults |
 | a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r3`) |
 | 90 % of the RTL's lines covered | run `coverage-r2`: 98.0 % (L2) and 98.1 % (flow) on this RTL |
-| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | runs `sim-netlist`, `icarus-flow` (release 1.0 RTL), `make tb-icarus` in `make test` on this RTL; `make release` packs both |
+| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r2` on both netlists of this RTL, `make tb-icarus` on both images in `make test` (run `ci-r19`); `make release` packs both |
 
 Met are every clock with margin on all eight routes, the shell lock, the rates, a reset exchange that holds with either clock stopped, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
 
@@ -105,7 +105,6 @@ Met:
 - A reader whose clock restarts without a reset of its own can still deliver words written before a reset that its partner raised while it was stopped, at its first four edges. In the design only the receive queue's write side restarts that way, and its dropped words are answered by the retrain that a core reset forces (specification, Clock crossings; run `model-fifo`).
 - While the request clock is stopped without a reset, status[1] and STATUS bit 1 keep the receive lock's last value, normally high, as the pin document states. The transmit side keeps framing on that stale lock.
 - The static placer's strict legaliser did not finish on L2 seeds 1 and 2 of this netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
-- The netlist runs were last made on the release 1.0 RTL (run `sim-netlist`). Both images' netlists of this RTL were being built when this work was committed, so they gave no result.
 - CI's time on an idle machine is not known for this tree, which adds the stopped-clock FIFO scenarios and twelve reset scenarios (run `ci-r19`).
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
 - The link's budget rests on an assumed 25 ps delay step and the vendor's 0.16 ns transmit skew, and nextpnr gives only fixed figures for the link's pin paths, so no routed lane skew is a measurement (run `io-budget`).
@@ -116,7 +115,7 @@ Met:
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, run `full-r3`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 137.57 to 148.37 MHz against 120 (run `full-r3`).
-- The netlist runs are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
+- The netlist runs (run `sim-netlist-r2`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, for CI time. The tag map testbench's planted faults are judged on one seed.
 - The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero, as the receive queue's extra cycle did for `read_write_a` in flow-busy, whose seed is now 614. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
