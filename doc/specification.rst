@@ -321,12 +321,12 @@ Instance names are below ``u_shell``. The bound names are defined in the next se
      - pointer skew, level arrival
    * - ``rx_clk``
      - ``tx_clk``
-     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (6 bits), write reset handshake (2 bits), storage
-     - async FIFO, LUT RAM, 32 entries
+     - note queue ``u_link_rx.u_fabric.u_notes``: write pointer (8 bits), write reset handshake (2 bits)
+     - async FIFO, block RAM, 128 entries
      - pointer skew, level arrival
    * - ``tx_clk``
      - ``rx_clk``
-     - note queue: read pointer (6 bits), read reset handshake (2 bits)
+     - note queue: read pointer (8 bits), read reset handshake (2 bits)
      - async FIFO
      - pointer skew, level arrival
    * - ``core_clk``
@@ -728,9 +728,9 @@ Receive buffering
 
 The deskewed word is registered once more beside the framer. The receive CRC folds the data terms of a 96-bit word two cycles ahead, per quarter of the word and then combined, and the training patterns are checked the same way, which adds two cycles to the receive path. A frame's verdict comes two cycles after its last word. An accepted frame waits in a 16-word buffer and enters the receive FIFO as five pairs. The FIFO is a block RAM read through its output register, which adds one ``core_clk`` cycle to every request and keeps the RAM's 4.85 ns read delay off the unpack stage's inputs (run ``full-r2``). It holds 128 pairs, which is 25 frames (275 L2 or 175 flow requests when full), more than the 144 requests the host may have outstanding. Sparse frames carry fewer requests, so a frame can be refused for room (counter 0x33) while the host is within its outstanding limit, as 84 frames were with 62 requests outstanding at most in run ``clear-traffic``. A frame is accepted only when the FIFO shows room for two frames plus one entry and the note queue to the transmit side shows room for ten notes. The sequence and epoch compares are taken into one register ahead of the verdict, and the ``nak`` that a discarded frame sets is registered a cycle after its verdict, so that the verdict's inputs do not reach ``nak_pending`` in one cycle. No frame can be accepted in that cycle, because the verdicts of data frames lie a frame apart, which a simulation assertion checks.
 
-The receive side sends the transmit side four kinds of note through one ordered queue of 32 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
+The receive side sends the transmit side four kinds of note through one ordered queue of 128 entries: ACK (the ack, nak and gap of a good received header, when they change, as described under reply repair), TAGS (up to four tags), ACCEPT (the number of an accepted frame) and NAK (a request to set nak, with the last accepted number). For an accepted frame the order is its ACK, then its TAGS in slot order, then its ACCEPT. The transmit side sends the number of the last ACCEPT or NAK note as its ack field.
 
-The note queue is emptied only at configuration, and the notes of an accepted frame are written whatever the lock or the receive reset do afterwards. The host counts a frame as accepted once its acknowledgement arrives, so its tags must reach the tag map even when a receive reset empties the receive FIFO with the frame's requests in it. A note that the transmit side has already taken waits through a transmit reset and is applied after it, because a lost acknowledgement would leave its tags in the map when the host reuses them. The transmit side takes a note only after the map has applied every note before it, which can hold the queue for six cycles per acknowledged reply frame, so the queue has twice the 16 entries the receive side alone would need.
+The note queue is emptied only at configuration, and the notes of an accepted frame are written whatever the lock or the receive reset do afterwards. The host counts a frame as accepted once its acknowledgement arrives, so its tags must reach the tag map even when a receive reset empties the receive FIFO with the frame's requests in it. A note that the transmit side has already taken waits through a transmit reset and is applied after it, because a lost acknowledgement would leave its tags in the map when the host reuses them. The transmit side takes a note only after the map has applied every note before it. The map takes no note while it answers an exchange, for at most 1.1 us (see tag map), and in that time the host can send 14 request frames at the line rate, each with up to five notes (its ACK, three TAGS and its ACCEPT). The queue must hold these 70 notes and the ten that the next frame's acceptance needs, so it has 128 entries, in a block RAM of four DP16KDs in the 18-bit mode. It is read through the RAM's output register, which adds two ``tx_clk`` cycles to its crossing and keeps the RAM's read delay off the acknowledgement's compare.
 
 Reply framing
 ~~~~~~~~~~~~~
@@ -815,8 +815,8 @@ These figures are the worst of single runs, not bounds. A bound adds to the late
 | deserializing, alignment, deskew and the CRC verdict, from the   | 80 ns    |
 | frame's last bit at the pins                                     |          |
 +------------------------------------------------------------------+----------+
-| from the verdict to ``nak_out``: the discard, the pending flag   | 117 ns   |
-| and the NAK note (3 cycles), the note queue's crossing (5), the  |          |
+| from the verdict to ``nak_out``: the discard, the pending flag   | 133 ns   |
+| and the NAK note (3 cycles), the note queue's crossing (7), the  |          |
 | note taken and the flag set (2), and the notes of the request    |          |
 | frame before (4)                                                 |          |
 +------------------------------------------------------------------+----------+
@@ -829,7 +829,7 @@ These figures are the worst of single runs, not bounds. A bound adds to the late
 | the host's request frame in progress, a word of phase between    | 108 ns   |
 | its receive and transmit clocks and two words to its pins        |          |
 +------------------------------------------------------------------+----------+
-| rewind in all                                                    | 797 ns   |
+| rewind in all                                                    | 813 ns   |
 +------------------------------------------------------------------+----------+
 | Reply repair, from the last bit of the lost reply frame to the last bit of  |
 | its repair                                                                  |
@@ -840,8 +840,8 @@ These figures are the worst of single runs, not bounds. A bound adds to the late
 | the request frame that names the gap, lane skew, the receive     | 180 ns   |
 | path and the verdict                                             |          |
 +------------------------------------------------------------------+----------+
-| from the verdict to the acknowledgement's apply cycle: the ACK   | 117 ns   |
-| note (2 cycles), the crossing (5), the note taken (1), compare   |          |
+| from the verdict to the acknowledgement's apply cycle: the ACK   | 133 ns   |
+| note (2 cycles), the crossing (7), the note taken (1), compare   |          |
 | and apply (2), and the notes of the request frame before (4)     |          |
 +------------------------------------------------------------------+----------+
 | the reply frame in progress and an idle frame for a repair due   | 183 ns   |
@@ -849,7 +849,7 @@ These figures are the worst of single runs, not bounds. A bound adds to the late
 +------------------------------------------------------------------+----------+
 | the repair, from its start to its last bit at the host           | 225 ns   |
 +------------------------------------------------------------------+----------+
-| repair in all                                                    | 813 ns   |
+| repair in all                                                    | 829 ns   |
 +------------------------------------------------------------------+----------+
 
 The notes of the request frame before hold the note input for up to 13 cycles (its acknowledgement's three, the clear of one reply frame and its other four notes) and arrive a frame ahead, so a note waits at most four cycles behind them. The latency without a fault is taken as the budget of the latency section, 1,301 ns. Uniform keys at the full rate stay within it (1,127 ns in the reset scenarios), but two hot keys at the per-bank limit beside uniform traffic reached 1,474 ns (run ``sim-full-r11``), and every bound then grows by the same amount.
@@ -857,20 +857,20 @@ The notes of the request frame before hold the note input for up to 13 cycles (i
 +--------------------------------+----------------------------------------------+----------+
 | Case                           | Latency without a fault and recovery         | Bound    |
 +================================+==============================================+==========+
-| one lost reply frame           | 1,301 ns and a repair                        | 2,114 ns |
+| one lost reply frame           | 1,301 ns and a repair                        | 2,130 ns |
 +--------------------------------+----------------------------------------------+----------+
-| lost repair                    | as one lost reply frame, then the copy and   | 2,298 ns |
+| lost repair                    | as one lost reply frame, then the copy and   | 2,314 ns |
 |                                | an idle frame if an acknowledgement is       |          |
 |                                | applied as the copy is due (184 ns)          |          |
 +--------------------------------+----------------------------------------------+----------+
-| one request frame and the      | 1,301 ns, a request rewind and then a reply  | 2,911 ns |
+| one request frame and the      | 1,301 ns, a request rewind and then a reply  | 2,943 ns |
 | first reply frame with a reply | repair                                       |          |
 | to one of its requests         |                                              |          |
 +--------------------------------+----------------------------------------------+----------+
 
 None of the three is shown to meet 2 us. The first two stay under it in every run, at most 1,916 ns (runs ``review-repair-rework``, ``link-double-fault``, ``link-double-fault-bound``), and their scenarios are held to 2,000 ns. A lost repair costs only the copy, which follows it at once. Two adjacent lost frames are no worse than one when the second frame's ``nak`` arrives before the first frame's copy starts, and otherwise the second frame waits up to 183 ns more behind that copy.
 
-The third case misses 2 us. Its replies exist only once the resent request frame has been accepted, so the rewind and the repair lie in series, and each needs a whole frame of each direction and its pipelines even with no wait. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The L2 rewind resends seven or eight request frames (77 to 88 requests), whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The scenarios of this case are therefore held to its bound of 2,911 ns (``tests/cases/resets.bounds``). Over 256 runs of both images, with the bad request frame at six positions, -100 to 100 ppm and 0 to 16,000 ps of skew, it reached 2,049 to 2,407 ns, the most in L2 with 16,000 ps of skew. ``l2-request-first-reply-crc`` and ``flow-request-first-reply-crc`` repeat the worst run of each image (run ``link-double-fault-bound``).
+The third case misses 2 us. Its replies exist only once the resent request frame has been accepted, so the rewind and the repair lie in series, and each needs a whole frame of each direction and its pipelines even with no wait. A copy of every reply frame that carries replies of resent requests would remove the repair's round trip but does not fit the reply link. The L2 rewind resends seven or eight request frames (77 to 88 requests), whose replies fill about four reply frames, and their copies would delay every reply behind them by up to 667 ns with 9 % spare capacity to drain them. The transmit framer also cannot tell those replies from others. The scenarios of this case are therefore held to its bound of 2,943 ns (``tests/cases/resets.bounds``). Over 256 runs of both images, with the bad request frame at six positions, -100 to 100 ppm and 0 to 16,000 ps of skew, it reached 2,049 to 2,407 ns, the most in L2 with 16,000 ps of skew. ``l2-request-first-reply-crc`` and ``flow-request-first-reply-crc`` repeat the worst run of each image (run ``link-double-fault-bound``).
 
 Retrain and epochs
 ~~~~~~~~~~~~~~~~~~

@@ -62,7 +62,7 @@ def sync(name, method, source, dest, path, count, start=None, logic=None, untime
 FIFOS = [
     fifo("receive queue", "u_shell.u_link_rx.u_fabric.u_rxq", "rx_clk", "core_clk", 7, True,
          "le_link_rx_fabric", "u_rxq"),
-    fifo("note queue", "u_shell.u_link_rx.u_fabric.u_notes", "rx_clk", "tx_clk", 5, False,
+    fifo("note queue", "u_shell.u_link_rx.u_fabric.u_notes", "rx_clk", "tx_clk", 7, True,
          "le_link_rx_fabric", "u_notes"),
     fifo("reply queue", "u_shell.u_link_tx.u_fabric.u_txq", "core_clk", "tx_clk", 9, True,
          "le_link_tx_fabric", "u_txq"),

@@ -49,7 +49,7 @@ package le_link_pkg;
   } note_t;
 
   localparam int NOTE_W          = $bits(note_t);
-  localparam int NOTE_DEPTH_LOG2 = 5;
+  localparam int NOTE_DEPTH_LOG2 = 7;
 
   // counters, in register order from 0x30
   localparam int RX_COUNTERS = 5;

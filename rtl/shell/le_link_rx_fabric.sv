@@ -149,7 +149,8 @@ module le_link_rx_fabric (
   le_async_fifo #(
     .WIDTH      (NOTE_W),
     .DEPTH_LOG2 (NOTE_DEPTH_LOG2),
-    .BLOCK_RAM  (0)
+    .BLOCK_RAM  (1),
+    .OUTPUT_REG (1)
   ) u_notes (
     .wr_clk   (rx_clk),
     .wr_rst   (rx_boot[2]),

@@ -230,9 +230,10 @@ module le_link_tx_framer (
   logic                 intake_valid, intake_open, intake_take, packed_first, packed_second;
   reply_t               packed_reply, spare_reply;
 
-  // Error replies owed after an exchange enter the intake register ahead of the queue's
-  // replies, so the staging ring keeps its one source. The queue's read side is not reset
-  // with the framer, so nothing is popped during rst.
+  // Error replies owed after an exchange share the intake register with the queue, so the
+  // staging ring keeps its one source. An error enters only while the queue offers nothing,
+  // because the latency bound covers the queue's replies and not the errors. The queue's read
+  // side is not reset with the framer, so nothing is popped during rst.
   logic       owed_valid, owed_ready, error_take;
   logic [9:0] owed_tag;
   reply_t     error_reply;
@@ -245,9 +246,9 @@ module le_link_tx_framer (
   assign intake_open   = !intake_valid || (framing && space_for_two);
   // no owed tag is taken while an exchange is due: the exchange scans the map again, and an
   // error reply staged before it would answer that tag twice in the new epoch
-  assign owed_ready    = owed_valid && !exchange_due;
+  assign owed_ready    = owed_valid && !exchange_due && !reply_valid;
   assign error_take    = intake_open && owed_ready && !rst;
-  assign reply_pop     = reply_valid && intake_open && !owed_ready && !rst;
+  assign reply_pop     = reply_valid && intake_open && !rst;
   always_comb begin
     error_reply        = '0;
     error_reply.tag    = owed_tag;
