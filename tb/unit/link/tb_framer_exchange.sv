@@ -835,6 +835,28 @@ module tb_framer_exchange;
   // with +error_time, 144 tags spread over all 32 rows of the map are owed at an exchange, and their
   // error replies must all enter frames within 144 + 32 cycles of the first, one a cycle with one
   // more cycle per row; +error_limit=N checks against N cycles instead
+  // the jth tag of a set spread over the rows: row j mod 32, then the next position in the row
+  function automatic logic [9:0] spread_tag(input int j);
+    int row;
+    row = j % 32;
+    return 10'(((row & 1) << 9) | (((j / 32) % 8) << 6) | ((row >> 1) << 2) | (j / 256));
+  endfunction
+
+  task automatic set_spread(input int count);
+    for (int first = 0; first < count; first += 4) begin
+      note_t entry;
+      entry       = '0;
+      entry.kind  = NOTE_TAGS;
+      entry.epoch = dut.epoch;
+      for (int t = 0; t < 4 && first + t < count; t++) begin
+        entry.tag_valid[t]     = 1'b1;
+        entry.tags[10*t +: 10] = spread_tag(first + t);
+      end
+      @(negedge clk);
+      notes.push_back(entry);
+    end
+  endtask
+
   int first_error = -1;
   int last_error = -1;
   int errors_placed = 0;
@@ -855,21 +877,7 @@ module tb_framer_exchange;
     int limit;
     limit = 144 + 32;
     void'($value$plusargs("error_limit=%d", limit));
-    for (int first = 0; first < 144; first += 4) begin
-      note_t entry;
-      entry       = '0;
-      entry.kind  = NOTE_TAGS;
-      entry.epoch = dut.epoch;
-      for (int t = 0; t < 4; t++) begin
-        int j, row;
-        j   = first + t;
-        row = j % 32;
-        entry.tag_valid[t]     = 1'b1;
-        entry.tags[10*t +: 10] = 10'(((row & 1) << 9) | (((j / 32) % 8) << 6) | ((row >> 1) << 2) | (j / 256));
-      end
-      @(negedge clk);
-      notes.push_back(entry);
-    end
+    set_spread(144);
     repeat (50) @(posedge clk);
     rx_locked <= 1'b0;
     repeat (30) @(posedge clk);
@@ -1366,6 +1374,265 @@ module tb_framer_exchange;
     $finish;
   endtask
 
+  // with +interleave, 144 tags spread over all rows are owed at an exchange while the core answers
+  // ten requests every ten cycles (120 M/s against 132 M/s of slots), first as one entry every two
+  // cycles and then in bursts of eleven entries every 22 cycles; every owed tag must be answered
+  // once with an error and every live reply must leave once
+  // No error reply may enter the intake register while an entry is offered, so a live reply can
+  // follow at most the one error reply in the intake register and the four in the staging ring
+  // from the cycle its entry is first offered. Errors are counted from that cycle on.
+  localparam int ERRORS_AHEAD = 5;
+  localparam int LIVE_CYCLES  = 4000;
+  localparam int CORE_LATENCY = 30;
+  localparam int ACK_LAG      = 40;
+
+  bit owed_tag_set [1024];
+  bit live_waiting [1024];
+  int offered_at [1024];
+  bit live_check = 0;
+  int live_errors = 0;
+  int live_placed = 0;
+  int offered_owing = 0;
+  int most_ahead = 0;
+  int error_first = -1;
+  int error_last = -1;
+  int live_first = -1;
+  int live_last = -1;
+  int exchange_at = -1;
+  int live_faults = 0;
+  int late_replies = 0;
+
+  task automatic live_fault(input string text);
+    live_faults++;
+    if (live_faults <= 10)
+      $display("framer_owed_live: cycle %0d: %s", cycle, text);
+  endtask
+
+  always @(posedge clk)
+    if (live_check) begin
+      if (dut.exchange)
+        exchange_at = cycle;
+
+      // offers
+      if (reply_valid && reply_entry[2*REPLY_W +: 4] == dut.epoch)
+        for (int k = 0; k < 2; k++) begin
+          reply_t reply;
+          reply = reply_entry[REPLY_W*k +: REPLY_W];
+          if (reply.status != ST_EMPTY && offered_at[reply.tag] < 0) begin
+            offered_at[reply.tag] = live_errors;
+            if (dut.owed_valid)
+              offered_owing++;
+          end
+        end
+
+      // slots in order
+      for (int k = 0; k < 2; k++) begin
+        reply_t slot;
+        int     ahead;
+        slot = k == 0 ? dut.slot_first : dut.slot_second;
+        if (dut.filling && k < int'(dut.slots_taken)) begin
+          if (slot.status == ST_ERROR) begin
+            live_errors++;
+            if (error_first < 0)
+              error_first = cycle;
+            error_last = cycle;
+          end else if (!live_waiting[slot.tag] || offered_at[slot.tag] < 0) begin
+            live_fault($sformatf("tag %0d placed with status %0d but no live reply is offered for it", slot.tag, slot.status));
+          end else begin
+            ahead = live_errors - offered_at[slot.tag];
+            if (ahead > most_ahead)
+              most_ahead = ahead;
+            if (ahead > ERRORS_AHEAD) begin
+              late_replies++;
+              if (late_replies <= 5)
+                $display("framer_owed_live: cycle %0d: live reply of tag %0d left after %0d error replies placed since its entry was offered (at most %0d)",
+                         cycle, slot.tag, ahead, ERRORS_AHEAD);
+            end
+            if (live_first < 0)
+              live_first = cycle;
+            live_last = cycle;
+            live_waiting[slot.tag] = 0;
+            offered_at[slot.tag]   = -1;
+            live_placed++;
+          end
+        end
+      end
+    end
+
+  task automatic owed_live_round(input bit bursts);
+    string      name;
+    int         live_free [$];
+    int         core_tags [$];
+    int         core_due [$];
+    logic [7:0] ack_seqs [$];
+    int         ack_due [$];
+    int         live_start, waited, offered, shortfall;
+
+    name = bursts ? "bursts" : "continuous";
+    foreach (offered_at[t]) begin
+      offered_at[t]   = -1;
+      live_waiting[t] = 0;
+      owed_tag_set[t] = 0;
+    end
+    for (int j = 0; j < 144; j++)
+      owed_tag_set[spread_tag(j)] = 1;
+    for (int t = 0; t < 1024; t++)
+      if (!owed_tag_set[t])
+        live_free.push_back(t);
+    live_errors   = 0;
+    live_placed   = 0;
+    offered_owing = 0;
+    most_ahead    = 0;
+    error_first   = -1;
+    error_last    = -1;
+    live_first    = -1;
+    live_last     = -1;
+    exchange_at   = -1;
+    offered       = 0;
+    shortfall     = 0;
+    live_faults   = 0;
+    late_replies  = 0;
+
+    // owed tags, then a retrain
+    set_spread(144);
+    waited = 0;
+    while ((notes.size() > 0 || !dut.map_ready) && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    repeat (10) @(negedge clk);
+    if ($countones(dut.u_map.map_view) != 144)
+      $fatal(1, "framer_owed_live: %s: %0d tags set in the map before the retrain, 144 expected",
+             name, $countones(dut.u_map.map_view));
+    rx_locked <= 1'b0;
+    repeat (30) @(posedge clk);
+    rx_locked <= 1'b1;
+    wait_framing();
+    live_check = 1;
+    leaving.delete();
+    @(negedge clk);
+    queue_ack(dut.next_seq - 8'd1);
+
+    // requests, replies and acknowledgements
+    // The host queues a request's tags before the core answers it and acknowledges a frame
+    // ACK_LAG cycles after it has left, freeing its live tags for reuse behind that note.
+    live_start = cycle;
+    waited     = 0;
+    while (waited < 8000) begin
+      if (cycle - live_start < LIVE_CYCLES && (cycle - live_start) % 10 == 0) begin
+        int count;
+        count = live_free.size() < 10 ? live_free.size() : 10;
+        shortfall += 10 - count;
+        for (int first = 0; first < count; first += 4) begin
+          note_t entry;
+          entry       = '0;
+          entry.kind  = NOTE_TAGS;
+          entry.epoch = dut.epoch;
+          for (int t = 0; t < 4 && first + t < count; t++) begin
+            entry.tag_valid[t]     = 1'b1;
+            entry.tags[10*t +: 10] = 10'(live_free[first + t]);
+            core_tags.push_back(live_free[first + t]);
+            core_due.push_back(cycle + CORE_LATENCY);
+          end
+          notes.push_back(entry);
+        end
+        repeat (count) void'(live_free.pop_front());
+      end
+
+      // core answers
+      if (bursts ? (cycle - live_start) % 22 == 0 : cycle % 2 == 0)
+        for (int entries = 0; entries < (bursts ? 11 : 1) && core_tags.size() > 0 && core_due[0] <= cycle; entries++) begin
+          reply_t one, two;
+          one        = '0;
+          two        = '0;
+          one.tag    = 10'(core_tags.pop_front());
+          one.status = ST_MISS;
+          void'(core_due.pop_front());
+          live_waiting[one.tag] = 1;
+          offered++;
+          if (core_tags.size() > 0 && core_due[0] <= cycle) begin
+            two.tag    = 10'(core_tags.pop_front());
+            two.status = ST_MISS;
+            void'(core_due.pop_front());
+            live_waiting[two.tag] = 1;
+            offered++;
+          end
+          replies.push_back({dut.epoch, two, one});
+        end
+
+      // acknowledgements
+      while (leaving.size() > 0 && leaving[0].due <= cycle) begin
+        frame_t frame;
+        frame = leaving.pop_front();
+        if (frame.kind == FRAME_NEW) begin
+          ack_seqs.push_back(frame.seq);
+          ack_due.push_back(cycle + ACK_LAG);
+        end
+      end
+      if (ack_due.size() > 0 && ack_due[0] <= cycle) begin
+        logic [7:0] seq;
+        while (ack_due.size() > 0 && ack_due[0] <= cycle) begin
+          seq = ack_seqs.pop_front();
+          void'(ack_due.pop_front());
+          foreach (content_tags[seq][i])
+            if (!owed_tag_set[content_tags[seq][i]])
+              live_free.push_back(content_tags[seq][i]);
+        end
+        queue_ack(seq);
+      end
+
+      @(negedge clk);
+      waited++;
+      if (cycle - live_start >= LIVE_CYCLES && core_tags.size() == 0 && replies.size() == 0 &&
+          live_placed == offered && live_errors >= 144 && ack_due.size() == 0 && notes.size() == 0 &&
+          dut.outstanding == 0 && dut.map_ready && !dut.intake_valid && !dut.staged_fill[0])
+        break;
+    end
+    live_check = 0;
+    repeat (100) @(negedge clk);
+
+    // every owed tag once with an error, no other, and every live reply once
+    if (waited >= 8000)
+      live_fault($sformatf("%s: not settled: %0d of %0d live replies placed, %0d error replies, %0d frames outstanding",
+                           name, live_placed, offered, live_errors, dut.outstanding));
+    foreach (placed[t])
+      if (owed_tag_set[t] && placed[t] != 1)
+        live_fault($sformatf("%s: owed tag %0d answered %0d times with an error", name, t, placed[t]));
+      else if (!owed_tag_set[t] && placed[t] != 0)
+        live_fault($sformatf("%s: tag %0d answered with an error but not owed", name, t));
+    foreach (live_waiting[t])
+      if (live_waiting[t])
+        live_fault($sformatf("%s: live reply of tag %0d never placed", name, t));
+    if (dut.u_map.map_view != '0)
+      live_fault($sformatf("%s: %0d tags left set in the map", name, $countones(dut.u_map.map_view)));
+    if (late_replies > 0)
+      live_fault($sformatf("%s: %0d live replies left behind more than %0d error replies", name, late_replies, ERRORS_AHEAD));
+    if (offered_owing < 20)
+      live_fault($sformatf("%s: only %0d live replies offered while errors were owed, so the case was not reached",
+                           name, offered_owing));
+
+    $display("framer_owed_live: %s: %0d error replies, the first %0d and the last %0d cycles after the exchange (%0.2f us)",
+             name, live_errors, error_first - exchange_at, error_last - exchange_at, (error_last - exchange_at) * 8.333e-3);
+    $display("framer_owed_live: %s: %0d live replies, the first %0d and the last %0d cycles after the exchange, %0d offered while errors were owed",
+             name, live_placed, live_first - exchange_at, live_last - exchange_at, offered_owing);
+    $display("framer_owed_live: %s: at most %0d error replies ahead of a live reply (bound %0d), %0d requests short of free tags",
+             name, most_ahead, ERRORS_AHEAD, shortfall);
+    if (live_faults > 0)
+      $display("framer_owed_live: %s FAILED with %0d faults", name, live_faults);
+  endtask
+
+  task automatic owed_live();
+    int faults_all;
+    owed_live_round(1'b0);
+    faults_all = live_faults;
+    owed_live_round(1'b1);
+    faults_all += live_faults;
+    if (faults_all > 0)
+      $fatal(1, "framer_owed_live: FAILED");
+    $display("framer_exchange: passed");
+    $finish;
+  endtask
+
   initial begin
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -1385,6 +1652,8 @@ module tb_framer_exchange;
       error_time();
     if ($test$plusargs("stress"))
       stress();
+    if ($test$plusargs("interleave"))
+      owed_live();
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch, %0d tags not answered once",
