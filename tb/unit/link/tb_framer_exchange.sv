@@ -1383,7 +1383,6 @@ module tb_framer_exchange;
   // from the cycle its entry is first offered. Errors are counted from that cycle on.
   localparam int ERRORS_AHEAD = 5;
   localparam int LIVE_CYCLES  = 4000;
-  localparam int CORE_LATENCY = 30;
   localparam int ACK_LAG      = 40;
 
   bit owed_tag_set [1024];
@@ -1514,8 +1513,9 @@ module tb_framer_exchange;
     queue_ack(dut.next_seq - 8'd1);
 
     // requests, replies and acknowledgements
-    // The host queues a request's tags before the core answers it and acknowledges a frame
-    // ACK_LAG cycles after it has left, freeing its live tags for reuse behind that note.
+    // The core answers in the cycle the tags are queued, so entries are offered from before the
+    // map's copy ends and every owed error meets the queue. The host acknowledges a frame
+    // ACK_LAG cycles after it has left and reuses its live tags behind that note.
     live_start = cycle;
     waited     = 0;
     while (waited < 8000) begin
@@ -1532,7 +1532,7 @@ module tb_framer_exchange;
             entry.tag_valid[t]     = 1'b1;
             entry.tags[10*t +: 10] = 10'(live_free[first + t]);
             core_tags.push_back(live_free[first + t]);
-            core_due.push_back(cycle + CORE_LATENCY);
+            core_due.push_back(cycle);
           end
           notes.push_back(entry);
         end
