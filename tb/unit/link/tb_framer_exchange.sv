@@ -1378,9 +1378,9 @@ module tb_framer_exchange;
   // ten requests every ten cycles (120 M/s against 132 M/s of slots), first as one entry every two
   // cycles and then in bursts of eleven entries every 22 cycles; every owed tag must be answered
   // once with an error and every live reply must leave once
-  // No error reply may enter the intake register while an entry is offered, so a live reply can
-  // follow at most the one error reply in the intake register and the four in the staging ring
-  // from the cycle its entry is first offered. Errors are counted from that cycle on.
+  // No error reply may enter the intake register while an entry is offered, which is checked at
+  // error_take. A live reply can then follow at most the one error reply in the intake register
+  // and the four in the staging ring, counted from the cycle its entry is first offered.
   localparam int ERRORS_AHEAD = 5;
   localparam int LIVE_CYCLES  = 4000;
   localparam int ACK_LAG      = 40;
@@ -1400,6 +1400,7 @@ module tb_framer_exchange;
   int exchange_at = -1;
   int live_faults = 0;
   int late_replies = 0;
+  int errors_beside = 0;
 
   task automatic live_fault(input string text);
     live_faults++;
@@ -1411,6 +1412,8 @@ module tb_framer_exchange;
     if (live_check) begin
       if (dut.exchange)
         exchange_at = cycle;
+      if (dut.error_take && reply_valid)
+        errors_beside++;
 
       // offers
       if (reply_valid && reply_entry[2*REPLY_W +: 4] == dut.epoch)
@@ -1491,6 +1494,7 @@ module tb_framer_exchange;
     shortfall     = 0;
     live_faults   = 0;
     late_replies  = 0;
+    errors_beside = 0;
 
     // owed tags, then a retrain
     set_spread(144);
@@ -1607,6 +1611,8 @@ module tb_framer_exchange;
       live_fault($sformatf("%s: %0d tags left set in the map", name, $countones(dut.u_map.map_view)));
     if (late_replies > 0)
       live_fault($sformatf("%s: %0d live replies left behind more than %0d error replies", name, late_replies, ERRORS_AHEAD));
+    if (errors_beside > 0)
+      live_fault($sformatf("%s: %0d error replies entered the intake register while the queue offered an entry", name, errors_beside));
     if (offered_owing < 20)
       live_fault($sformatf("%s: only %0d live replies offered while errors were owed, so the case was not reached",
                            name, offered_owing));
