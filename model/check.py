@@ -36,13 +36,15 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
 OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers",
-                       "reply_crc_follows_request")
+                       "reply_crc_follows_request", "retrain_offer", "reply_crc_after_retrain", "room_refusals")
 COVERS = ("window_error", "error_reuse")
 # counted by the testbench (tb/le_tb_covers.sv) and written to covers.txt
 TB_COVERS = ("bucket_shared", "two_banks", "four_lookups", "window_full", "queue_full", "link_backpressure",
              "outstanding_limit", "insert_rejected", "delete_absent", "reply_miss", "reply_hit", "reply_error",
              "read_write_a", "read_write_b", "write_read_a", "write_read_b", "ecc_corrected", "ecc_uncorrectable",
              "write_race_old", "write_race_new", "read_in_traffic")
+# counted by the testbench beside the covers; a scenario's room_refusals is the most it allows
+TB_COUNTS = ("room_refused",)
 STATUS_NAMES = {lm.ST_MISS: "miss", lm.ST_HIT: "hit", lm.ST_ERROR: "error"}
 RC_ABORTED = 5
 
@@ -118,6 +120,11 @@ def load_scenario(folder, report):
         if follows not in (0, 1) or (follows and not crc_frames[0]):
             raise ValueError(f"reply_crc_follows_request {follows} needs 0, or 1 with a bad request frame")
         crc_frames[1] += follows
+        after = params.get("reply_crc_after_retrain", "1:0").split(":")
+        if len(after) != 2 or not all(part.isdigit() for part in after):
+            raise ValueError(f"reply_crc_after_retrain {params['reply_crc_after_retrain']} is not RETRAIN:COUNT")
+        crc_frames[1] += int(after[1])
+        room_refusals = int(params.get("room_refusals", "-1"))
         after_commands = int(params.get("lookups_after_commands", "0")) != 0
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")
@@ -174,7 +181,7 @@ def load_scenario(folder, report):
                              hex_value(result, lm.RESULT_BITS, "result"), hex_value(slot, lm.SLOT_BITS_MAX, "slot")))
         except ValueError as error:
             report.error(f"commands.txt:{number}: {error}")
-    return variant, table, lookups, commands, crc_frames, after_commands, covers
+    return variant, table, lookups, commands, crc_frames, after_commands, covers, room_refusals
 
 
 def frame_list(text):
@@ -479,6 +486,8 @@ def check_covers(log, covers, report):
         return
     counts = {}
     for key, value in read_pairs(log, "covers.txt", report).items():
+        if key in TB_COUNTS and value.isdigit():
+            continue
         if key not in TB_COVERS or not value.isdigit():
             report.error(f"covers.txt: {key} {value} not understood")
             continue
@@ -490,6 +499,18 @@ def check_covers(log, covers, report):
             report.error(f"case not reached: cover {name} stayed at zero")
         else:
             report.figure(f"cover {name}", counts[name])
+
+
+def check_room_refusals(log, allowed, report):
+    if allowed < 0:
+        return
+    value = read_pairs(log, "covers.txt", report).get("room_refused")
+    if value is None or not value.isdigit():
+        report.error("covers.txt has no count of request frames refused for room")
+        return
+    report.figure("request frames refused for room", value)
+    if int(value) > allowed:
+        report.error(f"{value} request frames refused for room (counter 0x33), the scenario allows {allowed}")
 
 
 def read_banks(log, report):
@@ -606,7 +627,7 @@ def main(argv):
 
     report = Report(args.show)
     try:
-        variant, table, lookups, commands, (request_errors, reply_errors), after_commands, covers = \
+        variant, table, lookups, commands, (request_errors, reply_errors), after_commands, covers, room_refusals = \
             load_scenario(args.scenario, report)
         windows = read_windows(args.log, report)
         read_back = None if args.no_readback else read_banks(args.log, report)
@@ -614,6 +635,7 @@ def main(argv):
         latencies, crossing, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts,
                                                                       dones, after_commands, windows, covers, report)
         check_covers(args.log, covers, report)
+        check_room_refusals(args.log, room_refusals, report)
         if not args.no_readback:
             check_readback(args.log, history, read_back, report)
         measured = figures(latencies, crossing, reply_times, args, report)

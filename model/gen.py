@@ -93,6 +93,17 @@ def arguments(argv):
                         help="bad frames among 16 that retrain a receiver (0 leaves bursts unwatched)")
     parser.add_argument("--ack-lag", type=int, default=0,
                         help="reply frames by which the host's data frames acknowledge late")
+    parser.add_argument("--retrain-offer", choices=("pause", "hold", "keep"),
+                        help="the host's lookup schedule across a retrain: pause while its own direction "
+                             "trains (the default), hold from the start of a reset item of rx, tx, core or board "
+                             "until both directions carry frames again, or keep running, so the lookups due "
+                             "meanwhile follow at the link's peak")
+    parser.add_argument("--reply-crc-after-retrain", default="", metavar="RETRAIN:COUNT",
+                        help="the host discards the first COUNT new reply data frames of the epoch that its "
+                             "RETRAIN-th reply epoch change starts (from 1), each on its first arrival")
+    parser.add_argument("--room-refusals", type=int, metavar="COUNT",
+                        help="check.py fails the run if the device refuses more request frames for room "
+                             "(counter 0x33) than this, as the testbench counts them")
     parser.add_argument("--covers", default="", help="cases check.py must see reached, comma list of "
                         "window_error (an error reply for a request in flight across a window) and error_reuse "
                         "(a tag answered with an error, then reused by a request answered normally)")
@@ -114,6 +125,13 @@ def arguments(argv):
     for burst in (args.crc_burst, args.reply_crc_burst):
         if burst and not (len(burst.split(":")) == 2 and all(part.isdigit() for part in burst.split(":"))):
             parser.error(f"burst {burst} is not FIRST:COUNT")
+    after = args.reply_crc_after_retrain.split(":")
+    if args.reply_crc_after_retrain and not (len(after) == 2 and all(part.isdigit() for part in after)
+                                             and int(after[0]) >= 1 and 1 <= int(after[1]) <= 15):
+        parser.error(f"--reply-crc-after-retrain {args.reply_crc_after_retrain} is not RETRAIN:COUNT "
+                     "with RETRAIN from 1 and COUNT from 1 to 15")
+    if args.room_refusals is not None and args.room_refusals < 0:
+        parser.error("--room-refusals must not be negative")
     kinds = [kind for kind in args.command_kinds.split(",") if kind]
     if any(kind not in UPDATE_CYCLE + EXTRA_KINDS for kind in kinds) or (kinds and args.dist.startswith("hot")):
         parser.error(f"--command-kinds {args.command_kinds} not understood")
@@ -482,9 +500,12 @@ class Scenario:
             params.append(("lookups_after_commands", 1))
         if self.args.reply_crc_follows_request:
             params.append(("reply_crc_follows_request", 1))
-        for name in ("resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers"):
+        for name in ("resets", "lane_faults", "pause", "ack_lag", "burst_limit", "retrain_offer",
+                     "reply_crc_after_retrain", "covers"):
             if getattr(self.args, name):
                 params.append((name, getattr(self.args, name)))
+        if self.args.room_refusals is not None:
+            params.append(("room_refusals", self.args.room_refusals))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
@@ -510,9 +531,14 @@ class Scenario:
 def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
-             "covers", "hot_share", "command_kinds", "reply_crc_follows_request", "pause")
+             "covers", "hot_share", "command_kinds", "reply_crc_follows_request", "pause", "retrain_offer",
+             "reply_crc_after_retrain", "room_refusals")
+
+    def given(name, value):
+        return value is not None if name == "room_refusals" else bool(value)
+
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
-                    if name not in skip and not (name in later and not value))
+                    if name not in skip and (name not in later or given(name, value)))
 
 
 def add_burst(frames, burst):

@@ -138,7 +138,13 @@ module le_tb #(
   string pause = "none";
   int    ack_lag;
   int    burst_limit;
+  string retrain_offer = "pause";
+  string reply_crc_after_retrain = "none";
+  int    discard_epoch;
+  int    discard_count;
   string covers = "";
+  // read by model/check.py alone
+  string room_refusals = "";
   int    commands;
   real   time_limit_ps;
   real   watchdog_ps = 200.0e6;
@@ -196,8 +202,14 @@ module le_tb #(
         ack_lag = value.atoi();
       else if (name == "burst_limit")
         burst_limit = value.atoi();
+      else if (name == "retrain_offer")
+        retrain_offer = value;
+      else if (name == "reply_crc_after_retrain")
+        reply_crc_after_retrain = value;
       else if (name == "covers")
         covers = value;
+      else if (name == "room_refusals")
+        room_refusals = value;
       else
         fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
     end
@@ -217,6 +229,12 @@ module le_tb #(
         fail("testbench", "params.txt frame lists not understood");
     if (reply_crc_follows_request != 0 && list_item(crc_error_frames, 0) < 0)
       fail("testbench", "params.txt: reply_crc_follows_request needs a request frame in crc_error_frames");
+    if (retrain_offer != "pause" && retrain_offer != "hold" && retrain_offer != "keep")
+      fail("testbench", {"params.txt: retrain_offer is pause, hold or keep, not ", retrain_offer});
+    if (reply_crc_after_retrain != "none"
+        && ($sscanf(reply_crc_after_retrain, "%d:%d", discard_epoch, discard_count) != 2
+            || discard_epoch < 1 || discard_count < 1 || discard_count > 15))
+      fail("testbench", {"params.txt: reply_crc_after_retrain is RETRAIN:COUNT, not ", reply_crc_after_retrain});
   endtask
 
   function automatic int count_lines(input string path);
@@ -376,6 +394,9 @@ module le_tb #(
       fail("testbench", $sformatf("%0d of %0d commands done", spi.commands_done, commands));
     if (reply_crc_follows_request != 0 && !(host.link.follow_done && !host.link.follow_armed))
       fail("testbench", "no reply frame with a reply to the corrupted request frame was discarded");
+    if (host.link.retrain_discards < discard_count)
+      fail("testbench", $sformatf("%0d of the %0d reply frames after epoch change %0d were discarded",
+                                  host.link.retrain_discards, discard_count, discard_epoch));
     pass = errors == 0;
 
     $display("link: %0d request frames, %0d resent, %0d naks and %0d timeouts seen, %0d injected",
@@ -388,6 +409,8 @@ module le_tb #(
              host.link.tx_retrains, host.link.burst_retrains, host.link.realigned);
     $display("link: %0d reply frames taken ahead of a gap, %0d in order into a gap, %0d second error replies discarded",
              host.link.held_frames, host.link.filled_in_order, host.errors_discarded);
+    $display("link: %0d reply epoch changes, %0d reply frames discarded after one", host.link.epochs_seen,
+             host.link.retrain_discards);
     $display("sram: A %0d reads %0d writes, B %0d reads %0d writes", sram_a.reads, sram_a.writes,
              sram_b.reads, sram_b.writes);
     $display("host: %0d lookups sent, %0d replies, peak %0d outstanding, %0d commands, %0d SPI retries",
@@ -475,6 +498,8 @@ module le_tb #(
       host.link.follow_first_corrupt(request_slots(VARIANT), VARIANT == 1 ? 128 : 80);
     host.link.ack_lag = ack_lag;
     host.link.burst_limit = burst_limit;
+    host.link.discard_after_retrain(discard_epoch, discard_count);
+    host.retrain_offer = retrain_offer;
     resets.start(reset_plan, lane_faults, 24);
     resets.start_pause(pause);
     #1000000;

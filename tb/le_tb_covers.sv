@@ -172,6 +172,19 @@ module le_tb_covers;
   `LE_TB_SRAM_TURNS(u_sram_a, READ_WRITE_A, WRITE_READ_A)
   `LE_TB_SRAM_TURNS(u_sram_b, READ_WRITE_B, WRITE_READ_B)
 
+  // request frames refused for room, as counter 0x33 counts them, reported beside the covers;
+  // model/check.py holds a scenario's room_refusals to it
+  int room_refused;
+
+  // receive framer: a good in-order frame without room in the receive FIFO or the note queue
+  always @(posedge dut.u_shell.u_link_rx.u_fabric.u_framer.clk)
+    if (!dut.u_shell.u_link_rx.u_fabric.u_framer.rst && dut.u_shell.u_link_rx.u_fabric.u_framer.no_room) begin
+      room_refused++;
+      if (room_refused <= 8)
+        $display("%0t ps request frame refused for room: receive FIFO room %0d, note queue room %0d", $realtime,
+                 dut.u_shell.u_link_rx.u_fabric.rxq_room, dut.u_shell.u_link_rx.u_fabric.note_room);
+    end
+
   // register port: a read taken while lookups are outstanding
   always @(posedge `LE_MGMT_CLK)
     if (dut.u_shell.u_regs.step && dut.u_shell.u_regs.step_read && host.outstanding > 0)
@@ -189,6 +202,11 @@ module le_tb_covers;
         if (fd != 0)
           $fdisplay(fd, "%s %0d", name(c), count[c]);
       end
+`ifdef LE_DESIGN_PROBES
+    $display("request frames refused for room %0d", room_refused);
+    if (fd != 0)
+      $fdisplay(fd, "room_refused %0d", room_refused);
+`endif
     if (fd != 0)
       $fclose(fd);
 `ifdef LE_DESIGN_PROBES

@@ -41,6 +41,12 @@ module le_tb_host #(
   // a pause (le_tb_resets): lookups from pause_after on wait while pause_hold is set
   int    pause_after = -1;
   bit    pause_hold;
+  // retrain_offer: the schedule pauses while this direction trains again (pause), stops from a
+  // reset item until both directions carry frames again after its retrain (hold), or runs on
+  // through the retrain, so the lookups due meanwhile follow at the link's peak (keep)
+  string retrain_offer = "pause";
+  bit    offer_stopped;
+  int    stop_retrains;
 
   // lookups
   int         next_index;
@@ -286,6 +292,15 @@ module le_tb_host #(
     return pause_hold && next_index >= pause_after;
   endfunction
 
+  // called by le_tb_resets as a reset item that retrains the link starts
+  task automatic stop_offers();
+    if (retrain_offer == "hold" && !offer_stopped) begin
+      offer_stopped = 1;
+      stop_retrains = link.tx_retrains;
+      $display("%0t ps host offers no lookups until the link returns", $realtime);
+    end
+  endtask
+
   // sending
   always @(posedge word_clk) begin
     logic [959:0] frame;
@@ -296,11 +311,17 @@ module le_tb_host #(
     if (link.tx_frames && offer_start_ps < 0.0 && !hold)
       offer_start_ps = $realtime;
 
-    // the schedule pauses while this direction trains again, so no backlog builds up
-    if (offer_start_ps >= 0.0 && (!link.tx_frames || pause_held()))
+    if (offer_stopped && link.tx_retrains > stop_retrains && link.tx_frames && link.rx_frames && !link.tx_retrain) begin
+      offer_stopped = 0;
+      $display("%0t ps host offers lookups again", $realtime);
+    end
+
+    // unless the schedule is kept, it pauses while this direction trains again, so no backlog
+    // builds up
+    if (offer_start_ps >= 0.0 && (!link.tx_frames && retrain_offer != "keep" || offer_stopped || pause_held()))
       offer_start_ps += 4.0 * link.serdes.bit_ps;
 
-    while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS && !pause_held()
+    while (offer_start_ps >= 0.0 && next_ready && pending_index.size() < 2 * SLOTS && !pause_held() && !offer_stopped
            && offer_start_ps + real'(next_index) * interval_ps <= $realtime) begin
       pending_opcode.push_back(next_opcode);
       pending_key.push_back(next_key);

@@ -49,6 +49,14 @@ module le_tb_link_end #(
   bit    follow_done;
   bit    follow_tags [1024];
 
+  // with retrain_discard_epoch set to n, the first retrain_discard_count new data frames of the
+  // epoch that the n-th epoch change starts are discarded, each number only on its first arrival,
+  // so its repair is taken
+  int    retrain_discard_epoch;
+  int    retrain_discard_count;
+  int    retrain_discards;
+  bit    retrain_discarded [256];
+
   // a sender whose forwarded clock is stopped sends idle frames only, into its stopped pins; once
   // the clock runs again it trains its direction and leaves training only on S = 1 in a training
   // block received after the restart
@@ -63,6 +71,11 @@ module le_tb_link_end #(
     ack_lag = 0;
     hold_data = 0;
     open_windows = 0;
+  endtask
+
+  task automatic discard_after_retrain(input int epoch_change, input int count);
+    retrain_discard_epoch = epoch_change;
+    retrain_discard_count = count;
   endtask
 
   task automatic follow_first_corrupt(input int slots, input int slot_bits);
@@ -600,7 +613,7 @@ module le_tb_link_end #(
       return;
     end
     if (data) begin
-      if (list_has(discard_list, rx_data_index) || follows_corrupt()) begin
+      if (list_has(discard_list, rx_data_index) || follows_corrupt() || after_retrain()) begin
         if (burst_start(discard_list, rx_data_index))
           reply_bursts++;
         rx_data_index++;
@@ -689,6 +702,22 @@ module le_tb_link_end #(
       end
     end
     return 0;
+  endfunction
+
+  // a data frame numbered at or ahead of the expected one in the chosen epoch, not yet held or
+  // discarded; the epoch of a frame that changes it counts already
+  function automatic bit after_retrain();
+    logic [7:0] seq;
+    seq = rx_frame[951:944];
+    if (retrain_discards >= retrain_discard_count
+        || epochs_seen + int'(rx_frame[931:928] != rx_epoch) != retrain_discard_epoch
+        || 8'(seq - 8'(expected)) >= 8'(WINDOW) || held_valid[seq] || retrain_discarded[seq])
+      return 0;
+    retrain_discarded[seq] = 1;
+    retrain_discards++;
+    $display("%0t ps %s: reply frame %0d discarded, %0d of %0d after epoch change %0d", $realtime, name, seq,
+             retrain_discards, retrain_discard_count, retrain_discard_epoch);
+    return 1;
   endfunction
 
   // frames taken ahead of a gap belong to their epoch, whose numbers the device uses again after

@@ -466,10 +466,16 @@ module le_tb_resets;
                  {"the ", domain_name(domain), " reset"});
   endtask
 
+  function automatic bit link_domain(input int domain);
+    return domain == RX || domain == TX || domain == CORE || domain == BOARD;
+  endfunction
+
   // called by the SPI host before its CONTROL write for item k
   task automatic arm(input int k);
     int retrains_before;
     retrains_before = host.link.tx_retrains;
+    if (link_domain(item_domain[k]))
+      host.stop_offers();
     fork
       automatic int item = k;
       automatic int retrains = retrains_before;
@@ -482,6 +488,8 @@ module le_tb_resets;
     int retrains_before;
     retrains_before = host.link.tx_retrains;
     $display("%0t ps %s reset forced (item %0d)", $realtime, domain_name(item_domain[k]), k);
+    if (link_domain(item_domain[k]))
+      host.stop_offers();
     hold_request(item_domain[k], 1);
     fork
       automatic int item = k;

@@ -398,20 +398,26 @@ def test_covers(keys, code, tmp_path, covers, replies, passes):
         assert_fails(scenario, log)
 
 
-# covers counted by the testbench: each one named must be in covers.txt and above zero
-@pytest.mark.parametrize("covers, counted, message", [
-    ("queue_full,reply_hit", "queue_full 7\nreply_hit 1\n", None),
-    ("queue_full", "queue_full 0\nreply_hit 1\n", "cover queue_full stayed at zero"),
-    ("queue_full", "reply_hit 1\n", "cover queue_full was not counted"),
-    ("queue_full", None, "covers.txt is missing"),
-    ("reply_hit", "reply_hit 1\nno_such_cover 3\n", "no_such_cover 3 not understood"),
+# covers counted by the testbench: each one named must be in covers.txt and above zero, and a
+# scenario's room_refusals bounds the count of request frames refused for room
+@pytest.mark.parametrize("extra, counted, message", [
+    ({"covers": "queue_full,reply_hit"}, "queue_full 7\nreply_hit 1\n", None),
+    ({"covers": "queue_full"}, "queue_full 0\nreply_hit 1\n", "cover queue_full stayed at zero"),
+    ({"covers": "queue_full"}, "reply_hit 1\n", "cover queue_full was not counted"),
+    ({"covers": "queue_full"}, None, "covers.txt is missing"),
+    ({"covers": "reply_hit"}, "reply_hit 1\nno_such_cover 3\n", "no_such_cover 3 not understood"),
+    ({"covers": "reply_hit", "room_refusals": "0"}, "reply_hit 1\nroom_refused 0\n", None),
+    ({"room_refusals": "0"}, "room_refused 2\n", "2 request frames refused for room"),
+    ({"room_refusals": "3"}, "room_refused 2\n", None),
+    ({"room_refusals": "0"}, "reply_hit 1\n", "no count of request frames refused for room"),
+    ({"room_refusals": "0"}, None, "covers.txt is missing"),
 ])
-def test_testbench_covers(keys, code, tmp_path, covers, counted, message):
+def test_testbench_covers(keys, code, tmp_path, extra, counted, message):
     table = ref.ReferenceTable(IMAGE, code)
     key = keys["lone"]
     table.insert(key, 0x4321)
     scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
-    ref.write_scenario(scenario, table, [(1, key)], [], {"covers": covers})
+    ref.write_scenario(scenario, table, [(1, key)], [], extra)
     params = dict(ref.read_lines(scenario, "params.txt"))
     ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table)
     if counted is not None:
@@ -424,26 +430,33 @@ def test_testbench_covers(keys, code, tmp_path, covers, counted, message):
 
 
 # a lost reply frame must be received again, out of order or into the host's open gap, unless a
-# burst's retrain took it
-@pytest.mark.parametrize("lost, received_again, retrained, message", [
-    ("none", 0, 0, None),
-    ("3", 1, 0, None),
-    ("3", 0, 0, "device replayed none"),
-    ("3", 0, 1, None),
-    ("3,4", 0, 1, "device replayed none"),
-    ("3", 0, 2, "reply_errors_retrained 2"),
+# burst's retrain took it; frames discarded after a retrain count among the injected ones
+@pytest.mark.parametrize("extra, received_again, retrained, message", [
+    ({"reply_crc_error_frames": "none"}, 0, 0, None),
+    ({"reply_crc_error_frames": "3"}, 1, 0, None),
+    ({"reply_crc_error_frames": "3"}, 0, 0, "device replayed none"),
+    ({"reply_crc_error_frames": "3"}, 0, 1, None),
+    ({"reply_crc_error_frames": "3,4"}, 0, 1, "device replayed none"),
+    ({"reply_crc_error_frames": "3"}, 0, 2, "reply_errors_retrained 2"),
+    ({"reply_crc_after_retrain": "1:2"}, 1, 0, None),
+    ({"reply_crc_after_retrain": "1:2"}, 0, 0, "device replayed none"),
+    ({"reply_crc_after_retrain": "1:2"}, 1, 3, "reply_errors_retrained 3"),
+    ({"reply_crc_after_retrain": "2"}, 1, 0, "is not RETRAIN:COUNT"),
 ])
-def test_reply_frame_received_again(keys, code, tmp_path, lost, received_again, retrained, message):
+def test_reply_frame_received_again(keys, code, tmp_path, extra, received_again, retrained, message):
     table = ref.ReferenceTable(IMAGE, code)
     key = keys["lone"]
     table.insert(key, 0x4321)
     scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
-    ref.write_scenario(scenario, table, [(1, key)], [], {"reply_crc_error_frames": lost})
+    ref.write_scenario(scenario, table, [(1, key)], [], extra)
     params = dict(ref.read_lines(scenario, "params.txt"))
-    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table,
-                  summary={"replays_seen": received_again, "reply_errors_retrained": retrained})
+    summary = {"replays_seen": received_again, "reply_errors_retrained": retrained}
+    if "reply_crc_after_retrain" in extra:
+        summary["crc_errors_injected"] = 2
+    ref.write_log(log, params, [(0, 5, 2, 0x4321, 500.0, 900.0)], [], table, summary=summary)
     run = check(scenario, log)
     if message is None:
         assert run.returncode == 0 and "PASS" in run.stdout, run.stdout + run.stderr
     else:
         assert run.returncode != 0 and message in run.stdout, run.stdout
+

@@ -50,7 +50,7 @@ A run takes these plusargs.
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
-A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `pause` (see Pauses and a stopped request clock), `ack_lag` and `burst_limit` (see Host link end). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag` and `--burst-limit`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`.
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `pause` (see Pauses and a stopped request clock), `ack_lag`, `burst_limit` and `retrain_offer` (see Host link end) and `reply_crc_after_retrain` (see Injected CRC errors). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag`, `--burst-limit`, `--retrain-offer` and `--reply-crc-after-retrain`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`. A `room_refusals` line (`--room-refusals`), also read only by `model/check.py`, is the most request frames the device may refuse for room in the run, as `room_refused` of `covers.txt` counts them, and a run without that count fails.
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
@@ -77,6 +77,8 @@ A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups 
 | `write_race_new` | lookups fetched within 4 cycles after a write token of their bucket, which see the new entry | `fetch_meta0` |
 | `read_in_traffic` | register reads taken (mgmt_clk) while lookups are outstanding | `step`, `step_read` of `le_regs` |
 
+Beside the covers, design builds write `room_refused` to `covers.txt`: the rx_clk cycles in which the receive framer refuses a good in-order request frame for lack of room in the receive FIFO or the note queue (`no_room` of `le_link_rx_framer`), which counter 0x33 counts. The first eight are printed with both rooms. It is not a cover, so `tb/covers.py` does not ask for it to be named.
+
 The picker grants at most two fetches a cycle, so grants to four distinct banks in one cycle cannot occur. The testbench fails a run that fetches in more than two banks in one cycle, and `four_lookups` counts the widest cycle that can occur. At the end a run also prints the deepest head store it saw and the cycles in which the receive FIFO held a word that a stall kept unread.
 
 `tb/covers.py` checks that every cover is named by some scenario of each image in `tests/cases/ci.list`, `netlist.list` or `resets.list`, and adds up and prints the counts of a set's runs. `make sim-ci` and `make sim-resets` end with it.
@@ -89,7 +91,15 @@ The picker grants at most two fetches a cycle, so grants to four distinct banks 
 
 The host's bit period is 480 Mb/s offset by `host_ppm` against the board's 25 MHz reference, which the testbench generates exactly. The forwarded clock has its edges in the middle of the data bits. Each receive lane gets its own fixed skew, drawn from the seed between zero and `lane_skew_ps`. The host trains with the S bit as the interface specifies, and it sends at least two training blocks with S set before its first frame, so the device is sure to see it.
 
-Lookups become due at the offered rate from the moment the host starts sending frames, and the schedule pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives, or, for a reply taken from a frame ahead of a gap, as soon as the host's acknowledgement covers that frame. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. Every header sent while a reply gap is open acknowledges everything received too, because its gap field counts from its ack. The host resends from its oldest unacknowledged frame on a nak, once per acknowledgement and epoch, or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header. Its receiver takes reply frames up to 15 ahead of the expected one and sets nak with the gap field in every header while a gap is open, as the interface document describes. In the stand-in device the same link end plays the device's part: its receiver keeps nak set from a discard until it accepts a frame, and its sender repairs the frames a nak names except those it repaired within the last 64 word cycles.
+Lookups become due at the offered rate from the moment the host starts sending frames. What a retrain does to the schedule is set by `retrain_offer`.
+
+| `retrain_offer` | Schedule across a retrain |
+|---|---|
+| `pause` (default) | pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate |
+| `hold` | stops when a reset item of `rx`, `tx`, `core` or `board` starts (before its CONTROL write, or as its request is forced), and runs on from where it stopped once the host's direction has retrained and both directions carry frames, so no lookup falls due between the reset and the return |
+| `keep` | runs on through the retrain, so the lookups due meanwhile are sent at the link's peak, within the outstanding limit, once the host's direction carries frames again |
+
+Lookups already due when the schedule stops are still sent, and with `hold` the host prints the times at which it stops and starts offering. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives, or, for a reply taken from a frame ahead of a gap, as soon as the host's acknowledgement covers that frame. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. Every header sent while a reply gap is open acknowledges everything received too, because its gap field counts from its ack. The host resends from its oldest unacknowledged frame on a nak, once per acknowledgement and epoch, or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header. Its receiver takes reply frames up to 15 ahead of the expected one and sets nak with the gap field in every header while a gap is open, as the interface document describes. In the stand-in device the same link end plays the device's part: its receiver keeps nak set from a discard until it accepts a frame, and its sender repairs the frames a nak names except those it repaired within the last 64 word cycles.
 
 Received reply lanes are sampled at the centre of the eye, found from the circular mean of the data transition phase against the forwarded clock over the first 256 transitions. Lanes are aligned on the run of four ones of the training block and deskewed by the cycle in which it appears. The host's own lock needs four consistent blocks on every lane and one clean block at word level.
 
@@ -101,7 +111,7 @@ Sequence numbers run on across a retrain in both directions. When the device's t
 
 ## Injected CRC errors
 
-`crc_error_frames` counts every request data frame the host transmits, resends included, from zero. The host inverts frame bit 500 after the CRC is computed. `reply_crc_error_frames` counts every reply data frame that arrives with a good CRC, from zero, and the host discards the listed ones as if their CRC were bad. `crc_errors_injected` in the summary is the number of frames actually corrupted in both directions. `replays_seen` counts the reply frames that the device sent again and the host received: a reply frame whose sequence number does not advance on the one before, and a reply frame taken in order while a gap was open with nothing held, which is how the repair of the newest lost frame arrives. `reply_errors_retrained` counts the listed reply frames that fell inside a burst that retrained the host, whose tags the retrain answers with errors instead of a resend.
+`crc_error_frames` counts every request data frame the host transmits, resends included, from zero. The host inverts frame bit 500 after the CRC is computed. `reply_crc_error_frames` counts every reply data frame that arrives with a good CRC, from zero, and the host discards the listed ones as if their CRC were bad. With `reply_crc_after_retrain` set to `n:count`, the host also discards the first `count` new reply data frames of the epoch that its n-th change of the reply epoch starts (the first retrain of a run is 1). A new frame is one of that epoch numbered at or up to 15 ahead of the expected one, not held already, and each number is discarded only on its first arrival, so its repair is taken. The host counts a frame's epoch at the frame that changes it. Absolute frame numbers move with the seed and the reset's timing, and these do not. The run fails if fewer than `count` frames were discarded. `crc_errors_injected` in the summary is the number of frames actually corrupted in both directions. `replays_seen` counts the reply frames that the device sent again and the host received: a reply frame whose sequence number does not advance on the one before, and a reply frame taken in order while a gap was open with nothing held, which is how the repair of the newest lost frame arrives. `reply_errors_retrained` counts the listed reply frames that fell inside a burst that retrained the host, whose tags the retrain answers with errors instead of a resend.
 
 ## Resets and retrains
 
