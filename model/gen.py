@@ -95,7 +95,7 @@ def arguments(argv):
                         help="reply frames by which the host's data frames acknowledge late")
     parser.add_argument("--retrain-offer", choices=("pause", "hold", "keep"),
                         help="the host's lookup schedule across a retrain: pause while its own direction "
-                             "trains (the default), hold from the start of a reset item of rx, tx, core or board "
+                             "trains (the default), hold from the assertion of an rx, tx, core or board reset "
                              "until both directions carry frames again, or keep running, so the lookups due "
                              "meanwhile follow at the link's peak")
     parser.add_argument("--reply-crc-after-retrain", default="", metavar="RETRAIN:COUNT",

@@ -42,7 +42,7 @@ module le_tb_host #(
   int    pause_after = -1;
   bit    pause_hold;
   // retrain_offer: the schedule pauses while this direction trains again (pause), stops from a
-  // reset item until both directions carry frames again after its retrain (hold), or runs on
+  // reset's assertion until both directions carry frames again after its retrain (hold), or runs on
   // through the retrain, so the lookups due meanwhile follow at the link's peak (keep)
   string retrain_offer = "pause";
   bit    offer_stopped;
@@ -292,7 +292,7 @@ module le_tb_host #(
     return pause_hold && next_index >= pause_after;
   endfunction
 
-  // called by le_tb_resets as a reset item that retrains the link starts
+  // called by le_tb_resets as the reset of an item that retrains the link asserts
   task automatic stop_offers();
     if (retrain_offer == "hold" && !offer_stopped) begin
       offer_stopped = 1;

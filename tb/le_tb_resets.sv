@@ -433,6 +433,10 @@ module le_tb_resets;
       $display("%0t ps window %0d closes", $realtime, w);
   endtask
 
+  function automatic bit link_domain(input int domain);
+    return domain == RX || domain == TX || domain == CORE || domain == BOARD;
+  endfunction
+
   // from the synchronizer's assertion: the window, an optional hold, the release and any retrain
   task automatic follow(input int k, input int retrains_before, input bit hold_here);
     int domain;
@@ -446,6 +450,8 @@ module le_tb_resets;
     end
     w = open_window(domain_name(domain));
     item_window[k] = w;
+    if (link_domain(domain))
+      host.stop_offers();
     asserted_ps[domain] = $realtime;
     if (hold_here && item_hold_ps[k] > 0.0) begin
       hold_request(domain, 1);
@@ -466,16 +472,10 @@ module le_tb_resets;
                  {"the ", domain_name(domain), " reset"});
   endtask
 
-  function automatic bit link_domain(input int domain);
-    return domain == RX || domain == TX || domain == CORE || domain == BOARD;
-  endfunction
-
   // called by the SPI host before its CONTROL write for item k
   task automatic arm(input int k);
     int retrains_before;
     retrains_before = host.link.tx_retrains;
-    if (link_domain(item_domain[k]))
-      host.stop_offers();
     fork
       automatic int item = k;
       automatic int retrains = retrains_before;
@@ -488,8 +488,6 @@ module le_tb_resets;
     int retrains_before;
     retrains_before = host.link.tx_retrains;
     $display("%0t ps %s reset forced (item %0d)", $realtime, domain_name(item_domain[k]), k);
-    if (link_domain(item_domain[k]))
-      host.stop_offers();
     hold_request(item_domain[k], 1);
     fork
       automatic int item = k;

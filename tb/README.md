@@ -96,7 +96,7 @@ Lookups become due at the offered rate from the moment the host starts sending f
 | `retrain_offer` | Schedule across a retrain |
 |---|---|
 | `pause` (default) | pauses while the host's direction trains again, so a retrain leaves no backlog above the offered rate |
-| `hold` | stops when a reset item of `rx`, `tx`, `core` or `board` starts (before its CONTROL write, or as its request is forced), and runs on from where it stopped once the host's direction has retrained and both directions carry frames, so no lookup falls due between the reset and the return |
+| `hold` | stops as the reset of an `rx`, `tx`, `core` or `board` item asserts, with the requests of the traffic still outstanding, and runs on from where it stopped once the host's direction has retrained and both directions carry frames, so no lookup falls due between the reset and the return |
 | `keep` | runs on through the retrain, so the lookups due meanwhile are sent at the link's peak, within the outstanding limit, once the host's direction carries frames again |
 
 Lookups already due when the schedule stops are still sent, and with `hold` the host prints the times at which it stops and starts offering. A data frame carries every due lookup that fits, as long as a tag is free, the outstanding count is below `outstanding` and fewer than 16 frames are unacknowledged. An idle frame is sent only when no data frame can be. Tags come from a last-in first-out free list, so a tag is reused as soon as its reply arrives, or, for a reply taken from a frame ahead of a gap, as soon as the host's acknowledgement covers that frame. With `ack_lag` set to n, a data frame acknowledges the reply frame n frames before the last one received, but never one earlier than the latest reply frame that freed a tag it carries, and idle frames acknowledge everything received. Every header sent while a reply gap is open acknowledges everything received too, because its gap field counts from its ack. The host resends from its oldest unacknowledged frame on a nak, once per acknowledgement and epoch, or after 512 of its word cycles without a new acknowledgement, with the current ack and nak in the rebuilt header. Its receiver takes reply frames up to 15 ahead of the expected one and sets nak with the gap field in every header while a gap is open, as the interface document describes. In the stand-in device the same link end plays the device's part: its receiver keeps nak set from a discard until it accepts a frame, and its sender repairs the frames a nak names except those it repaired within the last 64 word cycles.
