@@ -433,6 +433,10 @@ module le_tb_resets;
       $display("%0t ps window %0d closes", $realtime, w);
   endtask
 
+  function automatic bit link_domain(input int domain);
+    return domain == RX || domain == TX || domain == CORE || domain == BOARD;
+  endfunction
+
   // from the synchronizer's assertion: the window, an optional hold, the release and any retrain
   task automatic follow(input int k, input int retrains_before, input bit hold_here);
     int domain;
@@ -446,6 +450,8 @@ module le_tb_resets;
     end
     w = open_window(domain_name(domain));
     item_window[k] = w;
+    if (link_domain(domain))
+      host.stop_offers();
     asserted_ps[domain] = $realtime;
     if (hold_here && item_hold_ps[k] > 0.0) begin
       hold_request(domain, 1);
