@@ -15,14 +15,21 @@ module le_link_snap #(
 );
 
   // counters in their own domain
+  // The events are registered once more here, because the counters sit with the register
+  // port at the top of the link's region, and the receive framer's verdict would otherwise
+  // reach them in the cycle it is decided.
+  logic [COUNTERS-1:0]       count_q;
   logic [COUNTERS-1:0][31:0] counter;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
+      count_q <= '0;
       counter <= '0;
-    else
+    end else begin
+      count_q <= count;
       for (int i = 0; i < COUNTERS; i++)
-        counter[i] <= counter[i] + 32'(count[i]);
+        counter[i] <= counter[i] + 32'(count_q[i]);
+    end
 
   // copy on a request edge, then answer
   // the copy is not cleared by the link reset, since the register port may be reading it

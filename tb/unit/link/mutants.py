@@ -141,7 +141,7 @@ FAULTS = {
     "note_room_overstated": (
         "rtl/shell/le_link_rx_framer.sv",
         "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 2);",
-        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 20);",
+        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 112);",
         ["+ppm=50"]),
     "judged_a_cycle_late": (
         "rtl/shell/le_link_rx_delay.sv",
@@ -159,6 +159,16 @@ FAULTS = {
         "      locked <= settle == 3'd7;",
         "      locked <= settle == 3'd1;",
         []),
+    # the earlier priority, owed error replies ahead of the queue's replies
+    "owed_errors_first": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "  assign owed_ready    = owed_valid && !exchange_due && !reply_valid;\n"
+        "  assign error_take    = intake_open && owed_ready && !rst;\n"
+        "  assign reply_pop     = reply_valid && intake_open && !rst;",
+        "  assign owed_ready    = owed_valid && !exchange_due;\n"
+        "  assign error_take    = intake_open && owed_ready && !rst;\n"
+        "  assign reply_pop     = reply_valid && intake_open && !owed_ready && !rst;",
+        ["run_exchange.sh", "+interleave"]),
     "sequence_compared_stale": (
         "rtl/shell/le_link_rx_framer.sv",
         "    in_sequence   <= header_seq == expected;",
