@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. R44 to R48 are faults found in release 1.0 with a stopped request clock, resets after traffic and chosen double faults, and by reading the full-size and reset targets. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. R44 to R48 are faults found in release 1.0 with a stopped request clock, resets after traffic and chosen double faults, and by reading the full-size and reset targets. R49 and R50 are faults found in release 1.1 with resets in full-rate traffic, two reply frames lost after the return and a host that sends its backlog at the link's peak. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +187,18 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
    * - R48
      - One bad L2 request data frame at 120 M/s and then the first reply frame that carries a reply to one of its requests, also bad, reached 2,236 ns, above the 2,143 ns that the documents gave for the case.
      - serious
-     - The case's figure is now a bound derived from the frame lengths, pipelines, lane skew and the latency budget, 2,911 ns, and its four scenarios are held to it. The same derivation shows that one lost reply frame (2,114 ns) and a lost repair (2,298 ns) are not shown to meet 2 us, which the known issues list.
+     - The case's figure is now a bound derived from the frame lengths, pipelines, lane skew and the latency budget, 2,943 ns, and its four scenarios are held to it. The same derivation shows that one lost reply frame (2,130 ns) and a lost repair (2,314 ns) are not shown to meet 2 us, which the known issues list.
      - partly covered: 288 runs of both images at -100 to 100 ppm and up to 16,000 ps of lane skew stayed under the bound, worst 2,407 ns (run ``link-double-fault-bound``); the bound itself misses 2 us
+   * - R49
+     - After a retrain's exchange the tag map's error replies for the requests in flight across it entered the transmit framer ahead of the reply queue and filled most slots of the first reply frames, so with the first two new reply frames lost, L2 requests sent 0.3 us after the return took up to 2,119 ns after a core reset.
+     - serious
+     - An owed error reply enters the framer only in a cycle in which the reply queue offers nothing, so the replies that the latency bound covers never wait behind the errors. The errors take the free reply slots, 12.0 us for 144 of them beside traffic at the L2 peak.
+     - covered: ``make link-exchange`` case ``+interleave`` and the link unit's planted fault ``owed_errors_first``; scenarios ``l2-core-retrain-reply-pair`` (2,119 ns before, 1,819 ns after), ``l2-tx-retrain-reply-pair``, their flow pairs, ``l2-core-idle-reply-pair`` and ``l2-core-pause-reply-pair`` (runs ``retrain-latency``, ``retrain-replies``)
+   * - R50
+     - The transmit side takes no note while the tag map answers an exchange, for up to 1.1 us, and the notes of the request frames that the host resent meanwhile filled the 32-entry note queue, so after a receive reset a request frame was refused for room and the host rewound.
+     - serious
+     - The note queue holds 128 entries in block RAM, sized for the 70 notes that the line rate brings while the map is busy and the ten that the room rule keeps. The RAM's output register adds two cycles to the crossing, which the specification's double-fault bounds now include.
+     - covered: scenarios ``l2-rx-retrain-backlog`` (one frame refused before, none after) and ``flow-rx-retrain-backlog``, which fail on any frame refused for room (runs ``retrain-latency``, ``retrain-replies``)
 
 Changes since the review
 ------------------------
@@ -212,7 +222,7 @@ The design departs from the reviewed plan in the points below. The points up to 
 - The head stores, the age matrix and the grant logic form one grant block held to a loose box in the middle of the die, and each entry store follows its head store through a registered pop command, so the fetch is at G + 2. The stage reaches the entry stores through a register per quarter of the die. The head stores hold no entry kinds, because the stage's tail compare already keeps tokens out of pairs (runs ``ooc-dispatch``, ``pnr-r7``).
 - While one SRAM is closed or owes a replayed write, ``single`` limits the picker to one fetch a cycle rather than to two items, so lookups of distinct buckets run at 75 M/s during an SRAM reset. Lookups granted before the cap that find no open SRAM are answered with status error from four 16-entry queues at the route, and grants stop while any of them holds four or more (run ``sram-reset``).
 - The update engine's token request crosses to the dispatch stage in a register of its own (run ``pnr-r7``).
-- The outstanding-tag map has four write ports, each inverting bits in a distributed-RAM map of its own, and a tag's bit is the exclusive OR of the four maps. The note queue holds 32 entries (runs ``link-retrain``, ``pnr-r9``). The first version held the map in 1,024 flip-flops, which added about 6,500 logic cells, and neither image routed (run ``pnr-r8``).
+- The outstanding-tag map has four write ports, each inverting bits in a distributed-RAM map of its own, and a tag's bit is the exclusive OR of the four maps. The note queue holds 128 entries in block RAM (R50). The first version held the map in 1,024 flip-flops, which added about 6,500 logic cells, and neither image routed (run ``pnr-r8``).
 - The transmit block RAMs are read through their output registers, and the transmit framer compares each acknowledgement with the replay window in a stage of its own, which adds a tx_clk cycle to every reply (runs ``ooc-link``, ``link-unit``).
 - The shell lock places LUTs in front of shell inputs from the core and of shared shell outputs before packing, so that the packer makes the same choices in both images (run ``shell-lock``).
 - The receive framer sets no nak for a duplicate request frame, one whose number is 1 to 16 behind the expected one, because the old rule kept the host resending after a core reset's retrain (run ``link-naks``).

@@ -565,6 +565,8 @@ def figures(latencies, crossing, reply_times, args, report):
     report.figure("latency mean ns", f"{sum(latencies) / len(latencies):.1f}")
     report.figure("rate M/s (replies 10% to 90%)", f"{rate:.2f}")
     bounded = [value for value, crossed in zip(latencies, crossing) if not crossed]
+    if any(crossing) and bounded:
+        report.figure("latency max ns, requests no window crossed", f"{max(bounded):.1f}")
     if args.latency_limit_ns and bounded and max(bounded) > args.latency_limit_ns:
         over = sum(1 for value in bounded if value > args.latency_limit_ns)
         report.error(f"{over} replies exceed {args.latency_limit_ns:g} ns, worst {max(bounded):.1f} ns")

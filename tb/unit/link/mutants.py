@@ -141,7 +141,7 @@ FAULTS = {
     "note_room_overstated": (
         "rtl/shell/le_link_rx_framer.sv",
         "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 2);",
-        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 112);",
+        "note_room >= (NOTE_DEPTH_LOG2+1)'(NOTES_NEEDED + 118);",
         ["+ppm=50"]),
     "judged_a_cycle_late": (
         "rtl/shell/le_link_rx_delay.sv",
