@@ -47,14 +47,14 @@ Other targets:
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
 | `make pnr SEED=n` | placed and routed images in `build/pnr/`, nextpnr stopped after `PNR_TIMEOUT` (90 minutes), with the floorplan of `flow/floorplan.py` (`FLOORPLAN=tiles`, or `none` for none) and the DIB flops moved off the EBR rows before routing (`HOLD_MOVE=` to leave them), timing-driven unless `PNR_TIMING=--no-tmdriv`, with router1, which alone routed the head (`PNR_ROUTER=router2 PNR_ROUTE_OPTS=--tmg-ripup` for router2 and its timing-driven rip-up); nextpnr exits with an error while a clock misses its target and still writes the log, the report and the configuration (as `.config.tmp`), so the target prints the run's summary and runs the routed crossing and hold checks first, keeps their reports beside the route (`.cdc.txt`, `.hold.txt`) and then fails; a route in `build/locked/` places every shell cell from the reference route's placement, taken only once the reference has passed |
-| `make pnr-locked` | a study target: the reference route (L2, seed `REF_SEED`, 4), then every other image and seed of `SEEDS` with the shell locked to it, then the shell cells, pads and pin settings of every pair compared by `flow/compare_shell.py`; fails if any pair differs or cannot be compared |
+| `make pnr-locked` | a study target: the reference route (L2, seed `REF_SEED`, 1), then every other image and seed of `SEEDS` with the shell locked to it, then the shell cells, pads and pin settings of every pair compared by `flow/compare_shell.py`; fails if any pair differs or cannot be compared |
 | `make regions` | each floorplan region's logic cells against its box's sites, per image, from the packed netlist |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
 | `make tb-icarus` | the smoke scenario of each image in Icarus, four-state, failing on any unknown control output |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
-| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair, the protocol models' cases, a core reset with the request clock stopped, rst_n and CONTROL 0x06 after traffic and the lock status through link resets, part of `make test`; a scenario listed in `tests/cases/resets.bounds` is held to its derived latency bound instead of 2 µs, must pass every other check, and fails once it meets 2 µs, so that its entry is removed |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair, the protocol models' cases, a core reset with the request clock stopped, rst_n and CONTROL 0x06 after traffic, the lock status through link resets, and core, transmit and receive resets in full-rate traffic with two reply frames lost after the return or the host's backlog sent at the link's peak, part of `make test`; a scenario may also bound the request frames refused for room; a scenario listed in `tests/cases/resets.bounds` is held to its derived latency bound instead of 2 µs, must pass every other check, and fails once it meets 2 µs, so that its entry is removed |
 | `make sim-coverage` | line and toggle coverage of `rtl/` per image and file over the CI, empty-table and reset scenarios and the update engine's, register port's and clocking unit testbenches; fails below 90 % of lines or on an unreached line not listed in `tests/cases/coverage.waived`; outside `make test` (about 16 minutes) |
 | `make release` | from a clean tree, the reference route (L2, seed `REF_SEED`, 4) and each image's release seed (`RELEASE_SEED_l2`, `RELEASE_SEED_flow`) with the shell locked, their summary, crossing, hold and shell checks and bitstreams in `build/release/`, with `manifest.json` and `manifest.txt`; fails on a clock under target, a hold or crossing fault, a differing shell, a missing report or a dirty tree |
 | `make io-budget` | the register port's and the link's routed pin figures of the reference and a locked flow route, for the specification's budgets; fails while a shell figure differs between the two |
@@ -99,20 +99,21 @@ Met:
 
 ## Known issues
 
-- A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 µs bound. A request rewind and a reply repair lie in series, and the specification derives a bound of 2,911 ns. The four scenarios of the case are held to that bound (`l2-request-reply-crc`, `flow-request-reply-crc`, `l2-request-first-reply-crc`, `flow-request-first-reply-crc`, listed in `tests/cases/resets.bounds`). Over 288 runs at -100 to 100 ppm and up to 16,000 ps of lane skew the case reached 2,407 ns in L2 and 2,230 ns in flow (run `link-double-fault-bound`, on the RTL before the receive queue's output register, which adds 13.3 ns).
-- The same derivation bounds one lost reply frame by 2,114 ns and a lost repair by 2,298 ns, so neither is shown to meet 2 µs, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault and grows with traffic that exceeds it, such as two hot keys at the per-bank limit (1,474 ns in run `sim-full-r11`).
+- A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 µs bound. A request rewind and a reply repair lie in series, and the specification derives a bound of 2,943 ns. The four scenarios of the case are held to that bound (`l2-request-reply-crc`, `flow-request-reply-crc`, `l2-request-first-reply-crc`, `flow-request-first-reply-crc`, listed in `tests/cases/resets.bounds`). Over 288 runs at -100 to 100 ppm and up to 16,000 ps of lane skew the case reached 2,407 ns in L2 and 2,230 ns in flow (run `link-double-fault-bound`, on the RTL before the receive queue's output register, which adds 13.3 ns, and the note queue's, which adds 16.7 ns to the rewind and the repair). `l2-request-first-reply-crc` reaches 2,424 ns on the release RTL (run `retrain-replies`).
+- The same derivation bounds one lost reply frame by 2,130 ns and a lost repair by 2,314 ns, so neither is shown to meet 2 µs, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault and grows with traffic that exceeds it, such as two hot keys at the per-bank limit (1,474 ns in run `sim-full-r11`).
 - The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 0.61 ns and `make io-budget` fails (runs `io-budget`, `full-r3`). The budget takes the worse route, and CS# keeps 0.62 ns of recovery margin before the first rising SCLK edge and MISO 1.84 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
 - A reader whose clock restarts without a reset of its own can still deliver words written before a reset that its partner raised while it was stopped, at its first four edges. In the design only the receive queue's write side restarts that way, and its dropped words are answered by the retrain that a core reset forces (specification, Clock crossings; run `model-fifo`).
 - While the request clock is stopped without a reset, status[1] and STATUS bit 1 keep the receive lock's last value, normally high, as the pin document states. The transmit side keeps framing on that stale lock.
 - The static placer's strict legaliser did not finish on L2 seeds 1 and 2 of this netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
 - `make tb-icarus-stub`, outside `make test`, fails: Icarus 13 does not elaborate the stand-in device (`tb/stub/le_tb_device.sv`, an index of two dimensions into a one-dimensional array), as it already failed before this release, so the stand-in has no four-state run. The images' own four-state runs (`make tb-icarus`) pass.
 - CI's time on an idle machine is not known for this tree, which adds the stopped-clock FIFO scenarios and twelve reset scenarios (run `ci-r19`).
+- The retrain scenarios lose the first two new reply frames after a core or transmit reset and send the host's backlog after a receive reset. Their flow forms, the lane-fault form and the L2 receive reset's latency stayed within 2 µs before the mend as well, so only the L2 core and transmit scenarios and the L2 receive reset's refusal show the faults, the transmit one only with a clock offset and skew (runs `retrain-latency`, `retrain-replies`). The form of the idle case in which the host stopped before its CONTROL write (2,210 ns before the mend) was not rebuilt.
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
 - The link's budget rests on an assumed 25 ps delay step and the vendor's 0.16 ns transmit skew, and nextpnr gives only fixed figures for the link's pin paths, so no routed lane skew is a measurement (run `io-budget`).
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1.
 - Hold is met on every route with the pre-route moves of the DIB flops, with their LUTs, and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The tag map's LUT RAM read after a write of the same word uses the write-clock-to-read-data arc, which nextpnr does not time and the hold check takes at its minimum (run `review-tx`).
 - The link model reaches repair runs of at most two frames at a window of three, lacks the host's idle-frame gap rule, and its `link_copies` configuration leaves out faults on idle frames (runs `model-link-rework`, `link-double-fault`). Liveness is checked only by the reset handshake's model.
-- A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`).
+- A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`). Its error reply takes only the reply slots that the replies of new requests leave free, so beside traffic at the L2 peak 144 of them take up to 12.0 µs more (run `retrain-replies`).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, run `full-r3`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 137.57 to 148.37 MHz against 120 (run `full-r3`).

@@ -13,7 +13,8 @@ sent after the return, with the limit of 2,000 ns.
 | Scenario | Before (a8e4e1d) | After (df6ce8e) |
 |---|---|---|
 | l2-core-retrain-reply-pair | 2,119 ns, FAIL | 1,819 ns, PASS |
-| l2-tx-retrain-reply-pair | 1,952 ns | 1,718 ns |
+| l2-tx-retrain-reply-pair, 0 ppm and no skew | 1,952 ns | 1,718 ns |
+| l2-tx-retrain-reply-pair, +100 ppm and 6,000 ps (listed) | 2,061 ns, FAIL | 1,777 ns, PASS |
 | flow-core-retrain-reply-pair | 1,735 ns | 1,735 ns |
 | flow-tx-retrain-reply-pair | 1,802 ns | 1,735 ns |
 | l2-rx-retrain-backlog | 1,902 ns, one frame refused for room, FAIL | 1,139 ns, none refused, PASS |
@@ -25,6 +26,13 @@ every reply is in), and `l2-core-pause-reply-pair`, with the host's default sche
 a8e4e1d their nearest forms gave 2,210 ns, and 2,110 ns with one frame refused. On df6ce8e they give
 1,652 ns and 1,727 ns, with no frame refused, and both were added to `tests/cases/resets.list`. The
 earlier form of the first, with the host stopped before its CONTROL write, was not rebuilt.
+
+The transmit scenario passed before the mend at 0 ppm on seeds 602 and 611 to 616 (1,952 to 1,985
+ns) and at reset positions 40 and 70, and failed at +100 ppm with 6,000 ps of skew (2,061 ns) and at
+-100 ppm with 3,000 ps and the reset at request frame 70 (2,034 ns), the latter 1,718 ns after it.
+The listed scenario now takes the first of these. A lane-lock loss on every lane with the same two
+lost reply frames after its retrain (`l2-lane-retrain-reply-pair`, added to the list) reached 1,593
+ns before the mend and 1,360 ns after it.
 
 Earlier scenarios run on the same build, all passing:
 
