@@ -207,36 +207,36 @@ The inputs are register clock-to-output 1.109 ns (D), ODDRX1F 0.861 to 0.865 ns 
 Register port
 ~~~~~~~~~~~~~
 
-The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 8.05 ns.
+The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 9.21 ns.
 
-The budget takes the worse of the release routes, the L2 reference (seed 4) and flow seed 4 of run ``full-r3``, as printed by ``make io-budget SEED=4 IO_FLOW_SEED=4``. The figures of earlier routes are in runs ``io-budget`` and ``full-r3``.
+The budget takes the worse of the release routes, the L2 reference (seed 1) and flow seed 4 of run ``full-r5``, as printed by ``make io-budget SEED=1 IO_FLOW_SEED=4``. The figures of earlier routes are in runs ``io-budget``, ``full-r3`` and ``full-r5``.
 
 +-------------------------------------------+---------------+-------------+----------+
 | Quantity                                  | Result        | Required    | Margin   |
 +===========================================+===============+=============+==========+
-| MOSI setup at the shift flops             | 2.25 ns       | 0 (D)       | 2.25 ns  |
+| MOSI setup at the shift flops             | 1.92 ns       | 0 (D)       | 1.92 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MOSI hold at the shift flops              | 13.26 ns      | 0.268 ns    | 12.99 ns |
+| MOSI hold at the shift flops              | 13.64 ns      | 0.268 ns    | 13.37 ns |
 |                                           |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# falling to the first rising SCLK      | 0.97 ns       | 0.356 ns    | 0.62 ns  |
+| CS# falling to the first rising SCLK      | 1.36 ns       | 0.356 ns    | 1.00 ns  |
 | edge, recovery of the bit counter         |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# rising after the last rising SCLK     | 13.83 ns      | 0 (D)       | 13.83 ns |
+| CS# rising after the last rising SCLK     | 13.60 ns      | 0 (D)       | 13.60 ns |
 | edge                                      |               |             |          |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO setup at the host                    | 3.34 ns       | 1.5 ns (A)  | 1.84 ns  |
+| MISO setup at the host                    | 2.29 ns       | 1.5 ns (A)  | 0.79 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO hold at the host                     | 11.24 ns      | 0.5 ns (A)  | 10.74 ns |
+| MISO hold at the host                     | 11.54 ns      | 0.5 ns (A)  | 11.04 ns |
 +-------------------------------------------+---------------+-------------+----------+
 
-The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.31 to 6.70 ns from the MOSI pin to the data inputs of its flops, 5.88 to 7.98 ns from the CS# pin to their resets, and 6.53 to 8.82 ns from the SPI clock at a flop to the MISO pin's buffer (run ``full-r3``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.24 to 16.66 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 3.34 ns.
+The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.69 to 7.03 ns from the MOSI pin to the data inputs of its flops, 5.65 to 7.59 ns from the CS# pin to their resets, and 6.84 to 9.87 ns from the SPI clock at a flop to the MISO pin's buffer (run ``full-r5``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.54 to 17.71 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 2.29 ns.
 
 nextpnr gives every load of a global clock a delay of zero, so the insertion delay of the SPI clock is not in the route. The Trellis database has no figure for it, and none was found in the vendor's searchable documents (run ``hold-figures``), so it is assumed.
 
-The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. On both release routes of run ``full-r3`` ``first_bit`` reaches the MISO LUT before the ready logic does, so the change is masked. On flow seed 4 of run ``pnr-r17`` it was not, and ``flow/io_budget.py``, which checks this order on every route, then takes the path through the ready logic as the MISO launch.
+The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. Where ``first_bit`` reaches the MISO LUT before the ready logic can, the change is masked. ``flow/io_budget.py`` checks this order in each route and otherwise takes the path through the ready logic as that route's MISO launch, and it takes the worse route for each row of the budget. On flow seed 4 of run ``full-r5`` the change is masked, and on the L2 reference it is not, so the reference's ready logic path of up to 9.87 ns sets the latest MISO change.
 
-The routed figures of the SPI pins differ between the two release routes by up to 0.61 ns (run ``full-r3``), because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on every pair of release routes so far (runs ``io-budget``, ``pnr-r17``, ``full-r3``).
+The routed figures of the SPI pins differ between the two release routes by up to 1.15 ns (run ``full-r5``), because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on every pair of release routes so far (runs ``io-budget``, ``pnr-r17``, ``full-r3``, ``full-r5``).
 
 LVDS link
 ~~~~~~~~~

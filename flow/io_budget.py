@@ -372,6 +372,26 @@ def spi_budget(f, d, a):
     return rows, extra
 
 
+# The MISO path is judged in each route alone and the worse row taken, since whether the select
+# masks the ready logic is a matter of one route's arrivals, and mixing the ready logic left
+# unmasked in one route with a longer ready path that another masks describes neither.
+def spi_worst(routes, database):
+    budgets = [spi_budget(figures, database, ASSUMED) for _, figures, _ in routes]
+    rows = [(name, min(rows[index][1] for rows, _ in budgets), required, mark)
+            for index, (name, _, required, mark) in enumerate(budgets[0][0])]
+    extras = [extra for _, extra in budgets]
+    extra = {
+        "ready logic masked by first_bit": all(e["ready logic masked by first_bit"] for e in extras),
+        "ready logic masked per route": ", ".join(f"{label} {e['ready logic masked by first_bit']}"
+                                                  for (label, _, _), e in zip(routes, extras)),
+        "MISO launch to its pad": span(e["MISO launch to its pad"] for e in extras),
+        "MISO at the host after its rising edge": span(e["MISO at the host after its rising edge"] for e in extras),
+        "largest global clock insertion for MISO setup":
+            min(e["largest global clock insertion for MISO setup"] for e in extras),
+    }
+    return rows, extra
+
+
 def rx_budget(f, d, a, lanes):
     step = a["input delay step"]
     skews = [(f[f"rx lane {n} pin to IDDRX2F"][0] - f[f"rx lane {n} clock pin to IDDRX2F"][1],
@@ -446,7 +466,7 @@ def report(routes, database, rx_lanes, tx_lanes, out):
         out.write(f"  {name:44s} {value:7.3f}\n")
 
     figures = worst(routes)
-    for title, (rows, extra) in (("SPI register port", spi_budget(figures, database, ASSUMED)),
+    for title, (rows, extra) in (("SPI register port", spi_worst(routes, database)),
                                  ("LVDS receive", rx_budget(figures, database, ASSUMED, rx_lanes)),
                                  ("LVDS transmit", tx_budget(figures, database, ASSUMED, tx_lanes))):
         out.write(f"{title}, worse of the routes\n")
@@ -572,6 +592,25 @@ def self_test():
             else:
                 print(f"io_budget self-test: {name}: {'passes' if verdict else 'fails'} as it must"
                       f"{': ' + said if said else ''}")
+    # the ready logic unmasked in one route and masked, behind a longer path, in the other: the
+    # MISO launch is that of the first route alone
+    late_select = base.replace("first_bit/Q u_shell.miso/B (500:500:800) (500:500:800)",
+                               "first_bit/Q u_shell.miso/B (2500:2500:3000) (2500:2500:3000)")
+    long_ready = base.replace("ready/F u_shell.miso/D (1200:1200:1500) (1200:1200:1500)",
+                              "ready/F u_shell.miso/D (4000:4000:5000) (4000:4000:5000)")
+    with tempfile.TemporaryDirectory() as folder:
+        for name, text in (("l2", late_select), ("flow", long_ready)):
+            Path(os.path.join(folder, name + ".sdf")).write_text(text)
+        out = io.StringIO()
+        run([os.path.join(folder, "l2"), os.path.join(folder, "flow")], lanes=(2, 2), out=out)
+        text = out.getvalue()
+        cases.append(None)
+        if "MISO launch to its pad: 7.055 10.668" in text and "ready logic masked per route: l2 False, flow True" in text:
+            print("io_budget self-test: the MISO launch taken per route, 10.668 ns, not mixed across the routes")
+        else:
+            failed += 1
+            launch = [line for line in text.splitlines() if "MISO launch" in line]
+            print(f"io_budget self-test: the MISO launch mixed across the routes: {launch}")
     print(f"io_budget self-test: {len(cases) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
