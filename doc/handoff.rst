@@ -146,7 +146,7 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of release 1.1 come from its manifest, written by ``make release`` in a clean clone of commit 5366033 after ``make full`` had routed all eight images there (run ``full-r3``). Later commits change the testbench, the documents and the scenario lists, and none changes ``rtl/``, ``sim/``, ``constraints/`` or the place-and-route scripts. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
+The figures of release 1.2 come from its manifest, written by ``make release`` in a clean clone of commit db6e1db after ``make full`` had routed all eight images there (run ``full-r5``). Later commits change the documents, the run records, the scenario lists and the register port budget's script (``flow/io_budget.py``), and none changes ``rtl/``, ``sim/``, ``constraints/`` or the place-and-route scripts. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +156,26 @@ The figures of release 1.1 come from its manifest, written by ``make release`` i
      - L2
      - Flow
    * - ``images.*.seed``
-     - 4, the shell's reference
+     - 1, the shell's reference
      - 4, shell locked
    * - ``images.*.bitstream.sha256``
-     - ``580d7490d1a8e8c88a1997b667ce5d2492973a095665da7eebad9a31afa50386``
-     - ``701792b181e5ee1837c44793dfa0285d6922452cd8536478482bbd08df906092``
+     - ``0c14adc487853fa0695c29d56aa2987e721788f28d5d5625407f344981f7503c``
+     - ``6fedfc2bec5c75fd95bfc9a942dca9d115a960d1de2b1777a161d18ba6e4fd5c``
    * - core_clk, routed against 75 MHz
-     - 89.12 MHz
-     - 85.73 MHz
+     - 91.74 MHz
+     - 90.18 MHz
    * - tx_clk, rx_clk, sram_clk and capture_clk, routed against 120 MHz
-     - 137.57, 151.84, 167.73 and 263.02 MHz
-     - 148.37, 151.84, 171.35 and 268.67 MHz
+     - 160.08, 160.18, 164.80 and 263.16 MHz
+     - 161.86, 170.07, 163.32 and 263.16 MHz
    * - mgmt_clk and the SPI clock, routed against 50 MHz
-     - 99.78 and 190.26 MHz
-     - 98.36 and 190.26 MHz
+     - 114.88 and 220.90 MHz
+     - 115.09 and 219.93 MHz
    * - ``images.*.hold.worst_slack_ns``
      - 0.092
      - 0.092
    * - ``images.*.utilization``: logic cells, flops, LUT RAM, EBR, I/O
-     - 58,294 (69.7 %), 38,769, 1,396, 147, 165
-     - 63,498 (75.9 %), 45,146, 1,748, 147, 165
+     - 58,148 (69.5 %), 38,808, 1,366, 151, 165
+     - 63,352 (75.7 %), 45,185, 1,718, 151, 165
 
 The tools are yosys 0.69+post, nextpnr-ecp5 0.11.1 and ecppack 1.4-12-ge821bcb, with a Trellis database that carries no version, recorded by its digest.
 

@@ -1110,7 +1110,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``full-r3`` (L2 seed 4 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``full-r5`` (L2 seed 1 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -1135,23 +1135,23 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | table update engine            | 2,000 LUTs,    | 715 cells, no EBR  | 681 cells, no EBR  |
 |                                | 4 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| register port and counters     | 1,500 LUTs,    | 1,017 cells, no    | 1,017 cells, no    |
+| register port and counters     | 1,500 LUTs,    | 1,049 cells, no    | 1,049 cells, no    |
 |                                | 2 EBRs         | EBR                | EBR                |
 +--------------------------------+----------------+--------------------+--------------------+
-| link: receive                  | 5,500 LUTs,    | 5,007 cells, 11    | 5,007 cells, 11    |
+| link: receive                  | 5,500 LUTs,    | 4,864 cells, 15    | 4,864 cells, 15    |
 |                                | 8 EBRs, both   | EBRs               | EBRs               |
 +--------------------------------+ directions     +--------------------+--------------------+
-| link: transmit, with the       |                | 4,833 cells, 8     | 4,833 cells, 8     |
+| link: transmit, with the       |                | 4,799 cells, 8     | 4,799 cells, 8     |
 | outstanding-tag map            |                | EBRs               | EBRs               |
 +--------------------------------+----------------+--------------------+--------------------+
 | SRAM ports, two                | 2,400 LUTs     | 2,044 cells        | 2,044 cells        |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image                    | 48,400 LUTs,   | 58,294 cells,      | 63,498 cells,      |
-|                                | 146 EBRs       | 38,769 flip-flops, | 45,146 flip-flops, |
-|                                |                | 147 EBRs           | 147 EBRs           |
+| whole image                    | 48,400 LUTs,   | 58,148 cells,      | 63,352 cells,      |
+|                                | 146 EBRs       | 38,808 flip-flops, | 45,185 flip-flops, |
+|                                |                | 151 EBRs           | 151 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 179, and nextpnr's own feed and constant cells 823 (824 in flow). The receive link's 11 EBRs are the receive queue's 197-bit entries in the 18-bit mode, which the queue's output register needs, where the 36-bit mode took six. The images also use 1,396 (L2) and 1,748 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free.
+The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 178, and nextpnr's own feed and constant cells 823 (824 in flow). The receive link's 15 EBRs are the receive queue's 197-bit entries in 11 and the note queue's 59-bit entries in four, both in the 18-bit mode, which their output registers need. The images also use 1,366 (L2) and 1,718 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free, and whose 208 EBRs leave 57.
 
 Floorplan
 ---------
