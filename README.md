@@ -63,37 +63,38 @@ Other targets:
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5366033's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r3`). Later commits change the testbench, the scenario lists and the documents, and none changes `rtl/`, `sim/`, `constraints/` or the place-and-route scripts. The shell reference is the L2 route of seed 4, because seed 1's static legaliser did not finish on this netlist (run `full-r1`). The release seeds are L2 seed 4, the reference itself, with core_clk at 89.12 MHz (18.8 % above 75) and rx_clk at 151.84 MHz (26.5 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 85.73 MHz (14.3 %) and rx_clk at 151.84 MHz (26.5 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document. Release 1.0 (commit c2820ab, run `pnr-r17`) had the reset exchange faults R44 and R45 and is replaced.
+Release 1.2 is commit db6e1db's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r5`). Later commits change the documents, the run records, the reset scenario list (the L2 transmit scenario's clock offset and skew, and one lane-fault scenario) and the register port budget's script, and none changes `rtl/`, `sim/`, `constraints/` or the place-and-route scripts. The shell reference is the L2 route of seed 1, because seed 4's static legaliser did not finish on this netlist (run `full-r4`). The release seeds are L2 seed 1, the reference itself, with core_clk at 91.74 MHz (22.3 % above 75) and rx_clk at 160.18 MHz (33.5 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 90.18 MHz (20.2 %) and rx_clk at 170.07 MHz (41.7 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document. Release 1.1 (commit 5366033, run `full-r3`) had the retrain faults R49 and R50 and is replaced.
 
 | Requirement | Shown by |
 |---|---|
 | a bit-exact Python model of hashing, bucket fill, rejected inserts and results, against which the testbench compares | `model/le_model.py`, `model/check.py` on every scenario; the CI, empty-table, reset and release sets |
-| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `full-r3`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,762 and 1,760 ns |
-| byte-identical shell placement and pins in both routed images | run `full-r3`: 22,602 shell cells, 165 pads, 258 pin tiles and 11 clock tiles equal in all 28 pairs of eight routes |
-| every clock met, hold too, on the committed seed and on three others, all four reported | run `full-r3`: four seeds of each image, the shell locked to the L2 reference, every route passing and `make full`'s verdict table |
-| every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r3`, 0 faults |
-| a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r3`) |
-| 90 % of the RTL's lines covered | run `coverage-r2`: 98.0 % (L2) and 98.1 % (flow) on this RTL |
-| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r2` on both netlists of this RTL, `make tb-icarus` on both images in `make test` (run `ci-r19`); `make release` packs both |
+| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `full-r5`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,828 and 1,761 ns |
+| byte-identical shell placement and pins in both routed images | run `full-r5`: 22,469 shell cells, 165 pads, 258 pin tiles and 11 clock tiles equal in all 28 pairs of eight routes |
+| every clock met, hold too, on the committed seed and on three others, all four reported | run `full-r5`: four seeds of each image, the shell locked to the L2 reference, every route passing and `make full`'s verdict table |
+| every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r5`, 0 faults |
+| a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r5`) |
+| 90 % of the RTL's lines covered | run `coverage-r2`: 98.0 % (L2) and 98.1 % (flow) on the release 1.1 RTL; not rerun on this RTL |
+| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r2` on both netlists of the release 1.1 RTL, not rerun; `make tb-icarus` on both images in `make test` (run `ci-r20`); `make release` packs both |
 
-Met are every clock with margin on all eight routes, the shell lock, the rates, a reset exchange that holds with either clock stopped, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
+Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, coverage and netlist runs not repeated on this RTL, and the items below.
 
 ## Status
 
-The figures below come from run `full-r3` (commit 5366033) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 73f1ca3 (run `ci-r19`), and the commits after it change documents and run records only.
+The figures below come from run `full-r5` (commit db6e1db) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 6fb8b67 (run `ci-r20`), whose RTL is the release's. The commits after it change documents, run records and `flow/io_budget.py`, whose self-test was run by hand (`make io-selftest`).
 
 Met:
 
-- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 4 reference (run `full-r3`). core_clk reaches 86.47 to 89.12 MHz (L2) and 85.73 to 89.65 MHz (flow) against 75, rx_clk 151.84 to 156.49, tx_clk 137.57 to 148.37 and sram_clk 157.93 to 172.80 MHz against 120, and mgmt_clk 97.37 to 100.53 and the SPI clock 184.43 to 191.42 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. The flow image's core_clk margin is 14 to 20 %, against 6 to 9 % around the release 1.0 shell (run `pnr-r17`), once the receive queue's RAM read, which failed every flow route around this reference, was put behind the RAM's output register, at one core_clk cycle (13.3 ns) on every request (runs `full-r2`, `full-r3`).
-- `make full` passes from a clean checkout and can fail: its verdict fails on a missed clock, a hold miss, a stalled route, a missing report or a shell difference (`make full-selftest`, in `make test`), and its first two runs failed on a stalled reference and on missed flow routes (runs `full-r1`, `full-r2`).
+- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `full-r5`). core_clk reaches 87.96 to 91.74 MHz (L2) and 77.51 to 90.18 MHz (flow) against 75, rx_clk 159.72 to 170.07, tx_clk 155.47 to 161.86 and sram_clk 159.54 to 166.44 MHz against 120, and mgmt_clk 114.50 to 119.69 and the SPI clock 219.93 to 220.90 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. rx_clk gained about 10 MHz on release 1.1 once the link counters registered their events, which the first routes of the larger note queue had shown to be needed (run `full-r4`). Flow seed 2 keeps only 3.3 % of core_clk margin, and the release seed 20.2 %.
+- `make full` passes from a clean checkout and can fail: its verdict fails on a missed clock, a hold miss, a stalled route, a missing report or a shell difference (`make full-selftest`, in `make test`), and its runs have failed on a stalled reference and on missed flow routes (runs `full-r1`, `full-r2`, `full-r4`).
 - Every async FIFO resets through a four-phase handshake in each direction, so a reset of either side empties it with the other side's clock stopped for any length of time. A core reset with the request clock stopped no longer answers requests again, and rst_n or CONTROL 0x06 after traffic no longer trips the reply queue's pointer check (R44). The FIFO testbench's stopped-clock scenarios, the top-level scenarios of each case and the Murphi model of the handshake, which catches seven planted bugs, all failed or were unbuilt before and pass now (runs `fifo-stopped-clocks`, `model-fifo`).
 - The lock bits on the status pins and in STATUS are low while their link half is in reset (R45), which every top-level run now checks.
-- The release set (run `full-r3`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,762 ns (L2) and 1,760 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,153 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
-- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames, a core reset with the request clock stopped, resets after traffic, the lock status through link resets and the protocol models' cases: all 66 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the four double-fault scenarios are held to their derived bound of 2,911 ns (`make sim-resets`, in `make test`).
+- Requests sent after a retrain's exchange no longer wait behind the exchange's error replies, which now take only the reply slots that the core's replies leave free (R49), and the note queue holds 128 entries, so a receive reset with the host's backlog refuses no request frame for room (R50). With the first two new reply frames lost after the return, the L2 core and transmit reset scenarios fell from 2,119 and 2,061 ns to 1,819 and 1,777 ns, and the L2 receive reset's refusal is gone (runs `retrain-latency`, `retrain-replies`).
+- The release set (run `full-r5`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,828 ns (L2) and 1,761 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,153 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
+- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames, a core reset with the request clock stopped, resets after traffic, the lock status through link resets, core, transmit and lane-fault retrains with two reply frames lost after the return, receive resets with the host's backlog and the protocol models' cases: all 75 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the four double-fault scenarios are held to their derived bound of 2,943 ns (`make sim-resets`, in `make test`).
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
-- The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 1.84 ns of setup at the host on the assumed board figures (runs `io-budget`, `full-r3`).
+- The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 0.79 ns of setup at the host on the assumed board figures, judged per route (runs `io-budget`, `full-r5`).
 - The pin plan passes its check against the package database and the pin document's table (run `pins`).
 - The documents state a CLEAR's effect on lookups, how long a CONTROL write holds a reset, which requests get an error reply across a retrain, the assumed board figures of both I/O budgets and the register behaviours that were left open (runs `clear-traffic`, `control-reset`).
 
@@ -101,12 +102,14 @@ Met:
 
 - A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 µs bound. A request rewind and a reply repair lie in series, and the specification derives a bound of 2,943 ns. The four scenarios of the case are held to that bound (`l2-request-reply-crc`, `flow-request-reply-crc`, `l2-request-first-reply-crc`, `flow-request-first-reply-crc`, listed in `tests/cases/resets.bounds`). Over 288 runs at -100 to 100 ppm and up to 16,000 ps of lane skew the case reached 2,407 ns in L2 and 2,230 ns in flow (run `link-double-fault-bound`, on the RTL before the receive queue's output register, which adds 13.3 ns, and the note queue's, which adds 16.7 ns to the rewind and the repair). `l2-request-first-reply-crc` reaches 2,424 ns on the release RTL (run `retrain-replies`).
 - The same derivation bounds one lost reply frame by 2,130 ns and a lost repair by 2,314 ns, so neither is shown to meet 2 µs, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault and grows with traffic that exceeds it, such as two hot keys at the per-bank limit (1,474 ns in run `sim-full-r11`).
-- The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 0.61 ns and `make io-budget` fails (runs `io-budget`, `full-r3`). The budget takes the worse route, and CS# keeps 0.62 ns of recovery margin before the first rising SCLK edge and MISO 1.84 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
+- The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 1.15 ns and `make io-budget` fails (runs `io-budget`, `full-r5`). The budget takes the worse route for each row, and CS# keeps 1.00 ns of recovery margin before the first rising SCLK edge and MISO 0.79 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. On the L2 reference the ready logic is not masked by `first_bit`, so its path sets the latest MISO change. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
 - A reader whose clock restarts without a reset of its own can still deliver words written before a reset that its partner raised while it was stopped, at its first four edges. In the design only the receive queue's write side restarts that way, and its dropped words are answered by the retrain that a core reset forces (specification, Clock crossings; run `model-fifo`).
 - While the request clock is stopped without a reset, status[1] and STATUS bit 1 keep the receive lock's last value, normally high, as the pin document states. The transmit side keeps framing on that stale lock.
-- The static placer's strict legaliser did not finish on L2 seeds 1 and 2 of this netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
+- The static placer's strict legaliser did not finish on unlocked L2 seed 4 of the release netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
 - `make tb-icarus-stub`, outside `make test`, fails: Icarus 13 does not elaborate the stand-in device (`tb/stub/le_tb_device.sv`, an index of two dimensions into a one-dimensional array), as it already failed before this release, so the stand-in has no four-state run. The images' own four-state runs (`make tb-icarus`) pass.
-- CI's time on an idle machine is not known for this tree, which adds the stopped-clock FIFO scenarios and twelve reset scenarios (run `ci-r19`).
+- CI's time on an idle machine is not known for this tree, which adds nine reset scenarios to release 1.1's (run `ci-r20`).
+- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`). Coverage (run `coverage-r2`) and the netlist runs (run `sim-netlist-r2`) were not repeated on this RTL.
+- The link unit testbench's planted fault of an overstated note room is caught only when the margin leaves two of the 128 entries, because its traffic never holds more notes (run `retrain-replies`). The planted faults of that testbench run by hand.
 - The retrain scenarios lose the first two new reply frames after a core or transmit reset and send the host's backlog after a receive reset. Their flow forms, the lane-fault form and the L2 receive reset's latency stayed within 2 µs before the mend as well, so only the L2 core and transmit scenarios and the L2 receive reset's refusal show the faults, the transmit one only with a clock offset and skew (runs `retrain-latency`, `retrain-replies`). The form of the idle case in which the host stopped before its CONTROL write (2,210 ns before the mend) was not rebuilt.
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
 - The link's budget rests on an assumed 25 ps delay step and the vendor's 0.16 ns transmit skew, and nextpnr gives only fixed figures for the link's pin paths, so no routed lane skew is a measurement (run `io-budget`).
@@ -114,9 +117,9 @@ Met:
 - Hold is met on every route with the pre-route moves of the DIB flops, with their LUTs, and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The tag map's LUT RAM read after a write of the same word uses the write-clock-to-read-data arc, which nextpnr does not time and the hold check takes at its minimum (run `review-tx`).
 - The link model reaches repair runs of at most two frames at a window of three, lacks the host's idle-frame gap rule, and its `link_copies` configuration leaves out faults on idle frames (runs `model-link-rework`, `link-double-fault`). Liveness is checked only by the reset handshake's model.
 - A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`). Its error reply takes only the reply slots that the replies of new requests leave free, so beside traffic at the L2 peak 144 of them take up to 12.0 µs more (run `retrain-replies`).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, run `full-r3`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
-- The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 137.57 to 148.37 MHz against 120 (run `full-r3`).
+- The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 155.47 to 161.86 MHz against 120 (run `full-r5`).
 - The netlist runs (run `sim-netlist-r2`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, for CI time. The tag map testbench's planted faults are judged on one seed.
 - The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero, as the receive queue's extra cycle did for `read_write_a` in flow-busy, whose seed is now 614. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
