@@ -39,7 +39,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the full-size verdict, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, with stopped clocks against resets of either side and its self-test against a behavioural stand-in, and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers, the lock status check during link resets and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed at commit 73f1ca3 in 70 minutes, beside `make full`, `make release` and the coverage run on the same machine, so that figure says nothing of the twenty minutes CI aims at (run `ci-r19`). Earlier commits passed in 17 to 20 minutes beside other runs, and no run of this tree on an idle machine was made.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the full-size verdict, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, with stopped clocks against resets of either side and its self-test against a behavioural stand-in, and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers, the lock status check during link resets and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed at commit 6fb8b67 in 73 minutes, beside `make full` on the same machine, so that figure says nothing of the twenty minutes CI aims at (run `ci-r20`). Earlier commits passed in 17 to 20 minutes beside other runs, and no run of this tree on an idle machine was made.
 
 Other targets:
 
