@@ -75,10 +75,10 @@ Release 1.2 is commit db6e1db's tree, built by `make release` in a clean clone a
 | every clock met, hold too, on the committed seed and on three others, all four reported | run `full-r5`: four seeds of each image, the shell locked to the L2 reference, every route passing and `make full`'s verdict table |
 | every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r5`, 0 faults |
 | a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r5`) |
-| 90 % of the RTL's lines covered | run `coverage-r2`: 98.0 % (L2) and 98.1 % (flow) on the release 1.1 RTL; not rerun on this RTL |
+| 90 % of the RTL's lines covered | run `coverage-r3`: 98.0 % (L2) and 98.1 % (flow) on this RTL |
 | the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r2` on both netlists of the release 1.1 RTL, not rerun; `make tb-icarus` on both images in `make test` (run `ci-r20`); `make release` packs both |
 
-Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, coverage and netlist runs not repeated on this RTL, and the items below.
+Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, the netlist runs not repeated on this RTL, and the items below.
 
 ## Status
 
@@ -108,7 +108,7 @@ Met:
 - The static placer's strict legaliser did not finish on unlocked L2 seed 4 of the release netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
 - `make tb-icarus-stub`, outside `make test`, fails: Icarus 13 does not elaborate the stand-in device (`tb/stub/le_tb_device.sv`, an index of two dimensions into a one-dimensional array), as it already failed before this release, so the stand-in has no four-state run. The images' own four-state runs (`make tb-icarus`) pass.
 - CI's time on an idle machine is not known for this tree, which adds nine reset scenarios to release 1.1's (run `ci-r20`).
-- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`). Coverage (run `coverage-r2`) and the netlist runs (run `sim-netlist-r2`) were not repeated on this RTL.
+- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`). The netlist runs (run `sim-netlist-r2`) were not repeated on this RTL.
 - The link unit testbench's planted fault of an overstated note room is caught only when the margin leaves two of the 128 entries, because its traffic never holds more notes (run `retrain-replies`). The planted faults of that testbench run by hand.
 - The retrain scenarios lose the first two new reply frames after a core or transmit reset and send the host's backlog after a receive reset. Their flow forms, the lane-fault form and the L2 receive reset's latency stayed within 2 µs before the mend as well, so only the L2 core and transmit scenarios and the L2 receive reset's refusal show the faults, the transmit one only with a clock offset and skew (runs `retrain-latency`, `retrain-replies`). The form of the idle case in which the host stopped before its CONTROL write (2,210 ns before the mend) was not rebuilt.
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
