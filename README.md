@@ -76,9 +76,9 @@ Release 1.2 is commit db6e1db's tree, built by `make release` in a clean clone a
 | every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r5`, 0 faults |
 | a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r5`) |
 | 90 % of the RTL's lines covered | run `coverage-r3`: 98.0 % (L2) and 98.1 % (flow) on this RTL |
-| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r2` on both netlists of the release 1.1 RTL, not rerun; `make tb-icarus` on both images in `make test` (run `ci-r20`); `make release` packs both |
+| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r3` on both netlists of this RTL; `make tb-icarus` on both images in `make test` (run `ci-r20`); `make release` packs both |
 
-Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, the netlist runs not repeated on this RTL, and the items below.
+Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
 
 ## Status
 
@@ -108,7 +108,7 @@ Met:
 - The static placer's strict legaliser did not finish on unlocked L2 seed 4 of the release netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
 - `make tb-icarus-stub`, outside `make test`, fails: Icarus 13 does not elaborate the stand-in device (`tb/stub/le_tb_device.sv`, an index of two dimensions into a one-dimensional array), as it already failed before this release, so the stand-in has no four-state run. The images' own four-state runs (`make tb-icarus`) pass.
 - CI's time on an idle machine is not known for this tree, which adds nine reset scenarios to release 1.1's (run `ci-r20`).
-- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`). The netlist runs (run `sim-netlist-r2`) were not repeated on this RTL.
+- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`).
 - The link unit testbench's planted fault of an overstated note room is caught only when the margin leaves two of the 128 entries, because its traffic never holds more notes (run `retrain-replies`). The planted faults of that testbench run by hand.
 - The retrain scenarios lose the first two new reply frames after a core or transmit reset and send the host's backlog after a receive reset. Their flow forms, the lane-fault form and the L2 receive reset's latency stayed within 2 µs before the mend as well, so only the L2 core and transmit scenarios and the L2 receive reset's refusal show the faults, the transmit one only with a clock offset and skew (runs `retrain-latency`, `retrain-replies`). The form of the idle case in which the host stopped before its CONTROL write (2,210 ns before the mend) was not rebuilt.
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
@@ -120,7 +120,7 @@ Met:
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 155.47 to 161.86 MHz against 120 (run `full-r5`).
-- The netlist runs (run `sim-netlist-r2`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
+- The netlist runs (run `sim-netlist-r3`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, for CI time. The tag map testbench's planted faults are judged on one seed.
 - The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero, as the receive queue's extra cycle did for `read_write_a` in flow-busy, whose seed is now 614. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
