@@ -604,14 +604,13 @@ def self_test():
         out = io.StringIO()
         run([os.path.join(folder, "l2"), os.path.join(folder, "flow")], lanes=(2, 2), out=out)
         text = out.getvalue()
-        cases.append(None)
         if "MISO launch to its pad: 7.055 10.668" in text and "ready logic masked per route: l2 False, flow True" in text:
             print("io_budget self-test: the MISO launch taken per route, 10.668 ns, not mixed across the routes")
         else:
             failed += 1
             launch = [line for line in text.splitlines() if "MISO launch" in line]
             print(f"io_budget self-test: the MISO launch mixed across the routes: {launch}")
-    print(f"io_budget self-test: {len(cases) - failed} passed, {failed} failed")
+    print(f"io_budget self-test: {len(cases) + 1 - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
