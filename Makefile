@@ -112,7 +112,7 @@ sram-port-unit:
 # acknowledging late enough to fill the replay window
 link-exchange:
 	for plus in "" +owed +treset +repair +take +error_time "+stress +seed=2 +busy +loss=30 +cycles=300000" \
-	    "+stress +seed=2 +busy +loss=30 +lag=40 +cycles=300000" +interleave; do \
+	    "+stress +seed=2 +busy +loss=30 +lag=40 +cycles=300000" +interleave +peak; do \
 	  BUILD=$(abspath $(BUILD)) tb/unit/link/run_exchange.sh $$plus || exit 1; done
 
 # the route's reopen after an SRAM reset, with a write token 1 to 8 cycles before it, and its

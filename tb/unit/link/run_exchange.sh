@@ -1,12 +1,13 @@
 #!/bin/bash
-# usage: tb/unit/link/run_exchange.sh [+owed|+treset|+repair[=case]|+take|+error_time|+stress [+seed=N ...]|+interleave]
+# usage: tb/unit/link/run_exchange.sh [+owed|+treset|+repair[=case]|+take|+error_time|+stress [+seed=N ...]|+interleave|+peak]
 # the transmit framer alone: a retrain meeting the exchange's acknowledgement, or with +owed a
 # retrain while owed error replies leave, or with +treset a transmit reset at chosen notes, or
 # with +repair the repairs of the frames that reply naks name (cases gap, during, ahead, whole,
 # idle, timeout and retrain), or with +take a retrain starting as an acknowledgement is taken, or
 # with +error_time the error replies of 144 owed tags, or with +stress a host of random traffic,
 # lost reply frames, retrains and transmit resets, or with +interleave the error replies of 144
-# owed tags beside live replies at 120 M/s
+# owed tags beside live replies at 120 M/s, or with +peak the same beside a reply queue that
+# never empties
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)

@@ -1377,20 +1377,37 @@ module tb_framer_exchange;
   // with +interleave, 144 tags spread over all rows are owed at an exchange while the core answers
   // ten requests every ten cycles (120 M/s against 132 M/s of slots), first as one entry every two
   // cycles and then in bursts of eleven entries every 22 cycles; every owed tag must be answered
-  // once with an error and every live reply must leave once
-  // No error reply may enter the intake register while an entry is offered, which is checked at
-  // error_take. A live reply can then follow at most the one error reply in the intake register
-  // and the four in the staging ring, counted from the cycle its entry is first offered.
+  // once with an error and every live reply must leave once and in order
+  // An error may enter the intake register beside an offered entry only once the intake has taken
+  // nine of the queue's replies since the previous error, which is checked at error_take. A live
+  // reply can follow the error in the intake register and the four in the ring, counted from the
+  // cycle its entry is first offered. The one error the rule lets in while the entry waits comes
+  // nine replies after the last, and the intake and ring hold six replies, so it never joins
+  // those five and the bound stays five.
   localparam int ERRORS_AHEAD = 5;
+  localparam int SINCE_ERROR  = 9;
   localparam int LIVE_CYCLES  = 4000;
   localparam int ACK_LAG      = 40;
+
+  // with +peak, the same owed tags meet a queue that the host keeps eight entries deep from the
+  // exchange's acknowledgement for PEAK_CYCLES, with two replies an entry and then with one
+  // An error then follows every ten replies taken in pairs, or every nine taken singly, so the
+  // last of 144 is placed at most 1,584 (or 1,440) replies after the first owed tag. Both take
+  // 1,440 cycles, at 22 slots per 20 cycles or at one entry a cycle. The map's copy adds 32
+  // cycles, since the exchange acknowledges no frame here, and one frame of 20 cycles covers the
+  // intake, the ring and the frame under way.
+  localparam int PEAK_CYCLES = 2000;
+  localparam int PEAK_BOUND  = 32 + 1440 + 20;
 
   bit owed_tag_set [1024];
   bit live_waiting [1024];
   int offered_at [1024];
+  int live_order [$];
   bit live_check = 0;
+  bit peak = 0;
   int live_errors = 0;
   int live_placed = 0;
+  int live_offered = 0;
   int offered_owing = 0;
   int most_ahead = 0;
   int error_first = -1;
@@ -1398,9 +1415,31 @@ module tb_framer_exchange;
   int live_first = -1;
   int live_last = -1;
   int exchange_at = -1;
+  int window_end = 0;
   int live_faults = 0;
   int late_replies = 0;
-  int errors_beside = 0;
+  int errors_early = 0;
+  int since_error = 0;
+  int fewest_since = -1;
+
+  // peak figures, in placed replies from the first owed tag
+  typedef struct {
+    int owed_at;
+    int queue_dry;
+    int slots;
+    int live;
+    int live_since;
+    int span_slots;
+    int span_live;
+    int gap_fewest;
+    int gap_most;
+    int crowded;
+    int starved;
+    int in_time;
+  } figures_t;
+
+  localparam figures_t FIGURES_CLEAR = '{owed_at: -1, gap_fewest: -1, gap_most: -1, default: 0};
+  figures_t figures = FIGURES_CLEAR;
 
   task automatic live_fault(input string text);
     live_faults++;
@@ -1408,12 +1447,56 @@ module tb_framer_exchange;
       $display("framer_owed_live: cycle %0d: %s", cycle, text);
   endtask
 
+  // replies of the current epoch taken by the intake since the previous error
+  always @(posedge clk) begin
+    if (live_check && dut.error_take && reply_valid) begin
+      if (fewest_since < 0 || since_error < fewest_since)
+        fewest_since = since_error;
+      if (since_error < SINCE_ERROR) begin
+        errors_early++;
+        if (errors_early <= 3)
+          $display("framer_owed_live: cycle %0d: error reply taken beside an entry %0d replies after the previous error",
+                   cycle, since_error);
+      end
+    end
+    if (dut.error_take)
+      since_error = 0;
+    if (reply_pop && reply_valid && reply_entry[2*REPLY_W +: 4] == dut.epoch)
+      for (int k = 0; k < 2; k++) begin
+        reply_t reply;
+        reply = reply_entry[REPLY_W*k +: REPLY_W];
+        if (reply.status != ST_EMPTY)
+          since_error++;
+      end
+  end
+
+  task automatic peak_error();
+    if (cycle < window_end) begin
+      if (live_errors > 1 && figures.live_since < SINCE_ERROR) begin
+        figures.crowded++;
+        if (figures.crowded <= 3)
+          $display("framer_owed_live: cycle %0d: error reply placed %0d live replies after the previous one", cycle, figures.live_since);
+      end
+      if (live_errors > 1 && (figures.gap_fewest < 0 || figures.live_since < figures.gap_fewest))
+        figures.gap_fewest = figures.live_since;
+      if (live_errors > 1 && figures.live_since > figures.gap_most)
+        figures.gap_most = figures.live_since;
+    end
+    if (cycle - exchange_at <= PEAK_BOUND)
+      figures.in_time++;
+    figures.live_since = 0;
+    figures.span_slots = figures.slots + 1;
+    figures.span_live  = figures.live;
+  endtask
+
   always @(posedge clk)
     if (live_check) begin
       if (dut.exchange)
         exchange_at = cycle;
-      if (dut.error_take && reply_valid)
-        errors_beside++;
+      if (peak && exchange_at >= 0 && figures.owed_at < 0 && dut.owed_valid)
+        figures.owed_at = cycle;
+      if (peak && exchange_at >= 0 && cycle < window_end && !reply_valid)
+        figures.queue_dry++;
 
       // offers
       if (reply_valid && reply_entry[2*REPLY_W +: 4] == dut.epoch)
@@ -1438,6 +1521,8 @@ module tb_framer_exchange;
             if (error_first < 0)
               error_first = cycle;
             error_last = cycle;
+            if (peak && figures.owed_at >= 0)
+              peak_error();
           end else if (!live_waiting[slot.tag] || offered_at[slot.tag] < 0) begin
             live_fault($sformatf("tag %0d placed with status %0d but no live reply is offered for it", slot.tag, slot.status));
           end else begin
@@ -1450,27 +1535,64 @@ module tb_framer_exchange;
                 $display("framer_owed_live: cycle %0d: live reply of tag %0d left after %0d error replies placed since its entry was offered (at most %0d)",
                          cycle, slot.tag, ahead, ERRORS_AHEAD);
             end
+            if (live_order.size() == 0 || live_order[0] != int'(slot.tag))
+              live_fault($sformatf("live reply of tag %0d placed out of order", slot.tag));
+            foreach (live_order[i])
+              if (live_order[i] == int'(slot.tag)) begin
+                live_order.delete(i);
+                break;
+              end
             if (live_first < 0)
               live_first = cycle;
             live_last = cycle;
             live_waiting[slot.tag] = 0;
             offered_at[slot.tag]   = -1;
             live_placed++;
+            figures.live_since++;
+            if (peak && figures.owed_at >= 0)
+              figures.live++;
+            if (peak && figures.owed_at >= 0 && cycle < window_end && live_errors < 144 && figures.live_since == SINCE_ERROR + 2) begin
+              figures.starved++;
+              if (figures.starved <= 3)
+                $display("framer_owed_live: cycle %0d: %0d live replies placed since the previous error with %0d errors owed",
+                         cycle, figures.live_since, 144 - live_errors);
+            end
           end
+          if (peak && figures.owed_at >= 0)
+            figures.slots++;
         end
       end
     end
 
-  task automatic owed_live_round(input bit bursts);
-    string      name;
+  function automatic void offer_live(input logic [9:0] tag);
+    live_waiting[tag] = 1;
+    live_order.push_back(int'(tag));
+    live_offered++;
+  endfunction
+
+  function automatic note_t tags_note(input int tags [$]);
+    tags_note       = '0;
+    tags_note.kind  = NOTE_TAGS;
+    tags_note.epoch = dut.epoch;
+    foreach (tags[t]) begin
+      tags_note.tag_valid[t]     = 1'b1;
+      tags_note.tags[10*t +: 10] = 10'(tags[t]);
+    end
+  endfunction
+
+  task automatic owed_live_round(input string name);
+    bit         bursts, singles;
     int         live_free [$];
     int         core_tags [$];
     int         core_due [$];
     logic [7:0] ack_seqs [$];
     int         ack_due [$];
-    int         live_start, waited, offered, shortfall;
+    int         live_start, waited, shortfall, slot_bound;
 
-    name = bursts ? "bursts" : "continuous";
+    bursts     = name == "bursts";
+    singles    = name == "singles";
+    peak       = name == "pairs" || singles;
+    slot_bound = 144 * (singles ? SINCE_ERROR + 1 : SINCE_ERROR + 2);
     foreach (offered_at[t]) begin
       offered_at[t]   = -1;
       live_waiting[t] = 0;
@@ -1481,20 +1603,23 @@ module tb_framer_exchange;
     for (int t = 0; t < 1024; t++)
       if (!owed_tag_set[t])
         live_free.push_back(t);
-    live_errors   = 0;
-    live_placed   = 0;
-    offered_owing = 0;
-    most_ahead    = 0;
-    error_first   = -1;
-    error_last    = -1;
-    live_first    = -1;
-    live_last     = -1;
-    exchange_at   = -1;
-    offered       = 0;
-    shortfall     = 0;
-    live_faults   = 0;
-    late_replies  = 0;
-    errors_beside = 0;
+    live_order.delete();
+    live_errors    = 0;
+    live_placed    = 0;
+    live_offered   = 0;
+    offered_owing  = 0;
+    most_ahead     = 0;
+    error_first    = -1;
+    error_last     = -1;
+    live_first     = -1;
+    live_last      = -1;
+    exchange_at    = -1;
+    shortfall      = 0;
+    live_faults    = 0;
+    late_replies   = 0;
+    errors_early   = 0;
+    fewest_since   = -1;
+    figures        = FIGURES_CLEAR;
 
     // owed tags, then a retrain
     set_spread(144);
@@ -1507,6 +1632,9 @@ module tb_framer_exchange;
     if ($countones(dut.u_map.map_view) != 144)
       $fatal(1, "framer_owed_live: %s: %0d tags set in the map before the retrain, 144 expected",
              name, $countones(dut.u_map.map_view));
+    if (peak && dut.outstanding != 0)
+      $fatal(1, "framer_owed_live: %s: %0d frames outstanding before the retrain, so the copy would wait for their clears",
+             name, dut.outstanding);
     rx_locked <= 1'b0;
     repeat (30) @(posedge clk);
     rx_locked <= 1'b1;
@@ -1521,30 +1649,24 @@ module tb_framer_exchange;
     // map's copy ends and every owed error meets the queue. The host acknowledges a frame
     // ACK_LAG cycles after it has left and reuses its live tags behind that note.
     live_start = cycle;
+    window_end = live_start + (peak ? PEAK_CYCLES : LIVE_CYCLES);
     waited     = 0;
     while (waited < 8000) begin
-      if (cycle - live_start < LIVE_CYCLES && (cycle - live_start) % 10 == 0) begin
+      if (!peak && cycle < window_end && (cycle - live_start) % 10 == 0) begin
         int count;
         count = live_free.size() < 10 ? live_free.size() : 10;
         shortfall += 10 - count;
-        for (int first = 0; first < count; first += 4) begin
-          note_t entry;
-          entry       = '0;
-          entry.kind  = NOTE_TAGS;
-          entry.epoch = dut.epoch;
-          for (int t = 0; t < 4 && first + t < count; t++) begin
-            entry.tag_valid[t]     = 1'b1;
-            entry.tags[10*t +: 10] = 10'(live_free[first + t]);
-            core_tags.push_back(live_free[first + t]);
-            core_due.push_back(cycle);
-          end
-          notes.push_back(entry);
+        for (int first = 0; first < count; first += 4)
+          notes.push_back(tags_note(live_free[first:(first + 3 < count ? first + 3 : count - 1)]));
+        for (int t = 0; t < count; t++) begin
+          core_tags.push_back(live_free[t]);
+          core_due.push_back(cycle);
         end
         repeat (count) void'(live_free.pop_front());
       end
 
       // core answers
-      if (bursts ? (cycle - live_start) % 22 == 0 : cycle % 2 == 0)
+      if (!peak && (bursts ? (cycle - live_start) % 22 == 0 : cycle % 2 == 0))
         for (int entries = 0; entries < (bursts ? 11 : 1) && core_tags.size() > 0 && core_due[0] <= cycle; entries++) begin
           reply_t one, two;
           one        = '0;
@@ -1552,16 +1674,35 @@ module tb_framer_exchange;
           one.tag    = 10'(core_tags.pop_front());
           one.status = ST_MISS;
           void'(core_due.pop_front());
-          live_waiting[one.tag] = 1;
-          offered++;
+          offer_live(one.tag);
           if (core_tags.size() > 0 && core_due[0] <= cycle) begin
             two.tag    = 10'(core_tags.pop_front());
             two.status = ST_MISS;
             void'(core_due.pop_front());
-            live_waiting[two.tag] = 1;
-            offered++;
+            offer_live(two.tag);
           end
           replies.push_back({dut.epoch, two, one});
+        end
+
+      // host and core at the peak
+      if (peak && cycle < window_end)
+        while (replies.size() < 8 && live_free.size() >= 4) begin
+          notes.push_back(tags_note(live_free[0:3]));
+          for (int t = 0; t < 4; t += singles ? 1 : 2) begin
+            reply_t one, two;
+            one        = '0;
+            two        = '0;
+            one.tag    = 10'(live_free[t]);
+            one.status = ST_MISS;
+            offer_live(one.tag);
+            if (!singles) begin
+              two.tag    = 10'(live_free[t + 1]);
+              two.status = ST_MISS;
+              offer_live(two.tag);
+            end
+            replies.push_back({dut.epoch, two, one});
+          end
+          repeat (4) void'(live_free.pop_front());
         end
 
       // acknowledgements
@@ -1587,8 +1728,8 @@ module tb_framer_exchange;
 
       @(negedge clk);
       waited++;
-      if (cycle - live_start >= LIVE_CYCLES && core_tags.size() == 0 && replies.size() == 0 &&
-          live_placed == offered && live_errors >= 144 && ack_due.size() == 0 && notes.size() == 0 &&
+      if (cycle >= window_end && core_tags.size() == 0 && replies.size() == 0 &&
+          live_placed == live_offered && live_errors >= 144 && ack_due.size() == 0 && notes.size() == 0 &&
           dut.outstanding == 0 && dut.map_ready && !dut.intake_valid && !dut.staged_fill[0])
         break;
     end
@@ -1598,7 +1739,7 @@ module tb_framer_exchange;
     // every owed tag once with an error, no other, and every live reply once
     if (waited >= 8000)
       live_fault($sformatf("%s: not settled: %0d of %0d live replies placed, %0d error replies, %0d frames outstanding",
-                           name, live_placed, offered, live_errors, dut.outstanding));
+                           name, live_placed, live_offered, live_errors, dut.outstanding));
     foreach (placed[t])
       if (owed_tag_set[t] && placed[t] != 1)
         live_fault($sformatf("%s: owed tag %0d answered %0d times with an error", name, t, placed[t]));
@@ -1611,27 +1752,49 @@ module tb_framer_exchange;
       live_fault($sformatf("%s: %0d tags left set in the map", name, $countones(dut.u_map.map_view)));
     if (late_replies > 0)
       live_fault($sformatf("%s: %0d live replies left behind more than %0d error replies", name, late_replies, ERRORS_AHEAD));
-    if (errors_beside > 0)
-      live_fault($sformatf("%s: %0d error replies entered the intake register while the queue offered an entry", name, errors_beside));
+    if (errors_early > 0)
+      live_fault($sformatf("%s: %0d error replies entered the intake register beside an entry fewer than %0d replies after the previous error",
+                           name, errors_early, SINCE_ERROR));
     if (offered_owing < 20)
       live_fault($sformatf("%s: only %0d live replies offered while errors were owed, so the case was not reached",
                            name, offered_owing));
+
+    // the peak's bounds
+    if (peak && figures.owed_at < 0)
+      live_fault($sformatf("%s: no owed tag after the exchange", name));
+    if (peak && figures.queue_dry > 0)
+      live_fault($sformatf("%s: the queue offered no entry in %0d cycles of the window, so the case was not reached", name, figures.queue_dry));
+    if (peak && figures.in_time != 144)
+      live_fault($sformatf("%s: %0d of 144 error replies placed within %0d cycles of the exchange, the last after %0d",
+                           name, figures.in_time, PEAK_BOUND, error_last - exchange_at));
+    if (peak && figures.span_slots > slot_bound)
+      live_fault($sformatf("%s: %0d replies placed from the first owed tag to the last error, at most %0d",
+                           name, figures.span_slots, slot_bound));
+    if (peak && figures.crowded > 0)
+      live_fault($sformatf("%s: %0d error replies placed fewer than %0d live replies after the previous one", name, figures.crowded, SINCE_ERROR));
+    if (peak && figures.starved > 0)
+      live_fault($sformatf("%s: %0d times more than %0d live replies placed in a row while errors were owed", name, figures.starved, SINCE_ERROR + 1));
 
     $display("framer_owed_live: %s: %0d error replies, the first %0d and the last %0d cycles after the exchange (%0.2f us)",
              name, live_errors, error_first - exchange_at, error_last - exchange_at, (error_last - exchange_at) * 8.333e-3);
     $display("framer_owed_live: %s: %0d live replies, the first %0d and the last %0d cycles after the exchange, %0d offered while errors were owed",
              name, live_placed, live_first - exchange_at, live_last - exchange_at, offered_owing);
-    $display("framer_owed_live: %s: at most %0d error replies ahead of a live reply (bound %0d), %0d requests short of free tags",
-             name, most_ahead, ERRORS_AHEAD, shortfall);
+    $display("framer_owed_live: %s: at most %0d error replies ahead of a live reply (bound %0d), %0d requests short of free tags, fewest replies since the previous error at an error beside an entry %0d",
+             name, most_ahead, ERRORS_AHEAD, shortfall, fewest_since);
+    if (peak && figures.owed_at >= 0 && error_last >= figures.owed_at)
+      $display("framer_owed_live: %s: last error %0d cycles after the exchange (bound %0d), %0d replies placed from the first owed tag (bound %0d), %0d of them live (%0.3f, %0.1f M/s), %0d to %0d live replies between errors",
+               name, error_last - exchange_at, PEAK_BOUND, figures.span_slots, slot_bound, figures.span_live,
+               real'(figures.span_live) / figures.span_slots, 120.0 * figures.span_live / (error_last - figures.owed_at + 1), figures.gap_fewest, figures.gap_most);
     if (live_faults > 0)
       $display("framer_owed_live: %s FAILED with %0d faults", name, live_faults);
+    peak = 0;
   endtask
 
-  task automatic owed_live();
+  task automatic owed_live(input string first, input string second);
     int faults_all;
-    owed_live_round(1'b0);
+    owed_live_round(first);
     faults_all = live_faults;
-    owed_live_round(1'b1);
+    owed_live_round(second);
     faults_all += live_faults;
     if (faults_all > 0)
       $fatal(1, "framer_owed_live: FAILED");
@@ -1659,7 +1822,9 @@ module tb_framer_exchange;
     if ($test$plusargs("stress"))
       stress();
     if ($test$plusargs("interleave"))
-      owed_live();
+      owed_live("continuous", "bursts");
+    if ($test$plusargs("peak"))
+      owed_live("pairs", "singles");
     for (int offset = 0; offset < 12; offset++)
       round(offset);
     $display("framer_exchange: %0d retrains within two cycles of an acknowledgement's take, %0d exchange waits ended by an older epoch, %0d tags not answered once",
