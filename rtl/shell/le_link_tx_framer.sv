@@ -231,12 +231,18 @@ module le_link_tx_framer (
   reply_t               packed_reply, spare_reply;
 
   // Error replies owed after an exchange share the intake register with the queue, so the
-  // staging ring keeps its one source. An error enters only while the queue offers nothing,
-  // because the latency bound covers the queue's replies and not the errors. The queue's read
-  // side is not reset with the framer, so nothing is popped during rst.
+  // staging ring keeps its one source. An error enters while the queue offers nothing, or
+  // ahead of the queue's entry once the intake has taken at least nine of the queue's replies
+  // since the last error. The queue's replies, which the latency bound covers, so keep at
+  // least nine of every ten reply slots while errors are owed, and the errors at least one of
+  // every eleven when the queue never empties. The queue's read side is not reset with the
+  // framer, so nothing is popped during rst.
   logic       owed_valid, owed_ready, error_take;
   logic [9:0] owed_tag;
   reply_t     error_reply;
+  // replies taken from the queue since the last error, held once it reaches nine (at most ten)
+  logic [3:0] since_error = '0;
+  logic       error_turn;
 
   assign {reply_epoch, second_reply, first_reply} = reply_entry;
   assign first_valid   = reply_epoch == epoch && first_reply.status != ST_EMPTY;
@@ -246,9 +252,16 @@ module le_link_tx_framer (
   assign intake_open   = !intake_valid || (framing && space_for_two);
   // no owed tag is taken while an exchange is due: the exchange scans the map again, and an
   // error reply staged before it would answer that tag twice in the new epoch
-  assign owed_ready    = owed_valid && !exchange_due && !reply_valid;
+  assign error_turn    = since_error >= 4'd9;
+  assign owed_ready    = owed_valid && !exchange_due && (!reply_valid || error_turn);
   assign error_take    = intake_open && owed_ready && !rst;
-  assign reply_pop     = reply_valid && intake_open && !rst;
+  assign reply_pop     = reply_valid && intake_open && !owed_ready && !rst;
+
+  always_ff @(posedge clk)
+    if (rst || error_take)
+      since_error <= '0;
+    else if (reply_pop && !error_turn)
+      since_error <= since_error + 4'(first_valid) + 4'(second_valid);
   always_comb begin
     error_reply        = '0;
     error_reply.tag    = owed_tag;
