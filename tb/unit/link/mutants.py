@@ -159,16 +159,29 @@ FAULTS = {
         "      locked <= settle == 3'd7;",
         "      locked <= settle == 3'd1;",
         []),
-    # the earlier priority, owed error replies ahead of the queue's replies
+    # owed error replies always ahead of the queue's replies
     "owed_errors_first": (
         "rtl/shell/le_link_tx_framer.sv",
-        "  assign owed_ready    = owed_valid && !exchange_due && !reply_valid;\n"
-        "  assign error_take    = intake_open && owed_ready && !rst;\n"
-        "  assign reply_pop     = reply_valid && intake_open && !rst;",
-        "  assign owed_ready    = owed_valid && !exchange_due;\n"
-        "  assign error_take    = intake_open && owed_ready && !rst;\n"
-        "  assign reply_pop     = reply_valid && intake_open && !owed_ready && !rst;",
+        "  assign owed_ready    = owed_valid && !exchange_due && (!reply_valid || error_turn);",
+        "  assign owed_ready    = owed_valid && !exchange_due;",
         ["run_exchange.sh", "+interleave"]),
+    # owed error replies only while the queue offers nothing, which starves them while it never empties
+    "owed_errors_idle_only": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "  assign owed_ready    = owed_valid && !exchange_due && (!reply_valid || error_turn);",
+        "  assign owed_ready    = owed_valid && !exchange_due && !reply_valid;",
+        ["run_exchange.sh", "+peak"]),
+    "owed_errors_after_three": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "  assign error_turn    = since_error >= 4'd9;",
+        "  assign error_turn    = since_error >= 4'd3;",
+        ["run_exchange.sh", "+interleave"]),
+    # with pairs this still gives ten replies between errors, so only single replies show it
+    "owed_errors_after_ten": (
+        "rtl/shell/le_link_tx_framer.sv",
+        "  assign error_turn    = since_error >= 4'd9;",
+        "  assign error_turn    = since_error >= 4'd10;",
+        ["run_exchange.sh", "+peak"]),
     "sequence_compared_stale": (
         "rtl/shell/le_link_rx_framer.sv",
         "    in_sequence   <= header_seq == expected;",
