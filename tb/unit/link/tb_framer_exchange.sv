@@ -1381,9 +1381,9 @@ module tb_framer_exchange;
   // An error may enter the intake register beside an offered entry only once the intake has taken
   // nine of the queue's replies since the previous error, which is checked at error_take. A live
   // reply can follow the error in the intake register and the four in the ring, counted from the
-  // cycle its entry is first offered. The one error the rule lets in while the entry waits comes
-  // nine replies after the last, and the intake and ring hold six replies, so it never joins
-  // those five and the bound stays five.
+  // cycle its entry is first offered. An error taken while the entry waits needs nine replies
+  // since the previous one, more than the six that the intake and the ring hold, so none of those
+  // five is then an error and the bound stays five.
   localparam int ERRORS_AHEAD = 5;
   localparam int SINCE_ERROR  = 9;
   localparam int LIVE_CYCLES  = 4000;
