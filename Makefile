@@ -4,10 +4,10 @@ VARIANT_l2   := 0
 VARIANT_flow := 1
 SEEDS    ?= 1 2 3 4
 SEED     ?= 1
-# the reference route, whose shell placement every other route takes; on this netlist seed 4's
-# static legaliser did not finish, and of seeds 1, 2, 3 and 5, which routed, seed 1 left the
-# most tx_clk margin (run full-r4)
-REF_SEED ?= 1
+# the reference route, whose shell placement every other route takes; on this netlist seed 1's
+# static legaliser did not finish, and of seeds 2, 3 and 4, which routed, seed 3 left the most
+# rx_clk and tx_clk margin together (run full-r6)
+REF_SEED ?= 3
 # disjoint bank boxes and no grant box; with split the placers could not legalise (run pnr-r13)
 FLOORPLAN ?= tiles
 PNR_THREADS ?= 3
