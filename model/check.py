@@ -16,9 +16,11 @@ match exactly. When params.txt sets lookups_after_commands, every lookup must al
 after the last command was done. A reply with status error and a zero result is also taken when the
 request was in flight across a reset or retrain window of windows.txt (sent before the window ended,
 answered after it started). A request whose frame the device had acknowledged before a retrain window
-ended was taken in the old epoch, so after that window it may only be answered with status error. The bucket RAMs and SRAM A,
-as read back at the end of the run, must hold the table after the last command. Exits 1 on any
-mismatch, missing or duplicate line, unparsed line or missing file."""
+ended was taken in the old epoch, so after that window it may only be answered with status error.
+When params.txt sets crossing_wait_max, every request in flight across a retrain window must be
+answered within that many ns of its send time, and at least one request must cross such a window.
+The bucket RAMs and SRAM A, as read back at the end of the run, must hold the table after the last
+command. Exits 1 on any mismatch, missing or duplicate line, unparsed line or missing file."""
 
 EPILOG = """Log formats, one record a line, fields separated by spaces. replies.txt: index tag status
 result send_ns reply_ns acked_ns (index, tag and status decimal, result hex, times decimal ns,
@@ -36,7 +38,8 @@ SUMMARY_KEYS = ("lookups_sent", "replies", "rate_mlps", "latency_max_ns", "laten
 PARAM_KEYS = ("variant", "seed", "rate_mlps", "outstanding", "host_ppm", "lane_skew_ps",
               "crc_error_frames", "reply_crc_error_frames", "lookups")
 OPTIONAL_PARAM_KEYS = ("lookups_after_commands", "resets", "lane_faults", "pause", "ack_lag", "burst_limit", "covers",
-                       "reply_crc_follows_request", "retrain_offer", "reply_crc_after_retrain", "room_refusals")
+                       "reply_crc_follows_request", "retrain_offer", "reply_crc_after_retrain", "room_refusals",
+                       "crossing_wait_max")
 COVERS = ("window_error", "error_reuse")
 # counted by the testbench (tb/le_tb_covers.sv) and written to covers.txt
 TB_COVERS = ("bucket_shared", "two_banks", "four_lookups", "window_full", "queue_full", "link_backpressure",
@@ -125,6 +128,11 @@ def load_scenario(folder, report):
             raise ValueError(f"reply_crc_after_retrain {params['reply_crc_after_retrain']} is not RETRAIN:COUNT")
         crc_frames[1] += int(after[1])
         room_refusals = int(params.get("room_refusals", "-1"))
+        crossing_wait_max = params.get("crossing_wait_max")
+        if crossing_wait_max is not None:
+            if not re.fullmatch(TIME, crossing_wait_max) or not float(crossing_wait_max) > 0:
+                raise ValueError(f"crossing_wait_max {crossing_wait_max} is not a positive time in ns")
+            crossing_wait_max = float(crossing_wait_max)
         after_commands = int(params.get("lookups_after_commands", "0")) != 0
     except ValueError as error:
         raise CheckError(f"params.txt: {error}")
@@ -181,7 +189,7 @@ def load_scenario(folder, report):
                              hex_value(result, lm.RESULT_BITS, "result"), hex_value(slot, lm.SLOT_BITS_MAX, "slot")))
         except ValueError as error:
             report.error(f"commands.txt:{number}: {error}")
-    return variant, table, lookups, commands, crc_frames, after_commands, covers, room_refusals
+    return variant, table, lookups, commands, crc_frames, after_commands, covers, room_refusals, crossing_wait_max
 
 
 def frame_list(text):
@@ -397,6 +405,8 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
     located = {}
     latencies = []
     crossing = []
+    retrain_waits = []
+    retrain_windows = [window for window in windows if window[3]]
     reply_times = []
     counts = {name: 0 for name in STATUS_NAMES.values()}
     raced = 0
@@ -422,6 +432,8 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
         counts[STATUS_NAMES[status]] += 1
         latencies.append(reply - send)
         crossing.append(in_flight(windows, send, reply))
+        if in_flight(retrain_windows, send, reply):
+            retrain_waits.append((reply - send, index))
         reply_times.append(reply)
 
         if send < last_done:
@@ -477,7 +489,7 @@ def check_replies(log, variant, history, lookups, starts, dones, after_commands,
         inside = sum(1 for time in reply_times if start <= time <= end)
         report.figure(f"replies during the {kind} window at {start:.0f} ns",
                       f"{inside} in {(end - start) / 1000.0:.2f} us, {inside * 1000.0 / max(end - start, 1.0):.1f} per us")
-    return latencies, crossing, reply_times, len(rows)
+    return latencies, crossing, retrain_waits, reply_times, len(rows)
 
 
 def check_covers(log, covers, report):
@@ -499,6 +511,24 @@ def check_covers(log, covers, report):
             report.error(f"case not reached: cover {name} stayed at zero")
         else:
             report.figure(f"cover {name}", counts[name])
+
+
+# a request in flight across a retrain waits for the retrain's stages and for its error reply, which
+# the specification bounds from the request's send time
+def check_crossing_waits(retrain_waits, limit, report):
+    if limit is None:
+        return
+    if not retrain_waits:
+        report.error(f"case not reached: no request was in flight across a retrain window, so the wait "
+                     f"limit of {limit:g} ns was not tested")
+        return
+    worst, index = max(retrain_waits)
+    report.figure("requests in flight across a retrain window", len(retrain_waits))
+    report.figure("crossing wait max ns", f"{worst:.1f} (lookup {index}, limit {limit:g})")
+    over = sum(1 for wait, _ in retrain_waits if wait > limit)
+    if over:
+        report.error(f"requests in flight across a retrain window answered more than {limit:g} ns after "
+                     f"their send: {over}, worst {worst:.1f} ns (lookup {index})")
 
 
 def check_room_refusals(log, allowed, report):
@@ -629,13 +659,14 @@ def main(argv):
 
     report = Report(args.show)
     try:
-        variant, table, lookups, commands, (request_errors, reply_errors), after_commands, covers, room_refusals = \
-            load_scenario(args.scenario, report)
+        variant, table, lookups, commands, (request_errors, reply_errors), after_commands, covers, room_refusals, \
+            crossing_wait_max = load_scenario(args.scenario, report)
         windows = read_windows(args.log, report)
         read_back = None if args.no_readback else read_banks(args.log, report)
         history, starts, dones = check_commands(args.log, variant, table, commands, windows, read_back, report)
-        latencies, crossing, reply_times, reply_lines = check_replies(args.log, variant, history, lookups, starts,
-                                                                      dones, after_commands, windows, covers, report)
+        latencies, crossing, retrain_waits, reply_times, reply_lines = check_replies(
+            args.log, variant, history, lookups, starts, dones, after_commands, windows, covers, report)
+        check_crossing_waits(retrain_waits, crossing_wait_max, report)
         check_covers(args.log, covers, report)
         check_room_refusals(args.log, room_refusals, report)
         if not args.no_readback:

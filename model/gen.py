@@ -104,6 +104,9 @@ def arguments(argv):
     parser.add_argument("--room-refusals", type=int, metavar="COUNT",
                         help="check.py fails the run if the device refuses more request frames for room "
                              "(counter 0x33) than this, as the testbench counts them")
+    parser.add_argument("--crossing-wait-max", type=float, metavar="NS",
+                        help="check.py fails the run if a request in flight across a retrain window is answered "
+                             "more than NS after it was sent, or if no request crosses such a window")
     parser.add_argument("--covers", default="", help="cases check.py must see reached, comma list of "
                         "window_error (an error reply for a request in flight across a window) and error_reuse "
                         "(a tag answered with an error, then reused by a request answered normally)")
@@ -132,6 +135,8 @@ def arguments(argv):
                      "with RETRAIN from 1 and COUNT from 1 to 15")
     if args.room_refusals is not None and args.room_refusals < 0:
         parser.error("--room-refusals must not be negative")
+    if args.crossing_wait_max is not None and not 0 < args.crossing_wait_max < float("inf"):
+        parser.error("--crossing-wait-max must be a positive time in ns")
     kinds = [kind for kind in args.command_kinds.split(",") if kind]
     if any(kind not in UPDATE_CYCLE + EXTRA_KINDS for kind in kinds) or (kinds and args.dist.startswith("hot")):
         parser.error(f"--command-kinds {args.command_kinds} not understood")
@@ -506,6 +511,8 @@ class Scenario:
                 params.append((name, getattr(self.args, name)))
         if self.args.room_refusals is not None:
             params.append(("room_refusals", self.args.room_refusals))
+        if self.args.crossing_wait_max is not None:
+            params.append(("crossing_wait_max", number(self.args.crossing_wait_max)))
         write_lines(folder, "params.txt", (f"{name} {value}" for name, value in params))
 
         image = lm.Table(variant, [list(bank) for bank in self.table.buckets], list(self.table.sram))
@@ -532,10 +539,10 @@ def canonical_arguments(args):
     skip = ("out", "batch", "root", "digests", "write_digests")
     later = ("empty_table", "resets", "lane_faults", "crc_burst", "reply_crc_burst", "burst_limit", "ack_lag",
              "covers", "hot_share", "command_kinds", "reply_crc_follows_request", "pause", "retrain_offer",
-             "reply_crc_after_retrain", "room_refusals")
+             "reply_crc_after_retrain", "room_refusals", "crossing_wait_max")
 
     def given(name, value):
-        return value is not None if name == "room_refusals" else bool(value)
+        return value is not None if name in ("room_refusals", "crossing_wait_max") else bool(value)
 
     return " ".join(f"--{name.replace('_', '-')} {value}" for name, value in vars(args).items()
                     if name not in skip and (name not in later or given(name, value)))

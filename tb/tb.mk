@@ -192,7 +192,7 @@ echo "run $(notdir $(@D))/$* on $$image$${bound:+, latency bound $$bound ns}"; \
 if ! $(TB_BUILD)/$$image/Vle_tb +scenario=$(@D)/$* +table=$(@D)/$* +log=$$log $(TB_CASE_ARGS) > $$log/sim.log 2>&1; then \
   grep -E 'error|%Error|summary' $$log/sim.log | head -20; exit 1; fi; \
 python3 model/check.py $$limit $(@D)/$* $$log > $$log/check.log 2>&1 || { tail -30 $$log/check.log; exit 1; }; \
-grep -E '^(rate M/s \(|latency max ns|PASS)' $$log/check.log | sed "s|^|$*: |"; \
+grep -E '^(rate M/s \(|latency max ns|crossing wait max ns|PASS)' $$log/check.log | sed "s|^|$*: |"; \
 if [ -n "$$bound" ]; then \
   worst=$$(awk '/^latency max ns:/ {print $$4}' $$log/check.log); \
   test -n "$$worst" || { echo "$*: FAIL, no latency max in $$log/check.log"; exit 1; }; \

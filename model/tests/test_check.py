@@ -15,6 +15,7 @@ def check(scenario, log):
 def assert_passes(scenario, log):
     run = check(scenario, log)
     assert run.returncode == 0 and "PASS" in run.stdout, run.stdout + run.stderr
+    return run.stdout
 
 
 def assert_fails(scenario, log):
@@ -352,6 +353,38 @@ def test_reset_window(keys, code, tmp_path, send, reply, acked, status, passes):
         assert_fails(scenario, log)
 
 
+# lookups of one present key, result 4321
+def lone_key_scenario(keys, code, tmp_path, count, extra):
+    table = ref.ReferenceTable(IMAGE, code)
+    key = keys["lone"]
+    table.insert(key, 0x4321)
+    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
+    ref.write_scenario(scenario, table, [(1, key)] * count, [], extra)
+    return table, scenario, log, dict(ref.read_lines(scenario, "params.txt"))
+
+
+# the wait of requests in flight across a retrain window from 1000 to 1600 ns, limited to 2000 ns
+@pytest.mark.parametrize("limit, replies, windows, message", [
+    ("2000", [(0, 5, 3, 0, 500.0, 2400.0, 550.0), (1, 6, 2, 0x4321, 1700.0, 2500.0)], "rx", None),
+    ("2000", [(0, 5, 3, 0, 500.0, 2600.0, 550.0), (1, 6, 2, 0x4321, 1700.0, 2500.0)], "rx",
+     "answered more than 2000 ns after their send: 1, worst 2100.0 ns (lookup 0)"),
+    ("2000", [(0, 5, 2, 0x4321, 500.0, 900.0), (1, 6, 2, 0x4321, 1700.0, 2500.0)], "rx",
+     "no request was in flight across a retrain window"),
+    ("2000", [(0, 5, 3, 0, 500.0, 2600.0, 550.0), (1, 6, 2, 0x4321, 1700.0, 2500.0)], "sram_a",
+     "no request was in flight across a retrain window"),
+    ("0", [(0, 5, 3, 0, 500.0, 2400.0, 550.0)], "rx", "crossing_wait_max 0 is not a positive time"),
+    ("soon", [(0, 5, 3, 0, 500.0, 2400.0, 550.0)], "rx", "crossing_wait_max soon is not a positive time"),
+])
+def test_crossing_wait(keys, code, tmp_path, limit, replies, windows, message):
+    table, scenario, log, params = lone_key_scenario(keys, code, tmp_path, len(replies), {"crossing_wait_max": limit})
+    ref.write_log(log, params, replies, [], table, windows=[(windows, 1000.0, 1600.0, windows == "rx")],
+                  summary={"latency_max_ns": f"{max(reply[5] - reply[4] for reply in replies):.1f}"})
+    if message is None:
+        assert "crossing wait max ns: 1900.0 (lookup 0, limit 2000)" in assert_passes(scenario, log)
+    else:
+        assert message in assert_fails(scenario, log)
+
+
 # an insert answered with return code 5, with and without a core reset across it, applied or not
 @pytest.mark.parametrize("window, applied, status, passes", [
     (True, True, 2, True),
@@ -385,12 +418,7 @@ def test_aborted_command(keys, code, tmp_path, window, applied, status, passes):
     ("error_reuse", [(0, 5, 3, 0, 500.0, 1500.0), (1, 6, 2, 0x4321, 1800.0, 2400.0)], False),
 ])
 def test_covers(keys, code, tmp_path, covers, replies, passes):
-    table = ref.ReferenceTable(IMAGE, code)
-    key = keys["lone"]
-    table.insert(key, 0x4321)
-    scenario, log = str(tmp_path / "scenario"), str(tmp_path / "log")
-    ref.write_scenario(scenario, table, [(1, key)] * len(replies), [], {"covers": covers})
-    params = dict(ref.read_lines(scenario, "params.txt"))
+    table, scenario, log, params = lone_key_scenario(keys, code, tmp_path, len(replies), {"covers": covers})
     ref.write_log(log, params, replies, [], table, windows=[("rx", 1000.0, 1600.0, True)])
     if passes:
         assert_passes(scenario, log)

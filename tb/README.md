@@ -50,7 +50,7 @@ A run takes these plusargs.
 
 The image is a parameter of the build (`VARIANT`), and a scenario for the other image fails at once.
 
-A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `pause` (see Pauses and a stopped request clock), `ack_lag`, `burst_limit` and `retrain_offer` (see Host link end) and `reply_crc_after_retrain` (see Injected CRC errors). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag`, `--burst-limit`, `--retrain-offer` and `--reply-crc-after-retrain`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`. A `room_refusals` line (`--room-refusals`), also read only by `model/check.py`, is the most request frames the device may refuse for room in the run, as `room_refused` of `covers.txt` counts them, and a run without that count fails.
+A scenario's `params.txt` can also set `resets` and `lane_faults` (the plans described under Resets and retrains), `pause` (see Pauses and a stopped request clock), `ack_lag`, `burst_limit` and `retrain_offer` (see Host link end) and `reply_crc_after_retrain` (see Injected CRC errors). `model/gen.py` writes them from `--resets`, `--lane-faults`, `--ack-lag`, `--burst-limit`, `--retrain-offer` and `--reply-crc-after-retrain`, and adds consecutive CRC errors to the frame lists with `--crc-burst` and `--reply-crc-burst` (`FIRST:COUNT`). A `covers` line, read only by `model/check.py`, names cases the run must reach: `window_error` (some request in flight across a window answered with an error), `error_reuse` (a tag answered so, then reused by a request answered normally) and any of the testbench's covers (see Covers), which must be above zero in the run's `covers.txt`. A `room_refusals` line (`--room-refusals`), also read only by `model/check.py`, is the most request frames the device may refuse for room in the run, as `room_refused` of `covers.txt` counts them, and a run without that count fails. A `crossing_wait_max` line (`--crossing-wait-max`), also read only by `model/check.py`, is the longest time in ns from the first bit of a request in flight across a retrain window of `windows.txt` to its reply, both as `replies.txt` gives them. The run fails if any such request is answered later, and also if no request crosses a retrain window. `model/check.py` prints the worst such wait as `crossing wait max ns`.
 
 A scenario whose `params.txt` sets `lookups_after_commands 1` holds its lookups until the SPI host has finished its last command, and `model/check.py` then fails any lookup sent earlier. `model/gen.py --empty-table` writes such scenarios, in which the table starts empty and every entry is inserted over SPI, so they need no backdoor.
 
