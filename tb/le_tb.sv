@@ -145,6 +145,7 @@ module le_tb #(
   string covers = "";
   // read by model/check.py alone
   string room_refusals = "";
+  string crossing_wait_max = "";
   int    commands;
   real   time_limit_ps;
   real   watchdog_ps = 200.0e6;
@@ -210,6 +211,8 @@ module le_tb #(
         covers = value;
       else if (name == "room_refusals")
         room_refusals = value;
+      else if (name == "crossing_wait_max")
+        crossing_wait_max = value;
       else
         fail("testbench", $sformatf("params.txt line %0d has an unknown key: %s", line_number, line));
     end
