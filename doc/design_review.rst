@@ -192,7 +192,7 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
    * - R49
      - After a retrain's exchange the tag map's error replies for the requests in flight across it entered the transmit framer ahead of the reply queue and filled most slots of the first reply frames, so with the first two new reply frames lost, L2 requests sent 0.3 us after the return took up to 2,119 ns after a core reset.
      - serious
-     - An owed error reply enters the framer only in a cycle in which the reply queue offers nothing, so the replies that the latency bound covers never wait behind the errors. The errors take the free reply slots, 12.0 us for 144 of them beside traffic at the L2 peak.
+     - An owed error reply enters the framer in a cycle in which the reply queue offers nothing, or ahead of the queue's entry only after nine of its replies since the previous error (R51), so the replies that the latency bound covers wait behind at most one new error for every nine of theirs.
      - covered: ``make link-exchange`` case ``+interleave`` and the link unit's planted fault ``owed_errors_first``; scenarios ``l2-core-retrain-reply-pair`` (2,119 ns before, 1,819 ns after), ``l2-tx-retrain-reply-pair`` (2,061 ns before, 1,777 ns after), their flow pairs, ``l2-core-idle-reply-pair``, ``l2-core-pause-reply-pair`` and ``l2-lane-retrain-reply-pair`` (runs ``retrain-latency``, ``retrain-replies``)
    * - R50
      - The transmit side takes no note while the tag map answers an exchange, for up to 1.1 us, and the notes of the request frames that the host resent meanwhile filled the 32-entry note queue, so after a receive reset a request frame was refused for room and the host rewound.

@@ -914,7 +914,7 @@ The map holds one bit per tag and has four write ports shared by sets and clears
 
 The rates decide the storage. At the L2 peak the receive side accepts 11 tags every 10 word cycles and the transmit side sends 22 replies every 20, so the map takes 1.1 sets and 1.1 clears per ``tx_clk`` cycle (132 M/s each). A block RAM writes at most once per port and cycle, 240 M/s for both ports against the 264 M/s needed, and a LUT RAM writes once per cycle. With four ports, 20 cycles at the L2 peak hold two request frames and one acknowledged reply frame, which take nine notes and the nine cycles for which notes wait behind the acknowledgement while its frame is cleared, 18 of the 20 cycles.
 
-At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row. An owed tag enters the transmit framer's intake register in a cycle in which the transmit FIFO offers no entry, or ahead of the FIFO's entry once the intake has taken at least nine of the FIFO's replies since the last error. The replies of requests sent after the exchange, which the latency bound covers, therefore wait behind at most one new error for every nine of theirs, beside the errors already in the intake register and the staging ring, and the errors take at least one reply slot in eleven however full the host keeps the FIFO. With the FIFO empty the owed output rather than the frame rate sets the pace, so the 144 requests the host may have outstanding leave in at most 144 + 32 cycles (1.5 us), although they fill only 7 reply frames. With 144 tags spread over all 32 rows, the last error reply entered a frame 173 cycles after the first (run ``review-tx``). When the FIFO never empties, as while the host sends its backlog at the link's peak of 132 M/s, an error follows every ten replies taken in pairs, so 144 errors take at most 1,584 reply slots, which the link sends in 12.0 us, and the FIFO's replies keep 120 M/s, the L2 rate. Entries of one reply give the errors one slot in ten. At 120 M/s the errors also take the 12 M/s that the core's replies leave free. A host at its outstanding limit sends fewer new requests while errors are owed, so the errors leave sooner in traffic. The tags answered in frames that the host holds ahead of a gap are still in the map and are owed as well, 22 per held frame, which with the two lost frames of the fault budget is about 0.5 us more. An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
+At the exchange the map waits for the clears of the exchange's acknowledgement, then reads word w of all 64 RAMs at once, which holds 64 tags, and queues it as two rows of 32 in two cycles, so the owed tags' encoder works on 32 bits. Row 2w holds word w of RAMs 0 to 7 and row 2w + 1 word w of RAMs 8 to 15, and within a row the tags leave in increasing order. It copies the 32 rows into a queue of owed rows one per cycle, and only then takes the next note, so a tag set after the exchange is never answered with an error. The copy takes 32 cycles (267 ns) after the clears, which take six cycles per newly acknowledged frame and at most 96 cycles for a full window, so the map takes notes again at most 1.1 us after the exchange. Owed tags leave one per cycle, row by row, with one more cycle per row. An owed tag enters the transmit framer's intake register in a cycle in which the transmit FIFO offers no entry, or ahead of the FIFO's entry once the intake has taken at least nine of the FIFO's replies since the last error. The replies of requests sent after the exchange, which the latency bound covers, therefore wait behind at most one new error for every nine of theirs, beside the errors already in the intake register and the staging ring, and the errors take at least one reply slot in eleven however full the host keeps the FIFO. With the FIFO empty the owed output rather than the frame rate sets the pace, so the 144 requests the host may have outstanding leave in at most 144 + 32 cycles (1.5 us), although they fill only 7 reply frames. With 144 tags spread over all 32 rows, the last error reply entered a frame 173 cycles after the first (run ``review-tx``). When the FIFO never empties, as while the host sends its backlog at the link's peak of 132 M/s, an error follows every ten replies taken in pairs, so 144 errors take at most 1,584 reply slots, which the link sends in 12.0 us, and the FIFO's replies keep 120 M/s, the L2 rate. Entries of one reply give the errors one slot in ten. In the framer's unit testbench, with the queue kept full in entries of two replies, the last of 144 errors entered a frame 1,441 cycles (12.0 us) after the exchange, with ten live replies between errors (run ``framer-peak``). At 120 M/s the errors also take the 12 M/s that the core's replies leave free. A host at its outstanding limit sends fewer new requests while errors are owed, so the errors leave sooner in traffic. The tags answered in frames that the host holds ahead of a gap are still in the map and are owed as well, 22 per held frame, which with the two lost frames of the fault budget is about 0.5 us more. An owed tag stays in the map until the frame carrying its error reply is acknowledged, so a retrain while the errors are being sent owes it again.
 
 Core
 ----

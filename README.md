@@ -47,7 +47,7 @@ Other targets:
 |---|---|
 | `make synth` | both netlists and their per-unit statistics in `build/synth/` |
 | `make pnr SEED=n` | placed and routed images in `build/pnr/`, nextpnr stopped after `PNR_TIMEOUT` (90 minutes), with the floorplan of `flow/floorplan.py` (`FLOORPLAN=tiles`, or `none` for none) and the DIB flops moved off the EBR rows before routing (`HOLD_MOVE=` to leave them), timing-driven unless `PNR_TIMING=--no-tmdriv`, with router1, which alone routed the head (`PNR_ROUTER=router2 PNR_ROUTE_OPTS=--tmg-ripup` for router2 and its timing-driven rip-up); nextpnr exits with an error while a clock misses its target and still writes the log, the report and the configuration (as `.config.tmp`), so the target prints the run's summary and runs the routed crossing and hold checks first, keeps their reports beside the route (`.cdc.txt`, `.hold.txt`) and then fails; a route in `build/locked/` places every shell cell from the reference route's placement, taken only once the reference has passed |
-| `make pnr-locked` | a study target: the reference route (L2, seed `REF_SEED`, 1), then every other image and seed of `SEEDS` with the shell locked to it, then the shell cells, pads and pin settings of every pair compared by `flow/compare_shell.py`; fails if any pair differs or cannot be compared |
+| `make pnr-locked` | a study target: the reference route (L2, seed `REF_SEED`, 3), then every other image and seed of `SEEDS` with the shell locked to it, then the shell cells, pads and pin settings of every pair compared by `flow/compare_shell.py`; fails if any pair differs or cannot be compared |
 | `make regions` | each floorplan region's logic cells against its box's sites, per image, from the packed netlist |
 | `make bit` | bitstreams in `build/bit/` |
 | `make model` | the Murphi protocol models, checked with rumur |
@@ -56,7 +56,7 @@ Other targets:
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
 | `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair, the protocol models' cases, a core reset with the request clock stopped, rst_n and CONTROL 0x06 after traffic, the lock status through link resets, and core, transmit and receive resets in full-rate traffic with two reply frames lost after the return or the host's backlog sent at the link's peak, part of `make test`; a scenario may also bound the request frames refused for room; a scenario listed in `tests/cases/resets.bounds` is held to its derived latency bound instead of 2 µs, must pass every other check, and fails once it meets 2 µs, so that its entry is removed |
 | `make sim-coverage` | line and toggle coverage of `rtl/` per image and file over the CI, empty-table and reset scenarios and the update engine's, register port's and clocking unit testbenches; fails below 90 % of lines or on an unreached line not listed in `tests/cases/coverage.waived`; outside `make test` (about 16 minutes) |
-| `make release` | from a clean tree, the reference route (L2, seed `REF_SEED`, 4) and each image's release seed (`RELEASE_SEED_l2`, `RELEASE_SEED_flow`) with the shell locked, their summary, crossing, hold and shell checks and bitstreams in `build/release/`, with `manifest.json` and `manifest.txt`; fails on a clock under target, a hold or crossing fault, a differing shell, a missing report or a dirty tree |
+| `make release` | from a clean tree, the reference route (L2, seed `REF_SEED`, 3) and each image's release seed (`RELEASE_SEED_l2`, `RELEASE_SEED_flow`) with the shell locked, their summary, crossing, hold and shell checks and bitstreams in `build/release/`, with `manifest.json` and `manifest.txt`; fails on a clock under target, a hold or crossing fault, a differing shell, a missing report or a dirty tree |
 | `make io-budget` | the register port's and the link's routed pin figures of the reference and a locked flow route, for the specification's budgets; fails while a shell figure differs between the two |
 | `make full` | every full-size result, outside CI: the L2 reference route and then the seven routes locked to its shell side by side (`FULL_JOBS`, 8), with `make model` and `make sim-full` beside them (`FULL_SIM_JOBS`, 3); fails unless the models and simulations pass, the reference, each image's release seed and at least one other seed per image meet every clock, hold and crossing check, and the shells of every pair of passing routes are equal; a route still running after `PNR_TIMEOUT` counts as stalled; `flow/full_verdict.py` writes the table of all eight routes to `build/full/verdict.txt` |
 | `make full-selftest` | the full-size verdict on planted routes (a missed clock, a hold miss, a stalled route, a missing report, a shell difference and 17 more), part of `make test` |
