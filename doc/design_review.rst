@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix taken into the specification, and the test or run that covers it. A row reads "not yet covered" until that test or run exists and passes.
 
-R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. R44 to R48 are faults found in release 1.0 with a stopped request clock, resets after traffic and chosen double faults, and by reading the full-size and reset targets. R49 and R50 are faults found in release 1.1 with resets in full-rate traffic, two reply frames lost after the return and a host that sends its backlog at the link's peak. Where a row names a run, its record is in ``runs/``.
+R1 to R12 come from the first review of the plan. R13 to R17 come from a second review, which read the plan and the requirements without running anything. R18 and R19 come from a third review by reading, of the grant loop placement and of the changes listed at the end of this document. R20 to R23 come from a fourth review, of the changes after the dispatch's head blocks, which read the RTL and ran directed tests where a case was in doubt. R24 comes from a review of the bank queues and the grant block's head stores, described at the end of this document. R34 comes from a review of the transmit fabric, the outstanding-tag map and the note queue's crossing (run ``review-tx``). R39 to R43 come from a review of the shell lock's placement and comparison scripts, which ran the comparison on planted differences and on the routes of run ``pnr-r16``. R44 to R48 are faults found in release 1.0 with a stopped request clock, resets after traffic and chosen double faults, and by reading the full-size and reset targets. R49 and R50 are faults found in release 1.1 with resets in full-rate traffic, two reply frames lost after the return and a host that sends its backlog at the link's peak. R51 is a fault found in release 1.2 with the same backlog sent for longer. Where a row names a run, its record is in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +199,11 @@ R1 to R12 come from the first review of the plan. R13 to R17 come from a second 
      - serious
      - The note queue holds 128 entries in block RAM, sized for the 70 notes that the line rate brings while the map is busy and the ten that the room rule keeps. The RAM's output register adds two cycles to the crossing, which the specification's double-fault bounds now include.
      - covered: scenarios ``l2-rx-retrain-backlog`` (one frame refused before, none after) and ``flow-rx-retrain-backlog``, which fail on any frame refused for room (runs ``retrain-latency``, ``retrain-replies``)
+   * - R51
+     - While the host sent its backlog at the link's peak after a retrain, the core's replies kept the reply queue from ever emptying, so an owed error reply, which entered the framer only while the queue offered nothing, waited for the end of the backlog. An L2 request across a core reset waited 141,977 ns against the specification's 60.1 us.
+     - serious
+     - An owed error also enters ahead of the queue's entry once the framer's intake has taken nine of the queue's replies since the previous error, so the errors take at least one reply slot in eleven and 144 of them leave within 1,584 slots (12.0 us) whatever the host sends, while the queue's replies keep 120 M/s at the link's peak.
+     - covered: ``make link-exchange`` case ``+peak`` (fails before, 1,441 cycles after) and the link unit's planted faults ``owed_errors_idle_only``, ``owed_errors_after_three`` and ``owed_errors_after_ten``; scenario ``l2-core-hot-retrain-backlog-wait`` (141,977 ns before, 27,310 ns after), and four more backlog scenarios that passed before as well (runs ``framer-peak``, ``retrain-backlog``)
 
 Changes since the review
 ------------------------

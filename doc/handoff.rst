@@ -75,7 +75,7 @@ The host's side of the link is given in full in ``doc/interface.rst`` under Link
 - It drops its receive lock and trains again after 4 bad reply frames among 16.
 - It keeps at most 144 requests outstanding with distinct tags, acknowledges a reply no later than in the frame that reuses its tag, and discards the second error reply that a retrain can give a request.
 
-A retrain recalibrates every lane's input delay, so a request outstanding across it waits 25 to 50 us for its reply (run ``link-naks``), and up to about 60 us while new requests arrive at the L2 peak, because its error reply takes only the reply slots that the replies of new requests leave free (run ``retrain-replies``). Lookups of distinct buckets in one bank must stay within the specification's per-bank limit of 72 M/s for the 2 us latency bound to hold.
+A retrain recalibrates every lane's input delay, so a request outstanding across it waits 25 to 50 us for its reply (run ``link-naks``), and up to 60.1 us while new requests arrive at up to the link's peak, because its error reply is given at least one reply slot in eleven beside the replies of new requests (runs ``framer-peak``, ``retrain-backlog``). Lookups of distinct buckets in one bank must stay within the specification's per-bank limit of 72 M/s for the 2 us latency bound to hold.
 
 Loading the table and starting traffic
 --------------------------------------

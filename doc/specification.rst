@@ -903,7 +903,7 @@ A retrain lasts about as long as the receive calibration, because every loss of 
 |                                                | the link's peak                |
 +------------------------------------------------+--------------------------------+
 
-The host locks on the device's training while the device calibrates, so its own lock adds only the few training blocks in which the two ends report their lock. A request in flight across a retrain is answered with status error once these stages are over, and with the 2 us it may already have waited it waits at most about 50 us with a clean eye, or 60.1 us (2 + 44.5 + 0.5 + 1.1 + 12.0 us) while new requests arrive at any rate up to the link's peak. Such a request is not covered by the 2 us latency bound. The link unit testbench checks every calibration against 59 k + 319 cycles with k at most 85, and a lock within 64 cycles after it. In its runs calibration took 4,390 to 5,275 cycles (36.6 to 44.0 us), and in the top-level runs a request across one retrain waited 25.1 to 47.0 us and one across two retrains back to back 49.5 us (run ``link-naks``). The top-level testbench fails a retrain only when it has not ended 400 us after its cause.
+The host locks on the device's training while the device calibrates, so its own lock adds only the few training blocks in which the two ends report their lock. A request in flight across a retrain is answered with status error once these stages are over, and with the 2 us it may already have waited it waits at most about 50 us with a clean eye, or 60.1 us (2 + 44.5 + 0.5 + 1.1 + 12.0 us) while new requests arrive at any rate up to the link's peak. Such a request is not covered by the 2 us latency bound. The link unit testbench checks every calibration against 59 k + 319 cycles with k at most 85, and a lock within 64 cycles after it. In its runs calibration took 4,390 to 5,275 cycles (36.6 to 44.0 us), and in the top-level runs a request across one retrain waited 25.1 to 47.0 us and one across two retrains back to back 49.5 us (run ``link-naks``). In the reset scenarios in which the host sends its backlog at the link's peak for about 115 us after the return, such a request waited 27.3 to 45.7 us, and the scenarios fail a wait above 60.1 us (run ``retrain-backlog``). The top-level testbench fails a retrain only when it has not ended 400 us after its cause.
 
 The rules of this section were decided with the link protocol model, whose counterexamples are listed in the protocol models document.
 
