@@ -303,8 +303,9 @@ pnr-locked: $(BUILD)/pnr/$(LOCK_REF).config
 
 # release routes, their checks and bitstreams, and the manifest, which fails on any miss or a dirty tree
 RELEASE_SEED_l2 ?= $(REF_SEED)
-# flow seed 4 kept the most core_clk and rx_clk margin of the four locked flow routes (run pnr-r16)
-RELEASE_SEED_flow ?= 4
+# flow seed 3 keeps the most MISO setup of the four locked flow routes, and seed 4, which kept the
+# most core_clk margin, misses the CS# recovery of the register port's budget by 6 ps (run full-r6)
+RELEASE_SEED_flow ?= 3
 RELEASE := $(BUILD)/release
 release_route = $(if $(filter $(LOCK_REF),$(1)-s$(RELEASE_SEED_$(1))),pnr,locked)/$(1)-s$(RELEASE_SEED_$(1))
 RELEASE_ROUTES := $(foreach i,$(IMAGES),$(call release_route,$(i)))
