@@ -197,7 +197,7 @@ Known issues for the board and host
 -----------------------------------
 
 - Every timing figure comes from nextpnr's timing model and from the hold check's own figures, of which the DIB hold figure is substituted and the 0.3 ns margin for clock skew is assumed (run ``hold-figures``). No image has run on a board.
-- The register port's pin paths are routed afresh in each image, so its routed figures differ between the images by up to 1.15 ns. The budget takes the worse image, and MISO's setup at the host keeps 0.79 ns and CS# its 1.00 ns recovery margin on the assumed board and host figures (run ``full-r5``).
+- The register port's pin paths are routed afresh in each image, so its routed figures differ between the images by up to 0.83 ns. The budget takes the worse image, and MISO's setup at the host keeps 1.06 ns and CS# its 0.44 ns recovery margin on the assumed board and host figures (run ``full-r6``).
 - A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 us latency bound. Its derived bound is 2,943 ns, to which its scenarios are held, and over -100 to 100 ppm and up to 16,000 ps of lane skew it reached 2,407 ns in L2 and 2,230 ns in flow. The same derivation bounds one lost reply frame by 2,130 ns and a lost repair by 2,314 ns, so neither is shown to meet 2 us, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault (runs ``link-double-fault``, ``link-double-fault-bound``).
 - Two hot keys in different buckets of one bank at 75 M/s reach 2,016 ns (run ``sim-full-r10``), which is why the per-bank limit is 72 M/s.
 - The per-entry hit bit and the aging sweep are not built, so the host must remove stale entries itself with DELETE.

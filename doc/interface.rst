@@ -263,14 +263,14 @@ The device samples MOSI on the rising SCLK edge, and the host changes MOSI and C
 +--------------------------------------------------+-----------------------------------------+
 | MOSI and CS# after the host's falling SCLK edge  | 1.0 ns or less                          |
 +--------------------------------------------------+-----------------------------------------+
-| MISO change after the host's rising clock edge   | 11.54 to 17.71 ns                       |
+| MISO change after the host's rising clock edge   | 11.56 to 17.44 ns                       |
 +--------------------------------------------------+-----------------------------------------+
-| host sampling point                              | 0.79 ns before to 11.04 ns after the    |
+| host sampling point                              | 1.06 ns before to 11.06 ns after the    |
 |                                                  | rising edge that follows the bit's      |
 |                                                  | launch                                  |
 +--------------------------------------------------+-----------------------------------------+
 
-The last two rows hold for the board and host figures of the specification's register port budget: traces of 0.8 ns, SCLK leaving the host within 1.0 ns of its own clock edge, and a host that needs MISO 1.5 ns before and 0.5 ns after its sampling point. A host that samples on its rising edge is 0.79 ns inside the window. The top-level testbench's host samples at the earliest point of the window and fails if MISO can change inside its setup and hold.
+The last two rows hold for the board and host figures of the specification's register port budget: traces of 0.8 ns, SCLK leaving the host within 1.0 ns of its own clock edge, and a host that needs MISO 1.5 ns before and 0.5 ns after its sampling point. A host that samples on its rising edge is 1.06 ns inside the window. The top-level testbench's host samples at the earliest point of the window and fails if MISO can change inside its setup and hold.
 
 Registers
 ~~~~~~~~~

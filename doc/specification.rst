@@ -209,34 +209,34 @@ Register port
 
 The SPI clock enters on a primary clock pin and drives the target's flops from a global buffer. MOSI and CS# reach their flops through the fabric, and MISO leaves through a LUT that gives the ready bit before the first rising edge and the shift register after it. None of the four pins has an I/O register, so their routes are long (5 to 8 ns). Each MISO bit is launched on the rising edge at which the host samples the bit before it, which gives the round trip from the host's clock to its sampling flop a whole SCLK period (20 ns). The usual mode 0 launch on the falling edge leaves half a period, and the same round trip misses it by 9.21 ns.
 
-The budget takes the worse of the release routes, the L2 reference (seed 1) and flow seed 4 of run ``full-r5``, as printed by ``make io-budget SEED=1 IO_FLOW_SEED=4``. The figures of earlier routes are in runs ``io-budget``, ``full-r3`` and ``full-r5``.
+The budget takes the worse of the release routes, the L2 reference (seed 3) and flow seed 3 of run ``full-r6``, as printed by ``make io-budget SEED=3 IO_FLOW_SEED=3``. The figures of earlier routes are in runs ``io-budget``, ``full-r3``, ``full-r5`` and ``full-r6``.
 
 +-------------------------------------------+---------------+-------------+----------+
 | Quantity                                  | Result        | Required    | Margin   |
 +===========================================+===============+=============+==========+
-| MOSI setup at the shift flops             | 1.92 ns       | 0 (D)       | 1.92 ns  |
+| MOSI setup at the shift flops             | 1.44 ns       | 0 (D)       | 1.44 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MOSI hold at the shift flops              | 13.64 ns      | 0.268 ns    | 13.37 ns |
+| MOSI hold at the shift flops              | 13.58 ns      | 0.268 ns    | 13.31 ns |
 |                                           |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# falling to the first rising SCLK      | 1.36 ns       | 0.356 ns    | 1.00 ns  |
+| CS# falling to the first rising SCLK      | 0.80 ns       | 0.356 ns    | 0.44 ns  |
 | edge, recovery of the bit counter         |               | (D)         |          |
 +-------------------------------------------+---------------+-------------+----------+
-| CS# rising after the last rising SCLK     | 13.60 ns      | 0 (D)       | 13.60 ns |
+| CS# rising after the last rising SCLK     | 13.21 ns      | 0 (D)       | 13.21 ns |
 | edge                                      |               |             |          |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO setup at the host                    | 2.29 ns       | 1.5 ns (A)  | 0.79 ns  |
+| MISO setup at the host                    | 2.56 ns       | 1.5 ns (A)  | 1.06 ns  |
 +-------------------------------------------+---------------+-------------+----------+
-| MISO hold at the host                     | 11.54 ns      | 0.5 ns (A)  | 11.04 ns |
+| MISO hold at the host                     | 11.56 ns      | 0.5 ns (A)  | 11.06 ns |
 +-------------------------------------------+---------------+-------------+----------+
 
-The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.69 to 7.03 ns from the MOSI pin to the data inputs of its flops, 5.65 to 7.59 ns from the CS# pin to their resets, and 6.84 to 9.87 ns from the SPI clock at a flop to the MISO pin's buffer (run ``full-r5``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.54 to 17.71 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 2.29 ns.
+The routed inputs are 0.25 ns from the SCLK pin to its global buffer, 5.63 to 7.51 ns from the MOSI pin to the data inputs of its flops, 5.26 to 8.15 ns from the CS# pin to their resets, and 6.85 to 9.60 ns from the SPI clock at a flop to the MISO pin's buffer (run ``full-r6``). The other inputs are the LVCMOS33 input buffer 0.956 to 1.055 ns and output buffer 1.903 to 2.433 ns, flop clock-to-output 0.379 to 0.460 ns, data setup 0 and hold 0.268 ns, reset recovery 0.356 ns (D), a global clock insertion of 0 to 1.5 ns (A), board traces of 0.8 ns each way with 0.2 ns between SCLK and MOSI or CS# (A), and a host whose SCLK leaves 0 to 1.0 ns after its own clock edge, whose MOSI and CS# leave within 1.0 ns of its falling SCLK edge, and which needs MISO 1.5 ns before and 0.5 ns after its sampling edge (A). The half periods before the first and after the last rising edge are the host's, as the interface document requires. MISO therefore changes 11.56 to 17.44 ns after the host's rising clock edge, and its setup holds for a global clock insertion of up to 2.56 ns.
 
 nextpnr gives every load of a global clock a delay of zero, so the insertion delay of the SPI clock is not in the route. The Trellis database has no figure for it, and none was found in the vendor's searchable documents (run ``hold-figures``), so it is assumed.
 
-The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. Where ``first_bit`` reaches the MISO LUT before the ready logic can, the change is masked. ``flow/io_budget.py`` checks this order in each route and otherwise takes the path through the ready logic as that route's MISO launch, and it takes the worse route for each row of the budget. On flow seed 4 of run ``full-r5`` the change is masked, and on the L2 reference it is not, so the reference's ready logic path of up to 9.87 ns sets the latest MISO change.
+The ready logic behind MISO also changes at the first rising edge, when ``handed`` clears. Where ``first_bit`` reaches the MISO LUT before the ready logic can, the change is masked. ``flow/io_budget.py`` checks this order in each route and otherwise takes the path through the ready logic as that route's MISO launch, and it takes the worse route for each row of the budget. On both release routes of run ``full-r6`` the change is masked, so the path from ``first_bit`` of up to 9.60 ns sets the latest MISO change. On the L2 reference of run ``full-r5`` it was not masked.
 
-The routed figures of the SPI pins differ between the two release routes by up to 1.15 ns (run ``full-r5``), because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on every pair of release routes so far (runs ``io-budget``, ``pnr-r17``, ``full-r3``, ``full-r5``).
+The routed figures of the SPI pins differ between the two release routes by up to 0.83 ns (run ``full-r6``), because every image is routed afresh, although the shell lock places their cells at the same sites. ``make io-budget`` therefore fails on every pair of release routes so far (runs ``io-budget``, ``pnr-r17``, ``full-r3``, ``full-r5``, ``full-r6``).
 
 LVDS link
 ~~~~~~~~~
@@ -1110,7 +1110,7 @@ Only the queue wait depends on the key distribution. The full-length runs measur
 Resources
 ---------
 
-The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``full-r5`` (L2 seed 1 and flow seed 4, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
+The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures below count the logic cells, flip-flops and EBRs of each unit in the release routes of run ``full-r6`` (L2 seed 3 and flow seed 3, ``flow/unit_cells.py``). A logic cell is one of nextpnr's, which counts both halves of every carry cell and the logic half of every distributed RAM, so the figures run above the LUT4 counts of a synthesis. The estimates are neither padded nor cut to.
 
 +--------------------------------+----------------+--------------------+--------------------+
 | Unit                           | Estimate       | L2                 | Flow               |
@@ -1135,23 +1135,23 @@ The plan's estimate was 48,400 LUTs and 146 EBRs for either image. The figures b
 | table update engine            | 2,000 LUTs,    | 715 cells, no EBR  | 681 cells, no EBR  |
 |                                | 4 EBRs         |                    |                    |
 +--------------------------------+----------------+--------------------+--------------------+
-| register port and counters     | 1,500 LUTs,    | 1,049 cells, no    | 1,049 cells, no    |
+| register port and counters     | 1,500 LUTs,    | 1,028 cells, no    | 1,028 cells, no    |
 |                                | 2 EBRs         | EBR                | EBR                |
 +--------------------------------+----------------+--------------------+--------------------+
-| link: receive                  | 5,500 LUTs,    | 4,864 cells, 15    | 4,864 cells, 15    |
+| link: receive                  | 5,500 LUTs,    | 4,862 cells, 15    | 4,862 cells, 15    |
 |                                | 8 EBRs, both   | EBRs               | EBRs               |
 +--------------------------------+ directions     +--------------------+--------------------+
-| link: transmit, with the       |                | 4,799 cells, 8     | 4,799 cells, 8     |
+| link: transmit, with the       |                | 4,811 cells, 8     | 4,811 cells, 8     |
 | outstanding-tag map            |                | EBRs               | EBRs               |
 +--------------------------------+----------------+--------------------+--------------------+
-| SRAM ports, two                | 2,400 LUTs     | 2,044 cells        | 2,044 cells        |
+| SRAM ports, two                | 2,400 LUTs     | 2,042 cells        | 2,042 cells        |
 +--------------------------------+----------------+--------------------+--------------------+
-| whole image                    | 48,400 LUTs,   | 58,148 cells,      | 63,352 cells,      |
-|                                | 146 EBRs       | 38,808 flip-flops, | 45,185 flip-flops, |
+| whole image                    | 48,400 LUTs,   | 58,133 cells,      | 63,337 cells,      |
+|                                | 146 EBRs       | 38,812 flip-flops, | 45,189 flip-flops, |
 |                                |                | 151 EBRs           | 151 EBRs           |
 +--------------------------------+----------------+--------------------+--------------------+
 
-The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 178, and nextpnr's own feed and constant cells 823 (824 in flow). The receive link's 15 EBRs are the receive queue's 197-bit entries in 11 and the note queue's 59-bit entries in four, both in the 18-bit mode, which their output registers need. The images also use 1,366 (L2) and 1,718 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free, and whose 208 EBRs leave 57.
+The rest of the core (the core reset copies, the token register and the in-flight counters) takes 791 cells in L2 and 998 in flow, the rest of the shell 176, and nextpnr's own feed and constant cells 823 (824 in flow). The receive link's 15 EBRs are the receive queue's 197-bit entries in 11 and the note queue's 59-bit entries in four, both in the 18-bit mode, which their output registers need. The images also use 1,366 (L2) and 1,718 (flow) LUT RAM write ports. The flow image is about 5,200 cells larger than L2, mostly in the wider queue entries. A queue entry holds the key, the tag, the bucket, the epoch, the kind, an arrival stamp and the same-bucket flag, which is 98 bits in the L2 image and 142 bits in the flow image. Each queue is kept in two distributed RAMs (even and odd positions) so that it takes two writes and reads two neighbours per cycle, and most of its cost is the 2:1 selects on every written and read bit, so the queues take about twice the plan's estimate, which is why both images exceed the plan's total. Both fit the device, whose 83,640 logic cells leave 30 % and 24 % free, and whose 208 EBRs leave 57.
 
 Floorplan
 ---------

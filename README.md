@@ -54,7 +54,7 @@ Other targets:
 | `make sim-full` | the full-length release scenarios of both images, outside CI |
 | `make tb-icarus` | the smoke scenario of each image in Icarus, four-state, failing on any unknown control output |
 | `make sim-netlist-l2`, `make sim-netlist-flow` | the empty-table scenario on the synthesized netlist of one image, with yosys's cell models, checked against the model, outside CI |
-| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair, the protocol models' cases, a core reset with the request clock stopped, rst_n and CONTROL 0x06 after traffic, the lock status through link resets, and core, transmit and receive resets in full-rate traffic with two reply frames lost after the return or the host's backlog sent at the link's peak, part of `make test`; a scenario may also bound the request frames refused for room; a scenario listed in `tests/cases/resets.bounds` is held to its derived latency bound instead of 2 µs, must pass every other check, and fails once it meets 2 µs, so that its entry is removed |
+| `make sim-resets` | the reset and retrain scenarios of `tests/cases/resets.list`: each domain reset alone at the full rate, SRAM resets held for 2 µs, lane faults, CRC bursts, reply frames lost around a repair, the protocol models' cases, a core reset with the request clock stopped, rst_n and CONTROL 0x06 after traffic, the lock status through link resets, and core, transmit and receive resets in full-rate traffic with two reply frames lost after the return or the host's backlog sent at the link's peak, part of `make test`; a scenario may also bound the request frames refused for room and the wait of a request in flight across a retrain; a scenario listed in `tests/cases/resets.bounds` is held to its derived latency bound instead of 2 µs, must pass every other check, and fails once it meets 2 µs, so that its entry is removed |
 | `make sim-coverage` | line and toggle coverage of `rtl/` per image and file over the CI, empty-table and reset scenarios and the update engine's, register port's and clocking unit testbenches; fails below 90 % of lines or on an unreached line not listed in `tests/cases/coverage.waived`; outside `make test` (about 16 minutes) |
 | `make release` | from a clean tree, the reference route (L2, seed `REF_SEED`, 3) and each image's release seed (`RELEASE_SEED_l2`, `RELEASE_SEED_flow`) with the shell locked, their summary, crossing, hold and shell checks and bitstreams in `build/release/`, with `manifest.json` and `manifest.txt`; fails on a clock under target, a hold or crossing fault, a differing shell, a missing report or a dirty tree |
 | `make io-budget` | the register port's and the link's routed pin figures of the reference and a locked flow route, for the specification's budgets; fails while a shell figure differs between the two |
@@ -90,11 +90,12 @@ Met:
 - `make full` passes from a clean checkout and can fail: its verdict fails on a missed clock, a hold miss, a stalled route, a missing report or a shell difference (`make full-selftest`, in `make test`), and its runs have failed on a stalled reference and on missed flow routes (runs `full-r1`, `full-r2`, `full-r4`).
 - Every async FIFO resets through a four-phase handshake in each direction, so a reset of either side empties it with the other side's clock stopped for any length of time. A core reset with the request clock stopped no longer answers requests again, and rst_n or CONTROL 0x06 after traffic no longer trips the reply queue's pointer check (R44). The FIFO testbench's stopped-clock scenarios, the top-level scenarios of each case and the Murphi model of the handshake, which catches seven planted bugs, all failed or were unbuilt before and pass now (runs `fifo-stopped-clocks`, `model-fifo`).
 - The lock bits on the status pins and in STATUS are low while their link half is in reset (R45), which every top-level run now checks.
-- Requests sent after a retrain's exchange no longer wait behind the exchange's error replies, which now take only the reply slots that the core's replies leave free (R49), and the note queue holds 128 entries, so a receive reset with the host's backlog refuses no request frame for room (R50). With the first two new reply frames lost after the return, the L2 core and transmit reset scenarios fell from 2,119 and 2,061 ns to 1,819 and 1,777 ns, and the L2 receive reset's refusal is gone (runs `retrain-latency`, `retrain-replies`).
+- Requests sent after a retrain's exchange no longer wait behind the exchange's error replies (R49), and the note queue holds 128 entries, so a receive reset with the host's backlog refuses no request frame for room (R50). With the first two new reply frames lost after the return, the L2 core and transmit reset scenarios fell from 2,119 and 2,061 ns to 1,819 and 1,777 ns on release 1.2 and stay there, and the L2 receive reset's refusal is gone (runs `retrain-latency`, `retrain-replies`, `retrain-backlog`).
+- An owed error reply takes at least one reply slot in eleven however full the host keeps the reply queue, so a request across a retrain is answered within the specification's 60.1 µs while the host sends its backlog at the link's peak (R51). The L2 core reset with one hot key waited 141,977 ns on release 1.2 and 27,310 ns now, and the framer testbench's `+peak` case, which fails on release 1.2, gives the last of 144 errors 1,441 cycles (12.0 µs) after the exchange (runs `framer-peak`, `retrain-backlog`).
 - The release set (run `full-r5`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,828 ns (L2) and 1,761 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,153 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
 - Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames, a core reset with the request clock stopped, resets after traffic, the lock status through link resets, core, transmit and lane-fault retrains with two reply frames lost after the return, receive resets with the host's backlog and the protocol models' cases: all 75 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the four double-fault scenarios are held to their derived bound of 2,943 ns (`make sim-resets`, in `make test`).
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
-- The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 0.79 ns of setup at the host on the assumed board figures, judged per route (runs `io-budget`, `full-r5`).
+- The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 1.06 ns of setup at the host on the assumed board figures, judged per route (runs `io-budget`, `full-r6`).
 - The pin plan passes its check against the package database and the pin document's table (run `pins`).
 - The documents state a CLEAR's effect on lookups, how long a CONTROL write holds a reset, which requests get an error reply across a retrain, the assumed board figures of both I/O budgets and the register behaviours that were left open (runs `clear-traffic`, `control-reset`).
 
@@ -102,7 +103,7 @@ Met:
 
 - A request frame lost together with the first reply frame that carries a reply to one of its requests exceeds the 2 µs bound. A request rewind and a reply repair lie in series, and the specification derives a bound of 2,943 ns. The four scenarios of the case are held to that bound (`l2-request-reply-crc`, `flow-request-reply-crc`, `l2-request-first-reply-crc`, `flow-request-first-reply-crc`, listed in `tests/cases/resets.bounds`). Over 288 runs at -100 to 100 ppm and up to 16,000 ps of lane skew the case reached 2,407 ns in L2 and 2,230 ns in flow (run `link-double-fault-bound`, on the RTL before the receive queue's output register, which adds 13.3 ns, and the note queue's, which adds 16.7 ns to the rewind and the repair). `l2-request-first-reply-crc` reaches 2,424 ns on the release RTL (run `retrain-replies`).
 - The same derivation bounds one lost reply frame by 2,130 ns and a lost repair by 2,314 ns, so neither is shown to meet 2 µs, although no run of either has exceeded 1,916 ns. Each bound takes the latency budget's 1,301 ns as the latency without a fault and grows with traffic that exceeds it, such as two hot keys at the per-bank limit (1,474 ns in run `sim-full-r11`).
-- The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 1.15 ns and `make io-budget` fails (runs `io-budget`, `full-r5`). The budget takes the worse route for each row, and CS# keeps 1.00 ns of recovery margin before the first rising SCLK edge and MISO 0.79 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. On the L2 reference the ready logic is not masked by `first_bit`, so its path sets the latest MISO change. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
+- The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 0.83 ns and `make io-budget` fails (runs `io-budget`, `full-r6`). The budget takes the worse route for each row, and CS# keeps 0.44 ns of recovery margin before the first rising SCLK edge and MISO 1.06 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. Flow seed 4, the flow release seed of release 1.2, misses the CS# recovery by 6 ps around the new shell (8.60 ns from the CS# pin), so the release takes flow seed 3, and nothing but the choice of seed keeps the budget. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
 - A reader whose clock restarts without a reset of its own can still deliver words written before a reset that its partner raised while it was stopped, at its first four edges. In the design only the receive queue's write side restarts that way, and its dropped words are answered by the retrain that a core reset forces (specification, Clock crossings; run `model-fifo`).
 - While the request clock is stopped without a reset, status[1] and STATUS bit 1 keep the receive lock's last value, normally high, as the pin document states. The transmit side keeps framing on that stale lock.
 - The static placer's strict legaliser did not finish on unlocked L2 seed 4 of the release netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
@@ -110,13 +111,15 @@ Met:
 - CI's time on an idle machine is not known for this tree, which adds nine reset scenarios to release 1.1's (run `ci-r20`).
 - The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`).
 - The link unit testbench's planted fault of an overstated note room is caught only when the margin leaves two of the 128 entries, because its traffic never holds more notes (run `retrain-replies`). The planted faults of that testbench run by hand.
+- Of the five scenarios that hold a request across a retrain to 60.1 µs while the host sends its backlog at the link's peak, only the L2 core reset with one hot key failed on release 1.2. In the others the host's 144 tags do not hold the link's peak while errors are owed, because its loop from request to reply takes about 1.1 µs, so the reply queue empties now and then and the errors leave within 9.3 µs of the return. No receive reset reached the fault in 171 runs, because its errors leave before the first reply to a new request (run `retrain-backlog`).
+- With its acknowledgements held back (`--ack-lag`) and its schedule kept through a receive or core reset, the testbench host fails on second error replies for tags it had already freed, because it discards them only for frames held ahead of a gap. The L2 core reset with one hot key at request frame 50, +100 ppm and 3,000 ps of skew refuses one request frame for lack of receive FIFO room, before and after the mend. Neither was followed up (run `retrain-backlog`).
 - The retrain scenarios lose the first two new reply frames after a core or transmit reset and send the host's backlog after a receive reset. Their flow forms, the lane-fault form and the L2 receive reset's latency stayed within 2 µs before the mend as well, so only the L2 core and transmit scenarios and the L2 receive reset's refusal show the faults, the transmit one only with a clock offset and skew (runs `retrain-latency`, `retrain-replies`). The form of the idle case in which the host stopped before its CONTROL write (2,210 ns before the mend) was not rebuilt.
 - Lookups during a CLEAR are not bounded by 2 µs in the L2 image, so the host stops traffic for a CLEAR (run `clear-traffic`).
 - The link's budget rests on an assumed 25 ps delay step and the vendor's 0.16 ns transmit skew, and nextpnr gives only fixed figures for the link's pin paths, so no routed lane skew is a measurement (run `io-budget`).
 - router2 did not converge on the earlier floorplan (run `pnr-r9`), and it has not been tried on the disjoint bank boxes, so the images route with router1.
 - Hold is met on every route with the pre-route moves of the DIB flops, with their LUTs, and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The tag map's LUT RAM read after a write of the same word uses the write-clock-to-read-data arc, which nextpnr does not time and the hold check takes at its minimum (run `review-tx`).
 - The link model reaches repair runs of at most two frames at a window of three, lacks the host's idle-frame gap rule, and its `link_copies` configuration leaves out faults on idle frames (runs `model-link-rework`, `link-double-fault`). Liveness is checked only by the reset handshake's model.
-- A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`). Its error reply takes only the reply slots that the replies of new requests leave free, so beside traffic at the L2 peak 144 of them take up to 12.0 µs more (run `retrain-replies`).
+- A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`). Beside traffic at up to the link's peak its error reply takes at least one slot in eleven, so 144 of them take up to 12.0 µs more and the wait reaches at most 60.1 µs (runs `framer-peak`, `retrain-backlog`).
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 155.47 to 161.86 MHz against 120 (run `full-r5`).
