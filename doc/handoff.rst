@@ -146,7 +146,7 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of release 1.2 come from its manifest, written by ``make release`` in a clean clone of commit db6e1db after ``make full`` had routed all eight images there (run ``full-r5``). Later commits change the documents, the run records, the scenario lists and the register port budget's script (``flow/io_budget.py``), and none changes ``rtl/``, ``sim/``, ``constraints/`` or the place-and-route scripts. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
+The figures of release 1.3 come from its manifest, written by ``make release`` in a clean clone of commit c8b1bcb after ``make full`` had routed all eight images there (run ``full-r6``). Later commits change only the documents and the run records. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
 
 .. list-table::
    :header-rows: 1
@@ -156,26 +156,26 @@ The figures of release 1.2 come from its manifest, written by ``make release`` i
      - L2
      - Flow
    * - ``images.*.seed``
-     - 1, the shell's reference
-     - 4, shell locked
+     - 3, the shell's reference
+     - 3, shell locked
    * - ``images.*.bitstream.sha256``
-     - ``0c14adc487853fa0695c29d56aa2987e721788f28d5d5625407f344981f7503c``
-     - ``6fedfc2bec5c75fd95bfc9a942dca9d115a960d1de2b1777a161d18ba6e4fd5c``
+     - ``c6e8fe23679afd3ff7bf8c4c137a5303f1a92c6e89ca6fb2dd39712e5a972401``
+     - ``a8fc80a8b8c0994b68412a7de3be4668e5dbe15021e2b4a5439830a22462f8ba``
    * - core_clk, routed against 75 MHz
-     - 91.74 MHz
-     - 90.18 MHz
+     - 88.43 MHz
+     - 87.73 MHz
    * - tx_clk, rx_clk, sram_clk and capture_clk, routed against 120 MHz
-     - 160.08, 160.18, 164.80 and 263.16 MHz
-     - 161.86, 170.07, 163.32 and 263.16 MHz
+     - 148.35, 161.39, 168.78 and 236.74 MHz
+     - 149.52, 159.49, 158.55 and 215.89 MHz
    * - mgmt_clk and the SPI clock, routed against 50 MHz
-     - 114.88 and 220.90 MHz
-     - 115.09 and 219.93 MHz
+     - 104.98 and 174.06 MHz
+     - 107.99 and 169.26 MHz
    * - ``images.*.hold.worst_slack_ns``
      - 0.092
      - 0.092
    * - ``images.*.utilization``: logic cells, flops, LUT RAM, EBR, I/O
-     - 58,148 (69.5 %), 38,808, 1,366, 151, 165
-     - 63,352 (75.7 %), 45,185, 1,718, 151, 165
+     - 58,133 (69.5 %), 38,812, 1,366, 151, 165
+     - 63,337 (75.7 %), 45,189, 1,718, 151, 165
 
 The tools are yosys 0.69+post, nextpnr-ecp5 0.11.1 and ecppack 1.4-12-ge821bcb, with a Trellis database that carries no version, recorded by its digest.
 

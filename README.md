@@ -39,7 +39,7 @@ The test command, which `.ci/run` runs:
 
     make test
 
-It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the full-size verdict, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, with stopped clocks against resets of either side and its self-test against a behavioural stand-in, and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers, the lock status check during link resets and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed at commit 6fb8b67 in 73 minutes, beside `make full` on the same machine, so that figure says nothing of the twenty minutes CI aims at (run `ci-r20`). Earlier commits passed in 17 to 20 minutes beside other runs, and no run of this tree on an idle machine was made.
+It runs the model's unit tests, parses every document, checks the pin plan against the package database and the pin document's table against the constraints, runs the self-tests of the coverage script, the routed crossing check, the routed hold check, the place-and-route summary, the shell comparison, the release manifest, the full-size verdict, the floorplan's region count and the I/O budget script, checks the bank's hand-placed block RAM pins against yosys's own mapping, runs the async FIFO's testbench in Verilator and Icarus, with stopped clocks against resets of either side and its self-test against a behavioural stand-in, and the tag map's, the dispatch's, the route's, the SRAM port's and the transmit framer's unit testbenches, lints both images, runs the CI scenarios, the empty-table scenarios and the reset and retrain scenarios of both images through the top-level testbench against the model, with every scenario's named covers, the lock status check during link resets and the testbench's own planted faults, runs the smoke scenario of each image four-state in Icarus, synthesizes both images and packs them for the device, and finally plants the faults of `tests/cases/mutants.csv` in copies of the design and constraints, each of which must be caught. From a fresh clone with an empty home it passed at commit 90a04dc in 73 minutes, beside `make full` on the same machine, so that figure says nothing of the twenty minutes CI aims at (run `ci-r21`). Earlier commits passed in 17 to 20 minutes beside other runs, and no run of this tree on an idle machine was made.
 
 Other targets:
 
@@ -63,37 +63,37 @@ Other targets:
 
 Every stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit db6e1db's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r5`). Later commits change the documents, the run records, the reset scenario list (the L2 transmit scenario's clock offset and skew, and one lane-fault scenario) and the register port budget's script, and none changes `rtl/`, `sim/`, `constraints/` or the place-and-route scripts. The shell reference is the L2 route of seed 1, because seed 4's static legaliser did not finish on this netlist (run `full-r4`). The release seeds are L2 seed 1, the reference itself, with core_clk at 91.74 MHz (22.3 % above 75) and rx_clk at 160.18 MHz (33.5 % above 120), and flow seed 4, placed around the locked shell, with core_clk at 90.18 MHz (20.2 %) and rx_clk at 170.07 MHz (41.7 %). The bitstreams' digests, every clock and the tool versions are in the hand-off document. Release 1.1 (commit 5366033, run `full-r3`) had the retrain faults R49 and R50 and is replaced.
+Release 1.3 is commit c8b1bcb's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r6`). Its RTL is that of commit e867f0d, whose transmit framer lets an owed error reply in ahead of the reply queue after nine of the queue's replies (R51). Later commits change only the documents and the run records. The shell reference is the L2 route of seed 3, because seed 1's static legaliser did not finish on this netlist (run `full-r6`). The release seeds are L2 seed 3, the reference itself, with core_clk at 88.43 MHz (17.9 % above 75) and rx_clk at 161.39 MHz (34.5 % above 120), and flow seed 3, placed around the locked shell, with core_clk at 87.73 MHz (17.0 %) and rx_clk at 159.49 MHz (32.9 %). Flow seed 4, which release 1.2 took, misses the register port's CS# recovery by 6 ps around this shell. The bitstreams' digests, every clock and the tool versions are in the hand-off document. No ECO or other post-route script exists for this layout or the one before. Release 1.2 (commit db6e1db, run `full-r5`) had the fault R51 and is replaced.
 
 | Requirement | Shown by |
 |---|---|
 | a bit-exact Python model of hashing, bucket fill, rejected inserts and results, against which the testbench compares | `model/le_model.py`, `model/check.py` on every scenario; the CI, empty-table, reset and release sets |
-| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `full-r5`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,828 and 1,761 ns |
-| byte-identical shell placement and pins in both routed images | run `full-r5`: 22,469 shell cells, 165 pads, 258 pin tiles and 11 clock tiles equal in all 28 pairs of eight routes |
-| every clock met, hold too, on the committed seed and on three others, all four reported | run `full-r5`: four seeds of each image, the shell locked to the L2 reference, every route passing and `make full`'s verdict table |
-| every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r5`, 0 faults |
-| a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r5`) |
-| 90 % of the RTL's lines covered | run `coverage-r3`: 98.0 % (L2) and 98.1 % (flow) on this RTL |
-| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r3` on both netlists of this RTL; `make tb-icarus` on both images in `make test` (run `ci-r20`); `make release` packs both |
+| full-length runs of each image at its rate and within 2 µs, under uniform and Zipfian keys with concurrent updates | run `full-r6`: L2 at 120.00 M/s and flow at 75.00 M/s, worst 1,828 and 1,761 ns |
+| byte-identical shell placement and pins in both routed images | run `full-r6`: 22,458 shell cells, 165 pads, 258 pin tiles and 11 clock tiles equal in all 28 pairs of eight routes |
+| every clock met, hold too, on the committed seed and on three others, all four reported | run `full-r6`: four seeds of each image, the shell locked to the L2 reference, every route passing and `make full`'s verdict table |
+| every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r6`, 0 faults |
+| a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r6`) |
+| 90 % of the RTL's lines covered | run `coverage-r4`: 98.1 % of lines in each image on this RTL |
+| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r3` on both netlists of this RTL; `make tb-icarus` on both images in `make test` (run `ci-r21`); `make release` packs both |
 
-Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
+Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, the 60.1 µs wait of a request across a retrain while the host sends its backlog at the link's peak, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
 
 ## Status
 
-The figures below come from run `full-r5` (commit db6e1db) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 6fb8b67 (run `ci-r20`), whose RTL is the release's. The commits after it change documents, run records and `flow/io_budget.py`, whose self-test was run by hand (`make io-selftest`).
+The figures below come from run `full-r6` (commits e867f0d to c8b1bcb) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 90a04dc (run `ci-r21`), whose RTL is the release's. The commits after it change the makefile's reference and flow release seeds, which CI does not route and whose self-tests (`make full-selftest manifest-selftest pnr-selftest shell-selftest`) were run by hand and passed, the documents and the run records.
 
 Met:
 
-- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 1 reference (run `full-r5`). core_clk reaches 87.96 to 91.74 MHz (L2) and 77.51 to 90.18 MHz (flow) against 75, rx_clk 159.72 to 170.07, tx_clk 155.47 to 161.86 and sram_clk 159.54 to 166.44 MHz against 120, and mgmt_clk 114.50 to 119.69 and the SPI clock 219.93 to 220.90 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. rx_clk gained about 10 MHz on release 1.1 once the link counters registered their events, which the first routes of the larger note queue had shown to be needed (run `full-r4`). Flow seed 2 keeps only 3.3 % of core_clk margin, and the release seed 20.2 %.
+- Both images meet every clock and hold on four seeds each, seven of the eight routes with the shell locked to the L2 seed 3 reference (run `full-r6`). core_clk reaches 88.43 to 90.70 MHz (L2) and 87.73 to 91.45 MHz (flow) against 75, rx_clk 159.41 to 164.37, tx_clk 144.63 to 149.52 and sram_clk 158.55 to 168.92 MHz against 120, and mgmt_clk 102.35 to 107.99 and the SPI clock 169.26 to 174.52 MHz against 50. The worst hold slack is 0.092 ns on every route, and the routed crossing check finds no fault on any route. Every route keeps at least 17.0 % of core_clk margin, where release 1.2's flow seed 2 kept 3.3 %.
 - `make full` passes from a clean checkout and can fail: its verdict fails on a missed clock, a hold miss, a stalled route, a missing report or a shell difference (`make full-selftest`, in `make test`), and its runs have failed on a stalled reference and on missed flow routes (runs `full-r1`, `full-r2`, `full-r4`).
 - Every async FIFO resets through a four-phase handshake in each direction, so a reset of either side empties it with the other side's clock stopped for any length of time. A core reset with the request clock stopped no longer answers requests again, and rst_n or CONTROL 0x06 after traffic no longer trips the reply queue's pointer check (R44). The FIFO testbench's stopped-clock scenarios, the top-level scenarios of each case and the Murphi model of the handshake, which catches seven planted bugs, all failed or were unbuilt before and pass now (runs `fifo-stopped-clocks`, `model-fifo`).
 - The lock bits on the status pins and in STATUS are low while their link half is in reset (R45), which every top-level run now checks.
 - Requests sent after a retrain's exchange no longer wait behind the exchange's error replies (R49), and the note queue holds 128 entries, so a receive reset with the host's backlog refuses no request frame for room (R50). With the first two new reply frames lost after the return, the L2 core and transmit reset scenarios fell from 2,119 and 2,061 ns to 1,819 and 1,777 ns on release 1.2 and stay there, and the L2 receive reset's refusal is gone (runs `retrain-latency`, `retrain-replies`, `retrain-backlog`).
 - An owed error reply takes at least one reply slot in eleven however full the host keeps the reply queue, so a request across a retrain is answered within the specification's 60.1 µs while the host sends its backlog at the link's peak (R51). The L2 core reset with one hot key waited 141,977 ns on release 1.2 and 27,310 ns now, and the framer testbench's `+peak` case, which fails on release 1.2, gives the last of 144 errors 1,441 cycles (12.0 µs) after the exchange (runs `framer-peak`, `retrain-backlog`).
-- The release set (run `full-r5`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,828 ns (L2) and 1,761 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,153 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
-- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames, a core reset with the request clock stopped, resets after traffic, the lock status through link resets, core, transmit and lane-fault retrains with two reply frames lost after the return, receive resets with the host's backlog and the protocol models' cases: all 75 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the four double-fault scenarios are held to their derived bound of 2,943 ns (`make sim-resets`, in `make test`).
+- The release set (run `full-r6`): L2 at 120.00 M lookups/s and flow at 75.00 M lookups/s under uniform and Zipfian (0.99) keys with concurrent updates, worst latency 1,828 ns (L2) and 1,761 ns (flow); one hot key at each image's full rate; two hot keys in one bank at the per-bank limit of 72 M/s, worst 1,153 ns; the full L2 rate with 72 of 120 M/s in one bank, worst 1,474 ns; a million lookups of each image with CRC errors in each direction and a receive, a transmit and a core reset.
+- Every domain reset alone in mid-traffic in both images, lane-lock loss, CRC bursts, SRAM resets held for 2 µs and overlapping, transmit resets at chosen notes, late acknowledgements, lost reply frames, a core reset with the request clock stopped, resets after traffic, the lock status through link resets, core, transmit and lane-fault retrains with two reply frames lost after the return, receive resets with the host's backlog, receive and core resets with the backlog sent for over 100 µs, and the protocol models' cases: all 80 scenarios of `tests/cases/resets.list` pass with exactly one reply per request, errors only for requests in flight, no stale result and the table and both SRAMs intact, and the four double-fault scenarios are held to their derived bound of 2,943 ns (`make sim-resets`, in `make test`).
 - Four independent reviews read the bank queues and head stores (R24), the SRAM ports, the transmit fabric with the tag map and the note queue's crossing (R34), and the shell lock's scripts (R39 to R43), with a failing test before each fix (runs `review-queues`, `review-sram`, `review-tx`, `review-lock`).
 - The register port launches MISO on the rising SCLK edge, and on the release routes MISO keeps 1.06 ns of setup at the host on the assumed board figures, judged per route (runs `io-budget`, `full-r6`).
 - The pin plan passes its check against the package database and the pin document's table (run `pins`).
@@ -106,10 +106,10 @@ Met:
 - The register port's pin paths are routed afresh in each image, so its routed figures differ between the two release routes by up to 0.83 ns and `make io-budget` fails (runs `io-budget`, `full-r6`). The budget takes the worse route for each row, and CS# keeps 0.44 ns of recovery margin before the first rising SCLK edge and MISO 1.06 ns of setup at the host with an SPI clock insertion of at most 1.5 ns, a figure that no source gives. Flow seed 4, the flow release seed of release 1.2, misses the CS# recovery by 6 ps around the new shell (8.60 ns from the CS# pin), so the release takes flow seed 3, and nothing but the choice of seed keeps the budget. The router also permutes shell LUT inputs, and the 25 MHz reference enters either PLL reference input (run `review-lock`). The shell lock covers placement, parameters, pins and clocking, not routing.
 - A reader whose clock restarts without a reset of its own can still deliver words written before a reset that its partner raised while it was stopped, at its first four edges. In the design only the receive queue's write side restarts that way, and its dropped words are answered by the retrain that a core reset forces (specification, Clock crossings; run `model-fifo`).
 - While the request clock is stopped without a reset, status[1] and STATUS bit 1 keep the receive lock's last value, normally high, as the pin document states. The transmit side keeps framing on that stale lock.
-- The static placer's strict legaliser did not finish on unlocked L2 seed 4 of the release netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
+- The static placer's strict legaliser did not finish in 45 minutes on unlocked L2 seed 1 of the release netlist, so the reference moved to seed 3 (run `full-r6`). It had stalled before on unlocked L2 seed 4 of the release 1.2 netlist, twice (run `full-r4`), on L2 seeds 1 and 2 of the release 1.1 netlist (run `full-r1`), and earlier on the unlocked flow route of seed 1 (runs `pnr-r15`, `pnr-r16`). Its cause was not found. `make full` stops a route after 90 minutes and counts it as stalled.
 - `make tb-icarus-stub`, outside `make test`, fails: Icarus 13 does not elaborate the stand-in device (`tb/stub/le_tb_device.sv`, an index of two dimensions into a one-dimensional array), as it already failed before this release, so the stand-in has no four-state run. The images' own four-state runs (`make tb-icarus`) pass.
-- CI's time on an idle machine is not known for this tree, which adds nine reset scenarios to release 1.1's (run `ci-r20`).
-- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns against release 1.1, within 2 µs, and the cause was not looked into (run `full-r5`).
+- CI's time on an idle machine is not known for this tree, which adds fourteen reset scenarios to release 1.1's, and it took 73 minutes beside the full-size runs (runs `ci-r20`, `ci-r21`).
+- The L2 Zipfian release scenario rose from 1,760 to 1,828 ns on release 1.2 against release 1.1, within 2 µs, stays there on this release, and the cause was not looked into (runs `full-r5`, `full-r6`).
 - The link unit testbench's planted fault of an overstated note room is caught only when the margin leaves two of the 128 entries, because its traffic never holds more notes (run `retrain-replies`). The planted faults of that testbench run by hand.
 - Of the five scenarios that hold a request across a retrain to 60.1 µs while the host sends its backlog at the link's peak, only the L2 core reset with one hot key failed on release 1.2. In the others the host's 144 tags do not hold the link's peak while errors are owed, because its loop from request to reply takes about 1.1 µs, so the reply queue empties now and then and the errors leave within 9.3 µs of the return. No receive reset reached the fault in 171 runs, because its errors leave before the first reply to a new request (run `retrain-backlog`).
 - With its acknowledgements held back (`--ack-lag`) and its schedule kept through a receive or core reset, the testbench host fails on second error replies for tags it had already freed, because it discards them only for frames held ahead of a gap. The L2 core reset with one hot key at request frame 50, +100 ppm and 3,000 ps of skew refuses one request frame for lack of receive FIFO room, before and after the mend. Neither was followed up (run `retrain-backlog`).
@@ -120,9 +120,9 @@ Met:
 - Hold is met on every route with the pre-route moves of the DIB flops, with their LUTs, and of the LUT RAM write flops, but the DIB hold figure (0.228 ns) is substituted and the 0.3 ns skew margin assumed, because no published figure was found (run `hold-figures`). The tag map's LUT RAM read after a write of the same word uses the write-clock-to-read-data arc, which nextpnr does not time and the hold check takes at its minimum (run `review-tx`).
 - The link model reaches repair runs of at most two frames at a window of three, lacks the host's idle-frame gap rule, and its `link_copies` configuration leaves out faults on idle frames (runs `model-link-rework`, `link-double-fault`). Liveness is checked only by the reset handshake's model.
 - A request in flight across a retrain waits 25 to 50 µs, as the specification states, because every retrain recalibrates each lane's input delay (run `link-naks`). Beside traffic at up to the link's peak its error reply takes at least one slot in eleven, so 144 of them take up to 12.0 µs more and the wait reaches at most 60.1 µs (runs `framer-peak`, `retrain-backlog`).
-- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
+- Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`, `full-r6`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
-- The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 155.47 to 161.86 MHz against 120 (run `full-r5`).
+- The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 144.63 to 149.52 MHz against 120, down from 155.47 to 161.86 MHz on release 1.2, because the owed-error count's compare now lies on the path from `reply_pop` to the reply queue's read pointer (run `full-r6`).
 - The netlist runs (run `sim-netlist-r3`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, for CI time. The tag map testbench's planted faults are judged on one seed.
 - The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero, as the receive queue's extra cycle did for `read_write_a` in flow-busy, whose seed is now 614. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
