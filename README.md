@@ -76,7 +76,7 @@ Release 1.3 is commit c8b1bcb's tree, built by `make release` in a clean clone a
 | every clock crossing listed, synchronized and bounded in the routed delays | `flow/check_cdc.py` on every route of run `full-r6`, 0 faults |
 | a timing budget for each external interface | the SRAM, register port and LVDS budgets of the specification (runs `shell-sram`, `io-budget`, `full-r6`) |
 | 90 % of the RTL's lines covered | run `coverage-r4`: 98.1 % of lines in each image on this RTL |
-| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r3` on both netlists of this RTL; `make tb-icarus` on both images in `make test` (run `ci-r21`); `make release` packs both |
+| the smoke test on the synthesized netlist, a four-state run, and the bitstream packed | run `sim-netlist-r4` on both netlists of this RTL; `make tb-icarus` on both images in `make test` (run `ci-r21`); `make release` packs both |
 
 Met are every clock with margin on all eight routes, the shell lock, the rates, the 2 µs bound for requests sent after a retrain with two lost reply frames, the 60.1 µs wait of a request across a retrain while the host sends its backlog at the link's peak, and `make full` and `make release` from a clean checkout. Open are the double-fault bounds, which exceed 2 µs, the register port's routed pin figures, which differ between the images because routing is not locked, and the items below.
 
@@ -123,7 +123,7 @@ Met:
 - Two hot keys in different buckets of one bank at one bank's full rate (75 M/s) reach 2,018 ns (l2-hot2-beyond, runs `full-r3`, `full-r5`, `full-r6`), so the specification's per-bank limit is 72 M/s. At saturation the hot bank's queue held at most 11 of 16 entries, so the wait that the outstanding limit sets lies outside the bank queues, and where was not found (run `review-queues`).
 - While one SRAM is in reset, lookups are carried at 75 M/s whatever the keys, and each SRAM port's return FIFO has no spare entry, which only the port's unit testbench checks (run `review-sram`).
 - The transmit fabric reached 155.6 to 156.3 MHz out of context before the repair's copy, against the 160 MHz a unit is held to, and was not run out of context again (runs `link-repair`, `link-double-fault`). In the full images tx_clk reaches 144.63 to 149.52 MHz against 120, down from 155.47 to 161.86 MHz on release 1.2, because the owed-error count's compare now lies on the path from `reply_pop` to the reply queue's read pointer (run `full-r6`).
-- The netlist runs (run `sim-netlist-r3`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
+- The netlist runs (run `sim-netlist-r4`) are two-state and without cell delays, on the synthesized and not the routed netlist, with a table of at most 24 entries, and stay outside `make test` because a build takes 11 to 50 minutes.
 - The dispatch unit testbench's 24 planted faults run by hand (`run.sh mutants`, about 13 minutes), outside `make test`, for CI time. The tag map testbench's planted faults are judged on one seed.
 - The SRAM turnaround and write-race covers are reached only a few times per run, so a timing change can bring them to zero, as the receive queue's extra cycle did for `read_write_a` in flow-busy, whose seed is now 614. Verilator does not count function branches that end in a return, and the toggle figures were not examined.
 - The route's booking check reads the route's internal counts, so it shows the lost margin of a shortened window rather than an overflow. Booking an SRAM that owes a write, and the merge ignoring a write's generation, are caught by no test (run `sram-reset`).
