@@ -40,6 +40,20 @@ module tb_framer_exchange;
 
   assign reply_valid = replies.size() > 0;
   assign reply_entry = replies.size() > 0 ? replies[0] : '0;
+
+  // a queue entry of one or two misses; a negative second tag leaves its slot empty
+  function automatic logic [2*REPLY_W+3:0] miss_entry(input logic [3:0] epoch, input int first, input int second);
+    reply_t one, two;
+    one        = '0;
+    two        = '0;
+    one.tag    = 10'(first);
+    one.status = ST_MISS;
+    if (second >= 0) begin
+      two.tag    = 10'(second);
+      two.status = ST_MISS;
+    end
+    return {epoch, two, one};
+  endfunction
   // with +stress a note waits in the queue for the crossing's latency before it shows
   int note_due [$];
   int now = 0;
@@ -455,15 +469,8 @@ module tb_framer_exchange;
       @(negedge clk);
       waited++;
     end
-    for (int t = 0; t < count; t += 2) begin
-      reply_t one, two;
-      one        = '0;
-      one.tag    = 10'(first + t);
-      one.status = ST_MISS;
-      two        = one;
-      two.tag    = 10'(first + t + 1);
-      replies.push_back({dut.epoch, two, one});
-    end
+    for (int t = 0; t < count; t += 2)
+      replies.push_back(miss_entry(dut.epoch, first + t, first + t + 1));
     next_tag = (first + count) % 1024;
   endtask
 
@@ -1215,19 +1222,15 @@ module tb_framer_exchange;
         core.delete(i);
       end
     while (ready.size() > 0) begin
-      reply_t one, two;
       core_reply_t a, b;
-      a          = ready.pop_back();
-      one        = '0;
-      one.tag    = 10'(a.tag);
-      one.status = ST_MISS;
-      two        = '0;
+      int          second;
+      a      = ready.pop_back();
+      second = -1;
       if (ready.size() > 0 && ready[ready.size() - 1].epoch == a.epoch) begin
-        b          = ready.pop_back();
-        two.tag    = 10'(b.tag);
-        two.status = ST_MISS;
+        b      = ready.pop_back();
+        second = b.tag;
       end
-      replies.push_back({a.epoch, two, one});
+      replies.push_back(miss_entry(a.epoch, a.tag, second));
     end
   endtask
 
@@ -1668,20 +1671,17 @@ module tb_framer_exchange;
       // core answers
       if (!peak && (bursts ? (cycle - live_start) % 22 == 0 : cycle % 2 == 0))
         for (int entries = 0; entries < (bursts ? 11 : 1) && core_tags.size() > 0 && core_due[0] <= cycle; entries++) begin
-          reply_t one, two;
-          one        = '0;
-          two        = '0;
-          one.tag    = 10'(core_tags.pop_front());
-          one.status = ST_MISS;
+          int one, two;
+          one = core_tags.pop_front();
+          two = -1;
           void'(core_due.pop_front());
-          offer_live(one.tag);
+          offer_live(10'(one));
           if (core_tags.size() > 0 && core_due[0] <= cycle) begin
-            two.tag    = 10'(core_tags.pop_front());
-            two.status = ST_MISS;
+            two = core_tags.pop_front();
             void'(core_due.pop_front());
-            offer_live(two.tag);
+            offer_live(10'(two));
           end
-          replies.push_back({dut.epoch, two, one});
+          replies.push_back(miss_entry(dut.epoch, one, two));
         end
 
       // host and core at the peak
@@ -1689,18 +1689,10 @@ module tb_framer_exchange;
         while (replies.size() < 8 && live_free.size() >= 4) begin
           notes.push_back(tags_note(live_free[0:3]));
           for (int t = 0; t < 4; t += singles ? 1 : 2) begin
-            reply_t one, two;
-            one        = '0;
-            two        = '0;
-            one.tag    = 10'(live_free[t]);
-            one.status = ST_MISS;
-            offer_live(one.tag);
-            if (!singles) begin
-              two.tag    = 10'(live_free[t + 1]);
-              two.status = ST_MISS;
-              offer_live(two.tag);
-            end
-            replies.push_back({dut.epoch, two, one});
+            offer_live(10'(live_free[t]));
+            if (!singles)
+              offer_live(10'(live_free[t + 1]));
+            replies.push_back(miss_entry(dut.epoch, live_free[t], singles ? -1 : live_free[t + 1]));
           end
           repeat (4) void'(live_free.pop_front());
         end
