@@ -146,7 +146,7 @@ Release images
 | ``manifest.txt``   | the same in short text                                        |
 +--------------------+---------------------------------------------------------------+
 
-The figures of release 1.3 come from its manifest, written by ``make release`` in a clean clone of commit c8b1bcb after ``make full`` had routed all eight images there (run ``full-r6``). Later commits change only the documents and the run records. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
+The figures of release 1.3 come from its manifest, written by ``make release`` in a clean clone of commit c8b1bcb after ``make full`` had routed all eight images there (run ``full-r6``). Later commits change the documents, the run records and a unit testbench. Each ``images.*`` field is read once for ``l2`` and once for ``flow``.
 
 .. list-table::
    :header-rows: 1

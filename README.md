@@ -65,7 +65,7 @@ Every stage is redone when the content of its inputs changes. `build/` may be a 
 
 ## Release 1.3
 
-Release 1.3 is commit c8b1bcb's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r6`). Its RTL is that of commit e867f0d, whose transmit framer lets an owed error reply in ahead of the reply queue after nine of the queue's replies (R51). Later commits change only the documents and the run records. The shell reference is the L2 route of seed 3, because seed 1's static legaliser did not finish on this netlist (run `full-r6`). The release seeds are L2 seed 3, the reference itself, with core_clk at 88.43 MHz (17.9 % above 75) and rx_clk at 161.39 MHz (34.5 % above 120), and flow seed 3, placed around the locked shell, with core_clk at 87.73 MHz (17.0 %) and rx_clk at 159.49 MHz (32.9 %). Flow seed 4, which release 1.2 took, misses the register port's CS# recovery by 6 ps around this shell. The bitstreams' digests, every clock and the tool versions are in the hand-off document. No ECO or other post-route script exists for this layout or the one before. Release 1.2 (commit db6e1db, run `full-r5`) had the fault R51 and is replaced.
+Release 1.3 is commit c8b1bcb's tree, built by `make release` in a clean clone after `make full` had passed there (run `full-r6`). Its RTL is that of commit e867f0d, whose transmit framer lets an owed error reply in ahead of the reply queue after nine of the queue's replies (R51). Later commits change the documents, the run records and, in commit e8c3278, the transmit framer testbench's code that builds reply queue entries, which `make link-exchange` run by hand shows unchanged in its figures. The shell reference is the L2 route of seed 3, because seed 1's static legaliser did not finish on this netlist (run `full-r6`). The release seeds are L2 seed 3, the reference itself, with core_clk at 88.43 MHz (17.9 % above 75) and rx_clk at 161.39 MHz (34.5 % above 120), and flow seed 3, placed around the locked shell, with core_clk at 87.73 MHz (17.0 %) and rx_clk at 159.49 MHz (32.9 %). Flow seed 4, which release 1.2 took, misses the register port's CS# recovery by 6 ps around this shell. The bitstreams' digests, every clock and the tool versions are in the hand-off document. No ECO or other post-route script exists for this layout or the one before. Release 1.2 (commit db6e1db, run `full-r5`) had the fault R51 and is replaced.
 
 | Requirement | Shown by |
 |---|---|
@@ -82,7 +82,7 @@ Met are every clock with margin on all eight routes, the shell lock, the rates, 
 
 ## Status
 
-The figures below come from run `full-r6` (commits e867f0d to c8b1bcb) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 90a04dc (run `ci-r21`), whose RTL is the release's. The commits after it change the makefile's reference and flow release seeds, which CI does not route and whose self-tests (`make full-selftest manifest-selftest pnr-selftest shell-selftest`) were run by hand and passed, the documents and the run records.
+The figures below come from run `full-r6` (commits e867f0d to c8b1bcb) unless a run is named. CI (`.ci/run`) from a fresh clone with an empty home passed at commit 90a04dc (run `ci-r21`), whose RTL is the release's. The commits after it change the makefile's reference and flow release seeds, which CI does not route and whose self-tests (`make full-selftest manifest-selftest pnr-selftest shell-selftest`) were run by hand and passed, the framer testbench's entry builder (commit e8c3278, `make link-exchange` and the link unit's four owed-error faults run by hand with the same results), the documents and the run records.
 
 Met:
 

@@ -32,4 +32,6 @@ planted design faults. The retrain scenarios gave the figures of run `retrain-ba
 | flow-core-retrain-backlog-wait | 1,097 ns | 42,831 ns |
 
 Later commits change the makefile's reference and flow release seeds, which CI does not route, the
-documents and the run records.
+framer testbench's code that builds reply queue entries (commit e8c3278, whose ten `make
+link-exchange` cases, run by hand, print the figures of this run), the documents and the run
+records.
